@@ -1,0 +1,91 @@
+{
+  "top": "lro_tile",
+  "files": [
+    "rtl/lro_pkg.sv",
+    "rtl/lro_clock_gate.sv",
+    "rtl/lro_sram_64x256.sv",
+    "rtl/lro_rf_64x64.sv",
+    "rtl/lro_sram_256x128.sv",
+    "rtl/lro_slice_in.sv",
+    "rtl/lro_lookup.sv",
+    "rtl/lro_csum.sv",
+    "rtl/lro_ctx_update.sv",
+    "rtl/lro_timeout.sv",
+    "rtl/lro_buf_mgr.sv",
+    "rtl/lro_egress.sv",
+    "rtl/lro_slice.sv",
+    "rtl/lro_sync_bit.sv",
+    "rtl/lro_sync_reset.sv",
+    "rtl/lro_ingress.sv",
+    "rtl/lro_bcast.sv",
+    "rtl/lro_egress_node.sv",
+    "rtl/lro_axi_wr.sv",
+    "rtl/lro_cpl.sv",
+    "rtl/lro_buf_router.sv",
+    "rtl/lro_ahb_regs.sv",
+    "rtl/lro_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lro_tile_tb",
+    "files": [
+      "tb/lro_tile_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lro_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lro_tile/setup.tcl",
+    "sdc": [
+      "constraints/lro_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

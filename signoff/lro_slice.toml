@@ -1,0 +1,34 @@
+# Reassembly slice: sign-off configuration of the hardened partition
+include = "signoff/lro_slice.limits.toml"
+design = "designs/lro_slice.json"
+
+[files]
+synth = "build/lro_slice/synth/lro_slice.v"
+def = "build/lro_slice/final/lro_slice.def"
+gds = "build/lro_slice/final/lro_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lro_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lro_slice.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
