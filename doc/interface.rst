@@ -1,0 +1,871 @@
+Ports and registers
+===================
+
+Lampeter-LRO takes decapsulated TCP segments on a 256-bit AXI4-Stream, merges
+the segments of each flow into large receives, and writes them into guest
+buffers through a 256-bit AXI4 write master. Buffers are asked for and given
+back on a request/response pair, and every buffer a packet fills is reported
+as a used element on a 192-bit completion stream. Registers sit on an
+AHB-Lite slave in the fabric clock domain. This document gives everything the
+tile shows at those ports, so that a testbench can be written from it alone.
+
+Inside, the tile hashes each segment's flow key and hands the segment to one
+of ``NUM_SLICES`` reassembly slices (8 planned, 6 to 8 legal). Each slice keeps
+64 direct-mapped contexts. The design plan describes the units behind the
+ports.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Signal
+     - Period
+     - Use
+   * - ``core_clk``
+     - 1.0 ns
+     - Every port except AHB-Lite
+   * - ``fabric_clk``
+     - 2.5 ns
+     - AHB-Lite only, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - 
+     - Active low, asserted asynchronously, released inside the tile through
+       a synchronizer in the core domain
+   * - ``fabric_rst_n``
+     - 
+     - The same for the fabric domain
+
+A reset must be held low for at least four cycles of its own clock, so that
+the synchronizer sees it. ``core_rst_n`` is also the reset of the segment,
+write, completion and buffer interfaces, so the partners on those interfaces
+must be reset with it, as AXI requires. Every functional input is registered
+at the tile's boundary and every functional output comes from a register, so
+no combinational path runs from an input to an output.
+
+Segment ingress
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``s_axis_tdata``
+     - in
+     - 256
+     - Frame bytes
+   * - ``s_axis_tkeep``
+     - in
+     - 32
+     - Byte enables, contiguous from byte 0, all ones except on the last beat
+   * - ``s_axis_tuser``
+     - in
+     - 128
+     - Side-band word, sampled on the first beat only
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - Last beat of the frame
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     -
+
+A frame is an Ethernet frame from its destination address on. Byte *i* of the
+frame travels in bits [8(i mod 32)+7 : 8(i mod 32)] of beat i/32 (integer
+division), so byte 0 is in bits [7:0] of the first beat. Multi-byte protocol
+fields keep their network byte order in the frame.
+
+.. list-table:: ``s_axis_tuser``
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [6:0]
+     - ``l3_offset``
+     - Byte offset of the IPv4 header
+   * - [13:7]
+     - ``l4_offset``
+     - Byte offset of the TCP header
+   * - [29:14]
+     - ``virtqueue``
+     - Receive virtqueue of the frame
+   * - [30]
+     - ``tcp_ipv4``
+     - The decapsulation pipeline found IPv4 carrying TCP
+   * - [127:31]
+     - reserved
+     - 0
+
+Keyed frames
+~~~~~~~~~~~~
+
+A frame is keyed when all of these hold:
+
+* ``tcp_ipv4`` is 1
+* ``l3_offset`` is even and between 14 and 26
+* ``l4_offset`` equals ``l3_offset`` + 20
+* the IPv4 header has IHL 5, the MF flag clear and fragment offset 0
+
+Only keyed frames are merged. A keyed frame has a flow key (source address,
+destination address, source port, destination port, virtqueue), a slice and a
+context index. A frame that is not keyed is written whole, every byte its
+``tkeep`` marks, by slice (virtqueue mod ``NUM_SLICES``) as a packet of its
+own, and never touches a context. Its TCP checksum is not checked.
+
+For a keyed frame the source must guarantee that the frame holds the complete
+IPv4 and TCP headers and at least ``l3_offset`` plus the IPv4 total length
+bytes. Bytes beyond that are Ethernet padding and are never written. The
+IPv4 header checksum is not checked.
+
+Flow hash and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hash *h* is CRC-32C (reflected polynomial 0x82F63B78, initial value
+0xFFFFFFFF, no final inversion) over 14 key bytes in this order: source
+address (4 bytes as in the frame), destination address (4), source port (2),
+destination port (2) and virtqueue (2, most significant byte first). It is
+the standard CRC-32C before its final inversion, so the string ``123456789``
+gives 0x1CF96D7C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Result
+     - Rule
+   * - Slice
+     - (h[15:0] x ``NUM_SLICES``) >> 16
+   * - Context index
+     - h[21:16]
+
+For example, the flow 10.0.0.1:5000 to 10.0.0.2:80 on virtqueue 3 has the key
+bytes 0a000001 0a000002 1388 0050 0003 and *h* = 0xE377CA3A. With eight slices
+it goes to slice 6 and context index 55. These figures were computed from the
+definition above.
+
+Oversize frames
+~~~~~~~~~~~~~~~
+
+A frame longer than 2,048 bytes (more than 64 beats) is accepted in full at
+the port, discarded and counted in ``STAT_8``. It gives no write, buffer
+request or used element, and it touches no context. A frame of exactly 2,048
+bytes is handled normally.
+
+Merging
+-------
+
+Every keyed frame is a TCP segment. Its payload starts at ``l4_offset`` plus
+four times the TCP data offset and its length is the IPv4 total length less
+the IPv4 and TCP header lengths. A segment is mergeable when all of these
+hold:
+
+* ``CTRL.enable`` was 1 for the segment (the value it carried through the
+  tile, see `Settings updates`_)
+* its TCP checksum passed
+* its TCP flags are exactly ACK, or ACK and PSH
+* its payload is not empty
+* its TCP data offset is 5, or 8 with the options NOP, NOP, timestamp
+  (kind 8, length 10) at ``l4_offset`` + 20
+
+A context holds one flow's packet under construction. It remembers the first
+segment's headers, the next expected sequence number, the ACK number, window,
+timestamp option presence and both timestamp values of its segments, and up
+to four ranges of bytes received ahead of the expected sequence number. A
+range is a run of contiguous bytes, so a segment that starts where a range
+ends extends that range.
+
+Segments of one slice are taken in the order their first beats were accepted
+at the ingress. For each keyed segment the first rule that applies decides:
+
+1. A segment that is not mergeable closes its own flow's open context, if
+   there is one at its index, and is then delivered alone. It never opens a
+   context and never closes another flow's context.
+2. A mergeable segment on an index with no open context opens a context.
+3. A mergeable segment on an index whose open context belongs to another
+   flow closes that context and opens a new one.
+4. A segment behind the expected sequence number, or one that overlaps bytes
+   already held, closes the context and is delivered alone.
+5. A segment whose ACK number, window, timestamp option presence, TSval or
+   TSecr differs from the context's closes the context and opens a new one,
+   so every ACK and window update reaches the guest as it was sent.
+6. An in-order segment (its sequence number equals the expected one) is
+   merged, unless its merged IPv4 total length would exceed ``MAX_LEN`` or
+   the context already holds 255 segments. Then it closes the context and
+   opens a new one. When a merged segment ends where a held range starts, the
+   range joins the in-order data, and so does any range that then follows
+   without a gap.
+7. A segment ahead of the expected sequence number is held when it lies
+   wholly inside the window, it either extends a range or finds one of the
+   four ranges free, and the context holds fewer than 255 segments. Otherwise
+   it closes the context and is delivered alone.
+
+A segment is ahead when its sequence number less the expected one, modulo
+2\ :sup:`32`, lies between 1 and 2\ :sup:`31` - 1, and behind for any other
+nonzero difference. The window
+runs from the expected sequence number to the end of the buffer that follows
+the one holding the last in-order byte, as laid out in `Guest packet
+layout`_. It ends with the current buffer while the following one has not
+arrived, and it never reaches a byte that would take the merged IPv4 total
+length past ``MAX_LEN``. Held segments count toward the 255. Held bytes are written into the guest buffers at once, at
+their place in the packet. In-order bytes wait in the slice until the buffer
+that takes them has arrived. The context update stalls for that buffer rather
+than closing the context, so merge decisions never depend on buffer latency.
+
+Closing a context
+~~~~~~~~~~~~~~~~~
+
+A context closes by one of the rules above, by timeout, by flush-all, or when
+a buffer response for it has status none. At close:
+
+* the packet ends at the first hole, that is at the expected sequence number,
+  and held bytes beyond it are dropped and counted in ``STAT_5``
+* the IPv4 total length and header checksum of the packet are rewritten in
+  its first buffer
+* one used element is sent for every buffer holding packet bytes
+* every buffer the context holds that carries none of the packet's bytes is
+  released
+
+The scanner closes a context once it has been open for more than
+``TIMEOUT`` cycles. Open time is kept in units of 512 cycles and each context
+is visited once every 512 cycles, so the close comes between ``TIMEOUT`` - 512
+and ``TIMEOUT`` + 2,048 cycles after the last beat of the context's first
+segment was accepted, as long as the slice is not stalled waiting for a
+buffer. A testbench must accept any time in that window.
+Timeout counts from the opening, not from the last segment, so a busy flow is
+also closed when its time runs out.
+
+Delivered alone
+~~~~~~~~~~~~~~~
+
+A segment delivered alone is written unchanged as a packet of its own, with
+one used element per buffer, and its header's flags carry DATA_VALID only when
+its checksum passed. A frame that is not keyed is delivered the same way with
+an all-zero virtio-net header apart from ``num_buffers``.
+
+Worked example
+~~~~~~~~~~~~~~
+
+The flow of the hash example uses an IPv4 header of 20 bytes at offset 14 and
+a TCP header of 32 bytes with timestamps, so its header length is 66 bytes.
+Every segment carries 1,000 payload bytes and the same ACK, window and
+timestamps. The guest posts 4,096-byte buffers on virtqueue 3, and
+``MAX_LEN`` is 65,535.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Step
+     - Sequence
+     - Outcome
+   * - 1
+     - 1000
+     - Miss, so the segment opens context 55 of slice 6. The slice requests
+       a buffer and the segment waits for it. Buffer 7 arrives, header and
+       payload are written at bytes 12 to 1,077, and the slice requests the
+       next buffer, which arrives as buffer 8.
+   * - 2
+     - 2000
+     - In order, merged at bytes 1,078 to 2,077.
+   * - 3
+     - 3000
+     - In order, merged at bytes 2,078 to 3,077. The expected sequence
+       number is now 4000.
+   * - 4
+     - 5000
+     - Ahead by 1,000 bytes. It belongs at bytes 4,078 to 5,077 counted from
+       the start of buffer 7, inside the window that ends with buffer 8, so
+       it is held as range 5000 to 6000 and written at once: 18 bytes at the
+       end of buffer 7 and 982 at the start of buffer 8.
+   * - 5
+     - 
+     - The timeout passes. The packet ends at the hole at 4000, the held
+       1,000 bytes are dropped and counted, and the sender will retransmit
+       them.
+
+At close the IPv4 total length becomes 3,052 (20 + 32 + 3,000) in place of
+1,052. If the first segment's header checksum was 0x10A6, the incremental
+update gives 0x08D6, the same as a full recomputation. The packet fills bytes
+12 to 3,077 of buffer 7, so one used element is sent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Value
+   * - buffer id, first buffer id
+     - 7, 7
+   * - bytes written
+     - 3,078
+   * - virtqueue, last
+     - 3, 1
+   * - flags, gso_type
+     - 0x06 (DATA_VALID and RSC_INFO), 1
+   * - hdr_len, gso_size
+     - 66, 1,000
+   * - csum_start (segments), num_buffers
+     - 3, 1
+
+Buffer 8 holds only dropped bytes, so it is released with ``buf_req_op`` = 1.
+If segment 4000 had arrived before the timeout, it would have merged, joined
+the range, and the packet would have carried 5,000 payload bytes in two
+buffers.
+
+Guest writes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``m_axi_awaddr``
+     - out
+     - 64
+     - Guest byte address of the burst's first written byte
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - Beats less one, at most 15
+   * - ``m_axi_awsize``
+     - out
+     - 3
+     - Always 5 (32 bytes)
+   * - ``m_axi_awburst``
+     - out
+     - 2
+     - Always 1 (INCR)
+   * - ``m_axi_awid``
+     - out
+     - 4
+     - Number of the slice that issued the burst
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - 1
+     -
+   * - ``m_axi_wdata``
+     - out
+     - 256
+     - Byte at address *a* on lane *a* mod 32
+   * - ``m_axi_wstrb``
+     - out
+     - 32
+     - Marks exactly the bytes written
+   * - ``m_axi_wlast``, ``m_axi_wvalid``, ``m_axi_wready``
+     - out, out, in
+     - 1
+     -
+   * - ``m_axi_bid``
+     - in
+     - 4
+     -
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - OKAY (0) is success, any other value is a write error
+   * - ``m_axi_bvalid``, ``m_axi_bready``
+     - in, out
+     - 1
+     -
+
+A burst has at most 16 beats, never crosses a 4 KB boundary and never crosses
+the end of a guest buffer. Every write lands inside a buffer the tile holds at
+that moment. W beats follow the order of their AW transfers, with no
+interleaving. ``m_axi_bready`` is high whenever the core is out of reset.
+
+A testbench should check the bytes that reach guest memory, not how they are
+split into bursts, because the split depends on alignment and on which bytes
+are held. Bytes of a buffer beyond the length its used element reports are
+not specified, because held bytes dropped at close may have been written
+there.
+
+Guest packet layout
+~~~~~~~~~~~~~~~~~~~
+
+A packet starts at byte 12 of its first buffer. Bytes 0 to 11 are left for
+the virtio-net header, which the host writes from the used element. The
+packet is the first segment's frame from byte 0 up to the end of its TCP
+header (``hdr_len`` bytes, Ethernet header included), followed by the merged
+payload in sequence order. When a buffer is full the packet continues at byte
+0 of the next buffer.
+
+At close the slice rewrites the IPv4 total length and header checksum in the
+first buffer. The checksum is updated incrementally (RFC 1624) from the first
+segment's value, so an IPv4 header checksum that was wrong on arrival stays
+wrong. The TCP header, its flags and its checksum are the first segment's and
+are not rewritten. DATA_VALID tells the guest the payload was checked. The
+rewrite is a later write, with the same AWID, of bytes already written, so
+the guest memory ends with the rewritten values. For a packet of one segment
+the rewrite may be skipped, since its values do not change.
+
+Used elements
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cpl_data``
+     - out
+     - 192
+     - One used element
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - 1
+     -
+
+One used element is sent for every guest buffer that holds packet bytes.
+
+.. list-table:: ``cpl_data``
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - Buffer id
+   * - [31:16]
+     - Bytes written into this buffer. The first buffer's count includes the
+       12 bytes left for the virtio-net header.
+   * - [47:32]
+     - Virtqueue
+   * - [63:48]
+     - Id of the packet's first buffer
+   * - [64]
+     - Last element of the packet. The virtio-net header is valid only here.
+   * - [65]
+     - Write error (see below)
+   * - [79:66]
+     - Reserved, 0
+   * - [175:80]
+     - Virtio-net header, 12 bytes, byte 0 in bits [87:80]
+   * - [191:176]
+     - Reserved, 0
+
+The virtio-net header fields are little-endian.
+
+.. list-table:: Virtio-net header
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0
+     - flags
+     - Bit 1 DATA_VALID when every segment of the packet passed its checksum.
+       Bit 2 RSC_INFO when ``gso_type`` is 1.
+   * - 1
+     - gso_type
+     - 1 (TCPV4) when two or more segments were merged, else 0
+   * - 2, 3
+     - hdr_len
+     - Ethernet, IPv4 and TCP header bytes of the first segment, 0 for a
+       frame that is not keyed
+   * - 4, 5
+     - gso_size
+     - Payload bytes of the first segment when merged, else 0
+   * - 6, 7
+     - csum_start
+     - With RSC_INFO, the number of segments whose payload the packet
+       carries, else 0
+   * - 8, 9
+     - csum_offset
+     - 0
+   * - 10, 11
+     - num_buffers
+     - Number of used elements of the packet
+
+Elements of one packet come in buffer order, the last one last. Elements of
+one slice come in the order its packets closed. Across slices the order is
+free. A used element is never sent before every write that its slice issued
+ahead of it has its B response, so the guest never sees an element before its
+data.
+
+The write error bit is set on the next element that the slice of the failing
+write sends after the failing B response. One slice interleaves the writes of
+its open contexts, so that element can belong to another packet of the same
+slice. Every failing B response is also counted in ``STAT_7``.
+
+Buffers
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``buf_req_op``
+     - out
+     - 1
+     - 0 requests a buffer, 1 releases one
+   * - ``buf_req_virtqueue``
+     - out
+     - 16
+     -
+   * - ``buf_req_id``
+     - out
+     - 16
+     - Buffer id for a release, 0 for a request
+   * - ``buf_req_tag``
+     - out
+     - 8
+     - Request: [7:5] slice, [4] 0, [3:0] entry of the slice's request
+       table. Release: 0.
+   * - ``buf_req_valid``, ``buf_req_ready``
+     - out, in
+     - 1
+     -
+   * - ``buf_rsp_address``
+     - in
+     - 64
+     - Guest address of the buffer, 64-byte aligned
+   * - ``buf_rsp_length``
+     - in
+     - 16
+     - Buffer length in bytes, at least 128
+   * - ``buf_rsp_id``
+     - in
+     - 16
+     -
+   * - ``buf_rsp_status``
+     - in
+     - 1
+     - 1 a buffer, 0 none (the virtqueue has no buffer)
+   * - ``buf_rsp_tag``
+     - in
+     - 8
+     - The tag of the request answered
+   * - ``buf_rsp_valid``, ``buf_rsp_ready``
+     - in, out
+     - 1
+     -
+
+The partner answers every request exactly once, in any order, and sends
+nothing for a release. ``buf_rsp_ready`` is high whenever the core is out of
+reset. Each slice has a table of 16 entries, so at most 16 requests of one
+slice, and 16 times ``NUM_SLICES`` for the tile, are outstanding. The entry
+records the context, its generation and the virtqueue of the request.
+
+A context requests its first buffer when it opens and the next one as soon as
+the current one is first written, so it always holds one buffer ahead. A
+frame delivered alone requests the buffers it needs.
+
+A response is handled as follows:
+
+* status 1 for a context that is still open with the same generation: the
+  buffer joins the context
+* status 1 for a context that has closed or been reused since the request:
+  the buffer is released at once, so a late response never writes into
+  another flow's packet
+* status 1 with an address not 64-byte aligned: the buffer is released and
+  the response is handled as status none
+* status 0: the context closes at what it has delivered, its bytes that have
+  not been written are dropped, and the event is counted in ``STAT_6``. A
+  context that has delivered nothing sends no element.
+* a tag that names no outstanding request: ignored
+
+A release carries the virtqueue and id of the buffer and a tag of 0. Buffers
+are released at close (the buffer held ahead, and any buffer holding only
+dropped bytes), for late responses and for misaligned ones.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - in
+     - 1
+     -
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - Byte address in the 4 KB window
+   * - ``ahb_htrans``
+     - in
+     - 2
+     -
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - Only 32-bit accesses (2) are supported
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     -
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - Always 1, zero wait states
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     -
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - Always 0 (OKAY)
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 14 12 8 16 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x1
+     - [0] enable coalescing
+   * - 0x004
+     - FLUSH
+     - WO
+     - 
+     - Writing 1 to [0] closes every open context. Reads return 0.
+   * - 0x008
+     - TIMEOUT
+     - RW
+     - 16,384
+     - [16:0] context timeout in core cycles
+   * - 0x00C
+     - MAX_LEN
+     - RW
+     - 65,535
+     - [15:0] maximum merged IPv4 total length. A written value above 65,535
+       reads back as 65,535, one below 1,500 as 1,500.
+   * - 0x010
+     - STATUS
+     - RO
+     - 0
+     - [0] settings update in flight
+   * - 0x014
+     - SLICES
+     - RO
+     - ``NUM_SLICES``
+     - Number of slices
+   * - 0x018
+     - VERSION
+     - RO
+     - 0x0001_0000
+     -
+   * - 0x020 + 4k
+     - STAT_k
+     - RO
+     - 0
+     - Statistics counter k, k = 0 to 8
+
+Bits not listed read 0. Unmapped addresses read 0, and writes to read-only or
+unmapped addresses are ignored.
+
+.. list-table:: Statistics counters
+   :header-rows: 1
+   :widths: 10 90
+
+   * - k
+     - Counts
+   * - 0
+     - Frames accepted at the ingress, oversize frames included
+   * - 1
+     - Keyed segments taken into a context (opened, merged or held)
+   * - 2
+     - Packets written (closed contexts and frames delivered alone)
+   * - 3
+     - Frames delivered alone
+   * - 4
+     - Keyed segments whose TCP checksum failed
+   * - 5
+     - Closes that dropped held bytes beyond a hole
+   * - 6
+     - Buffer responses with status none, misaligned ones included
+   * - 7
+     - B responses other than OKAY
+   * - 8
+     - Oversize frames
+
+The counters are 32 bits wide and wrap. They count in the core domain and are
+copied to the registers every 1,024 core cycles, so a register may lag the
+events by that much plus the crossing.
+
+Settings updates
+~~~~~~~~~~~~~~~~
+
+A write to CTRL, TIMEOUT, MAX_LEN or FLUSH sets ``STATUS[0]`` and sends the
+whole set to the core through a request/acknowledge handshake. The core
+applies it at the next frame boundary in the tile, then acknowledges, and
+``STATUS[0]`` clears. A write made while an update is in flight is kept and
+sent by the next update, so the core always ends with the last values
+written. Line rate holds during updates.
+
+Every frame carries the enable value in force when it passed the boundary.
+A frame whose first beat is accepted after ``STATUS[0]`` has been read as 0
+uses the new enable, ``MAX_LEN`` and ``TIMEOUT``. ``MAX_LEN`` and ``TIMEOUT``
+are read when a segment reaches its context update, so frames accepted before
+that read may see either value.
+
+Clearing enable closes no context. Each open context then closes when its
+flow's next segment arrives, by timeout or by flush-all. A flush closes every
+context open when it reaches the slices within 512 core cycles. A context
+opened during those 512 cycles may stay open.
+
+Resets of one domain
+--------------------
+
+A reset of the core domain alone drops every context, every frame inside the
+tile, every outstanding write and buffer request, and every element not yet
+sent. Every valid and ready of the segment, write, completion and buffer
+ports is low from the assertion of ``core_rst_n`` until the synchronized
+reset has been released. After it, the core asks the fabric domain for a full
+copy of the settings and keeps ``s_axis_tready`` low until the copy has
+arrived. The registers keep their values. The core's statistics restart at 0
+and the registers show that from the next copy on.
+
+A reset of the fabric domain alone returns the registers to their reset
+values and leaves the core running with the last settings it received, until
+software writes a register. During the reset ``ahb_hreadyout`` stays 1, writes
+are ignored and read data is not defined. The statistics registers read 0 until the
+next copy from the core arrives. A reset of either domain during a settings
+update returns the handshake to idle and leaves the other domain's copy
+unchanged.
+
+The first transfer after a reset ends is served normally. For the core
+domain that is the first cycle in which ``s_axis_tready`` or another ready is
+high. The AHB-Lite registers serve an access whose address phase comes on the
+fourth rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, or later.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two flows on one context index of one slice
+     - Handled in arrival order by the merge rules. A mergeable segment of
+       the other flow closes the open context and opens its own. A segment
+       that is not mergeable leaves the other flow's context open. Flows that
+       alternate therefore give packets of one segment each.
+   * - Settings update against segments in flight
+     - Enable is exact per frame. ``MAX_LEN`` and ``TIMEOUT`` may apply to
+       frames accepted before the update finished, as given in
+       `Settings updates`_.
+   * - Payload read and write in one staging bank
+     - Inside a slice the write goes first and the read waits a cycle. It is
+       not visible at the ports beyond the throughput figures below.
+   * - Egress between slices
+     - Burst-granular round-robin, weighted so that every slice gets an equal
+       share of the write channel under load. The order between slices is
+       free; the order of one slice's bursts and elements is kept.
+   * - B responses against used elements
+     - An element waits until every write its slice issued ahead of it has
+       its B response. Writes of other slices do not hold it.
+   * - Several buffer requests outstanding
+     - Responses may come in any order. Each is matched by its tag.
+   * - Late response for a closed or reused context
+     - The buffer is released and nothing is written into it.
+   * - Releases against requests and elements
+     - Requests and releases of one slice leave in the slice's order. A
+       packet's releases and its used elements go out on different ports, and
+       their order is free. Between slices the order is free.
+   * - Timeout or flush against a segment under update
+     - The scanner skips a context from its lookup to its write-back. The
+       segment is merged first, and the close follows on a later pass.
+   * - Rewrite of the IPv4 header against the first write of those bytes
+     - The rewrite is issued later with the same AWID, so it wins.
+
+Throughput and latency
+----------------------
+
+With flows spread evenly over the slices and the outputs always ready, the
+ingress accepts one beat every cycle (32 bytes a cycle). With 64-byte frames
+it accepts one segment every two cycles. When every flow maps to one slice,
+that slice takes one segment every 8 cycles, which is line rate for frames of
+256 bytes or less. The testbench's workload run prints these as figures with
+these bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Bound
+   * - ``line_rate_beats_per_kcycle``
+     - at least 1,000
+   * - ``min_size_segments_per_kcycle``
+     - at least 500
+   * - ``single_slice_segments_per_kcycle``
+     - at least 125
+
+Each slice holds up to 512 beats and 8 frames that it has not yet handled.
+When the slice a frame goes to has no room, ``s_axis_tready`` goes low and
+frames to every slice wait, so one slow slice stalls the ingress. A slice also
+stalls while its oldest in-order data waits for a buffer. Holding one buffer
+ahead hides the buffer latency in normal operation.
+
+The lookup result of a keyed frame is ready in its slice at most 10 cycles
+after the frame's first beat is accepted, at any load. No other latency at the
+outputs is bounded, because writes wait for buffers and elements wait for B
+responses.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - 0 in functional mode, 1 while shifting
+   * - ``scan_in``
+     - in
+     - 20
+     - Bits [2k+1:2k] to slice k, [18:16] top core-domain chains, [19]
+       fabric-domain chain
+   * - ``scan_out``
+     - out
+     - 20
+     - The same assignment. Bits of absent slices are tied low.
+
+In shift mode both clocks run at 10 ns with ``scan_en`` at 1. Chain lengths
+are given in the design plan.
