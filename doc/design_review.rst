@@ -1,0 +1,220 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Every fault below was shown with its
+failing case, and the design as now specified carries every fix. A second
+review of the plan found five more faults, listed as DR-15 to DR-19. The
+last column names the testbench run or check that covers each finding. A
+finding whose covering run does not exist yet says "not yet run".
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Context 12 holds 20,000 bytes when the core alone is reset. The RAM row
+       keeps its valid bit, so the flow's next segment merges into stale state
+       and reports bytes whose writes were dropped. At power-up random valid
+       bits give false hits that write to random guest addresses.
+     - high
+     - Valid, busy and generation bits of the 64 contexts are flip-flops with
+       reset, and a context's RAM rows are written in full when it opens.
+     - Core reset in mid-flow with the flow resent (not yet run); four-state
+       check after reset (not yet run)
+   * - DR-2
+     - The core is reset with 3 of 8 W beats sent and two bursts awaiting B.
+       The slave then takes another slice's data as the missing beats, old B
+       responses count against new writes, and a late buffer response reaches
+       a new context.
+     - high
+     - ``core_rst_n`` also resets the segment, write, completion and buffer
+       interfaces and their partners, and every valid and ready is low during
+       the reset.
+     - Core reset with bursts, B responses and buffer requests outstanding
+       (not yet run)
+   * - DR-3
+     - Settings were applied only with no segment in flight. At line rate a
+       segment is always in flight, so enable, timeout and flush-all never
+       take effect.
+     - high
+     - The core applies a new set at the next frame boundary, every frame
+       carries its settings generation, and flush-all runs in the timeout
+       scanners.
+     - Register writes during the line-rate workload (not yet run)
+   * - DR-4
+     - Software sets ``MAX_LEN`` to 1,448 and the core alone is reset. The
+       core returns to its default while the register still reads 1,448.
+     - medium
+     - After its reset the core asks for a full copy of the settings and
+       holds ``s_axis_tready`` low until it arrives.
+     - Core reset alone after programming, first segment checked (not yet
+       run)
+   * - DR-5
+     - A guest stops posting buffers. Its slice's request is never answered,
+       staging fills in about 11 segments, credits reach 0 and the whole tile
+       stops.
+     - high
+     - The buffer response has a status of none. The slice then closes the
+       context at what it has delivered, drops and counts the rest, and frees
+       its staging.
+     - One virtqueue answering none while others run at line rate (not yet
+       run)
+   * - DR-6
+     - A 48-beat segment's checksum verdict comes about 51 cycles after its
+       first beat, long after its slot. Merging earlier reports bad data as
+       valid, and waiting let the scanner close the context and the late
+       write-back reopen it, reporting its buffers twice.
+     - high
+     - The update waits for the verdict, the context is busy from lookup to
+       write-back, and the scanner skips busy contexts.
+     - Model of the update slot (not yet run); timeouts during long segments
+       (not yet run)
+   * - DR-7
+     - With every flow on one slice every slot holds a segment, so a quiet
+       flow's context is never timed out.
+     - high
+     - One scan read and one close write are reserved in every slot, so a
+       full pass takes 512 cycles at any load.
+     - Single-slice run with a quiet flow closing within one pass of its
+       timeout (not yet run)
+   * - DR-8
+     - With 4,096-byte buffers and segment 3 lost, segments 4 onward lie
+       beyond the first buffer, whose successor is requested only when it
+       fills. Staging fills, ingress stops, and the held bytes cannot be
+       delivered.
+     - high
+     - One buffer is always held ahead, out-of-order data is held only inside
+       buffers already held, and at close the packet ends at the first hole.
+     - Lost segment followed by a window of later ones (not yet run)
+   * - DR-9
+     - A flow merging 65,536 payload bytes gives an IPv4 total length of
+       65,588, stored as 52, and range ends wrap to 0.
+     - medium
+     - A packet closes before its IPv4 total length would exceed
+       ``MAX_LEN``, which is clamped to 1,500 to 65,535.
+     - Context filled to the limit (not yet run)
+   * - DR-10
+     - Segment 21 fails its checksum, closes its context and reopens it, and
+       segments 22 to 40 merge behind its bad data.
+     - high
+     - A segment that cannot be merged closes its flow's context and is
+       delivered alone, with DATA_VALID only if its checksum passed. It never
+       opens a context.
+     - Corrupt segment in mid-flow (not yet run)
+   * - DR-11
+     - The listed state fields need about 290 to 320 bits, so the 256-bit
+       state word has no spare bits for the later change.
+     - medium
+     - The first-buffer fields and the spare bits move into the key word. The
+       slice description gives both bit maps.
+     - Bit maps in the slice description; the ECO run (not
+       yet run)
+   * - DR-12
+     - The sizing rule picks seven slices when a slice is about 7% over its
+       estimate, and the plan drew only six and eight.
+     - medium
+     - One rule covers 6, 7 and 8 slices: ``NUM_SLICES`` - 2 on the south
+       edge, two in the upper-left quadrant, and (``NUM_SLICES`` - 6)/2 slice
+       widths for the corner logic. Seven stays legal because the
+       specification accepts 6 to 8.
+     - Floorplan script for the chosen count and the floorplan check in CI
+       (not yet run)
+   * - DR-13
+     - With several segments queued in a slice, a lookup made in the update
+       slot comes 9 + 8k cycles after ingress, beyond the 10-cycle limit.
+     - medium
+     - The key lookup is made as each header arrives, and the update confirms
+       it with the context's generation, repeating it if the context changed.
+     - Lookup latency check on the single-slice run (not yet run)
+   * - DR-14
+     - A slice with its macros in one row is about 210 um wide. The die then
+       becomes about 1,250 um wide and leaves about 30 ps on the broadcast.
+     - medium
+     - The die stays under 1,000 um wide and the slice is taller than wide.
+     - Placed timing of the station-to-slice path at the slow corner (not yet
+       run)
+   * - DR-15
+     - Context 5 closes and is reused by another flow on another virtqueue
+       while the old context's buffer request is outstanding. The old
+       response arrives first and one flow's data is written into another
+       guest's memory.
+     - high
+     - The slice's 16-entry request table records context, generation and
+       virtqueue, and the tag names the entry. A response whose context has
+       closed or changed is released.
+     - Late buffer responses after reuse of a context (not yet run)
+   * - DR-16
+     - Every close strands the buffer held ahead, and buffers holding only
+       bytes dropped beyond a hole are never returned.
+     - high
+     - At close every buffer holding none of the packet's bytes is released
+       with ``buf_req_op`` = 1.
+     - Buffer accounting at the end of every run (not yet run)
+   * - DR-17
+     - Merging discards newer ACK numbers and window updates.
+     - medium
+     - As in Linux GRO, a segment whose ACK number, window or timestamp
+       option differs from the context's closes it and opens a new context,
+       so every ACK and window reaches the guest as sent.
+     - ACK and window changes in mid-flow (not yet run)
+   * - DR-18
+     - In-order segments arriving before the buffer response close the
+       context, so merging depends on buffer latency.
+     - medium
+     - The update waits for the pending buffer while the data waits in
+       staging.
+     - Slow buffer responses under load (not yet run)
+   * - DR-19
+     - A packet spanning more than two buffers cannot name all of them in
+       its used element.
+     - high
+     - One used element per buffer, each carrying the packet's first buffer
+       id. The last one carries the virtio-net header.
+     - Packets over small buffers (not yet run)
+
+Smaller points
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 25
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - SP-1
+     - A payload read meets the write in the same staging bank about once per
+       segment.
+     - low
+     - The read gives way for a cycle, which the line-rate budget absorbs.
+     - Line-rate run (not yet run)
+   * - SP-2
+     - The single-slice bound of 125 segments per 1,000 cycles holds only for
+       frames of 256 bytes or less.
+     - low
+     - None needed. The bound is stated for 64-byte frames, which the
+       workload uses.
+     - Single-slice run (not yet run)
+   * - SP-3
+     - In back-to-back segments of one context, the second segment's state
+       read can come before the first one's write-back.
+     - low
+     - The update stage forwards its result.
+     - Model of the update slot (not yet run)
+   * - SP-4
+     - A fabric reset during a settings update was not worked through.
+     - medium
+     - The handshake returns to idle on either reset and leaves the other
+       domain's copy unchanged.
+     - Fabric reset during an update (not yet run)
