@@ -1,0 +1,151 @@
+// Early flow-key lookup of the reassembly slice.
+// Each keyed frame's beat 0 reads its context's key word in the next even phase,
+// either straight from the pin register or one cycle later from the held request.
+// The stored key is compared in two registered steps, and hit or miss is returned
+// with the valid bit and generation that the context had when its row was read.
+module lro_lookup
+  import lro_pkg::*;
+#(
+  parameter int GEN_W = 2
+) (
+  input  logic                       core_clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       odd_phase,
+
+  // beat 0 of a keyed frame
+  input  logic                       request,
+  input  logic [CTX_W-1:0]           request_ctx,
+  input  logic [111:0]               request_key,
+  input  logic [2:0]                 request_entry,
+
+  // key RAM, even phases
+  output logic                       key_read_enable,
+  output logic [CTX_W-1:0]           key_address,
+  input  logic [255:0]               key_read_data,
+
+  // context flops of the update
+  input  logic [CONTEXTS-1:0]        ctx_valid,
+  input  logic [CONTEXTS*GEN_W-1:0]  ctx_generation,
+
+  // result
+  output logic                       done,
+  output logic [2:0]                 done_entry,
+  output logic [CTX_W-1:0]           done_ctx,
+  output logic                       hit,
+  output logic [GEN_W-1:0]           generation
+);
+
+  // stored key: {virtqueue, destination port, source port, destination, source}
+  localparam int KEY_W = 112;
+  localparam int GROUPS = 8;
+  localparam int GROUP_W = KEY_W / GROUPS;
+
+  // held request
+  logic               key_clk;
+  logic [KEY_W-1:0]   held_key;
+  logic [CTX_W-1:0]   held_ctx;
+  logic [2:0]         held_entry;
+  logic               pending;
+
+  lro_clock_gate u_key_gate (
+    .clk         (core_clk),
+    .enable      (request),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    held_key <= request_key;
+    held_ctx <= request_ctx;
+    held_entry <= request_entry;
+  end
+
+  // a request on an odd phase waits one cycle
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= request && odd_phase;
+    end
+  end
+
+  // read issue
+  logic             issue;
+  logic [2:0]       issue_entry;
+
+  assign issue = pending || (request && !odd_phase);
+  assign key_read_enable = issue;
+  assign key_address = pending ? held_ctx : request_ctx;
+  assign issue_entry = pending ? held_entry : request_entry;
+
+  // valid and generation are taken in the cycle of the read
+  logic             read_valid;
+  logic [2:0]       read_entry;
+  logic [CTX_W-1:0] read_ctx;
+  logic             read_ctx_valid;
+  logic [GEN_W-1:0] read_gen;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_entry <= issue_entry;
+    read_ctx <= key_address;
+    read_ctx_valid <= ctx_valid[key_address];
+    read_gen <= ctx_generation[key_address*GEN_W +: GEN_W];
+  end
+
+  // compare in groups straight off the macro
+  logic [GROUPS-1:0] group_equal;
+  logic              match_valid;
+  logic [GROUPS-1:0] match_groups;
+  logic [2:0]        match_entry;
+  logic [CTX_W-1:0]  match_ctx;
+  logic              match_ctx_valid;
+  logic [GEN_W-1:0]  match_gen;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_equal[g] = key_read_data[g*GROUP_W +: GROUP_W] == held_key[g*GROUP_W +: GROUP_W];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+    end else begin
+      match_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    match_groups <= group_equal;
+    match_entry <= read_entry;
+    match_ctx <= read_ctx;
+    match_ctx_valid <= read_ctx_valid;
+    match_gen <= read_gen;
+  end
+
+  assign done = match_valid;
+  assign done_entry = match_entry;
+  assign done_ctx = match_ctx;
+  assign hit = match_ctx_valid && (&match_groups);
+  assign generation = match_gen;
+
+  // key bits above the flow key are not compared
+  logic unused_key_bits;
+
+  assign unused_key_bits = ^key_read_data[255:KEY_W];
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n) begin
+      assert (!(pending && request))
+        else $error("lookup requests closer than two cycles");
+    end
+  end
+
+endmodule
