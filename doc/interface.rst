@@ -32,14 +32,15 @@ Clocks and resets
      - AHB-Lite only, asynchronous to ``core_clk``
    * - ``core_rst_n``
      - 
-     - Active low, asserted asynchronously, released inside the tile through
-       a synchronizer in the core domain
+     - Active low, asynchronous at the pin. Both edges pass a two-stage
+       synchronizer in the core domain and act two cycles late.
    * - ``fabric_rst_n``
      - 
      - The same for the fabric domain
 
 A reset must be held low for at least four cycles of its own clock, so that
-the synchronizer sees it. ``core_rst_n`` is also the reset of the segment,
+the synchronizer sees it. Inside the tile it is used as a synchronous reset,
+because the kit's scan flip-flops have no asynchronous reset. ``core_rst_n`` is also the reset of the segment,
 write, completion and buffer interfaces, so the partners on those interfaces
 must be reset with it, as AXI requires. Every functional input is registered
 at the tile's boundary and every functional output comes from a register, so
@@ -747,8 +748,9 @@ Resets of one domain
 A reset of the core domain alone drops every context, every frame inside the
 tile, every outstanding write and buffer request, and every element not yet
 sent. Every valid and ready of the segment, write, completion and buffer
-ports is low from the assertion of ``core_rst_n`` until the synchronized
-reset has been released. After it, the core asks the fabric domain for a full
+ports is low from at most four core cycles after ``core_rst_n`` falls until
+the synchronized reset has been released, which is two to three cycles after
+``core_rst_n`` rises. After it, the core asks the fabric domain for a full
 copy of the settings and keeps ``s_axis_tready`` low until the copy has
 arrived. The registers keep their values. The core's statistics restart at 0
 and the registers show that from the next copy on.
