@@ -1,0 +1,502 @@
+Design plan
+===========
+
+Lampeter-LRO is the receive coalescing tile for one 200 Gb/s port of the DPU.
+Decapsulated TCP segments arrive at up to 32 bytes a cycle. The top level
+hashes each segment's flow key and broadcasts the segment to one of eight
+identical reassembly slices, which merge the segments of a flow into one large
+receive in guest buffers. The tile is built in ASAP7 at 1.0 GHz in two
+levels: the slice (``lro_slice``), hardened once and placed eight times, and
+the top (``lro_tile``). What the tile shows at its ports and registers is
+given in the interface specification, and this document covers how it is
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Slice
+     - Top
+   * - Cells, estimate
+     - 26,000
+     - 15,000, plus 7,000 to 14,000 repeaters
+   * - Cell ceiling at sign-off
+     - 52,000
+     - 30,000
+   * - Macros
+     - 8
+     - none of its own
+   * - Routing layers
+     - M1 to M6
+     - M1 to M7, M8 and M9 for power
+   * - Static IR drop share
+     - 1.0%
+     - 2.0%
+
+``NUM_SLICES`` is 8 in this plan. The requirements accept 6 to 8, and the
+count is fixed after the first synthesis of both levels, whichever comes
+nearest to about 223,000 cells for the tile.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``lro_ingress``
+     - Registers each beat at the west pins, extracts the flow key through
+       the tuser offsets, computes the CRC-32C hash and picks the slice and
+       context index. It holds beat 0 until the key, which can end in beat 1,
+       is complete, and it discards the tail of an oversize frame.
+   * - ``lro_bcast``
+     - The one pipeline station between the hash and the slices. It drives
+       the broadcast bus (data, keep, user word, last, and one valid per
+       slice), keeps 512 beat credits and 8 header credits per slice, and
+       applies new settings at frame boundaries.
+   * - ``lro_egress_node``
+     - One registered merge point per slice, beside the slice's pins, with a
+       registered ready and a skid slot on each input. The nodes form two
+       chains along the spine, one from each end, and a ninth node at the
+       corner is the root where they meet.
+   * - ``lro_axi_wr``
+     - Issues the bursts on the AXI4 master with AWID equal to the slice
+       number, so B responses return in order for each slice.
+   * - ``lro_cpl``
+     - Holds each used element until every earlier write of its slice has
+       its B response.
+   * - ``lro_buf_router``
+     - Merges the slices' buffer requests and releases, puts the slice number
+       into the tag, and returns each response to its slice on a shared bus
+       with one valid per slice.
+   * - ``lro_ahb_regs``
+     - The registers in the fabric domain, the settings crossing to the core
+       and the statistics crossing back.
+
+The two egress chains follow the floorplan. The west chain takes the bottom
+slices west of the corner and the two upper-left slices, interleaved by
+distance from the west edge (slices 0, 6, 1, 7, 2 for eight slices). The
+east chain takes the other bottom slices from the east end (5, 4, 3). The
+round-robin weights at each node are set by the number of slices upstream,
+and the root weighs the east chain against the west chain in the same way, so
+every slice gets an equal share of the write channel.
+
+The lookup of a keyed segment must be registered in its slice at most 10
+cycles after its first beat is accepted. We split the budget as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - Beat 0 in the ingress pin register
+   * - 1
+     - Beat 1 in the pin register, key complete
+   * - 2
+     - Hash, slice and index
+   * - 3
+     - Beat 0 in the station register
+   * - 4
+     - Beat 0 in the slice pin register
+   * - 5
+     - Key RAM read, or one cycle later on an odd slot phase
+   * - 6 to 8
+     - RAM output and two registered compare steps
+   * - 9
+     - Hit or miss registered with the context's generation
+
+Any extra cycle in the top has to come out of the slice's margin. The
+latency is measured by a project script on the single-slice run.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``lro_slice_in``
+     - Registers the broadcast beat at the pins, writes payload into the
+       staging ring at full rate and builds one header queue entry per frame.
+       It returns a credit for every beat freed and every entry taken.
+   * - ``lro_lookup``
+     - Reads ``u_key_ram`` as each keyed header arrives and registers hit or
+       miss with the context's generation.
+   * - ``lro_csum``
+     - Adds each beat into the TCP checksum at 32 bytes a cycle. The verdict
+       comes a fixed number of cycles after the last beat.
+   * - ``lro_ctx_update``
+     - Takes segments in arrival order, one per 8-cycle slot, once the
+       checksum verdict is known, and applies the merge rules in one
+       registered step. It holds the valid, busy and generation flip-flops of
+       the 64 contexts.
+   * - ``lro_timeout``
+     - Scans one context per slot, so a pass over all 64 takes 512 cycles at
+       any load, and carries out flush-all.
+   * - ``lro_buf_mgr``
+     - The 16-entry buffer request table. The entry number is the tag, and
+       the entry records context, generation and virtqueue.
+   * - ``lro_egress``
+     - Reads staged payload and issues write bursts, then on close the IPv4
+       header rewrite and the used elements.
+
+A segment goes through the slice as follows. Its beats are written into the
+512-beat staging ring as they arrive, even ring indices in bank 0 and odd ones
+in bank 1. Its key is looked up while the rest of the frame is still
+arriving. The checksum verdict follows the last beat, and the header queue
+entry is then complete. In its slot the update reads the state word and both
+range words of the context. If the context's generation changed since the
+lookup, it repeats the lookup. It decides merge, hold, close, open or deliver
+alone, writes the words back, and queues write, drop, patch and element
+commands for the egress. The egress reads the staged beats, aligns them to
+the guest address and frees them, which returns credits to the station. The
+context is busy from its lookup to its write-back, and the scanner skips busy
+contexts.
+
+The slice description gives the bit maps of the key and state words, the
+cycle of every RAM access in the 8-cycle slot, and a short and a long segment
+worked through the slot.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 28 16
+
+   * - Instance
+     - Kit macro
+     - Size (um)
+     - Use
+     - Power (mW)
+   * - ``u_key_ram``
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - Flow key, first-buffer fields, spare bits
+     - 4
+   * - ``u_state_ram``
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - Context state
+     - 4
+   * - ``u_range_ram_0``, ``_1``
+     - fakeregfile_64x64
+     - 8.36 x 28.00
+     - Four held ranges per context, 1R1W
+     - 3 each
+   * - ``u_payload_ram_0`` to ``_3``
+     - fakeram_256x128
+     - 16.72 x 84.00
+     - 16 KB staging in two banks of two macros
+     - 6 each
+
+The sizes are the kit's LEF sizes and the powers are the specification's
+figures, 38 mW per slice. Each macro sits behind a project wrapper
+(``lro_sram_64x256``, ``lro_rf_64x64``, ``lro_sram_256x128``) with its own
+simulation model. The kit's memories have typical timing views only, so the
+constraints derate their arcs and checks by 10% instead of 5%, and figures
+that depend on them are estimates.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - 1.0 ns
+     - Every slice and all top logic except the registers
+   * - ``fabric_clk``
+     - 2.5 ns
+     - ``lro_ahb_regs`` and the fabric side of its synchronizers
+
+The core clock enters at the corner end of the spine. The top's tree is
+balanced to the slices' insertion delay, taken from their timing views, so
+that the port registers on the two sides of a slice pin see the same clock
+within the skew we budget below. Each slice builds its own tree from its
+``core_clk`` pin. The two clocks are asynchronous. Single bits cross through
+two-stage synchronizers (``lro_sync_bit``), and settings and statistics cross
+as held words under a synchronized request and acknowledge.
+
+Each reset pin passes a two-stage synchronizer (``lro_sync_reset``) in its
+own domain and is then used as a synchronous reset, because the kit's scan
+flip-flops have no asynchronous reset. The top registers the core reset once
+more beside each slice's pins, and the slice registers it again. Only control
+state is reset. What a reset of one domain alone does at the ports is given
+in the interface specification.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is on a scan chain, and chains keep to one clock domain. In
+shift mode both clocks run at 10 ns with ``scan_en`` at 1. The chains are
+stitched by the flow after placement, by location. The flip-flop counts below
+are estimates from the register list of each unit and will be replaced by
+the synthesized counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 40
+
+   * - Chains
+     - Count
+     - Length, estimate
+     - Scan ports
+   * - Slice
+     - 2
+     - 4,500
+     - ``scan_in[1:0]``, ``scan_out[1:0]`` of the slice
+   * - Top, core domain
+     - 3
+     - 4,000
+     - ``scan_in[18:16]``, ``scan_out[18:16]``
+   * - Top, fabric domain
+     - 1
+     - 500
+     - ``scan_in[19]``, ``scan_out[19]``
+
+The slice estimate of about 9,000 flip-flops comes from the header queue
+(8 entries of 347 bits, 2,800), the buffer table (16 entries of 122 bits,
+1,950), the egress queue and alignment registers (1,500), the update stage
+with its forwarding and the lookup (1,300), the pin registers (900), the
+context flip-flops (256) and the rest (300). The top's core domain holds
+about 12,000, most of them in the nine egress nodes (each an output register
+and two skid slots of 294 bits). The fabric domain holds the registers, the
+statistics copies and the AHB-Lite interface. The longest chain sets the
+shift time, 4,500 cycles at 100 MHz or 45 us per load.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells inside ``lro_clock_gate``, with
+the test enable on ``scan_en``, so every gated flip-flop is clocked while
+shifting.
+
+Power grid and IR drop
+----------------------
+
+The slice has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its
+power pins. The top has a mesh on M8 and M9. Its M8 straps lie over the
+slices' M6 straps and join them through M7 via stacks. The strap pitch inside
+the slice is symmetric about its middle, so the top's pattern lands on both
+R0 and MX placements. The top is fed from a bump array on M9, which sign-off
+takes as the power sources.
+
+The specification allows 3% static drop per rail. Drops of the two levels
+add, so we give 1.0% to the slice, from its M6 pins to its cells, and 2.0% to
+the top, from the bumps to the slice pins. Sign-off analyses static drop at
+the typical corner, 0.70 V, so the shares are 7 mV and 14 mV. The macros take
+2 x 4 + 2 x 3 + 4 x 6 = 38 mW per slice, about 54 mA at 0.70 V, and 304 mW
+for the tile. The standard-cell power comes from the workload run and is not
+measured yet.
+
+Floorplan
+---------
+
+The die is the bounding box of the L. The host DMA engine owns the upper-right
+quadrant, so that quadrant is a placement and routing blockage on every
+layer, and the tile is the other three quadrants.
+
+* With ``NUM_SLICES`` = N, slices 0 to N - 3 sit in a row along the south
+  edge at orientation R0, numbered from west to east. Slices N - 2 and N - 1
+  sit in the upper-left quadrant at orientation MX, west to east.
+* The rest of the upper-left quadrant, (N - 6)/2 slice widths at the inner
+  corner, holds the egress root, the AXI master, the completion and buffer
+  logic and the registers. That is a full slice width for eight slices, half
+  for seven, and none for six, where these units sit in the spine at the
+  corner.
+* A horizontal spine runs between the two rows. It holds the ingress, hash
+  and station at the west end, an egress node beside each slice's pins, and
+  the repeaters. It is twice as tall in the west half, where the upper slices
+  face it from above.
+* Slice pins are on the slice's north edge only, on vertical layers, so one
+  pin set serves R0 and MX. The slice height is an even number of rows so
+  that MX keeps the rail order.
+* Segments enter on the west edge at the spine. The ``m_axi_`` pins sit on
+  the notch's lower inner edge beside the corner, and the ``cpl_`` and
+  ``buf_`` pins on its vertical inner edge. The ``ahb_`` pins sit on the
+  south edge under the channel in the middle of the bottom row, and their
+  wires reach the registers through that channel.
+* Plain channels between slices are under 12 um.
+* Slices route on M1 to M6. The top routes on M1 to M7 in its own regions and
+  on M7 only above the slices. M8 and M9 carry power.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization is standard-cell area over the core area less the macros and
+their halos, and it must be 54% at RTL freeze. The macros take 9,198 um\
+:sup:`2` (2 x 1,556.1 + 2 x 234.1 + 4 x 1,404.5). For the cells we take a
+mix of 9,000 scan flip-flops (``SDFHx1``, 0.3645 um\ :sup:`2`) and 17,000
+other cells averaging 0.0825 um\ :sup:`2`. That average is the kit's areas of
+a typical synthesized mix, weighted 12% INVx1, 10% BUFx2, 12% NAND2xp5, 10%
+NOR2xp33, 10% each AOI21xp5 and OAI21xp5, 6% each AOI22xp5, AND2x2 and AO22x1,
+4% OR2x2, 8% XOR2xp5, 4% FAx1 and 2% MAJIxp5. The average cell is then 0.180
+um\ :sup:`2` and 26,000 cells take about 4,680 um\ :sup:`2`. This is an
+estimate until synthesis measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term
+     - Area (um\ :sup:`2`)
+   * - Standard cells, estimate
+     - 4,680
+   * - Row area at 54% (4,680 / 0.54)
+     - 8,670
+   * - Macros
+     - 9,198
+   * - Halos, 2 um around each macro
+     - 2,670
+   * - Core
+     - 20,540
+
+The north edge carries 903 signal pins. At two M5 tracks (0.096 um) per pin
+they need 87 um, so the slice must be at least about 90 um wide. To keep six
+slices and their channels under 1,000 um (DR-14) the slice stays well under
+160 um wide. We take a width of 120 um, which gives a height of about 171 um,
+taller than wide, with the macros in two rows.
+
+Die width
+~~~~~~~~~
+
+The longest one-cycle path is the broadcast from the station at the west end
+to the farthest slice pin. Its budget at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ps
+   * - Clock period
+     - 1,000
+   * - Setup uncertainty
+     - -30
+   * - Skew between the levels, estimate
+     - -40
+   * - Setup of the slice's pin register (``SDFHx1``, SS)
+     - -40
+   * - Left for clock-to-output and wire, with 5% OCV
+     - 890 / 1.05 = 848
+   * - Station clock-to-output (``SDFHx2``, SS, 40 ps clock slew)
+     - -120
+   * - Left for the wire
+     - 728
+
+The clock-to-output and setup figures are read from the kit's slow Liberty
+tables. At about 45 ps per 80 um of repeated wire, 728 ps reach about 1,290
+um. The plan's rounder figures (760 ps, 1,350 um) take a little less off. We
+keep the die under 1,000 um wide, which leaves about 290 um of reach, about
+160 ps.
+
+With a 120 um slice, six slices, five 6 um channels and 5 um at each edge
+make the die 760 um wide. The upper-left quadrant, 380 um wide, then holds
+two slices and one slice width of corner logic (372 um).
+
+Spine height
+~~~~~~~~~~~~
+
+The spine is the only place the top can route horizontally, because M7 is
+vertical and M8 and M9 carry power. Horizontal tracks in it are M4 (0.048 um
+pitch) and M6 (0.064 um), 36.5 tracks per um of height. M2 serves the cells'
+pins. We plan on 60% of those tracks for long wires, 21.9 per um, and leave
+the rest to via stacks of the power grid and to the pins of the nodes and
+repeaters.
+
+The east half of the spine is the narrowest and carries, just east of the
+corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Wires
+     - Count
+   * - Broadcast bus (256 data, 32 keep, 128 user, last, 3 valids)
+     - 420
+   * - East egress chain (294-bit item, valid, ready)
+     - 296
+   * - Settings
+     - 35
+   * - Buffer responses (shared bus of 101 bits, 3 valids)
+     - 104
+   * - Buffer requests, 3 slices of 39
+     - 117
+   * - Credits and statistics, 3 slices of 9
+     - 27
+   * - Scan, scan enable and reset
+     - 14
+   * - Total
+     - 1,013
+
+1,013 wires at 21.9 per um need 46 um, so the east spine is 50 um tall and
+the west spine, between the two rows, 100 um. The die is then 2 x (171 + 50)
+= 442 um tall, and each quadrant is 380 um by 221 um. These are planning
+figures, and the floorplan description gives the outline the scripts use.
+
+Port budgets
+------------
+
+A slice has one pin set and one set of budgets for all of its placements, so
+each budget is taken from the placement where it is worst. Delays are from the
+clock at the slice's pin, with 5% OCV on cells and wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 28 20
+
+   * - Pins
+     - Far end
+     - Derivation
+     - Budget (ps)
+   * - ``bc_*``, ``cfg_*``, reset, scan in
+     - Station to slice 5, about 795 um
+     - 1.05 x (120 + 447)
+     - input 595
+   * - ``credit_*``, scan out
+     - Slice 5 to the station, about 795 um
+     - 1.05 x 447 + 40
+     - output 510
+   * - ``brsp_*``, ``breq_ready``
+     - Corner to slice 0, about 475 um
+     - 1.05 x (120 + 267)
+     - input 406
+   * - ``breq_*``, ``stat_event``
+     - Slice 0 to the corner, about 475 um
+     - 1.05 x 267 + 40
+     - output 320
+   * - ``eg_ready``
+     - Own node, about 85 um
+     - 1.05 x (120 + 48)
+     - input 176
+   * - ``eg_*``
+     - Own node, about 85 um
+     - 1.05 x 48 + 40
+     - output 90
+
+Every input goes straight to a register at the slice's pins and every output
+comes from one, so a slice path at a pin needs only about 100 to 150 ps,
+and each budget above leaves the slice at least 330 ps for it. Flat timing of both levels with extracted parasitics confirms the
+budgets in all eight placements.
+
+Throughput
+----------
+
+A slice takes one segment per 8-cycle slot and writes 32 bytes a cycle into
+its staging ring. Eight slices together take one segment a cycle, and
+64-byte frames (two beats) need only four slices busy to reach line rate.
+With six slices the tile takes three segments every four cycles. Each slice
+buffers 512 beats and 8 headers, enough for several long segments, so a
+short burst of segments to one slice does not stop the others. The staging
+read of the egress gives way to the write in the same bank, about once per
+segment, which the line-rate figure includes.
