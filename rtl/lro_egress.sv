@@ -1,4 +1,8 @@
-// Egress of the reassembly slice: staged payload to aligned guest write bursts
+// Egress of the reassembly slice, which turns staged payload into aligned guest write bursts.
+// Commands are decoded one ahead and a planner expands each into tokens, one a cycle
+// (burst address, data step reading one ring beat, element). A token reserves one of four
+// slots at issue and its ring data lands there two cycles after the grant, which keeps the
+// stream in order. Each data step is then byte-rotated and merged with the step before it.
 module lro_egress
   import lro_pkg::*;
 (
@@ -29,14 +33,576 @@ module lro_egress
   output logic                        eg_last
 );
 
-  assign cmd_ready = 1'b0;
-  assign stage_request = '0;
-  assign stage_row = '0;
-  assign free = 1'b0;
-  assign eg_valid = 1'b0;
-  assign eg_kind = EG_ADDR;
-  assign eg_data = '0;
-  assign eg_strb = '0;
-  assign eg_last = 1'b0;
+  // command kinds and fields
+  localparam logic [1:0] CMD_WRITE = 2'd0;
+  localparam logic [1:0] CMD_DROP = 2'd1;
+  localparam logic [1:0] CMD_PATCH = 2'd2;
+  localparam logic [1:0] CMD_ELEMENT = 2'd3;
+
+  localparam int F_ADDR_LSB = 0;
+  localparam int F_LEN_LSB = 64;
+  localparam int F_SRC_LSB = 76;
+  localparam int F_PTR_LSB = 87;
+  localparam int F_FREE_LSB = 96;
+  localparam int F_TOTAL_LSB = 64;
+  localparam int F_CSUM_LSB = 80;
+
+  // token kinds (a patch beat leaves as write data)
+  localparam logic [1:0] TK_ADDR = 2'd0;
+  localparam logic [1:0] TK_DATA = 2'd1;
+  localparam logic [1:0] TK_ELEMENT = 2'd2;
+  localparam logic [1:0] TK_PATCH = 2'd3;
+
+  // strobes of the patched bytes (total length at +2, checksum at +10)
+  localparam logic [KEEP_W-1:0] PATCH_KEEP = 32'h0000_0C0C;
+
+  localparam int SLOTS = 4;
+  localparam int LANES = KEEP_W;
+
+  function automatic logic [DATA_W-1:0] rotate_data(input logic [DATA_W-1:0] value,
+                                                    input logic [4:0] lanes);
+    logic [DATA_W-1:0] result;
+    result = value;
+    for (int k = 0; k < 5; k++) begin
+      if (lanes[k]) begin
+        result = (result << (8 << k)) | (result >> (DATA_W - (8 << k)));
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [LANES-1:0] rotate_keep(input logic [LANES-1:0] value,
+                                                   input logic [4:0] lanes);
+    logic [LANES-1:0] result;
+    result = value;
+    for (int k = 0; k < 5; k++) begin
+      if (lanes[k]) begin
+        result = (result << (1 << k)) | (result >> (LANES - (1 << k)));
+      end
+    end
+    return result;
+  endfunction
+
+  // next burst length, bounded by 16 beats, the beats left and the 4 KB line
+  function automatic logic [3:0] burst_length(input logic [7:0] beats_left_m1,
+                                              input logic [6:0] block_low);
+    logic [6:0] to_line_m1;
+    logic [3:0] result;
+    to_line_m1 = ~block_low;
+    result = beats_left_m1 < 8'd15 ? beats_left_m1[3:0] : 4'd15;
+    if (to_line_m1 < 7'(result)) begin
+      result = to_line_m1[3:0];
+    end
+    return result;
+  endfunction
+
+  // decode stage
+
+  logic                               d_valid;
+  logic                               d_direct;
+  logic                               d_element;
+  logic                               d_patch;
+  logic [CPL_W-1:0]                   d_payload;
+  logic [6:0]                         d_free;
+  logic [RING_W-1:0]                  d_ptr;
+  logic [RING_W-1:0]                  d_ring;
+  logic [4:0]                         d_rotate;
+  logic                               d_prime;
+  logic [4:0]                         d_first_lane;
+  logic [4:0]                         d_last_lane;
+  logic [7:0]                         d_src_beats_m1;
+  logic [7:0]                         d_dst_beats_m1;
+  logic [58:0]                        d_block;
+
+  logic                               d_take;
+  logic                               cmd_take;
+
+  logic [63:0]                        cmd_address;
+  logic [11:0]                        cmd_length;
+  logic [10:0]                        cmd_source;
+  logic [RING_W-1:0]                  cmd_ptr;
+  logic [4:0]                         write_lane;
+  logic [4:0]                         source_lane;
+  logic [12:0]                        source_end;
+  logic [7:0]                         dest_beats_m1;
+  logic [4:0]                         header_lane;
+  logic                               header_wraps;
+
+  assign cmd_address = cmd_data[F_ADDR_LSB +: 64];
+  assign cmd_length = cmd_data[F_LEN_LSB +: 12];
+  assign cmd_source = cmd_data[F_SRC_LSB +: 11];
+  assign cmd_ptr = cmd_data[F_PTR_LSB +: RING_W];
+
+  assign write_lane = cmd_address[4:0];
+  assign source_lane = cmd_source[4:0];
+  assign source_end = {8'd0, source_lane} + {1'b0, cmd_length} - 13'd1;
+  assign dest_beats_m1 = 8'(({8'd0, write_lane} + {1'b0, cmd_length} - 13'd1) >> 5);
+
+  // Patch bytes run from header +2 to +11, so a header at lane 30 or 31 starts in the next block.
+  assign header_lane = cmd_address[4:0];
+  assign header_wraps = header_lane >= 5'd30;
+
+  assign cmd_ready = !d_valid || d_take;
+  assign cmd_take = cmd_valid && cmd_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+    end else if (cmd_ready) begin
+      d_valid <= cmd_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (cmd_take) begin
+      d_direct <= cmd_kind == CMD_ELEMENT || cmd_kind == CMD_DROP || (cmd_kind == CMD_WRITE && cmd_length == 12'd0);
+      d_element <= cmd_kind == CMD_ELEMENT;
+      d_patch <= cmd_kind == CMD_PATCH;
+      d_payload <= cmd_data;
+      d_free <= cmd_kind == CMD_WRITE || cmd_kind == CMD_DROP ? cmd_data[F_FREE_LSB +: 7] : 7'd0;
+      d_ptr <= cmd_ptr;
+      d_ring <= cmd_ptr + {3'd0, cmd_source[10:5]};
+      if (cmd_kind == CMD_PATCH) begin
+        d_rotate <= header_lane;
+        d_prime <= header_wraps;
+        d_first_lane <= 5'd2;
+        d_last_lane <= 5'd11;
+        d_src_beats_m1 <= 8'd0;
+        d_dst_beats_m1 <= {7'd0, header_lane >= 5'd21 && !header_wraps};
+        d_block <= cmd_address[63:5] + {58'd0, header_wraps};
+      end else begin
+        d_rotate <= write_lane - source_lane;
+        d_prime <= write_lane < source_lane;
+        d_first_lane <= source_lane;
+        d_last_lane <= source_end[4:0];
+        d_src_beats_m1 <= source_end[12:5];
+        d_dst_beats_m1 <= dest_beats_m1;
+        d_block <= cmd_address[63:5];
+      end
+    end
+  end
+
+  // planner
+
+  logic                               p_valid;
+  logic                               p_patch;
+  logic                               p_address_next;
+  logic [RING_W-1:0]                  p_ring;
+  logic [7:0]                         p_src_left_m1;
+  logic                               p_src_active;
+  logic                               p_first_read;
+  logic                               p_first_step;
+  logic                               p_primed;
+  logic [4:0]                         p_rotate;
+  logic [LANES-1:0]                   p_first_keep;
+  logic [LANES-1:0]                   p_last_keep;
+  logic [51:0]                        p_block_high;
+  logic [6:0]                         p_block_low;
+  logic                               p_carry;
+  logic [8:0]                         p_dst_left_m1;
+  logic [3:0]                         p_burst_left_m1;
+  logic [3:0]                         p_awlen;
+  logic [6:0]                         p_free;
+  logic [31:0]                        p_patch_word;
+
+  logic                               p_load;
+  logic                               p_done;
+
+  // token at issue
+  logic                               tk_valid;
+  logic                               tk_read;
+  logic [1:0]                         tk_kind;
+  logic                               tk_emit;
+  logic                               tk_step;
+  logic                               tk_clear;
+  logic                               tk_last;
+  logic [4:0]                         tk_rotate;
+  logic [LANES-1:0]                   tk_keep;
+  logic [DATA_W-1:0]                  tk_data;
+  logic [6:0]                         tk_free;
+  logic                               issue;
+  logic                               credit;
+  logic                               bank;
+  logic                               direct_issue;
+
+  logic [2:0]                         b_count;
+
+  assign credit = b_count < 3'(SLOTS);
+  assign bank = p_ring[0];
+
+  always_comb begin
+    tk_valid = 1'b0;
+    tk_read = 1'b0;
+    tk_kind = TK_DATA;
+    tk_emit = 1'b0;
+    tk_step = 1'b0;
+    tk_clear = 1'b0;
+    tk_last = 1'b0;
+    tk_rotate = 5'd0;
+    tk_keep = '0;
+    tk_data = '0;
+    tk_free = 7'd0;
+    p_done = 1'b0;
+
+    if (p_valid) begin
+      tk_valid = 1'b1;
+      tk_rotate = p_rotate;
+      if (p_address_next) begin
+        tk_kind = TK_ADDR;
+        tk_emit = 1'b1;
+        tk_rotate = 5'd0;
+        tk_data[63:0] = {p_block_high, p_block_low, 5'd0};
+        tk_data[71:64] = {4'd0, p_awlen};
+      end else begin
+        tk_kind = p_patch ? TK_PATCH : TK_DATA;
+        tk_read = p_src_active && !p_patch;
+        tk_emit = p_primed;
+        tk_step = 1'b1;
+        tk_clear = p_first_step;
+        tk_last = p_burst_left_m1 == 4'd0;
+        p_done = p_primed && p_burst_left_m1 == 4'd0 && p_dst_left_m1[8];
+        if (p_src_active) begin
+          tk_keep = (p_first_read ? p_first_keep : '1) & (p_src_left_m1 == 8'd0 ? p_last_keep : '1);
+        end
+        if (p_patch) begin
+          tk_keep = tk_keep & PATCH_KEEP;
+          tk_data[23:16] = p_patch_word[15:8];
+          tk_data[31:24] = p_patch_word[7:0];
+          tk_data[87:80] = p_patch_word[31:24];
+          tk_data[95:88] = p_patch_word[23:16];
+        end
+        if (p_done) begin
+          tk_free = p_free;
+        end
+      end
+    end else if (d_valid && d_direct) begin
+      tk_valid = 1'b1;
+      tk_kind = d_element ? TK_ELEMENT : TK_DATA;
+      tk_emit = d_element;
+      tk_data = {{(DATA_W - CPL_W){1'b0}}, d_payload};
+      tk_free = d_free;
+    end
+  end
+
+  assign issue = tk_valid && credit && (!tk_read || stage_grant[bank]);
+  assign direct_issue = issue && !p_valid;
+  assign p_load = d_valid && !d_direct && (!p_valid || (issue && p_done));
+  assign d_take = p_load || direct_issue;
+
+  always_comb begin
+    stage_request = 2'b00;
+    stage_request[bank] = p_valid && !p_address_next && p_src_active && !p_patch && credit;
+    stage_row[0] = p_ring[RING_W-1:1];
+    stage_row[1] = p_ring[RING_W-1:1];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+      p_address_next <= 1'b0;
+      p_src_active <= 1'b0;
+      p_first_read <= 1'b0;
+      p_first_step <= 1'b0;
+      p_primed <= 1'b0;
+      p_carry <= 1'b0;
+      p_src_left_m1 <= '0;
+      p_dst_left_m1 <= '0;
+      p_burst_left_m1 <= '0;
+      p_awlen <= '0;
+    end else if (p_load) begin
+      p_valid <= 1'b1;
+      p_address_next <= 1'b1;
+      p_src_active <= 1'b1;
+      p_first_read <= 1'b1;
+      p_first_step <= 1'b1;
+      p_primed <= !d_prime;
+      p_carry <= 1'b0;
+      p_src_left_m1 <= d_src_beats_m1;
+      p_dst_left_m1 <= {1'b0, d_dst_beats_m1};
+      p_burst_left_m1 <= '0;
+      p_awlen <= d_patch ? 4'd0 : burst_length(d_dst_beats_m1, d_block[6:0]);
+    end else begin
+      p_carry <= 1'b0;
+      p_awlen <= p_patch ? 4'd0 : burst_length(p_dst_left_m1[7:0], p_block_low);
+      if (issue && p_valid) begin
+        if (p_address_next) begin
+          p_address_next <= 1'b0;
+          p_burst_left_m1 <= p_awlen;
+          p_dst_left_m1 <= p_dst_left_m1 + {5'h1f, ~p_awlen};
+          p_carry <= ({1'b0, p_block_low} + {4'd0, p_awlen} + 8'd1) > 8'd127;
+        end else begin
+          if (p_src_active) begin
+            p_src_left_m1 <= p_src_left_m1 - 8'd1;
+            p_src_active <= p_src_left_m1 != 8'd0;
+            p_first_read <= 1'b0;
+          end
+          p_first_step <= 1'b0;
+          p_primed <= 1'b1;
+          if (p_primed) begin
+            p_burst_left_m1 <= p_burst_left_m1 - 4'd1;
+            if (p_burst_left_m1 == 4'd0) begin
+              if (p_dst_left_m1[8]) begin
+                p_valid <= 1'b0;
+              end else begin
+                p_address_next <= 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (p_load) begin
+      p_patch <= d_patch;
+      p_ring <= d_ring;
+      p_rotate <= d_rotate;
+      p_first_keep <= '1 << d_first_lane;
+      p_last_keep <= '1 >> (5'd31 - d_last_lane);
+      p_block_high <= d_block[58:7];
+      p_block_low <= d_block[6:0];
+      p_free <= d_free;
+      p_patch_word <= d_payload[F_TOTAL_LSB +: 32];
+    end else begin
+      if (p_carry) begin
+        p_block_high <= p_block_high + 52'd1;
+      end
+      if (issue && p_valid && p_address_next) begin
+        p_block_low <= p_block_low + {3'd0, p_awlen} + 7'd1;
+      end
+      if (issue && p_valid && !p_address_next && p_src_active && !p_patch) begin
+        p_ring <= p_ring + 1'b1;
+      end
+    end
+  end
+
+  // token slots
+
+  logic [1:0]                         b_write;
+  logic [1:0]                         b_read;
+  logic [SLOTS-1:0]                   b_full;
+  logic [SLOTS-1:0][DATA_W-1:0]       b_data;
+  logic [SLOTS-1:0][LANES-1:0]        b_keep;
+  logic [SLOTS-1:0][1:0]              b_kind;
+  logic [SLOTS-1:0]                   b_emit;
+  logic [SLOTS-1:0]                   b_step;
+  logic [SLOTS-1:0]                   b_clear;
+  logic [SLOTS-1:0]                   b_last;
+  logic [SLOTS-1:0][4:0]              b_rotate;
+  logic [SLOTS-1:0][6:0]              b_free;
+
+  logic                               t1_valid;
+  logic [1:0]                         t1_slot;
+  logic                               t1_bank;
+  logic                               t2_valid;
+  logic [1:0]                         t2_slot;
+  logic                               t2_bank;
+
+  logic                               pop;
+  logic                               r_accept;
+
+  assign pop = b_count != 3'd0 && b_full[b_read] && r_accept;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      b_write <= '0;
+      b_read <= '0;
+      b_count <= '0;
+      b_full <= '0;
+      t1_valid <= 1'b0;
+      t2_valid <= 1'b0;
+    end else begin
+      b_count <= b_count + {2'd0, issue} - {2'd0, pop};
+      if (issue) begin
+        b_write <= b_write + 2'd1;
+        b_full[b_write] <= !tk_read;
+      end
+      if (pop) begin
+        b_read <= b_read + 2'd1;
+        b_full[b_read] <= 1'b0;
+      end
+      if (t2_valid) begin
+        b_full[t2_slot] <= 1'b1;
+      end
+      t1_valid <= issue && tk_read;
+      t2_valid <= t1_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    t1_slot <= b_write;
+    t1_bank <= bank;
+    t2_slot <= t1_slot;
+    t2_bank <= t1_bank;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (issue) begin
+      b_keep[b_write] <= tk_keep;
+      b_kind[b_write] <= tk_kind;
+      b_emit[b_write] <= tk_emit;
+      b_step[b_write] <= tk_step;
+      b_clear[b_write] <= tk_clear;
+      b_last[b_write] <= tk_last;
+      b_rotate[b_write] <= tk_rotate;
+      b_free[b_write] <= tk_free;
+      if (!tk_read) begin
+        b_data[b_write] <= tk_data;
+      end
+    end
+    if (t2_valid) begin
+      b_data[t2_slot] <= stage_data[t2_bank];
+    end
+  end
+
+  // byte rotation
+
+  logic                               r_valid;
+  logic [DATA_W-1:0]                  r_data;
+  logic [LANES-1:0]                   r_keep;
+  logic [LANES-1:0]                   r_low;
+  logic [1:0]                         r_kind;
+  logic                               r_emit;
+  logic                               r_step;
+  logic                               r_clear;
+  logic                               r_last;
+  logic                               r_move;
+  logic                               o_ready;
+
+  assign o_ready = !eg_valid || eg_ready;
+  assign r_move = r_valid && (!r_emit || o_ready);
+  assign r_accept = !r_valid || r_move;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+    end else if (r_accept) begin
+      r_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pop) begin
+      r_data <= rotate_data(b_data[b_read], b_rotate[b_read]);
+      r_keep <= rotate_keep(b_keep[b_read], b_rotate[b_read]);
+      r_low <= (32'd1 << b_rotate[b_read]) - 32'd1;
+      r_kind <= b_kind[b_read];
+      r_emit <= b_emit[b_read];
+      r_step <= b_step[b_read];
+      r_clear <= b_clear[b_read];
+      r_last <= b_last[b_read];
+    end
+  end
+
+  // merge with the previous step and send
+
+  logic [DATA_W-1:0]                  prev_data;
+  logic [LANES-1:0]                   prev_keep;
+  logic [DATA_W-1:0]                  merge_data;
+  logic [LANES-1:0]                   merge_keep;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      if (r_low[i]) begin
+        merge_keep[i] = prev_keep[i] && !r_clear;
+        merge_data[8*i +: 8] = prev_data[8*i +: 8];
+      end else begin
+        merge_keep[i] = r_keep[i];
+        merge_data[8*i +: 8] = r_data[8*i +: 8];
+      end
+      if (!merge_keep[i]) begin
+        merge_data[8*i +: 8] = 8'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (r_move && r_step) begin
+      prev_data <= r_data;
+      prev_keep <= r_keep;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      eg_valid <= 1'b0;
+    end else if (o_ready) begin
+      eg_valid <= r_valid && r_emit;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (r_move && r_emit) begin
+      eg_kind <= r_kind == TK_PATCH ? EG_DATA : r_kind;
+      eg_data <= r_step ? merge_data : r_data;
+      eg_strb <= r_step ? merge_keep : '0;
+      eg_last <= r_step && r_last;
+    end
+  end
+
+  // Frees are counted when the token carrying them leaves its slot, so every earlier ring
+  // read has returned its data before the beat can be written again.
+
+  logic [RING_W:0]                    free_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      free_pending <= '0;
+      free <= 1'b0;
+    end else begin
+      free <= free_pending != '0;
+      free_pending <= free_pending + (pop ? {3'd0, b_free[b_read]} : '0) - {9'd0, free_pending != '0};
+    end
+  end
+
+  // checks
+
+  logic [RING_W-1:0]                  check_free_ring;
+  logic [4:0]                         check_beats_left;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      check_free_ring <= '0;
+      check_beats_left <= '0;
+    end else begin
+      if (d_take && d_free != 7'd0) begin
+        check_free_ring <= d_ptr + {2'd0, d_free};
+      end
+      if (eg_valid && eg_ready) begin
+        if (eg_kind == EG_ADDR) begin
+          check_beats_left <= {1'b0, eg_data[67:64]} + 5'd1;
+        end else if (eg_kind == EG_DATA) begin
+          check_beats_left <= check_beats_left - 5'd1;
+        end
+      end
+    end
+  end
+
+  a_quiet_in_reset: assert property (@(posedge core_clk)
+    !rst_n |=> !eg_valid && !free && stage_request == 2'b00);
+
+  a_frees_in_ring_order: assert property (@(posedge core_clk) disable iff (!rst_n)
+    d_take && d_free != 7'd0 |-> d_ptr == check_free_ring);
+
+  a_burst_within_4k: assert property (@(posedge core_clk) disable iff (!rst_n)
+    eg_valid && eg_kind == EG_ADDR |-> {1'b0, eg_data[11:5]} + {4'd0, eg_data[67:64]} <= 8'd127
+                                        && eg_data[71:68] == 4'd0 && eg_data[4:0] == 5'd0);
+
+  a_burst_beats: assert property (@(posedge core_clk) disable iff (!rst_n)
+    eg_valid && eg_kind == EG_DATA |-> check_beats_left != 5'd0 && eg_last == (check_beats_left == 5'd1));
+
+  a_no_item_inside_burst: assert property (@(posedge core_clk) disable iff (!rst_n)
+    eg_valid && eg_kind != EG_DATA |-> check_beats_left == 5'd0);
+
+  a_strobes_contiguous: assert property (@(posedge core_clk) disable iff (!rst_n)
+    r_move && r_emit && r_kind == TK_DATA
+      |-> merge_keep != '0 && ((({1'b0, merge_keep} | ({1'b0, merge_keep} - 33'd1)) + 33'd1) & {1'b0, merge_keep}) == '0);
+
+  a_item_held: assert property (@(posedge core_clk) disable iff (!rst_n)
+    eg_valid && !eg_ready |=> eg_valid && $stable({eg_kind, eg_data, eg_strb, eg_last}));
+
+  a_slot_count: assert property (@(posedge core_clk) disable iff (!rst_n)
+    b_count <= 3'(SLOTS));
 
 endmodule
