@@ -1,0 +1,203 @@
+Integration notes
+=================
+
+Lampeter-LRO is delivered as one hard block, ``lro_tile``, for each 200 Gb/s
+port of the DPU. It contains eight placements of the hardened slice
+``lro_slice`` and the top logic between them. These notes give what the chip
+team needs to place it, feed it and test it. Port behaviour is in the
+interface specification and the design itself in the design plan.
+
+Outline and pins
+----------------
+
+The tile is an L of three quadrants of its bounding box. The host DMA engine
+owns the upper-right quadrant, and the tile keeps that quadrant free of cells,
+wires and power on every layer. The figures below are the planned ones from
+the design plan and will be replaced by those of the floorplan scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Planned value
+   * - Bounding box
+     - 760 um x 442 um
+   * - Notch (upper-right quadrant)
+     - 380 um x 221 um
+   * - Layers used
+     - M1 to M7 for signals, M8 and M9 for power
+   * - Orientation
+     - R0 only. The pin sides below assume it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Pins
+     - Edge
+   * - ``s_axis_``
+     - 419
+     - West edge, at the spine, beside the decapsulation pipeline
+   * - ``m_axi_``
+     - 382
+     - Lower inner edge of the notch, next to the inner corner
+   * - ``cpl_``
+     - 194
+     - Vertical inner edge of the notch
+   * - ``buf_req_``, ``buf_rsp_``
+     - 150
+     - Vertical inner edge of the notch
+   * - ``ahb_``
+     - 86
+     - South edge, under the channel in the middle of the bottom row
+   * - Clocks, resets, scan
+     - 45
+     - ``core_clk`` at the inner corner, the rest as the floorplan scripts
+       place them
+
+Every functional input is registered at the pins and every functional output
+comes from a register, so the partners see no combinational path through the
+tile. The external delays that the tile is closed against are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Interface
+     - Clock
+     - Input and output delay
+   * - ``s_axis_``
+     - ``core_clk``
+     - 0.40 ns
+   * - ``m_axi_``
+     - ``core_clk``
+     - 0.35 ns
+   * - ``cpl_``, ``buf_``
+     - ``core_clk``
+     - 0.50 ns
+   * - ``ahb_``
+     - ``fabric_clk``
+     - 1.1 ns
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Clock
+     - Period
+     - Source and use
+   * - ``core_clk``
+     - 1.0 ns
+     - The DPU's core clock. It enters at the inner corner and feeds the
+       top's balanced tree and each slice's own tree.
+   * - ``fabric_clk``
+     - 2.5 ns
+     - The fabric clock of the AHB-Lite interconnect. It reaches only the
+       registers and the fabric side of the synchronizers.
+
+The two clocks are asynchronous to each other and the tile carries its own
+synchronizers. Timing is closed at SS, 0.63 V, 100 C for setup and at FF for
+hold, with 30 ps setup and 8 ps hold uncertainty and 5% OCV. In shift mode
+both clocks run at 10 ns.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any
+time. Each passes a two-stage synchronizer in its own domain, so both edges
+act two cycles of that clock late, and a reset must be held for at least four
+cycles of its clock. The two resets need no order between them.
+
+``core_rst_n`` is also the reset of the segment, write, completion and buffer
+interfaces. The decapsulation pipeline, the AXI slave, the completion
+consumer and the buffer provider must be reset with it, because the tile
+drops every outstanding transfer and buffer request in a core reset. After a
+core reset the tile fetches its settings from the register domain and only
+then raises ``s_axis_tready``. A fabric reset alone returns the registers to
+their defaults while the core keeps working with the last settings it
+received. Software should therefore rewrite the settings after a fabric
+reset.
+
+Power
+-----
+
+The tile has one supply, VDD, with VSS. The top's mesh is on M8 and M9 and is
+fed from the bump array on M9, over the three quadrants of the L. The notch
+carries no straps of the tile. The static IR drop limit of 3% is split
+between the levels, 2.0% from the bumps to the slices' power pins and 1.0%
+inside each slice. It covers the drop from the bumps to the cells only, so
+the package and bumps must deliver VDD at the bumps within the supply's own
+tolerance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Load
+     - Power
+   * - Macros, 38 mW per slice, eight slices
+     - 304 mW
+   * - Standard cells
+     - From the workload run, not measured yet
+
+Scan
+----
+
+Scan is full scan with ``scan_en`` at 1 and both clocks at 10 ns. Chains keep
+to one clock domain. There are 20 scan inputs and 20 scan outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Bits
+     - Domain
+     - Chains
+   * - [2k+1:2k], k < ``NUM_SLICES``
+     - ``core_clk``
+     - The two chains of slice k
+   * - [18:16]
+     - ``core_clk``
+     - The top's three core chains
+   * - [19]
+     - ``fabric_clk``
+     - The top's fabric chain
+
+Outputs of absent slices are tied low. Chain lengths are estimates in the
+design plan until the chains are stitched. Clock gates are transparent while
+``scan_en`` is 1.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - The tile with the eight slices merged in
+   * - LEF
+     - The tile's abstract: the L outline, pins and the blockage it keeps
+   * - Liberty
+     - Timing views of the tile at the slow and fast corners
+   * - Netlist
+     - Verilog of the top with the slices as instances, and of the slice
+   * - SPEF
+     - Extracted parasitics of the top and of the slice
+   * - SDC
+     - The tile's constraints in functional and shift mode
+
+The Makefile builds each view from a clean checkout and the installed tools.
+The targets are given here once the Makefile is in place.
+
+Not signed off yet
+------------------
+
+This section lists what is open at hand-off.
