@@ -4,6 +4,7 @@ module lro_axi_wr
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // merged egress stream
   input  logic              in_valid,
@@ -40,21 +41,118 @@ module lro_axi_wr
   input  logic              m_axi_wready
 );
 
-  assign in_ready = 1'b0;
-  assign burst_valid = 1'b0;
-  assign burst_slice = '0;
-  assign elem_valid = 1'b0;
-  assign elem_data = '0;
-  assign elem_slice = '0;
-  assign m_axi_awaddr = '0;
-  assign m_axi_awlen = '0;
+  localparam int AW_W = 64 + 8 + 4;
+  localparam int W_W = DATA_W + KEEP_W + 1;
+
+  // dispatch by kind
+  logic aw_space;
+  logic w_space;
+  logic arrive;
+  logic aw_arrive;
+  logic w_arrive;
+
+  assign in_ready = aw_space && w_space && elem_ready && !burst_hold;
+  assign arrive = in_valid && in_ready;
+  assign aw_arrive = arrive && in_kind == EG_ADDR;
+  assign w_arrive = arrive && in_kind == EG_DATA;
+
+  assign burst_valid = aw_arrive;
+  assign burst_slice = in_slice;
+  assign elem_valid = arrive && in_kind == EG_ELEMENT;
+  assign elem_data = in_data[CPL_W-1:0];
+  assign elem_slice = in_slice;
+
+  // write address channel
+  logic [AW_W-1:0] aw_in;
+  logic            aw_open;
+  logic            aw_skid_valid;
+  logic [AW_W-1:0] aw_skid;
+
+  assign aw_in = {in_data[63:0], in_data[71:64], 1'b0, in_slice};
+  assign aw_open = !m_axi_awvalid || m_axi_awready;
   assign m_axi_awsize = 3'd5;
   assign m_axi_awburst = 2'd1;
-  assign m_axi_awid = '0;
-  assign m_axi_awvalid = 1'b0;
-  assign m_axi_wdata = '0;
-  assign m_axi_wstrb = '0;
-  assign m_axi_wlast = 1'b0;
-  assign m_axi_wvalid = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_awvalid <= 1'b0;
+      aw_skid_valid <= 1'b0;
+      aw_space <= 1'b0;
+    end else begin
+      if (aw_open) begin
+        m_axi_awvalid <= aw_skid_valid || aw_arrive;
+      end
+      aw_skid_valid <= aw_skid_valid ? !aw_open : aw_arrive && !aw_open;
+      aw_space <= aw_skid_valid ? aw_open : !(aw_arrive && !aw_open);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_open) begin
+      {m_axi_awaddr, m_axi_awlen, m_axi_awid} <= aw_skid_valid ? aw_skid : aw_in;
+    end
+    if (aw_arrive && !aw_open) begin
+      aw_skid <= aw_in;
+    end
+  end
+
+  // write data channel
+  logic [W_W-1:0] w_in;
+  logic           w_open;
+  logic           w_skid_valid;
+  logic           w_skid_load;
+  logic           w_skid_clk;
+  logic [W_W-1:0] w_skid;
+
+  assign w_in = {in_data, in_strb, in_last};
+  assign w_open = !m_axi_wvalid || m_axi_wready;
+  assign w_skid_load = w_arrive && !w_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_wvalid <= 1'b0;
+      w_skid_valid <= 1'b0;
+      w_space <= 1'b0;
+    end else begin
+      if (w_open) begin
+        m_axi_wvalid <= w_skid_valid || w_arrive;
+      end
+      w_skid_valid <= w_skid_valid ? !w_open : w_skid_load;
+      w_space <= w_skid_valid ? w_open : !w_skid_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_open) begin
+      {m_axi_wdata, m_axi_wstrb, m_axi_wlast} <= w_skid_valid ? w_skid : w_in;
+    end
+  end
+
+  // the slot loads only while the slave holds off
+  lro_clock_gate u_w_skid_gate (
+    .clk         (clk),
+    .enable      (w_skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (w_skid_clk)
+  );
+
+  always_ff @(posedge w_skid_clk) begin
+    w_skid <= w_in;
+  end
+
+  // AXI handshake rules
+  aw_stable : assert property (@(posedge clk) disable iff (!rst_n)
+    m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr)
+      && $stable(m_axi_awlen) && $stable(m_axi_awid))
+    else $error("write address changed while stalled");
+
+  w_stable : assert property (@(posedge clk) disable iff (!rst_n)
+    m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(m_axi_wdata)
+      && $stable(m_axi_wstrb) && $stable(m_axi_wlast))
+    else $error("write data changed while stalled");
+
+  dispatch_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(aw_arrive && aw_skid_valid) && !(w_arrive && w_skid_valid))
+    else $error("item dispatched into a full channel");
 
 endmodule

@@ -1,4 +1,7 @@
-// Broadcast station: credits, settings and the bus to the slices
+// Broadcast station between the hash and the slices. It keeps each slice's beat and header
+// credits, lets a frame start only when its slice can take a whole frame, and then sends the
+// rest of the frame without a further check. New settings are applied between frames, and
+// every first beat carries the enable and settings generation in force when it is sent.
 module lro_bcast
   import lro_pkg::*;
 #(
@@ -42,17 +45,152 @@ module lro_bcast
   output logic                  cfg_flush
 );
 
-  assign beat_ready = 1'b0;
-  assign bc_valid = '0;
-  assign bc_data = '0;
-  assign bc_keep = '0;
-  assign bc_user = '0;
-  assign bc_last = 1'b0;
-  assign set_take = 1'b0;
-  assign settings_loaded = 1'b0;
-  assign cfg_enable = 1'b0;
-  assign cfg_timeout = '0;
-  assign cfg_max_len = '0;
-  assign cfg_flush = 1'b0;
+  localparam int BEAT_COUNT_W = $clog2(RING_BEATS) + 1;
+  localparam int HDR_COUNT_W = $clog2(HDR_SLOTS) + 1;
+  localparam int GEN_W = 4;
+
+  localparam logic [BEAT_COUNT_W-1:0] BEAT_CREDITS = BEAT_COUNT_W'(RING_BEATS);
+  localparam logic [HDR_COUNT_W-1:0] HDR_CREDITS = HDR_COUNT_W'(HDR_SLOTS);
+  localparam logic [BEAT_COUNT_W-1:0] FRAME_BEATS = BEAT_COUNT_W'(MAX_FRAME_BEATS);
+
+  // returned credits, registered at the station
+  logic [NUM_SLICES-1:0] beat_return;
+  logic [NUM_SLICES-1:0] hdr_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_return <= '0;
+      hdr_return <= '0;
+    end else begin
+      beat_return <= credit_beat;
+      hdr_return <= credit_hdr;
+    end
+  end
+
+  // A frame may start only when its slice has room for a frame of the longest length the
+  // ingress passes, so beats after the first never wait.
+  logic [NUM_SLICES-1:0] frame_room;
+  logic [NUM_SLICES-1:0] hdr_room;
+  logic                  send;
+  logic [NUM_SLICES-1:0] sent;
+  logic [NUM_SLICES-1:0] started;
+
+  assign beat_ready = !beat_first || (beat_slice & frame_room & hdr_room) != '0;
+  assign send = beat_valid && beat_ready;
+  assign sent = send ? beat_slice : '0;
+  assign started = beat_first ? sent : '0;
+
+  // credit counts
+  logic [NUM_SLICES-1:0][BEAT_COUNT_W-1:0] beat_credit;
+  logic [NUM_SLICES-1:0][HDR_COUNT_W-1:0]  hdr_credit;
+  logic [NUM_SLICES-1:0][BEAT_COUNT_W-1:0] beat_base;
+  logic [NUM_SLICES-1:0][HDR_COUNT_W-1:0]  hdr_base;
+
+  // the late send selects between results prepared from the counts
+  always_comb begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      beat_base[k] = beat_credit[k] + BEAT_COUNT_W'(beat_return[k]);
+      hdr_base[k] = hdr_credit[k] + HDR_COUNT_W'(hdr_return[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_credit <= {NUM_SLICES{BEAT_CREDITS}};
+      hdr_credit <= {NUM_SLICES{HDR_CREDITS}};
+      frame_room <= '0;
+      hdr_room <= '0;
+    end else begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        beat_credit[k] <= beat_base[k] - BEAT_COUNT_W'(sent[k]);
+        hdr_credit[k] <= hdr_base[k] - HDR_COUNT_W'(started[k]);
+        frame_room[k] <= sent[k] ? beat_base[k] > FRAME_BEATS : beat_base[k] >= FRAME_BEATS;
+        hdr_room[k] <= started[k] ? hdr_base[k] > HDR_COUNT_W'(1) : hdr_base[k] != '0;
+      end
+    end
+  end
+
+  // settings, applied between frames
+  logic             in_frame;
+  logic             apply;
+  logic [GEN_W-1:0] generation;
+  logic             stamp_enable;
+  logic [GEN_W-1:0] stamp_generation;
+
+  assign apply = set_valid && !in_frame;
+  assign set_take = apply;
+  assign stamp_enable = apply ? set_enable : cfg_enable;
+  assign stamp_generation = apply ? generation + 1'b1 : generation;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      generation <= '0;
+      settings_loaded <= 1'b0;
+      cfg_enable <= 1'b1;
+      cfg_timeout <= 17'd16384;
+      cfg_max_len <= 16'd65535;
+      cfg_flush <= 1'b0;
+    end else begin
+      if (send) begin
+        in_frame <= !beat_last;
+      end
+      cfg_flush <= apply && set_flush;
+      if (apply) begin
+        generation <= generation + 1'b1;
+        settings_loaded <= 1'b1;
+        cfg_enable <= set_enable;
+        cfg_timeout <= set_timeout;
+        cfg_max_len <= set_max_len;
+      end
+    end
+  end
+
+  // broadcast bus
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bc_valid <= '0;
+    end else begin
+      bc_valid <= sent;
+    end
+  end
+
+  // The bus copies the station's head whenever it holds a beat, so its enable comes
+  // straight from a register. Only bc_valid says when a beat was sent.
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      bc_data <= beat_data;
+      bc_keep <= beat_keep;
+      bc_last <= beat_last;
+      bc_user <= beat_user;
+      if (beat_first) begin
+        bc_user[B0_ENABLE] <= stamp_enable;
+        bc_user[B0_GEN_LSB +: GEN_W] <= stamp_generation;
+      end
+    end
+  end
+
+  // credits never go below zero nor above the slice's room
+  for (genvar k = 0; k < NUM_SLICES; k++) begin : g_check
+    beat_credit_floor : assert property (@(posedge clk) disable iff (!rst_n)
+      sent[k] |-> beat_credit[k] != '0)
+      else $error("beat sent to slice %0d without a credit", k);
+
+    hdr_credit_floor : assert property (@(posedge clk) disable iff (!rst_n)
+      started[k] |-> hdr_credit[k] != '0)
+      else $error("frame started in slice %0d without a header credit", k);
+
+    beat_credit_ceiling : assert property (@(posedge clk) disable iff (!rst_n)
+      beat_credit[k] <= BEAT_CREDITS)
+      else $error("slice %0d returned more beat credits than it holds", k);
+
+    hdr_credit_ceiling : assert property (@(posedge clk) disable iff (!rst_n)
+      hdr_credit[k] <= HDR_CREDITS)
+      else $error("slice %0d returned more header credits than it holds", k);
+  end
+
+  one_slice : assert property (@(posedge clk) disable iff (!rst_n)
+    beat_valid |-> $onehot(beat_slice))
+    else $error("beat offered without exactly one slice");
 
 endmodule

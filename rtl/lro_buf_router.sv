@@ -39,18 +39,141 @@ module lro_buf_router
   output logic                                 buf_rsp_ready
 );
 
-  assign breq_ready = '0;
-  assign brsp_valid = '0;
-  assign brsp_address = '0;
-  assign brsp_length = '0;
-  assign brsp_id = '0;
-  assign brsp_status = 1'b0;
-  assign brsp_tag = '0;
-  assign buf_req_op = 1'b0;
-  assign buf_req_virtqueue = '0;
-  assign buf_req_id = '0;
-  assign buf_req_tag = '0;
-  assign buf_req_valid = 1'b0;
-  assign buf_rsp_ready = 1'b0;
+  localparam int INDEX_W = 3;
+
+  // one request slot per slice
+  logic [NUM_SLICES-1:0]                slot_valid;
+  logic [NUM_SLICES-1:0]                slot_op;
+  logic [NUM_SLICES-1:0][15:0]          slot_vq;
+  logic [NUM_SLICES-1:0][15:0]          slot_id;
+  logic [NUM_SLICES-1:0][BUF_TAG_W-1:0] slot_tag;
+  logic [NUM_SLICES-1:0]                arrive;
+  logic [NUM_SLICES-1:0]                grant;
+
+  assign arrive = breq_valid & breq_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      breq_ready <= '0;
+    end else begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        slot_valid[k] <= slot_valid[k] ? !grant[k] : arrive[k];
+        breq_ready[k] <= slot_valid[k] ? grant[k] : !arrive[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      if (arrive[k]) begin
+        slot_op[k] <= breq_op[k];
+        slot_vq[k] <= breq_vq[k];
+        slot_id[k] <= breq_id[k];
+        slot_tag[k] <= breq_tag[k];
+      end
+    end
+  end
+
+  // round robin from the slice after the last one served
+  logic [INDEX_W-1:0] last_served;
+  logic [INDEX_W-1:0] pick;
+  logic               pick_valid;
+  logic               out_open;
+
+  always_comb begin
+    pick = '0;
+    pick_valid = 1'b0;
+    for (int offset = NUM_SLICES; offset >= 1; offset--) begin
+      if (slot_valid[(int'(last_served) + offset) % NUM_SLICES]) begin
+        pick = INDEX_W'((int'(last_served) + offset) % NUM_SLICES);
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  assign out_open = !buf_req_valid || buf_req_ready;
+
+  always_comb begin
+    grant = '0;
+    grant[pick] = pick_valid && out_open;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buf_req_valid <= 1'b0;
+      last_served <= INDEX_W'(NUM_SLICES - 1);
+    end else if (out_open) begin
+      buf_req_valid <= pick_valid;
+      if (pick_valid) begin
+        last_served <= pick;
+      end
+    end
+  end
+
+  // a release carries no tag
+  always_ff @(posedge clk) begin
+    if (out_open && pick_valid) begin
+      buf_req_op <= slot_op[pick];
+      buf_req_virtqueue <= slot_vq[pick];
+      buf_req_id <= slot_id[pick];
+      buf_req_tag <= slot_op[pick] ? '0 : {pick, 1'b0, slot_tag[pick]};
+    end
+  end
+
+  // responses at the pins
+  logic                  rsp_valid;
+  logic [63:0]           rsp_address;
+  logic [15:0]           rsp_length;
+  logic [15:0]           rsp_id;
+  logic                  rsp_status;
+  logic [TILE_TAG_W-1:0] rsp_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buf_rsp_ready <= 1'b0;
+      rsp_valid <= 1'b0;
+    end else begin
+      buf_rsp_ready <= 1'b1;
+      rsp_valid <= buf_rsp_valid && buf_rsp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buf_rsp_valid && buf_rsp_ready) begin
+      rsp_address <= buf_rsp_address;
+      rsp_length <= buf_rsp_length;
+      rsp_id <= buf_rsp_id;
+      rsp_status <= buf_rsp_status;
+      rsp_tag <= buf_rsp_tag;
+    end
+  end
+
+  // back to the slice named in the tag; a tag with bit 4 set was never issued
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      brsp_valid <= '0;
+    end else begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        brsp_valid[k] <= rsp_valid && !rsp_tag[4] && rsp_tag[7:5] == INDEX_W'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_valid) begin
+      brsp_address <= rsp_address;
+      brsp_length <= rsp_length;
+      brsp_id <= rsp_id;
+      brsp_status <= rsp_status;
+      brsp_tag <= rsp_tag[BUF_TAG_W-1:0];
+    end
+  end
+
+  // handshake rules
+  req_stable : assert property (@(posedge clk) disable iff (!rst_n)
+    buf_req_valid && !buf_req_ready |=> buf_req_valid && $stable(buf_req_op)
+      && $stable(buf_req_virtqueue) && $stable(buf_req_id) && $stable(buf_req_tag))
+    else $error("buffer request changed while stalled");
 
 endmodule

@@ -1,4 +1,8 @@
-// Used-element completion: each element waits for its slice's earlier B responses
+// Used-element completion. Bursts are counted per slice as they pass to the write address
+// channel, and B responses are counted per AWID. An element is queued with its slice's burst
+// count as a tag and marked done when the B count reaches that tag, so it never leaves before
+// the data it describes. The queue leaves in arrival order, and errors seen since the slice's
+// previous element are folded into the element's write-error bit.
 module lro_cpl
   import lro_pkg::*;
 #(
@@ -33,11 +37,238 @@ module lro_cpl
   output logic             write_error_event
 );
 
-  assign elem_ready = 1'b0;
-  assign burst_hold = 1'b1;
-  assign m_axi_bready = 1'b0;
-  assign cpl_data = '0;
-  assign cpl_valid = 1'b0;
-  assign write_error_event = 1'b0;
+  localparam int DEPTH = 8;
+  localparam int INDEX_W = $clog2(DEPTH);
+  localparam int TAG_W = 10;
+
+  // Tags wrap at 1,024, so bursts are held back well before a slice has that many
+  // responses outstanding.
+  localparam logic [TAG_W-1:0] OUTSTANDING_LIMIT = TAG_W'(1000);
+
+  // write responses at the pins
+  logic       response;
+  logic [3:0] response_id;
+  logic       response_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_bready <= 1'b0;
+      response <= 1'b0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      response <= m_axi_bvalid && m_axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_id <= m_axi_bid;
+    response_error <= m_axi_bresp != 2'b00;
+  end
+
+  // per-slice counts
+  logic [NUM_SLICES-1:0][TAG_W-1:0] burst_count;
+  logic [NUM_SLICES-1:0][TAG_W-1:0] response_count;
+  logic [NUM_SLICES-1:0]            error_since;
+  logic [NUM_SLICES-1:0]            writes_since;
+
+  logic [2:0]       response_slice;
+  logic             response_known;
+  logic [TAG_W-1:0] response_next;
+
+  assign response_slice = response_id[2:0];
+  assign response_known = response && response_id < 4'(NUM_SLICES);
+  assign response_next = response_count[response_slice] + 1'b1;
+
+  // queue entries
+  logic [DEPTH-1:0]              entry_valid;
+  logic [DEPTH-1:0]              entry_done;
+  logic [DEPTH-1:0]              entry_error;
+  logic [DEPTH-1:0][2:0]         entry_slice;
+  logic [DEPTH-1:0][TAG_W-1:0]   entry_tag;
+  logic [DEPTH-1:0][CPL_W-1:0]   entry_data;
+  logic [INDEX_W-1:0]            head;
+  logic [INDEX_W-1:0]            tail;
+  logic [INDEX_W:0]              count;
+
+  // responses that complete a waiting element
+  logic [DEPTH-1:0] match;
+  logic             matched;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      match[e] = response_known && entry_valid[e] && !entry_done[e]
+        && entry_slice[e] == response_slice && entry_tag[e] == response_next;
+    end
+  end
+
+  assign matched = match != '0;
+
+  // a new element, done at once when its writes already have their responses
+  logic             insert;
+  logic [TAG_W-1:0] insert_tag;
+  logic [TAG_W-1:0] insert_seen;
+  logic             insert_done;
+  logic             insert_error;
+  logic             response_same;
+
+  assign insert = elem_valid && elem_ready;
+  assign insert_tag = burst_count[elem_slice];
+  assign response_same = response_known && response_slice == elem_slice;
+  assign insert_seen = response_same ? response_next : response_count[elem_slice];
+  assign insert_done = !writes_since[elem_slice] || insert_seen == insert_tag;
+  assign insert_error = writes_since[elem_slice] && insert_done
+    && (error_since[elem_slice] || (response_same && response_error));
+
+  // release from the head
+  logic release_head;
+
+  assign release_head = entry_valid[head] && entry_done[head] && (!cpl_valid || cpl_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_count <= '0;
+      response_count <= '0;
+      error_since <= '0;
+      writes_since <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (burst_valid && burst_slice == 3'(s)) begin
+          burst_count[s] <= burst_count[s] + 1'b1;
+          writes_since[s] <= 1'b1;
+        end else if (insert && elem_slice == 3'(s)) begin
+          writes_since[s] <= 1'b0;
+        end
+        if (response_known && response_slice == 3'(s)) begin
+          response_count[s] <= response_next;
+        end
+        if (insert && elem_slice == 3'(s) && writes_since[s] && insert_done) begin
+          error_since[s] <= 1'b0;
+        end else if (response_known && response_slice == 3'(s)) begin
+          error_since[s] <= !matched && (error_since[s] || response_error);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_done <= '0;
+      entry_error <= '0;
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      elem_ready <= 1'b0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (match[e]) begin
+          entry_done[e] <= 1'b1;
+          entry_error[e] <= error_since[response_slice] || response_error;
+        end
+      end
+      if (release_head) begin
+        entry_valid[head] <= 1'b0;
+        head <= head + 1'b1;
+      end
+      if (insert) begin
+        entry_valid[tail] <= 1'b1;
+        entry_done[tail] <= insert_done;
+        entry_error[tail] <= insert_error;
+        tail <= tail + 1'b1;
+      end
+      count <= count + (INDEX_W + 1)'(insert) - (INDEX_W + 1)'(release_head);
+      elem_ready <= count + (INDEX_W + 1)'(insert) - (INDEX_W + 1)'(release_head)
+        < (INDEX_W + 1)'(DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      entry_slice[tail] <= elem_slice;
+      entry_tag[tail] <= insert_tag;
+    end
+  end
+
+  // element bodies, each loaded once
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             entry_clk;
+    logic [CPL_W-1:0] body;
+
+    lro_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (insert && tail == INDEX_W'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      body <= elem_data;
+    end
+
+    assign entry_data[e] = body;
+  end
+
+  // output register
+  logic [CPL_W-1:0] head_data;
+
+  always_comb begin
+    head_data = entry_data[head];
+    head_data[EL_WERR] = entry_data[head][EL_WERR] || entry_error[head];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_valid <= 1'b0;
+    end else if (!cpl_valid || cpl_ready) begin
+      cpl_valid <= release_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_head) begin
+      cpl_data <= head_data;
+    end
+  end
+
+  // hold bursts back near the tag range
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_hold <= 1'b0;
+      write_error_event <= 1'b0;
+    end else begin
+      burst_hold <= 1'b0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (burst_count[s] - response_count[s] >= OUTSTANDING_LIMIT) begin
+          burst_hold <= 1'b1;
+        end
+      end
+      write_error_event <= response_known && response_error;
+    end
+  end
+
+  // ordering rules
+  cpl_stable : assert property (@(posedge clk) disable iff (!rst_n)
+    cpl_valid && !cpl_ready |=> cpl_valid && $stable(cpl_data))
+    else $error("used element changed while stalled");
+
+  logic [TAG_W-1:0] head_margin;
+
+  assign head_margin = response_count[entry_slice[head]] - entry_tag[head];
+
+  release_after_writes : assert property (@(posedge clk) disable iff (!rst_n)
+    release_head |-> !head_margin[TAG_W-1])
+    else $error("element released before its write responses");
+
+  response_expected : assert property (@(posedge clk) disable iff (!rst_n)
+    response_known |-> response_count[response_slice] != burst_count[response_slice])
+    else $error("write response without an outstanding burst");
+
+  single_match : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(match))
+    else $error("one response completed two elements");
+
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(elem_valid && !elem_ready))
+    else $error("element offered to a full queue");
 
 endmodule

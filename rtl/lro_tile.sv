@@ -418,6 +418,7 @@ module lro_tile
   lro_axi_wr u_axi_wr (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .in_valid      (root_valid),
     .in_ready      (root_ready),
     .in_kind       (root_kind),
