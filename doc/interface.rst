@@ -340,7 +340,7 @@ Guest writes
    * - ``m_axi_awaddr``
      - out
      - 64
-     - Guest byte address of the burst's first written byte
+     - Address of the burst's first beat, always a multiple of 32
    * - ``m_axi_awlen``
      - out
      - 8
@@ -386,8 +386,9 @@ Guest writes
      - 1
      -
 
-A burst has at most 16 beats, never crosses a 4 KB boundary and never crosses
-the end of a guest buffer. Every write lands inside a buffer the tile holds at
+A burst has at most 16 beats and never crosses a 4 KB boundary. The strobes
+of its first and last beats mark where the written bytes start and end, and
+no strobe is set outside the guest buffer being written. Every write lands inside a buffer the tile holds at
 that moment. W beats follow the order of their AW transfers, with no
 interleaving. ``m_axi_bready`` is high whenever the core is out of reset.
 
