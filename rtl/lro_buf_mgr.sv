@@ -1,4 +1,7 @@
-// Guest buffer table of the reassembly slice
+// Guest buffer table of the reassembly slice. Each of its 16 entries holds one buffer request
+// of the context engine, and the entry number is the tag sent with it. A response fills the
+// entry and raises an arrival event, after which the engine takes the buffer into its context
+// (free) or gives it back (release). Requests and releases leave on one registered breq port.
 module lro_buf_mgr
   import lro_pkg::*;
 #(
@@ -58,24 +61,319 @@ module lro_buf_mgr
   input  logic [BUF_TAG_W-1:0]        brsp_tag
 );
 
-  assign bm_req_ready = 1'b0;
-  assign bm_req_entry = '0;
-  assign bm_arr_valid = 1'b0;
-  assign bm_arr_entry = '0;
-  assign bm_arr_ctx = '0;
-  assign bm_arr_gen = '0;
-  assign bm_arr_none = 1'b0;
-  assign bm_rd_state = '0;
-  assign bm_rd_ctx = '0;
-  assign bm_rd_gen = '0;
-  assign bm_rd_address = '0;
-  assign bm_rd_length = '0;
-  assign bm_rd_id = '0;
-  assign bm_rel_ready = 1'b0;
-  assign breq_valid = 1'b0;
-  assign breq_op = 1'b0;
-  assign breq_vq = '0;
-  assign breq_id = '0;
-  assign breq_tag = '0;
+  localparam int ENTRIES = BUF_ENTRIES;
+
+  // entry states, as read by the engine on bm_rd_state
+  localparam logic [1:0] ST_FREE = 2'd0;
+  localparam logic [1:0] ST_OUTSTANDING = 2'd1;
+  localparam logic [1:0] ST_ARRIVED = 2'd2;
+
+  localparam logic OP_REQUEST = 1'b0;
+  localparam logic OP_RELEASE = 1'b1;
+
+  // Lowest set bit at or above position `start`, else the lowest set bit overall.
+  function automatic logic [BUF_TAG_W:0] pick_from(input logic [ENTRIES-1:0] pending,
+                                                   input logic [BUF_TAG_W-1:0] start);
+    logic [ENTRIES-1:0] upper;
+    logic [BUF_TAG_W:0] low_any;
+    logic [BUF_TAG_W:0] low_upper;
+    for (int i = 0; i < ENTRIES; i++) begin
+      upper[i] = pending[i] && (i >= int'(start));
+    end
+    low_any = '0;
+    low_upper = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (pending[i]) begin
+        low_any = {1'b1, BUF_TAG_W'(i)};
+      end
+      if (upper[i]) begin
+        low_upper = {1'b1, BUF_TAG_W'(i)};
+      end
+    end
+    return low_upper[BUF_TAG_W] ? low_upper : low_any;
+  endfunction
+
+  // entry control
+  logic [ENTRIES-1:0][1:0]            entry_state;
+  logic [ENTRIES-1:0]                 entry_sent;
+  logic [ENTRIES-1:0]                 entry_none;
+  logic [ENTRIES-1:0]                 entry_release;
+  logic [ENTRIES-1:0]                 entry_event;
+
+  // entry contents
+  logic [ENTRIES-1:0][CTX_W-1:0]      entry_ctx;
+  logic [ENTRIES-1:0][GEN_W-1:0]      entry_gen;
+  logic [ENTRIES-1:0][15:0]           entry_vq;
+  logic [ENTRIES-1:0][57:0]           entry_address;
+  logic [ENTRIES-1:0][15:0]           entry_length;
+  logic [ENTRIES-1:0][15:0]           entry_id;
+
+  // allocation
+  logic [ENTRIES-1:0]                 entry_open;
+  logic [BUF_TAG_W:0]                 alloc_pick;
+  logic                               alloc;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_open[i] = entry_state[i] == ST_FREE && !entry_release[i];
+    end
+  end
+
+  assign alloc_pick = pick_from(entry_open, '0);
+  assign bm_req_ready = alloc_pick[BUF_TAG_W];
+  assign bm_req_entry = alloc_pick[BUF_TAG_W-1:0];
+  assign alloc = bm_req_valid && bm_req_ready;
+
+  // response checks
+  logic                               rsp_take;
+  logic                               rsp_misaligned;
+
+  assign rsp_take = brsp_valid && entry_state[brsp_tag] == ST_OUTSTANDING && entry_sent[brsp_tag];
+  assign rsp_misaligned = brsp_address[5:0] != 6'd0;
+
+  // send stage: the next breq, chosen from the table or the release queue
+  logic                               send_valid;
+  logic                               send_outside;
+  logic [BUF_TAG_W-1:0]               send_entry;
+  logic                               send_move;
+  logic                               send_load;
+  logic [ENTRIES-1:0]                 send_pending;
+  logic [BUF_TAG_W:0]                 send_pick;
+  logic [BUF_TAG_W-1:0]               send_last;
+  logic                               prefer_outside;
+  logic                               choose_outside;
+  logic                               choose_entry;
+
+  // release queue, two entries
+  logic [1:0]                         rel_count;
+  logic                               rel_head;
+  logic                               rel_tail;
+  logic [1:0][31:0]                   rel_slot;
+  logic                               rel_push;
+  logic                               rel_pop;
+  logic [15:0]                        send_vq;
+  logic [15:0]                        send_id;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      send_pending[i] = (entry_state[i] == ST_OUTSTANDING && !entry_sent[i]) || entry_release[i];
+      if (send_valid && !send_outside && send_entry == BUF_TAG_W'(i)) begin
+        send_pending[i] = 1'b0;
+      end
+    end
+  end
+
+  assign send_pick = pick_from(send_pending, send_last + 1'b1);
+  assign send_move = send_valid && (!breq_valid || breq_ready);
+  assign send_load = !send_valid || send_move;
+  assign choose_outside = send_load && rel_count != 2'd0 && (!send_pick[BUF_TAG_W] || prefer_outside);
+  assign choose_entry = send_load && send_pick[BUF_TAG_W] && !choose_outside;
+
+  assign bm_rel_ready = rel_count != 2'd2;
+  assign rel_push = bm_rel_valid && bm_rel_ready;
+  assign rel_pop = choose_outside;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      rel_count <= 2'd0;
+      rel_head <= 1'b0;
+      rel_tail <= 1'b0;
+    end else begin
+      rel_count <= rel_count + {1'b0, rel_push} - {1'b0, rel_pop};
+      if (rel_pop) begin
+        rel_head <= !rel_head;
+      end
+      if (rel_push) begin
+        rel_tail <= !rel_tail;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rel_push) begin
+      rel_slot[rel_tail] <= {bm_rel_vq, bm_rel_id};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      send_valid <= 1'b0;
+      send_outside <= 1'b0;
+      send_entry <= '0;
+      send_last <= '1;
+      prefer_outside <= 1'b0;
+    end else if (send_load) begin
+      send_valid <= choose_outside || choose_entry;
+      send_outside <= choose_outside;
+      if (choose_entry) begin
+        send_entry <= send_pick[BUF_TAG_W-1:0];
+        send_last <= send_pick[BUF_TAG_W-1:0];
+      end
+      if (choose_outside || choose_entry) begin
+        prefer_outside <= choose_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (choose_outside) begin
+      send_vq <= rel_slot[rel_head][31:16];
+      send_id <= rel_slot[rel_head][15:0];
+    end
+  end
+
+  // breq register
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      breq_valid <= 1'b0;
+      breq_op <= OP_REQUEST;
+      breq_tag <= '0;
+    end else begin
+      if (breq_ready) begin
+        breq_valid <= 1'b0;
+      end
+      if (send_move) begin
+        breq_valid <= 1'b1;
+        if (send_outside) begin
+          breq_op <= OP_RELEASE;
+          breq_tag <= '0;
+        end else if (entry_release[send_entry]) begin
+          breq_op <= OP_RELEASE;
+          breq_tag <= '0;
+        end else begin
+          breq_op <= OP_REQUEST;
+          breq_tag <= send_entry;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (send_move) begin
+      if (send_outside) begin
+        breq_vq <= send_vq;
+        breq_id <= send_id;
+      end else if (entry_release[send_entry]) begin
+        breq_vq <= entry_vq[send_entry];
+        breq_id <= entry_id[send_entry];
+      end else begin
+        breq_vq <= entry_vq[send_entry];
+        breq_id <= 16'd0;
+      end
+    end
+  end
+
+  // arrival event register
+  logic [BUF_TAG_W:0]                 event_pick;
+  logic                               event_load;
+  logic [BUF_TAG_W-1:0]               event_last;
+
+  assign event_pick = pick_from(entry_event, event_last + 1'b1);
+  assign event_load = event_pick[BUF_TAG_W] && (!bm_arr_valid || bm_arr_ready);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      bm_arr_valid <= 1'b0;
+      event_last <= '1;
+    end else begin
+      if (bm_arr_ready) begin
+        bm_arr_valid <= 1'b0;
+      end
+      if (event_load) begin
+        bm_arr_valid <= 1'b1;
+        event_last <= event_pick[BUF_TAG_W-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (event_load) begin
+      bm_arr_entry <= event_pick[BUF_TAG_W-1:0];
+      bm_arr_ctx <= entry_ctx[event_pick[BUF_TAG_W-1:0]];
+      bm_arr_gen <= entry_gen[event_pick[BUF_TAG_W-1:0]];
+      bm_arr_none <= entry_none[event_pick[BUF_TAG_W-1:0]];
+    end
+  end
+
+  // entry updates
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      entry_state <= '0;
+      entry_sent <= '0;
+      entry_none <= '0;
+      entry_release <= '0;
+      entry_event <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (alloc && bm_req_entry == BUF_TAG_W'(i)) begin
+          entry_state[i] <= ST_OUTSTANDING;
+          entry_sent[i] <= 1'b0;
+          entry_none[i] <= 1'b0;
+        end
+
+        if (send_move && !send_outside && send_entry == BUF_TAG_W'(i)) begin
+          if (entry_release[i]) begin
+            entry_release[i] <= 1'b0;
+          end else begin
+            entry_sent[i] <= 1'b1;
+          end
+        end
+
+        if (rsp_take && brsp_tag == BUF_TAG_W'(i)) begin
+          entry_state[i] <= ST_ARRIVED;
+          entry_none[i] <= !brsp_status || rsp_misaligned;
+          entry_release[i] <= brsp_status && rsp_misaligned;
+          entry_event[i] <= 1'b1;
+        end
+
+        if (event_load && event_pick[BUF_TAG_W-1:0] == BUF_TAG_W'(i)) begin
+          entry_event[i] <= 1'b0;
+        end
+
+        if (bm_done_valid && bm_done_entry == BUF_TAG_W'(i) && entry_state[i] == ST_ARRIVED) begin
+          entry_state[i] <= ST_FREE;
+          if (bm_done_release && !entry_none[i]) begin
+            entry_release[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (alloc && bm_req_entry == BUF_TAG_W'(i)) begin
+        entry_ctx[i] <= bm_req_ctx;
+        entry_gen[i] <= bm_req_gen;
+        entry_vq[i] <= bm_req_vq;
+      end
+      if (rsp_take && brsp_tag == BUF_TAG_W'(i)) begin
+        entry_address[i] <= brsp_address[63:6];
+        entry_length[i] <= brsp_length;
+        entry_id[i] <= brsp_id;
+      end
+    end
+  end
+
+  // entry read
+  assign bm_rd_state = entry_state[bm_rd_entry];
+  assign bm_rd_ctx = entry_ctx[bm_rd_entry];
+  assign bm_rd_gen = entry_gen[bm_rd_entry];
+  assign bm_rd_address = {entry_address[bm_rd_entry], 6'd0};
+  assign bm_rd_length = entry_length[bm_rd_entry];
+  assign bm_rd_id = entry_id[bm_rd_entry];
+
+  // checks
+  a_quiet_after_reset: assert property (@(posedge core_clk)
+    !rst_n |=> !breq_valid && !bm_arr_valid);
+
+  a_done_arrived: assert property (@(posedge core_clk) disable iff (!rst_n)
+    bm_done_valid |-> entry_state[bm_done_entry] == ST_ARRIVED && !entry_event[bm_done_entry]);
+
+  a_breq_held: assert property (@(posedge core_clk) disable iff (!rst_n)
+    breq_valid && !breq_ready |=> breq_valid && $stable({breq_op, breq_tag, breq_vq, breq_id}));
+
+  a_event_held: assert property (@(posedge core_clk) disable iff (!rst_n)
+    bm_arr_valid && !bm_arr_ready |=> bm_arr_valid && $stable({bm_arr_entry, bm_arr_none}));
 
 endmodule
