@@ -40,9 +40,10 @@ Clocks and resets
 
 A reset must be held low for at least four cycles of its own clock, so that
 the synchronizer sees it. Inside the tile it is used as a synchronous reset,
-because the kit's scan flip-flops have no asynchronous reset. ``core_rst_n`` is also the reset of the segment,
-write, completion and buffer interfaces, so the partners on those interfaces
-must be reset with it, as AXI requires. Every functional input is registered
+because the kit's scan flip-flops have no asynchronous reset.
+``core_rst_n`` is also the reset of the segment, write, completion and buffer
+interfaces, so the partners on those interfaces must be reset with it, as AXI
+requires. Every functional input is registered
 at the tile's boundary and every functional output comes from a register, so
 no combinational path runs from an input to an output.
 
@@ -215,15 +216,16 @@ at the ingress. For each keyed segment the first rule that applies decides:
 
 A segment is ahead when its sequence number less the expected one, modulo
 2\ :sup:`32`, lies between 1 and 2\ :sup:`31` - 1, and behind for any other
-nonzero difference. The window
-runs from the expected sequence number to the end of the buffer that follows
-the one holding the last in-order byte, as laid out in `Guest packet
-layout`_. It ends with the current buffer while the following one has not
-arrived, and it never reaches a byte that would take the merged IPv4 total
-length past ``MAX_LEN``. Held segments count toward the 255. Held bytes are written into the guest buffers at once, at
-their place in the packet. In-order bytes wait in the slice until the buffer
-that takes them has arrived. The context update stalls for that buffer rather
-than closing the context, so merge decisions never depend on buffer latency.
+nonzero difference. The window runs from the expected sequence number to the
+end of the buffer that follows the one holding the last in-order byte, as laid
+out in `Guest packet layout`_. It ends with the current buffer while the
+following one has not arrived, and it never reaches a byte that would take the
+merged IPv4 total length past ``MAX_LEN``. Held segments count toward the 255.
+
+Held bytes are written into the guest buffers at once, at their place in the
+packet. In-order bytes wait in the slice until the buffer that takes them has
+arrived. The context update stalls for that buffer rather than closing the
+context, so merge decisions never depend on buffer latency.
 
 Closing a context
 ~~~~~~~~~~~~~~~~~
@@ -244,9 +246,9 @@ The scanner closes a context once it has been open for more than
 is visited once every 512 cycles, so the close comes between ``TIMEOUT`` - 512
 and ``TIMEOUT`` + 2,048 cycles after the last beat of the context's first
 segment was accepted, as long as the slice is not stalled waiting for a
-buffer. A testbench must accept any time in that window.
-Timeout counts from the opening, not from the last segment, so a busy flow is
-also closed when its time runs out.
+buffer. A testbench must accept any time in that window. Timeout counts from
+the opening, not from the last segment, so a busy flow is also closed when its
+time runs out.
 
 Delivered alone
 ~~~~~~~~~~~~~~~
@@ -298,8 +300,9 @@ timestamps. The guest posts 4,096-byte buffers on virtqueue 3, and
        them.
 
 At close the IPv4 total length becomes 3,052 (20 + 32 + 3,000) in place of
-1,052. If the first segment's header checksum was 0x10A6, the incremental
-update gives 0x08D6, the same as a full recomputation. The packet fills bytes
+1,052. With identification 0x1234, DF set and a TTL of 64, the first
+segment's header checksum is 0x10A6, and the incremental update gives 0x08D6,
+the same as a full recomputation. The packet fills bytes
 12 to 3,077 of buffer 7, so one used element is sent:
 
 .. list-table::
@@ -388,8 +391,8 @@ Guest writes
 
 A burst has at most 16 beats and never crosses a 4 KB boundary. The strobes
 of its first and last beats mark where the written bytes start and end, and
-no strobe is set outside the guest buffer being written. Every write lands inside a buffer the tile holds at
-that moment. W beats follow the order of their AW transfers, with no
+no strobe is set outside the guest buffer being written, which the tile holds
+at that moment. W beats follow the order of their AW transfers, with no
 interleaving. ``m_axi_bready`` is high whenever the core is out of reset.
 
 A testbench should check the bytes that reach guest memory, not how they are
@@ -505,10 +508,12 @@ free. A used element is never sent before every write that its slice issued
 ahead of it has its B response, so the guest never sees an element before its
 data.
 
-The write error bit is set on the next element that the slice of the failing
-write sends after the failing B response. One slice interleaves the writes of
-its open contexts, so that element can belong to another packet of the same
-slice. Every failing B response is also counted in ``STAT_7``.
+The write error bit of an element is set when a write of the same slice
+issued after that slice's previous element, and before this one, got a B
+response other than OKAY. One slice interleaves the writes of its open
+contexts, so the flagged element can belong to a different packet of that
+slice from the one the failing write served. Every failing B response is also counted in
+``STAT_7``.
 
 Buffers
 -------
@@ -835,8 +840,10 @@ these bounds:
      - at least 125
 
 Each slice holds up to 512 beats and 8 frames that it has not yet handled.
-When the slice a frame goes to has no room, ``s_axis_tready`` goes low and
-frames to every slice wait, so one slow slice stalls the ingress. A slice also
+A frame starts only when its slice has room for a frame of the longest kind
+(64 beats) and a free header entry, so the rest of the frame never waits.
+When the slice a frame goes to has no such room, ``s_axis_tready`` goes low
+and frames to every slice wait, so one slow slice stalls the ingress. A slice also
 stalls while its oldest in-order data waits for a buffer. Holding one buffer
 ahead hides the buffer latency in normal operation.
 
