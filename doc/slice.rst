@@ -1,0 +1,503 @@
+Context engine of the slice
+===========================
+
+The context engine is the part of the slice that turns looked-up, checked
+segments into guest writes. It is two modules. ``lro_ctx_update`` takes the
+header queue's head, reads the context's three words, decides what the
+segment does to its context, writes the words back and queues commands for
+the egress. ``lro_timeout`` lives inside it and picks one context per slot to
+close when its time has run out or a flush asked for it. The engine owns the
+context flip-flops (valid and generation of all 64 contexts) that the lookup
+reads.
+
+Everything runs on the slice's 8-cycle slot, counted by ``slot_phase``. One
+segment is handled per slot, and every RAM access has a fixed phase, so two
+agents never meet on a port.
+
+Context words
+-------------
+
+Each context has a key word and a state word of 256 bits, and four ranges in
+the two range register files. The key word is written when the context opens
+and again when its first buffer arrives. The state and range words are
+written at the end of every slot that touches the context. No RAM row is
+trusted before the open writes it in full.
+
+All 512 bits of the two 256-bit words are used. The fields that change with
+every segment sit in the state word, the flow's constants in the key word.
+Two choices keep the budget. The ECN code point and PSH are the only header
+bits that can differ between mergeable segments (every other flag makes a
+segment unmergeable), so three bits carry what the later ECN and flags
+change will compare. The ahead buffer's table entry is not stored at all,
+since the engine keeps the owner of each of the 16 table entries in
+flip-flops and finds a context's ahead buffer by its index.
+
+.. list-table:: Key word
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Bits
+     - Width
+     - Field
+   * - [31:0]
+     - 32
+     - Source address
+   * - [63:32]
+     - 32
+     - Destination address
+   * - [79:64]
+     - 16
+     - Source port
+   * - [95:80]
+     - 16
+     - Destination port
+   * - [111:96]
+     - 16
+     - Virtqueue. Bits [111:0] are the flow key in the order of the
+       broadcast user word, so the lookup compares them directly.
+   * - [169:112]
+     - 58
+     - First buffer address [63:6]
+   * - [185:170]
+     - 16
+     - First buffer id
+   * - [217:186]
+     - 32
+     - ACK number of the context
+   * - [233:218]
+     - 16
+     - Window of the context
+   * - [235:234]
+     - 2
+     - ECN of the first segment
+   * - [236]
+     - 1
+     - PSH of the first segment
+   * - [247:237]
+     - 11
+     - Payload length of the first segment (``gso_size``)
+   * - [255:248]
+     - 8
+     - Open time, in units of 512 cycles
+
+.. list-table:: State word
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Bits
+     - Width
+     - Field
+   * - [31:0]
+     - 32
+     - Base sequence, the first segment's sequence number
+   * - [47:32]
+     - 16
+     - Next payload offset: in-order payload bytes so far
+   * - [55:48]
+     - 8
+     - Segments taken, held ones included
+   * - [71:56]
+     - 16
+     - Checksum partial sum, ~HC + ~m of the first segment
+   * - [74:72]
+     - 3
+     - l3 code of the first segment
+   * - [75]
+     - 1
+     - Timestamp option present
+   * - [133:76]
+     - 58
+     - Current buffer address [63:6]
+   * - [149:134]
+     - 16
+     - Current buffer id
+   * - [165:150]
+     - 16
+     - Bytes used in the current buffer, up to the last in-order byte
+   * - [181:166]
+     - 16
+     - Room left in the current buffer after the last in-order byte
+   * - [191:182]
+     - 10
+     - Buffers taken by the packet
+   * - [223:192]
+     - 32
+     - TSval of the context
+   * - [255:224]
+     - 32
+     - TSecr of the context
+
+Buffers are at least 128 bytes and a packet is at most 12 + 26 + 65,535
+bytes, so a packet takes at most 513 buffers, which the 10-bit count holds.
+The header length follows from the l3 code and the timestamp bit, so it is
+not stored.
+
+.. list-table:: Range words
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Field
+   * - range RAM 0 [15:0], [31:16]
+     - Range 0 start and end
+   * - range RAM 0 [47:32], [63:48]
+     - Range 1 start and end
+   * - range RAM 1 [15:0], [31:16]
+     - Range 2 start and end
+   * - range RAM 1 [47:32], [63:48]
+     - Range 3 start and end
+
+Range offsets are payload offsets from the base sequence, and a range covers
+start up to end, exclusive. A range with start equal to end is free. Both
+words are written as zero when a context opens.
+
+A packet's ``csum_start`` counts the segments whose payload it carries, so
+segments still held in a range at close must be taken off the count. The RAM
+words have no room for a count per range, so the engine keeps a hold table of
+eight entries in flip-flops. An entry belongs to one context and holds the
+segment count of each of its four ranges. It is taken when the context holds
+its first segment and freed when the context has no range left or closes.
+When all eight entries are in use, a further context cannot hold a segment,
+and that segment closes its context and is delivered alone, as for a fifth
+range.
+
+Offsets and addresses
+~~~~~~~~~~~~~~~~~~~~~
+
+We count a packet's bytes three ways. The sequence number places a segment
+in the flow. The payload offset is the sequence number less the base
+sequence. The buffer byte is where a byte sits in the packet's current
+buffer. The first buffer starts with 12 bytes for the virtio-net header and
+the first segment's headers, so payload offset 0 is buffer byte
+12 + ``hdr_len`` of the first buffer. When a context opens, the next payload
+offset is set to minus the header length (modulo 2\ :sup:`16`) so that
+writing the first frame from byte 0 brings it to the first segment's payload
+length. From then on the in-order end advances by the same amount in both
+counts, and the current buffer's in-order end in payload offset is
+next + room.
+
+A byte at payload offset p inside the current buffer is written at
+current address + used + (p - next). A byte past the current buffer lands in
+the ahead buffer at ahead address + (p - next - room).
+
+IPv4 length and checksum
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partial sum t = ~HC + ~m (16-bit ones' complement addition, HC and m the
+first segment's header checksum and total length) is stored at open. At
+close the total length is m' = 20 + TCP header length + next and the
+checksum is ~(t + m'), again with end-around carry. This is equation 3 of
+RFC 1624, evaluated in that order. A one-segment packet gets the same patch,
+which writes back the values the frame already had.
+
+Commands to the egress
+----------------------
+
+Commands leave on ``cmd_valid`` / ``cmd_ready`` in the order the engine
+makes them. ``cmd_kind`` selects the layout of ``cmd_data``. Unlisted bits
+are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Kind
+     - Code
+     - ``cmd_data``
+   * - WRITE
+     - 0
+     - [63:0] guest byte address, [75:64] length in bytes (1 to 2,048),
+       [86:76] first frame byte, [95:87] ring index of the frame's beat 0,
+       [102:96] beats of the frame to free after this write, 0 when more
+       writes of the frame follow
+   * - DROP
+     - 1
+     - [95:87] ring index of beat 0, [102:96] beats to free
+   * - PATCH
+     - 2
+     - [63:0] guest address of the IPv4 header, [79:64] total length,
+       [95:80] header checksum
+   * - ELEMENT
+     - 3
+     - [191:0] the used element, laid out as on ``cpl_data``, with the write
+       error bit 0
+
+A WRITE never crosses the end of a guest buffer. Every frame's staging is
+freed exactly once, by its last WRITE or by a DROP, and frames are freed in
+the order they arrived, which is the ring order the egress needs. The
+PATCH address is first buffer address + 12 + l3 offset. It needs no adder,
+because the first buffer is 64-byte aligned and 12 + 26 fits in six bits.
+
+The command queue holds eight commands. A slot's segment makes at most three
+and the scanner's close two, so a slot starts only when three or fewer are
+waiting.
+
+Slot schedule
+-------------
+
+The lookup owns the key RAM on even phases. The engine uses the odd ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 22 24 24
+
+   * - Phase
+     - Key RAM
+     - State RAM
+     - Range RAMs
+     - Engine
+   * - 0
+     - lookup
+     -
+     -
+     - take the head, or resume a waiting segment
+   * - 1
+     - segment read
+     - segment read
+     - segment read
+     - segment header terms
+   * - 2
+     - lookup
+     -
+     -
+     - register the three words
+   * - 3
+     - scan read
+     - scan read
+     - scan read
+     - offsets, key and header compares
+   * - 4
+     - lookup
+     -
+     -
+     - the five sequence compares, register the scanned words
+   * - 5
+     -
+     -
+     -
+     - classify, form the candidates; scanner decides
+   * - 6
+     - lookup
+     -
+     -
+     - select; queue the segment's commands
+   * - 7
+     - segment write
+     - segment write
+     - segment write
+     - flip-flops updated, queue the scanner's close
+
+The segment's read in phase 1 comes two cycles after the previous slot's
+write in phase 7, so the RAM already holds the previous result when the next
+segment of the same context reads it. We therefore need no forwarding path.
+A segment that waits for a buffer keeps its working copy in the engine's
+registers across slots, and nothing else can touch its context meanwhile.
+
+The decision is split over phases 3 to 6 so that each cycle holds one level
+of arithmetic or comparison:
+
+* phase 3: payload offset of the segment start and end from the base (two
+  32-bit subtractions), the 112-bit key compare, ACK, window and timestamp
+  compares, the merged-length sum, the in-order window end (next + room) and
+  the span of room and ahead buffer
+* phase 4: the sequence difference from the expected offset, and the four
+  range relations (segment end against range start, segment start against
+  range end, overlap); range-after-range adjacency
+* phase 5: the rule that applies, the range chain that joins, the write
+  lengths and addresses
+* phase 6: a mux picks the new words, the commands and the buffer requests
+
+The header's own terms (payload length, header length, frame bytes to write,
+mergeable) are formed in phase 1 from the queue head, which stays still until
+the segment is done.
+
+Short and long segments
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot does not depend on the segment's length. What differs is when the
+segment reaches the head. For a 2-beat segment of 64 bytes the checksum
+verdict comes a few cycles after the last beat, so the segment usually waits
+for the slot in which it is taken. Its RAM traffic is one read of each word in
+phase 1, one WRITE command, and one write of each word in phase 7. A 48-beat
+segment is presented only after its 48th beat has been checked, about 50
+cycles after its first beat, and six slots pass meanwhile. The slots go to
+the segments ahead of it, and the context it will update is marked busy the
+whole time. Once at the head it uses the same eight phases, and its WRITE
+covers up to 1,536 bytes.
+
+In the worked example of the specification's merge rules (1,000-byte
+segments, 4,096-byte buffers), the third segment is in order: phase 1 reads the words, phase 4
+finds sequence 3000 equal to base 1000 plus next 2000, phase 6 queues one
+WRITE of 1,000 bytes at buffer byte 2,078 and phase 7 writes next = 3,000,
+used = 3,078 and room = 1,018. The fourth segment (sequence 5000) is ahead:
+phase 5 splits it at the in-order window end (payload offset 3,018), phase 6
+queues 18 bytes at the end of the current buffer and 982 at the start of the
+ahead buffer, and phase 7 writes range 0 as 4,000 to 5,000.
+
+Busy contexts and generations
+-----------------------------
+
+A context is busy from its lookup to its write-back. The lookup reports each
+keyed frame (``lk_valid``, ``lk_ctx``) and the engine keeps these contexts in
+a 16-entry ring in arrival order, popping one when a keyed frame's last slot
+ends. The scanner asks whether its context is in the ring. At most nine
+frames are between lookup and write-back (eight in the header queue and one
+in the engine).
+
+A context's generation steps when the context opens, in the same cycle its
+new key word is written. The lookup samples valid and generation in the
+cycle of its key read, so a lookup that read the old key reports the old
+generation. In phase 3 the engine compares the stored key with the segment's
+own key, which repeats the lookup in every slot, and uses this result. When
+the generation has not changed, the lookup's hit must agree with it, and an
+assertion checks that.
+
+Segments
+--------
+
+For each segment the engine applies the specification's merge rules (Ports
+and registers, Merging). The outcomes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Outcome
+     - Action
+   * - merge
+     - Write the payload at the in-order end. Join a range that starts where
+       the segment ends, and every range that follows it without a gap.
+   * - hold
+     - Write the payload at once at its place in the held buffers, and
+       extend the range it starts at or take a free one.
+   * - open
+     - Write the new key, state and range words, step the generation, and
+       request the first buffer. The segment waits for it.
+   * - close and open
+     - Close the old context, then open as above.
+   * - close and alone
+     - Close the flow's context, then deliver the segment alone.
+   * - alone
+     - Request a buffer and deliver the frame as a packet of its own.
+   * - drop
+     - DROP the frame (aborted frames).
+
+Writing into buffers
+~~~~~~~~~~~~~~~~~~~~
+
+In-order bytes fill the current buffer. When they reach its end, the ahead
+buffer becomes the current one: the engine emits the ELEMENT of the retired
+buffer (its full length, not last), frees the ahead entry from the table and
+requests the next ahead buffer. A segment that crosses the end therefore gives
+WRITE, ELEMENT and WRITE. A segment larger than the room and the ahead buffer
+together keeps its place at the head. It waits for the next buffer, and
+later slots place the rest, one buffer per slot.
+
+When the ahead buffer has not arrived, in-order bytes that need it wait.
+The segment's bytes that fit are written, and the segment stays in the
+engine until the buffer arrives. When no ahead buffer was requested, because
+the table was full at the time, the engine requests it now. This stall
+holds the whole slice, as the specification states under Throughput and
+latency.
+
+A context with no ahead buffer requests one at the end of each slot that
+touches it, and gives up for that slot when the table is full.
+
+Delivered alone
+~~~~~~~~~~~~~~~
+
+A frame delivered alone is written like a context's first segment, from byte
+0 of the frame at byte 12 of its first buffer. It takes one buffer at a time.
+The element of a full buffer is sent when the next one is taken, and the last
+element carries the virtio-net header. A keyed frame writes ``l3`` offset +
+IPv4 total length bytes, a frame that is not keyed its whole length.
+
+Buffer arrivals
+~~~~~~~~~~~~~~~
+
+The engine accepts arrival events from the buffer table in phases 0 to 5 and
+records arrived and none for the entry. It releases an entry at once when the
+entry is neither an open context's ahead buffer nor the one the engine waits
+for. This covers late responses for closed or reopened contexts.
+
+A response with status none ends the context:
+
+* for the first buffer of a new context, the frame is dropped and the context
+  is left closed, with no element
+* for a buffer the engine waits for, the context closes at what it has
+  delivered and the frame's remaining bytes are dropped
+* for an ahead buffer nobody waits for yet, the scanner's lane closes the
+  context in its next slot, ahead of the scan
+
+Close
+-----
+
+A close, from a segment or from the scanner, does this:
+
+1. PATCH the IPv4 total length and checksum in the first buffer.
+2. ELEMENT for the current buffer with ``last`` set, bytes used so far and the
+   virtio-net header. With two or more segments carried, gso_type is 1,
+   flags are 0x06, ``gso_size`` is the first payload length and
+   ``csum_start`` the number of segments carried. With one, gso_type,
+   ``gso_size`` and ``csum_start`` are 0 and flags are 0x02.
+3. Release the ahead buffer, at once when it has arrived and when it arrives
+   otherwise.
+4. Count a hole drop when any range still holds bytes. Those bytes were
+   written but lie beyond the element's length.
+5. Clear the context's valid bit.
+
+A context that took no buffer (its first buffer came back none) sends
+nothing.
+
+Timeout scanner
+---------------
+
+The scanner steps through the 64 contexts, one per slot, so a pass takes 512
+cycles at any load. In phase 3 it reads the scanned context's words, in
+phase 5 it decides, and in phase 7 the close commands are queued and the
+valid bit cleared. A context is closed when it is valid, not busy, and either
+its open time is more than ``cfg_timeout`` / 512 units ago or a flush is
+pending for it. Open time is kept in 8 bits, so a timeout above 130,048
+cycles acts as 130,048.
+
+A flush marks all 64 contexts. A mark is cleared when the scanner closes or
+finds the context closed, and when a context opens. A busy context keeps its
+mark and is closed on a later pass. The scan also skips a close when the
+command queue lacks room, and keeps the mark.
+
+When a none response has ended a context that nobody waits on, that context
+takes the scanner's lane for one slot and the scan position holds.
+
+Statistics
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bit
+     - Pulse
+   * - 0
+     - a keyed segment was taken into a context (opened, merged or held)
+   * - 1
+     - a packet was written (a close that sent elements, or a frame alone)
+   * - 2
+     - a frame was delivered alone
+   * - 3
+     - a keyed segment failed its checksum
+   * - 4
+     - a close dropped held bytes
+   * - 5
+     - a buffer response had status none
+   * - 6
+     - 0
+
+Checks in the RTL
+-----------------
+
+The engine asserts that a segment is taken only in phase 0 and only from a
+valid head, that the busy ring never overflows or pops empty, that no RAM
+write touches a context other than the slot's segment, that the scanner
+never closes a context in the ring, that the queue never overflows, that an
+unchanged generation agrees with the lookup's hit, and that the done port
+carries one entry per cycle.
