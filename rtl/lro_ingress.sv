@@ -1,4 +1,8 @@
-// Segment ingress: pin registers, flow key and hash
+// Segment ingress at the west pins. Beats pass a registered-ready pin stage, then a hold
+// register where a frame's first beat waits for its second, so that the flow key, IPv4 and
+// TCP fields are cut from the first 64 bytes in one step. Three more stages hash the key
+// with CRC-32C and pick the slice and context, and all stages stall together when the
+// station holds a frame back. Frames beyond 64 beats are cut short with the abort bit.
 module lro_ingress
   import lro_pkg::*;
 #(
@@ -33,15 +37,466 @@ module lro_ingress
   output logic                  oversize_event
 );
 
-  assign s_axis_tready = 1'b0;
-  assign beat_valid = 1'b0;
-  assign beat_data = '0;
-  assign beat_keep = '0;
-  assign beat_user = '0;
-  assign beat_last = 1'b0;
-  assign beat_first = 1'b0;
-  assign beat_slice = '0;
-  assign frame_event = 1'b0;
-  assign oversize_event = 1'b0;
+  localparam int ITEM_W = DATA_W + KEEP_W + USER_W + 1;
+  localparam int OFFSETS = 7;
+  localparam int SLICE_W = 3;
+  localparam int SUM_W = 7;
+  localparam int INDEX_W = 7;
+  localparam logic [INDEX_W-1:0] LAST_INDEX = INDEX_W'(MAX_FRAME_BEATS - 1);
+  localparam logic [INDEX_W-1:0] DISCARD = INDEX_W'(MAX_FRAME_BEATS);
+  localparam logic [31:0] CRC32C_POLY = 32'h82F6_3B78;
+
+  // pin stage
+  logic              pin_valid;
+  logic [ITEM_W-1:0] pin_item;
+  logic              skid_valid;
+  logic              skid_load;
+  logic              skid_clk;
+  logic [ITEM_W-1:0] skid_item;
+  logic [ITEM_W-1:0] arrive_item;
+  logic              arrive;
+  logic              pin_take;
+  logic              pin_open;
+
+  assign arrive = s_axis_tvalid && s_axis_tready;
+  assign arrive_item = {s_axis_tdata, s_axis_tkeep, s_axis_tuser, s_axis_tlast};
+  assign pin_open = !pin_valid || pin_take;
+  assign skid_load = arrive && !pin_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      if (pin_open) begin
+        pin_valid <= skid_valid || arrive;
+      end
+      skid_valid <= skid_valid ? !pin_open : skid_load;
+      s_axis_tready <= settings_loaded && (skid_valid ? pin_open : !skid_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_open) begin
+      pin_item <= skid_valid ? skid_item : arrive_item;
+    end
+  end
+
+  // the slot loads only while the stages behind are stalled
+  lro_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_item <= arrive_item;
+  end
+
+  logic [DATA_W-1:0] pin_data;
+  logic [KEEP_W-1:0] pin_keep;
+  logic [USER_W-1:0] pin_user;
+  logic              pin_last;
+
+  assign {pin_data, pin_keep, pin_user, pin_last} = pin_item;
+
+  // header offsets, decoded on the way into the hold register
+  logic [6:0]         l3_offset;
+  logic [6:0]         l4_offset;
+  logic [OFFSETS-1:0] l3_select;
+  logic [2:0]         l3_code;
+  logic               shape_ok;
+  logic [SUM_W-1:0]   queue_sum;
+
+  assign l3_offset = pin_user[TU_L3_LSB +: 7];
+  assign l4_offset = pin_user[TU_L4_LSB +: 7];
+
+  always_comb begin
+    l3_select = '0;
+    l3_code = '0;
+    for (int i = 0; i < OFFSETS; i++) begin
+      if (l3_offset == 7'(14 + 2 * i)) begin
+        l3_select[i] = 1'b1;
+        l3_code = 3'(i);
+      end
+    end
+  end
+
+  assign shape_ok = pin_user[TU_TCP_IPV4] && l3_select != '0 && l4_offset == l3_offset + 7'd20;
+
+  // The virtqueue's residue is the residue of a weighted bit sum, reduced in the next stage.
+  function automatic logic [SUM_W-1:0] residue_sum(input logic [15:0] queue);
+    logic [SUM_W-1:0] sum;
+    sum = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (queue[i]) begin
+        sum = sum + SUM_W'((2 ** i) % NUM_SLICES);
+      end
+    end
+    return sum;
+  endfunction
+
+  assign queue_sum = residue_sum(pin_user[TU_VQ_LSB +: 16]);
+
+  // hold register
+  logic                hold_valid;
+  logic [DATA_W-1:0]   hold_data;
+  logic [KEEP_W-1:0]   hold_keep;
+  logic [15:0]         hold_queue;
+  logic                hold_last;
+  logic [OFFSETS-1:0]  hold_select;
+  logic [2:0]          hold_code;
+  logic                hold_shape;
+  logic [SUM_W-1:0]    hold_sum;
+  logic [INDEX_W-1:0]  beat_index;
+  logic                hold_first;
+  logic                hold_go;
+  logic                hold_move;
+  logic                advance;
+
+  assign hold_first = beat_index == '0;
+  assign hold_go = hold_valid && (!hold_first || hold_last || pin_valid);
+  assign hold_move = hold_go && advance;
+  assign pin_take = pin_valid && (!hold_valid || hold_move);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      beat_index <= '0;
+    end else begin
+      if (pin_take) begin
+        hold_valid <= 1'b1;
+      end else if (hold_move) begin
+        hold_valid <= 1'b0;
+      end
+      if (hold_move) begin
+        if (hold_last) begin
+          beat_index <= '0;
+        end else if (beat_index != DISCARD) begin
+          beat_index <= beat_index + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_take) begin
+      hold_data <= pin_data;
+      hold_keep <= pin_keep;
+      hold_queue <= pin_user[TU_VQ_LSB +: 16];
+      hold_last <= pin_last;
+      hold_select <= l3_select;
+      hold_code <= l3_code;
+      hold_shape <= shape_ok;
+      hold_sum <= queue_sum;
+    end
+  end
+
+  // first 64 bytes of the frame: the held first beat and the second beat at the pins
+  logic [63:0][7:0] window;
+
+  assign window = {pin_data, hold_data};
+
+  function automatic logic [7:0] header_byte(input logic [63:0][7:0] bytes,
+                                             input logic [OFFSETS-1:0] select,
+                                             input int offset);
+    logic [7:0] value;
+    value = '0;
+    for (int i = 0; i < OFFSETS; i++) begin
+      if (select[i] && 14 + 2 * i + offset < 64) begin
+        value = value | bytes[14 + 2 * i + offset];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [15:0] header_half(input logic [63:0][7:0] bytes,
+                                              input logic [OFFSETS-1:0] select,
+                                              input int offset);
+    return {header_byte(bytes, select, offset), header_byte(bytes, select, offset + 1)};
+  endfunction
+
+  function automatic logic [31:0] header_word(input logic [63:0][7:0] bytes,
+                                              input logic [OFFSETS-1:0] select,
+                                              input int offset);
+    return {header_half(bytes, select, offset), header_half(bytes, select, offset + 2)};
+  endfunction
+
+  // A frame is keyed only if it reaches the TCP window field, the last one we carry.
+  logic [7:0]  version_ihl;
+  logic [15:0] fragment;
+  logic        long_enough;
+  logic        keyed;
+  logic [USER_W-1:0] first_user;
+  logic [USER_W-1:0] second_user;
+
+  assign version_ihl = header_byte(window, hold_select, 0);
+  assign fragment = header_half(window, hold_select, 6);
+
+  always_comb begin
+    long_enough = 1'b0;
+    for (int i = 0; i < OFFSETS; i++) begin
+      if (hold_select[i] && (!pin_last || pin_keep[14 + 2 * i + 35 - 32])) begin
+        long_enough = 1'b1;
+      end
+    end
+  end
+
+  assign keyed = hold_shape && !hold_last && pin_valid && long_enough
+    && version_ihl == 8'h45 && (fragment & 16'h3FFF) == '0;
+
+  always_comb begin
+    first_user = '0;
+    first_user[B0_SIP_LSB +: 32] = header_word(window, hold_select, 12);
+    first_user[B0_DIP_LSB +: 32] = header_word(window, hold_select, 16);
+    first_user[B0_SPORT_LSB +: 16] = header_half(window, hold_select, 20);
+    first_user[B0_DPORT_LSB +: 16] = header_half(window, hold_select, 22);
+    first_user[B0_VQ_LSB +: 16] = hold_queue;
+    first_user[B0_L3CODE_LSB +: 3] = hold_code;
+    first_user[B0_KEYED] = keyed;
+  end
+
+  logic [7:0] tos;
+  logic [7:0] data_offset;
+
+  assign tos = header_byte(window, hold_select, 1);
+  assign data_offset = header_byte(window, hold_select, 32);
+
+  always_comb begin
+    second_user = '0;
+    second_user[B1_SEQ_LSB +: 32] = header_word(window, hold_select, 24);
+    second_user[B1_ACK_LSB +: 32] = header_word(window, hold_select, 28);
+    second_user[B1_WIN_LSB +: 16] = header_half(window, hold_select, 34);
+    second_user[B1_FLAGS_LSB +: 8] = header_byte(window, hold_select, 33);
+    second_user[B1_ECN_LSB +: 2] = 2'(tos & 8'h03);
+    second_user[B1_IPLEN_LSB +: 16] = header_half(window, hold_select, 2);
+    second_user[B1_IPCSUM_LSB +: 16] = header_half(window, hold_select, 10);
+    second_user[B1_DOFF_LSB +: 4] = 4'(data_offset >> 4);
+  end
+
+  // frame fields kept for its second and third beats
+  logic               frame_keyed;
+  logic [OFFSETS-1:0] frame_select;
+  logic [USER_W-1:0]  frame_second;
+  logic [9:0][7:0]    frame_tail;
+  logic               first_move;
+
+  assign first_move = hold_move && hold_first;
+
+  always_ff @(posedge clk) begin
+    if (first_move) begin
+      frame_keyed <= keyed;
+      frame_select <= hold_select;
+      frame_second <= second_user;
+      frame_tail <= pin_data[DATA_W-1 -: 80];
+    end
+  end
+
+  // timestamp option from the third beat and the tail of the second
+  logic [41:0][7:0] option_window;
+  logic [USER_W-1:0] third_user;
+  logic [31:0]       option_head;
+  logic              option_present;
+
+  assign option_window = {hold_data, frame_tail};
+
+  function automatic logic [7:0] option_byte(input logic [41:0][7:0] bytes,
+                                             input logic [OFFSETS-1:0] select,
+                                             input int offset);
+    logic [7:0] value;
+    value = '0;
+    for (int i = 0; i < OFFSETS; i++) begin
+      if (select[i]) begin
+        value = value | bytes[2 * i + offset];
+      end
+    end
+    return value;
+  endfunction
+
+  // option bytes start at l3_offset + 40, the first of them is byte 54 of the frame
+  always_comb begin
+    option_head = '0;
+    for (int b = 0; b < 4; b++) begin
+      option_head[31 - 8 * b -: 8] = option_byte(option_window, frame_select, b);
+    end
+    option_present = 1'b0;
+    for (int i = 0; i < OFFSETS; i++) begin
+      if (frame_select[i] && (!hold_last || hold_keep[2 * i + 1])) begin
+        option_present = 1'b1;
+      end
+    end
+    third_user = '0;
+    for (int b = 0; b < 4; b++) begin
+      third_user[B2_TSVAL_LSB + 31 - 8 * b -: 8] = option_byte(option_window, frame_select, 4 + b);
+      third_user[B2_TSECR_LSB + 31 - 8 * b -: 8] = option_byte(option_window, frame_select, 8 + b);
+    end
+    third_user[B2_TS_OK] = option_present && option_head == 32'h0101_080A;
+  end
+
+  // user word by beat position, and the cut of long frames
+  logic [USER_W-1:0] move_user;
+  logic              truncate;
+  logic              discard;
+
+  assign truncate = beat_index == LAST_INDEX && !hold_last;
+  assign discard = beat_index == DISCARD;
+
+  always_comb begin
+    move_user = '0;
+    if (hold_first) begin
+      move_user = first_user;
+    end else if (beat_index == 7'd1 && frame_keyed) begin
+      move_user = frame_second;
+    end else if (beat_index == 7'd2 && frame_keyed) begin
+      move_user = third_user;
+    end
+    move_user[USER_W-1] = truncate;
+  end
+
+  // residue of the virtqueue for frames that are not keyed
+  function automatic logic [SLICE_W-1:0] residue(input logic [SUM_W-1:0] sum);
+    return SLICE_W'(sum % SUM_W'(NUM_SLICES));
+  endfunction
+
+  // key stage
+  logic               key_valid;
+  logic [DATA_W-1:0]  key_data;
+  logic [KEEP_W-1:0]  key_keep;
+  logic [USER_W-1:0]  key_user;
+  logic               key_last;
+  logic               key_first;
+  logic [SLICE_W-1:0] key_residue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_valid <= 1'b0;
+    end else if (advance) begin
+      key_valid <= hold_move && !discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      key_data <= hold_data;
+      key_keep <= hold_keep;
+      key_user <= move_user;
+      key_last <= hold_last || truncate;
+      key_first <= hold_first;
+      key_residue <= residue(hold_sum);
+    end
+  end
+
+  // hash stage
+  function automatic logic [21:0] flow_hash(input logic [111:0] key);
+    logic [31:0]       crc;
+    logic [13:0][7:0]  bytes;
+    bytes = {key[B0_SIP_LSB +: 32], key[B0_DIP_LSB +: 32], key[B0_SPORT_LSB +: 16],
+             key[B0_DPORT_LSB +: 16], key[B0_VQ_LSB +: 16]};
+    crc = 32'hFFFF_FFFF;
+    for (int n = 13; n >= 0; n--) begin
+      crc = crc ^ {24'd0, bytes[n]};
+      for (int b = 0; b < 8; b++) begin
+        crc = crc[0] ? (crc >> 1) ^ CRC32C_POLY : crc >> 1;
+      end
+    end
+    return crc[21:0];
+  endfunction
+
+  logic [21:0]        key_hash;
+
+  assign key_hash = flow_hash(key_user[111:0]);
+
+  logic               hash_valid;
+  logic [DATA_W-1:0]  hash_data;
+  logic [KEEP_W-1:0]  hash_keep;
+  logic [USER_W-1:0]  hash_user;
+  logic               hash_last;
+  logic               hash_first;
+  logic [SLICE_W-1:0] hash_residue;
+  logic [21:0]        hash_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hash_valid <= 1'b0;
+    end else if (advance) begin
+      hash_valid <= key_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      hash_data <= key_data;
+      hash_keep <= key_keep;
+      hash_user <= key_user;
+      hash_last <= key_last;
+      hash_first <= key_first;
+      hash_residue <= key_residue;
+      hash_value <= key_hash;
+    end
+  end
+
+  // slice and context
+  logic [SLICE_W-1:0]    hash_slice;
+  logic [SLICE_W-1:0]    chosen_slice;
+  logic [USER_W-1:0]     slice_user;
+  logic [15+SLICE_W:0]   scaled;
+
+  assign scaled = hash_value[15:0] * (16 + SLICE_W)'(NUM_SLICES);
+  assign hash_slice = SLICE_W'(scaled >> 16);
+  assign chosen_slice = hash_user[B0_KEYED] ? hash_slice : hash_residue;
+
+  always_comb begin
+    slice_user = hash_user;
+    if (hash_first && hash_user[B0_KEYED]) begin
+      slice_user[B0_CTX_LSB +: CTX_W] = hash_value[21:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (advance) begin
+      beat_valid <= hash_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      beat_data <= hash_data;
+      beat_keep <= hash_keep;
+      beat_user <= slice_user;
+      beat_last <= hash_last;
+      beat_first <= hash_first;
+    end
+    if (advance && hash_valid && hash_first) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        beat_slice[k] <= chosen_slice == SLICE_W'(k);
+      end
+    end
+  end
+
+  assign advance = !beat_valid || beat_ready;
+
+  // statistics
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_event <= 1'b0;
+      oversize_event <= 1'b0;
+    end else begin
+      frame_event <= first_move;
+      oversize_event <= hold_move && truncate;
+    end
+  end
+
+  // handshake rules
+  no_accept_unloaded : assert property (@(posedge clk) disable iff (!rst_n)
+    s_axis_tready |-> settings_loaded)
+    else $error("ingress ready before the settings arrived");
+
+  skid_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(skid_load && skid_valid))
+    else $error("beat accepted with the skid slot full");
 
 endmodule
