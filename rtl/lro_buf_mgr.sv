@@ -71,26 +71,41 @@ module lro_buf_mgr
   localparam logic OP_REQUEST = 1'b0;
   localparam logic OP_RELEASE = 1'b1;
 
-  // Lowest set bit at or above position `start`, else the lowest set bit overall.
-  function automatic logic [BUF_TAG_W:0] pick_from(input logic [ENTRIES-1:0] pending,
-                                                   input logic [BUF_TAG_W-1:0] start);
+  // set from the lowest set bit upwards
+  function automatic logic [ENTRIES-1:0] spread_up(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] result;
+    result = bits;
+    for (int k = 1; k < ENTRIES; k = k * 2) begin
+      result = result | (result << k);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
+    return bits & ~(spread_up(bits) << 1);
+  endfunction
+
+  // Round robin: the lowest pending entry above the last grant, else the lowest.
+  function automatic logic [ENTRIES-1:0] next_after(input logic [ENTRIES-1:0] pending,
+                                                    input logic [ENTRIES-1:0] above_last);
     logic [ENTRIES-1:0] upper;
-    logic [BUF_TAG_W:0] low_any;
-    logic [BUF_TAG_W:0] low_upper;
+    upper = pending & above_last;
+    return upper != '0 ? lowest(upper) : lowest(pending);
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] above(input logic [ENTRIES-1:0] grant);
+    return spread_up(grant) << 1;
+  endfunction
+
+  function automatic logic [BUF_TAG_W-1:0] encode(input logic [ENTRIES-1:0] grant);
+    logic [BUF_TAG_W-1:0] result;
+    result = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      upper[i] = pending[i] && (i >= int'(start));
-    end
-    low_any = '0;
-    low_upper = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (pending[i]) begin
-        low_any = {1'b1, BUF_TAG_W'(i)};
-      end
-      if (upper[i]) begin
-        low_upper = {1'b1, BUF_TAG_W'(i)};
+      if (grant[i]) begin
+        result = result | BUF_TAG_W'(i);
       end
     end
-    return low_upper[BUF_TAG_W] ? low_upper : low_any;
+    return result;
   endfunction
 
   // entry control
@@ -108,41 +123,43 @@ module lro_buf_mgr
   logic [ENTRIES-1:0][15:0]           entry_length;
   logic [ENTRIES-1:0][15:0]           entry_id;
 
-  // allocation
+  // allocation, lowest open entry first, and never one whose release is still to be sent
+  logic [ENTRIES-1:0]                 send_held;
   logic [ENTRIES-1:0]                 entry_open;
-  logic [BUF_TAG_W:0]                 alloc_pick;
-  logic                               alloc;
+  logic [ENTRIES-1:0]                 alloc_grant;
+  logic [ENTRIES-1:0]                 alloc_hit;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_open[i] = entry_state[i] == ST_FREE && !entry_release[i];
+      entry_open[i] = entry_state[i] == ST_FREE && !entry_release[i] && !send_held[i];
     end
   end
 
-  assign alloc_pick = pick_from(entry_open, '0);
-  assign bm_req_ready = alloc_pick[BUF_TAG_W];
-  assign bm_req_entry = alloc_pick[BUF_TAG_W-1:0];
-  assign alloc = bm_req_valid && bm_req_ready;
+  assign alloc_grant = lowest(entry_open);
+  assign bm_req_ready = entry_open != '0;
+  assign bm_req_entry = encode(alloc_grant);
+  assign alloc_hit = bm_req_valid ? alloc_grant : '0;
 
-  // response checks
-  logic                               rsp_take;
+  // responses, taken only by an entry whose request has gone out
+  logic [ENTRIES-1:0]                 rsp_hit;
   logic                               rsp_misaligned;
 
-  assign rsp_take = brsp_valid && entry_state[brsp_tag] == ST_OUTSTANDING && entry_sent[brsp_tag];
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      rsp_hit[i] = brsp_valid && brsp_tag == BUF_TAG_W'(i) && entry_state[i] == ST_OUTSTANDING && entry_sent[i];
+    end
+  end
+
   assign rsp_misaligned = brsp_address[5:0] != 6'd0;
 
-  // send stage: the next breq, chosen from the table or the release queue
-  logic                               send_valid;
-  logic                               send_outside;
-  logic [BUF_TAG_W-1:0]               send_entry;
-  logic                               send_move;
-  logic                               send_load;
-  logic [ENTRIES-1:0]                 send_pending;
-  logic [BUF_TAG_W:0]                 send_pick;
-  logic [BUF_TAG_W-1:0]               send_last;
-  logic                               prefer_outside;
-  logic                               choose_outside;
-  logic                               choose_entry;
+  // done from the engine
+  logic [ENTRIES-1:0]                 done_hit;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      done_hit[i] = bm_done_valid && bm_done_entry == BUF_TAG_W'(i) && entry_state[i] == ST_ARRIVED;
+    end
+  end
 
   // release queue, two entries
   logic [1:0]                         rel_count;
@@ -151,23 +168,38 @@ module lro_buf_mgr
   logic [1:0][31:0]                   rel_slot;
   logic                               rel_push;
   logic                               rel_pop;
+
+  // send stage: the next breq, from the table or the release queue
+  logic                               send_valid;
+  logic                               send_outside;
+  logic [BUF_TAG_W-1:0]               send_entry;
+  logic [ENTRIES-1:0]                 send_grant;
+  logic [ENTRIES-1:0]                 send_above;
+  logic [ENTRIES-1:0]                 send_pending;
+  logic [ENTRIES-1:0]                 send_pick;
+  logic [ENTRIES-1:0]                 send_taken;
+  logic                               send_release;
+  logic                               send_move;
+  logic                               send_load;
+  logic                               prefer_outside;
+  logic                               choose_outside;
+  logic                               choose_entry;
   logic [15:0]                        send_vq;
   logic [15:0]                        send_id;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       send_pending[i] = (entry_state[i] == ST_OUTSTANDING && !entry_sent[i]) || entry_release[i];
-      if (send_valid && !send_outside && send_entry == BUF_TAG_W'(i)) begin
-        send_pending[i] = 1'b0;
-      end
     end
   end
 
-  assign send_pick = pick_from(send_pending, send_last + 1'b1);
+  assign send_pick = next_after(send_pending, send_above);
   assign send_move = send_valid && (!breq_valid || breq_ready);
   assign send_load = !send_valid || send_move;
-  assign choose_outside = send_load && rel_count != 2'd0 && (!send_pick[BUF_TAG_W] || prefer_outside);
-  assign choose_entry = send_load && send_pick[BUF_TAG_W] && !choose_outside;
+  assign choose_outside = send_load && rel_count != 2'd0 && (send_pending == '0 || prefer_outside);
+  assign choose_entry = send_load && send_pending != '0 && !choose_outside;
+  assign send_held = send_valid && !send_outside ? send_grant : '0;
+  assign send_taken = choose_entry ? send_pick : '0;
 
   assign bm_rel_ready = rel_count != 2'd2;
   assign rel_push = bm_rel_valid && bm_rel_ready;
@@ -199,15 +231,15 @@ module lro_buf_mgr
     if (!rst_n) begin
       send_valid <= 1'b0;
       send_outside <= 1'b0;
-      send_entry <= '0;
-      send_last <= '1;
+      send_grant <= '0;
+      send_above <= '0;
       prefer_outside <= 1'b0;
     end else if (send_load) begin
       send_valid <= choose_outside || choose_entry;
       send_outside <= choose_outside;
       if (choose_entry) begin
-        send_entry <= send_pick[BUF_TAG_W-1:0];
-        send_last <= send_pick[BUF_TAG_W-1:0];
+        send_grant <= send_pick;
+        send_above <= above(send_pick);
       end
       if (choose_outside || choose_entry) begin
         prefer_outside <= choose_entry;
@@ -216,6 +248,10 @@ module lro_buf_mgr
   end
 
   always_ff @(posedge core_clk) begin
+    if (choose_entry) begin
+      send_entry <= encode(send_pick);
+      send_release <= (send_pick & entry_release) != '0;
+    end
     if (choose_outside) begin
       send_vq <= rel_slot[rel_head][31:16];
       send_id <= rel_slot[rel_head][15:0];
@@ -234,10 +270,7 @@ module lro_buf_mgr
       end
       if (send_move) begin
         breq_valid <= 1'b1;
-        if (send_outside) begin
-          breq_op <= OP_RELEASE;
-          breq_tag <= '0;
-        end else if (entry_release[send_entry]) begin
+        if (send_outside || send_release) begin
           breq_op <= OP_RELEASE;
           breq_tag <= '0;
         end else begin
@@ -253,45 +286,60 @@ module lro_buf_mgr
       if (send_outside) begin
         breq_vq <= send_vq;
         breq_id <= send_id;
-      end else if (entry_release[send_entry]) begin
-        breq_vq <= entry_vq[send_entry];
-        breq_id <= entry_id[send_entry];
       end else begin
         breq_vq <= entry_vq[send_entry];
-        breq_id <= 16'd0;
+        breq_id <= send_release ? entry_id[send_entry] : 16'd0;
       end
     end
   end
 
-  // arrival event register
-  logic [BUF_TAG_W:0]                 event_pick;
+  // arrival events
+  logic [ENTRIES-1:0]                 event_pick;
+  logic [ENTRIES-1:0]                 event_above;
+  logic [ENTRIES-1:0]                 event_taken;
   logic                               event_load;
-  logic [BUF_TAG_W-1:0]               event_last;
+  logic [CTX_W-1:0]                   event_ctx;
+  logic [GEN_W-1:0]                   event_gen;
+  logic                               event_none;
 
-  assign event_pick = pick_from(entry_event, event_last + 1'b1);
-  assign event_load = event_pick[BUF_TAG_W] && (!bm_arr_valid || bm_arr_ready);
+  assign event_pick = next_after(entry_event, event_above);
+  assign event_load = entry_event != '0 && (!bm_arr_valid || bm_arr_ready);
+  assign event_taken = event_load ? event_pick : '0;
+
+  always_comb begin
+    event_ctx = '0;
+    event_gen = '0;
+    event_none = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (event_pick[i]) begin
+        event_ctx = event_ctx | entry_ctx[i];
+        event_gen = event_gen | entry_gen[i];
+        event_none = event_none | entry_none[i];
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       bm_arr_valid <= 1'b0;
-      event_last <= '1;
+      event_above <= '0;
     end else begin
       if (bm_arr_ready) begin
         bm_arr_valid <= 1'b0;
       end
       if (event_load) begin
         bm_arr_valid <= 1'b1;
-        event_last <= event_pick[BUF_TAG_W-1:0];
+        event_above <= above(event_pick);
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (event_load) begin
-      bm_arr_entry <= event_pick[BUF_TAG_W-1:0];
-      bm_arr_ctx <= entry_ctx[event_pick[BUF_TAG_W-1:0]];
-      bm_arr_gen <= entry_gen[event_pick[BUF_TAG_W-1:0]];
-      bm_arr_none <= entry_none[event_pick[BUF_TAG_W-1:0]];
+      bm_arr_entry <= encode(event_pick);
+      bm_arr_ctx <= event_ctx;
+      bm_arr_gen <= event_gen;
+      bm_arr_none <= event_none;
     end
   end
 
@@ -305,13 +353,13 @@ module lro_buf_mgr
       entry_event <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (alloc && bm_req_entry == BUF_TAG_W'(i)) begin
+        if (alloc_hit[i]) begin
           entry_state[i] <= ST_OUTSTANDING;
           entry_sent[i] <= 1'b0;
           entry_none[i] <= 1'b0;
         end
 
-        if (send_move && !send_outside && send_entry == BUF_TAG_W'(i)) begin
+        if (send_taken[i]) begin
           if (entry_release[i]) begin
             entry_release[i] <= 1'b0;
           end else begin
@@ -319,18 +367,18 @@ module lro_buf_mgr
           end
         end
 
-        if (rsp_take && brsp_tag == BUF_TAG_W'(i)) begin
+        if (rsp_hit[i]) begin
           entry_state[i] <= ST_ARRIVED;
           entry_none[i] <= !brsp_status || rsp_misaligned;
           entry_release[i] <= brsp_status && rsp_misaligned;
           entry_event[i] <= 1'b1;
         end
 
-        if (event_load && event_pick[BUF_TAG_W-1:0] == BUF_TAG_W'(i)) begin
+        if (event_taken[i]) begin
           entry_event[i] <= 1'b0;
         end
 
-        if (bm_done_valid && bm_done_entry == BUF_TAG_W'(i) && entry_state[i] == ST_ARRIVED) begin
+        if (done_hit[i]) begin
           entry_state[i] <= ST_FREE;
           if (bm_done_release && !entry_none[i]) begin
             entry_release[i] <= 1'b1;
@@ -342,12 +390,12 @@ module lro_buf_mgr
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc && bm_req_entry == BUF_TAG_W'(i)) begin
+      if (alloc_hit[i]) begin
         entry_ctx[i] <= bm_req_ctx;
         entry_gen[i] <= bm_req_gen;
         entry_vq[i] <= bm_req_vq;
       end
-      if (rsp_take && brsp_tag == BUF_TAG_W'(i)) begin
+      if (rsp_hit[i]) begin
         entry_address[i] <= brsp_address[63:6];
         entry_length[i] <= brsp_length;
         entry_id[i] <= brsp_id;
@@ -375,5 +423,8 @@ module lro_buf_mgr
 
   a_event_held: assert property (@(posedge core_clk) disable iff (!rst_n)
     bm_arr_valid && !bm_arr_ready |=> bm_arr_valid && $stable({bm_arr_entry, bm_arr_none}));
+
+  a_one_send: assert property (@(posedge core_clk) disable iff (!rst_n)
+    $onehot0(send_grant));
 
 endmodule

@@ -1,8 +1,8 @@
 // Egress of the reassembly slice, which turns staged payload into aligned guest write bursts.
 // Commands are decoded one ahead and a planner expands each into tokens, one a cycle
 // (burst address, data step reading one ring beat, element). A token reserves one of four
-// slots at issue and its ring data lands there two cycles after the grant, which keeps the
-// stream in order. Each data step is then byte-rotated and merged with the step before it.
+// slots at issue and its ring data lands there, byte-rotated, two cycles after the grant,
+// which keeps the stream in order. A data step leaves merged with the step before it.
 module lro_egress
   import lro_pkg::*;
 (
@@ -113,6 +113,7 @@ module lro_egress
   logic [7:0]                         d_src_beats_m1;
   logic [7:0]                         d_dst_beats_m1;
   logic [58:0]                        d_block;
+  logic                               d_wrap;
 
   logic                               d_take;
   logic                               cmd_take;
@@ -138,7 +139,8 @@ module lro_egress
   assign source_end = {8'd0, source_lane} + {1'b0, cmd_length} - 13'd1;
   assign dest_beats_m1 = 8'(({8'd0, write_lane} + {1'b0, cmd_length} - 13'd1) >> 5);
 
-  // Patch bytes run from header +2 to +11, so a header at lane 30 or 31 starts in the next block.
+  // Patch bytes run from header +2 to +11, so a header at lane 30 or 31 starts in the next
+  // block. The planner then steps the block once and waits a cycle for the carry.
   assign header_lane = cmd_address[4:0];
   assign header_wraps = header_lane >= 5'd30;
 
@@ -169,7 +171,8 @@ module lro_egress
         d_last_lane <= 5'd11;
         d_src_beats_m1 <= 8'd0;
         d_dst_beats_m1 <= {7'd0, header_lane >= 5'd21 && !header_wraps};
-        d_block <= cmd_address[63:5] + {58'd0, header_wraps};
+        d_block <= cmd_address[63:5];
+        d_wrap <= header_wraps;
       end else begin
         d_rotate <= write_lane - source_lane;
         d_prime <= write_lane < source_lane;
@@ -178,6 +181,7 @@ module lro_egress
         d_src_beats_m1 <= source_end[12:5];
         d_dst_beats_m1 <= dest_beats_m1;
         d_block <= cmd_address[63:5];
+        d_wrap <= 1'b0;
       end
     end
   end
@@ -199,6 +203,7 @@ module lro_egress
   logic [51:0]                        p_block_high;
   logic [6:0]                         p_block_low;
   logic                               p_carry;
+  logic                               p_hold;
   logic [8:0]                         p_dst_left_m1;
   logic [3:0]                         p_burst_left_m1;
   logic [3:0]                         p_awlen;
@@ -227,8 +232,20 @@ module lro_egress
 
   logic [2:0]                         b_count;
 
+  logic [DATA_W-1:0]                  patch_beat;
+
   assign credit = b_count < 3'(SLOTS);
   assign bank = p_ring[0];
+
+  // patch bytes, big-endian, rotated into their guest lanes
+  always_comb begin
+    patch_beat = '0;
+    patch_beat[23:16] = p_patch_word[15:8];
+    patch_beat[31:24] = p_patch_word[7:0];
+    patch_beat[87:80] = p_patch_word[31:24];
+    patch_beat[95:88] = p_patch_word[23:16];
+    patch_beat = rotate_data(patch_beat, p_rotate);
+  end
 
   always_comb begin
     tk_valid = 1'b0;
@@ -245,7 +262,7 @@ module lro_egress
     p_done = 1'b0;
 
     if (p_valid) begin
-      tk_valid = 1'b1;
+      tk_valid = !p_hold;
       tk_rotate = p_rotate;
       if (p_address_next) begin
         tk_kind = TK_ADDR;
@@ -265,11 +282,7 @@ module lro_egress
           tk_keep = (p_first_read ? p_first_keep : '1) & (p_src_left_m1 == 8'd0 ? p_last_keep : '1);
         end
         if (p_patch) begin
-          tk_keep = tk_keep & PATCH_KEEP;
-          tk_data[23:16] = p_patch_word[15:8];
-          tk_data[31:24] = p_patch_word[7:0];
-          tk_data[87:80] = p_patch_word[31:24];
-          tk_data[95:88] = p_patch_word[23:16];
+          tk_data = patch_beat;
         end
         if (p_done) begin
           tk_free = p_free;
@@ -305,6 +318,7 @@ module lro_egress
       p_first_step <= 1'b0;
       p_primed <= 1'b0;
       p_carry <= 1'b0;
+      p_hold <= 1'b0;
       p_src_left_m1 <= '0;
       p_dst_left_m1 <= '0;
       p_burst_left_m1 <= '0;
@@ -316,13 +330,15 @@ module lro_egress
       p_first_read <= 1'b1;
       p_first_step <= 1'b1;
       p_primed <= !d_prime;
-      p_carry <= 1'b0;
+      p_carry <= d_wrap && d_block[6:0] == 7'h7f;
+      p_hold <= d_wrap;
       p_src_left_m1 <= d_src_beats_m1;
       p_dst_left_m1 <= {1'b0, d_dst_beats_m1};
       p_burst_left_m1 <= '0;
       p_awlen <= d_patch ? 4'd0 : burst_length(d_dst_beats_m1, d_block[6:0]);
     end else begin
       p_carry <= 1'b0;
+      p_hold <= 1'b0;
       p_awlen <= p_patch ? 4'd0 : burst_length(p_dst_left_m1[7:0], p_block_low);
       if (issue && p_valid) begin
         if (p_address_next) begin
@@ -358,10 +374,10 @@ module lro_egress
       p_patch <= d_patch;
       p_ring <= d_ring;
       p_rotate <= d_rotate;
-      p_first_keep <= '1 << d_first_lane;
-      p_last_keep <= '1 >> (5'd31 - d_last_lane);
+      p_first_keep <= rotate_keep(('1 << d_first_lane) & (d_patch ? PATCH_KEEP : '1), d_rotate);
+      p_last_keep <= rotate_keep('1 >> (5'd31 - d_last_lane), d_rotate);
       p_block_high <= d_block[58:7];
-      p_block_low <= d_block[6:0];
+      p_block_low <= d_block[6:0] + {6'd0, d_wrap};
       p_free <= d_free;
       p_patch_word <= d_payload[F_TOTAL_LSB +: 32];
     end else begin
@@ -378,7 +394,6 @@ module lro_egress
   end
 
   // token slots
-
   logic [1:0]                         b_write;
   logic [1:0]                         b_read;
   logic [SLOTS-1:0]                   b_full;
@@ -395,14 +410,16 @@ module lro_egress
   logic                               t1_valid;
   logic [1:0]                         t1_slot;
   logic                               t1_bank;
+  logic [4:0]                         t1_rotate;
   logic                               t2_valid;
   logic [1:0]                         t2_slot;
   logic                               t2_bank;
+  logic [4:0]                         t2_rotate;
 
+  logic                               head_valid;
   logic                               pop;
-  logic                               r_accept;
 
-  assign pop = b_count != 3'd0 && b_full[b_read] && r_accept;
+  assign head_valid = b_count != 3'd0 && b_full[b_read];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -433,10 +450,13 @@ module lro_egress
   always_ff @(posedge core_clk) begin
     t1_slot <= b_write;
     t1_bank <= bank;
+    t1_rotate <= p_rotate;
     t2_slot <= t1_slot;
     t2_bank <= t1_bank;
+    t2_rotate <= t1_rotate;
   end
 
+  // ring data is rotated into its guest lanes as it lands
   always_ff @(posedge core_clk) begin
     if (issue) begin
       b_keep[b_write] <= tk_keep;
@@ -452,64 +472,35 @@ module lro_egress
       end
     end
     if (t2_valid) begin
-      b_data[t2_slot] <= stage_data[t2_bank];
-    end
-  end
-
-  // byte rotation
-
-  logic                               r_valid;
-  logic [DATA_W-1:0]                  r_data;
-  logic [LANES-1:0]                   r_keep;
-  logic [LANES-1:0]                   r_low;
-  logic [1:0]                         r_kind;
-  logic                               r_emit;
-  logic                               r_step;
-  logic                               r_clear;
-  logic                               r_last;
-  logic                               r_move;
-  logic                               o_ready;
-
-  assign o_ready = !eg_valid || eg_ready;
-  assign r_move = r_valid && (!r_emit || o_ready);
-  assign r_accept = !r_valid || r_move;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      r_valid <= 1'b0;
-    end else if (r_accept) begin
-      r_valid <= pop;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (pop) begin
-      r_data <= rotate_data(b_data[b_read], b_rotate[b_read]);
-      r_keep <= rotate_keep(b_keep[b_read], b_rotate[b_read]);
-      r_low <= (32'd1 << b_rotate[b_read]) - 32'd1;
-      r_kind <= b_kind[b_read];
-      r_emit <= b_emit[b_read];
-      r_step <= b_step[b_read];
-      r_clear <= b_clear[b_read];
-      r_last <= b_last[b_read];
+      b_data[t2_slot] <= rotate_data(stage_data[t2_bank], t2_rotate);
     end
   end
 
   // merge with the previous step and send
-
+  logic [DATA_W-1:0]                  head_data;
+  logic [LANES-1:0]                   head_keep;
+  logic [LANES-1:0]                   head_low;
+  logic [1:0]                         head_kind;
+  logic                               head_step;
   logic [DATA_W-1:0]                  prev_data;
   logic [LANES-1:0]                   prev_keep;
   logic [DATA_W-1:0]                  merge_data;
   logic [LANES-1:0]                   merge_keep;
 
+  assign head_data = b_data[b_read];
+  assign head_keep = b_keep[b_read];
+  assign head_low = (32'd1 << b_rotate[b_read]) - 32'd1;
+  assign head_kind = b_kind[b_read];
+  assign head_step = b_step[b_read];
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      if (r_low[i]) begin
-        merge_keep[i] = prev_keep[i] && !r_clear;
+      if (head_low[i]) begin
+        merge_keep[i] = prev_keep[i] && !b_clear[b_read];
         merge_data[8*i +: 8] = prev_data[8*i +: 8];
       end else begin
-        merge_keep[i] = r_keep[i];
-        merge_data[8*i +: 8] = r_data[8*i +: 8];
+        merge_keep[i] = head_keep[i];
+        merge_data[8*i +: 8] = head_data[8*i +: 8];
       end
       if (!merge_keep[i]) begin
         merge_data[8*i +: 8] = 8'd0;
@@ -517,29 +508,20 @@ module lro_egress
     end
   end
 
+  assign pop = head_valid && (!b_emit[b_read] || eg_ready);
+
   always_ff @(posedge core_clk) begin
-    if (r_move && r_step) begin
-      prev_data <= r_data;
-      prev_keep <= r_keep;
+    if (pop && head_step) begin
+      prev_data <= head_data;
+      prev_keep <= head_keep;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      eg_valid <= 1'b0;
-    end else if (o_ready) begin
-      eg_valid <= r_valid && r_emit;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (r_move && r_emit) begin
-      eg_kind <= r_kind == TK_PATCH ? EG_DATA : r_kind;
-      eg_data <= r_step ? merge_data : r_data;
-      eg_strb <= r_step ? merge_keep : '0;
-      eg_last <= r_step && r_last;
-    end
-  end
+  assign eg_valid = head_valid && b_emit[b_read];
+  assign eg_kind = head_kind == TK_PATCH ? EG_DATA : head_kind;
+  assign eg_data = head_step ? merge_data : head_data;
+  assign eg_strb = head_step ? merge_keep : '0;
+  assign eg_last = head_step && b_last[b_read];
 
   // Frees are counted when the token carrying them leaves its slot, so every earlier ring
   // read has returned its data before the beat can be written again.
@@ -596,8 +578,8 @@ module lro_egress
     eg_valid && eg_kind != EG_DATA |-> check_beats_left == 5'd0);
 
   a_strobes_contiguous: assert property (@(posedge core_clk) disable iff (!rst_n)
-    r_move && r_emit && r_kind == TK_DATA
-      |-> merge_keep != '0 && ((({1'b0, merge_keep} | ({1'b0, merge_keep} - 33'd1)) + 33'd1) & {1'b0, merge_keep}) == '0);
+    eg_valid && head_kind == TK_DATA
+      |-> eg_strb != '0 && ((({1'b0, eg_strb} | ({1'b0, eg_strb} - 33'd1)) + 33'd1) & {1'b0, eg_strb}) == '0);
 
   a_item_held: assert property (@(posedge core_clk) disable iff (!rst_n)
     eg_valid && !eg_ready |=> eg_valid && $stable({eg_kind, eg_data, eg_strb, eg_last}));
