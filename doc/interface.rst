@@ -119,7 +119,10 @@ A frame is keyed when all of these hold:
 * ``tcp_ipv4`` is 1
 * ``l3_offset`` is even and between 14 and 26
 * ``l4_offset`` equals ``l3_offset`` + 20
-* the IPv4 header has IHL 5, the MF flag clear and fragment offset 0
+* the IPv4 header has version 4, IHL 5, the MF flag clear and fragment
+  offset 0
+* the frame is at least ``l3_offset`` + 36 bytes long, so that it reaches the
+  end of the TCP window field
 
 Only keyed frames are merged. A keyed frame has a flow key (source address,
 destination address, source port, destination port, virtqueue), a slice and a
@@ -211,8 +214,10 @@ at the ingress. For each keyed segment the first rule that applies decides:
    without a gap.
 7. A segment ahead of the expected sequence number is held when it lies
    wholly inside the window, it either extends a range or finds one of the
-   four ranges free, and the context holds fewer than 255 segments. Otherwise
-   it closes the context and is delivered alone.
+   four ranges free, and the context holds fewer than 255 segments. A slice
+   keeps the held segment counts of at most eight contexts at a time, so a
+   ninth context of the slice cannot start holding. Otherwise the segment
+   closes the context and is delivered alone.
 
 A segment is ahead when its sequence number less the expected one, modulo
 2\ :sup:`32`, lies between 1 and 2\ :sup:`31` - 1, and behind for any other
@@ -248,7 +253,7 @@ and ``TIMEOUT`` + 2,048 cycles after the last beat of the context's first
 segment was accepted, as long as the slice is not stalled waiting for a
 buffer. A testbench must accept any time in that window. Timeout counts from
 the opening, not from the last segment, so a busy flow is also closed when its
-time runs out.
+time runs out. A ``TIMEOUT`` above 130,048 acts as 130,048.
 
 Delivered alone
 ~~~~~~~~~~~~~~~
@@ -417,8 +422,8 @@ segment's value, so an IPv4 header checksum that was wrong on arrival stays
 wrong. The TCP header, its flags and its checksum are the first segment's and
 are not rewritten. DATA_VALID tells the guest the payload was checked. The
 rewrite is a later write, with the same AWID, of bytes already written, so
-the guest memory ends with the rewritten values. For a packet of one segment
-the rewrite may be skipped, since its values do not change.
+the guest memory ends with the rewritten values. A packet of one segment
+gets the same rewrite, which writes back the values it already had.
 
 Used elements
 -------------
@@ -502,11 +507,14 @@ The virtio-net header fields are little-endian.
      - num_buffers
      - Number of used elements of the packet
 
-Elements of one packet come in buffer order, the last one last. Elements of
-one slice come in the order its packets closed. Across slices the order is
-free. A used element is never sent before every write that its slice issued
-ahead of it has its B response, so the guest never sees an element before its
-data.
+Elements of one packet come in buffer order, the last one last. The element
+of a full buffer is sent as soon as the packet moves on to its next buffer,
+before the packet closes. Elements of different packets can therefore
+interleave, within one slice as well as between slices, and a consumer groups
+them by the first buffer id, with ``last`` closing the group. The last
+elements of one slice's packets come in the order the packets closed. A used
+element is never sent before every write that its slice issued ahead of it
+has its B response, so the guest never sees an element before its data.
 
 The write error bit of an element is set when a write of the same slice
 issued after that slice's previous element, and before this one, got a B
@@ -723,8 +731,9 @@ unmapped addresses are ignored.
    * - 8
      - Oversize frames
 
-The counters are 32 bits wide and wrap. They count in the core domain and are
-copied to the registers every 1,024 core cycles, so a register may lag the
+The counters are 32 bits wide and wrap. Events are counted in the core
+domain, and every 1,024 core cycles the counts since the last copy cross to
+the fabric domain and are added to the registers, so a register may lag the
 events by that much plus the crossing.
 
 Settings updates
@@ -758,16 +767,16 @@ ports is low from at most four core cycles after ``core_rst_n`` falls until
 the synchronized reset has been released, which is two to three cycles after
 ``core_rst_n`` rises. After it, the core asks the fabric domain for a full
 copy of the settings and keeps ``s_axis_tready`` low until the copy has
-arrived. The registers keep their values. The core's statistics restart at 0
-and the registers show that from the next copy on.
+arrived. The registers keep their values. The statistics counters keep their
+values too, and events counted in the core since its last copy are lost.
 
 A reset of the fabric domain alone returns the registers to their reset
 values and leaves the core running with the last settings it received, until
-software writes a register. During the reset ``ahb_hreadyout`` stays 1, writes
-are ignored and read data is not defined. The statistics registers read 0 until the
-next copy from the core arrives. A reset of either domain during a settings
-update returns the handshake to idle and leaves the other domain's copy
-unchanged.
+software writes a register. During the reset ``ahb_hreadyout`` stays 1,
+writes are ignored and reads return 0. The statistics counters restart at 0
+and count the copies that arrive from the core after the reset. A reset of
+either domain during a settings update returns the handshake to idle and
+leaves the other domain's copy unchanged.
 
 The first transfer after a reset ends is served normally. For the core
 domain that is the first cycle in which ``s_axis_tready`` or another ready is
