@@ -298,6 +298,7 @@ class Scenario:
     # output
 
     def finish(self, directory):
+        self.ahb_wait()
         self.op(OP_END)
         stim = os.path.join(directory, self.name + ".stim.hex")
         expect = os.path.join(directory, self.name + ".expect.hex")
@@ -407,22 +408,23 @@ def run_workload():
     s.idle(64)
     s.flush_and_drain()
 
-    # 64-byte frames on one slice; a quiet flow must close by timeout meanwhile
+    # 64-byte frames on one slice; a quiet flow must close by timeout meanwhile,
+    # and the busy flows may be split by their own timeouts anywhere
     target = 3
     s.set_and_wait(REG_TIMEOUT, 768)
     quiet = s.finder.find(40, slice_number=target)
     busy = [s.finder.find(41 + i, slice_number=target) for i in range(8)]
+    s.model.relaxed_keys.update((flow.saddr, flow.daddr, flow.sport, flow.dport, flow.vq)
+                                for flow in busy)
     s.send(quiet.frame(10))
     s.time_mark(0)
     s.send(quiet.frame(10))
     for step in range(8):
         for flow in busy:
-            flow.ack += 1
             s.send(flow.frame(10))
     s.window_start(2)
     for step in range(44):
         for flow in busy:
-            flow.ack += 1
             s.send(flow.frame(10))
     s.window_end(2)
     s.not_before(0, 768 + 2048 + 64)

@@ -348,6 +348,7 @@ class Model:
         self.none_vqs = set()
         self.epoch = 0
         self.relaxed = False
+        self.relaxed_keys = set()
         self.contexts = [dict() for _ in range(num_slices)]
         self.packets = []
         self.stats = [SliceStats() for _ in range(num_slices)]
@@ -454,10 +455,11 @@ class Model:
         return any(start < r[1] and end > r[0] for r in context.ranges)
 
     def _open(self, slice_number, index, frame, at_limit=False):
-        context = Context(frame, self.epoch, slice_number, self.max_len, self.relaxed)
+        relaxed = self.relaxed or frame.key in self.relaxed_keys
+        context = Context(frame, self.epoch, slice_number, self.max_len, relaxed)
         # A timeout may split a relaxed flow anywhere, which moves every later
         # length-limit close, so only the other reasons for a new packet stay fixed.
-        if at_limit and self.relaxed:
+        if at_limit and relaxed:
             context.units[0].boundary = Unit.FREE
         self.contexts[slice_number][index] = context
         self.taken += 1
@@ -538,7 +540,7 @@ class Model:
         stats.packets += 1
         # A context always holds one buffer ahead, which it releases at close.
         stats.requests += used + 1 if context_packet else used
-        if self.relaxed:
+        if packet.relaxed:
             stats.checked = False
         self.packets.append(packet)
 

@@ -1,0 +1,237 @@
+Verification
+============
+
+The tile is verified at its ports by one self-checking testbench,
+``tb/lro_tile_tb.sv``, which plays the host: it feeds segments, serves buffer
+requests, keeps guest memory from the AXI writes, answers with B responses and
+takes the used elements. What the guest should see comes from a reference
+model in Python, ``model/lro_model.py``, written from the specification
+alone. The slice is tested where it stands, inside the tile.
+
+Reference model
+---------------
+
+The model takes frames in ingress order, sends each to its slice by the flow
+hash, and applies the merge rules of the specification to that slice's 64
+contexts. For every packet the guest will see it gives the segments it
+carries, the first segment's header with the IPv4 total length and checksum
+rewritten, the payload, the virtio-net header and the used elements for a
+given buffer length. For every slice it gives the buffers used, the packets
+and the buffer requests (one per buffer used, plus the buffer held ahead for
+every context).
+
+Merge decisions do not depend on timing, with three exceptions: timeouts,
+flush-all and settings changes. The model knows nothing of time, so the
+stimulus marks the point where the testbench guarantees that such an event has
+acted, and the model applies it there:
+
+* a timeout or flush closes every open context at its marker. The stimulus
+  waits long enough first (``TIMEOUT`` + 2,048 cycles for a timeout, the
+  crossing plus 512 cycles for a flush).
+* a settings change takes effect at its marker. Frames that are not keyed
+  are sent at line rate while the update crosses, so no keyed frame can see
+  either value, and the testbench checks that ``STATUS[0]`` has cleared before
+  the first keyed frame after them.
+* a core reset drops every open context and starts a new epoch.
+
+Flows whose contexts may time out at any moment (the runs of timeouts during
+long segments and the busy flows of the single-slice workload) are marked
+timing-free. For them the model still gives every segment, but a packet
+boundary is only fixed where the rules force one regardless of timing (a flow
+change on the index, an ACK or window change, a segment delivered alone).
+
+Case files
+----------
+
+``model/gen_cases.py`` builds every run from Python descriptions of its
+traffic and writes two files per run into ``tests/cases/``: ``NAME.stim.hex``,
+the testbench's script (frames, idle time, register accesses, host settings,
+resets, measurement windows) and ``NAME.expect.hex``, the model's segments per
+flow in delivery order and the per-slice counts. Both are read with
+``$readmemh``. Frames are stored as their header bytes plus a payload seed,
+and the payload byte at sequence number *s* is
+(157 *s* + 59 *seed* + 23 (*s* >> 8)) mod 256 in both the model and the
+testbench. After a change to the model or a run, the files are written again
+with ``python3 model/gen_cases.py`` and committed with it.
+
+The host
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Host behaviour
+   * - Segment ingress
+     - Frames back to back, ``tuser`` on the first beat and noise on the
+       others. After a core reset the next frame is offered in the first cycle
+       after the reset ends.
+   * - Buffer requests
+     - Answered from per-virtqueue settings: buffer length, latency range,
+       in order or shuffled, status none, or a misaligned address. Every
+       buffer gets its own 64 KB slot, placed at a varying offset inside a
+       4 KB page so that bursts meet page boundaries. Ids follow the slot or
+       are scrambled.
+   * - Guest writes
+     - ``awready`` and ``wready`` random at a set percentage. Each W byte is
+       stored in guest memory. B responses come after a random latency, in
+       order per AWID and in any order across IDs, with SLVERR on every
+       *n*-th burst when asked.
+   * - Used elements
+     - ``cpl_ready`` random at a set percentage. Elements are gathered per
+       packet by virtqueue and first buffer id, and the packet is checked when
+       the last one arrives.
+   * - Registers
+     - AHB-Lite accesses on the fabric clock. A settings write is followed by
+       reads of ``STATUS`` until the update has crossed. A fabric reset is
+       followed by an access on the first edge after it, and the next checked
+       access comes on the fourth edge, as the specification allows.
+
+How results are compared
+------------------------
+
+On the last element of a packet the testbench rebuilds the packet from the
+buffers in element order, from byte 12 of the first buffer, and finds its flow
+from the virtqueue and the addresses and ports in its header. It then takes
+the flow's next expected segments from the model and checks:
+
+* the header against the first segment's, with the IPv4 total length set to
+  the packet's and the header checksum updated as RFC 1624 does it (so a
+  checksum that was wrong on arrival stays wrong)
+* the payload byte by byte, segment by segment, and that the packet ends
+  exactly at a segment's end
+* that the packet starts where the model starts one and ends where the model
+  ends one (for timing-free flows, only where a boundary is forced, and the
+  merged IPv4 length and the 255-segment limit instead)
+* the virtio-net header: flags, GSO type and size, header length, segment
+  count and ``num_buffers``
+* that every buffer of the packet was requested by the flow's slice, and that
+  nothing was written beyond the packet's bytes in its last buffer when the
+  model drops no held bytes
+* that bytes 0 to 11 of the first buffer were never written
+
+Each element must name a buffer that is handed out and not yet used, and must
+come after the B responses of every burst into that buffer. A release must
+name a handed-out buffer once. At the end of the run every buffer handed out
+must have been used or released exactly once, every packet of the model
+delivered, and each slice's buffers used, packets and buffer requests must
+equal the model's (slices with a timing-free flow or a virtqueue without
+buffers are left out of the counts).
+
+Checks in every cycle
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - When
+   * - Every valid and ready of the core ports low
+     - From the second edge after ``core_rst_n`` falls until it rises
+   * - No unknown valid or ready, and no unknown payload with its valid
+     - Out of core reset (four-state simulation only)
+   * - AW, W, element and buffer request held stable until taken
+     - Out of core reset
+   * - ``m_axi_awsize`` 5, ``m_axi_awburst`` 1, at most 16 beats, 32-byte
+       aligned, no 4 KB crossing, inside one handed-out buffer, AWID equal to
+       the slice that asked for the buffer
+     - Every AW transfer
+   * - Every byte written lies in a handed-out buffer, WLAST on the last beat
+     - Every W transfer
+   * - ``m_axi_bready`` and ``buf_rsp_ready`` high
+     - From 16 cycles after the core reset ends
+   * - ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0
+     - Every fabric edge, fabric reset included
+   * - Reserved element bits 0, request id and tag fields as specified, at
+       most 16 requests outstanding per slice, a write error only after a
+       failing B response of the same slice
+     - Every element and buffer request
+
+Runs
+----
+
+Each run is one ``+test=NAME`` of the testbench and has a watchdog of 150,000
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - Traffic and checks
+     - Findings
+   * - ``workload``
+     - Mixed sizes over 16 flows spread evenly over the slices with the
+       outputs always ready, with enable cleared and set again and a flush,
+       all at line rate. Then 64-byte frames over every slice, then 64-byte
+       frames on one slice while a quiet flow there must close by timeout
+       within one scan pass. Prints the three throughput figures.
+     - DR-3, DR-7, DR-13, SP-1, SP-2
+   * - ``core_reset``
+     - A 3,000-byte ``MAX_LEN``, then a core reset with bursts half sent, B
+       responses and buffer requests outstanding, a frame offered as the
+       reset ends, and the flow resent from its first byte. The new packets
+       must still follow the 3,000-byte limit. A second reset comes while the
+       write channel is slow.
+     - DR-1, DR-2, DR-4
+   * - ``fabric_reset``
+     - Register reset values, clamps and read-only registers. A fabric reset
+       in mid-traffic, after which the core keeps the 3,000-byte limit. A
+       fabric reset during a settings update, after which the handshake must
+       serve a new update.
+     - SP-4
+   * - ``collide_ooo``
+     - Two and three flows on one index, a segment not merged on another
+       flow's index, holes filled late, a lost segment followed by later
+       ones and one far ahead, a fifth range, ranges that grow, segments
+       behind or overlapping held bytes, a sequence number that wraps, a held
+       segment past ``MAX_LEN``. Statistics checked at the end.
+     - DR-8, DR-16
+   * - ``timeouts``
+     - Four flows of long segments on two slices with a 300-cycle and then a
+       0-cycle timeout, and flushes in mid-traffic. Timing-free, so every
+       byte must arrive once and in order, whatever the split.
+     - DR-6
+   * - ``limits``
+     - A packet of exactly 65,535 bytes, ``MAX_LEN`` and its clamps, an
+       oversize frame inside a flow, 256 small segments, a corrupt segment in
+       mid-flow, ACK, window and timestamp changes, every flag and option
+       that stops a merge, a wrong IPv4 checksum, frames that are not keyed.
+       Statistics checked at the end.
+     - DR-9, DR-10, DR-17
+   * - ``buffers``
+     - One virtqueue answering none and one answering misaligned addresses
+       while the others run at line rate. A late response for a closed
+       context, in-order segments before a slow first buffer, two flows
+       sharing a virtqueue over 512-byte buffers with scrambled ids, and
+       128-byte buffers.
+     - DR-5, DR-15, DR-18, DR-19
+   * - ``backpressure``
+     - Slow ``awready`` and ``wready``, B responses up to 300 cycles late with
+       SLVERR on every seventh burst, ``cpl_ready`` low for a long stretch,
+       and a slow buffer request port.
+     - DR-2
+
+Running
+-------
+
+Every run is built and run as the sign-off does it, from the project's root::
+
+    verilator --binary --timing --top-module lro_tile_tb -Irtl \
+        <RTL files of designs/lro_tile.json> rtl/models/*.sv tb/lro_tile_tb.sv
+    obj_dir/Vlro_tile_tb +test=workload +period_ns=1
+
+The runs end with ``BENCH PASS`` or ``BENCH FAIL``, and every error line names
+the cycle, the flow and the byte or field that differed.
+
+What is not checked
+-------------------
+
+The order of elements between slices, the split of writes into bursts and the
+bytes of a buffer beyond its element's length are free in the specification
+and are not checked. The exact cycle of a timeout or flush is not checked,
+only that it falls inside the time the specification gives. The statistics
+registers are read only where the model can count every event (no timeouts,
+no virtqueue without buffers).
