@@ -467,11 +467,40 @@ module egress_tb;
     end
   endtask
 
+  // A reset in mid-traffic, after which the ring, the queue and the sink start empty.
+  task automatic reset_in_traffic();
+    test_mix(60);
+    for (int n = 0; n < 20000 && (command_sent < commands.size() / 2 || !in_burst); n++) begin
+      @(posedge core_clk);
+    end
+    rst_n <= 1'b0;
+    $display("reset with %0d of %0d commands taken, %0d done", command_sent, commands.size(), item_command);
+    repeat (3) @(posedge core_clk);
+    commands.delete();
+    command_sent = 0;
+    expected.delete();
+    written.delete();
+    for (int i = 0; i < RING_BEATS; i++) begin
+      ring_held[i] = 1'b0;
+    end
+    ring_alloc = 0;
+    ring_free = 0;
+    ring_used = 0;
+    beats_allocated = 0;
+    beats_freed = 0;
+    item_command = 0;
+    item_bytes = 0;
+    in_burst = 1'b0;
+    rst_n <= 1'b1;
+    @(posedge core_clk);
+  endtask
+
   initial begin
     repeat (5) @(posedge core_clk);
     rst_n <= 1'b1;
     @(posedge core_clk);
 
+    reset_in_traffic();
     test_lane_pairs();
     test_page_split();
     test_patch();
