@@ -1,9 +1,9 @@
 // TCP checksum of each frame at one beat a cycle.
 // Bytes from the TCP header up to the IPv4 total length are masked in, so Ethernet
-// padding never counts, and the pseudo-header sum rides in the first TCP beat on the
-// lane whose bytes are always IPv4 header. A four-level adder tree reduces each beat,
-// an accumulator adds up the frame, and the verdict comes seven cycles after the
-// frame's last beat was in the pin register.
+// padding never counts. We add the high and the low bytes of the 16-bit words in two
+// separate lanes, which keeps every adder at 13 bits or less, and fold the two lane
+// totals modulo 65535 only once, at the end of the frame. The verdict comes ten cycles
+// after the frame's last beat was in the pin register.
 module lro_csum
   import lro_pkg::*;
 (
@@ -27,19 +27,16 @@ module lro_csum
 );
 
   localparam int WORDS = DATA_W / 16;
-  localparam int ACC_W = 27;
+  localparam int LANES = 2;
+  localparam int SUM_W = 13;
+  localparam int HIGH_W = 6;
 
   // frame fields from beats 0 and 1
   logic        frame_keyed;
   logic [2:0]  frame_l3_code;
-  logic [16:0] source_sum;
-  logic [16:0] destination_sum;
-  logic [17:0] address_sum;
-  logic [15:0] tcp_length;
-  logic [18:0] pseudo_sum;
-  logic [16:0] tcp_end;
   logic [4:0]  l3_offset;
   logic        keyed;
+  logic [16:0] tcp_end;
 
   assign l3_offset = 5'd14 + {1'b0, frame_l3_code, 1'b0};
   assign keyed = beat_first ? beat_user[B0_KEYED] : frame_keyed;
@@ -48,22 +45,46 @@ module lro_csum
     if (beat_valid && beat_first) begin
       frame_keyed <= beat_user[B0_KEYED];
       frame_l3_code <= beat_user[B0_L3CODE_LSB +: 3];
-      source_sum <= {1'b0, beat_user[B0_SIP_LSB + 16 +: 16]} + {1'b0, beat_user[B0_SIP_LSB +: 16]};
-      destination_sum <= {1'b0, beat_user[B0_DIP_LSB + 16 +: 16]} + {1'b0, beat_user[B0_DIP_LSB +: 16]};
     end
   end
 
-  // TCP length and end
   always_ff @(posedge core_clk) begin
     if (beat_valid && beat_index == 6'd1) begin
-      tcp_length <= beat_user[B1_IPLEN_LSB +: 16] - 16'd20;
       tcp_end <= {1'b0, beat_user[B1_IPLEN_LSB +: 16]} + {12'd0, l3_offset};
     end
   end
 
+  // Pseudo-header in byte lanes. The protocol word and the TCP length add up to the
+  // IPv4 total length less 14, which we take as one word.
+  logic [31:0]      source;
+  logic [31:0]      destination;
+  logic [15:0]      length_word;
+  logic [8:0]       source_lane [LANES];
+  logic [8:0]       destination_lane [LANES];
+  logic [9:0]       address_lane [LANES];
+
+  assign source = beat_user[B0_SIP_LSB +: 32];
+  assign destination = beat_user[B0_DIP_LSB +: 32];
+
   always_ff @(posedge core_clk) begin
-    address_sum <= {1'b0, source_sum} + {1'b0, destination_sum};
-    pseudo_sum <= {1'b0, address_sum} + {3'd0, tcp_length} + 19'd6;
+    if (beat_valid && beat_first) begin
+      source_lane[0] <= {1'b0, source[31:24]} + {1'b0, source[15:8]};
+      source_lane[1] <= {1'b0, source[23:16]} + {1'b0, source[7:0]};
+      destination_lane[0] <= {1'b0, destination[31:24]} + {1'b0, destination[15:8]};
+      destination_lane[1] <= {1'b0, destination[23:16]} + {1'b0, destination[7:0]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (beat_valid && beat_index == 6'd1) begin
+      length_word <= beat_user[B1_IPLEN_LSB +: 16] - 16'd14;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      address_lane[lane] <= {1'b0, source_lane[lane]} + {1'b0, destination_lane[lane]};
+    end
   end
 
   // stage 1: beat held while its byte mask is worked out
@@ -123,16 +144,25 @@ module lro_csum
     end
   end
 
+  // Word 0 of beat 1 is always IPv4 header, so the pseudo-header takes its place there.
+  logic [10:0] head [LANES];
+  logic [1:0]  head_mask;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_head
+    assign head[lane] = s1_index == 6'd1 ? {1'b0, address_lane[lane]} + {3'd0, length_word[8*(1-lane) +: 8]} : {3'd0, s1_data[8*lane +: 8]};
+    assign head_mask[lane] = byte_mask[lane] || s1_index == 6'd1;
+  end
+
   // stage 2: masked beat
-  logic              s2_valid;
-  logic              s2_last;
-  logic              s2_first;
-  logic              s2_keyed;
-  logic              s2_pseudo;
-  logic [2:0]        s2_entry;
-  logic [DATA_W-1:0] s2_data;
-  logic [KEEP_W-1:0] s2_mask;
-  logic              s2_clk;
+  logic               s2_valid;
+  logic               s2_first;
+  logic               s2_last;
+  logic               s2_keyed;
+  logic [2:0]         s2_entry;
+  logic [10:0]        s2_head [LANES];
+  logic [DATA_W-1:16] s2_data;
+  logic [KEEP_W-1:0]  s2_mask;
+  logic               s2_clk;
 
   lro_clock_gate u_s2_gate (
     .clk         (core_clk),
@@ -153,49 +183,50 @@ module lro_csum
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_keyed <= s1_keyed;
-    s2_pseudo <= s1_index == 6'd1;
     s2_entry <= s1_entry;
-    s2_data <= s1_data;
-    s2_mask <= byte_mask;
+    s2_head <= head;
+    s2_data <= s1_data[DATA_W-1:16];
+    s2_mask <= {byte_mask[KEEP_W-1:2], head_mask};
   end
 
-  // big-endian words, lane 0 carries the pseudo-header in beat 1
-  logic [15:0] words [WORDS];
-  logic [18:0] lane_zero;
-  logic [19:0] pairs [WORDS/2];
+  // lane 0 takes the first byte of each word, lane 1 the second
+  logic [7:0]       lane_bytes [LANES][WORDS];
+  logic [10:0]      lane_head [LANES];
+  logic [SUM_W-1:0] pairs [LANES][WORDS/2];
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_word
-    assign words[w][15:8] = s2_mask[2*w] ? s2_data[16*w +: 8] : 8'd0;
-    assign words[w][7:0] = s2_mask[2*w+1] ? s2_data[16*w+8 +: 8] : 8'd0;
-  end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    for (genvar w = 1; w < WORDS; w++) begin : g_word
+      assign lane_bytes[lane][w] = s2_mask[2*w+lane] ? s2_data[16*w+8*lane +: 8] : 8'd0;
+    end
 
-  assign lane_zero = s2_pseudo ? pseudo_sum : {3'd0, words[0]};
+    assign lane_head[lane] = s2_mask[lane] ? s2_head[lane] : '0;
 
-  for (genvar p = 0; p < WORDS/2; p++) begin : g_pair
-    if (p == 0) begin : g_lane_zero
-      assign pairs[p] = {1'b0, lane_zero} + {4'd0, words[1]};
-    end else begin : g_lane
-      assign pairs[p] = {4'd0, words[2*p]} + {4'd0, words[2*p+1]};
+    for (genvar p = 0; p < WORDS/2; p++) begin : g_pair
+      if (p == 0) begin : g_head
+        assign pairs[lane][p] = {2'd0, lane_head[lane]} + {5'd0, lane_bytes[lane][1]};
+      end else begin : g_rest
+        assign pairs[lane][p] = {5'd0, lane_bytes[lane][2*p]} + {5'd0, lane_bytes[lane][2*p+1]};
+      end
     end
   end
 
   // adder tree, one level a cycle
-  logic        s3_valid;
-  logic        s4_valid;
-  logic        s5_valid;
-  logic        s6_valid;
-  logic [2:0]  s3_control;
-  logic [2:0]  s4_control;
-  logic [2:0]  s5_control;
-  logic [2:0]  s6_control;
-  logic [2:0]  s3_entry;
-  logic [2:0]  s4_entry;
-  logic [2:0]  s5_entry;
-  logic [2:0]  s6_entry;
-  logic [19:0] s3_sums [8];
-  logic [20:0] s4_sums [4];
-  logic [21:0] s5_sums [2];
-  logic [22:0] s6_sum;
+  logic             s3_valid;
+  logic             s4_valid;
+  logic             s5_valid;
+  logic             s6_valid;
+  logic [2:0]       s3_control;
+  logic [2:0]       s4_control;
+  logic [2:0]       s5_control;
+  logic [2:0]       s6_control;
+  logic [2:0]       s3_entry;
+  logic [2:0]       s4_entry;
+  logic [2:0]       s5_entry;
+  logic [2:0]       s6_entry;
+  logic [SUM_W-1:0] s3_sums [LANES][8];
+  logic [SUM_W-1:0] s4_sums [LANES][4];
+  logic [SUM_W-1:0] s5_sums [LANES][2];
+  logic [SUM_W-1:0] s6_sum [LANES];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -214,28 +245,33 @@ module lro_csum
   always_ff @(posedge core_clk) begin
     s3_control <= {s2_first, s2_last, s2_keyed};
     s3_entry <= s2_entry;
-    s3_sums <= pairs;
     s4_control <= s3_control;
     s4_entry <= s3_entry;
     s5_control <= s4_control;
     s5_entry <= s4_entry;
     s6_control <= s5_control;
     s6_entry <= s5_entry;
-    for (int k = 0; k < 4; k++) begin
-      s4_sums[k] <= {1'b0, s3_sums[2*k]} + {1'b0, s3_sums[2*k+1]};
+    for (int lane = 0; lane < LANES; lane++) begin
+      s3_sums[lane] <= pairs[lane];
+      for (int k = 0; k < 4; k++) begin
+        s4_sums[lane][k] <= s3_sums[lane][2*k] + s3_sums[lane][2*k+1];
+      end
+      for (int k = 0; k < 2; k++) begin
+        s5_sums[lane][k] <= s4_sums[lane][2*k] + s4_sums[lane][2*k+1];
+      end
+      s6_sum[lane] <= s5_sums[lane][0] + s5_sums[lane][1];
     end
-    for (int k = 0; k < 2; k++) begin
-      s5_sums[k] <= {1'b0, s4_sums[2*k]} + {1'b0, s4_sums[2*k+1]};
-    end
-    s6_sum <= {1'b0, s5_sums[0]} + {1'b0, s5_sums[1]};
   end
 
-  // frame accumulator
+  // Frame accumulators. The carry out of the low part is added into the high part
+  // one beat later, and the last one after the frame, to keep the adders short.
   logic             s7_valid;
   logic             s7_last;
   logic             s7_keyed;
   logic [2:0]       s7_entry;
-  logic [ACC_W-1:0] accumulator;
+  logic [SUM_W-1:0] low_total [LANES];
+  logic [HIGH_W-1:0] high_total [LANES];
+  logic             carry [LANES];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -250,14 +286,101 @@ module lro_csum
       s7_last <= s6_control[1];
       s7_keyed <= s6_control[0];
       s7_entry <= s6_entry;
-      accumulator <= s6_control[2] ? {4'd0, s6_sum} : accumulator + {4'd0, s6_sum};
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (s6_control[2]) begin
+          low_total[lane] <= s6_sum[lane];
+          high_total[lane] <= '0;
+          carry[lane] <= 1'b0;
+        end else begin
+          {carry[lane], low_total[lane]} <= {1'b0, low_total[lane]} + {1'b0, s6_sum[lane]};
+          high_total[lane] <= high_total[lane] + {{(HIGH_W-1){1'b0}}, carry[lane]};
+        end
+      end
     end
   end
 
-  // the folded sum is all ones exactly when the low half is the complement of the high
-  assign done = s7_valid && s7_last;
-  assign done_entry = s7_entry;
-  assign ok = s7_keyed && accumulator[15:0] == ~{5'd0, accumulator[26:16]};
+  // fold step 1: last carries
+  logic              s8_valid;
+  logic              s8_keyed;
+  logic [2:0]        s8_entry;
+  logic [SUM_W-1:0]  s8_low [LANES];
+  logic [HIGH_W-1:0] s8_high [LANES];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      s8_valid <= 1'b0;
+    end else begin
+      s8_valid <= s7_valid && s7_last;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s8_keyed <= s7_keyed;
+    s8_entry <= s7_entry;
+    for (int lane = 0; lane < LANES; lane++) begin
+      s8_low[lane] <= low_total[lane];
+      s8_high[lane] <= high_total[lane] + {{(HIGH_W-1){1'b0}}, carry[lane]};
+    end
+  end
+
+  // Fold step 2. With H and L the lane totals, the sum is 256 H + L, and 2^16 is 1
+  // modulo 65535, so the bits of H and L from 16 up are added in at the bottom.
+  logic [18:0] high_lane;
+  logic [18:0] low_lane;
+  logic        s9_valid;
+  logic        s9_keyed;
+  logic [2:0]  s9_entry;
+  logic [8:0]  s9_middle;
+  logic [7:0]  s9_bottom;
+  logic [11:0] s9_wrapped;
+
+  assign high_lane = {s8_high[0], s8_low[0]};
+  assign low_lane = {s8_high[1], s8_low[1]};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      s9_valid <= 1'b0;
+    end else begin
+      s9_valid <= s8_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s9_keyed <= s8_keyed;
+    s9_entry <= s8_entry;
+    s9_middle <= {1'b0, high_lane[7:0]} + {1'b0, low_lane[15:8]};
+    s9_bottom <= low_lane[7:0];
+    s9_wrapped <= {1'b0, high_lane[18:8]} + {9'd0, low_lane[18:16]};
+  end
+
+  // fold step 3
+  logic        s10_valid;
+  logic        s10_keyed;
+  logic [2:0]  s10_entry;
+  logic [15:0] s10_word;
+  logic [11:0] s10_wrapped;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      s10_valid <= 1'b0;
+    end else begin
+      s10_valid <= s9_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s10_keyed <= s9_keyed;
+    s10_entry <= s9_entry;
+    s10_word <= {s9_middle[7:0], s9_bottom};
+    s10_wrapped <= s9_wrapped + {11'd0, s9_middle[8]};
+  end
+
+  // Word plus wrapped part is below 2^17 and never 0, because the pseudo-header is not,
+  // so it is 0 modulo 65535 only when it equals 65535. The word is then the complement
+  // of the wrapped part.
+  assign done = s10_valid;
+  assign done_entry = s10_entry;
+  assign ok = s10_keyed && s10_word == ~{4'd0, s10_wrapped};
 
   logic unused_user_bits;
 

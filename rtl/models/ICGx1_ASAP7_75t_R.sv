@@ -8,7 +8,8 @@ module ICGx1_ASAP7_75t_R (
 
   logic enable_latched;
 
-  // transparent while the clock is low
+  // Transparent while the clock is low. Drive the enable from a register: in Verilator
+  // an enable set by a testbench's initial block reaches the gate one edge late.
   always_latch begin
     if (!CLK) begin
       enable_latched = ENA | SE;
