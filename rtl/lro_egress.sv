@@ -44,8 +44,7 @@ module lro_egress
   localparam int F_SRC_LSB = 76;
   localparam int F_PTR_LSB = 87;
   localparam int F_FREE_LSB = 96;
-  localparam int F_TOTAL_LSB = 64;
-  localparam int F_CSUM_LSB = 80;
+  localparam int F_PATCH_LSB = 64;
 
   // token kinds (a patch beat leaves as write data)
   localparam logic [1:0] TK_ADDR = 2'd0;
@@ -379,7 +378,7 @@ module lro_egress
       p_block_high <= d_block[58:7];
       p_block_low <= d_block[6:0] + {6'd0, d_wrap};
       p_free <= d_free;
-      p_patch_word <= d_payload[F_TOTAL_LSB +: 32];
+      p_patch_word <= d_payload[F_PATCH_LSB +: 32];
     end else begin
       if (p_carry) begin
         p_block_high <= p_block_high + 52'd1;
