@@ -143,7 +143,6 @@ module lro_slice
   logic [5:0]        beat_index;
   logic [2:0]        beat_entry;
   logic [DATA_W-1:0] beat_data;
-  logic [KEEP_W-1:0] beat_keep;
   logic [USER_W-1:0] beat_user;
 
   // lookup and checksum results
@@ -210,7 +209,6 @@ module lro_slice
     .beat_index           (beat_index),
     .beat_entry           (beat_entry),
     .beat_data            (beat_data),
-    .beat_keep            (beat_keep),
     .beat_user            (beat_user),
     .lk_done              (lookup_done),
     .lk_entry             (lookup_entry),
@@ -418,35 +416,6 @@ module lro_slice
     .bm_done_entry      (bm_done_entry),
     .bm_done_release    (bm_done_release),
     .stat_event         (update_event)
-  );
-
-  // timeout scanner
-  logic [CTX_W-1:0] scan_ctx;
-  logic [7:0]       time_now;
-  logic [7:0]       timeout_units;
-  logic             close_valid;
-  logic [CTX_W-1:0] close_ctx;
-  logic             close_flush;
-
-  lro_timeout u_timeout (
-    .core_clk        (core_clk),
-    .rst_n           (rst_n),
-    .slot_phase      (slot_phase),
-    .cfg_enable      (enable_q),
-    .cfg_timeout     (timeout_q),
-    .cfg_flush       (flush_q),
-    .scan_ctx        (scan_ctx),
-    .scan_data_valid (1'b0),
-    .scan_open_time  (8'd0),
-    .scan_ctx_valid  (1'b0),
-    .scan_ctx_busy   (1'b0),
-    .clear_valid     (1'b0),
-    .clear_ctx       ('0),
-    .time_now        (time_now),
-    .timeout_units   (timeout_units),
-    .close_valid     (close_valid),
-    .close_ctx       (close_ctx),
-    .close_flush     (close_flush)
   );
 
   // buffer table
@@ -700,7 +669,7 @@ module lro_slice
 
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_in, beat_keep, beat_last, time_now, timeout_units, close_valid, close_ctx, close_flush, scan_ctx, release_ready};
+  assign unused_inputs = ^{scan_in, release_ready};
 
   always_ff @(posedge core_clk) begin
     if (rst_n) begin

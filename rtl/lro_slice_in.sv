@@ -29,7 +29,6 @@ module lro_slice_in
   output logic [5:0]                 beat_index,
   output logic [2:0]                 beat_entry,
   output logic [DATA_W-1:0]          beat_data,
-  output logic [KEEP_W-1:0]          beat_keep,
   output logic [USER_W-1:0]          beat_user,
 
   // lookup result
@@ -142,7 +141,6 @@ module lro_slice_in
   assign beat_index = beat_count;
   assign beat_entry = entry;
   assign beat_data = pin_data;
-  assign beat_keep = pin_keep;
   assign beat_user = pin_user;
 
   // staging ring write
