@@ -129,35 +129,1534 @@ module lro_ctx_update
   localparam logic [1:0] CMD_PATCH = 2'd2;
   localparam logic [1:0] CMD_ELEMENT = 2'd3;
 
-  assign hq_pop = 1'b0;
-  assign key_read_enable = 1'b0;
-  assign key_write_enable = 1'b0;
-  assign key_address = '0;
-  assign key_write_data = '0;
-  assign state_enable = 1'b0;
-  assign state_write_enable = 1'b0;
-  assign state_address = '0;
-  assign state_write_data = '0;
-  assign range_read_enable = 1'b0;
-  assign range_read_address = '0;
-  assign range_write_enable = 1'b0;
-  assign range_write_address = '0;
-  assign range_write_data = '0;
-  assign range_write_mask = '0;
-  assign ctx_valid = '0;
-  assign ctx_generation = '0;
-  assign cmd_valid = 1'b0;
-  assign cmd_kind = CMD_WRITE;
-  assign cmd_data = '0;
-  assign bm_req_valid = 1'b0;
-  assign bm_req_ctx = '0;
-  assign bm_req_gen = '0;
-  assign bm_req_vq = '0;
-  assign bm_arr_ready = 1'b1;
-  assign bm_rd_entry = '0;
-  assign bm_done_valid = 1'b0;
-  assign bm_done_entry = '0;
-  assign bm_done_release = 1'b0;
-  assign stat_event = '0;
+  // Queued ELEMENT payload, widened on the way out
+  //   [63:0] as the element, [64] last, [65] DATA_VALID, [66] merged (RSC_INFO),
+  //   [73:67] hdr_len, [84:74] gso_size, [92:85] csum_start, [102:93] num_buffers
+  localparam int PAYLOAD_W = 103;
+
+  // key word
+  localparam int K_FIRST_ADDR = 112;
+  localparam int K_FIRST_ID = 170;
+  localparam int K_ACK = 186;
+  localparam int K_WINDOW = 218;
+  localparam int K_ECN = 234;
+  localparam int K_PSH = 236;
+  localparam int K_FIRST_LEN = 237;
+  localparam int K_OPEN = 248;
+
+  // state word
+  localparam int S_BASE = 0;
+  localparam int S_NEXT = 32;
+  localparam int S_SEGS = 48;
+  localparam int S_PARTIAL = 56;
+  localparam int S_L3 = 72;
+  localparam int S_TS = 75;
+  localparam int S_CUR_ADDR = 76;
+  localparam int S_CUR_ID = 134;
+  localparam int S_USED = 150;
+  localparam int S_ROOM = 166;
+  localparam int S_NBUF = 182;
+  localparam int S_TSVAL = 192;
+  localparam int S_TSECR = 224;
+
+  localparam int RANGES = 4;
+  localparam int HOLD_ENTRIES = 8;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int RING_DEPTH = 16;
+
+  // slot outcome
+  typedef enum logic [3:0] {
+    DO_IDLE,
+    DO_DROP,
+    DO_ALONE,
+    DO_CLOSE_ALONE,
+    DO_OPEN,
+    DO_CLOSE_OPEN,
+    DO_MERGE,
+    DO_HOLD,
+    DO_CLOSE_DROP,
+    DO_TAKE,
+    DO_NONE
+  } action_t;
+
+  // 16-bit ones' complement sum
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[15:0] + {15'd0, sum[16]};
+  endfunction
+
+  function automatic logic [6:0] l3_offset(input logic [2:0] code);
+    return 7'd14 + {3'd0, code, 1'b0};
+  endfunction
+
+  function automatic logic [6:0] header_length(input logic [2:0] code, input logic ts);
+    return l3_offset(code) + (ts ? 7'd52 : 7'd40);
+  endfunction
+
+  function automatic logic [PAYLOAD_W-1:0] write_word(input logic [63:0] address,
+                                                      input logic [11:0] length,
+                                                      input logic [10:0] source,
+                                                      input logic [RING_W-1:0] ptr,
+                                                      input logic [6:0] free_beats);
+    return {free_beats, ptr, source, length, address};
+  endfunction
+
+  function automatic logic [PAYLOAD_W-1:0] drop_word(input logic [RING_W-1:0] ptr,
+                                                     input logic [6:0] free_beats);
+    return {free_beats, ptr, 87'd0};
+  endfunction
+
+  // IPv4 header rewrite, RFC 1624 equation 3 with the first half stored at open
+  function automatic logic [PAYLOAD_W-1:0] patch_word(input logic [57:0] first_address,
+                                                      input logic [2:0] code,
+                                                      input logic ts,
+                                                      input logic [15:0] next,
+                                                      input logic [15:0] partial);
+    logic [5:0]  offset;
+    logic [15:0] total;
+    logic [15:0] checksum;
+    offset = 6'd26 + {2'd0, code, 1'b0};
+    total = next + (ts ? 16'd52 : 16'd40);
+    checksum = ~ones_add(partial, total);
+    return {7'd0, checksum, total, first_address, offset};
+  endfunction
+
+  function automatic logic [PAYLOAD_W-1:0] element_word(input logic [15:0] id,
+                                                        input logic [15:0] bytes,
+                                                        input logic [15:0] vq,
+                                                        input logic [15:0] first_id,
+                                                        input logic last,
+                                                        input logic data_valid,
+                                                        input logic merged,
+                                                        input logic [6:0] hdr_len,
+                                                        input logic [10:0] gso_size,
+                                                        input logic [7:0] segments,
+                                                        input logic [9:0] buffers);
+    return {buffers, segments, gso_size, hdr_len, merged, data_valid, last, first_id, vq, bytes, id};
+  endfunction
+
+  // last element of a context's packet
+  function automatic logic [PAYLOAD_W-1:0] close_element(input logic [15:0] id,
+                                                         input logic [15:0] bytes,
+                                                         input logic [15:0] vq,
+                                                         input logic [15:0] first_id,
+                                                         input logic [2:0] code,
+                                                         input logic ts,
+                                                         input logic [10:0] first_len,
+                                                         input logic [7:0] carried,
+                                                         input logic [9:0] buffers);
+    logic merged;
+    merged = carried > 8'd1;
+    return element_word(id, bytes, vq, first_id, 1'b1, 1'b1, merged, header_length(code, ts),
+                        merged ? first_len : 11'd0, merged ? carried : 8'd0, buffers);
+  endfunction
+
+  function automatic logic [11:0] min12(input logic [11:0] a, input logic [16:0] b);
+    return ({5'd0, a} < b) ? a : b[11:0];
+  endfunction
+
+  // phases
+  logic phase_take;
+  logic phase_read;
+  logic phase_load;
+  logic phase_scan;
+  logic phase_compare;
+  logic phase_classify;
+  logic phase_select;
+  logic phase_write;
+
+  assign phase_take = slot_phase == 3'd0;
+  assign phase_read = slot_phase == 3'd1;
+  assign phase_load = slot_phase == 3'd2;
+  assign phase_scan = slot_phase == 3'd3;
+  assign phase_compare = slot_phase == 3'd4;
+  assign phase_classify = slot_phase == 3'd5;
+  assign phase_select = slot_phase == 3'd6;
+  assign phase_write = slot_phase == 3'd7;
+
+  // context flops
+  logic [CONTEXTS-1:0] valid_q;
+  logic [GEN_W-1:0]    gen_q [CONTEXTS];
+
+  assign ctx_valid = valid_q;
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_gen
+    assign ctx_generation[c*GEN_W +: GEN_W] = gen_q[c];
+  end
+
+  // busy ring: contexts between lookup and write-back, in arrival order
+  logic [CTX_W-1:0]      ring_ctx [RING_DEPTH];
+  logic [3:0]            ring_head;
+  logic [3:0]            ring_tail;
+  logic [4:0]            ring_count;
+  logic                  ring_pop;
+  logic [RING_DEPTH-1:0] ring_held;
+
+  always_comb begin
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      ring_held[i] = {1'b0, 4'(i - int'(ring_head))} < ring_count;
+    end
+  end
+
+  function automatic logic busy_of(input logic [CTX_W-1:0] ctx,
+                                   input logic [RING_DEPTH-1:0] held,
+                                   input logic [CTX_W-1:0] entries [RING_DEPTH]);
+    logic found;
+    found = 1'b0;
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      found = found | (held[i] && entries[i] == ctx);
+    end
+    return found;
+  endfunction
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ring_head <= '0;
+      ring_tail <= '0;
+      ring_count <= '0;
+    end else begin
+      if (lk_valid) begin
+        ring_tail <= ring_tail + 4'd1;
+      end
+      if (ring_pop) begin
+        ring_head <= ring_head + 4'd1;
+      end
+      ring_count <= ring_count + {4'd0, lk_valid} - {4'd0, ring_pop};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lk_valid) begin
+      ring_ctx[ring_tail] <= lk_ctx;
+    end
+  end
+
+  // buffer table entries as the engine sees them
+  logic [BUF_ENTRIES-1:0] entry_ahead;
+  logic [BUF_ENTRIES-1:0] entry_arrived;
+  logic [BUF_ENTRIES-1:0] entry_none;
+  logic [CTX_W-1:0]       entry_owner [BUF_ENTRIES];
+
+  // the one buffer the segment in hand waits for
+  logic                   await_valid;
+  logic                   await_requested;
+  logic [BUF_TAG_W-1:0]   await_entry;
+
+  function automatic logic [BUF_TAG_W:0] ahead_of(input logic [CTX_W-1:0] ctx,
+                                                  input logic [BUF_ENTRIES-1:0] ahead,
+                                                  input logic [CTX_W-1:0] owner [BUF_ENTRIES]);
+    logic [BUF_TAG_W:0] found;
+    found = '0;
+    for (int i = BUF_ENTRIES - 1; i >= 0; i--) begin
+      if (ahead[i] && owner[i] == ctx) begin
+        found = {1'b1, BUF_TAG_W'(i)};
+      end
+    end
+    return found;
+  endfunction
+
+  // arrival events, taken in phases 0 to 5 so a stale release never meets the slot's own
+  logic event_take;
+  logic event_owned;
+
+  assign bm_arr_ready = slot_phase <= 3'd5;
+  assign event_take = bm_arr_valid && bm_arr_ready;
+  assign event_owned = entry_ahead[bm_arr_entry] || (await_valid && await_requested && await_entry == bm_arr_entry);
+
+  // done port, one entry per cycle
+  logic                 done_valid_q;
+  logic [BUF_TAG_W-1:0] done_entry_q;
+  logic                 done_release_q;
+  logic                 seg_done_valid;
+  logic [BUF_TAG_W-1:0] seg_done_entry;
+  logic                 seg_done_release;
+  logic                 close_done_valid;
+  logic [BUF_TAG_W-1:0] close_done_entry;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      done_valid_q <= 1'b0;
+    end else begin
+      done_valid_q <= seg_done_valid || close_done_valid || (event_take && !event_owned);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (seg_done_valid) begin
+      done_entry_q <= seg_done_entry;
+      done_release_q <= seg_done_release;
+    end else if (close_done_valid) begin
+      done_entry_q <= close_done_entry;
+      done_release_q <= 1'b1;
+    end else begin
+      done_entry_q <= bm_arr_entry;
+      done_release_q <= 1'b1;
+    end
+  end
+
+  assign bm_done_valid = done_valid_q;
+  assign bm_done_entry = done_entry_q;
+  assign bm_done_release = done_release_q;
+
+  // hold table: segment counts of the ranges of up to eight contexts
+  logic [HOLD_ENTRIES-1:0] hold_valid;
+  logic [CTX_W-1:0]        hold_ctx [HOLD_ENTRIES];
+  logic [7:0]              hold_count [HOLD_ENTRIES][RANGES];
+
+  function automatic logic [3:0] hold_of(input logic [CTX_W-1:0] ctx,
+                                         input logic [HOLD_ENTRIES-1:0] valid,
+                                         input logic [CTX_W-1:0] owner [HOLD_ENTRIES]);
+    logic [3:0] found;
+    found = '0;
+    for (int i = HOLD_ENTRIES - 1; i >= 0; i--) begin
+      if (valid[i] && owner[i] == ctx) begin
+        found = {1'b1, 3'(i)};
+      end
+    end
+    return found;
+  endfunction
+
+  logic [3:0] hold_free;
+
+  always_comb begin
+    hold_free = '0;
+    for (int i = HOLD_ENTRIES - 1; i >= 0; i--) begin
+      if (!hold_valid[i]) begin
+        hold_free = {1'b1, 3'(i)};
+      end
+    end
+  end
+
+  // command queue, up to three pushes a cycle
+  logic [1:0]           queue_kind [QUEUE_DEPTH];
+  logic [PAYLOAD_W-1:0] queue_payload [QUEUE_DEPTH];
+  logic [2:0]           queue_read;
+  logic [2:0]           queue_write;
+  logic [3:0]           queue_count;
+  logic [2:0]           push_valid;
+  logic [1:0]           push_kind [3];
+  logic [PAYLOAD_W-1:0] push_payload [3];
+  logic [1:0]           push_number;
+  logic                 queue_pop;
+  logic [2:0]           push_slot [3];
+
+  assign push_number = {1'b0, push_valid[0]} + {1'b0, push_valid[1]} + {1'b0, push_valid[2]};
+  assign push_slot[0] = queue_write;
+  assign push_slot[1] = queue_write + {2'd0, push_valid[0]};
+  assign push_slot[2] = queue_write + {2'd0, push_valid[0]} + {2'd0, push_valid[1]};
+  assign queue_pop = cmd_valid && cmd_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_write <= queue_write + {1'b0, push_number};
+      if (queue_pop) begin
+        queue_read <= queue_read + 3'd1;
+      end
+      queue_count <= queue_count + {2'd0, push_number} - {3'd0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (push_valid[k]) begin
+        queue_kind[push_slot[k]] <= push_kind[k];
+        queue_payload[push_slot[k]] <= push_payload[k];
+      end
+    end
+  end
+
+  // widen the head
+  logic [1:0]           head_kind;
+  logic [PAYLOAD_W-1:0] head;
+  logic [95:0]          head_header;
+
+  assign head_kind = queue_kind[queue_read];
+  assign head = queue_payload[queue_read];
+  assign head_header[7:0] = {5'd0, head[66], head[65], 1'b0};
+  assign head_header[15:8] = {7'd0, head[66]};
+  assign head_header[31:16] = {9'd0, head[73:67]};
+  assign head_header[47:32] = {5'd0, head[84:74]};
+  assign head_header[63:48] = {8'd0, head[92:85]};
+  assign head_header[79:64] = 16'd0;
+  assign head_header[95:80] = {6'd0, head[102:93]};
+
+  assign cmd_valid = queue_count != 4'd0;
+  assign cmd_kind = head_kind;
+
+  always_comb begin
+    if (head_kind == CMD_ELEMENT) begin
+      cmd_data = '0;
+      cmd_data[64:0] = head[64:0];
+      if (head[64]) begin
+        cmd_data[EL_HDR_LSB +: 96] = head_header;
+      end
+    end else begin
+      cmd_data = {{(CPL_W-PAYLOAD_W){1'b0}}, head};
+    end
+  end
+
+  logic queue_room;
+
+  assign queue_room = queue_count <= 4'd3;
+
+  // segment in hand
+  logic        job_active;
+  logic        job_alone;
+  logic [11:0] job_left;
+  logic [11:0] job_src;
+  logic        round_valid;
+  logic        round_new;
+  logic        round_read;
+  logic        start_new;
+  logic        start_cont;
+  logic        await_ready;
+
+  assign await_ready = await_valid && await_requested && entry_arrived[await_entry];
+  assign start_new = phase_take && !job_active && hq_valid && queue_room;
+  assign start_cont = phase_take && job_active && await_ready && queue_room;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      round_valid <= 1'b0;
+    end else if (start_new || start_cont) begin
+      round_valid <= 1'b1;
+    end else if (phase_write) begin
+      round_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (phase_take) begin
+      round_new <= start_new;
+      round_read <= start_new && hq_keyed && !hq_abort;
+    end
+  end
+
+  // header terms, from the queue head, which holds still until the segment is done
+  logic [6:0]  h_hdr_len;
+  logic        h_ts;
+  logic [15:0] h_paylen;
+  logic [11:0] h_write_len;
+  logic [31:0] h_seg_end;
+  logic        h_mergeable;
+  logic [15:0] h_partial;
+  logic [5:0]  tcp_len;
+  logic [16:0] ip_end;
+  logic        sane;
+  logic        flags_ok;
+  logic        options_ok;
+  logic [15:0] payload_len;
+
+  assign tcp_len = {hq_doff, 2'b00};
+  assign ip_end = {10'd0, l3_offset(hq_l3_code)} + {1'b0, hq_ip_len};
+  assign sane = hq_ip_len >= 16'd20 + {10'd0, tcp_len} && ip_end <= {5'd0, hq_frame_len};
+  assign payload_len = hq_ip_len - 16'd20 - {10'd0, tcp_len};
+  assign flags_ok = hq_flags == TCP_ACK || hq_flags == (TCP_ACK | TCP_PSH);
+  assign options_ok = hq_doff == 4'd5 || (hq_doff == 4'd8 && hq_ts_ok);
+
+  always_ff @(posedge core_clk) begin
+    if (phase_read) begin
+      h_hdr_len <= l3_offset(hq_l3_code) + 7'd20 + {1'b0, tcp_len};
+      h_ts <= hq_doff == 4'd8;
+      h_paylen <= sane ? payload_len : 16'd0;
+      h_write_len <= (hq_keyed && sane) ? ip_end[11:0] : hq_frame_len;
+      h_seg_end <= hq_seq + {16'd0, payload_len};
+      h_mergeable <= hq_enable && hq_csum_ok && flags_ok && options_ok && sane && payload_len != 16'd0;
+      h_partial <= ones_add(~hq_ip_csum, ~hq_ip_len);
+    end
+  end
+
+  // time base of the scanner, stamped into a context when it opens
+  logic [7:0]  time_now;
+  logic [7:0]  timeout_units;
+
+  // working copy of the context
+  logic [31:0] w_base;
+  logic [15:0] w_next;
+  logic [7:0]  w_segs;
+  logic [15:0] w_partial;
+  logic [2:0]  w_l3;
+  logic        w_ts;
+  logic [57:0] w_cur_addr;
+  logic [15:0] w_cur_id;
+  logic [15:0] w_used;
+  logic [15:0] w_room;
+  logic [9:0]  w_nbuf;
+  logic [31:0] w_tsval;
+  logic [31:0] w_tsecr;
+  logic [57:0] w_first_addr;
+  logic [15:0] w_first_id;
+  logic [10:0] w_first_len;
+  logic [15:0] w_vq;
+  logic [7:0]  w_open;
+  logic [15:0] w_start [RANGES];
+  logic [15:0] w_end [RANGES];
+  logic [RANGES-1:0] w_range_valid;
+
+  always_comb begin
+    for (int i = 0; i < RANGES; i++) begin
+      w_range_valid[i] = w_start[i] != w_end[i];
+    end
+  end
+
+  // phase 2: register the words, compare the flow constants straight off the macro
+  logic [7:0] key_groups;
+  logic       ack_equal;
+  logic       window_equal;
+
+  always_ff @(posedge core_clk) begin
+    if (phase_load && round_read) begin
+      for (int g = 0; g < 8; g++) begin
+        key_groups[g] <= key_read_data[g*14 +: 14] == hq_key[g*14 +: 14];
+      end
+      ack_equal <= key_read_data[K_ACK +: 32] == hq_ack;
+      window_equal <= key_read_data[K_WINDOW +: 16] == hq_window;
+    end
+  end
+
+  // phase 3: offsets from the base, flow compares, buffer and hold lookups
+  logic               a_valid;
+  logic               a_hit;
+  logic               a_meta;
+  logic [31:0]        a_rel;
+  logic [31:0]        a_rel_end;
+  logic [16:0]        a_len_sum;
+  logic [15:0]        a_limit;
+  logic [16:0]        a_cur_lim;
+  logic               a_ahead_hit;
+  logic [BUF_TAG_W-1:0] a_ahead_entry;
+  logic               a_ahead_ok;
+  logic               a_ahead_none;
+  logic               a_ahead_wait;
+  logic               a_await_none;
+  logic [57:0]        a_buf_addr;
+  logic [15:0]        a_buf_len;
+  logic [15:0]        a_buf_id;
+  logic               a_hold_hit;
+  logic [2:0]         a_hold_index;
+  logic [7:0]         a_hold_counts [RANGES];
+  logic [63:0]        a_wptr;
+  logic [RANGES-1:0]  a_follow [RANGES];
+  logic [BUF_TAG_W:0] seg_ahead;
+  logic [3:0]         seg_hold;
+
+  assign seg_ahead = ahead_of(hq_ctx, entry_ahead, entry_owner);
+  assign seg_hold = hold_of(hq_ctx, hold_valid, hold_ctx);
+
+  always_ff @(posedge core_clk) begin
+    if (phase_scan) begin
+      a_valid <= valid_q[hq_ctx];
+      a_hit <= valid_q[hq_ctx] && (&key_groups);
+      a_meta <= ack_equal && window_equal && w_ts == h_ts && (!h_ts || (hq_tsval == w_tsval && hq_tsecr == w_tsecr));
+      a_rel <= hq_seq - w_base;
+      a_rel_end <= h_seg_end - w_base;
+      a_len_sum <= {1'b0, w_next} + {1'b0, h_paylen};
+      a_limit <= cfg_max_len - (w_ts ? 16'd52 : 16'd40);
+      a_cur_lim <= {1'b0, w_next} + {1'b0, w_room};
+      a_ahead_hit <= seg_ahead[BUF_TAG_W];
+      a_ahead_entry <= seg_ahead[BUF_TAG_W-1:0];
+      a_ahead_ok <= seg_ahead[BUF_TAG_W] && entry_arrived[seg_ahead[BUF_TAG_W-1:0]] && !entry_none[seg_ahead[BUF_TAG_W-1:0]];
+      a_ahead_none <= seg_ahead[BUF_TAG_W] && entry_arrived[seg_ahead[BUF_TAG_W-1:0]] && entry_none[seg_ahead[BUF_TAG_W-1:0]];
+      a_ahead_wait <= seg_ahead[BUF_TAG_W] && !entry_arrived[seg_ahead[BUF_TAG_W-1:0]];
+      a_await_none <= entry_none[await_entry];
+      a_buf_addr <= bm_rd_address[63:6];
+      a_buf_len <= bm_rd_length;
+      a_buf_id <= bm_rd_id;
+      a_hold_hit <= seg_hold[3];
+      a_hold_index <= seg_hold[2:0];
+      for (int i = 0; i < RANGES; i++) begin
+        a_hold_counts[i] <= seg_hold[3] ? hold_count[seg_hold[2:0]][i] : 8'd0;
+      end
+      a_wptr <= {w_cur_addr, 6'd0} + {48'd0, w_used};
+      for (int i = 0; i < RANGES; i++) begin
+        for (int j = 0; j < RANGES; j++) begin
+          a_follow[i][j] <= i != j && w_range_valid[i] && w_range_valid[j] && w_end[i] == w_start[j];
+        end
+      end
+    end
+  end
+
+  assign bm_rd_entry = round_new ? seg_ahead[BUF_TAG_W-1:0] : await_entry;
+
+  // phase 4: the sequence compares against the expected offset and the four ranges
+  logic               b_in_order;
+  logic               b_behind;
+  logic               b_near;
+  logic [RANGES-1:0]  b_overlap;
+  logic [RANGES-1:0]  b_extend;
+  logic [RANGES-1:0]  b_join;
+  logic               b_over_len;
+  logic               b_in_limit;
+  logic [17:0]        b_win_end;
+  logic               b_spill;
+  logic [7:0]         b_carried;
+  logic [15:0]        b_hold_offset;
+  logic [16:0]        b_ahead_offset;
+  logic               b_start_in_cur;
+  logic               b_end_in_cur;
+  logic [11:0]        b_len1;
+  logic [15:0]        b_after_room;
+  logic [15:0]        b_take_room;
+  logic [15:0]        b_take_used;
+  logic [31:0]        rel_diff;
+  logic [15:0]        start16;
+  logic [16:0]        end17;
+
+  assign rel_diff = a_rel - {16'd0, w_next};
+  assign start16 = a_rel[15:0];
+  assign end17 = a_rel_end[16:0];
+
+  always_ff @(posedge core_clk) begin
+    if (phase_compare) begin
+      b_in_order <= rel_diff == 32'd0;
+      b_behind <= rel_diff[31];
+      b_near <= a_rel[31:16] == 16'd0 && a_rel_end[31:17] == 15'd0;
+      for (int i = 0; i < RANGES; i++) begin
+        b_overlap[i] <= w_range_valid[i] && start16 < w_end[i] && {1'b0, w_start[i]} < end17;
+        b_extend[i] <= w_range_valid[i] && w_end[i] == start16;
+        b_join[i] <= w_range_valid[i] && {1'b0, w_start[i]} == end17;
+      end
+      b_over_len <= a_len_sum > {1'b0, a_limit};
+      b_in_limit <= end17 <= {1'b0, a_limit};
+      b_win_end <= {1'b0, a_cur_lim} + (a_ahead_ok ? {2'd0, a_buf_len} : 18'd0);
+      b_spill <= h_paylen > w_room;
+      b_carried <= w_segs - a_hold_counts[0] - a_hold_counts[1] - a_hold_counts[2] - a_hold_counts[3];
+      b_hold_offset <= start16 - w_next;
+      b_ahead_offset <= {1'b0, start16} - a_cur_lim;
+      b_start_in_cur <= {1'b0, start16} < a_cur_lim;
+      b_end_in_cur <= end17 <= a_cur_lim;
+      b_len1 <= (h_paylen > w_room) ? w_room[11:0] : h_paylen[11:0];
+      b_after_room <= h_paylen - w_room;
+      b_take_room <= (w_nbuf == 10'd0) ? a_buf_len - 16'd12 : a_buf_len;
+      b_take_used <= (w_nbuf == 10'd0) ? 16'd12 : 16'd0;
+    end
+  end
+
+  // phase 5: pick the rule and form the candidates
+  action_t            action;
+  logic [RANGES-1:0]  c_join;
+  logic [16:0]        c_merge_end;
+  logic               c_cross;
+  logic               c_merge_more;
+  logic [11:0]        c_len2;
+  logic [11:0]        c_hold_len1;
+  logic [11:0]        c_hold_len2;
+  logic [63:0]        c_hold_addr1;
+  logic [63:0]        c_hold_addr2;
+  logic [1:0]         c_hold_range;
+  logic               c_hold_extend;
+  logic [11:0]        c_place;
+  logic               c_take_more;
+  logic [63:0]        c_take_addr;
+  logic [RANGES-1:0]  joined;
+  logic [RANGES-1:0]  terminal;
+  logic [16:0]        chain_end;
+  logic [1:0]         extend_index;
+  logic [1:0]         free_index;
+  logic               free_any;
+  logic               hold_ok;
+  logic               segs_full;
+  action_t            rule;
+
+  // ranges that join the in-order data: the one the segment ends at, then each that follows
+  always_comb begin
+    joined = b_join;
+    for (int step = 0; step < RANGES - 1; step++) begin
+      for (int i = 0; i < RANGES; i++) begin
+        for (int j = 0; j < RANGES; j++) begin
+          if (joined[i] && a_follow[i][j]) begin
+            joined[j] = 1'b1;
+          end
+        end
+      end
+    end
+    for (int i = 0; i < RANGES; i++) begin
+      terminal[i] = joined[i];
+      for (int j = 0; j < RANGES; j++) begin
+        if (joined[j] && a_follow[i][j]) begin
+          terminal[i] = 1'b0;
+        end
+      end
+    end
+    chain_end = end17;
+    for (int i = 0; i < RANGES; i++) begin
+      if (terminal[i]) begin
+        chain_end = {1'b0, w_end[i]};
+      end
+    end
+  end
+
+  always_comb begin
+    extend_index = '0;
+    free_index = '0;
+    free_any = 1'b0;
+    for (int i = RANGES - 1; i >= 0; i--) begin
+      if (b_extend[i]) begin
+        extend_index = 2'(i);
+      end
+      if (!w_range_valid[i]) begin
+        free_index = 2'(i);
+        free_any = 1'b1;
+      end
+    end
+  end
+
+  assign segs_full = w_segs == 8'hff;
+  assign hold_ok = b_near && end17 <= b_win_end[16:0] && !b_win_end[17] && b_in_limit
+                   && ((|b_extend) || free_any) && !segs_full && (a_hold_hit || hold_free[3]);
+
+  always_comb begin
+    if (!round_new) begin
+      rule = a_await_none ? DO_NONE : DO_TAKE;
+    end else if (hq_abort) begin
+      rule = DO_DROP;
+    end else if (!hq_keyed) begin
+      rule = DO_ALONE;
+    end else if (!h_mergeable) begin
+      rule = a_hit ? DO_CLOSE_ALONE : DO_ALONE;
+    end else if (!a_valid) begin
+      rule = DO_OPEN;
+    end else if (!a_hit) begin
+      rule = DO_CLOSE_OPEN;
+    end else if (b_behind || (b_near && (|b_overlap))) begin
+      rule = DO_CLOSE_ALONE;
+    end else if (!a_meta) begin
+      rule = DO_CLOSE_OPEN;
+    end else if (b_in_order) begin
+      if (b_over_len || segs_full) begin
+        rule = DO_CLOSE_OPEN;
+      end else if (b_spill && a_ahead_none) begin
+        rule = DO_CLOSE_DROP;
+      end else begin
+        rule = DO_MERGE;
+      end
+    end else begin
+      rule = hold_ok ? DO_HOLD : DO_CLOSE_ALONE;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      action <= DO_IDLE;
+    end else if (phase_classify) begin
+      action <= round_valid ? rule : DO_IDLE;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (phase_classify) begin
+      c_join <= b_in_order ? joined : '0;
+      c_merge_end <= chain_end;
+      c_cross <= chain_end > a_cur_lim;
+      c_merge_more <= b_spill && !(a_ahead_ok && b_after_room <= a_buf_len);
+      c_len2 <= (b_after_room > a_buf_len) ? a_buf_len[11:0] : b_after_room[11:0];
+      c_hold_len1 <= b_start_in_cur ? (b_end_in_cur ? h_paylen[11:0] : 12'(a_cur_lim - {1'b0, start16})) : 12'd0;
+      c_hold_len2 <= b_start_in_cur ? (b_end_in_cur ? 12'd0 : 12'(end17 - a_cur_lim)) : h_paylen[11:0];
+      c_hold_addr1 <= a_wptr + {48'd0, b_hold_offset};
+      c_hold_addr2 <= {a_buf_addr, 6'd0} + (b_start_in_cur ? 64'd0 : {47'd0, b_ahead_offset});
+      c_hold_range <= (|b_extend) ? extend_index : free_index;
+      c_hold_extend <= |b_extend;
+      c_place <= min12(job_left, {1'b0, b_take_room});
+      c_take_more <= {5'd0, job_left} > {1'b0, b_take_room};
+      c_take_addr <= {a_buf_addr, 6'd0} + {48'd0, b_take_used};
+    end
+  end
+
+  // phase 6: commands of the slot's segment
+  logic                 commit;
+  logic                 act_close;
+  logic                 none_close;
+  logic                 merge_retire;
+  logic                 merge_spill_write;
+  logic                 take_first;
+  logic                 take_last_alone;
+  logic [PAYLOAD_W-1:0] close_patch;
+  logic [PAYLOAD_W-1:0] close_last;
+  logic [PAYLOAD_W-1:0] retire_element;
+  logic [PAYLOAD_W-1:0] alone_last;
+  logic [PAYLOAD_W-1:0] alone_cut;
+  logic [PAYLOAD_W-1:0] drop_frame;
+  logic [6:0]           alone_hdr_len;
+  logic [2:0]           seg_push_valid;
+  logic [1:0]           seg_push_kind [3];
+  logic [PAYLOAD_W-1:0] seg_push_payload [3];
+
+  assign commit = phase_select && round_valid;
+  assign act_close = action == DO_CLOSE_ALONE || action == DO_CLOSE_OPEN || action == DO_CLOSE_DROP;
+  assign none_close = action == DO_NONE && !job_alone && w_nbuf != 10'd0;
+  assign merge_retire = c_cross && a_ahead_ok;
+  assign merge_spill_write = b_spill && a_ahead_ok;
+  assign take_first = w_nbuf == 10'd0;
+  assign take_last_alone = job_alone && !c_take_more;
+  assign alone_hdr_len = hq_keyed ? h_hdr_len : 7'd0;
+
+  assign close_patch = patch_word(w_first_addr, w_l3, w_ts, w_next, w_partial);
+  assign close_last = close_element(w_cur_id, w_used, w_vq, w_first_id, w_l3, w_ts, w_first_len, b_carried, w_nbuf);
+  assign retire_element = element_word(w_cur_id, w_used + w_room, w_vq, w_first_id, 1'b0, 1'b0, 1'b0,
+                                       7'd0, 11'd0, 8'd0, 10'd0);
+  assign alone_last = element_word(a_buf_id, b_take_used + {4'd0, c_place}, w_vq,
+                                   take_first ? a_buf_id : w_first_id, 1'b1, hq_keyed && hq_csum_ok, 1'b0,
+                                   alone_hdr_len, 11'd0, 8'd0, w_nbuf + 10'd1);
+  assign alone_cut = element_word(w_cur_id, w_used, w_vq, w_first_id, 1'b1, 1'b0, 1'b0,
+                                  alone_hdr_len, 11'd0, 8'd0, w_nbuf);
+  assign drop_frame = drop_word(hq_ptr, hq_nbeats);
+
+  always_comb begin
+    seg_push_valid = '0;
+    for (int k = 0; k < 3; k++) begin
+      seg_push_kind[k] = CMD_WRITE;
+      seg_push_payload[k] = '0;
+    end
+    case (action)
+      DO_DROP: begin
+        seg_push_valid = 3'b001;
+        seg_push_kind[0] = CMD_DROP;
+        seg_push_payload[0] = drop_frame;
+      end
+      DO_CLOSE_ALONE,
+      DO_CLOSE_OPEN,
+      DO_CLOSE_DROP: begin
+        seg_push_valid = (action == DO_CLOSE_DROP) ? 3'b111 : 3'b011;
+        seg_push_kind[0] = CMD_PATCH;
+        seg_push_payload[0] = close_patch;
+        seg_push_kind[1] = CMD_ELEMENT;
+        seg_push_payload[1] = close_last;
+        seg_push_kind[2] = CMD_DROP;
+        seg_push_payload[2] = drop_frame;
+      end
+      DO_MERGE: begin
+        seg_push_valid = {merge_spill_write, merge_retire, b_len1 != 12'd0};
+        seg_push_payload[0] = write_word(a_wptr, b_len1, {4'd0, h_hdr_len}, hq_ptr, b_spill ? 7'd0 : hq_nbeats);
+        seg_push_kind[1] = CMD_ELEMENT;
+        seg_push_payload[1] = retire_element;
+        seg_push_payload[2] = write_word({a_buf_addr, 6'd0}, c_len2, {4'd0, h_hdr_len} + b_len1[10:0], hq_ptr,
+                                         c_merge_more ? 7'd0 : hq_nbeats);
+      end
+      DO_HOLD: begin
+        seg_push_valid = {1'b0, c_hold_len2 != 12'd0, c_hold_len1 != 12'd0};
+        seg_push_payload[0] = write_word(c_hold_addr1, c_hold_len1, {4'd0, h_hdr_len}, hq_ptr,
+                                         (c_hold_len2 == 12'd0) ? hq_nbeats : 7'd0);
+        seg_push_payload[1] = write_word(c_hold_addr2, c_hold_len2, {4'd0, h_hdr_len} + c_hold_len1[10:0], hq_ptr,
+                                         hq_nbeats);
+      end
+      DO_TAKE: begin
+        seg_push_valid = {take_last_alone, 1'b1, !take_first};
+        seg_push_kind[0] = CMD_ELEMENT;
+        seg_push_payload[0] = retire_element;
+        seg_push_payload[1] = write_word(c_take_addr, c_place, job_src[10:0], hq_ptr, c_take_more ? 7'd0 : hq_nbeats);
+        seg_push_kind[2] = CMD_ELEMENT;
+        seg_push_payload[2] = alone_last;
+      end
+      DO_NONE: begin
+        if (none_close) begin
+          seg_push_valid = 3'b111;
+          seg_push_kind[0] = CMD_PATCH;
+          seg_push_payload[0] = close_patch;
+          seg_push_kind[1] = CMD_ELEMENT;
+          seg_push_payload[1] = close_last;
+        end else if (job_alone && w_nbuf != 10'd0) begin
+          seg_push_valid = 3'b110;
+          seg_push_kind[1] = CMD_ELEMENT;
+          seg_push_payload[1] = alone_cut;
+        end else begin
+          seg_push_valid = 3'b100;
+        end
+        seg_push_kind[2] = CMD_DROP;
+        seg_push_payload[2] = drop_frame;
+      end
+      default: begin
+        seg_push_valid = '0;
+      end
+    endcase
+    if (!commit) begin
+      seg_push_valid = '0;
+    end
+  end
+
+  // buffer entries released or taken by the slot
+  logic ahead_arrived_now;
+  logic finish;
+  logic want_request;
+  logic adopt_ahead;
+  logic prefetch;
+
+  assign ahead_arrived_now = entry_arrived[a_ahead_entry];
+
+  always_comb begin
+    seg_done_valid = 1'b0;
+    seg_done_entry = a_ahead_entry;
+    seg_done_release = 1'b1;
+    case (action)
+      DO_MERGE: begin
+        seg_done_valid = merge_retire || (c_merge_more && a_ahead_ok);
+        seg_done_release = 1'b0;
+      end
+      DO_CLOSE_ALONE,
+      DO_CLOSE_OPEN,
+      DO_CLOSE_DROP: begin
+        seg_done_valid = a_ahead_hit && ahead_arrived_now;
+      end
+      DO_TAKE: begin
+        seg_done_valid = 1'b1;
+        seg_done_entry = await_entry;
+        seg_done_release = 1'b0;
+      end
+      DO_NONE: begin
+        seg_done_valid = 1'b1;
+        seg_done_entry = await_entry;
+      end
+      default: begin
+        seg_done_valid = 1'b0;
+      end
+    endcase
+    if (!commit) begin
+      seg_done_valid = 1'b0;
+    end
+  end
+
+  always_comb begin
+    finish = 1'b0;
+    want_request = 1'b0;
+    adopt_ahead = 1'b0;
+    prefetch = 1'b0;
+    case (action)
+      DO_DROP,
+      DO_CLOSE_DROP,
+      DO_NONE: begin
+        finish = 1'b1;
+      end
+      DO_ALONE,
+      DO_CLOSE_ALONE,
+      DO_OPEN,
+      DO_CLOSE_OPEN: begin
+        want_request = 1'b1;
+      end
+      DO_MERGE: begin
+        finish = !c_merge_more;
+        adopt_ahead = c_merge_more && a_ahead_wait;
+        want_request = c_merge_more && !a_ahead_wait;
+        prefetch = !c_merge_more && (!a_ahead_hit || merge_retire);
+      end
+      DO_HOLD: begin
+        finish = 1'b1;
+        prefetch = !a_ahead_hit;
+      end
+      DO_TAKE: begin
+        finish = !c_take_more;
+        want_request = c_take_more;
+        prefetch = !c_take_more && !job_alone;
+      end
+      default: begin
+        finish = 1'b0;
+      end
+    endcase
+  end
+
+  // registered effects of the slot, used in phase 7
+  logic wb_state;
+  logic wb_key;
+  logic wb_open;
+  logic wb_close;
+  logic wb_finish;
+  logic wb_prefetch;
+  logic wb_request;
+  logic [STAT_W-1:0] wb_stats;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      wb_state <= 1'b0;
+      wb_key <= 1'b0;
+      wb_open <= 1'b0;
+      wb_close <= 1'b0;
+      wb_finish <= 1'b0;
+      wb_prefetch <= 1'b0;
+      wb_request <= 1'b0;
+      wb_stats <= '0;
+    end else if (phase_select) begin
+      wb_state <= commit && (action == DO_OPEN || action == DO_CLOSE_OPEN || action == DO_MERGE
+                             || action == DO_HOLD || (action == DO_TAKE && !job_alone));
+      wb_key <= commit && (action == DO_OPEN || action == DO_CLOSE_OPEN || (action == DO_TAKE && !job_alone && take_first));
+      wb_open <= commit && (action == DO_OPEN || action == DO_CLOSE_OPEN);
+      wb_close <= commit && (action == DO_CLOSE_ALONE || action == DO_CLOSE_DROP || (action == DO_NONE && !job_alone));
+      wb_finish <= commit && finish;
+      wb_prefetch <= commit && prefetch;
+      wb_request <= commit && want_request;
+      wb_stats[0] <= commit && (action == DO_OPEN || action == DO_CLOSE_OPEN || action == DO_MERGE || action == DO_HOLD);
+      wb_stats[1] <= commit && (act_close || (action == DO_NONE && w_nbuf != 10'd0)
+                                || (action == DO_TAKE && take_last_alone));
+      wb_stats[2] <= commit && ((action == DO_TAKE && take_last_alone) || (action == DO_NONE && job_alone && w_nbuf != 10'd0));
+      wb_stats[3] <= commit && round_new && hq_keyed && !hq_abort && !hq_csum_ok;
+      wb_stats[4] <= commit && act_close && (|w_range_valid);
+      wb_stats[5] <= 1'b0;
+      wb_stats[6] <= 1'b0;
+    end else begin
+      wb_stats <= '0;
+    end
+  end
+
+  // phase 6: working copy
+  always_ff @(posedge core_clk) begin
+    if (commit) begin
+      case (action)
+        DO_OPEN,
+        DO_CLOSE_OPEN: begin
+          w_base <= hq_seq;
+          w_next <= 16'd0 - {9'd0, h_hdr_len};
+          w_segs <= 8'd1;
+          w_partial <= h_partial;
+          w_l3 <= hq_l3_code;
+          w_ts <= h_ts;
+          w_cur_addr <= '0;
+          w_cur_id <= '0;
+          w_used <= '0;
+          w_room <= '0;
+          w_nbuf <= '0;
+          w_tsval <= hq_tsval;
+          w_tsecr <= hq_tsecr;
+          w_first_addr <= '0;
+          w_first_id <= '0;
+          w_first_len <= h_paylen[10:0];
+          w_vq <= hq_key[111:96];
+          w_open <= time_now;
+          for (int i = 0; i < RANGES; i++) begin
+            w_start[i] <= '0;
+            w_end[i] <= '0;
+          end
+          job_alone <= 1'b0;
+          job_left <= h_write_len;
+          job_src <= '0;
+        end
+        DO_ALONE,
+        DO_CLOSE_ALONE: begin
+          w_used <= '0;
+          w_room <= '0;
+          w_nbuf <= '0;
+          w_vq <= hq_key[111:96];
+          job_alone <= 1'b1;
+          job_left <= h_write_len;
+          job_src <= '0;
+        end
+        DO_MERGE: begin
+          w_segs <= w_segs + 8'd1;
+          job_alone <= 1'b0;
+          if (!c_merge_more) begin
+            w_next <= c_merge_end[15:0];
+            if (merge_retire) begin
+              w_cur_addr <= a_buf_addr;
+              w_cur_id <= a_buf_id;
+              w_used <= 16'(c_merge_end - a_cur_lim);
+              w_room <= a_buf_len - 16'(c_merge_end - a_cur_lim);
+              w_nbuf <= w_nbuf + 10'd1;
+            end else begin
+              w_used <= w_used + (c_merge_end[15:0] - w_next);
+              w_room <= w_room - (c_merge_end[15:0] - w_next);
+            end
+            for (int i = 0; i < RANGES; i++) begin
+              if (c_join[i]) begin
+                w_start[i] <= '0;
+                w_end[i] <= '0;
+              end
+            end
+          end else if (a_ahead_ok) begin
+            w_cur_addr <= a_buf_addr;
+            w_cur_id <= a_buf_id;
+            w_used <= a_buf_len;
+            w_room <= '0;
+            w_nbuf <= w_nbuf + 10'd1;
+            w_next <= w_next + w_room + a_buf_len;
+            job_left <= 12'(b_after_room - a_buf_len);
+            job_src <= {5'd0, h_hdr_len} + b_len1 + c_len2;
+          end else begin
+            w_used <= w_used + w_room;
+            w_room <= '0;
+            w_next <= w_next + w_room;
+            job_left <= b_after_room[11:0];
+            job_src <= {5'd0, h_hdr_len} + b_len1;
+          end
+        end
+        DO_HOLD: begin
+          w_segs <= w_segs + 8'd1;
+          if (!c_hold_extend) begin
+            w_start[c_hold_range] <= start16;
+          end
+          w_end[c_hold_range] <= end17[15:0];
+        end
+        DO_TAKE: begin
+          w_cur_addr <= a_buf_addr;
+          w_cur_id <= a_buf_id;
+          if (take_first) begin
+            w_first_addr <= a_buf_addr;
+            w_first_id <= a_buf_id;
+          end
+          w_used <= b_take_used + {4'd0, c_place};
+          w_room <= b_take_room - {4'd0, c_place};
+          w_nbuf <= w_nbuf + 10'd1;
+          if (!job_alone) begin
+            w_next <= w_next + {4'd0, c_place};
+          end
+          job_left <= job_left - c_place;
+          job_src <= job_src + c_place;
+        end
+        default: begin
+          job_src <= job_src;
+        end
+      endcase
+    end else if (phase_load && round_read) begin
+      w_base <= state_read_data[S_BASE +: 32];
+      w_next <= state_read_data[S_NEXT +: 16];
+      w_segs <= state_read_data[S_SEGS +: 8];
+      w_partial <= state_read_data[S_PARTIAL +: 16];
+      w_l3 <= state_read_data[S_L3 +: 3];
+      w_ts <= state_read_data[S_TS];
+      w_cur_addr <= state_read_data[S_CUR_ADDR +: 58];
+      w_cur_id <= state_read_data[S_CUR_ID +: 16];
+      w_used <= state_read_data[S_USED +: 16];
+      w_room <= state_read_data[S_ROOM +: 16];
+      w_nbuf <= state_read_data[S_NBUF +: 10];
+      w_tsval <= state_read_data[S_TSVAL +: 32];
+      w_tsecr <= state_read_data[S_TSECR +: 32];
+      w_first_addr <= key_read_data[K_FIRST_ADDR +: 58];
+      w_first_id <= key_read_data[K_FIRST_ID +: 16];
+      w_first_len <= key_read_data[K_FIRST_LEN +: 11];
+      w_vq <= key_read_data[96 +: 16];
+      w_open <= key_read_data[K_OPEN +: 8];
+      for (int i = 0; i < RANGES; i++) begin
+        w_start[i] <= range_read_data[32*i +: 16];
+        w_end[i] <= range_read_data[32*i+16 +: 16];
+      end
+    end
+  end
+
+  // job and await state
+  logic request_pending;
+  logic request_take;
+
+  assign request_take = bm_req_valid && bm_req_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      job_active <= 1'b0;
+      await_valid <= 1'b0;
+      await_requested <= 1'b0;
+      request_pending <= 1'b0;
+    end else begin
+      if (start_new) begin
+        job_active <= 1'b1;
+      end
+      if (phase_write && wb_finish) begin
+        job_active <= 1'b0;
+      end
+      if (commit) begin
+        if (want_request) begin
+          await_valid <= 1'b1;
+          await_requested <= 1'b0;
+        end else if (adopt_ahead) begin
+          await_valid <= 1'b1;
+          await_requested <= 1'b1;
+        end else if (action == DO_TAKE || action == DO_NONE) begin
+          await_valid <= 1'b0;
+          await_requested <= 1'b0;
+        end
+      end
+      if (phase_write && wb_request) begin
+        request_pending <= 1'b1;
+      end
+      if (request_pending && request_take) begin
+        request_pending <= 1'b0;
+        await_requested <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (commit && adopt_ahead) begin
+      await_entry <= a_ahead_entry;
+    end else if (request_pending && request_take) begin
+      await_entry <= bm_req_entry;
+    end
+  end
+
+  assign hq_pop = phase_write && round_valid && wb_finish;
+  assign ring_pop = hq_pop && hq_keyed;
+
+  // buffer requests: the awaited one until taken, or one try to fetch ahead
+  assign bm_req_valid = request_pending || (phase_write && wb_prefetch);
+  assign bm_req_ctx = hq_ctx;
+  assign bm_req_gen = gen_q[hq_ctx];
+  assign bm_req_vq = hq_key[111:96];
+
+  // close lane: one context per slot, from a none response or the scan
+  logic [CTX_W-1:0]     c_target;
+  logic                 c_none;
+  logic [BUF_TAG_W:0]   none_pick;
+  logic [CTX_W-1:0]     scan_ctx;
+  logic [57:0]          c_first_addr;
+  logic [15:0]          c_first_id;
+  logic [10:0]          c_first_len;
+  logic [15:0]          c_vq;
+  logic [7:0]           c_open;
+  logic [15:0]          c_next;
+  logic [7:0]           c_segs;
+  logic [15:0]          c_partial;
+  logic [2:0]           c_l3;
+  logic                 c_ts;
+  logic [15:0]          c_cur_id;
+  logic [15:0]          c_used;
+  logic [9:0]           c_nbuf;
+  logic [RANGES-1:0]    c_range_valid;
+  logic                 c_ctx_valid;
+  logic                 c_busy;
+  logic                 c_go;
+  logic                 c_ahead_hit;
+  logic [BUF_TAG_W-1:0] c_ahead_entry;
+  logic                 c_hold_hit;
+  logic [2:0]           c_hold_index;
+  logic [7:0]           c_carried;
+  logic [BUF_TAG_W:0]   close_ahead;
+  logic [3:0]           close_hold;
+  logic                 scan_data_valid;
+  logic                 scan_close;
+  logic [CTX_W-1:0]     scan_close_ctx;
+  logic                 scan_flush;
+  logic                 clear_valid;
+
+  always_comb begin
+    none_pick = '0;
+    for (int i = BUF_ENTRIES - 1; i >= 0; i--) begin
+      if (entry_ahead[i] && entry_arrived[i] && entry_none[i]) begin
+        none_pick = {1'b1, BUF_TAG_W'(i)};
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (phase_load) begin
+      if (none_pick[BUF_TAG_W] && !busy_of(entry_owner[none_pick[BUF_TAG_W-1:0]], ring_held, ring_ctx)) begin
+        c_target <= entry_owner[none_pick[BUF_TAG_W-1:0]];
+        c_none <= 1'b1;
+      end else begin
+        c_target <= scan_ctx;
+        c_none <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (phase_compare) begin
+      c_first_addr <= key_read_data[K_FIRST_ADDR +: 58];
+      c_first_id <= key_read_data[K_FIRST_ID +: 16];
+      c_first_len <= key_read_data[K_FIRST_LEN +: 11];
+      c_vq <= key_read_data[96 +: 16];
+      c_open <= key_read_data[K_OPEN +: 8];
+      c_next <= state_read_data[S_NEXT +: 16];
+      c_segs <= state_read_data[S_SEGS +: 8];
+      c_partial <= state_read_data[S_PARTIAL +: 16];
+      c_l3 <= state_read_data[S_L3 +: 3];
+      c_ts <= state_read_data[S_TS];
+      c_cur_id <= state_read_data[S_CUR_ID +: 16];
+      c_used <= state_read_data[S_USED +: 16];
+      c_nbuf <= state_read_data[S_NBUF +: 10];
+      for (int i = 0; i < RANGES; i++) begin
+        c_range_valid[i] <= range_read_data[32*i +: 16] != range_read_data[32*i+16 +: 16];
+      end
+    end
+  end
+
+  assign c_ctx_valid = valid_q[c_target];
+  assign c_busy = busy_of(c_target, ring_held, ring_ctx);
+  assign scan_data_valid = phase_classify && !c_none && queue_room;
+  assign close_ahead = ahead_of(c_target, entry_ahead, entry_owner);
+  assign close_hold = hold_of(c_target, hold_valid, hold_ctx);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      c_go <= 1'b0;
+    end else if (phase_classify) begin
+      c_go <= c_none ? (c_ctx_valid && !c_busy && queue_room) : scan_close;
+    end else if (phase_write) begin
+      c_go <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (phase_classify) begin
+      c_ahead_hit <= close_ahead[BUF_TAG_W];
+      c_ahead_entry <= close_ahead[BUF_TAG_W-1:0];
+      c_hold_hit <= close_hold[3];
+      c_hold_index <= close_hold[2:0];
+      if (close_hold[3]) begin
+        c_carried <= c_segs - hold_count[close_hold[2:0]][0] - hold_count[close_hold[2:0]][1]
+                     - hold_count[close_hold[2:0]][2] - hold_count[close_hold[2:0]][3];
+      end else begin
+        c_carried <= c_segs;
+      end
+    end
+  end
+
+  assign clear_valid = phase_write && (wb_open || wb_close);
+
+  lro_timeout u_timeout (
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .slot_phase      (slot_phase),
+    .cfg_enable      (cfg_enable),
+    .cfg_timeout     (cfg_timeout),
+    .cfg_flush       (cfg_flush),
+    .scan_ctx        (scan_ctx),
+    .scan_data_valid (scan_data_valid),
+    .scan_open_time  (c_open),
+    .scan_ctx_valid  (c_ctx_valid),
+    .scan_ctx_busy   (c_busy),
+    .clear_valid     (clear_valid),
+    .clear_ctx       (hq_ctx),
+    .time_now        (time_now),
+    .timeout_units   (timeout_units),
+    .close_valid     (scan_close),
+    .close_ctx       (scan_close_ctx),
+    .close_flush     (scan_flush)
+  );
+
+  // the scanner names the context the lane already holds
+  logic unused_scan;
+
+  assign unused_scan = ^{scan_close_ctx, scan_flush, timeout_units};
+
+  // phase 7: the lane's close
+  logic c_close;
+
+  assign c_close = phase_write && c_go;
+  assign close_done_valid = c_close && c_ahead_hit && entry_arrived[c_ahead_entry];
+  assign close_done_entry = c_ahead_entry;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      push_valid[k] = seg_push_valid[k];
+      push_kind[k] = seg_push_kind[k];
+      push_payload[k] = seg_push_payload[k];
+    end
+    if (c_close) begin
+      push_valid = 3'b011;
+      push_kind[0] = CMD_PATCH;
+      push_payload[0] = patch_word(c_first_addr, c_l3, c_ts, c_next, c_partial);
+      push_kind[1] = CMD_ELEMENT;
+      push_payload[1] = close_element(c_cur_id, c_used, c_vq, c_first_id, c_l3, c_ts, c_first_len,
+                                      c_carried, c_nbuf);
+    end
+  end
+
+  // buffer entry flags
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      entry_ahead <= '0;
+      entry_arrived <= '0;
+      entry_none <= '0;
+    end else begin
+      for (int e = 0; e < BUF_ENTRIES; e++) begin
+        if (event_take && event_owned && bm_arr_entry == BUF_TAG_W'(e)) begin
+          entry_arrived[e] <= 1'b1;
+          entry_none[e] <= bm_arr_none;
+        end
+        if (request_take && bm_req_entry == BUF_TAG_W'(e)) begin
+          entry_ahead[e] <= !request_pending;
+          entry_arrived[e] <= 1'b0;
+          entry_none[e] <= 1'b0;
+        end
+        if (seg_done_valid && seg_done_entry == BUF_TAG_W'(e)) begin
+          entry_ahead[e] <= 1'b0;
+          entry_arrived[e] <= 1'b0;
+          entry_none[e] <= 1'b0;
+        end
+        if (commit && act_close && a_ahead_hit && a_ahead_entry == BUF_TAG_W'(e)) begin
+          entry_ahead[e] <= 1'b0;
+        end
+        if (c_close && c_ahead_hit && c_ahead_entry == BUF_TAG_W'(e)) begin
+          entry_ahead[e] <= 1'b0;
+          entry_arrived[e] <= 1'b0;
+          entry_none[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (request_take) begin
+      entry_owner[bm_req_entry] <= hq_ctx;
+    end
+  end
+
+  // hold table
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+    end else begin
+      if (commit && action == DO_HOLD && !a_hold_hit) begin
+        hold_valid[hold_free[2:0]] <= 1'b1;
+      end
+      if (commit && action == DO_MERGE && !c_merge_more && a_hold_hit && (w_range_valid & ~c_join) == '0) begin
+        hold_valid[a_hold_index] <= 1'b0;
+      end
+      if (commit && act_close && a_hold_hit) begin
+        hold_valid[a_hold_index] <= 1'b0;
+      end
+      if (c_close && c_hold_hit) begin
+        hold_valid[c_hold_index] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (commit && action == DO_HOLD) begin
+      if (a_hold_hit) begin
+        hold_count[a_hold_index][c_hold_range] <= c_hold_extend ? hold_count[a_hold_index][c_hold_range] + 8'd1 : 8'd1;
+      end else begin
+        hold_ctx[hold_free[2:0]] <= hq_ctx;
+        for (int i = 0; i < RANGES; i++) begin
+          hold_count[hold_free[2:0]][i] <= (2'(i) == c_hold_range) ? 8'd1 : 8'd0;
+        end
+      end
+    end
+    if (commit && action == DO_MERGE && !c_merge_more && a_hold_hit) begin
+      for (int i = 0; i < RANGES; i++) begin
+        if (c_join[i]) begin
+          hold_count[a_hold_index][i] <= 8'd0;
+        end
+      end
+    end
+  end
+
+  // context flops
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        gen_q[c] <= '0;
+      end
+    end else begin
+      if (phase_write && wb_open) begin
+        valid_q[hq_ctx] <= 1'b1;
+        gen_q[hq_ctx] <= gen_q[hq_ctx] + 1'b1;
+      end
+      if (phase_write && wb_close) begin
+        valid_q[hq_ctx] <= 1'b0;
+      end
+      if (c_close) begin
+        valid_q[c_target] <= 1'b0;
+      end
+    end
+  end
+
+  // RAM ports
+  logic seg_read;
+  logic seg_write_state;
+  logic seg_write_key;
+
+  assign seg_read = phase_read && round_valid && round_read;
+  assign seg_write_state = phase_write && round_valid && wb_state;
+  assign seg_write_key = phase_write && round_valid && wb_key;
+
+  assign key_read_enable = seg_read || phase_scan;
+  assign key_write_enable = seg_write_key;
+  assign key_address = phase_scan ? c_target : hq_ctx;
+  always_comb begin
+    key_write_data[111:0] = hq_key;
+    key_write_data[K_FIRST_ADDR +: 58] = w_first_addr;
+    key_write_data[K_FIRST_ID +: 16] = w_first_id;
+    key_write_data[K_ACK +: 32] = hq_ack;
+    key_write_data[K_WINDOW +: 16] = hq_window;
+    key_write_data[K_ECN +: 2] = hq_ecn;
+    key_write_data[K_PSH] = hq_flags[3];
+    key_write_data[K_FIRST_LEN +: 11] = w_first_len;
+    key_write_data[K_OPEN +: 8] = w_open;
+  end
+
+  assign state_enable = seg_read || phase_scan || seg_write_state;
+  assign state_write_enable = seg_write_state;
+  assign state_address = phase_scan ? c_target : hq_ctx;
+  assign state_write_data = {w_tsecr, w_tsval, w_nbuf, w_room, w_used, w_cur_id, w_cur_addr, w_ts, w_l3,
+                             w_partial, w_segs, w_next, w_base};
+
+  assign range_read_enable = seg_read || phase_scan;
+  assign range_read_address = phase_scan ? c_target : hq_ctx;
+  assign range_write_enable = seg_write_state;
+  assign range_write_address = hq_ctx;
+  assign range_write_mask = '1;
+
+  always_comb begin
+    for (int i = 0; i < RANGES; i++) begin
+      range_write_data[32*i +: 16] = w_start[i];
+      range_write_data[32*i+16 +: 16] = w_end[i];
+    end
+  end
+
+  // statistics: the segment's pulses leave in phase 0, the lane's in phase 1
+  logic [STAT_W-1:0] stat_q;
+  logic              lane_packet;
+  logic              lane_hole;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lane_packet <= 1'b0;
+      lane_hole <= 1'b0;
+      stat_q <= '0;
+    end else begin
+      lane_packet <= c_close;
+      lane_hole <= c_close && (|c_range_valid);
+      stat_q <= wb_stats;
+      stat_q[1] <= wb_stats[1] || lane_packet;
+      stat_q[4] <= wb_stats[4] || lane_hole;
+      stat_q[5] <= event_take && bm_arr_none;
+    end
+  end
+
+  assign stat_event = stat_q;
+
+  // checks
+  always_ff @(posedge core_clk) begin
+    if (rst_n) begin
+      assert (!hq_pop || hq_valid)
+        else $error("segment finished without a queue head");
+      assert (!(start_new || start_cont) || phase_take)
+        else $error("segment taken outside phase 0");
+      assert (!(lk_valid && ring_count == 5'(RING_DEPTH)) || ring_pop)
+        else $error("busy ring overflow");
+      assert (!ring_pop || ring_count != 5'd0)
+        else $error("busy ring popped while empty");
+      assert ({1'b0, queue_count} + {3'd0, push_number} <= 5'(QUEUE_DEPTH) + {4'd0, queue_pop})
+        else $error("command queue overflow");
+      assert (!(c_close && wb_open && c_target == hq_ctx) && !(c_close && wb_close && c_target == hq_ctx))
+        else $error("scanner and segment close one context in one slot");
+      assert (!c_close || !busy_of(c_target, ring_held, ring_ctx))
+        else $error("scanner closed a busy context");
+      assert (!c_close || c_nbuf != 10'd0)
+        else $error("scanner closed a context that holds no buffer");
+      assert (!(seg_done_valid && close_done_valid))
+        else $error("two buffer entries done in one cycle");
+      assert (!(seg_done_valid || close_done_valid) || !(event_take && !event_owned))
+        else $error("stale release meets a slot release");
+      assert (!(job_active && !round_valid && phase_take) || await_valid)
+        else $error("segment in hand with nothing to wait for");
+      assert (!(phase_write && round_valid && (wb_state || wb_key)) || busy_of(hq_ctx, ring_held, ring_ctx))
+        else $error("context written outside its busy time");
+      assert (!(phase_classify && round_valid && round_new && hq_keyed && !hq_abort && hq_gen == gen_q[hq_ctx]
+                && hq_hit != a_hit))
+        else $error("lookup hit disagrees with the repeated lookup");
+      assert (!(bm_req_valid && !bm_req_ready && !request_pending) || phase_write)
+        else $error("fetch-ahead request outside phase 7");
+      assert (!(event_take && entry_ahead[bm_arr_entry]) || (bm_arr_ctx == entry_owner[bm_arr_entry]
+              && bm_arr_gen == gen_q[bm_arr_ctx]))
+        else $error("arrival for an ahead buffer of another context");
+      assert (!(phase_scan && round_valid && !round_new) || (bm_rd_state == 2'd2 && bm_rd_address[5:0] == 6'd0))
+        else $error("awaited buffer read before it arrived");
+      assert (!(phase_scan && round_valid && !round_new && !job_alone) || bm_rd_ctx == hq_ctx)
+        else $error("awaited buffer of another context");
+      assert (!(phase_scan && round_valid && round_new && seg_ahead[BUF_TAG_W]) || bm_rd_gen == gen_q[hq_ctx])
+        else $error("ahead buffer of an older generation");
+    end
+  end
 
 endmodule

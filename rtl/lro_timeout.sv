@@ -32,11 +32,67 @@ module lro_timeout
   output logic                 close_flush
 );
 
-  assign scan_ctx = '0;
-  assign time_now = '0;
-  assign timeout_units = '0;
-  assign close_valid = 1'b0;
-  assign close_ctx = '0;
-  assign close_flush = 1'b0;
+  // Enable travels with every frame, and clearing it closes no context.
+  logic unused_enable;
+
+  assign unused_enable = cfg_enable;
+
+  // scan position and time base
+  logic last_phase;
+
+  assign last_phase = slot_phase == 3'd7;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      scan_ctx <= '0;
+      time_now <= '0;
+    end else if (last_phase) begin
+      scan_ctx <= scan_ctx + 1'b1;
+      if (&scan_ctx) begin
+        time_now <= time_now + 8'd1;
+      end
+    end
+  end
+
+  // Round the timeout up to whole units. An 8-bit open time wraps after 256 units,
+  // so the limit stops at 254 units.
+  logic [8:0] units_raw;
+
+  assign units_raw = {1'b0, cfg_timeout[16:9]} + {8'd0, |cfg_timeout[8:0]};
+  assign timeout_units = (units_raw > 9'd254) ? 8'd254 : units_raw[7:0];
+
+  // decision
+  logic [7:0] age;
+  logic       aged;
+  logic [CONTEXTS-1:0] flush_mark;
+
+  assign age = time_now - scan_open_time;
+  assign aged = age > timeout_units;
+  assign close_flush = flush_mark[scan_ctx];
+  assign close_ctx = scan_ctx;
+  assign close_valid = scan_data_valid && scan_ctx_valid && !scan_ctx_busy && (aged || close_flush);
+
+  // flush marks
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      flush_mark <= '0;
+    end else if (cfg_flush) begin
+      flush_mark <= '1;
+    end else begin
+      if (scan_data_valid && (!scan_ctx_valid || close_valid)) begin
+        flush_mark[scan_ctx] <= 1'b0;
+      end
+      if (clear_valid) begin
+        flush_mark[clear_ctx] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n) begin
+      assert (!scan_data_valid || slot_phase == 3'd5)
+        else $error("scan data outside its phase");
+    end
+  end
 
 endmodule
