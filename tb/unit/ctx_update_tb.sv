@@ -1,0 +1,437 @@
+// Unit testbench of the context update with the buffer table and real RAM models
+`timescale 1ns / 1ps
+module ctx_update_tb;
+  import lro_pkg::*;
+
+  localparam int GEN_W = 2;
+  localparam logic [1:0] CMD_WRITE = 2'd0;
+  localparam logic [1:0] CMD_DROP = 2'd1;
+  localparam logic [1:0] CMD_PATCH = 2'd2;
+  localparam logic [1:0] CMD_ELEMENT = 2'd3;
+
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [2:0] slot_phase;
+
+  always #0.5 core_clk = !core_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot_phase <= '0;
+    end else begin
+      slot_phase <= slot_phase + 3'd1;
+    end
+  end
+
+  // settings
+  logic        cfg_flush = 1'b0;
+  logic [16:0] cfg_timeout = 17'd2048;
+  logic [15:0] cfg_max_len = 16'd65535;
+
+  // header queue
+  typedef struct packed {
+    logic [RING_W-1:0] ptr;
+    logic [6:0]        nbeats;
+    logic [11:0]       frame_len;
+    logic              keyed;
+    logic              abort;
+    logic [CTX_W-1:0]  ctx;
+    logic              csum_ok;
+    logic [111:0]      key;
+    logic [31:0]       seq;
+    logic [15:0]       ip_len;
+    logic [15:0]       ip_csum;
+  } header_t;
+
+  header_t queue [$];
+  header_t head;
+  logic    hq_valid;
+  logic    hq_pop;
+  logic    lk_valid = 1'b0;
+  logic [CTX_W-1:0] lk_ctx = '0;
+
+  int unsigned head_index = 0;
+
+  always_comb begin
+    hq_valid = head_index < queue.size();
+    head = hq_valid ? queue[head_index] : '0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (hq_pop) begin
+      head_index <= head_index + 1;
+    end
+  end
+
+  // RAMs
+  logic         key_read_enable;
+  logic         key_write_enable;
+  logic [5:0]   key_address;
+  logic [255:0] key_write_data;
+  logic [255:0] key_read_data;
+  logic         state_enable;
+  logic         state_write_enable;
+  logic [5:0]   state_address;
+  logic [255:0] state_write_data;
+  logic [255:0] state_read_data;
+  logic         range_read_enable;
+  logic [5:0]   range_read_address;
+  logic [127:0] range_read_data;
+  logic         range_write_enable;
+  logic [5:0]   range_write_address;
+  logic [127:0] range_write_data;
+  logic [127:0] range_write_mask;
+
+  lro_sram_64x256 u_key_ram (
+    .clk          (core_clk),
+    .enable       (key_read_enable || key_write_enable),
+    .write_enable (key_write_enable),
+    .address      (key_address),
+    .write_data   (key_write_data),
+    .read_data    (key_read_data)
+  );
+
+  lro_sram_64x256 u_state_ram (
+    .clk          (core_clk),
+    .enable       (state_enable),
+    .write_enable (state_write_enable),
+    .address      (state_address),
+    .write_data   (state_write_data),
+    .read_data    (state_read_data)
+  );
+
+  for (genvar r = 0; r < 2; r++) begin : g_range
+    lro_rf_64x64 u_range_ram (
+      .clk           (core_clk),
+      .read_enable   (range_read_enable),
+      .read_address  (range_read_address),
+      .read_data     (range_read_data[64*r +: 64]),
+      .write_enable  (range_write_enable),
+      .write_address (range_write_address),
+      .write_data    (range_write_data[64*r +: 64]),
+      .write_mask    (range_write_mask[64*r +: 64])
+    );
+  end
+
+  // engine and buffer table
+  logic [CONTEXTS-1:0]       ctx_valid;
+  logic [CONTEXTS*GEN_W-1:0] ctx_generation;
+  logic                      cmd_valid;
+  logic                      cmd_ready = 1'b1;
+  logic [1:0]                cmd_kind;
+  logic [CPL_W-1:0]          cmd_data;
+  logic                      bm_req_valid;
+  logic                      bm_req_ready;
+  logic [BUF_TAG_W-1:0]      bm_req_entry;
+  logic [CTX_W-1:0]          bm_req_ctx;
+  logic [GEN_W-1:0]          bm_req_gen;
+  logic [15:0]               bm_req_vq;
+  logic                      bm_arr_valid;
+  logic                      bm_arr_ready;
+  logic [BUF_TAG_W-1:0]      bm_arr_entry;
+  logic [CTX_W-1:0]          bm_arr_ctx;
+  logic [GEN_W-1:0]          bm_arr_gen;
+  logic                      bm_arr_none;
+  logic [BUF_TAG_W-1:0]      bm_rd_entry;
+  logic [1:0]                bm_rd_state;
+  logic [CTX_W-1:0]          bm_rd_ctx;
+  logic [GEN_W-1:0]          bm_rd_gen;
+  logic [63:0]               bm_rd_address;
+  logic [15:0]               bm_rd_length;
+  logic [15:0]               bm_rd_id;
+  logic                      bm_done_valid;
+  logic [BUF_TAG_W-1:0]      bm_done_entry;
+  logic                      bm_done_release;
+  logic [STAT_W-1:0]         stat_event;
+  logic                      breq_valid;
+  logic                      breq_op;
+  logic [15:0]               breq_vq;
+  logic [15:0]               breq_id;
+  logic [BUF_TAG_W-1:0]      breq_tag;
+  logic                      brsp_valid = 1'b0;
+  logic [63:0]               brsp_address = '0;
+  logic [15:0]               brsp_length = '0;
+  logic [15:0]               brsp_id = '0;
+  logic                      brsp_status = 1'b0;
+  logic [BUF_TAG_W-1:0]      brsp_tag = '0;
+  logic                      bm_rel_ready;
+
+  lro_ctx_update #(
+    .GEN_W (GEN_W)
+  ) u_dut (
+    .core_clk            (core_clk),
+    .rst_n               (rst_n),
+    .slot_phase          (slot_phase),
+    .cfg_enable          (1'b1),
+    .cfg_timeout         (cfg_timeout),
+    .cfg_max_len         (cfg_max_len),
+    .cfg_flush           (cfg_flush),
+    .lk_valid            (lk_valid),
+    .lk_ctx              (lk_ctx),
+    .hq_valid            (hq_valid),
+    .hq_pop              (hq_pop),
+    .hq_ptr              (head.ptr),
+    .hq_nbeats           (head.nbeats),
+    .hq_frame_len        (head.frame_len),
+    .hq_keyed            (head.keyed),
+    .hq_enable           (1'b1),
+    .hq_abort            (head.abort),
+    .hq_ctx              (head.ctx),
+    .hq_hit              (1'b0),
+    .hq_gen              (~ctx_generation[head.ctx*GEN_W +: GEN_W]),
+    .hq_csum_ok          (head.csum_ok),
+    .hq_key              (head.key),
+    .hq_seq              (head.seq),
+    .hq_ack              (32'h0000_1234),
+    .hq_window           (16'd512),
+    .hq_flags            (TCP_ACK),
+    .hq_ecn              (2'd0),
+    .hq_ip_len           (head.ip_len),
+    .hq_ip_csum          (head.ip_csum),
+    .hq_doff             (4'd8),
+    .hq_tsval            (32'd77),
+    .hq_tsecr            (32'd66),
+    .hq_ts_ok            (1'b1),
+    .hq_l3_code          (3'd0),
+    .key_read_enable     (key_read_enable),
+    .key_write_enable    (key_write_enable),
+    .key_address         (key_address),
+    .key_write_data      (key_write_data),
+    .key_read_data       (key_read_data),
+    .state_enable        (state_enable),
+    .state_write_enable  (state_write_enable),
+    .state_address       (state_address),
+    .state_write_data    (state_write_data),
+    .state_read_data     (state_read_data),
+    .range_read_enable   (range_read_enable),
+    .range_read_address  (range_read_address),
+    .range_read_data     (range_read_data),
+    .range_write_enable  (range_write_enable),
+    .range_write_address (range_write_address),
+    .range_write_data    (range_write_data),
+    .range_write_mask    (range_write_mask),
+    .ctx_valid           (ctx_valid),
+    .ctx_generation      (ctx_generation),
+    .cmd_valid           (cmd_valid),
+    .cmd_ready           (cmd_ready),
+    .cmd_kind            (cmd_kind),
+    .cmd_data            (cmd_data),
+    .bm_req_valid        (bm_req_valid),
+    .bm_req_ready        (bm_req_ready),
+    .bm_req_entry        (bm_req_entry),
+    .bm_req_ctx          (bm_req_ctx),
+    .bm_req_gen          (bm_req_gen),
+    .bm_req_vq           (bm_req_vq),
+    .bm_arr_valid        (bm_arr_valid),
+    .bm_arr_ready        (bm_arr_ready),
+    .bm_arr_entry        (bm_arr_entry),
+    .bm_arr_ctx          (bm_arr_ctx),
+    .bm_arr_gen          (bm_arr_gen),
+    .bm_arr_none         (bm_arr_none),
+    .bm_rd_entry         (bm_rd_entry),
+    .bm_rd_state         (bm_rd_state),
+    .bm_rd_ctx           (bm_rd_ctx),
+    .bm_rd_gen           (bm_rd_gen),
+    .bm_rd_address       (bm_rd_address),
+    .bm_rd_length        (bm_rd_length),
+    .bm_rd_id            (bm_rd_id),
+    .bm_done_valid       (bm_done_valid),
+    .bm_done_entry       (bm_done_entry),
+    .bm_done_release     (bm_done_release),
+    .stat_event          (stat_event)
+  );
+
+  lro_buf_mgr #(
+    .GEN_W (GEN_W)
+  ) u_buf_mgr (
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .bm_req_valid    (bm_req_valid),
+    .bm_req_ready    (bm_req_ready),
+    .bm_req_entry    (bm_req_entry),
+    .bm_req_ctx      (bm_req_ctx),
+    .bm_req_gen      (bm_req_gen),
+    .bm_req_vq       (bm_req_vq),
+    .bm_arr_valid    (bm_arr_valid),
+    .bm_arr_ready    (bm_arr_ready),
+    .bm_arr_entry    (bm_arr_entry),
+    .bm_arr_ctx      (bm_arr_ctx),
+    .bm_arr_gen      (bm_arr_gen),
+    .bm_arr_none     (bm_arr_none),
+    .bm_rd_entry     (bm_rd_entry),
+    .bm_rd_state     (bm_rd_state),
+    .bm_rd_ctx       (bm_rd_ctx),
+    .bm_rd_gen       (bm_rd_gen),
+    .bm_rd_address   (bm_rd_address),
+    .bm_rd_length    (bm_rd_length),
+    .bm_rd_id        (bm_rd_id),
+    .bm_done_valid   (bm_done_valid),
+    .bm_done_entry   (bm_done_entry),
+    .bm_done_release (bm_done_release),
+    .bm_rel_valid    (1'b0),
+    .bm_rel_ready    (bm_rel_ready),
+    .bm_rel_vq       (16'd0),
+    .bm_rel_id       (16'd0),
+    .breq_valid      (breq_valid),
+    .breq_ready      (1'b1),
+    .breq_op         (breq_op),
+    .breq_vq         (breq_vq),
+    .breq_id         (breq_id),
+    .breq_tag        (breq_tag),
+    .brsp_valid      (brsp_valid),
+    .brsp_address    (brsp_address),
+    .brsp_length     (brsp_length),
+    .brsp_id         (brsp_id),
+    .brsp_status     (brsp_status),
+    .brsp_tag        (brsp_tag)
+  );
+
+  // guest side: buffers 7, 8, ... of 4,096 bytes, answered 20 cycles after the request
+  int unsigned next_id = 7;
+  int unsigned releases [$];
+  logic [BUF_TAG_W-1:0] pending_tags [$];
+  int unsigned pending_due [$];
+  int unsigned cycle = 0;
+  int unsigned none_after = 1000;
+
+  always_ff @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    brsp_valid <= 1'b0;
+    if (breq_valid && breq_op == 1'b0) begin
+      pending_tags.push_back(breq_tag);
+      pending_due.push_back(cycle + 20);
+    end
+    if (breq_valid && breq_op == 1'b1) begin
+      releases.push_back(int'(breq_id));
+    end
+    if (pending_due.size() != 0 && pending_due[0] <= cycle) begin
+      brsp_valid <= 1'b1;
+      brsp_tag <= pending_tags[0];
+      brsp_address <= 64'h1_0000_0000 + 64'(next_id) * 64'h1000;
+      brsp_length <= 16'd4096;
+      brsp_id <= 16'(next_id);
+      brsp_status <= next_id < none_after;
+      next_id <= next_id + 1;
+      void'(pending_tags.pop_front());
+      void'(pending_due.pop_front());
+    end
+  end
+
+  // command log
+  logic [1:0]       log_kind [$];
+  logic [CPL_W-1:0] log_data [$];
+  int               stats [STAT_W] = '{default: 0};
+
+  always_ff @(posedge core_clk) begin
+    if (cmd_valid && cmd_ready) begin
+      log_kind.push_back(cmd_kind);
+      log_data.push_back(cmd_data);
+    end
+    for (int i = 0; i < STAT_W; i++) begin
+      if (stat_event[i]) begin
+        stats[i] <= stats[i] + 1;
+      end
+    end
+  end
+
+  // segments of the worked example: flow to context 55, 1,000-byte payloads
+  localparam logic [111:0] FLOW = {16'd3, 16'd80, 16'd5000, 32'h0a00_0002, 32'h0a00_0001};
+  int unsigned ring = 0;
+  int errors = 0;
+
+  task automatic send(input logic [31:0] seq, input logic keyed, input logic abort);
+    header_t h;
+    h.ptr = RING_W'(ring);
+    h.nbeats = 7'd34;
+    h.frame_len = 12'd1066;
+    h.keyed = keyed;
+    h.abort = abort;
+    h.ctx = 6'd55;
+    h.csum_ok = 1'b1;
+    h.key = FLOW;
+    h.seq = seq;
+    h.ip_len = 16'd1052;
+    h.ip_csum = 16'h10A6;
+    ring = (ring + 34) % RING_BEATS;
+    @(posedge core_clk);
+    if (keyed) begin
+      lk_valid <= 1'b1;
+      lk_ctx <= 6'd55;
+    end
+    queue.push_back(h);
+    @(posedge core_clk);
+    lk_valid <= 1'b0;
+  endtask
+
+  task automatic expect_write(input int index, input logic [63:0] address, input int length, input int source);
+    if (index >= log_kind.size()) begin
+      $display("MISS command %0d: expected WRITE at %h", index, address);
+      errors++;
+    end else if (log_kind[index] != CMD_WRITE || log_data[index][63:0] != address
+                 || int'(log_data[index][75:64]) != length || int'(log_data[index][86:76]) != source) begin
+      $display("MISS command %0d: kind %0d address %h length %0d source %0d, expected WRITE %h %0d %0d",
+               index, log_kind[index], log_data[index][63:0], log_data[index][75:64], log_data[index][86:76],
+               address, length, source);
+      errors++;
+    end
+  endtask
+
+  initial begin
+    repeat (4) @(posedge core_clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge core_clk);
+
+    send(32'd1000, 1'b1, 1'b0);
+    repeat (80) @(posedge core_clk);
+    send(32'd2000, 1'b1, 1'b0);
+    send(32'd3000, 1'b1, 1'b0);
+    send(32'd5000, 1'b1, 1'b0);
+    repeat (40) @(posedge core_clk);
+
+    // the timeout closes the context
+    repeat (4000) @(posedge core_clk);
+
+    for (int i = 0; i < log_kind.size(); i++) begin
+      $display("command %0d kind %0d data %h", i, log_kind[i], log_data[i][102:0]);
+    end
+
+    expect_write(0, 64'h1_0000_7000 + 64'd12, 1066, 0);
+    expect_write(1, 64'h1_0000_7000 + 64'd1078, 1000, 66);
+    expect_write(2, 64'h1_0000_7000 + 64'd2078, 1000, 66);
+    expect_write(3, 64'h1_0000_7000 + 64'd4078, 18, 66);
+    expect_write(4, 64'h1_0000_8000, 982, 84);
+    if (log_kind.size() < 7 || log_kind[5] != CMD_PATCH || log_data[5][79:64] != 16'd3052
+        || log_data[5][95:80] != 16'h08D6 || log_data[5][63:0] != 64'h1_0000_7000 + 64'd26) begin
+      $display("MISS patch");
+      errors++;
+    end
+    if (log_kind.size() < 7 || log_kind[6] != CMD_ELEMENT || log_data[6][15:0] != 16'd7
+        || log_data[6][31:16] != 16'd3078 || log_data[6][47:32] != 16'd3 || log_data[6][63:48] != 16'd7
+        || log_data[6][64] != 1'b1 || log_data[6][87:80] != 8'h06 || log_data[6][95:88] != 8'd1
+        || log_data[6][111:96] != 16'd66 || log_data[6][127:112] != 16'd1000
+        || log_data[6][143:128] != 16'd3 || log_data[6][175:160] != 16'd1) begin
+      $display("MISS element");
+      errors++;
+    end
+    if (releases.size() != 1 || releases[0] != 8) begin
+      $display("MISS release of buffer 8 (%0d releases)", releases.size());
+      errors++;
+    end
+    if (stats[0] != 4 || stats[1] != 1 || stats[4] != 1) begin
+      $display("MISS statistics: taken %0d packets %0d hole drops %0d", stats[0], stats[1], stats[4]);
+      errors++;
+    end
+    if (ctx_valid[55]) begin
+      $display("MISS context still open");
+      errors++;
+    end
+
+    if (errors == 0) begin
+      $display("PASS ctx_update_tb");
+    end else begin
+      $error("FAIL ctx_update_tb: %0d misses", errors);
+    end
+    $finish;
+  end
+
+endmodule
