@@ -1,7 +1,7 @@
 // Early flow-key lookup of the reassembly slice.
 // Each keyed frame's beat 0 reads its context's key word in the next even phase,
 // either straight from the pin register or one cycle later from the held request.
-// The stored key is compared in two registered steps, and hit or miss is returned
+// The stored key is compared as it leaves the macro, and hit or miss is returned
 // with the valid bit and generation that the context had when its row was read.
 module lro_lookup
   import lro_pkg::*;
@@ -38,8 +38,6 @@ module lro_lookup
 
   // stored key: {virtqueue, destination port, source port, destination, source}
   localparam int KEY_W = 112;
-  localparam int GROUPS = 8;
-  localparam int GROUP_W = KEY_W / GROUPS;
 
   // held request
   logic               key_clk;
@@ -101,40 +99,12 @@ module lro_lookup
     read_gen <= ctx_generation[key_address*GEN_W +: GEN_W];
   end
 
-  // compare in groups straight off the macro
-  logic [GROUPS-1:0] group_equal;
-  logic              match_valid;
-  logic [GROUPS-1:0] match_groups;
-  logic [2:0]        match_entry;
-  logic [CTX_W-1:0]  match_ctx;
-  logic              match_ctx_valid;
-  logic [GEN_W-1:0]  match_gen;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    assign group_equal[g] = key_read_data[g*GROUP_W +: GROUP_W] == held_key[g*GROUP_W +: GROUP_W];
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      match_valid <= 1'b0;
-    end else begin
-      match_valid <= read_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    match_groups <= group_equal;
-    match_entry <= read_entry;
-    match_ctx <= read_ctx;
-    match_ctx_valid <= read_ctx_valid;
-    match_gen <= read_gen;
-  end
-
-  assign done = match_valid;
-  assign done_entry = match_entry;
-  assign done_ctx = match_ctx;
-  assign hit = match_ctx_valid && (&match_groups);
-  assign generation = match_gen;
+  // compare straight off the macro
+  assign done = read_valid;
+  assign done_entry = read_entry;
+  assign done_ctx = read_ctx;
+  assign hit = read_ctx_valid && key_read_data[KEY_W-1:0] == held_key;
+  assign generation = read_gen;
 
   // key bits above the flow key are not compared
   logic unused_key_bits;

@@ -303,7 +303,7 @@ module slice_smoke_tb;
       if (dut.lookup_ctx !== frames[n].ctx) begin
         fail($sformatf("frame %0d: lookup context %0d", n, dut.lookup_ctx));
       end
-      if (cycle - first_pin_cycle[n] > 4) begin
+      if (cycle - first_pin_cycle[n] > 3) begin
         fail($sformatf("frame %0d: lookup result %0d cycles after the pin register", n, cycle - first_pin_cycle[n]));
       end
       $display("frame %0d: lookup hit %b, registered %0d cycles after the pin register took beat 0",
