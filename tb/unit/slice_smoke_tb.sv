@@ -396,6 +396,11 @@ module slice_smoke_tb;
     core_rst_n <= 1'b1;
     repeat (3) @(posedge core_clk);
 
+    // control outputs known once reset is over
+    if ($isunknown({credit_beat, credit_hdr, eg_valid, breq_valid, stat_event, scan_out})) begin
+      fail("control output unknown after reset");
+    end
+
     // frames 0 and 1 back to back on opposite phases
     send(0);
     send(1);
