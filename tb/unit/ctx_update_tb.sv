@@ -41,6 +41,7 @@ module ctx_update_tb;
     logic [31:0]       seq;
     logic [15:0]       ip_len;
     logic [15:0]       ip_csum;
+    logic [7:0]        flags;
   } header_t;
 
   header_t queue [$];
@@ -57,7 +58,7 @@ module ctx_update_tb;
     head = hq_valid ? queue[head_index] : '0;
   end
 
-  always_ff @(posedge core_clk) begin
+  always @(posedge core_clk) begin
     if (hq_pop) begin
       head_index <= head_index + 1;
     end
@@ -184,7 +185,7 @@ module ctx_update_tb;
     .hq_seq              (head.seq),
     .hq_ack              (32'h0000_1234),
     .hq_window           (16'd512),
-    .hq_flags            (TCP_ACK),
+    .hq_flags            (head.flags),
     .hq_ecn              (2'd0),
     .hq_ip_len           (head.ip_len),
     .hq_ip_csum          (head.ip_csum),
@@ -286,15 +287,16 @@ module ctx_update_tb;
     .brsp_tag        (brsp_tag)
   );
 
-  // guest side: buffers 7, 8, ... of 4,096 bytes, answered 20 cycles after the request
+  // guest side: buffers from id 7 on, answered 20 cycles after the request
   int unsigned next_id = 7;
+  int unsigned buffer_length = 4096;
+  int unsigned none_ids [$];
   int unsigned releases [$];
   logic [BUF_TAG_W-1:0] pending_tags [$];
   int unsigned pending_due [$];
   int unsigned cycle = 0;
-  int unsigned none_after = 1000;
 
-  always_ff @(posedge core_clk) begin
+  always @(posedge core_clk) begin
     cycle <= cycle + 1;
     brsp_valid <= 1'b0;
     if (breq_valid && breq_op == 1'b0) begin
@@ -308,24 +310,33 @@ module ctx_update_tb;
       brsp_valid <= 1'b1;
       brsp_tag <= pending_tags[0];
       brsp_address <= 64'h1_0000_0000 + 64'(next_id) * 64'h1000;
-      brsp_length <= 16'd4096;
+      brsp_length <= 16'(buffer_length);
       brsp_id <= 16'(next_id);
-      brsp_status <= next_id < none_after;
+      brsp_status <= 1'b1;
+      foreach (none_ids[k]) begin
+        if (none_ids[k] == next_id) begin
+          brsp_status <= 1'b0;
+        end
+      end
       next_id <= next_id + 1;
       void'(pending_tags.pop_front());
       void'(pending_due.pop_front());
     end
   end
 
-  // command log
+  // command log, and every frame freed exactly once
   logic [1:0]       log_kind [$];
   logic [CPL_W-1:0] log_data [$];
   int               stats [STAT_W] = '{default: 0};
+  int               freed [RING_BEATS];
 
-  always_ff @(posedge core_clk) begin
+  always @(posedge core_clk) begin
     if (cmd_valid && cmd_ready) begin
       log_kind.push_back(cmd_kind);
       log_data.push_back(cmd_data);
+      if ((cmd_kind == CMD_WRITE || cmd_kind == CMD_DROP) && cmd_data[102:96] != 7'd0) begin
+        freed[cmd_data[95:87]] <= freed[cmd_data[95:87]] + int'(cmd_data[102:96]);
+      end
     end
     for (int i = 0; i < STAT_W; i++) begin
       if (stat_event[i]) begin
@@ -334,25 +345,36 @@ module ctx_update_tb;
     end
   end
 
-  // segments of the worked example: flow to context 55, 1,000-byte payloads
-  localparam logic [111:0] FLOW = {16'd3, 16'd80, 16'd5000, 32'h0a00_0002, 32'h0a00_0001};
+  localparam logic [111:0] FLOW_A = {16'd3, 16'd80, 16'd5000, 32'h0a00_0002, 32'h0a00_0001};
+  localparam logic [111:0] FLOW_B = {16'd3, 16'd80, 16'd5001, 32'h0a00_0002, 32'h0a00_0001};
+  localparam logic [63:0] BUFFER_7 = 64'h1_0000_7000;
+  localparam logic [63:0] BUFFER_8 = 64'h1_0000_8000;
   int unsigned ring = 0;
+  int unsigned sent [$];
+  int unsigned sent_beats [$];
   int errors = 0;
+  string scenario;
 
-  task automatic send(input logic [31:0] seq, input logic keyed, input logic abort);
+  task automatic send(input logic [31:0] seq, input int payload, input logic [111:0] flow,
+                      input logic keyed = 1'b1, input logic abort = 1'b0, input logic [7:0] flags = TCP_ACK);
     header_t h;
+    int frame;
+    frame = keyed ? 66 + payload : payload;
     h.ptr = RING_W'(ring);
-    h.nbeats = 7'd34;
-    h.frame_len = 12'd1066;
+    h.nbeats = 7'((frame + 31) / 32);
+    h.frame_len = 12'(frame);
     h.keyed = keyed;
     h.abort = abort;
     h.ctx = 6'd55;
     h.csum_ok = 1'b1;
-    h.key = FLOW;
+    h.key = flow;
     h.seq = seq;
-    h.ip_len = 16'd1052;
+    h.ip_len = 16'(52 + payload);
     h.ip_csum = 16'h10A6;
-    ring = (ring + 34) % RING_BEATS;
+    h.flags = flags;
+    sent.push_back(ring);
+    sent_beats.push_back(int'(h.nbeats));
+    ring = (ring + int'(h.nbeats)) % RING_BEATS;
     @(posedge core_clk);
     if (keyed) begin
       lk_valid <= 1'b1;
@@ -363,68 +385,232 @@ module ctx_update_tb;
     lk_valid <= 1'b0;
   endtask
 
-  task automatic expect_write(input int index, input logic [63:0] address, input int length, input int source);
-    if (index >= log_kind.size()) begin
-      $display("MISS command %0d: expected WRITE at %h", index, address);
-      errors++;
-    end else if (log_kind[index] != CMD_WRITE || log_data[index][63:0] != address
-                 || int'(log_data[index][75:64]) != length || int'(log_data[index][86:76]) != source) begin
-      $display("MISS command %0d: kind %0d address %h length %0d source %0d, expected WRITE %h %0d %0d",
-               index, log_kind[index], log_data[index][63:0], log_data[index][75:64], log_data[index][86:76],
-               address, length, source);
-      errors++;
+  task automatic begin_scenario(input string name);
+    scenario = name;
+    rst_n <= 1'b0;
+    repeat (4) @(posedge core_clk);
+    queue.delete();
+    head_index = 0;
+    log_kind.delete();
+    log_data.delete();
+    releases.delete();
+    none_ids.delete();
+    sent.delete();
+    sent_beats.delete();
+    pending_tags.delete();
+    pending_due.delete();
+    for (int i = 0; i < STAT_W; i++) begin
+      stats[i] = 0;
+    end
+    for (int i = 0; i < RING_BEATS; i++) begin
+      freed[i] = 0;
+    end
+    next_id = 7;
+    buffer_length = 4096;
+    ring = 0;
+    rst_n <= 1'b1;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic miss(input string what);
+    $display("MISS %s: %s", scenario, what);
+    errors++;
+  endtask
+
+  task automatic show();
+    for (int i = 0; i < log_kind.size(); i++) begin
+      $display("  %s command %0d kind %0d data %h", scenario, i, log_kind[i], log_data[i][175:0]);
     end
   endtask
 
+  task automatic end_scenario();
+    foreach (sent[k]) begin
+      if (freed[sent[k]] != sent_beats[k]) begin
+        miss($sformatf("frame at ring %0d freed %0d of %0d beats", sent[k], freed[sent[k]], sent_beats[k]));
+      end
+    end
+    if (head_index != queue.size()) begin
+      miss($sformatf("%0d of %0d frames handled", head_index, queue.size()));
+    end
+  endtask
+
+  task automatic expect_write(input int index, input logic [63:0] address, input int length, input int source);
+    if (index >= log_kind.size()) begin
+      miss($sformatf("command %0d missing, expected WRITE at %h", index, address));
+    end else if (log_kind[index] != CMD_WRITE || log_data[index][63:0] != address
+                 || int'(log_data[index][75:64]) != length || int'(log_data[index][86:76]) != source) begin
+      miss($sformatf("command %0d: kind %0d address %h length %0d source %0d, expected WRITE %h %0d %0d",
+                     index, log_kind[index], log_data[index][63:0], log_data[index][75:64],
+                     log_data[index][86:76], address, length, source));
+    end
+  endtask
+
+  task automatic expect_element(input int index, input int id, input int bytes, input logic last,
+                                input int flags = 0, input int segments = 0, input int buffers = 0);
+    if (index >= log_kind.size()) begin
+      miss($sformatf("command %0d missing, expected ELEMENT of buffer %0d", index, id));
+    end else if (log_kind[index] != CMD_ELEMENT || int'(log_data[index][15:0]) != id
+                 || int'(log_data[index][31:16]) != bytes || log_data[index][64] != last
+                 || (last && (int'(log_data[index][87:80]) != flags || int'(log_data[index][143:128]) != segments
+                              || int'(log_data[index][175:160]) != buffers))) begin
+      miss($sformatf("command %0d: kind %0d id %0d bytes %0d last %0d flags %h segments %0d buffers %0d",
+                     index, log_kind[index], log_data[index][15:0], log_data[index][31:16], log_data[index][64],
+                     log_data[index][87:80], log_data[index][143:128], log_data[index][175:160]));
+    end
+  endtask
+
+  task automatic expect_kind(input int index, input logic [1:0] kind);
+    if (index >= log_kind.size() || log_kind[index] != kind) begin
+      miss($sformatf("command %0d is not of kind %0d", index, kind));
+    end
+  endtask
+
+  task automatic expect_count(input int count);
+    if (log_kind.size() != count) begin
+      miss($sformatf("%0d commands, expected %0d", log_kind.size(), count));
+      show();
+    end
+  endtask
+
+  task automatic flush();
+    @(posedge core_clk);
+    cfg_flush <= 1'b1;
+    @(posedge core_clk);
+    cfg_flush <= 1'b0;
+    repeat (600) @(posedge core_clk);
+  endtask
+
   initial begin
-    repeat (4) @(posedge core_clk);
-    rst_n <= 1'b1;
-    repeat (4) @(posedge core_clk);
-
-    send(32'd1000, 1'b1, 1'b0);
+    // the specification's worked example, closed by the timeout
+    begin_scenario("timeout");
+    send(32'd1000, 1000, FLOW_A);
     repeat (80) @(posedge core_clk);
-    send(32'd2000, 1'b1, 1'b0);
-    send(32'd3000, 1'b1, 1'b0);
-    send(32'd5000, 1'b1, 1'b0);
-    repeat (40) @(posedge core_clk);
-
-    // the timeout closes the context
+    send(32'd2000, 1000, FLOW_A);
+    send(32'd3000, 1000, FLOW_A);
+    send(32'd5000, 1000, FLOW_A);
     repeat (4000) @(posedge core_clk);
-
-    for (int i = 0; i < log_kind.size(); i++) begin
-      $display("command %0d kind %0d data %h", i, log_kind[i], log_data[i][102:0]);
+    expect_count(7);
+    expect_write(0, BUFFER_7 + 64'd12, 1066, 0);
+    expect_write(1, BUFFER_7 + 64'd1078, 1000, 66);
+    expect_write(2, BUFFER_7 + 64'd2078, 1000, 66);
+    expect_write(3, BUFFER_7 + 64'd4078, 18, 66);
+    expect_write(4, BUFFER_8, 982, 84);
+    expect_kind(5, CMD_PATCH);
+    if (log_data[5][79:64] != 16'd3052 || log_data[5][95:80] != 16'h08D6 || log_data[5][63:0] != BUFFER_7 + 64'd26) begin
+      miss("patch");
     end
-
-    expect_write(0, 64'h1_0000_7000 + 64'd12, 1066, 0);
-    expect_write(1, 64'h1_0000_7000 + 64'd1078, 1000, 66);
-    expect_write(2, 64'h1_0000_7000 + 64'd2078, 1000, 66);
-    expect_write(3, 64'h1_0000_7000 + 64'd4078, 18, 66);
-    expect_write(4, 64'h1_0000_8000, 982, 84);
-    if (log_kind.size() < 7 || log_kind[5] != CMD_PATCH || log_data[5][79:64] != 16'd3052
-        || log_data[5][95:80] != 16'h08D6 || log_data[5][63:0] != 64'h1_0000_7000 + 64'd26) begin
-      $display("MISS patch");
-      errors++;
-    end
-    if (log_kind.size() < 7 || log_kind[6] != CMD_ELEMENT || log_data[6][15:0] != 16'd7
-        || log_data[6][31:16] != 16'd3078 || log_data[6][47:32] != 16'd3 || log_data[6][63:48] != 16'd7
-        || log_data[6][64] != 1'b1 || log_data[6][87:80] != 8'h06 || log_data[6][95:88] != 8'd1
-        || log_data[6][111:96] != 16'd66 || log_data[6][127:112] != 16'd1000
-        || log_data[6][143:128] != 16'd3 || log_data[6][175:160] != 16'd1) begin
-      $display("MISS element");
-      errors++;
+    expect_element(6, 7, 3078, 1'b1, 'h06, 3, 1);
+    if (log_data[6][47:32] != 16'd3 || log_data[6][63:48] != 16'd7 || log_data[6][95:88] != 8'd1
+        || log_data[6][111:96] != 16'd66 || log_data[6][127:112] != 16'd1000) begin
+      miss("element header");
     end
     if (releases.size() != 1 || releases[0] != 8) begin
-      $display("MISS release of buffer 8 (%0d releases)", releases.size());
-      errors++;
+      miss($sformatf("%0d releases, expected buffer 8", releases.size()));
     end
     if (stats[0] != 4 || stats[1] != 1 || stats[4] != 1) begin
-      $display("MISS statistics: taken %0d packets %0d hole drops %0d", stats[0], stats[1], stats[4]);
-      errors++;
+      miss($sformatf("statistics: taken %0d packets %0d hole drops %0d", stats[0], stats[1], stats[4]));
     end
     if (ctx_valid[55]) begin
-      $display("MISS context still open");
-      errors++;
+      miss("context still open");
     end
+    end_scenario();
+
+    // the hole fills, the range joins and the packet crosses into the second buffer
+    begin_scenario("hole fill");
+    send(32'd1000, 1000, FLOW_A);
+    repeat (80) @(posedge core_clk);
+    send(32'd2000, 1000, FLOW_A);
+    send(32'd3000, 1000, FLOW_A);
+    send(32'd5000, 1000, FLOW_A);
+    send(32'd4000, 1000, FLOW_A);
+    repeat (60) @(posedge core_clk);
+    flush();
+    expect_count(9);
+    expect_write(5, BUFFER_7 + 64'd3078, 1000, 66);
+    expect_element(6, 7, 4096, 1'b0);
+    expect_kind(7, CMD_PATCH);
+    if (log_data[7][79:64] != 16'd5052) begin
+      miss("patched length");
+    end
+    expect_element(8, 8, 982, 1'b1, 'h06, 5, 2);
+    if (releases.size() != 1 || releases[0] != 9) begin
+      miss($sformatf("%0d releases, expected buffer 9", releases.size()));
+    end
+    if (stats[4] != 0) begin
+      miss("hole drop counted");
+    end
+    end_scenario();
+
+    // a frame that is not keyed, then an aborted one
+    begin_scenario("alone");
+    send(32'd0, 100, FLOW_A, 1'b0);
+    send(32'd0, 500, FLOW_A, 1'b1, 1'b1);
+    repeat (100) @(posedge core_clk);
+    expect_count(3);
+    expect_write(0, BUFFER_7 + 64'd12, 100, 0);
+    expect_element(1, 7, 112, 1'b1, 0, 0, 1);
+    expect_kind(2, CMD_DROP);
+    if (stats[1] != 1 || stats[2] != 1 || stats[0] != 0) begin
+      miss("statistics");
+    end
+    end_scenario();
+
+    // another flow on the index closes the first and opens its own context
+    begin_scenario("other flow");
+    send(32'd1000, 1000, FLOW_A);
+    repeat (80) @(posedge core_clk);
+    send(32'd9000, 200, FLOW_B);
+    repeat (100) @(posedge core_clk);
+    expect_count(4);
+    expect_kind(1, CMD_PATCH);
+    expect_element(2, 7, 1078, 1'b1, 'h02, 0, 1);
+    expect_write(3, 64'h1_0000_9000 + 64'd12, 266, 0);
+    if (releases.size() != 1 || releases[0] != 8) begin
+      miss("ahead buffer of the first flow not released");
+    end
+    end_scenario();
+
+    // a segment that is not mergeable closes its flow's context and goes alone
+    begin_scenario("not mergeable");
+    send(32'd1000, 1000, FLOW_A);
+    repeat (80) @(posedge core_clk);
+    send(32'd2000, 300, FLOW_A, 1'b1, 1'b0, TCP_ACK | 8'h01);
+    repeat (100) @(posedge core_clk);
+    expect_count(5);
+    expect_kind(1, CMD_PATCH);
+    expect_element(2, 7, 1078, 1'b1, 'h02, 0, 1);
+    expect_write(3, 64'h1_0000_9000 + 64'd12, 366, 0);
+    expect_element(4, 9, 378, 1'b1, 'h02, 0, 1);
+    end_scenario();
+
+    // the first buffer comes back none
+    begin_scenario("first buffer none");
+    none_ids.push_back(7);
+    send(32'd1000, 1000, FLOW_A);
+    repeat (100) @(posedge core_clk);
+    expect_count(1);
+    expect_kind(0, CMD_DROP);
+    if (ctx_valid[55] || stats[5] != 1 || stats[1] != 0) begin
+      miss("context or statistics after none");
+    end
+    end_scenario();
+
+    // small buffers: one frame over nine buffers
+    begin_scenario("small buffers");
+    buffer_length = 128;
+    send(32'd1000, 1000, FLOW_A);
+    repeat (400) @(posedge core_clk);
+    flush();
+    expect_count(19);
+    expect_write(0, BUFFER_7 + 64'd12, 116, 0);
+    expect_element(1, 7, 128, 1'b0);
+    expect_write(2, BUFFER_8, 128, 116);
+    expect_kind(17, CMD_PATCH);
+    expect_element(18, 15, 54, 1'b1, 'h02, 0, 9);
+    if (releases.size() != 1 || releases[0] != 16) begin
+      miss("ahead buffer not released");
+    end
+    end_scenario();
 
     if (errors == 0) begin
       $display("PASS ctx_update_tb");
