@@ -807,7 +807,7 @@ module lro_ctx_update
   end
 
   assign segs_full = w_segs == 8'hff;
-  assign hold_ok = b_near && end17 <= b_win_end[16:0] && !b_win_end[17] && b_in_limit
+  assign hold_ok = b_near && {1'b0, end17} <= b_win_end && b_in_limit
                    && ((|b_extend) || free_any) && !segs_full && (a_hold_hit || hold_free[3]);
 
   always_comb begin

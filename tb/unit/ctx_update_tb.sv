@@ -612,6 +612,77 @@ module ctx_update_tb;
     end
     end_scenario();
 
+    // five ranges: the fifth closes the context and goes alone
+    begin_scenario("fifth range");
+    send(32'd1000, 100, FLOW_A);
+    repeat (80) @(posedge core_clk);
+    send(32'd1200, 100, FLOW_A);
+    send(32'd1400, 100, FLOW_A);
+    send(32'd1600, 100, FLOW_A);
+    send(32'd1800, 100, FLOW_A);
+    send(32'd2000, 100, FLOW_A);
+    repeat (120) @(posedge core_clk);
+    expect_count(9);
+    expect_write(1, BUFFER_7 + 64'd278, 100, 66);
+    expect_write(4, BUFFER_7 + 64'd878, 100, 66);
+    expect_kind(5, CMD_PATCH);
+    expect_element(6, 7, 178, 1'b1, 'h02, 0, 1);
+    expect_write(7, 64'h1_0000_9000 + 64'd12, 166, 0);
+    if (stats[4] != 1 || stats[0] != 5) begin
+      miss($sformatf("statistics: taken %0d hole drops %0d", stats[0], stats[4]));
+    end
+    end_scenario();
+
+    // ranges that extend, touch and join in a chain
+    begin_scenario("range chain");
+    send(32'd1000, 100, FLOW_A);
+    repeat (80) @(posedge core_clk);
+    send(32'd1300, 100, FLOW_A);
+    send(32'd1200, 100, FLOW_A);
+    send(32'd1400, 100, FLOW_A);
+    send(32'd1100, 100, FLOW_A);
+    repeat (60) @(posedge core_clk);
+    flush();
+    expect_count(7);
+    expect_write(4, BUFFER_7 + 64'd178, 100, 66);
+    expect_kind(5, CMD_PATCH);
+    if (log_data[5][79:64] != 16'd552) begin
+      miss("patched length");
+    end
+    expect_element(6, 7, 578, 1'b1, 'h06, 5, 1);
+    if (stats[4] != 0) begin
+      miss("hole drop counted");
+    end
+    end_scenario();
+
+    // a partial join leaves one range, dropped at close and off the segment count
+    begin_scenario("partial join");
+    send(32'd1000, 100, FLOW_A);
+    repeat (80) @(posedge core_clk);
+    send(32'd1200, 100, FLOW_A);
+    send(32'd1400, 100, FLOW_A);
+    send(32'd1100, 100, FLOW_A);
+    repeat (60) @(posedge core_clk);
+    flush();
+    expect_count(6);
+    expect_element(5, 7, 378, 1'b1, 'h06, 3, 1);
+    if (stats[4] != 1) begin
+      miss("hole drop not counted");
+    end
+    end_scenario();
+
+    // a segment behind the expected one closes the context and goes alone
+    begin_scenario("behind");
+    send(32'd1000, 100, FLOW_A);
+    repeat (80) @(posedge core_clk);
+    send(32'd1100, 100, FLOW_A);
+    send(32'd1050, 100, FLOW_A);
+    repeat (120) @(posedge core_clk);
+    expect_count(6);
+    expect_kind(2, CMD_PATCH);
+    expect_element(3, 7, 278, 1'b1, 'h06, 2, 1);
+    end_scenario();
+
     if (errors == 0) begin
       $display("PASS ctx_update_tb");
     end else begin
