@@ -5,8 +5,9 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Every fault below was shown with its
 failing case, and the design as now specified carries every fix. A second
 review of the plan found five more faults, listed as DR-15 to DR-19. The
-last column names the testbench run or check that covers each finding. A
-finding whose covering run does not exist yet says "not yet run".
+last column names the testbench run (a ``+test`` name of the tile's
+testbench) or the check that covers each finding. A check that does not exist
+yet says "not yet run".
 
 Findings
 --------
@@ -28,8 +29,7 @@ Findings
      - high
      - Valid, busy and generation bits of the 64 contexts are flip-flops with
        reset, and a context's RAM rows are written in full when it opens.
-     - Core reset in mid-flow with the flow resent (not yet run); four-state
-       check after reset (not yet run)
+     - ``core_reset``; the four-state reset check of the slice smoke test
    * - DR-2
      - The core is reset with 3 of 8 W beats sent and two bursts awaiting B.
        The slave then takes another slice's data as the missing beats, old B
@@ -39,8 +39,7 @@ Findings
      - ``core_rst_n`` also resets the segment, write, completion and buffer
        interfaces and their partners, and every valid and ready is low during
        the reset.
-     - Core reset with bursts, B responses and buffer requests outstanding
-       (not yet run)
+     - ``core_reset``, ``backpressure``
    * - DR-3
      - Settings were applied only with no segment in flight. At line rate a
        segment is always in flight, so enable, timeout and flush-all never
@@ -49,15 +48,14 @@ Findings
      - The core applies a new set at the next frame boundary, every frame
        carries its settings generation, and flush-all runs in the timeout
        scanners.
-     - Register writes during the line-rate workload (not yet run)
+     - ``workload``
    * - DR-4
      - Software sets ``MAX_LEN`` to 1,448 and the core alone is reset. The
        core returns to its default while the register still reads 1,448.
      - medium
      - After its reset the core asks for a full copy of the settings and
        holds ``s_axis_tready`` low until it arrives.
-     - Core reset alone after programming, first segment checked (not yet
-       run)
+     - ``core_reset``
    * - DR-5
      - A guest stops posting buffers. Its slice's request is never answered,
        staging fills in about 11 segments, credits reach 0 and the whole tile
@@ -66,8 +64,7 @@ Findings
      - The buffer response has a status of none. The slice then closes the
        context at what it has delivered, drops and counts the rest, and frees
        its staging.
-     - One virtqueue answering none while others run at line rate (not yet
-       run)
+     - ``buffers``
    * - DR-6
      - A 48-beat segment's checksum verdict comes about 51 cycles after its
        first beat, long after its slot. Merging earlier reports bad data as
@@ -76,16 +73,14 @@ Findings
      - high
      - The update waits for the verdict, the context is busy from lookup to
        write-back, and the scanner skips busy contexts.
-     - Model of the update slot (not yet run); timeouts during long segments
-       (not yet run)
+     - ``timeouts``; model of the update slot (not yet run)
    * - DR-7
      - With every flow on one slice every slot holds a segment, so a quiet
        flow's context is never timed out.
      - high
      - One scan read and one close write are reserved in every slot, so a
        full pass takes 512 cycles at any load.
-     - Single-slice run with a quiet flow closing within one pass of its
-       timeout (not yet run)
+     - ``workload``, single-slice part
    * - DR-8
      - With 4,096-byte buffers and segment 3 lost, segments 4 onward lie
        beyond the first buffer, whose successor is requested only when it
@@ -94,14 +89,14 @@ Findings
      - high
      - One buffer is always held ahead, out-of-order data is held only inside
        buffers already held, and at close the packet ends at the first hole.
-     - Lost segment followed by a window of later ones (not yet run)
+     - ``collide_ooo``
    * - DR-9
      - A flow merging 65,536 payload bytes gives an IPv4 total length of
        65,588, stored as 52, and range ends wrap to 0.
      - medium
      - A packet closes before its IPv4 total length would exceed
        ``MAX_LEN``, which is clamped to 1,500 to 65,535.
-     - Context filled to the limit (not yet run)
+     - ``limits``
    * - DR-10
      - Segment 21 fails its checksum, closes its context and reopens it, and
        segments 22 to 40 merge behind its bad data.
@@ -109,15 +104,14 @@ Findings
      - A segment that cannot be merged closes its flow's context and is
        delivered alone, with DATA_VALID only if its checksum passed. It never
        opens a context.
-     - Corrupt segment in mid-flow (not yet run)
+     - ``limits``
    * - DR-11
      - The listed state fields need about 290 to 320 bits, so the 256-bit
        state word has no spare bits for the later change.
      - medium
      - The first-buffer fields and the spare bits move into the key word. The
        slice description gives both bit maps.
-     - Bit maps in the slice description; the ECO run (not
-       yet run)
+     - Bit maps in the slice description; the ECO run (not yet run)
    * - DR-12
      - The sizing rule picks seven slices when a slice is about 7% over its
        estimate, and the plan drew only six and eight.
@@ -126,15 +120,17 @@ Findings
        edge, two in the upper-left quadrant, and (``NUM_SLICES`` - 6)/2 slice
        widths for the corner logic. Seven stays legal because the
        specification accepts 6 to 8.
-     - Floorplan script for the chosen count and the floorplan check in CI
-       (not yet run)
+     - Floorplan script for the chosen count and the floorplan check in CI (not
+       yet run)
    * - DR-13
      - With several segments queued in a slice, a lookup made in the update
        slot comes 9 + 8k cycles after ingress, beyond the 10-cycle limit.
      - medium
-     - The key lookup is made as each header arrives, and the update confirms
-       it with the context's generation, repeating it if the context changed.
-     - Lookup latency check on the single-slice run (not yet run)
+     - The key lookup is made as each header arrives. The update compares the
+       stored key again in its slot and uses that result, and an assertion
+       checks that it agrees with the early lookup when the context's
+       generation has not changed.
+     - ``workload``; lookup latency script (not yet run)
    * - DR-14
      - A slice with its macros in one row is about 210 um wide. The die then
        becomes about 1,250 um wide and leaves about 30 ps on the broadcast.
@@ -151,35 +147,35 @@ Findings
      - The slice's 16-entry request table records context, generation and
        virtqueue, and the tag names the entry. A response whose context has
        closed or changed is released.
-     - Late buffer responses after reuse of a context (not yet run)
+     - ``buffers``
    * - DR-16
      - Every close strands the buffer held ahead, and buffers holding only
        bytes dropped beyond a hole are never returned.
      - high
      - At close every buffer holding none of the packet's bytes is released
        with ``buf_req_op`` = 1.
-     - Buffer accounting at the end of every run (not yet run)
+     - ``collide_ooo``; buffer accounting at the end of every run
    * - DR-17
      - Merging discards newer ACK numbers and window updates.
      - medium
      - As in Linux GRO, a segment whose ACK number, window or timestamp
        option differs from the context's closes it and opens a new context,
        so every ACK and window reaches the guest as sent.
-     - ACK and window changes in mid-flow (not yet run)
+     - ``limits``
    * - DR-18
      - In-order segments arriving before the buffer response close the
        context, so merging depends on buffer latency.
      - medium
      - The update waits for the pending buffer while the data waits in
        staging.
-     - Slow buffer responses under load (not yet run)
+     - ``buffers``
    * - DR-19
      - A packet spanning more than two buffers cannot name all of them in
        its used element.
      - high
      - One used element per buffer, each carrying the packet's first buffer
        id. The last one carries the virtio-net header.
-     - Packets over small buffers (not yet run)
+     - ``buffers``
 
 Smaller points
 --------------
@@ -198,23 +194,25 @@ Smaller points
        segment.
      - low
      - The read gives way for a cycle, which the line-rate budget absorbs.
-     - Line-rate run (not yet run)
+     - ``workload``
    * - SP-2
      - The single-slice bound of 125 segments per 1,000 cycles holds only for
        frames of 256 bytes or less.
      - low
      - None needed. The bound is stated for 64-byte frames, which the
        workload uses.
-     - Single-slice run (not yet run)
+     - ``workload``
    * - SP-3
      - In back-to-back segments of one context, the second segment's state
        read can come before the first one's write-back.
      - low
-     - The update stage forwards its result.
+     - The slot writes a context back in phase 7 and reads it in phase 1,
+       so the next segment's read always sees the previous result and no
+       forwarding is needed.
      - Model of the update slot (not yet run)
    * - SP-4
      - A fabric reset during a settings update was not worked through.
      - medium
      - The handshake returns to idle on either reset and leaves the other
        domain's copy unchanged.
-     - Fabric reset during an update (not yet run)
+     - ``fabric_reset``
