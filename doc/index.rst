@@ -13,14 +13,16 @@ Lampeter-LRO documents
    * - `Ports and registers <interface.rst>`_
      - Everything seen at the tile's ports and registers: field layouts,
        merge rules, buffer handling, register map, resets and ordering
-   * - `Slice <slice.rst>`_
-     - Bit maps of the key and state words and the 8-cycle slot schedule
+   * - `Context engine of the slice <slice.rst>`_
+     - Bit maps of the key and state words, the 8-cycle slot schedule, the
+       commands to the egress and the close
    * - `Floorplan <floorplan.rst>`_
      - The outlines, placements, pins and grid that the floorplan scripts use
    * - `Models <models.rst>`_
-     - The reference model and the protocol models, and what they leave out
+     - The protocol models of the update slot and the egress ordering, and
+       what they leave out
    * - `Verification <verification.rst>`_
-     - The testbench, its runs and what each covers
+     - The reference model, the testbench, its runs and what they check
    * - `Design review <design_review.rst>`_
      - Findings of the design review with their fixes and covering runs
    * - `Integration notes <integration.rst>`_

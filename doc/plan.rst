@@ -134,12 +134,12 @@ Slice
        comes a fixed number of cycles after the last beat.
    * - ``lro_ctx_update``
      - Takes segments in arrival order, one per 8-cycle slot, once the
-       checksum verdict is known, and applies the merge rules in one
-       registered step. It holds the valid, busy and generation flip-flops of
-       the 64 contexts.
+       checksum verdict is known, and applies the merge rules. It holds the
+       valid and generation flip-flops of the 64 contexts and a ring of the
+       contexts between lookup and write-back, which are busy.
    * - ``lro_timeout``
-     - Scans one context per slot, so a pass over all 64 takes 512 cycles at
-       any load, and carries out flush-all.
+     - Inside the update. It scans one context per slot, so a pass over all
+       64 takes 512 cycles at any load, and carries out flush-all.
    * - ``lro_buf_mgr``
      - The 16-entry buffer request table. The entry number is the tag, and
        the entry records context, generation and virtqueue.
@@ -151,18 +151,18 @@ A segment goes through the slice as follows. Its beats are written into the
 512-beat staging ring as they arrive, even ring indices in bank 0 and odd ones
 in bank 1. Its key is looked up while the rest of the frame is still
 arriving. The checksum verdict follows the last beat, and the header queue
-entry is then complete. In its slot the update reads the state word and both
-range words of the context. If the context's generation changed since the
-lookup, it repeats the lookup. It decides merge, hold, close, open or deliver
-alone, writes the words back, and queues write, drop, patch and element
-commands for the egress. The egress reads the staged beats, aligns them to
+entry is then complete. In its slot the update reads the key, state and range
+words of the context and compares the stored key again, so a context that
+changed since the lookup is seen. It decides merge, hold, close, open or
+deliver alone, writes the words back before the next slot reads them, and
+queues write, drop, patch and element commands for the egress. The egress reads the staged beats, aligns them to
 the guest address and frees them, which returns credits to the station. The
 context is busy from its lookup to its write-back, and the scanner skips busy
 contexts.
 
-The slice description gives the bit maps of the key and state words, the
-cycle of every RAM access in the 8-cycle slot, and a short and a long segment
-worked through the slot.
+The description of the slice's context engine gives the bit maps of the key
+and state words, the cycle of every RAM access in the 8-cycle slot, and a
+short and a long segment worked through the slot.
 
 Memories
 --------
