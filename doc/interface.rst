@@ -601,7 +601,9 @@ A response is handled as follows:
   the response is handled as status none
 * status 0: the context closes at what it has delivered, its bytes that have
   not been written are dropped, and the event is counted in ``STAT_6``. A
-  context that has delivered nothing sends no element.
+  context that has delivered nothing sends no element. A frame delivered
+  alone ends the same way at the bytes already written, and its last element
+  then has DATA_VALID clear.
 * a tag that names no outstanding request: ignored
 
 A release carries the virtqueue and id of the buffer and a tag of 0. Buffers
