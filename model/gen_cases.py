@@ -230,8 +230,10 @@ class Scenario:
         self.op(OP_FABRIC_RESET, cycles)
         self.registers = dict(REGISTER_RESET)
 
-    def drain(self, limit=20000, units_only=False):
+    def drain(self, limit=4000, units_only=False):
+        """Wait for every packet closed so far, counted by the model's mark."""
         self.op(OP_DRAIN, limit | (DRAIN_UNITS_ONLY if units_only else 0))
+        self.model.mark += 1
 
     def window_start(self, figure):
         self.op(OP_WINDOW_START, figure)
@@ -282,13 +284,13 @@ class Scenario:
         self.applied()
         self.model.close_all()
 
-    def flush_and_drain(self, idle=700):
+    def flush_and_drain(self, idle=700, limit=4000):
         self.ahb_write(REG_FLUSH, 1)
         self.ahb_wait()
         self.idle(idle)
         self.applied()
         self.model.close_all()
-        self.drain()
+        self.drain(limit)
 
     def set_and_wait(self, address, value):
         self.ahb_write(address, value)
@@ -331,6 +333,7 @@ class Scenario:
                     frame.seq,
                     corrupt | ((frame.corrupt_xor & 0xFF) << 16) | (frame.l3_offset << 24),
                     (unit.max_len & 0xFFFF) | (pad << 16),
+                    packet.mark,
                 ] + pack_bytes(frame.header)
                 words += [(REC_UNIT << 24) | (len(body) + 1)] + body
         for number, stats in enumerate(self.model.stats):
@@ -902,7 +905,7 @@ def run_backpressure():
     s.host(HOST_B_LATENCY_MAX, 8)
     for i, flow in enumerate(flows):
         s.send(flow.frame(100))
-    s.flush_and_drain()
+    s.flush_and_drain(limit=8000)
     return s
 
 

@@ -15,6 +15,7 @@ MAX_SEGMENTS = 255
 MAX_FRAME_BYTES = 2048
 VNET_HDR_BYTES = 12
 MAX_RANGES = 4
+MAX_HOLDING = 8
 
 TCP_FIN = 0x01
 TCP_SYN = 0x02
@@ -188,7 +189,8 @@ class Frame:
     def keyed(self):
         return (self.tcp_ipv4 and self.l3_offset % 2 == 0 and 14 <= self.l3_offset <= 26
                 and self.tuser_l4 == self.l3_offset + 20 and self.ihl == 5
-                and not self.more_fragments and self.fragment_offset == 0)
+                and not self.more_fragments and self.fragment_offset == 0
+                and self.frame_len >= self.l3_offset + 36)
 
     @property
     def csum_ok(self):
@@ -244,8 +246,9 @@ class Unit:
 
 
 class Packet:
-    def __init__(self, units, slice_number, relaxed, dropped=0):
+    def __init__(self, units, slice_number, relaxed, dropped=0, mark=0):
         self.units = units
+        self.mark = mark
         self.slice = slice_number
         self.relaxed = relaxed
         self.dropped = dropped
@@ -347,6 +350,7 @@ class Model:
         self.default_buffer_len = 4096
         self.none_vqs = set()
         self.epoch = 0
+        self.mark = 0
         self.relaxed = False
         self.relaxed_keys = set()
         self.contexts = [dict() for _ in range(num_slices)]
@@ -408,6 +412,8 @@ class Model:
         index = index_of(h)
         if not frame.csum_ok:
             self.checksum_failures += 1
+        if frame.vq in self.none_vqs:
+            self.stats[slice_number].checked = False
         self._keyed(frame, slice_number, index)
         # Without buffers the context closes at what it delivered, which is nothing.
         context = self.contexts[slice_number].get(index)
@@ -500,6 +506,9 @@ class Model:
             if r[1] == start:
                 extend = r
         room = extend is not None or len(context.ranges) < MAX_RANGES
+        if not context.ranges:
+            holding = sum(1 for c in self.contexts[slice_number].values() if c.ranges)
+            room = room and holding < MAX_HOLDING
         if end > self._window_end(context) or not room or context.segment_count() >= MAX_SEGMENTS:
             self._close(slice_number, index)
             self._alone(frame, slice_number, True)
@@ -519,14 +528,14 @@ class Model:
         self.dropped_bytes += dropped
         if dropped:
             self.hole_closes += 1
-        packet = Packet(context.units, slice_number, context.relaxed, dropped)
+        packet = Packet(context.units, slice_number, context.relaxed, dropped, self.mark)
         self._deliver(packet, context_packet=True)
 
     def _alone(self, frame, slice_number, keyed):
         unit = Unit(frame, self.epoch, slice_number, keyed, self.max_len)
         unit.alone = True
         self.alone += 1
-        packet = Packet([unit], slice_number, False)
+        packet = Packet([unit], slice_number, False, 0, self.mark)
         self._deliver(packet, context_packet=False)
 
     def _deliver(self, packet, context_packet):

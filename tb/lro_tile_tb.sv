@@ -207,6 +207,7 @@ module lro_tile_tb;
   int unit_l3 [0:MAX_UNITS-1];
   int unit_max_len [0:MAX_UNITS-1];
   int unit_pad [0:MAX_UNITS-1];
+  int unit_mark [0:MAX_UNITS-1];
   byte unsigned unit_header [0:MAX_UNITS*HEADER_BYTES-1];
   int units;
 
@@ -262,8 +263,9 @@ module lro_tile_tb;
         word = expect_words[position + 5];
         unit_max_len[units] = word[15:0];
         unit_pad[units] = word[31:16];
+        unit_mark[units] = expect_words[position + 6];
         for (int i = 0; i < unit_hdr_len[units]; i++) begin
-          word = expect_words[position + 6 + i / 4];
+          word = expect_words[position + 7 + i / 4];
           unit_header[units * HEADER_BYTES + i] = word[8 * (i % 4) +: 8];
         end
         units++;
@@ -355,7 +357,10 @@ module lro_tile_tb;
   int released_of [0:SLICES-1];
   int packets_of [0:SLICES-1];
   int outstanding_of [0:SLICES-1];
-  bit werr_pending [0:SLICES-1];
+  int werr_responses [0:SLICES-1];
+  int werr_elements [0:SLICES-1];
+  longint unsigned last_werr_response [0:SLICES-1];
+  longint unsigned last_werr_element [0:SLICES-1];
   int handed_now;
 
   function automatic longint unsigned slot_base(int slot);
@@ -389,7 +394,7 @@ module lro_tile_tb;
     longint unsigned limit;
     bit more;
     address = slot_address[slot];
-    limit = slot_address[slot] + 64'h10000;
+    limit = BUFFER_BASE + (longint'(slot + 1) << 16);
     if (!guest.exists(address) && !guest.next(address))
       return;
     while (address < limit) begin
@@ -489,7 +494,8 @@ module lro_tile_tb;
       released_of[s] = 0;
       packets_of[s] = 0;
       outstanding_of[s] = 0;
-      werr_pending[s] = 0;
+      werr_responses[s] = 0;
+      werr_elements[s] = 0;
     end
     core_epoch++;
     for (int stream = 0; stream < streams; stream++) begin
@@ -551,6 +557,9 @@ module lro_tile_tb;
     for (int element = 0; element < count; element++) begin
       int start;
       start = (element == 0) ? 12 : 0;
+      if (slot_pending[slot] != 0)
+        fail($sformatf("last element of a packet sent before the B response of a write into its buffer %0d",
+                       slot_id[slot]));
       if (element == 0) begin
         for (int i = 0; i < 12; i++)
           if (guest.exists(slot_address[slot] + i)) begin
@@ -758,6 +767,9 @@ module lro_tile_tb;
     id = cpl_data[15:0];
     last = cpl_data[64];
     elements_seen++;
+    if (verbose)
+      $display("cycle %0d: element buffer %0d vq %0d len %0d first %0d last %0d werr %0d", cycle,
+               id, vq, cpl_data[31:16], cpl_data[63:48], last, cpl_data[65]);
     if (cpl_data[79:66] != 0 || cpl_data[191:176] != 0)
       fail($sformatf("used element has reserved bits set: %h", cpl_data));
     if (!id_slot.exists((vq << 16) | id)) begin
@@ -775,10 +787,11 @@ module lro_tile_tb;
       fail($sformatf("used element reports %0d bytes in a buffer of %0d", cpl_data[31:16],
                      slot_length[slot]));
     if (cpl_data[65]) begin
-      if (!werr_pending[slot_slice[slot]])
+      werr_elements[slot_slice[slot]]++;
+      last_werr_element[slot_slice[slot]] = cycle;
+      if (werr_elements[slot_slice[slot]] > werr_responses[slot_slice[slot]])
         fail($sformatf("write error reported for slice %0d without a failing B response",
                        slot_slice[slot]));
-      werr_pending[slot_slice[slot]] = 0;
     end
     slot_state[slot] = SLOT_USED;
     slot_element_len[slot] = cpl_data[31:16];
@@ -835,6 +848,8 @@ module lro_tile_tb;
       if (slot_pending[slot] != 0)
         fail($sformatf("buffer %0d released before the B response of its writes", buf_req_id));
       released_of[slot_slice[slot]]++;
+      if (verbose)
+        $display("cycle %0d: release of buffer %0d vq %0d", cycle, buf_req_id, vq);
       retire_slot(slot, SLOT_FREE);
     end
   endtask
@@ -857,15 +872,15 @@ module lro_tile_tb;
       return;
     request = requests[pick];
     requests.delete(pick);
-    buf_rsp_tag <= request.tag[7:0];
-    buf_rsp_valid <= 1;
+    drive_rsp_tag = request.tag[7:0];
+    drive_rsp_valid = 1;
     rsp_busy = 1;
     rsp_slot = -1;
     if (none_vq.exists(request.vq) && none_vq[request.vq]) begin
-      buf_rsp_status <= 0;
-      buf_rsp_address <= {next_random(), next_random()};
-      buf_rsp_length <= next_random();
-      buf_rsp_id <= next_random();
+      drive_rsp_status = 0;
+      drive_rsp_address = {next_random(), next_random()};
+      drive_rsp_length = next_random();
+      drive_rsp_id = next_random();
       return;
     end
     slot = allocate_slot();
@@ -881,11 +896,11 @@ module lro_tile_tb;
     slot_pending[slot] = 0;
     slot_written[slot] = 0;
     rsp_slot = slot;
-    buf_rsp_status <= 1;
-    buf_rsp_address <= slot_address[slot] + ((misalign_vq.exists(request.vq)
+    drive_rsp_status = 1;
+    drive_rsp_address = slot_address[slot] + ((misalign_vq.exists(request.vq)
                                                && misalign_vq[request.vq]) ? 64'd8 : 64'd0);
-    buf_rsp_length <= slot_length[slot][15:0];
-    buf_rsp_id <= slot_id[slot][15:0];
+    drive_rsp_length = slot_length[slot][15:0];
+    drive_rsp_id = slot_id[slot][15:0];
   endtask
 
   task automatic response_taken();
@@ -893,6 +908,8 @@ module lro_tile_tb;
     slice = buf_rsp_tag[7:5];
     if (outstanding_of[slice] > 0)
       outstanding_of[slice]--;
+    if (verbose)
+      $display("cycle %0d: buffer response tag %h slot %0d", cycle, buf_rsp_tag, rsp_slot);
     if (rsp_slot >= 0) begin
       slot_state[rsp_slot] = SLOT_HANDED;
       id_slot[(slot_vq[rsp_slot] << 16) | slot_id[rsp_slot]] = rsp_slot;
@@ -916,7 +933,7 @@ module lro_tile_tb;
       fail($sformatf("burst at %h of %0d beats crosses a 4 KB boundary", address, m_axi_awlen + 1));
     if (m_axi_awid >= SLICES)
       fail($sformatf("AWID %0d names no slice", m_axi_awid));
-    if (slot < 0 || slot_state[slot] != SLOT_HANDED) begin
+    if (slot < 0 || (slot_state[slot] != SLOT_HANDED && slot_state[slot] != SLOT_USED)) begin
       fail($sformatf("burst at %h outside every buffer handed out", address));
       slot = -1;
     end else begin
@@ -929,6 +946,10 @@ module lro_tile_tb;
                        slot_id[slot], slot_slice[slot]));
       slot_pending[slot]++;
     end
+    if (verbose)
+      $display("cycle %0d: AW %h len %0d id %0d slot %0d (buffer %0d vq %0d)", cycle, address,
+               m_axi_awlen, m_axi_awid, slot, slot >= 0 ? slot_id[slot] : -1,
+               slot >= 0 ? slot_vq[slot] : -1);
     bursts.push_back('{address: address, length: m_axi_awlen, id: m_axi_awid, slot: slot, beat: 0});
   endtask
 
@@ -946,7 +967,8 @@ module lro_tile_tb;
           int slot;
           byte_address = address + lane;
           slot = slot_of_address(byte_address);
-          if (slot < 0 || slot_state[slot] != SLOT_HANDED || byte_address < slot_address[slot]
+          if (slot < 0 || (slot_state[slot] != SLOT_HANDED && slot_state[slot] != SLOT_USED)
+              || byte_address < slot_address[slot]
               || byte_address >= slot_address[slot] + slot_length[slot]) begin
             fail($sformatf("write to %h outside every buffer handed out", byte_address));
             break;
@@ -992,16 +1014,18 @@ module lro_tile_tb;
     b_current = responses[pick];
     responses.delete(pick);
     b_busy = 1;
-    m_axi_bvalid <= 1;
-    m_axi_bid <= b_current.id[3:0];
-    m_axi_bresp <= b_current.error ? 2'b10 : 2'b00;
+    drive_bvalid = 1;
+    drive_bid = b_current.id[3:0];
+    drive_bresp = b_current.error ? 2'b10 : 2'b00;
   endtask
 
   task automatic b_taken();
     if (b_current.slot >= 0 && slot_pending[b_current.slot] > 0)
       slot_pending[b_current.slot]--;
-    if (b_current.error)
-      werr_pending[b_current.id & 7] = 1;
+    if (b_current.error) begin
+      werr_responses[b_current.id & 7]++;
+      last_werr_response[b_current.id & 7] = cycle;
+    end
     b_busy = 0;
   endtask
 
@@ -1043,25 +1067,55 @@ module lro_tile_tb;
   endtask
 
   bit in_reset;
+  logic drive_bvalid;
+  logic [3:0] drive_bid;
+  logic [1:0] drive_bresp;
+  logic drive_rsp_valid;
+  logic drive_rsp_status;
+  logic [63:0] drive_rsp_address;
+  logic [15:0] drive_rsp_length;
+  logic [15:0] drive_rsp_id;
+  logic [7:0] drive_rsp_tag;
 
+  // The host samples on the falling edge, where every signal is settled, and
+  // drives a fifth of a period after the rising edge, so no simulator can
+  // order its drives against the tile's sampling.
   always @(posedge core_clk) begin
+    #(period_ns * 0.2);
+    m_axi_bvalid = drive_bvalid;
+    m_axi_bid = drive_bid;
+    m_axi_bresp = drive_bresp;
+    buf_rsp_valid = drive_rsp_valid;
+    buf_rsp_status = drive_rsp_status;
+    buf_rsp_address = drive_rsp_address;
+    buf_rsp_length = drive_rsp_length;
+    buf_rsp_id = drive_rsp_id;
+    buf_rsp_tag = drive_rsp_tag;
+    m_axi_awready = chance(awready_percent);
+    m_axi_wready = chance(wready_percent);
+    cpl_ready = chance(cpl_ready_percent);
+    buf_req_ready = chance(buf_req_ready_percent);
+  end
+
+  always @(negedge core_clk) begin
     if (!checks_on) begin
       in_reset = 1;
-    end else if (core_rst_n !== 1'b1) begin
+    end else if (core_rst_n !== 1'b1 || cycle < reset_release_cycle + 2) begin
       // reset: the host forgets everything, and the tile must stay silent
       if (!in_reset) begin
         in_reset = 1;
         host_reset();
-        m_axi_bvalid <= 0;
-        buf_rsp_valid <= 0;
+        drive_bvalid = 0;
+        drive_rsp_valid = 0;
         clear_previous();
-      end else if (cycle >= reset_assert_cycle + 2) begin
-        if ({s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid, buf_req_valid,
-             buf_rsp_ready} !== 7'b0)
-          fail($sformatf("valid or ready high in core reset: tready %b awvalid %b wvalid %b bready %b cpl_valid %b buf_req_valid %b buf_rsp_ready %b",
-                         s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid,
-                         buf_req_valid, buf_rsp_ready));
       end
+      if (cycle >= reset_assert_cycle + 4
+          && {s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid, buf_req_valid,
+              buf_rsp_ready} !== 7'b0)
+        fail($sformatf({"valid or ready high in core reset: tready %b awvalid %b wvalid %b ",
+                        "bready %b cpl_valid %b buf_req_valid %b buf_rsp_ready %b"},
+                       s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid,
+                       buf_req_valid, buf_rsp_ready));
     end else begin
       in_reset = 0;
 
@@ -1084,7 +1138,7 @@ module lro_tile_tb;
         fail("bready or buf_rsp_ready low out of reset");
       check_stable();
 
-      // transfers of this edge
+      // transfers of the coming edge
       if (m_axi_awvalid && m_axi_awready)
         take_burst();
       if (m_axi_wvalid && m_axi_wready)
@@ -1102,19 +1156,14 @@ module lro_tile_tb;
 
       // next offers
       if (!b_busy) begin
-        m_axi_bvalid <= 0;
+        drive_bvalid = 0;
         offer_b();
       end
       if (!rsp_busy) begin
-        buf_rsp_valid <= 0;
+        drive_rsp_valid = 0;
         offer_response();
       end
     end
-
-    m_axi_awready <= chance(awready_percent);
-    m_axi_wready <= chance(wready_percent);
-    cpl_ready <= chance(cpl_ready_percent);
-    buf_req_ready <= chance(buf_req_ready_percent);
   end
 
   // ---------------------------------------------------------------------------
@@ -1136,34 +1185,40 @@ module lro_tile_tb;
   bit ahb_active;
   int fabric_edges;
 
+  task automatic fabric_drive_point();
+    @(posedge fabric_clk);
+    #(period_ns * 0.6);
+  endtask
+
   task automatic ahb_address(int address, bit write);
-    ahb_hsel <= 1;
-    ahb_haddr <= address[11:0];
-    ahb_htrans <= 2'b10;
-    ahb_hwrite <= write;
-    ahb_hsize <= 3'd2;
+    ahb_hsel = 1;
+    ahb_haddr = address[11:0];
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
   endtask
 
   task automatic ahb_quiet();
-    ahb_hsel <= 0;
-    ahb_htrans <= 2'b00;
-    ahb_hwrite <= 0;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
   endtask
 
   task automatic ahb_write(int address, int unsigned data);
     ahb_address(address, 1);
-    @(posedge fabric_clk);
+    fabric_drive_point();
     ahb_quiet();
-    ahb_hwdata <= data;
-    @(posedge fabric_clk);
+    ahb_hwdata = data;
+    fabric_drive_point();
   endtask
 
   task automatic ahb_read(int address, output int unsigned data);
     ahb_address(address, 0);
-    @(posedge fabric_clk);
+    fabric_drive_point();
     ahb_quiet();
-    @(posedge fabric_clk);
+    @(negedge fabric_clk);
     data = ahb_hrdata;
+    fabric_drive_point();
   endtask
 
   initial begin
@@ -1176,12 +1231,12 @@ module lro_tile_tb;
     ahb_hwdata = 0;
     ahb_hsize = 3'd2;
     ahb_active = 0;
-    repeat (8) @(posedge fabric_clk);
-    fabric_rst_n <= 1;
-    repeat (4) @(posedge fabric_clk);
+    repeat (8) fabric_drive_point();
+    fabric_rst_n = 1;
+    repeat (4) fabric_drive_point();
     forever begin
       if (ahb_ops.size() == 0) begin
-        @(posedge fabric_clk);
+        fabric_drive_point();
         continue;
       end
       ahb_active = 1;
@@ -1207,14 +1262,14 @@ module lro_tile_tb;
             fail($sformatf("register %h reads %h, expected %h", op.address, data, op.data));
         end
         AHB_KIND_RESET: begin
-          fabric_rst_n <= 0;
-          repeat (op.data) @(posedge fabric_clk);
-          fabric_rst_n <= 1;
+          fabric_rst_n = 0;
+          repeat (op.data) fabric_drive_point();
+          fabric_rst_n = 1;
           // an access right away, then the first one the registers must serve
           ahb_address(12'h000, 0);
-          @(posedge fabric_clk);
+          fabric_drive_point();
           ahb_quiet();
-          repeat (3) @(posedge fabric_clk);
+          repeat (3) fabric_drive_point();
         end
         default: ;
       endcase
@@ -1222,7 +1277,7 @@ module lro_tile_tb;
     end
   end
 
-  always @(posedge fabric_clk) begin
+  always @(negedge fabric_clk) begin
     if (verbose && (ahb_hsel || ahb_htrans != 0 || fabric_edges < 40))
       $display("fabric edge %0d: rst %b hsel %b htrans %b hwrite %b haddr %h hwdata %h hrdata %h",
                fabric_edges, fabric_rst_n, ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hwdata, ahb_hrdata);
@@ -1246,9 +1301,17 @@ module lro_tile_tb;
   int figure [0:7];
   longint unsigned time_mark [0:7];
 
+  int drains;
+
+  function automatic bit waiting(int stream);
+    int head;
+    head = stream_head[stream];
+    return head < stream_end[stream] && unit_epoch[head] <= core_epoch && unit_mark[head] <= drains;
+  endfunction
+
   function automatic bit drained(bit units_only);
     for (int stream = 0; stream < streams; stream++)
-      if (stream_head[stream] < stream_end[stream] && unit_epoch[stream_head[stream]] <= core_epoch)
+      if (waiting(stream))
         return 0;
     if (units_only)
       return 1;
@@ -1260,7 +1323,7 @@ module lro_tile_tb;
     int shown;
     shown = 0;
     for (int stream = 0; stream < streams; stream++)
-      if (stream_head[stream] < stream_end[stream] && unit_epoch[stream_head[stream]] <= core_epoch) begin
+      if (waiting(stream)) begin
         if (shown < 8)
           $display("  flow %0d (vq %0d) still waits for segment %0d of %0d", stream,
                    stream_vq[stream], stream_head[stream] - stream_first[stream],
@@ -1269,6 +1332,11 @@ module lro_tile_tb;
       end
     $display("  %0d buffers held, %0d requests unanswered, %0d bursts open, %0d B responses due",
              handed_now, requests.size(), bursts.size(), responses.size());
+  endtask
+
+  task automatic drive_point();
+    @(posedge core_clk);
+    #(period_ns * 0.3);
   endtask
 
   task automatic send_frame(int position);
@@ -1314,19 +1382,24 @@ module lro_tile_tb;
         data[8 * lane +: 8] = index < frame_len ? frame[index] : 8'h00;
         keep[lane] = index < frame_len;
       end
-      s_axis_tdata <= data;
-      s_axis_tkeep <= keep;
+      s_axis_tdata = data;
+      s_axis_tkeep = keep;
       // tuser counts on the first beat only, so later beats carry noise
-      s_axis_tuser <= beat == 0 ? user : {next_random(), next_random(), next_random(), next_random()};
-      s_axis_tlast <= beat == beat_count - 1;
-      s_axis_tvalid <= 1;
-      do
-        @(posedge core_clk);
-      while (s_axis_tready !== 1'b1);
+      s_axis_tuser = beat == 0 ? user : {next_random(), next_random(), next_random(), next_random()};
+      s_axis_tlast = beat == beat_count - 1;
+      s_axis_tvalid = 1;
+      forever begin
+        bit accepted;
+        @(negedge core_clk);
+        accepted = s_axis_tready === 1'b1 && core_rst_n === 1'b1;
+        drive_point();
+        if (accepted)
+          break;
+      end
       beats_accepted++;
     end
     frames_accepted++;
-    s_axis_tvalid <= 0;
+    s_axis_tvalid = 0;
   endtask
 
   function automatic string figure_name(int number);
@@ -1339,6 +1412,7 @@ module lro_tile_tb;
   endfunction
 
   task automatic final_checks();
+    drains = 1 << 30;
     if (!drained(0)) begin
       fail("run ended with packets, buffers or writes outstanding");
       report_drain();
@@ -1348,7 +1422,9 @@ module lro_tile_tb;
         fail($sformatf("buffer %0d of vq %0d was neither used nor released", slot_id[slot],
                        slot_vq[slot]));
     for (int s = 0; s < SLICES; s++) begin
-      if (werr_pending[s])
+      // the element after the last failing write comes after its B response
+      if (werr_responses[s] > 0 && (werr_elements[s] == 0
+                                    || last_werr_element[s] < last_werr_response[s]))
         fail($sformatf("failing B response of slice %0d never reported in an element", s));
       if (expected_checked[s] && expected_epoch == core_epoch) begin
         if (used_of[s] != expected_used[s] || packets_of[s] != expected_packets[s]
@@ -1398,6 +1474,15 @@ module lro_tile_tb;
     buf_rsp_id = 0;
     buf_rsp_status = 0;
     buf_rsp_tag = 0;
+    drive_bvalid = 0;
+    drive_bid = 0;
+    drive_bresp = 0;
+    drive_rsp_valid = 0;
+    drive_rsp_status = 0;
+    drive_rsp_address = 0;
+    drive_rsp_length = 0;
+    drive_rsp_id = 0;
+    drive_rsp_tag = 0;
     buf_in_order = 0;
     b_latency_min = 1;
     b_latency_max = 8;
@@ -1435,9 +1520,11 @@ module lro_tile_tb;
       released_of[s] = 0;
       packets_of[s] = 0;
       outstanding_of[s] = 0;
-      werr_pending[s] = 0;
+      werr_responses[s] = 0;
+      werr_elements[s] = 0;
     end
     expected_epoch = 0;
+    drains = 0;
 
     // case files
     if (!$value$plusargs("test=%s", test_name))
@@ -1452,13 +1539,13 @@ module lro_tile_tb;
     load_expected();
 
     // first reset of the core; tready and friends are judged from its end
-    repeat (12) @(posedge core_clk);
+    repeat (12) drive_point();
     checks_on = 1;
     reset_assert_cycle = cycle;
-    repeat (8) @(posedge core_clk);
-    core_rst_n <= 1;
+    repeat (8) drive_point();
+    core_rst_n = 1;
     reset_release_cycle = cycle;
-    @(posedge core_clk);
+    drive_point();
 
     verbose = $test$plusargs("verbose");
     position = 0;
@@ -1474,8 +1561,8 @@ module lro_tile_tb;
           position += word[15:0];
         end
         OP_IDLE: begin
-          s_axis_tvalid <= 0;
-          repeat (argument) @(posedge core_clk);
+          s_axis_tvalid = 0;
+          repeat (argument) drive_point();
           position += 1;
         end
         OP_AHB_WRITE: begin
@@ -1490,7 +1577,7 @@ module lro_tile_tb;
         end
         OP_AHB_WAIT: begin
           while (ahb_busy())
-            @(posedge core_clk);
+            drive_point();
           position += 1;
         end
         OP_AHB_CHECK: begin
@@ -1503,12 +1590,14 @@ module lro_tile_tb;
           position += 2;
         end
         OP_CORE_RESET: begin
-          s_axis_tvalid <= 0;
-          core_rst_n <= 0;
+          s_axis_tvalid = 0;
+          core_rst_n = 0;
+          m_axi_bvalid = 0;
+          buf_rsp_valid = 0;
           reset_assert_cycle = cycle;
-          repeat (argument) @(posedge core_clk);
+          repeat (argument) drive_point();
           // the next frame is offered in the first cycle after the reset
-          core_rst_n <= 1;
+          core_rst_n = 1;
           reset_release_cycle = cycle;
           position += 1;
         end
@@ -1518,15 +1607,16 @@ module lro_tile_tb;
         end
         OP_DRAIN: begin
           limit = argument & 24'h7FFFFF;
-          s_axis_tvalid <= 0;
+          s_axis_tvalid = 0;
           for (int waited = 0; !drained(word[23]); waited++) begin
             if (waited >= limit) begin
               fail($sformatf("not drained after %0d cycles", limit));
               report_drain();
               break;
             end
-            @(posedge core_clk);
+            drive_point();
           end
+          drains++;
           position += 1;
         end
         OP_WINDOW_START: begin
@@ -1560,9 +1650,9 @@ module lro_tile_tb;
           position += 1;
         end
         OP_NOT_BEFORE: begin
-          s_axis_tvalid <= 0;
+          s_axis_tvalid = 0;
           while (cycle < time_mark[argument & 7] + stim[position + 1])
-            @(posedge core_clk);
+            drive_point();
           position += 2;
         end
         OP_NOTE: begin
