@@ -413,18 +413,18 @@ module lro_buf_mgr
 
   // checks
   a_quiet_after_reset: assert property (@(posedge core_clk)
-    !rst_n |=> !breq_valid && !bm_arr_valid);
+    rst_n === 1'b0 |=> !breq_valid && !bm_arr_valid);
 
-  a_done_arrived: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_done_arrived: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     bm_done_valid |-> entry_state[bm_done_entry] == ST_ARRIVED && !entry_event[bm_done_entry]);
 
-  a_breq_held: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_breq_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     breq_valid && !breq_ready |=> breq_valid && $stable({breq_op, breq_tag, breq_vq, breq_id}));
 
-  a_event_held: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_event_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     bm_arr_valid && !bm_arr_ready |=> bm_arr_valid && $stable({bm_arr_entry, bm_arr_none}));
 
-  a_one_send: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_one_send: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     $onehot0(send_grant));
 
 endmodule

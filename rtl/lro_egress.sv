@@ -561,29 +561,29 @@ module lro_egress
   end
 
   a_quiet_in_reset: assert property (@(posedge core_clk)
-    !rst_n |=> !eg_valid && !free && stage_request == 2'b00);
+    rst_n === 1'b0 |=> !eg_valid && !free && stage_request == 2'b00);
 
-  a_frees_in_ring_order: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_frees_in_ring_order: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     d_take && d_free != 7'd0 |-> d_ptr == check_free_ring);
 
-  a_burst_within_4k: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_burst_within_4k: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     eg_valid && eg_kind == EG_ADDR |-> {1'b0, eg_data[11:5]} + {4'd0, eg_data[67:64]} <= 8'd127
                                         && eg_data[71:68] == 4'd0 && eg_data[4:0] == 5'd0);
 
-  a_burst_beats: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_burst_beats: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     eg_valid && eg_kind == EG_DATA |-> check_beats_left != 5'd0 && eg_last == (check_beats_left == 5'd1));
 
-  a_no_item_inside_burst: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_no_item_inside_burst: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     eg_valid && eg_kind != EG_DATA |-> check_beats_left == 5'd0);
 
-  a_strobes_contiguous: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_strobes_contiguous: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     eg_valid && head_kind == TK_DATA
       |-> eg_strb != '0 && ((({1'b0, eg_strb} | ({1'b0, eg_strb} - 33'd1)) + 33'd1) & {1'b0, eg_strb}) == '0);
 
-  a_item_held: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_item_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     eg_valid && !eg_ready |=> eg_valid && $stable({eg_kind, eg_data, eg_strb, eg_last}));
 
-  a_slot_count: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_slot_count: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     b_count <= 3'(SLOTS));
 
 endmodule
