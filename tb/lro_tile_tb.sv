@@ -443,6 +443,16 @@ module lro_tile_tb;
     longint unsigned due;
   } response_t;
 
+  logic drive_bvalid;
+  logic [3:0] drive_bid;
+  logic [1:0] drive_bresp;
+  logic drive_rsp_valid;
+  logic drive_rsp_status;
+  logic [63:0] drive_rsp_address;
+  logic [15:0] drive_rsp_length;
+  logic [15:0] drive_rsp_id;
+  logic [7:0] drive_rsp_tag;
+
   request_t requests [$];
   burst_t bursts [$];
   beat_t beats [$];
@@ -719,12 +729,9 @@ module lro_tile_tb;
         || vnet[31:16] != expected_hdr_len[15:0] || vnet[47:32] != expected_gso_size[15:0]
         || vnet[63:48] != expected_segments[15:0] || vnet[79:64] != 0
         || vnet[95:80] != count[15:0])
-      fail($sformatf({"flow %s segment %0d: virtio-net header flags %0d gso %0d hdr_len %0d ",
-                      "gso_size %0d csum_start %0d csum_offset %0d num_buffers %0d, expected ",
-                      "%0d %0d %0d %0d %0d 0 %0d"},
-                     where, first - stream_first[stream], vnet[7:0], vnet[15:8], vnet[31:16],
-                     vnet[47:32], vnet[63:48], vnet[79:64], vnet[95:80], expected_flags,
-                     expected_gso, expected_hdr_len, expected_gso_size, expected_segments, count));
+      fail($sformatf("flow %s segment %0d: virtio-net header %h, expected flags %0d gso %0d hdr_len %0d gso_size %0d csum_start %0d num_buffers %0d",
+                     where, first - stream_first[stream], vnet, expected_flags, expected_gso,
+                     expected_hdr_len, expected_gso_size, expected_segments, count));
 
     // buffers: right slice, nothing beyond a strict packet's bytes
     slot = assembly_head[key];
@@ -1067,15 +1074,6 @@ module lro_tile_tb;
   endtask
 
   bit in_reset;
-  logic drive_bvalid;
-  logic [3:0] drive_bid;
-  logic [1:0] drive_bresp;
-  logic drive_rsp_valid;
-  logic drive_rsp_status;
-  logic [63:0] drive_rsp_address;
-  logic [15:0] drive_rsp_length;
-  logic [15:0] drive_rsp_id;
-  logic [7:0] drive_rsp_tag;
 
   // The host samples on the falling edge, where every signal is settled, and
   // drives a fifth of a period after the rising edge, so no simulator can
@@ -1112,8 +1110,7 @@ module lro_tile_tb;
       if (cycle >= reset_assert_cycle + 4
           && {s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid, buf_req_valid,
               buf_rsp_ready} !== 7'b0)
-        fail($sformatf({"valid or ready high in core reset: tready %b awvalid %b wvalid %b ",
-                        "bready %b cpl_valid %b buf_req_valid %b buf_rsp_ready %b"},
+        fail($sformatf("valid or ready high in core reset: tready %b awvalid %b wvalid %b bready %b cpl_valid %b buf_req_valid %b buf_rsp_ready %b",
                        s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid,
                        buf_req_valid, buf_rsp_ready));
     end else begin
