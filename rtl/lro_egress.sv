@@ -334,11 +334,11 @@ module lro_egress
       p_src_left_m1 <= d_src_beats_m1;
       p_dst_left_m1 <= {1'b0, d_dst_beats_m1};
       p_burst_left_m1 <= '0;
-      p_awlen <= d_patch ? 4'd0 : burst_length(d_dst_beats_m1, d_block[6:0]);
+      p_awlen <= burst_length(d_dst_beats_m1, d_block[6:0]);
     end else begin
       p_carry <= 1'b0;
       p_hold <= 1'b0;
-      p_awlen <= p_patch ? 4'd0 : burst_length(p_dst_left_m1[7:0], p_block_low);
+      p_awlen <= burst_length(p_dst_left_m1[7:0], p_block_low);
       if (issue && p_valid) begin
         if (p_address_next) begin
           p_address_next <= 1'b0;
