@@ -208,6 +208,13 @@ cycles.
        sharing a virtqueue over 512-byte buffers with scrambled ids, and
        128-byte buffers.
      - DR-5, DR-15, DR-18, DR-19
+   * - ``mixed``
+     - Random traffic over 24 flows and two rivals on their indices: segments
+       of random size, out-of-order pairs inside the current buffer, ACK and
+       window changes, every kind of segment that is not merged, retransmits,
+       frames that are not keyed and oversize frames, with buffer lengths of
+       256 to 4,096 bytes, scrambled ids and random backpressure everywhere.
+     - DR-10, DR-17, DR-19
    * - ``backpressure``
      - Slow ``awready`` and ``wready``, B responses up to 300 cycles late with
        SLVERR on every seventh burst, ``cpl_ready`` low for a long stretch,

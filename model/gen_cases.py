@@ -909,6 +909,78 @@ def run_backpressure():
     return s
 
 
+def run_mixed():
+    """Random traffic of every kind over all slices, with random host behaviour."""
+    s = Scenario("mixed", seed=9)
+    rnd = s.random
+    s.set_and_wait(REG_TIMEOUT, 131071)
+    s.set_and_wait(REG_MAX_LEN, 20000)
+    s.host(HOST_BUF_IN_ORDER, 0)
+    s.host(HOST_ID_SCRAMBLE, 1)
+    s.buffer_latency(4, 40)
+    s.host(HOST_AWREADY_PERCENT, 80)
+    s.host(HOST_WREADY_PERCENT, 70)
+    s.host(HOST_CPL_READY_PERCENT, 75)
+    s.host(HOST_BUF_REQ_READY_PERCENT, 80)
+    s.host(HOST_B_LATENCY_MIN, 1)
+    s.host(HOST_B_LATENCY_MAX, 60)
+    flows = []
+    for i in range(24):
+        flow = s.finder.find(120 + i % 12, slice_number=i % lro.NUM_SLICES,
+                             timestamps=(i, 7 * i) if i % 3 else None)
+        s.buffer_length(flow.vq, rnd.choice([256, 1024, 2048, 4096]))
+        flows.append(flow)
+    rivals = [s.finder.find(140 + i, slice_number=flows[i].slice, index=flows[i].index, share=True)
+              for i in range(4)]
+    stray = 0
+    for step in range(150):
+        flow = rnd.choice(flows + rivals[:2])
+        size = rnd.choice([10, 64, 200, 536, 900, 1448, rnd.randint(1, 1448)])
+        event = rnd.random()
+        if event < 0.06:
+            limit = s.model.hold_limit(flow.frame(0, advance=False))
+            first = flow.frame(size, advance=False)
+            second = flow.frame(size, advance=False, seq=flow.seq + size)
+            if limit is not None and lro.seq_diff(limit, second.seq) >= size:
+                s.send(second)
+                s.send(first)
+                flow.seq += 2 * size
+                continue
+        elif event < 0.10:
+            s.send(flow.frame(size, flags=lro.TCP_ACK | lro.TCP_PSH))
+            continue
+        elif event < 0.14:
+            flow.ack += rnd.randint(1, 5000)
+        elif event < 0.16:
+            flow.window ^= 0x100
+        elif event < 0.19:
+            s.send(flow.frame(size, flags=lro.TCP_ACK | rnd.choice([lro.TCP_FIN, lro.TCP_RST,
+                                                                   lro.TCP_URG, lro.TCP_CWR])))
+            continue
+        elif event < 0.22:
+            s.send(flow.frame(0, advance=False, pad=rnd.choice([0, 6])))
+            continue
+        elif event < 0.24:
+            s.send(flow.frame(size, corrupt_at=rnd.randrange(size)))
+            continue
+        elif event < 0.26:
+            # only behind an open context, so that it never opens one of its own
+            if s.model.hold_limit(flow.frame(0, advance=False)) is not None:
+                s.send(flow.frame(size, advance=False, seq=flow.seq - 2 * size))
+                continue
+        elif event < 0.31:
+            stray += 1
+            s.send(lro.Frame(0x0C000001, 0x0C000002, 2000 + stray % 5, 443, 150 + stray % 5,
+                             1000 * stray, size, tcp_ipv4=False))
+            continue
+        elif event < 0.32:
+            s.send(flow.frame(2100, advance=False))
+            continue
+        s.send(flow.frame(size))
+    s.flush_and_drain(limit=8000)
+    return s
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))

@@ -553,6 +553,19 @@ class Model:
             stats.checked = False
         self.packets.append(packet)
 
+    def hold_limit(self, frame):
+        """Sequence number up to which a segment of this flow may be held
+        inside its current buffer, or None when no context of the flow is open."""
+        h = frame.hash()
+        context = self.contexts[slice_of(h, self.num_slices)].get(index_of(h))
+        if context is None or context.key != frame.key:
+            return None
+        length = self.buf_len(context.vq)
+        current = (context.offset(context.expected) - 1) // length
+        end = (current + 1) * length - VNET_HDR_BYTES - context.hdr_len
+        end = min(end, self.max_len - context.ip_tcp_len)
+        return (context.base + end) & 0xFFFFFFFF
+
     # results
 
     def streams(self):

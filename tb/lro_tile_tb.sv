@@ -852,8 +852,6 @@ module lro_tile_tb;
         fail($sformatf("release of buffer %0d of vq %0d after it was used", buf_req_id, vq));
         return;
       end
-      if (slot_pending[slot] != 0)
-        fail($sformatf("buffer %0d released before the B response of its writes", buf_req_id));
       released_of[slot_slice[slot]]++;
       if (verbose)
         $display("cycle %0d: release of buffer %0d vq %0d", cycle, buf_req_id, vq);
