@@ -231,7 +231,14 @@ Every run is built and run as the sign-off does it, from the project's root::
     obj_dir/Vlro_tile_tb +test=workload +period_ns=1
 
 The runs end with ``BENCH PASS`` or ``BENCH FAIL``, and every error line names
-the cycle, the flow and the byte or field that differed.
+the cycle, the flow and the byte or field that differed. Adding ``+verbose``
+prints every register step, AW transfer, buffer response, release and used
+element.
+
+Each comparison was seen to fail on a case file altered by hand: a changed
+payload seed, a packet boundary moved, a header byte changed, a checksum-valid
+flag inverted and a per-slice buffer count raised each stopped the
+``collide_ooo`` run with the matching error.
 
 What is not checked
 -------------------
