@@ -692,8 +692,13 @@ def run_timeouts():
     for step in range(3):
         for flow in flows:
             s.send(flow.frame(1448))
+
+    # no flush at the end: the timeout alone must close every context
+    s.ahb_wait()
+    s.idle(2048 + 700)
+    s.model.close_all()
+    s.drain()
     s.set_and_wait(REG_TIMEOUT, 16384)
-    s.flush_and_drain()
     return s
 
 
