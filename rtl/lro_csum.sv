@@ -28,6 +28,7 @@ module lro_csum
 
   localparam int WORDS = DATA_W / 16;
   localparam int LANES = 2;
+  localparam int PAIR_W = 11;
   localparam int SUM_W = 13;
   localparam int HIGH_W = 6;
 
@@ -189,10 +190,12 @@ module lro_csum
     s2_mask <= {byte_mask[KEEP_W-1:2], head_mask};
   end
 
-  // lane 0 takes the first byte of each word, lane 1 the second
-  logic [7:0]       lane_bytes [LANES][WORDS];
-  logic [10:0]      lane_head [LANES];
-  logic [SUM_W-1:0] pairs [LANES][WORDS/2];
+  // Lane 0 takes the first byte of each word, lane 1 the second. Sums are only as wide
+  // as their largest value: the pseudo-header adds at most 1,275 to the first pair, so
+  // the first two levels fit in 11 bits, and a lane's beat sum stays below 2^13.
+  logic [7:0]        lane_bytes [LANES][WORDS];
+  logic [10:0]       lane_head [LANES];
+  logic [PAIR_W-1:0] pairs [LANES][WORDS/2];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar w = 1; w < WORDS; w++) begin : g_word
@@ -203,9 +206,9 @@ module lro_csum
 
     for (genvar p = 0; p < WORDS/2; p++) begin : g_pair
       if (p == 0) begin : g_head
-        assign pairs[lane][p] = {2'd0, lane_head[lane]} + {5'd0, lane_bytes[lane][1]};
+        assign pairs[lane][p] = lane_head[lane] + {3'd0, lane_bytes[lane][1]};
       end else begin : g_rest
-        assign pairs[lane][p] = {5'd0, lane_bytes[lane][2*p]} + {5'd0, lane_bytes[lane][2*p+1]};
+        assign pairs[lane][p] = {3'd0, lane_bytes[lane][2*p]} + {3'd0, lane_bytes[lane][2*p+1]};
       end
     end
   end
@@ -223,10 +226,10 @@ module lro_csum
   logic [2:0]       s4_entry;
   logic [2:0]       s5_entry;
   logic [2:0]       s6_entry;
-  logic [SUM_W-1:0] s3_sums [LANES][8];
-  logic [SUM_W-1:0] s4_sums [LANES][4];
-  logic [SUM_W-1:0] s5_sums [LANES][2];
-  logic [SUM_W-1:0] s6_sum [LANES];
+  logic [PAIR_W-1:0] s3_sums [LANES][8];
+  logic [PAIR_W-1:0] s4_sums [LANES][4];
+  logic [PAIR_W:0]   s5_sums [LANES][2];
+  logic [SUM_W-1:0]  s6_sum [LANES];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -257,21 +260,26 @@ module lro_csum
         s4_sums[lane][k] <= s3_sums[lane][2*k] + s3_sums[lane][2*k+1];
       end
       for (int k = 0; k < 2; k++) begin
-        s5_sums[lane][k] <= s4_sums[lane][2*k] + s4_sums[lane][2*k+1];
+        s5_sums[lane][k] <= {1'b0, s4_sums[lane][2*k]} + {1'b0, s4_sums[lane][2*k+1]};
       end
-      s6_sum[lane] <= s5_sums[lane][0] + s5_sums[lane][1];
+      s6_sum[lane] <= {1'b0, s5_sums[lane][0]} + {1'b0, s5_sums[lane][1]};
     end
   end
 
-  // Frame accumulators. The carry out of the low part is added into the high part
-  // one beat later, and the last one after the frame, to keep the adders short.
-  logic             s7_valid;
-  logic             s7_last;
-  logic             s7_keyed;
-  logic [2:0]       s7_entry;
-  logic [SUM_W-1:0] low_total [LANES];
+  // Frame accumulators, in three parts split at bits 7 and 13. Each part takes the
+  // carry out of the part below one beat later, so no adder is wider than 7 bits, and
+  // the carries still pending after the last beat are added in the next step.
+  localparam int SPLIT = 7;
+
+  logic              s7_valid;
+  logic              s7_last;
+  logic              s7_keyed;
+  logic [2:0]        s7_entry;
+  logic [SPLIT-1:0]  low_total [LANES];
+  logic [SUM_W-SPLIT-1:0] middle_total [LANES];
   logic [HIGH_W-1:0] high_total [LANES];
-  logic             carry [LANES];
+  logic              low_carry [LANES];
+  logic              middle_carry [LANES];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -288,23 +296,30 @@ module lro_csum
       s7_entry <= s6_entry;
       for (int lane = 0; lane < LANES; lane++) begin
         if (s6_control[2]) begin
-          low_total[lane] <= s6_sum[lane];
+          {low_carry[lane], low_total[lane]} <= {1'b0, s6_sum[lane][SPLIT-1:0]};
+          {middle_carry[lane], middle_total[lane]} <= {1'b0, s6_sum[lane][SUM_W-1:SPLIT]};
           high_total[lane] <= '0;
-          carry[lane] <= 1'b0;
         end else begin
-          {carry[lane], low_total[lane]} <= {1'b0, low_total[lane]} + {1'b0, s6_sum[lane]};
-          high_total[lane] <= high_total[lane] + {{(HIGH_W-1){1'b0}}, carry[lane]};
+          {low_carry[lane], low_total[lane]} <= {1'b0, low_total[lane]} + {1'b0, s6_sum[lane][SPLIT-1:0]};
+          {middle_carry[lane], middle_total[lane]} <= {1'b0, middle_total[lane]} + {1'b0, s6_sum[lane][SUM_W-1:SPLIT]}
+                                                      + {{(SUM_W-SPLIT){1'b0}}, low_carry[lane]};
+          high_total[lane] <= high_total[lane] + {{(HIGH_W-1){1'b0}}, middle_carry[lane]};
         end
       end
     end
   end
 
-  // fold step 1: last carries
-  logic              s8_valid;
-  logic              s8_keyed;
-  logic [2:0]        s8_entry;
-  logic [SUM_W-1:0]  s8_low [LANES];
-  logic [HIGH_W-1:0] s8_high [LANES];
+  // fold step 1: pending carries
+  logic                   s8_valid;
+  logic                   s8_keyed;
+  logic [2:0]             s8_entry;
+  logic [SUM_W-1:0]       s8_low [LANES];
+  logic [HIGH_W-1:0]      s8_high [LANES];
+  logic [SUM_W-SPLIT:0]   middle_carried [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_carried
+    assign middle_carried[lane] = {1'b0, middle_total[lane]} + {{(SUM_W-SPLIT){1'b0}}, low_carry[lane]};
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -318,8 +333,9 @@ module lro_csum
     s8_keyed <= s7_keyed;
     s8_entry <= s7_entry;
     for (int lane = 0; lane < LANES; lane++) begin
-      s8_low[lane] <= low_total[lane];
-      s8_high[lane] <= high_total[lane] + {{(HIGH_W-1){1'b0}}, carry[lane]};
+      s8_low[lane] <= {middle_carried[lane][SUM_W-SPLIT-1:0], low_total[lane]};
+      s8_high[lane] <= high_total[lane] + {{(HIGH_W-1){1'b0}}, middle_carry[lane]}
+                       + {{(HIGH_W-1){1'b0}}, middle_carried[lane][SUM_W-SPLIT]};
     end
   end
 
