@@ -85,7 +85,7 @@ module lro_buf_mgr
     return bits & ~(spread_up(bits) << 1);
   endfunction
 
-  // Round robin: the lowest pending entry above the last grant, else the lowest.
+  // round robin, the lowest pending entry above the last grant or else the lowest
   function automatic logic [ENTRIES-1:0] next_after(input logic [ENTRIES-1:0] pending,
                                                     input logic [ENTRIES-1:0] above_last);
     logic [ENTRIES-1:0] upper;

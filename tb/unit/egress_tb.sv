@@ -57,7 +57,6 @@ module egress_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // staging ring
 
   logic [DATA_W-1:0]           ring [RING_BEATS];
@@ -120,7 +119,6 @@ module egress_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // commands and the writes they should give
 
   typedef struct {
@@ -144,7 +142,7 @@ module egress_tb;
     end
   endtask
 
-  // A frame of random bytes in the ring; returns the ring index of beat 0.
+  // frame of random bytes in the ring, returning the index of its beat 0
   task automatic make_frame(input int beats, output int ptr);
     wait_for_ring(beats);
     ptr = ring_alloc;
@@ -267,7 +265,6 @@ module egress_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // egress sink
 
   int                          item_command = 0;
@@ -374,7 +371,6 @@ module egress_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // tests
 
   task automatic drain();
