@@ -657,12 +657,13 @@ def run_collide_ooo():
     return s
 
 
-def check_statistics(s, alone=True):
+def check_statistics(s):
+    """Read every counter once the last copy from the core has crossed."""
     m = s.model
     s.ahb_read(REG_STAT + 0, m.frames_in)
     s.ahb_read(REG_STAT + 4, m.taken)
     s.ahb_read(REG_STAT + 8, len(m.packets))
-    s.ahb_read(REG_STAT + 12, m.alone, 0xFFFFFFFF if alone else 0)
+    s.ahb_read(REG_STAT + 12, m.alone)
     s.ahb_read(REG_STAT + 16, m.checksum_failures)
     s.ahb_read(REG_STAT + 20, m.hole_closes)
     s.ahb_read(REG_STAT + 24, 0)
@@ -800,7 +801,7 @@ def run_limits():
     s.send(s.finder.find(77).frame(2200 - 54, tcp_ipv4=False))
     s.flush_and_drain()
     s.idle(1200)
-    check_statistics(s, alone=False)
+    check_statistics(s)
     return s
 
 
@@ -983,6 +984,8 @@ def run_mixed():
             continue
         s.send(flow.frame(size))
     s.flush_and_drain(limit=8000)
+    s.idle(1200)
+    check_statistics(s)
     return s
 
 

@@ -300,6 +300,27 @@ class Packet:
             total -= counts[-1]
         return counts
 
+    def guest_writes(self, buffer_len):
+        """What each buffer holds at the end, as (buffer, offset, bytes), in buffer order."""
+        data = bytes(VNET_HDR_BYTES) + self.packet_bytes()
+        writes = []
+        for number, count in enumerate(self.elements(buffer_len)):
+            start = number * buffer_len
+            offset = VNET_HDR_BYTES if number == 0 else 0
+            writes.append((number, offset, data[start + offset:start + count]))
+        return writes
+
+    def used_elements(self, buffer_ids, vq, buffer_len):
+        """The used elements for the given buffer ids, as dictionaries of their fields."""
+        counts = self.elements(buffer_len)
+        result = []
+        for number, count in enumerate(counts):
+            last = number == len(counts) - 1
+            result.append(dict(id=buffer_ids[number], length=count, vq=vq,
+                               first=buffer_ids[0], last=last,
+                               header=self.vnet_header(len(counts)) if last else None))
+        return result
+
 
 class Context:
     def __init__(self, frame, epoch, slice_number, max_len, relaxed):
@@ -337,6 +358,10 @@ class SliceStats:
         self.packets = 0
         self.requests = 0
         self.checked = True
+
+    @property
+    def releases(self):
+        return self.requests - self.used
 
 
 class Model:
