@@ -2,7 +2,7 @@
 // Bytes from the TCP header up to the IPv4 total length are masked in, so Ethernet
 // padding never counts. We add the high and the low bytes of the 16-bit words in two
 // separate lanes, which keeps every adder at 13 bits or less, and fold the two lane
-// totals modulo 65535 only once, at the end of the frame. The verdict comes ten cycles
+// totals modulo 65535 only once, at the end of the frame. The verdict comes nine cycles
 // after the frame's last beat was in the pin register.
 module lro_csum
   import lro_pkg::*;
@@ -340,7 +340,8 @@ module lro_csum
   end
 
   // Fold step 2. With H and L the lane totals, the sum is 256 H + L, and 2^16 is 1
-  // modulo 65535, so the bits of H and L from 16 up are added in at the bottom.
+  // modulo 65535, so the bits of H and L from 16 up are added in at the bottom. The
+  // carry of the middle byte is added there too, so both outcomes are prepared.
   logic [18:0] high_lane;
   logic [18:0] low_lane;
   logic        s9_valid;
@@ -349,6 +350,7 @@ module lro_csum
   logic [8:0]  s9_middle;
   logic [7:0]  s9_bottom;
   logic [11:0] s9_wrapped;
+  logic [11:0] s9_wrapped_carried;
 
   assign high_lane = {s8_high[0], s8_low[0]};
   assign low_lane = {s8_high[1], s8_low[1]};
@@ -367,36 +369,21 @@ module lro_csum
     s9_middle <= {1'b0, high_lane[7:0]} + {1'b0, low_lane[15:8]};
     s9_bottom <= low_lane[7:0];
     s9_wrapped <= {1'b0, high_lane[18:8]} + {9'd0, low_lane[18:16]};
-  end
-
-  // fold step 3
-  logic        s10_valid;
-  logic        s10_keyed;
-  logic [2:0]  s10_entry;
-  logic [15:0] s10_word;
-  logic [11:0] s10_wrapped;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      s10_valid <= 1'b0;
-    end else begin
-      s10_valid <= s9_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    s10_keyed <= s9_keyed;
-    s10_entry <= s9_entry;
-    s10_word <= {s9_middle[7:0], s9_bottom};
-    s10_wrapped <= s9_wrapped + {11'd0, s9_middle[8]};
+    s9_wrapped_carried <= {1'b0, high_lane[18:8]} + {9'd0, low_lane[18:16]} + 12'd1;
   end
 
   // Word plus wrapped part is below 2^17 and never 0, because the pseudo-header is not,
   // so it is 0 modulo 65535 only when it equals 65535. The word is then the complement
   // of the wrapped part.
-  assign done = s10_valid;
-  assign done_entry = s10_entry;
-  assign ok = s10_keyed && s10_word == ~{4'd0, s10_wrapped};
+  logic [15:0] word;
+  logic [11:0] wrapped;
+
+  assign word = {s9_middle[7:0], s9_bottom};
+  assign wrapped = s9_middle[8] ? s9_wrapped_carried : s9_wrapped;
+
+  assign done = s9_valid;
+  assign done_entry = s9_entry;
+  assign ok = s9_keyed && word == ~{4'd0, wrapped};
 
   logic unused_user_bits;
 
