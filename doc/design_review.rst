@@ -104,7 +104,7 @@ Findings
      - A segment that cannot be merged closes its flow's context and is
        delivered alone, with DATA_VALID only if its checksum passed. It never
        opens a context.
-     - ``limits``
+     - ``limits``, ``mixed``
    * - DR-11
      - The listed state fields need about 290 to 320 bits, so the 256-bit
        state word has no spare bits for the later change.
@@ -161,7 +161,7 @@ Findings
      - As in Linux GRO, a segment whose ACK number, window or timestamp
        option differs from the context's closes it and opens a new context,
        so every ACK and window reaches the guest as sent.
-     - ``limits``
+     - ``limits``, ``mixed``
    * - DR-18
      - In-order segments arriving before the buffer response close the
        context, so merging depends on buffer latency.
@@ -175,7 +175,7 @@ Findings
      - high
      - One used element per buffer, each carrying the packet's first buffer
        id. The last one carries the virtio-net header.
-     - ``buffers``
+     - ``buffers``, ``mixed``
 
 Smaller points
 --------------
