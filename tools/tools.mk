@@ -1,0 +1,24 @@
+# Tool commands of the flow, included by the Makefile
+
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+export FLOW_THREADS = $(THREADS)
+
+# synthesis: gatesyn, driven by its own Tcl script
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# placement and routing: laypnr, which takes OpenROAD's commands
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# equivalence: eqcheck against gatesyn's reference of the RTL
+EQUIV = tools/equiv.sh
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# simulation: poppy
+SIM = poppy sim
+
+# pictures: OpenROAD without a display
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
