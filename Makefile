@@ -1,0 +1,91 @@
+# Lampeter-LRO build: synthesis, floorplan and placement of both levels
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-slice floorplan-slice place-slice equiv-slice picture-slice \
+  synth-tile floorplan-tile place-tile ci-flow check-floorplan model signoff clean-flow
+
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+SLICE_RTL := $(call design_files,lro_slice)
+TILE_RTL := $(call design_files,lro_tile)
+
+# A stage reruns when the content of its inputs or the tool changes, not
+# their dates: each stage keeps a stamp of hashes that is rewritten only
+# when it differs.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Runs a stage with its log kept beside its results
+define run_stage
+	@mkdir -p $(dir $(2))
+	@echo "$(1): $(2)"
+	@$(3) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+# slice
+
+synth-slice: build/lro_slice/synth/lro_slice.v
+floorplan-slice: build/lro_slice/floorplan/lro_slice.odb
+place-slice: build/lro_slice/place/lro_slice.odb
+
+build/lro_slice/synth/inputs.sha: FORCE
+	$(call stamp,$@,$(SLICE_RTL) constraints/lro_slice.sdc tools/synth.tcl,$(SYNTH_VERSION))
+
+build/lro_slice/synth/lro_slice.v: build/lro_slice/synth/inputs.sha
+	$(call run_stage,synthesis,build/lro_slice/synth/synth.log,$(SYNTH) lro_slice build/lro_slice/synth $(SLICE_RTL))
+
+build/lro_slice/floorplan/inputs.sha: build/lro_slice/synth/lro_slice.v FORCE
+	$(call stamp,$@,$< constraints/lro_slice.sdc flow/floorplan.tcl $(FLOW_COMMON) flow/lro_slice/setup.tcl flow/lro_slice/floorplan.tcl,$(PNR_VERSION))
+
+build/lro_slice/floorplan/lro_slice.odb: build/lro_slice/floorplan/inputs.sha
+	$(call run_stage,floorplan,build/lro_slice/floorplan/floorplan.log,BLOCK=lro_slice $(PNR) flow/floorplan.tcl)
+
+build/lro_slice/place/inputs.sha: build/lro_slice/floorplan/lro_slice.odb FORCE
+	$(call stamp,$@,$< constraints/lro_slice.sdc flow/place.tcl $(FLOW_COMMON) flow/lro_slice/setup.tcl flow/lro_slice/scan.tcl,$(PNR_VERSION))
+
+build/lro_slice/place/lro_slice.odb: build/lro_slice/place/inputs.sha
+	$(call run_stage,placement,build/lro_slice/place/place.log,BLOCK=lro_slice $(PNR) flow/place.tcl)
+
+equiv-slice: build/lro_slice/equiv/passed
+
+build/lro_slice/equiv/inputs.sha: build/lro_slice/place/lro_slice.odb FORCE
+	$(call stamp,$@,$< $(SLICE_RTL) tools/equiv.sh,$(EQUIV_VERSION))
+
+build/lro_slice/equiv/passed: build/lro_slice/equiv/inputs.sha
+	@echo "equivalence: build/lro_slice/equiv/run.log"
+	@$(EQUIV) lro_slice place $(SLICE_RTL)
+	@cp build/lro_slice/equiv/inputs.sha $@
+
+picture-slice: build/lro_slice/place/lro_slice.png
+
+build/lro_slice/place/lro_slice.png: build/lro_slice/place/lro_slice.odb
+	BLOCK=lro_slice STAGE=place PICTURE=$(abspath $@) $(PICTURE) flow/common/picture.tcl > build/lro_slice/place/picture.log 2>&1
+
+# tile
+
+synth-tile: build/lro_tile/synth/lro_tile.v
+
+build/lro_tile/synth/inputs.sha: FORCE
+	$(call stamp,$@,$(TILE_RTL) constraints/lro_tile.sdc tools/synth.tcl,$(SYNTH_VERSION))
+
+build/lro_tile/synth/lro_tile.v: build/lro_tile/synth/inputs.sha
+	$(call run_stage,synthesis,build/lro_tile/synth/synth.log,$(SYNTH) lro_tile build/lro_tile/synth $(TILE_RTL))
+
+# checks
+
+ci-flow: place-slice equiv-slice
+
+check-floorplan: build/lro_slice/place/lro_slice.odb
+	python3 scripts/check_floorplan.py
+
+model:
+	$(MAKE) -C formal
+
+clean-flow:
+	rm -rf build/lro_slice build/lro_tile

@@ -1,0 +1,37 @@
+# Global placement stage, with scan stitched by location and timing read
+
+set block_name $::env(BLOCK)
+source flow/common/kit.tcl
+source flow/common/constraints.tcl
+source flow/common/scan.tcl
+source flow/common/pdn.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/common/save.tcl
+source flow/$block_name/setup.tcl
+
+read_kit_libs SS
+read_db build/$block_name/floorplan/$block_name.odb
+read_block_constraints $block_name $sdc_mode
+set_kit_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+check_memory_placement $macro_halo
+check_supply_pins
+
+# first placement, then the chains by location
+global_placement -timing_driven -density $place_density
+source flow/$block_name/scan.tcl
+check_constraints_complete
+
+# legal placement with the nets repaired
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+connect_supplies
+check_supply_pins
+
+estimate_parasitics -placement
+report_stage $block_name place
+save_stage $block_name place
