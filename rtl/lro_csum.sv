@@ -2,7 +2,7 @@
 // Bytes from the TCP header up to the IPv4 total length are masked in, so Ethernet
 // padding never counts. We add the high and the low bytes of the 16-bit words in two
 // separate lanes, which keeps every adder at 13 bits or less, and fold the two lane
-// totals modulo 65535 only once, at the end of the frame. The verdict comes nine cycles
+// totals modulo 65535 only once, at the end of the frame. The verdict comes seven cycles
 // after the frame's last beat was in the pin register.
 module lro_csum
   import lro_pkg::*;
@@ -28,7 +28,6 @@ module lro_csum
 
   localparam int WORDS = DATA_W / 16;
   localparam int LANES = 2;
-  localparam int PAIR_W = 11;
   localparam int SUM_W = 13;
   localparam int HIGH_W = 6;
 
@@ -190,58 +189,58 @@ module lro_csum
     s2_mask <= {byte_mask[KEEP_W-1:2], head_mask};
   end
 
-  // Lane 0 takes the first byte of each word, lane 1 the second. Sums are only as wide
-  // as their largest value: the pseudo-header adds at most 1,275 to the first pair, so
-  // the first two levels fit in 11 bits, and a lane's beat sum stays below 2^13.
-  logic [7:0]        lane_bytes [LANES][WORDS];
-  logic [10:0]       lane_head [LANES];
-  logic [PAIR_W-1:0] pairs [LANES][WORDS/2];
+  // Lane 0 takes the first byte of each word, lane 1 the second. The sixteen values of
+  // a lane (the head and fifteen bytes) are reduced to two by six levels of 3:2
+  // compressors. A lane's beat sum is below 2^13, and so is every partial row, so the
+  // carries shifted out of 13 bits are always 0.
+  localparam int LEVELS = 6;
+  localparam int ROWS [LEVELS+1] = '{16, 11, 8, 6, 4, 3, 2};
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    for (genvar w = 1; w < WORDS; w++) begin : g_word
-      assign lane_bytes[lane][w] = s2_mask[2*w+lane] ? s2_data[16*w+8*lane +: 8] : 8'd0;
-    end
+  logic [SUM_W-1:0] tree [LANES][LEVELS+1][WORDS];
 
-    assign lane_head[lane] = s2_mask[lane] ? s2_head[lane] : '0;
-
-    for (genvar p = 0; p < WORDS/2; p++) begin : g_pair
-      if (p == 0) begin : g_head
-        assign pairs[lane][p] = lane_head[lane] + {3'd0, lane_bytes[lane][1]};
-      end else begin : g_rest
-        assign pairs[lane][p] = {3'd0, lane_bytes[lane][2*p]} + {3'd0, lane_bytes[lane][2*p+1]};
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int level = 0; level <= LEVELS; level++) begin
+        for (int row = 0; row < WORDS; row++) begin
+          tree[lane][level][row] = '0;
+        end
+      end
+      tree[lane][0][0] = s2_mask[lane] ? {2'd0, s2_head[lane]} : '0;
+      for (int w = 1; w < WORDS; w++) begin
+        tree[lane][0][w] = s2_mask[2*w+lane] ? {5'd0, s2_data[16*w+8*lane +: 8]} : '0;
+      end
+      for (int level = 0; level < LEVELS; level++) begin
+        for (int group = 0; group < ROWS[level] / 3; group++) begin
+          tree[lane][level+1][2*group] = tree[lane][level][3*group] ^ tree[lane][level][3*group+1]
+                                         ^ tree[lane][level][3*group+2];
+          tree[lane][level+1][2*group+1] = ((tree[lane][level][3*group] & tree[lane][level][3*group+1])
+                                            | (tree[lane][level][3*group] & tree[lane][level][3*group+2])
+                                            | (tree[lane][level][3*group+1] & tree[lane][level][3*group+2])) << 1;
+        end
+        for (int row = 3 * (ROWS[level] / 3); row < ROWS[level]; row++) begin
+          tree[lane][level+1][row - ROWS[level] / 3] = tree[lane][level][row];
+        end
       end
     end
   end
 
-  // adder tree, one level a cycle
+  // two rows per lane, then their sum
   logic             s3_valid;
   logic             s4_valid;
-  logic             s5_valid;
-  logic             s6_valid;
   logic [2:0]       s3_control;
   logic [2:0]       s4_control;
-  logic [2:0]       s5_control;
-  logic [2:0]       s6_control;
   logic [2:0]       s3_entry;
   logic [2:0]       s4_entry;
-  logic [2:0]       s5_entry;
-  logic [2:0]       s6_entry;
-  logic [PAIR_W-1:0] s3_sums [LANES][8];
-  logic [PAIR_W-1:0] s4_sums [LANES][4];
-  logic [PAIR_W:0]   s5_sums [LANES][2];
-  logic [SUM_W-1:0]  s6_sum [LANES];
+  logic [SUM_W-1:0] s3_rows [LANES][2];
+  logic [SUM_W-1:0] s4_sum [LANES];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
-      s5_valid <= 1'b0;
-      s6_valid <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
-      s5_valid <= s4_valid;
-      s6_valid <= s5_valid;
     end
   end
 
@@ -250,19 +249,10 @@ module lro_csum
     s3_entry <= s2_entry;
     s4_control <= s3_control;
     s4_entry <= s3_entry;
-    s5_control <= s4_control;
-    s5_entry <= s4_entry;
-    s6_control <= s5_control;
-    s6_entry <= s5_entry;
     for (int lane = 0; lane < LANES; lane++) begin
-      s3_sums[lane] <= pairs[lane];
-      for (int k = 0; k < 4; k++) begin
-        s4_sums[lane][k] <= s3_sums[lane][2*k] + s3_sums[lane][2*k+1];
-      end
-      for (int k = 0; k < 2; k++) begin
-        s5_sums[lane][k] <= {1'b0, s4_sums[lane][2*k]} + {1'b0, s4_sums[lane][2*k+1]};
-      end
-      s6_sum[lane] <= {1'b0, s5_sums[lane][0]} + {1'b0, s5_sums[lane][1]};
+      s3_rows[lane][0] <= tree[lane][LEVELS][0];
+      s3_rows[lane][1] <= tree[lane][LEVELS][1];
+      s4_sum[lane] <= s3_rows[lane][0] + s3_rows[lane][1];
     end
   end
 
@@ -271,15 +261,89 @@ module lro_csum
   // the carries still pending after the last beat are added in the next step.
   localparam int SPLIT = 7;
 
-  logic              s7_valid;
-  logic              s7_last;
-  logic              s7_keyed;
-  logic [2:0]        s7_entry;
+  logic              s5_valid;
+  logic              s5_last;
+  logic              s5_keyed;
+  logic [2:0]        s5_entry;
   logic [SPLIT-1:0]  low_total [LANES];
   logic [SUM_W-SPLIT-1:0] middle_total [LANES];
   logic [HIGH_W-1:0] high_total [LANES];
   logic              low_carry [LANES];
   logic              middle_carry [LANES];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s4_valid) begin
+      s5_last <= s4_control[1];
+      s5_keyed <= s4_control[0];
+      s5_entry <= s4_entry;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (s4_control[2]) begin
+          {low_carry[lane], low_total[lane]} <= {1'b0, s4_sum[lane][SPLIT-1:0]};
+          {middle_carry[lane], middle_total[lane]} <= {1'b0, s4_sum[lane][SUM_W-1:SPLIT]};
+          high_total[lane] <= '0;
+        end else begin
+          {low_carry[lane], low_total[lane]} <= {1'b0, low_total[lane]} + {1'b0, s4_sum[lane][SPLIT-1:0]};
+          {middle_carry[lane], middle_total[lane]} <= {1'b0, middle_total[lane]} + {1'b0, s4_sum[lane][SUM_W-1:SPLIT]}
+                                                      + {{(SUM_W-SPLIT){1'b0}}, low_carry[lane]};
+          high_total[lane] <= high_total[lane] + {{(HIGH_W-1){1'b0}}, middle_carry[lane]};
+        end
+      end
+    end
+  end
+
+  // fold step 1: pending carries
+  logic                   s6_valid;
+  logic                   s6_keyed;
+  logic [2:0]             s6_entry;
+  logic [SUM_W-1:0]       s6_low [LANES];
+  logic [HIGH_W-1:0]      s6_high [LANES];
+  logic [SUM_W-SPLIT:0]   middle_carried [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_carried
+    assign middle_carried[lane] = {1'b0, middle_total[lane]} + {{(SUM_W-SPLIT){1'b0}}, low_carry[lane]};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      s6_valid <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid && s5_last;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s6_keyed <= s5_keyed;
+    s6_entry <= s5_entry;
+    for (int lane = 0; lane < LANES; lane++) begin
+      s6_low[lane] <= {middle_carried[lane][SUM_W-SPLIT-1:0], low_total[lane]};
+      s6_high[lane] <= high_total[lane] + {{(HIGH_W-1){1'b0}}, middle_carry[lane]}
+                       + {{(HIGH_W-1){1'b0}}, middle_carried[lane][SUM_W-SPLIT]};
+    end
+  end
+
+  // Fold step 2. With H and L the lane totals, the sum is 256 H + L, and 2^16 is 1
+  // modulo 65535, so the bits of H and L from 16 up are added in at the bottom. The
+  // carry of the middle byte is added there too, so both outcomes are prepared.
+  logic [18:0] high_lane;
+  logic [18:0] low_lane;
+  logic        s7_valid;
+  logic        s7_keyed;
+  logic [2:0]  s7_entry;
+  logic [8:0]  s7_middle;
+  logic [7:0]  s7_bottom;
+  logic [11:0] s7_wrapped;
+  logic [11:0] s7_wrapped_carried;
+
+  assign high_lane = {s6_high[0], s6_low[0]};
+  assign low_lane = {s6_high[1], s6_low[1]};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -290,86 +354,12 @@ module lro_csum
   end
 
   always_ff @(posedge core_clk) begin
-    if (s6_valid) begin
-      s7_last <= s6_control[1];
-      s7_keyed <= s6_control[0];
-      s7_entry <= s6_entry;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (s6_control[2]) begin
-          {low_carry[lane], low_total[lane]} <= {1'b0, s6_sum[lane][SPLIT-1:0]};
-          {middle_carry[lane], middle_total[lane]} <= {1'b0, s6_sum[lane][SUM_W-1:SPLIT]};
-          high_total[lane] <= '0;
-        end else begin
-          {low_carry[lane], low_total[lane]} <= {1'b0, low_total[lane]} + {1'b0, s6_sum[lane][SPLIT-1:0]};
-          {middle_carry[lane], middle_total[lane]} <= {1'b0, middle_total[lane]} + {1'b0, s6_sum[lane][SUM_W-1:SPLIT]}
-                                                      + {{(SUM_W-SPLIT){1'b0}}, low_carry[lane]};
-          high_total[lane] <= high_total[lane] + {{(HIGH_W-1){1'b0}}, middle_carry[lane]};
-        end
-      end
-    end
-  end
-
-  // fold step 1: pending carries
-  logic                   s8_valid;
-  logic                   s8_keyed;
-  logic [2:0]             s8_entry;
-  logic [SUM_W-1:0]       s8_low [LANES];
-  logic [HIGH_W-1:0]      s8_high [LANES];
-  logic [SUM_W-SPLIT:0]   middle_carried [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_carried
-    assign middle_carried[lane] = {1'b0, middle_total[lane]} + {{(SUM_W-SPLIT){1'b0}}, low_carry[lane]};
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      s8_valid <= 1'b0;
-    end else begin
-      s8_valid <= s7_valid && s7_last;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    s8_keyed <= s7_keyed;
-    s8_entry <= s7_entry;
-    for (int lane = 0; lane < LANES; lane++) begin
-      s8_low[lane] <= {middle_carried[lane][SUM_W-SPLIT-1:0], low_total[lane]};
-      s8_high[lane] <= high_total[lane] + {{(HIGH_W-1){1'b0}}, middle_carry[lane]}
-                       + {{(HIGH_W-1){1'b0}}, middle_carried[lane][SUM_W-SPLIT]};
-    end
-  end
-
-  // Fold step 2. With H and L the lane totals, the sum is 256 H + L, and 2^16 is 1
-  // modulo 65535, so the bits of H and L from 16 up are added in at the bottom. The
-  // carry of the middle byte is added there too, so both outcomes are prepared.
-  logic [18:0] high_lane;
-  logic [18:0] low_lane;
-  logic        s9_valid;
-  logic        s9_keyed;
-  logic [2:0]  s9_entry;
-  logic [8:0]  s9_middle;
-  logic [7:0]  s9_bottom;
-  logic [11:0] s9_wrapped;
-  logic [11:0] s9_wrapped_carried;
-
-  assign high_lane = {s8_high[0], s8_low[0]};
-  assign low_lane = {s8_high[1], s8_low[1]};
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      s9_valid <= 1'b0;
-    end else begin
-      s9_valid <= s8_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    s9_keyed <= s8_keyed;
-    s9_entry <= s8_entry;
-    s9_middle <= {1'b0, high_lane[7:0]} + {1'b0, low_lane[15:8]};
-    s9_bottom <= low_lane[7:0];
-    s9_wrapped <= {1'b0, high_lane[18:8]} + {9'd0, low_lane[18:16]};
-    s9_wrapped_carried <= {1'b0, high_lane[18:8]} + {9'd0, low_lane[18:16]} + 12'd1;
+    s7_keyed <= s6_keyed;
+    s7_entry <= s6_entry;
+    s7_middle <= {1'b0, high_lane[7:0]} + {1'b0, low_lane[15:8]};
+    s7_bottom <= low_lane[7:0];
+    s7_wrapped <= {1'b0, high_lane[18:8]} + {9'd0, low_lane[18:16]};
+    s7_wrapped_carried <= {1'b0, high_lane[18:8]} + {9'd0, low_lane[18:16]} + 12'd1;
   end
 
   // Word plus wrapped part is below 2^17 and never 0, because the pseudo-header is not,
@@ -378,12 +368,12 @@ module lro_csum
   logic [15:0] word;
   logic [11:0] wrapped;
 
-  assign word = {s9_middle[7:0], s9_bottom};
-  assign wrapped = s9_middle[8] ? s9_wrapped_carried : s9_wrapped;
+  assign word = {s7_middle[7:0], s7_bottom};
+  assign wrapped = s7_middle[8] ? s7_wrapped_carried : s7_wrapped;
 
-  assign done = s9_valid;
-  assign done_entry = s9_entry;
-  assign ok = s9_keyed && word == ~{4'd0, wrapped};
+  assign done = s7_valid;
+  assign done_entry = s7_entry;
+  assign ok = s7_keyed && word == ~{4'd0, wrapped};
 
   logic unused_user_bits;
 

@@ -316,7 +316,7 @@ module slice_smoke_tb;
       if (dut.csum_ok !== expect_ok[n]) begin
         fail($sformatf("frame %0d: checksum verdict %b", n, dut.csum_ok));
       end
-      if (cycle - last_pin_cycle[n] != 10) begin
+      if (cycle - last_pin_cycle[n] != 8) begin
         fail($sformatf("frame %0d: verdict %0d cycles after the pin register took the last beat", n, cycle - last_pin_cycle[n]));
       end
       $display("frame %0d: checksum ok %b", n, dut.csum_ok);
