@@ -208,17 +208,16 @@ module lro_ctx_update
   endfunction
 
   // IPv4 header rewrite, RFC 1624 equation 3 with the first half stored at open
+  function automatic logic [15:0] patch_length(input logic ts, input logic [15:0] next);
+    return next + (ts ? 16'd52 : 16'd40);
+  endfunction
+
   function automatic logic [PAYLOAD_W-1:0] patch_word(input logic [57:0] first_address,
                                                       input logic [2:0] code,
-                                                      input logic ts,
-                                                      input logic [15:0] next,
-                                                      input logic [15:0] partial);
+                                                      input logic [15:0] total,
+                                                      input logic [15:0] checksum);
     logic [5:0]  offset;
-    logic [15:0] total;
-    logic [15:0] checksum;
     offset = 6'd26 + {2'd0, code, 1'b0};
-    total = next + (ts ? 16'd52 : 16'd40);
-    checksum = ~ones_add(partial, total);
     return {7'd0, checksum, total, first_address, offset};
   endfunction
 
@@ -266,14 +265,30 @@ module lro_ctx_update
   logic phase_select;
   logic phase_write;
 
-  assign phase_take = slot_phase == 3'd0;
-  assign phase_read = slot_phase == 3'd1;
-  assign phase_load = slot_phase == 3'd2;
-  assign phase_scan = slot_phase == 3'd3;
-  assign phase_compare = slot_phase == 3'd4;
-  assign phase_classify = slot_phase == 3'd5;
-  assign phase_select = slot_phase == 3'd6;
-  assign phase_write = slot_phase == 3'd7;
+  // The engine keeps its own one-hot copy of the slot counter, reset with it, so that
+  // no phase decode sits in front of the wide enables.
+  logic [7:0] phase;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      phase <= 8'd1;
+    end else begin
+      phase <= {phase[6:0], phase[7]};
+    end
+  end
+
+  assign phase_take = phase[0];
+  assign phase_read = phase[1];
+  assign phase_load = phase[2];
+  assign phase_scan = phase[3];
+  assign phase_compare = phase[4];
+  assign phase_classify = phase[5];
+  assign phase_select = phase[6];
+  assign phase_write = phase[7];
+
+  // segment in hand: RAM words loaded in phase 2, slot committed in phase 6
+  logic load;
+  logic commit;
 
   // context flops
   logic [CONTEXTS-1:0] valid_q;
@@ -293,11 +308,6 @@ module lro_ctx_update
   logic                  ring_pop;
   logic [RING_DEPTH-1:0] ring_held;
 
-  always_comb begin
-    for (int i = 0; i < RING_DEPTH; i++) begin
-      ring_held[i] = {1'b0, 4'(i - int'(ring_head))} < ring_count;
-    end
-  end
 
   function automatic logic busy_of(input logic [CTX_W-1:0] ctx,
                                    input logic [RING_DEPTH-1:0] held,
@@ -315,7 +325,16 @@ module lro_ctx_update
       ring_head <= '0;
       ring_tail <= '0;
       ring_count <= '0;
+      ring_held <= '0;
     end else begin
+      for (int i = 0; i < RING_DEPTH; i++) begin
+        if (ring_pop && ring_head == 4'(i)) begin
+          ring_held[i] <= 1'b0;
+        end
+        if (lk_valid && ring_tail == 4'(i)) begin
+          ring_held[i] <= 1'b1;
+        end
+      end
       if (lk_valid) begin
         ring_tail <= ring_tail + 4'd1;
       end
@@ -428,24 +447,26 @@ module lro_ctx_update
     end
   end
 
-  // command queue, up to three pushes a cycle
-  logic [1:0]           queue_kind [QUEUE_DEPTH];
-  logic [PAYLOAD_W-1:0] queue_payload [QUEUE_DEPTH];
-  logic [2:0]           queue_read;
-  logic [2:0]           queue_write;
-  logic [3:0]           queue_count;
-  logic [2:0]           push_valid;
-  logic [1:0]           push_kind [3];
-  logic [PAYLOAD_W-1:0] push_payload [3];
-  logic [1:0]           push_number;
-  logic                 queue_pop;
-  logic [2:0]           push_slot [3];
+  // command queue. The entries a push writes are decoded and registered a cycle
+  // ahead, so only the payload mux lies between the select and the queue.
+  logic [1:0]             queue_kind [QUEUE_DEPTH];
+  logic [PAYLOAD_W-1:0]   queue_payload [QUEUE_DEPTH];
+  logic [2:0]             queue_read;
+  logic [2:0]             queue_write;
+  logic [3:0]             queue_count;
+  logic                   queue_pop;
+  logic [1:0]             push_number;
+  logic [QUEUE_DEPTH-1:0] entry_write;
+  logic [2:0]             entry_source [QUEUE_DEPTH];
+  logic [1:0]             source_kind [5];
+  logic [PAYLOAD_W-1:0]   source_payload [5];
 
-  assign push_number = {1'b0, push_valid[0]} + {1'b0, push_valid[1]} + {1'b0, push_valid[2]};
-  assign push_slot[0] = queue_write;
-  assign push_slot[1] = queue_write + {2'd0, push_valid[0]};
-  assign push_slot[2] = queue_write + {2'd0, push_valid[0]} + {2'd0, push_valid[1]};
-  assign queue_pop = cmd_valid && cmd_ready;
+  // The egress's ready comes late in the cycle, so it only picks between two counts.
+  logic [3:0] count_kept;
+  logic [3:0] count_taken;
+
+  assign count_kept = queue_count + {2'd0, push_number};
+  assign count_taken = count_kept - 4'd1;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -457,46 +478,64 @@ module lro_ctx_update
       if (queue_pop) begin
         queue_read <= queue_read + 3'd1;
       end
-      queue_count <= queue_count + {2'd0, push_number} - {3'd0, queue_pop};
+      queue_count <= queue_pop ? count_taken : count_kept;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (push_valid[k]) begin
-        queue_kind[push_slot[k]] <= push_kind[k];
-        queue_payload[push_slot[k]] <= push_payload[k];
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (entry_write[e]) begin
+        queue_kind[e] <= source_kind[entry_source[e]];
+        queue_payload[e] <= source_payload[entry_source[e]];
       end
     end
   end
 
-  // widen the head
-  logic [1:0]           head_kind;
-  logic [PAYLOAD_W-1:0] head;
-  logic [95:0]          head_header;
+  // output register, widened on the way out
+  logic                 out_valid;
+  logic [1:0]           out_kind;
+  logic [PAYLOAD_W-1:0] out_word;
+  logic [95:0]          out_header;
 
-  assign head_kind = queue_kind[queue_read];
-  assign head = queue_payload[queue_read];
-  assign head_header[7:0] = {5'd0, head[66], head[65], 1'b0};
-  assign head_header[15:8] = {7'd0, head[66]};
-  assign head_header[31:16] = {9'd0, head[73:67]};
-  assign head_header[47:32] = {5'd0, head[84:74]};
-  assign head_header[63:48] = {8'd0, head[92:85]};
-  assign head_header[79:64] = 16'd0;
-  assign head_header[95:80] = {6'd0, head[102:93]};
+  assign queue_pop = queue_count != 4'd0 && (!out_valid || cmd_ready);
 
-  assign cmd_valid = queue_count != 4'd0;
-  assign cmd_kind = head_kind;
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (queue_pop) begin
+      out_valid <= 1'b1;
+    end else if (cmd_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (queue_pop) begin
+      out_kind <= queue_kind[queue_read];
+      out_word <= queue_payload[queue_read];
+    end
+  end
+
+  assign out_header[7:0] = {5'd0, out_word[66], out_word[65], 1'b0};
+  assign out_header[15:8] = {7'd0, out_word[66]};
+  assign out_header[31:16] = {9'd0, out_word[73:67]};
+  assign out_header[47:32] = {5'd0, out_word[84:74]};
+  assign out_header[63:48] = {8'd0, out_word[92:85]};
+  assign out_header[79:64] = 16'd0;
+  assign out_header[95:80] = {6'd0, out_word[102:93]};
+
+  assign cmd_valid = out_valid;
+  assign cmd_kind = out_kind;
 
   always_comb begin
-    if (head_kind == CMD_ELEMENT) begin
+    if (out_kind == CMD_ELEMENT) begin
       cmd_data = '0;
-      cmd_data[64:0] = head[64:0];
-      if (head[64]) begin
-        cmd_data[EL_HDR_LSB +: 96] = head_header;
+      cmd_data[64:0] = out_word[64:0];
+      if (out_word[64]) begin
+        cmd_data[EL_HDR_LSB +: 96] = out_header;
       end
     end else begin
-      cmd_data = {{(CPL_W-PAYLOAD_W){1'b0}}, head};
+      cmd_data = {{(CPL_W-PAYLOAD_W){1'b0}}, out_word};
     end
   end
 
@@ -537,7 +576,43 @@ module lro_ctx_update
     end
   end
 
-  // header terms, from the queue head, which holds still until the segment is done
+  // header fields, copied from the queue head in phase 1 so that its mux stays out of the arithmetic
+  logic [CTX_W-1:0] seg_ctx;
+  logic [31:0]      s_seq;
+  logic [15:0]      s_ip_len;
+  logic [15:0]      s_ip_csum;
+  logic [3:0]       s_doff;
+  logic [2:0]       s_l3;
+  logic [11:0]      s_frame_len;
+  logic [7:0]       s_flags;
+  logic             s_enable;
+  logic             s_csum_ok;
+  logic             s_ts_ok;
+  logic [15:0]      s_paylen;
+
+  always_ff @(posedge core_clk) begin
+    if (phase_take) begin
+      seg_ctx <= hq_ctx;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (phase_read) begin
+      s_seq <= hq_seq;
+      s_ip_len <= hq_ip_len;
+      s_ip_csum <= hq_ip_csum;
+      s_doff <= hq_doff;
+      s_l3 <= hq_l3_code;
+      s_frame_len <= hq_frame_len;
+      s_flags <= hq_flags;
+      s_enable <= hq_enable;
+      s_csum_ok <= hq_csum_ok;
+      s_ts_ok <= hq_ts_ok;
+      s_paylen <= hq_ip_len - 16'd20 - {10'd0, hq_doff, 2'b00};
+    end
+  end
+
+  // header terms
   logic [6:0]  h_hdr_len;
   logic        h_ts;
   logic [15:0] h_paylen;
@@ -545,6 +620,14 @@ module lro_ctx_update
   logic [31:0] h_seg_end;
   logic        h_mergeable;
   logic [15:0] h_partial;
+  logic [16:0] h_partial_sum;
+
+  // end-around carry of the partial sum, a cycle after the sum
+  always_ff @(posedge core_clk) begin
+    if (phase_scan) begin
+      h_partial <= h_partial_sum[15:0] + {15'd0, h_partial_sum[16]};
+    end
+  end
   logic [5:0]  tcp_len;
   logic [16:0] ip_end;
   logic        sane;
@@ -552,22 +635,22 @@ module lro_ctx_update
   logic        options_ok;
   logic [15:0] payload_len;
 
-  assign tcp_len = {hq_doff, 2'b00};
-  assign ip_end = {10'd0, l3_offset(hq_l3_code)} + {1'b0, hq_ip_len};
-  assign sane = hq_ip_len >= 16'd20 + {10'd0, tcp_len} && ip_end <= {5'd0, hq_frame_len};
-  assign payload_len = hq_ip_len - 16'd20 - {10'd0, tcp_len};
-  assign flags_ok = hq_flags == TCP_ACK || hq_flags == (TCP_ACK | TCP_PSH);
-  assign options_ok = hq_doff == 4'd5 || (hq_doff == 4'd8 && hq_ts_ok);
+  assign tcp_len = {s_doff, 2'b00};
+  assign ip_end = {10'd0, l3_offset(s_l3)} + {1'b0, s_ip_len};
+  assign sane = s_ip_len >= 16'd20 + {10'd0, tcp_len} && ip_end <= {5'd0, s_frame_len};
+  assign payload_len = s_paylen;
+  assign flags_ok = s_flags == TCP_ACK || s_flags == (TCP_ACK | TCP_PSH);
+  assign options_ok = s_doff == 4'd5 || (s_doff == 4'd8 && s_ts_ok);
 
   always_ff @(posedge core_clk) begin
-    if (phase_read) begin
-      h_hdr_len <= l3_offset(hq_l3_code) + 7'd20 + {1'b0, tcp_len};
-      h_ts <= hq_doff == 4'd8;
+    if (phase_load) begin
+      h_hdr_len <= l3_offset(s_l3) + 7'd20 + {1'b0, tcp_len};
+      h_ts <= s_doff == 4'd8;
       h_paylen <= sane ? payload_len : 16'd0;
-      h_write_len <= (hq_keyed && sane) ? ip_end[11:0] : hq_frame_len;
-      h_seg_end <= hq_seq + {16'd0, payload_len};
-      h_mergeable <= hq_enable && hq_csum_ok && flags_ok && options_ok && sane && payload_len != 16'd0;
-      h_partial <= ones_add(~hq_ip_csum, ~hq_ip_len);
+      h_write_len <= (hq_keyed && sane) ? ip_end[11:0] : s_frame_len;
+      h_seg_end <= s_seq + {16'd0, payload_len};
+      h_mergeable <= s_enable && s_csum_ok && flags_ok && options_ok && sane && payload_len != 16'd0;
+      h_partial_sum <= {1'b0, ~s_ip_csum} + {1'b0, ~s_ip_len};
     end
   end
 
@@ -610,7 +693,7 @@ module lro_ctx_update
   logic       window_equal;
 
   always_ff @(posedge core_clk) begin
-    if (phase_load && round_read) begin
+    if (load) begin
       for (int g = 0; g < 8; g++) begin
         key_groups[g] <= key_read_data[g*14 +: 14] == hq_key[g*14 +: 14];
       end
@@ -645,15 +728,33 @@ module lro_ctx_update
   logic [BUF_TAG_W:0] seg_ahead;
   logic [3:0]         seg_hold;
 
-  assign seg_ahead = ahead_of(hq_ctx, entry_ahead, entry_owner);
-  assign seg_hold = hold_of(hq_ctx, hold_valid, hold_ctx);
+  // Valid bits change only in phase 7, so the segment's is read in phases 1 and 2.
+  logic [7:0] seg_valid_group;
+  logic       seg_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (phase_read) begin
+      seg_valid_group <= valid_q[8*seg_ctx[5:3] +: 8];
+    end
+    if (phase_load) begin
+      seg_valid <= seg_valid_group[seg_ctx[2:0]];
+    end
+  end
+
+  // The two searches by context index are registered in phase 1, ahead of the table reads.
+  always_ff @(posedge core_clk) begin
+    if (phase_read) begin
+      seg_ahead <= ahead_of(seg_ctx, entry_ahead, entry_owner);
+      seg_hold <= hold_of(seg_ctx, hold_valid, hold_ctx);
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (phase_scan) begin
-      a_valid <= valid_q[hq_ctx];
-      a_hit <= valid_q[hq_ctx] && (&key_groups);
+      a_valid <= seg_valid;
+      a_hit <= seg_valid && (&key_groups);
       a_meta <= ack_equal && window_equal && w_ts == h_ts && (!h_ts || (hq_tsval == w_tsval && hq_tsecr == w_tsecr));
-      a_rel <= hq_seq - w_base;
+      a_rel <= s_seq - w_base;
       a_rel_end <= h_seg_end - w_base;
       a_len_sum <= {1'b0, w_next} + {1'b0, h_paylen};
       a_limit <= cfg_max_len - (w_ts ? 16'd52 : 16'd40);
@@ -672,7 +773,7 @@ module lro_ctx_update
       for (int i = 0; i < RANGES; i++) begin
         a_hold_counts[i] <= seg_hold[3] ? hold_count[seg_hold[2:0]][i] : 8'd0;
       end
-      a_wptr <= {w_cur_addr, 6'd0} + {48'd0, w_used};
+      a_wptr <= {w_cur_addr + {48'd0, w_used[15:6]}, w_used[5:0]};
       for (int i = 0; i < RANGES; i++) begin
         for (int j = 0; j < RANGES; j++) begin
           a_follow[i][j] <= i != j && w_range_valid[i] && w_range_valid[j] && w_end[i] == w_start[j];
@@ -696,18 +797,53 @@ module lro_ctx_update
   logic               b_spill;
   logic [7:0]         b_carried;
   logic [15:0]        b_hold_offset;
-  logic [16:0]        b_ahead_offset;
+  logic [16:0]        b_ahead_skip;
+  logic [RANGES-1:0]  b_reach [RANGES];
+  logic [RANGES-1:0]  b_cross_from;
+  logic [15:0]        b_end_from [RANGES];
+  logic [RANGES-1:0]  reach [RANGES];
+  logic [RANGES-1:0]  last [RANGES];
+  logic [RANGES-1:0]  end_past;
   logic               b_start_in_cur;
   logic               b_end_in_cur;
   logic [11:0]        b_len1;
   logic [15:0]        b_after_room;
   logic [15:0]        b_take_room;
   logic [15:0]        b_take_used;
+  logic [15:0]        b_used_base;
+  logic               b_take_more;
   logic [31:0]        rel_diff;
   logic [15:0]        start16;
   logic [16:0]        end17;
 
   assign rel_diff = a_rel - {16'd0, w_next};
+
+  // For each range, the ranges that follow it without a gap and the last of that chain.
+  // Only the first range depends on the segment, so the chains are formed a cycle early.
+  always_comb begin
+    for (int i = 0; i < RANGES; i++) begin
+      reach[i] = '0;
+      reach[i][i] = 1'b1;
+      for (int step = 0; step < RANGES - 1; step++) begin
+        for (int k = 0; k < RANGES; k++) begin
+          for (int j = 0; j < RANGES; j++) begin
+            if (reach[i][k] && a_follow[k][j]) begin
+              reach[i][j] = 1'b1;
+            end
+          end
+        end
+      end
+      for (int k = 0; k < RANGES; k++) begin
+        last[i][k] = reach[i][k];
+        for (int j = 0; j < RANGES; j++) begin
+          if (reach[i][j] && a_follow[k][j]) begin
+            last[i][k] = 1'b0;
+          end
+        end
+      end
+      end_past[i] = {1'b0, w_end[i]} > a_cur_lim;
+    end
+  end
   assign start16 = a_rel[15:0];
   assign end17 = a_rel_end[16:0];
 
@@ -727,20 +863,32 @@ module lro_ctx_update
       b_spill <= h_paylen > w_room;
       b_carried <= w_segs - a_hold_counts[0] - a_hold_counts[1] - a_hold_counts[2] - a_hold_counts[3];
       b_hold_offset <= start16 - w_next;
-      b_ahead_offset <= {1'b0, start16} - a_cur_lim;
+      b_ahead_skip <= ({1'b0, start16} < a_cur_lim) ? 17'd0 : {1'b0, start16} - a_cur_lim;
+      for (int i = 0; i < RANGES; i++) begin
+        b_reach[i] <= reach[i];
+        b_cross_from[i] <= |(last[i] & end_past);
+        b_end_from[i] <= w_end[0];
+        for (int k = 1; k < RANGES; k++) begin
+          if (last[i][k]) begin
+            b_end_from[i] <= w_end[k];
+          end
+        end
+      end
       b_start_in_cur <= {1'b0, start16} < a_cur_lim;
       b_end_in_cur <= end17 <= a_cur_lim;
       b_len1 <= (h_paylen > w_room) ? w_room[11:0] : h_paylen[11:0];
       b_after_room <= h_paylen - w_room;
       b_take_room <= (w_nbuf == 10'd0) ? a_buf_len - 16'd12 : a_buf_len;
       b_take_used <= (w_nbuf == 10'd0) ? 16'd12 : 16'd0;
+      b_used_base <= w_used - w_next;
+      b_take_more <= {4'd0, job_left} > ((w_nbuf == 10'd0) ? a_buf_len - 16'd12 : a_buf_len);
     end
   end
 
   // phase 5: pick the rule and form the candidates
   action_t            action;
   logic [RANGES-1:0]  c_join;
-  logic [16:0]        c_merge_end;
+  logic [15:0]        c_merge_end;
   logic               c_cross;
   logic               c_merge_more;
   logic [11:0]        c_len2;
@@ -750,43 +898,39 @@ module lro_ctx_update
   logic [63:0]        c_hold_addr2;
   logic [1:0]         c_hold_range;
   logic               c_hold_extend;
+  logic [7:0]         c_hold_count;
   logic [11:0]        c_place;
   logic               c_take_more;
   logic [63:0]        c_take_addr;
+  logic [15:0]        c_more_next;
+  logic [15:0]        c_merge_used;
+  logic [15:0]        c_merge_room;
+  logic [15:0]        c_take_next;
+  logic [15:0]        c_take_used;
+  logic [15:0]        c_take_room;
+  logic [11:0]        c_take_left;
+  logic [11:0]        c_take_src;
+  logic [11:0]        c_more_src;
   logic [RANGES-1:0]  joined;
-  logic [RANGES-1:0]  terminal;
-  logic [16:0]        chain_end;
+  logic [15:0]        chain_end;
   logic [1:0]         extend_index;
   logic [1:0]         free_index;
   logic               free_any;
   logic               hold_ok;
   logic               segs_full;
   action_t            rule;
+  logic               plan_cross;
 
   // ranges that join the in-order data: the one the segment ends at, then each that follows
   always_comb begin
-    joined = b_join;
-    for (int step = 0; step < RANGES - 1; step++) begin
-      for (int i = 0; i < RANGES; i++) begin
-        for (int j = 0; j < RANGES; j++) begin
-          if (joined[i] && a_follow[i][j]) begin
-            joined[j] = 1'b1;
-          end
-        end
-      end
-    end
+    joined = '0;
+    plan_cross = !b_end_in_cur;
+    chain_end = end17[15:0];
     for (int i = 0; i < RANGES; i++) begin
-      terminal[i] = joined[i];
-      for (int j = 0; j < RANGES; j++) begin
-        if (joined[j] && a_follow[i][j]) begin
-          terminal[i] = 1'b0;
-        end
-      end
-    end
-    chain_end = end17;
-    for (int i = 0; i < RANGES; i++) begin
-      if (terminal[i]) begin
-        chain_end = {1'b0, w_end[i]};
+      if (b_join[i]) begin
+        joined = b_reach[i];
+        plan_cross = b_cross_from[i];
+        chain_end = b_end_from[i];
       end
     end
   end
@@ -848,31 +992,70 @@ module lro_ctx_update
     end
   end
 
+  // Which of the three queue slots the segment fills is settled here, a cycle
+  // before the push, to keep the queue's write enables off the select path.
+  logic [2:0] slot_plan;
+  logic       plan_more;
+
+
+  assign plan_more = b_take_more;
+
+  always_comb begin
+    case (rule)
+      DO_DROP: slot_plan = 3'b001;
+      DO_CLOSE_ALONE,
+      DO_CLOSE_OPEN: slot_plan = 3'b011;
+      DO_CLOSE_DROP: slot_plan = 3'b111;
+      DO_MERGE: slot_plan = {b_spill && a_ahead_ok, plan_cross && a_ahead_ok, b_len1 != 12'd0};
+      DO_HOLD: slot_plan = {1'b0, !(b_start_in_cur && b_end_in_cur), b_start_in_cur};
+      DO_TAKE: slot_plan = {job_alone && !plan_more, 1'b1, w_nbuf != 10'd0};
+      DO_NONE: begin
+        if (!job_alone && w_nbuf != 10'd0) begin
+          slot_plan = 3'b111;
+        end else if (job_alone && w_nbuf != 10'd0) begin
+          slot_plan = 3'b110;
+        end else begin
+          slot_plan = 3'b100;
+        end
+      end
+      default: slot_plan = 3'b000;
+    endcase
+  end
+
   always_ff @(posedge core_clk) begin
     if (phase_classify) begin
       c_join <= b_in_order ? joined : '0;
       c_merge_end <= chain_end;
-      c_cross <= chain_end > a_cur_lim;
+      c_merge_used <= plan_cross ? chain_end - a_cur_lim[15:0] : b_used_base + chain_end;
+      c_merge_room <= plan_cross ? b_win_end[15:0] - chain_end : a_cur_lim[15:0] - chain_end;
+      c_more_next <= a_cur_lim[15:0] + (a_ahead_ok ? a_buf_len : 16'd0);
+      c_more_src <= a_ahead_ok ? {5'd0, h_hdr_len} + b_len1 + ((b_after_room > a_buf_len) ? a_buf_len[11:0] : b_after_room[11:0])
+                               : {5'd0, h_hdr_len} + b_len1;
+      c_cross <= plan_cross;
       c_merge_more <= b_spill && !(a_ahead_ok && b_after_room <= a_buf_len);
       c_len2 <= (b_after_room > a_buf_len) ? a_buf_len[11:0] : b_after_room[11:0];
       c_hold_len1 <= b_start_in_cur ? (b_end_in_cur ? h_paylen[11:0] : 12'(a_cur_lim - {1'b0, start16})) : 12'd0;
       c_hold_len2 <= b_start_in_cur ? (b_end_in_cur ? 12'd0 : 12'(end17 - a_cur_lim)) : h_paylen[11:0];
       c_hold_addr1 <= a_wptr + {48'd0, b_hold_offset};
-      c_hold_addr2 <= {a_buf_addr, 6'd0} + (b_start_in_cur ? 64'd0 : {47'd0, b_ahead_offset});
+      c_hold_addr2 <= {a_buf_addr + {47'd0, b_ahead_skip[16:6]}, b_ahead_skip[5:0]};
       c_hold_range <= (|b_extend) ? extend_index : free_index;
       c_hold_extend <= |b_extend;
+      c_hold_count <= (|b_extend) ? a_hold_counts[extend_index] + 8'd1 : 8'd1;
       c_place <= min12(job_left, {1'b0, b_take_room});
-      c_take_more <= {5'd0, job_left} > {1'b0, b_take_room};
-      c_take_addr <= {a_buf_addr, 6'd0} + {48'd0, b_take_used};
+      c_take_more <= plan_more;
+      c_take_next <= plan_more ? w_next + b_take_room : w_next + {4'd0, job_left};
+      c_take_used <= plan_more ? b_take_used + b_take_room : b_take_used + {4'd0, job_left};
+      c_take_room <= plan_more ? 16'd0 : b_take_room - {4'd0, job_left};
+      c_take_left <= plan_more ? job_left - b_take_room[11:0] : 12'd0;
+      c_take_src <= plan_more ? job_src + b_take_room[11:0] : job_src + job_left;
+      c_take_addr <= {a_buf_addr, b_take_used[5:0]};
     end
   end
 
   // phase 6: commands of the slot's segment
-  logic                 commit;
   logic                 act_close;
   logic                 none_close;
   logic                 merge_retire;
-  logic                 merge_spill_write;
   logic                 take_first;
   logic                 take_last_alone;
   logic [PAYLOAD_W-1:0] close_patch;
@@ -882,24 +1065,42 @@ module lro_ctx_update
   logic [PAYLOAD_W-1:0] alone_cut;
   logic [PAYLOAD_W-1:0] drop_frame;
   logic [6:0]           alone_hdr_len;
-  logic [2:0]           seg_push_valid;
   logic [1:0]           seg_push_kind [3];
   logic [PAYLOAD_W-1:0] seg_push_payload [3];
 
-  assign commit = phase_select && round_valid;
+  // commit and load are flops, set the cycle before their phase
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      commit <= 1'b0;
+      load <= 1'b0;
+    end else begin
+      commit <= phase_classify && round_valid;
+      load <= phase_read && round_read;
+    end
+  end
   assign act_close = action == DO_CLOSE_ALONE || action == DO_CLOSE_OPEN || action == DO_CLOSE_DROP;
   assign none_close = action == DO_NONE && !job_alone && w_nbuf != 10'd0;
   assign merge_retire = c_cross && a_ahead_ok;
-  assign merge_spill_write = b_spill && a_ahead_ok;
   assign take_first = w_nbuf == 10'd0;
   assign take_last_alone = job_alone && !c_take_more;
   assign alone_hdr_len = hq_keyed ? h_hdr_len : 7'd0;
 
-  assign close_patch = patch_word(w_first_addr, w_l3, w_ts, w_next, w_partial);
+  // the close's length and checksum are formed in phase 5 from the words read
+  logic [15:0] seg_patch_length;
+  logic [15:0] seg_patch_checksum;
+
+  always_ff @(posedge core_clk) begin
+    if (phase_classify) begin
+      seg_patch_length <= patch_length(w_ts, w_next);
+      seg_patch_checksum <= ~ones_add(w_partial, patch_length(w_ts, w_next));
+    end
+  end
+
+  assign close_patch = patch_word(w_first_addr, w_l3, seg_patch_length, seg_patch_checksum);
   assign close_last = close_element(w_cur_id, w_used, w_vq, w_first_id, w_l3, w_ts, w_first_len, b_carried, w_nbuf);
   assign retire_element = element_word(w_cur_id, w_used + w_room, w_vq, w_first_id, 1'b0, 1'b0, 1'b0,
                                        7'd0, 11'd0, 8'd0, 10'd0);
-  assign alone_last = element_word(a_buf_id, b_take_used + {4'd0, c_place}, w_vq,
+  assign alone_last = element_word(a_buf_id, c_take_used, w_vq,
                                    take_first ? a_buf_id : w_first_id, 1'b1, hq_keyed && hq_csum_ok, 1'b0,
                                    alone_hdr_len, 11'd0, 8'd0, w_nbuf + 10'd1);
   assign alone_cut = element_word(w_cur_id, w_used, w_vq, w_first_id, 1'b1, 1'b0, 1'b0,
@@ -907,21 +1108,18 @@ module lro_ctx_update
   assign drop_frame = drop_word(hq_ptr, hq_nbeats);
 
   always_comb begin
-    seg_push_valid = '0;
     for (int k = 0; k < 3; k++) begin
       seg_push_kind[k] = CMD_WRITE;
       seg_push_payload[k] = '0;
     end
     case (action)
       DO_DROP: begin
-        seg_push_valid = 3'b001;
         seg_push_kind[0] = CMD_DROP;
         seg_push_payload[0] = drop_frame;
       end
       DO_CLOSE_ALONE,
       DO_CLOSE_OPEN,
       DO_CLOSE_DROP: begin
-        seg_push_valid = (action == DO_CLOSE_DROP) ? 3'b111 : 3'b011;
         seg_push_kind[0] = CMD_PATCH;
         seg_push_payload[0] = close_patch;
         seg_push_kind[1] = CMD_ELEMENT;
@@ -930,7 +1128,6 @@ module lro_ctx_update
         seg_push_payload[2] = drop_frame;
       end
       DO_MERGE: begin
-        seg_push_valid = {merge_spill_write, merge_retire, b_len1 != 12'd0};
         seg_push_payload[0] = write_word(a_wptr, b_len1, {4'd0, h_hdr_len}, hq_ptr, b_spill ? 7'd0 : hq_nbeats);
         seg_push_kind[1] = CMD_ELEMENT;
         seg_push_payload[1] = retire_element;
@@ -938,14 +1135,12 @@ module lro_ctx_update
                                          c_merge_more ? 7'd0 : hq_nbeats);
       end
       DO_HOLD: begin
-        seg_push_valid = {1'b0, c_hold_len2 != 12'd0, c_hold_len1 != 12'd0};
         seg_push_payload[0] = write_word(c_hold_addr1, c_hold_len1, {4'd0, h_hdr_len}, hq_ptr,
                                          (c_hold_len2 == 12'd0) ? hq_nbeats : 7'd0);
         seg_push_payload[1] = write_word(c_hold_addr2, c_hold_len2, {4'd0, h_hdr_len} + c_hold_len1[10:0], hq_ptr,
                                          hq_nbeats);
       end
       DO_TAKE: begin
-        seg_push_valid = {take_last_alone, 1'b1, !take_first};
         seg_push_kind[0] = CMD_ELEMENT;
         seg_push_payload[0] = retire_element;
         seg_push_payload[1] = write_word(c_take_addr, c_place, job_src[10:0], hq_ptr, c_take_more ? 7'd0 : hq_nbeats);
@@ -953,30 +1148,19 @@ module lro_ctx_update
         seg_push_payload[2] = alone_last;
       end
       DO_NONE: begin
-        if (none_close) begin
-          seg_push_valid = 3'b111;
-          seg_push_kind[0] = CMD_PATCH;
-          seg_push_payload[0] = close_patch;
-          seg_push_kind[1] = CMD_ELEMENT;
-          seg_push_payload[1] = close_last;
-        end else if (job_alone && w_nbuf != 10'd0) begin
-          seg_push_valid = 3'b110;
-          seg_push_kind[1] = CMD_ELEMENT;
-          seg_push_payload[1] = alone_cut;
-        end else begin
-          seg_push_valid = 3'b100;
-        end
+        seg_push_kind[0] = CMD_PATCH;
+        seg_push_payload[0] = close_patch;
+        seg_push_kind[1] = CMD_ELEMENT;
+        seg_push_payload[1] = none_close ? close_last : alone_cut;
         seg_push_kind[2] = CMD_DROP;
         seg_push_payload[2] = drop_frame;
       end
       default: begin
-        seg_push_valid = '0;
+        seg_push_kind[0] = CMD_WRITE;
       end
     endcase
-    if (!commit) begin
-      seg_push_valid = '0;
-    end
   end
+
 
   // buffer entries released or taken by the slot
   logic ahead_arrived_now;
@@ -1105,11 +1289,11 @@ module lro_ctx_update
       case (action)
         DO_OPEN,
         DO_CLOSE_OPEN: begin
-          w_base <= hq_seq;
+          w_base <= s_seq;
           w_next <= 16'd0 - {9'd0, h_hdr_len};
           w_segs <= 8'd1;
           w_partial <= h_partial;
-          w_l3 <= hq_l3_code;
+          w_l3 <= s_l3;
           w_ts <= h_ts;
           w_cur_addr <= '0;
           w_cur_id <= '0;
@@ -1145,16 +1329,16 @@ module lro_ctx_update
           w_segs <= w_segs + 8'd1;
           job_alone <= 1'b0;
           if (!c_merge_more) begin
-            w_next <= c_merge_end[15:0];
+            w_next <= c_merge_end;
             if (merge_retire) begin
               w_cur_addr <= a_buf_addr;
               w_cur_id <= a_buf_id;
-              w_used <= 16'(c_merge_end - a_cur_lim);
-              w_room <= a_buf_len - 16'(c_merge_end - a_cur_lim);
+              w_used <= c_merge_used;
+              w_room <= c_merge_room;
               w_nbuf <= w_nbuf + 10'd1;
             end else begin
-              w_used <= w_used + (c_merge_end[15:0] - w_next);
-              w_room <= w_room - (c_merge_end[15:0] - w_next);
+              w_used <= c_merge_used;
+              w_room <= c_merge_room;
             end
             for (int i = 0; i < RANGES; i++) begin
               if (c_join[i]) begin
@@ -1168,15 +1352,15 @@ module lro_ctx_update
             w_used <= a_buf_len;
             w_room <= '0;
             w_nbuf <= w_nbuf + 10'd1;
-            w_next <= w_next + w_room + a_buf_len;
+            w_next <= c_more_next;
             job_left <= 12'(b_after_room - a_buf_len);
-            job_src <= {5'd0, h_hdr_len} + b_len1 + c_len2;
+            job_src <= c_more_src;
           end else begin
             w_used <= w_used + w_room;
             w_room <= '0;
-            w_next <= w_next + w_room;
+            w_next <= c_more_next;
             job_left <= b_after_room[11:0];
-            job_src <= {5'd0, h_hdr_len} + b_len1;
+            job_src <= c_more_src;
           end
         end
         DO_HOLD: begin
@@ -1193,20 +1377,20 @@ module lro_ctx_update
             w_first_addr <= a_buf_addr;
             w_first_id <= a_buf_id;
           end
-          w_used <= b_take_used + {4'd0, c_place};
-          w_room <= b_take_room - {4'd0, c_place};
+          w_used <= c_take_used;
+          w_room <= c_take_room;
           w_nbuf <= w_nbuf + 10'd1;
           if (!job_alone) begin
-            w_next <= w_next + {4'd0, c_place};
+            w_next <= c_take_next;
           end
-          job_left <= job_left - c_place;
-          job_src <= job_src + c_place;
+          job_left <= c_take_left;
+          job_src <= c_take_src;
         end
         default: begin
           job_src <= job_src;
         end
       endcase
-    end else if (phase_load && round_read) begin
+    end else if (load) begin
       w_base <= state_read_data[S_BASE +: 32];
       w_next <= state_read_data[S_NEXT +: 16];
       w_segs <= state_read_data[S_SEGS +: 8];
@@ -1286,11 +1470,16 @@ module lro_ctx_update
 
   // buffer requests: the awaited one until taken, or one try to fetch ahead
   assign bm_req_valid = request_pending || (phase_write && wb_prefetch);
-  assign bm_req_ctx = hq_ctx;
-  assign bm_req_gen = gen_q[hq_ctx];
+  assign bm_req_ctx = seg_ctx;
+  assign bm_req_gen = gen_q[seg_ctx];
   assign bm_req_vq = hq_key[111:96];
 
   // close lane: one context per slot, from a none response or the scan
+  logic [BUF_TAG_W:0] none_ahead;
+  logic [BUF_TAG_W:0] scan_ahead;
+  logic [3:0]         none_hold;
+  logic [3:0]         scan_hold;
+  logic               take_none;
   logic [CTX_W-1:0]     c_target;
   logic                 c_none;
   logic [BUF_TAG_W:0]   none_pick;
@@ -1317,27 +1506,37 @@ module lro_ctx_update
   logic                 c_hold_hit;
   logic [2:0]           c_hold_index;
   logic [7:0]           c_carried;
-  logic [BUF_TAG_W:0]   close_ahead;
-  logic [3:0]           close_hold;
   logic                 scan_data_valid;
   logic                 scan_close;
   logic [CTX_W-1:0]     scan_close_ctx;
   logic                 scan_flush;
   logic                 clear_valid;
 
-  always_comb begin
-    none_pick = '0;
-    for (int i = BUF_ENTRIES - 1; i >= 0; i--) begin
-      if (entry_ahead[i] && entry_arrived[i] && entry_none[i]) begin
-        none_pick = {1'b1, BUF_TAG_W'(i)};
+  // An entry found in phase 0 is still a none ahead buffer in phase 2, because only the
+  // slot's closes in phases 6 and 7 clear one.
+  logic [CTX_W-1:0] none_owner;
+
+  always_ff @(posedge core_clk) begin
+    if (phase_read) begin
+      none_owner <= entry_owner[none_pick[BUF_TAG_W-1:0]];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (phase_take) begin
+      none_pick <= '0;
+      for (int i = BUF_ENTRIES - 1; i >= 0; i--) begin
+        if (entry_ahead[i] && entry_arrived[i] && entry_none[i]) begin
+          none_pick <= {1'b1, BUF_TAG_W'(i)};
+        end
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (phase_load) begin
-      if (none_pick[BUF_TAG_W] && !busy_of(entry_owner[none_pick[BUF_TAG_W-1:0]], ring_held, ring_ctx)) begin
-        c_target <= entry_owner[none_pick[BUF_TAG_W-1:0]];
+      if (take_none) begin
+        c_target <= none_owner;
         c_none <= 1'b1;
       end else begin
         c_target <= scan_ctx;
@@ -1367,34 +1566,73 @@ module lro_ctx_update
     end
   end
 
-  assign c_ctx_valid = valid_q[c_target];
-  assign c_busy = busy_of(c_target, ring_held, ring_ctx);
+  // The lane's own searches run on both candidates in phase 2 and follow the choice.
+
+  assign none_ahead = ahead_of(none_owner, entry_ahead, entry_owner);
+  assign scan_ahead = ahead_of(scan_ctx, entry_ahead, entry_owner);
+  assign none_hold = hold_of(none_owner, hold_valid, hold_ctx);
+  assign scan_hold = hold_of(scan_ctx, hold_valid, hold_ctx);
+  assign take_none = none_pick[BUF_TAG_W] && !busy_of(none_owner, ring_held, ring_ctx);
+
+  logic [BUF_TAG_W:0] none_ahead_q;
+  logic [BUF_TAG_W:0] scan_ahead_q;
+  logic [3:0]         none_hold_q;
+  logic [3:0]         scan_hold_q;
+
+  always_ff @(posedge core_clk) begin
+    if (phase_load) begin
+      none_ahead_q <= none_ahead;
+      scan_ahead_q <= scan_ahead;
+      none_hold_q <= none_hold;
+      scan_hold_q <= scan_hold;
+    end
+    if (phase_scan) begin
+      c_ahead_hit <= c_none ? none_ahead_q[BUF_TAG_W] : scan_ahead_q[BUF_TAG_W];
+      c_ahead_entry <= c_none ? none_ahead_q[BUF_TAG_W-1:0] : scan_ahead_q[BUF_TAG_W-1:0];
+      c_hold_hit <= c_none ? none_hold_q[3] : scan_hold_q[3];
+      c_hold_index <= c_none ? none_hold_q[2:0] : scan_hold_q[2:0];
+    end
+  end
+
+  // Valid bits change only in phase 7 and the ring only grows before then, so both are
+  // taken in phases 3 and 4 together with the lookups that enter the ring meanwhile.
+  logic [7:0] c_valid_group;
+
+  always_ff @(posedge core_clk) begin
+    if (phase_scan) begin
+      c_valid_group <= valid_q[8*c_target[5:3] +: 8];
+      c_busy <= busy_of(c_target, ring_held, ring_ctx) || (lk_valid && lk_ctx == c_target);
+    end else if (phase_compare) begin
+      c_ctx_valid <= c_valid_group[c_target[2:0]];
+      c_busy <= c_busy || (lk_valid && lk_ctx == c_target);
+    end
+  end
   assign scan_data_valid = phase_classify && !c_none && queue_room;
-  assign close_ahead = ahead_of(c_target, entry_ahead, entry_owner);
-  assign close_hold = hold_of(c_target, hold_valid, hold_ctx);
+
+  logic c_go_next;
+
+  assign c_go_next = c_none ? (c_ctx_valid && !c_busy && queue_room) : scan_close;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       c_go <= 1'b0;
     end else if (phase_classify) begin
-      c_go <= c_none ? (c_ctx_valid && !c_busy && queue_room) : scan_close;
+      c_go <= c_go_next;
     end else if (phase_write) begin
       c_go <= 1'b0;
     end
   end
 
+  logic [7:0] c_held_low;
+  logic [7:0] c_held_high;
+
   always_ff @(posedge core_clk) begin
     if (phase_classify) begin
-      c_ahead_hit <= close_ahead[BUF_TAG_W];
-      c_ahead_entry <= close_ahead[BUF_TAG_W-1:0];
-      c_hold_hit <= close_hold[3];
-      c_hold_index <= close_hold[2:0];
-      if (close_hold[3]) begin
-        c_carried <= c_segs - hold_count[close_hold[2:0]][0] - hold_count[close_hold[2:0]][1]
-                     - hold_count[close_hold[2:0]][2] - hold_count[close_hold[2:0]][3];
-      end else begin
-        c_carried <= c_segs;
-      end
+      c_held_low <= c_hold_hit ? hold_count[c_hold_index][0] + hold_count[c_hold_index][1] : 8'd0;
+      c_held_high <= c_hold_hit ? hold_count[c_hold_index][2] + hold_count[c_hold_index][3] : 8'd0;
+    end
+    if (phase_select) begin
+      c_carried <= c_segs - c_held_low - c_held_high;
     end
   end
 
@@ -1413,7 +1651,7 @@ module lro_ctx_update
     .scan_ctx_valid  (c_ctx_valid),
     .scan_ctx_busy   (c_busy),
     .clear_valid     (clear_valid),
-    .clear_ctx       (hq_ctx),
+    .clear_ctx       (seg_ctx),
     .time_now        (time_now),
     .timeout_units   (timeout_units),
     .close_valid     (scan_close),
@@ -1433,23 +1671,78 @@ module lro_ctx_update
   assign close_done_valid = c_close && c_ahead_hit && entry_arrived[c_ahead_entry];
   assign close_done_entry = c_ahead_entry;
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      push_valid[k] = seg_push_valid[k];
-      push_kind[k] = seg_push_kind[k];
-      push_payload[k] = seg_push_payload[k];
-    end
-    if (c_close) begin
-      push_valid = 3'b011;
-      push_kind[0] = CMD_PATCH;
-      push_payload[0] = patch_word(c_first_addr, c_l3, c_ts, c_next, c_partial);
-      push_kind[1] = CMD_ELEMENT;
-      push_payload[1] = close_element(c_cur_id, c_used, c_vq, c_first_id, c_l3, c_ts, c_first_len,
-                                      c_carried, c_nbuf);
+  // queue pushes: the segment's in phase 6, the lane's in phase 7
+  logic [2:0] plan_slot [3];
+  logic [2:0] lane_slot;
+
+  assign plan_slot[0] = queue_write;
+  assign plan_slot[1] = queue_write + {2'd0, slot_plan[0]};
+  assign plan_slot[2] = queue_write + {2'd0, slot_plan[0]} + {2'd0, slot_plan[1]};
+  assign lane_slot = queue_write + {1'b0, push_number};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      entry_write <= '0;
+      push_number <= '0;
+    end else begin
+      entry_write <= '0;
+      push_number <= '0;
+      if (phase_classify && round_valid) begin
+        for (int k = 0; k < 3; k++) begin
+          if (slot_plan[k]) begin
+            entry_write[plan_slot[k]] <= 1'b1;
+          end
+        end
+        push_number <= {1'b0, slot_plan[0]} + {1'b0, slot_plan[1]} + {1'b0, slot_plan[2]};
+      end
+      if (phase_select && c_go) begin
+        entry_write[lane_slot] <= 1'b1;
+        entry_write[lane_slot + 3'd1] <= 1'b1;
+        push_number <= 2'd2;
+      end
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (phase_classify) begin
+      for (int k = 0; k < 3; k++) begin
+        if (slot_plan[k]) begin
+          entry_source[plan_slot[k]] <= 3'(k);
+        end
+      end
+    end
+    if (phase_select) begin
+      entry_source[lane_slot] <= 3'd3;
+      entry_source[lane_slot + 3'd1] <= 3'd4;
+    end
+  end
+
+  logic [15:0] lane_patch_length;
+  logic [15:0] lane_patch_checksum;
+
+  always_ff @(posedge core_clk) begin
+    if (phase_classify) begin
+      lane_patch_length <= patch_length(c_ts, c_next);
+      lane_patch_checksum <= ~ones_add(c_partial, patch_length(c_ts, c_next));
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      source_kind[k] = seg_push_kind[k];
+      source_payload[k] = seg_push_payload[k];
+    end
+    source_kind[3] = CMD_PATCH;
+    source_payload[3] = patch_word(c_first_addr, c_l3, lane_patch_length, lane_patch_checksum);
+    source_kind[4] = CMD_ELEMENT;
+    source_payload[4] = close_element(c_cur_id, c_used, c_vq, c_first_id, c_l3, c_ts, c_first_len,
+                                      c_carried, c_nbuf);
+  end
+
   // buffer entry flags
+  logic                 taken_valid;
+  logic [BUF_TAG_W-1:0] taken_entry;
+  logic                 taken_ahead;
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       entry_ahead <= '0;
@@ -1461,8 +1754,8 @@ module lro_ctx_update
           entry_arrived[e] <= 1'b1;
           entry_none[e] <= bm_arr_none;
         end
-        if (request_take && bm_req_entry == BUF_TAG_W'(e)) begin
-          entry_ahead[e] <= !request_pending;
+        if (taken_valid && taken_entry == BUF_TAG_W'(e)) begin
+          entry_ahead[e] <= taken_ahead;
           entry_arrived[e] <= 1'b0;
           entry_none[e] <= 1'b0;
         end
@@ -1483,9 +1776,25 @@ module lro_ctx_update
     end
   end
 
+  // A taken request is entered a cycle late to keep the table's ready off the flag
+  // enables. Its response needs several cycles, so no event can meet it earlier.
+
   always_ff @(posedge core_clk) begin
-    if (request_take) begin
-      entry_owner[bm_req_entry] <= hq_ctx;
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= request_take;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    taken_entry <= bm_req_entry;
+    taken_ahead <= !request_pending;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (taken_valid) begin
+      entry_owner[taken_entry] <= seg_ctx;
     end
   end
 
@@ -1512,9 +1821,9 @@ module lro_ctx_update
   always_ff @(posedge core_clk) begin
     if (commit && action == DO_HOLD) begin
       if (a_hold_hit) begin
-        hold_count[a_hold_index][c_hold_range] <= c_hold_extend ? hold_count[a_hold_index][c_hold_range] + 8'd1 : 8'd1;
+        hold_count[a_hold_index][c_hold_range] <= c_hold_count;
       end else begin
-        hold_ctx[hold_free[2:0]] <= hq_ctx;
+        hold_ctx[hold_free[2:0]] <= seg_ctx;
         for (int i = 0; i < RANGES; i++) begin
           hold_count[hold_free[2:0]][i] <= (2'(i) == c_hold_range) ? 8'd1 : 8'd0;
         end
@@ -1538,11 +1847,11 @@ module lro_ctx_update
       end
     end else begin
       if (phase_write && wb_open) begin
-        valid_q[hq_ctx] <= 1'b1;
-        gen_q[hq_ctx] <= gen_q[hq_ctx] + 1'b1;
+        valid_q[seg_ctx] <= 1'b1;
+        gen_q[seg_ctx] <= gen_q[seg_ctx] + 1'b1;
       end
       if (phase_write && wb_close) begin
-        valid_q[hq_ctx] <= 1'b0;
+        valid_q[seg_ctx] <= 1'b0;
       end
       if (c_close) begin
         valid_q[c_target] <= 1'b0;
@@ -1561,7 +1870,7 @@ module lro_ctx_update
 
   assign key_read_enable = seg_read || phase_scan;
   assign key_write_enable = seg_write_key;
-  assign key_address = phase_scan ? c_target : hq_ctx;
+  assign key_address = phase_scan ? c_target : seg_ctx;
   always_comb begin
     key_write_data[111:0] = hq_key;
     key_write_data[K_FIRST_ADDR +: 58] = w_first_addr;
@@ -1576,14 +1885,14 @@ module lro_ctx_update
 
   assign state_enable = seg_read || phase_scan || seg_write_state;
   assign state_write_enable = seg_write_state;
-  assign state_address = phase_scan ? c_target : hq_ctx;
+  assign state_address = phase_scan ? c_target : seg_ctx;
   assign state_write_data = {w_tsecr, w_tsval, w_nbuf, w_room, w_used, w_cur_id, w_cur_addr, w_ts, w_l3,
                              w_partial, w_segs, w_next, w_base};
 
   assign range_read_enable = seg_read || phase_scan;
-  assign range_read_address = phase_scan ? c_target : hq_ctx;
+  assign range_read_address = phase_scan ? c_target : seg_ctx;
   assign range_write_enable = seg_write_state;
-  assign range_write_address = hq_ctx;
+  assign range_write_address = seg_ctx;
   assign range_write_mask = '1;
 
   always_comb begin
@@ -1618,6 +1927,8 @@ module lro_ctx_update
   // checks
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
+      assert (phase == 8'(1 << slot_phase))
+        else $error("slot phase copy out of step");
       assert (!hq_pop || hq_valid)
         else $error("segment finished without a queue head");
       assert (!(start_new || start_cont) || phase_take)
@@ -1628,10 +1939,10 @@ module lro_ctx_update
         else $error("busy ring popped while empty");
       assert ({1'b0, queue_count} + {3'd0, push_number} <= 5'(QUEUE_DEPTH) + {4'd0, queue_pop})
         else $error("command queue overflow");
-      assert (!(c_close && wb_open && c_target == hq_ctx) && !(c_close && wb_close && c_target == hq_ctx))
+      assert (!(c_close && wb_open && c_target == seg_ctx) && !(c_close && wb_close && c_target == seg_ctx))
         else $error("scanner and segment close one context in one slot");
-      assert (!c_close || !busy_of(c_target, ring_held, ring_ctx))
-        else $error("scanner closed a busy context");
+      assert (!(phase_classify && c_go_next) || !busy_of(c_target, ring_held, ring_ctx))
+        else $error("scanner chose a busy context");
       assert (!c_close || c_nbuf != 10'd0)
         else $error("scanner closed a context that holds no buffer");
       assert (!(seg_done_valid && close_done_valid))
@@ -1640,9 +1951,9 @@ module lro_ctx_update
         else $error("stale release meets a slot release");
       assert (!(job_active && !round_valid && phase_take) || await_valid)
         else $error("segment in hand with nothing to wait for");
-      assert (!(phase_write && round_valid && (wb_state || wb_key)) || busy_of(hq_ctx, ring_held, ring_ctx))
+      assert (!(phase_write && round_valid && (wb_state || wb_key)) || busy_of(seg_ctx, ring_held, ring_ctx))
         else $error("context written outside its busy time");
-      assert (!(phase_classify && round_valid && round_new && hq_keyed && !hq_abort && hq_gen == gen_q[hq_ctx]
+      assert (!(phase_classify && round_valid && round_new && hq_keyed && !hq_abort && hq_gen == gen_q[seg_ctx]
                 && hq_hit != a_hit))
         else $error("lookup hit disagrees with the repeated lookup");
       assert (!(bm_req_valid && !bm_req_ready && !request_pending) || phase_write)
@@ -1652,9 +1963,9 @@ module lro_ctx_update
         else $error("arrival for an ahead buffer of another context");
       assert (!(phase_scan && round_valid && !round_new) || (bm_rd_state == 2'd2 && bm_rd_address[5:0] == 6'd0))
         else $error("awaited buffer read before it arrived");
-      assert (!(phase_scan && round_valid && !round_new && !job_alone) || bm_rd_ctx == hq_ctx)
+      assert (!(phase_scan && round_valid && !round_new && !job_alone) || bm_rd_ctx == seg_ctx)
         else $error("awaited buffer of another context");
-      assert (!(phase_scan && round_valid && round_new && seg_ahead[BUF_TAG_W]) || bm_rd_gen == gen_q[hq_ctx])
+      assert (!(phase_scan && round_valid && round_new && seg_ahead[BUF_TAG_W]) || bm_rd_gen == gen_q[seg_ctx])
         else $error("ahead buffer of an older generation");
     end
   end

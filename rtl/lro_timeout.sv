@@ -66,20 +66,39 @@ module lro_timeout
   logic       aged;
   logic [CONTEXTS-1:0] flush_mark;
 
+  // The mark is read a cycle ahead of the decision. A flush that lands in between is
+  // met on the next pass, still within the pass that follows the flush.
+  logic mark_now;
+
+  always_ff @(posedge core_clk) begin
+    mark_now <= flush_mark[scan_ctx];
+  end
+
   assign age = time_now - scan_open_time;
   assign aged = age > timeout_units;
-  assign close_flush = flush_mark[scan_ctx];
+  assign close_flush = mark_now;
   assign close_ctx = scan_ctx;
   assign close_valid = scan_data_valid && scan_ctx_valid && !scan_ctx_busy && (aged || close_flush);
 
-  // flush marks
+  // Flush marks. The scanned context's mark is cleared a cycle after the decision,
+  // while the scan position still names it.
+  logic scan_clear;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      scan_clear <= 1'b0;
+    end else begin
+      scan_clear <= scan_data_valid && (!scan_ctx_valid || close_valid);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       flush_mark <= '0;
     end else if (cfg_flush) begin
       flush_mark <= '1;
     end else begin
-      if (scan_data_valid && (!scan_ctx_valid || close_valid)) begin
+      if (scan_clear) begin
         flush_mark[scan_ctx] <= 1'b0;
       end
       if (clear_valid) begin
