@@ -1,0 +1,583 @@
+// Unit testbench of the egress chains, the AXI write root and used-element ordering
+module tile_egress_tb;
+  import lro_pkg::*;
+
+  localparam int N = 8;
+  localparam int NONE = N;
+
+  // chains as placed for eight slices: west 0, 6, 1, 7, 2 and east 5, 4, 3
+  localparam int PRED [N] = '{NONE, 6, 7, 4, 5, NONE, 0, 1};
+  localparam int UPSTREAM [N] = '{0, 2, 4, 2, 1, 0, 1, 3};
+  localparam int WEST_TAIL = 2;
+  localparam int EAST_TAIL = 3;
+
+  typedef struct packed {
+    logic [1:0]        kind;
+    logic [DATA_W-1:0] data;
+    logic [KEEP_W-1:0] strb;
+    logic              last;
+  } item_t;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #1 clk = !clk;
+
+  // slice streams
+  logic [N-1:0]             src_valid;
+  logic [N-1:0]             src_ready;
+  logic [N-1:0][1:0]        src_kind;
+  logic [N-1:0][DATA_W-1:0] src_data;
+  logic [N-1:0][KEEP_W-1:0] src_strb;
+  logic [N-1:0]             src_last;
+
+  // node outputs
+  logic [N:0]             node_valid;
+  logic [N-1:0]           node_ready;
+  logic [N:0][1:0]        node_kind;
+  logic [N:0][DATA_W-1:0] node_data;
+  logic [N:0][KEEP_W-1:0] node_strb;
+  logic [N:0]             node_last;
+  logic [N:0][2:0]        node_slice;
+
+  assign node_valid[NONE] = 1'b0;
+  assign node_kind[NONE] = '0;
+  assign node_data[NONE] = '0;
+  assign node_strb[NONE] = '0;
+  assign node_last[NONE] = 1'b0;
+  assign node_slice[NONE] = '0;
+
+  for (genvar k = 0; k < N; k++) begin : g_node
+    logic up_ready;
+
+    lro_egress_node #(
+      .LOCAL_WEIGHT (1),
+      .UP_WEIGHT    (UPSTREAM[k])
+    ) u_node (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (1'b0),
+      .local_valid (src_valid[k]),
+      .local_ready (src_ready[k]),
+      .local_kind  (src_kind[k]),
+      .local_data  (src_data[k]),
+      .local_strb  (src_strb[k]),
+      .local_last  (src_last[k]),
+      .local_slice (3'(k)),
+      .up_valid    (node_valid[PRED[k]]),
+      .up_ready    (up_ready),
+      .up_kind     (node_kind[PRED[k]]),
+      .up_data     (node_data[PRED[k]]),
+      .up_strb     (node_strb[PRED[k]]),
+      .up_last     (node_last[PRED[k]]),
+      .up_slice    (node_slice[PRED[k]]),
+      .out_valid   (node_valid[k]),
+      .out_ready   (node_ready[k]),
+      .out_kind    (node_kind[k]),
+      .out_data    (node_data[k]),
+      .out_strb    (node_strb[k]),
+      .out_last    (node_last[k]),
+      .out_slice   (node_slice[k])
+    );
+
+    if (PRED[k] != NONE) begin : g_up
+      assign node_ready[PRED[k]] = up_ready;
+    end
+  end
+
+  logic              root_valid;
+  logic              root_ready;
+  logic [1:0]        root_kind;
+  logic [DATA_W-1:0] root_data;
+  logic [KEEP_W-1:0] root_strb;
+  logic              root_last;
+  logic [2:0]        root_slice;
+
+  lro_egress_node #(
+    .LOCAL_WEIGHT (3),
+    .UP_WEIGHT    (5)
+  ) u_root (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .local_valid (node_valid[EAST_TAIL]),
+    .local_ready (node_ready[EAST_TAIL]),
+    .local_kind  (node_kind[EAST_TAIL]),
+    .local_data  (node_data[EAST_TAIL]),
+    .local_strb  (node_strb[EAST_TAIL]),
+    .local_last  (node_last[EAST_TAIL]),
+    .local_slice (node_slice[EAST_TAIL]),
+    .up_valid    (node_valid[WEST_TAIL]),
+    .up_ready    (node_ready[WEST_TAIL]),
+    .up_kind     (node_kind[WEST_TAIL]),
+    .up_data     (node_data[WEST_TAIL]),
+    .up_strb     (node_strb[WEST_TAIL]),
+    .up_last     (node_last[WEST_TAIL]),
+    .up_slice    (node_slice[WEST_TAIL]),
+    .out_valid   (root_valid),
+    .out_ready   (root_ready),
+    .out_kind    (root_kind),
+    .out_data    (root_data),
+    .out_strb    (root_strb),
+    .out_last    (root_last),
+    .out_slice   (root_slice)
+  );
+
+  // write root and completion
+  logic              elem_valid;
+  logic              elem_ready;
+  logic [CPL_W-1:0]  elem_data;
+  logic [2:0]        elem_slice;
+  logic              burst_valid;
+  logic [2:0]        burst_slice;
+  logic              burst_hold;
+  logic              write_error_event;
+
+  logic [63:0]       awaddr;
+  logic [7:0]        awlen;
+  logic [2:0]        awsize;
+  logic [1:0]        awburst;
+  logic [3:0]        awid;
+  logic              awvalid;
+  logic              awready;
+  logic [DATA_W-1:0] wdata;
+  logic [KEEP_W-1:0] wstrb;
+  logic              wlast;
+  logic              wvalid;
+  logic              wready;
+  logic [3:0]        bid;
+  logic [1:0]        bresp;
+  logic              bvalid;
+  logic              bready;
+  logic [CPL_W-1:0]  cpl_data;
+  logic              cpl_valid;
+  logic              cpl_ready;
+
+  lro_axi_wr u_axi_wr (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .in_valid      (root_valid),
+    .in_ready      (root_ready),
+    .in_kind       (root_kind),
+    .in_data       (root_data),
+    .in_strb       (root_strb),
+    .in_last       (root_last),
+    .in_slice      (root_slice),
+    .burst_hold    (burst_hold),
+    .burst_valid   (burst_valid),
+    .burst_slice   (burst_slice),
+    .elem_valid    (elem_valid),
+    .elem_ready    (elem_ready),
+    .elem_data     (elem_data),
+    .elem_slice    (elem_slice),
+    .m_axi_awaddr  (awaddr),
+    .m_axi_awlen   (awlen),
+    .m_axi_awsize  (awsize),
+    .m_axi_awburst (awburst),
+    .m_axi_awid    (awid),
+    .m_axi_awvalid (awvalid),
+    .m_axi_awready (awready),
+    .m_axi_wdata   (wdata),
+    .m_axi_wstrb   (wstrb),
+    .m_axi_wlast   (wlast),
+    .m_axi_wvalid  (wvalid),
+    .m_axi_wready  (wready)
+  );
+
+  lro_cpl #(
+    .NUM_SLICES (N)
+  ) u_cpl (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .elem_valid        (elem_valid),
+    .elem_ready        (elem_ready),
+    .elem_data         (elem_data),
+    .elem_slice        (elem_slice),
+    .burst_valid       (burst_valid),
+    .burst_slice       (burst_slice),
+    .burst_hold        (burst_hold),
+    .m_axi_bid         (bid),
+    .m_axi_bresp       (bresp),
+    .m_axi_bvalid      (bvalid),
+    .m_axi_bready      (bready),
+    .cpl_data          (cpl_data),
+    .cpl_valid         (cpl_valid),
+    .cpl_ready         (cpl_ready),
+    .write_error_event (write_error_event)
+  );
+
+  // test knobs
+  int  source_rate = 70;
+  int  aw_rate = 70;
+  int  w_rate = 70;
+  int  cpl_rate = 70;
+  int  b_delay_max = 40;
+  int  error_rate = 5;
+  int  cycle = 0;
+  int  errors = 0;
+  int  checks = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Item fields: an address carries slice, burst number and length; a data beat carries
+  // slice, burst number and beat; an element carries slice, its own number, and the
+  // number of bursts its slice sent before it.
+  item_t source_queue [N][$];
+  int    bursts_made [N];
+  int    elements_made [N];
+
+  function automatic logic [DATA_W-1:0] beat_pattern(int slice, int burst, int beat);
+    return {8'(slice), 24'(burst), 8'(beat), 216'(slice * 7919 + burst * 131 + beat)};
+  endfunction
+
+  task automatic make_burst(input int slice, input int fixed_length);
+    item_t item;
+    int    length;
+    length = fixed_length < 0 ? $urandom_range(0, 15) : fixed_length;
+    item = '0;
+    item.kind = EG_ADDR;
+    item.data[63:0] = {8'(slice), 24'(bursts_made[slice]), 32'h0};
+    item.data[71:64] = 8'(length);
+    source_queue[slice].push_back(item);
+    for (int beat = 0; beat <= length; beat++) begin
+      item = '0;
+      item.kind = EG_DATA;
+      item.data = beat_pattern(slice, bursts_made[slice], beat);
+      item.strb = $urandom();
+      item.last = beat == length;
+      source_queue[slice].push_back(item);
+    end
+    bursts_made[slice]++;
+  endtask
+
+  task automatic make_element(input int slice);
+    item_t item;
+    item = '0;
+    item.kind = EG_ELEMENT;
+    item.data[15:0] = 16'(elements_made[slice]);
+    item.data[31:16] = 16'(bursts_made[slice]);
+    item.data[34:32] = 3'(slice);
+    source_queue[slice].push_back(item);
+    elements_made[slice]++;
+  endtask
+
+  // slice sources
+  for (genvar k = 0; k < N; k++) begin : g_source
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        src_valid[k] <= 1'b0;
+      end else if (!src_valid[k] || src_ready[k]) begin
+        if (source_queue[k].size() != 0 && $urandom_range(0, 99) < source_rate) begin
+          item_t item;
+          item = source_queue[k].pop_front();
+          src_valid[k] <= 1'b1;
+          src_kind[k] <= item.kind;
+          src_data[k] <= item.data;
+          src_strb[k] <= item.strb;
+          src_last[k] <= item.last;
+        end else begin
+          src_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // AXI slave: AW and W in their own orders, matched here
+  typedef struct {
+    int slice;
+    int burst;
+    int length;
+  } burst_t;
+
+  burst_t aw_queue [$];
+  item_t  w_queue [$];
+  int     aw_next [N];
+  int     w_beat;
+  int     response_due [N][$];
+  logic   response_error [N][$];
+  logic   burst_error [N][$];
+  int     responses [N];
+  int     data_beats;
+  int     slice_beats [N];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      awready <= 1'b0;
+      wready <= 1'b0;
+    end else begin
+      awready <= $urandom_range(0, 99) < aw_rate;
+      wready <= $urandom_range(0, 99) < w_rate;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && awvalid && awready) begin
+      burst_t entry;
+      entry.slice = int'(awaddr[63:56]);
+      entry.burst = int'(awaddr[55:32]);
+      entry.length = int'(awlen);
+      if (awid != 4'(entry.slice)) begin
+        fail($sformatf("AWID %0d on a burst of slice %0d", awid, entry.slice));
+      end
+      if (awsize != 3'd5 || awburst != 2'd1) begin
+        fail("burst size or type");
+      end
+      if (entry.burst != aw_next[entry.slice]) begin
+        fail($sformatf("slice %0d burst %0d out of order", entry.slice, entry.burst));
+      end
+      aw_next[entry.slice] = entry.burst + 1;
+      aw_queue.push_back(entry);
+    end
+    if (rst_n && wvalid && wready) begin
+      item_t beat;
+      beat.kind = EG_DATA;
+      beat.data = wdata;
+      beat.strb = wstrb;
+      beat.last = wlast;
+      w_queue.push_back(beat);
+    end
+    while (aw_queue.size() != 0 && w_queue.size() != 0) begin
+      burst_t entry;
+      item_t  beat;
+      entry = aw_queue[0];
+      beat = w_queue.pop_front();
+      checks++;
+      if (beat.data != beat_pattern(entry.slice, entry.burst, w_beat)) begin
+        fail($sformatf("data of slice %0d burst %0d beat %0d", entry.slice, entry.burst, w_beat));
+      end
+      if (beat.last != (w_beat == entry.length)) begin
+        fail($sformatf("WLAST of slice %0d burst %0d beat %0d", entry.slice, entry.burst, w_beat));
+      end
+      data_beats++;
+      slice_beats[entry.slice]++;
+      if (w_beat == entry.length) begin
+        int due;
+        logic bad;
+        due = cycle + $urandom_range(1, b_delay_max);
+        if (response_due[entry.slice].size() != 0 && response_due[entry.slice][$] > due) begin
+          due = response_due[entry.slice][$];
+        end
+        bad = $urandom_range(0, 99) < error_rate;
+        response_due[entry.slice].push_back(due);
+        response_error[entry.slice].push_back(bad);
+        burst_error[entry.slice].push_back(bad);
+        void'(aw_queue.pop_front());
+        w_beat = 0;
+      end else begin
+        w_beat++;
+      end
+    end
+  end
+
+  // B responses, in order for each ID and mixed across IDs
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bvalid <= 1'b0;
+    end else begin
+      if (bvalid && bready) begin
+        responses[bid]++;
+      end
+      if (!bvalid || bready) begin
+        int pick;
+        pick = -1;
+        for (int s = 0, first = $urandom_range(0, N - 1); s < N; s++) begin
+          int id;
+          id = (first + s) % N;
+          if (pick < 0 && response_due[id].size() != 0 && response_due[id][0] <= cycle) begin
+            pick = id;
+          end
+        end
+        if (pick >= 0) begin
+          void'(response_due[pick].pop_front());
+          bvalid <= 1'b1;
+          bid <= 4'(pick);
+          bresp <= response_error[pick].pop_front() ? 2'b10 : 2'b00;
+        end else begin
+          bvalid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // used elements: in order per slice, never ahead of their writes' responses
+  int elements_seen [N];
+  int elements_total;
+  int last_element_bursts [N];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_ready <= 1'b0;
+    end else begin
+      cpl_ready <= $urandom_range(0, 99) < cpl_rate;
+      if (cpl_valid) begin
+        int slice;
+        int bursts_before;
+        slice = int'(cpl_data[34:32]);
+        bursts_before = int'(cpl_data[31:16]);
+        if (responses[slice] < bursts_before) begin
+          fail($sformatf("slice %0d element %0d visible with %0d of %0d responses", slice,
+                         cpl_data[15:0], responses[slice], bursts_before));
+        end
+      end
+      if (cpl_valid && cpl_ready) begin
+        int   slice;
+        int   bursts_before;
+        logic expect_error;
+        slice = int'(cpl_data[34:32]);
+        bursts_before = int'(cpl_data[31:16]);
+        checks++;
+        if (int'(cpl_data[15:0]) != elements_seen[slice]) begin
+          fail($sformatf("slice %0d element %0d, expected %0d", slice, cpl_data[15:0],
+                         elements_seen[slice]));
+        end
+        expect_error = 1'b0;
+        for (int p = 0; p < bursts_before; p++) begin
+          if (burst_error[slice][p] && p >= last_element_bursts[slice]) begin
+            expect_error = 1'b1;
+          end
+        end
+        if (cpl_data[EL_WERR] != expect_error) begin
+          fail($sformatf("slice %0d element %0d write error %0b, expected %0b", slice,
+                         cpl_data[15:0], cpl_data[EL_WERR], expect_error));
+        end
+        last_element_bursts[slice] = bursts_before;
+        elements_seen[slice]++;
+        elements_total++;
+      end
+    end
+  end
+
+  // unit-granular merge: no other slice's item inside a burst at the root
+  logic       root_in_burst;
+  logic [2:0] root_burst_slice;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      root_in_burst <= 1'b0;
+    end else if (root_valid && root_ready) begin
+      if (root_in_burst && root_slice != root_burst_slice) begin
+        fail($sformatf("slice %0d item inside a burst of slice %0d", root_slice, root_burst_slice));
+      end
+      if (root_kind == EG_ADDR) begin
+        root_in_burst <= 1'b1;
+        root_burst_slice <= root_slice;
+      end else if (root_kind == EG_DATA && root_last) begin
+        root_in_burst <= 1'b0;
+      end
+    end
+  end
+
+  // run until every queue has drained and every element has left
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      int busy;
+      busy = 0;
+      for (int k = 0; k < N; k++) begin
+        busy += source_queue[k].size() + response_due[k].size();
+        if (elements_seen[k] != elements_made[k]) begin
+          busy++;
+        end
+      end
+      if (busy == 0 && !awvalid && !wvalid && !cpl_valid) begin
+        break;
+      end
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == limit) begin
+      fail("traffic did not drain");
+    end
+  endtask
+
+  int window_start [N];
+  int window_total;
+
+  initial begin
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+
+    // mixed traffic with stalls on every interface, then with slow responses so that
+    // elements wait in the completion queue
+    for (int phase = 0; phase < 2; phase++) begin
+      b_delay_max = phase == 0 ? 40 : 400;
+      aw_rate = phase == 0 ? 70 : 95;
+      w_rate = aw_rate;
+      for (int round = 0; round < 60; round++) begin
+        for (int k = 0; k < N; k++) begin
+          int units;
+          units = $urandom_range(0, 3);
+          for (int u = 0; u < units; u++) begin
+            if ($urandom_range(0, 3) == 0) begin
+              make_element(k);
+            end else begin
+              make_burst(k, -1);
+            end
+          end
+        end
+      end
+      for (int k = 0; k < N; k++) begin
+        make_element(k);
+      end
+      drain(400000);
+      $display("mixed %0d: %0d data beats, %0d elements", phase, data_beats, elements_total);
+    end
+
+    // every slice saturated and the slave always ready: equal shares at full rate
+    source_rate = 100;
+    aw_rate = 100;
+    w_rate = 100;
+    cpl_rate = 100;
+    error_rate = 0;
+    for (int k = 0; k < N; k++) begin
+      for (int u = 0; u < 120; u++) begin
+        make_burst(k, 7);
+      end
+    end
+    repeat (300) @(posedge clk);
+    for (int k = 0; k < N; k++) begin
+      window_start[k] = slice_beats[k];
+    end
+    window_total = data_beats;
+    repeat (2000) @(posedge clk);
+    window_total = data_beats - window_total;
+    for (int k = 0; k < N; k++) begin
+      int share;
+      share = slice_beats[k] - window_start[k];
+      $display("slice %0d: %0d of %0d data beats", k, share, window_total);
+      checks++;
+      if (share * N < window_total * 8 / 10 || share * N > window_total * 12 / 10) begin
+        fail($sformatf("slice %0d share %0d of %0d", k, share, window_total));
+      end
+    end
+    checks++;
+    if (window_total < 2000 * 8 / 10 * 8 / 10) begin
+      fail($sformatf("%0d data beats in 2000 cycles", window_total));
+    end
+    drain(200000);
+
+    if (errors == 0) begin
+      $display("tile_egress_tb: %0d passed, 0 failed", checks);
+    end else begin
+      $error("tile_egress_tb: %0d passed, %0d failed", checks - errors, errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $error("tile_egress_tb: time out");
+    $finish;
+  end
+
+endmodule
