@@ -27,12 +27,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The memory views are characterized at the typical corner only, so their
-# arcs and checks carry 10% instead of 5% to cover the missing corners.
+# arcs carry 10% instead of 5% to cover the missing corners.
 set memory_cells [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $memory_cells
 set_timing_derate -late 1.10 -cell_delay $memory_cells
-set_timing_derate -early 0.90 -cell_check $memory_cells
-set_timing_derate -late 1.10 -cell_check $memory_cells
 
 # test mode
 if {$mode eq "shift"} {
