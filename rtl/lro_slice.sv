@@ -69,6 +69,18 @@ module lro_slice
     end
   end
 
+  // A copy of the phase parity steers the key RAM port and the lookup, because the
+  // phase itself fans out across the whole update.
+  logic odd_phase;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      odd_phase <= 1'b0;
+    end else begin
+      odd_phase <= !odd_phase;
+    end
+  end
+
   // settings at the pins
   logic        enable_q;
   logic [16:0] timeout_q;
@@ -266,7 +278,7 @@ module lro_slice
     .core_clk        (core_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .odd_phase       (slot_phase[0]),
+    .odd_phase       (odd_phase),
     .request         (beat_valid && beat_first && beat_user[B0_KEYED]),
     .request_ctx     (beat_user[B0_CTX_LSB +: CTX_W]),
     .request_key     (beat_user[111:0]),
@@ -501,9 +513,9 @@ module lro_slice
   );
 
   // key RAM: lookup reads on even phases, the update reads and writes on odd ones
-  assign key_enable = slot_phase[0] ? update_key_read_enable || update_key_write_enable : lookup_read_enable;
-  assign key_write_enable = slot_phase[0] && update_key_write_enable;
-  assign key_address = slot_phase[0] ? update_key_address : lookup_address;
+  assign key_enable = odd_phase ? update_key_read_enable || update_key_write_enable : lookup_read_enable;
+  assign key_write_enable = odd_phase && update_key_write_enable;
+  assign key_address = odd_phase ? update_key_address : lookup_address;
 
   // memories
   lro_sram_64x256 u_key_ram (
@@ -673,6 +685,8 @@ module lro_slice
 
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
+      assert (odd_phase == slot_phase[0])
+        else $error("phase copy out of step");
       assert (!(slot_phase[0] && lookup_read_enable))
         else $error("lookup read on an odd phase");
       assert (!(!slot_phase[0] && (update_key_read_enable || update_key_write_enable)))

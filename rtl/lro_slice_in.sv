@@ -240,6 +240,26 @@ module lro_slice_in
   assign beat1_fields = (beat_count == 6'd1) ? pin_user[125:0] : '0;
   assign beat2_fields = (beat_count == 6'd2) ? pin_user[64:0] : '0;
 
+  // Head of the queue. The head is kept one-hot, in one copy for each group of fields,
+  // so that the multiplexers into the update need no decoder and every copy drives
+  // about a hundred of them.
+  localparam int KEY_COPY = 0;
+  localparam int BEAT1_COPY = 1;
+  localparam int BEAT2_COPY = 2;
+  localparam int FLAG_COPY = 3;
+
+  logic [ENTRIES-1:0] head_select [4];
+
+  always_ff @(posedge core_clk) begin
+    for (int copy = 0; copy < 4; copy++) begin
+      if (!rst_n) begin
+        head_select[copy] <= ENTRIES'(1);
+      end else if (hq_pop) begin
+        head_select[copy] <= {head_select[copy][ENTRIES-2:0], head_select[copy][ENTRIES-1]};
+      end
+    end
+  end
+
   // header queue entries
   logic [ENTRIES-1:0] entry_busy;
   logic [ENTRIES-1:0] entry_ended;
@@ -261,7 +281,6 @@ module lro_slice_in
   logic [11:0]        entry_length [ENTRIES];
   logic               entry_abort [ENTRIES];
 
-  logic [2:0] head;
   logic       keyed;
 
   assign keyed = pin_user[B0_KEYED];
@@ -379,7 +398,7 @@ module lro_slice_in
         entry_looked_up[i] <= !keyed;
         entry_checked[i] <= 1'b0;
       end else begin
-        if (hq_pop && head == 3'(i)) begin
+        if (hq_pop && head_select[FLAG_COPY][i]) begin
           entry_busy[i] <= 1'b0;
         end
         if (end_valid && end_entry == 3'(i)) begin
@@ -395,39 +414,56 @@ module lro_slice_in
     end
   end
 
-  // head of the queue
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      head <= '0;
-    end else if (hq_pop) begin
-      head <= head + 3'd1;
+  // head fields
+  logic [125:0] head_beat1;
+  logic [64:0]  head_beat2;
+
+  always_comb begin
+    hq_valid = 1'b0;
+    hq_ptr = '0;
+    hq_nbeats = '0;
+    hq_frame_len = '0;
+    hq_keyed = 1'b0;
+    hq_enable = 1'b0;
+    hq_abort = 1'b0;
+    hq_ctx = '0;
+    hq_hit = 1'b0;
+    hq_gen = '0;
+    hq_csum_ok = 1'b0;
+    hq_key = '0;
+    hq_l3_code = '0;
+    head_beat1 = '0;
+    head_beat2 = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      hq_valid |= head_select[FLAG_COPY][i] && entry_busy[i] && entry_ended[i] && entry_looked_up[i] && entry_checked[i];
+      hq_keyed |= head_select[FLAG_COPY][i] && entry_keyed[i];
+      hq_enable |= head_select[FLAG_COPY][i] && entry_enable[i];
+      hq_abort |= head_select[FLAG_COPY][i] && entry_abort[i];
+      hq_ctx |= {CTX_W{head_select[FLAG_COPY][i]}} & entry_ctx[i];
+      hq_hit |= head_select[FLAG_COPY][i] && entry_hit[i];
+      hq_gen |= {GEN_W{head_select[FLAG_COPY][i]}} & entry_gen[i];
+      hq_csum_ok |= head_select[FLAG_COPY][i] && entry_csum_ok[i];
+      hq_l3_code |= {3{head_select[FLAG_COPY][i]}} & entry_l3_code[i];
+      hq_key |= {112{head_select[KEY_COPY][i]}} & entry_key[i];
+      head_beat1 |= {126{head_select[BEAT1_COPY][i]}} & entry_beat1[i];
+      head_beat2 |= {65{head_select[BEAT2_COPY][i]}} & entry_beat2[i];
+      hq_ptr |= {RING_W{head_select[BEAT2_COPY][i]}} & entry_ptr[i];
+      hq_nbeats |= {7{head_select[BEAT2_COPY][i]}} & entry_nbeats[i];
+      hq_frame_len |= {12{head_select[BEAT2_COPY][i]}} & entry_length[i];
     end
   end
 
-  assign hq_valid = entry_busy[head] && entry_ended[head] && entry_looked_up[head] && entry_checked[head];
-  assign hq_ptr = entry_ptr[head];
-  assign hq_nbeats = entry_nbeats[head];
-  assign hq_frame_len = entry_length[head];
-  assign hq_keyed = entry_keyed[head];
-  assign hq_enable = entry_enable[head];
-  assign hq_abort = entry_abort[head];
-  assign hq_ctx = entry_ctx[head];
-  assign hq_hit = entry_hit[head];
-  assign hq_gen = entry_gen[head];
-  assign hq_csum_ok = entry_csum_ok[head];
-  assign hq_key = entry_key[head];
-  assign hq_l3_code = entry_l3_code[head];
-  assign hq_seq = entry_beat1[head][B1_SEQ_LSB +: 32];
-  assign hq_ack = entry_beat1[head][B1_ACK_LSB +: 32];
-  assign hq_window = entry_beat1[head][B1_WIN_LSB +: 16];
-  assign hq_flags = entry_beat1[head][B1_FLAGS_LSB +: 8];
-  assign hq_ecn = entry_beat1[head][B1_ECN_LSB +: 2];
-  assign hq_ip_len = entry_beat1[head][B1_IPLEN_LSB +: 16];
-  assign hq_ip_csum = entry_beat1[head][B1_IPCSUM_LSB +: 16];
-  assign hq_doff = entry_beat1[head][B1_DOFF_LSB +: 4];
-  assign hq_tsval = entry_beat2[head][B2_TSVAL_LSB +: 32];
-  assign hq_tsecr = entry_beat2[head][B2_TSECR_LSB +: 32];
-  assign hq_ts_ok = entry_beat2[head][B2_TS_OK];
+  assign hq_seq = head_beat1[B1_SEQ_LSB +: 32];
+  assign hq_ack = head_beat1[B1_ACK_LSB +: 32];
+  assign hq_window = head_beat1[B1_WIN_LSB +: 16];
+  assign hq_flags = head_beat1[B1_FLAGS_LSB +: 8];
+  assign hq_ecn = head_beat1[B1_ECN_LSB +: 2];
+  assign hq_ip_len = head_beat1[B1_IPLEN_LSB +: 16];
+  assign hq_ip_csum = head_beat1[B1_IPCSUM_LSB +: 16];
+  assign hq_doff = head_beat1[B1_DOFF_LSB +: 4];
+  assign hq_tsval = head_beat2[B2_TSVAL_LSB +: 32];
+  assign hq_tsecr = head_beat2[B2_TSECR_LSB +: 32];
+  assign hq_ts_ok = head_beat2[B2_TS_OK];
 
   // credits back to the station
   always_ff @(posedge core_clk) begin
