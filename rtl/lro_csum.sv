@@ -145,12 +145,17 @@ module lro_csum
   end
 
   // Word 0 of beat 1 is always IPv4 header, so the pseudo-header takes its place there.
-  logic [10:0] head [LANES];
-  logic [1:0]  head_mask;
+  logic [10:0]        head [LANES];
+  logic [10:0]        head_masked [LANES];
+  logic [DATA_W-1:16] data_masked;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_head
     assign head[lane] = s1_index == 6'd1 ? {1'b0, address_lane[lane]} + {3'd0, length_word[8*(1-lane) +: 8]} : {3'd0, s1_data[8*lane +: 8]};
-    assign head_mask[lane] = byte_mask[lane] || s1_index == 6'd1;
+    assign head_masked[lane] = byte_mask[lane] || s1_index == 6'd1 ? head[lane] : '0;
+  end
+
+  for (genvar i = 2; i < KEEP_W; i++) begin : g_mask
+    assign data_masked[8*i +: 8] = byte_mask[i] ? s1_data[8*i +: 8] : 8'd0;
   end
 
   // stage 2: masked beat
@@ -161,7 +166,6 @@ module lro_csum
   logic [2:0]         s2_entry;
   logic [10:0]        s2_head [LANES];
   logic [DATA_W-1:16] s2_data;
-  logic [KEEP_W-1:0]  s2_mask;
   logic               s2_clk;
 
   lro_clock_gate u_s2_gate (
@@ -184,9 +188,8 @@ module lro_csum
     s2_last <= s1_last;
     s2_keyed <= s1_keyed;
     s2_entry <= s1_entry;
-    s2_head <= head;
-    s2_data <= s1_data[DATA_W-1:16];
-    s2_mask <= {byte_mask[KEEP_W-1:2], head_mask};
+    s2_head <= head_masked;
+    s2_data <= data_masked;
   end
 
   // Lane 0 takes the first byte of each word, lane 1 the second. The sixteen values of
@@ -205,9 +208,9 @@ module lro_csum
           tree[lane][level][row] = '0;
         end
       end
-      tree[lane][0][0] = s2_mask[lane] ? {2'd0, s2_head[lane]} : '0;
+      tree[lane][0][0] = {2'd0, s2_head[lane]};
       for (int w = 1; w < WORDS; w++) begin
-        tree[lane][0][w] = s2_mask[2*w+lane] ? {5'd0, s2_data[16*w+8*lane +: 8]} : '0;
+        tree[lane][0][w] = {5'd0, s2_data[16*w+8*lane +: 8]};
       end
       for (int level = 0; level < LEVELS; level++) begin
         for (int group = 0; group < ROWS[level] / 3; group++) begin
