@@ -50,25 +50,25 @@ set outside [at_mean_arrival core_clk]
 
 # broadcast bus, settings, reset and scan from the station
 set station_inputs [get_ports {bc_* cfg_* core_rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -max 480 $station_inputs
+set_input_delay {*}$outside -max 595 $station_inputs
 set_input_delay {*}$outside -min 0 $station_inputs
 
 # credits and scan back to the station
 set station_outputs [get_ports {credit_* scan_out*}]
-set_output_delay {*}$outside -max 430 $station_outputs
+set_output_delay {*}$outside -max 510 $station_outputs
 set_output_delay {*}$outside -min 0 $station_outputs
 
 # egress stream to the slice's own node
-set_input_delay {*}$outside -max 140 [get_ports eg_ready]
+set_input_delay {*}$outside -max 176 [get_ports eg_ready]
 set_input_delay {*}$outside -min 0 [get_ports eg_ready]
 set egress_outputs [get_ports {eg_valid eg_kind* eg_data* eg_strb* eg_last}]
-set_output_delay {*}$outside -max 130 $egress_outputs
+set_output_delay {*}$outside -max 90 $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 
 # buffer router and statistics at the corner
 set corner_inputs [get_ports {breq_ready brsp_*}]
-set_input_delay {*}$outside -max 280 $corner_inputs
+set_input_delay {*}$outside -max 406 $corner_inputs
 set_input_delay {*}$outside -min 0 $corner_inputs
 set corner_outputs [get_ports {breq_valid breq_op breq_vq* breq_id* breq_tag* stat_event*}]
-set_output_delay {*}$outside -max 230 $corner_outputs
+set_output_delay {*}$outside -max 320 $corner_outputs
 set_output_delay {*}$outside -min 0 $corner_outputs
