@@ -85,16 +85,19 @@ module lro_buf_mgr
     return bits & ~(spread_up(bits) << 1);
   endfunction
 
-  // round robin, the lowest pending entry above the last grant or else the lowest
-  function automatic logic [ENTRIES-1:0] next_after(input logic [ENTRIES-1:0] pending,
-                                                    input logic [ENTRIES-1:0] above_last);
-    logic [ENTRIES-1:0] upper;
-    upper = pending & above_last;
-    return upper != '0 ? lowest(upper) : lowest(pending);
+  // Round robin by a mask of entries served in this round. An entry waits for
+  // at most one grant of every other entry.
+  function automatic logic [ENTRIES-1:0] next_unserved(input logic [ENTRIES-1:0] pending,
+                                                       input logic [ENTRIES-1:0] served);
+    logic [ENTRIES-1:0] fresh;
+    fresh = pending & ~served;
+    return fresh != '0 ? lowest(fresh) : lowest(pending);
   endfunction
 
-  function automatic logic [ENTRIES-1:0] above(input logic [ENTRIES-1:0] grant);
-    return spread_up(grant) << 1;
+  function automatic logic [ENTRIES-1:0] served_after(input logic [ENTRIES-1:0] pending,
+                                                      input logic [ENTRIES-1:0] served,
+                                                      input logic [ENTRIES-1:0] grant);
+    return ((pending & ~served) != '0 ? served : '0) | grant;
   endfunction
 
   function automatic logic [BUF_TAG_W-1:0] encode(input logic [ENTRIES-1:0] grant);
@@ -174,7 +177,7 @@ module lro_buf_mgr
   logic                               send_outside;
   logic [BUF_TAG_W-1:0]               send_entry;
   logic [ENTRIES-1:0]                 send_grant;
-  logic [ENTRIES-1:0]                 send_above;
+  logic [ENTRIES-1:0]                 send_served;
   logic [ENTRIES-1:0]                 send_pending;
   logic [ENTRIES-1:0]                 send_pick;
   logic [ENTRIES-1:0]                 send_taken;
@@ -193,7 +196,7 @@ module lro_buf_mgr
     end
   end
 
-  assign send_pick = next_after(send_pending, send_above);
+  assign send_pick = next_unserved(send_pending, send_served);
   assign send_move = send_valid && (!breq_valid || breq_ready);
   assign send_load = !send_valid || send_move;
   assign choose_outside = send_load && rel_count != 2'd0 && (send_pending == '0 || prefer_outside);
@@ -232,14 +235,14 @@ module lro_buf_mgr
       send_valid <= 1'b0;
       send_outside <= 1'b0;
       send_grant <= '0;
-      send_above <= '0;
+      send_served <= '0;
       prefer_outside <= 1'b0;
     end else if (send_load) begin
       send_valid <= choose_outside || choose_entry;
       send_outside <= choose_outside;
       if (choose_entry) begin
         send_grant <= send_pick;
-        send_above <= above(send_pick);
+        send_served <= served_after(send_pending, send_served, send_pick);
       end
       if (choose_outside || choose_entry) begin
         prefer_outside <= choose_entry;
@@ -295,14 +298,14 @@ module lro_buf_mgr
 
   // arrival events
   logic [ENTRIES-1:0]                 event_pick;
-  logic [ENTRIES-1:0]                 event_above;
+  logic [ENTRIES-1:0]                 event_served;
   logic [ENTRIES-1:0]                 event_taken;
   logic                               event_load;
   logic [CTX_W-1:0]                   event_ctx;
   logic [GEN_W-1:0]                   event_gen;
   logic                               event_none;
 
-  assign event_pick = next_after(entry_event, event_above);
+  assign event_pick = next_unserved(entry_event, event_served);
   assign event_load = entry_event != '0 && (!bm_arr_valid || bm_arr_ready);
   assign event_taken = event_load ? event_pick : '0;
 
@@ -322,14 +325,14 @@ module lro_buf_mgr
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       bm_arr_valid <= 1'b0;
-      event_above <= '0;
+      event_served <= '0;
     end else begin
       if (bm_arr_ready) begin
         bm_arr_valid <= 1'b0;
       end
       if (event_load) begin
         bm_arr_valid <= 1'b1;
-        event_above <= above(event_pick);
+        event_served <= served_after(entry_event, event_served, event_pick);
       end
     end
   end

@@ -109,7 +109,7 @@ module lro_egress
   logic                               d_prime;
   logic [4:0]                         d_first_lane;
   logic [4:0]                         d_last_lane;
-  logic [7:0]                         d_src_beats_m1;
+  logic [11:0]                        d_length;
   logic [7:0]                         d_dst_beats_m1;
   logic [58:0]                        d_block;
   logic                               d_wrap;
@@ -123,7 +123,6 @@ module lro_egress
   logic [RING_W-1:0]                  cmd_ptr;
   logic [4:0]                         write_lane;
   logic [4:0]                         source_lane;
-  logic [12:0]                        source_end;
   logic [7:0]                         dest_beats_m1;
   logic [4:0]                         header_lane;
   logic                               header_wraps;
@@ -135,7 +134,6 @@ module lro_egress
 
   assign write_lane = cmd_address[4:0];
   assign source_lane = cmd_source[4:0];
-  assign source_end = {8'd0, source_lane} + {1'b0, cmd_length} - 13'd1;
   assign dest_beats_m1 = 8'(({8'd0, write_lane} + {1'b0, cmd_length} - 13'd1) >> 5);
 
   // Patch bytes run from header +2 to +11, so a header at lane 30 or 31 starts in the next
@@ -168,7 +166,7 @@ module lro_egress
         d_prime <= header_wraps;
         d_first_lane <= 5'd2;
         d_last_lane <= 5'd11;
-        d_src_beats_m1 <= 8'd0;
+        d_length <= 12'd10;
         d_dst_beats_m1 <= {7'd0, header_lane >= 5'd21 && !header_wraps};
         d_block <= cmd_address[63:5];
         d_wrap <= header_wraps;
@@ -176,8 +174,8 @@ module lro_egress
         d_rotate <= write_lane - source_lane;
         d_prime <= write_lane < source_lane;
         d_first_lane <= source_lane;
-        d_last_lane <= source_end[4:0];
-        d_src_beats_m1 <= source_end[12:5];
+        d_last_lane <= source_lane + cmd_length[4:0] - 5'd1;
+        d_length <= cmd_length;
         d_dst_beats_m1 <= dest_beats_m1;
         d_block <= cmd_address[63:5];
         d_wrap <= 1'b0;
@@ -200,6 +198,7 @@ module lro_egress
   logic [LANES-1:0]                   p_first_keep;
   logic [LANES-1:0]                   p_last_keep;
   logic [51:0]                        p_block_high;
+  logic                               p_low_full;
   logic [6:0]                         p_block_low;
   logic                               p_carry;
   logic                               p_hold;
@@ -331,7 +330,7 @@ module lro_egress
       p_primed <= !d_prime;
       p_carry <= d_wrap && d_block[6:0] == 7'h7f;
       p_hold <= d_wrap;
-      p_src_left_m1 <= d_src_beats_m1;
+      p_src_left_m1 <= 8'(({8'd0, d_first_lane} + {1'b0, d_length} - 13'd1) >> 5);
       p_dst_left_m1 <= {1'b0, d_dst_beats_m1};
       p_burst_left_m1 <= '0;
       p_awlen <= burst_length(d_dst_beats_m1, d_block[6:0]);
@@ -376,13 +375,18 @@ module lro_egress
       p_first_keep <= rotate_keep(('1 << d_first_lane) & (d_patch ? PATCH_KEEP : '1), d_rotate);
       p_last_keep <= rotate_keep('1 >> (5'd31 - d_last_lane), d_rotate);
       p_block_high <= d_block[58:7];
+      p_low_full <= &d_block[32:7];
       p_block_low <= d_block[6:0] + {6'd0, d_wrap};
       p_free <= d_free;
       p_patch_word <= d_payload[F_PATCH_LSB +: 32];
     end else begin
+      // The upper half steps on a registered flag of the lower half. Two carries are
+      // at least two cycles apart and a load sets the flag itself, so it is never stale.
       if (p_carry) begin
-        p_block_high <= p_block_high + 52'd1;
+        p_block_high[25:0] <= p_block_high[25:0] + 26'd1;
+        p_block_high[51:26] <= p_block_high[51:26] + {25'd0, p_low_full};
       end
+      p_low_full <= &p_block_high[25:0];
       if (issue && p_valid && p_address_next) begin
         p_block_low <= p_block_low + {3'd0, p_awlen} + 7'd1;
       end
@@ -582,6 +586,9 @@ module lro_egress
 
   a_item_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     eg_valid && !eg_ready |=> eg_valid && $stable({eg_kind, eg_data, eg_strb, eg_last}));
+
+  a_block_carry: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    p_carry && !p_load |-> p_low_full == &p_block_high[25:0]);
 
   a_slot_count: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     b_count <= 3'(SLOTS));

@@ -415,6 +415,18 @@ module egress_tb;
     end
   endtask
 
+  // writes and patches across lines where the block address carries far up
+  task automatic test_far_carry();
+    longint line;
+    for (int bit_index = 38; bit_index < 62; bit_index += 5) begin
+      line = 64'd1 << bit_index;
+      frame_write(8, $urandom_range(31), 200, line - $urandom_range(100, 1), 1'b0);
+      push_patch(3 * line - 1, 16'($urandom()), 16'($urandom()));
+      push_patch(5 * line - 2, 16'($urandom()), 16'($urandom()));
+      push_patch(7 * line - 6, 16'($urandom()), 16'($urandom()));
+    end
+  endtask
+
   // header patches at every lane, and across a 4 KB line
   task automatic test_patch();
     longint header;
@@ -499,6 +511,7 @@ module egress_tb;
     reset_in_traffic();
     test_lane_pairs();
     test_page_split();
+    test_far_carry();
     test_patch();
     test_mix(400);
     drain();
