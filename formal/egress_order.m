@@ -1,0 +1,373 @@
+-- Egress ordering of the tile: write bursts, B responses and used elements
+
+-- Two slices send write bursts and used elements, each in its own order, to
+-- the egress root. The root issues every burst on AW and W with AWID equal to
+-- the slice, and the completion unit holds each element until the B responses
+-- of all earlier writes of its slice have come back. The write slave answers
+-- each ID in order and different IDs in any order. A core reset can come at
+-- any step, lowers every valid and ready, and drops all outstanding state,
+-- the slave's included.
+
+const
+  SLICES: 2;
+  WRITES: 2;
+  BEATS: 2;
+  FIFO: 2;
+  HOLD: 2;
+  RESETS: 1;
+
+  -- the slave is reset with the core, as AXI requires
+  PARTNER_RESET: true;
+
+  -- planted faults, all false in the design
+  FAULT_EARLY_RELEASE: false;
+  FAULT_B_REGISTER_KEPT: false;
+
+type
+  slice_t: 0..SLICES-1;
+  write_t: 0..WRITES-1;
+  count_t: 0..WRITES;
+  beat_t: 0..BEATS;
+  epoch_t: 0..RESETS;
+  kind_t: enum { ITEM_BURST, ITEM_ELEMENT };
+
+  item_t: record
+    kind: kind_t;
+    write: write_t;
+    upto: count_t;
+  end;
+
+  fifo_t: record
+    items: array[0..FIFO-1] of item_t;
+    count: 0..FIFO;
+  end;
+
+  held_t: record
+    upto: count_t;
+    tag: count_t;
+  end;
+
+  aw_t: record
+    valid: boolean;
+    id: slice_t;
+    write: write_t;
+  end;
+
+  w_t: record
+    valid: boolean;
+    last: boolean;
+  end;
+
+  b_t: record
+    valid: boolean;
+    id: slice_t;
+    write: write_t;
+    epoch: epoch_t;
+  end;
+
+  pending_t: record
+    id: slice_t;
+    write: write_t;
+    epoch: epoch_t;
+    beats: beat_t;
+  end;
+
+  cpl_t: record
+    valid: boolean;
+    slice: slice_t;
+    upto: count_t;
+  end;
+
+var
+  -- slices
+  bursts: array[slice_t] of count_t;
+  covered: array[slice_t] of count_t;
+  fifo: array[slice_t] of fifo_t;
+
+  -- root: burst-granular arbiter, AW and W output registers
+  locked: boolean;
+  owner: slice_t;
+  beats_left: beat_t;
+  aw: aw_t;
+  w: w_t;
+  entered: array[slice_t] of count_t;
+
+  -- completion unit
+  held: array[slice_t] of array[0..HOLD-1] of held_t;
+  nheld: array[slice_t] of 0..HOLD;
+  bcount: array[slice_t] of count_t;
+  b_in: b_t;
+  cpl: cpl_t;
+
+  -- write slave, writes in AW order
+  slave: array[0..SLICES*WRITES-1] of pending_t;
+  nslave: 0..SLICES*WRITES;
+
+  -- bookkeeping of the checker
+  epoch: epoch_t;
+  resets: 0..RESETS;
+  answered: array[slice_t] of array[write_t] of boolean;
+  seen: array[slice_t] of count_t;
+
+procedure push(s: slice_t; it: item_t);
+begin
+  fifo[s].items[fifo[s].count] := it;
+  fifo[s].count := fifo[s].count + 1;
+end;
+
+procedure pop(s: slice_t);
+begin
+  for i: 0..FIFO-2 do
+    fifo[s].items[i] := fifo[s].items[i + 1];
+  end;
+  undefine fifo[s].items[FIFO - 1];
+  fifo[s].count := fifo[s].count - 1;
+end;
+
+procedure clear_all();
+begin
+  for s: slice_t do
+    bursts[s] := 0;
+    covered[s] := 0;
+    undefine fifo[s];
+    fifo[s].count := 0;
+    entered[s] := 0;
+    undefine held[s];
+    nheld[s] := 0;
+    bcount[s] := 0;
+    seen[s] := 0;
+    for k: write_t do
+      answered[s][k] := false;
+    end;
+  end;
+  locked := false;
+  undefine owner;
+  beats_left := 0;
+  undefine aw;
+  aw.valid := false;
+  undefine w;
+  w.valid := false;
+  undefine cpl;
+  cpl.valid := false;
+end;
+
+function slave_has_beats_to_take(): boolean;
+begin
+  return exists i: 0..SLICES*WRITES-1 do i < nslave & slave[i].beats < BEATS end;
+end;
+
+-- slices
+
+ruleset s: slice_t do
+  rule "slice sends a write burst"
+    bursts[s] < WRITES & fifo[s].count < FIFO
+  ==>
+  var it: item_t;
+  begin
+    undefine it;
+    it.kind := ITEM_BURST;
+    it.write := bursts[s];
+    push(s, it);
+    bursts[s] := bursts[s] + 1;
+  end;
+
+  rule "slice sends a used element"
+    covered[s] < bursts[s] & fifo[s].count < FIFO
+  ==>
+  var it: item_t;
+  begin
+    undefine it;
+    it.kind := ITEM_ELEMENT;
+    it.upto := bursts[s];
+    push(s, it);
+    covered[s] := bursts[s];
+  end;
+endruleset;
+
+-- root
+
+ruleset s: slice_t do
+  rule "root starts a burst"
+    !locked & fifo[s].count > 0 & fifo[s].items[0].kind = ITEM_BURST & !aw.valid
+  ==>
+  begin
+    aw.valid := true;
+    aw.id := s;
+    aw.write := fifo[s].items[0].write;
+    locked := true;
+    owner := s;
+    beats_left := BEATS;
+    entered[s] := entered[s] + 1;
+    pop(s);
+  end;
+
+  rule "root passes a used element"
+    !locked & fifo[s].count > 0 & fifo[s].items[0].kind = ITEM_ELEMENT & nheld[s] < HOLD
+  ==>
+  begin
+    held[s][nheld[s]].upto := fifo[s].items[0].upto;
+    held[s][nheld[s]].tag := entered[s];
+    nheld[s] := nheld[s] + 1;
+    pop(s);
+  end;
+endruleset;
+
+-- The root sends a burst's W beats only after its AW handshake.
+rule "root sends a W beat"
+  locked & beats_left > 0 & !w.valid & !aw.valid
+==>
+begin
+  w.valid := true;
+  w.last := (beats_left = 1);
+  beats_left := beats_left - 1;
+  if beats_left = 0 then
+    locked := false;
+    undefine owner;
+  end;
+end;
+
+-- write slave
+
+rule "slave takes AW"
+  aw.valid
+==>
+begin
+  slave[nslave].id := aw.id;
+  slave[nslave].write := aw.write;
+  slave[nslave].epoch := epoch;
+  slave[nslave].beats := 0;
+  nslave := nslave + 1;
+  undefine aw;
+  aw.valid := false;
+end;
+
+rule "slave takes a W beat"
+  w.valid
+==>
+var done: boolean;
+begin
+  assert slave_has_beats_to_take() "W beat without a write to carry it";
+  done := false;
+  for i: 0..SLICES*WRITES-1 do
+    if !done & i < nslave & slave[i].beats < BEATS then
+      slave[i].beats := slave[i].beats + 1;
+      assert (slave[i].beats = BEATS) = w.last "WLAST on the wrong beat";
+      done := true;
+    end;
+  end;
+  undefine w;
+  w.valid := false;
+end;
+
+-- Any ID may answer, but only with its oldest write.
+ruleset i: 0..SLICES*WRITES-1 do
+  rule "slave answers a write"
+    i < nslave & slave[i].beats = BEATS & !b_in.valid
+    & !exists j: 0..SLICES*WRITES-1 do j < i & slave[j].id = slave[i].id end
+  ==>
+  begin
+    b_in.valid := true;
+    b_in.id := slave[i].id;
+    b_in.write := slave[i].write;
+    b_in.epoch := slave[i].epoch;
+    for k: 0..SLICES*WRITES-2 do
+      if k >= i then
+        slave[k] := slave[k + 1];
+      end;
+    end;
+    undefine slave[SLICES*WRITES - 1];
+    nslave := nslave - 1;
+  end;
+endruleset;
+
+-- completion unit
+
+rule "B response counted"
+  b_in.valid
+==>
+begin
+  assert b_in.epoch = epoch "B response from before the reset counted";
+  assert bcount[b_in.id] < entered[b_in.id] "B response without an outstanding write";
+  assert b_in.write = bcount[b_in.id] "B response out of order for its ID";
+  answered[b_in.id][b_in.write] := true;
+  bcount[b_in.id] := bcount[b_in.id] + 1;
+  undefine b_in;
+  b_in.valid := false;
+end;
+
+ruleset s: slice_t do
+  rule "used element released"
+    nheld[s] > 0 & !cpl.valid
+    & (held[s][0].tag <= bcount[s]
+       | (FAULT_EARLY_RELEASE & held[s][0].tag <= bcount[s] + 1))
+  ==>
+  begin
+    cpl.valid := true;
+    cpl.slice := s;
+    cpl.upto := held[s][0].upto;
+    for i: 0..HOLD-2 do
+      held[s][i] := held[s][i + 1];
+    end;
+    undefine held[s][HOLD - 1];
+    nheld[s] := nheld[s] - 1;
+  end;
+endruleset;
+
+rule "host takes a used element"
+  cpl.valid
+==>
+begin
+  assert cpl.upto > seen[cpl.slice] "used elements of a slice out of order";
+  for k: write_t do
+    if k < cpl.upto then
+      assert answered[cpl.slice][k] "used element visible before the B response of its data";
+    end;
+  end;
+  seen[cpl.slice] := cpl.upto;
+  undefine cpl;
+  cpl.valid := false;
+end;
+
+-- core reset
+
+rule "core reset"
+  resets < RESETS
+==>
+begin
+  clear_all();
+  if !FAULT_B_REGISTER_KEPT then
+    undefine b_in;
+    b_in.valid := false;
+  end;
+  if PARTNER_RESET then
+    undefine slave;
+    nslave := 0;
+  end;
+  resets := resets + 1;
+  epoch := epoch + 1;
+end;
+
+startstate
+begin
+  clear_all();
+  undefine b_in;
+  b_in.valid := false;
+  undefine slave;
+  nslave := 0;
+  epoch := 0;
+  resets := 0;
+end;
+
+-- checks
+
+function at_rest(): boolean;
+begin
+  return !aw.valid & !w.valid & !b_in.valid & !cpl.valid & !locked & nslave = 0
+         & forall s: slice_t do
+             bursts[s] = WRITES & covered[s] = WRITES & fifo[s].count = 0
+             & nheld[s] = 0 & seen[s] = WRITES
+           end;
+end;
+
+liveness "every slice finishes its writes and elements"
+  at_rest();
