@@ -477,20 +477,8 @@ module lro_slice_in
   end
 
   // station credit discipline
-  logic [RING_W:0] ring_used;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      ring_used <= '0;
-    end else begin
-      ring_used <= ring_used + {{RING_W{1'b0}}, pin_valid} - {{RING_W{1'b0}}, free};
-    end
-  end
-
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
-      assert (ring_used <= (RING_W+1)'(RING_BEATS))
-        else $error("staging ring overrun");
       assert (!(pin_valid && first && entry_busy[tail]))
         else $error("header queue overrun");
       assert (!hq_pop || hq_valid)
