@@ -30,6 +30,7 @@ OP_NOT_BEFORE = 0x0E
 OP_END = 0x0F
 OP_RATE_CHECK = 0x10
 OP_NOTE = 0x11
+OP_CORE_RESET_AT_B = 0x12
 
 # host settings
 HOST_BUF_LATENCY_MIN = 1
@@ -47,6 +48,8 @@ HOST_CPL_READY_PERCENT = 12
 HOST_BUF_REQ_READY_PERCENT = 13
 HOST_ID_SCRAMBLE = 14
 HOST_SEED = 15
+HOST_B_LATENCY_ID_MIN = 16
+HOST_B_LATENCY_ID_MAX = 17
 
 ALL_VQS = 0xFFFF
 
@@ -198,7 +201,12 @@ class Scenario:
     def host(self, item, value, vq=ALL_VQS):
         self.op(OP_HOST, item, (vq << 16) | (value & 0xFFFF) if item in (
             HOST_BUF_LATENCY_MIN, HOST_BUF_LATENCY_MAX, HOST_BUF_LENGTH,
-            HOST_NONE_VQ, HOST_MISALIGN_VQ) else value)
+            HOST_NONE_VQ, HOST_MISALIGN_VQ, HOST_B_LATENCY_ID_MIN,
+            HOST_B_LATENCY_ID_MAX) else value)
+
+    def b_latency(self, low, high, awid):
+        self.host(HOST_B_LATENCY_ID_MIN, low, awid)
+        self.host(HOST_B_LATENCY_ID_MAX, high, awid)
 
     def buffer_length(self, vq, length):
         self.host(HOST_BUF_LENGTH, length, vq)
@@ -224,6 +232,11 @@ class Scenario:
 
     def core_reset(self, cycles=16):
         self.op(OP_CORE_RESET, cycles)
+        self.model.reset_core()
+
+    def core_reset_at_b(self, cycles=16):
+        """Reset the core right after an edge that took a B response."""
+        self.op(OP_CORE_RESET_AT_B, cycles)
         self.model.reset_core()
 
     def fabric_reset(self, cycles=8):
@@ -285,12 +298,26 @@ class Scenario:
         self.model.close_all()
 
     def flush_and_drain(self, idle=700, limit=4000):
+        # A context that opens while the flush passes may stay open, so the
+        # slices get time to take every frame sent before the flush.
+        self.idle(300)
         self.ahb_write(REG_FLUSH, 1)
         self.ahb_wait()
         self.idle(idle)
         self.applied()
         self.model.close_all()
         self.drain(limit)
+
+    def settle(self):
+        """A flush pass after everything sent, since a context opened while an
+        earlier flush was passing may stay open."""
+        self.ahb_wait()
+        self.idle(300)
+        self.ahb_write(REG_FLUSH, 1)
+        self.ahb_wait()
+        self.idle(700)
+        self.applied()
+        self.model.close_all()
 
     def set_and_wait(self, address, value):
         self.ahb_write(address, value)
@@ -986,6 +1013,91 @@ def run_mixed():
     s.flush_and_drain(limit=8000)
     s.idle(1200)
     check_statistics(s)
+    return s
+
+
+def run_counterexamples():
+    """The counterexamples of the protocol models, each replayed at the ports."""
+    s = Scenario("counterexamples", seed=10)
+    s.buffer_latency(4, 16)
+
+    # A stale lookup hit: rivals alternate on one index with 64-byte frames,
+    # so every header is looked up while earlier ones still wait in the queue
+    # and the generation moves by one per segment.
+    a = s.finder.find(160, slice_number=4)
+    b = s.finder.find(161, slice_number=4, index=a.index, share=True)
+    for step in range(12):
+        s.send(a.frame(10))
+        s.send(b.frame(10))
+    s.send(a.frame(10))
+    s.send(a.frame(10))
+    s.idle(100)
+
+    # A flush closes the context between a segment's lookup and its update,
+    # and the segment then fails its checksum: it must close nothing else.
+    c = s.finder.find(162, slice_number=1)
+    first = c.seq
+    s.send(c.frame(1448))
+    s.ahb_write(REG_FLUSH, 1, poll=False)
+    s.send(c.frame(1448, seq=first + 2 * 1448, corrupt_at=700))
+    s.send(c.frame(1448, seq=first + 1448))
+    s.settle()
+
+    # The same on a virtqueue without buffers: nothing may come out of it.
+    s.none_vq(163)
+    d = s.finder.find(163, slice_number=1)
+    first = d.seq
+    s.send(d.frame(1448))
+    s.ahb_write(REG_FLUSH, 1, poll=False)
+    s.send(d.frame(1448, seq=first + 2 * 1448, corrupt_at=700))
+    s.send(d.frame(1448, seq=first + 1448))
+    s.settle()
+
+    # Back-to-back updates of one context under a flush, while its rival's
+    # buffer is refused: the write-back must not overwrite the newer state.
+    s.none_vq(164)
+    e = s.finder.find(164, slice_number=6)
+    f = s.finder.find(165, slice_number=6, index=e.index, share=True)
+    first = e.seq
+    s.send(e.frame(64))
+    s.ahb_write(REG_FLUSH, 1, poll=False)
+    s.send(f.frame(64))
+    s.send(e.frame(64, seq=first + 128))
+    s.send(f.frame(64))
+    s.settle()
+    s.drain()
+
+    # A long corrupt segment in mid-flow must wait for its verdict and stay alone.
+    g = s.finder.find(166, slice_number=2, timestamps=(4, 5))
+    for step in range(7):
+        s.send(g.frame(1448, corrupt_at=1000 if step == 3 else None))
+
+    # A used element must wait for the B response of its own slice's data
+    # while another slice's responses come back at once.
+    slow = s.finder.find(167, slice_number=0)
+    fast = [s.finder.find(168 + i, slice_number=5) for i in range(3)]
+    s.b_latency(300, 300, awid=0)
+    s.b_latency(1, 4, awid=5)
+    s.send(slow.frame(200))
+    for step in range(4):
+        for flow in fast:
+            s.send(flow.frame(700))
+    s.flush_and_drain()
+
+    # A core reset right after a B response was taken: after the reset no old
+    # response may release a new element, so the new ones wait for their own.
+    s.b_latency(200, 200, awid=0)
+    writer = s.finder.find(172, slice_number=0)
+    for step in range(6):
+        s.send(writer.frame(1448))
+    s.b_latency(2, 2, awid=0)
+    s.ahb_write(REG_FLUSH, 1, poll=False)
+    s.core_reset_at_b()
+    s.b_latency(250, 250, awid=0)
+    after = s.finder.find(173, slice_number=0)
+    for step in range(3):
+        s.send(after.frame(300))
+    s.flush_and_drain()
     return s
 
 

@@ -32,6 +32,7 @@ module lro_tile_tb;
   localparam int OP_END = 8'h0F;
   localparam int OP_RATE_CHECK = 8'h10;
   localparam int OP_NOTE = 8'h11;
+  localparam int OP_CORE_RESET_AT_B = 8'h12;
 
   // host settings
   localparam int HOST_BUF_LATENCY_MIN = 1;
@@ -49,6 +50,8 @@ module lro_tile_tb;
   localparam int HOST_BUF_REQ_READY_PERCENT = 13;
   localparam int HOST_ID_SCRAMBLE = 14;
   localparam int HOST_SEED = 15;
+  localparam int HOST_B_LATENCY_ID_MIN = 16;
+  localparam int HOST_B_LATENCY_ID_MAX = 17;
   localparam int ALL_VQS = 16'hFFFF;
 
   // expected-result records
@@ -296,6 +299,8 @@ module lro_tile_tb;
   bit buf_in_order;
   int b_latency_min;
   int b_latency_max;
+  int b_latency_id_min [int];
+  int b_latency_id_max [int];
   int b_error_period;
   int awready_percent;
   int wready_percent;
@@ -330,6 +335,8 @@ module lro_tile_tb;
       HOST_BUF_REQ_READY_PERCENT: buf_req_ready_percent = value;
       HOST_ID_SCRAMBLE: id_scramble = value[0];
       HOST_SEED: random_state = 32'h9E3779B9 ^ (value * 32'h01000193);
+      HOST_B_LATENCY_ID_MIN: b_latency_id_min[vq] = value[15:0];
+      HOST_B_LATENCY_ID_MAX: b_latency_id_max[vq] = value[15:0];
       default: fail($sformatf("unknown host setting %0d", item));
     endcase
   endtask
@@ -991,7 +998,10 @@ module lro_tile_tb;
         burst_count++;
         error = b_error_period > 0 && (burst_count % b_error_period) == 0;
         responses.push_back('{id: burst.id, slot: burst.slot, error: error,
-                              due: cycle + longint'(draw(b_latency_min, b_latency_max))});
+                              due: cycle + longint'(draw(setting_of(b_latency_id_min, burst.id,
+                                                                    b_latency_min),
+                                                         setting_of(b_latency_id_max, burst.id,
+                                                                    b_latency_max)))});
       end else begin
         bursts[0].beat++;
       end
@@ -1592,6 +1602,32 @@ module lro_tile_tb;
           reset_assert_cycle = cycle;
           repeat (argument) drive_point();
           // the next frame is offered in the first cycle after the reset
+          core_rst_n = 1;
+          reset_release_cycle = cycle;
+          position += 1;
+        end
+        OP_CORE_RESET_AT_B: begin
+          // reset right after an edge that took a B response
+          limit = 0;
+          forever begin
+            bit taken;
+            @(negedge core_clk);
+            taken = m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1;
+            drive_point();
+            if (taken)
+              break;
+            limit++;
+            if (limit > 20000) begin
+              fail("no B response to reset on");
+              break;
+            end
+          end
+          s_axis_tvalid = 0;
+          core_rst_n = 0;
+          m_axi_bvalid = 0;
+          buf_rsp_valid = 0;
+          reset_assert_cycle = cycle;
+          repeat (argument) drive_point();
           core_rst_n = 1;
           reset_release_cycle = cycle;
           position += 1;
