@@ -370,7 +370,7 @@ module lro_ahb_regs
   logic [31:0] read_value;
   logic [1:0]  unused_htrans;
 
-  assign update_in_flight = dirty_next || settings_request || settings_ack_seen;
+  assign update_in_flight = dirty_next || send_settings || settings_request || settings_ack_seen;
   assign unused_htrans = ahb_htrans;
 
   always_comb begin

@@ -199,7 +199,12 @@ module tile_regs_tb;
     if (value[0]) begin
       fail("settings update still in flight");
     end
-    repeat (10) @(posedge core_clk);
+    polls = 0;
+    while (set_valid && polls < 100) begin
+      @(posedge core_clk);
+      polls++;
+    end
+    repeat (2) @(posedge core_clk);
   endtask
 
   task automatic check_core(input logic enable, input int timeout, input int max_len);
