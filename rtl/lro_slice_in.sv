@@ -160,39 +160,45 @@ module lro_slice_in
   assign payload_write_data = pin_data;
 
   // bank access, the write wins
-  logic [1:0] grant_delayed;
-
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic stage_clk;
-
     assign stage_grant[b] = stage_request[b] && !bank_write[b];
     assign payload_enable[b] = bank_write[b] || stage_request[b];
     assign payload_write_enable[b] = bank_write[b];
     assign payload_address[b] = bank_write[b] ? write_pointer[RING_W-1:1] : stage_row[b];
-
-    lro_clock_gate u_stage_gate (
-      .clk         (core_clk),
-      .enable      (grant_delayed[b]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk)
-    );
-
-    logic [DATA_W-1:0] data;
-
-    always_ff @(posedge stage_clk) begin
-      data <= payload_read_data[b];
-    end
-
-    assign stage_data[b] = data;
   end
+
+  // The egress reads one bank at a time, so one register holds the read data and
+  // both banks' data ports show it.
+  logic              read_granted;
+  logic              read_bank;
+  logic              read_clk;
+  logic [DATA_W-1:0] read_data;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      grant_delayed <= '0;
+      read_granted <= 1'b0;
     end else begin
-      grant_delayed <= stage_grant;
+      read_granted <= |stage_grant;
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    read_bank <= stage_grant[1];
+  end
+
+  lro_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (read_granted),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= payload_read_data[read_bank];
+  end
+
+  assign stage_data[0] = read_data;
+  assign stage_data[1] = read_data;
 
   // end of frame: length from the last keep
   logic [5:0] last_bytes;
@@ -476,13 +482,15 @@ module lro_slice_in
     end
   end
 
-  // station credit discipline
+  // station and egress discipline
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
       assert (!(pin_valid && first && entry_busy[tail]))
         else $error("header queue overrun");
       assert (!hq_pop || hq_valid)
         else $error("header queue pop while empty");
+      assert (stage_request != 2'b11)
+        else $error("staging read of both banks in one cycle");
     end
   end
 
