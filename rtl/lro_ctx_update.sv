@@ -656,7 +656,6 @@ module lro_ctx_update
 
   // time base of the scanner, stamped into a context when it opens
   logic [7:0]  time_now;
-  logic [7:0]  timeout_units;
 
   // working copy of the context
   logic [31:0] w_base;
@@ -1508,8 +1507,6 @@ module lro_ctx_update
   logic [7:0]           c_carried;
   logic                 scan_data_valid;
   logic                 scan_close;
-  logic [CTX_W-1:0]     scan_close_ctx;
-  logic                 scan_flush;
   logic                 clear_valid;
 
   // An entry found in phase 0 is still a none ahead buffer in phase 2, because only the
@@ -1642,7 +1639,6 @@ module lro_ctx_update
     .core_clk        (core_clk),
     .rst_n           (rst_n),
     .slot_phase      (slot_phase),
-    .cfg_enable      (cfg_enable),
     .cfg_timeout     (cfg_timeout),
     .cfg_flush       (cfg_flush),
     .scan_ctx        (scan_ctx),
@@ -1653,16 +1649,13 @@ module lro_ctx_update
     .clear_valid     (clear_valid),
     .clear_ctx       (seg_ctx),
     .time_now        (time_now),
-    .timeout_units   (timeout_units),
-    .close_valid     (scan_close),
-    .close_ctx       (scan_close_ctx),
-    .close_flush     (scan_flush)
+    .close_valid     (scan_close)
   );
 
-  // the scanner names the context the lane already holds
-  logic unused_scan;
+  // Enable travels with every frame, and clearing it closes no context.
+  logic unused_enable;
 
-  assign unused_scan = ^{scan_close_ctx, scan_flush, timeout_units};
+  assign unused_enable = cfg_enable;
 
   // phase 7: the lane's close
   logic c_close;
@@ -1924,6 +1917,20 @@ module lro_ctx_update
 
   assign stat_event = stat_q;
 
+  // Each ring entry notes whether its context was opened again after the lookup,
+  // since a 2-bit generation can come round to the same value.
+  logic [RING_DEPTH-1:0] ring_reopened;
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      if (lk_valid && ring_tail == 4'(i)) begin
+        ring_reopened[i] <= 1'b0;
+      end else if (phase_write && wb_open && ring_ctx[i] == seg_ctx) begin
+        ring_reopened[i] <= 1'b1;
+      end
+    end
+  end
+
   // checks
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
@@ -1954,7 +1961,7 @@ module lro_ctx_update
       assert (!(phase_write && round_valid && (wb_state || wb_key)) || busy_of(seg_ctx, ring_held, ring_ctx))
         else $error("context written outside its busy time");
       assert (!(phase_classify && round_valid && round_new && hq_keyed && !hq_abort && hq_gen == gen_q[seg_ctx]
-                && hq_hit != a_hit))
+                && !ring_reopened[ring_head] && a_valid && hq_hit != a_hit))
         else $error("lookup hit disagrees with the repeated lookup");
       assert (!(bm_req_valid && !bm_req_ready && !request_pending) || phase_write)
         else $error("fetch-ahead request outside phase 7");

@@ -7,7 +7,6 @@ module lro_timeout
   input  logic [2:0]           slot_phase,
 
   // settings
-  input  logic                 cfg_enable,
   input  logic [16:0]          cfg_timeout,
   input  logic                 cfg_flush,
 
@@ -24,18 +23,10 @@ module lro_timeout
 
   // time in units of 512 cycles, stamped into a context when it opens
   output logic [7:0]           time_now,
-  output logic [7:0]           timeout_units,
 
-  // close request for the update's close lane
-  output logic                 close_valid,
-  output logic [CTX_W-1:0]     close_ctx,
-  output logic                 close_flush
+  // close the scanned context
+  output logic                 close_valid
 );
-
-  // Enable travels with every frame, and clearing it closes no context.
-  logic unused_enable;
-
-  assign unused_enable = cfg_enable;
 
   // scan position and time base
   logic last_phase;
@@ -57,6 +48,7 @@ module lro_timeout
   // Round the timeout up to whole units. An 8-bit open time wraps after 256 units,
   // so the limit stops at 254 units.
   logic [8:0] units_raw;
+  logic [7:0] timeout_units;
 
   assign units_raw = {1'b0, cfg_timeout[16:9]} + {8'd0, |cfg_timeout[8:0]};
   assign timeout_units = (units_raw > 9'd254) ? 8'd254 : units_raw[7:0];
@@ -76,9 +68,7 @@ module lro_timeout
 
   assign age = time_now - scan_open_time;
   assign aged = age > timeout_units;
-  assign close_flush = mark_now;
-  assign close_ctx = scan_ctx;
-  assign close_valid = scan_data_valid && scan_ctx_valid && !scan_ctx_busy && (aged || close_flush);
+  assign close_valid = scan_data_valid && scan_ctx_valid && !scan_ctx_busy && (aged || mark_now);
 
   // Flush marks. The scanned context's mark is cleared a cycle after the decision,
   // while the scan position still names it.

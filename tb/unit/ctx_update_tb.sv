@@ -42,6 +42,8 @@ module ctx_update_tb;
     logic [15:0]       ip_len;
     logic [15:0]       ip_csum;
     logic [7:0]        flags;
+    logic              hit;
+    logic [GEN_W-1:0]  gen;
   } header_t;
 
   header_t queue [$];
@@ -178,8 +180,8 @@ module ctx_update_tb;
     .hq_enable           (1'b1),
     .hq_abort            (head.abort),
     .hq_ctx              (head.ctx),
-    .hq_hit              (1'b0),
-    .hq_gen              (~ctx_generation[head.ctx*GEN_W +: GEN_W]),
+    .hq_hit              (head.hit),
+    .hq_gen              (head.gen),
     .hq_csum_ok          (head.csum_ok),
     .hq_key              (head.key),
     .hq_seq              (head.seq),
@@ -287,8 +289,9 @@ module ctx_update_tb;
     .brsp_tag        (brsp_tag)
   );
 
-  // guest side: buffers from id 7 on, answered 20 cycles after the request
+  // guest side: buffers from id 7 on, answered after a set latency
   int unsigned next_id = 7;
+  int unsigned latency = 20;
   int unsigned buffer_length = 4096;
   int unsigned none_ids [$];
   int unsigned releases [$];
@@ -301,7 +304,7 @@ module ctx_update_tb;
     brsp_valid <= 1'b0;
     if (breq_valid && breq_op == 1'b0) begin
       pending_tags.push_back(breq_tag);
-      pending_due.push_back(cycle + 20);
+      pending_due.push_back(cycle + latency);
     end
     if (breq_valid && breq_op == 1'b1) begin
       releases.push_back(int'(breq_id));
@@ -376,6 +379,8 @@ module ctx_update_tb;
     sent_beats.push_back(int'(h.nbeats));
     ring = (ring + int'(h.nbeats)) % RING_BEATS;
     @(posedge core_clk);
+    h.hit = ctx_valid[55] && u_key_ram.u_macro.memory[55][111:0] == flow;
+    h.gen = ctx_generation[55*GEN_W +: GEN_W];
     if (keyed) begin
       lk_valid <= 1'b1;
       lk_ctx <= 6'd55;
@@ -406,7 +411,9 @@ module ctx_update_tb;
       freed[i] = 0;
     end
     next_id = 7;
+    latency = 20;
     buffer_length = 4096;
+    cfg_max_len <= 16'd65535;
     ring = 0;
     rst_n <= 1'b1;
     repeat (4) @(posedge core_clk);
@@ -681,6 +688,75 @@ module ctx_update_tb;
     expect_count(6);
     expect_kind(2, CMD_PATCH);
     expect_element(3, 7, 278, 1'b1, 'h06, 2, 1);
+    end_scenario();
+
+    // the buffer ahead comes back none while nothing waits for it
+    begin_scenario("ahead none");
+    none_ids.push_back(8);
+    send(32'd1000, 1000, FLOW_A);
+    repeat (200) @(posedge core_clk);
+    expect_count(3);
+    expect_kind(1, CMD_PATCH);
+    expect_element(2, 7, 1078, 1'b1, 'h02, 0, 1);
+    if (ctx_valid[55] || stats[5] != 1 || stats[1] != 1 || releases.size() != 0) begin
+      miss("context, statistics or releases after a none ahead buffer");
+    end
+    end_scenario();
+
+    // in-order bytes wait for a slow ahead buffer
+    begin_scenario("slow ahead");
+    buffer_length = 2048;
+    latency = 300;
+    send(32'd1000, 1000, FLOW_A);
+    repeat (340) @(posedge core_clk);
+    send(32'd2000, 1000, FLOW_A);
+    repeat (400) @(posedge core_clk);
+    flush();
+    expect_count(6);
+    expect_write(1, BUFFER_7 + 64'd1078, 970, 66);
+    expect_element(2, 7, 2048, 1'b0);
+    expect_write(3, BUFFER_8, 30, 1036);
+    if (log_data[4][79:64] != 16'd2052) begin
+      miss("patched length");
+    end
+    expect_element(5, 8, 30, 1'b1, 'h06, 2, 2);
+    end_scenario();
+
+    // a flush closes the context while its ahead buffer is outstanding
+    begin_scenario("late ahead");
+    latency = 300;
+    send(32'd1000, 1000, FLOW_A);
+    repeat (320) @(posedge core_clk);
+    flush();
+    repeat (400) @(posedge core_clk);
+    expect_count(3);
+    if (releases.size() != 1 || releases[0] != 8) begin
+      miss($sformatf("%0d releases, expected buffer 8", releases.size()));
+    end
+    end_scenario();
+
+    // a frame alone over two buffers
+    begin_scenario("alone two buffers");
+    buffer_length = 1024;
+    send(32'd0, 1500, FLOW_A, 1'b0);
+    repeat (200) @(posedge core_clk);
+    expect_count(4);
+    expect_write(0, BUFFER_7 + 64'd12, 1012, 0);
+    expect_element(1, 7, 1024, 1'b0);
+    expect_write(2, BUFFER_8, 488, 1012);
+    expect_element(3, 8, 488, 1'b1, 0, 0, 2);
+    end_scenario();
+
+    // the merged length would pass the limit, so the context closes and reopens
+    begin_scenario("length limit");
+    cfg_max_len <= 16'd1500;
+    send(32'd1000, 1000, FLOW_A);
+    repeat (80) @(posedge core_clk);
+    send(32'd2000, 1000, FLOW_A);
+    repeat (100) @(posedge core_clk);
+    expect_count(4);
+    expect_element(2, 7, 1078, 1'b1, 'h02, 0, 1);
+    expect_write(3, 64'h1_0000_9000 + 64'd12, 1066, 0);
     end_scenario();
 
     if (errors == 0) begin
