@@ -228,9 +228,11 @@ the order they arrived, which is the ring order the egress needs. The
 PATCH address is first buffer address + 12 + l3 offset. It needs no adder,
 because the first buffer is 64-byte aligned and 12 + 26 fits in six bits.
 
-The command queue holds eight commands. A slot's segment makes at most three
-and the scanner's close two, so a slot starts only when three or fewer are
-waiting.
+The command queue holds eight commands behind one output register. A slot's
+segment makes at most three and the scanner's close two, so a slot starts
+only when three or fewer are waiting. The queue entries each push writes are
+decoded in the phase before the push, so the select feeds the queue through
+a payload mux only.
 
 Slot schedule
 -------------
@@ -250,42 +252,42 @@ The lookup owns the key RAM on even phases. The engine uses the odd ones.
      - lookup
      -
      -
-     - take the head, or resume a waiting segment
+     - take the head or resume a waiting segment, look for a none buffer
    * - 1
      - segment read
      - segment read
      - segment read
-     - segment header terms
+     - copy the header fields, search the buffer and hold tables
    * - 2
      - lookup
      -
      -
-     - register the three words
+     - register the words, header terms, key compare, pick the lane's context
    * - 3
-     - scan read
-     - scan read
-     - scan read
-     - offsets, key and header compares
+     - lane read
+     - lane read
+     - lane read
+     - offsets from the base, flow compares, buffer table read
    * - 4
      - lookup
      -
      -
-     - the five sequence compares, register the scanned words
+     - the five sequence compares, range chains, register the lane's words
    * - 5
      -
      -
      -
-     - classify, form the candidates; scanner decides
+     - rule and candidates, queue slots planned, the lane decides
    * - 6
      - lookup
      -
      -
-     - select; queue the segment's commands
+     - select, queue the segment's commands
    * - 7
      - segment write
      - segment write
      - segment write
-     - flip-flops updated, queue the scanner's close
+     - flip-flops updated, queue the lane's close, fetch ahead
 
 The segment's read in phase 1 comes two cycles after the previous slot's
 write in phase 7, so the RAM already holds the previous result when the next
@@ -293,23 +295,29 @@ segment of the same context reads it. We therefore need no forwarding path.
 A segment that waits for a buffer keeps its working copy in the engine's
 registers across slots, and nothing else can touch its context meanwhile.
 
-The decision is split over phases 3 to 6 so that each cycle holds one level
-of arithmetic or comparison:
+The decision is split over phases 2 to 6 so that each cycle holds about one
+32-bit operation:
 
-* phase 3: payload offset of the segment start and end from the base (two
-  32-bit subtractions), the 112-bit key compare, ACK, window and timestamp
-  compares, the merged-length sum, the in-order window end (next + room) and
-  the span of room and ahead buffer
-* phase 4: the sequence difference from the expected offset, and the four
-  range relations (segment end against range start, segment start against
-  range end, overlap); range-after-range adjacency
-* phase 5: the rule that applies, the range chain that joins, the write
-  lengths and addresses
+* phase 2: the 112-bit key, ACK and window compares in 14-bit groups straight
+  off the macro, and the header's own terms (payload length, header length,
+  frame bytes to write, mergeable) from the copied header fields
+* phase 3: payload offsets of the segment start and end from the base (two
+  32-bit subtractions), the timestamp compare, the merged-length sum, the
+  in-order end of the current buffer (next + room) and which range follows
+  which without a gap
+* phase 4: the sequence difference from the expected offset, and for each
+  range the segment end against its start, the segment start against its
+  end, and the overlap; for each range the chain of ranges that would join
+  after it and where that chain ends
+* phase 5: the rule that applies, the new used and room counts, the write
+  lengths and addresses, and which of the three queue slots are filled
 * phase 6: a mux picks the new words, the commands and the buffer requests
 
-The header's own terms (payload length, header length, frame bytes to write,
-mergeable) are formed in phase 1 from the queue head, which stays still until
-the segment is done.
+The queue head's fields come through the header queue's own mux, so the
+engine copies the fields it computes with in phase 1 and takes no arithmetic
+straight off the head. Trial synthesis of the slice put the engine's worst
+path about 60 ps short of the 1 ns clock before placement, on the 16-bit
+room and used updates, and layout is expected to close that by sizing.
 
 Short and long segments
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,10 +334,10 @@ whole time. Once at the head it uses the same eight phases, and its WRITE
 covers up to 1,536 bytes.
 
 In the worked example of the specification's merge rules (1,000-byte
-segments, 4,096-byte buffers), the third segment is in order: phase 1 reads the words, phase 4
-finds sequence 3000 equal to base 1000 plus next 2000, phase 6 queues one
-WRITE of 1,000 bytes at buffer byte 2,078 and phase 7 writes next = 3,000,
-used = 3,078 and room = 1,018. The fourth segment (sequence 5000) is ahead:
+segments, 4,096-byte buffers), the third segment is in order. Phase 1 reads
+the words, phase 4 finds sequence 3000 equal to base 1000 plus next 2000,
+phase 6 queues one WRITE of 1,000 bytes at buffer byte 2,078 and phase 7
+writes next = 3,000, used = 3,078 and room = 1,018. The fourth segment (sequence 5000) is ahead:
 phase 5 splits it at the in-order window end (payload offset 3,018), phase 6
 queues 18 bytes at the end of the current buffer and 982 at the start of the
 ahead buffer, and phase 7 writes range 0 as 4,000 to 5,000.
@@ -347,10 +355,12 @@ in the engine).
 A context's generation steps when the context opens, in the same cycle its
 new key word is written. The lookup samples valid and generation in the
 cycle of its key read, so a lookup that read the old key reports the old
-generation. In phase 3 the engine compares the stored key with the segment's
-own key, which repeats the lookup in every slot, and uses this result. When
-the generation has not changed, the lookup's hit must agree with it, and an
-assertion checks that.
+generation. The engine compares the stored key with the segment's own key in
+every slot, which repeats the lookup, and uses this result. The generation is
+2 bits wide and comes round after four opens, so the busy ring also notes
+for each entry whether its context opened again after the lookup. When the
+context is still valid and did not reopen, the lookup's hit must agree with
+the engine's, and an assertion checks that.
 
 Segments
 --------
@@ -369,7 +379,9 @@ and registers, Merging). The outcomes are:
        the segment ends, and every range that follows it without a gap.
    * - hold
      - Write the payload at once at its place in the held buffers, and
-       extend the range it starts at or take a free one.
+       extend the range that ends where it starts, or take a free one. A
+       segment that ends where a range starts takes a range of its own, and
+       the two join when the hole before them fills.
    * - open
      - Write the new key, state and range words, step the generation, and
        request the first buffer. The segment waits for it.
@@ -426,8 +438,8 @@ A response with status none ends the context:
   is left closed, with no element
 * for a buffer the engine waits for, the context closes at what it has
   delivered and the frame's remaining bytes are dropped
-* for an ahead buffer nobody waits for yet, the scanner's lane closes the
-  context in its next slot, ahead of the scan
+* for an ahead buffer nobody waits for yet, the close lane closes the
+  context in the next slot in which it is not busy, in place of the scan
 
 Close
 -----
@@ -453,20 +465,32 @@ Timeout scanner
 ---------------
 
 The scanner steps through the 64 contexts, one per slot, so a pass takes 512
-cycles at any load. In phase 3 it reads the scanned context's words, in
-phase 5 it decides, and in phase 7 the close commands are queued and the
-valid bit cleared. A context is closed when it is valid, not busy, and either
-its open time is more than ``cfg_timeout`` / 512 units ago or a flush is
-pending for it. Open time is kept in 8 bits, so a timeout above 130,048
+cycles at any load. The close lane reads the scanned context's words in
+phase 3, the scanner decides in phase 5, and in phase 7 the close commands
+are queued and the valid bit cleared. Busy and valid are taken in phases 3
+and 4, together with a lookup that enters the ring in phase 4, and valid bits
+change only in phase 7, so the decision sees both as they are in phase 5.
+
+A context is closed when it is valid, not busy, and either its open time is
+more than ``cfg_timeout`` / 512 units ago, rounded up, or a flush is pending
+for it. Open time is kept in 8 bits, so a timeout above 130,048
 cycles acts as 130,048.
 
 A flush marks all 64 contexts. A mark is cleared when the scanner closes or
 finds the context closed, and when a context opens. A busy context keeps its
 mark and is closed on a later pass. The scan also skips a close when the
-command queue lacks room, and keeps the mark.
+command queue lacks room, and keeps the mark. The mark is read in phase 4
+for the decision in phase 5, so a flush that lands in phase 4 of the slot
+that scans a context reaches that context on the next pass. Every context
+that was open and idle when the flush reached the slice is therefore closed
+within 520 cycles.
 
 When a none response has ended a context that nobody waits on, that context
-takes the scanner's lane for one slot and the scan position holds.
+takes the lane for one slot. The scan position moves on regardless, so the
+context the scan would have read in that slot is next seen one pass later.
+
+The enable setting is not used here. Every frame carries its own enable, and
+clearing it closes no context.
 
 Statistics
 ----------
@@ -495,9 +519,11 @@ Statistics
 Checks in the RTL
 -----------------
 
-The engine asserts that a segment is taken only in phase 0 and only from a
-valid head, that the busy ring never overflows or pops empty, that no RAM
-write touches a context other than the slot's segment, that the scanner
-never closes a context in the ring, that the queue never overflows, that an
-unchanged generation agrees with the lookup's hit, and that the done port
-carries one entry per cycle.
+The engine asserts that its phase copy follows ``slot_phase``, that a
+segment is taken only in phase 0 and leaves only from a valid head, that the
+busy ring never overflows or pops empty, that a context is written only
+while it is busy, that the scanner never chooses a context in the ring, that
+the queue never overflows, that the lookup's hit agrees with the repeated
+one as described above, that the buffer table's done port carries one entry
+per cycle, and that an awaited or ahead buffer belongs to the context and
+generation that asked for it.
