@@ -215,11 +215,58 @@ cycles.
        frames that are not keyed and oversize frames, with buffer lengths of
        256 to 4,096 bytes, scrambled ids and random backpressure everywhere.
      - DR-10, DR-17, DR-19
+   * - ``counterexamples``
+     - The counterexamples of the two protocol models, replayed at the ports
+       (listed below).
+     - DR-2, DR-6, DR-10, SP-3
    * - ``backpressure``
      - Slow ``awready`` and ``wready``, B responses up to 300 cycles late with
        SLVERR on every seventh burst, ``cpl_ready`` low for a long stretch,
        and a slow buffer request port.
      - DR-2
+
+Counterexamples of the protocol models
+--------------------------------------
+
+Each counterexample of the Murphi models (``make model`` runs them, and their
+planted faults) is replayed in the ``counterexamples`` run. The models work on
+one context or two slices at the cycle level, so at the ports we recreate the
+same order of events with traffic that makes it likely, and the outcome is
+checked exactly, since it does not depend on which cycle the events meet in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Counterexample
+     - Replayed as
+   * - Write-back over a context that changed after its read (no
+       forwarding)
+     - A segment of a flow whose buffers are refused, a flush, the rival
+       flow on the same index, a later segment of the first flow and a
+       second rival segment, back to back. Only the rival's two packets may
+       come out.
+   * - Segment taken as a hit on a closed context (no generation check, and
+       a generation that wraps)
+     - Two rival flows alternating on one index with 64-byte frames, so that
+       every lookup is stale by the time of its update. Then a flush between
+       a long segment's lookup and its update, followed by a corrupt segment
+       ahead of it and the missing one, on a normal virtqueue and on one
+       whose buffers are refused.
+   * - Update before the checksum verdict
+     - A corrupt 1,448-byte segment inside a run of long segments. It must
+       come out alone with DATA_VALID clear and split the run in two.
+   * - Used element visible before the B response of its data
+     - One slice's B responses delayed by 300 cycles while another slice's
+       return at once. The testbench checks every element against the B
+       responses of its buffers.
+   * - B response from before the reset counted (response register kept,
+       and a partner that is not reset)
+     - A core reset right after an edge that took a B response, then new
+       writes of the same slice whose responses take 250 cycles. An old
+       response counted again would release their elements early. The
+       testbench, as the partner, drops every outstanding response at the
+       reset, which is the behaviour the tile relies on.
 
 Running
 -------
