@@ -1,4 +1,8 @@
-// Reassembly slice
+// Reassembly slice, placed eight times in the tile.
+// Every input is registered at the pins and every output leaves from a register.
+// Inside, the input stage, the early lookup and the checksum fill the header queue,
+// whose segments the context update takes one per 8-cycle slot; the update drives the
+// buffer table and the egress, and the slot phase fixes which unit owns each RAM port.
 module lro_slice
   import lro_pkg::*;
 (
