@@ -1,8 +1,8 @@
 // Reassembly slice, placed eight times in the tile.
-// Every input is registered at the pins and every output leaves from a register.
-// Inside, the input stage, the early lookup and the checksum fill the header queue,
-// whose segments the context update takes one per 8-cycle slot; the update drives the
-// buffer table and the egress, and the slot phase fixes which unit owns each RAM port.
+// Every output leaves from a register, and every input is registered at the pins but
+// the egress and buffer request readies, which come from registers of the top and only
+// steer two-entry output buffers. The input stage, the early lookup and the checksum
+// fill the header queue, and the context update takes one segment from it per slot.
 module lro_slice
   import lro_pkg::*;
 (
