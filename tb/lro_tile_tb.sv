@@ -1321,7 +1321,7 @@ module lro_tile_tb;
     if (units_only)
       return 1;
     return handed_now == 0 && requests.size() == 0 && !rsp_busy && bursts.size() == 0
-           && responses.size() == 0 && !b_busy;
+           && responses.size() == 0 && !b_busy && assembly_count.size() == 0;
   endfunction
 
   task automatic report_drain();
@@ -1335,8 +1335,8 @@ module lro_tile_tb;
                    stream_end[stream] - stream_first[stream]);
         shown++;
       end
-    $display("  %0d buffers held, %0d requests unanswered, %0d bursts open, %0d B responses due",
-             handed_now, requests.size(), bursts.size(), responses.size());
+    $display("  %0d buffers held, %0d requests unanswered, %0d bursts open, %0d B responses due, %0d packets without their last element",
+             handed_now, requests.size(), bursts.size(), responses.size(), assembly_count.size());
   endtask
 
   task automatic drive_point();
