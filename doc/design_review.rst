@@ -6,8 +6,8 @@ working concrete cases through it. Every fault below was shown with its
 failing case, and the design as now specified carries every fix. A second
 review of the plan found five more faults, listed as DR-15 to DR-19. The
 last column names the testbench run (a ``+test`` name of the tile's
-testbench) or the check that covers each finding. A check that does not exist
-yet says "not yet run".
+testbench), the protocol model or the check that covers each finding. A check
+that does not exist yet says "not yet run".
 
 Findings
 --------
@@ -39,7 +39,8 @@ Findings
      - ``core_rst_n`` also resets the segment, write, completion and buffer
        interfaces and their partners, and every valid and ready is low during
        the reset.
-     - ``core_reset``, ``backpressure``
+     - ``core_reset``, ``backpressure``; egress ordering model
+       (``egress_order``)
    * - DR-3
      - Settings were applied only with no segment in flight. At line rate a
        segment is always in flight, so enable, timeout and flush-all never
@@ -73,7 +74,7 @@ Findings
      - high
      - The update waits for the verdict, the context is busy from lookup to
        write-back, and the scanner skips busy contexts.
-     - ``timeouts``; model of the update slot (not yet run)
+     - ``timeouts``; update slot model (``ctx_slot``)
    * - DR-7
      - With every flow on one slice every slot holds a segment, so a quiet
        flow's context is never timed out.
@@ -209,7 +210,7 @@ Smaller points
      - The slot writes a context back in phase 7 and reads it in phase 1,
        so the next segment's read always sees the previous result and no
        forwarding is needed.
-     - Model of the update slot (not yet run)
+     - Update slot model (``ctx_slot``)
    * - SP-4
      - A fabric reset during a settings update was not worked through.
      - medium
