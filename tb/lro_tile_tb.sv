@@ -185,7 +185,6 @@ module lro_tile_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
-  // ---------------------------------------------------------------------------
   // case files
 
   logic [31:0] stim [0:STIM_WORDS-1];
@@ -288,7 +287,6 @@ module lro_tile_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // host settings
 
   int buf_latency_min [int];
@@ -341,7 +339,6 @@ module lro_tile_tb;
     endcase
   endtask
 
-  // ---------------------------------------------------------------------------
   // guest buffers and memory
 
   int slot_state [0:NUM_SLOTS-1];
@@ -420,7 +417,6 @@ module lro_tile_tb;
     handed_now--;
   endtask
 
-  // ---------------------------------------------------------------------------
   // host queues
 
   typedef struct {
@@ -522,7 +518,6 @@ module lro_tile_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // packet check
 
   byte unsigned packet [0:70000];
@@ -768,8 +763,7 @@ module lro_tile_tb;
     assembly_count.delete(key);
   endtask
 
-  // ---------------------------------------------------------------------------
-  // host: every core-clock port, one edge at a time
+  // host side of the core ports
 
   task automatic take_element();
     int vq;
@@ -1171,7 +1165,6 @@ module lro_tile_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // register access on the fabric clock
 
   typedef struct {
@@ -1295,7 +1288,6 @@ module lro_tile_tb;
     return ahb_ops.size() != 0 || ahb_active;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // segment stream and the run's script
 
   byte unsigned frame [0:4095];
