@@ -18,7 +18,7 @@ Lampeter-LRO documents
        commands to the egress and the close
    * - `Floorplan <floorplan.rst>`_
      - The outlines, placements, pins and grid that the floorplan scripts use
-   * - `Models <models.rst>`_
+   * - `Protocol models <models.rst>`_
      - The protocol models of the update slot and the egress ordering, and
        what they leave out
    * - `Verification <verification.rst>`_

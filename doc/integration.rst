@@ -13,7 +13,8 @@ Outline and pins
 The tile is an L of three quadrants of its bounding box. The host DMA engine
 owns the upper-right quadrant, and the tile keeps that quadrant free of cells,
 wires and power on every layer. The figures below are the planned ones from
-the design plan and will be replaced by those of the floorplan scripts.
+the design plan, which follow from the slice's outline of run P1, and will be
+replaced by those of the tile's floorplan script.
 
 .. list-table::
    :header-rows: 1
@@ -22,9 +23,9 @@ the design plan and will be replaced by those of the floorplan scripts.
    * - Item
      - Planned value
    * - Bounding box
-     - 760 um x 442 um
+     - about 730 um x 598 um
    * - Notch (upper-right quadrant)
-     - 380 um x 221 um
+     - about 365 um x 299 um
    * - Layers used
      - M1 to M7 for signals, M8 and M9 for power
    * - Orientation

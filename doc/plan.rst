@@ -334,37 +334,49 @@ Slice outline
 
 Utilization is standard-cell area over the core area less the macros and
 their halos, and it must be 54% at RTL freeze. The macros take 9,198 um\
-:sup:`2` (2 x 1,556.1 + 2 x 234.1 + 4 x 1,404.5). For the cells we take a
-mix of 9,000 scan flip-flops (``SDFHx1``, 0.3645 um\ :sup:`2`) and 17,000
-other cells averaging 0.0825 um\ :sup:`2`. That average is the kit's areas of
-a typical synthesized mix, weighted 12% INVx1, 10% BUFx2, 12% NAND2xp5, 10%
-NOR2xp33, 10% each AOI21xp5 and OAI21xp5, 6% each AOI22xp5, AND2x2 and AO22x1,
-4% OR2x2, 8% XOR2xp5, 4% FAx1 and 2% MAJIxp5. The average cell is then 0.180
-um\ :sup:`2` and 26,000 cells take about 4,680 um\ :sup:`2`. This is an
-estimate until synthesis measures it.
+:sup:`2` (2 x 1,556.1 + 2 x 234.1 + 4 x 1,404.5), and with 1.5 um halos
+11,177 um\ :sup:`2`.
+
+The width is set by the payload row, whose four macros stand in two
+back-to-back pairs, each pair facing a 20 um channel for its bank's registers:
+4 x 16.72 + 2 x 20 + 4 x 1.5 = 112.88 um, or 112.914 um on the site grid. The
+north edge then has room for its 903 signal pins, which take 87 um at one pin
+every 0.096 um (M5 and M3 in turn). The floorplan description gives the macro
+and pin placement.
+
+The height follows from the cell area. Before synthesis we took a mix of
+9,000 scan flip-flops (``SDFHx1``, 0.3645 um\ :sup:`2`) and 17,000 other cells
+averaging 0.0825 um\ :sup:`2`. That average is the kit's areas of a typical
+synthesized mix, weighted 12% INVx1, 10% BUFx2, 12% NAND2xp5, 10% NOR2xp33,
+10% each AOI21xp5 and OAI21xp5, 6% each AOI22xp5, AND2x2 and AO22x1, 4%
+OR2x2, 8% XOR2xp5, 4% FAx1 and 2% MAJIxp5. The average cell is then 0.180
+um\ :sup:`2`. The floorplan adds 4% for the buffers that timing-driven
+placement inserts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Term
-     - Area (um\ :sup:`2`)
-   * - Standard cells, estimate
+     - Estimate, 26,000 cells
+     - Run P1
+   * - Standard cells (um\ :sup:`2`)
      - 4,680
-   * - Row area at 54% (4,680 / 0.54)
-     - 8,670
-   * - Macros
-     - 9,198
-   * - Halos, 2 um around each macro
-     - 2,670
-   * - Core
-     - 20,540
+     - 8,647
+   * - Row area, x 1.04 / 0.54 (um\ :sup:`2`)
+     - 9,013
+     - 16,654
+   * - Macros and halos (um\ :sup:`2`)
+     - 11,177
+     - 11,177
+   * - Core height at 112.914 um, even rows (um)
+     - 179.28
+     - 246.78
 
-The north edge carries 903 signal pins. At two M5 tracks (0.096 um) per pin
-they need 87 um, so the slice must be at least about 90 um wide. To keep six
-slices and their channels under 1,000 um (DR-14) the slice stays well under
-160 um wide. We take a width of 120 um, which gives a height of about 171 um,
-taller than wide, with the macros in two rows.
+The synthesized slice of run P1 has 85% more cell area than the estimate, and
+the scripts size the slice from the netlist, so the outline is the run's. The
+slice is more than twice as tall as wide, as DR-14 asks, and its die with
+1.08 um margins is 115.074 um by 248.94 um.
 
 Die width
 ~~~~~~~~~
@@ -399,9 +411,9 @@ um. The plan's rounder figures (760 ps, 1,350 um) take a little less off. We
 keep the die under 1,000 um wide, which leaves about 290 um of reach, about
 160 ps.
 
-With a 120 um slice, six slices, five 6 um channels and 5 um at each edge
-make the die 760 um wide. The upper-left quadrant, 380 um wide, then holds
-two slices and one slice width of corner logic (372 um).
+With slices 115.074 um wide, six slices, five 6 um channels and 5 um at
+each edge make the die about 730 um wide. The upper-left quadrant, 365 um
+wide, then holds two slices and one slice width of corner logic (357 um).
 
 Spine height
 ~~~~~~~~~~~~
@@ -440,54 +452,72 @@ corner:
      - 1,013
 
 1,013 wires at 21.9 per um need 46 um, so the east spine is 50 um tall and
-the west spine, between the two rows, 100 um. The die is then 2 x (171 + 50)
-= 442 um tall, and each quadrant is 380 um by 221 um. These are planning
-figures, and the floorplan description gives the outline the scripts use.
+the west spine, between the two rows, 100 um. The die is then
+2 x (248.94 + 50) = 598 um tall, and each quadrant is 365 um by 299 um.
+These are planning figures until the tile's floorplan script fixes the
+outline.
 
 Port budgets
 ------------
 
 A slice has one pin set and one set of budgets for all of its placements, so
 each budget is taken from the placement where it is worst. Delays are from the
-clock at the slice's pin, with 5% OCV on cells and wires.
+clock at the slice's pin, with 5% OCV on cells and wires, a station or node
+clock-to-output of 120 ps and a setup of 40 ps at the far register.
+
+The budgets were derived on an earlier planning outline, 760 um wide with
+171 um slices, and with each far pin at the slice's far corner. The present
+outline and the pin order of the floorplan description (station pins west of
+the slice's middle, egress and buffer pins east of it) shorten the long paths,
+and the same derivation then gives the last column. We keep the budgets,
+which leave the top about 40 to 50 ps of margin on those paths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 26 28 20
+   :widths: 22 24 22 16 16
 
    * - Pins
      - Far end
      - Derivation
      - Budget (ps)
+     - Present outline (ps)
    * - ``bc_*``, ``cfg_*``, reset, scan in
-     - Station to slice 5, about 795 um
+     - Station to slice 5, 795 um
      - 1.05 x (120 + 447)
      - input 595
+     - 544 (708 um)
    * - ``credit_*``, scan out
-     - Slice 5 to the station, about 795 um
+     - Slice 5 to the station, 795 um
      - 1.05 x 447 + 40
      - output 510
+     - 458 (708 um)
    * - ``brsp_*``, ``breq_ready``
-     - Corner to slice 0, about 475 um
+     - Corner to slice 0, 475 um
      - 1.05 x (120 + 267)
      - input 406
+     - 363 (402 um)
    * - ``breq_*``, ``stat_event``
-     - Slice 0 to the corner, about 475 um
+     - Slice 0 to the corner, 475 um
      - 1.05 x 267 + 40
      - output 320
+     - 277 (402 um)
    * - ``eg_ready``
-     - Own node, about 85 um
+     - Own node, 85 um
      - 1.05 x (120 + 48)
      - input 176
+     - 176
    * - ``eg_*``
-     - Own node, about 85 um
+     - Own node, 85 um
      - 1.05 x 48 + 40
      - output 90
+     - 90
 
-Every input goes straight to a register at the slice's pins and every output
-comes from one, so a slice path at a pin needs only about 100 to 150 ps,
-and each budget above leaves the slice at least 330 ps for it. Flat timing of both levels with extracted parasitics confirms the
-budgets in all eight placements.
+Every output of the slice comes from a register, and every input goes
+straight to one except ``eg_ready`` and ``breq_ready``, which come from
+registers of the top and only steer two-entry output buffers. A slice path at
+a pin therefore needs about 100 to 150 ps, and each budget leaves the slice
+at least 330 ps for it. Flat timing of both levels with extracted parasitics
+confirms the budgets in all eight placements.
 
 Throughput
 ----------
