@@ -251,7 +251,10 @@ The scanner closes a context once it has been open for more than
 is visited once every 512 cycles, so the close comes between ``TIMEOUT`` - 512
 and ``TIMEOUT`` + 2,048 cycles after the last beat of the context's first
 segment was accepted, as long as the slice is not stalled waiting for a
-buffer. A testbench must accept any time in that window. Timeout counts from
+buffer. A testbench must accept any time in that window. A context that has a
+segment between lookup and write-back when the scanner reaches it (it is
+busy), or whose slice has no room for the close commands at that moment, is
+closed on a later pass. Timeout counts from
 the opening, not from the last segment, so a busy flow is also closed when its
 time runs out. A ``TIMEOUT`` above 130,048 acts as 130,048.
 
@@ -755,9 +758,10 @@ are read when a segment reaches its context update, so frames accepted before
 that read may see either value.
 
 Clearing enable closes no context. Each open context then closes when its
-flow's next segment arrives, by timeout or by flush-all. A flush closes every
-context open when it reaches the slices within 512 core cycles. A context
-opened during those 512 cycles may stay open.
+flow's next segment arrives, by timeout or by flush-all. A flush closes,
+within 512 core cycles, every context that is open when the flush reaches the
+slices. A context opened during those 512 cycles may stay open, and a busy
+context is closed on a later pass, as for a timeout.
 
 Resets of one domain
 --------------------
