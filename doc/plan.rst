@@ -155,10 +155,10 @@ entry is then complete. In its slot the update reads the key, state and range
 words of the context and compares the stored key again, so a context that
 changed since the lookup is seen. It decides merge, hold, close, open or
 deliver alone, writes the words back before the next slot reads them, and
-queues write, drop, patch and element commands for the egress. The egress reads the staged beats, aligns them to
-the guest address and frees them, which returns credits to the station. The
-context is busy from its lookup to its write-back, and the scanner skips busy
-contexts.
+queues write, drop, patch and element commands for the egress. The egress
+reads the staged beats, aligns them to the guest address and frees them,
+which returns credits to the station. The context is busy from its lookup to
+its write-back, and the scanner skips busy contexts.
 
 The description of the slice's context engine gives the bit maps of the key
 and state words, the cycle of every RAM access in the 8-cycle slot, and a
@@ -201,8 +201,8 @@ The sizes are the kit's LEF sizes and the powers are the specification's
 figures, 38 mW per slice. Each macro sits behind a project wrapper
 (``lro_sram_64x256``, ``lro_rf_64x64``, ``lro_sram_256x128``) with its own
 simulation model. The kit's memories have typical timing views only, so the
-constraints derate their arcs and checks by 10% instead of 5%, and figures
-that depend on them are estimates.
+constraints derate their timing arcs by 10% instead of 5%, and figures that
+depend on them are estimates.
 
 Clocks and resets
 -----------------
@@ -268,8 +268,8 @@ the synthesized counts.
 
 The slice estimate of about 9,000 flip-flops comes from the header queue
 (8 entries of 347 bits, 2,800), the buffer table (16 entries of 122 bits,
-1,950), the egress queue and alignment registers (1,500), the update stage
-with its forwarding and the lookup (1,300), the pin registers (900), the
+1,950), the egress queue and alignment registers (1,500), the update's
+pipeline registers and the lookup (1,300), the pin registers (900), the
 context flip-flops (256) and the rest (300). The top's core domain holds
 about 12,000, most of them in the nine egress nodes (each an output register
 and two skid slots of 294 bits). The fabric domain holds the registers, the
