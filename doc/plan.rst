@@ -85,33 +85,39 @@ and the root weighs the east chain against the west chain in the same way, so
 every slice gets an equal share of the write channel.
 
 The lookup of a keyed segment must be registered in its slice at most 10
-cycles after its first beat is accepted. We split the budget as follows:
+cycles after its first beat is accepted. The pipeline spends them as follows:
 
 .. list-table::
    :header-rows: 1
    :widths: 10 90
 
    * - Cycle
-     - Step
+     - Beat 0 of the frame
    * - 0
-     - Beat 0 in the ingress pin register
+     - In the ingress pin register
    * - 1
-     - Beat 1 in the pin register, key complete
+     - In the hold register, with beat 1 in the pin register, so the key is
+       complete
    * - 2
-     - Hash, slice and index
+     - Key stage: flow key, IPv4 and TCP fields cut from the first 64 bytes
    * - 3
-     - Beat 0 in the station register
+     - Hash stage: CRC-32C of the key
    * - 4
-     - Beat 0 in the slice pin register
+     - Slice and context index
    * - 5
-     - Key RAM read, or one cycle later on an odd slot phase
-   * - 6 to 8
-     - RAM output and two registered compare steps
-   * - 9
-     - Hit or miss registered with the context's generation
+     - Station register, on the broadcast bus
+   * - 6
+     - Slice pin register
+   * - 7
+     - Key RAM read, or cycle 8 on an odd slot phase
+   * - 8
+     - Key compared as it leaves the macro, hit or miss registered with the
+       context's generation (cycle 9 on an odd phase)
 
-Any extra cycle in the top has to come out of the slice's margin. The
-latency is measured by a project script on the single-slice run.
+This leaves one cycle of margin. It holds at any load of the slice, because
+the lookup does not wait for the update, but not while the station holds a
+frame back for lack of credits. The latency is measured by a project script
+on the single-slice run.
 
 Slice
 -----
