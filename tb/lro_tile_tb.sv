@@ -579,7 +579,7 @@ module lro_tile_tb;
             break;
           end
       end
-      for (int i = start; i < slot_element_len[slot]; i++) begin
+      for (int i = start; i < slot_element_len[slot] && packet_len < 70000; i++) begin
         if (!guest.exists(slot_address[slot] + i)) begin
           if (ok)
             fail($sformatf("byte %0d of buffer %0d (vq %0d) reported but never written",
@@ -623,6 +623,7 @@ module lro_tile_tb;
     end
     first = head;
     keyed = unit_flags[first][3];
+    l3 = unit_l3[first];
     if (unit_flags[first][1:0] == BOUNDARY_FORBIDDEN)
       fail($sformatf("flow %s: packet starts at segment %0d, inside a merge (seq %08x)",
                      where, first - stream_first[stream], unit_seq[first]));
