@@ -10,10 +10,10 @@ MODELS := ctx_slot egress_order
 
 # model:CONSTANT=VALUE, each expected to give a counterexample
 FAULTS := \
-  ctx_slot:FAULT_NO_FORWARD=true \
-  ctx_slot:FAULT_NO_GEN_CHECK=true \
+  ctx_slot:FAULT_USE_LOOKUP_HIT=true \
+  ctx_slot:FAULT_SCAN_IGNORES_BUSY=true \
+  ctx_slot:FAULT_BUSY_FROM_TAKE=true \
   ctx_slot:FAULT_MERGE_BEFORE_VERDICT=true \
-  ctx_slot:GEN_MOD=2 \
   egress_order:FAULT_EARLY_RELEASE=true \
   egress_order:FAULT_B_REGISTER_KEPT=true \
   egress_order:PARTNER_RESET=false

@@ -1,39 +1,39 @@
--- Context update slot of one slice, cycle by cycle, on one context index
+-- Context engine slot of one slice, cycle by cycle, on one context index
 
 -- We follow one context index of one slice through the 8-cycle slot. Two flows
 -- hash to the index, every segment is looked up as its header arrives, and its
--- checksum verdict comes after a gap of any length. The update, the
--- buffer-arrival event and the timeout scanner each read the state in one phase
--- and write it back in a later one, and a read that falls between another
--- agent's read and write takes that agent's pending result. Payload is a
--- segment number, so lost or repeated data shows as a number reported twice or
--- never.
+-- checksum verdict comes after a gap of any length. The engine takes the
+-- head in phase 0, reads the context in phase 1 and writes it in phase 7, and
+-- a segment that waits for a buffer stays in the engine across slots. The
+-- scanner reads in phase 3, takes busy in phases 3 and 4, decides in phase 5
+-- and closes in phase 7. Payload is a segment number, so lost or repeated data
+-- shows as a number reported twice or never.
 
 const
   SEQS: 2;
   MAX_SEGS: 3;
   QUEUE: 2;
   BUF_SEGS: 2;
-  MAX_HELD: 2;
   TABLE: 2;
-  MAX_BUFS: 3;
+  MAX_BUFS: 4;
   GEN_MOD: 4;
   MAX_FLUSH: 1;
 
-  -- state RAM port by slot phase
-  PH_UPD_READ: 0;
-  PH_ARV_READ: 2;
-  PH_UPD_WRITE: 3;
-  PH_SCAN_READ: 4;
-  PH_ARV_WRITE: 5;
-  PH_SCAN_WRITE: 6;
-  PH_ARRIVE_EARLY: 2;
-  PH_ARRIVE_LATE: 6;
+  -- slot phases
+  PH_TAKE: 0;
+  PH_SEG_READ: 1;
+  PH_SCAN_READ: 3;
+  PH_SCAN_DECIDE: 5;
+  PH_WRITE: 7;
+  PH_LOOKUP_EARLY: 2;
+  PH_LOOKUP_LATE: 6;
+  PH_ANSWER_EARLY: 1;
+  PH_ANSWER_LATE: 4;
 
   -- planted faults, all false in the design
-  FAULT_NO_FORWARD: false;
+  FAULT_USE_LOOKUP_HIT: false;
   FAULT_SCAN_IGNORES_BUSY: false;
-  FAULT_NO_GEN_CHECK: false;
+  FAULT_BUSY_FROM_TAKE: false;
   FAULT_MERGE_BEFORE_VERDICT: false;
 
 type
@@ -43,25 +43,25 @@ type
   count_t: 0..SEQS;
   gen_t: 0..GEN_MOD-1;
   buf_t: 0..MAX_BUFS-1;
-  held_t: 0..MAX_HELD-1;
   qidx_t: 0..QUEUE-1;
   entry_t: 0..TABLE-1;
   verdict_t: enum { V_WAIT, V_PASS, V_FAIL };
-  source_t: enum { SRC_NONE, SRC_UPD, SRC_ARV, SRC_SCAN };
+  role_t: enum { ROLE_AHEAD, ROLE_ALONE, ROLE_RELEASE };
   buf_state_t: enum { BUF_UNUSED, BUF_OWNED, BUF_DONE };
+  wait_t: enum { WAIT_NONE, WAIT_FIRST, WAIT_AHEAD, WAIT_ALONE, WAIT_TABLE };
 
-  -- valid, generation and flush-pending flops with the state and key words
+  -- valid and generation flops with the key and state words
   image_t: record
     valid: boolean;
     gen: gen_t;
-    flush: boolean;
     key: flow_t;
     base: seq_t;
     count: count_t;
     held: array[seq_t] of boolean;
-    bufs: 0..MAX_HELD;
-    buf: array[held_t] of buf_t;
-    req: boolean;
+    current: boolean;
+    current_id: buf_t;
+    ahead: boolean;
+    ahead_entry: entry_t;
   end;
 
   header_t: record
@@ -74,32 +74,43 @@ type
 
   entry_rec_t: record
     valid: boolean;
-    gen: gen_t;
+    role: role_t;
     answered: boolean;
     none: boolean;
     id: buf_t;
   end;
 
-  write_t: record
-    pending: boolean;
+  job_t: record
+    active: boolean;
+    seg: header_t;
+    wait: wait_t;
+    entry: entry_t;
     img: image_t;
-    read_gen: gen_t;
-    request: boolean;
+    stale: boolean;
+    done: boolean;
+  end;
+
+  scan_t: record
+    active: boolean;
+    expired: boolean;
+    lane: boolean;
+    img: image_t;
+    busy: boolean;
+    close: boolean;
+    stale: boolean;
   end;
 
 var
   phase: phase_t;
   mem: image_t;
-  busy: 0..QUEUE+1;
+  ring: 0..QUEUE+1;
+  lk_pending: boolean;
   queue: array[qidx_t] of header_t;
   qcount: 0..QUEUE;
   table: array[entry_t] of entry_rec_t;
-  upd_wr: write_t;
-  arv_wr: write_t;
-  scan_wr: write_t;
-  latest: source_t;
-  flush_cmd: boolean;
-  stalled: boolean;
+  job: job_t;
+  scan: scan_t;
+  mark: boolean;
 
   -- bookkeeping of the checker
   sent: array[flow_t] of array[seq_t] of boolean;
@@ -107,6 +118,8 @@ var
   nsent: 0..MAX_SEGS;
   nbuf: 0..MAX_BUFS;
   nflush: 0..MAX_FLUSH;
+  flush_open: boolean;
+  flush_gen: gen_t;
   buf_state: array[buf_t] of buf_state_t;
 
 -- bookkeeping
@@ -124,44 +137,64 @@ begin
   buf_state[b] := BUF_DONE;
 end;
 
--- context images
+-- buffer table
 
-function written(img: image_t): count_t;
+function free_entry_exists(): boolean;
 begin
-  if img.count < img.bufs * BUF_SEGS then
-    return img.count;
-  end;
-  return img.bufs * BUF_SEGS;
+  return exists e: entry_t do !table[e].valid end;
 end;
 
-function waiting(img: image_t): boolean;
+function new_entry(role: role_t): entry_t;
+var
+  found: boolean;
+  pick: entry_t;
 begin
-  return img.valid & img.count > img.bufs * BUF_SEGS;
+  found := false;
+  for e: entry_t do
+    if !found & !table[e].valid then
+      pick := e;
+      found := true;
+    end;
+  end;
+  assert found "buffer request with a full table";
+  table[pick].valid := true;
+  table[pick].role := role;
+  table[pick].answered := false;
+  undefine table[pick].none;
+  undefine table[pick].id;
+  return pick;
 end;
 
-function wants_buffer(img: image_t): boolean;
+procedure free_entry(e: entry_t);
 begin
-  if !img.valid | img.req | img.bufs = MAX_HELD then
-    return false;
-  end;
-  if img.bufs = 0 then
-    return true;
-  end;
-  return written(img) > (img.bufs - 1) * BUF_SEGS;
+  undefine table[e];
+  table[e].valid := false;
 end;
+
+-- An entry that nobody owns is released as soon as its answer is in.
+procedure settle(e: entry_t);
+begin
+  if table[e].valid & table[e].role = ROLE_RELEASE & table[e].answered then
+    if !table[e].none then
+      buffer_done(table[e].id);
+    end;
+    free_entry(e);
+  end;
+end;
+
+-- contexts
 
 function closed(img: image_t): image_t;
 var result: image_t;
 begin
   undefine result;
   result.valid := false;
-  result.gen := (img.gen + 1) % GEN_MOD;
-  result.flush := false;
+  result.gen := img.gen;
   return result;
 end;
 
--- Merged, waiting and held segments all leave with the close: the first two
--- as the packet, the held ones as counted hole drops.
+-- The packet holds the in-order segments; held ones are counted hole drops.
+-- The ahead buffer is released now if it has arrived, else on arrival.
 procedure report(img: image_t);
 begin
   assert img.valid "close of a closed context";
@@ -175,62 +208,29 @@ begin
       segment_done(img.key, s);
     end;
   end;
-  for i: held_t do
-    if i < img.bufs then
-      buffer_done(img.buf[i]);
-    end;
+  if img.current then
+    buffer_done(img.current_id);
+  end;
+  if img.ahead then
+    table[img.ahead_entry].role := ROLE_RELEASE;
+    settle(img.ahead_entry);
   end;
 end;
 
-function read_state(): image_t;
-begin
-  if !FAULT_NO_FORWARD then
-    switch latest
-    case SRC_UPD: return upd_wr.img;
-    case SRC_ARV: return arv_wr.img;
-    case SRC_SCAN: return scan_wr.img;
-    else
-    end;
-  end;
-  return mem;
-end;
-
-function free_entries(): 0..TABLE;
-var n: 0..TABLE;
+function room(img: image_t): 0..SEQS;
+var n: 0..SEQS;
 begin
   n := 0;
-  for e: entry_t do
-    if !table[e].valid then
-      n := n + 1;
+  if img.current then
+    n := BUF_SEGS - (img.count % BUF_SEGS);
+    if img.count > 0 & img.count % BUF_SEGS = 0 then
+      n := 0;
     end;
+  end;
+  if n > SEQS then
+    n := SEQS;
   end;
   return n;
-end;
-
-procedure commit(var wr: write_t; src: source_t);
-var placed: boolean;
-begin
-  assert mem.gen = wr.read_gen "write-back over a context that changed after its read";
-  mem := wr.img;
-  if wr.request then
-    placed := false;
-    for e: entry_t do
-      if !placed & !table[e].valid then
-        table[e].valid := true;
-        table[e].gen := wr.img.gen;
-        table[e].answered := false;
-        undefine table[e].none;
-        undefine table[e].id;
-        placed := true;
-      end;
-    end;
-    assert placed "buffer request with a full table";
-  end;
-  if latest = src then
-    latest := SRC_NONE;
-  end;
-  undefine wr;
-  wr.pending := false;
 end;
 
 -- lookup as the header arrives
@@ -243,7 +243,7 @@ begin
   queue[qcount].gen := mem.gen;
   queue[qcount].verdict := V_WAIT;
   qcount := qcount + 1;
-  busy := busy + 1;
+  lk_pending := true;
   sent[f][s] := true;
   nsent := nsent + 1;
 end;
@@ -259,197 +259,213 @@ begin
   qcount := qcount - 1;
 end;
 
--- update: read, decide in one cycle, write back at PH_UPD_WRITE
+function busy(): boolean;
+begin
+  return ring > 0;
+end;
 
-procedure update();
+-- engine: the decision of one slot on the working copy
+
+procedure open_context(var img: image_t; h: header_t);
+begin
+  img.valid := true;
+  img.gen := (img.gen + 1) % GEN_MOD;
+  img.key := h.flow;
+  img.base := h.seq;
+  img.count := 0;
+  for s: seq_t do
+    img.held[s] := false;
+  end;
+  img.current := false;
+  undefine img.current_id;
+  img.ahead := false;
+  undefine img.ahead_entry;
+end;
+
+procedure request_ahead(var img: image_t);
+begin
+  if img.valid & !img.ahead & free_entry_exists() then
+    img.ahead := true;
+    img.ahead_entry := new_entry(ROLE_AHEAD);
+  end;
+end;
+
+procedure deliver_alone();
+begin
+  if free_entry_exists() then
+    job.entry := new_entry(ROLE_ALONE);
+    job.wait := WAIT_ALONE;
+  else
+    job.wait := WAIT_TABLE;
+  end;
+end;
+
+-- A segment in order goes into the room of the current buffer, or moves to
+-- the ahead buffer once it has arrived.
+procedure place_in_order();
+var h: header_t;
+begin
+  h := job.seg;
+  if room(job.img) > 0 then
+    job.img.count := job.img.count + 1;
+  elsif !job.img.ahead then
+    request_ahead(job.img);
+    if job.img.ahead then
+      job.wait := WAIT_AHEAD;
+    else
+      job.wait := WAIT_TABLE;
+    end;
+  elsif !table[job.img.ahead_entry].answered then
+    job.wait := WAIT_AHEAD;
+  elsif table[job.img.ahead_entry].none then
+    -- the context closes at what it delivered, the frame is dropped
+    report(job.img);
+    job.img := closed(job.img);
+    segment_done(h.flow, h.seq);
+  else
+    if job.img.current then
+      buffer_done(job.img.current_id);
+    end;
+    job.img.current := true;
+    job.img.current_id := table[job.img.ahead_entry].id;
+    free_entry(job.img.ahead_entry);
+    job.img.ahead := false;
+    undefine job.img.ahead_entry;
+    job.img.count := job.img.count + 1;
+    request_ahead(job.img);
+  end;
+  if job.img.valid then
+    for s: seq_t do
+      if job.img.held[s] & s = job.img.base + job.img.count then
+        job.img.held[s] := false;
+        job.img.count := job.img.count + 1;
+      end;
+    end;
+  end;
+end;
+
+procedure decide();
 var
   h: header_t;
-  cur: image_t;
-  nxt: image_t;
   hit: boolean;
-  stall: boolean;
-  alone: boolean;
-  close_first: boolean;
-  flush_close: boolean;
   r: 0..SEQS;
+  window: 0..2*BUF_SEGS;
 begin
-  h := queue[0];
-  cur := read_state();
-  nxt := cur;
-  stall := false;
-  alone := false;
-  close_first := false;
+  h := job.seg;
 
-  -- generation check and repeated lookup
-  if h.gen = cur.gen | FAULT_NO_GEN_CHECK then
+  -- repeated lookup
+  if FAULT_USE_LOOKUP_HIT & h.gen = job.img.gen then
     hit := h.hit;
   else
-    hit := cur.valid & cur.key = h.flow;
+    hit := job.img.valid & job.img.key = h.flow;
   end;
-  assert !hit | cur.valid "segment taken as a hit on a closed context";
+  assert !hit | job.img.valid "segment taken as a hit on a closed context";
 
-  -- merge decision
   if h.verdict != V_PASS then
-    assert h.verdict = V_FAIL "update before the checksum verdict";
-    alone := true;
-    close_first := hit;
+    assert h.verdict = V_FAIL "segment taken before its checksum verdict";
+    if hit then
+      report(job.img);
+      job.img := closed(job.img);
+    end;
+    deliver_alone();
   elsif hit then
-    if h.seq < cur.base then
-      alone := true;
-      close_first := true;
-    elsif h.seq = cur.base + cur.count then
-      if cur.count > cur.bufs * BUF_SEGS then
-        stall := true;
-      else
-        nxt.count := nxt.count + 1;
-        for s: seq_t do
-          if nxt.held[s] & s = nxt.base + nxt.count then
-            nxt.held[s] := false;
-            nxt.count := nxt.count + 1;
-          end;
-        end;
+    window := 0;
+    if job.img.current then
+      window := BUF_SEGS * (1 + job.img.count / BUF_SEGS);
+      if job.img.count > 0 & job.img.count % BUF_SEGS = 0 then
+        window := job.img.count;
       end;
+    end;
+    if job.img.ahead then
+      if table[job.img.ahead_entry].answered & !table[job.img.ahead_entry].none then
+        window := window + BUF_SEGS;
+      end;
+    end;
+    if h.seq < job.img.base then
+      report(job.img);
+      job.img := closed(job.img);
+      deliver_alone();
+    elsif h.seq = job.img.base + job.img.count then
+      place_in_order();
     else
-      r := h.seq - cur.base;
-      if r < cur.bufs * BUF_SEGS then
-        assert !cur.held[h.seq] "segment held twice";
-        nxt.held[h.seq] := true;
+      r := h.seq - job.img.base;
+      if r < window then
+        assert !job.img.held[h.seq] "segment held twice";
+        job.img.held[h.seq] := true;
       else
-        alone := true;
-        close_first := true;
+        report(job.img);
+        job.img := closed(job.img);
+        deliver_alone();
       end;
     end;
   else
-    close_first := cur.valid;
-  end;
-
-  -- in-order data without its buffer holds every close until the buffer arrives
-  if close_first & waiting(cur) then
-    stall := true;
-  end;
-
-  if !stall then
-    if close_first then
-      nxt := closed(cur);
+    if job.img.valid then
+      report(job.img);
+      job.img := closed(job.img);
     end;
-    if !alone & !hit then
-      nxt.valid := true;
-      if !close_first then
-        nxt.gen := (cur.gen + 1) % GEN_MOD;
-      end;
-      nxt.key := h.flow;
-      nxt.base := h.seq;
-      nxt.count := 1;
-      for s: seq_t do
-        nxt.held[s] := false;
-      end;
-      nxt.bufs := 0;
-      nxt.req := false;
-    end;
-    flush_close := nxt.valid & nxt.flush & !waiting(nxt);
-    if !flush_close & wants_buffer(nxt) & free_entries() = 0 then
-      stall := true;
+    if free_entry_exists() then
+      open_context(job.img, h);
+      job.img.ahead := true;
+      job.img.ahead_entry := new_entry(ROLE_AHEAD);
+      job.wait := WAIT_FIRST;
+    else
+      job.wait := WAIT_TABLE;
     end;
   end;
+end;
 
-  stalled := stall;
-  if !stall then
-    -- checker effects of the decision
-    if close_first then
-      report(cur);
-    end;
-    if alone then
+-- engine: a waiting segment picks up its answer
+
+procedure resume();
+var h: header_t;
+begin
+  h := job.seg;
+  switch job.wait
+  case WAIT_FIRST:
+    job.wait := WAIT_NONE;
+    if table[job.img.ahead_entry].none then
+      -- first buffer refused: the frame is dropped, the context stays closed
+      free_entry(job.img.ahead_entry);
+      job.img.ahead := false;
+      job.img := closed(job.img);
       segment_done(h.flow, h.seq);
+    else
+      job.img.current := true;
+      job.img.current_id := table[job.img.ahead_entry].id;
+      free_entry(job.img.ahead_entry);
+      job.img.ahead := false;
+      undefine job.img.ahead_entry;
+      job.img.count := 1;
+      request_ahead(job.img);
     end;
-    if flush_close then
-      report(nxt);
-      nxt := closed(nxt);
+  case WAIT_AHEAD:
+    job.wait := WAIT_NONE;
+    place_in_order();
+  case WAIT_ALONE:
+    job.wait := WAIT_NONE;
+    if !table[job.entry].none then
+      buffer_done(table[job.entry].id);
     end;
-
-    upd_wr.pending := true;
-    upd_wr.read_gen := cur.gen;
-    upd_wr.request := wants_buffer(nxt);
-    if upd_wr.request then
-      nxt.req := true;
-    end;
-    upd_wr.img := nxt;
-    latest := SRC_UPD;
-    pop();
+    free_entry(job.entry);
+    segment_done(h.flow, h.seq);
+  case WAIT_TABLE:
+    job.wait := WAIT_NONE;
+    decide();
+  else
   end;
 end;
 
--- buffer arrival: read at PH_ARV_READ, write at PH_ARV_WRITE
-
-procedure arrival();
-var
-  e: entry_t;
-  found: boolean;
-  cur: image_t;
-  nxt: image_t;
+function answer_in(): boolean;
 begin
-  found := false;
-  for i: entry_t do
-    if !found & table[i].valid & table[i].answered then
-      e := i;
-      found := true;
-    end;
-  end;
-  if found then
-    cur := read_state();
-    nxt := cur;
-    if cur.valid & cur.gen = table[e].gen then
-      if table[e].none then
-        report(cur);
-        nxt := closed(cur);
-      else
-        nxt.buf[nxt.bufs] := table[e].id;
-        nxt.bufs := nxt.bufs + 1;
-        nxt.req := false;
-      end;
-    elsif !table[e].none then
-      buffer_done(table[e].id);
-    end;
-    undefine table[e];
-    table[e].valid := false;
-
-    arv_wr.pending := true;
-    arv_wr.read_gen := cur.gen;
-    arv_wr.request := wants_buffer(nxt);
-    if arv_wr.request then
-      nxt.req := true;
-    end;
-    arv_wr.img := nxt;
-    latest := SRC_ARV;
-  end;
-end;
-
--- timeout scanner: read at PH_SCAN_READ, close at PH_SCAN_WRITE
-
-procedure scan(expired: boolean);
-var
-  cur: image_t;
-  nxt: image_t;
-  idle: boolean;
-begin
-  cur := read_state();
-  nxt := cur;
-  idle := (busy = 0 | FAULT_SCAN_IGNORES_BUSY) & !waiting(cur);
-  if cur.valid then
-    if idle & (expired | cur.flush | flush_cmd) then
-      report(cur);
-      nxt := closed(cur);
-    elsif flush_cmd then
-      nxt.flush := true;
-    end;
-  end;
-  flush_cmd := false;
-
-  if cur.valid & (!nxt.valid | nxt.flush != cur.flush) then
-    scan_wr.pending := true;
-    scan_wr.read_gen := cur.gen;
-    scan_wr.request := false;
-    scan_wr.img := nxt;
-    latest := SRC_SCAN;
+  switch job.wait
+  case WAIT_FIRST, WAIT_AHEAD:
+    return table[job.img.ahead_entry].answered;
+  case WAIT_ALONE:
+    return table[job.entry].answered;
+  case WAIT_TABLE:
+    return free_entry_exists();
+  else
+    return false;
   end;
 end;
 
@@ -460,25 +476,33 @@ begin
   return exists e: entry_t do table[e].valid & !table[e].answered end;
 end;
 
--- Each input is offered only in the phase before the one that samples it,
--- which gives the same orders as offering it in every cycle. Headers arrive in
--- phase 2, inside the update's read-to-write window, and in phase 6, with the
--- scanner's close write.
+-- Each input is offered only in phases that lead to different orders. A
+-- lookup in phase 0 sees what one in phase 2 sees, and one in phase 4 what one
+-- in phase 6 sees, so headers arrive in phases 2 and 6. Verdicts come just
+-- before phase 0, buffer answers before and after the engine's phase 3, and a
+-- scanner visit or the flush command in phase 3.
 ruleset arrive: 0..2*SEQS; verdict: 0..2; answer: 0..2; visit: 0..2; flush: 0..1 do
   rule "cycle"
-    (arrive = 0 | ((phase = PH_ARRIVE_EARLY | phase = PH_ARRIVE_LATE)
-                   & nsent < MAX_SEGS & qcount < QUEUE
+    (arrive = 0 | ((phase = PH_LOOKUP_EARLY | phase = PH_LOOKUP_LATE) & nsent < MAX_SEGS & qcount < QUEUE
                    & !sent[(arrive - 1) / SEQS][(arrive - 1) % SEQS]))
-    & (verdict = 0 | (phase = (PH_UPD_READ + 7) % 8
+    & (verdict = 0 | (phase = (PH_TAKE + 7) % 8
                       & exists i: qidx_t do i < qcount & queue[i].verdict = V_WAIT end))
-    & (answer = 0 | (phase = (PH_ARV_READ + 7) % 8 & unanswered()
+    & (answer = 0 | ((phase = PH_ANSWER_EARLY | phase = PH_ANSWER_LATE) & unanswered()
                      & (answer = 2 | nbuf < MAX_BUFS)))
     & (visit = 0 | phase = PH_SCAN_READ)
-    & (flush = 0 | (phase = (PH_SCAN_READ + 7) % 8 & !flush_cmd & nflush < MAX_FLUSH))
+    & (flush = 0 | (phase = PH_SCAN_READ & nflush < MAX_FLUSH))
   ==>
-  var done: boolean;
+  var
+    done: boolean;
+    lane: boolean;
   begin
-    -- inputs of the cycle
+    -- lookup result of the previous cycle enters the busy ring
+    if lk_pending then
+      ring := ring + 1;
+      lk_pending := false;
+    end;
+
+    -- inputs
     if verdict != 0 then
       done := false;
       for i: qidx_t do
@@ -500,46 +524,107 @@ ruleset arrive: 0..2*SEQS; verdict: 0..2; answer: 0..2; visit: 0..2; flush: 0..1
             buf_state[nbuf] := BUF_OWNED;
             nbuf := nbuf + 1;
           end;
+          settle(e);
           done := true;
         end;
       end;
     end;
 
     if flush = 1 then
-      flush_cmd := true;
+      mark := true;
       nflush := nflush + 1;
+      flush_open := mem.valid;
+      flush_gen := mem.gen;
     end;
 
-    -- reads of the cycle see the state before its writes
     if arrive != 0 then
       lookup((arrive - 1) / SEQS, (arrive - 1) % SEQS);
     end;
 
-    if phase = PH_UPD_READ & qcount > 0
+    -- engine
+    if phase = PH_TAKE & !job.active & qcount > 0
        & (queue[0].verdict != V_WAIT | FAULT_MERGE_BEFORE_VERDICT) then
-      update();
+      job.active := true;
+      job.seg := queue[0];
+      job.wait := WAIT_NONE;
+      undefine job.entry;
+      job.done := false;
+      pop();
+      if FAULT_BUSY_FROM_TAKE then
+        ring := ring - 1;
+      end;
+      undefine job.img;
+    elsif phase = PH_TAKE & job.active & job.wait != WAIT_NONE & answer_in() then
+      job.done := false;
+      resume();
+      job.done := true;
     end;
 
-    if phase = PH_ARV_READ then
-      arrival();
+    if phase = PH_SEG_READ & job.active & !job.done & job.wait = WAIT_NONE
+       & isundefined(job.img.valid) then
+      job.img := mem;
+      job.stale := false;
+      decide();
     end;
 
-    if phase = PH_SCAN_READ & visit != 0 then
-      scan(visit = 2);
+    -- scanner
+    if phase = PH_SCAN_READ then
+      lane := exists e: entry_t do
+                table[e].valid & table[e].role = ROLE_AHEAD
+                & table[e].answered & table[e].none
+              end
+              & !(job.active & job.wait != WAIT_NONE);
+      if visit != 0 | lane then
+        scan.active := true;
+        scan.expired := (visit = 2);
+        scan.lane := lane;
+        scan.img := mem;
+        scan.stale := false;
+        scan.busy := busy();
+      end;
+    end;
+
+    if phase = PH_SCAN_DECIDE & scan.active then
+      scan.close := scan.img.valid & (!scan.busy | FAULT_SCAN_IGNORES_BUSY)
+                    & (scan.expired | scan.lane | mark);
     end;
 
     -- writes
-    if phase = PH_UPD_WRITE & upd_wr.pending then
-      commit(upd_wr, SRC_UPD);
-      busy := busy - 1;
+    if phase = PH_WRITE & job.active then
+      if job.done | !isundefined(job.img.valid) then
+        assert !job.stale "engine write-back over a context that changed after its read";
+        if job.img.valid & (!mem.valid | mem.gen != job.img.gen) then
+          mark := false;
+        end;
+        mem := job.img;
+        if scan.active then
+          scan.stale := true;
+        end;
+      end;
+      if job.wait = WAIT_NONE then
+        undefine job;
+        job.active := false;
+        if !FAULT_BUSY_FROM_TAKE then
+          ring := ring - 1;
+        end;
+      end;
+      job.done := false;
     end;
 
-    if phase = PH_ARV_WRITE & arv_wr.pending then
-      commit(arv_wr, SRC_ARV);
-    end;
-
-    if phase = PH_SCAN_WRITE & scan_wr.pending then
-      commit(scan_wr, SRC_SCAN);
+    if phase = PH_WRITE & scan.active then
+      if scan.close then
+        assert !scan.stale "scanner close over a context that changed after its read";
+        report(scan.img);
+        mem := closed(scan.img);
+        if job.active then
+          job.stale := true;
+        end;
+        mark := false;
+      elsif !scan.img.valid then
+        mark := false;
+      end;
+      undefine scan;
+      scan.active := false;
     end;
 
     phase := (phase + 1) % 8;
@@ -552,23 +637,21 @@ begin
   undefine mem;
   mem.valid := false;
   mem.gen := 0;
-  mem.flush := false;
-  busy := 0;
+  mark := false;
+  ring := 0;
+  lk_pending := false;
   undefine queue;
   qcount := 0;
   for e: entry_t do
     undefine table[e];
     table[e].valid := false;
   end;
-  undefine upd_wr;
-  upd_wr.pending := false;
-  undefine arv_wr;
-  arv_wr.pending := false;
-  undefine scan_wr;
-  scan_wr.pending := false;
-  latest := SRC_NONE;
-  flush_cmd := false;
-  stalled := false;
+  undefine job;
+  job.active := false;
+  undefine scan;
+  scan.active := false;
+  flush_open := false;
+  flush_gen := 0;
   for f: flow_t do
     for s: seq_t do
       sent[f][s] := false;
@@ -587,8 +670,7 @@ end;
 
 function at_rest(): boolean;
 begin
-  return qcount = 0 & !upd_wr.pending & !arv_wr.pending & !scan_wr.pending
-         & !mem.valid & !flush_cmd
+  return qcount = 0 & !job.active & !scan.active & !lk_pending & !mem.valid
          & forall e: entry_t do !table[e].valid end;
 end;
 
@@ -599,17 +681,16 @@ invariant "every segment leaves exactly once"
 invariant "every buffer is reported or released"
   at_rest() -> forall b: buf_t do buf_state[b] != BUF_OWNED end;
 
-invariant "busy counts the segments in flight"
-  busy = qcount + (upd_wr.pending ? 1 : 0);
+invariant "a closed context holds no buffer"
+  !mem.valid -> !exists e: entry_t do table[e].valid & table[e].role = ROLE_AHEAD
+                                         & !(job.active & job.wait != WAIT_NONE) end;
 
-invariant "at most one segment waits for a buffer"
-  mem.valid -> mem.count <= mem.bufs * BUF_SEGS + 1;
+invariant "a context open at a flush keeps its mark until it closes"
+  (flush_open & mem.valid & mem.gen = flush_gen) -> mark;
 
 -- Every wait has a cause that the environment removes: a verdict or a buffer
--- response always comes, and the scanner visits every context.
-invariant "a write waiting for a buffer has its request out"
-  (mem.valid & latest = SRC_NONE & waiting(mem)) ->
-    (mem.req & exists e: entry_t do table[e].valid & table[e].gen = mem.gen end);
-
-invariant "a stalled update has a response to wait for"
-  (stalled & phase > PH_UPD_READ & phase <= PH_ARV_READ) -> exists e: entry_t do table[e].valid end;
+-- answer always comes, and the scanner visits every context.
+invariant "a waiting segment has an answer to wait for"
+  (job.active & job.wait != WAIT_NONE) ->
+    exists e: entry_t do table[e].valid & !table[e].answered end
+    | answer_in();
