@@ -5,8 +5,7 @@ Two parts of the tile exist mainly to keep an order: the context engine of a
 slice, which reads a context in one phase of its slot and writes it back in a
 later one while other agents touch the same context, and the egress, which
 must never show a used element before the B responses of its data. Each has a
-small Murphi model in ``formal/``, written before the RTL of its units and
-checked with Rumur. ``make model`` builds and runs both, and
+small Murphi model in ``formal/``, checked with Rumur. ``make model`` builds and runs both, and
 ``make -C formal faults`` runs every planted fault and prints its
 counterexample. The models are not part of CI.
 
@@ -18,55 +17,57 @@ Context update slot
 -------------------
 
 ``formal/ctx_slot.m`` follows one context index of one slice, cycle by cycle,
-through the 8-cycle slot. Two flows hash to the index. Each segment is looked
-up as its header arrives, which records hit and generation and makes the
-context busy, and its checksum verdict comes after a gap of any length. The
-engine takes the header queue's head in arrival order once its verdict is
-known, reads the state, decides, and writes back three cycles later. A
-buffer-arrival event and the timeout scanner each have their own read and
-write phase. Flush-all, buffer responses with status none and a full buffer
-table are included.
-
-The slot table that the model runs is this one. Lookups read the key RAM in
-phase 2, inside the engine's read-to-write window, and in phase 6, in the
-cycle of the scanner's close.
+through the engine's 8-cycle slot as the slice's specification gives it. Two
+flows hash to the index. Each segment is looked up as its header arrives,
+which records hit and generation and puts the context into the busy ring,
+and its checksum verdict comes after a gap of any length. The engine takes
+the header queue's head in arrival order once its verdict is known, and a
+segment that waits for a buffer stays in the engine, with its working copy of
+the context, until the buffer's answer is in. Buffer answers only set flags
+in the buffer table. The timeout scanner, the lane that closes a context
+whose ahead buffer came back none, and the flush mark are included.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44
 
    * - Phase
-     - State access
-     - Constant in the model
+     - Engine
+     - Scanner
    * - 0
-     - engine read and decision
-     - ``PH_UPD_READ``
-   * - 2
-     - buffer-arrival read
-     - ``PH_ARV_READ``
+     - take the head, or resume a waiting segment
+     -
+   * - 1
+     - read the key, state and range words and the valid flop, repeat the
+       lookup
+     -
    * - 3
-     - engine write-back
-     - ``PH_UPD_WRITE``
-   * - 4
-     - scanner read
-     - ``PH_SCAN_READ``
+     -
+     - read the scanned context, take busy
    * - 5
-     - buffer-arrival write
-     - ``PH_ARV_WRITE``
-   * - 6
-     - scanner close
-     - ``PH_SCAN_WRITE``
+     -
+     - decide
+   * - 7
+     - write the words, update the valid and generation flops
+     - close (valid cleared, buffers reported or released)
+
+The model offers a lookup in phase 2 and in phase 6, because a lookup in
+phase 0 sees the same flops and busy ring as one in phase 2, and one in phase
+4 the same as one in phase 6. Buffer answers come in phase 1 or phase 4,
+verdicts just before phase 0, and scanner visits and the flush command in
+phase 3.
 
 The model checks that every segment leaves exactly once (merged into a
 packet, delivered alone, or dropped and counted), that every buffer is
-reported or released exactly once, that no write-back lands on a context that
-changed after its read (which is how a late write-back would reopen a closed
-context), that nothing merges before its verdict, and that a segment is never
-taken as a hit on a closed context. For deadlock it checks that every wait
-has a cause the environment removes: a write waiting for a buffer has its
-request out, and a stalled engine has a table entry to wait for. Rumur's own
-liveness pass would prove this directly, but at this size it proved about a
-thousand states a second against 314,000, so it is left off.
+reported or released exactly once, that a closed context keeps no ahead
+buffer, that neither the engine's write-back nor the scanner's close lands on
+a context that changed after its read, that no segment is taken before its
+verdict or as a hit on a closed context, and that a context open at a flush
+keeps its mark until it closes. For deadlock it checks that a waiting
+segment always has an outstanding buffer answer or a free table entry to
+wait for. The environment always answers in the end and the scanner visits
+every context, so no wait lasts forever. Rumur's own liveness pass would
+prove this directly, but it is far too slow at this size.
 
 Egress ordering
 ---------------
@@ -93,7 +94,8 @@ Size and run time
 -----------------
 
 Both runs use Rumur 2025.02.02 with the verifier compiled at ``-O2 -mcx16``
-on 15 threads.
+on 15 threads. The slot model ran while the machine carried a load average of
+about 40 from other runs, so its time is an upper bound.
 
 .. list-table::
    :header-rows: 1
@@ -106,51 +108,60 @@ on 15 threads.
    * - ctx_slot
      - 2 flows of 2 segments, 3 segments a run, 2 header entries, 2 table
        entries, 2 segments a buffer, 2-bit generation, one flush
-     - 332,554
-     - 4.4 s
+     - 3,713,050
+     - 83 s
    * - egress_order
      - 2 slices, 2 bursts of 2 beats and their elements per slice, FIFOs of
        2, one reset
      - 63,522
      - 2.0 s
 
-The slot model was first run at 3 segments a flow, 4 segments a run and 3
-header entries. That run had explored 21.6 million states after 417 s without
-finishing, so it was cut down to the size above.
+A slot model of 3 segments a flow, 4 segments a run and 3 header entries
+took 22.8 million states and 407 s in an earlier version with fewer inputs,
+so the model is kept at the size above.
 
 Decisions for the engine
 ------------------------
 
-These choices were made to get a model that passes. The engine should follow
-them or run the model again with its own table.
+The engine as the slice's specification describes it passes the model. These
+are the rules it relies on, and a change to any of them needs the model run
+again.
 
 1. The engine takes a segment only once its verdict is known, in arrival
-   order, and a stalled head holds the slice.
-2. A read of the state word that comes between another agent's read and its
-   write-back takes that agent's pending result. With the table above this
-   means the arrival read takes the engine's result and the scanner read
-   takes the arrival's. The engine's own next read comes after its previous
-   write-back, so it needs no forwarding.
-3. A stalled engine drops its decision and reads the context again in the
-   next slot, so that a buffer arrival in between is seen.
-4. The generation steps at every write that opens or closes a context, and a
-   close with a reopen in one write steps it once. It must not wrap while a
-   segment waits between its lookup and its update. Each segment ahead of a
-   waiting one can step it twice (its own write-back and a status-none close
-   of the context it opened), so with 8 header entries and one segment in
-   the engine it needs at least 5 bits.
-5. A context opens without waiting for its first buffer. Its first segment's
-   write waits in the state word, and the arrival event issues it. A second
-   in-order segment that needs a buffer that has not arrived stalls the
-   engine.
-6. A close by the engine of a context with a waiting write stalls until the
-   buffer arrives, and the scanner skips such a context. A status-none
-   response closes the context at what it has delivered and drops the
-   waiting write, counted.
-7. The engine stalls when it must request a buffer and the table is full.
-8. Flush-all closes every idle open context when the scanner reaches it. A
-   busy one gets a flush mark, and the engine's write-back closes it after
-   applying its segment, or the scanner does on a later visit.
+   order, and a waiting segment holds the slice.
+2. A context stays busy from its lookup to the segment's last write-back,
+   through every slot in which the segment waits for a buffer. The scanner
+   takes busy in phase 3, after the ring has taken the lookups of phase 2,
+   and never closes a busy context.
+3. The engine repeats the lookup in every slot and uses that result. A close
+   keeps the generation, so an unchanged generation does not mean the
+   lookup's hit still holds, and a check of one against the other only
+   applies while the context is valid.
+4. A waiting segment keeps its working copy of the context. Busy keeps every
+   other writer away, and the next segment's read in phase 1 follows the
+   previous write in phase 7, so no forwarding path is needed.
+5. Buffer answers only set flags in the table. A close turns the context's
+   ahead entry into one that is released as soon as its answer is in.
+6. The lane for an ahead buffer that came back none closes the context only
+   when it is not busy and no segment waits for that buffer.
+7. The flush mark is a flip-flop outside the state word, set for every
+   context by the command and cleared when the context opens or when the
+   scanner closes it or finds it closed. A busy context keeps its mark.
+
+An earlier version of the model ran a table that we had proposed before the
+engine's, in which buffer arrivals read and wrote the state word and the
+generation also stepped at every close. It needed forwarding from the
+engine's write-back to the arrival read and from the arrival to the scanner,
+and its first run, with 3 header entries, failed because a 2-bit generation
+came round to the same value while a segment waited for its verdict. The
+engine's table avoids all three by keeping arrivals in the buffer table and
+repeating the lookup in every slot.
+
+One risk lies outside the model, which has a single index. Every open
+context holds a table entry for its ahead buffer until it uses it or closes,
+so sixteen quiet contexts with arrived ahead buffers fill the table. An open
+then waits for an entry, and the slice stalls until the scanner times one of
+them out, which can take up to ``TIMEOUT`` cycles.
 
 Decisions for the egress
 ------------------------
@@ -167,20 +178,9 @@ Decisions for the egress
 Findings and planted faults
 ---------------------------
 
-The first run of the slot model, at 3 header entries and a 2-bit generation,
-failed. A segment of flow 0 was looked up as a hit, waited for its verdict
-while the segments ahead of it closed and reopened the context four times,
-and then found the generation equal to the one it had recorded, because it
-had stepped four times. This gave
-decision 4. With the generation wide enough the model passes.
-
-Making the scanner ignore busy (``FAULT_SCAN_IGNORES_BUSY``) gave no
-counterexample. With the table above the scanner's read and close never fall
-inside the engine's read-to-write window, and a segment that was looked up
-before a scanner close sees the generation change and looks up again. Busy
-still keeps a flow with a segment in flight from being timed out, and it is
-what keeps the scanner safe in a table where its accesses straddle the
-engine's write-back.
+With the engine's table the slot model passes, and the egress model passed
+from its first run. The failures of the earlier slot table are described
+above.
 
 Each planted fault below is a constant in the model and gives a
 counterexample in ``make -C formal faults``.
@@ -191,19 +191,20 @@ counterexample in ``make -C formal faults``.
 
    * - Constant
      - Counterexample
-   * - ``FAULT_NO_FORWARD``
-     - A buffer response with status none closes the context in the arrival
-       write. The flush scan in the same slot reads the old word, marks it
-       for flush and writes it back, which reopens the closed context.
-   * - ``FAULT_NO_GEN_CHECK``
-     - A segment looked up as a hit is taken after the segments ahead of it
-       closed the context, and merges into a closed context.
+   * - ``FAULT_USE_LOOKUP_HIT``
+     - Flow 0 opens the context and its second segment is looked up as a
+       hit. The first buffer comes back none, which closes the context and
+       keeps the generation. The second segment, using the lookup's hit,
+       is taken as a hit on the closed context.
+   * - ``FAULT_SCAN_IGNORES_BUSY``
+     - The scanner reads the context in phase 3 while the engine holds it,
+       and closes it in phase 7 over the engine's write-back.
+   * - ``FAULT_BUSY_FROM_TAKE``
+     - Busy ends when the engine takes the segment. A new context waits for
+       its first buffer, the scanner finds it idle and expired, and closes it
+       in the phase 7 in which the engine writes the segment.
    * - ``FAULT_MERGE_BEFORE_VERDICT``
      - The engine takes the head before its verdict.
-   * - ``GEN_MOD`` = 2
-     - The generation wraps while a segment waits. The segment merges into
-       the other flow's context, and its close reports a segment that flow
-       never sent.
    * - ``FAULT_EARLY_RELEASE``
      - An element is released with one B response still missing and is seen
        before its data's B response.
@@ -230,30 +231,23 @@ the statement given.
    * - Test
      - Stimulus
      - Expected
-   * - none response during flush
-     - Open a context with one 64-byte segment. Answer its buffer request with
-       status none, and write FLUSH so that the scan reaches the context in
-       the slot of the arrival, moving the response over eight cycles.
-     - The segment is counted as buffer none, no used element is sent for
-       it, and the next segment of the flow opens a new context and is
-       delivered normally.
-   * - arrival during a merge
-     - Send three in-order segments of one flow with buffers that hold two
-       of them, and return the ahead buffer in the slot of the second
-       segment's update, moving it over eight cycles.
-     - All three payloads arrive in order, and every buffer is reported
-       exactly once.
-   * - flows colliding in the queue
-     - Open flow A on a context index, then send B1 (flow B, same index) and
-       A3 back to back, so that A3 is looked up before B1's update.
-     - Three packets: A's first segments, B1 alone in its packet, and A3 in
-       a new context. Nothing of A merges into B's context.
-   * - generation wrap
-     - Fill the header queue with eight short segments alternating between
-       two flows on one index, answering every first buffer with status
-       none, and follow with a long segment of the first flow.
-     - The long segment opens its own context and is delivered once. No
-       segment of one flow appears in the other's packet.
+   * - none answer after a lookup
+     - Send two back-to-back 64-byte segments of one new flow. Answer the
+       first buffer request with status none after the second segment's
+       lookup, moving the answer over eight cycles.
+     - The first segment is dropped and counted as buffer none, with no used
+       element. The second opens a new context, gets its own buffer and is
+       delivered.
+   * - timeout while waiting for a buffer
+     - Set ``TIMEOUT`` to 512, open a flow with one segment and hold its first
+       buffer answer for 2,048 cycles.
+     - The context is not closed while the segment waits. After the answer
+       the segment is written, the context times out later, and exactly one
+       used element carries the segment.
+   * - flush while waiting for a buffer
+     - As above, but write FLUSH while the answer is held.
+     - The context closes after the segment is written, with one used
+       element, and a segment of the flow after that opens a new context.
    * - bad checksum at the head
      - Send a long segment with a wrong checksum in the middle of a flow.
      - The earlier packet closes, the bad segment is delivered alone with
@@ -278,13 +272,14 @@ What the models leave out
 -------------------------
 
 The slot model has one context index, so it says nothing about two indices
-meeting on a port, which the fixed phase table rules out. Lengths and byte
-offsets are gone, so a segment fills half a buffer and never spans two, and
-the four-range limit, the maximum length, the 255-segment limit and the ACK,
-window and timestamp compares are folded into one pass or fail verdict. It
-leaves out the egress command queue, staging credits, settings changes and
-the core reset. Timeout expiry is a free choice at each scanner visit, and
-flush-all comes at most once.
+meeting on a port, which the fixed phase table rules out, nor about a table
+filled by other contexts. Lengths and byte offsets are gone, so a segment
+fills half a buffer and never spans two, and the four-range limit, the
+maximum length, the 255-segment limit and the ACK, window and timestamp
+compares are folded into one pass or fail verdict. It leaves out frames that
+are not keyed, aborted frames, the command queue and its room check,
+staging credits, settings changes and the core reset. Timeout expiry is a
+free choice at each scanner visit, and flush-all comes at most once.
 
 The egress model sends at most two bursts of two beats a slice and resets
 once. It leaves out W beats ahead of their AW, the weighted round-robin of
