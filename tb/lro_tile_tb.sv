@@ -353,7 +353,7 @@ module lro_tile_tb;
   longint unsigned slot_address [0:NUM_SLOTS-1];
   int id_slot [int];
   int next_slot;
-  byte unsigned guest [longint unsigned];
+  logic [7:0] guest [longint unsigned];
 
   int requests_of [0:SLICES-1];
   int handed_of [0:SLICES-1];
@@ -520,7 +520,7 @@ module lro_tile_tb;
 
   // packet check
 
-  byte unsigned packet [0:70000];
+  logic [7:0] packet [0:70000];
   int packet_len;
 
   function automatic byte unsigned payload_byte(int unsigned seed, int unsigned seq_number);
@@ -649,7 +649,7 @@ module lro_tile_tb;
         if (i == l3 + 10) expected = checksum[15:8];
         if (i == l3 + 11) expected = checksum[7:0];
       end
-      if (packet[i] != expected) begin
+      if (packet[i] !== expected) begin
         fail($sformatf("flow %s segment %0d: header byte %0d is %02x, expected %02x",
                        where, first - stream_first[stream], i, packet[i], expected));
         break;
@@ -680,7 +680,7 @@ module lro_tile_tb;
         expected = payload_byte(unit_seed[unit], unit_seq[unit] + i);
         if (i == unit_corrupt_at[unit])
           expected ^= unit_corrupt_xor[unit][7:0];
-        if (packet[offset + i] != expected) begin
+        if (packet[offset + i] !== expected) begin
           fail($sformatf("flow %s segment %0d: payload byte %0d is %02x, expected %02x",
                          where, unit - stream_first[stream], i, packet[offset + i], expected));
           break;
@@ -694,7 +694,7 @@ module lro_tile_tb;
     if (offset != payload_end)
       fail($sformatf("flow %s: packet ends inside segment %0d", where, head + taken - 1 - stream_first[stream]));
     for (int i = payload_end; i < packet_len; i++)
-      if (packet[i] != 0) begin
+      if (packet[i] !== 8'h00) begin
         fail($sformatf("flow %s: padding byte %0d is %02x", where, i, packet[i]));
         break;
       end
@@ -1148,10 +1148,10 @@ module lro_tile_tb;
         b_taken();
       if (cpl_valid && cpl_ready)
         take_element();
-      if (buf_req_valid && buf_req_ready)
-        take_request();
       if (buf_rsp_valid && buf_rsp_ready)
         response_taken();
+      if (buf_req_valid && buf_req_ready)
+        take_request();
       remember_outputs();
 
       // next offers
