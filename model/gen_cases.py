@@ -31,6 +31,7 @@ OP_END = 0x0F
 OP_RATE_CHECK = 0x10
 OP_NOTE = 0x11
 OP_CORE_RESET_AT_B = 0x12
+OP_READ_HOST_COUNT = 0x13
 
 # host settings
 HOST_BUF_LATENCY_MIN = 1
@@ -262,6 +263,11 @@ class Scenario:
 
     def not_before(self, slot, cycles):
         self.op(OP_NOT_BEFORE, slot, cycles)
+
+    def read_host_count(self, address, refused):
+        """Read a counter against the testbench's own count of failing B
+        responses, or of refused buffer responses."""
+        self.op(OP_READ_HOST_COUNT, address | (0x800000 if refused else 0))
 
     def note(self, number):
         self.op(OP_NOTE, number)
@@ -903,6 +909,8 @@ def run_buffers():
         s.send(tiny.frame(300))
     s.send(tiny.frame(300, flags=lro.TCP_ACK | lro.TCP_FIN))
     s.flush_and_drain()
+    s.idle(1200)
+    s.read_host_count(REG_STAT + 24, refused=True)
     return s
 
 
@@ -939,6 +947,8 @@ def run_backpressure():
     for i, flow in enumerate(flows):
         s.send(flow.frame(100))
     s.flush_and_drain(limit=8000)
+    s.idle(1200)
+    s.read_host_count(REG_STAT + 28, refused=False)
     return s
 
 

@@ -33,6 +33,7 @@ module lro_tile_tb;
   localparam int OP_RATE_CHECK = 8'h10;
   localparam int OP_NOTE = 8'h11;
   localparam int OP_CORE_RESET_AT_B = 8'h12;
+  localparam int OP_READ_HOST_COUNT = 8'h13;
 
   // host settings
   localparam int HOST_BUF_LATENCY_MIN = 1;
@@ -461,6 +462,8 @@ module lro_tile_tb;
   beat_t beats [$];
   response_t responses [$];
   int burst_count;
+  int error_responses;
+  int refused_responses;
   bit rsp_busy;
   int rsp_slot;
   bit b_busy;
@@ -884,6 +887,7 @@ module lro_tile_tb;
     rsp_busy = 1;
     rsp_slot = -1;
     if (none_vq.exists(request.vq) && none_vq[request.vq]) begin
+      refused_responses++;
       drive_rsp_status = 0;
       drive_rsp_address = {next_random(), next_random()};
       drive_rsp_length = next_random();
@@ -903,6 +907,8 @@ module lro_tile_tb;
     slot_pending[slot] = 0;
     slot_written[slot] = 0;
     rsp_slot = slot;
+    if (misalign_vq.exists(request.vq) && misalign_vq[request.vq])
+      refused_responses++;
     drive_rsp_status = 1;
     drive_rsp_address = slot_address[slot] + ((misalign_vq.exists(request.vq)
                                                && misalign_vq[request.vq]) ? 64'd8 : 64'd0);
@@ -1033,6 +1039,7 @@ module lro_tile_tb;
     if (b_current.slot >= 0 && slot_pending[b_current.slot] > 0)
       slot_pending[b_current.slot]--;
     if (b_current.error) begin
+      error_responses++;
       werr_responses[b_current.id & 7]++;
       last_werr_response[b_current.id & 7] = cycle;
     end
@@ -1493,6 +1500,8 @@ module lro_tile_tb;
     next_slot = 0;
     handed_now = 0;
     burst_count = 0;
+    error_responses = 0;
+    refused_responses = 0;
     rsp_busy = 0;
     b_busy = 0;
     beats_accepted = 0;
@@ -1678,6 +1687,13 @@ module lro_tile_tb;
           while (cycle < time_mark[argument & 7] + stim[position + 1])
             drive_point();
           position += 2;
+        end
+        OP_READ_HOST_COUNT: begin
+          // a statistics register against the host's own count of its events
+          ahb_ops.push_back('{kind: AHB_KIND_READ, address: argument & 12'hFFF,
+                              data: word[23] ? refused_responses : error_responses,
+                              mask: 32'hFFFFFFFF, poll: 0});
+          position += 1;
         end
         OP_NOTE: begin
           position += 1;
