@@ -111,13 +111,25 @@ the flow's next expected segments from the model and checks:
   model drops no held bytes
 * that bytes 0 to 11 of the first buffer were never written
 
-Each element must name a buffer that is handed out and not yet used, and must
-come after the B responses of every burst into that buffer. A release must
-name a handed-out buffer once. At the end of the run every buffer handed out
-must have been used or released exactly once, every packet of the model
+Elements of one packet are gathered by virtqueue and first buffer id, since
+the element of a full buffer leaves before the packet closes. Each element must
+name a buffer that is handed out and not yet used, and must come after the B
+responses of every burst into that buffer, and the last one after those of
+every buffer of the packet, because the header rewrite at close goes into the
+first buffer again. A release must name a handed-out buffer once, and no byte
+may be written into it afterwards. At the end of the run every buffer handed
+out must have been used or released exactly once, every packet of the model
 delivered, and each slice's buffers used, packets and buffer requests must
 equal the model's (slices with a timing-free flow or a virtqueue without
 buffers are left out of the counts).
+
+A write error must be reported only on an element of a slice that has had a
+failing B response, and the last failing response of each slice must be
+followed by a flagged element. Where the model can count every event, the
+statistics registers are read at the end of the run, 1,200 cycles after the
+last packet so that the last copy has crossed. The counters of refused buffer
+responses and of failing B responses are compared with the host's own
+counts.
 
 Checks in every cycle
 ---------------------
@@ -129,7 +141,8 @@ Checks in every cycle
    * - Check
      - When
    * - Every valid and ready of the core ports low
-     - From the second edge after ``core_rst_n`` falls until it rises
+     - From four cycles after ``core_rst_n`` falls until two cycles after it
+       rises
    * - No unknown valid or ready, and no unknown payload with its valid
      - Out of core reset (four-state simulation only)
    * - AW, W, element and buffer request held stable until taken
