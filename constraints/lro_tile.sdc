@@ -107,13 +107,14 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # clock crossings
 # Settings words are held while their request passes a two-stage core
-# synchronizer. One core period is less than that latency, so the word has
-# settled before the core reads it.
+# synchronizer. The core reads a word no earlier than one core period after
+# its request toggles, so one core period bounds it.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The core clock is asynchronous to the fabric clock, so no hold check applies.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# Statistics words and the settings acknowledge cross the other way under the
-# same handshake, and one core period is below the fabric synchronizer's latency.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# Statistics words and the settings acknowledge cross the other way under
+# the same handshake. The fabric reads a word no earlier than one fabric
+# period after its request toggles, so one fabric period bounds it.
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The fabric clock is asynchronous to the core clock, so no hold check applies.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
