@@ -39,8 +39,8 @@ Findings
      - ``core_rst_n`` also resets the segment, write, completion and buffer
        interfaces and their partners, and every valid and ready is low during
        the reset.
-     - ``core_reset``, ``backpressure``; egress ordering model
-       (``egress_order``)
+     - ``core_reset``, ``backpressure``, ``counterexamples``; egress
+       ordering model (``egress_order``)
    * - DR-3
      - Settings were applied only with no segment in flight. At line rate a
        segment is always in flight, so enable, timeout and flush-all never
@@ -74,7 +74,7 @@ Findings
      - high
      - The update waits for the verdict, the context is busy from lookup to
        write-back, and the scanner skips busy contexts.
-     - ``timeouts``; update slot model (``ctx_slot``)
+     - ``timeouts``, ``counterexamples``; update slot model (``ctx_slot``)
    * - DR-7
      - With every flow on one slice every slot holds a segment, so a quiet
        flow's context is never timed out.
@@ -105,7 +105,7 @@ Findings
      - A segment that cannot be merged closes its flow's context and is
        delivered alone, with DATA_VALID only if its checksum passed. It never
        opens a context.
-     - ``limits``, ``mixed``
+     - ``limits``, ``mixed``, ``counterexamples``
    * - DR-11
      - The listed state fields need about 290 to 320 bits, so the 256-bit
        state word has no spare bits for the later change.
@@ -210,7 +210,7 @@ Smaller points
      - The slot writes a context back in phase 7 and reads it in phase 1,
        so the next segment's read always sees the previous result and no
        forwarding is needed.
-     - Update slot model (``ctx_slot``)
+     - ``counterexamples``; update slot model (``ctx_slot``)
    * - SP-4
      - A fabric reset during a settings update was not worked through.
      - medium
