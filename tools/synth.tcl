@@ -17,13 +17,17 @@ read_liberty $cell_libs
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef]
 
-# memories of the slice, read last because their views count in ns
+# Memories of the slice, read last because their views count in ns. The
+# tile reads the placed slice's own views instead.
 set memories {fakeram7_64x256 fakeregfile_64x64 fakeram_256x128}
 if {$block eq "lro_slice"} {
   foreach memory $memories {
     read_liberty $platform/lib/NLDM/$memory.lib
     read_lef -library $platform/lef/$memory.lef
   }
+} else {
+  read_liberty build/lro_slice/views/lro_slice_slow.lib
+  read_lef -library build/lro_slice/views/lro_slice.lef
 }
 
 # cells that the layout flow also keeps out
