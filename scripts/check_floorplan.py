@@ -10,6 +10,7 @@ import sys
 PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
 ORIENT_PIN_SIDE = {"N": "west", "FN": "east", "S": "east", "FS": "west"}
 MIN_PIN_ROOM_UM = 10.0
+LAYER_PITCH = {"M3": 0.036, "M5": 0.048}
 UTILIZATION_TOLERANCE = 0.01
 
 
@@ -195,6 +196,16 @@ def check(def_path, setup_path):
             faults.append(f"pin {name} is not on the north edge")
         elif layers.get(pin["layer"]) != "VERTICAL":
             faults.append(f"pin {name} is on {pin['layer']}, not a vertical layer")
+    by_layer = {}
+    for name, pin in signal_pins.items():
+        if pin["layer"] and pin["x"] is not None:
+            by_layer.setdefault(pin["layer"], []).append((pin["x"], name))
+    for layer, placed in by_layer.items():
+        placed.sort()
+        pitch = LAYER_PITCH.get(layer, 0.0)
+        for (x0, first), (x1, second) in zip(placed, placed[1:]):
+            if x1 - x0 < pitch - 1e-6:
+                faults.append(f"pins {first} and {second} on {layer} are {x1 - x0:.3f} um apart, under one track")
     notes.append(f"{len(signal_pins)} signal pins")
 
     # routing layers

@@ -23,51 +23,69 @@ proc port_bits {patterns} {
   return $bits
 }
 
-# x spans of the supply straps on one vertical layer
+# Spans of the supply straps on one layer, across the layer's direction
 proc strap_spans {layer_name} {
   set block [ord::get_db_block]
+  set vertical [expr {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "VERTICAL"}]
   set spans {}
   foreach net [$block getNets] {
     if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
-        lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+        if {$vertical} {
+          lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+        } else {
+          lappend spans [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
       }
     }
   }
   return [lsort -unique $spans]
 }
 
-# Places pins west to east on the north edge from x_start, one every step,
-# alternating over the given vertical layers. A pin moves on until it clears
-# the supply straps of its layer by the keep-out.
-proc place_north_pins {bits x_start step layers keep_out} {
-  set block [ord::get_db_block]
-  set top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+# Places a row of pins on one side of the design's area: along y = edge for
+# a north or south side, along x = edge for a west or east side. Pins start
+# at start and go one step apart in the given direction (1 or -1),
+# alternating over the layers, each on a track of its layer and reaching
+# 0.4 um into the design. A pin moves on by tracks until it clears the
+# supply straps of its layer by the keep-out. Returns the position after the
+# last pin.
+proc place_pin_row {bits side edge start step direction layers keep_out} {
+  set length 0.4
+  set move [expr {$direction * $step}]
   set spans {}
   foreach layer $layers {
     dict set spans $layer [strap_spans $layer]
   }
-  set x $x_start
+  set at $start
   set turn 0
   foreach bit $bits {
     set layer [lindex $layers [expr {$turn % [llength $layers]}]]
-    set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set width [ord::dbu_to_microns [$tech_layer getWidth]]
+    set pitch [ord::dbu_to_microns [$tech_layer getPitch]]
+    set at [expr {$width / 2 + round(($at - $width / 2) / $pitch) * $pitch}]
     set clear 0
     while {!$clear} {
       set clear 1
       foreach span [dict get $spans $layer] {
         lassign $span low high
-        if {$x + $width / 2 > $low - $keep_out && $x - $width / 2 < $high + $keep_out} {
-          set x [expr {$x + $step}]
+        if {$at + $width / 2 > $low - $keep_out && $at - $width / 2 < $high + $keep_out} {
+          set at [expr {$at + $direction * $pitch}]
           set clear 0
         }
       }
     }
-    place_pin -pin_name $bit -layer $layer -location [list $x $top] -pin_size [list $width 0.4] -force_to_die_boundary
-    set x [expr {$x + $step}]
+    switch $side {
+      north { set location [list $at [expr {$edge - $length / 2}]]; set size [list $width $length] }
+      south { set location [list $at [expr {$edge + $length / 2}]]; set size [list $width $length] }
+      west { set location [list [expr {$edge + $length / 2}] $at]; set size [list $length $width] }
+      east { set location [list [expr {$edge - $length / 2}] $at]; set size [list $length $width] }
+    }
+    place_pin -pin_name $bit -layer $layer -location $location -pin_size $size
+    set at [expr {$at + $move}]
     incr turn
   }
-  return $x
+  return $at
 }

@@ -14,6 +14,7 @@ proc cell_area {} {
 proc report_stage {block stage} {
   set directory build/$block/$stage
   file mkdir $directory
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $directory/worst.rpt
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $directory/setup.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $directory/hold.rpt
   report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $directory/endpoints.rpt

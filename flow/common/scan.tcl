@@ -39,6 +39,30 @@ proc scan_flops {} {
   return $flops
 }
 
+# The clock port behind a flop's clock pin, through buffers and clock gates
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      foreach pin {CLK A} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # Net on a port, made if the port has none
 proc port_net {name} {
   set block [ord::get_db_block]
@@ -62,15 +86,17 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Orders flops in strips from north to south, each strip swept in the
-# opposite direction to the one before.
+# Orders flops in strips from south to north, each strip swept in the
+# opposite direction to the one before. The chain ends beside the north
+# pins because its last flop drives the scan output in functional mode too,
+# while the scan input only matters in shift mode.
 proc serpentine {flops strip} {
   set keyed {}
   foreach inst $flops {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set band [expr {-int($y / $strip)}]
+    set band [expr {int($y / $strip)}]
     set sweep [expr {($band % 2) ? -$x : $x}]
     lappend keyed [list $band $sweep $inst]
   }

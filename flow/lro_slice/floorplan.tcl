@@ -134,18 +134,18 @@ connect_supplies
 build_block_grid $memory_masters $m5_strap_width $m5_strap_pitch $m6_strap_width $m6_strap_pitch $macro_halo
 
 # Pins on the north edge in the spine's order: the station's interfaces
-# west of the clock, the egress, buffer and statistics interfaces east of it.
+# west of the clock, placed outwards from it, and the egress, buffer and
+# statistics interfaces east of it.
 set west_bits [port_bits {scan_in scan_en core_rst_n cfg_enable cfg_timeout cfg_max_len cfg_flush
   bc_valid bc_last bc_user bc_keep bc_data credit_hdr credit_beat}]
 set east_bits [port_bits {eg_ready eg_valid eg_kind eg_last eg_strb eg_data
   breq_valid breq_ready breq_op breq_vq breq_id breq_tag
   brsp_valid brsp_status brsp_tag brsp_id brsp_length brsp_address stat_event scan_out}]
 set middle [expr {$die_width / 2.0}]
-set west_start [expr {$middle - $pin_step * ([llength $west_bits] + 4)}]
-place_north_pins $west_bits $west_start $pin_step $pin_layers $pin_keep_out
-place_north_pins core_clk $middle $pin_step M5 $pin_keep_out
-set east_end [place_north_pins $east_bits [expr {$middle + 2 * $pin_step}] $pin_step $pin_layers $pin_keep_out]
-if {$west_start < $die_margin || $east_end > $die_width - $die_margin} {
+place_pin_row core_clk north $die_height $middle $pin_step 1 M5 $pin_keep_out
+set west_end [place_pin_row [lreverse $west_bits] north $die_height [expr {$middle - 2 * $pin_step}] $pin_step -1 $pin_layers $pin_keep_out]
+set east_end [place_pin_row $east_bits north $die_height [expr {$middle + 2 * $pin_step}] $pin_step 1 $pin_layers $pin_keep_out]
+if {$west_end < $die_margin || $east_end > $die_width - $die_margin} {
   error "slice pins do not fit on the north edge"
 }
 

@@ -2,6 +2,9 @@
 
 set block_name lro_slice
 set sdc_mode func
+set uses_memories 1
+set block_lefs {}
+set block_libs {}
 
 # outline
 set target_utilization 0.54
