@@ -4,8 +4,8 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-slice floorplan-slice place-slice equiv-slice picture-slice \
-  synth-tile floorplan-tile place-tile ci-flow check-floorplan model signoff clean-flow
+.PHONY: FORCE synth-slice floorplan-slice place-slice equiv-slice views-slice picture-slice \
+  synth-tile floorplan-tile place-tile picture-tile ci-flow check-floorplan model signoff clean-flow
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -62,6 +62,21 @@ build/lro_slice/equiv/passed: build/lro_slice/equiv/inputs.sha
 	@$(EQUIV) lro_slice place $(SLICE_RTL)
 	@cp build/lro_slice/equiv/inputs.sha $@
 
+views-slice: build/lro_slice/views/lro_slice.lef build/lro_slice/views/lro_slice_fast.lib build/lro_slice/views/lro_slice_typical.lib
+
+build/lro_slice/views/lro_slice.sdc: constraints/lro_slice.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+build/lro_slice/views/lro_slice.lef build/lro_slice/views/lro_slice_slow.lib &: build/lro_slice/place/lro_slice.odb build/lro_slice/views/lro_slice.sdc flow/views.tcl
+	$(call run_stage,slow views,build/lro_slice/views/slow.log,BLOCK=lro_slice STAGE=place CORNER=SS $(PNR) flow/views.tcl)
+
+build/lro_slice/views/lro_slice_typical.lib: build/lro_slice/place/lro_slice.odb build/lro_slice/views/lro_slice.sdc flow/views.tcl
+	$(call run_stage,typical view,build/lro_slice/views/typical.log,BLOCK=lro_slice STAGE=place CORNER=TT $(PNR) flow/views.tcl)
+
+build/lro_slice/views/lro_slice_fast.lib: build/lro_slice/place/lro_slice.odb build/lro_slice/views/lro_slice.sdc flow/views.tcl
+	$(call run_stage,fast view,build/lro_slice/views/fast.log,BLOCK=lro_slice STAGE=place CORNER=FF $(PNR) flow/views.tcl)
+
 picture-slice: build/lro_slice/place/lro_slice.png
 
 build/lro_slice/place/lro_slice.png: build/lro_slice/place/lro_slice.odb
@@ -71,11 +86,33 @@ build/lro_slice/place/lro_slice.png: build/lro_slice/place/lro_slice.odb
 
 synth-tile: build/lro_tile/synth/lro_tile.v
 
-build/lro_tile/synth/inputs.sha: FORCE
-	$(call stamp,$@,$(TILE_RTL) constraints/lro_tile.sdc tools/synth.tcl,$(SYNTH_VERSION))
+build/lro_tile/synth/inputs.sha: build/lro_slice/views/lro_slice_slow.lib build/lro_slice/views/lro_slice.lef FORCE
+	$(call stamp,$@,$(TILE_RTL) $(filter %.lib %.lef,$^) constraints/lro_tile.sdc tools/synth.tcl,$(SYNTH_VERSION))
 
 build/lro_tile/synth/lro_tile.v: build/lro_tile/synth/inputs.sha
 	$(call run_stage,synthesis,build/lro_tile/synth/synth.log,$(SYNTH) lro_tile build/lro_tile/synth $(TILE_RTL))
+
+TILE_VIEWS := build/lro_slice/views/lro_slice.lef build/lro_slice/views/lro_slice_slow.lib
+
+floorplan-tile: build/lro_tile/floorplan/lro_tile.odb
+place-tile: build/lro_tile/place/lro_tile.odb
+
+build/lro_tile/floorplan/inputs.sha: build/lro_tile/synth/lro_tile.v $(TILE_VIEWS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) constraints/lro_tile.sdc flow/floorplan.tcl $(FLOW_COMMON) flow/lro_tile/setup.tcl flow/lro_tile/floorplan.tcl,$(PNR_VERSION))
+
+build/lro_tile/floorplan/lro_tile.odb: build/lro_tile/floorplan/inputs.sha
+	$(call run_stage,floorplan,build/lro_tile/floorplan/floorplan.log,BLOCK=lro_tile $(PNR) flow/floorplan.tcl)
+
+build/lro_tile/place/inputs.sha: build/lro_tile/floorplan/lro_tile.odb FORCE
+	$(call stamp,$@,$< $(TILE_VIEWS) constraints/lro_tile.sdc flow/place.tcl $(FLOW_COMMON) flow/lro_tile/setup.tcl flow/lro_tile/scan.tcl,$(PNR_VERSION))
+
+build/lro_tile/place/lro_tile.odb: build/lro_tile/place/inputs.sha
+	$(call run_stage,placement,build/lro_tile/place/place.log,BLOCK=lro_tile $(PNR) flow/place.tcl)
+
+picture-tile: build/lro_tile/place/lro_tile.png
+
+build/lro_tile/place/lro_tile.png: build/lro_tile/place/lro_tile.odb
+	BLOCK=lro_tile STAGE=place PICTURE=$(abspath $@) $(PICTURE) flow/common/picture.tcl > build/lro_tile/place/picture.log 2>&1
 
 # checks
 

@@ -6,11 +6,18 @@ source flow/common/constraints.tcl
 source flow/common/pins.tcl
 source flow/common/pdn.tcl
 source flow/common/scan.tcl
+source flow/common/regions.tcl
 source flow/common/save.tcl
 source flow/$block_name/setup.tcl
 
-read_kit_lefs
-read_kit_libs SS
+read_kit_lefs $uses_memories
+foreach lef $block_lefs {
+  read_lef $lef
+}
+read_kit_libs SS $uses_memories
+foreach lib $block_libs {
+  read_liberty $lib
+}
 read_verilog build/$block_name/synth/$block_name.v
 link_design $block_name
 read_block_constraints $block_name $sdc_mode

@@ -10,7 +10,10 @@ source flow/common/reports.tcl
 source flow/common/save.tcl
 source flow/$block_name/setup.tcl
 
-read_kit_libs SS
+read_kit_libs SS $uses_memories
+foreach lib $block_libs {
+  read_liberty $lib
+}
 read_db build/$block_name/floorplan/$block_name.odb
 read_block_constraints $block_name $sdc_mode
 set_kit_rc

@@ -23,19 +23,22 @@ proc strict_query {command args} {
   return [::flow_original_$command {*}$args]
 }
 
-proc read_block_constraints {block mode} {
+proc read_block_constraints {block mode {file ""}} {
   global strict_queries
   set ::SIGNOFF_MODE $mode
+  if {$file eq ""} {
+    set file constraints/$block.sdc
+  }
   foreach command $strict_queries {
     rename ::$command ::flow_original_$command
     interp alias {} ::$command {} strict_query $command
   }
-  set failed [catch {read_sdc constraints/$block.sdc} message]
+  set failed [catch {read_sdc $file} message]
   foreach command $strict_queries {
     interp alias {} ::$command {}
     rename ::flow_original_$command ::$command
   }
   if {$failed} {
-    error "constraints/$block.sdc: $message"
+    error "$file: $message"
   }
 }

@@ -40,3 +40,45 @@ proc build_block_grid {memories m5_width m5_pitch m6_width m6_pitch halo} {
 
   pdngen
 }
+
+# The tile's grid: rails and M5/M6 straps where the tile has cells, M7
+# straps everywhere, and an M8/M9 mesh. M8 carries a VDD and a VSS strap
+# over each pair of the slices' M6 straps, and M7 via stacks join the two.
+proc build_tile_grid {slice_middle} {
+  global m5_strap_width m5_strap_pitch m6_strap_width m6_strap_pitch
+  global m7_strap_width m7_strap_pitch m8_strap_width m8_strap_pitch m9_strap_width m9_strap_pitch macro_halo
+  set core [[ord::get_db_block] getCoreArea]
+  set core_bottom [ord::dbu_to_microns [$core yMin]]
+  set m6_half [expr {$m6_strap_pitch / 2.0}]
+
+  set m6_steps [expr {int(floor(($slice_middle - $core_bottom - $m6_strap_width / 2.0) / $m6_half))}]
+  set m6_offset [expr {$slice_middle - $m6_steps * $m6_half - $core_bottom}]
+  set m6_first [expr {$m6_steps % 2 ? "GROUND" : "POWER"}]
+  set m8_offset [expr {fmod($slice_middle - $core_bottom, $m8_strap_pitch)}]
+  if {$m8_offset < $m8_strap_width / 2.0} {
+    set m8_offset [expr {$m8_offset + $m8_strap_pitch}]
+  }
+
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name tile -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid tile -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -spacing [expr {$m5_strap_pitch / 2.0 - $m5_strap_width}] -offset [expr {$m5_strap_pitch / 4.0}]
+  add_pdn_stripe -grid tile -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -spacing [expr {$m6_half - $m6_strap_width}] -offset $m6_offset -starts_with $m6_first
+  add_pdn_stripe -grid tile -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -spacing [expr {$m7_strap_pitch / 2.0 - $m7_strap_width}] -offset [expr {$m7_strap_pitch / 4.0}]
+  add_pdn_stripe -grid tile -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -spacing [expr {$m6_half - $m8_strap_width}] -offset $m8_offset
+  add_pdn_stripe -grid tile -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -spacing [expr {$m9_strap_pitch / 2.0 - $m9_strap_width}] -offset [expr {$m9_strap_pitch / 4.0}]
+  add_pdn_connect -grid tile -layers {M1 M2}
+  add_pdn_connect -grid tile -layers {M2 M5}
+  add_pdn_connect -grid tile -layers {M5 M6}
+  # V6 cuts closer than the deck's spacing otherwise
+  add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid tile -layers {M7 M8}
+  # V8 cuts at the default pitch break the GDS wire rules
+  add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114
+
+  define_pdn_grid -name slices -voltage_domains CORE -macro -cells lro_slice -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+  pdngen
+}

@@ -1,0 +1,166 @@
+# Tile floorplan: an L of three quadrants, slices in two rows facing the spine
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+# slices by instance name, numbered as the tile numbers them
+set slice_master [$db findMaster lro_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $slice_master && [regexp {^g_slice\\?\[(\d+)\\?\]\.u_slice$} [$inst getName] -> index]} {
+    dict set slices $index $inst
+  }
+}
+set slice_count [dict size $slices]
+if {$slice_count < 6 || $slice_count > 8} {
+  error "the tile holds $slice_count slices, not 6 to 8"
+}
+set bottom_count [expr {$slice_count - 2}]
+set ahb_gap [expr {$bottom_count / 2}]
+
+# Width: the bottom row of slices with plain channels, and the wider channel
+# under the AHB pins in its middle.
+set die_width [snap_up [expr {2 * $edge_margin + $bottom_count * $slice_width + ($bottom_count - 2) * $slice_channel + $ahb_channel}] $slice_grid_x]
+
+# Height: both rows and the spine between them. The spine east of the
+# corner is half as tall as the one between the rows, and the rows' middles
+# lie a whole number of M8 pitches apart so that one M8 pattern lands on
+# the M6 straps of both rows.
+set pitches [expr {int(ceil(($slice_height + 2 * $least_spine) / $m8_strap_pitch))}]
+set spine [expr {($pitches * $m8_strap_pitch - $slice_height) / 2.0}]
+set die_height [expr {2 * ($edge_margin + $slice_height + $spine)}]
+set corner_x [expr {$die_width / 2.0}]
+set corner_y [expr {$die_height / 2.0}]
+puts [format "tile outline: %d slices of %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um east of the corner" \
+  $slice_count $slice_width $slice_height $die_width $die_height $spine]
+
+set core_margin 1.08
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site asap7sc7p5t
+make_kit_tracks
+
+# The host DMA engine owns the upper-right quadrant: no rows, cells or
+# wires of the tile there.
+set quadrant [list $corner_x $corner_y $die_width $die_height]
+lassign [lmap value $quadrant { ord::microns_to_dbu $value }] qx0 qy0 qx1 qy1
+odb::dbBlockage_create $block $qx0 $qy0 $qx1 $qy1
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer $qx0 $qy0 $qx1 $qy1
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $qy0 || [$box xMax] <= $qx0} continue
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set sites [expr {($qx0 - [lindex $origin 0]) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# Bottom row at R0 from west to east, the last two slices at MX in the
+# upper-left quadrant above slices 0 and 1.
+set x $edge_margin
+set columns {}
+for {set index 0} {$index < $bottom_count} {incr index} {
+  lappend columns $x
+  set gap [expr {$index == $ahb_gap - 1 ? $ahb_channel : $slice_channel}]
+  set x [expr {$x + $slice_width + $gap}]
+}
+set top_y [expr {$die_height - $edge_margin - $slice_height}]
+dict for {index inst} $slices {
+  if {$index < $bottom_count} {
+    set location [list [snap [lindex $columns $index] $slice_grid_x] [snap $edge_margin $slice_grid_y]]
+    set orient R0
+  } else {
+    set location [list [snap [lindex $columns [expr {$index - $bottom_count}]] $slice_grid_x] [snap $top_y $slice_grid_y]]
+    set orient MX
+  }
+  place_macro -macro_name [$inst getName] -location $location -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+# rows, halos and taps
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+
+# power
+connect_supplies
+build_tile_grid [expr {[ord::dbu_to_microns [[[dict get $slices 0] getBBox] yMin]] + $slice_height / 2.0}]
+
+# Units fenced by the data flow: ingress and station at the spine's west
+# end, each egress node beside its slice's pins, and the root, AXI master,
+# completion, buffer router and registers at the notch's inner corner.
+set bottom_top [expr {$edge_margin + $slice_height}]
+set spine_low [expr {$bottom_top + $macro_halo}]
+set spine_high [expr {$die_height - $edge_margin - $slice_height - $macro_halo}]
+set ingress_units {u_ingress. u_bcast. u_core_reset.}
+set ingress_length [expr {[unit_area $ingress_units] / (0.6 * ($spine_high - $spine_low))}]
+fence_units ingress $ingress_units [list $core_margin $spine_low [expr {$core_margin + $ingress_length}] $spine_high]
+
+set last_upper [dict get $slices [expr {$slice_count - 1}]]
+set corner_left [expr {[ord::dbu_to_microns [[$last_upper getBBox] xMax]] + $slice_channel}]
+set corner_units {u_root. u_axi_wr. u_cpl. u_buf_router. u_ahb_regs. u_fabric_reset.}
+if {$corner_left < $corner_x - 20} {
+  fence_units corner $corner_units [list $corner_left $corner_y [expr {$corner_x - $macro_halo}] [expr {$die_height - $core_margin}]]
+} else {
+  fence_units corner $corner_units [list [expr {$corner_x - 60}] $spine_low [expr {$corner_x - $macro_halo}] $corner_y]
+}
+
+dict for {index inst} $slices {
+  set box [$inst getBBox]
+  set middle [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0}]
+  if {$index < $bottom_count} {
+    set low $spine_low
+    set high [expr {$bottom_top + $spine - $macro_halo}]
+  } else {
+    set low [expr {$spine_high - $spine + 2 * $macro_halo}]
+    set high $spine_high
+  }
+  # names keep the escapes of the netlist
+  set units [list "g_slice\\\[$index\\\].u_node."]
+  set length [expr {max(10.0, [unit_area $units] / (0.6 * ($high - $low)))}]
+  fence_units node_$index $units [list [expr {$middle - $length / 2}] $low [expr {$middle + $length / 2}] $high]
+}
+
+# Pins. Segments enter on the west edge at the spine. Clocks, resets and
+# scan, then the AXI write master, run east from the corner along the
+# notch's lower edge; completions and buffers run north from the corner
+# along its vertical edge; AHB sits on the south edge under the middle
+# channel.
+set ingress_bits [port_bits {s_axis_tvalid s_axis_tlast s_axis_tready s_axis_tuser s_axis_tkeep s_axis_tdata}]
+set start [expr {$corner_y - $pin_step * [llength $ingress_bits] / 2.0}]
+place_pin_row $ingress_bits west 0 $start $pin_step 1 {M4 M6} $pin_keep_out
+
+set corner_bits [port_bits {core_clk fabric_clk core_rst_n fabric_rst_n scan_en scan_in scan_out
+  m_axi_awvalid m_axi_awready m_axi_awid m_axi_awlen m_axi_awsize m_axi_awburst m_axi_awaddr
+  m_axi_wvalid m_axi_wready m_axi_wlast m_axi_wstrb m_axi_wdata
+  m_axi_bvalid m_axi_bready m_axi_bid m_axi_bresp}]
+place_pin_row $corner_bits north $corner_y [expr {$corner_x + 1.0}] $pin_step 1 {M5 M7} $pin_keep_out
+
+set notch_bits [port_bits {cpl_valid cpl_ready cpl_data
+  buf_req_valid buf_req_ready buf_req_op buf_req_tag buf_req_id buf_req_virtqueue
+  buf_rsp_valid buf_rsp_ready buf_rsp_status buf_rsp_tag buf_rsp_id buf_rsp_length buf_rsp_address}]
+place_pin_row $notch_bits east $corner_x [expr {$corner_y + 1.0}] $pin_step 1 {M4 M6} $pin_keep_out
+
+set ahb_bits [port_bits {ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_hreadyout ahb_hresp ahb_haddr ahb_hwdata ahb_hrdata}]
+set ahb_middle [expr {[lindex $columns $ahb_gap] - $ahb_channel / 2.0}]
+set ahb_step 0.072
+place_pin_row $ahb_bits south 0 [expr {$ahb_middle - $ahb_step * [llength $ahb_bits] / 2.0}] $ahb_step 1 {M5 M3 M7} $pin_keep_out
+
+# scan flip-flops, joined to the supplies like the cells they replace
+puts "scan flip-flops: [swap_scan_flops scan_en]"
+global_connect

@@ -1,0 +1,41 @@
+# Tile settings
+
+set block_name lro_tile
+set sdc_mode func
+set uses_memories 0
+set block_lefs {build/lro_slice/views/lro_slice.lef}
+set block_libs {build/lro_slice/views/lro_slice_slow.lib}
+
+# outline
+set edge_margin 5.0
+set slice_channel 6.0
+set ahb_channel 10.0
+set least_spine 50.0
+set slice_grid_x 0.432
+set slice_grid_y 0.54
+
+# power grid
+set m5_strap_width 0.216
+set m5_strap_pitch 5.4
+set m6_strap_width 0.544
+set m6_strap_pitch 10.8
+set m7_strap_width 0.288
+set m7_strap_pitch 21.6
+set m8_strap_width 1.6
+set m8_strap_pitch 21.6
+set m9_strap_width 1.6
+set m9_strap_pitch 43.2
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.0
+
+# pins
+set pin_step 0.096
+set pin_keep_out 0.05
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.55
