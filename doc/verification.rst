@@ -241,11 +241,13 @@ cycles.
 Counterexamples of the protocol models
 --------------------------------------
 
-Each counterexample of the Murphi models (``make model`` runs them, and their
-planted faults) is replayed in the ``counterexamples`` run. The models work on
-one context or two slices at the cycle level, so at the ports we recreate the
-same order of events with traffic that makes it likely, and the outcome is
-checked exactly, since it does not depend on which cycle the events meet in.
+Each counterexample of the Murphi models (``make -C formal faults`` prints
+them) is replayed in the ``counterexamples`` run. The models work on one
+context or two slices at the cycle level and slot phases can't be aimed at
+from the ports, so we recreate the same order of events with traffic that
+makes it likely, and move the deciding event one cycle at a time across a slot
+where the order hangs on a single cycle. The outcome is checked exactly, since
+it does not depend on the cycle the events meet in.
 
 .. list-table::
    :header-rows: 1
@@ -253,28 +255,32 @@ checked exactly, since it does not depend on which cycle the events meet in.
 
    * - Counterexample
      - Replayed as
-   * - Write-back over a context that changed after its read (no
-       forwarding)
-     - A segment of a flow whose buffers are refused, a flush, the rival
-       flow on the same index, a later segment of the first flow and a
-       second rival segment, back to back. Only the rival's two packets may
-       come out.
-   * - Segment taken as a hit on a closed context (no generation check, and
-       a generation that wraps)
-     - Two rival flows alternating on one index with 64-byte frames, so that
-       every lookup is stale by the time of its update. Then a flush between
-       a long segment's lookup and its update, followed by a corrupt segment
-       ahead of it and the missing one, on a normal virtqueue and on one
-       whose buffers are refused.
-   * - Update before the checksum verdict
+   * - The lookup's hit used on a context that a refused buffer has closed
+       (``FAULT_USE_LOOKUP_HIT``)
+     - Two back-to-back 64-byte segments of a new flow whose first buffer is
+       refused just after the second segment's lookup, with the answer moved
+       from 1 to 8 cycles after the request. The first segment must vanish
+       and the second come out alone in a context of its own. Also two rival
+       flows alternating on one index with 64-byte frames, so every lookup is
+       stale by its update, and a flush between a long segment's lookup and
+       its update followed by a corrupt segment, on a normal virtqueue and on
+       one whose buffers are refused.
+   * - The scanner closing a busy context (``FAULT_SCAN_IGNORES_BUSY``,
+       ``FAULT_BUSY_FROM_TAKE``)
+     - A flow whose first buffer is held for 2,048 cycles under a 512-cycle
+       timeout, and then another under a flush. Each must give exactly one
+       element with its segment, and a segment after the flush a packet of
+       its own. Also a flush between a rival's updates of one context.
+   * - Update before the checksum verdict (``FAULT_MERGE_BEFORE_VERDICT``)
      - A corrupt 1,448-byte segment inside a run of long segments. It must
        come out alone with DATA_VALID clear and split the run in two.
    * - Used element visible before the B response of its data
+       (``FAULT_EARLY_RELEASE``)
      - One slice's B responses delayed by 300 cycles while another slice's
        return at once. The testbench checks every element against the B
        responses of its buffers.
-   * - B response from before the reset counted (response register kept,
-       and a partner that is not reset)
+   * - B response from before the reset counted (``FAULT_B_REGISTER_KEPT``,
+       and ``PARTNER_RESET`` false)
      - A core reset right after an edge that took a B response, then new
        writes of the same slice whose responses take 250 cycles. An old
        response counted again would release their elements early. The

@@ -51,6 +51,7 @@ HOST_ID_SCRAMBLE = 14
 HOST_SEED = 15
 HOST_B_LATENCY_ID_MIN = 16
 HOST_B_LATENCY_ID_MAX = 17
+HOST_REFUSE_NEXT = 18
 
 ALL_VQS = 0xFFFF
 
@@ -203,7 +204,7 @@ class Scenario:
         self.op(OP_HOST, item, (vq << 16) | (value & 0xFFFF) if item in (
             HOST_BUF_LATENCY_MIN, HOST_BUF_LATENCY_MAX, HOST_BUF_LENGTH,
             HOST_NONE_VQ, HOST_MISALIGN_VQ, HOST_B_LATENCY_ID_MIN,
-            HOST_B_LATENCY_ID_MAX) else value)
+            HOST_B_LATENCY_ID_MAX, HOST_REFUSE_NEXT) else value)
 
     def b_latency(self, low, high, awid):
         self.host(HOST_B_LATENCY_ID_MIN, low, awid)
@@ -223,6 +224,11 @@ class Scenario:
             self.model.none_vqs.add(vq)
         else:
             self.model.none_vqs.discard(vq)
+
+    def refuse_next(self, vq, count=1):
+        """Answer the next requests of a virtqueue with status none."""
+        self.host(HOST_REFUSE_NEXT, count, vq)
+        self.model.refuse_next[vq] = self.model.refuse_next.get(vq, 0) + count
 
     def misalign_vq(self, vq, on=True):
         self.host(HOST_MISALIGN_VQ, int(on), vq)
@@ -1093,6 +1099,43 @@ def run_counterexamples():
         for flow in fast:
             s.send(flow.frame(700))
     s.flush_and_drain()
+
+    # A refused first buffer whose answer comes just after the next segment's
+    # lookup: the lookup's hit is stale, and the second segment must open a
+    # context of its own. The answer moves one cycle at a time over a slot.
+    for step in range(8):
+        s.buffer_latency(1 + step, 1 + step, vq=180)
+        s.refuse_next(180)
+        flow = s.finder.find(180, slice_number=3)
+        s.send(flow.frame(10))
+        s.send(flow.frame(10))
+        s.idle(150)
+    s.settle()
+    s.drain()
+
+    # A timeout and then a flush while a context waits for its first buffer:
+    # neither may close it before its segment is written.
+    s.set_and_wait(REG_TIMEOUT, 512)
+    s.buffer_latency(2048, 2048, vq=181)
+    waiting = s.finder.find(181, slice_number=7)
+    s.send(waiting.frame(300))
+    s.idle(2048 + 512 + 2048 + 200)
+    s.model.close_all()
+    s.drain()
+    s.set_and_wait(REG_TIMEOUT, 16384)
+    s.buffer_latency(2048, 2048, vq=182)
+    flushed = s.finder.find(182, slice_number=7)
+    s.send(flushed.frame(300))
+    s.idle(100)
+    s.ahb_write(REG_FLUSH, 1)
+    s.ahb_wait()
+    s.idle(2048 + 700)
+    s.model.close_all()
+    s.drain()
+    s.buffer_latency(4, 16, vq=182)
+    s.send(flushed.frame(300))
+    s.settle()
+    s.drain()
 
     # A core reset right after a B response was taken: after the reset no old
     # response may release a new element, so the new ones wait for their own.

@@ -374,6 +374,7 @@ class Model:
         self.buffer_len = {}
         self.default_buffer_len = 4096
         self.none_vqs = set()
+        self.refuse_next = {}
         self.epoch = 0
         self.mark = 0
         self.relaxed = False
@@ -442,7 +443,15 @@ class Model:
         self._keyed(frame, slice_number, index)
         # Without buffers the context closes at what it delivered, which is nothing.
         context = self.contexts[slice_number].get(index)
-        if frame.vq in self.none_vqs and context is not None and context.key == frame.key:
+        if context is None or context.key != frame.key:
+            return
+        if frame.vq in self.none_vqs:
+            del self.contexts[slice_number][index]
+        elif self.refuse_next.get(frame.vq, 0) > 0 and len(context.units) == 1 \
+                and context.units[0].frame is frame:
+            # the first buffer of a context that has just opened is refused
+            self.refuse_next[frame.vq] -= 1
+            self.stats[slice_number].checked = False
             del self.contexts[slice_number][index]
 
     def _keyed(self, frame, slice_number, index):

@@ -53,6 +53,7 @@ module lro_tile_tb;
   localparam int HOST_SEED = 15;
   localparam int HOST_B_LATENCY_ID_MIN = 16;
   localparam int HOST_B_LATENCY_ID_MAX = 17;
+  localparam int HOST_REFUSE_NEXT = 18;
   localparam int ALL_VQS = 16'hFFFF;
 
   // expected-result records
@@ -294,6 +295,7 @@ module lro_tile_tb;
   int buf_latency_max [int];
   int buf_length [int];
   bit none_vq [int];
+  int refuse_next [int];
   bit misalign_vq [int];
   bit buf_in_order;
   int b_latency_min;
@@ -335,6 +337,7 @@ module lro_tile_tb;
       HOST_ID_SCRAMBLE: id_scramble = value[0];
       HOST_SEED: random_state = 32'h9E3779B9 ^ (value * 32'h01000193);
       HOST_B_LATENCY_ID_MIN: b_latency_id_min[vq] = value[15:0];
+      HOST_REFUSE_NEXT: refuse_next[vq] = value[15:0];
       HOST_B_LATENCY_ID_MAX: b_latency_id_max[vq] = value[15:0];
       default: fail($sformatf("unknown host setting %0d", item));
     endcase
@@ -886,7 +889,10 @@ module lro_tile_tb;
     drive_rsp_valid = 1;
     rsp_busy = 1;
     rsp_slot = -1;
-    if (none_vq.exists(request.vq) && none_vq[request.vq]) begin
+    if ((none_vq.exists(request.vq) && none_vq[request.vq])
+        || (refuse_next.exists(request.vq) && refuse_next[request.vq] > 0)) begin
+      if (refuse_next.exists(request.vq) && refuse_next[request.vq] > 0)
+        refuse_next[request.vq]--;
       refused_responses++;
       drive_rsp_status = 0;
       drive_rsp_address = {next_random(), next_random()};
