@@ -267,7 +267,7 @@ it does not depend on the cycle the events meet in.
        one whose buffers are refused.
    * - The scanner closing a busy context (``FAULT_SCAN_IGNORES_BUSY``,
        ``FAULT_BUSY_FROM_TAKE``)
-     - A flow whose first buffer is held for 2,048 cycles under a 512-cycle
+     - A flow whose first buffer is held for 1,200 cycles under a 512-cycle
        timeout, and then another under a flush. Each must give exactly one
        element with its segment, and a segment after the flush a packet of
        its own. Also a flush between a rival's updates of one context.

@@ -1115,21 +1115,23 @@ def run_counterexamples():
 
     # A timeout and then a flush while a context waits for its first buffer:
     # neither may close it before its segment is written.
+    # Held past the timeout and a whole scan pass, the context is expired when
+    # its buffer comes, and the next visit of the scanner closes it.
     s.set_and_wait(REG_TIMEOUT, 512)
-    s.buffer_latency(2048, 2048, vq=181)
+    s.buffer_latency(1200, 1200, vq=181)
     waiting = s.finder.find(181, slice_number=7)
     s.send(waiting.frame(300))
-    s.idle(2048 + 512 + 2048 + 200)
+    s.idle(1200 + 900)
     s.model.close_all()
     s.drain()
     s.set_and_wait(REG_TIMEOUT, 16384)
-    s.buffer_latency(2048, 2048, vq=182)
+    s.buffer_latency(1200, 1200, vq=182)
     flushed = s.finder.find(182, slice_number=7)
     s.send(flushed.frame(300))
     s.idle(100)
     s.ahb_write(REG_FLUSH, 1)
     s.ahb_wait()
-    s.idle(2048 + 700)
+    s.idle(1200 + 700)
     s.model.close_all()
     s.drain()
     s.buffer_latency(4, 16, vq=182)
