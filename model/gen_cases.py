@@ -29,7 +29,6 @@ OP_TIME_MARK = 0x0D
 OP_NOT_BEFORE = 0x0E
 OP_END = 0x0F
 OP_RATE_CHECK = 0x10
-OP_NOTE = 0x11
 OP_CORE_RESET_AT_B = 0x12
 OP_READ_HOST_COUNT = 0x13
 
@@ -275,9 +274,6 @@ class Scenario:
         responses, or of refused buffer responses."""
         self.op(OP_READ_HOST_COUNT, address | (0x800000 if refused else 0))
 
-    def note(self, number):
-        self.op(OP_NOTE, number)
-
     # composite steps
 
     def filler(self, count, length=2048):
@@ -398,8 +394,8 @@ class Scenario:
     def summary(self):
         packets = self.model.packets
         units = sum(len(p.units) for p in packets)
-        return "%-14s %6d words, %5d packets, %6d segments delivered" % (
-            self.name, len(self.words), len(packets), units)
+        return "%-15s %6d words, %5d packets, %6d segments delivered, %6d bytes dropped" % (
+            self.name, len(self.words), len(packets), units, self.model.dropped_bytes)
 
 
 # runs

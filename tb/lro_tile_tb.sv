@@ -31,7 +31,6 @@ module lro_tile_tb;
   localparam int OP_NOT_BEFORE = 8'h0E;
   localparam int OP_END = 8'h0F;
   localparam int OP_RATE_CHECK = 8'h10;
-  localparam int OP_NOTE = 8'h11;
   localparam int OP_CORE_RESET_AT_B = 8'h12;
   localparam int OP_READ_HOST_COUNT = 8'h13;
 
@@ -353,7 +352,6 @@ module lro_tile_tb;
   int slot_pending [0:NUM_SLOTS-1];
   int slot_next [0:NUM_SLOTS-1];
   int slot_element_len [0:NUM_SLOTS-1];
-  bit slot_written [0:NUM_SLOTS-1];
   longint unsigned slot_address [0:NUM_SLOTS-1];
   int id_slot [int];
   int next_slot;
@@ -911,7 +909,6 @@ module lro_tile_tb;
     slot_address[slot] = slot_base(slot);
     slot_slice[slot] = request.tag[7:5];
     slot_pending[slot] = 0;
-    slot_written[slot] = 0;
     rsp_slot = slot;
     if (misalign_vq.exists(request.vq) && misalign_vq[request.vq])
       refused_responses++;
@@ -993,7 +990,6 @@ module lro_tile_tb;
             break;
           end
           guest[byte_address] = beat.data[8 * lane +: 8];
-          slot_written[slot] = 1;
         end
       end
       if (beat.last != (burst.beat == burst.length))
@@ -1699,9 +1695,6 @@ module lro_tile_tb;
           ahb_ops.push_back('{kind: AHB_KIND_READ, address: argument & 12'hFFF,
                               data: word[23] ? refused_responses : error_responses,
                               mask: 32'hFFFFFFFF, poll: 0});
-          position += 1;
-        end
-        OP_NOTE: begin
           position += 1;
         end
         OP_END: begin

@@ -120,7 +120,12 @@ module ctx_update_tb;
   logic [CONTEXTS-1:0]       ctx_valid;
   logic [CONTEXTS*GEN_W-1:0] ctx_generation;
   logic                      cmd_valid;
-  logic                      cmd_ready = 1'b1;
+  logic                      cmd_ready;
+  int unsigned               ready_percent = 100;
+
+  always @(posedge core_clk) begin
+    cmd_ready <= ($urandom_range(99) < ready_percent);
+  end
   logic [1:0]                cmd_kind;
   logic [CPL_W-1:0]          cmd_data;
   logic                      bm_req_valid;
@@ -412,6 +417,7 @@ module ctx_update_tb;
     end
     next_id = 7;
     latency = 20;
+    ready_percent = 100;
     buffer_length = 4096;
     cfg_max_len <= 16'd65535;
     ring = 0;
@@ -757,6 +763,29 @@ module ctx_update_tb;
     expect_count(4);
     expect_element(2, 7, 1078, 1'b1, 'h02, 0, 1);
     expect_write(3, 64'h1_0000_9000 + 64'd12, 1066, 0);
+    end_scenario();
+
+    // the egress takes one command in thirty cycles, so slots are dropped and run again
+    begin_scenario("slow egress");
+    ready_percent = 3;
+    send(32'd1000, 100, FLOW_A);
+    repeat (80) @(posedge core_clk);
+    for (int i = 1; i < 12; i++) begin
+      send(32'd1000 + 32'(i) * 32'd100, 100, FLOW_A);
+    end
+    send(32'd0, 100, FLOW_A, 1'b0);
+    send(32'd2300, 100, FLOW_A);
+    send(32'd2200, 100, FLOW_A);
+    repeat (800) @(posedge core_clk);
+    flush();
+    repeat (200) @(posedge core_clk);
+    expect_count(18);
+    expect_write(11, BUFFER_7 + 64'd1178, 100, 66);
+    expect_kind(16, CMD_PATCH);
+    expect_element(17, 7, 1478, 1'b1, 'h06, 14, 1);
+    if (stats[0] != 14 || stats[2] != 1) begin
+      miss($sformatf("statistics: taken %0d alone %0d", stats[0], stats[2]));
+    end
     end_scenario();
 
     if (errors == 0) begin

@@ -566,6 +566,23 @@ module tile_egress_tb;
     end
     drain(200000);
 
+    // one slice alone reaches the full rate through the whole chain
+    for (int k = 0; k < N; k += 3) begin
+      int start_beats;
+      for (int u = 0; u < 300; u++) begin
+        make_burst(k, 15);
+      end
+      repeat (200) @(posedge clk);
+      start_beats = slice_beats[k];
+      repeat (2000) @(posedge clk);
+      $display("slice %0d alone: %0d data beats in 2000 cycles", k, slice_beats[k] - start_beats);
+      checks++;
+      if (slice_beats[k] - start_beats < 2000 * 16 / 17 - 20) begin
+        fail($sformatf("slice %0d alone: %0d data beats", k, slice_beats[k] - start_beats));
+      end
+      drain(200000);
+    end
+
     if (errors == 0) begin
       $display("tile_egress_tb: %0d passed, 0 failed", checks);
     end else begin
