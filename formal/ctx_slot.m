@@ -10,7 +10,8 @@
 -- shows as a number reported twice or never.
 
 const
-  SEQS: 2;
+  SEQS: 3;
+  OTHER_SEQS: 1;
   MAX_SEGS: 3;
   QUEUE: 2;
   BUF_SEGS: 2;
@@ -484,7 +485,8 @@ end;
 ruleset arrive: 0..2*SEQS; verdict: 0..2; answer: 0..2; visit: 0..2; flush: 0..1 do
   rule "cycle"
     (arrive = 0 | ((phase = PH_LOOKUP_EARLY | phase = PH_LOOKUP_LATE) & nsent < MAX_SEGS & qcount < QUEUE
-                   & !sent[(arrive - 1) / SEQS][(arrive - 1) % SEQS]))
+                   & !sent[(arrive - 1) / SEQS][(arrive - 1) % SEQS]
+                   & ((arrive - 1) / SEQS = 0 | (arrive - 1) % SEQS < OTHER_SEQS)))
     & (verdict = 0 | (phase = (PH_TAKE + 7) % 8
                       & exists i: qidx_t do i < qcount & queue[i].verdict = V_WAIT end))
     & (answer = 0 | ((phase = PH_ANSWER_EARLY | phase = PH_ANSWER_LATE) & unanswered()
@@ -688,9 +690,41 @@ invariant "a closed context holds no buffer"
 invariant "a context open at a flush keeps its mark until it closes"
   (flush_open & mem.valid & mem.gen = flush_gen) -> mark;
 
+invariant "busy counts the segments between lookup and write-back"
+  !FAULT_BUSY_FROM_TAKE ->
+    ring + (lk_pending ? 1 : 0) = qcount + (job.active ? 1 : 0);
+
 -- Every wait has a cause that the environment removes: a verdict or a buffer
 -- answer always comes, and the scanner visits every context.
+function wait_has_cause(): boolean;
+begin
+  switch job.wait
+  case WAIT_FIRST, WAIT_AHEAD:
+    return table[job.img.ahead_entry].valid;
+  case WAIT_ALONE:
+    return table[job.entry].valid;
+  case WAIT_TABLE:
+    return exists e: entry_t do !table[e].valid | table[e].role = ROLE_RELEASE end;
+  else
+    return true;
+  end;
+end;
+
 invariant "a waiting segment has an answer to wait for"
-  (job.active & job.wait != WAIT_NONE) ->
-    exists e: entry_t do table[e].valid & !table[e].answered end
-    | answer_in();
+  job.active -> wait_has_cause();
+
+-- reachability of the cases the checks are about
+cover "a segment is held out of order"
+  mem.valid & exists s: seq_t do mem.held[s] end;
+
+cover "the engine waits for an ahead buffer"
+  job.active & job.wait = WAIT_AHEAD;
+
+cover "the scanner skips a busy open context"
+  scan.active & scan.busy & scan.img.valid;
+
+cover "the scanner closes on a flush mark"
+  scan.active & !isundefined(scan.close) && scan.close & mark & !scan.expired & !scan.lane;
+
+cover "the none lane closes a context"
+  scan.active & !isundefined(scan.close) && scan.close & scan.lane;
