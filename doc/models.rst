@@ -64,10 +64,13 @@ buffer, that neither the engine's write-back nor the scanner's close lands on
 a context that changed after its read, that no segment is taken before its
 verdict or as a hit on a closed context, and that a context open at a flush
 keeps its mark until it closes. For deadlock it checks that a waiting
-segment always has an outstanding buffer answer or a free table entry to
-wait for. The environment always answers in the end and the scanner visits
-every context, so no wait lasts forever. Rumur's own liveness pass would
-prove this directly, but it is far too slow at this size.
+segment always has an outstanding buffer answer, or a table entry that is
+free or will be freed by its answer. The environment always answers in the
+end and the scanner visits every context, so no wait lasts forever. Rumur's
+own liveness pass would prove this directly, but it is far too slow at this
+size. Cover properties confirm that the run reaches a segment held out of
+order, an engine waiting for an ahead buffer, the scanner skipping a busy
+context, a close on a flush mark and a close by the none lane.
 
 Egress ordering
 ---------------
@@ -95,7 +98,7 @@ Size and run time
 
 Both runs use Rumur 2025.02.02 with the verifier compiled at ``-O2 -mcx16``
 on 15 threads. The slot model ran while the machine carried a load average of
-about 40 from other runs, so its time is an upper bound.
+about 29 from other runs, so its time is an upper bound.
 
 .. list-table::
    :header-rows: 1
@@ -106,19 +109,25 @@ about 40 from other runs, so its time is an upper bound.
      - States
      - Run time
    * - ctx_slot
-     - 2 flows of 2 segments, 3 segments a run, 2 header entries, 2 table
-       entries, 2 segments a buffer, 2-bit generation, one flush
-     - 3,713,050
-     - 83 s
+     - flow 0 with 3 segments and flow 1 with one, 3 segments a run, 2 header
+       entries, 2 table entries, 2 segments a buffer, 2-bit generation, one
+       flush
+     - 3,995,014
+     - 110 s
    * - egress_order
      - 2 slices, 2 bursts of 2 beats and their elements per slice, FIFOs of
        2, one reset
      - 63,522
      - 2.0 s
 
-A slot model of 3 segments a flow, 4 segments a run and 3 header entries
-took 22.8 million states and 407 s in an earlier version with fewer inputs,
-so the model is kept at the size above.
+At 2 segments for each flow the slot model took 3.7 million states, but its
+covers showed that no segment was ever held out of order and the engine never
+waited for an ahead buffer, because a flow of two segments has no gap to
+hold. With 3 segments for both flows it took 17 to 19 million states and 215
+to 296 s, too close to five minutes, so flow 1, which only has to collide,
+sends one segment. A slot model of 3 segments a flow, 4 segments a run and 3
+header entries took 22.8 million states and 407 s in an earlier version with
+fewer inputs.
 
 Decisions for the engine
 ------------------------
@@ -147,6 +156,10 @@ again.
 7. The flush mark is a flip-flop outside the state word, set for every
    context by the command and cleared when the context opens or when the
    scanner closes it or finds it closed. A busy context keeps its mark.
+8. The buffer table has more entries than there can be busy contexts (the 8
+   header entries and the engine's segment). A segment waiting for an entry
+   is then sure that some entry is free, is being released, or belongs to an
+   idle context that the scanner will close. With 16 entries this holds.
 
 An earlier version of the model ran a table that we had proposed before the
 engine's, in which buffer arrivals read and wrote the state word and the
@@ -205,6 +218,11 @@ counterexample in ``make -C formal faults``.
        in the phase 7 in which the engine writes the segment.
    * - ``FAULT_MERGE_BEFORE_VERDICT``
      - The engine takes the head before its verdict.
+   * - ``TABLE`` = 1
+     - Flow 0 opens the context and its ahead buffer takes the only entry.
+       A failing segment of flow 1 on the same index must be delivered
+       alone and waits for an entry, but the entry's context is busy with
+       that very segment and can't close.
    * - ``FAULT_EARLY_RELEASE``
      - An element is released with one B response still missing and is seen
        before its data's B response.
