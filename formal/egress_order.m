@@ -108,6 +108,8 @@ var
   resets: 0..RESETS;
   answered: array[slice_t] of array[write_t] of boolean;
   seen: array[slice_t] of count_t;
+  reset_in_burst: boolean;
+  reset_with_writes: boolean;
 
 procedure push(s: slice_t; it: item_t);
 begin
@@ -334,6 +336,8 @@ rule "core reset"
   resets < RESETS
 ==>
 begin
+  reset_in_burst := locked & beats_left < BEATS;
+  reset_with_writes := nslave > 0 | b_in.valid;
   clear_all();
   if !FAULT_B_REGISTER_KEPT then
     undefine b_in;
@@ -356,6 +360,8 @@ begin
   nslave := 0;
   epoch := 0;
   resets := 0;
+  reset_in_burst := false;
+  reset_with_writes := false;
 end;
 
 -- checks
@@ -371,3 +377,18 @@ end;
 
 liveness "every slice finishes its writes and elements"
   at_rest();
+
+-- reachability of the cases the checks are about
+cover "an element waits for a B response"
+  exists s: slice_t do nheld[s] > 0 & held[s][0].tag > bcount[s] end;
+
+cover "the slave holds writes of both slices"
+  exists i: 0..SLICES*WRITES-1 do exists j: 0..SLICES*WRITES-1 do
+    i < nslave & j < nslave & slave[i].id != slave[j].id
+  end end;
+
+cover "the core resets in the middle of a burst"
+  reset_in_burst;
+
+cover "the core resets with writes awaiting B"
+  reset_with_writes;
