@@ -91,7 +91,10 @@ of the writes it covers, that the elements of a slice arrive in order, that
 no B response from before a reset is counted, that B responses match an
 outstanding write of their ID in order, and that WLAST comes on the last
 beat. Rumur's liveness pass proves that from every state the slices can
-finish all their writes and elements.
+finish all their writes and elements. Cover properties confirm that the run
+reaches an element waiting for a B response, writes of both slices at the
+slave together, and a reset in the middle of a burst and with writes
+awaiting their B responses.
 
 Size and run time
 -----------------
@@ -117,8 +120,8 @@ about 29 from other runs, so its time is an upper bound.
    * - egress_order
      - 2 slices, 2 bursts of 2 beats and their elements per slice, FIFOs of
        2, one reset
-     - 63,522
-     - 2.0 s
+     - 127,044
+     - 2.3 s
 
 At 2 segments for each flow the slot model took 3.7 million states, but its
 covers showed that no segment was ever held out of order and the engine never
@@ -230,8 +233,10 @@ counterexample in ``make -C formal faults``.
      - Slice 0's first burst gets its B response into the input register,
        the core resets, and the B is then counted against the new epoch.
    * - ``PARTNER_RESET`` = false
-     - The slave answers a write from before the reset, and the B is counted
-       against a write issued after it.
+     - The slave keeps a burst that the reset cut short and fills it with
+       the first beats after the reset, so WLAST comes on the wrong beat. In
+       other runs the search first finds the slave answering a write from
+       before the reset, with the B counted against a write issued after it.
 
 Bench tests
 -----------
