@@ -5,9 +5,9 @@ Two parts of the tile exist mainly to keep an order: the context engine of a
 slice, which reads a context in one phase of its slot and writes it back in a
 later one while other agents touch the same context, and the egress, which
 must never show a used element before the B responses of its data. Each has a
-small Murphi model in ``formal/``, checked with Rumur. ``make model`` builds and runs both, and
-``make -C formal faults`` runs every planted fault and prints its
-counterexample. The models are not part of CI.
+small Murphi model in ``formal/``, checked with Rumur. ``make model`` builds
+and runs both, and ``make -C formal faults`` runs every planted fault and
+prints its counterexample. The models are not part of CI.
 
 The models are kept at the smallest size at which requests collide. Payload
 is a segment number, beats are counted but carry nothing, and every check is
@@ -135,7 +135,8 @@ fewer inputs.
 Decisions for the engine
 ------------------------
 
-The engine as the slice's specification describes it passes the model. These
+The engine's table as the slice's specification describes it passes the
+model. These
 are the rules it relies on, and a change to any of them needs the model run
 again.
 
@@ -286,10 +287,12 @@ the statement given.
      - The packet's element waits for its own B response, and no write error
        or early element is seen.
    * - reset with writes outstanding
-     - Reset the core with two bursts waiting for their B responses, with the
-       slave reset too, then send one packet from the same slice.
-     - The slave sees no B response of the old bursts, and the new element
-       waits for its own B response.
+     - Reset the core with 3 of a burst's 8 W beats sent and two bursts
+       waiting for their B responses, with the slave reset too, then send one
+       packet from the same slice.
+     - The slave sees the new burst's AW before any W beat, WLAST on that
+       burst's own last beat and no B response of the old bursts, and the new
+       element waits for its own B response.
 
 What the models leave out
 -------------------------
