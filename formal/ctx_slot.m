@@ -1,14 +1,5 @@
 -- Context engine slot of one slice, cycle by cycle, on one context index
 
--- We follow one context index of one slice through the 8-cycle slot. Two flows
--- hash to the index, every segment is looked up as its header arrives, and its
--- checksum verdict comes after a gap of any length. The engine takes the
--- head in phase 0, reads the context in phase 1 and writes it in phase 7, and
--- a segment that waits for a buffer stays in the engine across slots. The
--- scanner reads in phase 3, takes busy in phases 3 and 4, decides in phase 5
--- and closes in phase 7. Payload is a segment number, so lost or repeated data
--- shows as a number reported twice or never.
-
 const
   SEQS: 3;
   OTHER_SEQS: 1;
@@ -194,8 +185,8 @@ begin
   return result;
 end;
 
--- The packet holds the in-order segments; held ones are counted hole drops.
--- The ahead buffer is released now if it has arrived, else on arrival.
+-- The packet takes the in-order segments and the held ones count as hole
+-- drops. The ahead buffer is released now if it has arrived, else on arrival.
 procedure report(img: image_t);
 begin
   assert img.valid "close of a closed context";
@@ -477,11 +468,8 @@ begin
   return exists e: entry_t do table[e].valid & !table[e].answered end;
 end;
 
--- Each input is offered only in phases that lead to different orders. A
--- lookup in phase 0 sees what one in phase 2 sees, and one in phase 4 what one
--- in phase 6 sees, so headers arrive in phases 2 and 6. Verdicts come just
--- before phase 0, buffer answers before and after the engine's phase 3, and a
--- scanner visit or the flush command in phase 3.
+-- Each input is offered only in the phases where its timing changes the
+-- outcome. Lookups in phases 0 and 4 see what those in phases 2 and 6 see.
 ruleset arrive: 0..2*SEQS; verdict: 0..2; answer: 0..2; visit: 0..2; flush: 0..1 do
   rule "cycle"
     (arrive = 0 | ((phase = PH_LOOKUP_EARLY | phase = PH_LOOKUP_LATE) & nsent < MAX_SEGS & qcount < QUEUE

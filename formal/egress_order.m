@@ -1,13 +1,5 @@
 -- Egress ordering of the tile: write bursts, B responses and used elements
 
--- Two slices send write bursts and used elements, each in its own order, to
--- the egress root. The root issues every burst on AW and W with AWID equal to
--- the slice, and the completion unit holds each element until the B responses
--- of all earlier writes of its slice have come back. The write slave answers
--- each ID in order and different IDs in any order. A core reset can come at
--- any step, lowers every valid and ready, and drops all outstanding state,
--- the slave's included.
-
 const
   SLICES: 2;
   WRITES: 2;
