@@ -100,8 +100,8 @@ Size and run time
 -----------------
 
 Both runs use Rumur 2025.02.02 with the verifier compiled at ``-O2 -mcx16``
-on 15 threads. The slot model ran while the machine carried a load average of
-about 29 from other runs, so its time is an upper bound.
+on 15 threads, while other jobs shared the machine. The same slot run took
+between 48 s and 110 s as that load changed.
 
 .. list-table::
    :header-rows: 1
@@ -116,12 +116,12 @@ about 29 from other runs, so its time is an upper bound.
        entries, 2 table entries, 2 segments a buffer, 2-bit generation, one
        flush
      - 3,995,014
-     - 110 s
+     - 48 s
    * - egress_order
      - 2 slices, 2 bursts of 2 beats and their elements per slice, FIFOs of
        2, one reset
      - 127,044
-     - 2.3 s
+     - 2.8 s
 
 At 2 segments for each flow the slot model took 3.7 million states, but its
 covers showed that no segment was ever held out of order and the engine never
