@@ -539,9 +539,13 @@ module lro_ctx_update
     end
   end
 
+  // A slot starts only when the segment's three possible commands fit. The lane
+  // checks its own two commands in phase 5, behind the segment's three.
   logic queue_room;
+  logic seg_room;
 
   assign queue_room = queue_count <= 4'd3;
+  assign seg_room = queue_count <= 4'd5;
 
   // segment in hand
   logic        job_active;
@@ -556,8 +560,8 @@ module lro_ctx_update
   logic        await_ready;
 
   assign await_ready = await_valid && await_requested && entry_arrived[await_entry];
-  assign start_new = phase_take && !job_active && hq_valid && queue_room;
-  assign start_cont = phase_take && job_active && await_ready && queue_room;
+  assign start_new = phase_take && !job_active && hq_valid && seg_room;
+  assign start_cont = phase_take && job_active && await_ready && seg_room;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -1419,6 +1423,24 @@ module lro_ctx_update
   logic request_pending;
   logic request_take;
 
+  // A new segment that will surely open a context or go alone asks for its buffer in
+  // phase 4, as soon as its hit and mergeable are known, to shorten the wait.
+  logic early_request;
+  logic requested_early;
+
+  assign early_request = phase_compare && round_valid && round_new && !hq_abort
+                         && (!hq_keyed || !h_mergeable || !a_hit);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      requested_early <= 1'b0;
+    end else if (early_request) begin
+      requested_early <= 1'b1;
+    end else if (phase_write) begin
+      requested_early <= 1'b0;
+    end
+  end
+
   assign request_take = bm_req_valid && bm_req_ready;
 
   always_ff @(posedge core_clk) begin
@@ -1434,8 +1456,13 @@ module lro_ctx_update
       if (phase_write && wb_finish) begin
         job_active <= 1'b0;
       end
+      if (early_request) begin
+        await_valid <= 1'b1;
+        await_requested <= 1'b0;
+        request_pending <= 1'b1;
+      end
       if (commit) begin
-        if (want_request) begin
+        if (want_request && !requested_early) begin
           await_valid <= 1'b1;
           await_requested <= 1'b0;
         end else if (adopt_ahead) begin
@@ -1446,7 +1473,7 @@ module lro_ctx_update
           await_requested <= 1'b0;
         end
       end
-      if (phase_write && wb_request) begin
+      if (phase_write && wb_request && !requested_early) begin
         request_pending <= 1'b1;
       end
       if (request_pending && request_take) begin

@@ -765,7 +765,7 @@ module ctx_update_tb;
     expect_write(3, 64'h1_0000_9000 + 64'd12, 1066, 0);
     end_scenario();
 
-    // the egress takes one command in thirty cycles, so slots are dropped and run again
+    // the egress takes about one command in thirty cycles, so slots wait for queue room
     begin_scenario("slow egress");
     ready_percent = 3;
     send(32'd1000, 100, FLOW_A);
