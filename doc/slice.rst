@@ -229,8 +229,9 @@ PATCH address is first buffer address + 12 + l3 offset. It needs no adder,
 because the first buffer is 64-byte aligned and 12 + 26 fits in six bits.
 
 The command queue holds eight commands behind one output register. A slot's
-segment makes at most three and the scanner's close two, so a slot starts
-only when three or fewer are waiting. The queue entries each push writes are
+segment makes at most three, so a slot starts only when five or fewer are
+waiting. The scanner's close makes two and goes ahead in phase 5 only when
+three or fewer are waiting, which leaves room behind the segment's three. The queue entries each push writes are
 decoded in the phase before the push, so the select feeds the queue through
 a payload mux only.
 
@@ -384,7 +385,8 @@ and registers, Merging). The outcomes are:
        the two join when the hole before them fills.
    * - open
      - Write the new key, state and range words, step the generation, and
-       request the first buffer. The segment waits for it.
+       request the first buffer. The segment waits for it. The request leaves
+       in phase 4 of the slot, as soon as the miss is known.
    * - close and open
      - Close the old context, then open as above.
    * - close and alone
