@@ -16,6 +16,7 @@ FAULTS := \
   ctx_slot:FAULT_MERGE_BEFORE_VERDICT=true \
   ctx_slot:TABLE=1 \
   egress_order:FAULT_EARLY_RELEASE=true \
+  egress_order:FAULT_COUNT_AT_HANDSHAKE=true \
   egress_order:FAULT_B_REGISTER_KEPT=true \
   egress_order:PARTNER_RESET=false
 

@@ -11,8 +11,12 @@ const
   -- the slave is reset with the core, as AXI requires
   PARTNER_RESET: true;
 
+  -- W beats may pass their AW, as the root lets them
+  W_AHEAD_OF_AW: true;
+
   -- planted faults, all false in the design
   FAULT_EARLY_RELEASE: false;
+  FAULT_COUNT_AT_HANDSHAKE: false;
   FAULT_B_REGISTER_KEPT: false;
 
 type
@@ -94,6 +98,7 @@ var
   -- write slave, writes in AW order
   slave: array[0..SLICES*WRITES-1] of pending_t;
   nslave: 0..SLICES*WRITES;
+  early_beats: 0..BEATS;
 
   -- bookkeeping of the checker
   epoch: epoch_t;
@@ -145,11 +150,6 @@ begin
   cpl.valid := false;
 end;
 
-function slave_has_beats_to_take(): boolean;
-begin
-  return exists i: 0..SLICES*WRITES-1 do i < nslave & slave[i].beats < BEATS end;
-end;
-
 -- slices
 
 ruleset s: slice_t do
@@ -191,7 +191,9 @@ ruleset s: slice_t do
     locked := true;
     owner := s;
     beats_left := BEATS;
-    entered[s] := entered[s] + 1;
+    if !FAULT_COUNT_AT_HANDSHAKE then
+      entered[s] := entered[s] + 1;
+    end;
     pop(s);
   end;
 
@@ -206,9 +208,8 @@ ruleset s: slice_t do
   end;
 endruleset;
 
--- The root sends a burst's W beats only after its AW handshake.
 rule "root sends a W beat"
-  locked & beats_left > 0 & !w.valid & !aw.valid
+  locked & beats_left > 0 & !w.valid & (W_AHEAD_OF_AW | !aw.valid)
 ==>
 begin
   w.valid := true;
@@ -229,18 +230,22 @@ begin
   slave[nslave].id := aw.id;
   slave[nslave].write := aw.write;
   slave[nslave].epoch := epoch;
-  slave[nslave].beats := 0;
+  slave[nslave].beats := early_beats;
+  early_beats := 0;
   nslave := nslave + 1;
+  if FAULT_COUNT_AT_HANDSHAKE then
+    entered[aw.id] := entered[aw.id] + 1;
+  end;
   undefine aw;
   aw.valid := false;
 end;
 
+-- A beat ahead of its AW waits in the slave until the AW comes.
 rule "slave takes a W beat"
   w.valid
 ==>
 var done: boolean;
 begin
-  assert slave_has_beats_to_take() "W beat without a write to carry it";
   done := false;
   for i: 0..SLICES*WRITES-1 do
     if !done & i < nslave & slave[i].beats < BEATS then
@@ -248,6 +253,11 @@ begin
       assert (slave[i].beats = BEATS) = w.last "WLAST on the wrong beat";
       done := true;
     end;
+  end;
+  if !done then
+    assert early_beats < BEATS "W beats of two bursts ahead of their AW";
+    early_beats := early_beats + 1;
+    assert (early_beats = BEATS) = w.last "WLAST on the wrong beat";
   end;
   undefine w;
   w.valid := false;
@@ -338,6 +348,7 @@ begin
   if PARTNER_RESET then
     undefine slave;
     nslave := 0;
+    early_beats := 0;
   end;
   resets := resets + 1;
   epoch := epoch + 1;
@@ -350,6 +361,7 @@ begin
   b_in.valid := false;
   undefine slave;
   nslave := 0;
+  early_beats := 0;
   epoch := 0;
   resets := 0;
   reset_in_burst := false;
@@ -361,6 +373,7 @@ end;
 function at_rest(): boolean;
 begin
   return !aw.valid & !w.valid & !b_in.valid & !cpl.valid & !locked & nslave = 0
+         & early_beats = 0
          & forall s: slice_t do
              bursts[s] = WRITES & covered[s] = WRITES & fifo[s].count = 0
              & nheld[s] = 0 & seen[s] = WRITES
@@ -384,3 +397,6 @@ cover "the core resets in the middle of a burst"
 
 cover "the core resets with writes awaiting B"
   reset_with_writes;
+
+cover "a W beat passes its AW"
+  early_beats > 0;
