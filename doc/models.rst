@@ -77,9 +77,11 @@ Egress ordering
 
 ``formal/egress_order.m`` is a message model of the egress. Two slices send
 write bursts and used elements in their own order. The root takes a whole
-burst at a time, issues its AW with AWID equal to the slice and then its W
-beats, and passes each used element to the completion unit, tagged with the
-number of that slice's bursts that entered the root before it. The
+burst at a time and issues its AW with AWID equal to the slice. Its W beats
+may go ahead of the AW handshake, as the root lets them, and the slave keeps
+them until the AW comes. Each used element passes to the completion unit,
+tagged with the number of that slice's bursts that entered the root before
+it. The
 completion unit counts B responses per slice and releases the element when
 the count reaches the tag. The write slave answers each ID in order and
 different IDs in any order. A core reset can come at any step. It clears
@@ -92,9 +94,9 @@ no B response from before a reset is counted, that B responses match an
 outstanding write of their ID in order, and that WLAST comes on the last
 beat. Rumur's liveness pass proves that from every state the slices can
 finish all their writes and elements. Cover properties confirm that the run
-reaches an element waiting for a B response, writes of both slices at the
-slave together, and a reset in the middle of a burst and with writes
-awaiting their B responses.
+reaches an element waiting for a B response, W beats ahead of their AW,
+writes of both slices at the slave together, and a reset in the middle of a
+burst and with writes awaiting their B responses.
 
 Size and run time
 -----------------
@@ -120,8 +122,8 @@ between 48 s and 110 s as that load changed.
    * - egress_order
      - 2 slices, 2 bursts of 2 beats and their elements per slice, FIFOs of
        2, one reset
-     - 127,044
-     - 2.8 s
+     - 249,905
+     - 4.0 s
 
 At 2 segments for each flow the slot model took 3.7 million states, but its
 covers showed that no segment was ever held out of order and the engine never
@@ -187,7 +189,9 @@ Decisions for the egress
    bursts that entered the root ahead of it, and releases it when the B count
    of that slice reaches the tag. Because AWID is the slice number, B
    responses of one slice come back in order and a count is enough.
-2. The root sends a burst's W beats after its AW handshake.
+2. A burst is counted when it enters the root, not at its AW handshake. W
+   beats may run ahead of a stalled AW, so the element behind them can reach
+   the completion unit before the handshake.
 3. The valid of the B input register at the pins is reset with the core.
 4. The write slave must be reset with the core. The tile cannot tell an old
    B response from a new one, so this is a requirement on the integration.
@@ -230,6 +234,10 @@ counterexample in ``make -C formal faults``.
    * - ``FAULT_EARLY_RELEASE``
      - An element is released with one B response still missing and is seen
        before its data's B response.
+   * - ``FAULT_COUNT_AT_HANDSHAKE``
+     - A burst's AW waits at the slave while its W beats and the element
+       behind them pass. The element is tagged without that burst and is
+       seen before its B response.
    * - ``FAULT_B_REGISTER_KEPT``
      - Slice 0's first burst gets its B response into the input register,
        the core resets, and the B is then counted against the new epoch.
@@ -281,6 +289,11 @@ the statement given.
        second burst for 200 cycles.
      - ``cpl_valid`` stays low until that B response, then the elements
        come in buffer order.
+   * - AW held back
+     - Hold ``m_axi_awready`` low for 100 cycles while ``m_axi_wready`` stays
+       high, during a one-burst packet.
+     - The packet's element comes only after the burst's AW handshake and
+       its B response.
    * - reset with a B response pending
      - Reset the core in the cycle after the slave drives ``m_axi_bvalid``
        for an outstanding burst, then send one packet.
@@ -308,6 +321,6 @@ staging credits, settings changes and the core reset. Timeout expiry is a
 free choice at each scanner visit, and flush-all comes at most once.
 
 The egress model sends at most two bursts of two beats a slice and resets
-once. It leaves out W beats ahead of their AW, the weighted round-robin of
+once. It leaves out the weighted round-robin of
 the egress chains (it lets either slice go first), BRESP errors and the
 write-error bit, and the wrap of the burst and B counters.
