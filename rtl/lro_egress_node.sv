@@ -1,7 +1,8 @@
 // Egress merge point of two streams, one burst or element at a time.
-// Each input has a registered ready and one skid slot, so an item sent while the ready was
-// high is either taken straight into the output register or parked in the slot. A write
-// address item locks the grant until the last data item of its burst has passed. Between
+// The node raises the ready of one input at a time from a register, choosing it a cycle
+// ahead, so at most one item arrives per cycle. An item that finds the output register
+// stalled waits in a single skid slot, and no input is granted while the slot is taken.
+// A write address item keeps the grant until the last data item of its burst. Between
 // units, a weighted round robin serves LOCAL_WEIGHT local units for UP_WEIGHT upstream units.
 module lro_egress_node
   import lro_pkg::*;
@@ -43,145 +44,146 @@ module lro_egress_node
 
   localparam int ITEM_W = 2 + DATA_W + KEEP_W + 1 + 3;
   localparam int CREDIT_W = 4;
-  localparam int LOCAL = 0;
-  localparam int UP = 1;
 
   localparam logic [CREDIT_W-1:0] LOCAL_CREDITS = CREDIT_W'(LOCAL_WEIGHT);
   localparam logic [CREDIT_W-1:0] UP_CREDITS = CREDIT_W'(UP_WEIGHT);
 
-  // inputs as items
-  logic [1:0]             in_valid;
-  logic [1:0]             in_ready;
-  logic [1:0][ITEM_W-1:0] in_item;
+  // the granted input's item
+  logic              grant_up;
+  logic              arrive;
+  logic [ITEM_W-1:0] arrive_item;
+  logic              arrive_end;
 
-  assign in_valid[LOCAL] = local_valid;
-  assign in_valid[UP] = up_valid;
-  assign in_item[LOCAL] = {local_kind, local_data, local_strb, local_last, local_slice};
-  assign in_item[UP] = {up_kind, up_data, up_strb, up_last, up_slice};
-  assign local_ready = in_ready[LOCAL];
-  assign up_ready = in_ready[UP];
+  assign arrive = (local_ready && local_valid) || (up_ready && up_valid);
+  assign arrive_item = grant_up ? {up_kind, up_data, up_strb, up_last, up_slice}
+                                : {local_kind, local_data, local_strb, local_last, local_slice};
+  assign arrive_end = grant_up ? (up_kind != EG_ADDR && (up_kind != EG_DATA || up_last))
+                               : (local_kind != EG_ADDR && (local_kind != EG_DATA || local_last));
 
-  // heads and grants
-  logic [1:0]             head_valid;
-  logic [1:0][ITEM_W-1:0] head_item;
-  logic [1:0]             take;
-  logic                   out_load;
+  // output register and skid slot
+  logic              out_load;
+  logic              skid_valid;
+  logic [ITEM_W-1:0] skid_item;
+  logic              out_enable;
+  logic              skid_enable;
+  logic              skid_next;
+  logic              out_clk;
+  logic              skid_clk;
 
   assign out_load = !out_valid || out_ready;
+  assign out_enable = out_load && (skid_valid || arrive);
+  assign skid_enable = arrive && (skid_valid || !out_load);
+  assign skid_next = skid_valid ? !out_load || arrive : arrive && !out_load;
 
-  // input slots
-  for (genvar i = 0; i < 2; i++) begin : g_input
-    logic              arrive;
-    logic              skid_valid;
-    logic              skid_load;
-    logic              skid_clk;
-    logic [ITEM_W-1:0] skid_item;
-
-    assign arrive = in_valid[i] && in_ready[i];
-    assign head_valid[i] = skid_valid || arrive;
-    assign head_item[i] = skid_valid ? skid_item : in_item[i];
-    assign skid_load = arrive && !take[i];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        skid_valid <= 1'b0;
-        in_ready[i] <= 1'b0;
-      end else begin
-        skid_valid <= skid_valid ? !take[i] : skid_load;
-        in_ready[i] <= skid_valid ? take[i] : !skid_load;
-      end
-    end
-
-    // the slot loads only when the output is blocked
-    lro_clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (skid_load),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-      skid_item <= in_item[i];
-    end
-  end
-
-  // unit boundaries
-  function automatic logic unit_end(input logic [1:0] kind, input logic last);
-    return (kind != EG_ADDR) && (kind != EG_DATA || last);
-  endfunction
-
-  // weighted round robin between units
-  logic                locked;
-  logic                lock_up;
-  logic [CREDIT_W-1:0] local_credit;
-  logic [CREDIT_W-1:0] up_credit;
-  logic                reload;
-  logic [CREDIT_W-1:0] local_have;
-  logic [CREDIT_W-1:0] up_have;
-  logic                pick_up;
-  logic                start;
-
-  assign reload = (local_credit == '0) && (up_credit == '0);
-  assign local_have = reload ? LOCAL_CREDITS : local_credit;
-  assign up_have = reload ? UP_CREDITS : up_credit;
-
-  always_comb begin
-    if (locked) begin
-      pick_up = lock_up;
-    end else if (head_valid[LOCAL] && head_valid[UP]) begin
-      pick_up = (local_have == '0) && (up_have != '0);
-    end else begin
-      pick_up = head_valid[UP];
-    end
-  end
-
-  logic [ITEM_W-1:0] pick_item;
-
-  assign pick_item = head_item[pick_up];
-
-  assign take[LOCAL] = out_load && !pick_up && head_valid[LOCAL];
-  assign take[UP] = out_load && pick_up && head_valid[UP];
-  assign start = !locked && (take != '0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      locked <= 1'b0;
-      lock_up <= 1'b0;
-      local_credit <= LOCAL_CREDITS;
-      up_credit <= UP_CREDITS;
-    end else begin
-      if (take != '0) begin
-        locked <= !unit_end(pick_item[ITEM_W-1 -: 2], pick_item[3]);
-        lock_up <= pick_up;
-      end
-      if (start) begin
-        local_credit <= (!pick_up && local_have != '0) ? local_have - 1'b1 : local_have;
-        up_credit <= (pick_up && up_have != '0) ? up_have - 1'b1 : up_have;
-      end
-    end
-  end
-
-  // output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid <= take != '0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_valid <= skid_valid || arrive;
+      end
+      skid_valid <= skid_next;
+    end
+  end
+
+  lro_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_enable),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {out_kind, out_data, out_strb, out_last, out_slice} <= skid_valid ? skid_item : arrive_item;
+  end
+
+  lro_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_enable),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_item <= arrive_item;
+  end
+
+  // unit lock and weighted round robin, charged as a unit starts
+  logic                locked;
+  logic                locked_next;
+  logic                start;
+  logic [CREDIT_W-1:0] local_credit;
+  logic [CREDIT_W-1:0] up_credit;
+  logic [CREDIT_W-1:0] local_after;
+  logic [CREDIT_W-1:0] up_after;
+  logic                next_up;
+
+  assign locked_next = arrive ? !arrive_end : locked;
+  assign start = arrive && !locked;
+
+  always_comb begin
+    local_after = local_credit;
+    up_after = up_credit;
+    if (local_credit == '0 && up_credit == '0) begin
+      local_after = LOCAL_CREDITS;
+      up_after = UP_CREDITS;
+    end
+    if (start && !grant_up && local_after != '0) begin
+      local_after = local_after - 1'b1;
+    end
+    if (start && grant_up && up_after != '0) begin
+      up_after = up_after - 1'b1;
+    end
+  end
+
+  // Between units the grant goes to the side whose turn it is, or to the other side when
+  // the turn side offers nothing. A side that has just finished a unit shows its next item
+  // only a cycle later, so it is not asked to show one before it keeps the grant.
+  logic turn_up;
+  logic turn_idle;
+
+  assign turn_up = local_after == '0 && up_after != '0;
+  assign turn_idle = turn_up ? !up_valid : !local_valid;
+
+  always_comb begin
+    if (locked_next) begin
+      next_up = grant_up;
+    end else begin
+      next_up = turn_up ^ turn_idle;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load && take != '0) begin
-      {out_kind, out_data, out_strb, out_last, out_slice} <= pick_item;
+    if (!rst_n) begin
+      grant_up <= 1'b0;
+      local_ready <= 1'b0;
+      up_ready <= 1'b0;
+      locked <= 1'b0;
+      local_credit <= LOCAL_CREDITS;
+      up_credit <= UP_CREDITS;
+    end else begin
+      grant_up <= next_up;
+      local_ready <= !skid_next && !next_up;
+      up_ready <= !skid_next && next_up;
+      locked <= locked_next;
+      local_credit <= local_after;
+      up_credit <= up_after;
     end
   end
 
   // protocol checks
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(locked && take != '0) || pick_up == lock_up)
-        else $error("egress node: grant moved inside a unit");
-    end
-  end
+  one_grant : assert property (@(posedge clk) disable iff (!rst_n)
+    !(local_ready && up_ready))
+    else $error("egress node granted both inputs");
+
+  skid_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(arrive && skid_valid && !out_load))
+    else $error("egress node took an item with nowhere to put it");
+
+  out_stable : assert property (@(posedge clk) disable iff (!rst_n)
+    out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_kind)
+      && $stable(out_slice))
+    else $error("egress node output changed while stalled");
 
 endmodule
