@@ -275,17 +275,23 @@ it does not depend on the cycle the events meet in.
      - A corrupt 1,448-byte segment inside a run of long segments. It must
        come out alone with DATA_VALID clear and split the run in two.
    * - Used element visible before the B response of its data
-       (``FAULT_EARLY_RELEASE``)
+       (``FAULT_EARLY_RELEASE``, ``FAULT_COUNT_AT_HANDSHAKE``)
      - One slice's B responses delayed by 300 cycles while another slice's
-       return at once. The testbench checks every element against the B
-       responses of its buffers.
+       return at once. A packet of two bursts whose second B response is
+       held for 200 cycles after the first came back. A one-burst packet sent
+       while ``m_axi_awready`` stays low for 100 cycles and ``m_axi_wready``
+       high. The testbench checks every element against the B responses of
+       its buffers and every packet byte against what was written.
    * - B response from before the reset counted (``FAULT_B_REGISTER_KEPT``,
        and ``PARTNER_RESET`` false)
      - A core reset right after an edge that took a B response, then new
-       writes of the same slice whose responses take 250 cycles. An old
-       response counted again would release their elements early. The
-       testbench, as the partner, drops every outstanding response at the
-       reset, which is the behaviour the tile relies on.
+       writes of the same slice whose responses take 250 cycles. A core reset
+       once 3 beats of a burst of 8 or more have been sent, with bursts of the
+       same slice awaiting their B responses, then a packet of that slice. An
+       old response counted again would release the new elements early, and
+       the cut burst must not lend its beats to the next one. The testbench,
+       as the partner, drops every outstanding response at the reset, which
+       is the behaviour the tile relies on.
 
 Running
 -------

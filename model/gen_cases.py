@@ -31,6 +31,7 @@ OP_END = 0x0F
 OP_RATE_CHECK = 0x10
 OP_CORE_RESET_AT_B = 0x12
 OP_READ_HOST_COUNT = 0x13
+OP_CORE_RESET_MID_BURST = 0x14
 
 # host settings
 HOST_BUF_LATENCY_MIN = 1
@@ -51,6 +52,7 @@ HOST_SEED = 15
 HOST_B_LATENCY_ID_MIN = 16
 HOST_B_LATENCY_ID_MAX = 17
 HOST_REFUSE_NEXT = 18
+HOST_HOLD_B = 19
 
 ALL_VQS = 0xFFFF
 
@@ -244,6 +246,15 @@ class Scenario:
         """Reset the core right after an edge that took a B response."""
         self.op(OP_CORE_RESET_AT_B, cycles)
         self.model.reset_core()
+
+    def core_reset_mid_burst(self, beats, cycles=16):
+        """Reset the core once a burst of 8 beats or more has given this many."""
+        self.op(OP_CORE_RESET_MID_BURST, cycles, beats)
+        self.model.reset_core()
+
+    def hold_b(self, awid, skip, latency):
+        """Delay the B response of one burst of an AWID, after skipping some."""
+        self.host(HOST_HOLD_B, (awid << 28) | (skip << 16) | latency)
 
     def fabric_reset(self, cycles=8):
         self.op(OP_FABRIC_RESET, cycles)
@@ -1132,6 +1143,38 @@ def run_counterexamples():
     s.drain()
     s.buffer_latency(4, 16, vq=182)
     s.send(flushed.frame(300))
+    s.settle()
+    s.drain()
+
+    # The second burst's B response held for 200 cycles: the packet's elements
+    # wait for it although the first burst's came back at once.
+    late = s.finder.find(174, slice_number=4)
+    s.b_latency(1, 2, awid=4)
+    s.hold_b(4, 1, 200)
+    s.send(late.frame(1200))
+    s.idle(50)
+    s.settle()
+    s.drain()
+
+    # AW held back while W beats flow: the element waits for the AW and its B.
+    held = s.finder.find(175, slice_number=1)
+    s.host(HOST_AWREADY_PERCENT, 0)
+    s.send(held.frame(100))
+    s.idle(100)
+    s.host(HOST_AWREADY_PERCENT, 100)
+    s.settle()
+    s.drain()
+
+    # A core reset with 3 of a burst's 8 beats sent and bursts awaiting B.
+    s.b_latency(150, 150, awid=6)
+    cut = s.finder.find(176, slice_number=6)
+    for step in range(4):
+        s.send(cut.frame(1448))
+    s.core_reset_mid_burst(3)
+    s.host(HOST_WREADY_PERCENT, 100)
+    s.b_latency(40, 40, awid=6)
+    again = s.finder.find(177, slice_number=6)
+    s.send(again.frame(500))
     s.settle()
     s.drain()
 

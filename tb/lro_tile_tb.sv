@@ -33,6 +33,7 @@ module lro_tile_tb;
   localparam int OP_RATE_CHECK = 8'h10;
   localparam int OP_CORE_RESET_AT_B = 8'h12;
   localparam int OP_READ_HOST_COUNT = 8'h13;
+  localparam int OP_CORE_RESET_MID_BURST = 8'h14;
 
   // host settings
   localparam int HOST_BUF_LATENCY_MIN = 1;
@@ -53,6 +54,7 @@ module lro_tile_tb;
   localparam int HOST_B_LATENCY_ID_MIN = 16;
   localparam int HOST_B_LATENCY_ID_MAX = 17;
   localparam int HOST_REFUSE_NEXT = 18;
+  localparam int HOST_HOLD_B = 19;
   localparam int ALL_VQS = 16'hFFFF;
 
   // expected-result records
@@ -299,6 +301,9 @@ module lro_tile_tb;
   bit buf_in_order;
   int b_latency_min;
   int b_latency_max;
+  int hold_b_id;
+  int hold_b_skip;
+  int hold_b_latency;
   int b_latency_id_min [int];
   int b_latency_id_max [int];
   int b_error_period;
@@ -337,6 +342,11 @@ module lro_tile_tb;
       HOST_SEED: random_state = 32'h9E3779B9 ^ (value * 32'h01000193);
       HOST_B_LATENCY_ID_MIN: b_latency_id_min[vq] = value[15:0];
       HOST_REFUSE_NEXT: refuse_next[vq] = value[15:0];
+      HOST_HOLD_B: begin
+        hold_b_id = value[31:28];
+        hold_b_skip = value[27:16];
+        hold_b_latency = value[15:0];
+      end
       HOST_B_LATENCY_ID_MAX: b_latency_id_max[vq] = value[15:0];
       default: fail($sformatf("unknown host setting %0d", item));
     endcase
@@ -997,14 +1007,22 @@ module lro_tile_tb;
                        burst.length + 1));
       if (burst.beat == burst.length || beat.last) begin
         bit error;
+        int latency;
         void'(bursts.pop_front());
         burst_count++;
         error = b_error_period > 0 && (burst_count % b_error_period) == 0;
+        latency = draw(setting_of(b_latency_id_min, burst.id, b_latency_min),
+                       setting_of(b_latency_id_max, burst.id, b_latency_max));
+        if (hold_b_id == burst.id) begin
+          if (hold_b_skip == 0) begin
+            latency = hold_b_latency;
+            hold_b_id = -1;
+          end else begin
+            hold_b_skip--;
+          end
+        end
         responses.push_back('{id: burst.id, slot: burst.slot, error: error,
-                              due: cycle + longint'(draw(setting_of(b_latency_id_min, burst.id,
-                                                                    b_latency_min),
-                                                         setting_of(b_latency_id_max, burst.id,
-                                                                    b_latency_max)))});
+                              due: cycle + longint'(latency)});
       end else begin
         bursts[0].beat++;
       end
@@ -1502,6 +1520,9 @@ module lro_tile_tb;
     next_slot = 0;
     handed_now = 0;
     burst_count = 0;
+    hold_b_id = -1;
+    hold_b_skip = 0;
+    hold_b_latency = 0;
     error_responses = 0;
     refused_responses = 0;
     rsp_busy = 0;
@@ -1635,6 +1656,30 @@ module lro_tile_tb;
           core_rst_n = 1;
           reset_release_cycle = cycle;
           position += 1;
+        end
+        OP_CORE_RESET_MID_BURST: begin
+          // cut a burst of at least 8 beats after the given number of W beats
+          limit = 0;
+          while (!(bursts.size() > 0 && bursts[0].length >= 7
+                   && bursts[0].beat == int'(stim[position + 1]))) begin
+            drive_point();
+            limit++;
+            if (limit > 20000) begin
+              fail("no long burst to cut with a reset");
+              break;
+            end
+          end
+          m_axi_wready = 0;
+          wready_percent = 0;
+          s_axis_tvalid = 0;
+          core_rst_n = 0;
+          m_axi_bvalid = 0;
+          buf_rsp_valid = 0;
+          reset_assert_cycle = cycle;
+          repeat (argument) drive_point();
+          core_rst_n = 1;
+          reset_release_cycle = cycle;
+          position += 2;
         end
         OP_FABRIC_RESET: begin
           ahb_ops.push_back('{kind: AHB_KIND_RESET, address: 0, data: argument, mask: 0, poll: 0});
