@@ -43,15 +43,22 @@
       "rtl/lro_tile.sv",
       "tb/lro_tile_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=collide_ooo",
+      "+test=timeouts",
+      "+test=limits",
+      "+test=buffers",
+      "+test=backpressure",
+      "+test=counterexamples",
+      "+test=mixed"
     ],
     "instance": "dut.gen_slice[0].u_slice"
   },

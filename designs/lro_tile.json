@@ -55,15 +55,22 @@
     "files": [
       "tb/lro_tile_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=collide_ooo",
+      "+test=timeouts",
+      "+test=limits",
+      "+test=buffers",
+      "+test=backpressure",
+      "+test=counterexamples",
+      "+test=mixed"
     ]
   },
   "spec": "doc/interface.rst",
@@ -71,7 +78,8 @@
   "macros": [
     "fakeram7_64x256",
     "fakeregfile_64x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "lro_slice"
   ],
   "platform": "asap7",
   "flow": {
