@@ -242,10 +242,11 @@ counterexample in ``make -C formal faults``.
      - Slice 0's first burst gets its B response into the input register,
        the core resets, and the B is then counted against the new epoch.
    * - ``PARTNER_RESET`` = false
-     - The slave keeps a burst that the reset cut short and fills it with
-       the first beats after the reset, so WLAST comes on the wrong beat. In
-       other runs the search first finds the slave answering a write from
-       before the reset, with the B counted against a write issued after it.
+     - The slave keeps what it had before the reset. Depending on the run,
+       the search first finds beats of a burst that the reset cut short
+       mixed with the first beats after it (WLAST on the wrong beat, or the
+       beats of two bursts ahead of their AW), or a B response from before
+       the reset counted against a write issued after it.
 
 Bench tests
 -----------
