@@ -21,6 +21,9 @@ built.
    * - Cells, estimate
      - 26,000
      - 15,000, plus 7,000 to 14,000 repeaters
+   * - Cells at synthesis
+     - 49,153 (run P1)
+     - not yet measured
    * - Cell ceiling at sign-off
      - 52,000
      - 30,000
@@ -36,7 +39,9 @@ built.
 
 ``NUM_SLICES`` is 8 in this plan. The requirements accept 6 to 8, and the
 count is fixed after the first synthesis of both levels, whichever comes
-nearest to about 223,000 cells for the tile.
+nearest to about 223,000 cells for the tile. The slice of run P1 is about
+twice its estimate, so eight slices alone come to about 393,000 cells and six
+to about 295,000.
 
 Top level
 ---------
@@ -58,8 +63,8 @@ Top level
        slice), keeps 512 beat credits and 8 header credits per slice, and
        applies new settings at frame boundaries.
    * - ``lro_egress_node``
-     - One registered merge point per slice, beside the slice's pins, with a
-       registered ready and a skid slot on each input. The nodes form two
+     - One registered merge point per slice, beside the slice's pins, with
+       registered readies and one skid slot. The nodes form two
        chains along the spine, one from each end, and a ninth node at the
        corner is the root where they meet.
    * - ``lro_axi_wr``
@@ -247,9 +252,10 @@ Scan and clock gating
 
 Every flip-flop is on a scan chain, and chains keep to one clock domain. In
 shift mode both clocks run at 10 ns with ``scan_en`` at 1. The chains are
-stitched by the flow after placement, by location. The flip-flop counts below
-are estimates from the register list of each unit and will be replaced by
-the synthesized counts.
+stitched by the flow after placement, by location, and split into chains of
+equal length. The slice's count is measured (run P1), and the top's counts
+are estimates from the register list of each unit until the top is
+synthesized in full.
 
 .. list-table::
    :header-rows: 1
@@ -257,30 +263,31 @@ the synthesized counts.
 
    * - Chains
      - Count
-     - Length, estimate
+     - Length
      - Scan ports
    * - Slice
      - 2
-     - 4,500
+     - 6,687 (run P1)
      - ``scan_in[1:0]``, ``scan_out[1:0]`` of the slice
    * - Top, core domain
      - 3
-     - 4,000
+     - 4,000, estimate
      - ``scan_in[18:16]``, ``scan_out[18:16]``
    * - Top, fabric domain
      - 1
-     - 500
+     - 500, estimate
      - ``scan_in[19]``, ``scan_out[19]``
 
-The slice estimate of about 9,000 flip-flops comes from the header queue
-(8 entries of 347 bits, 2,800), the buffer table (16 entries of 122 bits,
-1,950), the egress queue and alignment registers (1,500), the update's
-pipeline registers and the lookup (1,300), the pin registers (900), the
-context flip-flops (256) and the rest (300). The top's core domain holds
-about 12,000, most of them in the nine egress nodes (each an output register
-and two skid slots of 294 bits). The fabric domain holds the registers, the
+Before synthesis we estimated the slice at about 9,000 flip-flops: the
+header queue (8 entries of 347 bits, 2,800), the buffer table (16 entries of
+122 bits, 1,950), the egress queue and alignment registers (1,500), the
+update's pipeline registers and the lookup (1,300), the pin registers (900),
+the context flip-flops (256) and the rest (300). Run P1 synthesized 13,374,
+which gives two chains of 6,687. The top's core domain holds
+about 12,000, many of them in the nine egress nodes (each an output register
+and a skid slot of 294 bits) and the ingress stages. The fabric domain holds the registers, the
 statistics copies and the AHB-Lite interface. The longest chain sets the
-shift time, 4,500 cycles at 100 MHz or 45 us per load.
+shift time, 6,687 cycles at 100 MHz or 67 us per load.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells inside ``lro_clock_gate``, with
 the test enable on ``scan_en``, so every gated flip-flop is clocked while
@@ -417,9 +424,13 @@ um. The plan's rounder figures (760 ps, 1,350 um) take a little less off. We
 keep the die under 1,000 um wide, which leaves about 290 um of reach, about
 160 ps.
 
-With slices 115.074 um wide, six slices, five 6 um channels and 5 um at
-each edge make the die about 730 um wide. The upper-left quadrant, 365 um
-wide, then holds two slices and one slice width of corner logic (357 um).
+The tile's floorplan script builds the width from the bottom row: six
+slices, four plain channels of 6 um, a 10 um channel under the AHB-Lite pins
+in the middle of the row, and 5 um at each edge. With the slice abstract of
+run P2 (115.074 um by 247.32 um) that is 734.444 um, or 734.832 um on the
+script's 0.432 um placement grid, well inside the broadcast's reach. The
+upper-left quadrant, 367.4 um wide, holds slices 6 and 7 above slices 0 and
+1 and leaves about 120 um at the corner for the corner units.
 
 Spine height
 ~~~~~~~~~~~~
@@ -457,11 +468,13 @@ corner:
    * - Total
      - 1,013
 
-1,013 wires at 21.9 per um need 46 um, so the east spine is 50 um tall and
-the west spine, between the two rows, 100 um. The die is then
-2 x (248.94 + 50) = 598 um tall, and each quadrant is 365 um by 299 um.
-These are planning figures until the tile's floorplan script fixes the
-outline.
+1,013 wires at 21.9 per um need 46 um, so the east spine must be at least
+50 um tall and the west spine, between the two rows, 100 um. The script
+rounds the spine up so that the middles of the two rows lie a whole number of
+M8 pitches (21.6 um) apart, which lets one M8 pattern land on the M6 straps of
+both rows. With the slice of run P2 that is 17 pitches, an east spine of
+(17 x 21.6 - 247.32) / 2 = 59.94 um and a die 2 x (5 + 247.32 + 59.94) =
+624.52 um tall. Each quadrant is then 367.4 um by 312.3 um.
 
 Port budgets
 ------------
@@ -472,11 +485,13 @@ clock at the slice's pin, with 5% OCV on cells and wires, a station or node
 clock-to-output of 120 ps and a setup of 40 ps at the far register.
 
 The budgets were derived on an earlier planning outline, 760 um wide with
-171 um slices, and with each far pin at the slice's far corner. The present
-outline and the pin order of the floorplan description (station pins west of
-the slice's middle, egress and buffer pins east of it) shorten the long paths,
-and the same derivation then gives the last column. We keep the budgets,
-which leave the top about 40 to 50 ps of margin on those paths.
+171 um slices, and with each far pin at the slice's far corner. The outline
+of the tile's script (734.832 um by 624.52 um) and the pin order of the
+floorplan description (station pins west of the slice's middle, egress and
+buffer pins east of it) shorten the long paths, and the same derivation then
+gives the last column. The far end for the corner units is now slice 5. We
+keep the budgets, which leave the top about 50 to 65 ps of margin on those
+paths.
 
 .. list-table::
    :header-rows: 1
@@ -491,22 +506,22 @@ which leave the top about 40 to 50 ps of margin on those paths.
      - Station to slice 5, 795 um
      - 1.05 x (120 + 447)
      - input 595
-     - 544 (708 um)
+     - 546 (712 um)
    * - ``credit_*``, scan out
      - Slice 5 to the station, 795 um
      - 1.05 x 447 + 40
      - output 510
-     - 458 (708 um)
+     - 460 (712 um)
    * - ``brsp_*``, ``breq_ready``
      - Corner to slice 0, 475 um
      - 1.05 x (120 + 267)
      - input 406
-     - 363 (402 um)
+     - 341 (365 um)
    * - ``breq_*``, ``stat_event``
      - Slice 0 to the corner, 475 um
      - 1.05 x 267 + 40
      - output 320
-     - 277 (402 um)
+     - 255 (365 um)
    * - ``eg_ready``
      - Own node, 85 um
      - 1.05 x (120 + 48)
