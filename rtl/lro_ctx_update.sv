@@ -582,6 +582,8 @@ module lro_ctx_update
 
   // header fields, copied from the queue head in phase 1 so that its mux stays out of the arithmetic
   logic [CTX_W-1:0] seg_ctx;
+  logic [CTX_W-1:0] seg_ctx_search;
+  logic [CTX_W-1:0] seg_ctx_flops;
   logic [31:0]      s_seq;
   logic [15:0]      s_ip_len;
   logic [15:0]      s_ip_csum;
@@ -594,9 +596,13 @@ module lro_ctx_update
   logic             s_ts_ok;
   logic [15:0]      s_paylen;
 
+  // The context index has three copies, for the RAM addresses, the table searches and
+  // the context flops, so that no one copy drives all of them.
   always_ff @(posedge core_clk) begin
     if (phase_take) begin
       seg_ctx <= hq_ctx;
+      seg_ctx_search <= hq_ctx;
+      seg_ctx_flops <= hq_ctx;
     end
   end
 
@@ -722,6 +728,7 @@ module lro_ctx_update
   logic               a_await_none;
   logic [57:0]        a_buf_addr;
   logic [15:0]        a_buf_len;
+  logic [15:0]        a_ahead_len;
   logic [15:0]        a_buf_id;
   logic               a_hold_hit;
   logic [2:0]         a_hold_index;
@@ -737,18 +744,18 @@ module lro_ctx_update
 
   always_ff @(posedge core_clk) begin
     if (phase_read) begin
-      seg_valid_group <= valid_q[8*seg_ctx[5:3] +: 8];
+      seg_valid_group <= valid_q[8*seg_ctx_search[5:3] +: 8];
     end
     if (phase_load) begin
-      seg_valid <= seg_valid_group[seg_ctx[2:0]];
+      seg_valid <= seg_valid_group[seg_ctx_search[2:0]];
     end
   end
 
   // The two searches by context index are registered in phase 1, ahead of the table reads.
   always_ff @(posedge core_clk) begin
     if (phase_read) begin
-      seg_ahead <= ahead_of(seg_ctx, entry_ahead, entry_owner);
-      seg_hold <= hold_of(seg_ctx, hold_valid, hold_ctx);
+      seg_ahead <= ahead_of(seg_ctx_search, entry_ahead, entry_owner);
+      seg_hold <= hold_of(seg_ctx_search, hold_valid, hold_ctx);
     end
   end
 
@@ -770,6 +777,8 @@ module lro_ctx_update
       a_await_none <= entry_none[await_entry];
       a_buf_addr <= bm_rd_address[63:6];
       a_buf_len <= bm_rd_length;
+      a_ahead_len <= (seg_ahead[BUF_TAG_W] && entry_arrived[seg_ahead[BUF_TAG_W-1:0]] && !entry_none[seg_ahead[BUF_TAG_W-1:0]])
+                     ? bm_rd_length : 16'd0;
       a_buf_id <= bm_rd_id;
       a_hold_hit <= seg_hold[3];
       a_hold_index <= seg_hold[2:0];
@@ -862,7 +871,7 @@ module lro_ctx_update
       end
       b_over_len <= a_len_sum > {1'b0, a_limit};
       b_in_limit <= end17 <= {1'b0, a_limit};
-      b_win_end <= {1'b0, a_cur_lim} + (a_ahead_ok ? {2'd0, a_buf_len} : 18'd0);
+      b_win_end <= {1'b0, a_cur_lim} + {2'd0, a_ahead_len};
       b_spill <= h_paylen > w_room;
       b_carried <= w_segs - a_hold_counts[0] - a_hold_counts[1] - a_hold_counts[2] - a_hold_counts[3];
       b_hold_offset <= start16 - w_next;
@@ -995,6 +1004,17 @@ module lro_ctx_update
     end
   end
 
+  // the wide buffer fields take their select from flags set with the rule
+  logic take_buffer;
+  logic drop_buffer;
+
+  always_ff @(posedge core_clk) begin
+    if (phase_classify) begin
+      take_buffer <= rule == DO_TAKE || (rule == DO_MERGE && a_ahead_ok && (plan_cross || b_spill));
+      drop_buffer <= rule == DO_OPEN || rule == DO_CLOSE_OPEN;
+    end
+  end
+
   // Which of the three queue slots the segment fills is settled here, a cycle
   // before the push, to keep the queue's write enables off the select path.
   logic [2:0] slot_plan;
@@ -1031,7 +1051,7 @@ module lro_ctx_update
       c_merge_end <= chain_end;
       c_merge_used <= plan_cross ? chain_end - a_cur_lim[15:0] : b_used_base + chain_end;
       c_merge_room <= plan_cross ? b_win_end[15:0] - chain_end : a_cur_lim[15:0] - chain_end;
-      c_more_next <= a_cur_lim[15:0] + (a_ahead_ok ? a_buf_len : 16'd0);
+      c_more_next <= a_cur_lim[15:0] + a_ahead_len;
       c_more_src <= a_ahead_ok ? {5'd0, h_hdr_len} + b_len1 + ((b_after_room > a_buf_len) ? a_buf_len[11:0] : b_after_room[11:0])
                                : {5'd0, h_hdr_len} + b_len1;
       c_cross <= plan_cross;
@@ -1298,8 +1318,6 @@ module lro_ctx_update
           w_partial <= h_partial;
           w_l3 <= s_l3;
           w_ts <= h_ts;
-          w_cur_addr <= '0;
-          w_cur_id <= '0;
           w_used <= '0;
           w_room <= '0;
           w_nbuf <= '0;
@@ -1334,8 +1352,6 @@ module lro_ctx_update
           if (!c_merge_more) begin
             w_next <= c_merge_end;
             if (merge_retire) begin
-              w_cur_addr <= a_buf_addr;
-              w_cur_id <= a_buf_id;
               w_used <= c_merge_used;
               w_room <= c_merge_room;
               w_nbuf <= w_nbuf + 10'd1;
@@ -1350,8 +1366,6 @@ module lro_ctx_update
               end
             end
           end else if (a_ahead_ok) begin
-            w_cur_addr <= a_buf_addr;
-            w_cur_id <= a_buf_id;
             w_used <= a_buf_len;
             w_room <= '0;
             w_nbuf <= w_nbuf + 10'd1;
@@ -1374,8 +1388,6 @@ module lro_ctx_update
           w_end[c_hold_range] <= end17[15:0];
         end
         DO_TAKE: begin
-          w_cur_addr <= a_buf_addr;
-          w_cur_id <= a_buf_id;
           if (take_first) begin
             w_first_addr <= a_buf_addr;
             w_first_id <= a_buf_id;
@@ -1400,8 +1412,6 @@ module lro_ctx_update
       w_partial <= state_read_data[S_PARTIAL +: 16];
       w_l3 <= state_read_data[S_L3 +: 3];
       w_ts <= state_read_data[S_TS];
-      w_cur_addr <= state_read_data[S_CUR_ADDR +: 58];
-      w_cur_id <= state_read_data[S_CUR_ID +: 16];
       w_used <= state_read_data[S_USED +: 16];
       w_room <= state_read_data[S_ROOM +: 16];
       w_nbuf <= state_read_data[S_NBUF +: 10];
@@ -1416,6 +1426,20 @@ module lro_ctx_update
         w_start[i] <= range_read_data[32*i +: 16];
         w_end[i] <= range_read_data[32*i+16 +: 16];
       end
+    end
+  end
+
+  // current buffer fields
+  always_ff @(posedge core_clk) begin
+    if (commit && take_buffer) begin
+      w_cur_addr <= a_buf_addr;
+      w_cur_id <= a_buf_id;
+    end else if (commit && drop_buffer) begin
+      w_cur_addr <= '0;
+      w_cur_id <= '0;
+    end else if (load) begin
+      w_cur_addr <= state_read_data[S_CUR_ADDR +: 58];
+      w_cur_id <= state_read_data[S_CUR_ID +: 16];
     end
   end
 
@@ -1539,10 +1563,12 @@ module lro_ctx_update
   // An entry found in phase 0 is still a none ahead buffer in phase 2, because only the
   // slot's closes in phases 6 and 7 clear one.
   logic [CTX_W-1:0] none_owner;
+  logic [CTX_W-1:0] none_owner_search;
 
   always_ff @(posedge core_clk) begin
     if (phase_read) begin
       none_owner <= entry_owner[none_pick[BUF_TAG_W-1:0]];
+      none_owner_search <= entry_owner[none_pick[BUF_TAG_W-1:0]];
     end
   end
 
@@ -1592,9 +1618,9 @@ module lro_ctx_update
 
   // The lane's own searches run on both candidates in phase 2 and follow the choice.
 
-  assign none_ahead = ahead_of(none_owner, entry_ahead, entry_owner);
+  assign none_ahead = ahead_of(none_owner_search, entry_ahead, entry_owner);
   assign scan_ahead = ahead_of(scan_ctx, entry_ahead, entry_owner);
-  assign none_hold = hold_of(none_owner, hold_valid, hold_ctx);
+  assign none_hold = hold_of(none_owner_search, hold_valid, hold_ctx);
   assign scan_hold = hold_of(scan_ctx, hold_valid, hold_ctx);
   assign take_none = none_pick[BUF_TAG_W] && !busy_of(none_owner, ring_held, ring_ctx);
 
@@ -1867,11 +1893,11 @@ module lro_ctx_update
       end
     end else begin
       if (phase_write && wb_open) begin
-        valid_q[seg_ctx] <= 1'b1;
-        gen_q[seg_ctx] <= gen_q[seg_ctx] + 1'b1;
+        valid_q[seg_ctx_flops] <= 1'b1;
+        gen_q[seg_ctx_flops] <= gen_q[seg_ctx_flops] + 1'b1;
       end
       if (phase_write && wb_close) begin
-        valid_q[seg_ctx] <= 1'b0;
+        valid_q[seg_ctx_flops] <= 1'b0;
       end
       if (c_close) begin
         valid_q[c_target] <= 1'b0;

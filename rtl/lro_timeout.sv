@@ -60,10 +60,20 @@ module lro_timeout
 
   // The mark is read a cycle ahead of the decision. A flush that lands in between is
   // met on the next pass, still within the pass that follows the flush.
-  logic mark_now;
+  logic             mark_now;
+  logic [CTX_W-1:0] mark_ctx;
+
+  // a copy of the scan position for the mark mux alone
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      mark_ctx <= '0;
+    end else if (last_phase) begin
+      mark_ctx <= scan_ctx + 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
-    mark_now <= flush_mark[scan_ctx];
+    mark_now <= flush_mark[mark_ctx];
   end
 
   assign age = time_now - scan_open_time;
@@ -89,7 +99,7 @@ module lro_timeout
       flush_mark <= '1;
     end else begin
       if (scan_clear) begin
-        flush_mark[scan_ctx] <= 1'b0;
+        flush_mark[mark_ctx] <= 1'b0;
       end
       if (clear_valid) begin
         flush_mark[clear_ctx] <= 1'b0;
@@ -101,6 +111,8 @@ module lro_timeout
     if (rst_n) begin
       assert (!scan_data_valid || slot_phase == 3'd5)
         else $error("scan data outside its phase");
+      assert (mark_ctx == scan_ctx)
+        else $error("scan position copies differ");
     end
   end
 
