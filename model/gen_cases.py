@@ -684,6 +684,15 @@ def run_collide_ooo():
         s.send(x.frame(1000))
     s.idle(gap)
 
+    # a ninth context of one slice cannot start holding
+    holders = [s.finder.find(44 + i, slice_number=4) for i in range(9)]
+    for flow in holders:
+        s.send(flow.frame(500, advance=False))
+        s.send(flow.frame(500, advance=False, seq=flow.seq + 1000))
+    for flow in holders[:8]:
+        s.send(flow.frame(500, advance=False, seq=flow.seq + 500))
+    s.idle(gap)
+
     # a held segment past the length limit
     s.set_and_wait(REG_MAX_LEN, 4000)
     y = s.finder.find(43)
