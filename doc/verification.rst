@@ -200,7 +200,8 @@ cycles.
        flow's index, holes filled late, a lost segment followed by later
        ones and one far ahead, a fifth range, ranges that grow, segments
        behind or overlapping held bytes, a sequence number that wraps, a held
-       segment past ``MAX_LEN``. Statistics checked at the end.
+       segment past ``MAX_LEN``, a ninth context of a slice trying to hold
+       while eight hold. Statistics checked at the end.
      - DR-8, DR-16
    * - ``timeouts``
      - Four flows of long segments on two slices with a 300-cycle and then a
