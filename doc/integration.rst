@@ -11,21 +11,21 @@ Outline and pins
 ----------------
 
 The tile is an L of three quadrants of its bounding box. The host DMA engine
-owns the upper-right quadrant, and the tile keeps that quadrant free of cells,
-wires and power on every layer. The figures below are the planned ones from
-the design plan, which follow from the slice's outline of run P1, and will be
-replaced by those of the tile's floorplan script.
+owns the upper-right quadrant, and the tile keeps that quadrant free of rows,
+cells and wires on every layer. The figures below are those of the tile's
+floorplan script with the slice abstract of run P2. The tile has reached
+global placement but has not been routed, so they can still change.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Planned value
+     - Value
    * - Bounding box
-     - about 730 um x 598 um
+     - 734.832 um x 624.52 um
    * - Notch (upper-right quadrant)
-     - about 365 um x 299 um
+     - from (367.416, 312.26) to the upper-right corner
    * - Layers used
      - M1 to M7 for signals, M8 and M9 for power
    * - Orientation
@@ -33,30 +33,37 @@ replaced by those of the tile's floorplan script.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 68
+   :widths: 22 8 46 24
 
    * - Interface
      - Pins
      - Edge
+     - Layers, pitch
    * - ``s_axis_``
      - 419
-     - West edge, at the spine, beside the decapsulation pipeline
-   * - ``m_axi_``
-     - 382
-     - Lower inner edge of the notch, next to the inner corner
-   * - ``cpl_``
-     - 194
-     - Vertical inner edge of the notch
-   * - ``buf_req_``, ``buf_rsp_``
-     - 150
-     - Vertical inner edge of the notch
-   * - ``ahb_``
-     - 86
-     - South edge, under the channel in the middle of the bottom row
+     - West edge, centred on y = 312.26 um, beside the decapsulation
+       pipeline
+     - M4 and M6, 0.096 um
    * - Clocks, resets, scan
      - 45
-     - ``core_clk`` at the inner corner, the rest as the floorplan scripts
-       place them
+     - Lower inner edge of the notch, starting at the inner corner
+     - M5 and M7, 0.096 um
+   * - ``m_axi_``
+     - 382
+     - Lower inner edge of the notch, east of the clock and scan pins
+     - M5 and M7, 0.096 um
+   * - ``cpl_``
+     - 194
+     - Vertical inner edge of the notch, starting at the inner corner
+     - M4 and M6, 0.096 um
+   * - ``buf_req_``, ``buf_rsp_``
+     - 150
+     - Vertical inner edge of the notch, north of ``cpl_``
+     - M4 and M6, 0.096 um
+   * - ``ahb_``
+     - 86
+     - South edge, under the 10 um channel between slices 2 and 3
+     - M3, M5 and M7, 0.072 um
 
 Every functional input is registered at the pins and every functional output
 comes from a register, so the partners see no combinational path through the
@@ -176,27 +183,39 @@ design plan until the chains are stitched. Clock gates are transparent while
 Views
 -----
 
+The Makefile builds every view from a clean checkout and the installed tools,
+each stage rerunning only when its inputs change. The flow reaches global
+placement at both levels so far, so only the slice's abstract and timing
+views exist, taken from its placed database.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 46 40
 
    * - View
      - Contents
+     - Built by
+   * - LEF
+     - The slice's abstract, and later the tile's: outline, pins and the
+       blockages it keeps
+     - ``make views-slice``. The tile's is not built yet.
+   * - Liberty
+     - Timing views at the slow (SS, 0.63 V, 100 C), typical and fast corners
+     - ``make views-slice``. The tile's are not built yet.
+   * - Netlist
+     - Verilog of the slice, and of the top with the slices as instances
+     - ``make place-slice`` and ``make place-tile`` write the placed
+       netlists
+   * - SDC
+     - The constraints in functional and shift mode
+     - ``constraints/lro_slice.sdc`` and ``constraints/lro_tile.sdc``, and
+       the slice's copy for its views
    * - GDS
      - The tile with the eight slices merged in
-   * - LEF
-     - The tile's abstract: the L outline, pins and the blockage it keeps
-   * - Liberty
-     - Timing views of the tile at the slow and fast corners
-   * - Netlist
-     - Verilog of the top with the slices as instances, and of the slice
+     - Not built yet (needs routing)
    * - SPEF
      - Extracted parasitics of the top and of the slice
-   * - SDC
-     - The tile's constraints in functional and shift mode
-
-The Makefile builds each view from a clean checkout and the installed tools.
-The targets are given here once the Makefile is in place.
+     - Not built yet (needs routing)
 
 Not signed off yet
 ------------------
