@@ -25,7 +25,6 @@ check_supply_pins
 # first placement, then the chains by location
 global_placement -timing_driven -density $place_density
 source flow/$block_name/scan.tcl
-check_constraints_complete
 
 # legal placement with the nets repaired
 estimate_parasitics -placement
@@ -38,3 +37,6 @@ check_supply_pins
 estimate_parasitics -placement
 report_stage $block_name place
 save_stage $block_name place
+
+# Saved first so that a failing check leaves the layout to look at
+check_constraints_complete

@@ -20,6 +20,23 @@ proc report_stage {block stage} {
   report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $directory/endpoints.rpt
   report_design_area > $directory/area.rpt
 
+  # worst paths into and out of each macro or hardened block
+  set boundary [open $directory/boundary.rpt w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach direction {input output} {
+      set pins [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] -filter "direction == $direction"]
+      if {![llength $pins]} continue
+      if {$direction eq "input"} {
+        set slack [get_property [lindex [find_timing_paths -to $pins -path_delay max] 0] slack]
+      } else {
+        set slack [get_property [lindex [find_timing_paths -through $pins -path_delay max] 0] slack]
+      }
+      puts $boundary [format "%-40s %-7s %s" [$inst getName] $direction $slack]
+    }
+  }
+  close $boundary
+
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match TAPCELL* [[$inst getMaster] getName]]} {

@@ -86,17 +86,15 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Orders flops in strips from south to north, each strip swept in the
-# opposite direction to the one before. The chain ends beside the north
-# pins because its last flop drives the scan output in functional mode too,
-# while the scan input only matters in shift mode.
-proc serpentine {flops strip} {
+# Orders flops in strips, from north to south (rising 0) or south to north
+# (rising 1), each strip swept in the opposite direction to the one before.
+proc serpentine {flops strip rising} {
   set keyed {}
   foreach inst $flops {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set band [expr {int($y / $strip)}]
+    set band [expr {$rising ? int($y / $strip) : -int($y / $strip)}]
     set sweep [expr {($band % 2) ? -$x : $x}]
     lappend keyed [list $band $sweep $inst]
   }
@@ -104,8 +102,12 @@ proc serpentine {flops strip} {
 }
 
 # Stitches the given flops into chains split west to east, with lengths
-# within one flop. A chain never ends on a flop whose name matches one of
-# the end patterns (a synchronizer's first stage).
+# within one flop. Each chain runs south through the west half of its flops
+# and back north through the east half, so that both of its ends lie beside
+# pins on the north side: in functional mode the scan input still times
+# into the first flop's SI and the last flop drives the scan output. A
+# chain never ends on a flop whose name matches one of the end patterns
+# (a synchronizer's first stage).
 proc stitch_chains {flops in_ports out_ports strip_um end_patterns} {
   set block [ord::get_db_block]
   set strip [ord::microns_to_dbu $strip_um]
@@ -120,7 +122,9 @@ proc stitch_chains {flops in_ports out_ports strip_um end_patterns} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
     set members [lmap entry [lrange $by_x $first $last] { lindex $entry 1 }]
-    set order [serpentine $members $strip]
+    set half [expr {[llength $members] / 2}]
+    set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] $strip 0] \
+      [serpentine [lrange $members $half end] $strip 1]]
 
     set tail [lindex $order end]
     foreach pattern $end_patterns {
