@@ -22,3 +22,6 @@ SIM = poppy sim
 
 # pictures: OpenROAD without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# pictures for the documents: ImageMagick
+SHRINK = convert
