@@ -79,6 +79,10 @@ build/lro_slice/views/lro_slice_fast.lib: build/lro_slice/place/lro_slice.odb bu
 
 picture-slice: build/lro_slice/place/lro_slice.png
 
+# the small picture that the documents show
+runs/lro_slice_place.png: build/lro_slice/place/lro_slice.png
+	$(SHRINK) $< -resize 360x -colors 48 $@
+
 build/lro_slice/place/lro_slice.png: build/lro_slice/place/lro_slice.odb
 	BLOCK=lro_slice STAGE=place PICTURE=$(abspath $@) $(PICTURE) flow/common/picture.tcl > build/lro_slice/place/picture.log 2>&1
 

@@ -1,0 +1,340 @@
+Floorplan
+=========
+
+This is the floorplan as the scripts build it: the slice's outline, macro and
+pin placement, power grid and scan chains, and how each number follows from
+the data flow. The plan gives the reasoning behind the tile's shape and the
+port budgets. Where the plan estimated a figure, the one here is what the
+scripts use.
+
+The slice
+---------
+
+The slice is hardened once and placed eight times, at R0 in the bottom row and
+at MX in the upper-left quadrant. Its pins are all on its north edge, which
+faces the spine in both orientations. Data enters at the pins, is staged in
+the payload banks and leaves through the pins again, so the payload banks sit
+right under the pin band. The context engine works on the key, state and
+range RAMs, which sit at the far end, away from the pins.
+
+.. figure:: ../runs/lro_slice_place.png
+   :width: 40%
+
+   The placed slice (run P3), north edge at the top. Payload banks under the
+   pin band, key and state RAMs with the range RAMs below them at the south
+   end.
+
+Outline
+~~~~~~~
+
+The width is set by the payload row. Its four 16.72 um macros stand in two
+back-to-back pairs, and each bank faces a 20 um channel that holds its write
+and read registers and the hold buffers that the macros' inputs need (about
+five per input, so about 700 cells per macro). With 1.5 um halos:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - um
+   * - Four payload macros, 4 x 16.72
+     - 66.88
+   * - Two channels, 2 x 20
+     - 40.00
+   * - Halos at both edges and between the pairs, 4 x 1.5
+     - 6.00
+   * - Core width, rounded up to the 0.054 um site
+     - 112.914
+   * - Die width, with a 1.08 um margin on each side
+     - 115.074
+
+The height follows from utilization. Utilization is standard-cell area over
+the core less the macros and their halos, and the target is 54%. The script
+sums the cell area of the synthesized netlist with every flip-flop counted at
+the size of its scan twin, adds the 4% that timing-driven placement adds in
+buffers and inverters (4.7% in run P1), and divides by 0.54. The macros and
+their halos take 11,177 um\ :sup:`2`. The height is rounded up to an even
+number of 0.27 um rows, so that the rails keep their order at MX.
+
+For run P1 the netlist's cells came to 8,647 um\ :sup:`2`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - Value
+   * - Cell area with scan twins
+     - 8,647 um\ :sup:`2`
+   * - Row area, 8,647 x 1.04 / 0.54
+     - 16,654 um\ :sup:`2`
+   * - Macros and halos
+     - 11,177 um\ :sup:`2`
+   * - Core height, 27,830 / 112.914, rounded up to 914 rows
+     - 246.78 um
+   * - Die height, with the 1.08 um margins
+     - 248.94 um
+   * - Utilization measured on the placed slice
+     - 54.1%
+
+The slice is about twice as tall as wide, so six slices and their channels
+stay well under the die width that the broadcast allows.
+
+Macros
+~~~~~~
+
+Every macro has its pins on one vertical edge, on M4, so no macro is turned by
+90 degrees. R0 puts the pins on the west edge and MY on the east edge. Each
+macro faces at least 10 um of logic, and its y position is on the M4 track
+grid (0.048 um) so that the pins meet tracks. The script finds each macro by
+its instance name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 12 14 24
+
+   * - Instance
+     - Macro
+     - Orient
+     - Pins face
+     - Place
+   * - ``u_payload_ram_0``
+     - fakeram_256x128
+     - MY
+     - channel 0
+     - west edge, under the pin band
+   * - ``u_payload_ram_1``
+     - fakeram_256x128
+     - R0
+     - channel 0
+     - beside ``u_payload_ram_2``
+   * - ``u_payload_ram_2``
+     - fakeram_256x128
+     - MY
+     - channel 1
+     - beside ``u_payload_ram_1``
+   * - ``u_payload_ram_3``
+     - fakeram_256x128
+     - R0
+     - channel 1
+     - east edge, under the pin band
+   * - ``u_key_ram``
+     - fakeram7_64x256
+     - MY
+     - context engine
+     - west edge, above ``u_range_ram_0``
+   * - ``u_state_ram``
+     - fakeram7_64x256
+     - R0
+     - context engine
+     - east edge, above ``u_range_ram_1``
+   * - ``u_range_ram_0``
+     - fakeregfile_64x64
+     - MY
+     - context engine
+     - south-west corner
+   * - ``u_range_ram_1``
+     - fakeregfile_64x64
+     - R0
+     - context engine
+     - south-east corner
+
+Bank 0 (macros 0 and 1) is served from channel 0 and bank 1 (macros 2 and 3)
+from channel 1. The 20 um pin band above the payload row holds the pin
+registers, and the band between the two macro rows holds the lookup, the
+checksum and the buffer table. The context engine takes the 40 um channel
+between the key and state RAMs and the strip between the range RAMs.
+
+Pins
+~~~~
+
+All 903 signal pins are on the north edge, on M5 and M3 in turn, one every
+0.096 um, so each layer has a pin every 0.192 um. A pin that would land on an
+M5 supply strap moves on to the next free place. The clock pin is in the
+middle of the edge. The station's interfaces are placed west of it, outwards
+from the middle, and the egress, buffer and statistics interfaces east of it,
+each group in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Side
+     - Ports, from the middle outwards
+   * - West
+     - ``credit_beat``, ``credit_hdr``, ``bc_data``, ``bc_keep``, ``bc_user``,
+       ``bc_last``, ``bc_valid``, ``cfg_flush``, ``cfg_max_len``,
+       ``cfg_timeout``, ``cfg_enable``, ``core_rst_n``, ``scan_en``,
+       ``scan_in``
+   * - East
+     - ``eg_ready``, ``eg_valid``, ``eg_kind``, ``eg_last``, ``eg_strb``,
+       ``eg_data``, ``breq_valid``, ``breq_ready``, ``breq_op``, ``breq_vq``,
+       ``breq_id``, ``breq_tag``, ``brsp_valid``, ``brsp_status``,
+       ``brsp_tag``, ``brsp_id``, ``brsp_length``, ``brsp_address``,
+       ``stat_event``, ``scan_out``
+
+Buses keep their bits in order, bit 0 nearest the middle. MX keeps x, so the
+order is the same in both orientations.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - Shapes
+     - Pitch
+   * - M1, M2
+     - rails, 0.018 um, on every row edge
+     - 0.27 um
+   * - M5
+     - vertical straps, 0.216 um
+     - one VDD and one VSS every 5.4 um
+   * - M6
+     - horizontal straps, 0.544 um, to the die edge, as the supply pins
+     - one VDD and one VSS every 10.8 um
+
+The M5 pitch puts at least one strap of each net across every macro, the
+narrow 8.36 um range RAMs included, and the macros' M4 supply pins take vias
+from every M5 strap that crosses them. A VDD strap on M6 lies on the die's
+middle line and the rest follow every 5.4 um either way, alternating with
+VSS, so the pattern is its own mirror image and the top's M8 straps land on
+it in both orientations. Taps are every 25 um in each row, with end caps at
+the rows' ends and beside the halos.
+
+Scan
+~~~~
+
+Every flip-flop is swapped for the scan flip-flop of the same size and
+threshold right after the floorplan (``DFFHQNx1`` to ``SDFHx1`` and so on),
+keeping its name, and its SE pin joins ``scan_en``. After the first global
+placement the scan flip-flops are split at the median x into two chains of
+equal length (within one flip-flop). Each chain runs south through the west
+half of its flip-flops and back north through the east half, in 5 um strips
+swept in turn, so that both ends lie beside the pins. Both ends are timed in
+functional mode too: ``scan_in`` into the first flip-flop's SI against the
+595 ps input budget, and the last flip-flop into ``scan_out`` against the
+510 ps output budget. The slice has one clock and no synchronizers, so no
+chain needs a lockup latch or a special end.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing driven at a target density of 0.62. Routing
+estimates use M2 to M6 for signals and M4 to M6 for the clock, and the slice
+never routes above M6.
+
+The tile
+--------
+
+The tile is the L of three quadrants of its bounding box. The slices stand
+in two rows with their pin edges facing each other across the spine: slices
+0 to N - 3 along the south edge at R0, slices N - 2 and N - 1 at MX in the
+upper-left quadrant above slices 0 and 1. The rest of that quadrant, east of
+the upper slices, holds the corner logic.
+
+Outline
+~~~~~~~
+
+For eight slices of 115.074 x 247.32 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - um
+   * - Six slices, 6 x 115.074
+     - 690.444
+   * - Four plain channels, 4 x 6
+     - 24.000
+   * - The channel under the AHB pins
+     - 10.000
+   * - Edge margins, 2 x 5
+     - 10.000
+   * - Die width, rounded up to 0.432 um
+     - 734.832
+   * - Spine east of the corner
+     - 59.940
+   * - Die height, 2 x (5 + 247.32 + 59.94)
+     - 624.520
+
+The spine must be at least 50 um tall east of the corner, where it carries
+the broadcast bus and the east egress chain (the plan derives that figure).
+The script then grows it until the middles of the two slice rows lie a whole
+number of M8 pitches apart (17 x 21.6 um here), so that one M8 pattern lands
+on the M6 straps of both rows. Between the rows, west of the corner, the
+spine is twice as tall. The x positions of the slices are on a 0.432 um grid,
+which is a whole number of M3, M5 and site pitches, so their pins meet the
+tile's tracks.
+
+The upper-right quadrant is a placement blockage and an obstruction on every
+routing layer, and the rows there are cut off at the corner.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The units that the data flow ties to one place are fenced there:
+
+* ingress and station at the west end of the spine, sized for 60% density
+  over the spine's height,
+* each slice's egress node in the spine beside that slice's pins, sized the
+  same way and at least 10 um wide,
+* the egress root, AXI master, completion, buffer router and registers in the
+  upper-left quadrant east of the upper slices, at the notch's inner corner.
+
+The rest of the spine stays free for repeaters.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Ports
+     - Edge
+     - Layers, step
+   * - ``s_axis_*``
+     - west edge, centred on the spine
+     - M4 and M6, 0.096 um
+   * - clocks, resets, scan, then ``m_axi_*``
+     - the notch's lower edge, eastwards from the corner
+     - M5 and M7, 0.096 um
+   * - ``cpl_*``, ``buf_*``
+     - the notch's vertical edge, northwards from the corner
+     - M4 and M6, 0.096 um
+   * - ``ahb_*``
+     - south edge, centred under the middle channel
+     - M3, M5 and M7, 0.072 um
+
+Power grid
+~~~~~~~~~~
+
+The tile has M1 and M2 rails and the slice's M5 and M6 patterns where it has
+cells, with its M6 straps in line with the slices'. Above them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Layer
+     - Shapes
+     - Pitch
+   * - M7
+     - vertical straps, 0.288 um
+     - one VDD and one VSS every 21.6 um
+   * - M8
+     - horizontal straps, 1.6 um, each centred on a slice M6 strap of its net
+     - one VDD and one VSS 5.4 um apart, every 21.6 um
+   * - M9
+     - vertical straps, 1.6 um, the tile's supply pins
+     - one VDD and one VSS every 43.2 um
+
+The slices' M6 pins join the M7 straps where these cross them, and M7 joins
+M8, so each slice is fed through M7 via stacks under the M8 straps. The V6
+cuts are spaced at 0.34 by 0.08 um and the V8 cuts at 0.114 um, wider than
+the grid generator's default, to keep to the kit's via spacing.

@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of the flow from a clean copy of the named commit,
+unless its record says otherwise. Timing is at the slow corner with ideal
+clocks and placement parasitics, so hold figures are before any hold
+repair. Overflow is the global placer's final overflow. No run has been
+routed yet, so DRC is not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 14 9 9 8 9 6 17
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um\ :sup:`2`)
+   * - P1
+     - dd5d53e
+     - slice
+     - global placement
+     - 3.6
+     - 0
+     - -5.6
+     - 0.099
+     - n/a
+     - 9,031
+   * - P2
+     - db1b865
+     - slice
+     - global placement
+     - 18.6
+     - 0
+     - -5.6
+     - 0.099
+     - n/a
+     - 8,950
+   * - T1
+     - db1b865
+     - tile
+     - global placement, stopped by check_setup
+     - not reported
+     - not reported
+     - not reported
+     - 0.081
+     - n/a
+     - not reported
+   * - T2
+     - working tree
+     - tile
+     - global placement, check_setup failing
+     - -680.1
+     - -23,116
+     - -5.6
+     - see record
+     - n/a
+     - 8,711
+
+Cell area is the standard cells of that level without taps; a tile's
+figure leaves out its slices. Records: :doc:`p1`, :doc:`t1`,
+:doc:`equivalence`, :doc:`floorplan_check`.

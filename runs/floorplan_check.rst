@@ -1,0 +1,25 @@
+Floorplan check on a planted fault
+==================================
+
+``scripts/check_floorplan.py`` was run on a scratch copy of the placed
+slice's DEF (working tree on top of commit db1b865) into which three faults
+had been written by hand:
+
+* the pin ``bc_data[0]`` moved to the west edge at layer orientation E,
+* ``u_key_ram`` turned from MY to R90 (DEF orientation W),
+* the SI pin of one scan flip-flop (``rsp_address[40]``) taken off its net.
+
+The check failed, naming each fault and what followed from it::
+
+   fault: u_key_ram.u_macro is turned to W, which moves its pins off a vertical edge
+   fault: utilization 48.6% misses the target of 54% by more than 1 points
+   fault: pin bc_data[0] is not on the north edge
+   fault: chain 1 breaks after 4459 flip-flops
+   fault: chain lengths [6560, 4459] differ by more than one flip-flop
+   fault: the chains hold 11019 of 13121 scan flip-flops
+   check_floorplan: FAIL, 6 faults in bad.def
+
+The utilization fault follows from the turned macro, whose halo the check no
+longer subtracts. On the untouched copy the check passed. A missing DEF and
+one cut short after 3,000 bytes both failed with a message that the file was
+missing or could not be read, and exit status 1.
