@@ -10,3 +10,6 @@ checks: check-lookup-latency check-xcheck check-slvt check-scan-shift check-util
 
 check-lookup-latency:
 	python3 scripts/lookup_latency.py
+
+check-xcheck:
+	python3 scripts/xcheck.py
