@@ -13,3 +13,6 @@ check-lookup-latency:
 
 check-xcheck:
 	python3 scripts/xcheck.py
+
+check-slvt:
+	python3 scripts/slvt_share.py
