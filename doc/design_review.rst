@@ -29,7 +29,9 @@ Findings
      - high
      - Valid, busy and generation bits of the 64 contexts are flip-flops with
        reset, and a context's RAM rows are written in full when it opens.
-     - ``core_reset``; the four-state reset check of the slice smoke test
+     - ``core_reset``; four-state reset checks of the slice smoke test
+       and of the tile, which at commit 3615e87 finds ``m_axi_wlast``
+       unknown for 294 cycles after reset
    * - DR-2
      - The core is reset with 3 of 8 W beats sent and two bursts awaiting B.
        The slave then takes another slice's data as the missing beats, old B
@@ -131,7 +133,9 @@ Findings
        stored key again in its slot and uses that result, and an assertion
        checks that it agrees with the early lookup when the context's
        generation has not changed.
-     - ``workload``; lookup latency script (not yet run)
+     - ``workload``; lookup latency script, which at commit 3615e87
+       measures up to 413 cycles under load while frames wait at the
+       station for credits
    * - DR-14
      - A slice with its macros in one row is about 210 um wide. The die then
        becomes about 1,250 um wide and leaves about 30 ps on the broadcast.

@@ -134,8 +134,10 @@ reset.
 Power
 -----
 
-The tile has one supply, VDD, with VSS. The top's mesh is on M8 and M9 and is
-fed from the bump array on M9, over the three quadrants of the L. The notch
+The tile has one supply, VDD, with VSS. The top's mesh is on M7, M8 and M9.
+Its M9 straps (1.6 um wide, one VDD and one VSS every 43.2 um) are the tile's
+supply pins, and the bump array on M9 feeds them over the three quadrants of
+the L. The notch
 carries no straps of the tile. The static IR drop limit of 3% is split
 between the levels, 2.0% from the bumps to the slices' power pins and 1.0%
 inside each slice. It covers the drop from the bumps to the cells only, so

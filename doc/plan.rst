@@ -119,10 +119,13 @@ cycles after its first beat is accepted. The pipeline spends them as follows:
      - Key compared as it leaves the macro, hit or miss registered with the
        context's generation (cycle 9 on an odd phase)
 
-This leaves one cycle of margin. It holds at any load of the slice, because
-the lookup does not wait for the update, but not while the station holds a
-frame back for lack of credits. The latency is measured by a project script
-on the single-slice run.
+This leaves one cycle of margin, and it does not depend on the load of the
+slice, because the lookup does not wait for the update. It does depend on the
+station: a frame that the station holds back for lack of credits waits before
+it reaches its slice. The project's latency script, run on every testbench
+run at commit 3615e87, measured 8 to 9 cycles at low load and up to 413
+cycles under load, so the specification's limit of 10 cycles at any load is
+not met yet.
 
 Slice
 -----
