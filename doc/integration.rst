@@ -137,12 +137,11 @@ Power
 The tile has one supply, VDD, with VSS. The top's mesh is on M7, M8 and M9.
 Its M9 straps (1.6 um wide, one VDD and one VSS every 43.2 um) are the tile's
 supply pins, and the bump array on M9 feeds them over the three quadrants of
-the L. The notch
-carries no straps of the tile. The static IR drop limit of 3% is split
-between the levels, 2.0% from the bumps to the slices' power pins and 1.0%
-inside each slice. It covers the drop from the bumps to the cells only, so
-the package and bumps must deliver VDD at the bumps within the supply's own
-tolerance.
+the L. The notch carries no straps of the tile. The static IR drop limit of
+3% is split between the levels, 2.0% from the bumps to the slices' power pins
+and 1.0% inside each slice. It covers the drop from the bumps to the cells
+only, so the package and bumps must deliver VDD at the bumps within the
+supply's own tolerance.
 
 .. list-table::
    :header-rows: 1
@@ -178,9 +177,9 @@ to one clock domain. There are 20 scan inputs and 20 scan outputs.
      - ``fabric_clk``
      - The top's fabric chain
 
-Outputs of absent slices are tied low. Chain lengths are estimates in the
-design plan until the chains are stitched. Clock gates are transparent while
-``scan_en`` is 1.
+Outputs of absent slices are tied low. The design plan gives the chain
+lengths, the slice's from run P1 and the top's as estimates. Clock gates pass
+the clock while ``scan_en`` is 1.
 
 Views
 -----
