@@ -1147,9 +1147,11 @@ module lro_tile_tb;
       in_reset = 0;
 
       // no unknown control outputs out of reset
-      if ($isunknown({s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid,
-                      buf_req_valid, buf_rsp_ready}))
-        fail("unknown valid or ready after reset");
+      if ($isunknown({s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_wlast, m_axi_bready,
+                      cpl_valid, buf_req_valid, buf_rsp_ready}))
+        fail($sformatf("unknown control output after reset: tready %b awvalid %b wvalid %b wlast %b bready %b cpl_valid %b buf_req_valid %b buf_rsp_ready %b",
+                       s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_wlast, m_axi_bready,
+                       cpl_valid, buf_req_valid, buf_rsp_ready));
       if (m_axi_awvalid === 1'b1 && $isunknown({m_axi_awaddr, m_axi_awlen, m_axi_awsize,
                                                 m_axi_awburst, m_axi_awid}))
         fail("unknown AW fields");
