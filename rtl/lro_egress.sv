@@ -524,7 +524,7 @@ module lro_egress
   assign eg_kind = head_kind == TK_PATCH ? EG_DATA : head_kind;
   assign eg_data = head_step ? merge_data : head_data;
   assign eg_strb = head_step ? merge_keep : '0;
-  assign eg_last = head_step && b_last[b_read];
+  assign eg_last = head_valid && head_step && b_last[b_read];
 
   // Frees are counted when the token carrying them leaves its slot, so every earlier ring
   // read has returned its data before the beat can be written again.
