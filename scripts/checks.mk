@@ -16,3 +16,6 @@ check-xcheck:
 
 check-slvt:
 	python3 scripts/slvt_share.py
+
+check-scan-shift:
+	python3 scripts/scan_shift.py
