@@ -417,6 +417,14 @@ latency.
 A context with no ahead buffer requests one at the end of each slot that
 touches it, and gives up for that slot when the table is full.
 
+Each wait costs the slice whole slots. A new packet's first buffer takes one
+round trip to the buffer port, about 20 to 40 cycles with a short host
+latency, and a segment longer than its buffers fetches the rest one buffer
+at a time. With 256-byte buffers a 1,448-byte segment therefore holds the
+slice for several round trips. The single-slice rate of one segment every 8
+cycles holds only while flows stay open, since every reopened context waits
+for its first buffer.
+
 Delivered alone
 ~~~~~~~~~~~~~~~
 

@@ -1402,7 +1402,6 @@ module lro_ctx_update
           job_src <= c_take_src;
         end
         default: begin
-          job_src <= job_src;
         end
       endcase
     end else if (load) begin
