@@ -19,3 +19,6 @@ check-slvt:
 
 check-scan-shift:
 	python3 scripts/scan_shift.py
+
+check-utilization:
+	python3 scripts/utilization.py

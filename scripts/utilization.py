@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Utilization of the placed slice against the specification's 54%.
+
+Utilization is the standard cells' area over the core less the memories and
+their halos. scripts/check_floorplan.py already computes it from the placed
+DEF, so this script runs that computation and holds its figure to the
+specification's target, with the same tolerance of one point. The floorplan
+check holds it to the flow's setting instead, and checks much more.
+
+The check fails when the DEF or the flow settings are missing, when the
+floorplan check cannot read them, or when it gives no utilization figure.
+
+Seen to fail on a planted fault: a scratch copy of the placed DEF with every
+INVx1 turned into an INVx3 gave 55.8% (runs/checks.rst).
+"""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_floorplan  # noqa: E402
+
+TARGET = 0.54
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", default="build/lro_slice/place/lro_slice.def")
+    parser.add_argument("--setup", default="flow/lro_slice/setup.tcl")
+    arguments = parser.parse_args()
+    for path in (arguments.def_path, arguments.setup):
+        if not os.path.exists(path):
+            print(f"utilization: FAIL, {path} is missing")
+            return 1
+    try:
+        _, notes = check_floorplan.check(arguments.def_path, arguments.setup)
+    except (AttributeError, KeyError, ValueError, IndexError) as error:
+        print(f"utilization: FAIL, {arguments.def_path} could not be read ({error!r})")
+        return 1
+
+    figure = None
+    for note in notes:
+        match = re.match(r"utilization [\d.]+% \((\d+) um2 over (\d+) um2\)$", note)
+        if match:
+            figure = tuple(float(value) for value in match.groups())
+    if figure is None:
+        print("utilization: FAIL, the floorplan check gave no utilization figure")
+        return 1
+    cells, room = figure
+    value = cells / room
+    tolerance = check_floorplan.UTILIZATION_TOLERANCE
+    print(f"  standard cells {cells:,.0f} um2, core less memories and halos {room:,.0f} um2")
+    verdict = "PASS" if abs(value - TARGET) <= tolerance else "FAIL"
+    print(f"utilization: {verdict}, {100 * value:.1f}% against {100 * TARGET:.0f}% within {100 * tolerance:.0f} point, "
+          f"{arguments.def_path}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
