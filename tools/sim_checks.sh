@@ -1,8 +1,5 @@
 #!/bin/bash
-# Simulator commands of the project's own checks (scripts/checks.mk)
-#   tools/sim_checks.sh build DIR TOP FILES...       two-state build, program in DIR/obj/V$TOP
-#   tools/sim_checks.sh run LOG TOP FILES... [+ARG]  four-state build and run
-#   tools/sim_checks.sh gates LOG TOP FILES... [+ARG]  four-state, kit cell models without timing
+# Simulator commands of the project's own checks
 set -uo pipefail
 
 command=$1
@@ -11,6 +8,7 @@ top=$3
 shift 3
 
 case $command in
+  # two-state build of a bench, its program in DIR/obj/V$TOP
   build)
     mkdir -p "$target"
     poppy verilate --binary --timing --top-module "$top" -Irtl --Mdir "$target/obj" \
@@ -18,10 +16,12 @@ case $command in
     status=$?
     [ $status -eq 0 ] && [ -x "$target/obj/V$top" ] || { tail -n 20 "$target/build.log"; exit 1; }
     ;;
+  # four-state build and run
   run)
     mkdir -p "$(dirname "$target")"
     poppy sim --top "$top" -Irtl --seed 1 "$@" > "$target" 2>&1
     ;;
+  # four-state run of a netlist with the kit's cell models, without timing
   gates)
     mkdir -p "$(dirname "$target")"
     poppy sim --top "$top" -nospecify --seed 1 "$@" > "$target" 2>&1
