@@ -116,8 +116,9 @@ Four-state reset
 ``m_axi_wlast`` comes from a data register of the AXI write stage that
 loads whatever the egress root offers in every cycle that the W channel is
 open, and the root's data is unknown until its first item. It stays unknown
-until the first W beat, so the check fails. In a scratch export with the RTL of 3615e87
-with ``m_axi_wlast`` reset and loaded only with a beat, the check passed::
+until the first W beat, so the check fails. In a scratch export with the RTL
+of 3615e87 and ``m_axi_wlast`` reset and loaded only with a beat, the check
+passed::
 
    3590 core cycles and 1434 fabric cycles checked, 39 buffers, 38 bursts and 38 used elements
    xcheck: PASS, 0 faults

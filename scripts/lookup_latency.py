@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Ingress-to-lookup latency of every keyed segment over the tile testbench's runs.
-
-The testbench is built once with scripts/lookup_latency_probe.sv bound into
-lro_tile. The probe pairs each segment's first beat accepted on s_axis_ with the
-cycle at which its slice registers the lookup's hit or miss into the header
-queue, and the latency is the difference in core cycles. The specification
-allows at most 10 cycles at any load.
-
-A run fails when the simulator or the testbench fails, when the probe's summary
-is missing, when the probe saw a frame or result it could not pair, when a
-segment was still waiting at the end of the run, or when no segment was paired.
-
-Seen to fail on a planted fault: in a scratch export of the tree, the lookup's
-done output of rtl/lro_lookup.sv was tied low, and every run failed with its
-segments still waiting and none paired (runs/checks.rst).
-"""
+"""Ingress-to-lookup latency of every keyed segment over the tile testbench's runs."""
 
 import argparse
 import collections
@@ -35,6 +20,9 @@ DONE = re.compile(r"lookup_probe: done cycles=(\d+) frames=(\d+) keyed=(\d+) res
 OPEN = re.compile(r"lookup_probe: open slice=(\d+) entry=(\d+) ingress=(\d+) age=(\d+)$")
 
 
+# The bench is built in two states, as sign-off runs it. In four states the
+# egress nodes' assertions fire in the first cycle, while their reset is still
+# unknown, and end the run.
 def build(root, work, simulator):
     design = json.load(open(os.path.join(root, "designs/lro_tile.json")))
     files = design["files"] + design["bench"]["files"]
@@ -86,6 +74,7 @@ def analyse(name, text, status):
         faults.append(line)
     if status != 0:
         faults.append(f"the simulation ended with status {status}")
+    # a run whose own checks failed may have stalled, so its figures don't count
     if "BENCH PASS" not in text:
         faults.append("the testbench did not pass")
     if summary is None:

@@ -1,7 +1,4 @@
-// Ingress-to-lookup latency probe, bound into lro_tile by scripts/lookup_latency.py.
-// Frames keep their order from the ingress pins to the slices' pin registers, so each
-// first beat seen at a slice takes the oldest first beat accepted at the ingress. Its
-// lookup result is matched by header queue entry, and every pair is printed.
+// Ingress-to-lookup latency probe, bound into lro_tile
 module lookup_latency_probe #(
   parameter int NUM_SLICES = 8
 ) (
@@ -68,7 +65,8 @@ module lookup_latency_probe #(
         end
       end
 
-      // first beats at the slice pins, in ingress order
+      // Frames keep their order from the ingress pins to the slices' pin registers,
+      // so a first beat at a slice belongs to the oldest frame taken at the ingress.
       for (int k = 0; k < NUM_SLICES; k++) begin
         if (pin_start[k] === 1'b1) begin
           if (accepted.size() == 0) begin

@@ -1,26 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of the placed slice and tile netlists.
-
-The placed netlist runs in the four-state simulator with the kit's cell models
-and no timing. scripts/scan_shift_tb.sv holds scan_en at 1, drives both clocks
-at 10 ns, and shifts a different pseudo-random sequence into every scan_in
-while it records every scan_out. A chain's length is the lag at which its
-output repeats its input, as sent or inverted (the kit's scan flip-flop has
-only QN, so a chain can invert). The tile is simulated with the placed slice
-netlist in every slice instance, so its slice chains run through the slices.
-
-A level fails when its netlist is missing, when a chain's output never repeats
-its input, or when its chains together hold fewer or more stages than the
-netlist has scan flip-flops. The kit ships RVT models only, so the LVT and
-SLVT cells are simulated with copies of them renamed at run time in the work
-folder.
-
-Seen to fail on a planted fault: in a scratch copy of the placed slice netlist
-one flip-flop's SI was moved to its predecessor's SI net, which takes the
-predecessor out of chain 0. The check found chain 0 one flip-flop short and
-inverted, and failed on 13,163 stages against 13,164 scan flip-flops
-(runs/checks.rst).
-"""
+"""Scan shift simulation through every chain of the placed slice and tile netlists."""
 
 import argparse
 import glob
@@ -41,6 +20,8 @@ LEVELS = {
 }
 
 
+# The kit has models of its RVT cells only. The LVT and SLVT cells get renamed
+# copies of them, written into the work folder at run time.
 def cell_models(work):
     """Writes the kit's RVT models once with every primitive, and renamed for LVT and SLVT without them."""
     sources = sorted(glob.glob(os.path.join(PLATFORM, "verilog/stdcell/asap7sc7p5t_*_RVT_*.v")))
@@ -75,6 +56,7 @@ def scan_flops(path):
         return sum(1 for line in handle if re.match(r"\s*SDFHx\d+_ASAP7_75t_\w+\s", line))
 
 
+# The kit's scan flip-flop has only QN, so a chain can come out inverted.
 def measure(bits_in, bits_out):
     """Lag and polarity at which the output repeats the input, or None."""
     flipped = bits_in.translate(str.maketrans("01", "10"))

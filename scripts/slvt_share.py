@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells of the slice, the top and the whole tile.
-
-Cells are counted in each level's flat netlist of a stage, by the threshold
-suffix of the kit's cell names (_SL, _R, _L). Tap, filler and decap cells carry
-no logic and are left out, and so are the memories and the slice instances at
-the top. The tile's figure adds each slice instance's cells once per placement
-to the top's own cells. The specification allows at most 25% at every level
-and for the tile.
-
-A stage fails when a netlist is missing, holds more than one module, has an
-instance of a cell that is neither a standard cell nor a listed macro, or has
-no standard cells at all.
-
-Seen to fail on a planted fault: a scratch copy of the placed slice netlist in
-which every RVT inverter and AO32x1 was renamed to its SLVT version gave the
-slice 37.0% and the tile 34.4% (runs/checks.rst).
-"""
+"""SLVT share of the standard cells of the slice, the top and the whole tile."""
 
 import argparse
 import json
@@ -24,6 +8,8 @@ import re
 import sys
 
 LIMIT = 0.25
+
+# taps, fillers and decaps carry no logic and are not counted
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD = re.compile(r"^\w+_ASAP7_75t_(SL|R|L)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(")
@@ -96,6 +82,7 @@ def main():
         placements = top_instances.get("lro_slice", 0)
         if not placements:
             faults.append(f"{stage}: the top holds no slice instance")
+        # every slice instance counts once per placement
         tile_counts = {kind: top_counts[kind] + placements * slice_counts[kind] for kind in top_counts}
         for level, counts in (("slice", slice_counts), ("top", top_counts), ("tile", tile_counts)):
             value = share(counts)

@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of the placed slice against the specification's 54%.
-
-Utilization is the standard cells' area over the core less the memories and
-their halos. scripts/check_floorplan.py already computes it from the placed
-DEF, so this script runs that computation and holds its figure to the
-specification's target, with the same tolerance of one point. The floorplan
-check holds it to the flow's setting instead, and checks much more.
-
-The check fails when the DEF or the flow settings are missing, when the
-floorplan check cannot read them, or when it gives no utilization figure.
-
-Seen to fail on a planted fault: a scratch copy of the placed DEF with every
-INVx1 turned into an INVx3 gave 55.8% (runs/checks.rst).
-"""
+"""Utilization of the placed slice against the specification's 54%."""
 
 import argparse
 import os
@@ -40,6 +27,8 @@ def main():
         print(f"utilization: FAIL, {arguments.def_path} could not be read ({error!r})")
         return 1
 
+    # The floorplan check computes the figure and holds it to the flow's
+    # setting. Here it is held to the specification's target.
     figure = None
     for note in notes:
         match = re.match(r"utilization [\d.]+% \((\d+) um2 over (\d+) um2\)$", note)

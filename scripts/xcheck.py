@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state simulation of lro_tile in which no control output may be unknown after reset.
-
-scripts/xcheck_tb.sv holds both resets low for 20 core cycles from time 0, with
-every memory and register starting unknown. From the fourth edge of each clock
-after its reset falls, every valid and ready, wlast, hreadyout, hresp and
-scan_out is sampled in the middle of each cycle and must be 0 or 1. The
-stimulus writes registers, sends keyed and unkeyed frames that go out as
-writes and used elements, and resets the core and then the fabric domain alone.
-
-The run fails when the simulator exits with an error, when the testbench's
-summary is missing, when any output was unknown, or when no used element came
-out (the stimulus did not reach the egress).
-
-Seen to fail on planted faults in a scratch export of the tree: with the reset
-of s_axis_tready removed from rtl/lro_ingress.sv, and with the summary line of
-the testbench renamed (runs/checks.rst).
-"""
+"""Four-state simulation of lro_tile in which no control output may be unknown after reset."""
 
 import argparse
 import json
@@ -66,6 +50,7 @@ def main():
               f"{buffers} buffers, {bursts} bursts and {elements} used elements")
         if unknowns:
             faults.append(f"{unknowns} unknown samples")
+        # a run without used elements never exercised the egress
         if not elements or not core_checks or not fabric_checks:
             faults.append("the stimulus did not reach the outputs")
     if status != 0:
