@@ -231,9 +231,11 @@ because the first buffer is 64-byte aligned and 12 + 26 fits in six bits.
 The command queue holds eight commands behind one output register. A slot's
 segment makes at most three, so a slot starts only when five or fewer are
 waiting. The scanner's close makes two and goes ahead in phase 5 only when
-three or fewer are waiting, which leaves room behind the segment's three. The queue entries each push writes are
-decoded in the phase before the push, so the select feeds the queue through
-a payload mux only.
+three or fewer are waiting, which leaves room behind the segment's three.
+The queue entries each push writes are decoded in the phase before the push,
+so the select feeds the queue through a payload mux only. PATCH carries the
+total length and checksum as numbers, which the egress writes most
+significant byte first.
 
 Slot schedule
 -------------
