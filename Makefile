@@ -58,7 +58,7 @@ build/lro_slice/equiv/inputs.sha: build/lro_slice/place/lro_slice.odb FORCE
 	$(call stamp,$@,$< $(SLICE_RTL) tools/equiv.sh,$(EQUIV_VERSION))
 
 build/lro_slice/equiv/passed: build/lro_slice/equiv/inputs.sha
-	@echo "equivalence: build/lro_slice/equiv/run.log"
+	@echo "equivalence: build/lro_slice/equiv/"
 	@$(EQUIV) lro_slice place $(SLICE_RTL)
 	@cp build/lro_slice/equiv/inputs.sha $@
 
