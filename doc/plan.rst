@@ -122,10 +122,14 @@ cycles after its first beat is accepted. The pipeline spends them as follows:
 This leaves one cycle of margin, and it does not depend on the load of the
 slice, because the lookup does not wait for the update. It does depend on the
 station: a frame that the station holds back for lack of credits waits before
-it reaches its slice. The project's latency script, run on every testbench
-run at commit 3615e87, measured 8 to 9 cycles at low load and up to 413
-cycles under load, so the specification's limit of 10 cycles at any load is
-not met yet.
+it reaches its slice. The latency check of the project's first check runs
+(commits 3615e87 and 43f37f1, every testbench run) measured 8 to 9 cycles at
+low load, 26 in steady state when every flow maps to one slice, and at most
+413 under slow completions (run ``backpressure``). The time is spent in the
+ingress and the station, where accepted frames wait for their slice's header
+credit, so the specification's limit of 10 cycles at any load is not met
+yet. Only the top can mend it, by accepting no frame at the ingress that its
+slice cannot start.
 
 Slice
 -----
@@ -256,9 +260,12 @@ Scan and clock gating
 Every flip-flop is on a scan chain, and chains keep to one clock domain. In
 shift mode both clocks run at 10 ns with ``scan_en`` at 1. The chains are
 stitched by the flow after placement, by location, and split into chains of
-equal length. The slice's count is measured (run P1), and the top's counts
-are estimates from the register list of each unit until the top is
-synthesized in full.
+equal length. The scan shift check of the project's first check runs (slice
+RTL of commit 3615e87) shifted through every chain of the placed slice and
+tile, and gives the slice's lengths. The tile held 118,304 flip-flops in its
+20 chains, which leaves 118,304 - 8 x 13,164 = 12,992 for the top. The split
+of those between the two domains is not reported yet, so the top's lengths
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -270,27 +277,29 @@ synthesized in full.
      - Scan ports
    * - Slice
      - 2
-     - 6,687 (run P1)
+     - 6,582
      - ``scan_in[1:0]``, ``scan_out[1:0]`` of the slice
    * - Top, core domain
      - 3
-     - 4,000, estimate
+     - about 4,160, estimate
      - ``scan_in[18:16]``, ``scan_out[18:16]``
    * - Top, fabric domain
      - 1
-     - 500, estimate
+     - about 500, estimate
      - ``scan_in[19]``, ``scan_out[19]``
 
 Before synthesis we estimated the slice at about 9,000 flip-flops: the
 header queue (8 entries of 347 bits, 2,800), the buffer table (16 entries of
 122 bits, 1,950), the egress queue and alignment registers (1,500), the
 update's pipeline registers and the lookup (1,300), the pin registers (900),
-the context flip-flops (256) and the rest (300). Run P1 synthesized 13,374,
-which gives two chains of 6,687. The top's core domain holds
-about 12,000, many of them in the nine egress nodes (each an output register
-and a skid slot of 294 bits) and the ingress stages. The fabric domain holds the registers, the
-statistics copies and the AHB-Lite interface. The longest chain sets the
-shift time, 6,687 cycles at 100 MHz or 67 us per load.
+the context flip-flops (256) and the rest (300). Synthesis found about half as
+many again (13,374 in run P1). For the top we estimated about 12,000 in the
+core domain, many of them in the nine egress nodes (each an output register
+and a skid slot of 294 bits) and the ingress stages, and about 500 in the
+fabric domain (registers, statistics copies and the AHB-Lite interface).
+The fabric chain's 500 taken from the top's 12,992 leaves three core chains
+of about 4,160. The longest chain sets the shift time, 6,582 cycles at 100
+MHz or 66 us per load.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells inside ``lro_clock_gate``, with
 the test enable on ``scan_en``, so every gated flip-flop is clocked while
