@@ -40,8 +40,9 @@ built.
 ``NUM_SLICES`` is 8 in this plan. The requirements accept 6 to 8, and the
 count is fixed after the first synthesis of both levels, whichever comes
 nearest to about 223,000 cells for the tile. The slice of run P1 is about
-twice its estimate, so eight slices alone come to about 393,000 cells and six
-to about 295,000.
+twice its estimate, and the SLVT check of the project's first check runs
+counted 436,361 cells in the synthesized tile and 492,314 in the placed one,
+so even six slices would leave the tile well above that figure.
 
 Top level
 ---------
