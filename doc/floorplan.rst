@@ -274,6 +274,12 @@ tile's tracks.
 The upper-right quadrant is a placement blockage and an obstruction on every
 routing layer, and the rows there are cut off at the corner.
 
+The plan derives the slice's port budgets from a die 760 um wide and a
+farthest slice pin about 795 um from the station. This floorplan is 734.8 um
+wide, and slice 5's broadcast pins lie about 700 um from the station's
+fence, so the budgets in the slice's constraints, which are the plan's, hold
+with that much wire to spare.
+
 Placement regions
 ~~~~~~~~~~~~~~~~~
 

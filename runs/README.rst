@@ -62,6 +62,27 @@ routed yet, so DRC is not counted.
      - n/a
      - 8,711
 
+   * - P3
+     - 6be9ed5
+     - slice
+     - global placement, equivalence
+     - -52.3
+     - -127.5
+     - -5.6
+     - 0.099
+     - n/a
+     - 8,934
+   * - T3
+     - 6be9ed5
+     - tile
+     - global placement
+     - -752.8
+     - -22,537
+     - -7.4
+     - 0.083
+     - n/a
+     - 8,739
+
 Cell area is the standard cells of that level without taps; a tile's
-figure leaves out its slices. Records: :doc:`p1`, :doc:`t1`,
+figure leaves out its slices. Records: :doc:`p1`, :doc:`t1`, :doc:`p3`,
 :doc:`equivalence`, :doc:`floorplan_check`.

@@ -23,3 +23,26 @@ The utilization fault follows from the turned macro, whose halo the check no
 longer subtracts. On the untouched copy the check passed. A missing DEF and
 one cut short after 3,000 bytes both failed with a message that the file was
 missing or could not be read, and exit status 1.
+
+Flow checks on planted faults
+-----------------------------
+
+The placement stage stops on four checks of its own. Two of them failed on
+real faults during the first runs: the supply-pin check found 8,552
+unconnected supply pins after the scan swap, which had made new cells after
+the supplies were connected (fixed by connecting them again after the
+swap), and the constraint check stopped run T1 on the tile's unclocked
+registers (see :doc:`t1`). The other two were tried on the slice's saved
+floorplan (working tree on top of commit 716ed77) in a scratch session:
+
+* the slice's constraints with ``eg_ready`` renamed to ``eg_ready_missing``
+  in a scratch copy, read through the strict reader::
+
+     constraint matches nothing: get_ports eg_ready_missing
+
+* ``u_state_ram`` moved to 0.5 um east of ``u_key_ram``, inside its 1.5 um
+  halo::
+
+     illegal memory placement: u_state_ram.u_macro overlaps the halo of u_key_ram.u_macro
+
+Both stopped the session with an error.
