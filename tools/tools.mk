@@ -1,6 +1,7 @@
 # Tool commands of the flow, included by the Makefile
 
 THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 export FLOW_THREADS = $(THREADS)
