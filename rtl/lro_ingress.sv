@@ -77,10 +77,18 @@ module lro_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pin_open) begin
-      pin_item <= skid_valid ? skid_item : arrive_item;
-    end
+  // wide registers load through clock gates
+  logic pin_clk;
+
+  lro_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pin_open && (skid_valid || arrive)),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_item <= skid_valid ? skid_item : arrive_item;
   end
 
   // the slot loads only while the stages behind are stalled
@@ -181,23 +189,31 @@ module lro_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pin_take) begin
-      hold_data <= pin_data;
-      hold_keep <= pin_keep;
-      hold_queue <= pin_user[TU_VQ_LSB +: 16];
-      hold_last <= pin_last;
-      hold_select <= l3_select;
-      hold_code <= l3_code;
-      hold_shape <= shape_ok;
-      hold_sum <= queue_sum;
-    end
+  logic hold_clk;
+
+  lro_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (pin_take),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= pin_data;
+    hold_keep <= pin_keep;
+    hold_queue <= pin_user[TU_VQ_LSB +: 16];
+    hold_last <= pin_last;
+    hold_select <= l3_select;
+    hold_code <= l3_code;
+    hold_shape <= shape_ok;
+    hold_sum <= queue_sum;
   end
 
-  // first 64 bytes of the frame: the held first beat and the second beat at the pins
+  // First 64 bytes of the frame: the held first beat and the second beat at the pins. A
+  // one-beat frame sees zeros instead of the next frame's beat.
   logic [63:0][7:0] window;
 
-  assign window = {pin_data, hold_data};
+  assign window = {hold_last ? '0 : pin_data, hold_data};
 
   function automatic logic [7:0] header_byte(input logic [63:0][7:0] bytes,
                                              input logic [OFFSETS-1:0] select,
@@ -285,13 +301,20 @@ module lro_ingress
 
   assign first_move = hold_move && hold_first;
 
-  always_ff @(posedge clk) begin
-    if (first_move) begin
-      frame_keyed <= keyed;
-      frame_select <= hold_select;
-      frame_second <= second_user;
-      frame_tail <= pin_data[DATA_W-1 -: 80];
-    end
+  logic frame_clk;
+
+  lro_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (first_move),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_keyed <= keyed;
+    frame_select <= hold_select;
+    frame_second <= second_user;
+    frame_tail <= pin_data[DATA_W-1 -: 80];
   end
 
   // timestamp option from the third beat and the tail of the second
@@ -377,36 +400,71 @@ module lro_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      key_data <= hold_data;
-      key_keep <= hold_keep;
-      key_user <= move_user;
-      key_last <= hold_last || truncate;
-      key_first <= hold_first;
-      key_residue <= residue(hold_sum);
-    end
+  logic key_clk;
+
+  lro_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (hold_move && !discard),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    key_data <= hold_data;
+    key_keep <= hold_keep;
+    key_user <= move_user;
+    key_last <= hold_last || truncate;
+    key_first <= hold_first;
+    key_residue <= residue(hold_sum);
   end
 
   // hash stage
-  function automatic logic [21:0] flow_hash(input logic [111:0] key);
-    logic [31:0]       crc;
-    logic [13:0][7:0]  bytes;
-    bytes = {key[B0_SIP_LSB +: 32], key[B0_DIP_LSB +: 32], key[B0_SPORT_LSB +: 16],
-             key[B0_DPORT_LSB +: 16], key[B0_VQ_LSB +: 16]};
-    crc = 32'hFFFF_FFFF;
+  // CRC-32C is linear, so each hash bit is the parity of a fixed subset of key bits and a
+  // constant from the initial value. We derive the subsets while elaborating and let
+  // every hash bit be one balanced parity tree; the serial form is about 50 gates deep.
+  function automatic logic [31:0] crc_of(input logic [111:0] key, input logic [31:0] start);
+    logic [31:0]      crc;
+    logic [13:0][7:0] bytes;
+    bytes = key;
+    crc = start;
     for (int n = 13; n >= 0; n--) begin
       crc = crc ^ {24'd0, bytes[n]};
       for (int b = 0; b < 8; b++) begin
         crc = crc[0] ? (crc >> 1) ^ CRC32C_POLY : crc >> 1;
       end
     end
-    return crc[21:0];
+    return crc;
   endfunction
 
-  logic [21:0]        key_hash;
+  function automatic logic [21:0][111:0] hash_masks();
+    logic [21:0][111:0] masks;
+    logic [31:0]        column;
+    masks = '0;
+    for (int j = 0; j < 112; j++) begin
+      column = crc_of(112'(1) << j, 32'd0);
+      for (int i = 0; i < 22; i++) begin
+        masks[i][j] = column[i];
+      end
+    end
+    return masks;
+  endfunction
 
-  assign key_hash = flow_hash(key_user[111:0]);
+  localparam logic [21:0][111:0] HASH_MASKS = hash_masks();
+  localparam logic [31:0] HASH_START = crc_of(112'd0, 32'hFFFF_FFFF);
+
+  // key bytes in hashing order: addresses, ports, then the virtqueue, high byte first
+  logic [111:0] hash_key;
+  logic [21:0]  key_hash;
+
+  assign hash_key = {key_user[B0_SIP_LSB +: 32], key_user[B0_DIP_LSB +: 32],
+                     key_user[B0_SPORT_LSB +: 16], key_user[B0_DPORT_LSB +: 16],
+                     key_user[B0_VQ_LSB +: 16]};
+
+  always_comb begin
+    for (int i = 0; i < 22; i++) begin
+      key_hash[i] = ^(hash_key & HASH_MASKS[i]) ^ HASH_START[i];
+    end
+  end
 
   logic               hash_valid;
   logic [DATA_W-1:0]  hash_data;
@@ -425,16 +483,23 @@ module lro_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      hash_data <= key_data;
-      hash_keep <= key_keep;
-      hash_user <= key_user;
-      hash_last <= key_last;
-      hash_first <= key_first;
-      hash_residue <= key_residue;
-      hash_value <= key_hash;
-    end
+  logic hash_clk;
+
+  lro_clock_gate u_hash_gate (
+    .clk         (clk),
+    .enable      (advance && key_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
+    hash_data <= key_data;
+    hash_keep <= key_keep;
+    hash_user <= key_user;
+    hash_last <= key_last;
+    hash_first <= key_first;
+    hash_residue <= key_residue;
+    hash_value <= key_hash;
   end
 
   // slice and context
@@ -462,14 +527,24 @@ module lro_ingress
     end
   end
 
+  logic beat_clk;
+
+  lro_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (advance && hash_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= hash_data;
+    beat_keep <= hash_keep;
+    beat_user <= slice_user;
+    beat_last <= hash_last;
+    beat_first <= hash_first;
+  end
+
   always_ff @(posedge clk) begin
-    if (advance) begin
-      beat_data <= hash_data;
-      beat_keep <= hash_keep;
-      beat_user <= slice_user;
-      beat_last <= hash_last;
-      beat_first <= hash_first;
-    end
     if (advance && hash_valid && hash_first) begin
       for (int k = 0; k < NUM_SLICES; k++) begin
         beat_slice[k] <= chosen_slice == SLICE_W'(k);
