@@ -46,6 +46,10 @@ module lro_ahb_regs
   localparam int SNAPSHOT_W = 10;
   localparam int EVENT_W = $clog2(NUM_SLICES + 1);
 
+  // A snapshot is taken every 1,024 cycles, so an amount stays below 8 x 1,024 events
+  // while the fabric clock runs and 16 bits hold it.
+  localparam int AMOUNT_W = 16;
+
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_FLUSH = 12'h004;
   localparam logic [11:0] ADDR_TIMEOUT = 12'h008;
@@ -279,12 +283,12 @@ module lro_ahb_regs
 
   // counts since the last snapshot
   logic [SNAPSHOT_W-1:0]    snapshot_timer;
-  logic [STATS-1:0][31:0]   amount;
+  logic [STATS-1:0][AMOUNT_W-1:0] amount;
   logic                     stats_request;
   logic                     stats_ack_seen;
   logic                     take_snapshot;
   logic                     snapshot_clk;
-  logic [STATS-1:0][31:0]   snapshot;
+  logic [STATS-1:0][AMOUNT_W-1:0] snapshot;
 
   assign take_snapshot = snapshot_timer == '1 && !stats_request && !stats_ack_seen;
 
@@ -296,7 +300,7 @@ module lro_ahb_regs
     end else begin
       snapshot_timer <= snapshot_timer + 1'b1;
       for (int t = 0; t < STATS; t++) begin
-        amount[t] <= (take_snapshot ? 32'd0 : amount[t]) + 32'(increment[t]);
+        amount[t] <= (take_snapshot ? '0 : amount[t]) + AMOUNT_W'(increment[t]);
       end
       if (take_snapshot) begin
         stats_request <= 1'b1;
@@ -360,7 +364,7 @@ module lro_ahb_regs
       stat <= '0;
     end else begin
       for (int t = 0; t < STATS; t++) begin
-        stat[t] <= stat[t] + snapshot[t];
+        stat[t] <= stat[t] + 32'(snapshot[t]);
       end
     end
   end

@@ -102,6 +102,7 @@ module lro_axi_wr
   logic           w_skid_valid;
   logic           w_skid_load;
   logic           w_skid_clk;
+  logic           w_clk;
   logic [W_W-1:0] w_skid;
 
   assign w_in = {in_data, in_strb, in_last};
@@ -122,10 +123,15 @@ module lro_axi_wr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_open) begin
-      {m_axi_wdata, m_axi_wstrb, m_axi_wlast} <= w_skid_valid ? w_skid : w_in;
-    end
+  lro_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (w_open && (w_skid_valid || w_arrive)),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    {m_axi_wdata, m_axi_wstrb, m_axi_wlast} <= w_skid_valid ? w_skid : w_in;
   end
 
   // the slot loads only while the slave holds off

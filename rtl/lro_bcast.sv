@@ -9,6 +9,7 @@ module lro_bcast
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // beats from the ingress
   input  logic                  beat_valid,
@@ -155,18 +156,25 @@ module lro_bcast
     end
   end
 
-  // The bus copies the station's head whenever it holds a beat, so its enable comes
-  // straight from a register. Only bc_valid says when a beat was sent.
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      bc_data <= beat_data;
-      bc_keep <= beat_keep;
-      bc_last <= beat_last;
-      bc_user <= beat_user;
-      if (beat_first) begin
-        bc_user[B0_ENABLE] <= stamp_enable;
-        bc_user[B0_GEN_LSB +: GEN_W] <= stamp_generation;
-      end
+  // The bus copies the station's head whenever it holds a beat, so its clock gate is
+  // enabled straight from a register. Only bc_valid says when a beat was sent.
+  logic bus_clk;
+
+  lro_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bc_data <= beat_data;
+    bc_keep <= beat_keep;
+    bc_last <= beat_last;
+    bc_user <= beat_user;
+    if (beat_first) begin
+      bc_user[B0_ENABLE] <= stamp_enable;
+      bc_user[B0_GEN_LSB +: GEN_W] <= stamp_generation;
     end
   end
 

@@ -6,6 +6,7 @@ module lro_buf_router
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   // slices' requests
   input  logic [NUM_SLICES-1:0]                breq_valid,
@@ -139,14 +140,22 @@ module lro_buf_router
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buf_rsp_valid && buf_rsp_ready) begin
-      rsp_address <= buf_rsp_address;
-      rsp_length <= buf_rsp_length;
-      rsp_id <= buf_rsp_id;
-      rsp_status <= buf_rsp_status;
-      rsp_tag <= buf_rsp_tag;
-    end
+  logic rsp_clk;
+  logic return_clk;
+
+  lro_clock_gate u_rsp_gate (
+    .clk         (clk),
+    .enable      (buf_rsp_valid && buf_rsp_ready),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_address <= buf_rsp_address;
+    rsp_length <= buf_rsp_length;
+    rsp_id <= buf_rsp_id;
+    rsp_status <= buf_rsp_status;
+    rsp_tag <= buf_rsp_tag;
   end
 
   // back to the slice named in the tag; a tag with bit 4 set was never issued
@@ -160,14 +169,19 @@ module lro_buf_router
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rsp_valid) begin
-      brsp_address <= rsp_address;
-      brsp_length <= rsp_length;
-      brsp_id <= rsp_id;
-      brsp_status <= rsp_status;
-      brsp_tag <= rsp_tag[BUF_TAG_W-1:0];
-    end
+  lro_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (rsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    brsp_address <= rsp_address;
+    brsp_length <= rsp_length;
+    brsp_id <= rsp_id;
+    brsp_status <= rsp_status;
+    brsp_tag <= rsp_tag[BUF_TAG_W-1:0];
   end
 
   // handshake rules

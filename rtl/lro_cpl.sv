@@ -41,6 +41,10 @@ module lro_cpl
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int TAG_W = 10;
 
+  // an element's reserved bits are not stored
+  localparam int HDR_W = 96;
+  localparam int BODY_W = HDR_W + EL_WERR + 1;
+
   // Tags wrap at 1,024, so bursts are held back well before a slice has that many
   // responses outstanding.
   localparam logic [TAG_W-1:0] OUTSTANDING_LIMIT = TAG_W'(1000);
@@ -85,7 +89,7 @@ module lro_cpl
   logic [DEPTH-1:0]              entry_error;
   logic [DEPTH-1:0][2:0]         entry_slice;
   logic [DEPTH-1:0][TAG_W-1:0]   entry_tag;
-  logic [DEPTH-1:0][CPL_W-1:0]   entry_data;
+  logic [DEPTH-1:0][BODY_W-1:0]  entry_body;
   logic [INDEX_W-1:0]            head;
   logic [INDEX_W-1:0]            tail;
   logic [INDEX_W:0]              count;
@@ -189,10 +193,14 @@ module lro_cpl
     end
   end
 
+  logic unused_reserved;
+
+  assign unused_reserved = ^{elem_data[CPL_W-1:EL_HDR_LSB + HDR_W], elem_data[EL_HDR_LSB-1:EL_WERR+1]};
+
   // element bodies, each loaded once
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic             entry_clk;
-    logic [CPL_W-1:0] body;
+    logic              entry_clk;
+    logic [BODY_W-1:0] body;
 
     lro_clock_gate u_gate (
       .clk         (clk),
@@ -202,18 +210,20 @@ module lro_cpl
     );
 
     always_ff @(posedge entry_clk) begin
-      body <= elem_data;
+      body <= {elem_data[EL_HDR_LSB +: HDR_W], elem_data[EL_WERR:0]};
     end
 
-    assign entry_data[e] = body;
+    assign entry_body[e] = body;
   end
 
   // output register
   logic [CPL_W-1:0] head_data;
 
   always_comb begin
-    head_data = entry_data[head];
-    head_data[EL_WERR] = entry_data[head][EL_WERR] || entry_error[head];
+    head_data = '0;
+    head_data[EL_HDR_LSB +: HDR_W] = entry_body[head][BODY_W-1 -: HDR_W];
+    head_data[EL_WERR:0] = entry_body[head][EL_WERR:0];
+    head_data[EL_WERR] = entry_body[head][EL_WERR] || entry_error[head];
   end
 
   always_ff @(posedge clk) begin
@@ -224,10 +234,17 @@ module lro_cpl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (release_head) begin
-      cpl_data <= head_data;
-    end
+  logic cpl_clk;
+
+  lro_clock_gate u_cpl_gate (
+    .clk         (clk),
+    .enable      (release_head),
+    .test_enable (scan_en),
+    .gated_clk   (cpl_clk)
+  );
+
+  always_ff @(posedge cpl_clk) begin
+    cpl_data <= head_data;
   end
 
   // hold bursts back near the tag range

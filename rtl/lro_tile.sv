@@ -202,6 +202,7 @@ module lro_tile
   ) u_bcast (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
     .beat_data       (beat_data),
@@ -476,6 +477,7 @@ module lro_tile
   ) u_buf_router (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .breq_valid        (breq_valid),
     .breq_ready        (breq_ready),
     .breq_op           (breq_op),
