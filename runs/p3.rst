@@ -65,6 +65,25 @@ The broadcast into slice 5, the far end, is the worst (-205.6 ps), as in T2.
 Slice 6's input path improved from -144.5 ps in T2, now that the slice's
 chains start at its pins. The ingress hash still misses by 752.8 ps.
 
+Trial: the station moved east
+-----------------------------
+
+Run X1 repeated T3's tile floorplan and placement with the station fenced
+on its own at x = 230 um, a third of the way along the spine, to shorten its
+reach to slice 5. The worst path into slice 5 got worse (-243.8 ps), and it
+turned out not to be the broadcast at all::
+
+   g_slice[5].u_slice/brsp_address[54]  required 715.7  arrival 959.5  -243.8
+   g_slice[5].u_slice/bc_data[8]        required 908.2  arrival 1134.4 -226.2
+
+The buffer responses from the router at the corner reach slice 5 through a
+string of two- and three-drive buffers that placement's own repair put in
+for slew, each 40 to 110 ps. The slice's view asks for these pins 254 ps
+before the clock, well inside the 406 ps budget that the plan gives them.
+So the misses at the slices' pins come from long top-level wires that no
+timing repair has sized yet, not from where the station sits, and the
+station stays at the spine's west end as the plan has it.
+
 Not checked
 -----------
 
