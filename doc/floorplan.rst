@@ -53,11 +53,11 @@ The height follows from utilization. Utilization is standard-cell area over
 the core less the macros and their halos, and the target is 54%. The script
 sums the cell area of the synthesized netlist with every flip-flop counted at
 the size of its scan twin, adds the 4% that timing-driven placement adds in
-buffers and inverters (4.7% in run P1), and divides by 0.54. The macros and
+buffers and inverters (4.5% in run P3), and divides by 0.54. The macros and
 their halos take 11,177 um\ :sup:`2`. The height is rounded up to an even
 number of 0.27 um rows, so that the rails keep their order at MX.
 
-For run P1 the netlist's cells came to 8,647 um\ :sup:`2`:
+For run P3 the netlist's cells came to 8,558 um\ :sup:`2`:
 
 .. list-table::
    :header-rows: 1
@@ -66,15 +66,15 @@ For run P1 the netlist's cells came to 8,647 um\ :sup:`2`:
    * - Term
      - Value
    * - Cell area with scan twins
-     - 8,647 um\ :sup:`2`
-   * - Row area, 8,647 x 1.04 / 0.54
-     - 16,654 um\ :sup:`2`
+     - 8,558 um\ :sup:`2`
+   * - Row area, 8,558 x 1.04 / 0.54
+     - 16,483 um\ :sup:`2`
    * - Macros and halos
      - 11,177 um\ :sup:`2`
-   * - Core height, 27,830 / 112.914, rounded up to 914 rows
-     - 246.78 um
+   * - Core height, 27,660 / 112.914, rounded up to 908 rows
+     - 245.16 um
    * - Die height, with the 1.08 um margins
-     - 248.94 um
+     - 247.32 um
    * - Utilization measured on the placed slice
      - 54.1%
 
