@@ -1,11 +1,11 @@
 Floorplan
 =========
 
-This is the floorplan as the scripts build it: the slice's outline, macro and
-pin placement, power grid and scan chains, and how each number follows from
-the data flow. The plan gives the reasoning behind the tile's shape and the
-port budgets. Where the plan estimated a figure, the one here is what the
-scripts use.
+The tile is an L of three equal quadrants that holds eight copies of one
+hardened slice, in two rows facing each other across a spine. The plan gives
+the reasoning behind that shape and the port budgets. The figures here are
+the ones the floorplan scripts use, and where the plan estimated a figure,
+the one here replaces it.
 
 The slice
 ---------
