@@ -1,8 +1,9 @@
 // Segment ingress at the west pins. Beats pass a registered-ready pin stage, then a hold
 // register where a frame's first beat waits for its second, so that the flow key, IPv4 and
-// TCP fields are cut from the first 64 bytes in one step. Three more stages hash the key
-// with CRC-32C and pick the slice and context, and all stages stall together when the
-// station holds a frame back. Frames beyond 64 beats are cut short with the abort bit.
+// TCP fields are cut from the first 64 bytes in one step. The next stage hashes the key
+// with CRC-32C, and with eight slices it also picks the slice; other counts scale the hash
+// in one more stage. All stages stall together when the station holds a frame back.
+// Frames beyond 64 beats are cut short with the abort bit.
 module lro_ingress
   import lro_pkg::*;
 #(
@@ -466,14 +467,21 @@ module lro_ingress
     end
   end
 
+  // hash stage, with the context in the first beat's user word
   logic               hash_valid;
   logic [DATA_W-1:0]  hash_data;
   logic [KEEP_W-1:0]  hash_keep;
   logic [USER_W-1:0]  hash_user;
   logic               hash_last;
   logic               hash_first;
-  logic [SLICE_W-1:0] hash_residue;
-  logic [21:0]        hash_value;
+  logic [USER_W-1:0]  context_user;
+
+  always_comb begin
+    context_user = key_user;
+    if (key_first && key_user[B0_KEYED]) begin
+      context_user[B0_CTX_LSB +: CTX_W] = key_hash[21:16];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -495,64 +503,104 @@ module lro_ingress
   always_ff @(posedge hash_clk) begin
     hash_data <= key_data;
     hash_keep <= key_keep;
-    hash_user <= key_user;
+    hash_user <= context_user;
     hash_last <= key_last;
     hash_first <= key_first;
-    hash_residue <= key_residue;
-    hash_value <= key_hash;
   end
 
-  // slice and context
-  logic [SLICE_W-1:0]    hash_slice;
-  logic [SLICE_W-1:0]    chosen_slice;
-  logic [USER_W-1:0]     slice_user;
-  logic [15+SLICE_W:0]   scaled;
+  // slice: the top bits of the hash scaled by the slice count
+  localparam bit DIRECT = (NUM_SLICES & (NUM_SLICES - 1)) == 0;
+  localparam int DIRECT_W = $clog2(NUM_SLICES);
 
-  assign scaled = hash_value[15:0] * (16 + SLICE_W)'(NUM_SLICES);
-  assign hash_slice = SLICE_W'(scaled >> 16);
-  assign chosen_slice = hash_user[B0_KEYED] ? hash_slice : hash_residue;
+  if (DIRECT) begin : g_direct
+    // A power-of-two count takes the slice straight from the hash bits, so the hash stage
+    // is the last one before the station.
+    logic [NUM_SLICES-1:0] frame_slice;
+    logic [SLICE_W-1:0]    key_slice;
 
-  always_comb begin
-    slice_user = hash_user;
-    if (hash_first && hash_user[B0_KEYED]) begin
-      slice_user[B0_CTX_LSB +: CTX_W] = hash_value[21:16];
-    end
-  end
+    logic                  unused_hash;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else if (advance) begin
-      beat_valid <= hash_valid;
-    end
-  end
+    assign key_slice = key_user[B0_KEYED] ? SLICE_W'(key_hash[15 -: DIRECT_W]) : key_residue;
+    assign unused_hash = ^key_hash[15-DIRECT_W:0];
 
-  logic beat_clk;
-
-  lro_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (advance && hash_valid),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat_data <= hash_data;
-    beat_keep <= hash_keep;
-    beat_user <= slice_user;
-    beat_last <= hash_last;
-    beat_first <= hash_first;
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && hash_valid && hash_first) begin
-      for (int k = 0; k < NUM_SLICES; k++) begin
-        beat_slice[k] <= chosen_slice == SLICE_W'(k);
+    always_ff @(posedge clk) begin
+      if (advance && key_valid && key_first) begin
+        for (int k = 0; k < NUM_SLICES; k++) begin
+          frame_slice[k] <= key_slice == SLICE_W'(k);
+        end
       end
     end
-  end
 
-  assign advance = !beat_valid || beat_ready;
+    assign beat_valid = hash_valid;
+    assign beat_data = hash_data;
+    assign beat_keep = hash_keep;
+    assign beat_user = hash_user;
+    assign beat_last = hash_last;
+    assign beat_first = hash_first;
+    assign beat_slice = frame_slice;
+    assign advance = !hash_valid || beat_ready;
+  end else begin : g_scaled
+    logic                beat_valid_q;
+    logic [DATA_W-1:0]   beat_data_q;
+    logic [KEEP_W-1:0]   beat_keep_q;
+    logic [USER_W-1:0]   beat_user_q;
+    logic                beat_last_q;
+    logic                beat_first_q;
+    logic [NUM_SLICES-1:0] beat_slice_q;
+    logic [15+SLICE_W:0] scaled;
+    logic [SLICE_W-1:0]  chosen_slice;
+    logic                beat_clk;
+    logic [SLICE_W-1:0]  hash_residue;
+    logic [15:0]         hash_value;
+
+    always_ff @(posedge hash_clk) begin
+      hash_residue <= key_residue;
+      hash_value <= key_hash[15:0];
+    end
+
+    assign scaled = hash_value * (16 + SLICE_W)'(NUM_SLICES);
+    assign chosen_slice = hash_user[B0_KEYED] ? SLICE_W'(scaled >> 16) : hash_residue;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        beat_valid_q <= 1'b0;
+      end else if (advance) begin
+        beat_valid_q <= hash_valid;
+      end
+    end
+
+    lro_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (advance && hash_valid),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_data_q <= hash_data;
+      beat_keep_q <= hash_keep;
+      beat_user_q <= hash_user;
+      beat_last_q <= hash_last;
+      beat_first_q <= hash_first;
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance && hash_valid && hash_first) begin
+        for (int k = 0; k < NUM_SLICES; k++) begin
+          beat_slice_q[k] <= chosen_slice == SLICE_W'(k);
+        end
+      end
+    end
+
+    assign beat_valid = beat_valid_q;
+    assign beat_data = beat_data_q;
+    assign beat_keep = beat_keep_q;
+    assign beat_user = beat_user_q;
+    assign beat_last = beat_last_q;
+    assign beat_first = beat_first_q;
+    assign beat_slice = beat_slice_q;
+    assign advance = !beat_valid_q || beat_ready;
+  end
 
   // statistics
   always_ff @(posedge clk) begin
