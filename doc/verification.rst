@@ -311,7 +311,11 @@ element.
 Each comparison was seen to fail on a case file altered by hand: a changed
 payload seed, a packet boundary moved, a header byte changed, a checksum-valid
 flag inverted and a per-slice buffer count raised each stopped the
-``collide_ooo`` run with the matching error.
+``collide_ooo`` run with the matching error. Four changes made by hand to a
+copy of the RTL were also caught: a write-error bit that is never set and a
+write-error counter that never counts (both by ``backpressure``), the
+DATA_VALID and RSC_INFO flags swapped (by six runs), and a ``MAX_LEN`` floor
+of 1,400 (by ``fabric_reset``).
 
 What is not checked
 -------------------
