@@ -29,7 +29,7 @@ proc build_block_grid {memories m5_width m5_pitch m6_width m6_pitch halo} {
   define_pdn_grid -name block -voltage_domains CORE -pins M6
   add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid block -layer M5 -width $m5_width -pitch $m5_pitch -spacing [expr {$m5_pitch / 2.0 - $m5_width}] -offset $m5_offset
+  add_pdn_stripe -grid block -layer M5 -width $m5_width -pitch $m5_pitch -spacing [expr {$m5_pitch / 2.0 - $m5_width}] -offset $m5_offset -starts_with POWER
   add_pdn_stripe -grid block -layer M6 -width $m6_width -pitch $m6_pitch -spacing [expr {$m6_pitch / 2.0 - $m6_width}] -offset $m6_offset -starts_with $m6_first -extend_to_boundary
   add_pdn_connect -grid block -layers {M1 M2}
   add_pdn_connect -grid block -layers {M2 M5}
@@ -63,11 +63,11 @@ proc build_tile_grid {slice_middle} {
   define_pdn_grid -name tile -voltage_domains CORE -pins M9
   add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid tile -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -spacing [expr {$m5_strap_pitch / 2.0 - $m5_strap_width}] -offset [expr {$m5_strap_pitch / 4.0}]
+  add_pdn_stripe -grid tile -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -spacing [expr {$m5_strap_pitch / 2.0 - $m5_strap_width}] -offset [expr {$m5_strap_pitch / 4.0}] -starts_with POWER
   add_pdn_stripe -grid tile -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -spacing [expr {$m6_half - $m6_strap_width}] -offset $m6_offset -starts_with $m6_first
-  add_pdn_stripe -grid tile -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -spacing [expr {$m7_strap_pitch / 2.0 - $m7_strap_width}] -offset [expr {$m7_strap_pitch / 4.0}]
-  add_pdn_stripe -grid tile -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -spacing [expr {$m6_half - $m8_strap_width}] -offset $m8_offset
-  add_pdn_stripe -grid tile -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -spacing [expr {$m9_strap_pitch / 2.0 - $m9_strap_width}] -offset [expr {$m9_strap_pitch / 4.0}]
+  add_pdn_stripe -grid tile -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -spacing [expr {$m7_strap_pitch / 2.0 - $m7_strap_width}] -offset [expr {$m7_strap_pitch / 4.0}] -starts_with POWER
+  add_pdn_stripe -grid tile -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -spacing [expr {$m6_half - $m8_strap_width}] -offset $m8_offset -starts_with POWER
+  add_pdn_stripe -grid tile -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -spacing [expr {$m9_strap_pitch / 2.0 - $m9_strap_width}] -offset [expr {$m9_strap_pitch / 4.0}] -starts_with POWER
   add_pdn_connect -grid tile -layers {M1 M2}
   add_pdn_connect -grid tile -layers {M2 M5}
   add_pdn_connect -grid tile -layers {M5 M6}
