@@ -165,7 +165,8 @@ Checks in every cycle
 Runs
 ----
 
-Each run is one ``+test=NAME`` of the testbench and has a watchdog of 150,000
+Each run is one ``+test=NAME`` of the testbench and has a watchdog of 100,000
+cycles, and a run also stops when the ingress has taken no beat for 8,000
 cycles.
 
 .. list-table::

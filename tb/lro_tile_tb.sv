@@ -10,7 +10,8 @@ module lro_tile_tb;
   localparam int HEADER_BYTES = 160;
   localparam int NUM_SLOTS = 16384;
   localparam int SLICES = 8;
-  localparam int WATCHDOG_CYCLES = 150000;
+  localparam int WATCHDOG_CYCLES = 100000;
+  localparam int STALL_CYCLES = 8000;
   localparam int MAX_ERRORS = 20;
   localparam longint unsigned BUFFER_BASE = 64'h0000_0040_0000_0000;
 
@@ -1415,13 +1416,19 @@ module lro_tile_tb;
       s_axis_tuser = beat == 0 ? user : {next_random(), next_random(), next_random(), next_random()};
       s_axis_tlast = beat == beat_count - 1;
       s_axis_tvalid = 1;
-      forever begin
+      for (int waited = 0; ; waited++) begin
         bit accepted;
         @(negedge core_clk);
         accepted = s_axis_tready === 1'b1 && core_rst_n === 1'b1;
         drive_point();
         if (accepted)
           break;
+        if (waited == STALL_CYCLES) begin
+          fail($sformatf("ingress has not taken a beat for %0d cycles", STALL_CYCLES));
+          report_drain();
+          $display("BENCH FAIL");
+          $finish;
+        end
       end
       beats_accepted++;
     end
