@@ -22,8 +22,8 @@ built.
      - 26,000
      - 15,000, plus 7,000 to 14,000 repeaters
    * - Cells at synthesis
-     - 49,153 (run P1)
-     - not yet measured
+     - 48,816 (run P3)
+     - 41,346 (run T3)
    * - Cell ceiling at sign-off
      - 52,000
      - 30,000
@@ -39,8 +39,8 @@ built.
 
 ``NUM_SLICES`` is 8 in this plan. The requirements accept 6 to 8, and the
 count is fixed after the first synthesis of both levels, whichever comes
-nearest to about 223,000 cells for the tile. The slice of run P1 is about
-twice its estimate, and the SLVT check of the project's first check runs
+nearest to about 223,000 cells for the tile. The slice of run P3 is about
+twice its estimate and the top nearly three times its own, and the SLVT check of the project's first check runs
 counted 436,361 cells in the synthesized tile and 492,314 in the placed one,
 so even six slices would leave the tile well above that figure.
 
@@ -107,21 +107,21 @@ cycles after its first beat is accepted. The pipeline spends them as follows:
    * - 2
      - Key stage: flow key, IPv4 and TCP fields cut from the first 64 bytes
    * - 3
-     - Hash stage: CRC-32C of the key
+     - Hash stage: CRC-32C of the key, context index and, with eight slices,
+       the slice
    * - 4
-     - Slice and context index
-   * - 5
      - Station register, on the broadcast bus
-   * - 6
+   * - 5
      - Slice pin register
+   * - 6
+     - Key RAM read, or cycle 7 on an odd slot phase
    * - 7
-     - Key RAM read, or cycle 8 on an odd slot phase
-   * - 8
      - Key compared as it leaves the macro, hit or miss registered with the
-       context's generation (cycle 9 on an odd phase)
+       context's generation (cycle 8 on an odd phase)
 
-This leaves one cycle of margin, and it does not depend on the load of the
-slice, because the lookup does not wait for the update. It does depend on the
+With six or seven slices the hash is scaled to a slice number in one more
+stage, and every later step comes a cycle later. This leaves one or two
+cycles of margin, and it does not depend on the load of the slice, because the lookup does not wait for the update. It does depend on the
 station: a frame that the station holds back for lack of credits waits before
 it reaches its slice. The latency check of the project's first check runs
 (commits 3615e87 and 43f37f1, every testbench run) measured 8 to 9 cycles at
@@ -261,12 +261,10 @@ Scan and clock gating
 Every flip-flop is on a scan chain, and chains keep to one clock domain. In
 shift mode both clocks run at 10 ns with ``scan_en`` at 1. The chains are
 stitched by the flow after placement, by location, and split into chains of
-equal length. The scan shift check of the project's first check runs (slice
-RTL of commit 3615e87) shifted through every chain of the placed slice and
-tile, and gives the slice's lengths. The tile held 118,304 flip-flops in its
-20 chains, which leaves 118,304 - 8 x 13,164 = 12,992 for the top. The split
-of those between the two domains is not reported yet, so the top's lengths
-are estimates.
+equal length. Run P3 stitched the slice's 13,164 flip-flops into two chains
+of 6,582, and run T3 synthesized 12,992 in the top. The split of the top's
+between its two domains is not reported yet, so the top's lengths are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +276,7 @@ are estimates.
      - Scan ports
    * - Slice
      - 2
-     - 6,582
+     - 6,582 (run P3)
      - ``scan_in[1:0]``, ``scan_out[1:0]`` of the slice
    * - Top, core domain
      - 3
@@ -294,13 +292,14 @@ header queue (8 entries of 347 bits, 2,800), the buffer table (16 entries of
 122 bits, 1,950), the egress queue and alignment registers (1,500), the
 update's pipeline registers and the lookup (1,300), the pin registers (900),
 the context flip-flops (256) and the rest (300). Synthesis found about half as
-many again (13,374 in run P1). For the top we estimated about 12,000 in the
-core domain, many of them in the nine egress nodes (each an output register
-and a skid slot of 294 bits) and the ingress stages, and about 500 in the
-fabric domain (registers, statistics copies and the AHB-Lite interface).
-The fabric chain's 500 taken from the top's 12,992 leaves three core chains
-of about 4,160. The longest chain sets the shift time, 6,582 cycles at 100
-MHz or 66 us per load.
+many again. For the top we estimated about 12,000 in the core domain, many of
+them in the nine egress nodes (each an output register and a skid slot of
+294 bits) and the ingress stages, and about 500 in the fabric domain
+(registers, statistics copies and the AHB-Lite interface). The fabric
+chain's 500 taken from the top's 12,992 leaves three core chains of about
+4,160. The scan shift check of the project's first check runs shifted
+through every chain of the placed slice and tile. The longest chain sets the
+shift time, 6,582 cycles at 100 MHz or 66 us per load.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells inside ``lro_clock_gate``, with
 the test enable on ``scan_en``, so every gated flip-flop is clocked while
@@ -385,24 +384,24 @@ placement inserts.
 
    * - Term
      - Estimate, 26,000 cells
-     - Run P1
+     - Run P3
    * - Standard cells (um\ :sup:`2`)
      - 4,680
-     - 8,647
+     - 8,558
    * - Row area, x 1.04 / 0.54 (um\ :sup:`2`)
      - 9,013
-     - 16,654
+     - 16,483
    * - Macros and halos (um\ :sup:`2`)
      - 11,177
      - 11,177
    * - Core height at 112.914 um, even rows (um)
      - 179.28
-     - 246.78
+     - 245.16
 
-The synthesized slice of run P1 has 85% more cell area than the estimate, and
+The synthesized slice of run P3 has 83% more cell area than the estimate, and
 the scripts size the slice from the netlist, so the outline is the run's. The
 slice is more than twice as tall as wide, as DR-14 asks, and its die with
-1.08 um margins is 115.074 um by 248.94 um.
+1.08 um margins is 115.074 um by 247.32 um.
 
 Die width
 ~~~~~~~~~
@@ -440,7 +439,7 @@ keep the die under 1,000 um wide, which leaves about 290 um of reach, about
 The tile's floorplan script builds the width from the bottom row: six
 slices, four plain channels of 6 um, a 10 um channel under the AHB-Lite pins
 in the middle of the row, and 5 um at each edge. With the slice abstract of
-run P2 (115.074 um by 247.32 um) that is 734.444 um, or 734.832 um on the
+run P3 (115.074 um by 247.32 um) that is 734.444 um, or 734.832 um on the
 script's 0.432 um placement grid, well inside the broadcast's reach. The
 upper-left quadrant, 367.4 um wide, holds slices 6 and 7 above slices 0 and
 1 and leaves about 120 um at the corner for the corner units.
@@ -485,7 +484,7 @@ corner:
 50 um tall and the west spine, between the two rows, 100 um. The script
 rounds the spine up so that the middles of the two rows lie a whole number of
 M8 pitches (21.6 um) apart, which lets one M8 pattern land on the M6 straps of
-both rows. With the slice of run P2 that is 17 pitches, an east spine of
+both rows. With the slice of run P3 that is 17 pitches, an east spine of
 (17 x 21.6 - 247.32) / 2 = 59.94 um and a die 2 x (5 + 247.32 + 59.94) =
 624.52 um tall. Each quadrant is then 367.4 um by 312.3 um.
 
@@ -552,6 +551,12 @@ registers of the top and only steer two-entry output buffers. A slice path at
 a pin therefore needs about 100 to 150 ps, and each budget leaves the slice
 at least 330 ps for it. Flat timing of both levels with extracted parasitics
 confirms the budgets in all eight placements.
+
+Run T3, at global placement and before any timing repair, still misses at the
+slice pins: by 205.6 ps into slice 5 at the far end, and by up to 46.8 ps into
+or out of slices 0, 4, 5 and 6. Its record traces the worst paths to long top
+wires carrying strings of small buffers from placement's slew repair, not to
+the budgets or to where the station sits.
 
 Throughput
 ----------
