@@ -13,7 +13,7 @@ Outline and pins
 The tile is an L of three quadrants of its bounding box. The host DMA engine
 owns the upper-right quadrant, and the tile keeps that quadrant free of rows,
 cells and wires on every layer. The figures below are those of the tile's
-floorplan script with the slice abstract of run P2. The tile has reached
+floorplan script with the slice abstract of run P3. The tile has reached
 global placement but has not been routed, so they can still change.
 
 .. list-table::
@@ -178,7 +178,7 @@ to one clock domain. There are 20 scan inputs and 20 scan outputs.
      - The top's fabric chain
 
 Outputs of absent slices are tied low. The design plan gives the chain
-lengths, the slice's from run P1 and the top's as estimates. Clock gates pass
+lengths, the slice's from run P3 and the top's as estimates. Clock gates pass
 the clock while ``scan_en`` is 1.
 
 Views
