@@ -40,9 +40,10 @@ built.
 ``NUM_SLICES`` is 8 in this plan. The requirements accept 6 to 8, and the
 count is fixed after the first synthesis of both levels, whichever comes
 nearest to about 223,000 cells for the tile. The slice of run P3 is about
-twice its estimate and the top nearly three times its own, and the SLVT check of the project's first check runs
-counted 436,361 cells in the synthesized tile and 492,314 in the placed one,
-so even six slices would leave the tile well above that figure.
+twice its estimate and the top nearly three times its own. The SLVT check of
+the project's first check runs counted 436,361 cells in the synthesized tile
+and 492,314 in the placed one, so even six slices would leave the tile well
+above that figure.
 
 Top level
 ---------
