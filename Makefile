@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-slice floorplan-slice place-slice equiv-slice views-slice picture-slice \
-  synth-tile floorplan-tile place-tile picture-tile ci-flow check-floorplan model signoff clean-flow
+  synth-tile floorplan-tile place-tile picture-tile ci-flow check-floorplan check-floorplan-tile model signoff clean-flow
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -124,6 +124,9 @@ ci-flow: place-slice equiv-slice
 
 check-floorplan: build/lro_slice/place/lro_slice.odb
 	python3 scripts/check_floorplan.py
+
+check-floorplan-tile: build/lro_slice/place/lro_slice.odb build/lro_tile/place/lro_tile.odb
+	python3 scripts/check_floorplan.py --tile build/lro_tile/place/lro_tile.def
 
 model:
 	$(MAKE) -C formal

@@ -46,3 +46,22 @@ floorplan (working tree on top of commit 716ed77) in a scratch session:
      illegal memory placement: u_state_ram.u_macro overlaps the halo of u_key_ram.u_macro
 
 Both stopped the session with an error.
+
+Tile checks
+-----------
+
+With ``--tile`` the script also holds the placed tile to its floorplan:
+slice numbering and orientation, channels under 12 um, nothing in the
+blocked quadrant, pins on their interface's edge, and each M8 strap over a
+slice lying on one of the slice's M6 straps of the same net. Its first run,
+on the tile of run T3 (commit 6be9ed5), failed on a real fault::
+
+   fault: tile: an M8 VSS strap at y = 171.72 crosses slice 1 off its M6 VSS straps
+   check_floorplan: FAIL, 176 faults
+
+All 176 M8 straps over the slices lay on M6 straps of the other net: the
+grid generator had started the M8 pattern with VSS at the offset computed
+for VDD. Commit 11655a6 names the first net of every strap pattern, and the
+tile's floorplan then passed. In a scratch copy of that floorplan, with
+``s_axis_tdata[0]`` moved to the south edge and slice 6 turned to R0, the
+check failed again on exactly those two faults.

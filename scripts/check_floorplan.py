@@ -297,19 +297,124 @@ def trace_chains(layout, chains, faults):
     return lengths
 
 
+def check_tile(def_path, setup_path, slice_lef):
+    settings = read_setup(setup_path)
+    layout = read_def(def_path)
+    faults, notes = [], []
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    corner_x, corner_y = width / 2, height / 2
+    with open(slice_lef) as handle:
+        lef = handle.read()
+    slice_width, slice_height = (float(v) for v in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", lef).groups())
+
+    # slices: numbering, orientation, rows and channels
+    slices = {}
+    for name, component in layout["components"].items():
+        match = re.match(r"g_slice\\?\[(\d+)\\?\]\.u_slice$", name)
+        if match and component["master"] == "lro_slice":
+            slices[int(match.group(1))] = component
+    count = len(slices)
+    notes.append(f"{count} slices, die {width:.3f} x {height:.3f} um")
+    if count < 6 or count > 8:
+        faults.append(f"{count} slices, not 6 to 8")
+        return faults, notes
+    bottom = [slices[k] for k in range(count - 2)]
+    upper = [slices[k] for k in (count - 2, count - 1)]
+    for k, component in enumerate(bottom):
+        if component["orient"] != "N" or component["y"] + slice_height > corner_y:
+            faults.append(f"slice {k} is not in the bottom row at R0")
+    for k, component in zip((count - 2, count - 1), upper):
+        if component["orient"] != "FS" or component["y"] < corner_y or component["x"] + slice_width > corner_x:
+            faults.append(f"slice {k} is not in the upper-left quadrant at MX")
+    channels = []
+    for row in (bottom, upper):
+        for west, east in zip(row, row[1:]):
+            gap = east["x"] - (west["x"] + slice_width)
+            channels.append(round(gap, 3))
+            if not 0 < gap < 12.0:
+                faults.append(f"a channel of {gap:.3f} um between slices at x = {west['x']:.3f} and {east['x']:.3f}")
+    notes.append(f"channels {sorted(set(channels))} um")
+
+    # the host's quadrant holds no cell of the tile
+    for name, component in layout["components"].items():
+        if component["status"] == "UNPLACED":
+            continue
+        if component["x"] >= corner_x - 1e-3 and component["y"] >= corner_y - 1e-3:
+            faults.append(f"{name} lies in the blocked quadrant")
+    for x, y, sites, step in layout["rows"]:
+        if y >= corner_y - 1e-3 and x + sites * step > corner_x + 1e-3:
+            faults.append(f"a row at y = {y:.3f} reaches into the blocked quadrant")
+            break
+
+    # M8 straps over the slices lie on M6 straps of their own net
+    pins = {}
+    for net in ("VDD", "VSS"):
+        body = re.search(r"PIN %s\n(.*?)END %s" % (net, net), lef, re.S).group(1)
+        pins[net] = {round((float(a) + float(b)) / 2, 3) for a, b in re.findall(r"RECT +[\d.]+ ([\d.]+) [\d.]+ ([\d.]+)", body)}
+    m8 = {}
+    for net, layer, y in layout["straps"]:
+        if layer == "M8" and y is not None:
+            m8.setdefault(net, set()).add(round(y, 3))
+    crossings = 0
+    for k, component in slices.items():
+        for net in ("VDD", "VSS"):
+            own = {round(component["y"] + y, 3) if component["orient"] == "N" else round(component["y"] + slice_height - y, 3)
+                   for y in pins[net]}
+            for y in m8.get(net, set()):
+                if component["y"] < y < component["y"] + slice_height:
+                    crossings += 1
+                    if y not in own:
+                        faults.append(f"an M8 {net} strap at y = {y} crosses slice {k} off its M6 {net} straps")
+    notes.append(f"{crossings} M8 straps over slices")
+    if not crossings:
+        faults.append("no M8 strap crosses a slice")
+
+    # pins by interface
+    edges = {"s_axis_": "west", "m_axi_": "notch_low", "cpl_": "notch_side", "buf_": "notch_side", "ahb_": "south"}
+    for name, pin in layout["pins"].items():
+        if pin["special"]:
+            continue
+        prefix = next((p for p in edges if name.startswith(p)), None)
+        if prefix is None or pin["x"] is None:
+            continue
+        x, y = pin["x"], pin["y"]
+        where = {"west": x < 1.0 and bottom[0]["y"] + slice_height < y < upper[0]["y"],
+                 "notch_low": abs(y - corner_y) < 1.0 and x > corner_x,
+                 "notch_side": abs(x - corner_x) < 1.0 and y > corner_y,
+                 "south": y < 1.0 and abs(x - corner_x) < 6.0}[edges[prefix]]
+        if not where:
+            faults.append(f"pin {name} is not on its edge ({edges[prefix]})")
+        if layer_index(pin["layer"]) > 7:
+            faults.append(f"pin {name} is on {pin['layer']}")
+    if settings["signal_layers"].split("-")[1] != "M7":
+        faults.append("the tile's signal layers do not end at M7")
+    return faults, notes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", default="build/lro_slice/place/lro_slice.def")
     parser.add_argument("--setup", default="flow/lro_slice/setup.tcl")
+    parser.add_argument("--tile", help="also check this placed tile DEF")
+    parser.add_argument("--tile-setup", default="flow/lro_tile/setup.tcl")
+    parser.add_argument("--slice-lef", default="build/lro_slice/views/lro_slice.lef")
     arguments = parser.parse_args()
-    for path in (arguments.def_path, arguments.setup):
+    paths = [arguments.def_path, arguments.setup]
+    if arguments.tile:
+        paths += [arguments.tile, arguments.tile_setup, arguments.slice_lef]
+    for path in paths:
         if not os.path.exists(path):
             print(f"check_floorplan: FAIL, {path} is missing")
             return 1
     try:
         faults, notes = check(arguments.def_path, arguments.setup)
-    except (AttributeError, KeyError, ValueError, IndexError) as error:
-        print(f"check_floorplan: FAIL, {arguments.def_path} could not be read ({error!r})")
+        if arguments.tile:
+            tile_faults, tile_notes = check_tile(arguments.tile, arguments.tile_setup, arguments.slice_lef)
+            faults += [f"tile: {fault}" for fault in tile_faults]
+            notes += [f"tile: {note}" for note in tile_notes]
+    except (AttributeError, KeyError, ValueError, IndexError, TypeError) as error:
+        print(f"check_floorplan: FAIL, a layout could not be read ({error!r})")
         return 1
     for note in notes:
         print(f"  {note}")
@@ -317,7 +422,8 @@ def main():
         print(f"  fault: {fault}")
     if len(faults) > 40:
         print(f"  and {len(faults) - 40} more faults")
-    print(f"check_floorplan: {'FAIL' if faults else 'PASS'}, {len(faults)} faults in {arguments.def_path}")
+    checked = arguments.def_path + (f" and {arguments.tile}" if arguments.tile else "")
+    print(f"check_floorplan: {'FAIL' if faults else 'PASS'}, {len(faults)} faults in {checked}")
     return 1 if faults else 0
 
 
