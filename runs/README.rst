@@ -84,5 +84,5 @@ routed yet, so DRC is not counted.
      - 8,739
 
 Cell area is the standard cells of that level without taps; a tile's
-figure leaves out its slices. Records: :doc:`p1`, :doc:`t1`, :doc:`p3`,
-:doc:`equivalence`, :doc:`floorplan_check`.
+figure leaves out its slices. The records beside this table cover runs P1,
+T1 and T2, P3 and T3, the equivalence runs and the floorplan check.
