@@ -32,7 +32,7 @@ real faults during the first runs: the supply-pin check found 8,552
 unconnected supply pins after the scan swap, which had made new cells after
 the supplies were connected (fixed by connecting them again after the
 swap), and the constraint check stopped run T1 on the tile's unclocked
-registers (see :doc:`t1`). The other two were tried on the slice's saved
+registers (see the record of runs T1 and T2). The other two were tried on the slice's saved
 floorplan (working tree on top of commit 716ed77) in a scratch session:
 
 * the slice's constraints with ``eg_ready`` renamed to ``eg_ready_missing``

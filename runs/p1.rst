@@ -71,5 +71,5 @@ Not checked
 -----------
 
 Hold is before repair (-5.6 ps, pin registers against a 0 ps minimum input
-delay). The equivalence check of this netlist did not finish (see
-:doc:`equivalence`).
+delay). The equivalence check of this netlist did not finish (run E1 in the
+equivalence record).
