@@ -290,15 +290,19 @@ module lro_ahb_regs
   logic                     snapshot_clk;
   logic [STATS-1:0][AMOUNT_W-1:0] snapshot;
 
-  assign take_snapshot = snapshot_timer == '1 && !stats_request && !stats_ack_seen;
+  logic snapshot_due;
+
+  assign take_snapshot = snapshot_due && !stats_request && !stats_ack_seen;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       snapshot_timer <= '0;
+      snapshot_due <= 1'b0;
       amount <= '0;
       stats_request <= 1'b0;
     end else begin
       snapshot_timer <= snapshot_timer + 1'b1;
+      snapshot_due <= snapshot_timer == SNAPSHOT_W'(2 ** SNAPSHOT_W - 2);
       for (int t = 0; t < STATS; t++) begin
         amount[t] <= (take_snapshot ? '0 : amount[t]) + AMOUNT_W'(increment[t]);
       end

@@ -76,49 +76,91 @@ module lro_buf_router
     end
   end
 
-  // round robin from the slice after the last one served
-  logic [INDEX_W-1:0] last_served;
-  logic [INDEX_W-1:0] pick;
-  logic               pick_valid;
-  logic               out_open;
+  // round robin, the slices above the last one served first
+  logic [NUM_SLICES-1:0] above_last;
+  logic [NUM_SLICES-1:0] high;
+  logic [NUM_SLICES-1:0] pick;
+  logic                  pick_valid;
+  logic                  take;
+  logic                  pick_op;
+  logic [15:0]           pick_vq;
+  logic [15:0]           pick_id;
+  logic [TILE_TAG_W-1:0] pick_tag;
+
+  assign high = slot_valid & above_last;
+  assign pick_valid = slot_valid != '0;
+
+  logic [NUM_SLICES-1:0] from;
+  logic                  found;
 
   always_comb begin
+    from = high != '0 ? high : slot_valid;
     pick = '0;
-    pick_valid = 1'b0;
-    for (int offset = NUM_SLICES; offset >= 1; offset--) begin
-      if (slot_valid[(int'(last_served) + offset) % NUM_SLICES]) begin
-        pick = INDEX_W'((int'(last_served) + offset) % NUM_SLICES);
-        pick_valid = 1'b1;
-      end
-    end
-  end
-
-  assign out_open = !buf_req_valid || buf_req_ready;
-
-  always_comb begin
-    grant = '0;
-    grant[pick] = pick_valid && out_open;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buf_req_valid <= 1'b0;
-      last_served <= INDEX_W'(NUM_SLICES - 1);
-    end else if (out_open) begin
-      buf_req_valid <= pick_valid;
-      if (pick_valid) begin
-        last_served <= pick;
+    found = 1'b0;
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      if (from[k] && !found) begin
+        pick[k] = 1'b1;
+        found = 1'b1;
       end
     end
   end
 
   // a release carries no tag
+  always_comb begin
+    pick_op = 1'b0;
+    pick_vq = '0;
+    pick_id = '0;
+    pick_tag = '0;
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      if (pick[k]) begin
+        pick_op = pick_op | slot_op[k];
+        pick_vq = pick_vq | slot_vq[k];
+        pick_id = pick_id | slot_id[k];
+        pick_tag = pick_tag | (slot_op[k] ? '0 : {INDEX_W'(k), 1'b0, slot_tag[k]});
+      end
+    end
+  end
+
+  // output register with a skid slot, so the pin's ready reaches no slot logic
+  localparam int REQ_W = 1 + 16 + 16 + TILE_TAG_W;
+
+  logic             out_space;
+  logic             out_open;
+  logic             skid_valid;
+  logic [REQ_W-1:0] skid_request;
+  logic [REQ_W-1:0] picked;
+
+  assign take = pick_valid && out_space;
+  assign grant = take ? pick : '0;
+  assign out_open = !buf_req_valid || buf_req_ready;
+  assign picked = {pick_op, pick_vq, pick_id, pick_tag};
+
   always_ff @(posedge clk) begin
-    if (out_open && pick_valid) begin
-      buf_req_op <= slot_op[pick];
-      buf_req_virtqueue <= slot_vq[pick];
-      buf_req_id <= slot_id[pick];
-      buf_req_tag <= slot_op[pick] ? '0 : {pick, 1'b0, slot_tag[pick]};
+    if (!rst_n) begin
+      buf_req_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      out_space <= 1'b0;
+      above_last <= '0;
+    end else begin
+      if (out_open) begin
+        buf_req_valid <= skid_valid || take;
+      end
+      skid_valid <= skid_valid ? !out_open : take && !out_open;
+      out_space <= skid_valid ? out_open : !(take && !out_open);
+      if (take) begin
+        for (int k = 0; k < NUM_SLICES; k++) begin
+          above_last[k] <= (pick & ((NUM_SLICES)'(1) << k) - 1'b1) != '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_open) begin
+      {buf_req_op, buf_req_virtqueue, buf_req_id, buf_req_tag} <= skid_valid ? skid_request : picked;
+    end
+    if (take && !out_open) begin
+      skid_request <= picked;
     end
   end
 

@@ -72,6 +72,7 @@ module lro_cpl
   // per-slice counts
   logic [NUM_SLICES-1:0][TAG_W-1:0] burst_count;
   logic [NUM_SLICES-1:0][TAG_W-1:0] response_count;
+  logic [NUM_SLICES-1:0][TAG_W-1:0] response_count_next;
   logic [NUM_SLICES-1:0]            error_since;
   logic [NUM_SLICES-1:0]            writes_since;
 
@@ -81,7 +82,7 @@ module lro_cpl
 
   assign response_slice = response_id[2:0];
   assign response_known = response && response_id < 4'(NUM_SLICES);
-  assign response_next = response_count[response_slice] + 1'b1;
+  assign response_next = response_count_next[response_slice];
 
   // queue entries
   logic [DEPTH-1:0]              entry_valid;
@@ -123,8 +124,11 @@ module lro_cpl
   assign insert_error = writes_since[elem_slice] && insert_done
     && (error_since[elem_slice] || (response_same && response_error));
 
-  // release from the head
-  logic release_head;
+  // release from the head; the pin's ready comes last
+  logic             release_head;
+  logic [INDEX_W:0] count_in;
+
+  assign count_in = count + (INDEX_W + 1)'(insert);
 
   assign release_head = entry_valid[head] && entry_done[head] && (!cpl_valid || cpl_ready);
 
@@ -132,6 +136,9 @@ module lro_cpl
     if (!rst_n) begin
       burst_count <= '0;
       response_count <= '0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        response_count_next[s] <= TAG_W'(1);
+      end
       error_since <= '0;
       writes_since <= '0;
     end else begin
@@ -144,6 +151,7 @@ module lro_cpl
         end
         if (response_known && response_slice == 3'(s)) begin
           response_count[s] <= response_next;
+          response_count_next[s] <= response_next + 1'b1;
         end
         if (insert && elem_slice == 3'(s) && writes_since[s] && insert_done) begin
           error_since[s] <= 1'b0;
@@ -180,9 +188,9 @@ module lro_cpl
         entry_error[tail] <= insert_error;
         tail <= tail + 1'b1;
       end
-      count <= count + (INDEX_W + 1)'(insert) - (INDEX_W + 1)'(release_head);
-      elem_ready <= count + (INDEX_W + 1)'(insert) - (INDEX_W + 1)'(release_head)
-        < (INDEX_W + 1)'(DEPTH);
+      count <= release_head ? count_in - 1'b1 : count_in;
+      elem_ready <= release_head ? count_in <= (INDEX_W + 1)'(DEPTH)
+                                 : count_in < (INDEX_W + 1)'(DEPTH);
     end
   end
 
