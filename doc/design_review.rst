@@ -123,8 +123,8 @@ Findings
        edge, two in the upper-left quadrant, and (``NUM_SLICES`` - 6)/2 slice
        widths for the corner logic. Seven stays legal because the
        specification accepts 6 to 8.
-     - Floorplan script for the chosen count and the floorplan check in CI (not
-       yet run)
+     - The tile's floorplan script, which places 6 to 8 slices, and the
+       tile floorplan check, run on eight slices
    * - DR-13
      - With several segments queued in a slice, a lookup made in the update
        slot comes 9 + 8k cycles after ingress, beyond the 10-cycle limit.
@@ -141,8 +141,8 @@ Findings
        becomes about 1,250 um wide and leaves about 30 ps on the broadcast.
      - medium
      - The die stays under 1,000 um wide and the slice is taller than wide.
-     - Placed timing of the station-to-slice path at the slow corner (not yet
-       run)
+     - Placed timing of run T3, before repair: the broadcast into slice 5,
+       the far end, misses by 205.6 ps, traced to unsized top wires
    * - DR-15
      - Context 5 closes and is reused by another flow on another virtqueue
        while the old context's buffer request is outstanding. The old
