@@ -555,7 +555,7 @@ def run_fabric_reset():
     s.ahb_read(REG_MAX_LEN, 1500)
     s.ahb_write(REG_TIMEOUT, 0x1FFFF)
     s.ahb_read(REG_TIMEOUT, 0x1FFFF)
-    s.ahb_write(REG_TIMEOUT, 16384)
+    s.ahb_write(REG_TIMEOUT, 20000)
     s.set_and_wait(REG_MAX_LEN, 3000)
     s.ahb_read(REG_MAX_LEN, 3000)
     s.ahb_read(REG_STATUS, 0)
@@ -570,6 +570,7 @@ def run_fabric_reset():
     s.fabric_reset(8)
     s.ahb_read(REG_MAX_LEN, 65535)
     s.ahb_read(REG_CTRL, 1)
+    s.ahb_read(REG_TIMEOUT, 16384)
     for step in range(9):
         s.send(flow.frame(900))
         for other in others[step % 2::2]:
@@ -582,6 +583,7 @@ def run_fabric_reset():
     s.fabric_reset(8)
     s.ahb_read(REG_STATUS, 0)
     s.ahb_read(REG_MAX_LEN, 65535)
+    s.ahb_read(REG_TIMEOUT, 16384)
     s.ahb_wait()
     s.filler(4)
     s.set_and_wait(REG_MAX_LEN, 2000)
