@@ -370,7 +370,11 @@ def check_tile(def_path, setup_path, slice_lef):
     if not crossings:
         faults.append("no M8 strap crosses a slice")
 
-    # pins by interface
+    # pins by interface; AHB sits under the bottom row's channel nearest its middle
+    row_middle = (bottom[0]["x"] + bottom[-1]["x"] + slice_width) / 2
+    gaps = [(west["x"] + slice_width, east["x"]) for west, east in zip(bottom, bottom[1:])]
+    nearest = min(abs((low + high) / 2 - row_middle) for low, high in gaps)
+    ahb_gaps = [(low, high) for low, high in gaps if abs((low + high) / 2 - row_middle) < nearest + 1.0]
     edges = {"s_axis_": "west", "m_axi_": "notch_low", "cpl_": "notch_side", "buf_": "notch_side", "ahb_": "south"}
     for name, pin in layout["pins"].items():
         if pin["special"]:
@@ -382,7 +386,7 @@ def check_tile(def_path, setup_path, slice_lef):
         where = {"west": x < 1.0 and bottom[0]["y"] + slice_height < y < upper[0]["y"],
                  "notch_low": abs(y - corner_y) < 1.0 and x > corner_x,
                  "notch_side": abs(x - corner_x) < 1.0 and y > corner_y,
-                 "south": y < 1.0 and abs(x - corner_x) < 6.0}[edges[prefix]]
+                 "south": y < 1.0 and any(low < x < high for low, high in ahb_gaps)}[edges[prefix]]
         if not where:
             faults.append(f"pin {name} is not on its edge ({edges[prefix]})")
         if layer_index(pin["layer"]) > 7:

@@ -140,7 +140,7 @@ dict for {index inst} $slices {
 # scan, then the AXI write master, run east from the corner along the
 # notch's lower edge; completions and buffers run north from the corner
 # along its vertical edge; AHB sits on the south edge under the middle
-# channel.
+# channel, placed outwards from the channel's middle.
 set ingress_bits [port_bits {s_axis_tvalid s_axis_tlast s_axis_tready s_axis_tuser s_axis_tkeep s_axis_tdata}]
 set start [expr {$corner_y - $pin_step * [llength $ingress_bits] / 2.0}]
 place_pin_row $ingress_bits west 0 $start $pin_step 1 {M4 M6} $pin_keep_out
@@ -157,9 +157,13 @@ set notch_bits [port_bits {cpl_valid cpl_ready cpl_data
 place_pin_row $notch_bits east $corner_x [expr {$corner_y + 1.0}] $pin_step 1 {M4 M6} $pin_keep_out
 
 set ahb_bits [port_bits {ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_hreadyout ahb_hresp ahb_haddr ahb_hwdata ahb_hrdata}]
-set ahb_middle [expr {[lindex $columns $ahb_gap] - $ahb_channel / 2.0}]
-set ahb_step 0.072
-place_pin_row $ahb_bits south 0 [expr {$ahb_middle - $ahb_step * [llength $ahb_bits] / 2.0}] $ahb_step 1 {M5 M3 M7} $pin_keep_out
+set ahb_west [ord::dbu_to_microns [[[dict get $slices [expr {$ahb_gap - 1}]] getBBox] xMax]]
+set ahb_east [ord::dbu_to_microns [[[dict get $slices $ahb_gap] getBBox] xMin]]
+set ahb_middle [expr {($ahb_west + $ahb_east) / 2.0}]
+set ahb_step 0.064
+set ahb_half [expr {[llength $ahb_bits] / 2}]
+place_pin_row [lreverse [lrange $ahb_bits 0 [expr {$ahb_half - 1}]]] south 0 [expr {$ahb_middle - $ahb_step / 2.0}] $ahb_step -1 {M5 M3 M7} $pin_keep_out
+place_pin_row [lrange $ahb_bits $ahb_half end] south 0 [expr {$ahb_middle + $ahb_step / 2.0}] $ahb_step 1 {M3 M5 M7} $pin_keep_out
 
 # scan flip-flops, joined to the supplies like the cells they replace
 puts "scan flip-flops: [swap_scan_flops scan_en]"
