@@ -20,14 +20,19 @@ given buffer length. For every slice it gives the buffers used, the packets
 and the buffer requests (one per buffer used, plus the buffer held ahead for
 every context).
 
-Merge decisions do not depend on timing, with three exceptions: timeouts,
-flush-all and settings changes. The model knows nothing of time, so the
-stimulus marks the point where the testbench guarantees that such an event has
-acted, and the model applies it there:
+Merge decisions do not depend on timing, with four exceptions: timeouts,
+flush-all, settings changes and refused buffers. The model knows nothing of
+time, so the stimulus marks the point where the testbench guarantees that such
+an event has acted, and the model applies it there:
 
 * a timeout or flush closes every open context at its marker. The stimulus
   waits long enough first (``TIMEOUT`` + 2,048 cycles for a timeout, the
-  crossing plus 512 cycles for a flush).
+  crossing plus 512 cycles for a flush). A flush is written 300 cycles after
+  the last frame, because a context that opens while the flush passes may
+  stay open.
+* a refused buffer drops its context's data. The runs refuse only every
+  buffer of a virtqueue or the first buffer of a new context, so what is
+  dropped does not depend on when the answer comes.
 * a settings change takes effect at its marker. Frames that are not keyed
   are sent at line rate while the update crosses, so no keyed frame can see
   either value, and the testbench checks that ``STATUS[0]`` has cleared before
@@ -143,7 +148,8 @@ Checks in every cycle
    * - Every valid and ready of the core ports low
      - From four cycles after ``core_rst_n`` falls until two cycles after it
        rises
-   * - No unknown valid or ready, and no unknown payload with its valid
+   * - No unknown valid, ready or ``m_axi_wlast``, and no unknown payload
+       with its valid
      - Out of core reset (four-state simulation only)
    * - AW, W, element and buffer request held stable until taken
      - Out of core reset
