@@ -156,6 +156,7 @@ class Scenario:
         self.random = random.Random(seed)
         self.filler_seq = {}
         self.registers = dict(REGISTER_RESET)
+        self.in_flight = False
         self.host(HOST_SEED, seed)
 
     # commands
@@ -176,9 +177,12 @@ class Scenario:
         ] + pack_bytes(data)
         self.op(OP_FRAME, len(body) + 1, *body)
         self.model.process(frame)
+        self.in_flight = True
 
     def idle(self, cycles):
         self.op(OP_IDLE, cycles)
+        if cycles >= 200:
+            self.in_flight = False
 
     def ahb_write(self, address, data, poll=True):
         self.op(OP_AHB_WRITE, address | (0 if poll else AHB_NO_POLL), data)
@@ -339,6 +343,10 @@ class Scenario:
         self.model.close_all()
 
     def set_and_wait(self, address, value):
+        # Segments read MAX_LEN and TIMEOUT at their update, so those just sent
+        # get time to reach it before the value changes.
+        if self.in_flight:
+            self.idle(200)
         self.ahb_write(address, value)
         self.ahb_wait()
         self.applied()
@@ -772,6 +780,15 @@ def run_limits():
     s.send(big.frame(65535 - 52 - 45 * 1448))
     s.send(big.frame(1))
     s.send(big.frame(1448))
+
+    # the same over 16 KB buffers, so that the length limit stands apart
+    # from the number of buffers a packet takes
+    s.buffer_length(67, 16384)
+    wide = s.finder.find(67, timestamps=(13, 14))
+    for step in range(45):
+        s.send(wide.frame(1448))
+    s.send(wide.frame(65535 - 52 - 45 * 1448))
+    s.send(wide.frame(1))
 
     # the register limit, its clamps, and an oversize frame in the middle
     s.set_and_wait(REG_MAX_LEN, 1000)
