@@ -1061,6 +1061,14 @@ def run_mixed():
             s.send(flow.frame(2100, advance=False))
             continue
         s.send(flow.frame(size))
+
+    # Under this backpressure a slice can take its last segments long after
+    # they were sent, and a context it opens after the flush may stay open.
+    for item in (HOST_AWREADY_PERCENT, HOST_WREADY_PERCENT, HOST_CPL_READY_PERCENT,
+                 HOST_BUF_REQ_READY_PERCENT):
+        s.host(item, 100)
+    s.host(HOST_B_LATENCY_MAX, 4)
+    s.idle(1000)
     s.flush_and_drain(limit=8000)
     s.idle(1200)
     check_statistics(s)
