@@ -274,6 +274,11 @@ tile's tracks.
 The upper-right quadrant is a placement blockage and an obstruction on every
 routing layer, and the rows there are cut off at the corner.
 
+The same script lays out six or seven slices. Six give a die 492.480 um
+wide, with the corner logic in the spine at the corner, and seven give
+613.440 um with half a slice width for it. With an odd number of slices in
+the bottom row, the AHB channel is the one west of the row's middle slice.
+
 The plan derives the slice's port budgets from a die 760 um wide and a
 farthest slice pin about 795 um from the station. This floorplan is 734.8 um
 wide, and slice 5's broadcast pins lie about 700 um from the station's
@@ -314,8 +319,9 @@ Pins
      - the notch's vertical edge, northwards from the corner
      - M4 and M6, 0.096 um
    * - ``ahb_*``
-     - south edge, centred under the middle channel
-     - M3, M5 and M7, 0.072 um
+     - south edge, outwards from the middle of the channel nearest the
+       bottom row's middle
+     - M3, M5 and M7, 0.064 um
 
 Power grid
 ~~~~~~~~~~

@@ -83,6 +83,28 @@ routed yet, so DRC is not counted.
      - n/a
      - 8,739
 
+   * - P4
+     - 2027a2e
+     - slice
+     - global placement, equivalence
+     - -46.8
+     - -110.5
+     - -5.6
+     - 0.099
+     - n/a
+     - 8,934
+   * - T4
+     - 2027a2e
+     - tile
+     - global placement
+     - -205.4
+     - -7,406
+     - -9.0
+     - 0.093
+     - n/a
+     - 7,708
+
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. The records beside this table cover runs P1,
-T1 and T2, P3 and T3, the equivalence runs and the floorplan check.
+T1 and T2, P3 and T3, P4 and T4, the equivalence runs and the floorplan
+check.
