@@ -20,7 +20,7 @@ range RAMs, which sit at the far end, away from the pins.
 .. figure:: ../runs/lro_slice_place.png
    :width: 40%
 
-   The placed slice (run P3), north edge at the top. Payload banks under the
+   The placed slice (run P4), north edge at the top. Payload banks under the
    pin band, key and state RAMs with the range RAMs below them at the south
    end.
 
@@ -57,7 +57,7 @@ buffers and inverters (4.5% in run P3), and divides by 0.54. The macros and
 their halos take 11,177 um\ :sup:`2`. The height is rounded up to an even
 number of 0.27 um rows, so that the rails keep their order at MX.
 
-For run P3 the netlist's cells came to 8,558 um\ :sup:`2`:
+For runs P3 and P4 the netlist's cells came to 8,558 um\ :sup:`2`:
 
 .. list-table::
    :header-rows: 1
