@@ -239,7 +239,7 @@ the upper slices, holds the corner logic.
 Outline
 ~~~~~~~
 
-For eight slices of 115.074 x 247.32 um:
+For eight slices of 115.074 x 247.32 um (runs T3 and T4):
 
 .. list-table::
    :header-rows: 1
@@ -269,14 +269,16 @@ number of M8 pitches apart (17 x 21.6 um here), so that one M8 pattern lands
 on the M6 straps of both rows. Between the rows, west of the corner, the
 spine is twice as tall. The x positions of the slices are on a 0.432 um grid,
 which is a whole number of M3, M5 and site pitches, so their pins meet the
-tile's tracks.
+tile's tracks. On that grid the channels come out at 5.886 um and, under the
+AHB pins, 10.206 um.
 
 The upper-right quadrant is a placement blockage and an obstruction on every
 routing layer, and the rows there are cut off at the corner.
 
-The same script lays out six or seven slices. Six give a die 492.480 um
-wide, with the corner logic in the spine at the corner, and seven give
-613.440 um with half a slice width for it. With an odd number of slices in
+The same script lays out six or seven slices. In trial floorplans of commit
+2027a2e, synthesized with those counts, six gave a die 492.480 um wide, with the corner logic in the spine at the corner, and seven
+gave 613.440 um with half a slice width for it. Both passed the floorplan
+check. With an odd number of slices in
 the bottom row, the AHB channel is the one west of the row's middle slice.
 
 The plan derives the slice's port budgets from a die 760 um wide and a
