@@ -276,10 +276,11 @@ The upper-right quadrant is a placement blockage and an obstruction on every
 routing layer, and the rows there are cut off at the corner.
 
 The same script lays out six or seven slices. In trial floorplans of commit
-2027a2e, synthesized with those counts, six gave a die 492.480 um wide, with the corner logic in the spine at the corner, and seven
-gave 613.440 um with half a slice width for it. Both passed the floorplan
-check. With an odd number of slices in
-the bottom row, the AHB channel is the one west of the row's middle slice.
+2027a2e, synthesized with those counts, six gave a die 492.480 um wide, with
+the corner logic in the spine at the corner, and seven gave 613.440 um with
+half a slice width for it. Both passed the floorplan check. With an odd number
+of slices in the bottom row, the AHB channel is the one west of the row's
+middle slice.
 
 The plan derives the slice's port budgets from a die 760 um wide and a
 farthest slice pin about 795 um from the station. This floorplan is 734.8 um
