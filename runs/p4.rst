@@ -55,8 +55,38 @@ The check with ``--tile`` passed: 176 M8 straps over the slices, each on an
 M6 strap of its own net, channels of 5.886 and 10.206 um, and every
 interface on its edge.
 
+Global routing trial
+--------------------
+
+To read the congestion before any clock tree, both placed layouts were
+routed globally once in a scratch session, with the flow's layers and a
+0.25 adjustment on every layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Tile
+   * - Overflow after the router's passes
+     - 43 tracks on 43 edges, mostly M6
+     - 267 tracks on 265 edges, mostly M4 and M2
+   * - Area above capacity
+     - 0.2%
+     - 0.0%
+   * - Tightest place
+     - (80.9, 160.7) um, bank 1's channel beside the payload macros
+     - (543.8, 253.1) um, the east spine at slice 4's pins
+   * - Wire
+     - 668,953 um
+     - 1,470,492 um
+
+Every overflowing edge still had free tracks on other layers. The east
+spine's 59.94 um holds the top's horizontal wires, with the pressure where
+they turn down into the slices' pins.
+
 Not checked
 -----------
 
-Hold is before repair. No clock tree, routing or extraction has been run,
-so every figure here rests on placement estimates.
+Hold is before repair. No clock tree, detailed routing or extraction has
+been run, so every timing figure here rests on placement estimates.
