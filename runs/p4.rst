@@ -75,7 +75,7 @@ routed globally once in a scratch session, with the flow's layers and a
      - 0.2%
      - 0.0%
    * - Tightest place
-     - (80.9, 160.7) um, bank 1's channel beside the payload macros
+     - (80.9, 159.6) um, bank 1's channel beside the payload macros
      - (543.8, 253.1) um, the east spine at slice 4's pins
    * - Wire
      - 668,953 um
