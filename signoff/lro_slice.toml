@@ -32,3 +32,57 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+# port budgets of the slice, from the plan's port budgets
+[[timing.port]]
+name = "eg_ready"
+input_ns = [0.0, 0.176]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "eg_*"
+output_ns = [0.0, 0.090]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "breq_ready"
+input_ns = [0.0, 0.406]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "brsp_*"
+input_ns = [0.0, 0.406]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "breq_*"
+output_ns = [0.0, 0.320]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "stat_event*"
+output_ns = [0.0, 0.320]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "credit_*"
+output_ns = [0.0, 0.510]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.510]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.595]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
