@@ -243,7 +243,8 @@ cycles.
    * - ``backpressure``
      - Slow ``awready`` and ``wready``, B responses up to 300 cycles late with
        SLVERR on every seventh burst, ``cpl_ready`` low for a long stretch,
-       and a slow buffer request port.
+       a slow buffer request port, and a flush of every context while the
+       request port takes nothing, so the releases queue up.
      - DR-2
 
 Counterexamples of the protocol models
@@ -273,6 +274,11 @@ it does not depend on the cycle the events meet in.
        stale by its update, and a flush between a long segment's lookup and
        its update followed by a corrupt segment, on a normal virtqueue and on
        one whose buffers are refused.
+   * - A context closed by a refused buffer held ahead (the none lane of
+       the slot model)
+     - A new context whose second request, for the buffer held ahead, is
+       refused. It must close with its first segment, and the flow's next
+       segments open a new context.
    * - The scanner closing a busy context (``FAULT_SCAN_IGNORES_BUSY``,
        ``FAULT_BUSY_FROM_TAKE``)
      - A flow whose first buffer is held for 1,200 cycles under a 512-cycle

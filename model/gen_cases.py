@@ -235,6 +235,12 @@ class Scenario:
         self.host(HOST_REFUSE_NEXT, count, vq)
         self.model.refuse_next[vq] = self.model.refuse_next.get(vq, 0) + count
 
+    def refuse_ahead(self, vq):
+        """Answer the second of the next requests of a virtqueue, the buffer
+        a new context asks for ahead, with status none."""
+        self.host(HOST_REFUSE_NEXT, (1 << 8) | 1, vq)
+        self.model.refuse_ahead[vq] = self.model.refuse_ahead.get(vq, 0) + 1
+
     def misalign_vq(self, vq, on=True):
         self.host(HOST_MISALIGN_VQ, int(on), vq)
         if on:
@@ -987,7 +993,17 @@ def run_backpressure():
     s.host(HOST_B_LATENCY_MAX, 8)
     for i, flow in enumerate(flows):
         s.send(flow.frame(100))
-    s.flush_and_drain(limit=8000)
+
+    # every context closes while the request port takes nothing, so the
+    # releases of their buffers held ahead queue up
+    s.idle(300)
+    s.host(HOST_BUF_REQ_READY_PERCENT, 0)
+    s.ahb_write(REG_FLUSH, 1)
+    s.ahb_wait()
+    s.idle(700)
+    s.host(HOST_BUF_REQ_READY_PERCENT, 100)
+    s.model.close_all()
+    s.drain(8000)
     s.idle(1200)
     s.read_host_count(REG_STAT + 28, refused=False)
     return s
@@ -1153,6 +1169,18 @@ def run_counterexamples():
         s.send(flow.frame(10))
         s.send(flow.frame(10))
         s.idle(150)
+    s.settle()
+    s.drain()
+
+    # The buffer held ahead refused: the context closes at what it has, and
+    # the flow's next segment opens a new one.
+    s.buffer_latency(8, 8, vq=183)
+    ahead = s.finder.find(183, slice_number=5)
+    s.refuse_ahead(183)
+    s.send(ahead.frame(600))
+    s.idle(300)
+    s.send(ahead.frame(600))
+    s.send(ahead.frame(600))
     s.settle()
     s.drain()
 

@@ -375,6 +375,7 @@ class Model:
         self.default_buffer_len = 4096
         self.none_vqs = set()
         self.refuse_next = {}
+        self.refuse_ahead = {}
         self.epoch = 0
         self.mark = 0
         self.relaxed = False
@@ -453,6 +454,12 @@ class Model:
             self.refuse_next[frame.vq] -= 1
             self.stats[slice_number].checked = False
             del self.contexts[slice_number][index]
+        elif self.refuse_ahead.get(frame.vq, 0) > 0 and len(context.units) == 1 \
+                and context.units[0].frame is frame:
+            # its buffer held ahead is refused, which closes it at what it has
+            self.refuse_ahead[frame.vq] -= 1
+            self.stats[slice_number].checked = False
+            self._close(slice_number, index)
 
     def _keyed(self, frame, slice_number, index):
         contexts = self.contexts[slice_number]

@@ -298,6 +298,7 @@ module lro_tile_tb;
   int buf_length [int];
   bit none_vq [int];
   int refuse_next [int];
+  int refuse_skip [int];
   bit misalign_vq [int];
   bit buf_in_order;
   int b_latency_min;
@@ -342,7 +343,10 @@ module lro_tile_tb;
       HOST_ID_SCRAMBLE: id_scramble = value[0];
       HOST_SEED: random_state = 32'h9E3779B9 ^ (value * 32'h01000193);
       HOST_B_LATENCY_ID_MIN: b_latency_id_min[vq] = value[15:0];
-      HOST_REFUSE_NEXT: refuse_next[vq] = value[15:0];
+      HOST_REFUSE_NEXT: begin
+        refuse_skip[vq] = value[15:8];
+        refuse_next[vq] = value[7:0];
+      end
       HOST_HOLD_B: begin
         hold_b_id = value[31:28];
         hold_b_skip = value[27:16];
@@ -898,8 +902,11 @@ module lro_tile_tb;
     drive_rsp_valid = 1;
     rsp_busy = 1;
     rsp_slot = -1;
-    if ((none_vq.exists(request.vq) && none_vq[request.vq])
-        || (refuse_next.exists(request.vq) && refuse_next[request.vq] > 0)) begin
+    if (refuse_next.exists(request.vq) && refuse_next[request.vq] > 0
+        && refuse_skip[request.vq] > 0) begin
+      refuse_skip[request.vq]--;
+    end else if ((none_vq.exists(request.vq) && none_vq[request.vq])
+                 || (refuse_next.exists(request.vq) && refuse_next[request.vq] > 0)) begin
       if (refuse_next.exists(request.vq) && refuse_next[request.vq] > 0)
         refuse_next[request.vq]--;
       refused_responses++;
