@@ -216,7 +216,8 @@ cycles.
        byte must arrive once and in order, whatever the split.
      - DR-6
    * - ``limits``
-     - A packet of exactly 65,535 bytes, ``MAX_LEN`` and its clamps, an
+     - A packet of exactly 65,535 bytes over 4 KB and over 16 KB buffers,
+       ``MAX_LEN`` and its clamps, an
        oversize frame inside a flow, 256 small segments, a corrupt segment in
        mid-flow, ACK, window and timestamp changes, every flag and option
        that stops a merge, a wrong IPv4 checksum, frames that are not keyed.
@@ -235,6 +236,7 @@ cycles.
        window changes, every kind of segment that is not merged, retransmits,
        frames that are not keyed and oversize frames, with buffer lengths of
        256 to 4,096 bytes, scrambled ids and random backpressure everywhere.
+       Statistics checked at the end.
      - DR-10, DR-17, DR-19
    * - ``counterexamples``
      - The counterexamples of the two protocol models, replayed at the ports
