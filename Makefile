@@ -133,3 +133,11 @@ model:
 
 clean-flow:
 	rm -rf build/lro_slice build/lro_tile
+
+# the project's own checks, and the test command that CI runs
+
+include scripts/checks.mk
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

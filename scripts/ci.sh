@@ -20,9 +20,11 @@ step "slice flow through global placement, with equivalence" \
   make ci-flow
 step "early constraint checks of the slice" \
   signoff run signoff/lro_slice.toml --early build/lro_slice/place/lro_slice.def
+step "slice views and tile synthesis" \
+  make views-slice synth-tile
 step "early constraint checks of the tile" \
   signoff run signoff/lro_tile.toml --early build/lro_tile/synth/lro_tile.v
 step "floorplan and scan targets" \
-  python3 scripts/check_floorplan.py
+  make check-floorplan
 
 echo "ci: $passed passed, 0 failed"
