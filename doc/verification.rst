@@ -31,8 +31,10 @@ an event has acted, and the model applies it there:
   the last frame, because a context that opens while the flush passes may
   stay open.
 * a refused buffer drops its context's data. The runs refuse only every
-  buffer of a virtqueue or the first buffer of a new context, so what is
-  dropped does not depend on when the answer comes.
+  buffer of a virtqueue, the first buffer or the buffer held ahead of a new
+  context, or a later buffer of a frame delivered alone, so what is dropped
+  does not depend on when the answer comes. A frame cut short that way may
+  keep its IPv4 length or get the shorter one, and both are accepted.
 * a settings change takes effect at its marker. Frames that are not keyed
   are sent at line rate while the update crosses, so no keyed frame can see
   either value, and the testbench checks that ``STATUS[0]`` has cleared before
@@ -227,8 +229,9 @@ cycles.
      - One virtqueue answering none and one answering misaligned addresses
        while the others run at line rate. A late response for a closed
        context, in-order segments before a slow first buffer, two flows
-       sharing a virtqueue over 512-byte buffers with scrambled ids, and
-       128-byte buffers.
+       sharing a virtqueue over 512-byte buffers with scrambled ids,
+       128-byte buffers, and a frame delivered alone whose second buffer is
+       refused, which must end at the bytes written with DATA_VALID clear.
      - DR-5, DR-15, DR-18, DR-19
    * - ``mixed``
      - Random traffic over 24 flows and two rivals on their indices: segments

@@ -241,6 +241,11 @@ class Scenario:
         self.host(HOST_REFUSE_NEXT, (1 << 8) | 1, vq)
         self.model.refuse_ahead[vq] = self.model.refuse_ahead.get(vq, 0) + 1
 
+    def refuse_alone(self, vq, skip):
+        """Refuse a later buffer of the next frame delivered alone on a virtqueue."""
+        self.host(HOST_REFUSE_NEXT, (skip << 8) | 1, vq)
+        self.model.refuse_alone[vq] = self.model.refuse_alone.get(vq, 0) + 1
+
     def misalign_vq(self, vq, on=True):
         self.host(HOST_MISALIGN_VQ, int(on), vq)
         if on:
@@ -384,7 +389,8 @@ class Scenario:
             for unit, packet in units:
                 frame = unit.frame
                 flags = (unit.boundary | (int(unit.alone) << 2) | (int(unit.keyed) << 3)
-                         | (int(frame.csum_ok) << 4) | (int(packet.dropped == 0) << 5))
+                         | (int(frame.csum_ok) << 4) | (int(packet.dropped == 0) << 5)
+                         | (int(unit.truncated) << 6))
                 corrupt = frame.corrupt_at if frame.corrupt_at is not None else 0xFFFF
                 pad = frame.pad if not unit.keyed else 0
                 body = [
@@ -955,6 +961,14 @@ def run_buffers():
     for step in range(4):
         s.send(tiny.frame(300))
     s.send(tiny.frame(300, flags=lro.TCP_ACK | lro.TCP_FIN))
+    s.flush_and_drain()
+
+    # a frame delivered alone over three 128-byte buffers loses its second one
+    s.buffer_length(26, 128)
+    s.buffer_latency(8, 8, vq=26)
+    cut = s.finder.find(26)
+    s.refuse_alone(26, skip=1)
+    s.send(cut.frame(300, flags=lro.TCP_ACK | lro.TCP_FIN))
     s.flush_and_drain()
     s.idle(1200)
     s.read_host_count(REG_STAT + 24, refused=True)

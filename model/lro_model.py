@@ -239,6 +239,7 @@ class Unit:
         self.max_len = max_len
         self.boundary = Unit.REQUIRED
         self.alone = False
+        self.truncated = False
 
     @property
     def length(self):
@@ -376,6 +377,7 @@ class Model:
         self.none_vqs = set()
         self.refuse_next = {}
         self.refuse_ahead = {}
+        self.refuse_alone = {}
         self.epoch = 0
         self.mark = 0
         self.relaxed = False
@@ -576,6 +578,12 @@ class Model:
         unit = Unit(frame, self.epoch, slice_number, keyed, self.max_len)
         unit.alone = True
         self.alone += 1
+        if self.refuse_alone.get(frame.vq, 0) > 0:
+            # a later buffer of the frame is refused, so it ends at the bytes
+            # already written, with DATA_VALID clear
+            self.refuse_alone[frame.vq] -= 1
+            unit.truncated = True
+            self.stats[slice_number].checked = False
         packet = Packet([unit], slice_number, False, 0, self.mark)
         self._deliver(packet, context_packet=False)
 

@@ -668,6 +668,9 @@ module lro_tile_tb;
         if (i == l3 + 10) expected = checksum[15:8];
         if (i == l3 + 11) expected = checksum[7:0];
       end
+      // a packet cut short by a refused buffer may keep either length
+      if (unit_flags[first][6] && (i == l3 + 2 || i == l3 + 3 || i == l3 + 10 || i == l3 + 11))
+        continue;
       if (packet[i] !== expected) begin
         fail($sformatf("flow %s segment %0d: header byte %0d is %02x, expected %02x",
                        where, first - stream_first[stream], i, packet[i], expected));
@@ -706,6 +709,8 @@ module lro_tile_tb;
         end
       end
       offset += unit_len[unit];
+      if (unit_flags[unit][6] && offset > payload_end)
+        offset = payload_end;
       taken++;
       if (offset >= payload_end)
         break;
@@ -741,7 +746,7 @@ module lro_tile_tb;
       expected_hdr_len = unit_hdr_len[first];
       expected_gso_size = unit_len[first];
     end else begin
-      expected_flags = unit_flags[first][4] ? 2 : 0;
+      expected_flags = unit_flags[first][4] && !unit_flags[first][6] ? 2 : 0;
       expected_gso = 0;
       expected_hdr_len = unit_hdr_len[first];
       expected_gso_size = 0;
