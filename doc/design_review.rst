@@ -141,8 +141,8 @@ Findings
        becomes about 1,250 um wide and leaves about 30 ps on the broadcast.
      - medium
      - The die stays under 1,000 um wide and the slice is taller than wide.
-     - Placed timing of run T3, before repair: the broadcast into slice 5,
-       the far end, misses by 205.6 ps, traced to unsized top wires
+     - Placed timing of run T4, before repair: paths into slice 5, the
+       far end, miss by up to 205.4 ps on unsized top wires
    * - DR-15
      - Context 5 closes and is reused by another flow on another virtqueue
        while the old context's buffer request is outstanding. The old

@@ -22,8 +22,8 @@ built.
      - 26,000
      - 15,000, plus 7,000 to 14,000 repeaters
    * - Cells at synthesis
-     - 48,816 (run P3)
-     - 41,346 (run T3)
+     - 48,816 (runs P3 and P4)
+     - 35,388 (run T4)
    * - Cell ceiling at sign-off
      - 52,000
      - 30,000
@@ -40,7 +40,7 @@ built.
 ``NUM_SLICES`` is 8 in this plan. The requirements accept 6 to 8, and the
 count is fixed after the first synthesis of both levels, whichever comes
 nearest to about 223,000 cells for the tile. The slice of run P3 is about
-twice its estimate and the top nearly three times its own. The SLVT check of
+twice its estimate and the top more than twice its own. The SLVT check of
 the project's first check runs counted 436,361 cells in the synthesized tile
 and 492,314 in the placed one, so even six slices would leave the tile well
 above that figure.
@@ -262,10 +262,8 @@ Scan and clock gating
 Every flip-flop is on a scan chain, and chains keep to one clock domain. In
 shift mode both clocks run at 10 ns with ``scan_en`` at 1. The chains are
 stitched by the flow after placement, by location, and split into chains of
-equal length. Run P3 stitched the slice's 13,164 flip-flops into two chains
-of 6,582, and run T3 synthesized 12,992 in the top. The split of the top's
-between its two domains is not reported yet, so the top's lengths are
-estimates.
+equal length. The lengths below were stitched in runs P4 and T4, from the
+slice's 13,164 flip-flops and the top's 12,162.
 
 .. list-table::
    :header-rows: 1
@@ -277,15 +275,15 @@ estimates.
      - Scan ports
    * - Slice
      - 2
-     - 6,582 (run P3)
+     - 6,582
      - ``scan_in[1:0]``, ``scan_out[1:0]`` of the slice
    * - Top, core domain
      - 3
-     - about 4,160, estimate
+     - 3,916
      - ``scan_in[18:16]``, ``scan_out[18:16]``
    * - Top, fabric domain
      - 1
-     - about 500, estimate
+     - 414
      - ``scan_in[19]``, ``scan_out[19]``
 
 Before synthesis we estimated the slice at about 9,000 flip-flops: the
@@ -296,9 +294,8 @@ the context flip-flops (256) and the rest (300). Synthesis found about half as
 many again. For the top we estimated about 12,000 in the core domain, many of
 them in the nine egress nodes (each an output register and a skid slot of
 294 bits) and the ingress stages, and about 500 in the fabric domain
-(registers, statistics copies and the AHB-Lite interface). The fabric
-chain's 500 taken from the top's 12,992 leaves three core chains of about
-4,160. The scan shift check of the project's first check runs shifted
+(registers, statistics copies and the AHB-Lite interface), close to what run
+T4 found. The scan shift check of the project's first check runs shifted
 through every chain of the placed slice and tile. The longest chain sets the
 shift time, 6,582 cycles at 100 MHz or 66 us per load.
 
@@ -487,7 +484,10 @@ rounds the spine up so that the middles of the two rows lie a whole number of
 M8 pitches (21.6 um) apart, which lets one M8 pattern land on the M6 straps of
 both rows. With the slice of run P3 that is 17 pitches, an east spine of
 (17 x 21.6 - 247.32) / 2 = 59.94 um and a die 2 x (5 + 247.32 + 59.94) =
-624.52 um tall. Each quadrant is then 367.4 um by 312.3 um.
+624.52 um tall. Each quadrant is then 367.4 um by 312.3 um. A global-routing
+trial on the placed tile of run T4 found no area above capacity, and its
+tightest place in the east spine, where the wires turn down into slice 4's
+pins.
 
 Port budgets
 ------------
@@ -553,11 +553,12 @@ a pin therefore needs about 100 to 150 ps, and each budget leaves the slice
 at least 330 ps for it. Flat timing of both levels with extracted parasitics
 confirms the budgets in all eight placements.
 
-Run T3, at global placement and before any timing repair, still misses at the
-slice pins: by 205.6 ps into slice 5 at the far end, and by up to 46.8 ps into
-or out of slices 0, 4, 5 and 6. Its record traces the worst paths to long top
-wires carrying strings of small buffers from placement's slew repair, not to
-the budgets or to where the station sits.
+Run T4, at global placement and before any timing repair, still misses at
+the slice pins: by 205.4 ps into slice 5 at the far end (buffer responses and
+the broadcast bus), and by 70 to 111 ps into slices 0, 4 and 6. No path out of
+a slice misses. The records of runs T3 and T4 trace these paths to long top
+wires buffered for slew only, not to the budgets or to where the station
+sits.
 
 Throughput
 ----------
