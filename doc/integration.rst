@@ -169,17 +169,16 @@ to one clock domain. There are 20 scan inputs and 20 scan outputs.
      - Chains
    * - [2k+1:2k], k < ``NUM_SLICES``
      - ``core_clk``
-     - The two chains of slice k
+     - The two chains of slice k, 6,582 flip-flops each
    * - [18:16]
      - ``core_clk``
-     - The top's three core chains
+     - The top's three core chains, 3,916 each
    * - [19]
      - ``fabric_clk``
-     - The top's fabric chain
+     - The top's fabric chain, 414
 
-Outputs of absent slices are tied low. The design plan gives the chain
-lengths, the slice's from run P3 and the top's as estimates. Clock gates pass
-the clock while ``scan_en`` is 1.
+The lengths are those stitched in runs P4 and T4. Outputs of absent slices
+are tied low. Clock gates pass the clock while ``scan_en`` is 1.
 
 Views
 -----
