@@ -639,7 +639,8 @@ Registers
    * - ``ahb_hsize``
      - in
      - 3
-     - Only 32-bit accesses (2) are supported
+     - Only 32-bit accesses (2) are supported. A write of another size is
+       ignored.
    * - ``ahb_hwdata``
      - in
      - 32
