@@ -1,0 +1,55 @@
+# Opening a saved stage for the back end
+
+# Slow and fast Liberty in one session. The memories have one typical view,
+# which both corners read.
+proc read_kit_corners {memories} {
+  global platform_dir memory_masters
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+      foreach group {SEQ INVBUF SIMPLE AO OA} {
+        foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*] {
+          read_liberty -corner $corner $file
+        }
+      }
+    }
+    if {$memories} {
+      foreach memory $memory_masters {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/$memory.lib
+      }
+    }
+  }
+}
+
+# Reads the database of an earlier stage with both corners and the block's
+# constraints. A stage behind the clock tree sets tree_built, so that the
+# constraints put the port budgets on the tree's mean arrival.
+proc open_stage {block previous tree_built} {
+  global uses_memories block_libs sdc_mode kit_dont_use signal_layers clock_layers
+  read_kit_corners $uses_memories
+  foreach lib $block_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_slow _fast} $lib]
+  }
+  read_db build/$block/$previous/$block.odb
+  set ::clock_tree_built $tree_built
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  read_block_constraints $block $sdc_mode
+  set_kit_rc
+  set_dont_use $kit_dont_use
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Worst setup and hold at each corner, into the stage's summary
+proc report_corners {block stage} {
+  set summary [open build/$block/$stage/corners.txt w]
+  foreach corner {slow fast} {
+    puts $summary [format "%-5s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  close $summary
+  puts [read [set channel [open build/$block/$stage/corners.txt]]][close $channel]
+}
