@@ -324,7 +324,9 @@ Every run is built and run as the sign-off does it, from the project's root::
 The runs end with ``BENCH PASS`` or ``BENCH FAIL``, and every error line names
 the cycle, the flow and the byte or field that differed. Adding ``+verbose``
 prints every register step, AW transfer, buffer response, release and used
-element.
+element, and ``+seed=N`` changes the host's random choices (latencies,
+response order, backpressure) without changing the traffic. Every run passed
+with 25 such seeds on the RTL of this revision.
 
 Each comparison was seen to fail on a case file altered by hand: a changed
 payload seed, a packet boundary moved, a header byte changed, a checksum-valid

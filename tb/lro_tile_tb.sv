@@ -148,6 +148,7 @@ module lro_tile_tb;
   longint unsigned reset_assert_cycle;
   longint unsigned reset_release_cycle;
   int unsigned random_state;
+  int unsigned extra_seed;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -341,7 +342,7 @@ module lro_tile_tb;
       HOST_CPL_READY_PERCENT: cpl_ready_percent = value;
       HOST_BUF_REQ_READY_PERCENT: buf_req_ready_percent = value;
       HOST_ID_SCRAMBLE: id_scramble = value[0];
-      HOST_SEED: random_state = 32'h9E3779B9 ^ (value * 32'h01000193);
+      HOST_SEED: random_state = 32'h9E3779B9 ^ ((value + extra_seed) * 32'h01000193);
       HOST_B_LATENCY_ID_MIN: b_latency_id_min[vq] = value[15:0];
       HOST_REFUSE_NEXT: begin
         refuse_skip[vq] = value[15:8];
@@ -1580,6 +1581,8 @@ module lro_tile_tb;
     // case files
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("seed=%d", extra_seed))
+      extra_seed = 0;
     $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim);
     $readmemh({"tests/cases/", test_name, ".expect.hex"}, expect_words);
     if (stim[0] === 32'hx || stim[0] == 0 || expect_words[0] === 32'hx) begin
