@@ -294,6 +294,15 @@ module lro_ahb_regs
 
   assign take_snapshot = snapshot_due && !stats_request && !stats_ack_seen;
 
+  logic [STATS-1:0][AMOUNT_W-1:0] amount_sum;
+
+  // the sums come from registers alone and the snapshot only selects
+  always_comb begin
+    for (int t = 0; t < STATS; t++) begin
+      amount_sum[t] = amount[t] + AMOUNT_W'(increment[t]);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       snapshot_timer <= '0;
@@ -304,7 +313,7 @@ module lro_ahb_regs
       snapshot_timer <= snapshot_timer + 1'b1;
       snapshot_due <= snapshot_timer == SNAPSHOT_W'(2 ** SNAPSHOT_W - 2);
       for (int t = 0; t < STATS; t++) begin
-        amount[t] <= (take_snapshot ? '0 : amount[t]) + AMOUNT_W'(increment[t]);
+        amount[t] <= take_snapshot ? AMOUNT_W'(increment[t]) : amount_sum[t];
       end
       if (take_snapshot) begin
         stats_request <= 1'b1;

@@ -87,11 +87,22 @@ module lro_axi_wr
     end
   end
 
+  // the slot copies every address dispatched; its valid bit says whether it holds one
+  logic aw_clk;
+
+  lro_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_open && (aw_skid_valid || aw_arrive)),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    {m_axi_awaddr, m_axi_awlen, m_axi_awid} <= aw_skid_valid ? aw_skid : aw_in;
+  end
+
   always_ff @(posedge clk) begin
-    if (aw_open) begin
-      {m_axi_awaddr, m_axi_awlen, m_axi_awid} <= aw_skid_valid ? aw_skid : aw_in;
-    end
-    if (aw_arrive && !aw_open) begin
+    if (aw_arrive) begin
       aw_skid <= aw_in;
     end
   end

@@ -155,11 +155,23 @@ module lro_buf_router
     end
   end
 
+  // The skid slot copies every request taken, and its valid bit says whether it holds one,
+  // so only the output register's clock gate waits for the pin.
+  logic out_clk;
+
+  lro_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_open && (skid_valid || take)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {buf_req_op, buf_req_virtqueue, buf_req_id, buf_req_tag} <= skid_valid ? skid_request : picked;
+  end
+
   always_ff @(posedge clk) begin
-    if (out_open) begin
-      {buf_req_op, buf_req_virtqueue, buf_req_id, buf_req_tag} <= skid_valid ? skid_request : picked;
-    end
-    if (take && !out_open) begin
+    if (take) begin
       skid_request <= picked;
     end
   end

@@ -49,26 +49,6 @@ module lro_cpl
   // responses outstanding.
   localparam logic [TAG_W-1:0] OUTSTANDING_LIMIT = TAG_W'(1000);
 
-  // write responses at the pins
-  logic       response;
-  logic [3:0] response_id;
-  logic       response_error;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m_axi_bready <= 1'b0;
-      response <= 1'b0;
-    end else begin
-      m_axi_bready <= 1'b1;
-      response <= m_axi_bvalid && m_axi_bready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    response_id <= m_axi_bid;
-    response_error <= m_axi_bresp != 2'b00;
-  end
-
   // per-slice counts
   logic [NUM_SLICES-1:0][TAG_W-1:0] burst_count;
   logic [NUM_SLICES-1:0][TAG_W-1:0] response_count;
@@ -76,13 +56,50 @@ module lro_cpl
   logic [NUM_SLICES-1:0]            error_since;
   logic [NUM_SLICES-1:0]            writes_since;
 
-  logic [2:0]       response_slice;
+  // write responses at the pins
+  logic       b_seen;
+  logic [3:0] b_id;
+  logic       b_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_bready <= 1'b0;
+      b_seen <= 1'b0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      b_seen <= m_axi_bvalid && m_axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_id <= m_axi_bid;
+    b_error <= m_axi_bresp != 2'b00;
+  end
+
+  // The count a response brings its slice to is looked up a cycle ahead, taking the
+  // response in process into account, so the matching below starts from a register.
   logic             response_known;
+  logic [2:0]       response_slice;
+  logic             response_error;
   logic [TAG_W-1:0] response_next;
 
-  assign response_slice = response_id[2:0];
-  assign response_known = response && response_id < 4'(NUM_SLICES);
-  assign response_next = response_count_next[response_slice];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_known <= 1'b0;
+    end else begin
+      response_known <= b_seen && b_id < 4'(NUM_SLICES);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_slice <= b_id[2:0];
+    response_error <= b_error;
+    if (response_known && response_slice == b_id[2:0]) begin
+      response_next <= response_next + 1'b1;
+    end else begin
+      response_next <= response_count_next[b_id[2:0]];
+    end
+  end
 
   // queue entries
   logic [DEPTH-1:0]              entry_valid;
