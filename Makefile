@@ -4,7 +4,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-slice floorplan-slice place-slice resize-slice equiv-slice views-slice picture-slice \
+.PHONY: FORCE synth-slice floorplan-slice place-slice resize-slice cts-slice equiv-slice views-slice picture-slice \
   synth-tile floorplan-tile place-tile picture-tile ci-flow check-floorplan check-floorplan-tile model signoff clean-flow
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
@@ -59,6 +59,14 @@ build/lro_slice/resize/inputs.sha: build/lro_slice/place/lro_slice.odb FORCE
 
 build/lro_slice/resize/lro_slice.odb: build/lro_slice/resize/inputs.sha
 	$(call run_stage,placement repair,build/lro_slice/resize/resize.log,BLOCK=lro_slice $(PNR) flow/resize.tcl)
+
+cts-slice: build/lro_slice/cts/lro_slice.odb
+
+build/lro_slice/cts/inputs.sha: build/lro_slice/resize/lro_slice.odb FORCE
+	$(call stamp,$@,$< constraints/lro_slice.sdc flow/cts.tcl $(FLOW_COMMON) flow/lro_slice/setup.tcl flow/lro_slice/clock.tcl,$(PNR_VERSION))
+
+build/lro_slice/cts/lro_slice.odb: build/lro_slice/cts/inputs.sha
+	$(call run_stage,clock tree,build/lro_slice/cts/cts.log,BLOCK=lro_slice $(PNR) flow/cts.tcl)
 
 equiv-slice: build/lro_slice/equiv/passed
 

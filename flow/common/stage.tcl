@@ -1,16 +1,17 @@
 # Opening a saved stage for the back end
 
 # Slow and fast Liberty in one session. The memories have one typical view,
-# which both corners read.
+# which both corners read. The kit also holds a later fast RVT file of the
+# simple gates, whose arcs differ from the other corners', so only the
+# first release of each group is read.
 proc read_kit_corners {memories} {
   global platform_dir memory_masters
   define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {
     foreach vt {LVT RVT SLVT} {
       foreach group {SEQ INVBUF SIMPLE AO OA} {
-        foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*] {
-          read_liberty -corner $corner $file
-        }
+        set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]]
+        read_liberty -corner $corner [lindex $files 0]
       }
     }
     if {$memories} {
@@ -33,10 +34,10 @@ proc open_stage {block previous tree_built} {
   }
   read_db build/$block/$previous/$block.odb
   set ::clock_tree_built $tree_built
+  read_block_constraints $block $sdc_mode
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
-  read_block_constraints $block $sdc_mode
   set_kit_rc
   set_dont_use $kit_dont_use
   set_routing_layers -signal $signal_layers -clock $clock_layers
