@@ -124,10 +124,10 @@ build/lro_tile/floorplan/lro_tile.odb: build/lro_tile/floorplan/inputs.sha
 	$(call run_stage,floorplan,build/lro_tile/floorplan/floorplan.log,BLOCK=lro_tile $(PNR) flow/floorplan.tcl)
 
 build/lro_tile/place/inputs.sha: build/lro_tile/floorplan/lro_tile.odb FORCE
-	$(call stamp,$@,$< $(TILE_VIEWS) constraints/lro_tile.sdc flow/place.tcl $(FLOW_COMMON) flow/lro_tile/setup.tcl flow/lro_tile/scan.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$< $(TILE_VIEWS) constraints/lro_tile.sdc $(FLOW_COMMON) flow/lro_tile/setup.tcl flow/lro_tile/place.tcl flow/lro_tile/scan.tcl,$(PNR_VERSION))
 
 build/lro_tile/place/lro_tile.odb: build/lro_tile/place/inputs.sha
-	$(call run_stage,placement,build/lro_tile/place/place.log,BLOCK=lro_tile $(PNR) flow/place.tcl)
+	$(call run_stage,placement,build/lro_tile/place/place.log,BLOCK=lro_tile $(PNR) flow/lro_tile/place.tcl)
 
 picture-tile: build/lro_tile/place/lro_tile.png
 

@@ -39,3 +39,4 @@ set clock_layers M4-M7
 
 # placement
 set place_density 0.55
+set setup_margin 10
