@@ -101,14 +101,21 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 connect_supplies
 build_tile_grid [expr {[ord::dbu_to_microns [[[dict get $slices 0] getBBox] yMin]] + $slice_height / 2.0}]
 
+# Scan flip-flops before the fences, because the swap makes new instances
+# that would leave their groups.
+puts "scan flip-flops: [swap_scan_flops scan_en]"
+
 # Units fenced by the data flow: ingress and station at the spine's west
 # end, each egress node beside its slice's pins, and the root, AXI master,
 # completion, buffer router and registers at the notch's inner corner.
+# Only registers and clock gates keep their unit's name in the netlist, so
+# the fences hold those and the logic between them follows.
+set fence_density 0.6
 set bottom_top [expr {$edge_margin + $slice_height}]
 set spine_low [expr {$bottom_top + $macro_halo}]
 set spine_high [expr {$die_height - $edge_margin - $slice_height - $macro_halo}]
 set ingress_units {u_ingress. u_bcast. u_core_reset.}
-set ingress_length [expr {[unit_area $ingress_units] / (0.6 * ($spine_high - $spine_low))}]
+set ingress_length [expr {[unit_area $ingress_units] / ($fence_density * ($spine_high - $spine_low))}]
 fence_units ingress $ingress_units [list $core_margin $spine_low [expr {$core_margin + $ingress_length}] $spine_high]
 
 set last_upper [dict get $slices [expr {$slice_count - 1}]]
@@ -117,23 +124,34 @@ set corner_units {u_root. u_axi_wr. u_cpl. u_buf_router. u_ahb_regs. u_fabric_re
 if {$corner_left < $corner_x - 20} {
   fence_units corner $corner_units [list $corner_left $corner_y [expr {$corner_x - $macro_halo}] [expr {$die_height - $core_margin}]]
 } else {
-  fence_units corner $corner_units [list [expr {$corner_x - 60}] $spine_low [expr {$corner_x - $macro_halo}] $corner_y]
+  # Six slices leave no room in the upper quadrant, so the corner units
+  # take the spine's full height just west of the corner.
+  set corner_length [expr {[unit_area $corner_units] / ($fence_density * ($spine_high - $spine_low))}]
+  fence_units corner $corner_units [list [expr {$corner_x - $macro_halo - $corner_length}] $spine_low [expr {$corner_x - $macro_halo}] $spine_high]
 }
 
+# Each node stands over its slice's egress pins, which keep their x at MX.
+set egress_low $slice_width
+set egress_high 0.0
+foreach mterm [$slice_master getMTerms] {
+  if {![string match eg_* [$mterm getName]]} continue
+  set pin_box [$mterm getBBox]
+  set egress_low [expr {min($egress_low, [ord::dbu_to_microns [$pin_box xMin]])}]
+  set egress_high [expr {max($egress_high, [ord::dbu_to_microns [$pin_box xMax]])}]
+}
 dict for {index inst} $slices {
-  set box [$inst getBBox]
-  set middle [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0}]
+  set west [expr {[ord::dbu_to_microns [[$inst getBBox] xMin]] + $egress_low}]
+  set east [expr {[ord::dbu_to_microns [[$inst getBBox] xMin]] + $egress_high}]
+  # Names keep the escapes of the netlist. The slice's reset register
+  # drives its pin and its node, so it stands with the node.
+  set units [list "g_slice\\\[$index\\\].u_node." "slice_reset_n\\\[$index\\\]"]
+  set depth [expr {max(5.0, [unit_area $units] / ($fence_density * ($east - $west)))}]
   if {$index < $bottom_count} {
-    set low $spine_low
-    set high [expr {$bottom_top + $spine - $macro_halo}]
+    set box [list $west $spine_low $east [expr {$spine_low + $depth}]]
   } else {
-    set low [expr {$spine_high - $spine + 2 * $macro_halo}]
-    set high $spine_high
+    set box [list $west [expr {$spine_high - $depth}] $east $spine_high]
   }
-  # names keep the escapes of the netlist
-  set units [list "g_slice\\\[$index\\\].u_node."]
-  set length [expr {max(10.0, [unit_area $units] / (0.6 * ($high - $low)))}]
-  fence_units node_$index $units [list [expr {$middle - $length / 2}] $low [expr {$middle + $length / 2}] $high]
+  fence_units node_$index $units $box
 }
 
 # Pins. Segments enter on the west edge at the spine. Clocks, resets and
@@ -165,6 +183,5 @@ set ahb_half [expr {[llength $ahb_bits] / 2}]
 place_pin_row [lreverse [lrange $ahb_bits 0 [expr {$ahb_half - 1}]]] south 0 [expr {$ahb_middle - $ahb_step / 2.0}] $ahb_step -1 {M5 M3 M7} $pin_keep_out
 place_pin_row [lrange $ahb_bits $ahb_half end] south 0 [expr {$ahb_middle + $ahb_step / 2.0}] $ahb_step 1 {M3 M5 M7} $pin_keep_out
 
-# scan flip-flops, joined to the supplies like the cells they replace
-puts "scan flip-flops: [swap_scan_flops scan_en]"
+# scan flip-flops joined to the supplies like the cells they replace
 global_connect
