@@ -131,8 +131,11 @@ build/lro_tile/place/lro_tile.odb: build/lro_tile/place/inputs.sha
 
 picture-tile: build/lro_tile/place/lro_tile.png
 
-build/lro_tile/place/lro_tile.png: build/lro_tile/place/lro_tile.odb
-	BLOCK=lro_tile STAGE=place PICTURE=$(abspath $@) $(PICTURE) flow/common/picture.tcl > build/lro_tile/place/picture.log 2>&1
+build/lro_tile/place/lro_tile.png: build/lro_tile/place/lro_tile.odb flow/lro_tile/picture.tcl
+	STAGE=place PICTURE=$(abspath $@) $(PICTURE) flow/lro_tile/picture.tcl > build/lro_tile/place/picture.log 2>&1
+
+runs/lro_tile_place.png: build/lro_tile/place/lro_tile.png
+	$(SHRINK) $< -resize 360x -colors 48 $@
 
 # checks
 
