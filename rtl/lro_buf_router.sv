@@ -76,9 +76,13 @@ module lro_buf_router
     end
   end
 
-  // round robin, the slices above the last one served first
+  // Round robin, the slices above the last one served first. The choice is registered
+  // and served in the next cycle, so a request leaves at most every other cycle, which is
+  // far more than buffers are asked for.
   logic [NUM_SLICES-1:0] above_last;
   logic [NUM_SLICES-1:0] high;
+  logic [NUM_SLICES-1:0] choice;
+  logic                  choice_valid;
   logic [NUM_SLICES-1:0] pick;
   logic                  pick_valid;
   logic                  take;
@@ -88,20 +92,34 @@ module lro_buf_router
   logic [TILE_TAG_W-1:0] pick_tag;
 
   assign high = slot_valid & above_last;
-  assign pick_valid = slot_valid != '0;
+  assign choice_valid = slot_valid != '0;
 
   logic [NUM_SLICES-1:0] from;
   logic                  found;
 
   always_comb begin
     from = high != '0 ? high : slot_valid;
-    pick = '0;
+    choice = '0;
     found = 1'b0;
     for (int k = 0; k < NUM_SLICES; k++) begin
       if (from[k] && !found) begin
-        pick[k] = 1'b1;
+        choice[k] = 1'b1;
         found = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else if (take || !pick_valid) begin
+      pick_valid <= !take && choice_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pick_valid) begin
+      pick <= choice;
     end
   end
 
@@ -149,7 +167,7 @@ module lro_buf_router
       out_space <= skid_valid ? out_open : !(take && !out_open);
       if (take) begin
         for (int k = 0; k < NUM_SLICES; k++) begin
-          above_last[k] <= (pick & ((NUM_SLICES)'(1) << k) - 1'b1) != '0;
+          above_last[k] <= (pick & (((NUM_SLICES)'(1) << k) - 1'b1)) != '0;
         end
       end
     end

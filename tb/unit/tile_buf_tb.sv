@@ -258,10 +258,11 @@ module tile_buf_tb;
       end
       start_served[k] = served[k];
     end
+    // the router serves a request every other cycle at most
     repeat (800) @(posedge clk);
     for (int k = 0; k < N; k++) begin
       checks++;
-      if (served[k] - start_served[k] < 800 / N - 10 || served[k] - start_served[k] > 800 / N + 10) begin
+      if (served[k] - start_served[k] < 400 / N - 4 || served[k] - start_served[k] > 400 / N + 4) begin
         fail($sformatf("slice %0d served %0d times in 800 cycles", k, served[k] - start_served[k]));
       end
     end
