@@ -12,6 +12,12 @@ ORIENT_PIN_SIDE = {"N": "west", "FN": "east", "S": "east", "FS": "west"}
 MIN_PIN_ROOM_UM = 10.0
 LAYER_PITCH = {"M3": 0.036, "M5": 0.048}
 UTILIZATION_TOLERANCE = 0.01
+TILE_WIDTH_LIMIT_UM = 1000.0
+TILE_BLOCKED_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "PLACEMENT")
+CORNER_UNITS = ("u_root.", "u_axi_wr.", "u_cpl.", "u_buf_router.", "u_ahb_regs.", "u_fabric_reset.")
+NODE_REACH_UM = 20.0
+TILE_CORE_CHAINS = (16, 17, 18)
+TILE_FABRIC_CHAINS = (19,)
 
 
 def read_setup(path):
@@ -93,8 +99,13 @@ def read_def(path):
                 straps.append((match.group(1), layer, float(y0) / units))
         for layer in re.findall(r"(?:ROUTED|NEW) (M\d|V\d)", entry):
             straps.append((match.group(1), layer, None))
+    blockages = []
+    section = re.search(r"^BLOCKAGES \d+ ;\n(.*?)^END BLOCKAGES", text, re.M | re.S)
+    for kind, x0, y0, x1, y1 in re.findall(r"- (?:LAYER )?(\w+).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                           section.group(1) if section else "", re.S):
+        blockages.append((kind, float(x0) / units, float(y0) / units, float(x1) / units, float(y1) / units))
     return {"units": units, "die": die, "rows": rows, "components": components,
-            "pins": pins, "nets": nets, "straps": straps}
+            "pins": pins, "nets": nets, "straps": straps, "blockages": blockages}
 
 
 def layer_index(name):
@@ -245,7 +256,7 @@ def masters_row_height(masters):
     return 0.27
 
 
-def trace_chains(layout, chains, faults):
+def trace_chains(layout, chains, faults, indexes=None):
     components = layout["components"]
     loads = {}
     driver_net = {}
@@ -255,7 +266,7 @@ def trace_chains(layout, chains, faults):
             if pin in ("QN", "Y", "Q"):
                 driver_net[(instance, pin)] = net
     lengths = []
-    for chain in range(chains):
+    for chain in (range(chains) if indexes is None else indexes):
         port = f"scan_in[{chain}]"
         net = next((n for n, t in layout["nets"].items() if ("PIN", port) in t), None)
         if net is None:
@@ -316,6 +327,8 @@ def check_tile(def_path, setup_path, slice_lef):
             slices[int(match.group(1))] = component
     count = len(slices)
     notes.append(f"{count} slices, die {width:.3f} x {height:.3f} um")
+    if width >= TILE_WIDTH_LIMIT_UM:
+        faults.append(f"the die is {width:.3f} um wide, not under {TILE_WIDTH_LIMIT_UM:.0f} um")
     if count < 6 or count > 8:
         faults.append(f"{count} slices, not 6 to 8")
         return faults, notes
@@ -346,6 +359,39 @@ def check_tile(def_path, setup_path, slice_lef):
         if y >= corner_y - 1e-3 and x + sites * step > corner_x + 1e-3:
             faults.append(f"a row at y = {y:.3f} reaches into the blocked quadrant")
             break
+    blocked = set()
+    for kind, x0, y0, x1, y1 in layout["blockages"]:
+        if x0 <= corner_x + 1e-3 and y0 <= corner_y + 1e-3 and x1 >= die[2] - 1e-3 and y1 >= die[3] - 1e-3:
+            blocked.add(kind)
+    for kind in TILE_BLOCKED_LAYERS:
+        if kind not in blocked:
+            faults.append(f"the quadrant is not blocked on {kind}")
+
+    # corner units at the inner corner, each node and slice reset register
+    # beside its own slice's pins
+    spine = (bottom[0]["y"] + slice_height, upper[0]["y"])
+    registers = {name: c for name, c in layout["components"].items()
+                 if c["master"].startswith("SDFH") and c["status"] != "UNPLACED"}
+    corner_count = 0
+    for name, component in registers.items():
+        if name.startswith(CORNER_UNITS):
+            corner_count += 1
+            if not (corner_x - 1.25 * slice_width <= component["x"] <= corner_x and component["y"] >= spine[0]):
+                faults.append(f"{name} lies away from the inner corner")
+            continue
+        match = re.match(r"(?:g_slice\\?\[(\d+)\\?\]\.u_node\.|slice_reset_n\\?\[(\d+)\\?\])", name)
+        if not match:
+            continue
+        index = int(match.group(1) or match.group(2))
+        owner = slices.get(index)
+        if owner is None:
+            faults.append(f"{name} belongs to no slice")
+            continue
+        edge = spine[0] if index < count - 2 else spine[1]
+        if not (owner["x"] <= component["x"] <= owner["x"] + slice_width and abs(component["y"] - edge) <= NODE_REACH_UM):
+            faults.append(f"{name} lies away from the pins of slice {index}")
+    if not corner_count:
+        faults.append("no register of the corner units was found")
 
     # M8 straps over the slices lie on M6 straps of their own net
     pins = {}
@@ -393,6 +439,16 @@ def check_tile(def_path, setup_path, slice_lef):
             faults.append(f"pin {name} is on {pin['layer']}")
     if settings["signal_layers"].split("-")[1] != "M7":
         faults.append("the tile's signal layers do not end at M7")
+
+    # the top's own chains: core chains within one flip-flop, and every
+    # top scan flip-flop on a chain
+    core_lengths = trace_chains(layout, 0, faults, TILE_CORE_CHAINS)
+    fabric_lengths = trace_chains(layout, 0, faults, TILE_FABRIC_CHAINS)
+    notes.append(f"scan chains: core {core_lengths}, fabric {fabric_lengths}")
+    if len(core_lengths) == len(TILE_CORE_CHAINS) and max(core_lengths) - min(core_lengths) > 1:
+        faults.append(f"core chain lengths {core_lengths} differ by more than one flip-flop")
+    if sum(core_lengths) + sum(fabric_lengths) != len(registers):
+        faults.append(f"the chains hold {sum(core_lengths) + sum(fabric_lengths)} of {len(registers)} scan flip-flops")
     return faults, notes
 
 
