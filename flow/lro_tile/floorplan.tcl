@@ -114,13 +114,13 @@ set fence_density 0.6
 set bottom_top [expr {$edge_margin + $slice_height}]
 set spine_low [expr {$bottom_top + $macro_halo}]
 set spine_high [expr {$die_height - $edge_margin - $slice_height - $macro_halo}]
-set ingress_units {u_ingress. u_bcast. u_core_reset.}
+set ingress_units {u_ingress. u_bcast. u_core_reset. ingress_reset_n station_reset_n}
 set ingress_length [expr {[unit_area $ingress_units] / ($fence_density * ($spine_high - $spine_low))}]
 fence_units ingress $ingress_units [list $core_margin $spine_low [expr {$core_margin + $ingress_length}] $spine_high]
 
 set last_upper [dict get $slices [expr {$slice_count - 1}]]
 set corner_left [expr {[ord::dbu_to_microns [[$last_upper getBBox] xMax]] + $slice_channel}]
-set corner_units {u_root. u_axi_wr. u_cpl. u_buf_router. u_ahb_regs. u_fabric_reset.}
+set corner_units {u_root. u_axi_wr. u_cpl. u_buf_router. u_ahb_regs. u_fabric_reset. root_reset_n buffer_reset_n counter_reset_n}
 if {$corner_left < $corner_x - 20} {
   fence_units corner $corner_units [list $corner_left $corner_y [expr {$corner_x - $macro_halo}] [expr {$die_height - $core_margin}]]
 } else {
