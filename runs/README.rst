@@ -104,7 +104,58 @@ routed yet, so DRC is not counted.
      - n/a
      - 7,708
 
+   * - T5
+     - 15c6377
+     - tile, 6 slices
+     - global placement
+     - -57.3
+     - -69.4
+     - -5.6
+     - 0.0999
+     - n/a
+     - 6,830
+   * - T6
+     - fff6b19 flow on 15c6377
+     - tile, 6 slices
+     - global placement
+     - 108.8
+     - 0
+     - -5.6
+     - 0.0999
+     - n/a
+     - 6,756
+   * - T7
+     - d498f73 flow on 15c6377
+     - tile, 6 slices
+     - global placement
+     - 127.1
+     - 0
+     - -4.7
+     - 0.0960
+     - n/a
+     - 6,891
+   * - T8
+     - d498f73 flow on a8ea2c2
+     - tile, 8 slices
+     - global placement
+     - 57.6
+     - 0
+     - -5.0
+     - 0.0920
+     - n/a
+     - 7,919
+   * - T9
+     - e4c4762
+     - tile, 6 slices
+     - global placement
+     - 96.0
+     - 0
+     - -5.1
+     - 0.0939
+     - n/a
+     - 6,852
+
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. The records beside this table cover runs P1,
-T1 and T2, P3 and T3, P4 and T4, the equivalence runs and the floorplan
-check.
+T1 and T2, P3 and T3, P4 and T4, T5 to T9, the slice count, the equivalence
+runs and the floorplan check.

@@ -65,3 +65,26 @@ for VDD. Commit 11655a6 names the first net of every strap pattern, and the
 tile's floorplan then passed. In a scratch copy of that floorplan, with
 ``s_axis_tdata[0]`` moved to the south edge and slice 6 turned to R0, the
 check failed again on exactly those two faults.
+
+The tile check then gained the die's width limit, the blockage of every
+routing layer and of placement over the host's quadrant, the places of the
+corner units' registers and of each node's and slice reset's registers, and
+the top's own scan chains. Its first run, on the six-slice tile of run T6,
+failed on a real fault: 6,016 registers lay away from their places, because
+the scan swap had taken them out of their fences (see the record of runs T5
+to T9). On the layout of run T7 it passed. In scratch copies of that layout:
+
+* with the M5 blockage over the quadrant deleted, one completion register
+  moved to x = 20 um and one register of slice 3's node moved over slice 2,
+  it failed on exactly those three faults::
+
+     fault: tile: the quadrant is not blocked on M5
+     fault: tile: g_slice\[3\].u_node.grant_up$_DFF_P_ lies away from the pins of slice 3
+     fault: tile: u_cpl.burst_count\[0\]$_DFFE_PP_ lies away from the inner corner
+
+* with the SI pin of one statistics snapshot register taken off its net, it
+  failed on the broken chain::
+
+     fault: tile: chain 18 breaks after 1398 flip-flops
+     fault: tile: core chain lengths [3592, 3592, 1398] differ by more than one flip-flop
+     fault: tile: the chains hold 8996 of 11191 scan flip-flops
