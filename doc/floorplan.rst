@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The tile is an L of three equal quadrants that holds eight copies of one
+The tile is an L of three equal quadrants that holds six copies of one
 hardened slice, in two rows facing each other across a spine. The plan gives
 the reasoning behind that shape and the port budgets. The figures here are
 the ones the floorplan scripts use, and where the plan estimated a figure,
@@ -233,13 +233,23 @@ The tile
 The tile is the L of three quadrants of its bounding box. The slices stand
 in two rows with their pin edges facing each other across the spine: slices
 0 to N - 3 along the south edge at R0, slices N - 2 and N - 1 at MX in the
-upper-left quadrant above slices 0 and 1. The rest of that quadrant, east of
-the upper slices, holds the corner logic.
+upper-left quadrant above slices 0 and 1. The tile holds six slices, the
+count whose total comes nearest the planned 223,000 cells after the trial
+syntheses of both levels. Slices 0 to 3 form the bottom row, slices 4 and 5
+fill the upper-left quadrant, and the corner logic sits in the spine just
+west of the notch's inner corner.
+
+.. figure:: ../runs/lro_tile_place.png
+   :width: 50%
+
+   The placed tile (run T9). Ingress and station at the west end of the
+   spine, the corner units west of the notch's inner corner, and each egress
+   node over its slice's egress pins.
 
 Outline
 ~~~~~~~
 
-For eight slices of 115.074 x 247.32 um (runs T3 and T4):
+For six slices of 115.074 x 247.32 um (runs T5 to T9):
 
 .. list-table::
    :header-rows: 1
@@ -247,16 +257,16 @@ For eight slices of 115.074 x 247.32 um (runs T3 and T4):
 
    * - Term
      - um
-   * - Six slices, 6 x 115.074
-     - 690.444
-   * - Four plain channels, 4 x 6
-     - 24.000
+   * - Four slices in the bottom row, 4 x 115.074
+     - 460.296
+   * - Two plain channels, 2 x 6
+     - 12.000
    * - The channel under the AHB pins
      - 10.000
    * - Edge margins, 2 x 5
      - 10.000
    * - Die width, rounded up to 0.432 um
-     - 734.832
+     - 492.480
    * - Spine east of the corner
      - 59.940
    * - Die height, 2 x (5 + 247.32 + 59.94)
@@ -267,40 +277,68 @@ the broadcast bus and the east egress chain (the plan derives that figure).
 The script then grows it until the middles of the two slice rows lie a whole
 number of M8 pitches apart (17 x 21.6 um here), so that one M8 pattern lands
 on the M6 straps of both rows. Between the rows, west of the corner, the
-spine is twice as tall. The x positions of the slices are on a 0.432 um grid,
-which is a whole number of M3, M5 and site pitches, so their pins meet the
-tile's tracks. On that grid the channels come out at 5.886 um and, under the
-AHB pins, 10.206 um.
+spine is twice as tall (119.88 um). The x positions of the slices are on a
+0.432 um grid, which is a whole number of M3, M5 and site pitches, so their
+pins meet the tile's tracks. On that grid the plain channels come out at
+5.886 and 6.318 um and the one under the AHB pins at 9.774 um. The inner
+corner of the notch is at (246.24, 312.26) um.
 
 The upper-right quadrant is a placement blockage and an obstruction on every
-routing layer, and the rows there are cut off at the corner.
+routing layer from M1 to M9, and the rows there are cut off at the corner.
 
-The same script lays out six or seven slices. In trial floorplans of commit
-2027a2e, synthesized with those counts, six gave a die 492.480 um wide, with
-the corner logic in the spine at the corner, and seven gave 613.440 um with
-half a slice width for it. Both passed the floorplan check. With an odd number
-of slices in the bottom row, the AHB channel is the one west of the row's
-middle slice.
+The same script lays out seven or eight slices: seven gave a die 613.440 um
+wide with half a slice width for the corner logic (trial floorplan of commit
+2027a2e), and eight gave 734.832 um with a full slice width (runs T3 and T4).
+With an odd number of slices in the bottom row, the AHB channel is the one
+west of the row's middle slice.
 
 The plan derives the slice's port budgets from a die 760 um wide and a
-farthest slice pin about 795 um from the station. This floorplan is 734.8 um
-wide, and slice 5's broadcast pins lie about 700 um from the station's
-fence, so the budgets in the slice's constraints, which are the plan's, hold
-with that much wire to spare.
+farthest slice pin about 795 um from the station. At six slices the farthest
+broadcast pins, those of slice 3, lie about 410 um from the station's fence,
+so the budgets in the slice's constraints, which are the plan's, hold with
+much wire to spare. Run T9 placed the broadcast into slice 3 with 180 ps of
+setup slack.
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
-The units that the data flow ties to one place are fenced there:
+The units that the data flow ties to one place are fenced there. Only
+registers and clock gates keep their unit's name in the flat netlist, so the
+fences hold those, and the logic between them follows. Each fence is sized
+for its registers and clock gates at 60% density:
 
-* ingress and station at the west end of the spine, sized for 60% density
-  over the spine's height,
-* each slice's egress node in the spine beside that slice's pins, sized the
-  same way and at least 10 um wide,
-* the egress root, AXI master, completion, buffer router and registers in the
-  upper-left quadrant east of the upper slices, at the notch's inner corner.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
 
-The rest of the spine stays free for repeaters.
+   * - Fence
+     - Units
+     - Place at six slices (um)
+   * - ingress
+     - ingress, station, core reset synchronizer, and their reset copies
+     - west end of the spine, 15.8 wide, full height
+   * - node k
+     - egress node of slice k and the slice's reset register
+     - over slice k's egress pins, 31.6 wide and 11.6 deep
+   * - corner
+     - egress root, AXI master, completion, buffer router, registers,
+       fabric reset synchronizer, and their reset copies
+     - west of the inner corner, 23.5 wide, full spine height
+
+With seven or eight slices the corner fence is the part of the upper-left
+quadrant east of the upper slices. The rest of the spine stays free for
+repeaters. The scan swap replaces every flip-flop by a new instance, so it
+runs before the fences are drawn, or the fences would hold clock gates alone.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing driven at a target density of 0.55, with M2 to M7
+for signals and M4 to M7 for the clock. After the chains are stitched, slew
+and load are repaired and the cells legalized, then setup is repaired with
+10 ps in hand and the cells legalized again. The setup repair matters here
+because the broadcast and buffer responses cross most of the die in one
+cycle, and the repeaters that the slew repair builds on them are too weak.
 
 Pins
 ~~~~
