@@ -3,10 +3,10 @@ Design plan
 
 Lampeter-LRO is the receive coalescing tile for one 200 Gb/s port of the DPU.
 Decapsulated TCP segments arrive at up to 32 bytes a cycle. The top level
-hashes each segment's flow key and broadcasts the segment to one of eight
+hashes each segment's flow key and broadcasts the segment to one of six
 identical reassembly slices, which merge the segments of a flow into one large
 receive in guest buffers. The tile is built in ASAP7 at 1.0 GHz in two
-levels: the slice (``lro_slice``), hardened once and placed eight times, and
+levels: the slice (``lro_slice``), hardened once and placed six times, and
 the top (``lro_tile``). What the tile shows at its ports and registers is
 given in the interface specification, and this document covers how it is
 built.
@@ -23,7 +23,7 @@ built.
      - 15,000, plus 7,000 to 14,000 repeaters
    * - Cells at synthesis
      - 48,816 (runs P3 and P4)
-     - 35,388 (run T4)
+     - 31,895 at six slices (run T9)
    * - Cell ceiling at sign-off
      - 52,000
      - 30,000
@@ -37,13 +37,16 @@ built.
      - 1.0%
      - 2.0%
 
-``NUM_SLICES`` is 8 in this plan. The requirements accept 6 to 8, and the
-count is fixed after the first synthesis of both levels, whichever comes
-nearest to about 223,000 cells for the tile. The slice of run P3 is about
-twice its estimate and the top more than twice its own. The SLVT check of
-the project's first check runs counted 436,361 cells in the synthesized tile
-and 492,314 in the placed one, so even six slices would leave the tile well
-above that figure.
+The requirements plan eight slices and accept 6 to 8, and the count
+(``NUM_SLICES``) is fixed after the first synthesis of both levels, whichever
+brings the tile nearest to about 223,000 cells. The slice synthesized to
+48,816 cells, about twice its estimate, so every count lies well above that
+figure: 324,697 cells at six slices, 375,927 at seven and 425,916 at eight
+(runs P4 and T4 and trial syntheses of the same commit, in the slice count
+record). Six slices come nearest, and the tile holds six. They take three
+segments every four cycles, which still meets every throughput figure. The
+layout runs at six slices (T5 to T9) give the count to synthesis as a
+parameter, because the RTL's default is still eight.
 
 Top level
 ---------
@@ -85,8 +88,9 @@ Top level
 
 The two egress chains follow the floorplan. The west chain takes the bottom
 slices west of the corner and the two upper-left slices, interleaved by
-distance from the west edge (slices 0, 6, 1, 7, 2 for eight slices). The
-east chain takes the other bottom slices from the east end (5, 4, 3). The
+distance from the west edge (slices 0, 4, 1, 5 for six slices, and 0, 6, 1,
+7, 2 for eight). The east chain takes the other bottom slices from the east
+end (3, 2 for six slices). The
 round-robin weights at each node are set by the number of slices upstream,
 and the root weighs the east chain against the west chain in the same way, so
 every slice gets an equal share of the write channel.
@@ -108,21 +112,21 @@ cycles after its first beat is accepted. The pipeline spends them as follows:
    * - 2
      - Key stage: flow key, IPv4 and TCP fields cut from the first 64 bytes
    * - 3
-     - Hash stage: CRC-32C of the key, context index and, with eight slices,
-       the slice
+     - Hash stage: CRC-32C of the key and the context index
    * - 4
-     - Station register, on the broadcast bus
+     - Slice number, the hash scaled by six
    * - 5
-     - Slice pin register
+     - Station register, on the broadcast bus
    * - 6
-     - Key RAM read, or cycle 7 on an odd slot phase
+     - Slice pin register
    * - 7
+     - Key RAM read, or cycle 8 on an odd slot phase
+   * - 8
      - Key compared as it leaves the macro, hit or miss registered with the
-       context's generation (cycle 8 on an odd phase)
+       context's generation (cycle 9 on an odd phase)
 
-With six or seven slices the hash is scaled to a slice number in one more
-stage, and every later step comes a cycle later. This leaves one or two
-cycles of margin, and it does not depend on the load of the slice, because the lookup does not wait for the update. It does depend on the
+With eight slices the hash stage also gives the slice, and every later step
+comes a cycle sooner. This leaves one cycle of margin at six slices, and it does not depend on the load of the slice, because the lookup does not wait for the update. It does depend on the
 station: a frame that the station holds back for lack of credits waits before
 it reaches its slice. The latency check of the project's first check runs
 (commits 3615e87 and 43f37f1, every testbench run) measured 8 to 9 cycles at
@@ -262,8 +266,8 @@ Scan and clock gating
 Every flip-flop is on a scan chain, and chains keep to one clock domain. In
 shift mode both clocks run at 10 ns with ``scan_en`` at 1. The chains are
 stitched by the flow after placement, by location, and split into chains of
-equal length. The lengths below were stitched in runs P4 and T4, from the
-slice's 13,164 flip-flops and the top's 12,162.
+equal length. The lengths below were stitched in runs P4 and T9, from the
+slice's 13,164 flip-flops and, at six slices, the top's 11,218.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +283,7 @@ slice's 13,164 flip-flops and the top's 12,162.
      - ``scan_in[1:0]``, ``scan_out[1:0]`` of the slice
    * - Top, core domain
      - 3
-     - 3,916
+     - 3,601 to 3,602
      - ``scan_in[18:16]``, ``scan_out[18:16]``
    * - Top, fabric domain
      - 1
@@ -294,8 +298,8 @@ the context flip-flops (256) and the rest (300). Synthesis found about half as
 many again. For the top we estimated about 12,000 in the core domain, many of
 them in the nine egress nodes (each an output register and a skid slot of
 294 bits) and the ingress stages, and about 500 in the fabric domain
-(registers, statistics copies and the AHB-Lite interface), close to what run
-T4 found. The scan shift check of the project's first check runs shifted
+(registers, statistics copies and the AHB-Lite interface), close to the
+12,162 that run T4 found at eight slices. The scan shift check of the project's first check runs shifted
 through every chain of the placed slice and tile. The longest chain sets the
 shift time, 6,582 cycles at 100 MHz or 66 us per load.
 
@@ -317,8 +321,8 @@ The specification allows 3% static drop per rail. Drops of the two levels
 add, so we give 1.0% to the slice, from its M6 pins to its cells, and 2.0% to
 the top, from the bumps to the slice pins. Sign-off analyses static drop at
 the typical corner, 0.70 V, so the shares are 7 mV and 14 mV. The macros take
-2 x 4 + 2 x 3 + 4 x 6 = 38 mW per slice, about 54 mA at 0.70 V, and 304 mW
-for the tile. The standard-cell power comes from the workload run and is not
+2 x 4 + 2 x 3 + 4 x 6 = 38 mW per slice, about 54 mA at 0.70 V, and 228 mW
+for the six slices of the tile. The standard-cell power comes from the workload run and is not
 measured yet.
 
 Floorplan
@@ -434,13 +438,15 @@ um. The plan's rounder figures (760 ps, 1,350 um) take a little less off. We
 keep the die under 1,000 um wide, which leaves about 290 um of reach, about
 160 ps.
 
-The tile's floorplan script builds the width from the bottom row: six
-slices, four plain channels of 6 um, a 10 um channel under the AHB-Lite pins
-in the middle of the row, and 5 um at each edge. With the slice abstract of
-run P3 (115.074 um by 247.32 um) that is 734.444 um, or 734.832 um on the
-script's 0.432 um placement grid, well inside the broadcast's reach. The
-upper-left quadrant, 367.4 um wide, holds slices 6 and 7 above slices 0 and
-1 and leaves about 120 um at the corner for the corner units.
+The tile's floorplan script builds the width from the bottom row: N - 2
+slices, plain channels of 6 um, a 10 um channel under the AHB-Lite pins in the
+middle of the row, and 5 um at each edge. With six slices and the slice
+abstract of run P3 (115.074 um by 247.32 um) that is 4 x 115.074 + 2 x 6 + 10
++ 10 = 492.296 um, or 492.48 um on the script's 0.432 um placement grid, well
+inside the broadcast's reach. The upper-left quadrant, 246.24 um wide, holds
+slices 4 and 5 above slices 0 and 1, and the corner units take the spine's
+full height west of the corner. At eight slices the same rule gives 734.832
+um and leaves about 120 um of the upper-left quadrant for the corner units.
 
 Spine height
 ~~~~~~~~~~~~
@@ -453,41 +459,51 @@ the rest to via stacks of the power grid and to the pins of the nodes and
 repeaters.
 
 The east half of the spine is the narrowest and carries, just east of the
-corner:
+corner, the wires of the bottom slices there (3, 4 and 5 of eight, or 2 and
+3 of six):
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
    * - Wires
-     - Count
-   * - Broadcast bus (256 data, 32 keep, 128 user, last, 3 valids)
+     - Eight slices
+     - Six slices
+   * - Broadcast bus (256 data, 32 keep, 128 user, last, one valid a slice)
      - 420
+     - 419
    * - East egress chain (294-bit item, valid, ready)
+     - 296
      - 296
    * - Settings
      - 35
-   * - Buffer responses (shared bus of 101 bits, 3 valids)
+     - 35
+   * - Buffer responses (shared bus of 101 bits, one valid a slice)
      - 104
-   * - Buffer requests, 3 slices of 39
+     - 103
+   * - Buffer requests, 39 a slice
      - 117
-   * - Credits and statistics, 3 slices of 9
+     - 78
+   * - Credits and statistics, 9 a slice
      - 27
+     - 18
    * - Scan, scan enable and reset
      - 14
+     - 10
    * - Total
      - 1,013
+     - 959
 
 1,013 wires at 21.9 per um need 46 um, so the east spine must be at least
-50 um tall and the west spine, between the two rows, 100 um. The script
-rounds the spine up so that the middles of the two rows lie a whole number of
-M8 pitches (21.6 um) apart, which lets one M8 pattern land on the M6 straps of
-both rows. With the slice of run P3 that is 17 pitches, an east spine of
-(17 x 21.6 - 247.32) / 2 = 59.94 um and a die 2 x (5 + 247.32 + 59.94) =
-624.52 um tall. Each quadrant is then 367.4 um by 312.3 um. A global-routing
-trial on the placed tile of run T4 found no area above capacity, and its
-tightest place in the east spine, where the wires turn down into slice 4's
-pins.
+50 um tall for any count, and the west spine, between the two rows, 100 um.
+The script rounds the spine up so that the middles of the two rows lie a
+whole number of M8 pitches (21.6 um) apart, which lets one M8 pattern land on
+the M6 straps of both rows. With the slice of run P3 that is 17 pitches, an
+east spine of (17 x 21.6 - 247.32) / 2 = 59.94 um and a die
+2 x (5 + 247.32 + 59.94) = 624.52 um tall, whatever the count. At six slices
+each quadrant is 246.24 um by 312.26 um. A global-routing trial on the placed
+tile of run T4 (eight slices) found no area above capacity, and its tightest
+place in the east spine, where the wires turn down into slice 4's pins.
 
 Port budgets
 ------------
@@ -497,14 +513,14 @@ each budget is taken from the placement where it is worst. Delays are from the
 clock at the slice's pin, with 5% OCV on cells and wires, a station or node
 clock-to-output of 120 ps and a setup of 40 ps at the far register.
 
-The budgets were derived on an earlier planning outline, 760 um wide with
-171 um slices, and with each far pin at the slice's far corner. The outline
-of the tile's script (734.832 um by 624.52 um) and the pin order of the
+The budgets were derived on an earlier planning outline of eight slices, 760
+um wide with 171 um slices, and with each far pin at the slice's far corner.
+At six slices (492.48 um by 624.52 um) and with the pin order of the
 floorplan description (station pins west of the slice's middle, egress and
-buffer pins east of it) shorten the long paths, and the same derivation then
-gives the last column. The far end for the corner units is now slice 5. We
-keep the budgets, which leave the top about 50 to 65 ps of margin on those
-paths.
+buffer pins east of it), the far end is slice 3 and the long paths are much
+shorter. The same derivation then gives the last column. We keep the
+budgets, which hold for any count from six to eight and leave the top about
+100 to 190 ps of margin at six slices.
 
 .. list-table::
    :header-rows: 1
@@ -514,27 +530,27 @@ paths.
      - Far end
      - Derivation
      - Budget (ps)
-     - Present outline (ps)
+     - Six slices (ps)
    * - ``bc_*``, ``cfg_*``, reset, scan in
-     - Station to slice 5, 795 um
+     - Station to slice 5 of eight, 795 um
      - 1.05 x (120 + 447)
      - input 595
-     - 546 (712 um)
+     - 403 (470 um)
    * - ``credit_*``, scan out
-     - Slice 5 to the station, 795 um
+     - Slice 5 of eight to the station, 795 um
      - 1.05 x 447 + 40
      - output 510
-     - 460 (712 um)
+     - 317 (470 um)
    * - ``brsp_*``, ``breq_ready``
      - Corner to slice 0, 475 um
      - 1.05 x (120 + 267)
      - input 406
-     - 341 (365 um)
+     - 306 (304 um)
    * - ``breq_*``, ``stat_event``
      - Slice 0 to the corner, 475 um
      - 1.05 x 267 + 40
      - output 320
-     - 255 (365 um)
+     - 220 (304 um)
    * - ``eg_ready``
      - Own node, 85 um
      - 1.05 x (120 + 48)
@@ -551,14 +567,16 @@ straight to one except ``eg_ready`` and ``breq_ready``, which come from
 registers of the top and only steer two-entry output buffers. A slice path at
 a pin therefore needs about 100 to 150 ps, and each budget leaves the slice
 at least 330 ps for it. Flat timing of both levels with extracted parasitics
-confirms the budgets in all eight placements.
+confirms the budgets in every placement.
 
-Run T4, at global placement and before any timing repair, still misses at
-the slice pins: by 205.4 ps into slice 5 at the far end (buffer responses and
-the broadcast bus), and by 70 to 111 ps into slices 0, 4 and 6. No path out of
-a slice misses. The records of runs T3 and T4 trace these paths to long top
-wires buffered for slew only, not to the budgets or to where the station
-sits.
+Placed timing bears this out so far. Run T4 (eight slices, no timing repair)
+missed by 205.4 ps into slice 5 on long top wires buffered for slew only.
+With setup repair at placement and the units fenced, run T8 met at eight
+slices with 57.6 ps, and run T9 at six slices with 96.0 ps. In T9 the
+broadcast reached slice 3 with 180.0 ps to spare, the buffer responses with
+198.3 ps, and the worst path into any slice had 175 ps and out of one 108 ps.
+These figures use ideal clocks and placement parasitics, so they are
+estimates until the clock tree and routing are built.
 
 Throughput
 ----------
