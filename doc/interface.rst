@@ -10,8 +10,8 @@ AHB-Lite slave in the fabric clock domain. This document gives everything the
 tile shows at those ports, so that a testbench can be written from it alone.
 
 Inside, the tile hashes each segment's flow key and hands the segment to one
-of ``NUM_SLICES`` reassembly slices (8 planned, 6 to 8 legal). Each slice keeps
-64 direct-mapped contexts. The design plan describes the units behind the
+of ``NUM_SLICES`` reassembly slices (six in this tile, 6 to 8 legal). Each
+slice keeps 64 direct-mapped contexts. The design plan describes the units behind the
 ports.
 
 Clocks and resets
@@ -157,9 +157,9 @@ gives 0x1CF96D7C.
      - h[21:16]
 
 For example, the flow 10.0.0.1:5000 to 10.0.0.2:80 on virtqueue 3 has the key
-bytes 0a000001 0a000002 1388 0050 0003 and *h* = 0xE377CA3A. With eight slices
-it goes to slice 6 and context index 55. These figures were computed from the
-definition above.
+bytes 0a000001 0a000002 1388 0050 0003 and *h* = 0xE377CA3A. With six slices
+it goes to slice 4 (slice 6 with eight), at context index 55. These figures
+were computed from the definition above.
 
 Oversize frames
 ~~~~~~~~~~~~~~~
@@ -284,7 +284,7 @@ timestamps. The guest posts 4,096-byte buffers on virtqueue 3, and
      - Outcome
    * - 1
      - 1000
-     - Miss, so the segment opens context 55 of slice 6. The slice requests
+     - Miss, so the segment opens context 55 of slice 4. The slice requests
        a buffer and the segment waits for it. Buffer 7 arrives, header and
        payload are written at bytes 12 to 1,077, and the slice requests the
        next buffer, which arrives as buffer 8.
