@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Lampeter-LRO is delivered as one hard block, ``lro_tile``, for each 200 Gb/s
-port of the DPU. It contains eight placements of the hardened slice
+port of the DPU. It contains six placements of the hardened slice
 ``lro_slice`` and the top logic between them. These notes give what the chip
 team needs to place it, feed it and test it. Port behaviour is in the
 interface specification and the design itself in the design plan.
@@ -13,8 +13,9 @@ Outline and pins
 The tile is an L of three quadrants of its bounding box. The host DMA engine
 owns the upper-right quadrant, and the tile keeps that quadrant free of rows,
 cells and wires on every layer. The figures below are those of the tile's
-floorplan script with the slice abstract of run P3. The tile has reached
-global placement but has not been routed, so they can still change.
+floorplan script at six slices, with the slice abstract of run P3, as runs
+T5 to T9 built it. The tile has reached global placement but has not been
+routed, so they can still change.
 
 .. list-table::
    :header-rows: 1
@@ -23,9 +24,9 @@ global placement but has not been routed, so they can still change.
    * - Item
      - Value
    * - Bounding box
-     - 734.832 um x 624.52 um
+     - 492.48 um x 624.52 um
    * - Notch (upper-right quadrant)
-     - from (367.416, 312.26) to the upper-right corner
+     - from (246.24, 312.26) um to the upper-right corner
    * - Layers used
      - M1 to M7 for signals, M8 and M9 for power
    * - Orientation
@@ -62,7 +63,7 @@ global placement but has not been routed, so they can still change.
      - M4 and M6, 0.096 um
    * - ``ahb_``
      - 86
-     - South edge, under the 10 um channel between slices 2 and 3
+     - South edge, under the 10 um channel between slices 1 and 2
      - M3, M5 and M7, 0.072 um
 
 Every functional input is registered at the pins and every functional output
@@ -149,8 +150,8 @@ supply's own tolerance.
 
    * - Load
      - Power
-   * - Macros, 38 mW per slice, eight slices
-     - 304 mW
+   * - Macros, 38 mW per slice, six slices
+     - 228 mW
    * - Standard cells
      - From the workload run, not measured yet
 
@@ -172,13 +173,14 @@ to one clock domain. There are 20 scan inputs and 20 scan outputs.
      - The two chains of slice k, 6,582 flip-flops each
    * - [18:16]
      - ``core_clk``
-     - The top's three core chains, 3,916 each
+     - The top's three core chains, 3,601 to 3,602 each
    * - [19]
      - ``fabric_clk``
      - The top's fabric chain, 414
 
-The lengths are those stitched in runs P4 and T4. Outputs of absent slices
-are tied low. Clock gates pass the clock while ``scan_en`` is 1.
+The lengths are those stitched in runs P4 and T9. With six slices, bits
+[15:12] belong to absent slices, and their outputs are tied low. Clock gates
+pass the clock while ``scan_en`` is 1.
 
 Views
 -----
@@ -211,7 +213,7 @@ views exist, taken from its placed database.
      - ``constraints/lro_slice.sdc`` and ``constraints/lro_tile.sdc``, and
        the slice's copy for its views
    * - GDS
-     - The tile with the eight slices merged in
+     - The tile with its six slices merged in
      - Not built yet (needs routing)
    * - SPEF
      - Extracted parasitics of the top and of the slice
