@@ -124,7 +124,7 @@ Findings
        widths for the corner logic. Seven stays legal because the
        specification accepts 6 to 8.
      - The tile's floorplan script, which places 6 to 8 slices, and the
-       tile floorplan check, run on eight slices
+       tile floorplan check, passed at six and eight slices (runs T7 to T9)
    * - DR-13
      - With several segments queued in a slice, a lookup made in the update
        slot comes 9 + 8k cycles after ingress, beyond the 10-cycle limit.
@@ -141,8 +141,9 @@ Findings
        becomes about 1,250 um wide and leaves about 30 ps on the broadcast.
      - medium
      - The die stays under 1,000 um wide and the slice is taller than wide.
-     - Placed timing of run T4, before repair: paths into slice 5, the
-       far end, miss by up to 205.4 ps on unsized top wires
+     - Placed timing before the clock tree: run T4 missed by 205.4 ps into
+       slice 5 before repair, and with repair run T8 met at eight slices
+       and run T9 at six
    * - DR-15
      - Context 5 closes and is reused by another flow on another virtqueue
        while the old context's buffer request is outstanding. The old
