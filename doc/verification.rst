@@ -91,7 +91,8 @@ The host
        the last one arrives.
    * - Registers
      - AHB-Lite accesses on the fabric clock. A settings write is followed by
-       reads of ``STATUS`` until the update has crossed. A fabric reset is
+       reads of ``STATUS``, the first of which must show the update in
+       flight, until the update has crossed. A fabric reset is
        followed by an access on the first edge after it, and the next checked
        access comes on the fourth edge, as the specification allows.
 

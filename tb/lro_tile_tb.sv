@@ -1291,6 +1291,9 @@ module lro_tile_tb;
             polls = 0;
             do begin
               ahb_read(AHB_STATUS, data);
+              if (polls == 0 && data[0] !== 1'b1)
+                fail($sformatf("STATUS reads %h right after a settings write to %h", data,
+                               op.address));
               polls++;
             end while (data[0] === 1'b1 && polls < 200);
             if (data[0] !== 1'b0)
