@@ -92,9 +92,11 @@ The host
    * - Registers
      - AHB-Lite accesses on the fabric clock. A settings write is followed by
        reads of ``STATUS``, the first of which must show the update in
-       flight, until the update has crossed. A fabric reset is
-       followed by an access on the first edge after it, and the next checked
-       access comes on the fourth edge, as the specification allows.
+       flight, until the update has crossed. During a fabric reset a write
+       of ``MAX_LEN`` must be ignored and a read of ``VERSION`` return 0. The
+       reset is followed by an access on the first edge after it, and the
+       next checked access comes on the fourth edge, as the specification
+       allows.
 
 How results are compared
 ------------------------

@@ -1307,8 +1307,14 @@ module lro_tile_tb;
             fail($sformatf("register %h reads %h, expected %h", op.address, data, op.data));
         end
         AHB_KIND_RESET: begin
+          // in reset a write is ignored and a read returns 0
           fabric_rst_n = 0;
-          repeat (op.data) fabric_drive_point();
+          repeat (2) fabric_drive_point();
+          ahb_write(12'h00C, 32'd2000);
+          ahb_read(12'h018, data);
+          if (data !== 32'd0)
+            fail($sformatf("VERSION reads %h in fabric reset", data));
+          repeat (op.data > 6 ? op.data - 6 : 0) fabric_drive_point();
           fabric_rst_n = 1;
           // an access right away, then the first one the registers must serve
           ahb_address(12'h000, 0);
