@@ -4,7 +4,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-slice floorplan-slice place-slice resize-slice cts-slice equiv-slice views-slice picture-slice \
+.PHONY: FORCE synth-slice floorplan-slice place-slice resize-slice cts-slice groute-slice route-slice equiv-slice views-slice picture-slice \
   synth-tile floorplan-tile place-tile picture-tile ci-flow check-floorplan check-floorplan-tile model signoff clean-flow
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
@@ -67,6 +67,21 @@ build/lro_slice/cts/inputs.sha: build/lro_slice/resize/lro_slice.odb FORCE
 
 build/lro_slice/cts/lro_slice.odb: build/lro_slice/cts/inputs.sha
 	$(call run_stage,clock tree,build/lro_slice/cts/cts.log,BLOCK=lro_slice $(PNR) flow/cts.tcl)
+
+groute-slice: build/lro_slice/groute/lro_slice.odb
+route-slice: build/lro_slice/route/lro_slice.odb
+
+build/lro_slice/groute/inputs.sha: build/lro_slice/cts/lro_slice.odb FORCE
+	$(call stamp,$@,$< constraints/lro_slice.sdc flow/groute.tcl $(FLOW_COMMON) flow/lro_slice/setup.tcl flow/lro_slice/route.tcl,$(PNR_VERSION))
+
+build/lro_slice/groute/lro_slice.odb: build/lro_slice/groute/inputs.sha
+	$(call run_stage,global routing,build/lro_slice/groute/groute.log,BLOCK=lro_slice $(PNR) flow/groute.tcl)
+
+build/lro_slice/route/inputs.sha: build/lro_slice/groute/lro_slice.odb FORCE
+	$(call stamp,$@,$< constraints/lro_slice.sdc flow/route.tcl $(FLOW_COMMON) flow/lro_slice/setup.tcl flow/lro_slice/route.tcl,$(PNR_VERSION))
+
+build/lro_slice/route/lro_slice.odb: build/lro_slice/route/inputs.sha
+	$(call run_stage,detailed routing,build/lro_slice/route/route.log,BLOCK=lro_slice $(PNR) flow/route.tcl)
 
 equiv-slice: build/lro_slice/equiv/passed
 

@@ -25,9 +25,12 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 20 -max_slew 60
 
-# Each memory clock pin joins the leaf of the tree whose driver stands
-# nearest to it, so it is clocked with the registers around it. Only nets
-# that the port reaches through buffers count, never those behind a gate.
+# Each memory clock pin joins the tree two levels above the leaf whose
+# driver stands nearest to it, so it is clocked about two buffer delays
+# ahead of the registers around it. Every memory input needs 50 ps of hold,
+# which that lead covers without hold buffers at the pins, and the memories'
+# paths have hundreds of picoseconds of setup to spare. Only nets that the
+# port reaches through buffers count, never those behind a gate.
 proc ungated_leaf_nets {port} {
   set leaves {}
   set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -59,6 +62,16 @@ set leaves [ungated_leaf_nets core_clk]
 if {![llength $leaves]} {
   error "the clock tree has no leaf nets"
 }
+
+proc driver_input_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
 foreach {iterm old_net} $memory_clock_pins {
   if {[$old_net getName] ne "core_clk"} {
     error "[[$iterm getInst] getName] was clocked by [$old_net getName], not straight from core_clk"
@@ -74,7 +87,8 @@ foreach {iterm old_net} $memory_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
+  set branch [driver_input_net [driver_input_net $best]]
+  $iterm connect $branch
+  puts [format "%s/%s on %s, two levels above %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$branch getName] [$best getName]]
 }

@@ -1,0 +1,36 @@
+# Global routing stage, with timing repaired on the routes
+
+set block_name $::env(BLOCK)
+source flow/common/kit.tcl
+source flow/common/constraints.tcl
+source flow/common/checks.tcl
+source flow/common/pdn.tcl
+source flow/common/reports.tcl
+source flow/common/save.tcl
+source flow/common/stage.tcl
+source flow/$block_name/setup.tcl
+
+open_stage $block_name cts 1
+source flow/$block_name/route.tcl
+
+file mkdir build/$block_name/groute
+global_route -verbose
+estimate_parasitics -global_routing
+report_corners $block_name groute
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -verbose -congestion_report_file build/$block_name/groute/congestion.rpt
+connect_supplies
+check_supply_pins
+
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+report_stage $block_name groute
+report_corners $block_name groute
+save_stage $block_name groute
