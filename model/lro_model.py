@@ -10,7 +10,6 @@ testbench guarantees them.
 import struct
 
 NUM_SLICES = 8
-CONTEXTS = 64
 MAX_SEGMENTS = 255
 MAX_FRAME_BYTES = 2048
 VNET_HDR_BYTES = 12
