@@ -4,7 +4,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-slice floorplan-slice place-slice resize-slice cts-slice groute-slice route-slice equiv-slice views-slice picture-slice \
+.PHONY: FORCE synth-slice floorplan-slice place-slice resize-slice cts-slice groute-slice route-slice finish-slice gds-slice equiv-slice views-slice picture-slice \
   synth-tile floorplan-tile place-tile picture-tile ci-flow check-floorplan check-floorplan-tile model signoff clean-flow
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
@@ -82,6 +82,19 @@ build/lro_slice/route/inputs.sha: build/lro_slice/groute/lro_slice.odb FORCE
 
 build/lro_slice/route/lro_slice.odb: build/lro_slice/route/inputs.sha
 	$(call run_stage,detailed routing,build/lro_slice/route/route.log,BLOCK=lro_slice $(PNR) flow/route.tcl)
+
+finish-slice: build/lro_slice/final/lro_slice.odb
+gds-slice: build/lro_slice/final/lro_slice.gds
+
+build/lro_slice/final/inputs.sha: build/lro_slice/route/lro_slice.odb FORCE
+	$(call stamp,$@,$< constraints/lro_slice.sdc flow/finish.tcl $(FLOW_COMMON) flow/lro_slice/setup.tcl,$(PNR_VERSION))
+
+build/lro_slice/final/lro_slice.odb: build/lro_slice/final/inputs.sha
+	$(call run_stage,finishing,build/lro_slice/final/finish.log,BLOCK=lro_slice $(PNR) flow/finish.tcl)
+
+# the layout stream, with the kit's cell layouts
+build/lro_slice/final/lro_slice.gds: build/lro_slice/final/lro_slice.odb flow/gds.py
+	$(call run_stage,stream,build/lro_slice/final/gds.log,$(STREAM) -rd block=lro_slice -rd platform=$(PLATFORM_DIR) -r flow/gds.py)
 
 equiv-slice: build/lro_slice/equiv/passed
 
