@@ -21,6 +21,9 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 # simulation: poppy
 SIM = poppy sim
 
+# layout stream: KLayout in batch mode
+STREAM = klayout -zz
+
 # pictures: OpenROAD without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
