@@ -41,6 +41,13 @@ module lro_ahb_regs
   input  logic                              write_error_event
 );
 
+  // core reset, registered beside the unit
+  logic core_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
   localparam int STATS = 9;
   localparam int SETTINGS_W = 1 + 17 + 16 + 1;
   localparam int SNAPSHOT_W = 10;
@@ -213,7 +220,7 @@ module lro_ahb_regs
   assign held_flush = held_settings[0];
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       settings_ack <= 1'b0;
       copy_wanted <= 1'b1;
       set_valid <= 1'b0;
@@ -262,7 +269,7 @@ module lro_ahb_regs
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       slice_event_q <= '0;
       increment <= '0;
     end else begin
@@ -304,7 +311,7 @@ module lro_ahb_regs
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       snapshot_timer <= '0;
       snapshot_due <= 1'b0;
       amount <= '0;
@@ -422,7 +429,7 @@ module lro_ahb_regs
     settings_request |=> $stable(held_settings))
     else $error("settings changed while the request was up");
 
-  snapshot_stable : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  snapshot_stable : assert property (@(posedge core_clk) disable iff (!core_reset_n)
     stats_request |=> $stable(snapshot))
     else $error("statistics snapshot changed while the request was up");
 

@@ -41,6 +41,13 @@ module lro_axi_wr
   input  logic              m_axi_wready
 );
 
+  // reset, registered beside the unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int AW_W = 64 + 8 + 4;
   localparam int W_W = DATA_W + KEEP_W + 1;
 
@@ -74,7 +81,7 @@ module lro_axi_wr
   assign m_axi_awburst = 2'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       m_axi_awvalid <= 1'b0;
       aw_skid_valid <= 1'b0;
       aw_space <= 1'b0;
@@ -121,7 +128,7 @@ module lro_axi_wr
   assign w_skid_load = w_arrive && !w_open;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       m_axi_wvalid <= 1'b0;
       w_skid_valid <= 1'b0;
       w_space <= 1'b0;
@@ -158,17 +165,17 @@ module lro_axi_wr
   end
 
   // AXI handshake rules
-  aw_stable : assert property (@(posedge clk) disable iff (!rst_n)
+  aw_stable : assert property (@(posedge clk) disable iff (!reset_n)
     m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr)
       && $stable(m_axi_awlen) && $stable(m_axi_awid))
     else $error("write address changed while stalled");
 
-  w_stable : assert property (@(posedge clk) disable iff (!rst_n)
+  w_stable : assert property (@(posedge clk) disable iff (!reset_n)
     m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(m_axi_wdata)
       && $stable(m_axi_wstrb) && $stable(m_axi_wlast))
     else $error("write data changed while stalled");
 
-  dispatch_room : assert property (@(posedge clk) disable iff (!rst_n)
+  dispatch_room : assert property (@(posedge clk) disable iff (!reset_n)
     !(aw_arrive && aw_skid_valid) && !(w_arrive && w_skid_valid))
     else $error("item dispatched into a full channel");
 

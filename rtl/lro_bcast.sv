@@ -46,6 +46,13 @@ module lro_bcast
   output logic                  cfg_flush
 );
 
+  // reset, registered beside the unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int BEAT_COUNT_W = $clog2(RING_BEATS) + 1;
   localparam int HDR_COUNT_W = $clog2(HDR_SLOTS) + 1;
   localparam int GEN_W = 4;
@@ -59,7 +66,7 @@ module lro_bcast
   logic [NUM_SLICES-1:0] hdr_return;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_return <= '0;
       hdr_return <= '0;
     end else begin
@@ -96,7 +103,7 @@ module lro_bcast
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_credit <= {NUM_SLICES{BEAT_CREDITS}};
       hdr_credit <= {NUM_SLICES{HDR_CREDITS}};
       frame_room <= '0;
@@ -124,7 +131,7 @@ module lro_bcast
   assign stamp_generation = apply ? generation + 1'b1 : generation;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_frame <= 1'b0;
       generation <= '0;
       settings_loaded <= 1'b0;
@@ -149,7 +156,7 @@ module lro_bcast
 
   // broadcast bus
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       bc_valid <= '0;
     end else begin
       bc_valid <= sent;
@@ -180,24 +187,24 @@ module lro_bcast
 
   // credits never go below zero nor above the slice's room
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_check
-    beat_credit_floor : assert property (@(posedge clk) disable iff (!rst_n)
+    beat_credit_floor : assert property (@(posedge clk) disable iff (!reset_n)
       sent[k] |-> beat_credit[k] != '0)
       else $error("beat sent to slice %0d without a credit", k);
 
-    hdr_credit_floor : assert property (@(posedge clk) disable iff (!rst_n)
+    hdr_credit_floor : assert property (@(posedge clk) disable iff (!reset_n)
       started[k] |-> hdr_credit[k] != '0)
       else $error("frame started in slice %0d without a header credit", k);
 
-    beat_credit_ceiling : assert property (@(posedge clk) disable iff (!rst_n)
+    beat_credit_ceiling : assert property (@(posedge clk) disable iff (!reset_n)
       beat_credit[k] <= BEAT_CREDITS)
       else $error("slice %0d returned more beat credits than it holds", k);
 
-    hdr_credit_ceiling : assert property (@(posedge clk) disable iff (!rst_n)
+    hdr_credit_ceiling : assert property (@(posedge clk) disable iff (!reset_n)
       hdr_credit[k] <= HDR_CREDITS)
       else $error("slice %0d returned more header credits than it holds", k);
   end
 
-  one_slice : assert property (@(posedge clk) disable iff (!rst_n)
+  one_slice : assert property (@(posedge clk) disable iff (!reset_n)
     beat_valid |-> $onehot(beat_slice))
     else $error("beat offered without exactly one slice");
 

@@ -40,6 +40,13 @@ module lro_buf_router
   output logic                                 buf_rsp_ready
 );
 
+  // reset, registered beside the unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int INDEX_W = 3;
 
   // one request slot per slice
@@ -54,7 +61,7 @@ module lro_buf_router
   assign arrive = breq_valid & breq_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slot_valid <= '0;
       breq_ready <= '0;
     end else begin
@@ -110,7 +117,7 @@ module lro_buf_router
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pick_valid <= 1'b0;
     end else if (take || !pick_valid) begin
       pick_valid <= !take && choice_valid;
@@ -154,7 +161,7 @@ module lro_buf_router
   assign picked = {pick_op, pick_vq, pick_id, pick_tag};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       buf_req_valid <= 1'b0;
       skid_valid <= 1'b0;
       out_space <= 1'b0;
@@ -203,7 +210,7 @@ module lro_buf_router
   logic [TILE_TAG_W-1:0] rsp_tag;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       buf_rsp_ready <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
@@ -232,7 +239,7 @@ module lro_buf_router
 
   // back to the slice named in the tag; a tag with bit 4 set was never issued
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       brsp_valid <= '0;
     end else begin
       for (int k = 0; k < NUM_SLICES; k++) begin
@@ -257,7 +264,7 @@ module lro_buf_router
   end
 
   // handshake rules
-  req_stable : assert property (@(posedge clk) disable iff (!rst_n)
+  req_stable : assert property (@(posedge clk) disable iff (!reset_n)
     buf_req_valid && !buf_req_ready |=> buf_req_valid && $stable(buf_req_op)
       && $stable(buf_req_virtqueue) && $stable(buf_req_id) && $stable(buf_req_tag))
     else $error("buffer request changed while stalled");

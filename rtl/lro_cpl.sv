@@ -37,6 +37,13 @@ module lro_cpl
   output logic             write_error_event
 );
 
+  // reset, registered beside the unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int DEPTH = 8;
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int TAG_W = 10;
@@ -62,7 +69,7 @@ module lro_cpl
   logic       b_error;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       m_axi_bready <= 1'b0;
       b_seen <= 1'b0;
     end else begin
@@ -84,7 +91,7 @@ module lro_cpl
   logic [TAG_W-1:0] response_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       response_known <= 1'b0;
     end else begin
       response_known <= b_seen && b_id < 4'(NUM_SLICES);
@@ -150,7 +157,7 @@ module lro_cpl
   assign release_head = entry_valid[head] && entry_done[head] && (!cpl_valid || cpl_ready);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       burst_count <= '0;
       response_count <= '0;
       for (int s = 0; s < NUM_SLICES; s++) begin
@@ -180,7 +187,7 @@ module lro_cpl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       entry_valid <= '0;
       entry_done <= '0;
       entry_error <= '0;
@@ -252,7 +259,7 @@ module lro_cpl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cpl_valid <= 1'b0;
     end else if (!cpl_valid || cpl_ready) begin
       cpl_valid <= release_head;
@@ -274,7 +281,7 @@ module lro_cpl
 
   // hold bursts back near the tag range
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       burst_hold <= 1'b0;
       write_error_event <= 1'b0;
     end else begin
@@ -289,7 +296,7 @@ module lro_cpl
   end
 
   // ordering rules
-  cpl_stable : assert property (@(posedge clk) disable iff (!rst_n)
+  cpl_stable : assert property (@(posedge clk) disable iff (!reset_n)
     cpl_valid && !cpl_ready |=> cpl_valid && $stable(cpl_data))
     else $error("used element changed while stalled");
 
@@ -297,19 +304,19 @@ module lro_cpl
 
   assign head_margin = response_count[entry_slice[head]] - entry_tag[head];
 
-  release_after_writes : assert property (@(posedge clk) disable iff (!rst_n)
+  release_after_writes : assert property (@(posedge clk) disable iff (!reset_n)
     release_head |-> !head_margin[TAG_W-1])
     else $error("element released before its write responses");
 
-  response_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  response_expected : assert property (@(posedge clk) disable iff (!reset_n)
     response_known |-> response_count[response_slice] != burst_count[response_slice])
     else $error("write response without an outstanding burst");
 
-  single_match : assert property (@(posedge clk) disable iff (!rst_n)
+  single_match : assert property (@(posedge clk) disable iff (!reset_n)
     $onehot0(match))
     else $error("one response completed two elements");
 
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_room : assert property (@(posedge clk) disable iff (!reset_n)
     !(elem_valid && !elem_ready))
     else $error("element offered to a full queue");
 

@@ -42,6 +42,13 @@ module lro_egress_node
   output logic [2:0]        out_slice
 );
 
+  // reset, registered beside the unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int ITEM_W = 2 + DATA_W + KEEP_W + 1 + 3;
   localparam int CREDIT_W = 4;
 
@@ -76,7 +83,7 @@ module lro_egress_node
   assign skid_next = skid_valid ? !out_load || arrive : arrive && !out_load;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
@@ -155,7 +162,7 @@ module lro_egress_node
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       grant_up <= 1'b0;
       local_ready <= 1'b0;
       up_ready <= 1'b0;
@@ -173,15 +180,15 @@ module lro_egress_node
   end
 
   // protocol checks
-  one_grant : assert property (@(posedge clk) disable iff (!rst_n)
+  one_grant : assert property (@(posedge clk) disable iff (!reset_n)
     !(local_ready && up_ready))
     else $error("egress node granted both inputs");
 
-  skid_room : assert property (@(posedge clk) disable iff (!rst_n)
+  skid_room : assert property (@(posedge clk) disable iff (!reset_n)
     !(arrive && skid_valid && !out_load))
     else $error("egress node took an item with nowhere to put it");
 
-  out_stable : assert property (@(posedge clk) disable iff (!rst_n)
+  out_stable : assert property (@(posedge clk) disable iff (!reset_n)
     out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_kind)
       && $stable(out_slice))
     else $error("egress node output changed while stalled");

@@ -38,6 +38,13 @@ module lro_ingress
   output logic                  oversize_event
 );
 
+  // reset, registered beside the unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int ITEM_W = DATA_W + KEEP_W + USER_W + 1;
   localparam int OFFSETS = 7;
   localparam int SLICE_W = 3;
@@ -65,7 +72,7 @@ module lro_ingress
   assign skid_load = arrive && !pin_open;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pin_valid <= 1'b0;
       skid_valid <= 1'b0;
       s_axis_tready <= 1'b0;
@@ -171,7 +178,7 @@ module lro_ingress
   assign pin_take = pin_valid && (!hold_valid || hold_move);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       hold_valid <= 1'b0;
       beat_index <= '0;
     end else begin
@@ -394,7 +401,7 @@ module lro_ingress
   logic [SLICE_W-1:0] key_residue;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       key_valid <= 1'b0;
     end else if (advance) begin
       key_valid <= hold_move && !discard;
@@ -484,7 +491,7 @@ module lro_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       hash_valid <= 1'b0;
     end else if (advance) begin
       hash_valid <= key_valid;
@@ -562,7 +569,7 @@ module lro_ingress
     assign chosen_slice = hash_user[B0_KEYED] ? SLICE_W'(scaled >> 16) : hash_residue;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         beat_valid_q <= 1'b0;
       end else if (advance) begin
         beat_valid_q <= hash_valid;
@@ -604,7 +611,7 @@ module lro_ingress
 
   // statistics
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       frame_event <= 1'b0;
       oversize_event <= 1'b0;
     end else begin
@@ -614,11 +621,11 @@ module lro_ingress
   end
 
   // handshake rules
-  no_accept_unloaded : assert property (@(posedge clk) disable iff (!rst_n)
+  no_accept_unloaded : assert property (@(posedge clk) disable iff (!reset_n)
     s_axis_tready |-> settings_loaded)
     else $error("ingress ready before the settings arrived");
 
-  skid_room : assert property (@(posedge clk) disable iff (!rst_n)
+  skid_room : assert property (@(posedge clk) disable iff (!reset_n)
     !(skid_load && skid_valid))
     else $error("beat accepted with the skid slot full");
 

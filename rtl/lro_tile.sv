@@ -140,22 +140,6 @@ module lro_tile
     .rst_out_n (fabric_reset_n)
   );
 
-  // The core reset is copied into a register beside each unit, as it is for each slice,
-  // so that no one net spans the die. Every copy leaves reset in the same cycle.
-  logic ingress_reset_n;
-  logic station_reset_n;
-  logic root_reset_n;
-  logic buffer_reset_n;
-  logic counter_reset_n;
-
-  always_ff @(posedge core_clk) begin
-    ingress_reset_n <= core_reset_n;
-    station_reset_n <= core_reset_n;
-    root_reset_n <= core_reset_n;
-    buffer_reset_n <= core_reset_n;
-    counter_reset_n <= core_reset_n;
-  end
-
   // ingress to station
   logic                          beat_valid;
   logic                          beat_ready;
@@ -173,7 +157,7 @@ module lro_tile
     .NUM_SLICES (NUM_SLICES)
   ) u_ingress (
     .clk             (core_clk),
-    .rst_n           (ingress_reset_n),
+    .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tkeep    (s_axis_tkeep),
@@ -217,7 +201,7 @@ module lro_tile
     .NUM_SLICES (NUM_SLICES)
   ) u_bcast (
     .clk             (core_clk),
-    .rst_n           (station_reset_n),
+    .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
@@ -397,7 +381,7 @@ module lro_tile
     .UP_WEIGHT    (WEST_COUNT)
   ) u_root (
     .clk         (core_clk),
-    .rst_n       (root_reset_n),
+    .rst_n       (core_reset_n),
     .scan_en     (scan_en),
     .local_valid (node_valid[EAST_TAIL]),
     .local_ready (node_ready[EAST_TAIL]),
@@ -434,7 +418,7 @@ module lro_tile
 
   lro_axi_wr u_axi_wr (
     .clk           (core_clk),
-    .rst_n         (root_reset_n),
+    .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .in_valid      (root_valid),
     .in_ready      (root_ready),
@@ -468,7 +452,7 @@ module lro_tile
     .NUM_SLICES (NUM_SLICES)
   ) u_cpl (
     .clk               (core_clk),
-    .rst_n             (root_reset_n),
+    .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .elem_valid        (elem_valid),
     .elem_ready        (elem_ready),
@@ -492,7 +476,7 @@ module lro_tile
     .NUM_SLICES (NUM_SLICES)
   ) u_buf_router (
     .clk               (core_clk),
-    .rst_n             (buffer_reset_n),
+    .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .breq_valid        (breq_valid),
     .breq_ready        (breq_ready),
@@ -528,7 +512,7 @@ module lro_tile
     .fabric_clk        (fabric_clk),
     .fabric_rst_n      (fabric_reset_n),
     .core_clk          (core_clk),
-    .core_rst_n        (counter_reset_n),
+    .core_rst_n        (core_reset_n),
     .scan_en           (scan_en),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),

@@ -151,10 +151,11 @@ module tile_buf_tb;
   response_t expected_rsp [N][$];
   int        dropped = 0;
 
+  // the router registers its reset once, so its readies fall a cycle into the reset
   always @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
-      if (rsp_ready) begin
+      if (cycle >= 2 && rsp_ready !== 1'b0) begin
         fail("response ready in reset");
       end
     end else begin
@@ -217,7 +218,7 @@ module tile_buf_tb;
   initial begin
     repeat (3) @(posedge clk);
     checks++;
-    if (breq_ready != '0) begin
+    if (breq_ready !== '0) begin
       fail("request ready in reset");
     end
     rst_n <= 1'b1;
