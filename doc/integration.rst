@@ -186,38 +186,39 @@ Views
 -----
 
 The Makefile builds every view from a clean checkout and the installed tools,
-each stage rerunning only when its inputs change. The flow reaches global
-placement at both levels so far, so only the slice's abstract and timing
-views exist, taken from its placed database.
+each stage rerunning only when its inputs change. The slice is routed and
+finished, and its views are taken from its final database. The tile has
+reached global placement, so its own layout views do not exist yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 40
+   :widths: 14 40 46
 
    * - View
      - Contents
      - Built by
+   * - GDS
+     - The layout with the kit's cell layouts streamed in
+     - ``make gds-slice``. The tile's, with its slices merged in, is not
+       built yet.
    * - LEF
-     - The slice's abstract, and later the tile's: outline, pins and the
-       blockages it keeps
+     - The abstract: outline, pins and the blockages it keeps
      - ``make views-slice``. The tile's is not built yet.
    * - Liberty
-     - Timing views at the slow (SS, 0.63 V, 100 C), typical and fast corners
+     - Timing views at the slow (SS, 0.63 V, 100 C), typical and fast
+       corners
      - ``make views-slice``. The tile's are not built yet.
    * - Netlist
      - Verilog of the slice, and of the top with the slices as instances
-     - ``make place-slice`` and ``make place-tile`` write the placed
-       netlists
+     - ``make finish-slice`` writes the slice's final netlist, and
+       ``make place-tile`` the tile's placed one
+   * - SPEF
+     - Extracted parasitics
+     - ``make finish-slice`` for the slice. The tile's is not built yet.
    * - SDC
      - The constraints in functional and shift mode
      - ``constraints/lro_slice.sdc`` and ``constraints/lro_tile.sdc``, and
        the slice's copy for its views
-   * - GDS
-     - The tile with its six slices merged in
-     - Not built yet (needs routing)
-   * - SPEF
-     - Extracted parasitics of the top and of the slice
-     - Not built yet (needs routing)
 
 Not signed off yet
 ------------------

@@ -255,9 +255,10 @@ as held words under a synchronized request and acknowledge.
 
 Each reset pin passes a two-stage synchronizer (``lro_sync_reset``) in its
 own domain and is then used as a synchronous reset, because the kit's scan
-flip-flops have no asynchronous reset. The top registers the core reset once
-more beside each slice's pins, and the slice registers it again. Only control
-state is reset. What a reset of one domain alone does at the ports is given
+flip-flops have no asynchronous reset. Each top unit registers the core
+reset once more inside itself, the top registers it again beside each slice's
+pins, and the slice registers it once more, so no reset wire spans the tile
+in one cycle. Only control state is reset. What a reset of one domain alone does at the ports is given
 in the interface specification.
 
 Scan and clock gating
