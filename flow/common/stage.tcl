@@ -1,23 +1,31 @@
 # Opening a saved stage for the back end
 
-# Slow and fast Liberty in one session. The memories have one typical view,
-# which both corners read. The kit also holds a later fast RVT file of the
-# simple gates, whose arcs differ from the other corners', so only the
-# first release of each group is read.
-proc read_kit_corners {memories} {
+# Liberty files of one corner (SS, TT or FF). The kit also holds a later
+# fast RVT file of the simple gates, whose arcs differ from the other
+# corners', so only the first release of each group is taken.
+proc kit_liberty_files {tag memories} {
   global platform_dir memory_masters
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      lappend files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]
+    }
+  }
+  if {$memories} {
+    foreach memory $memory_masters {
+      lappend files $platform_dir/lib/NLDM/$memory.lib
+    }
+  }
+  return $files
+}
+
+# Slow and fast Liberty in one session. The memories have one typical view,
+# which both corners read.
+proc read_kit_corners {memories} {
   define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {
-    foreach vt {LVT RVT SLVT} {
-      foreach group {SEQ INVBUF SIMPLE AO OA} {
-        set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]]
-        read_liberty -corner $corner [lindex $files 0]
-      }
-    }
-    if {$memories} {
-      foreach memory $memory_masters {
-        read_liberty -corner $corner $platform_dir/lib/NLDM/$memory.lib
-      }
+    foreach file [kit_liberty_files $tag $memories] {
+      read_liberty -corner $corner $file
     }
   }
 }
