@@ -217,6 +217,11 @@ module lro_ingress
     hold_sum <= queue_sum;
   end
 
+  // frame fields kept for its later beats, and the key stage's beat
+  logic               frame_keyed;
+  logic [OFFSETS-1:0] frame_select;
+  logic [DATA_W-1:0]  key_data;
+
   // First 64 bytes of the frame: the held first beat and the second beat at the pins. A
   // one-beat frame sees zeros instead of the next frame's beat.
   logic [63:0][7:0] window;
@@ -285,26 +290,27 @@ module lro_ingress
   logic [7:0] tos;
   logic [7:0] data_offset;
 
-  assign tos = header_byte(window, hold_select, 1);
-  assign data_offset = header_byte(window, hold_select, 32);
+  // The second beat's fields are cut when it moves on, while the first beat waits in the
+  // key stage, so the frame keeps only its offset and keyed bit between the two.
+  logic [63:0][7:0] later_window;
+
+  assign later_window = {hold_data, key_data};
+  assign tos = header_byte(later_window, frame_select, 1);
+  assign data_offset = header_byte(later_window, frame_select, 32);
 
   always_comb begin
     second_user = '0;
-    second_user[B1_SEQ_LSB +: 32] = header_word(window, hold_select, 24);
-    second_user[B1_ACK_LSB +: 32] = header_word(window, hold_select, 28);
-    second_user[B1_WIN_LSB +: 16] = header_half(window, hold_select, 34);
-    second_user[B1_FLAGS_LSB +: 8] = header_byte(window, hold_select, 33);
+    second_user[B1_SEQ_LSB +: 32] = header_word(later_window, frame_select, 24);
+    second_user[B1_ACK_LSB +: 32] = header_word(later_window, frame_select, 28);
+    second_user[B1_WIN_LSB +: 16] = header_half(later_window, frame_select, 34);
+    second_user[B1_FLAGS_LSB +: 8] = header_byte(later_window, frame_select, 33);
     second_user[B1_ECN_LSB +: 2] = 2'(tos & 8'h03);
-    second_user[B1_IPLEN_LSB +: 16] = header_half(window, hold_select, 2);
-    second_user[B1_IPCSUM_LSB +: 16] = header_half(window, hold_select, 10);
+    second_user[B1_IPLEN_LSB +: 16] = header_half(later_window, frame_select, 2);
+    second_user[B1_IPCSUM_LSB +: 16] = header_half(later_window, frame_select, 10);
     second_user[B1_DOFF_LSB +: 4] = 4'(data_offset >> 4);
   end
 
-  // frame fields kept for its second and third beats
-  logic               frame_keyed;
-  logic [OFFSETS-1:0] frame_select;
-  logic [USER_W-1:0]  frame_second;
-  logic [9:0][7:0]    frame_tail;
+  // frame fields, loaded as the first beat moves on
   logic               first_move;
 
   assign first_move = hold_move && hold_first;
@@ -321,8 +327,6 @@ module lro_ingress
   always_ff @(posedge frame_clk) begin
     frame_keyed <= keyed;
     frame_select <= hold_select;
-    frame_second <= second_user;
-    frame_tail <= pin_data[DATA_W-1 -: 80];
   end
 
   // timestamp option from the third beat and the tail of the second
@@ -331,7 +335,7 @@ module lro_ingress
   logic [31:0]       option_head;
   logic              option_present;
 
-  assign option_window = {hold_data, frame_tail};
+  assign option_window = {hold_data, key_data[DATA_W-1 -: 80]};
 
   function automatic logic [7:0] option_byte(input logic [41:0][7:0] bytes,
                                              input logic [OFFSETS-1:0] select,
@@ -379,7 +383,7 @@ module lro_ingress
     if (hold_first) begin
       move_user = first_user;
     end else if (beat_index == 7'd1 && frame_keyed) begin
-      move_user = frame_second;
+      move_user = second_user;
     end else if (beat_index == 7'd2 && frame_keyed) begin
       move_user = third_user;
     end
@@ -393,7 +397,6 @@ module lro_ingress
 
   // key stage
   logic               key_valid;
-  logic [DATA_W-1:0]  key_data;
   logic [KEEP_W-1:0]  key_keep;
   logic [USER_W-1:0]  key_user;
   logic               key_last;
