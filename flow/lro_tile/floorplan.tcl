@@ -97,6 +97,30 @@ dict for {index inst} $slices {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
+# The channels beside the slices are kept for repeaters and the AHB wires.
+# Soft blockages keep logic out of them in global placement, which else
+# fills them and crowds the routes at their mouths, while repair may still
+# put buffers there.
+set rows {bottom {} upper {}}
+dict for {index inst} $slices {
+  set box [$inst getBBox]
+  dict lappend rows [expr {$index < $bottom_count ? "bottom" : "upper"}] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+dict for {name boxes} $rows {
+  set edge [[$block getCoreArea] xMin]
+  set right [expr {$name eq "bottom" ? [[$block getCoreArea] xMax] : [ord::microns_to_dbu $corner_x]}]
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box x0 y0 x1 y1
+    if {$x0 > $edge} {
+      [odb::dbBlockage_create $block $edge $y0 $x0 $y1] setSoft
+    }
+    set edge $x1
+  }
+  if {$right > $edge} {
+    [odb::dbBlockage_create $block $edge $y0 $right $y1] setSoft
+  }
+}
+
 # power
 connect_supplies
 build_tile_grid [expr {[ord::dbu_to_microns [[[dict get $slices 0] getBBox] yMin]] + $slice_height / 2.0}]
@@ -118,18 +142,6 @@ set ingress_units {u_ingress. u_bcast. u_core_reset. ingress_reset_n station_res
 set ingress_length [expr {[unit_area $ingress_units] / ($fence_density * ($spine_high - $spine_low))}]
 fence_units ingress $ingress_units [list $core_margin $spine_low [expr {$core_margin + $ingress_length}] $spine_high]
 
-set last_upper [dict get $slices [expr {$slice_count - 1}]]
-set corner_left [expr {[ord::dbu_to_microns [[$last_upper getBBox] xMax]] + $slice_channel}]
-set corner_units {u_root. u_axi_wr. u_cpl. u_buf_router. u_ahb_regs. u_fabric_reset. root_reset_n buffer_reset_n counter_reset_n}
-if {$corner_left < $corner_x - 20} {
-  fence_units corner $corner_units [list $corner_left $corner_y [expr {$corner_x - $macro_halo}] [expr {$die_height - $core_margin}]]
-} else {
-  # Six slices leave no room in the upper quadrant, so the corner units
-  # take the spine's full height just west of the corner.
-  set corner_length [expr {[unit_area $corner_units] / ($fence_density * ($spine_high - $spine_low))}]
-  fence_units corner $corner_units [list [expr {$corner_x - $macro_halo - $corner_length}] $spine_low [expr {$corner_x - $macro_halo}] $spine_high]
-}
-
 # Each node stands over its slice's egress pins, which keep their x at MX.
 set egress_low $slice_width
 set egress_high 0.0
@@ -139,6 +151,7 @@ foreach mterm [$slice_master getMTerms] {
   set egress_low [expr {min($egress_low, [ord::dbu_to_microns [$pin_box xMin]])}]
   set egress_high [expr {max($egress_high, [ord::dbu_to_microns [$pin_box xMax]])}]
 }
+set node_boxes {}
 dict for {index inst} $slices {
   set west [expr {[ord::dbu_to_microns [[$inst getBBox] xMin]] + $egress_low}]
   set east [expr {[ord::dbu_to_microns [[$inst getBBox] xMin]] + $egress_high}]
@@ -152,6 +165,28 @@ dict for {index inst} $slices {
     set box [list $west [expr {$spine_high - $depth}] $east $spine_high]
   }
   fence_units node_$index $units $box
+  lappend node_boxes $box
+}
+
+set last_upper [dict get $slices [expr {$slice_count - 1}]]
+set corner_left [expr {[ord::dbu_to_microns [[$last_upper getBBox] xMax]] + $slice_channel}]
+set corner_units {u_root. u_axi_wr. u_cpl. u_buf_router. u_ahb_regs. u_fabric_reset. root_reset_n buffer_reset_n counter_reset_n}
+if {$corner_left < $corner_x - 20} {
+  fence_units corner $corner_units [list $corner_left $corner_y [expr {$corner_x - $macro_halo}] [expr {$die_height - $core_margin}]]
+} else {
+  # Six slices leave no room in the upper quadrant, and a fence of the
+  # corner units in the spine crowded the wires that pass the corner. The
+  # root, AXI master, completion and buffer router are left to gather at
+  # the corner by their pins. Only the registers are fenced, west of the
+  # corner above its height, or they would spread down the AHB channel.
+  set west_limit 0.0
+  foreach box $node_boxes {
+    if {[lindex $box 2] < $corner_x} {
+      set west_limit [expr {max($west_limit, [lindex $box 2] + $macro_halo)}]
+    }
+  }
+  set register_units {u_ahb_regs. u_fabric_reset. counter_reset_n}
+  fence_units corner $register_units [list $west_limit $corner_y [expr {$corner_x - $macro_halo}] $spine_high]
 }
 
 # Pins. Segments enter on the west edge at the spine. Clocks, resets and
