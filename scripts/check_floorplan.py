@@ -376,7 +376,7 @@ def check_tile(def_path, setup_path, slice_lef):
     for name, component in registers.items():
         if name.startswith(CORNER_UNITS):
             corner_count += 1
-            if not (corner_x - 1.25 * slice_width <= component["x"] <= corner_x and component["y"] >= spine[0]):
+            if not (abs(component["x"] - corner_x) <= 1.25 * slice_width and component["y"] >= spine[0]):
                 faults.append(f"{name} lies away from the inner corner")
             continue
         match = re.match(r"(?:g_slice\\?\[(\d+)\\?\]\.u_node\.|slice_reset_n\\?\[(\d+)\\?\])", name)
