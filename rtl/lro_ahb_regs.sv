@@ -425,11 +425,11 @@ module lro_ahb_regs
   end
 
   // handshake rules
-  held_stable : assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
+  held_stable : assert property (@(posedge fabric_clk) disable iff (fabric_rst_n !== 1'b1)
     settings_request |=> $stable(held_settings))
     else $error("settings changed while the request was up");
 
-  snapshot_stable : assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  snapshot_stable : assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     stats_request |=> $stable(snapshot))
     else $error("statistics snapshot changed while the request was up");
 

@@ -149,7 +149,16 @@ module lro_axi_wr
   );
 
   always_ff @(posedge w_clk) begin
-    {m_axi_wdata, m_axi_wstrb, m_axi_wlast} <= w_skid_valid ? w_skid : w_in;
+    {m_axi_wdata, m_axi_wstrb} <= w_skid_valid ? w_skid[W_W-1:1] : w_in[W_W-1:1];
+  end
+
+  // the last flag is known out of reset, as the valids are
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      m_axi_wlast <= 1'b0;
+    end else if (w_open && (w_skid_valid || w_arrive)) begin
+      m_axi_wlast <= w_skid_valid ? w_skid[0] : w_in[0];
+    end
   end
 
   // the slot loads only while the slave holds off
@@ -165,17 +174,17 @@ module lro_axi_wr
   end
 
   // AXI handshake rules
-  aw_stable : assert property (@(posedge clk) disable iff (!reset_n)
+  aw_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr)
       && $stable(m_axi_awlen) && $stable(m_axi_awid))
     else $error("write address changed while stalled");
 
-  w_stable : assert property (@(posedge clk) disable iff (!reset_n)
+  w_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(m_axi_wdata)
       && $stable(m_axi_wstrb) && $stable(m_axi_wlast))
     else $error("write data changed while stalled");
 
-  dispatch_room : assert property (@(posedge clk) disable iff (!reset_n)
+  dispatch_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(aw_arrive && aw_skid_valid) && !(w_arrive && w_skid_valid))
     else $error("item dispatched into a full channel");
 

@@ -264,7 +264,7 @@ module lro_buf_router
   end
 
   // handshake rules
-  req_stable : assert property (@(posedge clk) disable iff (!reset_n)
+  req_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     buf_req_valid && !buf_req_ready |=> buf_req_valid && $stable(buf_req_op)
       && $stable(buf_req_virtqueue) && $stable(buf_req_id) && $stable(buf_req_tag))
     else $error("buffer request changed while stalled");

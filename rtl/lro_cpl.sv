@@ -296,7 +296,7 @@ module lro_cpl
   end
 
   // ordering rules
-  cpl_stable : assert property (@(posedge clk) disable iff (!reset_n)
+  cpl_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     cpl_valid && !cpl_ready |=> cpl_valid && $stable(cpl_data))
     else $error("used element changed while stalled");
 
@@ -304,19 +304,19 @@ module lro_cpl
 
   assign head_margin = response_count[entry_slice[head]] - entry_tag[head];
 
-  release_after_writes : assert property (@(posedge clk) disable iff (!reset_n)
+  release_after_writes : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     release_head |-> !head_margin[TAG_W-1])
     else $error("element released before its write responses");
 
-  response_expected : assert property (@(posedge clk) disable iff (!reset_n)
+  response_expected : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     response_known |-> response_count[response_slice] != burst_count[response_slice])
     else $error("write response without an outstanding burst");
 
-  single_match : assert property (@(posedge clk) disable iff (!reset_n)
+  single_match : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     $onehot0(match))
     else $error("one response completed two elements");
 
-  queue_room : assert property (@(posedge clk) disable iff (!reset_n)
+  queue_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(elem_valid && !elem_ready))
     else $error("element offered to a full queue");
 

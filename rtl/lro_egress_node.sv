@@ -180,15 +180,15 @@ module lro_egress_node
   end
 
   // protocol checks
-  one_grant : assert property (@(posedge clk) disable iff (!reset_n)
+  one_grant : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(local_ready && up_ready))
     else $error("egress node granted both inputs");
 
-  skid_room : assert property (@(posedge clk) disable iff (!reset_n)
+  skid_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(arrive && skid_valid && !out_load))
     else $error("egress node took an item with nowhere to put it");
 
-  out_stable : assert property (@(posedge clk) disable iff (!reset_n)
+  out_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_kind)
       && $stable(out_slice))
     else $error("egress node output changed while stalled");

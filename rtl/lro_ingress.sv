@@ -624,11 +624,11 @@ module lro_ingress
   end
 
   // handshake rules
-  no_accept_unloaded : assert property (@(posedge clk) disable iff (!reset_n)
+  no_accept_unloaded : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     s_axis_tready |-> settings_loaded)
     else $error("ingress ready before the settings arrived");
 
-  skid_room : assert property (@(posedge clk) disable iff (!reset_n)
+  skid_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(skid_load && skid_valid))
     else $error("beat accepted with the skid slot full");
 
