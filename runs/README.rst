@@ -155,7 +155,99 @@ routed yet, so DRC is not counted.
      - n/a
      - 6,852
 
+   * - T10
+     - e4c4762, trial floorplan
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 74.6
+     - 0
+     - -5.1
+     - 0.0957
+     - n/a
+     - 6,837
+   * - T11
+     - e4c4762, trial floorplan
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 82.0
+     - 0
+     - -5.1
+     - 0.0968
+     - n/a
+     - 6,929
+   * - T12
+     - e4c4762, trial floorplan
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 85.9
+     - 0
+     - -5.2
+     - 0.0963
+     - n/a
+     - 6,960
+   * - T13
+     - e4c4762, trial floorplan
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 93.2
+     - 0
+     - -5.7
+     - 0.0965
+     - n/a
+     - 6,876
+   * - T14
+     - e4c4762, trial floorplan
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 108.1
+     - 0
+     - -5.6
+     - 0.0944
+     - n/a
+     - 6,824
+   * - T15
+     - e4c4762, trial floorplan
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 53.4
+     - 0
+     - -5.4
+     - 0.0935
+     - n/a
+     - 6,915
+   * - T16
+     - e4c4762, trial floorplan
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 108.2
+     - 0
+     - -9.0
+     - 0.0975
+     - n/a
+     - 6,855
+   * - T17
+     - 3982577 flow on e4c4762
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 114.2
+     - 0
+     - 8.9
+     - 0.0958
+     - n/a
+     - 6,868
+   * - T18
+     - f100560
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 72.9
+     - 0
+     - -8.7
+     - 0.0937
+     - n/a
+     - 6,801
+
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. The records beside this table cover runs P1,
-T1 and T2, P3 and T3, P4 and T4, T5 to T9, the slice count, the equivalence
-runs and the floorplan check.
+T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T18, the slice count, the
+equivalence runs and the floorplan check. Runs T10 to T18 were also routed
+globally in a scratch session, and their record gives that overflow.
