@@ -242,14 +242,15 @@ west of the notch's inner corner.
 .. figure:: ../runs/lro_tile_place.png
    :width: 50%
 
-   The placed tile (run T9). Ingress and station at the west end of the
-   spine, the corner units west of the notch's inner corner, and each egress
-   node over its slice's egress pins.
+   The placed tile (run T18). Ingress and station at the west end of the
+   spine, the corner units on both sides of the notch's inner corner with the
+   registers above its height, and each egress node over its slice's egress
+   pins.
 
 Outline
 ~~~~~~~
 
-For six slices of 115.074 x 247.32 um (runs T5 to T9):
+For six slices of 115.074 x 247.32 um (runs T5 to T18):
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +297,8 @@ The plan derives the slice's port budgets from a die 760 um wide and a
 farthest slice pin about 795 um from the station. At six slices the farthest
 broadcast pins, those of slice 3, lie about 410 um from the station's fence,
 so the budgets in the slice's constraints, which are the plan's, hold with
-much wire to spare. Run T9 placed the broadcast into slice 3 with 180 ps of
-setup slack.
+much wire to spare. Run T18 placed the broadcast into slice 3 with 97.0 ps
+of setup slack, timed by the slice's views from its routed layout.
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
@@ -321,14 +322,25 @@ for its registers and clock gates at 60% density:
      - egress node of slice k and the slice's reset register
      - over slice k's egress pins, 31.6 wide and 11.6 deep
    * - corner
-     - egress root, AXI master, completion, buffer router, registers,
-       fabric reset synchronizer, and their reset copies
-     - west of the inner corner, 23.5 wide, full spine height
+     - registers and fabric reset synchronizer
+     - west of the inner corner above its height, 28.8 wide, from the
+       corner up to the upper row
 
 With seven or eight slices the corner fence is the part of the upper-left
-quadrant east of the upper slices. The rest of the spine stays free for
-repeaters. The scan swap replaces every flip-flop by a new instance, so it
-runs before the fences are drawn, or the fences would hold clock gates alone.
+quadrant east of the upper slices, and it holds the egress root, the AXI
+master, the completion unit and the buffer router too. At six slices these
+four are not fenced. A fence of them in the spine put their dense logic in
+the way of every wire that passes the corner, and global routing overflowed
+there. Left free, they gather on both sides of the corner by their pins.
+The registers are fenced because they would otherwise spread down the AHB
+channel toward its pins.
+
+The channels beside the slices, between them and along the die's edges, are
+soft placement blockages. Global placement keeps logic out of them, which
+would else crowd the routes at their mouths, and timing repair can still put
+repeaters there. The rest of the spine stays free for repeaters. The scan
+swap replaces every flip-flop by a new instance, so it runs before the fences
+are drawn, or the fences would hold clock gates alone.
 
 Placement
 ~~~~~~~~~
