@@ -39,4 +39,6 @@ set clock_layers M4-M7
 
 # placement
 set place_density 0.55
-set setup_margin 10
+# The global routes lengthen the broadcast into the farthest slice well
+# beyond the placement estimate, so setup is repaired with 60 ps in hand.
+set setup_margin 60
