@@ -348,9 +348,13 @@ Placement
 Global placement is timing driven at a target density of 0.55, with M2 to M7
 for signals and M4 to M7 for the clock. After the chains are stitched, slew
 and load are repaired and the cells legalized, then setup is repaired with
-10 ps in hand and the cells legalized again. The setup repair matters here
+60 ps in hand and the cells legalized again. The setup repair matters here
 because the broadcast and buffer responses cross most of the die in one
 cycle, and the repeaters that the slew repair builds on them are too weak.
+The margin is for the routes. With 10 ps in hand, global routing made the
+broadcast into slice 3 up to 188 ps slower than the placement estimate
+(run T18). With 60 ps in hand the worst bit misses by 9.7 ps after global
+routing (run T20), which is left to the repair after routing.
 
 Pins
 ~~~~
