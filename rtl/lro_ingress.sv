@@ -172,7 +172,6 @@ module lro_ingress
   logic                hold_move;
   logic                advance;
 
-  assign hold_first = beat_index == '0;
   assign hold_go = hold_valid && (!hold_first || hold_last || pin_valid);
   assign hold_move = hold_go && advance;
   assign pin_take = pin_valid && (!hold_valid || hold_move);
@@ -181,7 +180,11 @@ module lro_ingress
     if (!reset_n) begin
       hold_valid <= 1'b0;
       beat_index <= '0;
+      hold_first <= 1'b1;
     end else begin
+      if (hold_move) begin
+        hold_first <= hold_last;
+      end
       if (pin_take) begin
         hold_valid <= 1'b1;
       end else if (hold_move) begin
@@ -218,8 +221,8 @@ module lro_ingress
   end
 
   // frame fields kept for its later beats, and the key stage's beat
-  logic               frame_keyed;
-  logic [OFFSETS-1:0] frame_select;
+  logic [OFFSETS-1:0] second_select;
+  logic [OFFSETS-1:0] third_select;
   logic [DATA_W-1:0]  key_data;
 
   // First 64 bytes of the frame: the held first beat and the second beat at the pins. A
@@ -259,6 +262,9 @@ module lro_ingress
   logic        long_enough;
   logic        keyed;
   logic [USER_W-1:0] first_user;
+  logic [OFFSETS-1:0] first_select;
+
+  assign first_select = hold_first ? hold_select : '0;
   logic [USER_W-1:0] second_user;
 
   assign version_ihl = header_byte(window, hold_select, 0);
@@ -278,13 +284,13 @@ module lro_ingress
 
   always_comb begin
     first_user = '0;
-    first_user[B0_SIP_LSB +: 32] = header_word(window, hold_select, 12);
-    first_user[B0_DIP_LSB +: 32] = header_word(window, hold_select, 16);
-    first_user[B0_SPORT_LSB +: 16] = header_half(window, hold_select, 20);
-    first_user[B0_DPORT_LSB +: 16] = header_half(window, hold_select, 22);
-    first_user[B0_VQ_LSB +: 16] = hold_queue;
-    first_user[B0_L3CODE_LSB +: 3] = hold_code;
-    first_user[B0_KEYED] = keyed;
+    first_user[B0_SIP_LSB +: 32] = header_word(window, first_select, 12);
+    first_user[B0_DIP_LSB +: 32] = header_word(window, first_select, 16);
+    first_user[B0_SPORT_LSB +: 16] = header_half(window, first_select, 20);
+    first_user[B0_DPORT_LSB +: 16] = header_half(window, first_select, 22);
+    first_user[B0_VQ_LSB +: 16] = hold_first ? hold_queue : '0;
+    first_user[B0_L3CODE_LSB +: 3] = hold_first ? hold_code : '0;
+    first_user[B0_KEYED] = hold_first && keyed;
   end
 
   logic [7:0] tos;
@@ -295,18 +301,18 @@ module lro_ingress
   logic [63:0][7:0] later_window;
 
   assign later_window = {hold_data, key_data};
-  assign tos = header_byte(later_window, frame_select, 1);
-  assign data_offset = header_byte(later_window, frame_select, 32);
+  assign tos = header_byte(later_window, second_select, 1);
+  assign data_offset = header_byte(later_window, second_select, 32);
 
   always_comb begin
     second_user = '0;
-    second_user[B1_SEQ_LSB +: 32] = header_word(later_window, frame_select, 24);
-    second_user[B1_ACK_LSB +: 32] = header_word(later_window, frame_select, 28);
-    second_user[B1_WIN_LSB +: 16] = header_half(later_window, frame_select, 34);
-    second_user[B1_FLAGS_LSB +: 8] = header_byte(later_window, frame_select, 33);
+    second_user[B1_SEQ_LSB +: 32] = header_word(later_window, second_select, 24);
+    second_user[B1_ACK_LSB +: 32] = header_word(later_window, second_select, 28);
+    second_user[B1_WIN_LSB +: 16] = header_half(later_window, second_select, 34);
+    second_user[B1_FLAGS_LSB +: 8] = header_byte(later_window, second_select, 33);
     second_user[B1_ECN_LSB +: 2] = 2'(tos & 8'h03);
-    second_user[B1_IPLEN_LSB +: 16] = header_half(later_window, frame_select, 2);
-    second_user[B1_IPCSUM_LSB +: 16] = header_half(later_window, frame_select, 10);
+    second_user[B1_IPLEN_LSB +: 16] = header_half(later_window, second_select, 2);
+    second_user[B1_IPCSUM_LSB +: 16] = header_half(later_window, second_select, 10);
     second_user[B1_DOFF_LSB +: 4] = 4'(data_offset >> 4);
   end
 
@@ -315,18 +321,16 @@ module lro_ingress
 
   assign first_move = hold_move && hold_first;
 
-  logic frame_clk;
-
-  lro_clock_gate u_frame_gate (
-    .clk         (clk),
-    .enable      (first_move),
-    .test_enable (scan_en),
-    .gated_clk   (frame_clk)
-  );
-
-  always_ff @(posedge frame_clk) begin
-    frame_keyed <= keyed;
-    frame_select <= hold_select;
+  // The offset select passes from the first beat to the second and third of a keyed frame
+  // and is zero for every other beat, so their user words need no further choice.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      second_select <= '0;
+      third_select <= '0;
+    end else if (hold_move) begin
+      second_select <= first_move && keyed ? hold_select : '0;
+      third_select <= hold_last ? '0 : second_select;
+    end
   end
 
   // timestamp option from the third beat and the tail of the second
@@ -354,18 +358,18 @@ module lro_ingress
   always_comb begin
     option_head = '0;
     for (int b = 0; b < 4; b++) begin
-      option_head[31 - 8 * b -: 8] = option_byte(option_window, frame_select, b);
+      option_head[31 - 8 * b -: 8] = option_byte(option_window, third_select, b);
     end
     option_present = 1'b0;
     for (int i = 0; i < OFFSETS; i++) begin
-      if (frame_select[i] && (!hold_last || hold_keep[2 * i + 1])) begin
+      if (third_select[i] && (!hold_last || hold_keep[2 * i + 1])) begin
         option_present = 1'b1;
       end
     end
     third_user = '0;
     for (int b = 0; b < 4; b++) begin
-      third_user[B2_TSVAL_LSB + 31 - 8 * b -: 8] = option_byte(option_window, frame_select, 4 + b);
-      third_user[B2_TSECR_LSB + 31 - 8 * b -: 8] = option_byte(option_window, frame_select, 8 + b);
+      third_user[B2_TSVAL_LSB + 31 - 8 * b -: 8] = option_byte(option_window, third_select, 4 + b);
+      third_user[B2_TSECR_LSB + 31 - 8 * b -: 8] = option_byte(option_window, third_select, 8 + b);
     end
     third_user[B2_TS_OK] = option_present && option_head == 32'h0101_080A;
   end
@@ -379,14 +383,7 @@ module lro_ingress
   assign discard = beat_index == DISCARD;
 
   always_comb begin
-    move_user = '0;
-    if (hold_first) begin
-      move_user = first_user;
-    end else if (beat_index == 7'd1 && frame_keyed) begin
-      move_user = second_user;
-    end else if (beat_index == 7'd2 && frame_keyed) begin
-      move_user = third_user;
-    end
+    move_user = first_user | second_user | third_user;
     move_user[USER_W-1] = truncate;
   end
 
