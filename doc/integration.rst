@@ -14,7 +14,7 @@ The tile is an L of three quadrants of its bounding box. The host DMA engine
 owns the upper-right quadrant, and the tile keeps that quadrant free of rows,
 cells and wires on every layer. The figures below are those of the tile's
 floorplan script at six slices, with the slice abstract of run P3, as runs
-T5 to T9 built it. The tile has reached global placement but has not been
+T5 to T18 built it. The tile has reached global placement but has not been
 routed, so they can still change.
 
 .. list-table::
@@ -173,12 +173,12 @@ to one clock domain. There are 20 scan inputs and 20 scan outputs.
      - The two chains of slice k, 6,582 flip-flops each
    * - [18:16]
      - ``core_clk``
-     - The top's three core chains, 3,601 to 3,602 each
+     - The top's three core chains, 3,535 each
    * - [19]
      - ``fabric_clk``
      - The top's fabric chain, 414
 
-The lengths are those stitched in runs P4 and T9. With six slices, bits
+The lengths are those stitched in runs P4 and T18. With six slices, bits
 [15:12] belong to absent slices, and their outputs are tied low. Clock gates
 pass the clock while ``scan_en`` is 1.
 

@@ -23,7 +23,7 @@ built.
      - 15,000, plus 7,000 to 14,000 repeaters
    * - Cells at synthesis
      - 48,816 (runs P3 and P4)
-     - 31,895 at six slices (run T9)
+     - 31,515 at six slices (run T18)
    * - Cell ceiling at sign-off
      - 52,000
      - 30,000
@@ -45,7 +45,7 @@ figure: 324,697 cells at six slices, 375,927 at seven and 425,916 at eight
 (runs P4 and T4 and trial syntheses of the same commit, in the slice count
 record). Six slices come nearest, and the tile holds six. They take three
 segments every four cycles, which still meets every throughput figure. The
-layout runs at six slices (T5 to T9) give the count to synthesis as a
+layout runs at six slices (T5 to T18) give the count to synthesis as a
 parameter, because the RTL's default is still eight.
 
 Top level
@@ -267,8 +267,8 @@ Scan and clock gating
 Every flip-flop is on a scan chain, and chains keep to one clock domain. In
 shift mode both clocks run at 10 ns with ``scan_en`` at 1. The chains are
 stitched by the flow after placement, by location, and split into chains of
-equal length. The lengths below were stitched in runs P4 and T9, from the
-slice's 13,164 flip-flops and, at six slices, the top's 11,218.
+equal length. The lengths below were stitched in runs P4 and T18, from the
+slice's 13,164 flip-flops and, at six slices, the top's 11,019.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ slice's 13,164 flip-flops and, at six slices, the top's 11,218.
      - ``scan_in[1:0]``, ``scan_out[1:0]`` of the slice
    * - Top, core domain
      - 3
-     - 3,601 to 3,602
+     - 3,535
      - ``scan_in[18:16]``, ``scan_out[18:16]``
    * - Top, fabric domain
      - 1
@@ -339,8 +339,12 @@ layer, and the tile is the other three quadrants.
 * The rest of the upper-left quadrant, (N - 6)/2 slice widths at the inner
   corner, holds the egress root, the AXI master, the completion and buffer
   logic and the registers. That is a full slice width for eight slices, half
-  for seven, and none for six, where these units sit in the spine at the
-  corner.
+  for seven, and none for six. At six slices the root, the AXI master, the
+  completion unit and the buffer router are left unfenced and gather on both
+  sides of the inner corner by their pins, and the registers are fenced in
+  the spine just west of the corner, between the corner's height and the
+  upper row. A fence of all of them in the spine
+  stood in the way of every wire passing the corner (runs T9 to T17).
 * A horizontal spine runs between the two rows. It holds the ingress, hash
   and station at the west end, an egress node beside each slice's pins, and
   the repeaters. It is twice as tall in the west half, where the upper slices
@@ -445,8 +449,8 @@ middle of the row, and 5 um at each edge. With six slices and the slice
 abstract of run P3 (115.074 um by 247.32 um) that is 4 x 115.074 + 2 x 6 + 10
 + 10 = 492.296 um, or 492.48 um on the script's 0.432 um placement grid, well
 inside the broadcast's reach. The upper-left quadrant, 246.24 um wide, holds
-slices 4 and 5 above slices 0 and 1, and the corner units take the spine's
-full height west of the corner. At eight slices the same rule gives 734.832
+slices 4 and 5 above slices 0 and 1, and the corner units sit at the inner
+corner as described above. At eight slices the same rule gives 734.832
 um and leaves about 120 um of the upper-left quadrant for the corner units.
 
 Spine height
@@ -573,11 +577,13 @@ confirms the budgets in every placement.
 Placed timing bears this out so far. Run T4 (eight slices, no timing repair)
 missed by 205.4 ps into slice 5 on long top wires buffered for slew only.
 With setup repair at placement and the units fenced, run T8 met at eight
-slices with 57.6 ps, and run T9 at six slices with 96.0 ps. In T9 the
-broadcast reached slice 3 with 180.0 ps to spare, the buffer responses with
-198.3 ps, and the worst path into any slice had 175 ps and out of one 108 ps.
-These figures use ideal clocks and placement parasitics, so they are
-estimates until the clock tree and routing are built.
+slices with 57.6 ps and run T9 at six with 96.0 ps. Run T18, at six slices
+with the slice's views from its routed layout, met at placement with 72.9 ps,
+the broadcast reaching slice 3 with 97.0 ps to spare. Its global routing
+still overflows (10,381 tracks, 142% at the ingress), and with the routes'
+parasitics its worst path misses by 73.7 ps. These figures use ideal clocks,
+so they are estimates until the top's clock tree and detailed routing are
+built.
 
 Throughput
 ----------
