@@ -246,8 +246,39 @@ routed yet, so DRC is not counted.
      - n/a
      - 6,801
 
+   * - T19
+     - 4c1d141, through make
+     - tile, 6 slices
+     - global placement
+     - 79.1
+     - 0
+     - -9.8
+     - 0.0913
+     - n/a
+     - 7,091
+   * - T20
+     - T18's floorplan, 60 ps margin
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 101.0
+     - 0
+     - -8.7
+     - 0.0937
+     - n/a
+     - 6,970
+   * - T21
+     - 883dc81, through make
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 108.6
+     - 0
+     - -9.8
+     - 0.0913
+     - n/a
+     - 7,025
+
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. The records beside this table cover runs P1,
-T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T18, the slice count, the
-equivalence runs and the floorplan check. Runs T10 to T18 were also routed
+T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T21, the slice count, the
+equivalence runs and the floorplan check. Runs T9 to T21 were also routed
 globally in a scratch session, and their record gives that overflow.

@@ -1,5 +1,5 @@
-T10 to T18: routing room at the six-slice corner
-=================================================
+T10 to T21: routing room and margin at the six-slice corner
+===========================================================
 
 Run T9 met setup at placement, so we routed its layout globally once to read
 the congestion before going on. Runs T10 to T17 then took the netlist of T9
@@ -160,6 +160,62 @@ broadcast into slice 3 misses by 73.7 ps (``bc_user[84]``), and six more of
 its bits by 28 to 50 ps. These are the repeaters chosen at placement
 stretched by the routes, and they are the first paths to repair after global
 routing. The floorplan check passed on T18.
+
+Placement margin (T20)
+----------------------
+
+On T18's bit ``bc_user[84]`` the global routes cost 188 ps against the
+placement estimate (114.2 ps placed, -73.7 ps routed). Run T20 placed T18's
+floorplan again with setup repaired at 60 ps in hand instead of 10. It met
+by 101.0 ps at placement, and its global routes left one bit 9.7 ps short
+(``bc_user[24]``) with 9,286 tracks of overflow. The top's cell area grew
+from 6,801 to 6,970 um\ :sup:`2` and its SLVT share from 3.0% to 5.6%.
+Commit b639a80 takes the 60 ps margin.
+
+Commit 883dc81 through make (T21)
+---------------------------------
+
+Run T21 built the tile with ``make check-floorplan-tile
+runs/lro_tile_place.png`` from a clean copy of commit 883dc81, with the slice
+views of T18 marked as up to date and ``NUM_SLICES=6`` given to synthesis.
+The Makefile's tile targets ran synthesis, floorplan, placement, the check
+and the picture in 2 minutes, and T19 had done the same at commit 4c1d141.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T21
+   * - Top cells after synthesis
+     - 31,844, 11,019 of them flip-flops
+   * - Worst setup slack at placement
+     - 108.6 ps, ``u_ingress.key_user[48]`` to ``hash_value[12]``
+   * - Worst hold slack, before repair
+     - -9.8 ps
+   * - Top standard cells, area, SLVT
+     - 43,645, 7,025 um\ :sup:`2`, 4.9%
+   * - Routing overflow, peak
+     - 9,111 tracks, 141% at the ingress
+   * - Routed worst setup slack
+     - 24.6 ps, TNS 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at placement, to slice 3 unless named
+     - Slack (ps)
+   * - Broadcast, ``u_bcast.bc_user[120]``
+     - 138.8
+   * - Broadcast to slice 5, ``u_bcast.bc_user[89]``
+     - 168.3
+   * - Slice valid, ``u_bcast.bc_valid[3]``
+     - 289.3
+   * - Settings, ``u_bcast.cfg_timeout[13]``
+     - 150.2
+   * - Buffer response, ``u_buf_router.brsp_address[17]``
+     - 149.3
+
+The floorplan check passed, and with the routes' parasitics every path met.
 
 Not checked
 -----------
