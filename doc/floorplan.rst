@@ -242,7 +242,7 @@ west of the notch's inner corner.
 .. figure:: ../runs/lro_tile_place.png
    :width: 50%
 
-   The placed tile (run T18). Ingress and station at the west end of the
+   The placed tile (run T21). Ingress and station at the west end of the
    spine, the corner units on both sides of the notch's inner corner with the
    registers above its height, and each egress node over its slice's egress
    pins.
@@ -250,7 +250,7 @@ west of the notch's inner corner.
 Outline
 ~~~~~~~
 
-For six slices of 115.074 x 247.32 um (runs T5 to T18):
+For six slices of 115.074 x 247.32 um (runs T5 to T21):
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +297,7 @@ The plan derives the slice's port budgets from a die 760 um wide and a
 farthest slice pin about 795 um from the station. At six slices the farthest
 broadcast pins, those of slice 3, lie about 410 um from the station's fence,
 so the budgets in the slice's constraints, which are the plan's, hold with
-much wire to spare. Run T18 placed the broadcast into slice 3 with 97.0 ps
+much wire to spare. Run T21 placed the broadcast into slice 3 with 138.8 ps
 of setup slack, timed by the slice's views from its routed layout.
 
 Placement regions

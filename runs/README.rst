@@ -280,5 +280,6 @@ routed yet, so DRC is not counted.
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. The records beside this table cover runs P1,
 T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T21, the slice count, the
-equivalence runs and the floorplan check. Runs T9 to T21 were also routed
-globally in a scratch session, and their record gives that overflow.
+equivalence runs and the floorplan check. Runs T9 to T18, T20 and T21 were
+also routed globally in a scratch session, and their record gives that
+overflow.
