@@ -116,7 +116,9 @@ dict for {name boxes} $rows {
     }
     set edge $x1
   }
-  if {$right > $edge} {
+  # With seven or eight slices the upper row ends at the corner units, not
+  # at a channel.
+  if {$right > $edge && $right - $edge < [ord::microns_to_dbu 20]} {
     [odb::dbBlockage_create $block $edge $y0 $right $y1] setSoft
   }
 }
