@@ -328,9 +328,10 @@ The runs end with ``BENCH PASS`` or ``BENCH FAIL``, and every error line names
 the cycle, the flow and the byte or field that differed. Adding ``+verbose``
 prints every register step, AW transfer, buffer response, release and used
 element, and ``+seed=N`` changes the host's random choices (latencies,
-response order, backpressure) without changing the traffic. Seeds 1 to 5 on
-every run, and 6 to 25 on ``backpressure``, ``buffers``, ``core_reset``,
-``counterexamples`` and ``mixed``, all passed on the RTL of this revision.
+response order, backpressure) without changing the traffic. Seeds 1 to 8 on
+every run, and 9 to 25 on ``backpressure``, ``buffers``, ``core_reset``,
+``counterexamples`` and ``mixed``, all passed on the RTL of this revision, in
+the two-state build; every run also passed in four-state simulation.
 
 Each comparison was seen to fail on a case file altered by hand: a changed
 payload seed, a packet boundary moved, a header byte changed, a checksum-valid
