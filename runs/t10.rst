@@ -216,6 +216,9 @@ and the picture in 2 minutes, and T19 had done the same at commit 4c1d141.
      - 149.3
 
 The floorplan check passed, and with the routes' parasitics every path met.
+The early sign-off run gave SIGNOFF PARTIAL with no item failed, both on the
+synthesized netlist (lock, sdc, constrained and exceptions passed) and on the
+placed DEF (placement, sdc, constrained and exceptions passed).
 
 Not checked
 -----------
