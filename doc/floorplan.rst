@@ -236,8 +236,8 @@ in two rows with their pin edges facing each other across the spine: slices
 upper-left quadrant above slices 0 and 1. The tile holds six slices, the
 count whose total comes nearest the planned 223,000 cells after the trial
 syntheses of both levels. Slices 0 to 3 form the bottom row, slices 4 and 5
-fill the upper-left quadrant, and the corner logic sits in the spine just
-west of the notch's inner corner.
+fill the upper-left quadrant, and the corner logic sits in the spine around
+the notch's inner corner.
 
 .. figure:: ../runs/lro_tile_place.png
    :width: 50%
@@ -305,8 +305,8 @@ Placement regions
 
 The units that the data flow ties to one place are fenced there. Only
 registers and clock gates keep their unit's name in the flat netlist, so the
-fences hold those, and the logic between them follows. Each fence is sized
-for its registers and clock gates at 60% density:
+fences hold those, and the logic between them follows. The ingress and node
+fences are sized for their registers and clock gates at 60% density:
 
 .. list-table::
    :header-rows: 1
