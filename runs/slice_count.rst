@@ -41,5 +41,6 @@ upper-left quadrant, and the corner logic moves into the spine west of the
 notch's inner corner. The west egress chain holds slices 0, 1, 4 and 5 and
 the east chain slices 2 and 3.
 
-Until the RTL's default changes, the tile runs T5 to T21 gave the count to
-synthesis as a parameter in a scratch copy of the synthesis script.
+Until the RTL's default changes, the six-slice runs among T5 to T21 gave
+the count to synthesis as a parameter in a scratch copy of the synthesis
+script.
