@@ -14,7 +14,7 @@ The tile is an L of three quadrants of its bounding box. The host DMA engine
 owns the upper-right quadrant, and the tile keeps that quadrant free of rows,
 cells and wires on every layer. The figures below are those of the tile's
 floorplan script at six slices, with the slice abstract of run P3, as runs
-T5 to T18 built it. The tile has reached global placement but has not been
+T5 to T21 built it. The tile has reached global placement but has not been
 routed, so they can still change.
 
 .. list-table::

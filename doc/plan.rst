@@ -23,7 +23,7 @@ built.
      - 15,000, plus 7,000 to 14,000 repeaters
    * - Cells at synthesis
      - 48,816 (runs P3 and P4)
-     - 31,515 at six slices (run T18)
+     - 31,844 at six slices (run T21)
    * - Cell ceiling at sign-off
      - 52,000
      - 30,000
@@ -45,7 +45,7 @@ figure: 324,697 cells at six slices, 375,927 at seven and 425,916 at eight
 (runs P4 and T4 and trial syntheses of the same commit, in the slice count
 record). Six slices come nearest, and the tile holds six. They take three
 segments every four cycles, which still meets every throughput figure. The
-layout runs at six slices (T5 to T18) give the count to synthesis as a
+layout runs at six slices (T5 to T21) give the count to synthesis as a
 parameter, because the RTL's default is still eight.
 
 Top level
@@ -577,13 +577,14 @@ confirms the budgets in every placement.
 Placed timing bears this out so far. Run T4 (eight slices, no timing repair)
 missed by 205.4 ps into slice 5 on long top wires buffered for slew only.
 With setup repair at placement and the units fenced, run T8 met at eight
-slices with 57.6 ps and run T9 at six with 96.0 ps. Run T18, at six slices
-with the slice's views from its routed layout, met at placement with 72.9 ps,
-the broadcast reaching slice 3 with 97.0 ps to spare. Its global routing
-still overflows (10,381 tracks, 142% at the ingress), and with the routes'
-parasitics its worst path misses by 73.7 ps. These figures use ideal clocks,
-so they are estimates until the top's clock tree and detailed routing are
-built.
+slices with 57.6 ps and run T9 at six with 96.0 ps. Run T21, at six slices
+with the slice's views from its routed layout and 60 ps of margin in the
+placement repair, met at placement with 108.6 ps, the broadcast reaching
+slice 3 with 138.8 ps to spare and the buffer responses with 149.3 ps. With
+the parasitics of a global-routing trial every path still met, by 24.6 ps,
+though the trial left 9,111 tracks of overflow, at most 141% at the ingress.
+These figures use ideal clocks, so they are estimates until the top's clock
+tree and detailed routing are built.
 
 Throughput
 ----------
