@@ -30,8 +30,9 @@ Findings
      - Valid, busy and generation bits of the 64 contexts are flip-flops with
        reset, and a context's RAM rows are written in full when it opens.
      - ``core_reset``; four-state reset checks of the slice smoke test
-       and of the tile, which at commit 3615e87 finds ``m_axi_wlast``
-       unknown for 294 cycles after reset
+       and of the tile. At commit 3615e87 the tile's found ``m_axi_wlast``
+       unknown for 294 cycles after reset. That register has a reset since
+       commit 2aeb032, and the check has not been run again.
    * - DR-2
      - The core is reset with 3 of 8 W beats sent and two bursts awaiting B.
        The slave then takes another slice's data as the missing beats, old B
