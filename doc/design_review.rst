@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by
+The plan was reviewed before design work against the specification alone, by
 working concrete cases through it. Every fault below was shown with its
 failing case, and the design as now specified carries every fix. A second
 review of the plan found five more faults, listed as DR-15 to DR-19. The

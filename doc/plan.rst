@@ -40,7 +40,7 @@ built.
      - 1.0%
      - 2.0%
 
-The requirements plan eight slices and accept 6 to 8, and the count
+The specification plans eight slices and accepts 6 to 8, and the count
 (``NUM_SLICES``) is fixed after the first synthesis of both levels, whichever
 brings the tile nearest to about 223,000 cells. The slice synthesized to
 48,816 cells, about twice its estimate, so every count lies well above that
@@ -444,9 +444,9 @@ to the farthest slice pin. Its budget at the slow corner:
 
 The clock-to-output and setup figures are read from the kit's slow Liberty
 tables. At about 45 ps per 80 um of repeated wire, 728 ps reach about 1,290
-um. The plan's rounder figures (760 ps, 1,350 um) take a little less off. We
-keep the die under 1,000 um wide, which leaves about 290 um of reach, about
-160 ps.
+um. The first architecture figures (760 ps, 1,350 um) took a little less
+off. We keep the die under 1,000 um wide, which leaves at least 290 um of
+reach, about 160 ps.
 
 The tile's floorplan script builds the width from the bottom row: N - 2
 slices, plain channels of 6 um, a 10 um channel under the AHB-Lite pins in the
