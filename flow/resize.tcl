@@ -11,6 +11,35 @@ source flow/common/stage.tcl
 source flow/$block_name/setup.tcl
 
 open_stage $block_name place 0
+
+# An input that meets logic gets a buffer of its own at the port, so that
+# the outside driver sees one known load. A lone buffer or inverter that
+# placement already put there serves too. The later repairs may neither
+# remove nor resize these.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+  set masters [lmap inst $loads { [$inst getMaster] getName }]
+  if {![llength [lsearch -all -inline -not -regexp $masters {^(SDFH|ICG)}]]} continue
+  if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [lindex $masters 0]]} {
+    set_dont_touch [get_cells [[lindex $loads 0] getName]]
+  } else {
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer_$name -net_name port_net_$name
+    set_dont_touch [get_cells port_buffer_$name*]
+  }
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
 estimate_parasitics -placement
 
 repair_design
