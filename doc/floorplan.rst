@@ -227,6 +227,78 @@ Global placement is timing driven at a target density of 0.62. Routing
 estimates use M2 to M6 for signals and M4 to M6 for the clock, and the slice
 never routes above M6.
 
+Setup is then repaired on the placed slice at the slow corner, before the
+clock tree. In run R1 that took the worst path, the context update's
+``a_buf_len`` cone, from -46.8 ps to met, mostly by sizing its gates (the
+inverter behind the x1 flip-flop went from x1 to x2), and left a worst slack
+of 53.2 ps elsewhere. Before that repair, each input that meets logic
+rather than a register gets a buffer of its own at the port, which the later
+repairs may neither remove nor resize, so that the top sees one known load
+on every pin.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from ``core_clk`` at the middle of the north edge, with a
+BUFx12f root and BUFx4, BUFx8 and BUFx12f below it. Sign-off holds the
+registers on port paths to within 30 ps of the mean arrival, so the tree's
+skew is bounded at 20 ps. In run R2 it reaches the 13,164 flip-flops through
+510 leaf buffers in six or seven levels, with 348 to 362 ps of insertion
+delay and 14 ps of skew at the slow corner.
+
+The memories' clock pins are taken off the clock while the tree is built.
+Left on, they would get a tree of their own that clocks them well ahead of
+the registers they talk to. Afterwards each pin joins the tree two levels
+above the leaf whose buffer stands nearest to it, so the memory is clocked
+about two buffer delays before the registers around it. Every memory input
+needs 50 ps of hold, and that lead covers part of it, while the memories'
+paths keep at least 126 ps of setup slack in run R2.
+
+Once the tree is built, the constraints are read again, so that the port
+budgets count from the tree's mean arrival. Setup is repaired at the slow
+corner and hold at the fast corner, to 6 ps beyond the hold limit, because
+flat timing across both levels reads hold inside a block 4 to 6 ps worse
+than the block alone. Hold is padded with the kit's delay cells (HB1 to
+HB4), which need fewer cells than buffers.
+
+Routing
+~~~~~~~
+
+The global router keeps part of each layer's tracks in reserve for the
+detailed router:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Layer
+     - Reserve
+     - Reason
+   * - M2 to M4
+     - 25%
+     - the kit's usual figure, for pin access and vias
+   * - M5
+     - 10%
+     - no cell pins. A supply strap every 2.7 um takes about five of a
+       routing cell's twelve tracks, and one stands right beside the key
+       RAM's pin edge (x = 37.5 um), where the key RAM's read data turns
+       north to the key compare.
+   * - M6
+     - 10%
+     - no cell pins, and over the payload row the only horizontal layer on
+       which read data can cross the macros
+
+The M6 figure follows from the payload banks. Each bank's two macros face
+one channel, so bank 0's bits meet bank 1's in the read mux only after 256
+nets cross the middle pair of macros on M6. With these reserves, run R2
+routed globally with no overflow and in detail with no violations.
+
+After routing, the empty sites are filled with plain filler of each
+threshold. Decap cells are left out, since placed after routing they can
+break spacing to the wires beside them. The layout is streamed to GDS with
+the kit's cell layouts. The kit has no layout of the memories, so they stay
+empty cells that carry their macro's name.
+
 The tile
 --------
 

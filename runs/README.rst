@@ -2,10 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow from a clean copy of the named commit,
-unless its record says otherwise. Timing is at the slow corner with ideal
-clocks and placement parasitics, so hold figures are before any hold
-repair. Overflow is the global placer's final overflow. No run has been
-routed yet, so DRC is not counted.
+unless its record says otherwise. For a placed run, timing is at the slow
+corner with ideal clocks and placement parasitics, so hold figures are
+before any hold repair, and overflow is the global placer's final overflow.
+A routed run (R) gives setup at the slow corner and hold at the fast corner
+on extracted parasitics, the global router's overflow in tracks, and the
+detailed router's violations as DRC.
 
 .. list-table::
    :header-rows: 1
@@ -276,10 +278,31 @@ routed yet, so DRC is not counted.
      - 0.0913
      - n/a
      - 7,025
+   * - R1
+     - fa15753, through make
+     - slice
+     - GDS, views, sign-off S1 (FAIL)
+     - 18.5
+     - 0
+     - 6.4
+     - 0
+     - 0
+     - 9,467
+   * - R2
+     - bd1dc28, through make
+     - slice
+     - GDS, views, sign-off S2
+     - 13.4
+     - 0
+     - 5.2
+     - 0
+     - 0
+     - 9,467
 
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. The records beside this table cover runs P1,
 T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T21, the slice count, the
-equivalence runs and the floorplan check. Runs T9 to T18, T20 and T21 were
+equivalence runs and the floorplan check, and R1 and R2, the slice from
+placement to GDS with their sign-off runs. Runs T9 to T18, T20 and T21 were
 also routed globally in a scratch session, and their record gives that
 overflow.
