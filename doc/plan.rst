@@ -25,7 +25,7 @@ built.
      - 48,816 (runs P3 and P4)
      - 31,844 at six slices (run T21)
    * - Cells routed, without taps and filler
-     - 60,136 (run R1)
+     - 60,277 (run R2)
      - not yet routed
    * - Cell ceiling at sign-off
      - 52,000
@@ -252,9 +252,9 @@ The core clock enters at the corner end of the spine. The top's tree is
 balanced to the slices' insertion delay, taken from their timing views, so
 that the port registers on the two sides of a slice pin see the same clock
 within the skew we budget below. Each slice builds its own tree from its
-``core_clk`` pin. The routed slice of run R1 has an insertion delay of 360 to
-378 ps and 17.3 ps of skew, so the top's tree must reach each slice's clock
-pin about 370 ps earlier than the top's own port registers beside it. The two clocks are asynchronous. Single bits cross through
+``core_clk`` pin. The routed slice of run R2 has an insertion delay of 348 to
+362 ps and 13.9 ps of skew, so the top's tree must reach each slice's clock
+pin about 355 ps earlier than the top's own port registers beside it. The two clocks are asynchronous. Single bits cross through
 two-stage synchronizers (``lro_sync_bit``), and settings and statistics cross
 as held words under a synchronized request and acknowledge.
 
