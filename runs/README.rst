@@ -298,11 +298,21 @@ detailed router's violations as DRC.
      - 0
      - 0
      - 9,467
+   * - T22
+     - 3431045, through make
+     - tile, 6 slices
+     - global placement, global routing trial
+     - 101.3
+     - 0
+     - -8.4
+     - 0.0954
+     - n/a
+     - 7,025
 
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. The records beside this table cover runs P1,
-T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T21, the slice count, the
+T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T22, the slice count, the
 equivalence runs and the floorplan check, and R1 and R2, the slice from
-placement to GDS with their sign-off runs. Runs T9 to T18, T20 and T21 were
-also routed globally in a scratch session, and their record gives that
+placement to GDS with their sign-off runs. Runs T9 to T18 and T20 to T22
+were also routed globally in a scratch session, and their record gives that
 overflow.

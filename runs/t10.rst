@@ -1,4 +1,4 @@
-T10 to T21: routing room and margin at the six-slice corner
+T10 to T22: routing room and margin at the six-slice corner
 ===========================================================
 
 Run T9 met setup at placement, so we routed its layout globally once to read
@@ -219,6 +219,17 @@ The floorplan check passed, and with the routes' parasitics every path met.
 The early sign-off run gave SIGNOFF PARTIAL with no item failed, both on the
 synthesized netlist (lock, sdc, constrained and exceptions passed) and on the
 placed DEF (placement, sdc, constrained and exceptions passed).
+
+Slice views of run R2 (T22)
+---------------------------
+
+Run T22 repeated T21 through make at commit 3431045, whose slice buffers its
+inputs at their pins, with that slice's views of run R2. It met by 101.3 ps
+at placement (``u_ingress.key_user[65]`` to ``hash_user[117]``), with the
+broadcast into slice 3 at 140.2 ps and the buffer response at 142.3 ps. The
+global routes left 8,525 tracks of overflow (peak 135%) and the broadcast
+into slice 3 17.4 ps short (``bc_data[168]``, TNS -41.6 ps). The floorplan
+check passed.
 
 Not checked
 -----------
