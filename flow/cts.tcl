@@ -16,8 +16,8 @@ source flow/$block_name/clock.tcl
 
 # The port budgets move onto the tree's mean arrival once it is built.
 set ::clock_tree_built 1
-read_block_constraints $block_name $sdc_mode
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_constraints_on_wires $block_name
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
@@ -32,6 +32,8 @@ check_placement -verbose
 connect_supplies
 check_supply_pins
 
+estimate_parasitics -placement
+read_constraints_on_wires $block_name
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_stage $block_name cts

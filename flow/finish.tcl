@@ -30,6 +30,8 @@ save_stage $block_name final
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/$block_name/final/$block_name.spef
 read_spef build/$block_name/final/$block_name.spef
+read_constraints_on_wires $block_name
+read_spef build/$block_name/final/$block_name.spef
 report_clock_skew -digits 1
 report_stage $block_name final
 report_corners $block_name final

@@ -16,6 +16,8 @@ source flow/$block_name/route.tcl
 file mkdir build/$block_name/groute
 global_route -verbose
 estimate_parasitics -global_routing
+read_constraints_on_wires $block_name
+estimate_parasitics -global_routing
 report_corners $block_name groute
 
 global_route -start_incremental
@@ -29,6 +31,8 @@ global_route -end_incremental -verbose -congestion_report_file build/$block_name
 connect_supplies
 check_supply_pins
 
+estimate_parasitics -global_routing
+read_constraints_on_wires $block_name
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
 report_stage $block_name groute

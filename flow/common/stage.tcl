@@ -51,6 +51,16 @@ proc open_stage {block previous tree_built} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Reads the constraints again once the wires are priced. The port budgets
+# refer to the register nearest the tree's mean arrival, and that choice is
+# made when the constraints are read, so it must see the wires it is
+# timed with.
+proc read_constraints_on_wires {block} {
+  global sdc_mode
+  read_block_constraints $block $sdc_mode
+  set_propagated_clock [all_clocks]
+}
+
 # Worst setup and hold at each corner, into the stage's summary
 proc report_corners {block stage} {
   set summary [open build/$block/$stage/corners.txt w]
