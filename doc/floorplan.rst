@@ -242,9 +242,9 @@ Clock tree
 The tree is built from ``core_clk`` at the middle of the north edge, with a
 BUFx12f root and BUFx4, BUFx8 and BUFx12f below it. Sign-off holds the
 registers on port paths to within 30 ps of the mean arrival, so the tree's
-skew is bounded at 20 ps. In run R2 it reaches the 13,164 flip-flops through
-510 leaf buffers in six or seven levels, with 348 to 362 ps of insertion
-delay and 14 ps of skew at the slow corner.
+skew is bounded at 20 ps. In runs R2 and R3 it reaches the 13,164
+flip-flops through 510 leaf buffers in six or seven levels, with 348 to 362
+ps of insertion delay and 14 ps of skew at the slow corner.
 
 The memories' clock pins are taken off the clock while the tree is built.
 Left on, they would get a tree of their own that clocks them well ahead of
@@ -252,10 +252,12 @@ the registers they talk to. Afterwards each pin joins the tree two levels
 above the leaf whose buffer stands nearest to it, so the memory is clocked
 about two buffer delays before the registers around it. Every memory input
 needs 50 ps of hold, and that lead covers part of it, while the memories'
-paths keep at least 126 ps of setup slack in run R2.
+paths keep at least 124 ps of setup slack in run R3.
 
 Once the tree is built, the constraints are read again, so that the port
-budgets count from the tree's mean arrival. Setup is repaired at the slow
+budgets count from the tree's mean arrival. The register that they refer to
+is picked when they are read, so every later stage reads them again once
+its wires are priced. Setup is repaired at the slow
 corner and hold at the fast corner, to 6 ps beyond the hold limit, because
 flat timing across both levels reads hold inside a block 4 to 6 ps worse
 than the block alone. Hold is padded with the kit's delay cells (HB1 to
@@ -290,8 +292,8 @@ detailed router:
 
 The M6 figure follows from the payload banks. Each bank's two macros face
 one channel, so bank 0's bits meet bank 1's in the read mux only after 256
-nets cross the middle pair of macros on M6. With these reserves, run R2
-routed globally with no overflow and in detail with no violations.
+nets cross the middle pair of macros on M6. With these reserves, runs R2
+and R3 routed globally with no overflow and in detail with no violations.
 
 After routing, the empty sites are filled with plain filler of each
 threshold. Decap cells are left out, since placed after routing they can

@@ -291,13 +291,23 @@ detailed router's violations as DRC.
    * - R2
      - bd1dc28, through make
      - slice
-     - GDS, views, sign-off S2
+     - GDS, views, sign-off S2 (FAIL)
      - 13.4
      - 0
      - 5.2
      - 0
      - 0
      - 9,467
+   * - R3
+     - c98018f, through make
+     - slice
+     - GDS, views, sign-off S3
+     - 29.2
+     - 0
+     - 5.8
+     - 0
+     - 0
+     - 9,458
    * - T22
      - 3431045, through make
      - tile, 6 slices
@@ -312,7 +322,7 @@ detailed router's violations as DRC.
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. The records beside this table cover runs P1,
 T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T22, the slice count, the
-equivalence runs and the floorplan check, and R1 and R2, the slice from
+equivalence runs and the floorplan check, and R1 to R3, the slice from
 placement to GDS with their sign-off runs. Runs T9 to T18 and T20 to T22
 were also routed globally in a scratch session, and their record gives that
 overflow.

@@ -66,3 +66,35 @@ The ``scan_en`` tree that placement's repairs built is 19 buffer levels deep
 with up to 64 loads a net, and reaches all 13,164 flip-flops and 36 clock
 gates. It carries a constant in both modes, so no timing check covers its
 depth.
+
+Sign-off S2
+-----------
+
+``signoff run signoff/lro_slice.toml`` on R2's layout took 31 minutes::
+
+   SIGNOFF FAIL lro_slice (not signed off): 19 passed; failed: bench,
+   mutants, gatesim, rtl, structure, power, ir, slack, record
+   setup_slack_ns=-0.003005 hold_slack_ns=0.004254
+
+The electrical check now passed. Bench, mutants, gatesim, rtl, structure,
+power, ir and record failed as in S1, for the same reasons. Setup failed at
+the slow corner in functional mode, on the station's inputs::
+
+   fail setup/func/SS: -0.003005 ns (at least 0), bc_data[115] to
+   u_in.pin_data[115]$_DFF_P_/D; 7 of 27591 endpoints miss, by 0.01335 ns in all
+
+   ^ u_update.queue_payload[5][38]$_DFFE_PP_/CLK        0.3642  (reference)
+     0.5950    0.9592 v input external delay
+     HB4, HB4, HB2, HB1                                  1.2842  data arrival
+   ^ u_in.pin_data[115]$_DFF_P_/CLK                      1.3327
+                                                        -0.0030  slack
+
+The flow had timed this path at 15.9 ps. It had read the constraints before
+any wires were priced, and the register that the port budgets refer to, the
+one nearest the mean arrival, is picked when they are read. On the
+extracted wires the flow's reference sat 17 ps earlier at the slow corner
+than sign-off's. The path itself is mostly hold padding. At the fast corner
+the pin registers are clocked about 56 ps after the reference, and the input
+delay there is 0, so each station input carries three to five delay cells,
+up to 320 ps at the slow corner. Run R3 reads the constraints again once each
+stage's wires are priced.
