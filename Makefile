@@ -113,13 +113,13 @@ build/lro_slice/views/lro_slice.sdc: constraints/lro_slice.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # one corner a session, so that no view takes another corner's delays
-build/lro_slice/views/lro_slice.lef build/lro_slice/views/lro_slice_slow.lib &: build/lro_slice/final/lro_slice.odb build/lro_slice/views/lro_slice.sdc flow/views.tcl
+build/lro_slice/views/lro_slice.lef build/lro_slice/views/lro_slice_slow.lib &: build/lro_slice/final/lro_slice.odb build/lro_slice/views/lro_slice.sdc flow/views.tcl flow/common/stage.tcl
 	$(call run_stage,slow views,build/lro_slice/views/slow.log,BLOCK=lro_slice CORNER=SS $(PNR) flow/views.tcl)
 
-build/lro_slice/views/lro_slice_typical.lib: build/lro_slice/final/lro_slice.odb build/lro_slice/views/lro_slice.sdc flow/views.tcl
+build/lro_slice/views/lro_slice_typical.lib: build/lro_slice/final/lro_slice.odb build/lro_slice/views/lro_slice.sdc flow/views.tcl flow/common/stage.tcl
 	$(call run_stage,typical view,build/lro_slice/views/typical.log,BLOCK=lro_slice CORNER=TT $(PNR) flow/views.tcl)
 
-build/lro_slice/views/lro_slice_fast.lib: build/lro_slice/final/lro_slice.odb build/lro_slice/views/lro_slice.sdc flow/views.tcl
+build/lro_slice/views/lro_slice_fast.lib: build/lro_slice/final/lro_slice.odb build/lro_slice/views/lro_slice.sdc flow/views.tcl flow/common/stage.tcl
 	$(call run_stage,fast view,build/lro_slice/views/fast.log,BLOCK=lro_slice CORNER=FF $(PNR) flow/views.tcl)
 
 picture-slice: build/lro_slice/place/lro_slice.png
