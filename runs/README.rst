@@ -301,7 +301,7 @@ detailed router's violations as DRC.
    * - R3
      - c98018f, through make
      - slice
-     - GDS, views, sign-off S3
+     - GDS, views, sign-off S3 (FAIL, no layout item)
      - 29.2
      - 0
      - 5.8

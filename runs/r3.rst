@@ -53,3 +53,31 @@ overall is inside the context update::
 A trial in a scratch copy with a 15 ps setup margin at global routing reached
 45.8 ps extracted, but its last global route overflowed by one track in the
 context engine (72.96, 61.56 um), so R3 keeps no margin.
+
+Sign-off S3
+-----------
+
+``signoff run signoff/lro_slice.toml`` on R3's layout took 29 minutes::
+
+   SIGNOFF FAIL lro_slice (not signed off): 20 passed; failed: bench,
+   mutants, gatesim, rtl, structure, power, ir, record
+   setup_slack_ns=0.031751 hold_slack_ns=0.005273
+
+Every layout and timing check passed: placement, grid, macros, parasitics,
+electrical, all 36 slack items, corners, clocks, LVS, routing, DRC and the
+constraint checks. Sign-off read 31.8 ps of setup slack and 5.3 ps of hold,
+against the flow's 29.2 ps and 5.8 ps. The eight failures are those of S1
+and S2, none of them in the layout: two unread inputs in the RTL
+(``bc_user[126]``, ``cfg_enable``), the bench entry's instance path
+(``gen_slice[0]`` against the bench's ``g_slice[0]``), which also stops power
+and IR, the top's ``release_after_writes`` assertion in every gate-level
+test, 40 registers of ``u_csum`` that the register comparison cannot match
+though the equivalence check proves them, 60% of mutants caught against 85%,
+and the missing row of a recorded run.
+
+Not checked
+-----------
+
+The memories are timed from their typical views, so every path that touches
+them is an estimate. Power and IR drop did not run (see above), so the
+slice's 1.0% share of the drop is unmeasured.
