@@ -60,7 +60,7 @@
       "+test=counterexamples",
       "+test=mixed"
     ],
-    "instance": "dut.gen_slice[0].u_slice"
+    "instance": "dut.g_slice[0].u_slice"
   },
   "spec": "doc/interface.rst",
   "model": "model/lro_model.py",

@@ -900,7 +900,7 @@ def run_buffers():
     s.none_vq(9)
     s.misalign_vq(19)
     flows = s.finder.spread(16, vq_base=1)
-    starved = [s.finder.find(9, slice_number=1), s.finder.find(9, slice_number=6),
+    starved = [s.finder.find(9, slice_number=1), s.finder.find(9, slice_number=5),
                s.finder.find(19, slice_number=4)]
     for step in range(2):
         for i, flow in enumerate(flows):
@@ -1145,8 +1145,8 @@ def run_counterexamples():
     # Back-to-back updates of one context under a flush, while its rival's
     # buffer is refused: the write-back must not overwrite the newer state.
     s.none_vq(164)
-    e = s.finder.find(164, slice_number=6)
-    f = s.finder.find(165, slice_number=6, index=e.index, share=True)
+    e = s.finder.find(164, slice_number=3)
+    f = s.finder.find(165, slice_number=3, index=e.index, share=True)
     first = e.seq
     s.send(e.frame(64))
     s.ahb_write(REG_FLUSH, 1, poll=False)
@@ -1204,14 +1204,14 @@ def run_counterexamples():
     # its buffer comes, and the next visit of the scanner closes it.
     s.set_and_wait(REG_TIMEOUT, 512)
     s.buffer_latency(1200, 1200, vq=181)
-    waiting = s.finder.find(181, slice_number=7)
+    waiting = s.finder.find(181, slice_number=2)
     s.send(waiting.frame(300))
     s.idle(1200 + 900)
     s.model.close_all()
     s.drain()
     s.set_and_wait(REG_TIMEOUT, 16384)
     s.buffer_latency(1200, 1200, vq=182)
-    flushed = s.finder.find(182, slice_number=7)
+    flushed = s.finder.find(182, slice_number=2)
     s.send(flushed.frame(300))
     s.idle(100)
     s.ahb_write(REG_FLUSH, 1)
@@ -1245,13 +1245,13 @@ def run_counterexamples():
 
     # A core reset with 3 of a burst's 8 beats sent and bursts awaiting B.
     s.b_latency(150, 150, awid=6)
-    cut = s.finder.find(176, slice_number=6)
+    cut = s.finder.find(176, slice_number=4)
     for step in range(4):
         s.send(cut.frame(1448))
     s.core_reset_mid_burst(3)
     s.host(HOST_WREADY_PERCENT, 100)
     s.b_latency(40, 40, awid=6)
-    again = s.finder.find(177, slice_number=6)
+    again = s.finder.find(177, slice_number=4)
     s.send(again.frame(500))
     s.settle()
     s.drain()

@@ -9,7 +9,7 @@ testbench guarantees them.
 
 import struct
 
-NUM_SLICES = 8
+NUM_SLICES = 6
 MAX_SEGMENTS = 255
 MAX_FRAME_BYTES = 2048
 VNET_HDR_BYTES = 12

@@ -6,7 +6,7 @@
 module lro_tile
   import lro_pkg::*;
 #(
-  parameter int NUM_SLICES = 8
+  parameter int NUM_SLICES = 6
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,

@@ -9,7 +9,7 @@ module lro_tile_tb;
   localparam int MAX_STREAMS = 1024;
   localparam int HEADER_BYTES = 160;
   localparam int NUM_SLOTS = 16384;
-  localparam int SLICES = 8;
+  localparam int SLICES = 6;
   localparam int WATCHDOG_CYCLES = 100000;
   localparam int STALL_CYCLES = 8000;
   localparam int MAX_ERRORS = 20;
