@@ -86,3 +86,9 @@ name = "*"
 input_ns = [0.0, 0.595]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# ports of the one pin set that the slice's logic does not read
+[[allow]]
+what = "unread_input"
+names = ["bc_user[126]", "cfg_enable"]
+reason = "bc_user[126] is the top bit of the settings generation, which the slice compares in three bits; cfg_enable stays in the pin set while the enable travels with each frame's first beat"
