@@ -10,7 +10,7 @@ the one here replaces it.
 The slice
 ---------
 
-The slice is hardened once and placed eight times, at R0 in the bottom row and
+The slice is hardened once and placed six times, at R0 in the bottom row and
 at MX in the upper-left quadrant. Its pins are all on its north edge, which
 faces the spine in both orientations. Data enters at the pins, is staged in
 the payload banks and leaves through the pins again, so the payload banks sit

@@ -47,9 +47,12 @@ brings the tile nearest to about 223,000 cells. The slice synthesized to
 figure: 324,697 cells at six slices, 375,927 at seven and 425,916 at eight
 (runs P4 and T4 and trial syntheses of the same commit, in the slice count
 record). Six slices come nearest, and the tile holds six. They take three
-segments every four cycles, which still meets every throughput figure. The
-layout runs at six slices (T5 to T21) give the count to synthesis as a
-parameter, because the RTL's default is still eight.
+segments every four cycles, enough in principle for every throughput
+figure, but the testbench's workload run at six slices measured 404 64-byte
+segments and 121 single-slice segments per 1,000 cycles (commit feb7483),
+below the 500 and 125 that it measured at eight, and the cause is still open.
+The layout runs at six slices (T5 to T22) gave the count to synthesis as a
+parameter, before the RTL's default became six in commit feb7483.
 
 Top level
 ---------
