@@ -33,6 +33,8 @@ is placed but not routed. Open items stand in `signoff/pending`.
 | Top cells: estimate 15,000, ceiling 30,000 | 31,801 synthesized at six slices | slice-count trial, 2027a2e |
 | Tile about 223,000 cells, 6 to 8 slices | six slices, about 325,000 cells | runs/slice_count.rst |
 | Die under 1,000 um wide, channels under 12 um | 492.48 um wide; channels 5.886 and 10.206 um | T22 |
+| Coverage of lines and branches (at least 90%) | 99.0% and 98.3% | coverage check, feb7483 |
+| Mutants caught (at least 85% of 30, 70% of 20 in control) | 76.7% of 30 (miss); control passed | mutants check, feb7483 |
 | Flat timing across both levels | not run | |
 
 ## Building and testing
