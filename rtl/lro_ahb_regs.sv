@@ -424,12 +424,34 @@ module lro_ahb_regs
     end
   end
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic fabric_checks_armed;
+
+  initial fabric_checks_armed = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (fabric_rst_n === 1'b0) begin
+      fabric_checks_armed <= 1'b1;
+    end
+  end
+
+  logic core_checks_armed;
+
+  initial core_checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_reset_n === 1'b0) begin
+      core_checks_armed <= 1'b1;
+    end
+  end
+
   // handshake rules
-  held_stable : assert property (@(posedge fabric_clk) disable iff (fabric_rst_n !== 1'b1)
+  held_stable : assert property (@(posedge fabric_clk) disable iff (fabric_rst_n !== 1'b1 || !fabric_checks_armed)
     settings_request |=> $stable(held_settings))
     else $error("settings changed while the request was up");
 
-  snapshot_stable : assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  snapshot_stable : assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_checks_armed)
     stats_request |=> $stable(snapshot))
     else $error("statistics snapshot changed while the request was up");
 

@@ -173,18 +173,30 @@ module lro_axi_wr
     w_skid <= w_in;
   end
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // AXI handshake rules
-  aw_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  aw_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr)
       && $stable(m_axi_awlen) && $stable(m_axi_awid))
     else $error("write address changed while stalled");
 
-  w_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  w_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(m_axi_wdata)
       && $stable(m_axi_wstrb) && $stable(m_axi_wlast))
     else $error("write data changed while stalled");
 
-  dispatch_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  dispatch_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     !(aw_arrive && aw_skid_valid) && !(w_arrive && w_skid_valid))
     else $error("item dispatched into a full channel");
 

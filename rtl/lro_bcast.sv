@@ -185,26 +185,38 @@ module lro_bcast
     end
   end
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // credits never go below zero nor above the slice's room
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_check
-    beat_credit_floor : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    beat_credit_floor : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
       sent[k] |-> beat_credit[k] != '0)
       else $error("beat sent to slice %0d without a credit", k);
 
-    hdr_credit_floor : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    hdr_credit_floor : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
       started[k] |-> hdr_credit[k] != '0)
       else $error("frame started in slice %0d without a header credit", k);
 
-    beat_credit_ceiling : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    beat_credit_ceiling : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
       beat_credit[k] <= BEAT_CREDITS)
       else $error("slice %0d returned more beat credits than it holds", k);
 
-    hdr_credit_ceiling : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    hdr_credit_ceiling : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
       hdr_credit[k] <= HDR_CREDITS)
       else $error("slice %0d returned more header credits than it holds", k);
   end
 
-  one_slice : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  one_slice : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     beat_valid |-> $onehot(beat_slice))
     else $error("beat offered without exactly one slice");
 

@@ -414,20 +414,32 @@ module lro_buf_mgr
   assign bm_rd_length = entry_length[bm_rd_entry];
   assign bm_rd_id = entry_id[bm_rd_entry];
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
   a_quiet_after_reset: assert property (@(posedge core_clk)
     rst_n === 1'b0 |=> !breq_valid && !bm_arr_valid);
 
-  a_done_arrived: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_done_arrived: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     bm_done_valid |-> entry_state[bm_done_entry] == ST_ARRIVED && !entry_event[bm_done_entry]);
 
-  a_breq_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_breq_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     breq_valid && !breq_ready |=> breq_valid && $stable({breq_op, breq_tag, breq_vq, breq_id}));
 
-  a_event_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_event_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     bm_arr_valid && !bm_arr_ready |=> bm_arr_valid && $stable({bm_arr_entry, bm_arr_none}));
 
-  a_one_send: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_one_send: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $onehot0(send_grant));
 
 endmodule

@@ -263,8 +263,20 @@ module lro_buf_router
     brsp_tag <= rsp_tag[BUF_TAG_W-1:0];
   end
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // handshake rules
-  req_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  req_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     buf_req_valid && !buf_req_ready |=> buf_req_valid && $stable(buf_req_op)
       && $stable(buf_req_virtqueue) && $stable(buf_req_id) && $stable(buf_req_tag))
     else $error("buffer request changed while stalled");

@@ -295,8 +295,20 @@ module lro_cpl
     end
   end
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ordering rules
-  cpl_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  cpl_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     cpl_valid && !cpl_ready |=> cpl_valid && $stable(cpl_data))
     else $error("used element changed while stalled");
 
@@ -304,19 +316,19 @@ module lro_cpl
 
   assign head_margin = response_count[entry_slice[head]] - entry_tag[head];
 
-  release_after_writes : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  release_after_writes : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     release_head |-> !head_margin[TAG_W-1])
     else $error("element released before its write responses");
 
-  response_expected : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  response_expected : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     response_known |-> response_count[response_slice] != burst_count[response_slice])
     else $error("write response without an outstanding burst");
 
-  single_match : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  single_match : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     $onehot0(match))
     else $error("one response completed two elements");
 
-  queue_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  queue_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     !(elem_valid && !elem_ready))
     else $error("element offered to a full queue");
 

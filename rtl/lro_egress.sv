@@ -564,33 +564,45 @@ module lro_egress
     end
   end
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   a_quiet_in_reset: assert property (@(posedge core_clk)
     rst_n === 1'b0 |=> !eg_valid && !free && stage_request == 2'b00);
 
-  a_frees_in_ring_order: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_frees_in_ring_order: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     d_take && d_free != 7'd0 |-> d_ptr == check_free_ring);
 
-  a_burst_within_4k: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_burst_within_4k: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     eg_valid && eg_kind == EG_ADDR |-> {1'b0, eg_data[11:5]} + {4'd0, eg_data[67:64]} <= 8'd127
                                         && eg_data[71:68] == 4'd0 && eg_data[4:0] == 5'd0);
 
-  a_burst_beats: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_burst_beats: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     eg_valid && eg_kind == EG_DATA |-> check_beats_left != 5'd0 && eg_last == (check_beats_left == 5'd1));
 
-  a_no_item_inside_burst: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_no_item_inside_burst: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     eg_valid && eg_kind != EG_DATA |-> check_beats_left == 5'd0);
 
-  a_strobes_contiguous: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_strobes_contiguous: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     eg_valid && head_kind == TK_DATA
       |-> eg_strb != '0 && ((({1'b0, eg_strb} | ({1'b0, eg_strb} - 33'd1)) + 33'd1) & {1'b0, eg_strb}) == '0);
 
-  a_item_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_item_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     eg_valid && !eg_ready |=> eg_valid && $stable({eg_kind, eg_data, eg_strb, eg_last}));
 
-  a_block_carry: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_block_carry: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     p_carry && !p_load |-> p_low_full == &p_block_high[25:0]);
 
-  a_slot_count: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_slot_count: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     b_count <= 3'(SLOTS));
 
 endmodule

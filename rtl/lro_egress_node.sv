@@ -179,16 +179,28 @@ module lro_egress_node
     end
   end
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // protocol checks
-  one_grant : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  one_grant : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     !(local_ready && up_ready))
     else $error("egress node granted both inputs");
 
-  skid_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  skid_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     !(arrive && skid_valid && !out_load))
     else $error("egress node took an item with nowhere to put it");
 
-  out_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  out_stable : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_kind)
       && $stable(out_slice))
     else $error("egress node output changed while stalled");

@@ -620,12 +620,24 @@ module lro_ingress
     end
   end
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // handshake rules
-  no_accept_unloaded : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  no_accept_unloaded : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     s_axis_tready |-> settings_loaded)
     else $error("ingress ready before the settings arrived");
 
-  skid_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  skid_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     !(skid_load && skid_valid))
     else $error("beat accepted with the skid slot full");
 
