@@ -481,3 +481,25 @@ The slices' M6 pins join the M7 straps where these cross them, and M7 joins
 M8, so each slice is fed through M7 via stacks under the M8 straps. The V6
 cuts are spaced at 0.34 by 0.08 um and the V8 cuts at 0.114 um, wider than
 the grid generator's default, to keep to the kit's via spacing.
+
+Bumps
+~~~~~
+
+The specification gives no bump pitch, so we assume the staggered
+microbump array of a die on an interposer, at a 43.2 um pitch, which is one
+M9 pitch. The rows are 43.2 um apart and alternate VDD and VSS, starting
+with VDD 21.6 um above the die's lower edge. Each bump is a 20 um pad
+centred on an M9 strap of its own net, so the bumps of a row stand 43.2 um
+apart and each row is offset by half a pitch from the next. The nearest
+bumps of opposite nets are then 48.3 um apart, within the 40 to 55 um that
+such arrays use. A bump whose pad would not lie wholly on its strap is left
+out, so the notch and the die's upper edge carry none. At six slices the
+tile has 66 VDD and 53 VSS bumps. Note that the last VDD row is 540 um up,
+84.5 um below the upper edge, because the rows alternate.
+
+The script ``scripts/power_sources.py`` places the bumps from the tile's
+DEF. It writes them as voltage sources for the project's IR check and as a
+``[power.sources]`` table for sign-off, with five feed points along the
+strap under each pad. It also writes the slice's own sources, which are the
+points where the top's M7 straps cross the slice's M6 pins, every 21.6 um
+along each pin.
