@@ -51,13 +51,7 @@ def read_lefs(paths):
     return layers, macros
 
 
-def read_def(path):
-    with open(path) as handle:
-        text = handle.read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    rows = [(float(x) / units, float(y) / units, int(n), float(step) / units)
-            for x, y, n, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+def read_components(text, units):
     section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     components = {}
     for entry in section.split(";"):
@@ -69,6 +63,17 @@ def read_def(path):
         elif re.search(r"- (\S+) (\S+)", entry):
             name, master = re.search(r"- (\S+) (\S+)", entry).groups()
             components[name] = {"master": master, "status": "UNPLACED"}
+    return components
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = [(float(x) / units, float(y) / units, int(n), float(step) / units)
+            for x, y, n, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+    components = read_components(text, units)
     section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S).group(1)
     pins = {}
     for entry in section.split(";\n"):
@@ -308,18 +313,18 @@ def trace_chains(layout, chains, faults, indexes=None):
     return lengths
 
 
-def check_tile(def_path, setup_path, slice_lef):
-    settings = read_setup(setup_path)
-    layout = read_def(def_path)
-    faults, notes = [], []
+def slice_size(slice_lef):
+    with open(slice_lef) as handle:
+        lef = handle.read()
+    return tuple(float(v) for v in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", lef).groups())
+
+
+def check_slices(layout, slice_width, slice_height, faults, notes):
+    """Slices by number, their rows and orientations, and the plain channels between them."""
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     corner_x, corner_y = width / 2, height / 2
-    with open(slice_lef) as handle:
-        lef = handle.read()
-    slice_width, slice_height = (float(v) for v in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", lef).groups())
 
-    # slices: numbering, orientation, rows and channels
     slices = {}
     for name, component in layout["components"].items():
         match = re.match(r"g_slice\\?\[(\d+)\\?\]\.u_slice$", name)
@@ -331,7 +336,7 @@ def check_tile(def_path, setup_path, slice_lef):
         faults.append(f"the die is {width:.3f} um wide, not under {TILE_WIDTH_LIMIT_UM:.0f} um")
     if count < 6 or count > 8:
         faults.append(f"{count} slices, not 6 to 8")
-        return faults, notes
+        return slices, None, None, None
     bottom = [slices[k] for k in range(count - 2)]
     upper = [slices[k] for k in (count - 2, count - 1)]
     for k, component in enumerate(bottom):
@@ -348,6 +353,37 @@ def check_tile(def_path, setup_path, slice_lef):
             if not 0 < gap < 12.0:
                 faults.append(f"a channel of {gap:.3f} um between slices at x = {west['x']:.3f} and {east['x']:.3f}")
     notes.append(f"channels {sorted(set(channels))} um")
+    if not channels:
+        faults.append("no channel between slices was found")
+    return slices, bottom, upper, count
+
+
+def check_channels(def_path, slice_lef):
+    """The slices' rows and channels of a tile layout at any stage, routed ones included."""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    layout = {"die": die, "components": read_components(text, units)}
+    faults, notes = [], []
+    check_slices(layout, *slice_size(slice_lef), faults, notes)
+    return faults, notes
+
+
+def check_tile(def_path, setup_path, slice_lef):
+    settings = read_setup(setup_path)
+    layout = read_def(def_path)
+    faults, notes = [], []
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    corner_x, corner_y = width / 2, height / 2
+    with open(slice_lef) as handle:
+        lef = handle.read()
+    slice_width, slice_height = slice_size(slice_lef)
+
+    slices, bottom, upper, count = check_slices(layout, slice_width, slice_height, faults, notes)
+    if count is None:
+        return faults, notes
 
     # the host's quadrant holds no cell of the tile
     for name, component in layout["components"].items():
@@ -459,7 +495,24 @@ def main():
     parser.add_argument("--tile", help="also check this placed tile DEF")
     parser.add_argument("--tile-setup", default="flow/lro_tile/setup.tcl")
     parser.add_argument("--slice-lef", default="build/lro_slice/views/lro_slice.lef")
+    parser.add_argument("--channels", help="check only the slices' rows and channels of this tile DEF, at any stage")
     arguments = parser.parse_args()
+    if arguments.channels:
+        for path in (arguments.channels, arguments.slice_lef):
+            if not os.path.exists(path):
+                print(f"check_floorplan: FAIL, {path} is missing")
+                return 1
+        try:
+            faults, notes = check_channels(arguments.channels, arguments.slice_lef)
+        except (AttributeError, KeyError, ValueError, IndexError, TypeError) as error:
+            print(f"check_floorplan: FAIL, {arguments.channels} could not be read ({error!r})")
+            return 1
+        for note in notes:
+            print(f"  {note}")
+        for fault in faults:
+            print(f"  fault: {fault}")
+        print(f"check_floorplan: {'FAIL' if faults else 'PASS'}, {len(faults)} faults in the slices and channels of {arguments.channels}")
+        return 1 if faults else 0
     paths = [arguments.def_path, arguments.setup]
     if arguments.tile:
         paths += [arguments.tile, arguments.tile_setup, arguments.slice_lef]
