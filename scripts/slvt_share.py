@@ -54,7 +54,8 @@ def share(counts):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default="build")
-    parser.add_argument("--stages", nargs="+", default=["synth", "place"])
+    parser.add_argument("--stages", nargs="+", default=["synth", "place", "final"],
+                        help="stages of the build folder, or signoff for the sign-off runs' exported netlists")
     parser.add_argument("--slice-netlist", help="netlist to read for the slice, overriding the build folder (all stages)")
     arguments = parser.parse_args()
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -66,6 +67,8 @@ def main():
         levels = {}
         for block in ("lro_slice", "lro_tile"):
             path = os.path.join(arguments.build, block, stage, block + ".v")
+            if stage == "signoff":
+                path = os.path.join(arguments.build, "signoff", block, "layout/final.v")
             if block == "lro_slice" and arguments.slice_netlist:
                 path = arguments.slice_netlist
             if not os.path.exists(path):
@@ -75,6 +78,13 @@ def main():
             faults += [f"{stage}: {path}: {problem}" for problem in problems[:5]]
             levels[block] = (counts, instances)
         if len(levels) < 2:
+            # the level that is there still gets its own figure
+            for block, (counts, _) in levels.items():
+                level = "slice" if block == "lro_slice" else "top"
+                value = share(counts)
+                print(f"{stage:8} {level:6} {sum(counts.values()):9,} {counts['SL']:8,} {counts['R']:9,} {counts['L']:8,} {100 * value:9.1f}%")
+                if value > LIMIT:
+                    faults.append(f"{stage}: the {level}'s SLVT share of {100 * value:.1f}% exceeds {100 * LIMIT:.0f}%")
             continue
 
         slice_counts = levels["lro_slice"][0]
