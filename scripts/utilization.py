@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of the placed slice against the specification's 54%."""
+"""Utilization of the slice against the specification's 54%, and its die in the final layout."""
 
 import argparse
 import os
@@ -12,39 +12,62 @@ import check_floorplan  # noqa: E402
 TARGET = 0.54
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--def", dest="def_path", default="build/lro_slice/place/lro_slice.def")
-    parser.add_argument("--setup", default="flow/lro_slice/setup.tcl")
-    arguments = parser.parse_args()
-    for path in (arguments.def_path, arguments.setup):
-        if not os.path.exists(path):
-            print(f"utilization: FAIL, {path} is missing")
-            return 1
-    try:
-        _, notes = check_floorplan.check(arguments.def_path, arguments.setup)
-    except (AttributeError, KeyError, ValueError, IndexError) as error:
-        print(f"utilization: FAIL, {arguments.def_path} could not be read ({error!r})")
-        return 1
-
-    # The floorplan check computes the figure and holds it to the flow's
-    # setting. Here it is held to the specification's target.
+def measure(def_path, setup):
+    """Cell area, room and die of one layout, as the floorplan check computes them."""
+    _, notes = check_floorplan.check(def_path, setup)
     figure = None
     for note in notes:
         match = re.match(r"utilization [\d.]+% \((\d+) um2 over (\d+) um2\)$", note)
         if match:
             figure = tuple(float(value) for value in match.groups())
     if figure is None:
-        print("utilization: FAIL, the floorplan check gave no utilization figure")
+        raise ValueError(f"the floorplan check gave no utilization figure for {def_path}")
+    with open(def_path) as handle:
+        head = handle.read(1 << 20)
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", head).groups()]
+    return figure[0], figure[1], (die[2] - die[0], die[3] - die[1])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", default="build/lro_slice/place/lro_slice.def",
+                        help="the placed slice, which the target applies to")
+    parser.add_argument("--final", default="build/lro_slice/final/lro_slice.def")
+    parser.add_argument("--setup", default="flow/lro_slice/setup.tcl")
+    arguments = parser.parse_args()
+    for path in (arguments.def_path, arguments.final, arguments.setup):
+        if not os.path.exists(path):
+            print(f"utilization: FAIL, {path} is missing")
+            return 1
+    layouts = {}
+    try:
+        for name, path in (("placed", arguments.def_path), ("final", arguments.final)):
+            layouts[name] = measure(path, arguments.setup)
+    except (AttributeError, KeyError, ValueError, IndexError) as error:
+        print(f"utilization: FAIL, a layout could not be read ({error!r})")
         return 1
-    cells, room = figure
+
+    # The target holds at placement, as the plan measures it. The final
+    # layout adds the clock tree and hold buffers in the same outline.
+    faults = []
+    for name, (cells, room, die) in layouts.items():
+        print(f"  {name:6} standard cells {cells:,.0f} um2 over {room:,.0f} um2, {100 * cells / room:.1f}%, "
+              f"die {die[0]:.3f} x {die[1]:.3f} um ({die[0] * die[1]:,.0f} um2)")
+    cells, room, die = layouts["placed"]
     value = cells / room
     tolerance = check_floorplan.UTILIZATION_TOLERANCE
-    print(f"  standard cells {cells:,.0f} um2, core less memories and halos {room:,.0f} um2")
-    verdict = "PASS" if abs(value - TARGET) <= tolerance else "FAIL"
-    print(f"utilization: {verdict}, {100 * value:.1f}% against {100 * TARGET:.0f}% within {100 * tolerance:.0f} point, "
-          f"{arguments.def_path}")
-    return 0 if verdict == "PASS" else 1
+    if abs(value - TARGET) > tolerance:
+        faults.append(f"the placed slice's {100 * value:.1f}% misses {100 * TARGET:.0f}% by more than {100 * tolerance:.0f} point")
+    final_die = layouts["final"][2]
+    if max(abs(final_die[0] - die[0]), abs(final_die[1] - die[1])) > 1e-3:
+        faults.append(f"the final die {final_die[0]:.3f} x {final_die[1]:.3f} um differs from the placed {die[0]:.3f} x {die[1]:.3f} um")
+    for fault in faults:
+        print(f"  fault: {fault}")
+    verdict = "FAIL" if faults else "PASS"
+    print(f"utilization: {verdict}, {100 * value:.1f}% placed against {100 * TARGET:.0f}% within {100 * tolerance:.0f} point, "
+          f"in a die of {die[0]:.3f} x {die[1]:.3f} um ({die[0] * die[1]:,.0f} um2)")
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
