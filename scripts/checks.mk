@@ -4,9 +4,11 @@ CHECK_DIR ?= build/checks
 CHECK_SIM ?= tools/sim_checks.sh
 export CHECK_DIR CHECK_SIM
 
-.PHONY: checks check-lookup-latency check-xcheck check-slvt check-scan-shift check-utilization
+.PHONY: checks check-lookup-latency check-xcheck check-slvt check-scan-shift check-utilization \
+  check-channels check-flat-timing check-ir-drop
 
-checks: check-lookup-latency check-xcheck check-slvt check-scan-shift check-utilization
+checks: check-lookup-latency check-xcheck check-slvt check-scan-shift check-utilization \
+  check-channels check-flat-timing check-ir-drop
 
 check-lookup-latency:
 	python3 scripts/lookup_latency.py
@@ -22,3 +24,15 @@ check-scan-shift:
 
 check-utilization:
 	python3 scripts/utilization.py
+
+check-channels:
+	python3 scripts/check_floorplan.py --channels build/lro_tile/final/lro_tile.def
+
+# The timer runs two sessions side by side, so each gets two threads.
+check-flat-timing: THREADS = 2
+check-flat-timing:
+	PNR='$(PNR)' python3 scripts/flat_timing.py
+
+check-ir-drop: THREADS = 2
+check-ir-drop:
+	PNR='$(PNR)' python3 scripts/ir_drop.py
