@@ -23,13 +23,25 @@ line and a matching exit status.
    * - ``check-slvt``
      - ``slvt_share.py``
      - SLVT share of the cells of the slice, the top and the tile, as
-       synthesized and as placed
+       synthesized, placed and routed
    * - ``check-scan-shift``
      - ``scan_shift.py``
      - Scan shift through every chain of the placed slice and tile
    * - ``check-utilization``
      - ``utilization.py``
-     - The placed slice's utilization, with the floorplan check's figure
+     - The placed slice's utilization, with the floorplan check's figure,
+       and the final layout's utilization and die
+   * - ``check-channels``
+     - ``check_floorplan.py --channels``
+     - The slices' rows and the plain channels between them in the routed
+       tile
+   * - ``check-flat-timing``
+     - ``flat_timing.py``
+     - Setup and hold of the routed tile with the slices' gates and both
+       levels' extracted parasitics
+   * - ``check-ir-drop``
+     - ``ir_drop.py``, ``power_sources.py``
+     - Static drop inside the slice and from the tile's bumps to the slices
 
 Results
 -------
@@ -72,6 +84,50 @@ working tree, both in ``build/``.
      - 54.0% (8,952 um\ :sup:`2` over 16,566 um\ :sup:`2`)
      - 54% within 1 point
      - PASS
+
+The checks added since then, and the SLVT and utilization checks again,
+read the routed slice of run R3 (final layout of 18:50, exported by sign-off
+S3) and the six-slice tile synthesized at 21:00 and placed at 21:02 from a
+working tree, before its clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - SLVT share, synthesized
+     - slice 1.7%, top 0.2%, tile 1.5% (324,283 cells)
+     - 25%
+     - PASS
+   * - SLVT share, placed
+     - slice 2.0%, top 5.5%, tile 2.4% (367,502 cells)
+     - 25%
+     - PASS
+   * - SLVT share, routed
+     - slice 2.2% (60,154 cells), tile not routed
+     - 25%
+     - FAIL
+   * - Utilization
+     - 54.1% placed (8,934 um\ :sup:`2` over 16,505 um\ :sup:`2`), 57.3%
+       in the final layout, die 115.074 x 247.320 um (28,460 um\ :sup:`2`)
+       in both
+     - 54% within 1 point, placed
+     - PASS
+   * - Channels
+     - 5.886, 6.318 and 9.774 um in the placed tile, routed tile missing
+     - under 12 um
+     - FAIL
+   * - Flat timing
+     - tile not routed; the slice alone 31.6 ps setup and 4.6 ps hold
+     - 0 ps
+     - FAIL
+   * - IR drop
+     - slice 1.64% VDD and 3.39% VSS, top 11.46% VDD and 7.49% VSS
+     - 1.0% and 2.0%
+     - FAIL
 
 Lookup latency
 --------------
@@ -160,13 +216,157 @@ and failed.
      - Every INVx1 of the placed DEF turned into an INVx3
      - FAIL, 55.8%
 
-A missing netlist or DEF also failed each netlist check, with the missing
-path named.
+   * - Flat timing
+     - The placed six-slice tile, and the same tile with a parasitics file
+       that holds none of the top's wires
+     - FAIL on the missing parasitics, and FAIL at -8,263.7 ps of setup
+       and -1,495.7 ps of hold with the top's clock unbuilt and unwired
+   * - IR drop
+     - The placed tile with its M9 straps deleted
+     - FAIL, no VDD or VSS bump lands on an M9 strap
+   * - Channels
+     - Slice 1 of the placed tile moved 6.48 um east
+     - FAIL, a channel of 12.366 um
+   * - SLVT share, routed
+     - Every RVT inverter, buffer, delay cell and simple gate of the routed
+       slice netlist renamed to SLVT
+     - FAIL, slice 72.9%
+   * - Utilization, final
+     - The routed slice's DEF with its die 1.08 um taller
+     - FAIL, the final die differs from the placed one
+
+A missing netlist, DEF or parasitics file also failed each netlist check,
+with the missing path named, and so does a report line that the scripts
+can't read.
+
+Flat timing
+-----------
+
+The flat timing check reads the final netlists of both levels and links the
+tile with the slice's gates in every slice instance. It reads the tile's
+parasitics, then the slice's once for each instance under that instance's
+path, so each net that crosses a slice pin is joined at the pin. The
+constraints are the tile's, read in each mode after the parasitics so that
+the port budgets refer to the register nearest the mean clock arrival. The
+slice's constraints give its memories 10% of derate because their views are
+typical only, and the check sets the same derate on the memories inside
+the slices. Each mode and corner runs in a session of its own, setup at the
+slow corner and hold at the fast one. The check passes when both are at
+least 0 ps in both modes, and it lists the worst path into and out of each
+slice.
+
+The tile is not routed yet, so the check fails now, with its parasitics
+missing. On the slice alone it agrees with sign-off S3 to within 0.7 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slice of run R3, alone
+     - Setup, func
+     - Hold, func
+     - Hold, shift
+   * - Sign-off S3's export, its SS and FF parasitics
+     - 31.6 ps
+     - 4.6 ps
+     - 4.6 ps
+   * - The flow's final layout and parasitics
+     - 29.2 ps
+     - 5.3 ps
+     - 5.3 ps
+   * - Sign-off S3's own report
+     - 31.8 ps
+     - 5.3 ps
+     - 5.3 ps
+
+A development run on the six-slice tile placed at 21:02 (a working tree,
+before its clock tree and routing), with a parasitics file that holds none
+of the top's wires, linked the six slices, read their parasitics, timed both
+corners in 1.5 minutes at two threads each, and reported the paths across
+every slice pin. Its figures mean nothing while the top has no clock tree.
+Once the top's nets were given a wire, the slice's side of each crossing
+net was joined to the driver in the top, as the router's warning counts
+showed.
+
+Static IR drop
+--------------
+
+The drop is split as the plan splits it. The slice's analysis feeds its VDD
+and VSS at the points where the tile's M7 straps cross its M6 pins, which
+is where the top delivers the current, every 21.6 um along each pin. The
+top's analysis feeds the tile at its bumps (see the floorplan document) and
+draws each slice's whole power as a load at its M6 pins. Both run at the
+typical corner, 0.70 V, and the shares are 1.0% (7 mV) for the slice and
+2.0% (14 mV) for the top, from the limits of each level. M8 and M9 have no
+resistance in the platform, so the check gives them 0.01 kohm/um.
+
+Sign-off S3 ran no power analysis, so no workload activity is available.
+The check assumes that every pin toggles in a fifth of the cycles, which is
+more than the timer's default of a tenth because the payload path carries
+32 random bytes a cycle at line rate. The memories take the specification's
+powers. On the routed slice of run R3 and the six-slice tile placed at
+21:02:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 12 12 36
+
+   * - Level
+     - Net
+     - Power
+     - Drop
+     - Share
+     - Worst place
+   * - Slice
+     - VDD
+     - 74.1 mW
+     - 1.64%
+     - 1.0%
+     - ``u_range_ram_0`` (south-west corner)
+   * - Slice
+     - VSS
+     - 74.1 mW
+     - 3.39%
+     - 1.0%
+     - ``u_range_ram_1`` (south-east corner)
+   * - Top
+     - VDD
+     - 469.0 mW
+     - 11.46%
+     - 2.0%
+     - slices 4 and 5, towards the upper edge
+   * - Top
+     - VSS
+     - 469.0 mW
+     - 7.49%
+     - 2.0%
+     - slice 1
+
+The check fails at both levels. In the slice the drop gathers at the two
+range RAMs, whose current enters through their narrow M4 pins from one or
+two M5 straps. In the top, a second analysis with every M9 strap fed along
+its whole length still dropped 3.2% on VDD and 3.8% on VSS, so the mesh
+below M9 and the via stacks down to the slice pins take more than the 2.0%
+share on their own. The bumps add the rest, most along the upper edge,
+which lies 84.5 um beyond the last VDD row. Thin M9 and M8 straps (1.6 um
+every 43.2 and 21.6 um) carry the whole tile's 0.67 A.
+
+Channels
+--------
+
+The channel check reads only the die and the placed components of a tile
+DEF, so it takes a routed layout as readily as a placed one. On the
+six-slice tile placed at 21:02 it found channels of 5.886, 6.318 and
+9.774 um, all under 12 um. The routed tile is not there yet, so
+``check-channels`` fails now on its missing DEF.
 
 Not checked
 -----------
 
-The scan shift ran on the placed netlists, before the clock tree. The tile
+The flat timing, the channels and the tile's SLVT share in its final
+netlist wait for the routed tile. The IR drop figures rest on vectorless
+activity and on the placed tile, whose clock tree and repair buffers are
+not there yet. The scan shift ran on the placed netlists, before the clock tree. The tile
 was placed against the slice's views of an earlier placement, and its slice
 chains were simulated with the current placed slice netlist. The four-state
 check runs on the RTL only. The lookup latency is measured in RTL.
