@@ -146,15 +146,21 @@ module lro_egress_node
 
   // Between units the grant goes to the side whose turn it is, or to the other side when
   // the turn side offers nothing. A side that has just finished a unit shows its next item
-  // only a cycle later, so it is not asked to show one before it keeps the grant.
+  // only a cycle later, so it is not asked to show one before it keeps the grant. When
+  // neither side offers an item the grant stays put, because moving it would cost the
+  // stream that returns first a cycle.
   logic turn_up;
   logic turn_idle;
+  logic other_idle;
 
   assign turn_up = local_after == '0 && up_after != '0;
   assign turn_idle = turn_up ? !up_valid : !local_valid;
+  assign other_idle = turn_up ? !local_valid : !up_valid;
 
   always_comb begin
     if (locked_next) begin
+      next_up = grant_up;
+    end else if (turn_idle && other_idle) begin
       next_up = grant_up;
     end else begin
       next_up = turn_up ^ turn_idle;
