@@ -367,46 +367,7 @@ module lro_tile
     assign scan_out[SCAN_TILE-1:SCAN_SLICE*NUM_SLICES] = '0;
   end
 
-  // egress root at the corner
-  logic                          root_valid;
-  logic                          root_ready;
-  logic [1:0]                    root_kind;
-  logic [DATA_W-1:0]             root_data;
-  logic [KEEP_W-1:0]             root_strb;
-  logic                          root_last;
-  logic [ITEM_SLICE_W-1:0]       root_slice;
-
-  lro_egress_node #(
-    .LOCAL_WEIGHT (EAST_COUNT),
-    .UP_WEIGHT    (WEST_COUNT)
-  ) u_root (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .scan_en     (scan_en),
-    .local_valid (node_valid[EAST_TAIL]),
-    .local_ready (node_ready[EAST_TAIL]),
-    .local_kind  (node_kind[EAST_TAIL]),
-    .local_data  (node_data[EAST_TAIL]),
-    .local_strb  (node_strb[EAST_TAIL]),
-    .local_last  (node_last[EAST_TAIL]),
-    .local_slice (node_slice[EAST_TAIL]),
-    .up_valid    (node_valid[WEST_TAIL]),
-    .up_ready    (node_ready[WEST_TAIL]),
-    .up_kind     (node_kind[WEST_TAIL]),
-    .up_data     (node_data[WEST_TAIL]),
-    .up_strb     (node_strb[WEST_TAIL]),
-    .up_last     (node_last[WEST_TAIL]),
-    .up_slice    (node_slice[WEST_TAIL]),
-    .out_valid   (root_valid),
-    .out_ready   (root_ready),
-    .out_kind    (root_kind),
-    .out_data    (root_data),
-    .out_strb    (root_strb),
-    .out_last    (root_last),
-    .out_slice   (root_slice)
-  );
-
-  // guest writes and used elements
+  // egress root at the corner: write bursts onto the AXI master, elements to completion
   logic                          elem_valid;
   logic                          elem_ready;
   logic [CPL_W-1:0]              elem_data;
@@ -416,17 +377,27 @@ module lro_tile
   logic                          burst_hold;
   logic                          write_error_event;
 
-  lro_axi_wr u_axi_wr (
+  lro_axi_wr #(
+    .WEST_WEIGHT (WEST_COUNT),
+    .EAST_WEIGHT (EAST_COUNT)
+  ) u_axi_wr (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
-    .in_valid      (root_valid),
-    .in_ready      (root_ready),
-    .in_kind       (root_kind),
-    .in_data       (root_data),
-    .in_strb       (root_strb),
-    .in_last       (root_last),
-    .in_slice      (root_slice),
+    .west_valid    (node_valid[WEST_TAIL]),
+    .west_ready    (node_ready[WEST_TAIL]),
+    .west_kind     (node_kind[WEST_TAIL]),
+    .west_data     (node_data[WEST_TAIL]),
+    .west_strb     (node_strb[WEST_TAIL]),
+    .west_last     (node_last[WEST_TAIL]),
+    .west_slice    (node_slice[WEST_TAIL]),
+    .east_valid    (node_valid[EAST_TAIL]),
+    .east_ready    (node_ready[EAST_TAIL]),
+    .east_kind     (node_kind[EAST_TAIL]),
+    .east_data     (node_data[EAST_TAIL]),
+    .east_strb     (node_strb[EAST_TAIL]),
+    .east_last     (node_last[EAST_TAIL]),
+    .east_slice    (node_slice[EAST_TAIL]),
     .burst_hold    (burst_hold),
     .burst_valid   (burst_valid),
     .burst_slice   (burst_slice),

@@ -85,44 +85,6 @@ module tile_egress_tb;
     end
   end
 
-  logic              root_valid;
-  logic              root_ready;
-  logic [1:0]        root_kind;
-  logic [DATA_W-1:0] root_data;
-  logic [KEEP_W-1:0] root_strb;
-  logic              root_last;
-  logic [2:0]        root_slice;
-
-  lro_egress_node #(
-    .LOCAL_WEIGHT (3),
-    .UP_WEIGHT    (5)
-  ) u_root (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (1'b0),
-    .local_valid (node_valid[EAST_TAIL]),
-    .local_ready (node_ready[EAST_TAIL]),
-    .local_kind  (node_kind[EAST_TAIL]),
-    .local_data  (node_data[EAST_TAIL]),
-    .local_strb  (node_strb[EAST_TAIL]),
-    .local_last  (node_last[EAST_TAIL]),
-    .local_slice (node_slice[EAST_TAIL]),
-    .up_valid    (node_valid[WEST_TAIL]),
-    .up_ready    (node_ready[WEST_TAIL]),
-    .up_kind     (node_kind[WEST_TAIL]),
-    .up_data     (node_data[WEST_TAIL]),
-    .up_strb     (node_strb[WEST_TAIL]),
-    .up_last     (node_last[WEST_TAIL]),
-    .up_slice    (node_slice[WEST_TAIL]),
-    .out_valid   (root_valid),
-    .out_ready   (root_ready),
-    .out_kind    (root_kind),
-    .out_data    (root_data),
-    .out_strb    (root_strb),
-    .out_last    (root_last),
-    .out_slice   (root_slice)
-  );
-
   // write root and completion
   logic              elem_valid;
   logic              elem_ready;
@@ -153,17 +115,27 @@ module tile_egress_tb;
   logic              cpl_valid;
   logic              cpl_ready;
 
-  lro_axi_wr u_axi_wr (
+  lro_axi_wr #(
+    .WEST_WEIGHT (5),
+    .EAST_WEIGHT (3)
+  ) u_axi_wr (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
-    .in_valid      (root_valid),
-    .in_ready      (root_ready),
-    .in_kind       (root_kind),
-    .in_data       (root_data),
-    .in_strb       (root_strb),
-    .in_last       (root_last),
-    .in_slice      (root_slice),
+    .west_valid    (node_valid[WEST_TAIL]),
+    .west_ready    (node_ready[WEST_TAIL]),
+    .west_kind     (node_kind[WEST_TAIL]),
+    .west_data     (node_data[WEST_TAIL]),
+    .west_strb     (node_strb[WEST_TAIL]),
+    .west_last     (node_last[WEST_TAIL]),
+    .west_slice    (node_slice[WEST_TAIL]),
+    .east_valid    (node_valid[EAST_TAIL]),
+    .east_ready    (node_ready[EAST_TAIL]),
+    .east_kind     (node_kind[EAST_TAIL]),
+    .east_data     (node_data[EAST_TAIL]),
+    .east_strb     (node_strb[EAST_TAIL]),
+    .east_last     (node_last[EAST_TAIL]),
+    .east_slice    (node_slice[EAST_TAIL]),
     .burst_hold    (burst_hold),
     .burst_valid   (burst_valid),
     .burst_slice   (burst_slice),
@@ -456,26 +428,6 @@ module tile_egress_tb;
     end
   end
 
-  // unit-granular merge: no other slice's item inside a burst at the root
-  logic       root_in_burst;
-  logic [2:0] root_burst_slice;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      root_in_burst <= 1'b0;
-    end else if (root_valid && root_ready) begin
-      if (root_in_burst && root_slice != root_burst_slice) begin
-        fail($sformatf("slice %0d item inside a burst of slice %0d", root_slice, root_burst_slice));
-      end
-      if (root_kind == EG_ADDR) begin
-        root_in_burst <= 1'b1;
-        root_burst_slice <= root_slice;
-      end else if (root_kind == EG_DATA && root_last) begin
-        root_in_burst <= 1'b0;
-      end
-    end
-  end
-
   // run until every queue has drained and every element has left
   task automatic drain(input int limit);
     int waited;
@@ -563,6 +515,26 @@ module tile_egress_tb;
     checks++;
     if (window_total < 2000 * 8 / 10 * 8 / 10) begin
       fail($sformatf("%0d data beats in 2000 cycles", window_total));
+    end
+    drain(200000);
+
+    // Single-beat bursts from every slice. An address leaves while the other chain's beat
+    // streams, so the write channel loses a cycle only where one chain has two bursts in a
+    // row. Five west and three east bursts in each round give at least two such pairs, so
+    // 8 beats in 10 cycles is the most the weights allow.
+    for (int k = 0; k < N; k++) begin
+      for (int u = 0; u < 400; u++) begin
+        make_burst(k, 0);
+      end
+    end
+    repeat (200) @(posedge clk);
+    window_total = data_beats;
+    repeat (2000) @(posedge clk);
+    window_total = data_beats - window_total;
+    $display("single-beat bursts: %0d data beats in 2000 cycles", window_total);
+    checks++;
+    if (window_total < 2000 * 78 / 100) begin
+      fail($sformatf("single-beat bursts: %0d data beats", window_total));
     end
     drain(200000);
 
