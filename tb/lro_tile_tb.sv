@@ -1346,8 +1346,12 @@ module lro_tile_tb;
   byte unsigned frame [0:4095];
   longint unsigned beats_accepted;
   longint unsigned frames_accepted;
+  longint unsigned payload_accepted;
+  longint unsigned bytes_written;
   longint unsigned window_cycle [0:7];
   longint unsigned window_count [0:7];
+  longint unsigned window_payload [0:7];
+  longint unsigned window_written [0:7];
   int figure [0:7];
   longint unsigned time_mark [0:7];
 
@@ -1455,8 +1459,14 @@ module lro_tile_tb;
       beats_accepted++;
     end
     frames_accepted++;
+    payload_accepted += longint'(payload_len);
     s_axis_tvalid = 0;
   endtask
+
+  // bytes written, to tell a steady window from one in which the queues fill
+  always @(negedge core_clk)
+    if (m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1)
+      bytes_written += longint'($countones(m_axi_wstrb));
 
   function automatic string figure_name(int number);
     case (number)
@@ -1560,6 +1570,8 @@ module lro_tile_tb;
     b_busy = 0;
     beats_accepted = 0;
     frames_accepted = 0;
+    payload_accepted = 0;
+    bytes_written = 0;
     elements_seen = 0;
     packets_checked = 0;
     fabric_edges = 0;
@@ -1736,14 +1748,29 @@ module lro_tile_tb;
           window_cycle[argument & 7] = cycle;
           window_count[argument & 7] = (argument & 7) == 0 || (argument & 7) == 3 ? beats_accepted
                                                                                   : frames_accepted;
+          window_payload[argument & 7] = payload_accepted;
+          window_written[argument & 7] = bytes_written;
           position += 1;
         end
         OP_WINDOW_END: begin
           longint unsigned count;
           longint unsigned span;
+          longint unsigned payload;
+          longint unsigned written;
           count = ((argument & 7) == 0 || (argument & 7) == 3 ? beats_accepted : frames_accepted)
                   - window_count[argument & 7];
           span = cycle - window_cycle[argument & 7];
+          payload = payload_accepted - window_payload[argument & 7];
+          written = bytes_written - window_written[argument & 7];
+          // While the queues fill, the ingress takes more than the tile writes out, so
+          // a figure window that wrote less than 97% of the payload it took is counted
+          // at the written share.
+          if ((argument & 7) <= 2) begin
+            $display("window %0d: %0d of %0d payload bytes written over %0d cycles", argument & 7,
+                     written, payload, span);
+            if (written * 100 < payload * 97)
+              count = count * written / payload;
+          end
           figure[argument & 7] = span == 0 ? 0 : int'(count * 1000 / span);
           if ((argument & 7) <= 2)
             $display("FIGURE %s %0d", figure_name(argument & 7), figure[argument & 7]);
