@@ -18,6 +18,7 @@ const
   FAULT_EARLY_RELEASE: false;
   FAULT_COUNT_AT_HANDSHAKE: false;
   FAULT_B_REGISTER_KEPT: false;
+  FAULT_W_ANY_ORDER: false;
 
 type
   slice_t: 0..SLICES-1;
@@ -51,6 +52,7 @@ type
 
   w_t: record
     valid: boolean;
+    id: slice_t;
     last: boolean;
   end;
 
@@ -80,10 +82,10 @@ var
   covered: array[slice_t] of count_t;
   fifo: array[slice_t] of fifo_t;
 
-  -- root: burst-granular arbiter, AW and W output registers
-  locked: boolean;
-  owner: slice_t;
-  beats_left: beat_t;
+  -- root: AW output register, queue of bursts whose W beats are due, W output register
+  order: array[0..SLICES-1] of slice_t;
+  norder: 0..SLICES;
+  beats_left: array[slice_t] of beat_t;
   aw: aw_t;
   w: w_t;
   entered: array[slice_t] of count_t;
@@ -99,6 +101,7 @@ var
   slave: array[0..SLICES*WRITES-1] of pending_t;
   nslave: 0..SLICES*WRITES;
   early_beats: 0..BEATS;
+  early_id: slice_t;
 
   -- bookkeeping of the checker
   epoch: epoch_t;
@@ -125,7 +128,10 @@ end;
 
 procedure clear_all();
 begin
+  undefine order;
+  norder := 0;
   for s: slice_t do
+    beats_left[s] := 0;
     bursts[s] := 0;
     covered[s] := 0;
     undefine fifo[s];
@@ -139,9 +145,6 @@ begin
       answered[s][k] := false;
     end;
   end;
-  locked := false;
-  undefine owner;
-  beats_left := 0;
   undefine aw;
   aw.valid := false;
   undefine w;
@@ -180,17 +183,19 @@ endruleset;
 
 -- root
 
+-- A slice's W beats follow its AW in its own stream, so its address and
+-- elements wait until those beats have gone.
 ruleset s: slice_t do
-  rule "root starts a burst"
-    !locked & fifo[s].count > 0 & fifo[s].items[0].kind = ITEM_BURST & !aw.valid
+  rule "root takes a write address"
+    beats_left[s] = 0 & fifo[s].count > 0 & fifo[s].items[0].kind = ITEM_BURST & !aw.valid
   ==>
   begin
     aw.valid := true;
     aw.id := s;
     aw.write := fifo[s].items[0].write;
-    locked := true;
-    owner := s;
-    beats_left := BEATS;
+    order[norder] := s;
+    norder := norder + 1;
+    beats_left[s] := BEATS;
     if !FAULT_COUNT_AT_HANDSHAKE then
       entered[s] := entered[s] + 1;
     end;
@@ -198,7 +203,8 @@ ruleset s: slice_t do
   end;
 
   rule "root passes a used element"
-    !locked & fifo[s].count > 0 & fifo[s].items[0].kind = ITEM_ELEMENT & nheld[s] < HOLD
+    beats_left[s] = 0 & fifo[s].count > 0 & fifo[s].items[0].kind = ITEM_ELEMENT
+    & nheld[s] < HOLD
   ==>
   begin
     held[s][nheld[s]].upto := fifo[s].items[0].upto;
@@ -206,20 +212,37 @@ ruleset s: slice_t do
     nheld[s] := nheld[s] + 1;
     pop(s);
   end;
-endruleset;
 
-rule "root sends a W beat"
-  locked & beats_left > 0 & !w.valid & (W_AHEAD_OF_AW | !aw.valid)
-==>
-begin
-  w.valid := true;
-  w.last := (beats_left = 1);
-  beats_left := beats_left - 1;
-  if beats_left = 0 then
-    locked := false;
-    undefine owner;
+  -- W beats come from the oldest queued burst only
+  rule "root sends a W beat"
+    beats_left[s] > 0 & !w.valid & (W_AHEAD_OF_AW | !aw.valid)
+    & (order[0] = s | FAULT_W_ANY_ORDER)
+  ==>
+  var at: 0..SLICES;
+  begin
+    w.valid := true;
+    w.id := s;
+    w.last := (beats_left[s] = 1);
+    beats_left[s] := beats_left[s] - 1;
+    if beats_left[s] = 0 then
+      at := SLICES;
+      for i: 0..SLICES-1 do
+        if at = SLICES & i < norder then
+          if order[i] = s then
+            at := i;
+          end;
+        end;
+      end;
+      for j: 0..SLICES-2 do
+        if j >= at & j + 1 < norder then
+          order[j] := order[j + 1];
+        end;
+      end;
+      undefine order[norder - 1];
+      norder := norder - 1;
+    end;
   end;
-end;
+endruleset;
 
 -- write slave
 
@@ -231,7 +254,11 @@ begin
   slave[nslave].write := aw.write;
   slave[nslave].epoch := epoch;
   slave[nslave].beats := early_beats;
+  if early_beats > 0 then
+    assert early_id = aw.id "W beat of another burst";
+  end;
   early_beats := 0;
+  undefine early_id;
   nslave := nslave + 1;
   if FAULT_COUNT_AT_HANDSHAKE then
     entered[aw.id] := entered[aw.id] + 1;
@@ -249,6 +276,7 @@ begin
   done := false;
   for i: 0..SLICES*WRITES-1 do
     if !done & i < nslave & slave[i].beats < BEATS then
+      assert slave[i].id = w.id "W beat of another burst";
       slave[i].beats := slave[i].beats + 1;
       assert (slave[i].beats = BEATS) = w.last "WLAST on the wrong beat";
       done := true;
@@ -256,6 +284,10 @@ begin
   end;
   if !done then
     assert early_beats < BEATS "W beats of two bursts ahead of their AW";
+    if early_beats > 0 then
+      assert early_id = w.id "W beat of another burst";
+    end;
+    early_id := w.id;
     early_beats := early_beats + 1;
     assert (early_beats = BEATS) = w.last "WLAST on the wrong beat";
   end;
@@ -338,7 +370,7 @@ rule "core reset"
   resets < RESETS
 ==>
 begin
-  reset_in_burst := locked & beats_left < BEATS;
+  reset_in_burst := exists s: slice_t do beats_left[s] > 0 & beats_left[s] < BEATS end;
   reset_with_writes := nslave > 0 | b_in.valid;
   clear_all();
   if !FAULT_B_REGISTER_KEPT then
@@ -349,6 +381,7 @@ begin
     undefine slave;
     nslave := 0;
     early_beats := 0;
+    undefine early_id;
   end;
   resets := resets + 1;
   epoch := epoch + 1;
@@ -362,6 +395,7 @@ begin
   undefine slave;
   nslave := 0;
   early_beats := 0;
+  undefine early_id;
   epoch := 0;
   resets := 0;
   reset_in_burst := false;
@@ -372,7 +406,7 @@ end;
 
 function at_rest(): boolean;
 begin
-  return !aw.valid & !w.valid & !b_in.valid & !cpl.valid & !locked & nslave = 0
+  return !aw.valid & !w.valid & !b_in.valid & !cpl.valid & norder = 0 & nslave = 0
          & early_beats = 0
          & forall s: slice_t do
              bursts[s] = WRITES & covered[s] = WRITES & fifo[s].count = 0
@@ -386,6 +420,9 @@ liveness "every slice finishes its writes and elements"
 -- reachability of the cases the checks are about
 cover "an element waits for a B response"
   exists s: slice_t do nheld[s] > 0 & held[s][0].tag > bcount[s] end;
+
+cover "an address goes out while another burst's beats are due"
+  norder = SLICES;
 
 cover "the slave holds writes of both slices"
   exists i: 0..SLICES*WRITES-1 do exists j: 0..SLICES*WRITES-1 do
