@@ -401,7 +401,12 @@ A burst has at most 16 beats and never crosses a 4 KB boundary. The strobes
 of its first and last beats mark where the written bytes start and end, and
 no strobe is set outside the guest buffer being written, which the tile holds
 at that moment. W beats follow the order of their AW transfers, with no
-interleaving. ``m_axi_bready`` is high whenever the core is out of reset.
+interleaving. The two channels run independently. A burst's AW usually goes
+out while the W beats of an earlier burst are still streaming, and a slave
+must accept up to three AW transfers ahead of the W beats that complete
+them. W beats can also come before their own AW, but never before the AW of
+an earlier burst, so at most one burst of data runs ahead of its address.
+``m_axi_bready`` is high whenever the core is out of reset.
 
 A testbench should check the bytes that reach guest memory, not how they are
 split into bursts, because the split depends on alignment and on which bytes
@@ -814,7 +819,10 @@ Where requests meet
    * - Egress between slices
      - Burst-granular round-robin, weighted so that every slice gets an equal
        share of the write channel under load. The order between slices is
-       free; the order of one slice's bursts and elements is kept.
+       free; the order of one slice's bursts and elements is kept. The next
+       burst's AW goes out while the current burst's W beats stream, so the
+       write channel can carry a beat every cycle when slices of both egress
+       chains have data.
    * - B responses against used elements
      - An element waits until every write its slice issued ahead of it has
        its B response. Writes of other slices do not hold it.
@@ -854,6 +862,13 @@ these bounds:
      - at least 500
    * - ``single_slice_segments_per_kcycle``
      - at least 125
+
+Each figure is taken over a window in which the tile keeps up, not one in
+which its queues are still filling. A window must see at least 97% of the
+payload bytes it accepted written on the W channel, or else it counts only
+the written share of its segments or beats. For example, a 64-byte window
+that accepts 640 segments in 1,280 cycles but writes 90% of their payload
+counts 576 segments, which is 450 per 1,000 cycles.
 
 Each slice holds up to 512 beats and 8 frames that it has not yet handled.
 A frame starts only when its slice has room for a frame of the longest kind

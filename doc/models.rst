@@ -76,12 +76,15 @@ Egress ordering
 ---------------
 
 ``formal/egress_order.m`` is a message model of the egress. Two slices send
-write bursts and used elements in their own order. The root takes a whole
-burst at a time and issues its AW with AWID equal to the slice. Its W beats
-may go ahead of the AW handshake, as the root lets them, and the slave keeps
-them until the AW comes. Each used element passes to the completion unit,
-tagged with the number of that slice's bursts that entered the root before
-it. The
+write bursts and used elements in their own order. The root takes a slice's
+burst address whenever its AW register is free and that slice has no W beats
+still due, issues it with AWID equal to the slice, and queues the slice. W
+beats leave only for the oldest queued burst, so one slice's address can go
+out while the other slice's beats are due. A slice's element, like its next
+address, waits until its own beats have gone. W beats may go ahead of the AW
+handshake, as the root lets them, and the slave keeps them until the AW
+comes. Each used element passes to the completion unit, tagged with the
+number of that slice's bursts that entered the root before it. The
 completion unit counts B responses per slice and releases the element when
 the count reaches the tag. The write slave answers each ID in order and
 different IDs in any order. A core reset can come at any step. It clears
@@ -91,11 +94,12 @@ slave is reset with it.
 The model checks that a used element is never visible before the B responses
 of the writes it covers, that the elements of a slice arrive in order, that
 no B response from before a reset is counted, that B responses match an
-outstanding write of their ID in order, and that WLAST comes on the last
-beat. Rumur's liveness pass proves that from every state the slices can
+outstanding write of their ID in order, that every W beat belongs to the
+burst the slave matches it to, and that WLAST comes on the last beat. Rumur's liveness pass proves that from every state the slices can
 finish all their writes and elements. Cover properties confirm that the run
-reaches an element waiting for a B response, W beats ahead of their AW,
-writes of both slices at the slave together, and a reset in the middle of a
+reaches an element waiting for a B response, W beats ahead of their AW, an
+address going out while the other slice's beats are due, writes of both
+slices at the slave together, and a reset in the middle of a
 burst and with writes awaiting their B responses.
 
 Size and run time
@@ -122,8 +126,8 @@ between 48 s and 110 s as that load changed.
    * - egress_order
      - 2 slices, 2 bursts of 2 beats and their elements per slice, FIFOs of
        2, one reset
-     - 249,905
-     - 4.0 s
+     - 279,485
+     - 8 s
 
 At 2 segments for each flow the slot model took 3.7 million states, but its
 covers showed that no segment was ever held out of order and the engine never
@@ -192,8 +196,11 @@ Decisions for the egress
 2. A burst is counted when it enters the root, not at its AW handshake. W
    beats may run ahead of a stalled AW, so the element behind them can reach
    the completion unit before the handshake.
-3. The valid of the B input register at the pins is reset with the core.
-4. The write slave must be reset with the core. The tile cannot tell an old
+3. The root serves W beats in address order from a queue of slices. A
+   slice joins it when its address is taken and leaves with its last beat,
+   so it holds each slice at most once.
+4. The valid of the B input register at the pins is reset with the core.
+5. The write slave must be reset with the core. The tile cannot tell an old
    B response from a new one, so this is a requirement on the integration.
 
 Findings and planted faults
@@ -241,6 +248,10 @@ counterexample in ``make -C formal faults``.
    * - ``FAULT_B_REGISTER_KEPT``
      - Slice 0's first burst gets its B response into the input register,
        the core resets, and the B is then counted against the new epoch.
+   * - ``FAULT_W_ANY_ORDER``
+     - Both slices have an address out and beats due. A beat of the younger
+       burst leaves first and the slave matches it to the older burst of
+       the other slice.
    * - ``PARTNER_RESET`` = false
      - The slave keeps what it had before the reset. Depending on the run,
        the search first finds beats of a burst that the reset cut short
