@@ -273,6 +273,9 @@ module lro_csum
   logic [HIGH_W-1:0] high_total [LANES];
   logic              low_carry [LANES];
   logic              middle_carry [LANES];
+  logic [SPLIT:0]    low_next [LANES];
+  logic [SUM_W-SPLIT:0] middle_next [LANES];
+  logic [HIGH_W-1:0] high_next [LANES];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -282,22 +285,34 @@ module lro_csum
     end
   end
 
+  // The sums are formed apart from the registers, and each register is assigned on its
+  // own. A concatenation on the left names the array's bits differently in synthesis.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (s4_control[2]) begin
+        low_next[lane] = {1'b0, s4_sum[lane][SPLIT-1:0]};
+        middle_next[lane] = {1'b0, s4_sum[lane][SUM_W-1:SPLIT]};
+        high_next[lane] = '0;
+      end else begin
+        low_next[lane] = {1'b0, low_total[lane]} + {1'b0, s4_sum[lane][SPLIT-1:0]};
+        middle_next[lane] = {1'b0, middle_total[lane]} + {1'b0, s4_sum[lane][SUM_W-1:SPLIT]}
+                            + {{(SUM_W-SPLIT){1'b0}}, low_carry[lane]};
+        high_next[lane] = high_total[lane] + {{(HIGH_W-1){1'b0}}, middle_carry[lane]};
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (s4_valid) begin
       s5_last <= s4_control[1];
       s5_keyed <= s4_control[0];
       s5_entry <= s4_entry;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (s4_control[2]) begin
-          {low_carry[lane], low_total[lane]} <= {1'b0, s4_sum[lane][SPLIT-1:0]};
-          {middle_carry[lane], middle_total[lane]} <= {1'b0, s4_sum[lane][SUM_W-1:SPLIT]};
-          high_total[lane] <= '0;
-        end else begin
-          {low_carry[lane], low_total[lane]} <= {1'b0, low_total[lane]} + {1'b0, s4_sum[lane][SPLIT-1:0]};
-          {middle_carry[lane], middle_total[lane]} <= {1'b0, middle_total[lane]} + {1'b0, s4_sum[lane][SUM_W-1:SPLIT]}
-                                                      + {{(SUM_W-SPLIT){1'b0}}, low_carry[lane]};
-          high_total[lane] <= high_total[lane] + {{(HIGH_W-1){1'b0}}, middle_carry[lane]};
-        end
+        low_total[lane] <= low_next[lane][SPLIT-1:0];
+        low_carry[lane] <= low_next[lane][SPLIT];
+        middle_total[lane] <= middle_next[lane][SUM_W-SPLIT-1:0];
+        middle_carry[lane] <= middle_next[lane][SUM_W-SPLIT];
+        high_total[lane] <= high_next[lane];
       end
     end
   end
