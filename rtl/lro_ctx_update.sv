@@ -294,8 +294,6 @@ module lro_ctx_update
   logic [CONTEXTS-1:0] valid_q;
   logic [GEN_W-1:0]    gen_q [CONTEXTS];
 
-  assign ctx_valid = valid_q;
-
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_gen
     assign ctx_generation[c*GEN_W +: GEN_W] = gen_q[c];
   end
@@ -1658,9 +1656,14 @@ module lro_ctx_update
   end
   assign scan_data_valid = phase_classify && !c_none && queue_room;
 
+  // A lookup that ends in phase 5 read the context as valid, so it holds off the close too.
+  logic c_busy_now;
+
+  assign c_busy_now = c_busy || (lk_valid && lk_ctx == c_target);
+
   logic c_go_next;
 
-  assign c_go_next = c_none ? (c_ctx_valid && !c_busy && queue_room) : scan_close;
+  assign c_go_next = c_none ? (c_ctx_valid && !c_busy_now && queue_room) : scan_close;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -1697,7 +1700,7 @@ module lro_ctx_update
     .scan_data_valid (scan_data_valid),
     .scan_open_time  (c_open),
     .scan_ctx_valid  (c_ctx_valid),
-    .scan_ctx_busy   (c_busy),
+    .scan_ctx_busy   (c_busy_now),
     .clear_valid     (clear_valid),
     .clear_ctx       (seg_ctx),
     .time_now        (time_now),
@@ -1713,6 +1716,15 @@ module lro_ctx_update
   logic c_close;
 
   assign c_close = phase_write && c_go;
+
+  // The lane's close clears the valid bit in phase 7, after a lookup may have read the
+  // key in phase 6. That lookup is shown the context as closed, so no context is ever
+  // closed behind a lookup that found it open.
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      ctx_valid[c] = valid_q[c] && !(c_go && c_target == CTX_W'(c));
+    end
+  end
   assign close_done_valid = c_close && c_ahead_hit && entry_arrived[c_ahead_entry];
   assign close_done_entry = c_ahead_entry;
 
@@ -2000,8 +2012,8 @@ module lro_ctx_update
         else $error("command queue overflow");
       assert (!(c_close && wb_open && c_target == seg_ctx) && !(c_close && wb_close && c_target == seg_ctx))
         else $error("scanner and segment close one context in one slot");
-      assert (!(phase_classify && c_go_next) || !busy_of(c_target, ring_held, ring_ctx))
-        else $error("scanner chose a busy context");
+      assert (!c_close || !busy_of(c_target, ring_held, ring_ctx))
+        else $error("lane closed a busy context");
       assert (!c_close || c_nbuf != 10'd0)
         else $error("scanner closed a context that holds no buffer");
       assert (!(seg_done_valid && close_done_valid))
