@@ -46,31 +46,33 @@ whose ahead buffer came back none, and the flush mark are included.
      - read the scanned context, take busy
    * - 5
      -
-     - decide
+     - decide, with the lookups of phase 4 counted as busy
    * - 7
      - write the words, update the valid and generation flops
      - close (valid cleared, buffers reported or released)
 
-The model offers a lookup in phase 2 and in phase 6, because a lookup in
-phase 0 sees the same flops and busy ring as one in phase 2, and one in phase
-4 the same as one in phase 6. Buffer answers come in phase 1 or phase 4,
-verdicts just before phase 0, and scanner visits and the flush command in
-phase 3.
+The model offers a lookup in phases 2, 4 and 6, because a lookup in phase 0
+sees the same flops and busy ring as one in phase 2. A lookup in phase 6 of a
+slot whose scanner closes the context sees it closed. Buffer answers come in
+phase 1 or phase 4, verdicts just before phase 0, and scanner visits and the
+flush command in phase 3.
 
 The model checks that every segment leaves exactly once (merged into a
 packet, delivered alone, or dropped and counted), that every buffer is
 reported or released exactly once, that a closed context keeps no ahead
 buffer, that neither the engine's write-back nor the scanner's close lands on
-a context that changed after its read, that no segment is taken before its
-verdict or as a hit on a closed context, and that a context open at a flush
-keeps its mark until it closes. For deadlock it checks that a waiting
+a context that changed after its read, that the scanner never closes a
+context behind a lookup that found it open, that no segment is taken before
+its verdict or as a hit on a closed context, and that a context open at a
+flush keeps its mark until it closes. For deadlock it checks that a waiting
 segment always has an outstanding buffer answer, or a table entry that is
 free or will be freed by its answer. The environment always answers in the
 end and the scanner visits every context, so no wait lasts forever. Rumur's
 own liveness pass would prove this directly, but it is far too slow at this
 size. Cover properties confirm that the run reaches a segment held out of
 order, an engine waiting for an ahead buffer, the scanner skipping a busy
-context, a close on a flush mark and a close by the none lane.
+context, a close on a flush mark, a close by the none lane and a lookup in
+phase 6 of a slot whose scanner closes the context.
 
 Egress ordering
 ---------------
@@ -117,8 +119,8 @@ between 48 s and 110 s as that load changed.
      - flow 0 with 3 segments and flow 1 with one, 3 segments a run, 2 header
        entries, 2 table entries, 2 segments a buffer, 2-bit generation, one
        flush
-     - 3,995,014
-     - 48 s
+     - 3,815,545
+     - 387 s on one thread
    * - egress_order
      - 2 slices, 2 bursts of 2 beats and their elements per slice, FIFOs of
        2, one reset
@@ -147,7 +149,8 @@ again.
 2. A context stays busy from its lookup to the segment's last write-back,
    through every slot in which the segment waits for a buffer. The scanner
    takes busy in phase 3, after the ring has taken the lookups of phase 2,
-   and never closes a busy context.
+   adds the lookups of phase 4 in its decision, and never closes a busy
+   context. A lookup in phase 6 sees a context under close as closed.
 3. The engine repeats the lookup in every slot and uses that result. A close
    keeps the generation, so an unchanged generation does not mean the
    lookup's hit still holds, and a check of one against the other only
@@ -226,6 +229,12 @@ counterexample in ``make -C formal faults``.
        in the phase 7 in which the engine writes the segment.
    * - ``FAULT_MERGE_BEFORE_VERDICT``
      - The engine takes the head before its verdict.
+   * - ``FAULT_SCAN_MISSES_LATE_LOOKUP``
+     - The scanner decides on the busy state of phase 3 alone, and a lookup
+       in phase 6 sees the valid flop. Flow 0 opens the context and a flush
+       marks it. The scanner reads it idle in phase 3, the flow's next
+       segment is looked up as a hit in phase 6, and the scanner closes the
+       context in phase 7 behind that lookup.
    * - ``TABLE`` = 1
      - Flow 0 opens the context and its ahead buffer takes the only entry.
        A failing segment of flow 1 on the same index must be delivered

@@ -14,6 +14,7 @@ FAULTS := \
   ctx_slot:FAULT_SCAN_IGNORES_BUSY=true \
   ctx_slot:FAULT_BUSY_FROM_TAKE=true \
   ctx_slot:FAULT_MERGE_BEFORE_VERDICT=true \
+  ctx_slot:FAULT_SCAN_MISSES_LATE_LOOKUP=true \
   ctx_slot:TABLE=1 \
   egress_order:FAULT_EARLY_RELEASE=true \
   egress_order:FAULT_COUNT_AT_HANDSHAKE=true \

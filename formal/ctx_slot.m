@@ -18,6 +18,7 @@ const
   PH_SCAN_DECIDE: 5;
   PH_WRITE: 7;
   PH_LOOKUP_EARLY: 2;
+  PH_LOOKUP_MID: 4;
   PH_LOOKUP_LATE: 6;
   PH_ANSWER_EARLY: 1;
   PH_ANSWER_LATE: 4;
@@ -27,6 +28,7 @@ const
   FAULT_SCAN_IGNORES_BUSY: false;
   FAULT_BUSY_FROM_TAKE: false;
   FAULT_MERGE_BEFORE_VERDICT: false;
+  FAULT_SCAN_MISSES_LATE_LOOKUP: false;
 
 type
   phase_t: 0..7;
@@ -231,7 +233,10 @@ procedure lookup(f: flow_t; s: seq_t);
 begin
   queue[qcount].flow := f;
   queue[qcount].seq := s;
-  queue[qcount].hit := mem.valid & mem.key = f;
+  -- a context that the scanner closes in this slot reads as closed from phase 6 on
+  queue[qcount].hit := mem.valid & mem.key = f
+                       & !(scan.active & !isundefined(scan.close) && scan.close
+                           & !FAULT_SCAN_MISSES_LATE_LOOKUP);
   queue[qcount].gen := mem.gen;
   queue[qcount].verdict := V_WAIT;
   qcount := qcount + 1;
@@ -469,10 +474,11 @@ begin
 end;
 
 -- Each input is offered only in the phases where its timing changes the
--- outcome. Lookups in phases 0 and 4 see what those in phases 2 and 6 see.
+-- outcome. A lookup in phase 0 sees what one in phase 2 sees.
 ruleset arrive: 0..2*SEQS; verdict: 0..2; answer: 0..2; visit: 0..2; flush: 0..1 do
   rule "cycle"
-    (arrive = 0 | ((phase = PH_LOOKUP_EARLY | phase = PH_LOOKUP_LATE) & nsent < MAX_SEGS & qcount < QUEUE
+    (arrive = 0 | ((phase = PH_LOOKUP_EARLY | phase = PH_LOOKUP_MID | phase = PH_LOOKUP_LATE)
+                   & nsent < MAX_SEGS & qcount < QUEUE
                    & !sent[(arrive - 1) / SEQS][(arrive - 1) % SEQS]
                    & ((arrive - 1) / SEQS = 0 | (arrive - 1) % SEQS < OTHER_SEQS)))
     & (verdict = 0 | (phase = (PH_TAKE + 7) % 8
@@ -574,7 +580,11 @@ ruleset arrive: 0..2*SEQS; verdict: 0..2; answer: 0..2; visit: 0..2; flush: 0..1
       end;
     end;
 
+    -- a lookup of phase 4 has entered the ring by the decision
     if phase = PH_SCAN_DECIDE & scan.active then
+      if !FAULT_SCAN_MISSES_LATE_LOOKUP then
+        scan.busy := scan.busy | busy();
+      end;
       scan.close := scan.img.valid & (!scan.busy | FAULT_SCAN_IGNORES_BUSY)
                     & (scan.expired | scan.lane | mark);
     end;
@@ -604,6 +614,8 @@ ruleset arrive: 0..2*SEQS; verdict: 0..2; answer: 0..2; visit: 0..2; flush: 0..1
     if phase = PH_WRITE & scan.active then
       if scan.close then
         assert !scan.stale "scanner close over a context that changed after its read";
+        assert forall i: qidx_t do i >= qcount | !queue[i].hit end
+          "scanner close behind a lookup that found the context open";
         report(scan.img);
         mem := closed(scan.img);
         if job.active then
@@ -716,3 +728,6 @@ cover "the scanner closes on a flush mark"
 
 cover "the none lane closes a context"
   scan.active & !isundefined(scan.close) && scan.close & scan.lane;
+
+cover "a lookup meets a close in phase 6"
+  phase = PH_WRITE & lk_pending & scan.active & !isundefined(scan.close) && scan.close;
