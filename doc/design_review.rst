@@ -76,15 +76,21 @@ Findings
        write-back reopen it, reporting its buffers twice.
      - high
      - The update waits for the verdict, the context is busy from lookup to
-       write-back, and the scanner skips busy contexts.
-     - ``timeouts``, ``counterexamples``; update slot model (``ctx_slot``)
+       write-back, and the scanner skips busy contexts. A lookup that ends
+       in the scanner's decision phase holds off the close, and one that
+       reads the key after the decision sees the context closed.
+     - ``timeouts``, ``counterexamples``; update slot model (``ctx_slot``,
+       ``FAULT_SCAN_MISSES_LATE_LOOKUP``); the engine's assertion that no
+       busy context is closed, which failed in the ``workload`` run before
+       the lookup of the decision phase counted as busy
    * - DR-7
      - With every flow on one slice every slot holds a segment, so a quiet
        flow's context is never timed out.
      - high
      - One scan read and one close write are reserved in every slot, so a
        full pass takes 512 cycles at any load.
-     - ``workload``, single-slice part
+     - ``workload``, single-slice part, in which the quiet flow closes by
+       timeout while busy flows keep 125 segments per 1,000 cycles
    * - DR-8
      - With 4,096-byte buffers and segment 3 lost, segments 4 onward lie
        beyond the first buffer, whose successor is requested only when it

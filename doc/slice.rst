@@ -480,8 +480,24 @@ The scanner steps through the 64 contexts, one per slot, so a pass takes 512
 cycles at any load. The close lane reads the scanned context's words in
 phase 3, the scanner decides in phase 5, and in phase 7 the close commands
 are queued and the valid bit cleared. Busy and valid are taken in phases 3
-and 4, together with a lookup that enters the ring in phase 4, and valid bits
-change only in phase 7, so the decision sees both as they are in phase 5.
+and 4, together with a lookup that enters the ring in phase 4. A lookup that
+reads the key in phase 4 ends in phase 5 and counts as busy in the decision
+itself. Valid bits change only in phase 7, so the decision sees both as they
+are in phase 5.
+
+A lookup that reads the key in phase 6 comes after the decision but before
+the valid bit is cleared. The engine shows that lookup the context under
+close as closed already, and its segment opens a new context. No context is
+ever closed behind a lookup that found it open, and an assertion checks this
+in phase 7.
+
+We need this for throughput rather than for function, because the engine
+repeats the lookup anyway. Under a steady single-slice load every flow has a
+segment between lookup and write-back nearly all the time, and its next
+lookup follows the write-back within a slot. A close in that short gap would
+make the flow's next segment reopen the context and hold the slice for a
+first-buffer round trip. A busy flow's context is therefore closed only when
+the flow pauses for longer than that gap.
 
 A context is closed when it is valid, not busy, and either its open time is
 more than ``cfg_timeout`` / 512 units ago, rounded up, or a flush is pending
@@ -534,7 +550,7 @@ Checks in the RTL
 The engine asserts that its phase copy follows ``slot_phase``, that a
 segment is taken only in phase 0 and leaves only from a valid head, that the
 busy ring never overflows or pops empty, that a context is written only
-while it is busy, that the scanner never chooses a context in the ring, that
+while it is busy, that the close lane never closes a context in the ring, that
 the queue never overflows, that the lookup's hit agrees with the repeated
 one as described above, that the buffer table's done port carries one entry
 per cycle, and that an awaited or ahead buffer belongs to the context and
