@@ -1,7 +1,9 @@
 // Broadcast station between the hash and the slices. It keeps each slice's beat and header
 // credits, lets a frame start only when its slice can take a whole frame, and then sends the
-// rest of the frame without a further check. New settings are applied between frames, and
-// every first beat carries the enable and settings generation in force when it is sent.
+// rest of the frame without a further check. The ingress takes a new frame only when every
+// slice could start it and all frames still ahead of the station, so an accepted frame never
+// waits here. New settings are applied between frames, and every first beat carries the
+// enable and settings generation in force when it is sent.
 module lro_bcast
   import lro_pkg::*;
 #(
@@ -20,6 +22,11 @@ module lro_bcast
   input  logic                  beat_last,
   input  logic                  beat_first,
   input  logic [NUM_SLICES-1:0] beat_slice,
+
+  // admission of new frames at the ingress pins
+  input  logic                  frame_accepted,
+  output logic                  room_one,
+  output logic                  room_two,
 
   // broadcast bus
   output logic [NUM_SLICES-1:0] bc_valid,
@@ -118,6 +125,45 @@ module lro_bcast
     end
   end
 
+  // Frames taken at the ingress pins and not yet started here. Each may hash to any slice,
+  // so every slice must hold a header credit for all of them.
+  localparam int FLIGHT_W = HDR_COUNT_W;
+
+  logic [FLIGHT_W-1:0] in_flight;
+  logic [FLIGHT_W-1:0] flight_base;
+
+  assign flight_base = in_flight - FLIGHT_W'(send && beat_first);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= frame_accepted ? flight_base + 1'b1 : flight_base;
+    end
+  end
+
+  // Room for one or two more frames, from registers only, since the ingress registers its
+  // ready and picks one with the frame it takes in the same cycle. Ahead of a new frame's
+  // first beat there can be six beats in the ingress (pin, skid, hold, key, hash and slice
+  // registers) and one on its way out, so a slice needs that many beats beyond a frame.
+  localparam int INGRESS_BEATS = 6;
+  localparam logic [BEAT_COUNT_W-1:0] ADMIT_BEATS = BEAT_COUNT_W'(MAX_FRAME_BEATS + INGRESS_BEATS + 1);
+
+  logic [NUM_SLICES-1:0] beats_free;
+  logic [NUM_SLICES-1:0] hdr_free_one;
+  logic [NUM_SLICES-1:0] hdr_free_two;
+
+  always_comb begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      beats_free[k] = beat_credit[k] >= ADMIT_BEATS;
+      hdr_free_one[k] = hdr_credit[k] > in_flight;
+      hdr_free_two[k] = hdr_credit[k] > in_flight + 1'b1;
+    end
+  end
+
+  assign room_one = (beats_free & hdr_free_one) == '1;
+  assign room_two = (beats_free & hdr_free_two) == '1;
+
   // settings, applied between frames
   logic             in_frame;
   logic             apply;
@@ -215,6 +261,15 @@ module lro_bcast
       hdr_credit[k] <= HDR_CREDITS)
       else $error("slice %0d returned more header credits than it holds", k);
   end
+
+  // an accepted frame must start as soon as it reaches the station
+  admitted_start : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
+    beat_valid && beat_first |-> beat_ready)
+    else $error("frame taken at the ingress waits for credits at the station");
+
+  flight_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
+    in_flight <= FLIGHT_W'(INGRESS_BEATS))
+    else $error("more frames between the ingress pins and the station than beats fit there");
 
   one_slice : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     beat_valid |-> $onehot(beat_slice))

@@ -2,8 +2,10 @@
 // register where a frame's first beat waits for its second, so that the flow key, IPv4 and
 // TCP fields are cut from the first 64 bytes in one step. The next stage hashes the key
 // with CRC-32C, and with eight slices it also picks the slice; other counts scale the hash
-// in one more stage. All stages stall together when the station holds a frame back.
-// Frames beyond 64 beats are cut short with the abort bit.
+// in one more stage. A first beat is taken at the pins only when the station has room for
+// the frame in every slice, so a frame never waits between the pins and its slice. All
+// stages still stall together if the station holds a frame back. Frames beyond 64 beats
+// are cut short with the abort bit.
 module lro_ingress
   import lro_pkg::*;
 #(
@@ -22,6 +24,11 @@ module lro_ingress
   output logic                  s_axis_tready,
 
   input  logic                  settings_loaded,
+
+  // station room for the next frames
+  output logic                  frame_accepted,
+  input  logic                  room_one,
+  input  logic                  room_two,
 
   // beats to the station, slice as one-hot
   output logic                  beat_valid,
@@ -71,17 +78,31 @@ module lro_ingress
   assign pin_open = !pin_valid || pin_take;
   assign skid_load = arrive && !pin_open;
 
+  // frame admission
+  logic pin_first;
+  logic next_first;
+  logic admit;
+
+  assign frame_accepted = arrive && pin_first;
+  assign next_first = arrive ? s_axis_tlast : pin_first;
+
+  // A frame taken now counts against the room from the next cycle on, so the ready for a
+  // first beat right behind it asks for room for two.
+  assign admit = !next_first || (frame_accepted ? room_two : room_one);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pin_valid <= 1'b0;
       skid_valid <= 1'b0;
+      pin_first <= 1'b1;
       s_axis_tready <= 1'b0;
     end else begin
       if (pin_open) begin
         pin_valid <= skid_valid || arrive;
       end
       skid_valid <= skid_valid ? !pin_open : skid_load;
-      s_axis_tready <= settings_loaded && (skid_valid ? pin_open : !skid_load);
+      pin_first <= next_first;
+      s_axis_tready <= settings_loaded && admit && (skid_valid ? pin_open : !skid_load);
     end
   end
 
@@ -636,6 +657,11 @@ module lro_ingress
   no_accept_unloaded : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     s_axis_tready |-> settings_loaded)
     else $error("ingress ready before the settings arrived");
+
+  // the station takes every frame at once, so a frame is never held up inside
+  mid_frame_ready : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
+    !pin_first |-> s_axis_tready)
+    else $error("ingress ready low inside a frame");
 
   skid_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     !(skid_load && skid_valid))

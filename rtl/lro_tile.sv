@@ -150,6 +150,9 @@ module lro_tile
   logic                          beat_first;
   logic [NUM_SLICES-1:0]         beat_slice;
   logic                          settings_loaded;
+  logic                          frame_accepted;
+  logic                          room_one;
+  logic                          room_two;
   logic                          frame_event;
   logic                          oversize_event;
 
@@ -166,6 +169,9 @@ module lro_tile
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),
     .settings_loaded (settings_loaded),
+    .frame_accepted  (frame_accepted),
+    .room_one        (room_one),
+    .room_two        (room_two),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
     .beat_data       (beat_data),
@@ -211,6 +217,9 @@ module lro_tile
     .beat_last       (beat_last),
     .beat_first      (beat_first),
     .beat_slice      (beat_slice),
+    .frame_accepted  (frame_accepted),
+    .room_one        (room_one),
+    .room_two        (room_two),
     .bc_valid        (bc_valid),
     .bc_data         (bc_data),
     .bc_keep         (bc_keep),
