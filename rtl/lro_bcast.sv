@@ -1,9 +1,8 @@
 // Broadcast station between the hash and the slices. It keeps each slice's beat and header
-// credits, lets a frame start only when its slice can take a whole frame, and then sends the
-// rest of the frame without a further check. The ingress takes a new frame only when every
-// slice could start it and all frames still ahead of the station, so an accepted frame never
-// waits here. New settings are applied between frames, and every first beat carries the
-// enable and settings generation in force when it is sent.
+// credits and tells the ingress when every slice has room for one more frame beyond those
+// already taken, so every beat that reaches the station is sent at once. New settings are
+// applied between frames, and every first beat carries the enable and settings generation
+// in force when it is sent.
 module lro_bcast
   import lro_pkg::*;
 #(
@@ -15,7 +14,6 @@ module lro_bcast
 
   // beats from the ingress
   input  logic                  beat_valid,
-  output logic                  beat_ready,
   input  logic [DATA_W-1:0]     beat_data,
   input  logic [KEEP_W-1:0]     beat_keep,
   input  logic [USER_W-1:0]     beat_user,
@@ -66,7 +64,6 @@ module lro_bcast
 
   localparam logic [BEAT_COUNT_W-1:0] BEAT_CREDITS = BEAT_COUNT_W'(RING_BEATS);
   localparam logic [HDR_COUNT_W-1:0] HDR_CREDITS = HDR_COUNT_W'(HDR_SLOTS);
-  localparam logic [BEAT_COUNT_W-1:0] FRAME_BEATS = BEAT_COUNT_W'(MAX_FRAME_BEATS);
 
   // returned credits, registered at the station
   logic [NUM_SLICES-1:0] beat_return;
@@ -82,18 +79,14 @@ module lro_bcast
     end
   end
 
-  // A frame may start only when its slice has room for a frame of the longest length the
-  // ingress passes, so beats after the first never wait.
-  logic [NUM_SLICES-1:0] frame_room;
-  logic [NUM_SLICES-1:0] hdr_room;
-  logic                  send;
+  // beats and frames sent
+  logic                  start;
   logic [NUM_SLICES-1:0] sent;
   logic [NUM_SLICES-1:0] started;
 
-  assign beat_ready = !beat_first || (beat_slice & frame_room & hdr_room) != '0;
-  assign send = beat_valid && beat_ready;
-  assign sent = send ? beat_slice : '0;
-  assign started = beat_first ? sent : '0;
+  assign start = beat_valid && beat_first;
+  assign sent = beat_valid ? beat_slice : '0;
+  assign started = start ? beat_slice : '0;
 
   // credit counts
   logic [NUM_SLICES-1:0][BEAT_COUNT_W-1:0] beat_credit;
@@ -101,7 +94,6 @@ module lro_bcast
   logic [NUM_SLICES-1:0][BEAT_COUNT_W-1:0] beat_base;
   logic [NUM_SLICES-1:0][HDR_COUNT_W-1:0]  hdr_base;
 
-  // the late send selects between results prepared from the counts
   always_comb begin
     for (int k = 0; k < NUM_SLICES; k++) begin
       beat_base[k] = beat_credit[k] + BEAT_COUNT_W'(beat_return[k]);
@@ -113,14 +105,10 @@ module lro_bcast
     if (!reset_n) begin
       beat_credit <= {NUM_SLICES{BEAT_CREDITS}};
       hdr_credit <= {NUM_SLICES{HDR_CREDITS}};
-      frame_room <= '0;
-      hdr_room <= '0;
     end else begin
       for (int k = 0; k < NUM_SLICES; k++) begin
         beat_credit[k] <= beat_base[k] - BEAT_COUNT_W'(sent[k]);
         hdr_credit[k] <= hdr_base[k] - HDR_COUNT_W'(started[k]);
-        frame_room[k] <= sent[k] ? beat_base[k] > FRAME_BEATS : beat_base[k] >= FRAME_BEATS;
-        hdr_room[k] <= started[k] ? hdr_base[k] > HDR_COUNT_W'(1) : hdr_base[k] != '0;
       end
     end
   end
@@ -132,7 +120,7 @@ module lro_bcast
   logic [FLIGHT_W-1:0] in_flight;
   logic [FLIGHT_W-1:0] flight_base;
 
-  assign flight_base = in_flight - FLIGHT_W'(send && beat_first);
+  assign flight_base = in_flight - FLIGHT_W'(start);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -144,9 +132,9 @@ module lro_bcast
 
   // Room for one or two more frames, from registers only, since the ingress registers its
   // ready and picks one with the frame it takes in the same cycle. Ahead of a new frame's
-  // first beat there can be six beats in the ingress (pin, skid, hold, key, hash and slice
+  // first beat there can be five beats in the ingress (pin, hold, key, hash and slice
   // registers) and one on its way out, so a slice needs that many beats beyond a frame.
-  localparam int INGRESS_BEATS = 6;
+  localparam int INGRESS_BEATS = 5;
   localparam logic [BEAT_COUNT_W-1:0] ADMIT_BEATS = BEAT_COUNT_W'(MAX_FRAME_BEATS + INGRESS_BEATS + 1);
 
   logic [NUM_SLICES-1:0] beats_free;
@@ -186,7 +174,7 @@ module lro_bcast
       cfg_max_len <= 16'd65535;
       cfg_flush <= 1'b0;
     end else begin
-      if (send) begin
+      if (beat_valid) begin
         in_frame <= !beat_last;
       end
       cfg_flush <= apply && set_flush;
@@ -249,6 +237,10 @@ module lro_bcast
       sent[k] |-> beat_credit[k] != '0)
       else $error("beat sent to slice %0d without a credit", k);
 
+    frame_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
+      started[k] |-> beat_credit[k] >= BEAT_COUNT_W'(MAX_FRAME_BEATS))
+      else $error("frame started in slice %0d without room for the longest frame", k);
+
     hdr_credit_floor : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
       started[k] |-> hdr_credit[k] != '0)
       else $error("frame started in slice %0d without a header credit", k);
@@ -261,11 +253,6 @@ module lro_bcast
       hdr_credit[k] <= HDR_CREDITS)
       else $error("slice %0d returned more header credits than it holds", k);
   end
-
-  // an accepted frame must start as soon as it reaches the station
-  admitted_start : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
-    beat_valid && beat_first |-> beat_ready)
-    else $error("frame taken at the ingress waits for credits at the station");
 
   flight_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     in_flight <= FLIGHT_W'(INGRESS_BEATS))

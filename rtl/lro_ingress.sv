@@ -3,9 +3,9 @@
 // TCP fields are cut from the first 64 bytes in one step. The next stage hashes the key
 // with CRC-32C, and with eight slices it also picks the slice; other counts scale the hash
 // in one more stage. A first beat is taken at the pins only when the station has room for
-// the frame in every slice, so a frame never waits between the pins and its slice. All
-// stages still stall together if the station holds a frame back. Frames beyond 64 beats
-// are cut short with the abort bit.
+// the frame in every slice, so the stages never stall and a frame reaches its slice a fixed
+// number of cycles after its first beat. Frames beyond 64 beats are cut short with the
+// abort bit.
 module lro_ingress
   import lro_pkg::*;
 #(
@@ -32,7 +32,6 @@ module lro_ingress
 
   // beats to the station, slice as one-hot
   output logic                  beat_valid,
-  input  logic                  beat_ready,
   output logic [DATA_W-1:0]     beat_data,
   output logic [KEEP_W-1:0]     beat_keep,
   output logic [USER_W-1:0]     beat_user,
@@ -64,19 +63,9 @@ module lro_ingress
   // pin stage
   logic              pin_valid;
   logic [ITEM_W-1:0] pin_item;
-  logic              skid_valid;
-  logic              skid_load;
-  logic              skid_clk;
-  logic [ITEM_W-1:0] skid_item;
-  logic [ITEM_W-1:0] arrive_item;
   logic              arrive;
-  logic              pin_take;
-  logic              pin_open;
 
   assign arrive = s_axis_tvalid && s_axis_tready;
-  assign arrive_item = {s_axis_tdata, s_axis_tkeep, s_axis_tuser, s_axis_tlast};
-  assign pin_open = !pin_valid || pin_take;
-  assign skid_load = arrive && !pin_open;
 
   // frame admission
   logic pin_first;
@@ -93,16 +82,12 @@ module lro_ingress
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pin_valid <= 1'b0;
-      skid_valid <= 1'b0;
       pin_first <= 1'b1;
       s_axis_tready <= 1'b0;
     end else begin
-      if (pin_open) begin
-        pin_valid <= skid_valid || arrive;
-      end
-      skid_valid <= skid_valid ? !pin_open : skid_load;
+      pin_valid <= arrive;
       pin_first <= next_first;
-      s_axis_tready <= settings_loaded && admit && (skid_valid ? pin_open : !skid_load);
+      s_axis_tready <= settings_loaded && admit;
     end
   end
 
@@ -111,25 +96,13 @@ module lro_ingress
 
   lro_clock_gate u_pin_gate (
     .clk         (clk),
-    .enable      (pin_open && (skid_valid || arrive)),
+    .enable      (arrive),
     .test_enable (scan_en),
     .gated_clk   (pin_clk)
   );
 
   always_ff @(posedge pin_clk) begin
-    pin_item <= skid_valid ? skid_item : arrive_item;
-  end
-
-  // the slot loads only while the stages behind are stalled
-  lro_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_item <= arrive_item;
+    pin_item <= {s_axis_tdata, s_axis_tkeep, s_axis_tuser, s_axis_tlast};
   end
 
   logic [DATA_W-1:0] pin_data;
@@ -189,13 +162,11 @@ module lro_ingress
   logic [SUM_W-1:0]    hold_sum;
   logic [INDEX_W-1:0]  beat_index;
   logic                hold_first;
-  logic                hold_go;
   logic                hold_move;
-  logic                advance;
 
-  assign hold_go = hold_valid && (!hold_first || hold_last || pin_valid);
-  assign hold_move = hold_go && advance;
-  assign pin_take = pin_valid && (!hold_valid || hold_move);
+  // Only a first beat waits here, for its second. The pin register is then empty, so it
+  // can always pass its beat on.
+  assign hold_move = hold_valid && (!hold_first || hold_last || pin_valid);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -206,7 +177,7 @@ module lro_ingress
       if (hold_move) begin
         hold_first <= hold_last;
       end
-      if (pin_take) begin
+      if (pin_valid) begin
         hold_valid <= 1'b1;
       end else if (hold_move) begin
         hold_valid <= 1'b0;
@@ -225,7 +196,7 @@ module lro_ingress
 
   lro_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (pin_take),
+    .enable      (pin_valid),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -424,7 +395,7 @@ module lro_ingress
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       key_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       key_valid <= hold_move && !discard;
     end
   end
@@ -514,7 +485,7 @@ module lro_ingress
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hash_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       hash_valid <= key_valid;
     end
   end
@@ -523,7 +494,7 @@ module lro_ingress
 
   lro_clock_gate u_hash_gate (
     .clk         (clk),
-    .enable      (advance && key_valid),
+    .enable      (key_valid),
     .test_enable (scan_en),
     .gated_clk   (hash_clk)
   );
@@ -552,7 +523,7 @@ module lro_ingress
     assign unused_hash = ^key_hash[15-DIRECT_W:0];
 
     always_ff @(posedge clk) begin
-      if (advance && key_valid && key_first) begin
+      if (key_valid && key_first) begin
         for (int k = 0; k < NUM_SLICES; k++) begin
           frame_slice[k] <= key_slice == SLICE_W'(k);
         end
@@ -566,7 +537,6 @@ module lro_ingress
     assign beat_last = hash_last;
     assign beat_first = hash_first;
     assign beat_slice = frame_slice;
-    assign advance = !hash_valid || beat_ready;
   end else begin : g_scaled
     logic                beat_valid_q;
     logic [DATA_W-1:0]   beat_data_q;
@@ -592,14 +562,14 @@ module lro_ingress
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         beat_valid_q <= 1'b0;
-      end else if (advance) begin
+      end else begin
         beat_valid_q <= hash_valid;
       end
     end
 
     lro_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      (advance && hash_valid),
+      .enable      (hash_valid),
       .test_enable (scan_en),
       .gated_clk   (beat_clk)
     );
@@ -613,7 +583,7 @@ module lro_ingress
     end
 
     always_ff @(posedge clk) begin
-      if (advance && hash_valid && hash_first) begin
+      if (hash_valid && hash_first) begin
         for (int k = 0; k < NUM_SLICES; k++) begin
           beat_slice_q[k] <= chosen_slice == SLICE_W'(k);
         end
@@ -627,7 +597,6 @@ module lro_ingress
     assign beat_last = beat_last_q;
     assign beat_first = beat_first_q;
     assign beat_slice = beat_slice_q;
-    assign advance = !beat_valid_q || beat_ready;
   end
 
   // statistics
@@ -658,13 +627,8 @@ module lro_ingress
     s_axis_tready |-> settings_loaded)
     else $error("ingress ready before the settings arrived");
 
-  // the station takes every frame at once, so a frame is never held up inside
   mid_frame_ready : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     !pin_first |-> s_axis_tready)
     else $error("ingress ready low inside a frame");
-
-  skid_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
-    !(skid_load && skid_valid))
-    else $error("beat accepted with the skid slot full");
 
 endmodule

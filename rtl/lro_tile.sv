@@ -142,7 +142,6 @@ module lro_tile
 
   // ingress to station
   logic                          beat_valid;
-  logic                          beat_ready;
   logic [DATA_W-1:0]             beat_data;
   logic [KEEP_W-1:0]             beat_keep;
   logic [USER_W-1:0]             beat_user;
@@ -173,7 +172,6 @@ module lro_tile
     .room_one        (room_one),
     .room_two        (room_two),
     .beat_valid      (beat_valid),
-    .beat_ready      (beat_ready),
     .beat_data       (beat_data),
     .beat_keep       (beat_keep),
     .beat_user       (beat_user),
@@ -210,7 +208,6 @@ module lro_tile
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
-    .beat_ready      (beat_ready),
     .beat_data       (beat_data),
     .beat_keep       (beat_keep),
     .beat_user       (beat_user),
