@@ -70,14 +70,17 @@ module lro_ingress
   // frame admission
   logic pin_first;
   logic next_first;
+  logic room_behind;
   logic admit;
 
   assign frame_accepted = arrive && pin_first;
   assign next_first = arrive ? s_axis_tlast : pin_first;
 
-  // A frame taken now counts against the room from the next cycle on, so the ready for a
-  // first beat right behind it asks for room for two.
-  assign admit = !next_first || (frame_accepted ? room_two : room_one);
+  // A frame taken now counts against the room from the next cycle on, so a first beat right
+  // behind it needs room for two. The beat at the pins only selects, to keep the input paths
+  // short.
+  assign room_behind = pin_first ? room_two : room_one;
+  assign admit = arrive ? !s_axis_tlast || room_behind : !pin_first || room_one;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
