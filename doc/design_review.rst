@@ -133,10 +133,12 @@ Findings
      - The key lookup is made as each header arrives. The update compares the
        stored key again in its slot and uses that result, and an assertion
        checks that it agrees with the early lookup when the context's
-       generation has not changed.
-     - ``workload``; lookup latency script, which at commit 3615e87
-       measures up to 413 cycles under load while frames wait at the
-       station for credits
+       generation has not changed. Frames also waited at the station for
+       header credits, so the ingress now takes a frame only when every
+       slice has room for it and for the frames still on their way.
+     - Every testbench run; the lookup latency check, which measured up to
+       285 cycles at commit dc6e506 and at most 9 cycles over 2,771 segments
+       in all ten runs once frames were admitted by credit
    * - DR-14
      - A slice with its macros in one row is about 210 um wide. The die then
        becomes about 1,250 um wide and leaves about 30 ps on the broadcast.

@@ -169,6 +169,43 @@ the port, discarded and counted in ``STAT_8``. It gives no write, buffer
 request or used element, and it touches no context. A frame of exactly 2,048
 bytes is handled normally.
 
+Flow control
+~~~~~~~~~~~~
+
+``s_axis_tready`` goes low only between frames. Once the first beat of a
+frame is accepted, every later beat is accepted in the cycle it is offered,
+up to and including the beat with ``s_axis_tlast``. The ingress holds a frame
+back only at its first beat, and only for these reasons:
+
+* the core is in reset, or has not yet received its copy of the settings
+  (see `Settings updates`_)
+* some slice has no room for the frame
+
+A slice has room when it has a free header entry for the new frame and for
+every accepted frame not yet sent to a slice, and at least 70 of its 512
+staging beats are free (64 for the longest frame that the ingress passes,
+and 6 for beats that can still be on their way to it). Each slice holds 8
+header entries, and at most five accepted frames are on their way to the
+slices at any time.
+
+We check every slice because the slice of a frame is known only once its
+second beat has been hashed, four cycles after its first beat is accepted.
+An accepted frame then never waits inside the tile, so it reaches its slice
+a fixed number of cycles after its first beat and the lookup bound under
+`Throughput and latency`_ holds at any load.
+
+The price is head-of-line blocking: while one slice is short of room, frames
+for every slice wait at the source. With 64-byte frames sent back to back,
+about three frames are on their way at any time, so the ingress stops when
+one slice has five or six frames that it has not yet handled. The hash
+spreads flows evenly, so a slice fills up only when it is slowed, for
+example while it waits for a buffer or for the write channel. We accept this
+because a tile that took such frames would have to hold them, and a held
+frame misses the lookup bound. The testbench's workload run shows no loss:
+its three throughput figures are 1,000, 430 and 121 with this rule, against
+1,000, 404 and 121 when each frame waited for its own slice at the station
+(commit dc6e506).
+
 Merging
 -------
 
@@ -855,18 +892,17 @@ these bounds:
    * - ``single_slice_segments_per_kcycle``
      - at least 125
 
-Each slice holds up to 512 beats and 8 frames that it has not yet handled.
-A frame starts only when its slice has room for a frame of the longest kind
-(64 beats) and a free header entry, so the rest of the frame never waits.
-When the slice a frame goes to has no such room, ``s_axis_tready`` goes low
-and frames to every slice wait, so one slow slice stalls the ingress. A slice also
-stalls while its oldest in-order data waits for a buffer. Holding one buffer
-ahead hides the buffer latency in normal operation.
+The ingress takes a new frame only while every slice has room for it (see
+`Flow control`_), so one slow slice stalls the ingress. A slice also stalls
+while its oldest in-order data waits for a buffer. Holding one buffer ahead
+hides the buffer latency in normal operation.
 
 The lookup result of a keyed frame is ready in its slice at most 10 cycles
-after the frame's first beat is accepted, at any load. No other latency at the
-outputs is bounded, because writes wait for buffers and elements wait for B
-responses.
+after the frame's first beat is accepted, at any load. The count assumes
+that the second beat follows the first without a gap, because the flow key
+is complete only with the second beat. Each idle cycle of the source between
+them adds a cycle. No other latency at the outputs is bounded, because writes
+wait for buffers and elements wait for B responses.
 
 Scan
 ----
