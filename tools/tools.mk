@@ -1,6 +1,6 @@
 # Tool commands of the flow, included by the Makefile
 
-THREADS ?= 8
+THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
