@@ -73,3 +73,18 @@ proc check_supply_pins {} {
     check_power_grid -net $net
   }
 }
+
+# No global-route edge over its tracks, read from the router's congestion
+# report, which lists each crowded edge
+proc check_route_congestion {report} {
+  if {![file exists $report]} {
+    error "$report was not written, so the routes' congestion is unknown"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set edges [regexp -all {violation type:} $text]
+  if {$edges} {
+    error "$edges global-route edges are over their tracks, see $report"
+  }
+}
