@@ -1,11 +1,11 @@
-# Lampeter-LRO build: synthesis, floorplan and placement of both levels
+# Lampeter-LRO build: both levels from synthesis to the layout stream
 
 include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-slice floorplan-slice place-slice resize-slice cts-slice groute-slice route-slice finish-slice gds-slice equiv-slice views-slice picture-slice \
-  synth-tile floorplan-tile place-tile picture-tile ci-flow check-floorplan check-floorplan-tile model signoff clean-flow
+  synth-tile floorplan-tile place-tile resize-tile cts-tile groute-tile route-tile finish-tile gds-tile picture-tile ci-flow check-floorplan check-floorplan-tile model signoff clean-flow
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -164,6 +164,61 @@ build/lro_tile/place/lro_tile.png: build/lro_tile/place/lro_tile.odb flow/lro_ti
 	STAGE=place PICTURE=$(abspath $@) $(PICTURE) flow/lro_tile/picture.tcl > build/lro_tile/place/picture.log 2>&1
 
 runs/lro_tile_place.png: build/lro_tile/place/lro_tile.png
+	$(SHRINK) $< -resize 360x -colors 48 $@
+
+# The back-end stages time both corners, so they read the fast view too.
+TILE_CORNER_VIEWS := $(TILE_VIEWS) build/lro_slice/views/lro_slice_fast.lib
+TILE_STAGE_INPUTS := $(TILE_CORNER_VIEWS) constraints/lro_tile.sdc $(FLOW_COMMON) flow/lro_tile/setup.tcl
+
+resize-tile: build/lro_tile/resize/lro_tile.odb
+
+build/lro_tile/resize/inputs.sha: build/lro_tile/place/lro_tile.odb FORCE
+	$(call stamp,$@,$< $(TILE_STAGE_INPUTS) flow/resize.tcl,$(PNR_VERSION))
+
+build/lro_tile/resize/lro_tile.odb: build/lro_tile/resize/inputs.sha
+	$(call run_stage,placement repair,build/lro_tile/resize/resize.log,BLOCK=lro_tile $(PNR) flow/resize.tcl)
+
+cts-tile: build/lro_tile/cts/lro_tile.odb
+
+build/lro_tile/cts/inputs.sha: build/lro_tile/resize/lro_tile.odb FORCE
+	$(call stamp,$@,$< $(TILE_STAGE_INPUTS) flow/cts.tcl flow/lro_tile/clock.tcl,$(PNR_VERSION))
+
+build/lro_tile/cts/lro_tile.odb: build/lro_tile/cts/inputs.sha
+	$(call run_stage,clock tree,build/lro_tile/cts/cts.log,BLOCK=lro_tile $(PNR) flow/cts.tcl)
+
+groute-tile: build/lro_tile/groute/lro_tile.odb
+route-tile: build/lro_tile/route/lro_tile.odb
+
+build/lro_tile/groute/inputs.sha: build/lro_tile/cts/lro_tile.odb FORCE
+	$(call stamp,$@,$< $(TILE_STAGE_INPUTS) flow/groute.tcl flow/lro_tile/route.tcl,$(PNR_VERSION))
+
+build/lro_tile/groute/lro_tile.odb: build/lro_tile/groute/inputs.sha
+	$(call run_stage,global routing,build/lro_tile/groute/groute.log,BLOCK=lro_tile $(PNR) flow/groute.tcl)
+
+build/lro_tile/route/inputs.sha: build/lro_tile/groute/lro_tile.odb FORCE
+	$(call stamp,$@,$< $(TILE_STAGE_INPUTS) flow/route.tcl flow/lro_tile/route.tcl,$(PNR_VERSION))
+
+build/lro_tile/route/lro_tile.odb: build/lro_tile/route/inputs.sha
+	$(call run_stage,detailed routing,build/lro_tile/route/route.log,BLOCK=lro_tile $(PNR) flow/route.tcl)
+
+finish-tile: build/lro_tile/final/lro_tile.odb
+gds-tile: build/lro_tile/final/lro_tile.gds
+
+build/lro_tile/final/inputs.sha: build/lro_tile/route/lro_tile.odb FORCE
+	$(call stamp,$@,$< $(TILE_STAGE_INPUTS) flow/finish.tcl,$(PNR_VERSION))
+
+build/lro_tile/final/lro_tile.odb: build/lro_tile/final/inputs.sha
+	$(call run_stage,finishing,build/lro_tile/final/finish.log,BLOCK=lro_tile $(PNR) flow/finish.tcl)
+
+# the layout stream, with the slice's own layout merged in
+build/lro_tile/final/lro_tile.gds: build/lro_tile/final/lro_tile.odb build/lro_slice/final/lro_slice.gds build/lro_slice/views/lro_slice.lef flow/gds.py
+	$(call run_stage,stream,build/lro_tile/final/gds.log,$(STREAM) -rd block=lro_tile -rd platform=$(PLATFORM_DIR) \
+	  -rd blocks=lro_slice -r flow/gds.py)
+
+build/lro_tile/route/lro_tile.png: build/lro_tile/route/lro_tile.odb flow/lro_tile/picture.tcl
+	STAGE=route PICTURE=$(abspath $@) $(PICTURE) flow/lro_tile/picture.tcl > build/lro_tile/route/picture.log 2>&1
+
+runs/lro_tile_route.png: build/lro_tile/route/lro_tile.png
 	$(SHRINK) $< -resize 360x -colors 48 $@
 
 # checks

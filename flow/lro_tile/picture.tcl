@@ -9,9 +9,14 @@ foreach lef $block_lefs {
 read_def build/lro_tile/$::env(STAGE)/lro_tile.def
 
 # Drawn at 0.25 um a pixel and shrunk afterwards, because cells smaller
-# than a pixel are left out of the drawing.
+# than a pixel are left out of the drawing. A routed stage shows its signal
+# and clock wires, with the supply grid left out.
+set hidden {"Nets/Power" "Nets/Ground" "Misc/Instances/Names" "Tracks/Pref" "Tracks/Non Pref"}
+if {$::env(STAGE) eq "place"} {
+  lappend hidden "Nets/Signal" "Nets/Clock"
+}
 set options {}
-foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Nets/Clock" "Misc/Instances/Names" "Tracks/Pref" "Tracks/Non Pref"} {
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 save_image -resolution 0.25 {*}$options $::env(PICTURE)
