@@ -135,8 +135,11 @@ puts "scan flip-flops: [swap_scan_flops scan_en]"
 # end, each egress node beside its slice's pins, and the root, AXI master,
 # completion, buffer router and registers at the notch's inner corner.
 # Only registers and clock gates keep their unit's name in the netlist, so
-# the fences hold those and the logic between them follows.
-set fence_density 0.6
+# the fences hold those and the logic between them follows. The ingress and
+# the egress nodes carry more wires than cells, and drawn for a density of
+# 0.6 their fences crowded the routes (runs T23 and T27), so they are drawn
+# for 0.3.
+set fence_density 0.3
 set bottom_top [expr {$edge_margin + $slice_height}]
 set spine_low [expr {$bottom_top + $macro_halo}]
 set spine_high [expr {$die_height - $edge_margin - $slice_height - $macro_halo}]

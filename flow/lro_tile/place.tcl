@@ -23,7 +23,7 @@ check_memory_placement $macro_halo
 check_supply_pins
 
 # first placement, then the chains by location
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 source flow/lro_tile/scan.tcl
 
 # Slew and load first, then setup. The broadcast and the buffer responses

@@ -10,7 +10,9 @@ set block_libs {build/lro_slice/views/lro_slice_slow.lib}
 set edge_margin 5.0
 set slice_channel 6.0
 set ahb_channel 10.0
-set least_spine 50.0
+# The spine's horizontal tracks carry the ingress's own wiring, which at a
+# 120 um spine wanted about 150% of them (runs T23 to T25).
+set least_spine 80.0
 set slice_grid_x 0.432
 set slice_grid_y 0.54
 
