@@ -319,10 +319,85 @@ detailed router's violations as DRC.
      - n/a
      - 7,025
 
+   * - T23
+     - dc6e506, working tree
+     - tile, 6 slices
+     - clock tree; global routing stopped by overflow
+     - 1.7
+     - 0
+     - 7.0
+     - 7,771 tracks
+     - n/a
+     - 7,081
+   * - T24
+     - dc6e506, working tree
+     - tile, 6 slices
+     - clock tree, global routing trial
+     - 2.7
+     - 0
+     - 7.2
+     - 12,017 tracks
+     - n/a
+     - 7,126
+   * - T25
+     - dc6e506, working tree
+     - tile, 6 slices
+     - clock tree, global routing trial
+     - -20.0
+     - -48.6
+     - 7.7
+     - 12,771 tracks
+     - n/a
+     - 7,399
+   * - T26
+     - dc6e506, working tree
+     - tile, 6 slices
+     - clock tree, global routing trial
+     - 2.7
+     - 0
+     - 7.2
+     - 12,017 tracks
+     - n/a
+     - 7,126
+   * - T27
+     - dc6e506, working tree
+     - tile, 6 slices
+     - clock tree, global routing trial
+     - 1.2
+     - 0
+     - 7.6
+     - 1,732 tracks
+     - n/a
+     - 7,548
+   * - T28
+     - dc6e506, working tree
+     - tile, 6 slices
+     - global routing and repair
+     - -1,113.1
+     - -349,298
+     - -31.3
+     - 21,062 tracks
+     - n/a
+     - 11,270
+   * - T29
+     - 9f10f8b, through make
+     - tile, 6 slices
+     - global routing and repair, stopped by overflow
+     - 11.3
+     - 0
+     - 5.1
+     - 543 tracks
+     - n/a
+     - 7,815
+
 Cell area is the standard cells of that level without taps; a tile's
-figure leaves out its slices. The records beside this table cover runs P1,
+figure leaves out its slices. Runs T23 to T29 give setup at the slow corner
+and hold at the fast corner with the clock tree built and repaired, on
+placement estimates up to the tree and on global routes for T28 and T29,
+and the global router's overflow in tracks. The records beside this table cover runs P1,
 T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T22, the slice count, the
-equivalence runs and the floorplan check, and R1 to R3, the slice from
-placement to GDS with their sign-off runs. Runs T9 to T18 and T20 to T22
+equivalence runs and the floorplan check, R1 to R3, the slice from
+placement to GDS with their sign-off runs, and T23 to T29, the tile's clock
+tree and global routing. Runs T9 to T18 and T20 to T22
 were also routed globally in a scratch session, and their record gives that
 overflow.
