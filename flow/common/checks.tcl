@@ -74,17 +74,28 @@ proc check_supply_pins {} {
   }
 }
 
-# No global-route edge over its tracks, read from the router's congestion
-# report, which lists each crowded edge
+# No global-route edge over its tracks. The router writes its congestion
+# report only when some edge is over, so a missing report passes, but only
+# once routes are seen on the nets.
 proc check_route_congestion {report} {
-  if {![file exists $report]} {
-    error "$report was not written, so the routes' congestion is unknown"
+  if {[file exists $report]} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set edges [regexp -all {violation type:} $text]
+    if {$edges} {
+      error "$edges global-route edges are over their tracks, see $report"
+    }
+    return
   }
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set edges [regexp -all {violation type:} $text]
-  if {$edges} {
-    error "$edges global-route edges are over their tracks, see $report"
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]]} {
+      incr routed
+    }
   }
+  if {!$routed} {
+    error "no net has a global route, so the routes' congestion is unknown"
+  }
+  puts "global routes on $routed nets, no edge over its tracks"
 }
