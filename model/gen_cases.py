@@ -2,6 +2,7 @@
 """Write the testbench's stimulus and expected-result files to tests/cases/."""
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -78,6 +79,7 @@ REC_SLICE = 0xA3
 REC_END = 0xAF
 
 FILLER_VQ = 100
+TABLE_ENTRIES = 16
 
 
 def pack_bytes(data):
@@ -715,6 +717,8 @@ def run_collide_ooo():
         s.send(flow.frame(500, advance=False, seq=flow.seq + 500))
     s.idle(gap)
 
+    range_chains(s, gap)
+
     # a held segment past the length limit
     s.set_and_wait(REG_MAX_LEN, 4000)
     y = s.finder.find(43)
@@ -732,6 +736,41 @@ def run_collide_ooo():
     s.idle(1200)
     check_statistics(s)
     return s
+
+
+def range_chains(s, gap):
+    """Four held ranges that end up back to back, one order of range numbers
+    per flow, joined by one in-order segment.
+
+    Ranges take the lowest free number, so each flow first holds four pieces
+    with a gap after each, in the order that gives piece p the range number
+    order[p], and then fills the gaps, which extends the ranges until each
+    ends where the next starts. The in-order segment then joins all four.
+    Every order of the four numbers is used, over every slice, with segments
+    inside the first buffer and, for the last flows of each slice, across
+    512-byte buffers."""
+    length = 100
+    orders = list(itertools.permutations(range(4)))
+    s.buffer_length(60, 512)
+    flows = []
+    for number, order in enumerate(orders):
+        small = number // lro.NUM_SLICES == 3
+        flow = s.finder.find(60 if small else 61, slice_number=number % lro.NUM_SLICES)
+        flows.append((flow, order, 60 if small else length))
+    for flow, order, size in flows:
+        first = flow.seq
+        piece = lambda k: flow.frame(size, advance=False, seq=first + k * size)
+        s.send(piece(0))
+        s.idle(gap)
+        # piece p at 2 + 2p, gaps at 3 + 2p, the hole at 1
+        for p in sorted(range(4), key=lambda p: order[p]):
+            s.send(piece(2 + 2 * p))
+        for p in range(3):
+            s.send(piece(3 + 2 * p))
+        s.send(piece(1))
+        s.send(piece(9))
+        flow.seq = first + 10 * size
+    s.idle(gap)
 
 
 def check_statistics(s):
@@ -921,6 +960,17 @@ def run_buffers():
             s.send(flow.frame(800))
     s.flush_and_drain()
 
+    # A refused first buffer frees its request entry. More refusals than the
+    # table has entries, on every slice, would stop a slice that kept them.
+    s.none_vq(27)
+    s.buffer_latency(4, 8, vq=27)
+    refused = [s.finder.find(27, slice_number=number) for number in range(lro.NUM_SLICES)]
+    for step in range(TABLE_ENTRIES + 4):
+        for flow in refused:
+            s.send(flow.frame(100))
+    s.idle(800)
+    s.none_vq(27, False)
+
     # a late response for a closed context must not reach the next flow
     s.buffer_latency(300, 300, vq=20)
     s.buffer_latency(300, 300, vq=22)
@@ -1007,6 +1057,32 @@ def run_backpressure():
     s.host(HOST_B_LATENCY_MAX, 8)
     for i, flow in enumerate(flows):
         s.send(flow.frame(100))
+
+    # Fifteen open contexts on every slice, each holding its buffer ahead,
+    # and the sixteenth entry taken in turn by their first buffers and by the
+    # buffers they ask for when their second segment spills into the one held
+    # ahead. Responses come late and out of order, and the request port is
+    # slow, so requests queue in the slice. A sixteenth context is not opened,
+    # because its fetch ahead could find the table full, which the model
+    # does not follow.
+    s.buffer_latency(20, 200)
+    s.host(HOST_BUF_REQ_READY_PERCENT, 30)
+    open_now = {}
+    for flow in flows:
+        open_now[flow.slice] = open_now.get(flow.slice, 0) + 1
+    crowd = []
+    for number in range(lro.NUM_SLICES):
+        for k in range(TABLE_ENTRIES - 1 - open_now.get(number, 0)):
+            crowd.append(s.finder.find(70 + k, slice_number=number))
+    crowd.sort(key=lambda flow: (flow.vq, flow.slice))
+    for k in range(TABLE_ENTRIES):
+        s.buffer_length(70 + k, 512)
+    for flow in crowd:
+        s.send(flow.frame(200))
+    for flow in crowd:
+        s.send(flow.frame(300))
+    s.host(HOST_BUF_REQ_READY_PERCENT, 100)
+    s.buffer_latency(4, 50)
 
     # every context closes while the request port takes nothing, so the
     # releases of their buffers held ahead queue up

@@ -15,6 +15,11 @@ module lro_tile_tb;
   localparam int MAX_ERRORS = 20;
   localparam longint unsigned BUFFER_BASE = 64'h0000_0040_0000_0000;
 
+  // bytes of a first buffer that the IPv4 rewrite may change: 12 + l3_offset + 2 to
+  // 12 + l3_offset + 11 for every l3_offset from 14 to 26
+  localparam longint unsigned REWRITE_FIRST = 28;
+  localparam longint unsigned REWRITE_LAST = 49;
+
   // stimulus opcodes
   localparam int OP_FRAME = 8'h01;
   localparam int OP_IDLE = 8'h02;
@@ -1013,6 +1018,13 @@ module lro_tile_tb;
             fail($sformatf("write to %h outside every buffer handed out", byte_address));
             break;
           end
+          // A packet byte has one value, so only the IPv4 length and checksum
+          // rewrite may change a byte already written.
+          if (guest.exists(byte_address) && guest[byte_address] !== beat.data[8 * lane +: 8]
+              && !(byte_address - slot_address[slot] inside {[REWRITE_FIRST:REWRITE_LAST]}))
+            fail($sformatf("byte %0d of buffer %0d written as %02x and then as %02x",
+                           byte_address - slot_address[slot], slot_id[slot],
+                           guest[byte_address], beat.data[8 * lane +: 8]));
           guest[byte_address] = beat.data[8 * lane +: 8];
         end
       end
