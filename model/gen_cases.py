@@ -718,6 +718,7 @@ def run_collide_ooo():
     s.idle(gap)
 
     range_chains(s, gap)
+    range_overlaps(s, gap)
 
     # a held segment past the length limit
     s.set_and_wait(REG_MAX_LEN, 4000)
@@ -770,6 +771,28 @@ def range_chains(s, gap):
         s.send(piece(1))
         s.send(piece(9))
         flow.seq = first + 10 * size
+    s.idle(gap)
+
+
+def range_overlaps(s, gap):
+    """A segment that overlaps one held range, on every range number and every
+    slice. Pieces with gaps between them take ranges 0 to 3 in order. The
+    segment then starts where range k - 1 ends (or at the expected sequence
+    number for range 0) and runs halfway into range k, so it would be merged or
+    held if that overlap were missed. It closes the context and is delivered
+    alone."""
+    length = 100
+    for number in range(lro.NUM_SLICES):
+        for k in range(4):
+            flow = s.finder.find(62, slice_number=number)
+            first = flow.seq
+            s.send(flow.frame(length))
+            s.idle(gap)
+            for p in range(4):
+                s.send(flow.frame(length, advance=False, seq=first + (2 + 2 * p) * length))
+            start = first + (2 * k + 1) * length
+            s.send(flow.frame(length * 3 // 2, advance=False, seq=start))
+            flow.seq = first + 10 * length
     s.idle(gap)
 
 
@@ -852,6 +875,16 @@ def run_limits():
     s.set_and_wait(REG_MAX_LEN, 70000)
     for step in range(3):
         s.send(pair.frame(700))
+
+    # eight oversize frames in a row on every slice, so each header entry
+    # carries one cut short, and the flow goes on after them
+    for number in range(lro.NUM_SLICES):
+        cut = s.finder.find(68, slice_number=number)
+        s.send(cut.frame(300))
+        for step in range(8):
+            s.send(cut.frame(2100 - 54, advance=False))
+        for step in range(2):
+            s.send(cut.frame(300))
 
     # 256 small segments
     many = s.finder.find(62)
