@@ -180,6 +180,14 @@ class Scenario:
         self.op(OP_FRAME, len(body) + 1, *body)
         self.model.process(frame)
         self.in_flight = True
+        # Every open context keeps a request entry for its buffer held ahead,
+        # and a slice whose table is full fetches ahead later than the model
+        # assumes, so a run keeps at least one entry free on every slice.
+        crowded = [n for n, contexts in enumerate(self.model.contexts)
+                   if len(contexts) >= TABLE_ENTRIES]
+        if crowded:
+            raise ValueError("%s: %d contexts open on slice %d" % (
+                self.name, len(self.model.contexts[crowded[0]]), crowded[0]))
 
     def idle(self, cycles):
         self.op(OP_IDLE, cycles)
@@ -747,17 +755,17 @@ def range_chains(s, gap):
     with a gap after each, in the order that gives piece p the range number
     order[p], and then fills the gaps, which extends the ranges until each
     ends where the next starts. The in-order segment then joins all four.
-    Every order of the four numbers is used, over every slice, with segments
-    inside the first buffer and, for the last flows of each slice, across
-    512-byte buffers."""
-    length = 100
+    Every order of the four numbers is used on every slice, a quarter of them
+    with segments that cross from one 512-byte buffer into the next."""
+    length = 80
     orders = list(itertools.permutations(range(4)))
     s.buffer_length(60, 512)
     flows = []
     for number, order in enumerate(orders):
-        small = number // lro.NUM_SLICES == 3
-        flow = s.finder.find(60 if small else 61, slice_number=number % lro.NUM_SLICES)
-        flows.append((flow, order, 60 if small else length))
+        for slice_number in range(lro.NUM_SLICES):
+            small = (number + slice_number) % 4 == 3
+            flow = s.finder.find(60 if small else 61, slice_number=slice_number)
+            flows.append((flow, order, 60 if small else length))
     for flow, order, size in flows:
         first = flow.seq
         piece = lambda k: flow.frame(size, advance=False, seq=first + k * size)
@@ -771,6 +779,7 @@ def range_chains(s, gap):
         s.send(piece(1))
         s.send(piece(9))
         flow.seq = first + 10 * size
+        s.send(flow.frame(20, flags=lro.TCP_ACK | lro.TCP_FIN))
     s.idle(gap)
 
 

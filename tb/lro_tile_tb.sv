@@ -820,7 +820,9 @@ module lro_tile_tb;
       fail($sformatf("used element names buffer %0d of vq %0d twice", id, vq));
       return;
     end
-    if (slot_pending[slot] != 0)
+    // The IPv4 rewrite at close goes into the first buffer after that buffer's
+    // element may have left, so only the last element waits for it.
+    if (slot_pending[slot] != 0 && (last || cpl_data[63:48] != id))
       fail($sformatf("used element for buffer %0d sent before the B response of its writes", id));
     if (cpl_data[31:16] == 0 || cpl_data[31:16] > slot_length[slot])
       fail($sformatf("used element reports %0d bytes in a buffer of %0d", cpl_data[31:16],
