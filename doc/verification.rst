@@ -125,8 +125,9 @@ Elements of one packet are gathered by virtqueue and first buffer id, since
 the element of a full buffer leaves before the packet closes. Each element must
 name a buffer that is handed out and not yet used, and must come after the B
 responses of every burst into that buffer, and the last one after those of
-every buffer of the packet, because the header rewrite at close goes into the
-first buffer again. A release must name a handed-out buffer once, and no byte
+every buffer of the packet. The element of a packet's first buffer is the
+exception, because the header rewrite at close goes into that buffer again
+and may be issued after its element, so only the last element waits for it. A release must name a handed-out buffer once, and no byte
 may be written into it afterwards. At the end of the run every buffer handed
 out must have been used or released exactly once, every packet of the model
 delivered, and each slice's buffers used, packets and buffer requests must
@@ -163,6 +164,9 @@ Checks in every cycle
        the slice that asked for the buffer
      - Every AW transfer
    * - Every byte written lies in a handed-out buffer, WLAST on the last beat
+     - Every W transfer
+   * - A byte written again keeps its value, except at buffer offsets 28 to
+       49, where the IPv4 length and checksum of any ``l3_offset`` lie
      - Every W transfer
    * - ``m_axi_bready`` and ``buf_rsp_ready`` high
      - From 16 cycles after the core reset ends
@@ -213,7 +217,10 @@ cycles.
        ones and one far ahead, a fifth range, ranges that grow, segments
        behind or overlapping held bytes, a sequence number that wraps, a held
        segment past ``MAX_LEN``, a ninth context of a slice trying to hold
-       while eight hold. Statistics checked at the end.
+       while eight hold. On every slice, four ranges that end up back to back
+       are joined by one segment, in each of the 24 orders of range numbers,
+       a quarter of them across 512-byte buffers, and a segment overlaps each
+       range number in turn. Statistics checked at the end.
      - DR-8, DR-16
    * - ``timeouts``
      - Four flows of long segments on two slices with a 300-cycle and then a
@@ -225,7 +232,8 @@ cycles.
        ``MAX_LEN`` and its clamps, an
        oversize frame inside a flow, 256 small segments, a corrupt segment in
        mid-flow, ACK, window and timestamp changes, every flag and option
-       that stops a merge, a wrong IPv4 checksum, frames that are not keyed.
+       that stops a merge, a wrong IPv4 checksum, frames that are not keyed,
+       and eight oversize frames in a row on every slice inside a flow.
        Statistics checked at the end.
      - DR-9, DR-10, DR-17
    * - ``buffers``
@@ -235,6 +243,8 @@ cycles.
        sharing a virtqueue over 512-byte buffers with scrambled ids,
        128-byte buffers, and a frame delivered alone whose second buffer is
        refused, which must end at the bytes written with DATA_VALID clear.
+       Twenty refused first buffers on every slice, more than its request
+       table has entries.
      - DR-5, DR-15, DR-18, DR-19
    * - ``mixed``
      - Random traffic over 24 flows and two rivals on their indices: segments
@@ -252,7 +262,10 @@ cycles.
      - Slow ``awready`` and ``wready``, B responses up to 300 cycles late with
        SLVERR on every seventh burst, ``cpl_ready`` low for a long stretch,
        a slow buffer request port, and a flush of every context while the
-       request port takes nothing, so the releases queue up.
+       request port takes nothing, so the releases queue up. Before the flush,
+       fifteen contexts are open on every slice with late, shuffled buffer
+       responses and a slow request port, so every entry of each request
+       table is used.
      - DR-2
 
 Counterexamples of the protocol models
@@ -292,7 +305,10 @@ it does not depend on the cycle the events meet in.
      - A flow whose first buffer is held for 1,200 cycles under a 512-cycle
        timeout, and then another under a flush. Each must give exactly one
        element with its segment, and a segment after the flush a packet of
-       its own. Also a flush between a rival's updates of one context.
+       its own. Also a flush between a rival's updates of one context, and on
+       every slice a flush while one flow streams 24 segments of 47 and 48
+       beats at line rate. That context always has a segment between lookup
+       and write-back, so the whole stream must come out as one packet.
    * - Update before the checksum verdict (``FAULT_MERGE_BEFORE_VERDICT``)
      - A corrupt 1,448-byte segment inside a run of long segments. It must
        come out alone with DATA_VALID clear and split the run in two.
@@ -341,6 +357,54 @@ copy of the RTL were also caught: a write-error bit that is never set and a
 write-error counter that never counts (both by ``backpressure``), the
 DATA_VALID and RSC_INFO flags swapped (by six runs), and a ``MAX_LEN`` floor
 of 1,400 (by ``fabric_reset``).
+
+Mutants
+-------
+
+The sign-off check draws its mutants from the slice and from the tile, and
+the slice's draw lands in slice 0 of the tile. Most survivors of the first
+draws sat in the buffer table, the range chains, the abort flag of a header
+entry and the busy ring. They only showed when a slice had every request
+entry in use, when slice 0 held out-of-order data, or when the scanner met a
+busy context, and the runs above now reach those cases. The generator refuses
+a run that would open sixteen contexts on one slice at a time, because every
+open context keeps a request entry for its buffer held ahead. A slice with a
+full table skips that fetch and asks later, which the model does not follow,
+and a slice with more than sixteen open contexts stops its input until a
+timeout frees an entry (seen when the range chains first left their contexts
+open: the ingress took no beat for 8,000 cycles with 147 buffers held).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Draw
+     - Caught
+     - Survivors
+   * - Slice, all modules
+     - 26 of 30 (check run so-smut-2)
+     - 7, 15, 23, 26
+   * - Slice, control logic
+     - 18 of 20 (so-smut-2)
+     - 100, 101
+
+The slice's survivors are left for these reasons:
+
+* 7 inverts the parity copy that steers the key RAM port, which then stays
+  with the context update. The early lookup's hit and generation feed only
+  an assertion, because the update compares the key itself, so the ports
+  cannot tell the difference. The lookup's latency script sees it.
+* 15 moves one write of the chain-end table to another entry. The runs join
+  chains at every range number on every slice without a wrong byte, and we
+  have not found the case in which the stale entry is read.
+* 23 is a real fault that no run reaches. The round-robin pick of arrival
+  events then takes no entry, or two, but only when entry 5 or 13 is the
+  lowest pending event after every pending entry has been served in the
+  current round (or entry 1 to 4 with entry 5 also pending).
+* 26 makes entry 14 wait behind the other entries' arrival events. It only
+  changes which of several waiting responses is taken first, and the order
+  of responses is free at the ports.
+* 100 and 101 have not been analysed yet.
 
 What is not checked
 -------------------
