@@ -349,7 +349,11 @@ every run, and 9 to 25 on ``backpressure``, ``buffers``, ``core_reset``,
 ``counterexamples`` and ``mixed``, all passed on the RTL of this revision, in
 the two-state build; every run also passed in four-state simulation.
 
-Each comparison was seen to fail on a case file altered by hand: a changed
+The check that a byte keeps its value failed on the RTL with the IPv4
+rewrite moved 10 bytes earlier (``core_reset``: byte 18 of buffer 16 written
+as 02 and then as 07), and the generator stops with an error when a run opens
+a sixteenth context on one slice. Each comparison was seen to fail on a case
+file altered by hand: a changed
 payload seed, a packet boundary moved, a header byte changed, a checksum-valid
 flag inverted and a per-slice buffer count raised each stopped the
 ``collide_ooo`` run with the matching error. Four changes made by hand to a
@@ -382,11 +386,21 @@ open: the ingress took no beat for 8,000 cycles with 147 buffers held).
      - Caught
      - Survivors
    * - Slice, all modules
-     - 26 of 30 (check run so-smut-2)
+     - 26 of 30
      - 7, 15, 23, 26
    * - Slice, control logic
-     - 18 of 20 (so-smut-2)
+     - 18 of 20
      - 100, 101
+   * - Tile, all modules
+     - 26 of 30
+     - 5, 17, 27, 30
+   * - Tile, control logic
+     - 16 of 20
+     - 98, 103, 104, 108
+
+Both figures come from the sign-off mutant check of each level, run on the
+sources of commit f611188. Before these runs the slice caught 18 of 30 and
+the tile 23 of 30, with 14 of 20 in control logic.
 
 The slice's survivors are left for these reasons:
 
@@ -405,6 +419,13 @@ The slice's survivors are left for these reasons:
   changes which of several waiting responses is taken first, and the order
   of responses is free at the ports.
 * 100 and 101 have not been analysed yet.
+
+The tile's survivors 5 (a unit start of one egress node inverted), 17 (a
+range RAM read enable held high), 27 (one busy-ring entry never set) and 30
+(entry 15 of slice 5 never raising its arrival event), and the control
+survivors 98, 103, 104 and 108, have not been analysed yet. Survivor 27 needs
+the scanner to visit a context in the one window in which only that ring
+entry marks it busy, which no run aims at.
 
 What is not checked
 -------------------
