@@ -344,10 +344,14 @@ The runs end with ``BENCH PASS`` or ``BENCH FAIL``, and every error line names
 the cycle, the flow and the byte or field that differed. Adding ``+verbose``
 prints every register step, AW transfer, buffer response, release and used
 element, and ``+seed=N`` changes the host's random choices (latencies,
-response order, backpressure) without changing the traffic. Seeds 1 to 8 on
-every run, and 9 to 25 on ``backpressure``, ``buffers``, ``core_reset``,
-``counterexamples`` and ``mixed``, all passed on the RTL of this revision, in
-the two-state build; every run also passed in four-state simulation.
+response order, backpressure) without changing the traffic. Before the runs
+grew the request tables, range chains, overlaps, cut frames and the stream
+flush, seeds 1 to 8 on every run, and 9 to 25 on ``backpressure``,
+``buffers``, ``core_reset``, ``counterexamples`` and ``mixed``, passed in the
+two-state build, and every run passed in four-state simulation. The grown runs
+have passed with seed 0 on every run, seeds 2 and 3 on ``backpressure`` and
+``buffers``, seeds 2, 3 and 5 on ``collide_ooo`` and seeds 3 and 7 on
+``counterexamples``, in the two-state build only.
 
 The check that a byte keeps its value failed on the RTL with the IPv4
 rewrite moved 10 bytes earlier (``core_reset``: byte 18 of buffer 16 written
