@@ -2,6 +2,7 @@
 """Write the testbench's stimulus and expected-result files to tests/cases/."""
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -78,6 +79,7 @@ REC_SLICE = 0xA3
 REC_END = 0xAF
 
 FILLER_VQ = 100
+TABLE_ENTRIES = 16
 
 
 def pack_bytes(data):
@@ -178,6 +180,14 @@ class Scenario:
         self.op(OP_FRAME, len(body) + 1, *body)
         self.model.process(frame)
         self.in_flight = True
+        # Every open context keeps a request entry for its buffer held ahead,
+        # and a slice whose table is full fetches ahead later than the model
+        # assumes, so a run keeps at least one entry free on every slice.
+        crowded = [n for n, contexts in enumerate(self.model.contexts)
+                   if len(contexts) >= TABLE_ENTRIES]
+        if crowded:
+            raise ValueError("%s: %d contexts open on slice %d" % (
+                self.name, len(self.model.contexts[crowded[0]]), crowded[0]))
 
     def idle(self, cycles):
         self.op(OP_IDLE, cycles)
@@ -715,6 +725,9 @@ def run_collide_ooo():
         s.send(flow.frame(500, advance=False, seq=flow.seq + 500))
     s.idle(gap)
 
+    range_chains(s, gap)
+    range_overlaps(s, gap)
+
     # a held segment past the length limit
     s.set_and_wait(REG_MAX_LEN, 4000)
     y = s.finder.find(43)
@@ -732,6 +745,64 @@ def run_collide_ooo():
     s.idle(1200)
     check_statistics(s)
     return s
+
+
+def range_chains(s, gap):
+    """Four held ranges that end up back to back, one order of range numbers
+    per flow, joined by one in-order segment.
+
+    Ranges take the lowest free number, so each flow first holds four pieces
+    with a gap after each, in the order that gives piece p the range number
+    order[p], and then fills the gaps, which extends the ranges until each
+    ends where the next starts. The in-order segment then joins all four.
+    Every order of the four numbers is used on every slice, a quarter of them
+    with segments that cross from one 512-byte buffer into the next."""
+    length = 80
+    orders = list(itertools.permutations(range(4)))
+    s.buffer_length(60, 512)
+    flows = []
+    for number, order in enumerate(orders):
+        for slice_number in range(lro.NUM_SLICES):
+            small = (number + slice_number) % 4 == 3
+            flow = s.finder.find(60 if small else 61, slice_number=slice_number)
+            flows.append((flow, order, 60 if small else length))
+    for flow, order, size in flows:
+        first = flow.seq
+        piece = lambda k: flow.frame(size, advance=False, seq=first + k * size)
+        s.send(piece(0))
+        s.idle(gap)
+        # piece p at 2 + 2p, gaps at 3 + 2p, the hole at 1
+        for p in sorted(range(4), key=lambda p: order[p]):
+            s.send(piece(2 + 2 * p))
+        for p in range(3):
+            s.send(piece(3 + 2 * p))
+        s.send(piece(1))
+        s.send(piece(9))
+        flow.seq = first + 10 * size
+        s.send(flow.frame(20, flags=lro.TCP_ACK | lro.TCP_FIN))
+    s.idle(gap)
+
+
+def range_overlaps(s, gap):
+    """A segment that overlaps one held range, on every range number and every
+    slice. Pieces with gaps between them take ranges 0 to 3 in order. The
+    segment then starts where range k - 1 ends (or at the expected sequence
+    number for range 0) and runs halfway into range k, so it would be merged or
+    held if that overlap were missed. It closes the context and is delivered
+    alone."""
+    length = 100
+    for number in range(lro.NUM_SLICES):
+        for k in range(4):
+            flow = s.finder.find(62, slice_number=number)
+            first = flow.seq
+            s.send(flow.frame(length))
+            s.idle(gap)
+            for p in range(4):
+                s.send(flow.frame(length, advance=False, seq=first + (2 + 2 * p) * length))
+            start = first + (2 * k + 1) * length
+            s.send(flow.frame(length * 3 // 2, advance=False, seq=start))
+            flow.seq = first + 10 * length
+    s.idle(gap)
 
 
 def check_statistics(s):
@@ -813,6 +884,16 @@ def run_limits():
     s.set_and_wait(REG_MAX_LEN, 70000)
     for step in range(3):
         s.send(pair.frame(700))
+
+    # eight oversize frames in a row on every slice, so each header entry
+    # carries one cut short, and the flow goes on after them
+    for number in range(lro.NUM_SLICES):
+        cut = s.finder.find(68, slice_number=number)
+        s.send(cut.frame(300))
+        for step in range(8):
+            s.send(cut.frame(2100 - 54, advance=False))
+        for step in range(2):
+            s.send(cut.frame(300))
 
     # 256 small segments
     many = s.finder.find(62)
@@ -921,6 +1002,17 @@ def run_buffers():
             s.send(flow.frame(800))
     s.flush_and_drain()
 
+    # A refused first buffer frees its request entry. More refusals than the
+    # table has entries, on every slice, would stop a slice that kept them.
+    s.none_vq(27)
+    s.buffer_latency(4, 8, vq=27)
+    refused = [s.finder.find(27, slice_number=number) for number in range(lro.NUM_SLICES)]
+    for step in range(TABLE_ENTRIES + 4):
+        for flow in refused:
+            s.send(flow.frame(100))
+    s.idle(800)
+    s.none_vq(27, False)
+
     # a late response for a closed context must not reach the next flow
     s.buffer_latency(300, 300, vq=20)
     s.buffer_latency(300, 300, vq=22)
@@ -1007,6 +1099,32 @@ def run_backpressure():
     s.host(HOST_B_LATENCY_MAX, 8)
     for i, flow in enumerate(flows):
         s.send(flow.frame(100))
+
+    # Fifteen open contexts on every slice, each holding its buffer ahead,
+    # and the sixteenth entry taken in turn by their first buffers and by the
+    # buffers they ask for when their second segment spills into the one held
+    # ahead. Responses come late and out of order, and the request port is
+    # slow, so requests queue in the slice. A sixteenth context is not opened,
+    # because its fetch ahead could find the table full, which the model
+    # does not follow.
+    s.buffer_latency(20, 200)
+    s.host(HOST_BUF_REQ_READY_PERCENT, 30)
+    open_now = {}
+    for flow in flows:
+        open_now[flow.slice] = open_now.get(flow.slice, 0) + 1
+    crowd = []
+    for number in range(lro.NUM_SLICES):
+        for k in range(TABLE_ENTRIES - 1 - open_now.get(number, 0)):
+            crowd.append(s.finder.find(70 + k, slice_number=number))
+    crowd.sort(key=lambda flow: (flow.vq, flow.slice))
+    for k in range(TABLE_ENTRIES):
+        s.buffer_length(70 + k, 512)
+    for flow in crowd:
+        s.send(flow.frame(200))
+    for flow in crowd:
+        s.send(flow.frame(300))
+    s.host(HOST_BUF_REQ_READY_PERCENT, 100)
+    s.buffer_latency(4, 50)
 
     # every context closes while the request port takes nothing, so the
     # releases of their buffers held ahead queue up
@@ -1242,6 +1360,23 @@ def run_counterexamples():
     s.host(HOST_AWREADY_PERCENT, 100)
     s.settle()
     s.drain()
+
+    # A flush while one flow streams long segments at line rate. The flow's
+    # context always has a segment between lookup and write-back, so the
+    # scanner must skip it on every visit and close it only after the stream.
+    # Frames of 47 and 48 beats put the lookups on both slot phase parities.
+    for number in range(lro.NUM_SLICES):
+        stream = s.finder.find(178, slice_number=number, timestamps=(31, 32))
+        while stream.index >= 32:
+            stream = s.finder.find(178, slice_number=number, timestamps=(31, 32))
+        for step in range(24):
+            if step == 4:
+                s.ahb_write(REG_FLUSH, 1, poll=False)
+            s.send(stream.frame(1448 if step % 2 else 1416))
+        s.ahb_wait()
+        s.idle(800)
+        s.applied()
+        s.model.close_all()
 
     # A core reset with 3 of a burst's 8 beats sent and bursts awaiting B.
     s.b_latency(150, 150, awid=6)
