@@ -244,3 +244,8 @@ include scripts/checks.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# every level from the committed files to GDS, the sign-off command on
+# both, then the project's checks; RECORD=1 writes runs/signoff.csv
+signoff:
+	scripts/signoff.sh
