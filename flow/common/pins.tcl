@@ -23,8 +23,11 @@ proc port_bits {patterns} {
   return $bits
 }
 
-# Spans of the supply straps on one layer, across the layer's direction
-proc strap_spans {layer_name} {
+# Spans of the supply straps on one layer, across the layer's direction.
+# Only straps that end within reach of the pin edge count, so that the
+# short straps of a macro grid deep inside the block leave the pins alone.
+proc strap_spans {layer_name edge} {
+  set reach 5.0
   set block [ord::get_db_block]
   set vertical [expr {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "VERTICAL"}]
   set spans {}
@@ -34,9 +37,15 @@ proc strap_spans {layer_name} {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
         if {$vertical} {
-          lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+          set along [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+          set across [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
         } else {
-          lappend spans [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+          set along [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+          set across [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+        lassign $along low high
+        if {$high >= $edge - $reach && $low <= $edge + $reach} {
+          lappend spans $across
         }
       }
     }
@@ -56,7 +65,7 @@ proc place_pin_row {bits side edge start step direction layers keep_out} {
   set move [expr {$direction * $step}]
   set spans {}
   foreach layer $layers {
-    dict set spans $layer [strap_spans $layer]
+    dict set spans $layer [strap_spans $layer $edge]
   }
   set at $start
   set turn 0
