@@ -349,6 +349,28 @@ module lro_ctx_update
     end
   end
 
+  // The context written back last stays busy to the scanner for one more slot. Its
+  // flow's next segment enters the tile only once the freed header credit reaches the
+  // ingress, so its lookup can come 14 cycles after the write-back, in phase 5 of the
+  // slot after next. A close in that gap would hold the reopened context for a first
+  // buffer.
+  logic             recent_valid;
+  logic [CTX_W-1:0] recent_ctx;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      recent_valid <= 1'b0;
+    end else if (phase_write) begin
+      recent_valid <= ring_pop;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ring_pop) begin
+      recent_ctx <= ring_ctx[ring_head];
+    end
+  end
+
   // buffer table entries as the engine sees them
   logic [BUF_ENTRIES-1:0] entry_ahead;
   logic [BUF_ENTRIES-1:0] entry_arrived;
@@ -1648,7 +1670,8 @@ module lro_ctx_update
   always_ff @(posedge core_clk) begin
     if (phase_scan) begin
       c_valid_group <= valid_q[8*c_target[5:3] +: 8];
-      c_busy <= busy_of(c_target, ring_held, ring_ctx) || (lk_valid && lk_ctx == c_target);
+      c_busy <= busy_of(c_target, ring_held, ring_ctx) || (recent_valid && recent_ctx == c_target)
+                || (lk_valid && lk_ctx == c_target);
     end else if (phase_compare) begin
       c_ctx_valid <= c_valid_group[c_target[2:0]];
       c_busy <= c_busy || (lk_valid && lk_ctx == c_target);
