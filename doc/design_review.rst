@@ -88,9 +88,13 @@ Findings
        flow's context is never timed out.
      - high
      - One scan read and one close write are reserved in every slot, so a
-       full pass takes 512 cycles at any load.
+       full pass takes 512 cycles at any load. A context stays busy for one
+       slot after its write-back, because with frames admitted by credit a
+       streaming flow's next lookup comes up to 14 cycles later, and a close
+       in that gap made the flow wait for a new first buffer.
      - ``workload``, single-slice part, in which the quiet flow closes by
-       timeout while busy flows keep 125 segments per 1,000 cycles
+       timeout while busy flows keep 125 segments per 1,000 cycles at seeds
+       0 to 9 (118 at commit 5633d1c, without the slot after write-back)
    * - DR-8
      - With 4,096-byte buffers and segment 3 lost, segments 4 onward lie
        beyond the first buffer, whose successor is requested only when it

@@ -201,10 +201,22 @@ one slice has five or six frames that it has not yet handled. The hash
 spreads flows evenly, so a slice fills up only when it is slowed, for
 example while it waits for a buffer or for the write channel. We accept this
 because a tile that took such frames would have to hold them, and a held
-frame misses the lookup bound. The testbench's workload run shows no loss:
-its three throughput figures are 1,000, 430 and 121 with this rule, against
-1,000, 404 and 121 when each frame waited for its own slice at the station
-(commit dc6e506).
+frame misses the lookup bound. The testbench's workload run gives 1,000, 500
+and 125 for its three throughput figures with this rule (commit bb4fad3),
+against 1,000, 404 and 121 when each frame waited for its own slice at the
+station (commit dc6e506).
+
+Admission also sets how soon a slice sees the next frame once it frees a
+header entry. The freed credit takes three cycles to reach the ingress and
+one more to raise ``s_axis_tready``, and the admitted frame is looked up at
+most 10 cycles later, so 12 to 14 cycles pass between a segment's write-back
+and the lookup of the frame that takes its entry. When every flow maps to one
+slice, that frame is often the same flow's next segment. The timeout scanner
+therefore counts a context as busy for one slot after its write-back (see
+`Closing a context`_), or else it would close a streaming flow in that gap
+and its next segment would wait for a new first buffer. In the single-slice
+part of the workload run such closes cost 20 of 372 slots, and the figure
+was 118 at commit 5633d1c, before the slot of grace was added.
 
 Merging
 -------
@@ -288,10 +300,11 @@ The scanner closes a context once it has been open for more than
 is visited once every 512 cycles, so the close comes between ``TIMEOUT`` - 512
 and ``TIMEOUT`` + 2,048 cycles after the last beat of the context's first
 segment was accepted, as long as the slice is not stalled waiting for a
-buffer. A testbench must accept any time in that window. A context that has a
-segment between lookup and write-back when the scanner reaches it (it is
-busy), or whose slice has no room for the close commands at that moment, is
-closed on a later pass. Timeout counts from
+buffer. A testbench must accept any time in that window. A context is busy
+from a segment's lookup to the end of the slot after that segment's
+write-back. A context that is busy when the scanner reaches it, or whose
+slice has no room for the close commands at that moment, is closed on a later
+pass. Timeout counts from
 the opening, not from the last segment, so a busy flow is also closed when its
 time runs out. A ``TIMEOUT`` above 130,048 acts as 130,048.
 
@@ -872,8 +885,9 @@ Where requests meet
        packet's releases and its used elements go out on different ports, and
        their order is free. Between slices the order is free.
    * - Timeout or flush against a segment under update
-     - The scanner skips a context from its lookup to its write-back. The
-       segment is merged first, and the close follows on a later pass.
+     - The scanner skips a context from its lookup to the slot after its
+       write-back. The segment is merged first, and the close follows on a
+       later pass.
    * - Rewrite of the IPv4 header against the first write of those bytes
      - The rewrite is issued later with the same AWID, so it wins.
 
