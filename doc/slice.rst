@@ -351,7 +351,8 @@ Busy contexts and generations
 A context is busy from its lookup to its write-back. The lookup reports each
 keyed frame (``lk_valid``, ``lk_ctx``) and the engine keeps these contexts in
 a 16-entry ring in arrival order, popping one when a keyed frame's last slot
-ends. The scanner asks whether its context is in the ring. At most nine
+ends. The scanner asks whether its context is in the ring or was the last
+one popped (see `Timeout scanner`_). At most nine
 frames are between lookup and write-back (eight in the header queue and one
 in the engine).
 
@@ -493,11 +494,16 @@ in phase 7.
 
 We need this for throughput rather than for function, because the engine
 repeats the lookup anyway. Under a steady single-slice load every flow has a
-segment between lookup and write-back nearly all the time, and its next
-lookup follows the write-back within a slot. A close in that short gap would
-make the flow's next segment reopen the context and hold the slice for a
-first-buffer round trip. A busy flow's context is therefore closed only when
-the flow pauses for longer than that gap.
+segment between lookup and write-back nearly all the time. Its next segment
+enters the tile only when the header entry freed by the write-back has
+reached the ingress as a credit, so that segment's lookup comes 12 to 14
+cycles after the write-back, in the slot after next. A close in that gap
+would make the flow's next segment reopen the context and hold the slice for
+a first-buffer round trip, which cost 20 of 372 slots in the single-slice
+part of the workload run. The context written back in phase 7 is therefore
+kept in a register and counts as busy in the next slot's decision too, and a
+busy flow's context is closed only when the flow pauses for longer than that
+gap.
 
 A context is closed when it is valid, not busy, and either its open time is
 more than ``cfg_timeout`` / 512 units ago, rounded up, or a flush is pending
