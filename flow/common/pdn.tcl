@@ -12,6 +12,7 @@ proc connect_supplies {} {
 # from whichever strap fits lowest, so that it lands on itself when the
 # block is mirrored about x.
 proc build_block_grid {memories m5_width m5_pitch m6_width m6_pitch halo} {
+  global strapped_memories memory_m5_pitch
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set die [$block getDieArea]
@@ -35,8 +36,19 @@ proc build_block_grid {memories m5_width m5_pitch m6_width m6_pitch halo} {
   add_pdn_connect -grid block -layers {M2 M5}
   add_pdn_connect -grid block -layers {M5 M6}
 
-  define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -halo [list $halo $halo $halo $halo]
+  # Memories take their supply through M4 pins across their width. The
+  # block's M5 straps cross the narrow range RAMs only once or twice a net,
+  # and their whole current would enter through those few vias, so the
+  # memories in strapped_memories get M5 straps of their own at a tight
+  # pitch.
+  set plain [lmap memory $memories {expr {$memory in $strapped_memories ? [continue] : $memory}}]
+  define_pdn_grid -name memories -voltage_domains CORE -macro -cells $plain -halo [list $halo $halo $halo $halo]
   add_pdn_connect -grid memories -layers {M4 M5}
+
+  define_pdn_grid -name strapped_memories -voltage_domains CORE -macro -cells $strapped_memories -halo [list $halo $halo $halo $halo]
+  add_pdn_stripe -grid strapped_memories -layer M5 -width $m5_width -pitch $memory_m5_pitch -offset [expr {$memory_m5_pitch / 4.0}] -starts_with POWER
+  add_pdn_connect -grid strapped_memories -layers {M4 M5}
+  add_pdn_connect -grid strapped_memories -layers {M5 M6}
 
   pdngen
 }
