@@ -54,11 +54,16 @@ proc build_block_grid {memories m5_width m5_pitch m6_width m6_pitch halo} {
 }
 
 # The tile's grid: rails and M5/M6 straps where the tile has cells, M7
-# straps everywhere, and an M8/M9 mesh. M8 carries a VDD and a VSS strap
-# over each pair of the slices' M6 straps, and M7 via stacks join the two.
+# straps over its own regions, and an M8/M9 mesh. M8 carries a strap over
+# every M6 strap of the slices, of the same net, and each slice gets M7
+# straps of its own at fixed places in its frame, so that every placement is
+# fed alike and the via stacks from M8 down to its pins stand where the two
+# cross. M9 straps come in bundles, one bundle of each net in every M9
+# pitch, and the bumps sit on the bundles.
 proc build_tile_grid {slice_middle} {
   global m5_strap_width m5_strap_pitch m6_strap_width m6_strap_pitch
-  global m7_strap_width m7_strap_pitch m8_strap_width m8_strap_pitch m9_strap_width m9_strap_pitch macro_halo
+  global m7_strap_width m7_strap_pitch m7_slice_pitch
+  global m8_strap_width m8_strap_pitch m9_strap_width m9_strap_pitch m9_bundle_straps m9_bundle_step macro_halo
   set core [[ord::get_db_block] getCoreArea]
   set core_bottom [ord::dbu_to_microns [$core yMin]]
   set m6_half [expr {$m6_strap_pitch / 2.0}]
@@ -66,10 +71,24 @@ proc build_tile_grid {slice_middle} {
   set m6_steps [expr {int(floor(($slice_middle - $core_bottom - $m6_strap_width / 2.0) / $m6_half))}]
   set m6_offset [expr {$slice_middle - $m6_steps * $m6_half - $core_bottom}]
   set m6_first [expr {$m6_steps % 2 ? "GROUND" : "POWER"}]
-  set m8_offset [expr {fmod($slice_middle - $core_bottom, $m8_strap_pitch)}]
-  if {$m8_offset < $m8_strap_width / 2.0} {
-    set m8_offset [expr {$m8_offset + $m8_strap_pitch}]
-  }
+  set m8_steps [expr {int(floor(($slice_middle - $core_bottom - $m8_strap_width / 2.0) / ($m8_strap_pitch / 2.0)))}]
+  set m8_offset [expr {$slice_middle - $m8_steps * $m8_strap_pitch / 2.0 - $core_bottom}]
+  set m8_first [expr {$m8_steps % 2 ? "GROUND" : "POWER"}]
+  # The M9 pitch is fitted to the die, so that a VDD bundle is centred on
+  # the die's west and east edges and on the notch. Both nets then have a
+  # bundle within a quarter pitch of every edge.
+  set die [[ord::get_db_block] getDieArea]
+  set die_width [ord::dbu_to_microns [$die xMax]]
+  set m9_pitch [expr {$die_width / 2.0 / round($die_width / 2.0 / $m9_strap_pitch)}]
+  set m9_half [expr {$m9_pitch / 2.0}]
+  set m9_middle [expr {-[ord::dbu_to_microns [$core xMin]]}]
+
+  # The slices' M7 straps are centred on the slice, so the outer two lie
+  # near its edges.
+  set slice_width [ord::dbu_to_microns [[[ord::get_db] findMaster lro_slice] getWidth]]
+  set m7_half [expr {$m7_slice_pitch / 2.0}]
+  set m7_count [expr {int(floor(($slice_width - $m7_strap_width) / $m7_half)) + 1}]
+  set m7_slice_offset [expr {round(($slice_width - ($m7_count - 1) * $m7_half) / 2.0 * 1000) / 1000.0}]
 
   set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name tile -voltage_domains CORE -pins M9
@@ -78,8 +97,16 @@ proc build_tile_grid {slice_middle} {
   add_pdn_stripe -grid tile -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -spacing [expr {$m5_strap_pitch / 2.0 - $m5_strap_width}] -offset [expr {$m5_strap_pitch / 4.0}] -starts_with POWER
   add_pdn_stripe -grid tile -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -spacing [expr {$m6_half - $m6_strap_width}] -offset $m6_offset -starts_with $m6_first
   add_pdn_stripe -grid tile -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -spacing [expr {$m7_strap_pitch / 2.0 - $m7_strap_width}] -offset [expr {$m7_strap_pitch / 4.0}] -starts_with POWER
-  add_pdn_stripe -grid tile -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -spacing [expr {$m6_half - $m8_strap_width}] -offset $m8_offset -starts_with POWER
-  add_pdn_stripe -grid tile -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -spacing [expr {$m9_strap_pitch / 2.0 - $m9_strap_width}] -offset [expr {$m9_strap_pitch / 4.0}] -starts_with POWER
+  add_pdn_stripe -grid tile -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -spacing [expr {$m8_strap_pitch / 2.0 - $m8_strap_width}] -offset $m8_offset -starts_with $m8_first
+  for {set strap 0} {$strap < $m9_bundle_straps} {incr strap} {
+    set offset [expr {$m9_middle + ($strap - ($m9_bundle_straps - 1) / 2.0) * $m9_bundle_step}]
+    set first POWER
+    if {$offset < 0} {
+      set offset [expr {$offset + $m9_half}]
+      set first GROUND
+    }
+    add_pdn_stripe -grid tile -layer M9 -width $m9_strap_width -pitch $m9_pitch -spacing [expr {$m9_half - $m9_strap_width}] -offset $offset -starts_with $first
+  }
   add_pdn_connect -grid tile -layers {M1 M2}
   add_pdn_connect -grid tile -layers {M2 M5}
   add_pdn_connect -grid tile -layers {M5 M6}
@@ -90,7 +117,9 @@ proc build_tile_grid {slice_middle} {
   add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114
 
   define_pdn_grid -name slices -voltage_domains CORE -macro -cells lro_slice -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width -pitch $m7_slice_pitch -spacing [expr {$m7_half - $m7_strap_width}] -offset $m7_slice_offset -starts_with POWER
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid slices -layers {M7 M8}
 
   pdngen
 }

@@ -34,9 +34,12 @@ set die_width [snap_up [expr {2 * $edge_margin + $bottom_count * $slice_width + 
 # Height: both rows and the spine between them. The spine east of the
 # corner is half as tall as the one between the rows, and the rows' middles
 # lie a whole number of M8 pitches apart so that one M8 pattern lands on
-# the M6 straps of both rows.
-set pitches [expr {int(ceil(($slice_height + 2 * $least_spine) / $m8_strap_pitch))}]
-set spine [expr {($pitches * $m8_strap_pitch - $slice_height) / 2.0}]
+# the M6 straps of both rows. They are rounded to two pitches (21.6 um),
+# which was the M8 pitch when the spine was sized, so that the die keeps
+# its height.
+set row_step [expr {2 * $m8_strap_pitch}]
+set pitches [expr {int(ceil(($slice_height + 2 * $least_spine) / $row_step))}]
+set spine [expr {($pitches * $row_step - $slice_height) / 2.0}]
 set die_height [expr {2 * ($edge_margin + $slice_height + $spine)}]
 set corner_x [expr {$die_width / 2.0}]
 set corner_y [expr {$die_height / 2.0}]

@@ -21,10 +21,13 @@ set m6_strap_width 0.544
 set m6_strap_pitch 10.8
 set m7_strap_width 0.288
 set m7_strap_pitch 21.6
+set m7_slice_pitch 10.8
 set m8_strap_width 1.6
-set m8_strap_pitch 21.6
+set m8_strap_pitch 10.8
 set m9_strap_width 1.6
-set m9_strap_pitch 43.2
+set m9_strap_pitch 86.4
+set m9_bundle_straps 10
+set m9_bundle_step 3.8
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 1.0
