@@ -6,16 +6,22 @@ import os
 import re
 import sys
 
-# Staggered flip-chip microbump array over the tile (see the floorplan
-# document): rows alternate VDD and VSS, and each bump sits on an M9 strap of
-# its own net.
-BUMP_PITCH_UM = 43.2
+# Staggered microbump array over the tile (see the floorplan document). Rows
+# are ROW_PITCH_UM apart. Along a row the bumps stand half an M9 pitch apart
+# and alternate VDD and VSS, each row shifted by half that from the last, so
+# that every bump lands a quarter bump pitch off the middle of an M9 bundle
+# of its own net.
+ROW_PITCH_UM = 43.2
 BUMP_PAD_UM = 20.0
-# Feed points a bump gives sign-off, along its strap under the pad
+# Feed points a bump gives sign-off, along each strap under its pad
 PAD_POINTS = 5
 SUPPLIES = {"VDD": 0.70, "VSS": 0.0}
 # The slice's M6 pins take the current where the top's M7 straps cross them
 SLICE_FEED_UM = 2.0
+# M9 straps of one net closer than this belong to one bundle
+BUNDLE_GAP_UM = 3.0
+# A bump needs at least this many straps under its pad
+MIN_STRAPS = 3
 
 STRIPE = re.compile(r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
 
@@ -64,19 +70,43 @@ def read_slice_pins(path):
 
 
 def bumps(die, stripes):
-    """Bump centres of each net, on its M9 straps, where the pad lies wholly on the strap."""
+    """Bump centres of each net, with the M9 straps under each pad.
+
+    The array is laid out from the middle of the widest VDD bundle. A bump is
+    kept where at least MIN_STRAPS straps run under its whole pad and every
+    strap there is of one net, which is then the bump's net."""
+    straps = [s for s in stripes if s["layer"] == "M9" and s["net"] in SUPPLIES and s["x0"] == s["x1"]]
+    vdd = sorted({s["x0"] for s in straps if s["net"] == "VDD"})
+    if not vdd:
+        raise ValueError("no VDD strap on M9")
+    groups = [[vdd[0]]]
+    for x in vdd[1:]:
+        if x - groups[-1][-1] < BUNDLE_GAP_UM + max(s["width"] for s in straps):
+            groups[-1].append(x)
+        else:
+            groups.append([x])
+    middles = [(group[0] + group[-1]) / 2 for group in groups if len(group) == max(len(g) for g in groups)]
+    if len(middles) < 2:
+        raise ValueError("fewer than two whole VDD bundles on M9")
+    pitch = (middles[1] - middles[0]) / 2
+    middle = middles[0]
+    half = BUMP_PAD_UM / 2
+    rows = int((die[3] - die[1] - BUMP_PAD_UM) / ROW_PITCH_UM) + 1
+    first = die[1] + (die[3] - die[1] - (rows - 1) * ROW_PITCH_UM) / 2
     placed = {net: [] for net in SUPPLIES}
-    rows = int((die[3] - die[1]) / BUMP_PITCH_UM)
     for row in range(rows):
-        y = die[1] + BUMP_PITCH_UM / 2 + row * BUMP_PITCH_UM
-        net = "VDD" if row % 2 == 0 else "VSS"
-        for stripe in stripes:
-            if stripe["layer"] != "M9" or stripe["net"] != net or stripe["x0"] != stripe["x1"]:
-                continue
-            low, high = sorted((stripe["y0"], stripe["y1"]))
-            if low <= y - BUMP_PAD_UM / 2 and y + BUMP_PAD_UM / 2 <= high:
-                placed[net].append((stripe["x0"], y))
-    return {net: sorted(set(points)) for net, points in placed.items()}
+        y = first + row * ROW_PITCH_UM
+        x = middle + pitch / 4 * (1 if row % 2 else -1)
+        x -= pitch * int((x - die[0]) / pitch)
+        while x + half <= die[2]:
+            under = [s for s in straps if abs(s["x0"] - x) < half - s["width"] / 2 and min(s["y0"], s["y1"]) < y + half
+                     and max(s["y0"], s["y1"]) > y - half]
+            nets = {s["net"] for s in under}
+            whole = [s for s in under if min(s["y0"], s["y1"]) <= y - half and y + half <= max(s["y0"], s["y1"])]
+            if x - half >= die[0] and len(nets) == 1 and len(whole) == len(under) >= MIN_STRAPS:
+                placed[nets.pop()].append((round(x, 3), round(y, 3), under))
+            x += pitch
+    return placed, pitch
 
 
 def slice_feeds(stripes, slices, width, height, pins):
@@ -86,13 +116,11 @@ def slice_feeds(stripes, slices, width, height, pins):
         raise ValueError(f"slice 0 stands at {orient}, not R0")
     feeds = {}
     for net, rows in pins.items():
-        columns = sorted({stripe["x0"] - x for stripe in stripes
-                          if stripe["layer"] == "M7" and stripe["net"] == net and stripe["x0"] == stripe["x1"]
-                          and x < stripe["x0"] < x + width
-                          and min(stripe["y0"], stripe["y1"]) <= y and max(stripe["y0"], stripe["y1"]) >= y + height})
-        if not columns:
-            raise ValueError(f"no M7 {net} strap crosses slice 0")
-        feeds[net] = [(column, row) for row in rows for column in columns]
+        straps = [s for s in stripes if s["layer"] == "M7" and s["net"] == net and s["x0"] == s["x1"] and x < s["x0"] < x + width]
+        feeds[net] = sorted({(round(s["x0"] - x, 3), row) for row in rows for s in straps
+                             if min(s["y0"], s["y1"]) <= y + row <= max(s["y0"], s["y1"])})
+        if not feeds[net]:
+            raise ValueError(f"no M7 {net} strap crosses slice 0's pins")
     return feeds
 
 
@@ -115,32 +143,33 @@ def main():
     try:
         die, stripes, slices = read_tile(arguments.tile_def)
         width, height, pins = read_slice_pins(arguments.slice_lef)
-        placed = bumps(die, stripes)
+        placed, pitch = bumps(die, stripes)
         feeds = slice_feeds(stripes, slices, width, height, pins)
     except (AttributeError, KeyError, ValueError) as error:
         print(f"power_sources: FAIL, the layouts could not be read ({error})")
         return 1
-    faults = [f"no {net} bump lands on an M9 strap" for net, points in placed.items() if not points]
+    faults = [f"no {net} bump lands on an M9 bundle" for net, points in placed.items() if not points]
     if faults:
         print(f"power_sources: FAIL, {'; '.join(faults)}")
         return 1
 
     os.makedirs(arguments.out, exist_ok=True)
     for net, volts in SUPPLIES.items():
-        write_vsrc(os.path.join(arguments.out, f"lro_tile_{net}.vsrc"), placed[net], BUMP_PAD_UM, volts)
+        write_vsrc(os.path.join(arguments.out, f"lro_tile_{net}.vsrc"), [(x, y) for x, y, _ in placed[net]], BUMP_PAD_UM, volts)
         write_vsrc(os.path.join(arguments.out, f"lro_slice_{net}.vsrc"), feeds[net], SLICE_FEED_UM, volts)
 
-    # The same bumps for sign-off, as points along each strap under its pad
+    # The same bumps for sign-off, as points along each strap under the pad
     step = BUMP_PAD_UM / (PAD_POINTS - 1) * 0.8
     offsets = [(k - (PAD_POINTS - 1) / 2) * step for k in range(PAD_POINTS)]
     with open(os.path.join(arguments.out, "lro_tile_sources.toml"), "w") as handle:
         handle.write(f"# Bumps of the tile on M9, from {arguments.tile_def}\n[power.sources]\n")
         for net in SUPPLIES:
-            points = ", ".join(f'["M9", {x:.3f}, {y + offset:.3f}]' for x, y in placed[net] for offset in offsets)
+            points = ", ".join(f'["M9", {strap["x0"]:.3f}, {y + offset:.3f}]' for x, y, under in placed[net]
+                               for strap in under for offset in offsets)
             handle.write(f"{net} = [{points}]\n")
 
-    print(f"  die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, bumps every {BUMP_PITCH_UM} um in staggered rows, "
-          f"{BUMP_PAD_UM:.0f} um pads")
+    print(f"  die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, bumps every {pitch:.2f} um in staggered rows "
+          f"{ROW_PITCH_UM} um apart, {BUMP_PAD_UM:.0f} um pads")
     for net in SUPPLIES:
         print(f"  {net}: {len(placed[net])} bumps, slice feeds {len(feeds[net])}")
     print(f"power_sources: PASS, written to {arguments.out}")
