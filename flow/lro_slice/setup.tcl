@@ -21,7 +21,7 @@ set m5_strap_pitch 5.4
 set m6_strap_width 0.544
 set m6_strap_pitch 10.8
 set strapped_memories {fakeregfile_64x64}
-set memory_m5_pitch 1.08
+set memory_m5_pitch 0.72
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
