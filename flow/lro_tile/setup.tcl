@@ -21,7 +21,7 @@ set m6_strap_width 0.544
 set m6_strap_pitch 10.8
 set m7_strap_width 0.288
 set m7_strap_pitch 21.6
-set m7_slice_pitch 10.8
+set m7_slice_pitch 5.4
 set m8_strap_width 1.6
 set m8_strap_pitch 10.8
 set m9_strap_width 1.6
