@@ -15,10 +15,13 @@ ROOT = os.path.dirname(HERE)
 SESSION_SECONDS = 1800
 SUPPLY_V = 0.70
 NETS = ("VDD", "VSS")
-# Every pin toggles in a fifth of the cycles. The payload path carries 32
-# random bytes a cycle at line rate, so the timer's default of a tenth would
-# read low there.
-ACTIVITY = 0.2
+# Data activity of every net. Sign-off's power run on the routed slice of
+# run R3 gave 84.9 mW from the workload, 66.0 mW of it in the memories. With
+# the memories drawn the same way, the check's slice already draws 88.3 mW
+# with its data nets idle, because its clocks run at every register while
+# the workload's clock gates stop most of them. So no data activity is
+# added.
+ACTIVITY = 0.0
 
 NUMBER = r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"
 REPORT = re.compile(r"Net\s+: (\S+)\n.*?Total power\s+: " + NUMBER + r" W\n.*?Worstcase IR drop: " + NUMBER + r" V", re.S)
@@ -113,7 +116,7 @@ def main():
     if not tile_counts.get("slices"):
         faults.append("the tile holds no slice")
 
-    print(f"  activity {ACTIVITY} on every pin, memories at the specification's powers, {SUPPLY_V:.2f} V")
+    print(f"  data activity {ACTIVITY}, memories at their own power plus the specification's, {SUPPLY_V:.2f} V")
     print(f"  slice {1e3 * slice_power:.1f} mW from its M6 pins; tile {1e3 * tile_results['VDD']['power_w']:.1f} mW "
           f"with {tile_counts.get('slices')} slices as loads, from its bumps")
     print(f"  {'level':6} {'net':4} {'drop mV':>8} {'drop %':>7} {'share %':>8}  worst pin")

@@ -20,20 +20,22 @@ read_block_constraints $level func
 set_kit_rc
 
 # The platform gives M8 and M9 no resistance. Its extraction rules put them
-# at 8.4e-3 and 8.9e-3 kohm/um, and both are rounded up to 0.01 here.
+# at 8.4e-3 and 8.9e-3 kohm/um, and both are rounded up to 0.01 here, which
+# is the 0.4 ohm a square of sign-off's analysis.
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
-# Vectorless activity until the workload's is read
 set_power_activity -global -activity $::env(IR_ACTIVITY)
 
-# memories at the specification's powers
+# Each memory draws the specification's power on top of its own Liberty
+# power, as in sign-off's analysis.
 set memory_mw {fakeram_256x128 6.0 fakeram7_64x256 4.0 fakeregfile_64x64 3.0}
 set memories 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $memory_mw $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $memory_mw $master] * 1e-3}]
+    set own [lindex [sta::instance_power [sta::get_cells [$inst getName]] [sta::cmd_scene]] 3]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$own + [dict get $memory_mw $master] * 1e-3}]
     incr memories
   }
 }
