@@ -193,17 +193,42 @@ Power grid
    * - M5
      - vertical straps, 0.216 um
      - one VDD and one VSS every 5.4 um
+   * - M5 over the range RAMs
+     - vertical straps, 0.216 um
+     - one VDD and one VSS every 0.72 um
    * - M6
      - horizontal straps, 0.544 um, to the die edge, as the supply pins
      - one VDD and one VSS every 10.8 um
 
-The M5 pitch puts at least one strap of each net across every macro, the
-narrow 8.36 um range RAMs included, and the macros' M4 supply pins take vias
-from every M5 strap that crosses them. A VDD strap on M6 lies on the die's
-middle line and the rest follow every 5.4 um either way, alternating with
-VSS, so the pattern is its own mirror image and the top's M8 straps land on
-it in both orientations. Taps are every 25 um in each row, with end caps at
-the rows' ends and beside the halos.
+A VDD strap on M6 lies on the die's middle line and the rest follow every
+5.4 um either way, alternating with VSS, so the pattern is its own mirror
+image and the top's straps land on it in both orientations. The memories
+take their supply through M4 pins that run across their whole width, and
+the M5 straps join them wherever they cross. Taps are every 25 um in each
+row, with end caps at the rows' ends and beside the halos.
+
+The slice's share of the static drop is 1.0% (7 mV), from its M6 pins to
+its cells. The top feeds the pins through its own M7 straps over the slice,
+one of each net every 5.4 um, so a pin takes current every 5.4 um along its
+length and no cell is more than 2.7 um of M6 from a feed. The slice draws
+88.3 mW in the IR check (see the checks record), 126 mA a net, which comes
+to about 0.25 mA at each of the 506 VDD feeds.
+
+The range RAMs need their own straps. Each is only 8.36 um wide, so the
+block's M5 pattern crosses it once or twice a net, and its current, 12 mA
+at the 8.5 mW that sign-off gives it, would enter through those few straps.
+Worse, only two VSS straps of M6 cross its 28 um height, so its M5 must carry
+the VSS current up to 9.5 um. With M5 at 0.463 ohm a square, a 0.216 um
+strap has 2.1 ohm/um. Twelve straps a net, every 0.72 um, carry about 1 mA
+each, and the check reads 4.7 mV at ``u_range_ram_1``. The range RAMs sit
+in the slice's south corners, where no signal crosses them on M5, so the
+dense straps cost no routing. The payload, key and state RAMs, which signals
+do cross, keep the block's pattern.
+
+The M5 straps are 0.216 um and the top's M7 straps 0.288 um wide because the
+kit's wide power vias (a single bar cut) exist for those widths. Narrower or
+wider straps would get arrays of small cuts, which the kit's rules on via
+width reject.
 
 Scan
 ~~~~
@@ -350,7 +375,7 @@ For six slices of 115.074 x 247.32 um (runs T5 to T21):
 The spine must be at least 50 um tall east of the corner, where it carries
 the broadcast bus and the east egress chain (the plan derives that figure).
 The script then grows it until the middles of the two slice rows lie a whole
-number of M8 pitches apart (17 x 21.6 um here), so that one M8 pattern lands
+number of 21.6 um steps apart (17 here), two M8 pitches, so that one M8 pattern lands
 on the M6 straps of both rows. Between the rows, west of the corner, the
 spine is twice as tall (119.88 um). The x positions of the slices are on a
 0.432 um grid, which is a whole number of M3, M5 and site pitches, so their
@@ -458,7 +483,7 @@ Power grid
 ~~~~~~~~~~
 
 The tile has M1 and M2 rails and the slice's M5 and M6 patterns where it has
-cells, with its M6 straps in line with the slices'. Above them:
+cells. Above them:
 
 .. list-table::
    :header-rows: 1
@@ -467,39 +492,84 @@ cells, with its M6 straps in line with the slices'. Above them:
    * - Layer
      - Shapes
      - Pitch
-   * - M7
+   * - M7, own regions
      - vertical straps, 0.288 um
      - one VDD and one VSS every 21.6 um
+   * - M7, over each slice
+     - vertical straps, 0.288 um, centred on the slice
+     - one VDD and one VSS every 5.4 um
    * - M8
      - horizontal straps, 1.6 um, each centred on a slice M6 strap of its net
-     - one VDD and one VSS 5.4 um apart, every 21.6 um
+     - one VDD and one VSS every 10.8 um
    * - M9
-     - vertical straps, 1.6 um, the tile's supply pins
-     - one VDD and one VSS every 43.2 um
+     - bundles of ten vertical straps, 1.6 um wide and 3.8 um apart, the
+       tile's supply pins
+     - one VDD and one VSS bundle every 82.08 um
 
-The slices' M6 pins join the M7 straps where these cross them, and M7 joins
-M8, so each slice is fed through M7 via stacks under the M8 straps. The V6
-cuts are spaced at 0.34 by 0.08 um and the V8 cuts at 0.114 um, wider than
-the grid generator's default, to keep to the kit's via spacing.
+Each slice has M7 straps of its own, placed in its frame, so all six
+placements are fed alike and the slice's IR check holds for each. Where an
+M7 strap crosses a slice's M6 pin, an M8 strap of the same net lies right
+above, and the V6 and V7 cuts form a via stack from M8 down to the pin. The
+M9 pitch is fitted to the die (492.48 um is six pitches), with a VDD bundle
+centred on the west edge, the notch and the east edge, so both nets have a
+bundle within 23 um of every edge.
+
+The top's share is 2.0% (14 mV), from the bumps to the slice pins. At the
+IR check's power the tile draws 544 mW, 0.78 A a net, nearly all of it in
+the slices (88.3 mW each, 4.4 uA/um\ :sup:`2`). Sign-off takes 0.4 ohm a
+square on M8 and M9, so a 1.6 um strap has 0.25 ohm/um. The sizes follow
+from three paths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Path
+     - Estimate
+     - Drop
+   * - M9 bundle
+     - a bump every 43.2 um along its bundle, 12.3 mA a bump, half each way
+       through ten straps (0.025 ohm/um) over 21.6 um
+     - 1.7 mV
+   * - M8 strap
+     - the 1.95 mA of a 10.8 um strip across the other net's 41 um band, fed
+       from both ends (10.3 ohm)
+     - 2.5 mV
+   * - Via stack
+     - 0.25 mA a stack through seven V6 bars (8.2 ohm each) and the V7 array
+     - 0.3 mV
+
+The IR check adds the spreading under each bump and the top's own rails and
+reads 5 to 7.5 mV at the slices and 10 mV at the worst cell of the top.
+The M8 straps are the largest term. The kit allows M8 and M9 no wider than
+2.0 um, and the grid generator dropped every other strap of a bundle when
+the gaps between straps were 2.0 um or less, so the bundles keep 2.2 um
+gaps. The V6 cuts are spaced at 0.34 by 0.08 um and the V8 cuts at 0.114
+um, wider than the grid generator's default, to keep to the kit's via
+spacing.
+
+M7 over the slices is the top's only routing layer there. The straps take
+about 13% of its tracks over the slices, against the 4.6% of M7 that the
+tile's global routing of 21:13 used on the earlier grid.
 
 Bumps
 ~~~~~
 
 The specification gives no bump pitch, so we assume the staggered
-microbump array of a die on an interposer, at a 43.2 um pitch, which is one
-M9 pitch. The rows are 43.2 um apart and alternate VDD and VSS, starting
-with VDD 21.6 um above the die's lower edge. Each bump is a 20 um pad
-centred on an M9 strap of its own net, so the bumps of a row stand 43.2 um
-apart and each row is offset by half a pitch from the next. The nearest
-bumps of opposite nets are then 48.3 um apart, within the 40 to 55 um that
-such arrays use. A bump whose pad would not lie wholly on its strap is left
-out, so the notch and the die's upper edge carry none. At six slices the
-tile has 66 VDD and 53 VSS bumps. Note that the last VDD row is 540 um up,
-84.5 um below the upper edge, because the rows alternate.
+microbump array of a die on an interposer. The rows are 43.2 um apart,
+centred on the die. Along a row the bumps stand 41.04 um apart, half the M9
+pitch, and alternate VDD and VSS, and each row is shifted by half that from
+the last. Each bump is a 20 um pad centred a quarter bump pitch off the
+middle of a bundle of its own net, so that row by row a net's bumps fall on
+both halves of its bundles. The nearest bumps are 41.04 um apart in a row
+and 47.8 um between rows, within the 40 to 55 um that such arrays use. A
+bump is kept where at least three straps of one net, and none of the other,
+run under its whole pad, so the notch and the die's edges carry none. At six
+slices the tile has 63 VDD and 63 VSS bumps.
 
 The script ``scripts/power_sources.py`` places the bumps from the tile's
 DEF. It writes them as voltage sources for the project's IR check and as a
-``[power.sources]`` table for sign-off, with five feed points along the
+``[power.sources]`` table for sign-off, with five feed points along each
 strap under each pad. It also writes the slice's own sources, which are the
-points where the top's M7 straps cross the slice's M6 pins, every 21.6 um
+points where the top's M7 straps cross the slice's M6 pins, every 5.4 um
 along each pin.

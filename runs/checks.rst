@@ -292,64 +292,95 @@ Static IR drop
 --------------
 
 The drop is split as the plan splits it. The slice's analysis feeds its VDD
-and VSS at the points where the tile's M7 straps cross its M6 pins, which
-is where the top delivers the current, every 21.6 um along each pin. The
-top's analysis feeds the tile at its bumps (see the floorplan document) and
-draws each slice's whole power as a load at its M6 pins. Both run at the
-typical corner, 0.70 V, and the shares are 1.0% (7 mV) for the slice and
-2.0% (14 mV) for the top, from the limits of each level. M8 and M9 have no
-resistance in the platform, so the check gives them 0.01 kohm/um.
+and VSS where the tile's M7 straps cross its M6 pins, which is where the top
+delivers the current, every 5.4 um along each pin. The slice's share thus
+runs from its pins to its cells. The top's analysis feeds the tile at its
+bumps (see the floorplan document) and draws each slice's whole power as a
+load at its M6 pins. Both run at the typical corner, 0.70 V, against 1.0%
+(7 mV) for the slice and 2.0% (14 mV) for the top.
 
-Sign-off S3 ran no power analysis, so no workload activity is available.
-The check assumes that every pin toggles in a fifth of the cycles, which is
-more than the timer's default of a tenth because the payload path carries
-32 random bytes a cycle at line rate. The memories take the specification's
-powers. On the routed slice of run R3 and the six-slice tile placed at
-21:02:
+The layer and via resistances are the platform's RC settings, with M8 and
+M9 at 0.01 kohm/um, and they give the same sheet resistances as sign-off's
+analysis log (1.268 ohm a square on M1, 0.463 on M5, 0.380 on M6, 0.401 on
+M7 and 0.4 on M8 and M9, 8.2 ohm a V6 cut). The platform's extraction rules
+give M1 to M4 less (0.56 ohm a square on M1), so the rails are on the safe
+side in both.
+
+Sign-off's power run on the routed slice of run R3 (``--only power,ir``)
+gave the power. Its workload drew 84.9 mW, of which 66.0 mW is in the
+memories, because sign-off adds the specification's 38 mW to their own
+Liberty power (5.5 mW for a range RAM, 2.8 mW for the others). The check now
+draws the memories the same way. Its cells draw 22.4 mW with every data net
+idle, more than the workload's 18.9 mW, since the check's clocks run at
+every register while the workload's clock gates stop most of them. So the
+check adds no data activity, and its slice draws 88.3 mW, 4% above
+sign-off. The assumed 20% activity had given 74.1 mW with the memories at
+38 mW.
+
+With the same slice, power and pins, sign-off read 1.51% on VDD (10.6 mV)
+and 1.48% on VSS (10.3 mV), both at the range RAMs, and the check reads
+3.02% and 5.39%, also at the range RAMs. At the cells the two agree within
+0.5 mV (2.6 and 3.1 mV). At the memories the check is the more severe by
+two to four times. We have not found the whole cause: the check's own
+script read 17.4 mV at ``u_range_ram_0`` when run in OpenROAD, so the solver
+accounts for part of it. The check is kept as the stricter measure.
+
+At that power, on the routed slice of run R3 and the six-slice tile placed
+at 21:02, each with its grid rebuilt by the present scripts, and on the
+same two layouts as they were:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 14 12 12 36
+   :widths: 12 10 16 16 10 36
 
    * - Level
      - Net
-     - Power
-     - Drop
+     - Before
+     - After
      - Share
-     - Worst place
+     - Worst place after
    * - Slice
      - VDD
-     - 74.1 mW
-     - 1.64%
+     - 4.57%
+     - 0.45%
      - 1.0%
-     - ``u_range_ram_0`` (south-west corner)
+     - ``clkbuf_leaf_6_core_clk`` (32.7, 211.4)
    * - Slice
      - VSS
-     - 74.1 mW
-     - 3.39%
+     - 9.59%
+     - 0.67%
      - 1.0%
-     - ``u_range_ram_1`` (south-east corner)
+     - ``u_range_ram_1``
    * - Top
      - VDD
-     - 469.0 mW
-     - 11.46%
+     - 13.66%
+     - 1.43%
      - 2.0%
-     - slices 4 and 5, towards the upper edge
+     - ``u_ingress.u_hash_gate`` (15.4, 285.4)
    * - Top
      - VSS
-     - 469.0 mW
-     - 7.49%
+     - 8.92%
+     - 1.31%
      - 2.0%
-     - slice 1
+     - ``u_cpl.g_entry[4].u_gate`` (240.7, 279.2)
 
-The check fails at both levels. In the slice the drop gathers at the two
-range RAMs, whose current enters through their narrow M4 pins from one or
-two M5 straps. In the top, a second analysis with every M9 strap fed along
-its whole length still dropped 3.2% on VDD and 3.8% on VSS, so the mesh
-below M9 and the via stacks down to the slice pins take more than the 2.0%
-share on their own. The bumps add the rest, most along the upper edge,
-which lies 84.5 um beyond the last VDD row. Thin M9 and M8 straps (1.6 um
-every 43.2 and 21.6 um) carry the whole tile's 0.67 A.
+The slice draws 88.3 mW and the tile 544.0 mW. From the bumps to the
+slice's worst cell the drop is 1.87% on VDD and 1.98% on VSS, against 3%.
+Before, the range RAMs took their current through one or two M5 straps and
+the slice pins were fed every 21.6 um at places that differed from one
+placement to the next. The top's M8 straps lay over every second slice
+strap, so half the slice current ran 10.8 um along 0.288 um M7 straps. The
+M9 straps were single and 1.6 um wide, and the bump rows alternated nets,
+so the last VDD row lay 84.5 um below the upper edge. The floorplan document gives the new grid and its sizes. The
+slice of run R3 with the present tile fails at 3.23% and 5.67%, and a tile
+with the old single M9 straps fails in the bump script, where no bump finds
+a bundle.
+
+Not checked: the new grid on a routed slice or tile, its DRC (the V6 and V8
+cut spacing, the bundles' 2.2 um gaps) and the top's cells after the clock
+tree. The top's worst cells are clock gates in the spine, which the clock
+tree will unload, and its figures rest on the slice's calibration, since the
+tile has no power run of its own.
 
 Channels
 --------
