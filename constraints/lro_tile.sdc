@@ -99,10 +99,14 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 # resets
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
-# Both resets are asynchronous at the pins and reach only the first stage of
-# their own synchronizer. One core period bounds that wire.
+# Both resets are asynchronous at the pins and reach the first stage of their
+# own synchronizer. core_rst_n also gates the seven valids and readies of the
+# core ports on their way out, so those ports fall with the pin. One core
+# period bounds both kinds of path, and on the second the port's own output
+# delay comes off it, which leaves 500 to 650 ps from the pin to the port.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-# The synchronizer takes the reset at any time, so no hold check applies.
+# The synchronizer takes the reset at any time, and the partners of the gated
+# ports share core_rst_n, so no hold check applies.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # clock crossings

@@ -140,6 +140,28 @@ module lro_tile
     .rst_out_n (fabric_reset_n)
   );
 
+  // Port registers reset only once the synchronized reset reaches them, a few cycles
+  // after the pin. Each valid and ready is gated by the raw pin, so it falls with
+  // core_rst_n as AXI requires of a master in reset, and by the synchronized reset,
+  // so that a short reset never lets a register show through before it is cleared.
+  logic ports_out_of_reset;
+  logic s_axis_tready_reg;
+  logic m_axi_awvalid_reg;
+  logic m_axi_wvalid_reg;
+  logic m_axi_bready_reg;
+  logic cpl_valid_reg;
+  logic buf_req_valid_reg;
+  logic buf_rsp_ready_reg;
+
+  assign ports_out_of_reset = core_rst_n && core_reset_n;
+  assign s_axis_tready = s_axis_tready_reg && ports_out_of_reset;
+  assign m_axi_awvalid = m_axi_awvalid_reg && ports_out_of_reset;
+  assign m_axi_wvalid = m_axi_wvalid_reg && ports_out_of_reset;
+  assign m_axi_bready = m_axi_bready_reg && ports_out_of_reset;
+  assign cpl_valid = cpl_valid_reg && ports_out_of_reset;
+  assign buf_req_valid = buf_req_valid_reg && ports_out_of_reset;
+  assign buf_rsp_ready = buf_rsp_ready_reg && ports_out_of_reset;
+
   // ingress to station
   logic                          beat_valid;
   logic [DATA_W-1:0]             beat_data;
@@ -166,7 +188,7 @@ module lro_tile
     .s_axis_tuser    (s_axis_tuser),
     .s_axis_tlast    (s_axis_tlast),
     .s_axis_tvalid   (s_axis_tvalid),
-    .s_axis_tready   (s_axis_tready),
+    .s_axis_tready   (s_axis_tready_reg),
     .settings_loaded (settings_loaded),
     .frame_accepted  (frame_accepted),
     .room_one        (room_one),
@@ -416,12 +438,12 @@ module lro_tile
     .m_axi_awsize  (m_axi_awsize),
     .m_axi_awburst (m_axi_awburst),
     .m_axi_awid    (m_axi_awid),
-    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awvalid (m_axi_awvalid_reg),
     .m_axi_awready (m_axi_awready),
     .m_axi_wdata   (m_axi_wdata),
     .m_axi_wstrb   (m_axi_wstrb),
     .m_axi_wlast   (m_axi_wlast),
-    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wvalid  (m_axi_wvalid_reg),
     .m_axi_wready  (m_axi_wready)
   );
 
@@ -441,9 +463,9 @@ module lro_tile
     .m_axi_bid         (m_axi_bid),
     .m_axi_bresp       (m_axi_bresp),
     .m_axi_bvalid      (m_axi_bvalid),
-    .m_axi_bready      (m_axi_bready),
+    .m_axi_bready      (m_axi_bready_reg),
     .cpl_data          (cpl_data),
-    .cpl_valid         (cpl_valid),
+    .cpl_valid         (cpl_valid_reg),
     .cpl_ready         (cpl_ready),
     .write_error_event (write_error_event)
   );
@@ -471,7 +493,7 @@ module lro_tile
     .buf_req_virtqueue (buf_req_virtqueue),
     .buf_req_id        (buf_req_id),
     .buf_req_tag       (buf_req_tag),
-    .buf_req_valid     (buf_req_valid),
+    .buf_req_valid     (buf_req_valid_reg),
     .buf_req_ready     (buf_req_ready),
     .buf_rsp_address   (buf_rsp_address),
     .buf_rsp_length    (buf_rsp_length),
@@ -479,7 +501,7 @@ module lro_tile
     .buf_rsp_status    (buf_rsp_status),
     .buf_rsp_tag       (buf_rsp_tag),
     .buf_rsp_valid     (buf_rsp_valid),
-    .buf_rsp_ready     (buf_rsp_ready)
+    .buf_rsp_ready     (buf_rsp_ready_reg)
   );
 
   // registers, settings and statistics
