@@ -542,11 +542,12 @@ def run_core_reset():
             s.send(flow.frame(MIXED_SIZES[(step + 2) % len(MIXED_SIZES)]))
     s.drain(units_only=True)
 
-    # a second reset while bursts wait on a slow write channel
+    # a second reset, of the shortest width allowed, while bursts wait on a
+    # slow write channel
     s.host(HOST_WREADY_PERCENT, 20)
     for flow in others:
         s.send(flow.frame(1448))
-    s.core_reset(8)
+    s.core_reset(4)
     s.host(HOST_WREADY_PERCENT, 100)
     s.host(HOST_B_LATENCY_MIN, 2)
     s.host(HOST_B_LATENCY_MAX, 20)

@@ -150,7 +150,6 @@ module lro_tile_tb;
   bit checks_on;
   bit finished;
   bit verbose;
-  longint unsigned reset_assert_cycle;
   longint unsigned reset_release_cycle;
   int unsigned random_state;
   int unsigned extra_seed;
@@ -1165,9 +1164,10 @@ module lro_tile_tb;
         drive_rsp_valid = 0;
         clear_previous();
       end
-      if (cycle >= reset_assert_cycle + 4
-          && {s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid, buf_req_valid,
-              buf_rsp_ready} !== 7'b0)
+      // valids and readies must be low from the fall of the pin, not from the
+      // synchronized reset
+      if ({s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid, buf_req_valid,
+           buf_rsp_ready} !== 7'b0)
         fail($sformatf("valid or ready high in core reset: tready %b awvalid %b wvalid %b bready %b cpl_valid %b buf_req_valid %b buf_rsp_ready %b",
                        s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid,
                        buf_req_valid, buf_rsp_ready));
@@ -1591,7 +1591,6 @@ module lro_tile_tb;
     fabric_edges = 0;
     in_reset = 1;
     reset_release_cycle = 0;
-    reset_assert_cycle = 0;
     clear_previous();
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
       slot_state[slot] = SLOT_FREE;
@@ -1630,7 +1629,6 @@ module lro_tile_tb;
     // first reset of the core; tready and friends are judged from its end
     repeat (12) drive_point();
     checks_on = 1;
-    reset_assert_cycle = cycle;
     repeat (8) drive_point();
     core_rst_n = 1;
     reset_release_cycle = cycle;
@@ -1683,7 +1681,6 @@ module lro_tile_tb;
           core_rst_n = 0;
           m_axi_bvalid = 0;
           buf_rsp_valid = 0;
-          reset_assert_cycle = cycle;
           repeat (argument) drive_point();
           // the next frame is offered in the first cycle after the reset
           core_rst_n = 1;
@@ -1710,7 +1707,6 @@ module lro_tile_tb;
           core_rst_n = 0;
           m_axi_bvalid = 0;
           buf_rsp_valid = 0;
-          reset_assert_cycle = cycle;
           repeat (argument) drive_point();
           core_rst_n = 1;
           reset_release_cycle = cycle;
@@ -1734,7 +1730,6 @@ module lro_tile_tb;
           core_rst_n = 0;
           m_axi_bvalid = 0;
           buf_rsp_valid = 0;
-          reset_assert_cycle = cycle;
           repeat (argument) drive_point();
           core_rst_n = 1;
           reset_release_cycle = cycle;
