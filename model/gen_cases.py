@@ -33,6 +33,7 @@ OP_RATE_CHECK = 0x10
 OP_CORE_RESET_AT_B = 0x12
 OP_READ_HOST_COUNT = 0x13
 OP_CORE_RESET_MID_BURST = 0x14
+OP_CORE_FABRIC_RESET = 0x15
 
 # host settings
 HOST_BUF_LATENCY_MIN = 1
@@ -283,6 +284,13 @@ class Scenario:
 
     def fabric_reset(self, cycles=8):
         self.op(OP_FABRIC_RESET, cycles)
+        self.registers = dict(REGISTER_RESET)
+
+    def core_then_fabric_reset(self, delay, core_cycles=8, fabric_cycles=8):
+        """Reset the core, and the fabric from the given fabric edge after the
+        core reset starts, while the core fetches its settings."""
+        self.op(OP_CORE_FABRIC_RESET, core_cycles | (delay << 8) | (fabric_cycles << 16))
+        self.model.reset_core()
         self.registers = dict(REGISTER_RESET)
 
     def drain(self, limit=4000, units_only=False):
@@ -563,7 +571,8 @@ def run_core_reset():
 
 
 def run_fabric_reset():
-    """Registers, a fabric reset in mid-traffic, and a fabric reset during a settings update."""
+    """Registers, and a fabric reset in mid-traffic, during a settings update and during the
+    core's settings fetch after its own reset."""
     s = Scenario("fabric_reset", seed=3)
 
     # reset values, clamps and read-only registers
@@ -619,6 +628,22 @@ def run_fabric_reset():
     s.filler(4)
     s.set_and_wait(REG_MAX_LEN, 2000)
     for step in range(8):
+        s.send(flow.frame(900))
+        s.send(others[step].frame(300))
+    s.flush_and_drain()
+
+    # A fabric reset at each step of the settings fetch that follows a core
+    # reset. The registers already hold their reset values, so the core must
+    # end with those whichever side of the reset its copy came from.
+    s.fabric_reset(8)
+    s.ahb_wait()
+    for delay in range(12):
+        s.core_then_fabric_reset(delay)
+        s.ahb_wait()
+        s.filler(1)
+        s.drain(units_only=True)
+    s.applied()
+    for step in range(6):
         s.send(flow.frame(900))
         s.send(others[step].frame(300))
     s.flush_and_drain()

@@ -12,6 +12,7 @@ module lro_tile_tb;
   localparam int SLICES = 6;
   localparam int WATCHDOG_CYCLES = 100000;
   localparam int STALL_CYCLES = 8000;
+  localparam int SETTINGS_FETCH_CYCLES = 32;
   localparam int MAX_ERRORS = 20;
   localparam longint unsigned BUFFER_BASE = 64'h0000_0040_0000_0000;
 
@@ -40,6 +41,7 @@ module lro_tile_tb;
   localparam int OP_CORE_RESET_AT_B = 8'h12;
   localparam int OP_READ_HOST_COUNT = 8'h13;
   localparam int OP_CORE_RESET_MID_BURST = 8'h14;
+  localparam int OP_CORE_FABRIC_RESET = 8'h15;
 
   // host settings
   localparam int HOST_BUF_LATENCY_MIN = 1;
@@ -151,6 +153,7 @@ module lro_tile_tb;
   bit finished;
   bit verbose;
   longint unsigned reset_release_cycle;
+  longint unsigned fabric_release_cycle;
   int unsigned random_state;
   int unsigned extra_seed;
 
@@ -1321,6 +1324,13 @@ module lro_tile_tb;
             fail($sformatf("register %h reads %h, expected %h", op.address, data, op.data));
         end
         AHB_KIND_RESET: begin
+          // a reset timed against a core reset starts on the given fabric edge after it
+          if (op.poll) begin
+            wait (core_rst_n === 1'b0);
+            repeat (op.address) @(posedge fabric_clk);
+            #(period_ns * 0.6);
+          end
+
           // in reset a write is ignored and a read returns 0
           fabric_rst_n = 0;
           repeat (2) fabric_drive_point();
@@ -1330,6 +1340,7 @@ module lro_tile_tb;
             fail($sformatf("VERSION reads %h in fabric reset", data));
           repeat (op.data > 6 ? op.data - 6 : 0) fabric_drive_point();
           fabric_rst_n = 1;
+          fabric_release_cycle = cycle;
           // an access right away, then the first one the registers must serve
           ahb_address(12'h000, 0);
           fabric_drive_point();
@@ -1737,6 +1748,38 @@ module lro_tile_tb;
         end
         OP_FABRIC_RESET: begin
           ahb_ops.push_back('{kind: AHB_KIND_RESET, address: 0, data: argument, mask: 0, poll: 0});
+          position += 1;
+        end
+        OP_CORE_FABRIC_RESET: begin
+          // The fabric reset starts a given number of fabric edges after the core reset
+          // does, so that across a run it meets every step of the core's settings fetch.
+          while (ahb_busy())
+            drive_point();
+          ahb_ops.push_back('{kind: AHB_KIND_RESET, address: argument[15:8], data: argument[23:16],
+                              mask: 0, poll: 1});
+          while (!ahb_active)
+            drive_point();
+          s_axis_tvalid = 0;
+          core_rst_n = 0;
+          m_axi_bvalid = 0;
+          buf_rsp_valid = 0;
+          repeat (argument[7:0]) drive_point();
+          core_rst_n = 1;
+          reset_release_cycle = cycle;
+          while (ahb_busy())
+            drive_point();
+
+          // with both resets over, the core must fetch the settings without a register write
+          while (s_axis_tready !== 1'b1
+                 && (cycle < fabric_release_cycle + SETTINGS_FETCH_CYCLES
+                     || cycle < reset_release_cycle + SETTINGS_FETCH_CYCLES))
+            drive_point();
+          if (verbose)
+            $display("settings fetch after fabric edge %0d: tready high by cycle %0d, core reset ended at %0d, fabric reset at %0d",
+                     argument[15:8], cycle, reset_release_cycle, fabric_release_cycle);
+          if (s_axis_tready !== 1'b1)
+            fail($sformatf("s_axis_tready still low %0d cycles after a fabric reset from fabric edge %0d of a core reset",
+                           SETTINGS_FETCH_CYCLES, argument[15:8]));
           position += 1;
         end
         OP_DRAIN: begin
