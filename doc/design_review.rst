@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work against the specification alone, by
 working concrete cases through it. Every fault below was shown with its
 failing case, and the design as now specified carries every fix. A second
-review of the plan found five more faults, listed as DR-15 to DR-19. The
-last column names the testbench run (a ``+test`` name of the tile's
+review of the plan found five more faults, listed as DR-15 to DR-19.
+DR-20 and DR-21 come from working the resets through the RTL before its
+freeze, and the RTL turned out to handle DR-21 already. The last column names the testbench run (a ``+test`` name of the tile's
 testbench), the protocol model or the check that covers each finding. A check
 that does not exist yet says "not yet run".
 
@@ -191,6 +192,34 @@ Findings
      - One used element per buffer, each carrying the packet's first buffer
        id. The last one carries the virtio-net header.
      - ``buffers``, ``mixed``
+   * - DR-20
+     - ``core_rst_n`` falls while a W beat is offered. The reset passes a
+       two-stage synchronizer and one more register before it clears the port
+       registers, so ``m_axi_wvalid``, ``m_axi_bready``, ``buf_rsp_ready`` and
+       ``s_axis_tready`` stay high for four cycles while the partners, which
+       share the reset, are already in reset.
+     - medium
+     - The seven valids and readies of the core ports are gated at the pins by
+       ``core_rst_n`` and by the synchronized reset. The first gate drops them
+       with the pin. The second holds them low after a short reset until the
+       port registers have been cleared.
+     - Every run fails a cycle in which ``core_rst_n`` is low and any of them
+       is high. On the RTL before the fix ``core_reset``, ``fabric_reset`` and
+       ``counterexamples`` failed with 8, 48 and 8 such cycles. The second
+       reset of ``core_reset`` is four cycles long, the shortest allowed.
+   * - DR-21
+     - After a core reset the core fetches its settings with ``s_axis_tready``
+       low. A fabric reset during the fetch could drop the request, and the
+       fabric side sends only after a register write, so with the register
+       defaults in use the ingress would stay closed.
+     - high
+     - None needed. The core holds its request as a level until a copy
+       arrives, and the fabric side answers it as soon as its own handshake
+       is idle, which includes right after its reset.
+     - ``fabric_reset``, with a fabric reset from each of the 12 fabric edges
+       after a core reset starts, then traffic under the reset values. It
+       passed on the RTL unchanged. With the fabric side keeping the request
+       as a pulse that its reset clears, it failed at the first of them.
 
 Smaller points
 --------------

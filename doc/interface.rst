@@ -45,7 +45,9 @@ because the kit's scan flip-flops have no asynchronous reset.
 interfaces, so the partners on those interfaces must be reset with it, as AXI
 requires. Every functional input is registered
 at the tile's boundary and every functional output comes from a register, so
-no combinational path runs from an input to an output.
+no combinational path runs from an input to an output. The one exception is
+``core_rst_n`` itself, which also gates the valids and readies of the core
+ports (see `Resets of one domain`_).
 
 Segment ingress
 ---------------
@@ -811,21 +813,55 @@ Resets of one domain
 
 A reset of the core domain alone drops every context, every frame inside the
 tile, every outstanding write and buffer request, and every element not yet
-sent. Every valid and ready of the segment, write, completion and buffer
-ports is low from at most four core cycles after ``core_rst_n`` falls until
-the synchronized reset has been released, which is two to three cycles after
-``core_rst_n`` rises. After it, the core asks the fabric domain for a full
-copy of the settings and keeps ``s_axis_tready`` low until the copy has
-arrived. The registers keep their values. The statistics counters keep their
+sent. The registers keep their values. The statistics counters keep their
 values too, and events counted in the core since its last copy are lost.
+
+Every valid and ready of the segment, write, completion and buffer ports is
+low while ``core_rst_n`` is low, and stays low until the synchronized reset
+has been released, which is two to three cycles after ``core_rst_n`` rises.
+The port registers only reset once the synchronizer has passed the reset on,
+so each of these ports is gated at the pin by ``core_rst_n`` and by the
+synchronized reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Interface
+   * - ``s_axis_tready``
+     - Segment ingress
+   * - ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``
+     - AXI4 write master
+   * - ``cpl_valid``
+     - Used elements
+   * - ``buf_req_valid``, ``buf_rsp_ready``
+     - Buffer requests and responses
+
+These outputs fall combinationally with ``core_rst_n``. The path is timed as
+one core cycle from the pin, less the port's output delay. The second gate
+keeps them low after a reset of the shortest allowed width until the port
+registers have been cleared, even when the synchronizer misses the first edge
+of the reset. A transfer offered to the tile while ``core_rst_n`` is low is
+never taken.
+
+After the reset the core asks the fabric domain for a full copy of the
+settings and keeps ``s_axis_tready`` low until the copy has arrived. The core
+holds its request until it is answered, so a fabric reset during the fetch
+only delays it. The copy then arrives within 32 core cycles after the later
+of the two resets ends, with the registers' reset values unless software has
+written them since.
 
 A reset of the fabric domain alone returns the registers to their reset
 values and leaves the core running with the last settings it received, until
 software writes a register. During the reset ``ahb_hreadyout`` stays 1,
-writes are ignored and reads return 0. The statistics counters restart at 0
-and count the copies that arrive from the core after the reset. A reset of
-either domain during a settings update returns the handshake to idle and
-leaves the other domain's copy unchanged.
+writes are ignored and reads return 0. Like every other effect of
+``fabric_rst_n``, this begins two fabric cycles after the pin falls. The
+AHB-Lite slave drives no valid, and AHB-Lite wants ``ahb_hreadyout`` high in
+reset, so none of its outputs is gated by the pin. The statistics counters
+restart at 0 and count the copies that arrive from the core after the reset.
+A reset of either domain during a settings update returns the handshake to
+idle and leaves the other domain's copy unchanged.
 
 The first transfer after a reset ends is served normally. For the core
 domain that is the first cycle in which ``s_axis_tready`` or another ready is
