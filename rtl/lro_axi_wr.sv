@@ -5,6 +5,7 @@
 // queue from which the W beats are served, so one chain's address leaves while the other
 // chain's beats stream. A chain holds at most one queued burst, because its next address
 // follows its own last beat. Weighted credits decide which chain's address goes first.
+// Buffer releases go to the completion unit the same way as used elements.
 module lro_axi_wr
   import lro_pkg::*;
 #(
@@ -43,6 +44,7 @@ module lro_axi_wr
   input  logic              elem_ready,
   output logic [CPL_W-1:0]  elem_data,
   output logic [2:0]        elem_slice,
+  output logic              elem_release,
 
   // write address and data channels
   output logic [63:0]       m_axi_awaddr,
@@ -69,6 +71,8 @@ module lro_axi_wr
   localparam int WEST = 0;
   localparam int EAST = 1;
   localparam int CREDIT_W = 4;
+
+  localparam logic [1:0] EG_RELEASE = 2'd3;
 
   localparam logic [CREDIT_W-1:0] WEST_CREDITS = CREDIT_W'(WEST_WEIGHT);
   localparam logic [CREDIT_W-1:0] EAST_CREDITS = CREDIT_W'(EAST_WEIGHT);
@@ -158,6 +162,7 @@ module lro_axi_wr
   logic [1:0]      head_address;
   logic [1:0]      head_beat;
   logic [1:0]      head_element;
+  logic [1:0]      head_release;
   logic [1:0]      head_last;
   logic [1:0][2:0] head_slice;
 
@@ -167,7 +172,8 @@ module lro_axi_wr
     assign kind = head[s][KIND_LSB +: 2];
     assign head_address[s] = head_valid[s] && kind == EG_ADDR;
     assign head_beat[s] = head_valid[s] && kind == EG_DATA;
-    assign head_element[s] = head_valid[s] && kind == EG_ELEMENT;
+    assign head_element[s] = head_valid[s] && (kind == EG_ELEMENT || kind == EG_RELEASE);
+    assign head_release[s] = kind == EG_RELEASE;
     assign head_last[s] = head[s][LAST_BIT];
     assign head_slice[s] = head[s][2:0];
   end
@@ -258,6 +264,7 @@ module lro_axi_wr
   assign elem_valid = elem_take;
   assign elem_data = head[elem_side][DATA_LSB +: CPL_W];
   assign elem_slice = head_slice[elem_side];
+  assign elem_release = head_release[elem_side];
 
   // write address channel
   logic aw_clk;

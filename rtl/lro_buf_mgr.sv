@@ -1,7 +1,8 @@
 // Guest buffer table of the reassembly slice. Each of its 16 entries holds one buffer request
 // of the context engine, and the entry number is the tag sent with it. A response fills the
 // entry and raises an arrival event, after which the engine takes the buffer into its context
-// (free) or gives it back (release). Requests and releases leave on one registered breq port.
+// (free) or gives it back (release). Requests leave on the breq port. Releases leave towards
+// the egress, which orders them behind the slice's earlier writes.
 module lro_buf_mgr
   import lro_pkg::*;
 #(
@@ -46,6 +47,12 @@ module lro_buf_mgr
   input  logic [15:0]                 bm_rel_vq,
   input  logic [15:0]                 bm_rel_id,
 
+  // releases, to the egress
+  output logic                        rel_out_valid,
+  input  logic                        rel_out_ready,
+  output logic [15:0]                 rel_out_vq,
+  output logic [15:0]                 rel_out_id,
+
   // slice buffer port
   output logic                        breq_valid,
   input  logic                        breq_ready,
@@ -69,7 +76,6 @@ module lro_buf_mgr
   localparam logic [1:0] ST_ARRIVED = 2'd2;
 
   localparam logic OP_REQUEST = 1'b0;
-  localparam logic OP_RELEASE = 1'b1;
 
   // set from the lowest set bit upwards
   function automatic logic [ENTRIES-1:0] spread_up(input logic [ENTRIES-1:0] bits);
@@ -172,37 +178,84 @@ module lro_buf_mgr
   logic                               rel_push;
   logic                               rel_pop;
 
-  // send stage: the next breq, from the table or the release queue
+  // send stage: the next request
   logic                               send_valid;
-  logic                               send_outside;
   logic [BUF_TAG_W-1:0]               send_entry;
   logic [ENTRIES-1:0]                 send_grant;
   logic [ENTRIES-1:0]                 send_served;
   logic [ENTRIES-1:0]                 send_pending;
   logic [ENTRIES-1:0]                 send_pick;
   logic [ENTRIES-1:0]                 send_taken;
-  logic                               send_release;
   logic                               send_move;
   logic                               send_load;
-  logic                               prefer_outside;
-  logic                               choose_outside;
   logic                               choose_entry;
-  logic [15:0]                        send_vq;
-  logic [15:0]                        send_id;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      send_pending[i] = (entry_state[i] == ST_OUTSTANDING && !entry_sent[i]) || entry_release[i];
+      send_pending[i] = entry_state[i] == ST_OUTSTANDING && !entry_sent[i];
     end
   end
 
   assign send_pick = next_unserved(send_pending, send_served);
   assign send_move = send_valid && (!breq_valid || breq_ready);
   assign send_load = !send_valid || send_move;
-  assign choose_outside = send_load && rel_count != 2'd0 && (send_pending == '0 || prefer_outside);
-  assign choose_entry = send_load && send_pending != '0 && !choose_outside;
-  assign send_held = send_valid && !send_outside ? send_grant : '0;
+  assign choose_entry = send_load && send_pending != '0;
+  assign send_held = send_valid ? send_grant : '0;
   assign send_taken = choose_entry ? send_pick : '0;
+
+  // release stage, from the table or the outside queue, taking turns
+  logic [ENTRIES-1:0]                 release_served;
+  logic [ENTRIES-1:0]                 release_pick;
+  logic [ENTRIES-1:0]                 release_taken;
+  logic                               release_load;
+  logic                               prefer_outside;
+  logic                               choose_outside;
+  logic                               choose_release;
+  logic [15:0]                        pick_vq;
+  logic [15:0]                        pick_id;
+
+  assign release_pick = next_unserved(entry_release, release_served);
+  assign release_load = !rel_out_valid || rel_out_ready;
+  assign choose_outside = release_load && rel_count != 2'd0 && (entry_release == '0 || prefer_outside);
+  assign choose_release = release_load && entry_release != '0 && !choose_outside;
+  assign release_taken = choose_release ? release_pick : '0;
+
+  always_comb begin
+    pick_vq = '0;
+    pick_id = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (release_pick[i]) begin
+        pick_vq = pick_vq | entry_vq[i];
+        pick_id = pick_id | entry_id[i];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      rel_out_valid <= 1'b0;
+      release_served <= '0;
+      prefer_outside <= 1'b0;
+    end else if (release_load) begin
+      rel_out_valid <= choose_outside || choose_release;
+      if (choose_release) begin
+        release_served <= served_after(entry_release, release_served, release_pick);
+      end
+      if (choose_outside || choose_release) begin
+        prefer_outside <= choose_release;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (choose_outside) begin
+      rel_out_vq <= rel_slot[rel_head][31:16];
+      rel_out_id <= rel_slot[rel_head][15:0];
+    end else if (choose_release) begin
+      rel_out_vq <= pick_vq;
+      rel_out_id <= pick_id;
+    end
+  end
 
   assign bm_rel_ready = rel_count != 2'd2;
   assign rel_push = bm_rel_valid && bm_rel_ready;
@@ -233,19 +286,13 @@ module lro_buf_mgr
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       send_valid <= 1'b0;
-      send_outside <= 1'b0;
       send_grant <= '0;
       send_served <= '0;
-      prefer_outside <= 1'b0;
     end else if (send_load) begin
-      send_valid <= choose_outside || choose_entry;
-      send_outside <= choose_outside;
+      send_valid <= choose_entry;
       if (choose_entry) begin
         send_grant <= send_pick;
         send_served <= served_after(send_pending, send_served, send_pick);
-      end
-      if (choose_outside || choose_entry) begin
-        prefer_outside <= choose_entry;
       end
     end
   end
@@ -253,19 +300,16 @@ module lro_buf_mgr
   always_ff @(posedge core_clk) begin
     if (choose_entry) begin
       send_entry <= encode(send_pick);
-      send_release <= (send_pick & entry_release) != '0;
-    end
-    if (choose_outside) begin
-      send_vq <= rel_slot[rel_head][31:16];
-      send_id <= rel_slot[rel_head][15:0];
     end
   end
 
-  // breq register
+  // breq register, requests only
+  assign breq_op = OP_REQUEST;
+  assign breq_id = 16'd0;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       breq_valid <= 1'b0;
-      breq_op <= OP_REQUEST;
       breq_tag <= '0;
     end else begin
       if (breq_ready) begin
@@ -273,26 +317,14 @@ module lro_buf_mgr
       end
       if (send_move) begin
         breq_valid <= 1'b1;
-        if (send_outside || send_release) begin
-          breq_op <= OP_RELEASE;
-          breq_tag <= '0;
-        end else begin
-          breq_op <= OP_REQUEST;
-          breq_tag <= send_entry;
-        end
+        breq_tag <= send_entry;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (send_move) begin
-      if (send_outside) begin
-        breq_vq <= send_vq;
-        breq_id <= send_id;
-      end else begin
-        breq_vq <= entry_vq[send_entry];
-        breq_id <= send_release ? entry_id[send_entry] : 16'd0;
-      end
+      breq_vq <= entry_vq[send_entry];
     end
   end
 
@@ -363,11 +395,11 @@ module lro_buf_mgr
         end
 
         if (send_taken[i]) begin
-          if (entry_release[i]) begin
-            entry_release[i] <= 1'b0;
-          end else begin
-            entry_sent[i] <= 1'b1;
-          end
+          entry_sent[i] <= 1'b1;
+        end
+
+        if (release_taken[i]) begin
+          entry_release[i] <= 1'b0;
         end
 
         if (rsp_hit[i]) begin
@@ -428,13 +460,16 @@ module lro_buf_mgr
 
   // checks
   a_quiet_after_reset: assert property (@(posedge core_clk)
-    rst_n === 1'b0 |=> !breq_valid && !bm_arr_valid);
+    rst_n === 1'b0 |=> !breq_valid && !bm_arr_valid && !rel_out_valid);
 
   a_done_arrived: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     bm_done_valid |-> entry_state[bm_done_entry] == ST_ARRIVED && !entry_event[bm_done_entry]);
 
   a_breq_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     breq_valid && !breq_ready |=> breq_valid && $stable({breq_op, breq_tag, breq_vq, breq_id}));
+
+  a_release_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rel_out_valid && !rel_out_ready |=> rel_out_valid && $stable({rel_out_vq, rel_out_id}));
 
   a_event_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     bm_arr_valid && !bm_arr_ready |=> bm_arr_valid && $stable({bm_arr_entry, bm_arr_none}));

@@ -1,4 +1,5 @@
-// Buffer request merge and response return
+// Buffer request merge and response return. Releases come from the completion unit, once
+// every earlier write of their slice has its response, and take a turn like one more slice.
 module lro_buf_router
   import lro_pkg::*;
 #(
@@ -15,6 +16,12 @@ module lro_buf_router
   input  logic [NUM_SLICES-1:0][15:0]          breq_vq,
   input  logic [NUM_SLICES-1:0][15:0]          breq_id,
   input  logic [NUM_SLICES-1:0][BUF_TAG_W-1:0] breq_tag,
+
+  // releases from the completion unit
+  input  logic                                 rel_valid,
+  output logic                                 rel_ready,
+  input  logic [15:0]                          rel_vq,
+  input  logic [15:0]                          rel_id,
 
   // responses to the slices, shared but for the valid
   output logic [NUM_SLICES-1:0]                brsp_valid,
@@ -48,49 +55,66 @@ module lro_buf_router
   end
 
   localparam int INDEX_W = 3;
+  localparam int SOURCES = NUM_SLICES + 1;
 
-  // one request slot per slice
-  logic [NUM_SLICES-1:0]                slot_valid;
-  logic [NUM_SLICES-1:0]                slot_op;
-  logic [NUM_SLICES-1:0][15:0]          slot_vq;
-  logic [NUM_SLICES-1:0][15:0]          slot_id;
-  logic [NUM_SLICES-1:0][BUF_TAG_W-1:0] slot_tag;
-  logic [NUM_SLICES-1:0]                arrive;
-  logic [NUM_SLICES-1:0]                grant;
+  // the slices, then the releases
+  logic [SOURCES-1:0]                in_valid;
+  logic [SOURCES-1:0]                in_ready;
+  logic [SOURCES-1:0]                in_op;
+  logic [SOURCES-1:0][15:0]          in_vq;
+  logic [SOURCES-1:0][15:0]          in_id;
+  logic [SOURCES-1:0][BUF_TAG_W-1:0] in_tag;
 
-  assign arrive = breq_valid & breq_ready;
+  assign in_valid = {rel_valid, breq_valid};
+  assign in_op = {1'b1, breq_op};
+  assign in_vq = {rel_vq, breq_vq};
+  assign in_id = {rel_id, breq_id};
+  assign in_tag = {BUF_TAG_W'(0), breq_tag};
+  assign breq_ready = in_ready[NUM_SLICES-1:0];
+  assign rel_ready = in_ready[NUM_SLICES];
+
+  // one request slot per source
+  logic [SOURCES-1:0]                slot_valid;
+  logic [SOURCES-1:0]                slot_op;
+  logic [SOURCES-1:0][15:0]          slot_vq;
+  logic [SOURCES-1:0][15:0]          slot_id;
+  logic [SOURCES-1:0][BUF_TAG_W-1:0] slot_tag;
+  logic [SOURCES-1:0]                arrive;
+  logic [SOURCES-1:0]                grant;
+
+  assign arrive = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_valid <= '0;
-      breq_ready <= '0;
+      in_ready <= '0;
     end else begin
-      for (int k = 0; k < NUM_SLICES; k++) begin
+      for (int k = 0; k < SOURCES; k++) begin
         slot_valid[k] <= slot_valid[k] ? !grant[k] : arrive[k];
-        breq_ready[k] <= slot_valid[k] ? grant[k] : !arrive[k];
+        in_ready[k] <= slot_valid[k] ? grant[k] : !arrive[k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < NUM_SLICES; k++) begin
+    for (int k = 0; k < SOURCES; k++) begin
       if (arrive[k]) begin
-        slot_op[k] <= breq_op[k];
-        slot_vq[k] <= breq_vq[k];
-        slot_id[k] <= breq_id[k];
-        slot_tag[k] <= breq_tag[k];
+        slot_op[k] <= in_op[k];
+        slot_vq[k] <= in_vq[k];
+        slot_id[k] <= in_id[k];
+        slot_tag[k] <= in_tag[k];
       end
     end
   end
 
-  // Round robin, the slices above the last one served first. The choice is registered
+  // Round robin, the sources above the last one served first. The choice is registered
   // and served in the next cycle, so a request leaves at most every other cycle, which is
   // far more than buffers are asked for.
-  logic [NUM_SLICES-1:0] above_last;
-  logic [NUM_SLICES-1:0] high;
-  logic [NUM_SLICES-1:0] choice;
+  logic [SOURCES-1:0]    above_last;
+  logic [SOURCES-1:0]    high;
+  logic [SOURCES-1:0]    choice;
   logic                  choice_valid;
-  logic [NUM_SLICES-1:0] pick;
+  logic [SOURCES-1:0]    pick;
   logic                  pick_valid;
   logic                  take;
   logic                  pick_op;
@@ -101,14 +125,14 @@ module lro_buf_router
   assign high = slot_valid & above_last;
   assign choice_valid = slot_valid != '0;
 
-  logic [NUM_SLICES-1:0] from;
+  logic [SOURCES-1:0]    from;
   logic                  found;
 
   always_comb begin
     from = high != '0 ? high : slot_valid;
     choice = '0;
     found = 1'b0;
-    for (int k = 0; k < NUM_SLICES; k++) begin
+    for (int k = 0; k < SOURCES; k++) begin
       if (from[k] && !found) begin
         choice[k] = 1'b1;
         found = 1'b1;
@@ -136,7 +160,7 @@ module lro_buf_router
     pick_vq = '0;
     pick_id = '0;
     pick_tag = '0;
-    for (int k = 0; k < NUM_SLICES; k++) begin
+    for (int k = 0; k < SOURCES; k++) begin
       if (pick[k]) begin
         pick_op = pick_op | slot_op[k];
         pick_vq = pick_vq | slot_vq[k];
@@ -173,8 +197,8 @@ module lro_buf_router
       skid_valid <= skid_valid ? !out_open : take && !out_open;
       out_space <= skid_valid ? out_open : !(take && !out_open);
       if (take) begin
-        for (int k = 0; k < NUM_SLICES; k++) begin
-          above_last[k] <= (pick & (((NUM_SLICES)'(1) << k) - 1'b1)) != '0;
+        for (int k = 0; k < SOURCES; k++) begin
+          above_last[k] <= (pick & (((SOURCES)'(1) << k) - 1'b1)) != '0;
         end
       end
     end

@@ -1,7 +1,8 @@
 // Used-element completion. Bursts are counted per slice as they pass to the write address
 // channel, and B responses are counted per AWID. An element is queued with its slice's burst
 // count as a tag and marked done when the B count reaches that tag, so it never leaves before
-// the data it describes. The queue leaves in arrival order, and errors seen since the slice's
+// any earlier write of its slice. Buffer releases are queued and held the same way, then go to
+// the buffer request port. The queue leaves in arrival order, and errors seen since the slice's
 // previous element are folded into the element's write-error bit.
 module lro_cpl
   import lro_pkg::*;
@@ -17,6 +18,7 @@ module lro_cpl
   output logic             elem_ready,
   input  logic [CPL_W-1:0] elem_data,
   input  logic [2:0]       elem_slice,
+  input  logic             elem_release,
 
   // bursts passed to the write address channel
   input  logic             burst_valid,
@@ -33,6 +35,12 @@ module lro_cpl
   output logic [CPL_W-1:0] cpl_data,
   output logic             cpl_valid,
   input  logic             cpl_ready,
+
+  // buffer releases
+  output logic             buf_release_valid,
+  input  logic             buf_release_ready,
+  output logic [15:0]      buf_release_vq,
+  output logic [15:0]      buf_release_id,
 
   output logic             write_error_event
 );
@@ -112,6 +120,7 @@ module lro_cpl
   logic [DEPTH-1:0]              entry_valid;
   logic [DEPTH-1:0]              entry_done;
   logic [DEPTH-1:0]              entry_error;
+  logic [DEPTH-1:0]              entry_release;
   logic [DEPTH-1:0][2:0]         entry_slice;
   logic [DEPTH-1:0][TAG_W-1:0]   entry_tag;
   logic [DEPTH-1:0][BODY_W-1:0]  entry_body;
@@ -119,7 +128,7 @@ module lro_cpl
   logic [INDEX_W-1:0]            tail;
   logic [INDEX_W:0]              count;
 
-  // responses that complete a waiting element
+  // responses that complete a waiting element or release
   logic [DEPTH-1:0] match;
   logic             matched;
 
@@ -130,7 +139,8 @@ module lro_cpl
     end
   end
 
-  assign matched = match != '0;
+  // a release takes no write error from its slice
+  assign matched = (match & ~entry_release) != '0;
 
   // a new element, done at once when its writes already have their responses
   logic             insert;
@@ -144,17 +154,20 @@ module lro_cpl
   assign insert_tag = burst_count[elem_slice];
   assign response_same = response_known && response_slice == elem_slice;
   assign insert_seen = response_same ? response_next : response_count[elem_slice];
-  assign insert_done = !writes_since[elem_slice] || insert_seen == insert_tag;
-  assign insert_error = writes_since[elem_slice] && insert_done
+  assign insert_done = (!writes_since[elem_slice] && !elem_release) || insert_seen == insert_tag;
+  assign insert_error = writes_since[elem_slice] && insert_done && !elem_release
     && (error_since[elem_slice] || (response_same && response_error));
 
-  // release from the head; the pin's ready comes last
+  // leave from the head; the pin's ready comes last
   logic             release_head;
+  logic             head_open;
   logic [INDEX_W:0] count_in;
 
   assign count_in = count + (INDEX_W + 1)'(insert);
 
-  assign release_head = entry_valid[head] && entry_done[head] && (!cpl_valid || cpl_ready);
+  assign head_open = entry_release[head] ? !buf_release_valid || buf_release_ready
+                                         : !cpl_valid || cpl_ready;
+  assign release_head = entry_valid[head] && entry_done[head] && head_open;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -170,14 +183,14 @@ module lro_cpl
         if (burst_valid && burst_slice == 3'(s)) begin
           burst_count[s] <= burst_count[s] + 1'b1;
           writes_since[s] <= 1'b1;
-        end else if (insert && elem_slice == 3'(s)) begin
+        end else if (insert && elem_slice == 3'(s) && !elem_release) begin
           writes_since[s] <= 1'b0;
         end
         if (response_known && response_slice == 3'(s)) begin
           response_count[s] <= response_next;
           response_count_next[s] <= response_next + 1'b1;
         end
-        if (insert && elem_slice == 3'(s) && writes_since[s] && insert_done) begin
+        if (insert && elem_slice == 3'(s) && writes_since[s] && insert_done && !elem_release) begin
           error_since[s] <= 1'b0;
         end else if (response_known && response_slice == 3'(s)) begin
           error_since[s] <= !matched && (error_since[s] || response_error);
@@ -222,6 +235,7 @@ module lro_cpl
     if (insert) begin
       entry_slice[tail] <= elem_slice;
       entry_tag[tail] <= insert_tag;
+      entry_release[tail] <= elem_release;
     end
   end
 
@@ -258,11 +272,17 @@ module lro_cpl
     head_data[EL_WERR] = entry_body[head][EL_WERR] || entry_error[head];
   end
 
+  logic head_element;
+  logic head_release;
+
+  assign head_element = release_head && !entry_release[head];
+  assign head_release = release_head && entry_release[head];
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cpl_valid <= 1'b0;
     end else if (!cpl_valid || cpl_ready) begin
-      cpl_valid <= release_head;
+      cpl_valid <= head_element;
     end
   end
 
@@ -270,13 +290,29 @@ module lro_cpl
 
   lro_clock_gate u_cpl_gate (
     .clk         (clk),
-    .enable      (release_head),
+    .enable      (head_element),
     .test_enable (scan_en),
     .gated_clk   (cpl_clk)
   );
 
   always_ff @(posedge cpl_clk) begin
     cpl_data <= head_data;
+  end
+
+  // release register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      buf_release_valid <= 1'b0;
+    end else if (!buf_release_valid || buf_release_ready) begin
+      buf_release_valid <= head_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_release) begin
+      buf_release_vq <= entry_body[head][EL_VQ_LSB +: 16];
+      buf_release_id <= entry_body[head][EL_ID_LSB +: 16];
+    end
   end
 
   // hold bursts back near the tag range
@@ -325,8 +361,13 @@ module lro_cpl
     else $error("write response without an outstanding burst");
 
   single_match : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
-    $onehot0(match))
+    $onehot0(match & ~entry_release))
     else $error("one response completed two elements");
+
+  release_held : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
+    buf_release_valid && !buf_release_ready |=> buf_release_valid && $stable(buf_release_vq)
+      && $stable(buf_release_id))
+    else $error("buffer release changed while stalled");
 
   queue_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     !(elem_valid && !elem_ready))

@@ -3,6 +3,8 @@
 // (burst address, data step reading one ring beat, element). A token reserves one of four
 // slots at issue and its ring data lands there, byte-rotated, two cycles after the grant,
 // which keeps the stream in order. A data step leaves merged with the step before it.
+// A buffer release enters the decode stage only in a cycle without a command, so it
+// leaves behind every write the context engine had queued before it.
 module lro_egress
   import lro_pkg::*;
 (
@@ -14,6 +16,12 @@ module lro_egress
   output logic                        cmd_ready,
   input  logic [1:0]                  cmd_kind,
   input  logic [CPL_W-1:0]            cmd_data,
+
+  // buffer releases from the buffer table
+  input  logic                        rel_valid,
+  output logic                        rel_ready,
+  input  logic [15:0]                 rel_vq,
+  input  logic [15:0]                 rel_id,
 
   // staging reads, per bank, data two cycles after the grant
   output logic [1:0]                  stage_request,
@@ -51,6 +59,9 @@ module lro_egress
   localparam logic [1:0] TK_DATA = 2'd1;
   localparam logic [1:0] TK_ELEMENT = 2'd2;
   localparam logic [1:0] TK_PATCH = 2'd3;
+
+  // egress item of a release, with the element's id and virtqueue fields
+  localparam logic [1:0] EG_RELEASE = 2'd3;
 
   // strobes of the patched bytes (total length at +2, checksum at +10)
   localparam logic [KEEP_W-1:0] PATCH_KEEP = 32'h0000_0C0C;
@@ -100,6 +111,7 @@ module lro_egress
   logic                               d_valid;
   logic                               d_direct;
   logic                               d_element;
+  logic                               d_release;
   logic                               d_patch;
   logic [CPL_W-1:0]                   d_payload;
   logic [6:0]                         d_free;
@@ -116,6 +128,7 @@ module lro_egress
 
   logic                               d_take;
   logic                               cmd_take;
+  logic                               rel_take;
 
   logic [63:0]                        cmd_address;
   logic [11:0]                        cmd_length;
@@ -143,19 +156,32 @@ module lro_egress
 
   assign cmd_ready = !d_valid || d_take;
   assign cmd_take = cmd_valid && cmd_ready;
+  assign rel_ready = cmd_ready && !cmd_valid;
+  assign rel_take = rel_valid && rel_ready;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
     end else if (cmd_ready) begin
-      d_valid <= cmd_valid;
+      d_valid <= cmd_valid || rel_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
+    if (rel_take) begin
+      d_direct <= 1'b1;
+      d_element <= 1'b0;
+      d_release <= 1'b1;
+      d_patch <= 1'b0;
+      d_payload <= '0;
+      d_payload[EL_VQ_LSB +: 16] <= rel_vq;
+      d_payload[EL_ID_LSB +: 16] <= rel_id;
+      d_free <= 7'd0;
+    end
     if (cmd_take) begin
       d_direct <= cmd_kind == CMD_ELEMENT || cmd_kind == CMD_DROP || (cmd_kind == CMD_WRITE && cmd_length == 12'd0);
       d_element <= cmd_kind == CMD_ELEMENT;
+      d_release <= 1'b0;
       d_patch <= cmd_kind == CMD_PATCH;
       d_payload <= cmd_data;
       d_free <= cmd_kind == CMD_WRITE || cmd_kind == CMD_DROP ? cmd_data[F_FREE_LSB +: 7] : 7'd0;
@@ -216,6 +242,7 @@ module lro_egress
   logic                               tk_read;
   logic [1:0]                         tk_kind;
   logic                               tk_emit;
+  logic                               tk_release;
   logic                               tk_step;
   logic                               tk_clear;
   logic                               tk_last;
@@ -250,6 +277,7 @@ module lro_egress
     tk_read = 1'b0;
     tk_kind = TK_DATA;
     tk_emit = 1'b0;
+    tk_release = 1'b0;
     tk_step = 1'b0;
     tk_clear = 1'b0;
     tk_last = 1'b0;
@@ -288,8 +316,9 @@ module lro_egress
       end
     end else if (d_valid && d_direct) begin
       tk_valid = 1'b1;
-      tk_kind = d_element ? TK_ELEMENT : TK_DATA;
-      tk_emit = d_element;
+      tk_kind = d_element || d_release ? TK_ELEMENT : TK_DATA;
+      tk_emit = d_element || d_release;
+      tk_release = d_release;
       tk_data = {{(DATA_W - CPL_W){1'b0}}, d_payload};
       tk_free = d_free;
     end
@@ -404,6 +433,7 @@ module lro_egress
   logic [SLOTS-1:0][LANES-1:0]        b_keep;
   logic [SLOTS-1:0][1:0]              b_kind;
   logic [SLOTS-1:0]                   b_emit;
+  logic [SLOTS-1:0]                   b_release;
   logic [SLOTS-1:0]                   b_step;
   logic [SLOTS-1:0]                   b_clear;
   logic [SLOTS-1:0]                   b_last;
@@ -465,6 +495,7 @@ module lro_egress
       b_keep[b_write] <= tk_keep;
       b_kind[b_write] <= tk_kind;
       b_emit[b_write] <= tk_emit;
+      b_release[b_write] <= tk_release;
       b_step[b_write] <= tk_step;
       b_clear[b_write] <= tk_clear;
       b_last[b_write] <= tk_last;
@@ -521,7 +552,15 @@ module lro_egress
   end
 
   assign eg_valid = head_valid && b_emit[b_read];
-  assign eg_kind = head_kind == TK_PATCH ? EG_DATA : head_kind;
+  always_comb begin
+    if (b_release[b_read]) begin
+      eg_kind = EG_RELEASE;
+    end else if (head_kind == TK_PATCH) begin
+      eg_kind = EG_DATA;
+    end else begin
+      eg_kind = head_kind;
+    end
+  end
   assign eg_data = head_step ? merge_data : head_data;
   assign eg_strb = head_step ? merge_keep : '0;
   assign eg_last = head_valid && head_step && b_last[b_read];

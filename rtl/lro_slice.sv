@@ -442,6 +442,10 @@ module lro_slice
   logic [15:0]          request_id;
   logic [BUF_TAG_W-1:0] request_tag;
   logic                 release_ready;
+  logic                 buffer_release_valid;
+  logic                 buffer_release_ready;
+  logic [15:0]          buffer_release_vq;
+  logic [15:0]          buffer_release_id;
 
   lro_buf_mgr #(
     .GEN_W (GEN_W)
@@ -474,6 +478,10 @@ module lro_slice
     .bm_rel_ready    (release_ready),
     .bm_rel_vq       ('0),
     .bm_rel_id       ('0),
+    .rel_out_valid   (buffer_release_valid),
+    .rel_out_ready   (buffer_release_ready),
+    .rel_out_vq      (buffer_release_vq),
+    .rel_out_id      (buffer_release_id),
     .breq_valid      (request_valid),
     .breq_ready      (request_ready),
     .breq_op         (request_op),
@@ -503,6 +511,10 @@ module lro_slice
     .cmd_ready     (cmd_ready),
     .cmd_kind      (cmd_kind),
     .cmd_data      (cmd_data),
+    .rel_valid     (buffer_release_valid),
+    .rel_ready     (buffer_release_ready),
+    .rel_vq        (buffer_release_vq),
+    .rel_id        (buffer_release_id),
     .stage_request (stage_request),
     .stage_row     (stage_row),
     .stage_grant   (stage_grant),

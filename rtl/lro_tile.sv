@@ -378,6 +378,11 @@ module lro_tile
   logic                          elem_ready;
   logic [CPL_W-1:0]              elem_data;
   logic [ITEM_SLICE_W-1:0]       elem_slice;
+  logic                          elem_release;
+  logic                          buf_release_valid;
+  logic                          buf_release_ready;
+  logic [15:0]                   buf_release_vq;
+  logic [15:0]                   buf_release_id;
   logic                          burst_valid;
   logic [ITEM_SLICE_W-1:0]       burst_slice;
   logic                          burst_hold;
@@ -411,6 +416,7 @@ module lro_tile
     .elem_ready    (elem_ready),
     .elem_data     (elem_data),
     .elem_slice    (elem_slice),
+    .elem_release  (elem_release),
     .m_axi_awaddr  (m_axi_awaddr),
     .m_axi_awlen   (m_axi_awlen),
     .m_axi_awsize  (m_axi_awsize),
@@ -435,6 +441,7 @@ module lro_tile
     .elem_ready        (elem_ready),
     .elem_data         (elem_data),
     .elem_slice        (elem_slice),
+    .elem_release      (elem_release),
     .burst_valid       (burst_valid),
     .burst_slice       (burst_slice),
     .burst_hold        (burst_hold),
@@ -445,6 +452,10 @@ module lro_tile
     .cpl_data          (cpl_data),
     .cpl_valid         (cpl_valid),
     .cpl_ready         (cpl_ready),
+    .buf_release_valid (buf_release_valid),
+    .buf_release_ready (buf_release_ready),
+    .buf_release_vq    (buf_release_vq),
+    .buf_release_id    (buf_release_id),
     .write_error_event (write_error_event)
   );
 
@@ -461,6 +472,10 @@ module lro_tile
     .breq_vq           (breq_vq),
     .breq_id           (breq_id),
     .breq_tag          (breq_tag),
+    .rel_valid         (buf_release_valid),
+    .rel_ready         (buf_release_ready),
+    .rel_vq            (buf_release_vq),
+    .rel_id            (buf_release_id),
     .brsp_valid        (brsp_valid),
     .brsp_address      (brsp_address),
     .brsp_length       (brsp_length),
