@@ -54,6 +54,7 @@ HOST_B_LATENCY_ID_MIN = 16
 HOST_B_LATENCY_ID_MAX = 17
 HOST_REFUSE_NEXT = 18
 HOST_HOLD_B = 19
+HOST_REPOST = 20
 
 ALL_VQS = 0xFFFF
 
@@ -741,10 +742,34 @@ def run_collide_ooo():
     s.send(y.frame(1000, seq=first + 1000))
     s.idle(gap)
     s.set_and_wait(REG_MAX_LEN, 65535)
+
+    released_while_writing(s, gap)
     s.flush_and_drain()
     s.idle(1200)
     check_statistics(s)
     return s
+
+
+def released_while_writing(s, gap):
+    """A buffer ahead holds only bytes past the first hole and is released at close,
+    while its slice's B responses come late and the host hands it out again at once."""
+    s.host(HOST_REPOST, 1)
+    s.b_latency(400, 500, awid=1)
+    s.buffer_length(70, 2048)
+    q = s.finder.find(70, slice_number=1, timestamps=(21, 22))
+    segments = [q.frame(1000, advance=False, seq=q.seq + k * 1000) for k in range(3)]
+    s.send(segments[0])
+    s.idle(gap)
+    s.send(segments[2])
+    s.idle(gap)
+    s.send(q.frame(1000, advance=False, seq=q.seq + 30 * 1000))
+    others = [s.finder.find(71, slice_number=number) for number in (1, 3)]
+    for step in range(3):
+        for flow in others:
+            s.send(flow.frame(1000))
+    s.idle(800)
+    s.b_latency(1, 8, awid=1)
+    s.host(HOST_REPOST, 0)
 
 
 def range_chains(s, gap):

@@ -61,6 +61,7 @@ module lro_tile_tb;
   localparam int HOST_B_LATENCY_ID_MAX = 17;
   localparam int HOST_REFUSE_NEXT = 18;
   localparam int HOST_HOLD_B = 19;
+  localparam int HOST_REPOST = 20;
   localparam int ALL_VQS = 16'hFFFF;
 
   // expected-result records
@@ -320,6 +321,7 @@ module lro_tile_tb;
   int cpl_ready_percent;
   int buf_req_ready_percent;
   bit id_scramble;
+  bit repost;
 
   function automatic int setting_of(ref int table_of [int], input int vq, input int fallback);
     if (table_of.exists(vq))
@@ -359,6 +361,7 @@ module lro_tile_tb;
         hold_b_latency = value[15:0];
       end
       HOST_B_LATENCY_ID_MAX: b_latency_id_max[vq] = value[15:0];
+      HOST_REPOST: repost = value[0];
       default: fail($sformatf("unknown host setting %0d", item));
     endcase
   endtask
@@ -376,6 +379,7 @@ module lro_tile_tb;
   longint unsigned slot_address [0:NUM_SLOTS-1];
   int id_slot [int];
   int next_slot;
+  int released_slots [$];
   logic [7:0] guest [longint unsigned];
 
   int requests_of [0:SLICES-1];
@@ -404,7 +408,15 @@ module lro_tile_tb;
     return int'(offset);
   endfunction
 
+  // With repost set, a released buffer goes out again first, as a host that
+  // recycles its buffers at once would do.
   function automatic int allocate_slot();
+    while (repost && released_slots.size() > 0) begin
+      int slot;
+      slot = released_slots.pop_back();
+      if (slot_state[slot] == SLOT_FREE)
+        return slot;
+    end
     for (int tries = 0; tries < NUM_SLOTS; tries++) begin
       int slot;
       slot = next_slot;
@@ -886,10 +898,16 @@ module lro_tile_tb;
         fail($sformatf("release of buffer %0d of vq %0d after it was used", buf_req_id, vq));
         return;
       end
+      // A write lands when its B response is given, so a buffer returned before then
+      // would still be written after the host has taken it back.
+      if (slot_pending[slot] != 0)
+        fail($sformatf("release of buffer %0d of vq %0d with %0d writes into it still without a B response",
+                       buf_req_id, vq, slot_pending[slot]));
       released_of[slot_slice[slot]]++;
       if (verbose)
         $display("cycle %0d: release of buffer %0d vq %0d", cycle, buf_req_id, vq);
       retire_slot(slot, SLOT_FREE);
+      released_slots.push_back(slot);
     end
   endtask
 
@@ -1572,6 +1590,7 @@ module lro_tile_tb;
     cpl_ready_percent = 100;
     buf_req_ready_percent = 100;
     id_scramble = 0;
+    repost = 0;
     next_slot = 0;
     handed_now = 0;
     burst_count = 0;
