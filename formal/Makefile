@@ -20,6 +20,7 @@ FAULTS := \
   egress_order:FAULT_COUNT_AT_HANDSHAKE=true \
   egress_order:FAULT_B_REGISTER_KEPT=true \
   egress_order:FAULT_W_ANY_ORDER=true \
+  egress_order:FAULT_RELEASE_UNHELD=true \
   egress_order:PARTNER_RESET=false
 
 .PHONY: all faults clean

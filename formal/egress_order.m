@@ -1,4 +1,5 @@
--- Egress ordering of the tile: write bursts, B responses and used elements
+-- Egress ordering of the tile: write bursts, B responses, used elements and
+-- buffer releases
 
 const
   SLICES: 2;
@@ -7,6 +8,10 @@ const
   FIFO: 2;
   HOLD: 2;
   RESETS: 1;
+
+  -- slice 0 returns one buffer, to keep the run under five minutes
+  RELEASERS: 1;
+  RELEASES: 1;
 
   -- the slave is reset with the core, as AXI requires
   PARTNER_RESET: true;
@@ -19,6 +24,7 @@ const
   FAULT_COUNT_AT_HANDSHAKE: false;
   FAULT_B_REGISTER_KEPT: false;
   FAULT_W_ANY_ORDER: false;
+  FAULT_RELEASE_UNHELD: false;
 
 type
   slice_t: 0..SLICES-1;
@@ -26,7 +32,7 @@ type
   count_t: 0..WRITES;
   beat_t: 0..BEATS;
   epoch_t: 0..RESETS;
-  kind_t: enum { ITEM_BURST, ITEM_ELEMENT };
+  kind_t: enum { ITEM_BURST, ITEM_ELEMENT, ITEM_RELEASE };
 
   item_t: record
     kind: kind_t;
@@ -40,6 +46,7 @@ type
   end;
 
   held_t: record
+    release: boolean;
     upto: count_t;
     tag: count_t;
   end;
@@ -76,10 +83,18 @@ type
     upto: count_t;
   end;
 
+  -- a release covers every write its slice sent before it
+  ret_t: record
+    valid: boolean;
+    slice: slice_t;
+    upto: count_t;
+  end;
+
 var
   -- slices
   bursts: array[slice_t] of count_t;
   covered: array[slice_t] of count_t;
+  released: array[slice_t] of 0..RELEASES;
   fifo: array[slice_t] of fifo_t;
 
   -- root: AW output register, queue of bursts whose W beats are due, W output register
@@ -96,6 +111,7 @@ var
   bcount: array[slice_t] of count_t;
   b_in: b_t;
   cpl: cpl_t;
+  ret: ret_t;
 
   -- write slave, writes in AW order
   slave: array[0..SLICES*WRITES-1] of pending_t;
@@ -134,6 +150,7 @@ begin
     beats_left[s] := 0;
     bursts[s] := 0;
     covered[s] := 0;
+    released[s] := 0;
     undefine fifo[s];
     fifo[s].count := 0;
     entered[s] := 0;
@@ -151,6 +168,8 @@ begin
   w.valid := false;
   undefine cpl;
   cpl.valid := false;
+  undefine ret;
+  ret.valid := false;
 end;
 
 -- slices
@@ -179,6 +198,27 @@ ruleset s: slice_t do
     push(s, it);
     covered[s] := bursts[s];
   end;
+
+  -- The planted fault sends the release straight to the buffer port, as the
+  -- slice's buffer table once did.
+  rule "slice sends a buffer release"
+    s < RELEASERS & released[s] < RELEASES & fifo[s].count < FIFO
+    & (!FAULT_RELEASE_UNHELD | !ret.valid)
+  ==>
+  var it: item_t;
+  begin
+    if FAULT_RELEASE_UNHELD then
+      ret.valid := true;
+      ret.slice := s;
+      ret.upto := bursts[s];
+    else
+      undefine it;
+      it.kind := ITEM_RELEASE;
+      it.upto := bursts[s];
+      push(s, it);
+    end;
+    released[s] := released[s] + 1;
+  end;
 endruleset;
 
 -- root
@@ -202,11 +242,12 @@ ruleset s: slice_t do
     pop(s);
   end;
 
-  rule "root passes a used element"
-    beats_left[s] = 0 & fifo[s].count > 0 & fifo[s].items[0].kind = ITEM_ELEMENT
+  rule "root passes a used element or release"
+    beats_left[s] = 0 & fifo[s].count > 0 & fifo[s].items[0].kind != ITEM_BURST
     & nheld[s] < HOLD
   ==>
   begin
+    held[s][nheld[s]].release := fifo[s].items[0].kind = ITEM_RELEASE;
     held[s][nheld[s]].upto := fifo[s].items[0].upto;
     held[s][nheld[s]].tag := entered[s];
     nheld[s] := nheld[s] + 1;
@@ -332,15 +373,21 @@ begin
 end;
 
 ruleset s: slice_t do
-  rule "used element released"
-    nheld[s] > 0 & !cpl.valid
+  rule "used element or release leaves"
+    nheld[s] > 0 & (held[s][0].release -> !ret.valid) & (!held[s][0].release -> !cpl.valid)
     & (held[s][0].tag <= bcount[s]
        | (FAULT_EARLY_RELEASE & held[s][0].tag <= bcount[s] + 1))
   ==>
   begin
-    cpl.valid := true;
-    cpl.slice := s;
-    cpl.upto := held[s][0].upto;
+    if held[s][0].release then
+      ret.valid := true;
+      ret.slice := s;
+      ret.upto := held[s][0].upto;
+    else
+      cpl.valid := true;
+      cpl.slice := s;
+      cpl.upto := held[s][0].upto;
+    end;
     for i: 0..HOLD-2 do
       held[s][i] := held[s][i + 1];
     end;
@@ -362,6 +409,19 @@ begin
   seen[cpl.slice] := cpl.upto;
   undefine cpl;
   cpl.valid := false;
+end;
+
+rule "host takes a buffer release"
+  ret.valid
+==>
+begin
+  for k: write_t do
+    if k < ret.upto then
+      assert answered[ret.slice][k] "buffer returned before the B response of an earlier write";
+    end;
+  end;
+  undefine ret;
+  ret.valid := false;
 end;
 
 -- core reset
@@ -406,10 +466,12 @@ end;
 
 function at_rest(): boolean;
 begin
-  return !aw.valid & !w.valid & !b_in.valid & !cpl.valid & norder = 0 & nslave = 0
-         & early_beats = 0
+  return !aw.valid & !w.valid & !b_in.valid & !cpl.valid & !ret.valid & norder = 0
+         & nslave = 0 & early_beats = 0
          & forall s: slice_t do
-             bursts[s] = WRITES & covered[s] = WRITES & fifo[s].count = 0
+             bursts[s] = WRITES & covered[s] = WRITES
+             & released[s] = (s < RELEASERS ? RELEASES : 0)
+             & fifo[s].count = 0
              & nheld[s] = 0 & seen[s] = WRITES
            end;
 end;
@@ -419,7 +481,10 @@ liveness "every slice finishes its writes and elements"
 
 -- reachability of the cases the checks are about
 cover "an element waits for a B response"
-  exists s: slice_t do nheld[s] > 0 & held[s][0].tag > bcount[s] end;
+  exists s: slice_t do nheld[s] > 0 & !held[s][0].release & held[s][0].tag > bcount[s] end;
+
+cover "a release waits for a B response"
+  exists s: slice_t do nheld[s] > 0 & held[s][0].release & held[s][0].tag > bcount[s] end;
 
 cover "an address goes out while another burst's beats are due"
   norder = SLICES;
