@@ -440,10 +440,18 @@ no strobe is set outside the guest buffer being written, which the tile holds
 at that moment. W beats follow the order of their AW transfers, with no
 interleaving. The two channels run independently. A burst's AW usually goes
 out while the W beats of an earlier burst are still streaming, and a slave
-must accept up to three AW transfers ahead of the W beats that complete
-them. W beats can also come before their own AW, but never before the AW of
-an earlier burst, so at most one burst of data runs ahead of its address.
-``m_axi_bready`` is high whenever the core is out of reset.
+may be offered up to three AW transfers ahead of W. W beats can also come
+before their own AW, but never before the AW of an earlier burst, so at most
+one burst of data runs ahead of its address. ``m_axi_bready`` is high
+whenever the core is out of reset.
+
+At most 1,001 bursts of one AWID wait for their B responses. A burst counts
+from the cycle its AW is first offered. Once one slice has 1,000 bursts
+outstanding, the tile offers no further AW of any slice until B responses
+bring that slice below 1,000 again, and W beats of bursts already offered go
+on. A slave
+that holds B responses back therefore slows the whole write channel, and no
+count is lost.
 
 A testbench should check the bytes that reach guest memory, not how they are
 split into bursts, because the split depends on alignment and on which bytes
@@ -558,8 +566,10 @@ before the packet closes. Elements of different packets can therefore
 interleave, within one slice as well as between slices, and a consumer groups
 them by the first buffer id, with ``last`` closing the group. The last
 elements of one slice's packets come in the order the packets closed. A used
-element is never sent before every write that its slice issued ahead of it
-has its B response, so the guest never sees an element before its data.
+element is never sent before every earlier write of its slice has its B
+response, so the guest never sees an element before its data. The element
+waits for writes of other packets of its slice too, because the write error
+bit below depends on them.
 
 The write error bit of an element is set when a write of the same slice
 issued after that slice's previous element, and before this one, got a B
@@ -654,6 +664,15 @@ A response is handled as follows:
 A release carries the virtqueue and id of the buffer and a tag of 0. Buffers
 are released at close (the buffer held ahead, and any buffer holding only
 dropped bytes), for late responses and for misaligned ones.
+
+A release goes out only after every earlier write of its slice has its B
+response, the same rule as for a used element, so the tile never writes into
+a buffer it has returned. This matters for held bytes. In the worked example
+above, buffer 8 carries 982 held bytes when the timeout drops them, and those
+writes may still be on their way to memory. The host can post the buffer again
+as soon as it sees the release. A release therefore waits as long as the
+slowest B response of its slice, and requests of the same slice can overtake
+it.
 
 Registers
 ---------
@@ -860,17 +879,19 @@ Where requests meet
        burst's AW goes out while the current burst's W beats stream, so the
        write channel can carry a beat every cycle when slices of both egress
        chains have data.
-   * - B responses against used elements
-     - An element waits until every write its slice issued ahead of it has
-       its B response. Writes of other slices do not hold it.
+   * - B responses against used elements and releases
+     - An element or a release waits until every earlier write of its slice
+       has its B response. Writes of other slices do not hold it.
    * - Several buffer requests outstanding
      - Responses may come in any order. Each is matched by its tag.
    * - Late response for a closed or reused context
      - The buffer is released and nothing is written into it.
    * - Releases against requests and elements
-     - Requests and releases of one slice leave in the slice's order. A
-       packet's releases and its used elements go out on different ports, and
-       their order is free. Between slices the order is free.
+     - A slice's releases and used elements pass the B responses in the
+       slice's order, but they go out on different ports, so the order seen
+       between the two ports is free. Requests do not wait for B responses
+       and can overtake a slice's releases. Between slices the order is
+       free.
    * - Timeout or flush against a segment under update
      - The scanner skips a context from its lookup to its write-back. The
        segment is merged first, and the close follows on a later pass.

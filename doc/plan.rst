@@ -82,12 +82,12 @@ Top level
      - Issues the bursts on the AXI4 master with AWID equal to the slice
        number, so B responses return in order for each slice.
    * - ``lro_cpl``
-     - Holds each used element until every earlier write of its slice has
-       its B response.
+     - Holds each used element and each buffer release until every earlier
+       write of its slice has its B response.
    * - ``lro_buf_router``
-     - Merges the slices' buffer requests and releases, puts the slice number
-       into the tag, and returns each response to its slice on a shared bus
-       with one valid per slice.
+     - Merges the slices' buffer requests with the releases that ``lro_cpl``
+       passes on, puts the slice number into the tag, and returns each
+       response to its slice on a shared bus with one valid per slice.
    * - ``lro_ahb_regs``
      - The registers in the fabric domain, the settings crossing to the core
        and the statistics crossing back.
@@ -172,10 +172,12 @@ Slice
        64 takes 512 cycles at any load, and carries out flush-all.
    * - ``lro_buf_mgr``
      - The 16-entry buffer request table. The entry number is the tag, and
-       the entry records context, generation and virtqueue.
+       the entry records context, generation and virtqueue. Requests leave on
+       ``breq_*`` and releases go to the egress.
    * - ``lro_egress``
      - Reads staged payload and issues write bursts, then on close the IPv4
-       header rewrite and the used elements.
+       header rewrite and the used elements. Buffer releases join its stream
+       as items of their own.
 
 A segment goes through the slice as follows. Its beats are written into the
 512-beat staging ring as they arrive, even ring indices in bank 0 and odd ones
@@ -189,6 +191,19 @@ queues write, drop, patch and element commands for the egress. The egress
 reads the staged beats, aligns them to the guest address and frees them,
 which returns credits to the station. The context is busy from its lookup to
 its write-back, and the scanner skips busy contexts.
+
+A buffer the slice gives back may still have writes on their way, such as
+held bytes past the hole at which its packet closed. The release therefore
+travels the same path as a used element. The buffer table hands it to the
+egress, which takes it only in a cycle when the update offers no command.
+The update's command queue never leaves its output idle while it holds a
+command, so every write queued before the release is then already in the
+egress and ahead of the release in the stream. It leaves the slice on ``eg_*`` with ``eg_kind`` = 3, with the buffer
+id in bits [15:0] and the virtqueue in bits [47:32] as in a used element.
+``lro_cpl`` tags it with the slice's burst count and holds it until that
+count of B responses has come back, then passes it to ``lro_buf_router``.
+The slice's ``breq_op`` and ``breq_id`` pins are now always 0, and they are
+kept so that the pin set stays as it is.
 
 The description of the slice's context engine gives the bit maps of the key
 and state words, the cycle of every RAM access in the 8-cycle slot, and a
