@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the specification alone, by
 working concrete cases through it. Every fault below was shown with its
 failing case, and the design as now specified carries every fix. A second
-review of the plan found five more faults, listed as DR-15 to DR-19. The
+review of the plan found five more faults, listed as DR-15 to DR-19, and a
+review of the completion path before RTL freeze found DR-20 to DR-23. The
 last column names the testbench run (a ``+test`` name of the tile's
 testbench), the protocol model or the check that covers each finding. A check
 that does not exist yet says "not yet run".
@@ -191,6 +192,53 @@ Findings
      - One used element per buffer, each carrying the packet's first buffer
        id. The last one carries the virtio-net header.
      - ``buffers``, ``mixed``
+   * - DR-20
+     - Slice 4 writes held bytes into buffer 8 at once as two bursts. The
+       context times out at the first hole, and buffer 8, holding none of the
+       packet's bytes, is released on the buffer request port while the
+       bursts still wait in the egress or for their B responses. The host
+       posts buffer 8 again, slice 2 gets it and writes its packet, and
+       slice 4's late writes (another AWID, so unordered) land in it. The RTL
+       had this fault.
+     - high
+     - A release travels the slice's egress stream as an item of its own,
+       entering it only when the update offers no command, so it follows
+       every write queued before it. The completion unit holds it like a used
+       element until every earlier write of its slice has its B response, and
+       then hands it to the buffer router.
+     - ``collide_ooo``, whose B responses of slice 1 take 400 to 500 cycles
+       while the host posts released buffers again at once. The testbench
+       fails a release of a buffer with writes still unanswered. With the
+       RTL of commit 621cf7b it failed, releasing a buffer with 3 writes
+       unanswered and then reporting 980 errors as the buffer was reused.
+       Egress model (``egress_order``) with ``FAULT_RELEASE_UNHELD``.
+   * - DR-21
+     - W beats can go out before their own AW. If the completion unit counted
+       a slice's bursts at the AW handshake, an element behind those beats
+       could reach it first and leave before the burst's B response.
+     - high
+     - Bursts are counted when they enter the write master, before W beats
+       can leave. The RTL already did so, and the egress model had chosen
+       it.
+     - Egress model with ``FAULT_COUNT_AT_HANDSHAKE``; ``backpressure``
+   * - DR-22
+     - Parts of the text said that an element waits for the B responses of
+       its own data, while the write error bit needs every earlier write of
+       the slice.
+     - medium
+     - The specification and the plan now say every earlier write of its
+       slice, which is what the completion unit does, for elements and
+       releases alike.
+     - ``backpressure``; egress model
+   * - DR-23
+     - The specification gave neither the limit of outstanding writes per
+       slice nor what happens at it, and worded the AW lookahead as a
+       requirement on the slave.
+     - low
+     - It now states that at most 1,001 bursts of one AWID wait for B, that
+       the tile then stops offering AW of every slice, and that a slave may
+       be offered up to three AW transfers ahead of W.
+     - Not yet run. No testbench run reaches 1,000 outstanding bursts.
 
 Smaller points
 --------------
