@@ -156,14 +156,15 @@ module lro_egress
 
   assign cmd_ready = !d_valid || d_take;
   assign cmd_take = cmd_valid && cmd_ready;
-  assign rel_ready = cmd_ready && !cmd_valid;
+  // The release waits for an empty decode stage, so its ready comes from registers only.
+  assign rel_ready = !d_valid && !cmd_valid;
   assign rel_take = rel_valid && rel_ready;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
     end else if (cmd_ready) begin
-      d_valid <= cmd_valid || rel_valid;
+      d_valid <= cmd_valid || rel_take;
     end
   end
 
