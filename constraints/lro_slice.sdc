@@ -53,6 +53,13 @@ set station_inputs [get_ports {bc_* cfg_* core_rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 595 $station_inputs
 set_input_delay {*}$outside -min 0 $station_inputs
 
+# The broadcast bus and the settings leave station registers that the top
+# clocks with the slice's pin registers, which lie about 30 ps after the mean
+# arrival at the fast corner. With a clock-to-output and the spine's wire on
+# top, they never change sooner than 30 ps after the mean arrival, and a
+# budget of 0 padded some of them with ten hold cells at the slow corner.
+set_input_delay {*}$outside -min 30 [get_ports {bc_* cfg_*}]
+
 # credits and scan back to the station
 set station_outputs [get_ports {credit_* scan_out*}]
 set_output_delay {*}$outside -max 510 $station_outputs
