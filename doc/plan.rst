@@ -47,10 +47,14 @@ brings the tile nearest to about 223,000 cells. The slice synthesized to
 figure: 324,697 cells at six slices, 375,927 at seven and 425,916 at eight
 (runs P4 and T4 and trial syntheses of the same commit, in the slice count
 record). Six slices come nearest, and the tile holds six. They take three
-segments every four cycles, enough in principle for every throughput
-figure, but the testbench's workload run at six slices measured 404 64-byte
-segments and 121 single-slice segments per 1,000 cycles (commit feb7483),
-below the 500 and 125 that it measured at eight, and the cause is still open.
+segments every four cycles, enough for every throughput figure. The first
+runs at six slices measured 404 64-byte segments and 121 single-slice
+segments per 1,000 cycles (commit feb7483), because the egress root passed
+one item a cycle and the timeout scanner closed busy contexts between their
+lookups. With the write address taken ahead of the data at the root and the
+scanner's busy window widened, the testbench measures 1,000 beats, 500
+64-byte segments and 125 single-slice segments per 1,000 cycles (commit
+69f26cc).
 The layout runs at six slices (T5 to T22) gave the count to synthesis as a
 parameter, before the RTL's default became six in commit feb7483.
 
@@ -76,8 +80,8 @@ Top level
    * - ``lro_egress_node``
      - One registered merge point per slice, beside the slice's pins, with
        registered readies and one skid slot. The nodes form two
-       chains along the spine, one from each end, and a ninth node at the
-       corner is the root where they meet.
+       chains along the spine, one from each end, and the AXI master at the
+       corner takes the heads of both chains.
    * - ``lro_axi_wr``
      - Issues the bursts on the AXI4 master with AWID equal to the slice
        number, so B responses return in order for each slice.
@@ -98,7 +102,7 @@ distance from the west edge (slices 0, 4, 1, 5 for six slices, and 0, 6, 1,
 7, 2 for eight). The east chain takes the other bottom slices from the east
 end (3, 2 for six slices). The
 round-robin weights at each node are set by the number of slices upstream,
-and the root weighs the east chain against the west chain in the same way, so
+and the AXI master weighs the east chain against the west chain in the same way, so
 every slice gets an equal share of the write channel.
 
 The lookup of a keyed segment must be registered in its slice at most 10
@@ -132,16 +136,15 @@ cycles after its first beat is accepted. The pipeline spends them as follows:
        context's generation (cycle 9 on an odd phase)
 
 With eight slices the hash stage also gives the slice, and every later step
-comes a cycle sooner. This leaves one cycle of margin at six slices, and it does not depend on the load of the slice, because the lookup does not wait for the update. It does depend on the
-station: a frame that the station holds back for lack of credits waits before
-it reaches its slice. The latency check of the project's first check runs
-(commits 3615e87 and 43f37f1, every testbench run) measured 8 to 9 cycles at
-low load, 26 in steady state when every flow maps to one slice, and at most
-413 under slow completions (run ``backpressure``). The time is spent in the
-ingress and the station, where accepted frames wait for their slice's header
-credit, so the specification's limit of 10 cycles at any load is not met
-yet. Only the top can mend it, by accepting no frame at the ingress that its
-slice cannot start.
+comes a cycle sooner. This leaves one cycle of margin at six slices, and it
+does not depend on the load of the slice, because the lookup does not wait
+for the update. It would depend on the station if a frame could wait there,
+so the ingress accepts a frame's first beat only when every slice has room
+for it (see Flow control in the interface specification). The first check
+runs (commits 3615e87 and 43f37f1) measured up to 413 cycles under slow
+completions, spent in the station. With admission by credit, the latency
+check measures 8 to 9 cycles over every keyed segment of all ten testbench
+runs (commit 69f26cc).
 
 Slice
 -----
@@ -320,7 +323,7 @@ header queue (8 entries of 347 bits, 2,800), the buffer table (16 entries of
 update's pipeline registers and the lookup (1,300), the pin registers (900),
 the context flip-flops (256) and the rest (300). Synthesis found about half as
 many again. For the top we estimated about 12,000 in the core domain, many of
-them in the nine egress nodes (each an output register and a skid slot of
+them in the egress nodes (each an output register and a skid slot of
 294 bits) and the ingress stages, and about 500 in the fabric domain
 (registers, statistics copies and the AHB-Lite interface), close to the
 12,162 that run T4 found at eight slices. The scan shift check of the project's first check runs shifted
