@@ -7,7 +7,11 @@
 # macros. On M5, a supply strap every 2.7 um takes about five of a routing
 # cell's twelve tracks, and one stands right beside the key RAM's pin edge
 # (x = 37.5 um), where the key RAM's read data turns north to the key
-# compare.
-set_global_routing_layer_adjustment M2-M4 0.25
+# compare. M3 keeps a fifth, because with a quarter kept back three routing
+# cells at that pin edge came out one vertical track over on the RTL at
+# freeze.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.1
