@@ -466,13 +466,45 @@ A close, from a segment or from the scanner, does this:
    ``csum_start`` the number of segments carried. With one, gso_type,
    ``gso_size`` and ``csum_start`` are 0 and flags are 0x02.
 3. Release the ahead buffer, at once when it has arrived and when it arrives
-   otherwise.
+   otherwise (see `Buffer releases`_).
 4. Count a hole drop when any range still holds bytes. Those bytes were
    written but lie beyond the element's length.
 5. Clear the context's valid bit.
 
 A context that took no buffer (its first buffer came back none) sends
 nothing.
+
+Buffer releases
+~~~~~~~~~~~~~~~
+
+A buffer that the engine gives back can still have writes of the slice on
+their way into it. The usual case is a buffer held ahead that took bytes
+past the hole at which its packet closed. Those writes may sit in the egress
+or wait for their B responses, and the host can post the buffer again as
+soon as it sees the release. Releases therefore travel the same path as used
+elements and never leave on the slice's request port.
+
+The engine marks a table entry for release with ``bm_done_release``, and the
+table also marks an entry whose response had a misaligned address. The table
+picks the marked entries in turn and loads one release at a time into a
+register of its own (``rel_out_valid``, ``rel_out_vq``, ``rel_out_id``),
+which feeds the egress. The egress takes a release into its decode stage
+only when that stage is empty and the engine offers no command in the same
+cycle, so the release's ready comes from registers. The command queue never
+leaves its output idle while it holds a command, so every write the engine
+queued before the release is already in the egress, ahead of it.
+
+The release leaves the slice on ``eg_*`` with ``eg_kind`` = 3. Its
+``eg_data`` carries the buffer id in bits [15:0] and the virtqueue in bits
+[47:32], where a used element has them, and every other bit is 0. At the top
+the completion unit tags it with the slice's burst count and holds it like a
+used element until every earlier write of the slice has its B response. It
+then goes to the buffer router and out on ``buf_req_*`` with ``buf_req_op``
+= 1. A release carries no write error and leaves the slice's pending write
+error for its next element.
+
+The slice's ``breq_*`` port now carries requests only. Its ``breq_op`` and
+``breq_id`` pins stay 0 and are kept so that the pin set does not change.
 
 Timeout scanner
 ---------------
