@@ -4,7 +4,8 @@ Protocol models
 Two parts of the tile exist mainly to keep an order: the context engine of a
 slice, which reads a context in one phase of its slot and writes it back in a
 later one while other agents touch the same context, and the egress, which
-must never show a used element before the B responses of its data. Each has a
+must never show a used element or give a buffer back before the B responses
+of the slice's earlier writes. Each has a
 small Murphi model in ``formal/``, checked with Rumur. ``make model`` builds
 and runs both, and ``make -C formal faults`` runs every planted fault and
 prints its counterexample. The models are not part of CI.
@@ -88,18 +89,23 @@ handshake, as the root lets them, and the slave keeps them until the AW
 comes. Each used element passes to the completion unit, tagged with the
 number of that slice's bursts that entered the root before it. The
 completion unit counts B responses per slice and releases the element when
-the count reaches the tag. The write slave answers each ID in order and
-different IDs in any order. A core reset can come at any step. It clears
+the count reaches the tag. Slice 0 also gives one buffer back. Its release
+enters the slice's stream behind the bursts sent before it, is tagged and
+held in the completion unit like a used element, and then goes to the host.
+The write slave answers each ID in order and different IDs in any order. A core reset can come at any step. It clears
 every valid and ready, the slices, the root and the completion unit, and the
 slave is reset with it.
 
 The model checks that a used element is never visible before the B responses
-of the writes it covers, that the elements of a slice arrive in order, that
+of the writes it covers, that the host never takes a release before the B
+responses of every write its slice sent before it, that the elements of a
+slice arrive in order, that
 no B response from before a reset is counted, that B responses match an
 outstanding write of their ID in order, that every W beat belongs to the
 burst the slave matches it to, and that WLAST comes on the last beat. Rumur's liveness pass proves that from every state the slices can
-finish all their writes and elements. Cover properties confirm that the run
-reaches an element waiting for a B response, W beats ahead of their AW, an
+finish all their writes, elements and releases. Cover properties confirm that the run
+reaches an element waiting for a B response, a release waiting for a B
+response, W beats ahead of their AW, an
 address going out while the other slice's beats are due, writes of both
 slices at the slave together, and a reset in the middle of a
 burst and with writes awaiting their B responses.
@@ -107,9 +113,9 @@ burst and with writes awaiting their B responses.
 Size and run time
 -----------------
 
-Both runs use Rumur 2025.02.02 with the verifier compiled at ``-O2 -mcx16``
-on 15 threads, while other jobs shared the machine. The same slot run took
-between 48 s and 110 s as that load changed.
+Both runs use Rumur 2025.02.02 with the verifier compiled at ``-O2 -mcx16``,
+while other jobs shared the machine. The slot model ran on one thread and
+the egress model on four.
 
 .. list-table::
    :header-rows: 1
@@ -126,10 +132,18 @@ between 48 s and 110 s as that load changed.
      - 3,815,545
      - 387 s on one thread
    * - egress_order
-     - 2 slices, 2 bursts of 2 beats and their elements per slice, FIFOs of
-       2, one reset
-     - 279,485
-     - 8 s
+     - 2 slices, 2 bursts of 2 beats and their elements per slice, one buffer
+       release of slice 0, FIFOs of 2, one reset
+     - 1,983,135
+     - 61 s on four threads
+
+The release multiplied the egress model's states by seven. Before it, the
+model with the root's address lookahead took 279,485 states in 8 s. Only
+slice 0 gives a buffer back, to keep the run under five minutes.
+
+An earlier slot model, with lookups in phases 2 and 6 only, took 3,995,014
+states and between 48 s and 110 s on 15 threads, as the machine's load
+changed.
 
 At 2 segments for each flow the slot model took 3.7 million states, but its
 covers showed that no segment was ever held out of order and the engine never
@@ -205,6 +219,10 @@ Decisions for the egress
 4. The valid of the B input register at the pins is reset with the core.
 5. The write slave must be reset with the core. The tile cannot tell an old
    B response from a new one, so this is a requirement on the integration.
+6. A buffer release goes through the slice's stream and the completion unit
+   like a used element, tagged with its slice's burst count, and reaches the
+   buffer port only when the B count reaches the tag. Sent straight to the
+   buffer port, it can overtake the writes into that buffer.
 
 Findings and planted faults
 ---------------------------
@@ -250,6 +268,10 @@ counterexample in ``make -C formal faults``.
    * - ``FAULT_EARLY_RELEASE``
      - An element is released with one B response still missing and is seen
        before its data's B response.
+   * - ``FAULT_RELEASE_UNHELD``
+     - The release goes straight to the buffer port, as the slice's buffer
+       table once sent it. Slice 0 sends a burst and then its release, and
+       the host takes the release before the burst has its B response.
    * - ``FAULT_COUNT_AT_HANDSHAKE``
      - A burst's AW waits at the slave while its W beats and the element
        behind them pass. The element is tagged without that burst and is
@@ -341,7 +363,28 @@ are not keyed, aborted frames, the command queue and its room check,
 staging credits, settings changes and the core reset. Timeout expiry is a
 free choice at each scanner visit, and flush-all comes at most once.
 
-The egress model sends at most two bursts of two beats a slice and resets
-once. It leaves out the weighted round-robin of
+The egress model sends at most two bursts of two beats a slice, one release
+of slice 0, and resets once. It leaves out the weighted round-robin of
 the egress chains (it lets either slice go first), BRESP errors and the
-write-error bit, and the wrap of the burst and B counters.
+write-error bit, and the wrap of the burst and B counters. Inside the slice
+a release enters the stream only when the update offers no command, and
+the model takes that order as given.
+
+Runs against the last RTL
+-------------------------
+
+Two changes to the RTL came after the last model runs, and neither run has
+been repeated.
+
+The slot model was last run before a context written back in the previous
+slot also counted as busy in the scanner's decision. The model does not have
+that extra busy slot. The result stays sound because the extra slot can only
+hold a close off, and every close that the RTL still makes is one that the
+model also allows, so the checks on a close (never behind an open lookup,
+never over a context that changed after its read) still hold. A context
+skipped for that reason is closed on a later pass, like any busy context.
+
+The egress model was last run before the egress was changed to take a
+release only while its decode stage is empty. That change only delays a
+release, in the slice, behind commands already in the stream, and the model
+lets a release wait there for any length of time.
