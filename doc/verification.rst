@@ -79,7 +79,9 @@ The host
        in order or shuffled, status none, or a misaligned address. Every
        buffer gets its own 64 KB slot, placed at a varying offset inside a
        4 KB page so that bursts meet page boundaries. Ids follow the slot or
-       are scrambled.
+       are scrambled. With ``HOST_REPOST`` set, a released buffer is handed
+       out again before any other, as a host that recycles its buffers at
+       once would do.
    * - Guest writes
      - ``awready`` and ``wready`` random at a set percentage. Each W byte is
        stored in guest memory. B responses come after a random latency, in
@@ -123,16 +125,22 @@ the flow's next expected segments from the model and checks:
 
 Elements of one packet are gathered by virtqueue and first buffer id, since
 the element of a full buffer leaves before the packet closes. Each element must
-name a buffer that is handed out and not yet used, and must come after the B
-responses of every burst into that buffer, and the last one after those of
-every buffer of the packet. The element of a packet's first buffer is the
-exception, because the header rewrite at close goes into that buffer again
-and may be issued after its element, so only the last element waits for it. A release must name a handed-out buffer once, and no byte
-may be written into it afterwards. At the end of the run every buffer handed
-out must have been used or released exactly once, every packet of the model
-delivered, and each slice's buffers used, packets and buffer requests must
-equal the model's (slices with a timing-free flow or a virtqueue without
-buffers are left out of the counts).
+name a buffer that is handed out and not yet used. The specification holds an
+element back until every earlier write of its slice has its B response, but
+the testbench checks only the writes into the packet's own buffers. An
+element must come after the B responses of every burst into its buffer,
+and the last one after those of every buffer of the packet. The element of a
+packet's first buffer is the exception, because the header rewrite at close
+goes into that buffer again and may be issued after its element, so only the
+last element waits for it. Writes of the same slice into other packets'
+buffers are not checked against the element (see `What is not checked`_).
+
+A release must name a handed-out buffer once, and it fails while any write
+into that buffer still has no B response. No byte may be written into the
+buffer afterwards. At the end of the run every buffer handed out must have been used or released exactly once, every
+packet of the model delivered, and each slice's buffers used, packets and
+buffer requests must equal the model's (slices with a timing-free flow or a
+virtqueue without buffers are left out of the counts).
 
 A write error must be reported only on an element of a slice that has had a
 failing B response, and the last failing response of each slice must be
@@ -152,8 +160,8 @@ Checks in every cycle
    * - Check
      - When
    * - Every valid and ready of the core ports low
-     - From four cycles after ``core_rst_n`` falls until two cycles after it
-       rises
+     - Every cycle in which ``core_rst_n`` is low, from the cycle it falls,
+       and the two cycles after it rises
    * - No unknown valid, ready or ``m_axi_wlast``, and no unknown payload
        with its valid
      - Out of core reset (four-state simulation only)
@@ -196,21 +204,29 @@ cycles.
        outputs always ready, with enable cleared and set again and a flush,
        all at line rate. Then 64-byte frames over every slice, then 64-byte
        frames on one slice while a quiet flow there must close by timeout
-       within one scan pass. Prints the three throughput figures.
+       within one scan pass. Prints the three throughput figures, each with
+       the payload bytes its window accepted and wrote, and applies the
+       specification's rule for a window whose queues are still filling
+       (Throughput and latency).
      - DR-3, DR-7, DR-13, SP-1, SP-2
    * - ``core_reset``
      - A 3,000-byte ``MAX_LEN``, then a core reset with bursts half sent, B
        responses and buffer requests outstanding, a frame offered as the
        reset ends, and the flow resent from its first byte. The new packets
-       must still follow the 3,000-byte limit. A second reset comes while the
-       write channel is slow.
-     - DR-1, DR-2, DR-4
+       must still follow the 3,000-byte limit. A second reset, four cycles
+       long (the shortest allowed), comes while the write channel is slow.
+     - DR-1, DR-2, DR-4, DR-20
    * - ``fabric_reset``
      - Register reset values, clamps and read-only registers. A fabric reset
        in mid-traffic, after which the core keeps the 3,000-byte limit. A
        fabric reset during a settings update, after which the handshake must
-       serve a new update.
-     - SP-4
+       serve a new update. Then twelve core resets, each with a fabric reset
+       from one of the first 12 fabric edges after the core reset starts, so
+       that they meet every step of the core's settings fetch. With no
+       register write, ``s_axis_tready`` must rise within 32 core
+       cycles after the later of the two resets ends, and traffic then
+       runs under the registers' reset values.
+     - SP-4, DR-20, DR-21
    * - ``collide_ooo``
      - Two and three flows on one index, a segment not merged on another
        flow's index, holes filled late, a lost segment followed by later
@@ -220,8 +236,11 @@ cycles.
        while eight hold. On every slice, four ranges that end up back to back
        are joined by one segment, in each of the 24 orders of range numbers,
        a quarter of them across 512-byte buffers, and a segment overlaps each
-       range number in turn. Statistics checked at the end.
-     - DR-8, DR-16
+       range number in turn. A buffer held ahead that takes only bytes past a
+       hole and is released at close, while the B responses of its slice
+       (AWID 1) take 400 to 500 cycles and ``HOST_REPOST`` hands released
+       buffers out again at once. Statistics checked at the end.
+     - DR-8, DR-16, DR-22
    * - ``timeouts``
      - Four flows of long segments on two slices with a 300-cycle and then a
        0-cycle timeout, and flushes in mid-traffic. Timing-free, so every
@@ -257,7 +276,7 @@ cycles.
    * - ``counterexamples``
      - The counterexamples of the two protocol models, replayed at the ports
        (listed below).
-     - DR-2, DR-6, DR-10, SP-3
+     - DR-2, DR-6, DR-10, DR-20, SP-3
    * - ``backpressure``
      - Slow ``awready`` and ``wready``, B responses up to 300 cycles late with
        SLVERR on every seventh burst, ``cpl_ready`` low for a long stretch,
@@ -266,7 +285,7 @@ cycles.
        fifteen contexts are open on every slice with late, shuffled buffer
        responses and a slow request port, so every entry of each request
        table is used.
-     - DR-2
+     - DR-2, DR-23, DR-24
 
 Counterexamples of the protocol models
 --------------------------------------
@@ -353,6 +372,18 @@ have passed with seed 0 on every run, seeds 2 and 3 on ``backpressure`` and
 ``buffers``, seeds 2, 3 and 5 on ``collide_ooo`` and seeds 3 and 7 on
 ``counterexamples``, in the two-state build only.
 
+The reset and release checks were each seen to fail on the RTL before the
+fix they cover. With the core ports not yet gated by ``core_rst_n``,
+``core_reset``, ``fabric_reset`` and ``counterexamples`` found 8, 48 and 8
+cycles with a valid or ready high in reset.
+With releases still sent straight from the slice's buffer table (commit
+621cf7b), ``collide_ooo`` found a buffer released with 3 writes unanswered
+and then 980 errors as the buffer was used again. The fabric resets during
+the settings fetch passed on the RTL unchanged, and failed at the first
+fabric edge on a copy whose fabric side kept the core's request as a pulse
+that its reset clears. We have no record yet of the whole set of runs on the
+merged RTL of commit 69f26cc.
+
 The check that a byte keeps its value failed on the RTL with the IPv4
 rewrite moved 10 bytes earlier (``core_reset``: byte 18 of buffer 16 written
 as 02 and then as 07), and the generator stops with an error when a run opens
@@ -436,7 +467,10 @@ What is not checked
 
 The order of elements between slices, the split of writes into bursts and the
 bytes of a buffer beyond its element's length are free in the specification
-and are not checked. The exact cycle of a timeout or flush is not checked,
-only that it falls inside the time the specification gives. The statistics
-registers are read only where the model can count every event (no timeouts,
-no virtqueue without buffers).
+and are not checked. An element or release is checked only against the
+writes into its own buffers, not against every earlier write of its slice.
+That wider order is checked only in the egress model. No run reaches the
+limit of 1,001 outstanding bursts of one AWID. The exact cycle of a timeout
+or flush is not checked, only that it falls inside the time the
+specification gives. The statistics registers are read only where the model
+can count every event (no timeouts, no virtqueue without buffers).
