@@ -47,7 +47,9 @@ requires. Every functional input is registered
 at the tile's boundary and every functional output comes from a register, so
 no combinational path runs from an input to an output. The one exception is
 ``core_rst_n`` itself, which also gates the valids and readies of the core
-ports (see `Resets of one domain`_).
+ports (see `Resets of one domain`_). On the input side, ``s_axis_tvalid`` and
+``s_axis_tlast`` pass a few gates before they reach registers, because they
+decide the next value of ``s_axis_tready`` (see `Flow control`_).
 
 Segment ingress
 ---------------
@@ -182,6 +184,23 @@ back only at its first beat, and only for these reasons:
 * the core is in reset, or has not yet received its copy of the settings
   (see `Settings updates`_)
 * some slice has no room for the frame
+
+A core reset is the one case in which ``s_axis_tready`` falls inside a frame.
+It falls with ``core_rst_n`` (see `Resets of one domain`_), the beats not yet
+taken are never taken, and the part of the frame already inside the tile is
+dropped. The source is reset with the core and starts again with a new frame.
+
+``s_axis_tready`` is a register, and the room it needs is prepared in
+registers too. The station keeps two flags, room for one more frame and room
+for two, and the beat offered at the port only selects between them. While a frame
+is in progress the next value is 1. When a last beat is taken, the next
+beat is a first beat, which needs room for one frame, or for two when that
+last beat was also the frame's first, because the frame just taken counts
+against the room only from the next cycle. When no beat is taken between
+frames, the next value is the room for one frame. The live ``s_axis_tvalid``
+and ``s_axis_tlast`` therefore reach the ready register through a two-way
+select and a few gates, which is the exception to the rule that every input
+is registered first.
 
 A slice has room when it has a free header entry for the new frame and for
 every accepted frame not yet sent to a slice, and at least 70 of its 512
