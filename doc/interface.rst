@@ -190,10 +190,10 @@ It falls with ``core_rst_n`` (see `Resets of one domain`_), the beats not yet
 taken are never taken, and the part of the frame already inside the tile is
 dropped. The source is reset with the core and starts again with a new frame.
 
-``s_axis_tready`` is a register, and the room it needs is prepared in
-registers too. The station keeps two flags, room for one more frame and room
-for two, and the beat offered at the port only selects between them. While a frame
-is in progress the next value is 1. When a last beat is taken, the next
+``s_axis_tready`` is a register, and the room it needs is prepared from
+registers too. The station derives two flags from its credit counters, room
+for one more frame and room for two, and the beat offered at the port only
+selects between them. While a frame is in progress the next value is 1. When a last beat is taken, the next
 beat is a first beat, which needs room for one frame, or for two when that
 last beat was also the frame's first, because the frame just taken counts
 against the room only from the next cycle. When no beat is taken between
