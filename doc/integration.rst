@@ -13,9 +13,9 @@ Outline and pins
 The tile is an L of three quadrants of its bounding box. The host DMA engine
 owns the upper-right quadrant, and the tile keeps that quadrant free of rows,
 cells and wires on every layer. The figures below are those of the tile's
-floorplan script at six slices, with the slice abstract of run P3, as runs
-T5 to T21 built it. The tile has reached global placement but has not been
-routed, so they can still change.
+floorplan script at six slices, as runs T27 to T29 built it with the slice
+views of run R3. The tile has been taken through its clock tree and global
+routing but not through detailed routing, so they can still change.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +24,11 @@ routed, so they can still change.
    * - Item
      - Value
    * - Bounding box
-     - 492.48 um x 624.52 um
+     - 492.48 um x 667.72 um
    * - Notch (upper-right quadrant)
-     - from (246.24, 312.26) um to the upper-right corner
+     - from (246.24, 333.86) um to the upper-right corner
    * - Layers used
-     - M1 to M7 for signals, M8 and M9 for power
+     - M1 to M7 for signals, M5 to M9 for power
    * - Orientation
      - R0 only. The pin sides below assume it.
 
@@ -42,7 +42,7 @@ routed, so they can still change.
      - Layers, pitch
    * - ``s_axis_``
      - 419
-     - West edge, centred on y = 312.26 um, beside the decapsulation
+     - West edge, centred on y = 333.86 um, beside the decapsulation
        pipeline
      - M4 and M6, 0.096 um
    * - Clocks, resets, scan
@@ -64,11 +64,15 @@ routed, so they can still change.
    * - ``ahb_``
      - 86
      - South edge, under the 10 um channel between slices 1 and 2
-     - M3, M5 and M7, 0.072 um
+     - M3, M5 and M7, 0.064 um
 
-Every functional input is registered at the pins and every functional output
-comes from a register, so the partners see no combinational path through the
-tile. The external delays that the tile is closed against are:
+Every functional output comes from a register, and every functional input is
+registered at the pins, except that ``s_axis_tvalid`` and ``s_axis_tlast``
+pass a few gates to select the next value of the ``s_axis_tready`` register.
+The one combinational path through the tile starts at ``core_rst_n``, which
+gates the seven valids and readies of the core ports (see `Resets`_). It is
+timed as one core cycle from the pin, less each port's output delay. The
+external delays that the tile is closed against are:
 
 .. list-table::
    :header-rows: 1
@@ -125,35 +129,88 @@ cycles of its clock. The two resets need no order between them.
 ``core_rst_n`` is also the reset of the segment, write, completion and buffer
 interfaces. The decapsulation pipeline, the AXI slave, the completion
 consumer and the buffer provider must be reset with it, because the tile
-drops every outstanding transfer and buffer request in a core reset. After a
-core reset the tile fetches its settings from the register domain and only
-then raises ``s_axis_tready``. A fabric reset alone returns the registers to
-their defaults while the core keeps working with the last settings it
-received. Software should therefore rewrite the settings after a fabric
-reset.
+drops every outstanding transfer and buffer request in a core reset. The
+tile's valids and readies on those ports fall combinationally with
+``core_rst_n``, also in the middle of a frame or burst, and stay low until
+two to three cycles after it rises. These are ``s_axis_tready``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``, ``cpl_valid``,
+``buf_req_valid`` and ``buf_rsp_ready``. The AHB-Lite outputs are not gated.
+
+After a core reset the tile fetches its settings from the register domain
+and only then raises ``s_axis_tready``. A fabric reset during that fetch
+only delays it. A fabric reset alone returns the registers to their defaults
+while the core keeps working with the last settings it received. Software
+should therefore rewrite the settings after a fabric reset.
 
 Power
 -----
 
-The tile has one supply, VDD, with VSS. The top's mesh is on M7, M8 and M9.
-Its M9 straps (1.6 um wide, one VDD and one VSS every 43.2 um) are the tile's
-supply pins, and the bump array on M9 feeds them over the three quadrants of
-the L. The notch carries no straps of the tile. The static IR drop limit of
-3% is split between the levels, 2.0% from the bumps to the slices' power pins
-and 1.0% inside each slice. It covers the drop from the bumps to the cells
-only, so the package and bumps must deliver VDD at the bumps within the
-supply's own tolerance.
+The tile has one supply, VDD, with VSS. Each slice brings its supply up to
+horizontal M6 straps, one VDD and one VSS every 10.8 um, which are its power
+pins. The top adds these layers:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 20 44 36
+
+   * - Layer
+     - Straps
+     - Pitch
+   * - M7 over each slice
+     - vertical, 0.288 um, placed in the slice's frame so that every
+       placement is fed alike
+     - one VDD and one VSS every 5.4 um
+   * - M7 elsewhere
+     - vertical, 0.288 um, over the top's own regions
+     - one VDD and one VSS every 21.6 um
+   * - M8
+     - horizontal, 1.6 um, each right above a slice M6 strap of its net
+     - one VDD and one VSS every 10.8 um
+   * - M9
+     - bundles of ten vertical straps, 1.6 um wide on a 3.8 um step, the
+       tile's supply pins
+     - one VDD and one VSS bundle every 82.08 um
+
+Where an M7 strap over a slice crosses one of its M6 pins, a via stack runs
+from the M8 strap above down to the pin, so a slice takes current every
+5.4 um along each pin. The M9 pitch is fitted to the die width, and a VDD
+bundle is centred on the west edge, on the notch and on the east edge. The
+notch carries no straps of the tile.
+
+The bumps form a staggered array. Rows are 43.2 um apart, centred on the
+die. Along a row the 20 um pads stand 41.04 um apart and alternate VDD and
+VSS, and each row is shifted by half that from the last. A bump is kept only
+where at least three M9 straps of its own net, and none of the other, run
+under its whole pad. On the tile placed for the IR check, before the spine
+grew to its present height, that gave 63 VDD and 63 VSS bumps.
+
+The static IR drop limit of 3% is split between the levels, 2.0% from the
+bumps to the slices' power pins and 1.0% inside each slice. It covers the
+drop from the bumps to the cells only, so the package and bumps must deliver
+VDD at the bumps within the supply's own tolerance. The project's IR check
+ran on the routed slice of run R3 and on a tile placed before the spine
+grew, each with its grid rebuilt by the present scripts. It reads 0.45%
+(VDD) and 0.67% (VSS) inside the slice, 1.43% and 1.31% at the top's worst
+cells, and 1.87% and 1.98% from the bumps to the worst slice cell.
+The tile had no clock tree yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
 
    * - Load
      - Power
-   * - Macros, 38 mW per slice, six slices
-     - 228 mW
-   * - Standard cells
-     - From the workload run, not measured yet
+     - Source
+   * - One slice, workload
+     - 84.9 mW, of which 66.0 mW in the memories
+     - Sign-off's power run on the routed slice of run R3
+   * - One slice, IR check
+     - 88.3 mW
+     - Memories at their Liberty power plus the specification's figures,
+       cells with every data net idle
+   * - Tile, IR check
+     - 544.0 mW, 0.78 A a net
+     - Six slices and the top's cells
 
 Scan
 ----
@@ -187,8 +244,9 @@ Views
 
 The Makefile builds every view from a clean checkout and the installed tools,
 each stage rerunning only when its inputs change. The slice is routed and
-finished, and its views are taken from its final database. The tile has
-reached global placement, so its own layout views do not exist yet.
+finished, and its views are taken from its final database. The tile's
+global routes still overflow, so its own layout views do not exist yet.
+``make signoff`` rebuilds both levels to GDS and runs sign-off on each.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +257,8 @@ reached global placement, so its own layout views do not exist yet.
      - Built by
    * - GDS
      - The layout with the kit's cell layouts streamed in
-     - ``make gds-slice``. The tile's, with its slices merged in, is not
-       built yet.
+     - ``make gds-slice``, and ``make gds-tile`` with the slices merged in
+       once the tile is routed
    * - LEF
      - The abstract: outline, pins and the blockages it keeps
      - ``make views-slice``. The tile's is not built yet.
@@ -223,4 +281,10 @@ reached global placement, so its own layout views do not exist yet.
 Not signed off yet
 ------------------
 
-This section lists what is open at hand-off.
+The tile is not signed off. Its global routes still overflow after repair
+(543 tracks in run T29), so detailed routing, extraction, flat timing across
+both levels, the tile's GDS and its sign-off run have not been done. The top
+has 52,056 cells in run T29, against 30,000 in its sign-off limits. The
+present power grid has not been routed with either level, and its DRC has
+not been checked. The ECO has not been made. Open items of the sign-off runs
+stand in ``signoff/pending``.
