@@ -105,8 +105,3 @@ what = "unread_input"
 names = ["bc_user[126]", "cfg_enable"]
 reason = "bc_user[126] is the top bit of the settings generation, which the slice compares in three bits; cfg_enable stays in the pin set while the enable travels with each frame's first beat"
 
-# request fields that only releases used
-[[allow]]
-what = "constant_output"
-names = ["breq_op", "breq_id"]
-reason = "releases leave through the egress stream and the completion unit, so the buffer request pins carry requests only and their operation and buffer id fields stay zero; the pins stay in the set so the interface keeps its fields"
