@@ -12,10 +12,11 @@ source flow/$block_name/setup.tcl
 
 open_stage $block_name place 0
 
-# An input that meets logic gets a buffer of its own at the port, so that
-# the outside driver sees one known load. A lone buffer or inverter that
+# Every input but a clock gets a buffer of its own at the port, so that the
+# outside driver sees one known load. A lone buffer or inverter that
 # placement already put there serves too. The later repairs may neither
-# remove nor resize these.
+# remove nor resize these. Sign-off counts a flip-flop's data pin as logic,
+# so inputs that reach registers alone need one as well.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -28,7 +29,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
   set loads [lmap iterm [$net getITerms] { $iterm getInst }]
   set masters [lmap inst $loads { [$inst getMaster] getName }]
-  if {![llength [lsearch -all -inline -not -regexp $masters {^(SDFH|ICG)}]]} continue
+  if {![llength $loads]} continue
   if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [lindex $masters 0]]} {
     set_dont_touch [get_cells [[lindex $loads 0] getName]]
   } else {
@@ -42,7 +43,13 @@ puts "port buffers: $port_buffers"
 
 estimate_parasitics -placement
 
+# The scan enable is constant under the mode's case analysis, and the
+# repair leaves constant nets alone, so its tree is repaired with the case
+# analysis lifted.
+set scan_enable [get_ports -quiet scan_en]
+unset_case_analysis $scan_enable
 repair_design
+set_case_analysis [expr {$sdc_mode eq "shift"}] $scan_enable
 repair_timing -setup
 detailed_placement
 check_placement -verbose
