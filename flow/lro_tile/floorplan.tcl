@@ -175,7 +175,7 @@ dict for {index inst} $slices {
 
 set last_upper [dict get $slices [expr {$slice_count - 1}]]
 set corner_left [expr {[ord::dbu_to_microns [[$last_upper getBBox] xMax]] + $slice_channel}]
-set corner_units {u_root. u_axi_wr. u_cpl. u_buf_router. u_ahb_regs. u_fabric_reset. root_reset_n buffer_reset_n counter_reset_n}
+set corner_units {u_axi_wr. u_cpl. u_buf_router. u_ahb_regs. u_fabric_reset. root_reset_n buffer_reset_n counter_reset_n}
 if {$corner_left < $corner_x - 20} {
   fence_units corner $corner_units [list $corner_left $corner_y [expr {$corner_x - $macro_halo}] [expr {$die_height - $core_margin}]]
 } else {
