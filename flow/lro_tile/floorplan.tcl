@@ -134,18 +134,18 @@ puts "scan flip-flops: [swap_scan_flops scan_en]"
 # Units fenced by the data flow: ingress and station at the spine's west
 # end, each egress node beside its slice's pins, and the root, AXI master,
 # completion, buffer router and registers at the notch's inner corner.
-# Only registers and clock gates keep their unit's name in the netlist, so
-# the fences hold those and the logic between them follows. The ingress and
-# the egress nodes carry more wires than cells, and drawn for a density of
-# 0.6 their fences crowded the routes (runs T23 and T27), so they are drawn
-# for 0.3.
+# Each fence holds its units' registers and clock gates with the logic
+# between them. The ingress and the egress nodes carry more wires than
+# cells, and drawn for a density of 0.6 their fences crowded the routes
+# (runs T23 and T27), so they are drawn for 0.3.
 set fence_density 0.3
 set bottom_top [expr {$edge_margin + $slice_height}]
 set spine_low [expr {$bottom_top + $macro_halo}]
 set spine_high [expr {$die_height - $edge_margin - $slice_height - $macro_halo}]
 set ingress_units {u_ingress. u_bcast. u_core_reset. ingress_reset_n station_reset_n}
-set ingress_length [expr {[unit_area $ingress_units] / ($fence_density * ($spine_high - $spine_low))}]
-fence_units ingress $ingress_units [list $core_margin $spine_low [expr {$core_margin + $ingress_length}] $spine_high]
+set ingress_cells [unit_cells $ingress_units]
+set ingress_length [expr {[cells_area $ingress_cells] / ($fence_density * ($spine_high - $spine_low))}]
+fence_cells ingress $ingress_cells [list $core_margin $spine_low [expr {$core_margin + $ingress_length}] $spine_high]
 
 # Each node stands over its slice's egress pins, which keep their x at MX.
 set egress_low $slice_width
@@ -163,13 +163,14 @@ dict for {index inst} $slices {
   # Names keep the escapes of the netlist. The slice's reset register
   # drives its pin and its node, so it stands with the node.
   set units [list "g_slice\\\[$index\\\].u_node." "slice_reset_n\\\[$index\\\]"]
-  set depth [expr {max(5.0, [unit_area $units] / ($fence_density * ($east - $west)))}]
+  set cells [unit_cells $units]
+  set depth [expr {max(5.0, [cells_area $cells] / ($fence_density * ($east - $west)))}]
   if {$index < $bottom_count} {
     set box [list $west $spine_low $east [expr {$spine_low + $depth}]]
   } else {
     set box [list $west [expr {$spine_high - $depth}] $east $spine_high]
   }
-  fence_units node_$index $units $box
+  fence_cells node_$index $cells $box
   lappend node_boxes $box
 }
 
@@ -177,7 +178,7 @@ set last_upper [dict get $slices [expr {$slice_count - 1}]]
 set corner_left [expr {[ord::dbu_to_microns [[$last_upper getBBox] xMax]] + $slice_channel}]
 set corner_units {u_axi_wr. u_cpl. u_buf_router. u_ahb_regs. u_fabric_reset. root_reset_n buffer_reset_n counter_reset_n}
 if {$corner_left < $corner_x - 20} {
-  fence_units corner $corner_units [list $corner_left $corner_y [expr {$corner_x - $macro_halo}] [expr {$die_height - $core_margin}]]
+  fence_cells corner [unit_cells $corner_units] [list $corner_left $corner_y [expr {$corner_x - $macro_halo}] [expr {$die_height - $core_margin}]]
 } else {
   # Six slices leave no room in the upper quadrant, and a fence of the
   # corner units in the spine crowded the wires that pass the corner. The
@@ -191,7 +192,7 @@ if {$corner_left < $corner_x - 20} {
     }
   }
   set register_units {u_ahb_regs. u_fabric_reset. counter_reset_n}
-  fence_units corner $register_units [list $west_limit $corner_y [expr {$corner_x - $macro_halo}] $spine_high]
+  fence_cells corner [unit_cells $register_units] [list $west_limit $corner_y [expr {$corner_x - $macro_halo}] $spine_high]
 }
 
 # Pins. Segments enter on the west edge at the spine. Clocks, resets and
