@@ -13,6 +13,10 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 # placement and routing: laypnr, which takes OpenROAD's commands
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+# The router's hold repair also pads ends that already meet the margin. At
+# the tile's global routes that took 7,416 delay cells for 245 ends within
+# 6 ps of it (run T31); with padding only where the margin is missed, 317.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
 
 # equivalence: eqcheck against gatesyn's reference of the RTL
 EQUIV = tools/equiv.sh
