@@ -31,7 +31,7 @@ repair_timing -setup
 # The kit's delay cells pad hold with fewer cells than buffers do. They
 # are barred only by the rule that keeps out the fractional drives.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 6 {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 file delete build/$block_name/groute/congestion.rpt

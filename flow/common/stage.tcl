@@ -72,3 +72,6 @@ proc report_corners {block stage} {
   close $summary
   puts [read [set channel [open build/$block/$stage/corners.txt]]][close $channel]
 }
+
+# Hold repair options of the router in use, from the make include
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
