@@ -211,12 +211,17 @@ set corner_bits [port_bits {core_clk fabric_clk core_rst_n fabric_rst_n scan_en 
   m_axi_awvalid m_axi_awready m_axi_awid m_axi_awlen m_axi_awsize m_axi_awburst m_axi_awaddr
   m_axi_wvalid m_axi_wready m_axi_wlast m_axi_wstrb m_axi_wdata
   m_axi_bvalid m_axi_bready m_axi_bid m_axi_bresp}]
-place_pin_row $corner_bits north $corner_y [expr {$corner_x + 1.0}] $pin_step 1 {M5 M7} $pin_keep_out
+# The notch's pins stop 0.1 um short of the host's quadrant. Its
+# obstruction counts as wide metal, which needs 0.072 um of spacing on M4 to
+# M7, and pins that touched it left 1,553 shorts and spacing markers (run
+# T33).
+set notch_clearance 0.1
+place_pin_row $corner_bits north [expr {$corner_y - $notch_clearance}] [expr {$corner_x + 1.0}] $pin_step 1 {M5 M7} $pin_keep_out
 
 set notch_bits [port_bits {cpl_valid cpl_ready cpl_data
   buf_req_valid buf_req_ready buf_req_op buf_req_tag buf_req_id buf_req_virtqueue
   buf_rsp_valid buf_rsp_ready buf_rsp_status buf_rsp_tag buf_rsp_id buf_rsp_length buf_rsp_address}]
-place_pin_row $notch_bits east $corner_x [expr {$corner_y + 1.0}] $pin_step 1 {M4 M6} $pin_keep_out
+place_pin_row $notch_bits east [expr {$corner_x - $notch_clearance}] [expr {$corner_y + 1.0}] $pin_step 1 {M4 M6} $pin_keep_out
 
 set ahb_bits [port_bits {ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_hreadyout ahb_hresp ahb_haddr ahb_hwdata ahb_hrdata}]
 set ahb_west [ord::dbu_to_microns [[[dict get $slices [expr {$ahb_gap - 1}]] getBBox] xMax]]

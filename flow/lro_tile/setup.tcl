@@ -36,7 +36,9 @@ set macro_halo 1.0
 
 # pins
 set pin_step 0.096
-set pin_keep_out 0.05
+# Supply straps are wide metal, which needs 0.072 um of spacing on M4 to
+# M7. At 0.05, eleven pins of the notch's lower edge broke it (run T35).
+set pin_keep_out 0.072
 
 # routing
 set signal_layers M2-M7
@@ -47,3 +49,4 @@ set place_density 0.55
 # The global routes lengthen the broadcast into the farthest slice well
 # beyond the placement estimate, so setup is repaired with 60 ps in hand.
 set setup_margin 60
+
