@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-slice floorplan-slice place-slice resize-slice cts-slice groute-slice route-slice finish-slice gds-slice equiv-slice views-slice picture-slice \
-  synth-tile floorplan-tile place-tile resize-tile cts-tile groute-tile route-tile finish-tile gds-tile picture-tile ci-flow check-floorplan check-floorplan-tile model signoff clean-flow
+  synth-tile floorplan-tile place-tile resize-tile cts-tile groute-tile route-tile eco-tile finish-tile gds-tile picture-tile ci-flow check-floorplan check-floorplan-tile model signoff clean-flow
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -201,10 +201,19 @@ build/lro_tile/route/inputs.sha: build/lro_tile/groute/lro_tile.odb FORCE
 build/lro_tile/route/lro_tile.odb: build/lro_tile/route/inputs.sha
 	$(call run_stage,detailed routing,build/lro_tile/route/route.log,BLOCK=lro_tile $(PNR) flow/route.tcl)
 
+eco-tile: build/lro_tile/eco/lro_tile.odb
 finish-tile: build/lro_tile/final/lro_tile.odb
 gds-tile: build/lro_tile/final/lro_tile.gds
 
-build/lro_tile/final/inputs.sha: build/lro_tile/route/lro_tile.odb FORCE
+# hold ECO on the routed tile, from its own extraction
+build/lro_tile/eco/inputs.sha: build/lro_tile/route/lro_tile.odb FORCE
+	$(call stamp,$@,$< $(TILE_STAGE_INPUTS) flow/extract.tcl flow/eco.tcl flow/lro_tile/route.tcl,$(PNR_VERSION))
+
+build/lro_tile/eco/lro_tile.odb: build/lro_tile/eco/inputs.sha
+	$(call run_stage,extraction,build/lro_tile/eco/extract.log,BLOCK=lro_tile $(PNR) flow/extract.tcl)
+	$(call run_stage,hold ECO,build/lro_tile/eco/eco.log,BLOCK=lro_tile $(PNR) flow/eco.tcl)
+
+build/lro_tile/final/inputs.sha: build/lro_tile/eco/lro_tile.odb FORCE
 	$(call stamp,$@,$< $(TILE_STAGE_INPUTS) flow/finish.tcl,$(PNR_VERSION))
 
 build/lro_tile/final/lro_tile.odb: build/lro_tile/final/inputs.sha

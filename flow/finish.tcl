@@ -11,7 +11,8 @@ source flow/common/save.tcl
 source flow/common/stage.tcl
 source flow/$block_name/setup.tcl
 
-open_stage $block_name route 1
+# A block with a hold ECO finishes its ECO's layout.
+open_stage $block_name [expr {[info exists routed_stage] ? $routed_stage : "route"}] 1
 
 file mkdir build/$block_name/final
 check_antennas -report_file build/$block_name/final/antenna.rpt

@@ -50,3 +50,6 @@ set place_density 0.55
 # beyond the placement estimate, so setup is repaired with 60 ps in hand.
 set setup_margin 60
 
+# finishing
+# The last hold misses on extracted wires are mended on the routed layout.
+set routed_stage eco
