@@ -338,18 +338,19 @@ syntheses of both levels. Slices 0 to 3 form the bottom row, slices 4 and 5
 fill the upper-left quadrant, and the corner logic sits in the spine around
 the notch's inner corner.
 
-.. figure:: ../runs/lro_tile_place.png
+.. figure:: ../runs/lro_tile_route.png
    :width: 50%
 
-   The placed tile (run T21). Ingress and station at the west end of the
-   spine, the corner units on both sides of the notch's inner corner with the
-   registers above its height, and each egress node over its slice's egress
-   pins.
+   The routed tile (run T36), signal and clock wires only. Ingress and
+   station at the west end of the spine, the corner units on both sides of
+   the notch's inner corner with the registers above its height, each egress
+   node over its slice's egress pins, and the AHB wires down the channel
+   between slices 1 and 2.
 
 Outline
 ~~~~~~~
 
-For six slices of 115.074 x 247.32 um (runs T5 to T21):
+For six slices of 115.074 x 247.32 um (runs T27 to T36):
 
 .. list-table::
    :header-rows: 1
@@ -368,20 +369,25 @@ For six slices of 115.074 x 247.32 um (runs T5 to T21):
    * - Die width, rounded up to 0.432 um
      - 492.480
    * - Spine east of the corner
-     - 59.940
-   * - Die height, 2 x (5 + 247.32 + 59.94)
-     - 624.520
+     - 81.540
+   * - Die height, 2 x (5 + 247.32 + 81.54)
+     - 667.720
 
 The spine must be at least 50 um tall east of the corner, where it carries
 the broadcast bus and the east egress chain (the plan derives that figure).
-The script then grows it until the middles of the two slice rows lie a whole
-number of 21.6 um steps apart (17 here), two M8 pitches, so that one M8 pattern lands
-on the M6 straps of both rows. Between the rows, west of the corner, the
-spine is twice as tall (119.88 um). The x positions of the slices are on a
+We draw it at least 80 um tall, because the ingress's own wiring wanted
+about 150% of the horizontal tracks of a spine 120 um tall between the rows
+(runs T23 to T25). The script then grows it until the middles of the two
+slice rows lie a whole number of 21.6 um steps apart (19 here), two M8
+pitches, so that one M8 pattern lands on the M6 straps of both rows. Between
+the rows, west of the corner, the spine is twice as tall (163.08 um). Since
+the ingress lost its skid register, only 714 nets cross x = 30 um, against
+7,508 in run T23 (run T30), so the shorter spine may fit again. It has not
+been routed since. The x positions of the slices are on a
 0.432 um grid, which is a whole number of M3, M5 and site pitches, so their
 pins meet the tile's tracks. On that grid the plain channels come out at
 5.886 and 6.318 um and the one under the AHB pins at 9.774 um. The inner
-corner of the notch is at (246.24, 312.26) um.
+corner of the notch is at (246.24, 333.86) um.
 
 The upper-right quadrant is a placement blockage and an obstruction on every
 routing layer from M1 to M9, and the rows there are cut off at the corner.
@@ -404,8 +410,15 @@ Placement regions
 
 The units that the data flow ties to one place are fenced there. Only
 registers and clock gates keep their unit's name in the flat netlist, so the
-fences hold those, and the logic between them follows. The ingress and node
-fences are sized for their registers and clock gates at 60% density:
+script adds the logic between them: a gate joins a fence when every
+register, clock gate or slice that it reads from or drives belongs to the
+fence's units. The ingress fence, for example, holds 2,530 registers and
+clock gates and 4,151 gates of their logic (1,291 um\ :sup:`2`). With the
+registers alone, their logic piled up against the fences' edges, where every
+wire between a register and its own logic crossed the edge, and global
+routing overflowed along the ingress fence and under the corner fence (run
+T30). The ingress and node fences carry more wires than cells, so they are
+sized for 30% density:
 
 .. list-table::
    :header-rows: 1
@@ -416,10 +429,10 @@ fences are sized for their registers and clock gates at 60% density:
      - Place at six slices (um)
    * - ingress
      - ingress, station, core reset synchronizer, and their reset copies
-     - west end of the spine, 15.8 wide, full height
+     - west end of the spine, 26.7 wide, full height
    * - node k
      - egress node of slice k and the slice's reset register
-     - over slice k's egress pins, 31.6 wide and 11.6 deep
+     - over slice k's egress pins, 31.6 wide and 24.4 to 24.8 deep
    * - corner
      - registers and fabric reset synchronizer
      - west of the inner corner above its height, 28.8 wide, from the
@@ -478,6 +491,12 @@ Pins
      - south edge, outwards from the middle of the channel nearest the
        bottom row's middle
      - M3, M5 and M7, 0.064 um
+
+Every pin clears the supply straps of its layer by 0.072 um, the kit's
+spacing to wide metal on M4 to M7. The pins on the notch's two edges end
+0.1 um short of the host's quadrant for the same reason, because its
+obstruction counts as wide metal. Pins that touched it left 1,553 shorts
+and spacing markers after detailed routing (run T33).
 
 Power grid
 ~~~~~~~~~~
@@ -573,3 +592,21 @@ DEF. It writes them as voltage sources for the project's IR check and as a
 strap under each pad. It also writes the slice's own sources, which are the
 points where the top's M7 straps cross the slice's M6 pins, every 5.4 um
 along each pin.
+
+Routing
+~~~~~~~
+
+The global router keeps 15% of the tracks on M2 to M4 and 10% on M5 to M7
+in reserve. The slew repair on global routes is skipped, because it buffers
+every net into or over a slice against coupling that no limit asks for
+(35,198 buffers in run T28), and only the timing repair runs there. Hold is
+repaired at the clock tree and on the global routes to 6 ps beyond its
+limit, and padded only where that margin is missed. Padding every end that
+met it narrowly took 12,210 delay cells in run T31, against 3,822 in run
+T32.
+
+Extraction after detailed routing still finds a few hold misses, four ends
+of up to 8.2 ps in run T36. A hold ECO on the routed layout
+mends them from its own extraction: the new delay cells are placed with
+every other cell held in place, and only their nets are routed again. In
+run T36 that took 39 cells and 78 nets, and the router left no violation.
