@@ -137,18 +137,18 @@ puts "scan flip-flops: [swap_scan_flops scan_en]"
 # Units fenced by the data flow: ingress and station at the spine's west
 # end, each egress node beside its slice's pins, and the root, AXI master,
 # completion, buffer router and registers at the notch's inner corner.
-# Only registers and clock gates keep their unit's name in the netlist, so
-# the fences hold those and the logic between them follows. The ingress and
-# the egress nodes carry more wires than cells, and drawn for a density of
-# 0.6 their fences crowded the routes (runs T23 and T27), so they are drawn
-# for 0.3.
+# Each fence holds its units' registers and clock gates with the logic
+# between them. The ingress and the egress nodes carry more wires than
+# cells, and drawn for a density of 0.6 their fences crowded the routes
+# (runs T23 and T27), so they are drawn for 0.3.
 set fence_density 0.3
 set bottom_top [expr {$edge_margin + $slice_height}]
 set spine_low [expr {$bottom_top + $macro_halo}]
 set spine_high [expr {$die_height - $edge_margin - $slice_height - $macro_halo}]
 set ingress_units {u_ingress. u_bcast. u_core_reset. ingress_reset_n station_reset_n}
-set ingress_length [expr {[unit_area $ingress_units] / ($fence_density * ($spine_high - $spine_low))}]
-fence_units ingress $ingress_units [list $core_margin $spine_low [expr {$core_margin + $ingress_length}] $spine_high]
+set ingress_cells [unit_cells $ingress_units]
+set ingress_length [expr {[cells_area $ingress_cells] / ($fence_density * ($spine_high - $spine_low))}]
+fence_cells ingress $ingress_cells [list $core_margin $spine_low [expr {$core_margin + $ingress_length}] $spine_high]
 
 # Each node stands over its slice's egress pins, which keep their x at MX.
 set egress_low $slice_width
@@ -166,21 +166,22 @@ dict for {index inst} $slices {
   # Names keep the escapes of the netlist. The slice's reset register
   # drives its pin and its node, so it stands with the node.
   set units [list "g_slice\\\[$index\\\].u_node." "slice_reset_n\\\[$index\\\]"]
-  set depth [expr {max(5.0, [unit_area $units] / ($fence_density * ($east - $west)))}]
+  set cells [unit_cells $units]
+  set depth [expr {max(5.0, [cells_area $cells] / ($fence_density * ($east - $west)))}]
   if {$index < $bottom_count} {
     set box [list $west $spine_low $east [expr {$spine_low + $depth}]]
   } else {
     set box [list $west [expr {$spine_high - $depth}] $east $spine_high]
   }
-  fence_units node_$index $units $box
+  fence_cells node_$index $cells $box
   lappend node_boxes $box
 }
 
 set last_upper [dict get $slices [expr {$slice_count - 1}]]
 set corner_left [expr {[ord::dbu_to_microns [[$last_upper getBBox] xMax]] + $slice_channel}]
-set corner_units {u_root. u_axi_wr. u_cpl. u_buf_router. u_ahb_regs. u_fabric_reset. root_reset_n buffer_reset_n counter_reset_n}
+set corner_units {u_axi_wr. u_cpl. u_buf_router. u_ahb_regs. u_fabric_reset. root_reset_n buffer_reset_n counter_reset_n}
 if {$corner_left < $corner_x - 20} {
-  fence_units corner $corner_units [list $corner_left $corner_y [expr {$corner_x - $macro_halo}] [expr {$die_height - $core_margin}]]
+  fence_cells corner [unit_cells $corner_units] [list $corner_left $corner_y [expr {$corner_x - $macro_halo}] [expr {$die_height - $core_margin}]]
 } else {
   # Six slices leave no room in the upper quadrant, and a fence of the
   # corner units in the spine crowded the wires that pass the corner. The
@@ -194,7 +195,7 @@ if {$corner_left < $corner_x - 20} {
     }
   }
   set register_units {u_ahb_regs. u_fabric_reset. counter_reset_n}
-  fence_units corner $register_units [list $west_limit $corner_y [expr {$corner_x - $macro_halo}] $spine_high]
+  fence_cells corner [unit_cells $register_units] [list $west_limit $corner_y [expr {$corner_x - $macro_halo}] $spine_high]
 }
 
 # Pins. Segments enter on the west edge at the spine. Clocks, resets and
@@ -210,12 +211,17 @@ set corner_bits [port_bits {core_clk fabric_clk core_rst_n fabric_rst_n scan_en 
   m_axi_awvalid m_axi_awready m_axi_awid m_axi_awlen m_axi_awsize m_axi_awburst m_axi_awaddr
   m_axi_wvalid m_axi_wready m_axi_wlast m_axi_wstrb m_axi_wdata
   m_axi_bvalid m_axi_bready m_axi_bid m_axi_bresp}]
-place_pin_row $corner_bits north $corner_y [expr {$corner_x + 1.0}] $pin_step 1 {M5 M7} $pin_keep_out
+# The notch's pins stop 0.1 um short of the host's quadrant. Its
+# obstruction counts as wide metal, which needs 0.072 um of spacing on M4 to
+# M7, and pins that touched it left 1,553 shorts and spacing markers (run
+# T33).
+set notch_clearance 0.1
+place_pin_row $corner_bits north [expr {$corner_y - $notch_clearance}] [expr {$corner_x + 1.0}] $pin_step 1 {M5 M7} $pin_keep_out
 
 set notch_bits [port_bits {cpl_valid cpl_ready cpl_data
   buf_req_valid buf_req_ready buf_req_op buf_req_tag buf_req_id buf_req_virtqueue
   buf_rsp_valid buf_rsp_ready buf_rsp_status buf_rsp_tag buf_rsp_id buf_rsp_length buf_rsp_address}]
-place_pin_row $notch_bits east $corner_x [expr {$corner_y + 1.0}] $pin_step 1 {M4 M6} $pin_keep_out
+place_pin_row $notch_bits east [expr {$corner_x - $notch_clearance}] [expr {$corner_y + 1.0}] $pin_step 1 {M4 M6} $pin_keep_out
 
 set ahb_bits [port_bits {ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_hreadyout ahb_hresp ahb_haddr ahb_hwdata ahb_hrdata}]
 set ahb_west [ord::dbu_to_microns [[[dict get $slices [expr {$ahb_gap - 1}]] getBBox] xMax]]
