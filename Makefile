@@ -4,7 +4,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-slice floorplan-slice place-slice resize-slice cts-slice groute-slice route-slice finish-slice gds-slice equiv-slice views-slice picture-slice \
+.PHONY: FORCE synth-slice floorplan-slice place-slice resize-slice cts-slice groute-slice route-slice eco-slice finish-slice gds-slice equiv-slice views-slice picture-slice \
   synth-tile floorplan-tile place-tile resize-tile cts-tile groute-tile route-tile eco-tile finish-tile gds-tile picture-tile ci-flow check-floorplan check-floorplan-tile model signoff clean-flow
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
@@ -86,7 +86,17 @@ build/lro_slice/route/lro_slice.odb: build/lro_slice/route/inputs.sha
 finish-slice: build/lro_slice/final/lro_slice.odb
 gds-slice: build/lro_slice/final/lro_slice.gds
 
-build/lro_slice/final/inputs.sha: build/lro_slice/route/lro_slice.odb FORCE
+eco-slice: build/lro_slice/eco/lro_slice.odb
+
+# hold ECO on the routed slice, from its own extraction
+build/lro_slice/eco/inputs.sha: build/lro_slice/route/lro_slice.odb FORCE
+	$(call stamp,$@,$< constraints/lro_slice.sdc flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) flow/lro_slice/setup.tcl flow/lro_slice/route.tcl,$(PNR_VERSION))
+
+build/lro_slice/eco/lro_slice.odb: build/lro_slice/eco/inputs.sha
+	$(call run_stage,extraction,build/lro_slice/eco/extract.log,BLOCK=lro_slice $(PNR) flow/extract.tcl)
+	$(call run_stage,hold ECO,build/lro_slice/eco/eco.log,BLOCK=lro_slice $(PNR) flow/eco.tcl)
+
+build/lro_slice/final/inputs.sha: build/lro_slice/eco/lro_slice.odb FORCE
 	$(call stamp,$@,$< constraints/lro_slice.sdc flow/finish.tcl $(FLOW_COMMON) flow/lro_slice/setup.tcl,$(PNR_VERSION))
 
 build/lro_slice/final/lro_slice.odb: build/lro_slice/final/inputs.sha

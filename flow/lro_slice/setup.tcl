@@ -37,3 +37,7 @@ set clock_layers M4-M6
 # placement
 set place_density 0.62
 set scan_chains 2
+
+# finishing
+# The last hold misses on extracted wires are mended on the routed layout.
+set routed_stage eco
