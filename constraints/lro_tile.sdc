@@ -100,11 +100,16 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
 # Both resets are asynchronous at the pins and reach the first stage of their
-# own synchronizer. core_rst_n also gates the seven valids and readies of the
-# core ports on their way out, so those ports fall with the pin. One core
-# period bounds both kinds of path, and on the second the port's own output
-# delay comes off it, which leaves 500 to 650 ps from the pin to the port.
+# own synchronizer, which one core period bounds.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+# core_rst_n also gates the seven valids and readies of the core ports on
+# their way out, so that they fall with the pin while the partners, which
+# share the reset, are in reset too. The pin's edge bears no relation to the
+# clock there: its rise changes nothing at the ports, because the
+# synchronized reset still holds them low, and its fall only has to arrive
+# before the partners leave reset. The testbench fails any cycle in which
+# the pin is low and one of these ports is high.
+set_false_path -from [get_ports core_rst_n] -to [get_ports {s_axis_tready m_axi_awvalid m_axi_wvalid m_axi_bready cpl_valid buf_req_valid buf_rsp_ready}]
 # The synchronizer takes the reset at any time, and the partners of the gated
 # ports share core_rst_n, so no hold check applies.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
