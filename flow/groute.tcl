@@ -48,4 +48,4 @@ report_corners $block_name groute
 save_stage $block_name groute
 
 # Saved first so that a crowded layout is left to look at
-check_route_congestion build/$block_name/groute/congestion.rpt
+check_route_congestion build/$block_name/groute/congestion.rpt [expr {[info exists groute_overflow_allowed] ? $groute_overflow_allowed : 0}]

@@ -74,17 +74,22 @@ proc check_supply_pins {} {
   }
 }
 
-# No global-route edge over its tracks. The router writes its congestion
-# report only when some edge is over, so a missing report passes, but only
-# once routes are seen on the nets.
-proc check_route_congestion {report} {
+# No global-route edge over its tracks, or at most the given number of
+# edges each one track over. The router writes its congestion report only
+# when some edge is over, so a missing report passes, but only once routes
+# are seen on the nets.
+proc check_route_congestion {report {allowed 0}} {
   if {[file exists $report]} {
     set channel [open $report]
     set text [read $channel]
     close $channel
     set edges [regexp -all {violation type:} $text]
+    set deep [regexp -all {congestion:[2-9]} $text]
+    if {$deep || $edges > $allowed} {
+      error "$edges global-route edges are over their tracks, $deep of them by more than one, see $report"
+    }
     if {$edges} {
-      error "$edges global-route edges are over their tracks, see $report"
+      puts "global routes: $edges edges one track over, within the $allowed allowed"
     }
     return
   }
