@@ -1,5 +1,5 @@
 # Coalescing tile: sign-off configuration of the top level
-include = "signoff/lro_tile.limits.toml"
+include = ["signoff/lro_tile.limits.toml", "signoff/lro_tile.sources.toml"]
 design = "designs/lro_tile.json"
 
 [files]
