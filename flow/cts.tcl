@@ -23,7 +23,7 @@ report_clock_skew -digits 1
 
 # Hold is repaired to 6 ps beyond its limit, because flat timing across
 # both levels reads hold inside a block 4 to 6 ps worse than alone.
-repair_design
+repair_design_with_scan_enable $sdc_mode
 repair_timing -setup
 # The kit's delay cells pad hold with fewer cells than buffers do. They
 # are barred only by the rule that keeps out the fractional drives.

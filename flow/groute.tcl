@@ -25,7 +25,7 @@ report_corners $block_name groute
 
 global_route -start_incremental
 if {$groute_repair_design} {
-  repair_design
+  repair_design_with_scan_enable $sdc_mode
 }
 repair_timing -setup
 # The kit's delay cells pad hold with fewer cells than buffers do. They

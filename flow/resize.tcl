@@ -43,13 +43,7 @@ puts "port buffers: $port_buffers"
 
 estimate_parasitics -placement
 
-# The scan enable is constant under the mode's case analysis, and the
-# repair leaves constant nets alone, so its tree is repaired with the case
-# analysis lifted.
-set scan_enable [get_ports -quiet scan_en]
-unset_case_analysis $scan_enable
-repair_design
-set_case_analysis [expr {$sdc_mode eq "shift"}] $scan_enable
+repair_design_with_scan_enable $sdc_mode
 repair_timing -setup
 detailed_placement
 check_placement -verbose

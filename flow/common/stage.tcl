@@ -75,3 +75,14 @@ proc report_corners {block stage} {
 
 # Hold repair options of the router in use, from the make include
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+
+# The scan enable is constant under the mode's case analysis, and the
+# repair leaves constant nets alone, so its tree is repaired with the case
+# analysis lifted. Later placement moves its loads, so every stage that
+# repairs slew does this.
+proc repair_design_with_scan_enable {mode} {
+  set scan_enable [get_ports -quiet scan_en]
+  unset_case_analysis $scan_enable
+  repair_design
+  set_case_analysis [expr {$mode eq "shift"}] $scan_enable
+}
