@@ -898,6 +898,7 @@ def run_timeouts():
     s.idle(2048 + 700)
     s.model.close_all()
     s.drain()
+
     s.set_and_wait(REG_TIMEOUT, 16384)
     return s
 
@@ -1416,18 +1417,23 @@ def run_counterexamples():
     # context always has a segment between lookup and write-back, so the
     # scanner must skip it on every visit and close it only after the stream.
     # Frames of 47 and 48 beats put the lookups on both slot phase parities.
+    # Each slice streams on a context index and then on its complement, so
+    # that a busy entry recorded under a wrong index leaves one of them bare.
     for number in range(lro.NUM_SLICES):
         stream = s.finder.find(178, slice_number=number, timestamps=(31, 32))
         while stream.index >= 32:
             stream = s.finder.find(178, slice_number=number, timestamps=(31, 32))
-        for step in range(24):
-            if step == 4:
-                s.ahb_write(REG_FLUSH, 1, poll=False)
-            s.send(stream.frame(1448 if step % 2 else 1416))
-        s.ahb_wait()
-        s.idle(800)
-        s.applied()
-        s.model.close_all()
+        mirror = s.finder.find(179, slice_number=number, index=stream.index ^ 63,
+                               timestamps=(31, 32))
+        for flow in (stream, mirror):
+            for step in range(24):
+                if step == 4:
+                    s.ahb_write(REG_FLUSH, 1, poll=False)
+                s.send(flow.frame(1448 if step % 2 else 1416))
+            s.ahb_wait()
+            s.idle(800)
+            s.applied()
+            s.model.close_all()
 
     # A core reset with 3 of a burst's 8 beats sent and bursts awaiting B.
     s.b_latency(150, 150, awid=6)
