@@ -56,6 +56,8 @@ HOST_B_LATENCY_ID_MAX = 17
 HOST_REFUSE_NEXT = 18
 HOST_HOLD_B = 19
 HOST_REPOST = 20
+HOST_BUF_HOLD = 21
+HOST_HOLD_NEXT = 22
 
 ALL_VQS = 0xFFFF
 
@@ -221,7 +223,7 @@ class Scenario:
         self.op(OP_HOST, item, (vq << 16) | (value & 0xFFFF) if item in (
             HOST_BUF_LATENCY_MIN, HOST_BUF_LATENCY_MAX, HOST_BUF_LENGTH,
             HOST_NONE_VQ, HOST_MISALIGN_VQ, HOST_B_LATENCY_ID_MIN,
-            HOST_B_LATENCY_ID_MAX, HOST_REFUSE_NEXT) else value)
+            HOST_B_LATENCY_ID_MAX, HOST_REFUSE_NEXT, HOST_HOLD_NEXT) else value)
 
     def b_latency(self, low, high, awid):
         self.host(HOST_B_LATENCY_ID_MIN, low, awid)
@@ -1188,6 +1190,33 @@ def run_backpressure():
     s.host(HOST_BUF_REQ_READY_PERCENT, 100)
     s.model.close_all()
     s.drain(8000)
+
+    # Fifteen contexts on every slice, each on a virtqueue of its own, whose
+    # buffers held ahead are all answered at once. The host holds the second
+    # request of each virtqueue until every slice has asked, then answers them
+    # back to back, slice by slice, faster than a slice takes arrivals, so the
+    # arrival events of every table entry wait their turn. A second segment
+    # on each context then spills into the buffer held ahead.
+    s.host(HOST_BUF_IN_ORDER, 1)
+    s.buffer_latency(4, 8)
+    s.host(HOST_BUF_REQ_READY_PERCENT, 10)
+    s.host(HOST_BUF_HOLD, 1)
+    burst = []
+    for number in range(lro.NUM_SLICES):
+        for k in range(TABLE_ENTRIES - 1):
+            vq = 200 + TABLE_ENTRIES * number + k
+            s.buffer_length(vq, 256)
+            s.host(HOST_HOLD_NEXT, (1 << 8) | 1, vq)
+            burst.append(s.finder.find(vq, slice_number=number))
+    for flow in burst:
+        s.send(flow.frame(100))
+    s.idle(1500)
+    s.host(HOST_BUF_REQ_READY_PERCENT, 100)
+    s.host(HOST_BUF_HOLD, 0)
+    s.idle(300)
+    for flow in burst:
+        s.send(flow.frame(150))
+    s.flush_and_drain()
     s.idle(1200)
     s.read_host_count(REG_STAT + 28, refused=False)
     return s

@@ -64,6 +64,8 @@ module lro_tile_tb;
   localparam int HOST_REFUSE_NEXT = 18;
   localparam int HOST_HOLD_B = 19;
   localparam int HOST_REPOST = 20;
+  localparam int HOST_BUF_HOLD = 21;
+  localparam int HOST_HOLD_NEXT = 22;
   localparam int ALL_VQS = 16'hFFFF;
 
   // expected-result records
@@ -308,6 +310,8 @@ module lro_tile_tb;
   bit none_vq [int];
   int refuse_next [int];
   int refuse_skip [int];
+  int hold_next [int];
+  int hold_skip [int];
   bit misalign_vq [int];
   bit buf_in_order;
   int b_latency_min;
@@ -324,6 +328,7 @@ module lro_tile_tb;
   int buf_req_ready_percent;
   bit id_scramble;
   bit repost;
+  bit buf_hold;
 
   function automatic int setting_of(ref int table_of [int], input int vq, input int fallback);
     if (table_of.exists(vq))
@@ -364,6 +369,11 @@ module lro_tile_tb;
       end
       HOST_B_LATENCY_ID_MAX: b_latency_id_max[vq] = value[15:0];
       HOST_REPOST: repost = value[0];
+      HOST_BUF_HOLD: buf_hold = value[0];
+      HOST_HOLD_NEXT: begin
+        hold_skip[vq] = value[15:8];
+        hold_next[vq] = value[7:0];
+      end
       default: fail($sformatf("unknown host setting %0d", item));
     endcase
   endtask
@@ -460,6 +470,7 @@ module lro_tile_tb;
     int vq;
     int tag;
     longint unsigned due;
+    bit held;
   } request_t;
 
   typedef struct {
@@ -870,6 +881,7 @@ module lro_tile_tb;
   task automatic take_request();
     int slice;
     int vq;
+    bit held;
     vq = buf_req_virtqueue;
     if (buf_req_op == 0) begin
       slice = buf_req_tag[7:5];
@@ -880,13 +892,23 @@ module lro_tile_tb;
           fail($sformatf("buffer request tag %h reused while outstanding", buf_req_tag));
       if (rsp_busy && buf_rsp_tag == buf_req_tag)
         fail($sformatf("buffer request tag %h reused while outstanding", buf_req_tag));
+      held = 0;
+      if (hold_next.exists(vq) && hold_next[vq] > 0) begin
+        if (hold_skip[vq] > 0) begin
+          hold_skip[vq]--;
+        end else begin
+          held = 1;
+          hold_next[vq]--;
+        end
+      end
       requests_of[slice]++;
       outstanding_of[slice]++;
       if (outstanding_of[slice] > 16)
         fail($sformatf("slice %0d has more than 16 buffer requests outstanding", slice));
       requests.push_back('{vq: vq, tag: buf_req_tag,
                            due: cycle + longint'(draw(setting_of(buf_latency_min, vq, 4),
-                                                      setting_of(buf_latency_max, vq, 12)))});
+                                                      setting_of(buf_latency_max, vq, 12))),
+                           held: held});
     end else begin
       int slot;
       if (buf_req_tag != 0)
@@ -917,9 +939,12 @@ module lro_tile_tb;
     int pick;
     int slot;
     request_t request;
+    // Held requests are answered back to back once the hold ends.
     pick = -1;
     foreach (requests[i]) begin
-      if (requests[i].due <= cycle) begin
+      if (buf_hold && requests[i].held) begin
+        continue;
+      end else if (requests[i].due <= cycle) begin
         pick = i;
         if (buf_in_order || chance(50))
           break;
@@ -1602,6 +1627,7 @@ module lro_tile_tb;
     buf_req_ready_percent = 100;
     id_scramble = 0;
     repost = 0;
+    buf_hold = 0;
     next_slot = 0;
     handed_now = 0;
     burst_count = 0;
