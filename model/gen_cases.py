@@ -756,6 +756,7 @@ def run_collide_ooo():
 
     range_chains(s, gap)
     range_overlaps(s, gap)
+    range_partial_joins(s, gap)
 
     # a held segment past the length limit
     s.set_and_wait(REG_MAX_LEN, 4000)
@@ -855,6 +856,29 @@ def range_overlaps(s, gap):
             start = first + (2 * k + 1) * length
             s.send(flow.frame(length * 3 // 2, advance=False, seq=start))
             flow.seq = first + 10 * length
+    s.idle(gap)
+
+
+def range_partial_joins(s, gap):
+    """One held range joined while the others stay held, on every range
+    number and every slice. Pieces with gaps between them take ranges in an
+    order that gives the first of them range k. The hole before it is then
+    filled, and a FIN closes the packet at the next hole, so the segment count
+    must leave out only the pieces still held."""
+    length = 100
+    for number in range(lro.NUM_SLICES):
+        for k in range(4):
+            flow = s.finder.find(63, slice_number=number)
+            first = flow.seq
+            piece = lambda p: flow.frame(length, advance=False, seq=first + p * length)
+            s.send(piece(0))
+            s.idle(gap)
+            others = [1, 2, 3]
+            for q in others[:k] + [0] + others[k:]:
+                s.send(piece(2 + 2 * q))
+            s.send(piece(1))
+            flow.seq = first + 10 * length
+            s.send(flow.frame(20, flags=lro.TCP_ACK | lro.TCP_FIN))
     s.idle(gap)
 
 
@@ -1056,16 +1080,37 @@ def run_buffers():
             s.send(flow.frame(800))
     s.flush_and_drain()
 
+    # Every slice's staging filled to the brim while the write channel is
+    # slow, after the releases above. A beat freed twice lends the station a
+    # credit for a beat still in use, which then gets overwritten.
+    s.host(HOST_WREADY_PERCENT, 10)
+    brim = [s.finder.find(40 + number, slice_number=number) for number in range(lro.NUM_SLICES)]
+    for step in range(12):
+        for flow in brim:
+            s.send(flow.frame(1448))
+    s.host(HOST_WREADY_PERCENT, 100)
+    s.flush_and_drain()
+
     # A refused first buffer frees its request entry. More refusals than the
     # table has entries, on every slice, would stop a slice that kept them.
+    # Eight contexts per slice stay open meanwhile with their buffers held
+    # ahead, and must still merge their second segment after the refusals.
     s.none_vq(27)
     s.buffer_latency(4, 8, vq=27)
     refused = [s.finder.find(27, slice_number=number) for number in range(lro.NUM_SLICES)]
+    bystanders = [s.finder.find(28 + k, slice_number=number)
+                  for number in range(lro.NUM_SLICES) for k in range(8)]
+    for flow in bystanders:
+        s.send(flow.frame(300))
+    s.idle(300)
     for step in range(TABLE_ENTRIES + 4):
         for flow in refused:
             s.send(flow.frame(100))
     s.idle(800)
     s.none_vq(27, False)
+    for flow in bystanders:
+        s.send(flow.frame(300))
+    s.flush_and_drain()
 
     # a late response for a closed context must not reach the next flow
     s.buffer_latency(300, 300, vq=20)
