@@ -986,6 +986,19 @@ def run_limits():
     for step in range(6):
         s.send(bad.frame(300))
 
+    # A corrupt segment whose verdict comes while the segments ahead of it
+    # wait in the header queue for a slow first buffer, on every slice. Runs
+    # of eight and nine segments put it in two different queue entries, so
+    # every entry holds a good segment waiting when a failed verdict lands.
+    for number in range(lro.NUM_SLICES):
+        for run in (7, 8):
+            queued = s.finder.find(90 + number)
+            s.buffer_latency(150, 150, vq=90 + number)
+            for step in range(run):
+                s.send(queued.frame(200))
+            s.send(queued.frame(200, corrupt_at=50))
+            s.idle(300)
+
     # a newer ACK, another window, another timestamp, timestamps dropped
     k = s.finder.find(64, timestamps=(100, 200))
     for step in range(3):
