@@ -81,7 +81,9 @@ The host
        4 KB page so that bursts meet page boundaries. Ids follow the slot or
        are scrambled. With ``HOST_REPOST`` set, a released buffer is handed
        out again before any other, as a host that recycles its buffers at
-       once would do.
+       once would do. A virtqueue's chosen request (for example its second,
+       the buffer held ahead of a new context) can be held back until the
+       stimulus lets go, and the held answers then go out back to back.
    * - Guest writes
      - ``awready`` and ``wready`` random at a set percentage. Each W byte is
        stored in guest memory. B responses come after a random latency, in
@@ -236,8 +238,11 @@ cycles.
        while eight hold. On every slice, four ranges that end up back to back
        are joined by one segment, in each of the 24 orders of range numbers,
        a quarter of them across 512-byte buffers, and a segment overlaps each
-       range number in turn. A buffer held ahead that takes only bytes past a
-       hole and is released at close, while the B responses of its slice
+       range number in turn. On every slice and range number, one range is
+       joined while three stay held, and a FIN then closes the packet at the
+       next hole, so its segment count leaves out only the held pieces. A
+       buffer held ahead that takes only bytes past a hole and is released at
+       close, while the B responses of its slice
        (AWID 1) take 400 to 500 cycles and ``HOST_REPOST`` hands released
        buffers out again at once. Statistics checked at the end.
      - DR-8, DR-16, DR-22
@@ -252,8 +257,10 @@ cycles.
        oversize frame inside a flow, 256 small segments, a corrupt segment in
        mid-flow, ACK, window and timestamp changes, every flag and option
        that stops a merge, a wrong IPv4 checksum, frames that are not keyed,
-       and eight oversize frames in a row on every slice inside a flow.
-       Statistics checked at the end.
+       and eight oversize frames in a row on every slice inside a flow. On
+       every slice, twice, a corrupt segment whose verdict lands while the
+       good segments ahead of it wait in the header queue for a slow first
+       buffer. Statistics checked at the end.
      - DR-9, DR-10, DR-17
    * - ``buffers``
      - One virtqueue answering none and one answering misaligned addresses
@@ -263,7 +270,11 @@ cycles.
        128-byte buffers, and a frame delivered alone whose second buffer is
        refused, which must end at the bytes written with DATA_VALID clear.
        Twenty refused first buffers on every slice, more than its request
-       table has entries.
+       table has entries, while eight contexts per slice stay open with their
+       buffers held ahead and must merge their next segment afterwards. Then
+       every slice's staging is filled while ``m_axi_wready`` is high in only
+       10% of cycles, after the releases of misaligned buffers, so a staging
+       beat freed twice would be overwritten.
      - DR-5, DR-15, DR-18, DR-19
    * - ``mixed``
      - Random traffic over 24 flows and two rivals on their indices: segments
@@ -284,7 +295,10 @@ cycles.
        request port takes nothing, so the releases queue up. Before the flush,
        fifteen contexts are open on every slice with late, shuffled buffer
        responses and a slow request port, so every entry of each request
-       table is used.
+       table is used. After it, fifteen contexts per slice on virtqueues of
+       their own, with the request port ready in 10% of cycles, have their
+       buffers held ahead answered in one burst per slice once all have been
+       asked for, and a second segment on each then spills into that buffer.
      - DR-2, DR-23, DR-24
 
 Counterexamples of the protocol models
@@ -326,8 +340,9 @@ it does not depend on the cycle the events meet in.
        element with its segment, and a segment after the flush a packet of
        its own. Also a flush between a rival's updates of one context, and on
        every slice a flush while one flow streams 24 segments of 47 and 48
-       beats at line rate. That context always has a segment between lookup
-       and write-back, so the whole stream must come out as one packet.
+       beats at line rate, first on a context index below 32 and then on its
+       complement. That context always has a segment between lookup and
+       write-back, so the whole stream must come out as one packet.
    * - Update before the checksum verdict (``FAULT_MERGE_BEFORE_VERDICT``)
      - A corrupt 1,448-byte segment inside a run of long segments. It must
        come out alone with DATA_VALID clear and split the run in two.
@@ -370,7 +385,12 @@ flush, seeds 1 to 8 on every run, and 9 to 25 on ``backpressure``,
 two-state build, and every run passed in four-state simulation. The grown runs
 have passed with seed 0 on every run, seeds 2 and 3 on ``backpressure`` and
 ``buffers``, seeds 2, 3 and 5 on ``collide_ooo`` and seeds 3 and 7 on
-``counterexamples``, in the two-state build only.
+``counterexamples``, in the two-state build only. The runs of commit
+29e0db9 pass with seed 0 on every run through the sign-off bench, and with
+seeds 2 and 3 on ``backpressure``, ``buffers``, ``collide_ooo``,
+``counterexamples`` and ``limits``, in the two-state build. Together they
+take 28 seconds and reach 99.4% of the RTL's lines and 98.7% of its
+branches.
 
 The reset and release checks were each seen to fail on the RTL before the
 fix they cover. With the core ports not yet gated by ``core_rst_n``,
@@ -415,52 +435,119 @@ open: the ingress took no beat for 8,000 cycles with 147 buffers held).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 22 14 20 44
 
    * - Draw
      - Caught
      - Survivors
+     - Source of the figure
+   * - Tile, all modules
+     - 27 of 30
+     - 5, 18, 25
+     - sign-off mutant check, commit 29e0db9
+   * - Tile, control logic
+     - 18 of 20
+     - 105, 109
+     - sign-off mutant check, commit 29e0db9
    * - Slice, all modules
-     - 26 of 30
-     - 7, 15, 23, 26
+     - 27 of 30
+     - 7, 26, 30
+     - the slice's sign-off mutant check on the frozen sources (26 of 30),
+       then its survivors one at a time against the runs of commit 29e0db9
    * - Slice, control logic
      - 18 of 20
-     - 100, 101
-   * - Tile, all modules
-     - 26 of 30
-     - 5, 17, 27, 30
-   * - Tile, control logic
-     - 16 of 20
-     - 98, 103, 104, 108
+     - 99, 100
+     - as above (17 of 20 before)
 
-Both figures come from the sign-off mutant check of each level, run on the
-sources of commit f611188. Before these runs the slice caught 18 of 30 and
-the tile 23 of 30, with 14 of 20 in control logic.
+With the runs as they stood at RTL freeze, the tile's check caught 24 of 30
+and 15 of 20. The runs of commit 6de9d86 raised that to 27 of 30 and 16 of
+20 in a whole mutant check, and the later runs added the control mutants 98,
+103 and 104.
 
-The slice's survivors are left for these reasons:
+Each added case was seen to fail on the mutant it was written for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Mutant and failure
+   * - ``counterexamples``: stream on a context index and on its complement
+     - Tile 15, the lookup's context bit 2 stuck at 1 in slice 1, so the busy
+       ring records another context. The scanner closed the stream's context
+       under update: "packet closed before segment 15, where the model
+       merges".
+   * - ``backpressure``: buffers held ahead answered in one burst, request
+       port ready in 10% of cycles
+     - Tile 29, entry 15's arrival event in slice 5 dropped when it is not
+       taken in the cycle it is raised: "not drained after 4000 cycles" and
+       two buffers neither used nor released. Tile 28, the request slot of
+       slice 0 taking the tag of the slice's next request: "buffer request
+       tag 00 reused while outstanding".
+   * - ``buffers``: contexts held open across twenty refused first buffers
+     - Tile 103, entry 5 of slice 5 taking the refusal of another entry. A
+       context with its buffer held ahead in that entry was closed: "packet
+       closed before segment 1, where the model merges".
+   * - ``buffers``: staging filled under a slow write channel
+     - Tile 104, a release that keeps the free count of the write before it,
+       so beats are freed twice: "ingress has not taken a beat for 8000
+       cycles".
+   * - ``collide_ooo``: one range joined while three stay held
+     - Tile 98, the joined range's segment count not cleared: virtio-net
+       header with ``csum_start`` 2 where 3 segments were merged. Slice 15,
+       the chain-end table written at another entry: "payload byte 0 is 00,
+       expected cf".
+   * - ``limits``: failed verdict while good segments wait in the header queue
+     - Slice 104, one header entry's checksum flag following every verdict:
+       "packet closed before segment 5, where the model merges".
+
+The tile's survivors are left for these reasons:
+
+* 5 inverts the unit start of slice 4's egress node, so its round robin
+  charges credits in cycles in which no unit starts. That only changes which
+  of two waiting units goes first. In ``backpressure`` between cycles 1,000
+  and 4,000 the six slices wrote 257, 256, 274, 259, 252 and 242 beats with
+  the RTL as written, and 254, 246, 277, 259, 257 and 227 with the mutant (a
+  run of each on the mutant build), which is within the spread of the RTL
+  itself. The order between slices is free.
+* 18 holds a range RAM's read enable high. Its data are only taken in the
+  cycle after a read that the RTL also makes (after a segment's read and
+  after the scanner's), so no output changes. The proof did not finish on
+  the tile.
+* 25 never marks entry 11 of slice 3's busy ring. The scanner then closes a
+  context under update only when its visit falls in the part of a segment's
+  flight in which that entry alone marks the context, after the slot of the
+  previous write-back and before the next lookup. A context gets one visit
+  per 512-cycle pass, so meeting every ring entry that way takes about 37
+  passes per slice with a context streaming at line rate, which is about
+  110,000 cycles for the tile. A trial run with a 0-cycle timeout and 100
+  segments on each slice (about 9 visits a slice, 36,000 cycles) did not
+  meet entry 11 of slice 3, so we did not keep it.
+* 105 marks a header entry ended from its second beat. The entry is still
+  presented only once its checksum verdict is known, and the verdict comes
+  after the last beat, so the ended flag adds nothing at the ports.
+* 109 toggles bit 3 of the scan position in every cycle of a slot. The
+  scanner then steps from context *x* to (*x* xor 8) + 1, which still visits
+  all 64 contexts once per pass, with the flush marks and the time base in
+  step. Only the order of closes within a pass changes, and it is free.
+
+The slice's survivors:
 
 * 7 inverts the parity copy that steers the key RAM port, which then stays
   with the context update. The early lookup's hit and generation feed only
   an assertion, because the update compares the key itself, so the ports
   cannot tell the difference. The lookup's latency script sees it.
-* 15 moves one write of the chain-end table to another entry. The runs join
-  chains at every range number on every slice without a wrong byte, and we
-  have not found the case in which the stale entry is read.
-* 23 is a real fault that no run reaches. The round-robin pick of arrival
-  events then takes no entry, or two, but only when entry 5 or 13 is the
-  lowest pending event after every pending entry has been served in the
-  current round (or entry 1 to 4 with entry 5 also pending).
-* 26 makes entry 14 wait behind the other entries' arrival events. It only
-  changes which of several waiting responses is taken first, and the order
-  of responses is free at the ports.
-* 100 and 101 have not been analysed yet.
-
-The tile's survivors 5 (a unit start of one egress node inverted), 17 (a
-range RAM read enable held high), 27 (one busy-ring entry never set) and 30
-(entry 15 of slice 5 never raising its arrival event), and the control
-survivors 98, 103, 104 and 108, have not been analysed yet. Survivor 27 needs
-the scanner to visit a context in the one window in which only that ring
-entry marks it busy, which no run aims at.
+* 26 inverts bit 4 of one step of the lowest-bit search in the arrival-event
+  pick, which then takes two entries, or none, for some patterns of pending
+  events around entry 4. The bursts of held answers in ``backpressure``
+  did not produce such a pattern on slice 0.
+* 30 counts entry 14 as served in every round, so its arrival event waits
+  until no other entry has an unserved one. That only delays entry 14
+  behind the others, and the order in which arrivals are taken is free.
+* 99 holds part of the payload planner's hold logic (``p_hold``) at 0, and
+  100 loads the current buffer's limit in every phase instead of the scan
+  phase only. We have not found a case in which either changes an output,
+  and neither has been analysed to the end.
 
 What is not checked
 -------------------
