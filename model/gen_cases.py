@@ -56,6 +56,8 @@ HOST_B_LATENCY_ID_MAX = 17
 HOST_REFUSE_NEXT = 18
 HOST_HOLD_B = 19
 HOST_REPOST = 20
+HOST_BUF_HOLD = 21
+HOST_HOLD_NEXT = 22
 
 ALL_VQS = 0xFFFF
 
@@ -221,7 +223,7 @@ class Scenario:
         self.op(OP_HOST, item, (vq << 16) | (value & 0xFFFF) if item in (
             HOST_BUF_LATENCY_MIN, HOST_BUF_LATENCY_MAX, HOST_BUF_LENGTH,
             HOST_NONE_VQ, HOST_MISALIGN_VQ, HOST_B_LATENCY_ID_MIN,
-            HOST_B_LATENCY_ID_MAX, HOST_REFUSE_NEXT) else value)
+            HOST_B_LATENCY_ID_MAX, HOST_REFUSE_NEXT, HOST_HOLD_NEXT) else value)
 
     def b_latency(self, low, high, awid):
         self.host(HOST_B_LATENCY_ID_MIN, low, awid)
@@ -754,6 +756,7 @@ def run_collide_ooo():
 
     range_chains(s, gap)
     range_overlaps(s, gap)
+    range_partial_joins(s, gap)
 
     # a held segment past the length limit
     s.set_and_wait(REG_MAX_LEN, 4000)
@@ -856,6 +859,29 @@ def range_overlaps(s, gap):
     s.idle(gap)
 
 
+def range_partial_joins(s, gap):
+    """One held range joined while the others stay held, on every range
+    number and every slice. Pieces with gaps between them take ranges in an
+    order that gives the first of them range k. The hole before it is then
+    filled, and a FIN closes the packet at the next hole, so the segment count
+    must leave out only the pieces still held."""
+    length = 100
+    for number in range(lro.NUM_SLICES):
+        for k in range(4):
+            flow = s.finder.find(63, slice_number=number)
+            first = flow.seq
+            piece = lambda p: flow.frame(length, advance=False, seq=first + p * length)
+            s.send(piece(0))
+            s.idle(gap)
+            others = [1, 2, 3]
+            for q in others[:k] + [0] + others[k:]:
+                s.send(piece(2 + 2 * q))
+            s.send(piece(1))
+            flow.seq = first + 10 * length
+            s.send(flow.frame(20, flags=lro.TCP_ACK | lro.TCP_FIN))
+    s.idle(gap)
+
+
 def check_statistics(s):
     """Read every counter once the last copy from the core has crossed."""
     m = s.model
@@ -898,6 +924,7 @@ def run_timeouts():
     s.idle(2048 + 700)
     s.model.close_all()
     s.drain()
+
     s.set_and_wait(REG_TIMEOUT, 16384)
     return s
 
@@ -958,6 +985,19 @@ def run_limits():
     s.send(bad.frame(300, corrupt_at=17))
     for step in range(6):
         s.send(bad.frame(300))
+
+    # A corrupt segment whose verdict comes while the segments ahead of it
+    # wait in the header queue for a slow first buffer, on every slice. Runs
+    # of eight and nine segments put it in two different queue entries, so
+    # every entry holds a good segment waiting when a failed verdict lands.
+    for number in range(lro.NUM_SLICES):
+        for run in (7, 8):
+            queued = s.finder.find(90 + number)
+            s.buffer_latency(150, 150, vq=90 + number)
+            for step in range(run):
+                s.send(queued.frame(200))
+            s.send(queued.frame(200, corrupt_at=50))
+            s.idle(300)
 
     # a newer ACK, another window, another timestamp, timestamps dropped
     k = s.finder.find(64, timestamps=(100, 200))
@@ -1053,16 +1093,37 @@ def run_buffers():
             s.send(flow.frame(800))
     s.flush_and_drain()
 
+    # Every slice's staging filled to the brim while the write channel is
+    # slow, after the releases above. A beat freed twice lends the station a
+    # credit for a beat still in use, which then gets overwritten.
+    s.host(HOST_WREADY_PERCENT, 10)
+    brim = [s.finder.find(40 + number, slice_number=number) for number in range(lro.NUM_SLICES)]
+    for step in range(12):
+        for flow in brim:
+            s.send(flow.frame(1448))
+    s.host(HOST_WREADY_PERCENT, 100)
+    s.flush_and_drain()
+
     # A refused first buffer frees its request entry. More refusals than the
     # table has entries, on every slice, would stop a slice that kept them.
+    # Eight contexts per slice stay open meanwhile with their buffers held
+    # ahead, and must still merge their second segment after the refusals.
     s.none_vq(27)
     s.buffer_latency(4, 8, vq=27)
     refused = [s.finder.find(27, slice_number=number) for number in range(lro.NUM_SLICES)]
+    bystanders = [s.finder.find(28 + k, slice_number=number)
+                  for number in range(lro.NUM_SLICES) for k in range(8)]
+    for flow in bystanders:
+        s.send(flow.frame(300))
+    s.idle(300)
     for step in range(TABLE_ENTRIES + 4):
         for flow in refused:
             s.send(flow.frame(100))
     s.idle(800)
     s.none_vq(27, False)
+    for flow in bystanders:
+        s.send(flow.frame(300))
+    s.flush_and_drain()
 
     # a late response for a closed context must not reach the next flow
     s.buffer_latency(300, 300, vq=20)
@@ -1187,6 +1248,33 @@ def run_backpressure():
     s.host(HOST_BUF_REQ_READY_PERCENT, 100)
     s.model.close_all()
     s.drain(8000)
+
+    # Fifteen contexts on every slice, each on a virtqueue of its own, whose
+    # buffers held ahead are all answered at once. The host holds the second
+    # request of each virtqueue until every slice has asked, then answers them
+    # back to back, slice by slice, faster than a slice takes arrivals, so the
+    # arrival events of every table entry wait their turn. A second segment
+    # on each context then spills into the buffer held ahead.
+    s.host(HOST_BUF_IN_ORDER, 1)
+    s.buffer_latency(4, 8)
+    s.host(HOST_BUF_REQ_READY_PERCENT, 10)
+    s.host(HOST_BUF_HOLD, 1)
+    burst = []
+    for number in range(lro.NUM_SLICES):
+        for k in range(TABLE_ENTRIES - 1):
+            vq = 200 + TABLE_ENTRIES * number + k
+            s.buffer_length(vq, 256)
+            s.host(HOST_HOLD_NEXT, (1 << 8) | 1, vq)
+            burst.append(s.finder.find(vq, slice_number=number))
+    for flow in burst:
+        s.send(flow.frame(100))
+    s.idle(1500)
+    s.host(HOST_BUF_REQ_READY_PERCENT, 100)
+    s.host(HOST_BUF_HOLD, 0)
+    s.idle(300)
+    for flow in burst:
+        s.send(flow.frame(150))
+    s.flush_and_drain()
     s.idle(1200)
     s.read_host_count(REG_STAT + 28, refused=False)
     return s
@@ -1416,18 +1504,23 @@ def run_counterexamples():
     # context always has a segment between lookup and write-back, so the
     # scanner must skip it on every visit and close it only after the stream.
     # Frames of 47 and 48 beats put the lookups on both slot phase parities.
+    # Each slice streams on a context index and then on its complement, so
+    # that a busy entry recorded under a wrong index leaves one of them bare.
     for number in range(lro.NUM_SLICES):
         stream = s.finder.find(178, slice_number=number, timestamps=(31, 32))
         while stream.index >= 32:
             stream = s.finder.find(178, slice_number=number, timestamps=(31, 32))
-        for step in range(24):
-            if step == 4:
-                s.ahb_write(REG_FLUSH, 1, poll=False)
-            s.send(stream.frame(1448 if step % 2 else 1416))
-        s.ahb_wait()
-        s.idle(800)
-        s.applied()
-        s.model.close_all()
+        mirror = s.finder.find(179, slice_number=number, index=stream.index ^ 63,
+                               timestamps=(31, 32))
+        for flow in (stream, mirror):
+            for step in range(24):
+                if step == 4:
+                    s.ahb_write(REG_FLUSH, 1, poll=False)
+                s.send(flow.frame(1448 if step % 2 else 1416))
+            s.ahb_wait()
+            s.idle(800)
+            s.applied()
+            s.model.close_all()
 
     # A core reset with 3 of a burst's 8 beats sent and bursts awaiting B.
     s.b_latency(150, 150, awid=6)
