@@ -15,3 +15,9 @@ set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.1
+
+# With the scan enable's tree repaired on the global routes, one routing
+# cell came out one track over. The detailed router clears such single
+# tracks, so a few go on to detailed routing, and any edge two tracks over
+# stops it.
+set groute_overflow_allowed 5
