@@ -390,14 +390,88 @@ detailed router's violations as DRC.
      - n/a
      - 7,815
 
+   * - T30
+     - 744b7e5, through make
+     - tile, 6 slices
+     - global routing and repair, stopped by overflow
+     - 3.8
+     - 0
+     - 6.6
+     - 87 tracks
+     - n/a
+     - 7,466
+   * - T31
+     - f1a5783, through make
+     - tile, 6 slices
+     - global routing and repair, stopped by overflow
+     - 4.0
+     - 0
+     - 10.5
+     - 44 tracks
+     - n/a
+     - 7,845
+   * - T32
+     - b1a78f0, through make
+     - tile, 6 slices
+     - global routing and repair, stopped by overflow
+     - 9.5
+     - 0
+     - 1.0
+     - 25 tracks
+     - n/a
+     - 7,344
+   * - T33
+     - a87fd33, through make
+     - tile, 6 slices
+     - detailed routing on routes that overflow
+     - 28.6
+     - 0
+     - 6.1
+     - 44 tracks
+     - 1,553
+     - 7,207
+   * - T34
+     - a87fd33, notch pins 0.05 um in
+     - tile, 6 slices
+     - detailed routing on routes that overflow
+     - 32.9
+     - 0
+     - 6.2
+     - 21 tracks
+     - 782
+     - 7,172
+   * - T35
+     - a87fd33, notch pins 0.1 um in
+     - tile, 6 slices
+     - detailed routing on routes that overflow
+     - 23.9
+     - 0
+     - 6.1
+     - 49 tracks
+     - 11
+     - 7,383
+   * - T36
+     - 1381f02, through make, see record
+     - tile, 6 slices
+     - GDS with the slice merged, sign-off timing and layout cut off
+     - 18.4
+     - 0
+     - 6.0
+     - 24 tracks
+     - 0
+     - 7,341
+
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. Runs T23 to T29 give setup at the slow corner
 and hold at the fast corner with the clock tree built and repaired, on
 placement estimates up to the tree and on global routes for T28 and T29,
-and the global router's overflow in tracks. The records beside this table cover runs P1,
+and the global router's overflow in tracks. Runs T30 to T32 give global
+routing after its repair, and runs T33 to T36 give the same for setup, hold
+and overflow, with the detailed router's violations as DRC. Run T36 gives
+setup and hold on extracted parasitics after its hold ECO. The records beside this table cover runs P1,
 T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T22, the slice count, the
 equivalence runs and the floorplan check, R1 to R3, the slice from
 placement to GDS with their sign-off runs, and T23 to T29, the tile's clock
-tree and global routing. Runs T9 to T18 and T20 to T22
+tree and global routing, and T30 to T36, the first routed tile. Runs T9 to T18 and T20 to T22
 were also routed globally in a scratch session, and their record gives that
 overflow.
