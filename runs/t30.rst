@@ -206,8 +206,8 @@ items came back::
 
 Its fast-corner hold in functional mode came to 2.7 ps. The port buffer of
 ``fabric_rst_n`` is missing because placement repair buffered only inputs
-that meet logic other than registers, and this reset reaches the
-synchronizer's data pins alone. Commit bc4cb7d on main, which came after
+that meet logic other than registers and clock gates, and this reset
+reaches registers alone. Commit bc4cb7d on main, which came after
 this run, buffers those too. The routing check's first three strips,
 x < 228.8 um, held 73, 12 and 33 markers (end-of-line keep-out, minimum
 width, spacing), on 61 nets of which none was touched by the ECO. The
