@@ -138,6 +138,12 @@ picture-slice: build/lro_slice/place/lro_slice.png
 runs/lro_slice_place.png: build/lro_slice/place/lro_slice.png
 	$(SHRINK) $< -resize 360x -colors 48 $@
 
+runs/lro_slice_route.png: build/lro_slice/route/lro_slice.png
+	$(SHRINK) $< -resize 360x -colors 48 $@
+
+build/lro_slice/route/lro_slice.png: build/lro_slice/route/lro_slice.odb
+	BLOCK=lro_slice STAGE=route PICTURE=$(abspath $@) $(PICTURE) flow/common/picture.tcl > build/lro_slice/route/picture.log 2>&1
+
 build/lro_slice/place/lro_slice.png: build/lro_slice/place/lro_slice.odb
 	BLOCK=lro_slice STAGE=place PICTURE=$(abspath $@) $(PICTURE) flow/common/picture.tcl > build/lro_slice/place/picture.log 2>&1
 
