@@ -111,3 +111,25 @@ input_ns = [0.0, 1.10]
 output_ns = [0.0, 1.10]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# outputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp", "m_axi_awburst", "m_axi_awsize"]
+reason = "the AHB-Lite slave never inserts wait states and never answers with an error, and every burst is INCR of 32-byte beats, as the interface specification gives them"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]"]
+reason = "scan bits of the seventh and eighth slice, which a six-slice tile does not place, are tied low so that the pin set holds for every slice count"
+
+# inputs that the interface leaves unread
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tuser", "ahb_htrans[0]"]
+reason = "bits 127 to 31 of the stream's user word are reserved, and an AHB-Lite slave tells a transfer from an idle or busy cycle by HTRANS[1] alone"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]"]
+reason = "scan bits of the seventh and eighth slice, which a six-slice tile does not place"
