@@ -21,6 +21,7 @@ check-slvt:
 
 check-scan-shift:
 	python3 scripts/scan_shift.py
+	python3 scripts/scan_shift.py --stage final --work $(CHECK_DIR)/scan_shift_final
 
 check-utilization:
 	python3 scripts/utilization.py

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of the placed slice and tile netlists."""
+"""Scan shift simulation through every chain of the slice and tile netlists."""
 
 import argparse
 import glob
@@ -14,6 +14,9 @@ MARGIN_CYCLES = 400
 MIN_MATCH = 256
 PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
 
+# The tile's scan bits: two for each of up to eight slices, then its own
+SLICE_CHAINS = 2
+MAX_SLICES = 8
 LEVELS = {
     "lro_slice": {"chains": 2, "fabric": False},
     "lro_tile": {"chains": 20, "fabric": True},
@@ -69,7 +72,7 @@ def measure(bits_in, bits_out):
     return None
 
 
-def simulate(level, netlists, expected_flops, work, simulator, cycles):
+def simulate(level, netlists, expected_flops, work, simulator, cycles, absent=()):
     settings = LEVELS[level]
     os.makedirs(work, exist_ok=True)
     models = cell_models(work)
@@ -103,13 +106,18 @@ def simulate(level, netlists, expected_flops, work, simulator, cycles):
         if "in" not in record or "out" not in record:
             faults.append(f"chain {chain} was not recorded")
             continue
+        # The scan bits of slices that the tile does not place are tied low.
+        if chain in absent:
+            if set(record["out"]) != {"0"}:
+                faults.append(f"chain {chain} belongs to an absent slice but scan_out[{chain}] is not held low")
+            continue
         result = measure(record["in"], record["out"])
         if result is None:
             faults.append(f"chain {chain}: scan_out[{chain}] never repeats scan_in[{chain}] within {cycles} cycles")
             continue
         lengths[chain] = result
     total = sum(lag for lag, _ in lengths.values())
-    if len(lengths) == settings["chains"] and total != expected_flops:
+    if len(lengths) == settings["chains"] - len(absent) and total != expected_flops:
         faults.append(f"the chains hold {total} stages but the netlist has {expected_flops} scan flip-flops")
     return lengths, faults
 
@@ -147,8 +155,9 @@ def main():
             expected = scan_flops(tile_netlist) + placements * slice_flops
         # no chain can be longer than its level's own flip-flops
         cycles = max(slice_flops, expected - placements * slice_flops if level == "lro_tile" else 0) + MARGIN_CYCLES
+        absent = range(SLICE_CHAINS * placements, SLICE_CHAINS * MAX_SLICES) if level == "lro_tile" else ()
         lengths, problems = simulate(level, [os.path.abspath(path) for path in netlists], expected,
-                                     os.path.abspath(os.path.join(arguments.work, level)), simulator, cycles)
+                                     os.path.abspath(os.path.join(arguments.work, level)), simulator, cycles, absent)
         faults += [f"{level}: {problem}" for problem in problems]
         if lengths:
             for chain, (lag, polarity) in sorted(lengths.items()):
