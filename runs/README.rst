@@ -460,6 +460,26 @@ detailed router's violations as DRC.
      - 24 tracks
      - 0
      - 7,341
+   * - R4
+     - 69f26cc RTL, flow 35e6dcf
+     - slice
+     - GDS and views, whole sign-off S6
+     - 36.5
+     - 0
+     - 6.1
+     - 1 track, cleared
+     - 0
+     - 9,424
+   * - T37
+     - 69f26cc RTL, flow 35e6dcf
+     - tile, 6 slices
+     - GDS with the slice merged, whole sign-off
+     - 73.8
+     - 0
+     - 6.1
+     - 2 tracks, cleared
+     - 0
+     - 7,422
 
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. Runs T23 to T29 give setup at the slow corner
@@ -472,6 +492,9 @@ setup and hold on extracted parasitics after its hold ECO. The records beside th
 T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T22, the slice count, the
 equivalence runs and the floorplan check, R1 to R3, the slice from
 placement to GDS with their sign-off runs, and T23 to T29, the tile's clock
-tree and global routing, and T30 to T36, the first routed tile. Runs T9 to T18 and T20 to T22
+tree and global routing, T30 to T36, the first routed tile, and R4 and
+T37, both levels at RTL freeze with their whole sign-off runs, where setup
+and hold are on extracted parasitics after the hold ECO and the overflow is
+what the global routes left for the detailed router. Runs T9 to T18 and T20 to T22
 were also routed globally in a scratch session, and their record gives that
 overflow.

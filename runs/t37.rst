@@ -1,0 +1,68 @@
+T37: the tile at RTL freeze
+===========================
+
+Run T37 took the six-slice tile of the frozen RTL (commit 69f26cc) from
+synthesis to the merged GDS with ``make gds-tile`` at 8 threads, on the
+slice of run R4 and the flow of commit 35e6dcf. From the tile's netlist to
+the stream it took under seven minutes. Unlike runs T30 to T36, it used the
+slice as built from the same RTL, not the views of run R3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS, SS (ps)
+     - TNS (ps)
+     - Hold, FF (ps)
+     - Top cells
+     - Cell area (um\ :sup:`2`)
+   * - placement
+     - 93.5
+     - 0
+     - -6.7, ideal clock
+     - 42,362
+     - 6,743
+   * - placement repair
+     - 93.5
+     - 0
+     - 1.9, ideal clock
+     - 42,799
+     - 6,775
+   * - clock tree and repair
+     - -1.7
+     - -2.8
+     - -1.0
+     - 45,151
+     - 7,094
+   * - global route and repair
+     - 41.0
+     - 0
+     - 6.1
+     - 45,815
+     - 7,410
+   * - detailed route, hold ECO, extracted
+     - 73.8
+     - 0
+     - 6.1
+     - 46,022
+     - 7,422
+
+The die is 492.48 x 668.26 um, 0.54 um taller than T36's because the slice
+grew by that much at freeze. The detailed router ended with no violations,
+and the hold ECO added 207 delay cells and routed 413 nets again, again
+with none.
+
+Two changes came before this run. The reset pin's gating of the seven core
+valids and readies had been bound by one core period, and the timer counted
+the reset's input delay at the tree's mean arrival (858 ps) into it, so the
+clock tree stage read -647 ps and the global-route repair crowded the
+routes near the completion and buffer ports. The gating is now a false path
+with its reason in the constraints, and the testbench checks those ports
+in every cycle of reset. The global routes still came out one horizontal
+track over along the bottom slices' pin edges, where the broadcast bus and
+the egress chain pass the pins (22 edges in a trial with M4 keeping a tenth
+of its tracks). M4 and M6 now keep a twentieth, and up to 40 edges one
+track over go on to detailed routing, which left 2 in this run and cleared
+them.
+
+The sign-off of this layout is recorded in the run table and the README.
