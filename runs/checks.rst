@@ -391,13 +391,81 @@ six-slice tile placed at 21:02 it found channels of 5.886, 6.318 and
 9.774 um, all under 12 um. The routed tile is not there yet, so
 ``check-channels`` fails now on its missing DEF.
 
+At RTL freeze
+-------------
+
+Every check ran with ``make -k checks`` at 00:22 on the RTL of commit
+69f26cc and the routed layouts of runs R4 and T37 in ``build/``, and the
+scan shift again at 00:40 with the absent slices' chains held low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - Lookup latency
+     - 8 to 9 cycles over 5,768 keyed segments of all ten runs
+     - 10 cycles
+     - PASS
+   * - Four-state reset
+     - no control output unknown after reset
+     - none unknown
+     - PASS
+   * - SLVT share, synthesized
+     - slice 1.8%, top 0.3%, tile 1.6% (325,936 cells)
+     - 25%
+     - PASS
+   * - SLVT share, routed
+     - slice 1.9% (58,390 cells), top 6.1% (46,016), tile 2.4% (396,356)
+     - 25%
+     - PASS
+   * - Scan shift
+     - slice 2 chains of 6,587; tile 16 chains holding 90,031 flip-flops,
+       the four bits of the absent slices held low; placed and routed
+       netlists alike
+     - every chain shifts
+     - PASS
+   * - Utilization
+     - 54.2% placed, 56.8% final, die 115.074 x 247.860 um
+       (28,522 um\ :sup:`2`)
+     - 54% within 1 point, placed
+     - PASS
+   * - Channels
+     - 5.886, 6.318 and 9.774 um in the routed tile
+     - 12 um
+     - PASS
+   * - Flat timing
+     - func: setup 36.5 ps (SS), hold 6.1 ps (FF); shift: setup 152.6 ps,
+       hold 6.1 ps; across slice pins at least 45.6 ps of hold in and
+       37.3 ps out
+     - 0 ps
+     - PASS
+   * - IR drop, slice
+     - VDD 1.01%, VSS 2.00% at 88.4 mW, worst beside the key RAM's corner
+       (38.4, 34.0 um)
+     - 1.0%
+     - FAIL
+   * - IR drop, top
+     - VDD 1.81%, VSS 1.22% at 549.0 mW with six slices as loads, fed at
+       63 bumps a net
+     - 2.0%
+     - PASS
+
+The slice's own drop fails here while sign-off's analysis of the same
+slice, fed over its whole M6 pins, passes. This check feeds the slice only
+where the top's M7 straps cross its pins, and it read twice sign-off's
+drop on the same layout before the grid was changed, so it stays the
+stricter of the two. From the bumps to the slice's worst cell it gives
+2.82% on VDD and 3.22% on VSS against the 3.0% in all.
+
 Not checked
 -----------
 
-The flat timing, the channels and the tile's SLVT share in its final
-netlist wait for the routed tile. The IR drop figures rest on vectorless
-activity and on the placed tile, whose clock tree and repair buffers are
-not there yet. The scan shift ran on the placed netlists, before the clock tree. The tile
-was placed against the slice's views of an earlier placement, and its slice
-chains were simulated with the current placed slice netlist. The four-state
-check runs on the RTL only. The lookup latency is measured in RTL.
+The IR drop check reads no workload activity of its own: it takes the
+slice's power from cells at rest plus the memories' powers, which came
+within 4% of sign-off's workload power on the slice. The four-state check
+and the lookup latency run on the RTL only. Flat timing reads the flow's
+own extraction of both levels, not sign-off's.
