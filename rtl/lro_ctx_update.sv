@@ -2018,9 +2018,21 @@ module lro_ctx_update
     end
   end
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && checks_armed) begin
       assert (phase == 8'(1 << slot_phase))
         else $error("slot phase copy out of step");
       assert (!hq_pop || hq_valid)

@@ -111,8 +111,20 @@ module lro_lookup
 
   assign unused_key_bits = ^key_read_data[255:KEY_W];
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && checks_armed) begin
       assert (!(pending && request))
         else $error("lookup requests closer than two cycles");
     end

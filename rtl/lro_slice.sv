@@ -699,8 +699,20 @@ module lro_slice
 
   assign unused_inputs = ^{scan_in, release_ready};
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && checks_armed) begin
       assert (odd_phase == slot_phase[0])
         else $error("phase copy out of step");
       assert (!(slot_phase[0] && lookup_read_enable))

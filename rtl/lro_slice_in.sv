@@ -482,9 +482,21 @@ module lro_slice_in
     end
   end
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // station and egress discipline
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && checks_armed) begin
       assert (!(pin_valid && first && entry_busy[tail]))
         else $error("header queue overrun");
       assert (!hq_pop || hq_valid)

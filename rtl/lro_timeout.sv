@@ -107,8 +107,20 @@ module lro_timeout
     end
   end
 
+  // Checks start once the unit has seen its reset, because gate-level
+  // runs power the registers up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && checks_armed) begin
       assert (!scan_data_valid || slot_phase == 3'd5)
         else $error("scan data outside its phase");
       assert (mark_ctx == scan_ctx)
