@@ -95,3 +95,31 @@ equivalence, crossings, parasitics, all 36 slack items, corners, clocks,
 the constraint checks, DRC, the bench (1,000, 500 and 125 per kcycle),
 coverage, gate-level simulation, the register comparison with the RTL,
 power (84.8 mW) and the mutants.
+
+Sign-off S6
+-----------
+
+``signoff run signoff/lro_slice.toml --record -j 5`` on R4's layout took 55
+minutes::
+
+   SIGNOFF FAIL lro_slice (not signed off): 25 passed; failed: ir, clocks,
+   record
+   setup_slack_ns=0.046012 hold_slack_ns=0.005025
+
+Electrical now passes, with every scan-enable pin within its slew limit.
+Record failed only on its stale row in the pending list, removed since.
+Two checks that S4 passed failed on the new layout:
+
+* IR drop: VDD 1.05% and VSS 1.86% against 1.0%, at a clock leaf buffer
+  beside the key RAM's south-east corner (38.4, 34.3 um). The range RAMs
+  have M5 straps of their own, the key and state RAMs not, and the project's
+  own check reads the same spot (1.01% and 2.00%).
+* Port skew: 51.5 ps against 50 ps at 80 of 895 port registers, the worst
+  ``req_out_item[4]`` clocked at 431.8 ps against a mean of 380.3 ps. The
+  tree came out differently once the scan enable's tree and the port
+  buffers were repaired.
+
+Both stay open in the pending list. Every other check passed, among them
+the bench at 1,000, 500 and 125 per kcycle, coverage, mutants, gate-level
+simulation from all four starts, equivalence, the register comparison,
+power (84.8 mW), LVS, DRC and routing.
