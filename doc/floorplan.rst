@@ -350,7 +350,8 @@ the notch's inner corner.
 Outline
 ~~~~~~~
 
-For six slices of 115.074 x 247.32 um (runs T27 to T36):
+For six slices of 115.074 x 247.86 um, the slice at RTL freeze (run T37).
+Runs T27 to T36 had the 247.32 um slice of run R3 and a die 0.54 um lower.
 
 .. list-table::
    :header-rows: 1
@@ -369,9 +370,9 @@ For six slices of 115.074 x 247.32 um (runs T27 to T36):
    * - Die width, rounded up to 0.432 um
      - 492.480
    * - Spine east of the corner
-     - 81.540
-   * - Die height, 2 x (5 + 247.32 + 81.54)
-     - 667.720
+     - 81.270
+   * - Die height, 2 x (5 + 247.86 + 81.27)
+     - 668.260
 
 The spine must be at least 50 um tall east of the corner, where it carries
 the broadcast bus and the east egress chain (the plan derives that figure).

@@ -24,9 +24,9 @@ routing but not through detailed routing, so they can still change.
    * - Item
      - Value
    * - Bounding box
-     - 492.48 um x 667.72 um
+     - 492.48 um x 668.26 um (run T37)
    * - Notch (upper-right quadrant)
-     - from (246.24, 333.86) um to the upper-right corner
+     - from (246.24, 334.13) um to the upper-right corner
    * - Layers used
      - M1 to M7 for signals, M5 to M9 for power
    * - Orientation
