@@ -133,3 +133,35 @@ reason = "bits 127 to 31 of the stream's user word are reserved, and an AHB-Lite
 what = "unread_input"
 names = ["scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]"]
 reason = "scan bits of the seventh and eighth slice, which a six-slice tile does not place"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.copy_wanted", "u_ahb_regs.settings_ack", "u_ahb_regs.settings_request", "u_ahb_regs.stats_request", "u_ahb_regs.stats_ack"]
+reason = "the settings and statistics handshakes, each bit through a two-stage synchronizer of its receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage"]
+modes = ["func"]
+reason = "the core reset pin, asynchronous, into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.u_sync.stage"]
+modes = ["func"]
+reason = "the fabric reset pin, asynchronous, into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.held_settings"]
+to = ["u_ahb_regs.set_enable", "u_ahb_regs.set_flush", "u_ahb_regs.set_max_len", "u_ahb_regs.set_timeout"]
+reason = "settings words held in the fabric domain while their request passes the core's synchronizer; the core copies them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.snapshot"]
+to = ["u_ahb_regs.stat"]
+reason = "statistics held in the core domain while their request passes the fabric's synchronizer; the fabric copies them only on the synchronized request"
