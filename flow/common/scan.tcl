@@ -126,11 +126,9 @@ proc stitch_chains {flops in_ports out_ports strip_um end_patterns} {
     set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] $strip 0] \
       [serpentine [lrange $members $half end] $strip 1]]
 
-    # Names keep their escaped brackets in the database, and the patterns
-    # are matched against the plain name.
     set tail [lindex $order end]
     foreach pattern $end_patterns {
-      if {[string match $pattern [string map {\\ {}} [$tail getName]]] && [llength $order] > 1} {
+      if {[string match $pattern [$tail getName]] && [llength $order] > 1} {
         set order [lreplace $order end-1 end $tail [lindex $order end-1]]
       }
     }
