@@ -65,4 +65,56 @@ of its tracks). M4 and M6 now keep a twentieth, and up to 40 edges one
 track over go on to detailed routing, which left 2 in this run and cleared
 them.
 
-The sign-off of this layout is recorded in the run table and the README.
+Sign-off
+--------
+
+``signoff run signoff/lro_tile.toml --record -j 8`` started on T37's layout at
+00:22. At 02:00 its DRC, which splits the merged GDS into 670 windows, had
+finished about 155 of them, and the run did not end before these records
+were written. The checks that had ended by then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - lock, size, design, bench, equiv, coverage, rtl, placement, parasitics, slack, corners, grid, LVS, macros
+     - PASS
+     - bench at 1,000, 500 and 125 per kcycle; coverage 99.35% of lines and
+       98.70% of branches; all 36 slack items
+   * - mutants
+     - PASS
+     - both bars met (the check run alone on the same tests at commit
+       29e0db9 caught 27 of 30 and 18 of 20)
+   * - structure
+     - FAIL
+     - 11 constant outputs and 102 unread inputs that the interface fixes
+       were not yet listed. With them listed, ``--only structure`` passes
+       (00:44).
+   * - gatesim
+     - FAIL
+     - the slice's immediate assertions fired from random starts before the
+       reset had reached them. With them armed after reset (commit 30d566d),
+       ``--only gatesim`` passes all 20 items (00:41).
+   * - electrical
+     - FAIL
+     - 6 pins over the 0.32 ns slew limit, the worst 0.47 ns at the input of
+       ``rebuffer7617``, a long net that the global-route stage leaves to the
+       timing repair since it skips the slew repair there; and the six core
+       outputs that the reset pin gates leave their AND gates with no port
+       buffer
+   * - crossings
+     - FAIL
+     - with the crossings listed since (``--only crossings``, 01:40), one
+       item still fails: the first stage of the ``stats_ack`` synchronizer
+       ends scan chain 17, because the stitcher's end patterns never
+       matched the database's escaped instance names. The pattern fix
+       changed the tile's chains, and the rerun T38 stopped at global
+       routing with two edges two tracks over, so it was taken back.
+
+The remaining checks (routing, power, IR drop, clocks, the constraint
+checks, levels and goals) were started again on their own at 01:55
+because the whole run would not end in time, and their results are listed
+below where they had ended.
