@@ -81,6 +81,18 @@ Open, in `signoff/pending` with their figures: the slice's IR drop beside
 the key RAM and its port skew (S6), the project's own IR check of the slice,
 and the tile's items listed under its run above.
 
+Known weaknesses, not fixed: a slice keeps a request entry for each open
+context's buffer held ahead, so more than 16 open contexts in one slice stall
+it until a timeout frees one (the specification allows 64); the testbench
+checks each element and release against its own buffers' writes only, and
+the slice-wide order rests on the egress model; no run reaches the limit of
+1,001 outstanding bursts; the single-slice figure meets 125 with no slot to
+spare; the top synthesizes to 31,648 cells, above the planned 30,000 but
+within sign-off's 1.5 times; the global routes of both levels go on to
+detailed routing with a few edges one track over, which the detailed router
+cleared; the share of the write channel between slices under a throttled W
+channel is not measured.
+
 ## Building and testing
 
 The test command, which CI runs, is
