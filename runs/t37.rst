@@ -69,8 +69,8 @@ Sign-off
 --------
 
 ``signoff run signoff/lro_tile.toml --record -j 8`` started on T37's layout at
-00:22. At 02:00 its DRC, which splits the merged GDS into 670 windows, had
-finished about 155 of them, and the run did not end before these records
+00:22. At 02:22 its DRC, which splits the merged GDS into 670 windows, had
+finished 294 of them, and the run did not end before these records
 were written. The checks that had ended by then:
 
 .. list-table::
@@ -80,7 +80,7 @@ were written. The checks that had ended by then:
    * - Check
      - Result
      - Figure or cause
-   * - lock, size, design, bench, equiv, coverage, rtl, placement, parasitics, slack, corners, grid, LVS, macros
+   * - lock, size, design, bench, equiv, coverage, rtl, placement, parasitics, slack, corners, grid, LVS, macros, exceptions, constrained, clocks, sdc
      - PASS
      - bench at 1,000, 500 and 125 per kcycle; coverage 99.35% of lines and
        98.70% of branches; all 36 slack items
@@ -114,7 +114,7 @@ were written. The checks that had ended by then:
        changed the tile's chains, and the rerun T38 stopped at global
        routing with two edges two tracks over, so it was taken back.
 
-The remaining checks (routing, power, IR drop, clocks, the constraint
-checks, levels and goals) were started again on their own at 01:55
-because the whole run would not end in time, and their results are listed
-below where they had ended.
+Routing, power, IR drop and the levels and goals were also started on their
+own at 01:55 (``--only``), because the whole run would not end in time.
+Neither run had reported them when these records were written, so they are
+not judged here.
