@@ -116,5 +116,6 @@ were written. The checks that had ended by then:
 
 Routing, power, IR drop and the levels and goals were also started on their
 own at 01:55 (``--only``), because the whole run would not end in time.
-Neither run had reported them when these records were written, so they are
-not judged here.
+Power passed there (4 of 4 items, with the workload on the tile's netlist).
+Routing, IR drop, levels and goals had not reported when these records were
+written, so they are not judged here.

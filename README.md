@@ -57,7 +57,7 @@ bounding box is 492.48 x 668.26 um (run T37).
 | Run | Layout | Verdict | Failed checks |
 |---|---|---|---|
 | S6, `signoff run signoff/lro_slice.toml --record`, 00:14 | R4 | FAIL, 25 passed | IR drop (VDD 1.05%, VSS 1.86% against 1.0%), port skew (51.5 ps against 50 ps), record (a stale pending row) |
-| tile, `signoff run signoff/lro_tile.toml --record`, 00:22 | T37 | not ended when this was written: DRC had 294 of its 670 windows done at 02:22 | so far structure, gatesim (both pass since, run alone), electrical (6 pins over the slew limit, 6 gated outputs without a port buffer), crossings (a synchronizer's first stage ends a scan chain); 19 checks passed, among them bench, mutants, equivalence, register comparison, slack, clocks, LVS |
+| tile, `signoff run signoff/lro_tile.toml --record`, 00:22 | T37 | not ended when this was written: DRC had 294 of its 670 windows done at 02:22 | so far structure, gatesim (both pass since, run alone), electrical (6 pins over the slew limit, 6 gated outputs without a port buffer), crossings (a synchronizer's first stage ends a scan chain); 19 checks passed, among them bench, mutants, equivalence, register comparison, slack, clocks, LVS; power passed in a run of its own, while routing, IR drop and levels had not reported |
 
 Since these runs, the slice's assertions are armed after reset and the
 tile's gate-level runs pass (`--only gatesim`, 00:41), and the tile's
