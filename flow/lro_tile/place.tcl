@@ -26,6 +26,30 @@ check_supply_pins
 global_placement -timing_driven -routability_driven -density $place_density
 source flow/lro_tile/scan.tcl
 
+# Every output that logic drives gets a buffer at the port, as each input
+# does later, so that the outside load is one known driver's. Registers,
+# buffers and the slices' own pins serve as they stand; the outputs that
+# the reset pin gates leave AND gates, which sign-off does not take as a
+# port driver.
+set output_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+  if {[regexp {^(BUF|INV|DFF|SDF|TIE)} [[$driver getMaster] getName]]} continue
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer_$name -net_name port_net_$name
+  set_dont_touch [get_cells port_buffer_$name*]
+  incr output_buffers
+}
+puts "output port buffers: $output_buffers"
+
 # Slew and load first, then setup. The broadcast and the buffer responses
 # cross most of the die in one cycle, so their repeaters are chosen for
 # delay here rather than left as the slew repair builds them.

@@ -11,8 +11,10 @@ foreach inst [scan_flops] {
 }
 
 # A synchronizer's first stage never ends a chain, where it would drive
-# the scan output beside its second stage.
-set first_stages [list "*sync.stage\\\[0\\\]*"]
+# the scan output beside its second stage. The database keeps the
+# brackets of instance names escaped with a backslash, and the pattern
+# matches them so: backslash, bracket, 0, backslash, bracket.
+set first_stages [list {*sync.stage\\\[0\\\]*}]
 set core_lengths [stitch_chains $core_flops {scan_in[16] scan_in[17] scan_in[18]} {scan_out[16] scan_out[17] scan_out[18]} 5.0 $first_stages]
 set fabric_lengths [stitch_chains $fabric_flops {scan_in[19]} {scan_out[19]} 5.0 $first_stages]
 puts "scan chain lengths: core $core_lengths, fabric $fabric_lengths"

@@ -53,3 +53,7 @@ set setup_margin 60
 # finishing
 # The last hold misses on extracted wires are mended on the routed layout.
 set routed_stage eco
+
+# The global-route stage leaves slew unrepaired (route.tcl), so the ECO
+# mends the long nets whose load pins come within 30 ps of their limit.
+set eco_slew_margin 30
