@@ -44,7 +44,42 @@ read_parasitics
 # so the constraints are read with the clocks propagated over the wires, and
 # the parasitics once more after their loads.
 set ::clock_tree_built 1
-read_block_constraints $top $mode
+# The top's port budgets refer to the register nearest the mean arrival of
+# the top's own registers, as in sign-off's run of the top, which sees the
+# slices as timing views and counts only its own registers in its clock
+# latency. Read flat, the slices' registers would make up nine tenths of
+# that mean and move the reference onto them. So while the constraints are
+# read, the register query leaves out the registers inside the slices.
+proc top_registers_only {args} {
+  global slices
+  set found {}
+  foreach object [::flat_original_all_registers {*}$args] {
+    set name [get_full_name $object]
+    set inside 0
+    foreach slice $slices {
+      if {[string first "[get_full_name $slice]/" $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend found $object
+    }
+  }
+  return $found
+}
+if {[llength $slices]} {
+  rename ::all_registers ::flat_original_all_registers
+  interp alias {} ::all_registers {} top_registers_only
+}
+set failed [catch {read_block_constraints $top $mode} message]
+if {[llength $slices]} {
+  interp alias {} ::all_registers {}
+  rename ::flat_original_all_registers ::all_registers
+}
+if {$failed} {
+  error $message
+}
 set_propagated_clock [all_clocks]
 read_parasitics
 

@@ -1,0 +1,122 @@
+R5: the slice with its memory clocks buffered and its rail ends kept free of clock buffers
+=========================================================================================
+
+Run R5 took the slice of the frozen RTL (commit 69f26cc) from the clock
+tree to GDS and views with ``make views-slice gds-slice`` at 6 threads. Its
+synthesis, floorplan, placement and placement repair are those of run R4:
+their inputs did not change, so their stages were not run again. It was
+made to close the two checks that sign-off S6 failed on R4, IR drop and
+port skew. Sign-off S7 is its whole run.
+
+What changed
+------------
+
+Port skew. In R4 the clock-tree stage hung each memory's clock pin straight
+on the tree's branch two levels above its nearest leaf. The four payload
+memories all landed on one level-3 branch of the north quarter
+(``clknet_leaf_11_core_clk``), whose buffer then took 110 ps to drive them
+against 58 to 75 ps for the other level-3 buffers. The tree had been
+balanced before they were added, so every register under that branch,
+which holds the pin band and most of the port registers, came out about
+50 ps late. With R4's final layout and parasitics at the slow corner the
+port registers lay from 49 ps before to 51 ps after the mean of all
+registers. Each memory clock pin now has a BUFx12f of its own on the
+branch three levels above its nearest leaf, so the branch sees one buffer
+input instead of a memory pin and its wire, and the memory keeps a lead of
+about two buffer delays over the registers around it. In the clock-tree
+stage's estimate the port registers' spread went from -49/+73 ps (R4) to
+-11/+26 ps (R5).
+
+IR drop. S6's worst point, 13 mV on VSS, was a leaf buffer of the tree at
+the west end of a row that begins at the key RAM's halo. The rows there
+take their supply from the first M5 strap inside them, 4.5 um further
+east, through M1 and M2 rails 18 nm wide (about 28 ohm a micron), and the
+buffer draws about 100 uA. The neighbouring rails, with no clock buffer at
+their ends, read under 1 mV. The clock-tree stage now moves each clock
+buffer that stands more than 1 um beyond the last strap of either net in
+its row onto that strap before the stage's legalization. In R5 it moved 68
+of them, most by 3 to 4.5 um, at the die's west edge and beside the
+memories.
+
+Slice flow
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS, SS (ps)
+     - TNS (ps)
+     - Hold, FF (ps)
+     - Cells
+     - Cell area (um\ :sup:`2`)
+   * - placement (R4's)
+     - -91.8
+     - -157.5
+     - -5.4
+     - 54,470
+     - 8,977
+   * - placement repair (R4's)
+     - 47.0
+     - 0
+     - -3.9
+     - 54,590
+     - 9,006
+   * - clock tree and repair
+     - 29.4
+     - 0
+     - 6.1
+     - 57,009
+     - 9,312
+   * - global route and repair
+     - 28.6
+     - 0
+     - 6.1
+     - 57,271
+     - 9,329
+   * - detailed route, extracted, before the hold ECO
+     - 36.1
+     - 0
+     - -2.8
+     - 
+     - 
+   * - hold ECO, extracted
+     - 36.1
+     - 0
+     - 6.1
+     - 57,304
+     - 9,331
+
+The global routes left 2 edges one track over, which the detailed router
+cleared; it ended with no violations, and so did the ECO's. The final
+layout has 1,094 cells fewer than R4's, most of them hold cells that the
+better balanced tree no longer needs. Utilization is 54.2% placed and
+56.3% final in the same die, 115.074 x 247.860 um.
+
+The views are unchanged in their pins (the LEF is equal to R4's), and their
+clock-tree paths are shorter: the slow view's latest register went from
+444.6 to 374.4 ps and its earliest from 242.6 to 219.8 ps at the lowest
+input slew.
+
+The ECO stage gained a slew repair for the tile after this run. The slice
+does not enable it, and the slice's ECO, finishing and views were run again
+with it in a scratch copy: the DEF, netlist, parasitics and views came out
+byte for byte equal, and the GDS differed only in its time stamps.
+
+Sign-off probe and S7
+---------------------
+
+A probe on R5 (``--only ir,clocks,slack,electrical,routing,drc``, 03:13,
+40 minutes) passed slack, electrical, routing and DRC, and found nothing
+failing in IR drop or port skew: both checks failed only on their rows in
+the pending list, which were then removed::
+
+   ir drop/VDD pass 0.38243 % (at most 1), 2.68 mV at memory_clock_buffer_8 (101.466, 28.35)
+   ir drop/VSS pass 0.64143 % (at most 1), 4.49 mV at memory_clock_buffer_1 (38.448, 80.46)
+   clocks port_skew/func/SS/core_clk pass 0.020675 ns (at most 0.05), u_in.pin_data[105]$_DFF_P_/CLK
+     at 0.3881, mean 0.3674; 0 of 895 port registers over
+
+S6 had read 1.05% and 1.86% for IR drop and 51.5 ps of port skew. The worst
+VSS point is now a memory's own clock buffer, which stood inside the memory
+when the buffers were moved, so the move passed it by, and legalization then
+put it at a row's end beside the key RAM. It reads 0.64%, within the 1.0%.
