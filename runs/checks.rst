@@ -469,3 +469,97 @@ slice's power from cells at rest plus the memories' powers, which came
 within 4% of sign-off's workload power on the slice. The four-state check
 and the lookup latency run on the RTL only. Flat timing reads the flow's
 own extraction of both levels, not sign-off's.
+
+On R5 and T39
+-------------
+
+Every check ran again with ``make -k checks`` at 03:40 on the RTL of commit
+69f26cc and the routed layouts of runs R5 and T39 in ``build/``, and flat
+timing again at 04:00 with the reference of the top's port budgets taken
+among the top's own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - Lookup latency
+     - at most 9 cycles over 5,768 keyed segments of all ten runs
+     - 10 cycles
+     - PASS
+   * - Four-state reset
+     - no control output unknown after reset
+     - none unknown
+     - PASS
+   * - SLVT share, synthesized
+     - slice 1.8%, top 0.2%, tile 1.6% (325,918 cells)
+     - 25%
+     - PASS
+   * - SLVT share, placed
+     - slice 2.8%, top 2.1%, tile 2.7% (369,492 cells)
+     - 25%
+     - PASS
+   * - SLVT share, routed
+     - slice 2.4% (57,296 cells), top 4.9% (45,408), tile 2.6% (389,184)
+     - 25%
+     - PASS
+   * - Scan shift
+     - slice 2 chains of 6,587; tile 16 chains holding 90,031 flip-flops,
+       the core chains 3,524, 3,524 and 3,525 long and the fabric chain
+       414; placed and routed netlists alike
+     - every chain shifts
+     - PASS
+   * - Utilization
+     - 54.2% placed, 56.3% final, die 115.074 x 247.860 um
+       (28,522 um\ :sup:`2`)
+     - 54% within 1 point, placed
+     - PASS
+   * - Channels
+     - 5.886, 6.318 and 9.774 um in the routed tile
+     - 12 um
+     - PASS
+   * - Flat timing, reference among all registers (03:40)
+     - func: setup 0.8 ps (SS), hold -40.2 ps (FF) at 479 endpoints, all
+       at the tile's output ports; shift the same hold
+     - 0 ps
+     - FAIL
+   * - Flat timing, reference among the top's registers (04:00)
+     - func: setup 36.1 ps (SS), hold 6.1 ps (FF); shift: setup 219.2 ps,
+       hold 6.1 ps; across slice pins at least 7.6 ps of hold in and
+       67.6 ps out, 73.7 ps of setup in and 57.6 ps out
+     - 0 ps
+     - PASS
+   * - IR drop, slice
+     - VDD 0.54%, VSS 0.67% at 88.4 mW, worst at
+       ``memory_clock_buffer_8`` (101.5, 28.4 um) and a filler beside
+       ``memory_clock_buffer_1`` (38.4, 80.5 um)
+     - 1.0%
+     - PASS
+   * - IR drop, top
+     - VDD 1.81%, VSS 1.22% at 549.0 mW with six slices as loads, fed at
+       63 bumps a net; from the bumps to the slice's worst cell 2.35% and
+       1.89% against 3.0%
+     - 2.0%
+     - PASS
+
+The slice's IR drop passes now that no clock buffer stands at the far end
+of a rail fed from one side (record of run R5). Sign-off's own analysis of
+R5 reads 0.38% and 0.64%.
+
+Flat timing first failed on T39 because the tile's port budgets refer to
+the register nearest the mean clock arrival, and read flat that mean is
+taken over the slices' 79,092 registers as well as the top's 10,573. In
+T39 the top's registers are clocked 44 to 61 ps ahead of the slices' (record
+of run T39), so the reference became a register inside slice 4, 96 ps after
+the top's port registers at the fast corner, and every output of the
+tile's AXI write data missed hold against it. Sign-off times the top with
+the slices as timing views and counts only the top's own registers in its
+clock latency, so the check now leaves the slices' registers out while it
+reads the tile's constraints. The paths inside and across the slices are
+timed as before. With the changed check, a scratch copy whose tile
+constraints ask 20 ps of hold uncertainty instead of 8 failed at -5.9 ps of
+hold at 5,851 endpoints in both modes, as it should; the earlier planted
+faults were not run again.
