@@ -273,11 +273,22 @@ ps of insertion delay and 14 ps of skew at the slow corner.
 
 The memories' clock pins are taken off the clock while the tree is built.
 Left on, they would get a tree of their own that clocks them well ahead of
-the registers they talk to. Afterwards each pin joins the tree two levels
-above the leaf whose buffer stands nearest to it, so the memory is clocked
-about two buffer delays before the registers around it. Every memory input
-needs 50 ps of hold, and that lead covers part of it, while the memories'
-paths keep at least 124 ps of setup slack in run R3.
+the registers they talk to. Afterwards each pin gets a BUFx12f of its own,
+which joins the tree three levels above the leaf whose buffer stands
+nearest to the pin, so the memory is clocked about two buffer delays before
+the registers around it. Every memory input needs 50 ps of hold, and that
+lead covers part of it, while the memories' paths keep at least 124 ps of
+setup slack in run R3. Until run R5 the pins joined the branch two levels
+above the leaf directly; the four payload memories then loaded one branch
+of the north quarter after the tree was balanced, and its registers, most
+of the port registers among them, came out about 50 ps late.
+
+Rows that end at a memory's halo or at the die's edge take their supply
+from the first M5 strap inside them, and the rail beyond it is fed from one
+side only. A clock buffer draws the most current of any cell, so once the
+tree is built, each clock buffer that stands more than 1 um beyond the last
+strap of either supply in its row moves onto that strap, and legalization
+settles it (68 buffers in run R5).
 
 Once the tree is built, the constraints are read again, so that the port
 budgets count from the tree's mean arrival. The register that they refer to
@@ -611,3 +622,22 @@ of up to 8.2 ps in run T36. A hold ECO on the routed layout
 mends them from its own extraction: the new delay cells are placed with
 every other cell held in place, and only their nets are routed again. In
 run T36 that took 39 cells and 78 nets, and the router left no violation.
+
+Since run T39 the same ECO also mends slew on the long nets that the
+global-route stage leaves: the driver of each net whose load pin comes
+within 30 ps of its limit becomes the largest buffer of its flavour, and
+where the wire itself is too slow, a BUFx12f goes halfway between the
+driver and those pins. In run T39 it put buffers on three nets.
+
+Every output that logic drives gets a BUFx2 at its port after global
+placement, as every input does at the placement repair; in the tile these
+are the seven core valids and readies that the reset pin gates. The scan
+chains end on no synchronizer's first stage: the tile's pattern for them
+matches the instance names as the database keeps them, with their brackets
+escaped.
+
+Each slice's clock pin has a BUFx4 in front of it, added after the tree is
+built to line the slices' port registers up with the top's. In run T39,
+with the views of slice run R5, the top's registers come out 44 to 61 ps
+ahead of the slices' in flat timing, and the buffer adds to that gap
+instead of closing it; see the record of run T39.

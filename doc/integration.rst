@@ -269,10 +269,11 @@ global routes still overflow, so its own layout views do not exist yet.
    * - Netlist
      - Verilog of the slice, and of the top with the slices as instances
      - ``make finish-slice`` writes the slice's final netlist, and
-       ``make place-tile`` the tile's placed one
+       ``make gds-tile`` the tile's in ``build/lro_tile/final/``
    * - SPEF
      - Extracted parasitics
-     - ``make finish-slice`` for the slice. The tile's is not built yet.
+     - ``make finish-slice`` for the slice, and ``make gds-tile`` for the
+       tile, both from the flow's own extraction
    * - SDC
      - The constraints in functional and shift mode
      - ``constraints/lro_slice.sdc`` and ``constraints/lro_tile.sdc``, and
@@ -281,10 +282,9 @@ global routes still overflow, so its own layout views do not exist yet.
 Not signed off yet
 ------------------
 
-The tile is not signed off. Its global routes still overflow after repair
-(543 tracks in run T29), so detailed routing, extraction, flat timing across
-both levels, the tile's GDS and its sign-off run have not been done. The top
-has 52,056 cells in run T29, against 30,000 in its sign-off limits. The
-present power grid has not been routed with either level, and its DRC has
-not been checked. The ECO has not been made. Open items of the sign-off runs
-stand in ``signoff/pending``.
+Both levels are routed to GDS, the tile with the slice's layout merged in,
+and each has had a whole sign-off run: S7 on the slice of run R5 and a run
+on the tile of run T39. The README gives their verdicts and the items that
+stay open, and open items of the sign-off runs stand in
+``signoff/pending``.
+

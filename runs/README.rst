@@ -480,6 +480,36 @@ detailed router's violations as DRC.
      - 2 tracks, cleared
      - 0
      - 7,422
+   * - T38
+     - 69f26cc RTL, flow e98f656
+     - tile, 6 slices
+     - global routing, stopped by its overflow check
+     - -36
+     - not reported
+     - not reported
+     - 2 edges 2 tracks over
+     - n/a
+     - not reported
+   * - R5
+     - 69f26cc RTL, flow 8040007
+     - slice
+     - GDS and views, whole sign-off S7
+     - 36.1
+     - 0
+     - 6.1
+     - 2 edges, 1 track, cleared
+     - 0
+     - 9,331
+   * - T39
+     - 69f26cc RTL, flow 9c67c34
+     - tile, 6 slices on R5
+     - GDS with the slice merged, whole sign-off
+     - 43.1
+     - 0
+     - 6.1
+     - 2 edges, 1 track, cleared
+     - 0
+     - 7,411
 
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. Runs T23 to T29 give setup at the slow corner
@@ -493,8 +523,10 @@ T1 and T2, P3 and T3, P4 and T4, T5 to T9, T10 to T22, the slice count, the
 equivalence runs and the floorplan check, R1 to R3, the slice from
 placement to GDS with their sign-off runs, and T23 to T29, the tile's clock
 tree and global routing, T30 to T36, the first routed tile, and R4 and
-T37, both levels at RTL freeze with their whole sign-off runs, where setup
-and hold are on extracted parasitics after the hold ECO and the overflow is
-what the global routes left for the detailed router. Runs T9 to T18 and T20 to T22
+T37, both levels at RTL freeze with their whole sign-off runs, and R5 and
+T39, both levels with their clock, power and electrical misses mended and
+their whole sign-off runs, where setup and hold are on extracted parasitics
+after the hold ECO and the overflow is what the global routes left for the
+detailed router. Run T38 is told in the record of T37. Runs T9 to T18 and T20 to T22
 were also routed globally in a scratch session, and their record gives that
 overflow.
