@@ -3,15 +3,15 @@ lro_slice,bench_cycles,16358
 lro_slice,bench_line_rate_beats_per_kcycle,1000
 lro_slice,bench_min_size_segments_per_kcycle,500
 lro_slice,bench_single_slice_segments_per_kcycle,125
-lro_slice,cell_area_um2,9423.81
+lro_slice,cell_area_um2,9330.68
 lro_slice,core_area_um2,27743
 lro_slice,die_area_um2,28522.2
 lro_slice,excepted_endpoints,0
 lro_slice,exceptions,2
-lro_slice,hold_slack_ns,0.005025
+lro_slice,hold_slack_ns,0.002696
 lro_slice,period_ns,1
-lro_slice,power_mw,84.8462
-lro_slice,setup_slack_ns,0.046012
+lro_slice,power_mw,84.9114
+lro_slice,setup_slack_ns,0.037485
 lro_slice,synth_cells,49048
 lro_slice,timed_endpoints,55904
-lro_slice,wire_length_um,521936
+lro_slice,wire_length_um,530742
