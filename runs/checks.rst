@@ -563,3 +563,16 @@ timed as before. With the changed check, a scratch copy whose tile
 constraints ask 20 ps of hold uncertainty instead of 8 failed at -5.9 ps of
 hold at 5,851 endpoints in both modes, as it should; the earlier planted
 faults were not run again.
+
+On R5 and T39 as rebuilt
+------------------------
+
+After both levels were built again from commit ce231bb (record of run R5),
+``make -k -j3 checks`` ran at 06:38 beside the tile's sign-off run. Every
+check passed with the figures of the table above: lookup latency at most 9
+cycles over 5,768 segments; no control output unknown after reset; SLVT
+routed 2.4%, 4.9% and 2.6%; every chain shifts on the placed and routed
+netlists; utilization 54.2% placed; channels under 12 um; flat timing func
+setup 36.1 ps and hold 6.1 ps, shift setup 219.2 ps and hold 6.1 ps, with
+7.6 ps of hold into the slices; IR drop slice 0.54% and 0.67%, top 1.81% and
+1.22%. The planted faults were not run again.

@@ -168,3 +168,30 @@ Before and after:
    * - Power
      - 84.8 mW
      - 84.9 mW
+
+Rebuilt, and sign-off S8
+------------------------
+
+The build area holding R5, T39 and S7's reports was lost with the machine
+that made them. Both levels were built again from commit ce231bb on
+2026-12-21: the slice with ``make THREADS=6 views-slice gds-slice`` from
+synthesis (05:51, three minutes), then the tile with ``make gds-tile`` at 8
+threads. The slice came out with R5's figures at every stage (placement
+-91.8 ps, repair +47.0, clock tree +29.4, global route +28.6 with 2 edges one
+track over, final +36.1 ps setup, +6.1 ps hold, 9,330.7 um\ :sup:`2`). A
+second build of the slice in a clean clone with the Makefile's 8 threads
+gave a final DEF, netlist, LEF and three Liberty views byte for byte equal
+to the 6-thread build, so the thread count does not change the slice.
+
+``signoff run signoff/lro_slice.toml --record -j 6`` on the rebuilt R5,
+started at 05:59 in the main working copy beside the tile's run, took 38
+minutes::
+
+   SIGNOFF PASS lro_slice: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   setup_slack_ns=0.037485 hold_slack_ns=0.002696 power_mw=84.911
+   cell_area_um2=9330.7 wire_length_um=5.3074e+05
+
+It is S7 again with the lock check applied: the locked limits were found
+beside this copy and its two items passed. Every figure it wrote to
+``runs/signoff.csv`` equals S7's, so the file did not change.
