@@ -5,10 +5,10 @@ CHECK_SIM ?= tools/sim_checks.sh
 export CHECK_DIR CHECK_SIM
 
 .PHONY: checks check-lookup-latency check-xcheck check-slvt check-scan-shift check-utilization \
-  check-channels check-flat-timing check-ir-drop
+  check-channels check-flat-timing check-ir-drop check-memory-pin-vias
 
 checks: check-lookup-latency check-xcheck check-slvt check-scan-shift check-utilization \
-  check-channels check-flat-timing check-ir-drop
+  check-channels check-flat-timing check-ir-drop check-memory-pin-vias
 
 check-lookup-latency:
 	python3 scripts/lookup_latency.py
@@ -37,3 +37,9 @@ check-flat-timing:
 check-ir-drop: THREADS = 2
 check-ir-drop:
 	PNR='$(PNR)' python3 scripts/ir_drop.py
+
+# Stands in for the tile's sign-off DRC where the slices' memories have no
+# pins there (the tool row of the pending list): reads the markers of the
+# tile's sign-off run, so it follows that run.
+check-memory-pin-vias:
+	python3 scripts/memory_pin_vias.py
