@@ -244,8 +244,9 @@ Views
 
 The Makefile builds every view from a clean checkout and the installed tools,
 each stage rerunning only when its inputs change. The slice is routed and
-finished, and its views are taken from its final database. The tile's
-global routes still overflow, so its own layout views do not exist yet.
+finished, and its views are taken from its final database. The tile is
+routed and finished too, but its own LEF and Liberty views are not built
+yet.
 ``make signoff`` rebuilds both levels to GDS and runs sign-off on each.
 
 .. list-table::
@@ -258,7 +259,6 @@ global routes still overflow, so its own layout views do not exist yet.
    * - GDS
      - The layout with the kit's cell layouts streamed in
      - ``make gds-slice``, and ``make gds-tile`` with the slices merged in
-       once the tile is routed
    * - LEF
      - The abstract: outline, pins and the blockages it keeps
      - ``make views-slice``. The tile's is not built yet.
@@ -279,12 +279,21 @@ global routes still overflow, so its own layout views do not exist yet.
      - ``constraints/lro_slice.sdc`` and ``constraints/lro_tile.sdc``, and
        the slice's copy for its views
 
+The memories are empty cells in both GDS files: the kit gives their LEF,
+Liberty and model but no layout. The slice joins each memory's M4 power
+pins to its M5 straps with vias whose M4 enclosure, 0.216 by 0.096 um, lies
+on the pin. With the memories' layouts merged in, or their LEF pins drawn
+in, as the slice's own sign-off run does, the enclosures add no edge. Read
+without them, as the tile's sign-off run reads the slices, the kit's deck
+counts each enclosure as a break of rule M4.W.3 (M4 width an even multiple
+of its minimum). Merge the memories' layouts before a chip-level DRC.
+
 Not signed off yet
 ------------------
 
 Both levels are routed to GDS, the tile with the slice's layout merged in,
-and each has had a whole sign-off run: S7 on the slice of run R5 and a run
-on the tile of run T39. The README gives their verdicts and the items that
-stay open, and open items of the sign-off runs stand in
-``signoff/pending``.
+and each has had a whole sign-off run: S8 on the slice of run R5, which
+passes, and runs on the tile of run T39, whose one miss is the DRC rule
+above. The README gives their verdicts and the items that stay open, and
+open items of the sign-off runs stand in ``signoff/pending``.
 

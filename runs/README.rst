@@ -493,7 +493,7 @@ detailed router's violations as DRC.
    * - R5
      - 69f26cc RTL, flow 8040007
      - slice
-     - GDS and views, whole sign-off S7
+     - GDS and views, whole sign-off S7, and S8 on the rebuilt layout
      - 36.1
      - 0
      - 6.1
@@ -525,7 +525,8 @@ placement to GDS with their sign-off runs, and T23 to T29, the tile's clock
 tree and global routing, T30 to T36, the first routed tile, and R4 and
 T37, both levels at RTL freeze with their whole sign-off runs, and R5 and
 T39, both levels with their clock, power and electrical misses mended and
-their whole sign-off runs, where setup and hold are on extracted parasitics
+their whole sign-off runs, and the two levels' rebuild from the same
+commit after the build area was lost, where setup and hold are on extracted parasitics
 after the hold ECO and the overflow is what the global routes left for the
 detailed router. Run T38 is told in the record of T37. Runs T9 to T18 and T20 to T22
 were also routed globally in a scratch session, and their record gives that

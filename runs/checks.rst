@@ -576,3 +576,40 @@ netlists; utilization 54.2% placed; channels under 12 um; flat timing func
 setup 36.1 ps and hold 6.1 ps, shift setup 219.2 ps and hold 6.1 ps, with
 7.6 ps of hold into the slices; IR drop slice 0.54% and 0.67%, top 1.81% and
 1.22%. The planted faults were not run again.
+
+Memory pin vias
+---------------
+
+``scripts/memory_pin_vias.py`` (``make check-memory-pin-vias``) stands in
+for the tile's sign-off DRC on rule M4.W.3, which that run fails because it
+leaves the memories inside the slices without their LEF pins (record of run
+T39). It reads the rule's markers from the tile's sign-off run, places every
+memory's M4 power pins from the kit's LEF, the slice's final DEF and the
+tile's final DEF, and passes only if each marker lies on such a pin. On the
+markers of the tile's run of 06:00 (kept beside the build area before the
+next run emptied it), at 08:00:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - Input
+     - Output
+     - Result
+   * - the run's 7,600 markers
+     - 6 slices, 48 memories; each marker on a memory's M4 power pin
+     - PASS
+   * - the same, with one marker added at (300.0, 330.0), in the top's
+       own area
+     - 1 of 7,601 markers not on a memory's power pin
+     - FAIL
+   * - the same, with one marker added inside a memory between two of its
+       pins (236.466, 229.652)
+     - 1 of 7,601 markers not on a memory's power pin
+     - FAIL
+   * - a marker line with three coordinates
+     - the line could not be read
+     - FAIL
+   * - no markers file
+     - the file is missing
+     - FAIL

@@ -140,3 +140,60 @@ the flat design, the slices' registers decided it and the tile's outputs
 failed hold by 40.2 ps at 479 endpoints. The check now takes it among the
 top's own registers, as sign-off does for a top; see the record of the
 project's checks.
+
+Rebuilt, and the tile's whole sign-off runs
+-------------------------------------------
+
+T39 was built again with ``make gds-tile`` at 8 threads on 2026-12-21,
+after the build area was lost, on the rebuilt R5 (record of run R5). It came
+out with T39's figures: setup +43.1 ps, hold +6.1 ps, 7,411.0
+um\ :sup:`2`, no router violations, and the same routed picture.
+
+``signoff run signoff/lro_tile.toml --record -j 9``, started at 06:00 in
+the main working copy beside the slice's S8, took 88 minutes::
+
+   SIGNOFF FAIL lro_tile (not signed off): 28 passed; failed: drc; not
+   applicable: frozen, antenna, rebuilt, faults, record
+   setup_slack_ns=0.050264 hold_slack_ns=0.002747 power_mw=524.41
+   cell_area_um2=7411 wire_length_um=1.0768e+06 synth_cells=31630
+
+Every check but DRC passed, among them lock, levels (S8 says PASS on this
+GDS and RTL), goals (1,000, 500 and 125 per kcycle), bench, coverage (lines
+99.355%, branches 98.717%), mutants (27 of 30, 18 of 20), gate-level
+simulation, equivalence, the register comparison, crossings, structure,
+electrical, slack (36 items), clocks, IR drop and power::
+
+   clocks port_skew/func/SS/core_clk pass 0.031012 ns (at most 0.05),
+     u_ingress.pin_item[396]$_DFF_P_/CLK at 0.5927, mean 0.5617
+   clocks slew/func/TT pass 42.496 ps (at most 60)
+   ir drop/VDD pass 0.81443 % (at most 2), 5.7 mV at g_slice[3].u_slice
+   ir drop/VSS pass 0.86357 % (at most 2), 6.04 mV at g_slice[1].u_slice
+   power total pass 524.4 mW on the run test=workload, mode func, corner TT
+
+DRC failed on one rule::
+
+   drc rule/M4.W.3 fail 7600 of 'M4 vertical width may not be an even
+     integer multiple of its minimum width' at (236.47, 229.50) in lro_tile,
+     (236.68, 229.50) in lro_tile, (236.47, 230.27) in lro_tile and 7597
+     more; stock blocks have none
+   note: the deck ran on 670 of the die's 3350 windows
+
+Each marker is a vertical edge, 0.096 um long, of the M4 enclosure of one of
+the slice's vias from its M5 straps onto a memory's M4 power pin, which
+lies on the pin: 7,562 of them of the 0.216 by 0.096 um
+``via4_5_216_96_2_1_250_58`` (5,017 in each slice) and 38 of the 0.192 by
+0.096 um ``VIA45_1_3_58_58`` on the range RAMs. That was found by matching
+the markers against the via shapes in the tile's GDS with KLayout, in a
+query run by hand and not kept. The memories have no layout in the kit, so both GDS files hold them as
+empty cells. The slice's own run takes such black boxes as their LEF pins
+(its note says so), and its window layouts hold the pins' 0.096 um strips
+under the enclosures, which then add no edge; it found no M4.W.3 marker. The
+tile's run fills no black box inside the hardened slice: its window
+layouts hold the enclosures alone, and each of the 7,600 markers in its
+list lies on a memory's power pin (the project's memory pin via check). Naming the memories' LEF files in the tile's
+configuration changed nothing: a DRC-only run with them (07:23, stopped
+once its window layouts were seen to be equal to the run's) cut the same
+layouts. The item stands in ``signoff/pending`` as a tool row, and the
+project's memory pin via check stands in for it (record of the project's
+checks). Merged with real memory layouts the enclosures lie on the pins;
+the Integration notes, section Views, tell the chip's integrator so.
