@@ -544,10 +544,14 @@ The slice's survivors:
 * 30 counts entry 14 as served in every round, so its arrival event waits
   until no other entry has an unserved one. That only delays entry 14
   behind the others, and the order in which arrivals are taken is free.
-* 99 holds part of the payload planner's hold logic (``p_hold``) at 0, and
-  100 loads the current buffer's limit in every phase instead of the scan
-  phase only. We have not found a case in which either changes an output,
-  and neither has been analysed to the end.
+* 99 holds at 0 the value that the payload planner's ``p_hold`` takes
+  under reset (``rtl/lro_egress.sv``, line 341), and the RTL already resets
+  it to 0. Read as the check describes it, the mutant changes nothing; the
+  check did not prove it equivalent, and that reading is ours. The slice's
+  whole run S8 lists the same five survivors as the table above.
+* 100 loads the current buffer's limit in every phase instead of the scan
+  phase only. We have not found a case in which it changes an output, and
+  it has not been analysed to the end.
 
 What is not checked
 -------------------

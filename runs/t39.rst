@@ -197,3 +197,16 @@ layouts. The item stands in ``signoff/pending`` as a tool row, and the
 project's memory pin via check stands in for it (record of the project's
 checks). Merged with real memory layouts the enclosures lie on the pins;
 the Integration notes, section Views, tell the chip's integrator so.
+
+With that row in ``signoff/pending``, the same command started again at
+07:48 on the same layouts took 98 minutes beside the local CI run::
+
+   SIGNOFF OPEN lro_tile (not signed off): 28 passed; open: drc; not
+   applicable: frozen, antenna, rebuilt, faults, record
+   setup_slack_ns=0.050264 hold_slack_ns=0.002747 power_mw=524.41
+
+Its DRC found the same 7,600 markers of M4.W.3 and nothing else judged.
+Every item of its report reads as in the run of 06:00, and every figure
+but the register comparison's simulation time (23.9 s against 24.0 s). The memory pin via check,
+run on its markers at 09:28, passed: each of the 7,600 lies on a memory's
+M4 power pin in one of the six slices.

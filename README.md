@@ -13,10 +13,17 @@ engine's corner.
 ![Routed tile, run T39](runs/lro_tile_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS, the slice's
-layout merged into the tile's, and each has a whole sign-off run on the RTL
-frozen at commit 69f26cc: S7 on the slice of run R5, and a run on the tile
-of run T39. S7 passes; the tile's run had not ended when this was
-written. Open items stand in `signoff/pending` and in the lists below.
+layout merged into the tile's, and each has whole sign-off runs on the RTL
+frozen at commit 69f26cc: S7 and S8 on the slice of run R5, which pass, and
+two on the tile of run T39. The tile's runs pass every check but DRC, whose
+one rule that fails, M4.W.3, marks only the M4 enclosures of the slice's
+vias onto its memories' power pins: the sign-off command reads the
+memories inside the hardened slice without the LEF pins that it puts in at
+the slice's own level. That item stands open as a tool row in
+`signoff/pending`, with the project's memory pin via check standing in
+(section Building and testing), and the tile's second run, with that row in
+place, ends SIGNOFF OPEN. Open items stand in `signoff/pending` and in the
+lists below.
 
 ## RTL freeze
 
@@ -36,38 +43,44 @@ reuses R4's placement (56.3% routed) and T39 the tile's floorplan.
 
 | Target (the specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 1.0 GHz at SS, uncertainty 30/8 ps, 5% OCV | slice: setup +36.1 ps (SS), hold +6.1 ps (FF), extracted; sign-off S7: setup +37.5 ps, hold +2.7 ps | R5, flow 8040007 |
-| | tile: setup +43.1 ps, hold +6.1 ps, extracted; sign-off: slack check passed (36 of 36 items) | T39, flow 9c67c34 |
+| Core clock 1.0 GHz at SS, uncertainty 30/8 ps, 5% OCV | slice: setup +36.1 ps (SS), hold +6.1 ps (FF), extracted; sign-off S7 and S8: setup +37.5 ps, hold +2.7 ps | R5, flow 8040007 |
+| | tile: setup +43.1 ps, hold +6.1 ps, extracted; sign-off: setup +50.3 ps, hold +2.7 ps | T39, flow 9c67c34; tile sign-off of 06:00 |
 | | flat across both levels: setup +36.1 ps, hold +6.1 ps, both modes | flat timing check on R5 and T39, commit 7f97c80 |
 | Slice utilization 54% at RTL freeze | 54.2% placed, 56.3% routed | R5 (placement of R4) |
 | SLVT at most 25% of cells | slice 2.4%, top 4.9%, tile 2.6%, routed | SLVT check on R5 and T39 |
-| Static IR drop 1.0% slice, 2.0% top | sign-off S7: slice VDD 0.38%, VSS 0.64%; own check: slice VDD 0.54%, VSS 0.67%, top VDD 1.81%, VSS 1.22% from 63 bumps a net | S7; IR check on R5 and T39 |
+| Static IR drop 1.0% slice, 2.0% top | sign-off: slice VDD 0.38%, VSS 0.64%, tile VDD 0.81%, VSS 0.86%; own check: slice VDD 0.54%, VSS 0.67%, top VDD 1.81%, VSS 1.22% from 63 bumps a net | S7 and S8; tile sign-off of 06:00; IR check on R5 and T39 |
 | Ingress to lookup result at most 10 cycles | 8 to 9 over 5,768 keyed segments, every run | latency check, 69f26cc |
 | Line rate, beats per kcycle (at least 1000) | 1000 | bench, 69f26cc |
 | 64-byte segments per kcycle (at least 500) | 500 | bench, 69f26cc |
 | Single-slice segments per kcycle (at least 125) | 125 | bench, 69f26cc |
-| Slice cells: estimate 26,000, planned 52,000 | 49,048 synthesized, 57,304 routed | S7; R5 |
+| Slice cells: estimate 26,000, planned 52,000 | 49,048 synthesized, 57,304 routed | S7 and S8; R5 |
 | Top cells: planned 30,000 (sign-off allows 1.5 times in synthesis) | 31,630 synthesized, 45,414 routed | SLVT check's counts; T39 |
 | Tile about 223,000 cells, 6 to 8 slices | six slices, 325,918 synthesized, 389,184 routed | slice count record; SLVT check on T39 |
 | Die under 1,000 um wide, channels under 12 um | 492.48 um wide; channels 5.886, 6.318 and 9.774 um | channel check on T39 |
-| Coverage of lines and branches (at least 90%) | coverage check passed, 3 of 3 items (at freeze: 99.35% and 98.70%) | tile sign-off on T39 |
-| Mutants caught (26 of 30, 14 of 20 in control) | tile 27 of 30 and 18 of 20, slice passes | tile sign-off on T39; S7 |
+| Coverage of lines and branches (at least 90%) | lines 99.355%, branches 98.717% | tile sign-off of 06:00 on T39 |
+| Mutants caught (26 of 30, 14 of 20 in control) | tile 27 of 30 and 18 of 20, slice passes | tile sign-off of 06:00 on T39; S7 and S8 |
 | Scan shift through every chain | slice 2 x 6,587, tile 16 chains of 90,031 stages, placed and routed | scan shift check on R5 and T39 |
-| Port registers within 50 ps of the mean clock arrival | slice 20.7 ps (SS) | S7 |
+| Port registers within 50 ps of the mean clock arrival | slice 20.7 ps (SS); tile 31.0 ps (SS, core clock) | S7 and S8; tile sign-off of 06:00 |
 
 ## Sign-off runs
 
 | Run | Layout | Verdict | Failed checks |
 |---|---|---|---|
+| tile, `signoff run signoff/lro_tile.toml --record`, 07:48 | T39, rebuilt | OPEN, 28 passed, lock and levels among them; frozen, antenna, rebuilt, faults and record not applicable | none beyond the pending list: DRC rule M4.W.3 as at 06:00, under its tool row |
+| tile, `signoff run signoff/lro_tile.toml --record`, 06:00 | T39, rebuilt | FAIL, 28 passed, lock and levels among them; frozen, antenna, rebuilt, faults and record not applicable | DRC: rule M4.W.3, 7,600 markers in 670 of 3,350 windows, every one on the M4 enclosure of a slice's via onto a memory's power pin (listed since as a tool row) |
+| S8, `signoff run signoff/lro_slice.toml --record`, 05:59 | R5, rebuilt | **SIGNOFF PASS**, 27 passed, lock among them; frozen, antenna, rebuilt, levels, goals, faults and record not applicable | none |
 | S7, `signoff run signoff/lro_slice.toml --record`, 03:44 | R5 | **SIGNOFF PASS**, 26 passed; lock, frozen, antenna, rebuilt, levels, goals, faults and record not applicable | none |
-| tile, `signoff run signoff/lro_tile.toml --record`, 04:36 | T39 | not ended when this was written: DRC at 77 of 670 windows at 05:28 | none so far; 11 checks passed (bench, coverage, mutants, gatesim, equivalence, register comparison, crossings, structure, design, size, placement) |
+| tile, `signoff run signoff/lro_tile.toml --record`, 04:36 | T39 | did not end: the machine running it was shut down at about 05:50, with DRC at 132 of 670 windows | none; 12 checks had passed |
 | S6, `signoff run signoff/lro_slice.toml --record`, 00:14 | R4 | FAIL, 25 passed | IR drop (VDD 1.05%, VSS 1.86% against 1.0%), port skew (51.5 ps against 50 ps), record (a stale pending row) |
 | tile, `signoff run signoff/lro_tile.toml --record`, 00:22 | T37 | not ended: DRC had 294 of its 670 windows done at 02:22 | structure, gatesim (both passed since, run alone), electrical (6 pins over the slew limit, 6 gated outputs without a port buffer), crossings (a synchronizer's first stage ends a scan chain); 19 checks passed |
 
-S7 and the tile's run on T39 were made in a second working copy of the
+S7 and the tile's run of 04:36 were made in a second working copy of the
 repository, where sign-off found no locked limits beside it, so their lock
-check did not apply. The limits files are those that the lock check passed
-in S6.
+check did not apply. The build area was then lost with the machine, and
+both levels were built again from commit ce231bb with the Makefile: they
+came out with the figures of R5 and T39 (records of runs R5 and T39). S8
+and the tile's runs of 06:00 and 07:48 were made on those layouts in the
+main working copy, and their lock checks passed. S8's figures equal S7's.
 
 ## Closed and open
 
@@ -89,10 +102,19 @@ was balanced; now 20.7 ps), the project's own IR check of the slice (0.54%
 and 0.67%), the tile's chain ends (no synchronizer's first stage ends a
 chain), the tile's output port buffers and the slew of its long nets.
 
-Open: the tile's sign-off on T39 has not ended; its DRC, routing, IR drop,
-electrical, clocks, levels and goals have not reported in it. A probe run on
-T39 before it (`--only`, 03:25) passed structure, crossings, electrical and
-slack, with nothing failing under the pending rows.
+Closed in the tile's whole runs on T39: electrical, crossings, clocks (port
+skew 31.0 ps), IR drop (0.81% and 0.86%), routing, LVS, levels and goals.
+
+Open: the tile's DRC, on rule M4.W.3 alone. Its 7,600 markers all lie on
+the M4 enclosures of the slice's vias onto its memories' power pins. The
+memories have no layout in the kit, so the GDS files hold them as empty
+cells; the slice's own sign-off run draws in their LEF pins, on which the
+enclosures lie and pass, but the tile's run does not do so for the memories
+inside the hardened slice, and naming their LEF files in the tile's
+configuration did not change that. The item is a tool row in
+`signoff/pending`, and the memory pin via check stands in for it. The tile
+therefore cannot reach SIGNOFF PASS with this sign-off command; its best
+verdict is OPEN.
 
 Known weaknesses, not fixed: a slice keeps a request entry for each open
 context's buffer held ahead, so more than 16 open contexts in one slice stall
@@ -113,7 +135,8 @@ tile's port budgets among the top's own registers, as sign-off does for a
 top; with all registers it failed hold at the tile's outputs by 40.2 ps. A
 memory's own clock buffer, placed after the clock buffers were moved off
 the rails' far ends, stands at one beside the key RAM (0.64% on VSS in S7).
-The slice's hold slack in S7 is 2.7 ps.
+The slice's hold slack in S7 and S8 is 2.7 ps, and the tile's in its
+sign-off runs 2.7 ps.
 
 ## Building and testing
 
@@ -130,8 +153,10 @@ committed files to GDS, runs the sign-off command on the slice and then the
 tile, and runs the project's own checks (`make checks`) of the targets that
 the sign-off command does not measure: lookup latency, four-state reset,
 SLVT share, scan shift, utilization, channel widths, flat timing across
-both levels and static IR drop from the bumps. `make model` runs the
-protocol models.
+both levels, static IR drop from the bumps, and the memory pin via check,
+which stands in for the tile's sign-off DRC on rule M4.W.3 where the
+sign-off command reads the slices' memories without their pins (the tool
+row in `signoff/pending`). `make model` runs the protocol models.
 
 The project needs the installed sign-off command `signoff` (configurations in
 `signoff/`, design descriptions in `designs/`) and the tools listed in
