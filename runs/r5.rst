@@ -195,3 +195,7 @@ minutes::
 It is S7 again with the lock check applied: the locked limits were found
 beside this copy and its two items passed. Every figure it wrote to
 ``runs/signoff.csv`` equals S7's, so the file did not change.
+
+The deck runs on a sample of the die's windows, 60 of 300 for the slice. A
+DRC-only run with another draw (``--only drc --seed 2``, 09:27, 9 minutes)
+passed on its 60 windows, which may overlap those of S8's draw.

@@ -210,3 +210,9 @@ Every item of its report reads as in the run of 06:00, and every figure
 but the register comparison's simulation time (23.9 s against 24.0 s). The memory pin via check,
 run on its markers at 09:28, passed: each of the 7,600 lies on a memory's
 M4 power pin in one of the six slices.
+
+The deck runs on 670 of the tile's 3,350 windows. A DRC-only run with
+another draw (``--only drc --seed 2``, 09:35, 59 minutes) found 6,802
+markers of M4.W.3 and nothing else judged, so it ended OPEN under the same
+row; the memory pin via check passed on its markers (each on a memory's M4
+power pin). Its windows may overlap those of the whole runs.
