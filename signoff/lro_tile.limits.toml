@@ -83,3 +83,8 @@ min = 500
 [[goal]]
 figure = "bench_single_slice_segments_per_kcycle"
 min = 125
+
+# outline at RTL freeze: bounding box of the L, 492.48 x 668.26 um
+[[goal]]
+figure = "die_area_um2"
+max = 329105
