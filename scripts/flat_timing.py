@@ -26,6 +26,17 @@ SUMMARY = {
     "failing_endpoints": r"failing_endpoints (\d+)$",
 }
 BOUNDARY = re.compile(rf"boundary (\S+) (input|output) (?:none|{NUMBER} (\S+) (\S+))$")
+SLICE_CLOCK = re.compile(rf"slice (\S+) clock_pin {NUMBER} mean {NUMBER} port {NUMBER} registers (\d+) port_registers (\d+) "
+                         rf"station_min {NUMBER} (\S+) station_pins (\d+) unread (\d+)$")
+ARRIVAL = re.compile(rf"arrival (top_all|top_port) (\d+) {NUMBER}$")
+HOLD_CELLS = re.compile(r"hold_cells (\d+) scan (\d+) into_slices (\d+) out_of_slices (\d+) top (\d+)$")
+# The top's registers at the slices' pins and the slices' own registers at
+# their pins have the same mean clock arrival, within this much, at both
+# corners. Each slice's own figure is printed beside it.
+PORT_ARRIVAL_PS = 15.0
+# The slice's constraints let bc_* and cfg_* change no sooner than this
+# after the slice's mean register arrival (its -min input delay).
+STATION_BUDGET_PS = 30.0
 
 
 def level_files(level, source, stage):
@@ -55,11 +66,28 @@ def read_summary(path):
     if not lines or lines[-1] != "done":
         raise ValueError(f"{path} ends before its last line")
     figures, boundary = {}, []
+    clocks = {"slices": {}, "top": {}, "hold": None}
     for line in lines[:-1]:
         match = BOUNDARY.match(line)
         if match:
             instance, direction, slack, start, end = match.groups()
             boundary.append((instance, direction, None if slack is None else float(slack), start, end))
+            continue
+        match = SLICE_CLOCK.match(line)
+        if match:
+            instance, pin, mean, port, registers, port_registers, station, station_pin, pins, unread = match.groups()
+            clocks["slices"][instance] = dict(pin=float(pin), mean=float(mean), port=float(port),
+                                              registers=int(registers), port_registers=int(port_registers),
+                                              station=float(station), station_pin=station_pin,
+                                              station_pins=int(pins), unread=int(unread))
+            continue
+        match = ARRIVAL.match(line)
+        if match:
+            clocks["top"][match.group(1)] = (int(match.group(2)), float(match.group(3)))
+            continue
+        match = HOLD_CELLS.match(line)
+        if match:
+            clocks["hold"] = dict(zip(("total", "scan", "into_slices", "out_of_slices", "top"), map(int, match.groups())))
             continue
         for key, pattern in SUMMARY.items():
             found = re.match(pattern, line)
@@ -71,7 +99,50 @@ def read_summary(path):
     missing = [key for key in SUMMARY if key not in figures]
     if missing:
         raise ValueError(f"{path} lacks {', '.join(missing)}")
-    return figures, boundary
+    return figures, boundary, clocks
+
+
+def clock_report(corner, slice_count, clocks):
+    """Prints both levels' clock arrivals at one corner; returns the faults."""
+    faults = []
+    if len(clocks["slices"]) != slice_count or set(clocks["top"]) != {"top_all", "top_port"}:
+        return [f"func {corner}: clock arrivals of {len(clocks['slices'])} slices and {sorted(clocks['top'])} "
+                f"of the top, for {slice_count} slices"]
+    top_count, top_port = clocks["top"]["top_port"]
+    all_count, top_all = clocks["top"]["top_all"]
+    print(f"  clock arrivals, func, {corner} corner: top's registers {top_all:.1f} ps ({all_count}), "
+          f"top's registers at the slices' pins {top_port:.1f} ps ({top_count})")
+    print(f"    {'slice':22} {'clock pin':>9} {'mean':>7} {'at pins':>7} {'gap':>6} {'bc/cfg earliest':>16}")
+    weighted = 0.0
+    registers = 0
+    for instance, slice in sorted(clocks["slices"].items()):
+        gap = slice["port"] - top_port
+        weighted += slice["port"] * slice["port_registers"]
+        registers += slice["port_registers"]
+        print(f"    {instance:22} {slice['pin']:9.1f} {slice['mean']:7.1f} {slice['port']:7.1f} {gap:+6.1f} "
+              f"{slice['station']:+16.1f}  {slice['station_pin']}")
+        if corner == "fast" and slice["station"] < STATION_BUDGET_PS:
+            faults.append(f"func fast: {slice['station_pin']} changes {slice['station']:.1f} ps after {instance}'s mean "
+                          f"register arrival, short of the slice's budget of {STATION_BUDGET_PS:.0f} ps")
+        if slice["station_pins"] - slice["unread"] <= 0:
+            faults.append(f"func {corner}: no bc_* or cfg_* pin of {instance} is read inside it")
+    if not registers:
+        return faults + [f"func {corner}: no slice has registers at its pins"]
+    slices_port = weighted / registers
+    gap = slices_port - top_port
+    print(f"    slices' registers at their pins {slices_port:.1f} ps ({registers}), {gap:+.1f} ps from the top's "
+          f"(at most {PORT_ARRIVAL_PS:.0f})")
+    if abs(gap) > PORT_ARRIVAL_PS:
+        faults.append(f"func {corner}: the slices' registers at their pins are clocked {gap:+.1f} ps from the top's, "
+                      f"beyond {PORT_ARRIVAL_PS:.0f} ps")
+    hold = clocks["hold"]
+    if corner == "fast":
+        if hold is None:
+            faults.append("func fast: the hold cell count is missing")
+        else:
+            print(f"    top's hold cells {hold['total']}: scan {hold['scan']}, into slices {hold['into_slices']}, "
+                  f"out of slices {hold['out_of_slices']}, top to top {hold['top']}")
+    return faults
 
 
 def main():
@@ -146,7 +217,7 @@ def main():
             faults.append(f"{name}: the timer ended with {status}, see {os.path.join(work, name + '.log')}")
             continue
         try:
-            figures, boundary = read_summary(environment["FLAT_REPORT"])
+            figures, boundary, clocks = read_summary(environment["FLAT_REPORT"])
         except (OSError, ValueError) as error:
             faults.append(f"{name}: {error}")
             continue
@@ -164,6 +235,8 @@ def main():
               f"{figures['failing_endpoints']:>8} {text['input']:>12} {text['output']:>14}")
         if wns < 0:
             faults.append(f"{mode} {check} misses by {-wns:.1f} ps at {figures['failing_endpoints']} endpoints")
+        if arguments.level == "lro_tile" and mode == "func":
+            faults += clock_report(corner, int(figures["slices"]), clocks)
     for slack, mode, check, direction, instance, start, end in sorted(crossing)[:4]:
         way = "into" if direction == "input" else "out of"
         print(f"  {mode} {check} {way} {instance}: {slack:.1f} ps from {start} to {end}")

@@ -123,6 +123,15 @@ foreach slice $slices {
     }
   }
 }
+# clock arrivals of both levels, and the top's hold cells by their paths
+if {$mode eq "func" && [llength $slices]} {
+  source scripts/clock_arrivals.tcl
+  report_clock_arrivals $output $slices
+  if {$corner eq "fast"} {
+    source scripts/hold_cells.tcl
+    report_hold_cells $output $slices
+  }
+}
 puts $output "done"
 close $output
 
