@@ -34,6 +34,9 @@ proc slew_pins_within {margin_ps} {
     if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit slew slack]} continue
     if {$slack < $margin_ps} {
       set iterm [sta::sta_to_db_pin [get_pins $name]]
+      # A driver's own pin is mended by the upsizing of the first round; a
+      # buffer goes in front of loads only.
+      if {[$iterm isOutputSignal]} continue
       dict lappend found [$iterm getNet] [list $name $iterm $slew]
     }
   }

@@ -4,23 +4,17 @@
 # the platform's default estimate.
 set_wire_rc -clock -layer M5
 
-# The tree builder takes each slice's insertion delay from its view and
-# balances the top's registers against it.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+# The tree builder balances the top's registers against each slice's
+# insertion delay as the slice's view gives it. How far the two levels then
+# drift apart at the other corner depends on how their clock paths scale: a
+# wire's delay is the same at every corner, a cell's is not. About 84 ps of
+# the way from a slice's clock pin to its registers is wire, against about
+# 78 ps of the way from the core clock port to the top's registers, and all
+# of it sits behind RVT buffers, which slow down about 2.0 times from the
+# fast corner to the slow one (flat timing of T39 on R5). A top tree of
+# RVT buffers, with a delay buffer in front of each slice, left the slices'
+# registers at their pins 58 ps (slow) and 56 ps (fast) behind the top's.
+# The top's tree is built of LVT buffers, which slow down about 1.75 times,
+# and each slice's clock pin hangs on the tree as the builder places it.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 20 -max_slew 60
-
-# The builder aims the top's registers at the view's latest register, about
-# 37 ps (slow) and 18 ps (fast) after the slice's pin registers, which are
-# the ones that meet the top's. One BUFx4 in front of each slice's clock
-# pin delays the slice by about that much at both corners, so the
-# registers on both sides of every slice pin are clocked together.
-set slice_clock_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^g_slice\\?\[(\d+)\\?\]\.u_slice$} [$inst getName] -> index]} continue
-  set pin [get_pins "g_slice\\\[$index\\\].u_slice/core_clk"]
-  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R \
-    -buffer_name slice_clock_delay_$index -net_name slice_clock_$index
-  set_dont_touch [get_cells slice_clock_delay_$index*]
-  incr slice_clock_buffers
-}
-puts "slice clock buffers: $slice_clock_buffers"
