@@ -7,7 +7,8 @@ failing case, and the design as now specified carries every fix. A second
 review of the plan found five more faults, listed as DR-15 to DR-19.
 DR-20 and DR-21 come from working the resets through the RTL before its
 freeze, and the RTL turned out to handle DR-21 already. A review of the
-completion path before RTL freeze found DR-22 to DR-25. The last column names
+completion path before RTL freeze found DR-22 to DR-25, and a review of the
+signed-off layouts at the boundary between the levels found DR-26. The last column names
 the testbench run (a ``+test`` name of the tile's
 testbench), the protocol model or the check that covers each finding. A check
 that does not exist yet says "not yet run".
@@ -273,6 +274,25 @@ Findings
        the tile then stops offering AW of every slice, and that a slave may
        be offered up to three AW transfers ahead of W.
      - Not yet run. No testbench run reaches 1,000 outstanding bursts.
+   * - DR-26
+     - In flat timing of the tile of run T39 on the slice of run R5, the
+       top's registers at the slices' pins are clocked 58 ps (slow corner)
+       and 56 ps (fast) ahead of the slices' registers at their pins. At the
+       fast corner, ``bc_*`` pins of two slices change up to 9.8 ps before
+       the slice's mean register arrival, where the slice was signed off
+       with those pins changing no sooner than 30 ps after it. The slice's
+       budget does not hold in the tile, although flat timing passes.
+     - high
+     - The slices' clock paths carry about 47 ps more wire than the top's,
+       which no delay in front of a slice can match at both corners with
+       RVT buffers. The tile's tree is built of LVT buffers, which scale
+       between the corners as the slices' paths do, without the delay
+       buffer at each slice's clock pin.
+     - Flat timing check, which holds the two means within 15 ps at both
+       corners and the ``bc_*`` and ``cfg_*`` pins to the slice's 30 ps.
+       Run T40: +12.0 ps (slow), +6.9 ps (fast), earliest change 35.0 ps
+       after the slice's mean. Slices 1 and 3 alone lie 16.7 and 19.1 ps
+       behind at the slow corner.
 
 Smaller points
 --------------

@@ -510,6 +510,16 @@ detailed router's violations as DRC.
      - 2 edges, 1 track, cleared
      - 0
      - 7,411
+   * - T40
+     - 69f26cc RTL, flow cfd9b6b
+     - tile, 6 slices on R5
+     - GDS with the slice merged, whole sign-off
+     - 63.7
+     - 0
+     - 5.9
+     - 2 edges, 1 track, cleared
+     - 0
+     - 7,614
 
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. Runs T23 to T29 give setup at the slow corner
@@ -526,7 +536,8 @@ tree and global routing, T30 to T36, the first routed tile, and R4 and
 T37, both levels at RTL freeze with their whole sign-off runs, and R5 and
 T39, both levels with their clock, power and electrical misses mended and
 their whole sign-off runs, and the two levels' rebuild from the same
-commit after the build area was lost, where setup and hold are on extracted parasitics
+commit after the build area was lost, and T40, the tile's clock tree joined
+to the slices' clocks, where setup and hold are on extracted parasitics
 after the hold ECO and the overflow is what the global routes left for the
 detailed router. Run T38 is told in the record of T37. Runs T9 to T18 and T20 to T22
 were also routed globally in a scratch session, and their record gives that
