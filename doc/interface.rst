@@ -408,6 +408,196 @@ If segment 4000 had arrived before the timeout, it would have merged, joined
 the range, and the packet would have carried 5,000 payload bytes in two
 buffers.
 
+ECO revision of the merging rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules above describe the tile as built and signed off. The specification
+(ECO and hand-off) then asks for one change, made as an ECO in the slice. A
+segment whose ECN or TCP flags differ from its context's flushes that context
+instead of joining it. The tile after the ECO follows the rules above with
+rule 5 widened as below. Nothing else changes at the ports, and no register
+is added.
+
+After the ECO, rule 5 reads:
+
+   5. A segment whose ACK number, window, timestamp option presence, TSval
+      or TSecr differs from the context's, or whose ECN code point or PSH
+      flag differs from the context's first segment's, closes the context
+      and opens a new one.
+
+Two things are compared:
+
+* the ECN code point, bits [1:0] of the IPv4 TOS byte (byte 1 of the IPv4
+  header), with its four values Not-ECT (0), ECT(1) (1), ECT(0) (2) and
+  CE (3)
+* the TCP flags. A mergeable segment carries ACK alone or ACK and PSH, so
+  PSH is the only flag that can differ. Any other flag already makes a
+  segment not mergeable (rule 1). No flag is exempt, so PSH flushes a
+  context opened without it, and its absence flushes a context opened with
+  it.
+
+The context's ECN code point and PSH are those of its first segment. Every
+segment merged or held after it carries the same ones, so there is nothing
+else to compare against.
+
+The widened rule keeps the place of rule 5, and the first rule that applies
+still decides:
+
+* Rule 1 comes first. A segment that is not mergeable closes its own flow's
+  context and is delivered alone, whatever its ECN and flags. A CE-marked
+  segment that fails its checksum therefore opens no context.
+* Rules 2 and 3 compare nothing. A segment that finds no context opens one,
+  and a segment of another flow closes the context and opens its own.
+* Rule 4 comes before the comparison. A segment behind the expected sequence
+  number, or one that overlaps held bytes, closes the context and is
+  delivered alone, even when its ECN or PSH differs.
+* A difference in ACK, window or timestamps and a difference in ECN or PSH
+  have the same outcome, so their order does not matter.
+* The comparison comes before the in-order merge of rule 6 and the hold of
+  rule 7. A segment that differs is never merged, even when it would bring
+  the packet to exactly ``MAX_LEN``, and never held. When it lies ahead of
+  the expected sequence number, the closed packet ends at its first hole as
+  on any close (held bytes are dropped and counted in ``STAT_5``), and the
+  new context starts at the arriving segment's own sequence number.
+
+The arriving segment opens a new context, exactly as under a changed ACK
+number. We do not deliver it alone, because it is mergeable in every other
+respect. A run of CE-marked segments, or of segments that all carry PSH,
+still merges among itself, whereas delivering the first of a run alone would
+split the whole run into single packets. The consequence is that a segment
+that differs is not sent at once. A PSH segment after a run without PSH, for
+example, opens a context of its own and waits, like any open context, for
+its flow's next segment, the timeout or a flush. If the next segment carries
+no PSH, it closes that context as a packet of one segment.
+
+The flushed context closes as on any close by rule 5 (see
+`Closing a context`_). The packet ends at the expected sequence number, its
+IPv4 total length and header checksum are rewritten, one used element is
+sent for every buffer holding packet bytes, and every buffer the context
+holds that carries none of them, the buffer held ahead among them, is
+released. The last element's virtio-net header has DATA_VALID set, since
+every segment of the packet passed its checksum. With two or more segments
+it also has RSC_INFO, ``gso_type`` 1, the first segment's payload length as
+``gso_size`` and the segment count in ``csum_start``. A packet of one
+segment has ``gso_type``, ``gso_size`` and ``csum_start`` at 0. The packet
+counts in ``STAT_2``, the arriving segment in ``STAT_1``, and nothing counts
+in ``STAT_3``.
+
+The merged packet's IPv4 and TCP headers are still its first segment's (see
+`Guest packet layout`_). With the revision they are true for every segment
+the packet carries, so the ECN code point in the TOS byte and the TCP flags
+are those of each merged segment, held segments that joined included. The guest
+therefore sees CE on a merged packet exactly when every one of its segments
+was marked, and PSH exactly when every one carried it.
+
+The comparison has no setting. It applies whatever ``MAX_LEN`` and
+``TIMEOUT`` hold, and a segment that waits while its context waits for a
+buffer is decided by the same rules once the buffer has arrived, so the
+outcome does not depend on buffer latency.
+
+The flow of the worked example above, with 1,000-byte segments, the same ACK,
+window and timestamps, and 4,096-byte buffers, now sends segments with
+different marks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 20 60
+
+   * - Step
+     - Sequence
+     - ECN, flags
+     - Outcome
+   * - 1
+     - 1000
+     - ECT(0), ACK
+     - Opens context 55 of slice 4
+   * - 2
+     - 2000
+     - ECT(0), ACK
+     - In order, merged
+   * - 3
+     - 3000
+     - CE, ACK
+     - ECN differs. The context closes with segments 1000 and 2000, and
+       segment 3000 opens a new one.
+   * - 4
+     - 4000
+     - CE, ACK
+     - In order, merged
+   * - 5
+     - 5000
+     - CE, ACK and PSH
+     - PSH differs. The context closes with segments 3000 and 4000, and
+       segment 5000 opens a new one.
+   * - 6
+     - 6000
+     - ECT(0), ACK
+     - ECN and PSH differ. The context closes with segment 5000 alone, and
+       segment 6000 opens a new one.
+   * - 7
+     - 8000
+     - ECT(0), ACK
+     - Ahead by 1,000 bytes, held as range 8000 to 9000
+   * - 8
+     - 9000
+     - CE, ACK
+     - Ahead, and ECN differs, so it is not held. The context closes at the
+       hole at 7000 with segment 6000 alone, the held 1,000 bytes are dropped
+       and counted in ``STAT_5``, and segment 9000 opens a new context.
+
+The four closed packets give one used element each, with ``hdr_len`` 66 and
+``num_buffers`` 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 10 12 10 12 12
+
+   * - Segments
+     - IPv4 total length
+     - Bytes written
+     - flags
+     - gso_type
+     - gso_size
+     - csum_start
+     - Marks in the headers
+   * - 1000, 2000
+     - 2,052
+     - 2,078
+     - 0x06
+     - 1
+     - 1,000
+     - 2
+     - ECT(0), ACK
+   * - 3000, 4000
+     - 2,052
+     - 2,078
+     - 0x06
+     - 1
+     - 1,000
+     - 2
+     - CE, ACK
+   * - 5000
+     - 1,052
+     - 1,078
+     - 0x02
+     - 0
+     - 0
+     - 0
+     - CE, ACK and PSH
+   * - 6000
+     - 1,052
+     - 1,078
+     - 0x02
+     - 0
+     - 0
+     - 0
+     - ECT(0), ACK
+
+Segment 9000's context stays open until the flow's next segment, the timeout
+or a flush closes it. Under the rules as built, segments 1000 to 6000 would
+have merged into one packet of 6,000 payload bytes that showed ECT(0) and no
+PSH, and segment 9000 would have been held.
+
 Guest writes
 ------------
 
