@@ -201,6 +201,11 @@ class Frame:
                 and self.options[:4] == bytes([1, 1, 8, 10]))
 
     @property
+    def marks(self):
+        """ECN code point and PSH, which the ECO revision of rule 5 compares."""
+        return (self.tos & 0x03, self.flags & TCP_PSH)
+
+    @property
     def ts_values(self):
         if self.ts_ok:
             return struct.unpack(">II", self.options[4:12])
@@ -331,6 +336,7 @@ class Context:
         self.window = frame.window
         self.ts_ok = frame.ts_ok
         self.ts_values = frame.ts_values
+        self.marks = frame.marks
         self.hdr_len = frame.hdr_len
         self.ip_tcp_len = frame.hdr_len - frame.l3_offset
         self.vq = frame.vq
@@ -365,10 +371,16 @@ class SliceStats:
 
 
 class Model:
-    """Merge engine of every slice, driven in ingress order."""
+    """Merge engine of every slice, driven in ingress order.
 
-    def __init__(self, num_slices=NUM_SLICES):
+    With eco set, rule 5 also closes the context on a segment whose ECN code
+    point or PSH differs from the context's first segment's (the ECO
+    revision of the merging rules). The default is the rules as built.
+    """
+
+    def __init__(self, num_slices=NUM_SLICES, eco=False):
         self.num_slices = num_slices
+        self.eco = eco
         self.enable = True
         self.max_len = 65535
         self.buffer_len = {}
@@ -488,7 +500,7 @@ class Model:
             self._close(slice_number, index)
             self._alone(frame, slice_number, True)
             return
-        if not context.same_options(frame):
+        if not context.same_options(frame) or (self.eco and frame.marks != context.marks):
             self._close(slice_number, index)
             self._open(slice_number, index, frame)
             return
