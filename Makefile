@@ -274,3 +274,6 @@ ci:
 # both, then the project's checks; RECORD=1 writes runs/signoff.csv
 signoff:
 	scripts/signoff.sh
+
+# the ECO's patched copy of the sources and its testbench runs
+include eco/eco.mk
