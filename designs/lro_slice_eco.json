@@ -58,7 +58,9 @@
       "+test=buffers",
       "+test=backpressure",
       "+test=counterexamples",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=eco_marks",
+      "+test=eco_corners"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

@@ -70,7 +70,9 @@
       "+test=buffers",
       "+test=backpressure",
       "+test=counterexamples",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=eco_marks",
+      "+test=eco_corners"
     ]
   },
   "spec": "doc/interface.rst",

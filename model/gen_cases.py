@@ -1558,16 +1558,270 @@ def run_counterexamples():
     return s
 
 
+# runs of the ECO revision of the merging rules
+
+NOT_ECT = 0
+ECT1 = 1
+ECT0 = 2
+CE = 3
+ACK = lro.TCP_ACK
+ACK_PSH = lro.TCP_ACK | lro.TCP_PSH
+
+
+def marked(flow, length, ecn, flags=ACK, **fields):
+    return flow.frame(length, tos=ecn, flags=flags, **fields)
+
+
+def eco_ecn_mid_flow(s):
+    """One segment of another ECN code point in mid-flow, for each bit of the
+    code point alone and both together, on every slice. The marked segment
+    flushes the run before it, and the next unmarked one flushes it."""
+    pairs = [(ECT0, CE), (ECT1, CE), (NOT_ECT, ECT1), (ECT0, ECT1)]
+    for number in range(lro.NUM_SLICES):
+        for k, (run, odd) in enumerate(pairs):
+            flow = s.finder.find(200 + k, slice_number=number)
+            for step in range(7):
+                s.send(marked(flow, 300, odd if step == 3 else run))
+
+
+def eco_ecn_after_run(s):
+    """Runs of one code point after another: each run merges among itself."""
+    flow = s.finder.find(204, slice_number=0, timestamps=(17, 18))
+    for ecn in (ECT0, CE, ECT0, NOT_ECT):
+        for step in range(4):
+            s.send(marked(flow, 900, ecn))
+    other = s.finder.find(204, slice_number=3)
+    for ecn in (CE, ECT1):
+        for step in range(3):
+            s.send(marked(other, 1448, ecn))
+
+
+def eco_psh_last(s):
+    """Bursts whose last segment carries PSH, as senders mark the end of a
+    write. The PSH segment opens a context of its own and is closed by the
+    next burst's first segment, or by the flush at the end."""
+    flow = s.finder.find(205, slice_number=0)
+    for burst in range(3):
+        for step in range(4):
+            s.send(marked(flow, 700, ECT0, ACK_PSH if step == 3 else ACK))
+    last = s.finder.find(205, slice_number=2)
+    for step in range(5):
+        s.send(marked(last, 500, NOT_ECT, ACK_PSH if step == 4 else ACK))
+
+
+def eco_psh_first(s):
+    """PSH on a context's first segment and not on the next, then a run that
+    all carries PSH, which still merges."""
+    flow = s.finder.find(206, slice_number=0, timestamps=(3, 9))
+    for flags in (ACK_PSH, ACK, ACK, ACK, ACK_PSH, ACK_PSH, ACK_PSH, ACK):
+        s.send(marked(flow, 400, NOT_ECT, flags))
+
+
+def eco_both_differ(s):
+    """ECN and PSH differing together, both ways."""
+    flow = s.finder.find(207, slice_number=0)
+    for ecn, flags in ((ECT0, ACK),) * 3 + ((CE, ACK_PSH),) * 3 + ((ECT0, ACK),) * 2:
+        s.send(marked(flow, 600, ecn, flags))
+    other = s.finder.find(207, slice_number=5)
+    for ecn, flags in ((CE, ACK_PSH),) * 2 + ((NOT_ECT, ACK),) * 2:
+        s.send(marked(other, 600, ecn, flags))
+
+
+def eco_held(s, gap=80):
+    """A difference while out-of-order ranges are held: on the in-order
+    segment that would join them, on one ahead of a gap, and on one that
+    would extend a range. The packet ends at the hole and the held bytes are
+    dropped."""
+    size = 300
+
+    # the in-order segment that would join the range differs
+    g = s.finder.find(208, slice_number=0)
+    first = g.seq
+    piece = lambda k, ecn: marked(g, size, ecn, advance=False, seq=first + k * size)
+    s.send(piece(0, ECT0))
+    s.idle(gap)
+    s.send(piece(2, ECT0))
+    s.idle(gap)
+    s.send(piece(3, ECT0))
+    s.idle(gap)
+    s.send(piece(1, CE))
+    s.idle(gap)
+    # the sender resends the dropped bytes, now marked too
+    s.send(piece(2, CE))
+    s.send(piece(3, CE))
+    s.send(piece(4, CE))
+    g.seq = first + 5 * size
+    s.idle(gap)
+
+    # a segment ahead of a gap differs
+    h = s.finder.find(209, slice_number=0, timestamps=(5, 6))
+    first = h.seq
+    piece = lambda k, ecn, flags=ACK: marked(h, size, ecn, flags, advance=False, seq=first + k * size)
+    s.send(piece(0, ECT1))
+    s.idle(gap)
+    s.send(piece(2, ECT1))
+    s.idle(gap)
+    s.send(piece(4, ECT1, ACK_PSH))
+    s.idle(gap)
+    s.send(piece(5, ECT1, ACK_PSH))
+    h.seq = first + 6 * size
+    s.idle(gap)
+
+    # a segment that would extend a held range differs, on every slice
+    for number in range(lro.NUM_SLICES):
+        flow = s.finder.find(210, slice_number=number)
+        first = flow.seq
+        s.send(marked(flow, size, ECT0, advance=False, seq=first))
+        s.idle(gap)
+        s.send(marked(flow, size, ECT0, advance=False, seq=first + 2 * size))
+        s.idle(gap)
+        s.send(marked(flow, size, CE, advance=False, seq=first + 3 * size))
+        s.idle(gap)
+        s.send(marked(flow, size, CE, advance=False, seq=first + 4 * size))
+        flow.seq = first + 5 * size
+    s.idle(gap)
+
+
+def eco_limit(s):
+    """The segment that would bring the packet to exactly 65,535 bytes
+    differs, so the packet stops one segment short. Then a segment that
+    would pass the limit differs too, which closes the context either way,
+    and the next one differs again."""
+    exact = s.finder.find(211, slice_number=0, timestamps=(11, 12))
+    for step in range(45):
+        s.send(marked(exact, 1448, ECT0))
+    s.send(marked(exact, 65535 - 52 - 45 * 1448, CE))
+    s.send(marked(exact, 1448, CE))
+
+    over = s.finder.find(212, slice_number=1)
+    for step in range(45):
+        s.send(marked(over, 1448, NOT_ECT))
+    s.send(marked(over, 1448 + 40, NOT_ECT, ACK_PSH))
+    s.send(marked(over, 1448, NOT_ECT))
+
+
+def eco_settings(s):
+    """Differences around settings changes at line rate: a lower MAX_LEN,
+    coalescing disabled and enabled again, and MAX_LEN back."""
+    flow = s.finder.find(213, slice_number=0)
+    for step in range(3):
+        s.send(marked(flow, 1000, ECT0))
+    s.setting(REG_MAX_LEN, 5000)
+    # four segments fit under 5,000 bytes: a difference, the limit, then a difference
+    for ecn in (CE, CE, CE, CE, CE, ECT0, ECT0):
+        s.send(marked(flow, 1000, ecn))
+    s.setting(REG_CTRL, 0)
+    # not mergeable now, whatever the marks: the first closes the context
+    for ecn in (CE, ECT0):
+        s.send(marked(flow, 1000, ecn, ACK_PSH))
+    s.setting(REG_CTRL, 1)
+    for ecn, flags in ((CE, ACK), (CE, ACK), (CE, ACK_PSH), (ECT0, ACK_PSH)):
+        s.send(marked(flow, 1000, ecn, flags))
+    s.setting(REG_MAX_LEN, 65535)
+    for ecn in (ECT0, ECT0, CE):
+        s.send(marked(flow, 1000, ecn))
+
+
+def eco_checksum(s):
+    """A segment that differs and fails its checksum is delivered alone and
+    opens nothing (rule 1 first). Its good copy then opens a context, which
+    the next difference flushes."""
+    flow = s.finder.find(214, slice_number=0)
+    for step in range(3):
+        s.send(marked(flow, 600, ECT0))
+    s.send(marked(flow, 600, CE, advance=False, corrupt_at=100))
+    for ecn in (CE, CE, ECT0, ECT0):
+        s.send(marked(flow, 600, ecn))
+
+    # a corrupt segment with PSH in a run without it, then the run goes on
+    other = s.finder.find(214, slice_number=4)
+    for step in range(3):
+        s.send(marked(other, 600, NOT_ECT))
+    s.send(marked(other, 600, NOT_ECT, ACK_PSH, corrupt_at=7))
+    for flags in (ACK, ACK, ACK_PSH):
+        s.send(marked(other, 600, NOT_ECT, flags))
+
+
+def eco_waiting(s):
+    """Differences on segments that wait behind a buffer response that has
+    not arrived: the context's first buffer, on every slice, and the buffer
+    held ahead over 256-byte buffers."""
+    for number in range(lro.NUM_SLICES):
+        vq = 215 + number
+        s.buffer_latency(150, 150, vq=vq)
+        flow = s.finder.find(vq, slice_number=number)
+        for ecn, flags in ((ECT0, ACK), (ECT0, ACK), (CE, ACK), (CE, ACK), (CE, ACK_PSH), (ECT0, ACK_PSH)):
+            s.send(marked(flow, 200, ecn, flags))
+    s.idle(400)
+
+    s.buffer_length(221, 256)
+    s.buffer_latency(120, 120, vq=221)
+    ahead = s.finder.find(221, slice_number=0)
+    for ecn in (ECT0, ECT0, ECT0, CE, CE, ECT0):
+        s.send(marked(ahead, 200, ecn))
+    s.idle(900)
+
+
+ECO_CASES = {
+    "ecn_mid_flow": eco_ecn_mid_flow,
+    "ecn_after_run": eco_ecn_after_run,
+    "psh_last": eco_psh_last,
+    "psh_first": eco_psh_first,
+    "both_differ": eco_both_differ,
+    "held": eco_held,
+    "limit": eco_limit,
+    "settings": eco_settings,
+    "checksum": eco_checksum,
+    "waiting": eco_waiting,
+}
+
+
+def eco_scenario(name, seed, cases):
+    s = Scenario(name, seed=seed)
+    s.set_and_wait(REG_TIMEOUT, 131071)
+    s.buffer_latency(4, 16)
+    for case in cases:
+        ECO_CASES[case](s)
+        # the flush closes what the case left open, so that no slice gathers
+        # sixteen open contexts over the run
+        s.flush_and_drain()
+    s.idle(1200)
+    check_statistics(s)
+    return s
+
+
+def eco_run_eco_marks():
+    """ECO: ECN and PSH differences in mid-flow, after a run, on the last and
+    first segments of a burst, and both at once."""
+    return eco_scenario("eco_marks", 11, ["ecn_mid_flow", "ecn_after_run", "psh_last",
+                                          "psh_first", "both_differ"])
+
+
+def eco_run_eco_corners():
+    """ECO: differences with held ranges, at the 65,535-byte limit, around
+    settings changes, with a failed checksum and behind a missing buffer."""
+    return eco_scenario("eco_corners", 12, ["held", "limit", "settings", "checksum", "waiting"])
+
+
+def eco_single(name):
+    return eco_scenario("eco_case_" + name, 13, [name])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--verbose", action="store_true", help="list every packet")
     parser.add_argument("--eco", action="store_true",
-                        help="every run under the ECO revision of the merging rules")
+                        help="every run under the ECO revision of the merging rules, with the ECO's own runs")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
     Scenario.eco = args.eco
     builders = [(k[4:], v) for k, v in sorted(globals().items()) if k.startswith("run_")]
+    if args.eco:
+        builders += [(k[8:], v) for k, v in sorted(globals().items()) if k.startswith("eco_run_")]
+        # each directed case alone, only when named
+        builders += [("eco_case_" + name, lambda name=name: eco_single(name))
+                     for name in ECO_CASES if "eco_case_" + name in args.runs]
     unknown = set(args.runs) - set(name for name, _ in builders)
     if unknown:
         parser.error("unknown run: %s" % " ".join(sorted(unknown)))
