@@ -277,3 +277,6 @@ signoff:
 
 # the ECO's patched copy of the sources and its testbench runs
 include eco/eco.mk
+
+# the ECO on the signed-off layouts, in a root of its own
+include eco/layout.mk

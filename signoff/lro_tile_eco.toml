@@ -1,0 +1,185 @@
+# Coalescing tile after the ECO: the signed-off tile's own database, with the
+# ECO slice's views and stream in its six placements
+include = ["signoff/lro_tile.limits.toml", "signoff/lro_tile.sources.toml"]
+design = "designs/lro_tile_eco.json"
+
+[files]
+synth = "build/lro_tile/synth/lro_tile.v"
+def = "build/lro_tile/final/lro_tile.def"
+gds = "build/eco/layout/build/lro_tile/final/lro_tile.gds"
+
+# The ECO lies inside the slice, so the top's own netlist, placement, clock
+# tree and wiring are those that were signed off.
+[frozen]
+start = "build/lro_tile/final/lro_tile.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+reason = "the ECO changes the slice alone, with its outline and pins unchanged"
+
+# nothing of the top is added or routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lro_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lro_tile.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "lro_slice"
+lef = "build/eco/layout/build/lro_slice/views/lro_slice.lef"
+gds = "build/eco/layout/build/lro_slice/final/lro_slice.gds"
+lib = { slow = "build/eco/layout/build/lro_slice/views/lro_slice_slow.lib", fast = "build/eco/layout/build/lro_slice/views/lro_slice_fast.lib", typical = "build/eco/layout/build/lro_slice/views/lro_slice_typical.lib" }
+report = "build/signoff/lro_slice_eco/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# port budgets beyond the specification's: scan, clocks and resets, and
+# every port in shift mode, as the constraints give them
+[[timing.port]]
+name = "scan_in[19]"
+input_ns = [0.0, 1.10]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out[19]"
+output_ns = [0.0, 1.10]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "buf_*"
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.10]
+output_ns = [0.0, 1.10]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# outputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp", "m_axi_awburst", "m_axi_awsize"]
+reason = "the AHB-Lite slave never inserts wait states and never answers with an error, and every burst is INCR of 32-byte beats, as the interface specification gives them"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]"]
+reason = "scan bits of the seventh and eighth slice, which a six-slice tile does not place, are tied low so that the pin set holds for every slice count"
+
+# inputs that the interface leaves unread
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tuser", "ahb_htrans[0]"]
+reason = "bits 127 to 31 of the stream's user word are reserved, and an AHB-Lite slave tells a transfer from an idle or busy cycle by HTRANS[1] alone"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]"]
+reason = "scan bits of the seventh and eighth slice, which a six-slice tile does not place"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.copy_wanted", "u_ahb_regs.settings_ack", "u_ahb_regs.settings_request", "u_ahb_regs.stats_request", "u_ahb_regs.stats_ack"]
+reason = "the settings and statistics handshakes, each bit through a two-stage synchronizer of its receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage"]
+modes = ["func"]
+reason = "the core reset pin, asynchronous, into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.u_sync.stage"]
+modes = ["func"]
+reason = "the fabric reset pin, asynchronous, into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.held_settings"]
+to = ["u_ahb_regs.set_enable", "u_ahb_regs.set_flush", "u_ahb_regs.set_max_len", "u_ahb_regs.set_timeout"]
+reason = "settings words held in the fabric domain while their request passes the core's synchronizer; the core copies them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.snapshot"]
+to = ["u_ahb_regs.stat"]
+reason = "statistics held in the core domain while their request passes the fabric's synchronizer; the fabric copies them only on the synchronized request"
