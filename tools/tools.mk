@@ -30,6 +30,8 @@ STREAM = klayout -zz
 
 # pictures: OpenROAD without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+# with its selection commands, which need the GUI's own session
+PICTURE_SELECT = $(PICTURE) -gui
 
 # pictures for the documents: ImageMagick
 SHRINK = convert
