@@ -15,7 +15,7 @@ FROZEN_SLICE_STAGES := floorplan place resize cts groute route eco
 FROZEN_TILE_STAGES := synth floorplan place resize cts groute route eco
 FROZEN_TILE_FINAL := lro_tile.def lro_tile.odb lro_tile.v lro_tile.spef
 
-.PHONY: eco-root eco-slice-synth eco-slice-layout eco-slice-views eco-slice-equiv eco-tile-gds eco-layout eco-checks
+.PHONY: eco-picture eco-root eco-slice-synth eco-slice-layout eco-slice-views eco-slice-equiv eco-tile-gds eco-layout eco-checks
 
 eco-root: $(ECO_ROOT)/root.txt
 
@@ -81,6 +81,16 @@ $(ECO_TILE)/final/lro_tile.gds: $(ECO_SLICE)/final/lro_slice.gds $(ECO_SLICE)/vi
 	  -rd platform=$(PLATFORM_DIR) -rd blocks=lro_slice -r flow/gds.py)
 
 eco-layout: eco-slice-synth eco-slice-equiv eco-slice-views eco-tile-gds
+
+# the changed area, with the new cells and the nets routed again highlighted
+eco-picture: runs/lro_slice_eco.png
+
+$(ECO_SLICE)/final/eco_area.png: $(ECO_SLICE)/final/lro_slice.odb flow/lro_slice/eco_picture.tcl
+	cd $(ECO_ROOT) && ECO_NETS="$$(sed -n 's/^nets_rerouted [0-9]* //p' build/lro_slice/final/eco_changes.txt)" \
+	  PICTURE=$(CURDIR)/$@ $(PICTURE_SELECT) flow/lro_slice/eco_picture.tcl > build/lro_slice/final/picture.log 2>&1
+
+runs/lro_slice_eco.png: $(ECO_SLICE)/final/eco_area.png
+	$(SHRINK) $< -resize 360x -colors 48 $@
 
 # The project's checks of the layouts, from the ECO's root. The memory pin
 # via check reads the markers of the tile's sign-off run after the ECO.
