@@ -888,7 +888,7 @@ def range_partial_joins(s, gap):
     s.idle(gap)
 
 
-def check_statistics(s):
+def check_statistics(s, refused=0):
     """Read every counter once the last copy from the core has crossed."""
     m = s.model
     s.ahb_read(REG_STAT + 0, m.frames_in)
@@ -897,7 +897,7 @@ def check_statistics(s):
     s.ahb_read(REG_STAT + 12, m.alone)
     s.ahb_read(REG_STAT + 16, m.checksum_failures)
     s.ahb_read(REG_STAT + 20, m.hole_closes)
-    s.ahb_read(REG_STAT + 24, 0)
+    s.ahb_read(REG_STAT + 24, refused)
     s.ahb_read(REG_STAT + 28, 0)
     s.ahb_read(REG_STAT + 32, m.oversize)
 
@@ -1762,6 +1762,189 @@ def eco_waiting(s):
     s.idle(900)
 
 
+def eco_rules(s):
+    """The revision against rules 3, 4 and 5 as built: a differing segment of
+    another flow on the index, one behind the expected sequence number, one
+    that overlaps a held range, and one whose ACK number differs too. Each
+    flow then goes on with a difference that only the revision splits."""
+    size = 300
+
+    # rule 3 compares nothing: the rival opens with its own marks
+    first = s.finder.find(222, slice_number=1)
+    rival = s.finder.find(223, slice_number=1, index=first.index, share=True)
+    s.send(marked(first, size, ECT0))
+    s.send(marked(first, size, ECT0))
+    s.send(marked(rival, size, CE))
+    s.send(marked(rival, size, CE))
+    s.send(marked(rival, size, ECT0))
+
+    # rule 4 first: a marked retransmit is delivered alone
+    behind = s.finder.find(224, slice_number=2)
+    start = behind.seq
+    for step in range(3):
+        s.send(marked(behind, size, ECT0))
+    s.send(marked(behind, size, CE, advance=False, seq=start + size))
+    s.send(marked(behind, size, CE))
+    s.send(marked(behind, size, ECT0))
+
+    # rule 4 first: a marked segment over a held range is delivered alone
+    over = s.finder.find(225, slice_number=3)
+    start = over.seq
+    s.send(marked(over, size, ECT0, advance=False, seq=start))
+    s.idle(80)
+    s.send(marked(over, size, ECT0, advance=False, seq=start + 2 * size))
+    s.idle(80)
+    s.send(marked(over, size, CE, advance=False, seq=start + 2 * size + 100))
+    s.send(marked(over, size, CE, advance=False, seq=start + 4 * size))
+    s.send(marked(over, size, ECT0, advance=False, seq=start + 5 * size))
+    over.seq = start + 6 * size
+
+    # ACK and ECN differing together close once
+    both = s.finder.find(226, slice_number=4)
+    s.send(marked(both, size, ECT0))
+    s.send(marked(both, size, ECT0))
+    both.ack += 1000
+    s.send(marked(both, size, CE))
+    s.send(marked(both, size, CE))
+    s.send(marked(both, size, ECT0))
+
+
+def eco_flags(s):
+    """Flags bit by bit. CWR, ECE and URG make a segment not mergeable
+    whatever its code point. The reserved bits and AE in TCP byte 12 are not
+    read, so a segment that sets them merges, and only PSH differs among
+    mergeable segments."""
+    flow = s.finder.find(227, slice_number=5, timestamps=(21, 22))
+    ae = 0x01
+    s.send(marked(flow, 500, ECT0))
+    s.send(marked(flow, 500, ECT0, tcp_low_bits=ae))
+    s.send(marked(flow, 500, CE, ACK | lro.TCP_CWR))
+    s.send(marked(flow, 500, CE, ACK | lro.TCP_ECE))
+    s.send(marked(flow, 500, ECT0))
+    s.send(marked(flow, 500, ECT0, ACK | lro.TCP_URG))
+    s.send(marked(flow, 500, ECT0, tcp_low_bits=0x0E))
+    s.send(marked(flow, 500, ECT0, tcp_low_bits=ae))
+    s.send(marked(flow, 500, ECT0, ACK_PSH))
+    s.send(marked(flow, 500, ECT0, ACK_PSH, tcp_low_bits=ae))
+    s.send(marked(flow, 500, ECT0, ACK_PSH))
+
+
+def eco_example(s):
+    """The worked example of the revision, with its flow, sequence numbers,
+    marks and buffers."""
+    flow = Flow(0x0A000001, 0x0A000002, 5000, 80, 3, seq=1000, timestamps=(100, 200))
+    s.finder.used.add((flow.slice, flow.index))
+    s.buffer_length(3, 4096)
+    steps = [(1000, ECT0, ACK), (2000, ECT0, ACK), (3000, CE, ACK), (4000, CE, ACK),
+             (5000, CE, ACK_PSH), (6000, ECT0, ACK), (8000, ECT0, ACK), (9000, CE, ACK)]
+    for seq, ecn, flags in steps:
+        s.send(marked(flow, 1000, ecn, flags, advance=False, seq=seq, ip_id=0x1234))
+        s.idle(80)
+
+
+def eco_beyond(s, gap=80):
+    """A differing segment ahead that the rules as built would deliver alone:
+    beyond the window, needing a fifth range, far ahead, and on a ninth
+    context of a slice that would start holding. It closes the context and
+    opens a new one at its own sequence number."""
+    size = 300
+
+    window = s.finder.find(228, slice_number=0)
+    start = window.seq
+    s.send(marked(window, 1000, ECT0, advance=False, seq=start))
+    s.idle(gap)
+    s.send(marked(window, 1000, CE, advance=False, seq=start + 10000))
+    s.send(marked(window, 1000, CE, advance=False, seq=start + 11000))
+    window.seq = start + 12000
+
+    fifth = s.finder.find(229, slice_number=1)
+    start = fifth.seq
+    s.send(marked(fifth, size, ECT0, advance=False, seq=start))
+    for k in (2, 4, 6, 8):
+        s.idle(gap)
+        s.send(marked(fifth, size, ECT0, advance=False, seq=start + k * size))
+    s.idle(gap)
+    s.send(marked(fifth, size, CE, advance=False, seq=start + 10 * size))
+    s.send(marked(fifth, size, CE, advance=False, seq=start + 11 * size))
+    fifth.seq = start + 12 * size
+
+    far = s.finder.find(230, slice_number=2)
+    start = far.seq
+    s.send(marked(far, size, NOT_ECT, advance=False, seq=start))
+    s.idle(gap)
+    s.send(marked(far, size, NOT_ECT, ACK_PSH, advance=False, seq=start + 100000))
+    s.send(marked(far, size, NOT_ECT, ACK_PSH, advance=False, seq=start + 100000 + size))
+    far.seq = start + 100000 + 2 * size
+
+    # eight contexts of slice 3 hold a range each, so a ninth cannot hold
+    holders = [s.finder.find(231, slice_number=3) for k in range(8)]
+    for flow in holders:
+        s.send(marked(flow, size, ECT0, advance=False, seq=flow.seq))
+    s.idle(gap)
+    for flow in holders:
+        s.send(marked(flow, size, ECT0, advance=False, seq=flow.seq + 2 * size))
+        flow.seq += 3 * size
+    s.idle(gap)
+    ninth = s.finder.find(232, slice_number=3)
+    start = ninth.seq
+    s.send(marked(ninth, size, ECT1, advance=False, seq=start))
+    s.idle(gap)
+    s.send(marked(ninth, size, CE, advance=False, seq=start + 2 * size))
+    s.send(marked(ninth, size, CE, advance=False, seq=start + 3 * size))
+    ninth.seq = start + 4 * size
+
+
+def eco_refused(s):
+    """Refused buffers around a difference. The differing segment's new
+    context gets none, so that segment is dropped and the flushed packet is
+    whole. A context whose first buffer is refused while a differing segment
+    waits behind it, which then opens a context of its own. A buffer held
+    ahead refused while a differing segment follows at once."""
+    own = s.finder.find(233, slice_number=4)
+    s.send(marked(own, 300, ECT0))
+    s.send(marked(own, 300, ECT0))
+    s.idle(300)
+    s.refuse_next(233)
+    s.send(marked(own, 300, CE))
+    s.send(marked(own, 300, CE))
+    s.send(marked(own, 300, CE))
+    s.send(marked(own, 300, ECT0))
+    s.idle(200)
+
+    s.buffer_latency(100, 100, vq=234)
+    behind = s.finder.find(234, slice_number=5)
+    s.refuse_next(234)
+    s.send(marked(behind, 300, ECT0))
+    s.send(marked(behind, 300, CE))
+    s.send(marked(behind, 300, CE))
+    s.send(marked(behind, 300, ECT0))
+    s.idle(300)
+
+    ahead = s.finder.find(235, slice_number=0)
+    s.refuse_ahead(235)
+    s.send(marked(ahead, 300, ECT0))
+    s.send(marked(ahead, 300, CE))
+    s.send(marked(ahead, 300, CE))
+    s.send(marked(ahead, 300, ECT0))
+    s.idle(200)
+
+
+def eco_enable_order(s):
+    """A differing segment that carried enable 1 opens its context just
+    before enable is cleared. The clear closes nothing, and the flow's next
+    segment, which carried enable 0, closes that context and goes alone,
+    whatever its marks."""
+    flow = s.finder.find(236, slice_number=1)
+    for ecn in (ECT0, ECT0, CE):
+        s.send(marked(flow, 800, ecn))
+    s.setting(REG_CTRL, 0)
+    for ecn in (ECT0, CE):
+        s.send(marked(flow, 800, ecn))
+    s.setting(REG_CTRL, 1)
+    for ecn in (CE, CE, ECT0):
+        s.send(marked(flow, 800, ecn))
+
+
 ECO_CASES = {
     "ecn_mid_flow": eco_ecn_mid_flow,
     "ecn_after_run": eco_ecn_after_run,
@@ -1773,6 +1956,12 @@ ECO_CASES = {
     "settings": eco_settings,
     "checksum": eco_checksum,
     "waiting": eco_waiting,
+    "rules": eco_rules,
+    "flags": eco_flags,
+    "example": eco_example,
+    "beyond": eco_beyond,
+    "refused": eco_refused,
+    "enable_order": eco_enable_order,
 }
 
 
@@ -1786,21 +1975,25 @@ def eco_scenario(name, seed, cases):
         # sixteen open contexts over the run
         s.flush_and_drain()
     s.idle(1200)
-    check_statistics(s)
+    check_statistics(s, refused=s.model.refusals)
     return s
 
 
 def eco_run_eco_marks():
     """ECO: ECN and PSH differences in mid-flow, after a run, on the last and
-    first segments of a burst, and both at once."""
+    first segments of a burst, and both at once, against rules 3 to 5, flag
+    by flag, and the worked example."""
     return eco_scenario("eco_marks", 11, ["ecn_mid_flow", "ecn_after_run", "psh_last",
-                                          "psh_first", "both_differ"])
+                                          "psh_first", "both_differ", "rules", "flags", "example"])
 
 
 def eco_run_eco_corners():
     """ECO: differences with held ranges, at the 65,535-byte limit, around
-    settings changes, with a failed checksum and behind a missing buffer."""
-    return eco_scenario("eco_corners", 12, ["held", "limit", "settings", "checksum", "waiting"])
+    settings changes, with a failed checksum, behind a missing buffer, where
+    rule 7 would deliver alone, around refused buffers and around an enable
+    clear."""
+    return eco_scenario("eco_corners", 12, ["held", "limit", "settings", "checksum", "waiting",
+                                            "beyond", "refused", "enable_order"])
 
 
 def eco_single(name):

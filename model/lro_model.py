@@ -112,7 +112,7 @@ class Frame:
                  timestamps=None, vlans=0, ihl=5, more_fragments=False,
                  fragment_offset=0, tcp_ipv4=True, tos=0, ip_id=0,
                  pad=0, corrupt_at=None, corrupt_xor=0x5A, options=None,
-                 l4_offset=None, ip_csum_error=False):
+                 l4_offset=None, ip_csum_error=False, tcp_low_bits=0):
         self.saddr = saddr
         self.daddr = daddr
         self.sport = sport
@@ -146,6 +146,8 @@ class Frame:
         ip_header_len = 4 * ihl
         self.tuser_l4 = l4_offset if l4_offset is not None else self.l3_offset + ip_header_len
         self.ip_csum_error = ip_csum_error
+        # low four bits of TCP byte 12: three reserved bits and AE
+        self.tcp_low_bits = tcp_low_bits & 0x0F
         self._build()
 
     def _build(self):
@@ -165,7 +167,7 @@ class Frame:
         ip = ip[:10] + struct.pack(">H", csum) + ip[12:]
         payload = payload_bytes(self.seed, self.seq, self.payload_len)
         tcp = struct.pack(">HHIIBBHHH", self.sport, self.dport, self.seq, self.ack,
-                          self.doff << 4, self.flags, self.window, 0, 0) + self.options
+                          (self.doff << 4) | self.tcp_low_bits, self.flags, self.window, 0, 0) + self.options
         pseudo = struct.pack(">IIBBH", self.saddr, self.daddr, 0, 6, tcp_len)
         tcp_csum = (~ones_sum(pseudo + tcp + payload)) & 0xFFFF
         tcp = tcp[:16] + struct.pack(">H", tcp_csum) + tcp[18:]
@@ -202,7 +204,8 @@ class Frame:
 
     @property
     def marks(self):
-        """ECN code point and PSH, which the ECO revision of rule 5 compares."""
+        """ECN code point and PSH, which the ECO revision of rule 5 compares.
+        The low bits of TCP byte 12 are neither checked nor compared."""
         return (self.tos & 0x03, self.flags & TCP_PSH)
 
     @property
@@ -404,6 +407,7 @@ class Model:
         self.alone = 0
         self.checksum_failures = 0
         self.hole_closes = 0
+        self.refusals = 0
 
     # settings and host
 
@@ -431,7 +435,7 @@ class Model:
         self.epoch += 1
         self.stats = [SliceStats() for _ in range(self.num_slices)]
         self.frames_in = self.oversize = self.taken = self.alone = 0
-        self.checksum_failures = self.hole_closes = 0
+        self.checksum_failures = self.hole_closes = self.refusals = 0
 
     # frames
 
@@ -465,12 +469,14 @@ class Model:
                 and context.units[0].frame is frame:
             # the first buffer of a context that has just opened is refused
             self.refuse_next[frame.vq] -= 1
+            self.refusals += 1
             self.stats[slice_number].checked = False
             del self.contexts[slice_number][index]
         elif self.refuse_ahead.get(frame.vq, 0) > 0 and len(context.units) == 1 \
                 and context.units[0].frame is frame:
             # its buffer held ahead is refused, which closes it at what it has
             self.refuse_ahead[frame.vq] -= 1
+            self.refusals += 1
             self.stats[slice_number].checked = False
             self._close(slice_number, index)
 
@@ -593,6 +599,7 @@ class Model:
             # a later buffer of the frame is refused, so it ends at the bytes
             # already written, with DATA_VALID clear
             self.refuse_alone[frame.vq] -= 1
+            self.refusals += 1
             unit.truncated = True
             self.stats[slice_number].checked = False
         packet = Packet([unit], slice_number, False, 0, self.mark)
