@@ -40,6 +40,19 @@ $(ECO_SRC)/applied: $(ECO_DIR)/inputs.sha
 	python3 model/gen_cases.py --eco --out $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases.log
 	cp $< $@
 
+# Each directed case of the ECO runs also as a run of its own, eco_case_NAME,
+# so that a case can be seen to fail alone on the frozen RTL.
+ECO_CASE_RUNS = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import gen_cases; print(" ".join("eco_case_" + name for name in gen_cases.ECO_CASES))')
+
+.PHONY: eco-cases eco-case-test
+
+eco-cases: $(ECO_SRC)/applied
+	python3 model/gen_cases.py --eco --out $(ECO_SRC)/tests/cases $(ECO_CASE_RUNS) > $(ECO_DIR)/case_runs.log
+
+# make eco-case-test [ECO_RTL=frozen]: every case alone, as eco-test runs them
+eco-case-test: eco-cases
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-test ECO_RTL=$(ECO_RTL) ECO_TESTS="$(ECO_CASE_RUNS)"
+
 # The testbench on the patched RTL, and the same testbench and cases on the
 # frozen RTL, which the ECO's own runs must fail.
 eco-bench: $(ECO_DIR)/bench/obj/Vlro_tile_tb $(ECO_DIR)/frozen_bench/obj/Vlro_tile_tb
