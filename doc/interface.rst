@@ -430,11 +430,17 @@ Two things are compared:
 * the ECN code point, bits [1:0] of the IPv4 TOS byte (byte 1 of the IPv4
   header), with its four values Not-ECT (0), ECT(1) (1), ECT(0) (2) and
   CE (3)
-* the TCP flags. A mergeable segment carries ACK alone or ACK and PSH, so
-  PSH is the only flag that can differ. Any other flag already makes a
-  segment not mergeable (rule 1). No flag is exempt, so PSH flushes a
-  context opened without it, and its absence flushes a context opened with
-  it.
+* the PSH flag. The TCP flags are the eight bits of byte 13 of the TCP
+  header (CWR, ECE, URG, ACK, PSH, RST, SYN and FIN). Rule 1 makes a
+  segment with any of them set other than ACK and PSH not mergeable, and
+  every mergeable segment carries ACK, so PSH is the only flag that can
+  differ. PSH flushes a context opened without it, and its absence flushes
+  a context opened with it.
+
+The four low bits of TCP byte 12 (three reserved bits and AE) are not read.
+Rule 1 does not check them and rule 5 does not compare them, so a segment
+that sets them is merged like any other and the packet shows the first
+segment's values.
 
 The context's ECN code point and PSH are those of its first segment. Every
 segment merged or held after it carries the same ones, so there is nothing
@@ -445,7 +451,8 @@ still decides:
 
 * Rule 1 comes first. A segment that is not mergeable closes its own flow's
   context and is delivered alone, whatever its ECN and flags. A CE-marked
-  segment that fails its checksum therefore opens no context.
+  segment that fails its checksum or carries CWR or ECE therefore opens no
+  context.
 * Rules 2 and 3 compare nothing. A segment that finds no context opens one,
   and a segment of another flow closes the context and opens its own.
 * Rule 4 comes before the comparison. A segment behind the expected sequence
@@ -453,42 +460,82 @@ still decides:
   delivered alone, even when its ECN or PSH differs.
 * A difference in ACK, window or timestamps and a difference in ECN or PSH
   have the same outcome, so their order does not matter.
-* The comparison comes before the in-order merge of rule 6 and the hold of
-  rule 7. A segment that differs is never merged, even when it would bring
-  the packet to exactly ``MAX_LEN``, and never held. When it lies ahead of
-  the expected sequence number, the closed packet ends at its first hole as
-  on any close (held bytes are dropped and counted in ``STAT_5``), and the
-  new context starts at the arriving segment's own sequence number.
+* The comparison comes before rules 6 and 7 and every limit in them. A
+  segment that differs is never merged, even when it would bring the packet
+  to exactly ``MAX_LEN``, and never held. It closes the context and opens a
+  new one at its own sequence number wherever it lies ahead, also where
+  rule 7 would deliver it alone: beyond the window, when it would need a
+  fifth range, or when eight other contexts of its slice are holding.
 
-The arriving segment opens a new context, exactly as under a changed ACK
-number. We do not deliver it alone, because it is mergeable in every other
-respect. A run of CE-marked segments, or of segments that all carry PSH,
-still merges among itself, whereas delivering the first of a run alone would
-split the whole run into single packets. The consequence is that a segment
-that differs is not sent at once. A PSH segment after a run without PSH, for
-example, opens a context of its own and waits, like any open context, for
-its flow's next segment, the timeout or a flush. If the next segment carries
-no PSH, it closes that context as a packet of one segment.
+The arriving segment opens a new context, as under a changed ACK number,
+because it is mergeable in every other respect. Delivering it alone would
+cost one more packet for every change of marks, since the next segment with
+the same marks would find no context and open one anyway. The price is
+latency. The differing segment is not sent at once but waits, like any open
+context, for its flow's next segment, the timeout or a flush. A PSH segment
+after a run without PSH, for example, opens a context of its own, and when
+the sender then pauses it is sent only at the timeout (see `Closing a
+context`_). If the next segment carries no PSH, it closes that context as a
+packet of one segment.
 
-The flushed context closes as on any close by rule 5 (see
-`Closing a context`_). The packet ends at the expected sequence number, its
-IPv4 total length and header checksum are rewritten, one used element is
-sent for every buffer holding packet bytes, and every buffer the context
-holds that carries none of them, the buffer held ahead among them, is
-released. The last element's virtio-net header has DATA_VALID set, since
-every segment of the packet passed its checksum. With two or more segments
-it also has RSC_INFO, ``gso_type`` 1, the first segment's payload length as
-``gso_size`` and the segment count in ``csum_start``. A packet of one
-segment has ``gso_type``, ``gso_size`` and ``csum_start`` at 0. The packet
-counts in ``STAT_2``, the arriving segment in ``STAT_1``, and nothing counts
-in ``STAT_3``.
+The flushed context closes as on any close by rule 5 (see `Closing a
+context`_). The packet ends at the expected sequence number, its IPv4 total
+length and header checksum are rewritten, and one used element is sent for
+every buffer holding packet bytes. Every other buffer the context holds is
+released, the buffer held ahead included. The last element's virtio-net
+header has DATA_VALID set, since every segment of the packet passed its
+checksum. With two or more segments it also has RSC_INFO, ``gso_type`` 1,
+the first segment's payload length as ``gso_size`` and the segment count in
+``csum_start``. A packet of one segment has ``gso_type``, ``gso_size`` and
+``csum_start`` at 0. The packet counts in ``STAT_2``, the arriving segment
+in ``STAT_1``, and nothing counts in ``STAT_3``. When the context holds
+ranges, their bytes are dropped and the close counts once in ``STAT_5``,
+whether the arriving segment is in order or ahead.
+
+Note that held bytes are dropped even when the differing segment is the one
+that fills the hole in front of them. Suppose a context expects sequence
+number 1300 and holds 1600 to 2200, and a CE segment from 1300 to 1600
+arrives. Under the rules as built it would merge and join the range. After
+the ECO the packet ends at 1300, the 600 held bytes are dropped and counted
+in ``STAT_5``, and the CE segment opens a context that expects 1600. The
+held bytes carry the old marks, so they can't join that context, and the
+guest gets them only when the sender retransmits. We accept this because it
+takes a loss and a change of marks within one window, and it costs one
+retransmission.
 
 The merged packet's IPv4 and TCP headers are still its first segment's (see
-`Guest packet layout`_). With the revision they are true for every segment
-the packet carries, so the ECN code point in the TOS byte and the TCP flags
-are those of each merged segment, held segments that joined included. The guest
-therefore sees CE on a merged packet exactly when every one of its segments
-was marked, and PSH exactly when every one carried it.
+`Guest packet layout`_). With the revision, the ECN code point in the TOS
+byte and the PSH flag in those headers hold for every segment the packet
+carries, held segments that joined included. The guest therefore sees CE on
+a merged packet exactly when every one of its segments was marked, and PSH
+exactly when every one carried it. The other header fields are the first
+segment's, as before.
+
+A buffer response with status none is handled as under `Buffers`_, and the
+comparison does not change its outcome. It can meet a difference in three
+ways:
+
+* The new context that a differing segment opens is refused its first
+  buffer. That context closes having delivered nothing, so the differing
+  segment is dropped. The flushed packet was closed before the request and
+  is complete.
+* The first buffer or the buffer held ahead of a context is refused while
+  a differing segment waits in the slice. The context closes at what it has
+  delivered, and the differing segment then finds no context and opens one
+  by rule 2.
+* A differing segment is decided while the refusal of the buffer held
+  ahead is still on its way, or has arrived but not yet closed the context.
+  Rule 5 closes the context and the segment opens a new one, the same
+  outcome as in the second case.
+
+Each refusal counts once in ``STAT_6``.
+
+Enable still travels with each segment. Only a segment that carried
+``CTRL.enable`` = 1 through the tile is compared, because rule 1 comes first.
+Clearing enable closes no context, so a context that a differing segment
+opened just before the clear stays open until the flow's next segment, the
+timeout or a flush. That next segment carried 0, so it closes the context
+and is delivered alone, whatever its marks.
 
 The comparison has no setting. It applies whatever ``MAX_LEN`` and
 ``TIMEOUT`` hold, and a segment that waits while its context waits for a
@@ -546,7 +593,9 @@ different marks:
        and counted in ``STAT_5``, and segment 9000 opens a new context.
 
 The four closed packets give one used element each, with ``hdr_len`` 66 and
-``num_buffers`` 1:
+``num_buffers`` 1. An element's length is the number of bytes written into
+its buffer, which for these packets is the 12 bytes left for the virtio-net
+header, the 66 header bytes and the payload (2,078 = 12 + 66 + 2,000).
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +603,7 @@ The four closed packets give one used element each, with ``hdr_len`` 66 and
 
    * - Segments
      - IPv4 total length
-     - Bytes written
+     - Element length
      - flags
      - gso_type
      - gso_size
