@@ -13,6 +13,15 @@ the testbench run (a ``+test`` name of the tile's
 testbench), the protocol model or the check that covers each finding. A check
 that does not exist yet says "not yet run".
 
+The ECO revision of the merging rules was reviewed in the same way after
+sign-off, against the specification, the plan and the revised text alone.
+Its eight findings are DR-27 to DR-34. For each we read the patched RTL and
+ran directed cases through the model and the testbench, and the text now
+states what the RTL does. Their cases belong to the ECO runs ``eco_marks``
+and ``eco_corners`` of the patched testbench and are named as in the case
+generator. Each case also runs alone (``eco_case_NAME``), and every one
+fails alone on the frozen RTL.
+
 Findings
 --------
 
@@ -333,3 +342,96 @@ Smaller points
      - The handshake returns to idle on either reset and leaves the other
        domain's copy unchanged.
      - ``fabric_reset``
+
+ECO revision of the merging rules
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - A CE segment flushes its context and opens a new one, whose first
+       buffer is answered with status none. The text said neither what
+       becomes of that segment and the packet it flushed, nor what happens
+       to a differing segment that waits while its context's own buffer is
+       refused.
+     - medium
+     - The text gives what the RTL does. The new context closes having
+       delivered nothing, so the segment is dropped and the flushed packet
+       stays whole. A differing segment behind a refused buffer opens a
+       context of its own once the old one has closed. Each refusal counts
+       once in ``STAT_6``.
+     - ``eco_corners``, case ``refused``
+   * - DR-28
+     - A segment with ACK and ECE, or one with AE set in TCP byte 12,
+       arrives in mid-flow. The text said that PSH is the only flag that can
+       differ without saying which bits count as flags.
+     - medium
+     - The flags are byte 13, and rule 1 makes every bit of it other than
+       ACK and PSH stop a merge, so PSH is the only one compared. The three
+       reserved bits and AE in byte 12 are not read at all. A segment that
+       sets AE is merged and the guest sees the first segment's value,
+       which stays a known weakness of the ECO.
+     - ``eco_marks``, case ``flags``. Its AE and reserved-bit segments
+       merge on the frozen RTL too, since neither reads them.
+   * - DR-29
+     - A CE segment arrives 9,000 bytes ahead of the expected sequence
+       number, beyond the buffers its context holds, or would need a fifth
+       range. Rule 7 delivers such a segment alone and rule 5 opens a new
+       context, and the text did not say which comes first.
+     - medium
+     - The comparison comes before every limit of rules 6 and 7, as in the
+       patched RTL. The segment closes the context and opens a new one at
+       its own sequence number.
+     - ``eco_corners``, case ``beyond`` (beyond the window, a fifth range,
+       100,000 bytes ahead, a ninth context of a slice while eight hold)
+   * - DR-30
+     - The text said that delivering the first differing segment alone
+       would split a whole run into single packets. It costs one packet per
+       run, because the next segment opens a context anyway. It also left
+       out that a PSH segment that opens a context can wait until the
+       timeout.
+     - low
+     - The reason now gives the one packet saved for each change of marks
+       and the latency it costs.
+     - ``eco_marks``, case ``psh_last``
+   * - DR-31
+     - A CE segment arrives in order while its context holds ranges. The
+       text named ``STAT_5`` only for a differing segment ahead.
+     - low
+     - The close counts once in ``STAT_5`` whether the arriving segment is
+       in order or ahead, as the RTL counts it.
+     - ``eco_corners``, case ``held``, with the statistics read at the end
+   * - DR-32
+     - An in-order CE segment fills the hole in front of held ranges. The
+       context closes at the hole, and the held bytes, which did arrive, are
+       dropped and must be retransmitted.
+     - low
+     - None in the RTL. The held bytes carry the old marks and can't join
+       the new context. The text records the hazard and why we accept it.
+     - ``eco_corners``, case ``held``
+   * - DR-33
+     - A CE segment that carried enable 1 is followed by a clear of
+       ``CTRL.enable``. The text did not say which of the two decides, or
+       whether the context the segment opened stays open.
+     - low
+     - Rule 1 decides on the enable each segment carried. The differing
+       segment opens its context, the clear closes nothing, and the flow's
+       next segment, which carried 0, closes it and is delivered alone.
+     - ``eco_corners``, case ``enable_order``
+   * - DR-34
+     - The text said that the first segment's headers were true for every
+       segment of the packet, called the buffer held ahead one "among" the
+       buffers without packet bytes, and headed a column of the example
+       "bytes written" without saying what it counts.
+     - low
+     - The claim is limited to the ECN code point and PSH, the released
+       buffers are stated plainly, and the column is the element length,
+       with one sum worked out.
+     - ``eco_marks``, case ``example``, which sends the worked example
