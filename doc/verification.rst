@@ -553,6 +553,209 @@ The slice's survivors:
   phase only. We have not found a case in which it changes an output, and
   it has not been analysed to the end.
 
+The ECO
+-------
+
+The ECO's tests run on a copy of the sources. ``make eco-src`` copies the
+frozen RTL and testbench to ``build/eco/src/``, applies ``eco/rtl.patch`` and
+``eco/tests.patch`` there, and writes every run's case files again with
+``python3 model/gen_cases.py --eco``, so that the model follows the ECO
+revision of the merging rules. The committed case files and the frozen
+sources stay as they are. ``make eco-test`` then runs the twelve runs of the
+patched testbench on the patched RTL, and ``make eco-test ECO_RTL=frozen``
+runs the same testbench and case files on the frozen RTL. Two of the twelve
+runs belong to the ECO alone. ``eco_marks`` holds the plain differences and
+``eco_corners`` the differences that meet the other rules, a limit or a
+buffer. Each directed case in them is also written as a run of its own,
+``eco_case_NAME``, and ``make eco-case-test`` runs all of them alone, with
+``ECO_RTL=frozen`` on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 52 18
+
+   * - Case
+     - Run
+     - Traffic
+     - Findings
+   * - ``ecn_mid_flow``
+     - ``eco_marks``
+     - One segment of another code point in mid-flow, for each bit of the
+       code point alone and both together, on every slice
+     -
+   * - ``ecn_after_run``
+     - ``eco_marks``
+     - Runs of one code point after another, each merging among itself
+     -
+   * - ``psh_last``
+     - ``eco_marks``
+     - Bursts whose last segment carries PSH, left open until the next
+       burst or the flush
+     - DR-30
+   * - ``psh_first``
+     - ``eco_marks``
+     - PSH on a context's first segment only, then a run that all carries
+       PSH
+     -
+   * - ``both_differ``
+     - ``eco_marks``
+     - ECN and PSH differing together, both ways
+     -
+   * - ``rules``
+     - ``eco_marks``
+     - A differing segment of a rival flow on the index, a marked
+       retransmit behind the expected sequence number, a marked segment
+       over a held range, and an ACK change together with a code point
+       change. Each flow then goes on with a difference.
+     -
+   * - ``flags``
+     - ``eco_marks``
+     - CWR, ECE and URG on CE and ECT(0) segments, the reserved bits and AE
+       of TCP byte 12 in mid-flow, and PSH
+     - DR-28
+   * - ``example``
+     - ``eco_marks``
+     - The worked example of the revision, on its flow, sequence numbers and
+       buffers
+     - DR-34
+   * - ``held``
+     - ``eco_corners``
+     - A difference on the in-order segment that fills the hole in front of
+       held ranges, on one ahead of a gap and on one that would extend a
+       range
+     - DR-31, DR-32
+   * - ``limit``
+     - ``eco_corners``
+     - The segment that would bring a packet to 65,535 bytes differs, and a
+       segment past the limit differs
+     -
+   * - ``settings``
+     - ``eco_corners``
+     - Differences around a lower ``MAX_LEN`` and an enable clear at line
+       rate
+     -
+   * - ``checksum``
+     - ``eco_corners``
+     - A differing segment that fails its checksum, and a corrupt PSH
+       segment in a run without it
+     -
+   * - ``waiting``
+     - ``eco_corners``
+     - Differences behind a slow first buffer on every slice and behind a
+       slow buffer held ahead
+     -
+   * - ``beyond``
+     - ``eco_corners``
+     - A differing segment beyond the window, one that would need a fifth
+       range, one 100,000 bytes ahead, and one on a ninth context of a slice
+       while eight hold
+     - DR-29
+   * - ``refused``
+     - ``eco_corners``
+     - The first buffer of a differing segment's new context refused, a
+       context's first buffer refused with a differing segment behind it,
+       and a buffer held ahead refused with a differing segment right
+       after it. ``STAT_6`` is read against the model's three refusals.
+     - DR-27
+   * - ``enable_order``
+     - ``eco_corners``
+     - A differing segment just before an enable clear, the flow's next
+       segments while enable is 0, and the flow again after enable is set
+     - DR-33
+
+Both ECO runs read the statistics at the end, ``STAT_5`` and ``STAT_6``
+included. The rules as built still give the committed case files byte for
+byte, since the model's new field (the low bits of TCP byte 12) and its count
+of refusals leave every other run unchanged.
+
+At commit 0bbe907, ``make eco-test`` passed all twelve runs on the patched
+RTL. The workload run printed the same throughput figures as the frozen
+design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Bound
+     - Patched RTL
+   * - ``line_rate_beats_per_kcycle``
+     - 1,000
+     - 1,000
+   * - ``min_size_segments_per_kcycle``
+     - 500
+     - 500
+   * - ``single_slice_segments_per_kcycle``
+     - 125
+     - 125
+
+On the frozen RTL four runs failed and eight passed. The failing ones were
+the two ECO runs and two older runs whose traffic changes marks in mid-flow,
+each on a segment merged where the revision closes:
+
+* ``eco_marks``: "flow 202 ... segment 3 (seq 0000076c) merged where the
+  model closes", the first of 20 error lines
+* ``eco_corners``: "flow 208 ... segment 1 (seq 00000514) merged where the
+  model closes", the first of 20 error lines
+* ``limits``: "flow 65 ... segment 2 (seq 00000640) merged where the model
+  closes", and ``STAT_2`` read 0x4b where the model gives 0x4d
+* ``mixed``: "flow 126 ... segment 2 (seq 00000a86) merged where the model
+  closes", the first of 14 error lines
+
+``make eco-case-test`` at the same commit passed all sixteen cases alone on
+the patched RTL, and with ``ECO_RTL=frozen`` every one of them failed. The
+new cases failed on the frozen RTL as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - First error on the frozen RTL
+   * - ``rules``
+     - The rival flow's third segment, of another code point, merged where
+       the model closes (9 error lines)
+   * - ``flags``
+     - The PSH segment after the reserved-bit and AE segments merged where
+       the model closes, and ``STAT_2`` read 6 against 7 (3 error lines)
+   * - ``example``
+     - Segments 3000, 5000 and 6000 merged where the model closes (8 error
+       lines)
+   * - ``beyond``
+     - Each of the four differing segments ahead was delivered alone where
+       the model opens a context, "packet closed before segment 2, where the
+       model merges" (15 error lines)
+   * - ``refused``
+     - The CE segment that follows a first segment whose buffer held ahead
+       is refused merged where the model closes (13 error lines)
+   * - ``enable_order``
+     - The CE segment before the enable clear merged where the model closes
+       (4 error lines)
+   * - ``held``
+     - The CE segment that fills the hole merged and joined the held range
+       (19 error lines)
+
+The ECO runs add to the bench's time. At commit 0bbe907 ``eco_marks`` takes
+15,870 cycles and ``eco_corners`` 26,098, against 16,325 for the workload
+run, and the twelve runs took 50 seconds on the simulator's build while
+other jobs loaded the machine, over the 40 seconds that the sign-off bench
+allows itself.
+
+Not run or weak:
+
+* A segment that sets AE is merged, and the packet shows the first
+  segment's AE. The ``flags`` case shows it, but passes on both RTLs for
+  that part, since neither reads the bit.
+* A refused buffer held ahead while a spilling segment waits for it, with a
+  differing segment behind, is specified (DR-27) but not run. The model
+  closes a context whose buffer held ahead is refused right after its first
+  segment and can't follow a packet cut inside a segment.
+* A differing segment on a context that already holds 255 segments is not
+  run. Rule 6 closes it the same way with or without the ECO.
+* How long a PSH segment waits is checked only against the flush that ends
+  each case, not against the timeout.
+* The ECO runs were made with seed 0 only, in the two-state build.
+
 What is not checked
 -------------------
 
