@@ -737,9 +737,38 @@ new cases failed on the frozen RTL as follows:
 
 The ECO runs add to the bench's time. At commit 0bbe907 ``eco_marks`` takes
 15,870 cycles and ``eco_corners`` 26,098, against 16,325 for the workload
-run, and the twelve runs took 50 seconds on the simulator's build while
-other jobs loaded the machine, over the 40 seconds that the sign-off bench
-allows itself.
+run. In the sign-off check's own build the twelve runs took 34.5 seconds of
+processor time and 46 seconds on a machine loaded by other jobs, against the
+40 seconds that the bench is meant to stay under.
+
+At commit 5319dba, whose sources are those of commit 0bbe907, we ran the
+sign-off check's bench, coverage and mutant checks alone on both ECO
+configurations (``--only bench,coverage,mutants``). Both ended SIGNOFF
+PARTIAL, as a partial run does, with all three checks passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 36
+
+   * - Level
+     - Bench
+     - Lines, branches
+     - Mutants (all, control)
+     - Survivors
+   * - Tile
+     - 12 of 12 runs
+     - 99.4%, 98.8%
+     - 27 of 30, 18 of 20
+     - 5, 18, 25, 105, 109
+   * - Slice
+     - 12 of 12 runs
+     - 99.3%, 98.6%
+     - 27 of 30, 18 of 20
+     - 7, 26, 30, 99, 100
+
+The survivors are those of the frozen design, discussed under `Mutants`_.
+Neither draw placed a mutant on the ECO's compare, so the mutant check says
+nothing about it, and the failures on the frozen RTL stand in for that.
 
 Not run or weak:
 
