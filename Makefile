@@ -280,3 +280,6 @@ include eco/eco.mk
 
 # the ECO on the signed-off layouts, in a root of its own
 include eco/layout.mk
+
+# the hand-off views of both levels, before and after the ECO
+include scripts/handoff.mk
