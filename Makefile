@@ -270,8 +270,10 @@ include scripts/checks.mk
 ci:
 	scripts/ci.sh
 
-# every level from the committed files to GDS, the sign-off command on
-# both, then the project's checks; RECORD=1 writes runs/signoff.csv
+# both levels before and after the ECO from the committed files to GDS,
+# the sign-off command on all four, the project's checks on both layouts
+# and the hand-off, ending in a table of the verdicts; RECORD=1 writes
+# runs/signoff.csv
 signoff:
 	scripts/signoff.sh
 

@@ -4,18 +4,19 @@ Integration notes
 Lampeter-LRO is delivered as one hard block, ``lro_tile``, for each 200 Gb/s
 port of the DPU. It contains six placements of the hardened slice
 ``lro_slice`` and the top logic between them. These notes give what the chip
-team needs to place it, feed it and test it. Port behaviour is in the
-interface specification and the design itself in the design plan.
+team needs to place it, feed it, clock it and test it. Port behaviour is in
+Ports and registers and the design itself in the Design plan.
+
+Unless a figure names another run, the layouts are those of runs R5 (the
+slice) and T40 (the tile), built again from commit d98da66 with the same
+results, and the ECO is the one that ``make eco-layout`` makes on them.
 
 Outline and pins
 ----------------
 
 The tile is an L of three quadrants of its bounding box. The host DMA engine
-owns the upper-right quadrant, and the tile keeps that quadrant free of rows,
-cells and wires on every layer. The figures below are those of the tile's
-floorplan script at six slices, as runs T27 to T29 built it with the slice
-views of run R3. The tile has been taken through its clock tree and global
-routing but not through detailed routing, so they can still change.
+owns the upper-right quadrant, and the tile keeps that quadrant free of
+rows, cells and wires on every layer.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +25,11 @@ routing but not through detailed routing, so they can still change.
    * - Item
      - Value
    * - Bounding box
-     - 492.48 um x 668.26 um (run T37)
-   * - Notch (upper-right quadrant)
+     - 492.48 um x 668.26 um
+   * - Host's quadrant
      - from (246.24, 334.13) um to the upper-right corner
    * - Layers used
-     - M1 to M7 for signals, M5 to M9 for power
+     - M1 to M7 for signals, M8 and M9 for the power mesh
    * - Orientation
      - R0 only. The pin sides below assume it.
 
@@ -42,36 +43,48 @@ routing but not through detailed routing, so they can still change.
      - Layers, pitch
    * - ``s_axis_``
      - 419
-     - West edge, centred on y = 333.86 um, beside the decapsulation
+     - West edge, y = 314.0 to 356.7 um, beside the decapsulation
        pipeline
      - M4 and M6, 0.096 um
    * - Clocks, resets, scan
      - 45
-     - Lower inner edge of the notch, starting at the inner corner
+     - Lower inner edge of the notch (y = 333.83 um), x = 247.3 to
+       252.2 um
      - M5 and M7, 0.096 um
    * - ``m_axi_``
      - 382
-     - Lower inner edge of the notch, east of the clock and scan pins
+     - Lower inner edge of the notch, x = 252.3 to 294.4 um
      - M5 and M7, 0.096 um
    * - ``cpl_``
      - 194
-     - Vertical inner edge of the notch, starting at the inner corner
+     - Vertical inner edge of the notch (x = 245.94 um), y = 335.2 to
+       356.2 um
      - M4 and M6, 0.096 um
    * - ``buf_req_``, ``buf_rsp_``
      - 150
-     - Vertical inner edge of the notch, north of ``cpl_``
+     - Vertical inner edge of the notch, y = 356.3 to 372.4 um
      - M4 and M6, 0.096 um
    * - ``ahb_``
      - 86
-     - South edge, under the 10 um channel between slices 1 and 2
+     - South edge, x = 242.0 to 249.2 um, under the 10 um channel
+       between slices 1 and 2
      - M3, M5 and M7, 0.064 um
+   * - ``VDD``, ``VSS``
+     - 2
+     - M9 bundles over the whole L (see `Power`_)
+     - M9
+
+The pins on the notch's two edges stop 0.1 um short of the host's quadrant,
+so the chip's wires reach them from inside that quadrant. The tile's LEF has
+the bounding box as its size and leaves the quadrant open on every layer.
+Its obstructions cover the tile's own shapes, grown and merged. The chip
+must therefore let the host overlap the tile's bounding box there.
 
 Every functional output comes from a register, and every functional input is
 registered at the pins, except that ``s_axis_tvalid`` and ``s_axis_tlast``
 pass a few gates to select the next value of the ``s_axis_tready`` register.
 The one combinational path through the tile starts at ``core_rst_n``, which
-gates the seven valids and readies of the core ports (see `Resets`_). It is
-timed as one core cycle from the pin, less each port's output delay. The
+gates the seven valids and readies of the core ports (see `Resets`_). The
 external delays that the tile is closed against are:
 
 .. list-table::
@@ -93,6 +106,19 @@ external delays that the tile is closed against are:
    * - ``ahb_``
      - ``fabric_clk``
      - 1.1 ns
+   * - Core scan chains, ``scan_en``
+     - ``core_clk``
+     - 0.40 ns
+   * - Fabric scan chain (bit 19)
+     - ``fabric_clk``
+     - 1.1 ns
+
+The slice is 115.074 um x 247.860 um. Its 903 signal pins are all on its
+north edge, on M5 and M3 in turn every 0.096 um, with ``core_clk`` in the
+middle of the edge, and its power pins are its M6 straps. Four slices sit in
+the bottom row at R0 and two in the upper-left quadrant at MX, and one pin
+set faces the spine in both rows. The chip team never places a slice, but
+the hand-off carries its views for flat timing and for the ECO.
 
 Clocks
 ------
@@ -106,28 +132,69 @@ Clocks
      - Source and use
    * - ``core_clk``
      - 1.0 ns
-     - The DPU's core clock. It enters at the inner corner and feeds the
-       top's balanced tree and each slice's own tree.
+     - The DPU's core clock. It feeds the top's tree and, through a leaf
+       buffer at each slice's clock pin, each slice's own tree.
    * - ``fabric_clk``
      - 2.5 ns
      - The fabric clock of the AHB-Lite interconnect. It reaches only the
        registers and the fabric side of the synchronizers.
 
-The two clocks are asynchronous to each other and the tile carries its own
-synchronizers. Timing is closed at SS, 0.63 V, 100 C for setup and at FF for
-hold, with 30 ps setup and 8 ps hold uncertainty and 5% OCV. In shift mode
-both clocks run at 10 ns.
+Both clock pins are on the notch's lower edge next to the inner corner:
+``core_clk`` on M5 at x = 247.26 um and ``fabric_clk`` on M7 at
+x = 247.38 um. The two clocks are asynchronous to each other, and the tile
+carries its own synchronizers. Timing is closed at SS, 0.63 V, 100 C for
+setup and at FF for hold, with 30 ps setup and 8 ps hold uncertainty and 5%
+OCV. In shift mode both clocks run at 10 ns.
+
+The insertion delay from each clock pin is given below as the timing views
+give it, the earliest and the latest arrival at a register or memory clock
+pin, for a 10 ps transition at the pin. The flat figures are the mean
+arrivals at the registers of both levels, from the flat timing check on T40,
+which times only the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 20 20 22
+
+   * - Corner
+     - ``core_clk``, tile view
+     - ``fabric_clk``, tile view
+     - ``core_clk``, slice view
+     - ``core_clk``, flat mean, top and slices
+   * - slow
+     - 402.2 to 573.6 ps
+     - 191.4 to 214.9 ps
+     - 223.5 to 378.2 ps
+     - 539.9 and 540.0 ps
+   * - typical
+     - 304.0 to 440.9 ps
+     - 146.4 to 164.5 ps
+     - 169.1 to 289.1 ps
+     - not yet measured
+   * - fast
+     - 247.5 to 365.3 ps
+     - 120.5 to 136.4 ps
+     - 137.1 to 238.4 ps
+     - 330.9 and 325.0 ps
+
+The views' figures come from the hand-off views of commit 96b02c8. The
+earliest arrivals inside a slice are its memories' clock pins, which are
+clocked ahead of the registers around them (see Floorplan). At the chip the
+tile's insertion is fixed, and the chip's tree balances the tile's clock pin
+against the registers that meet the tile's ports with the figures above,
+because the tile's port budgets count from the mean arrival at its
+registers.
 
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any
-time. Each passes a two-stage synchronizer in its own domain, so both edges
-act two cycles of that clock late, and a reset must be held for at least four
-cycles of its clock. The two resets need no order between them.
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at
+any time. Each passes a two-stage synchronizer in its own domain, so both
+edges act two cycles of that clock late, and a reset must be held for at
+least four cycles of its clock. The two resets need no order between them.
 
-``core_rst_n`` is also the reset of the segment, write, completion and buffer
-interfaces. The decapsulation pipeline, the AXI slave, the completion
+``core_rst_n`` is also the reset of the segment, write, completion and
+buffer interfaces. The decapsulation pipeline, the AXI slave, the completion
 consumer and the buffer provider must be reset with it, because the tile
 drops every outstanding transfer and buffer request in a core reset. The
 tile's valids and readies on those ports fall combinationally with
@@ -135,12 +202,19 @@ tile's valids and readies on those ports fall combinationally with
 two to three cycles after it rises. These are ``s_axis_tready``,
 ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``, ``cpl_valid``,
 ``buf_req_valid`` and ``buf_rsp_ready``. The AHB-Lite outputs are not gated.
+The tile's constraints make the path from the pin to these ports false,
+because its rise changes nothing there (the synchronized reset still holds
+them low) and its fall only has to arrive before the partners leave reset.
+Because a timing view leaves out exceptions that name their end points, the
+tile's views carry the path as a combinational arc from ``core_rst_n`` to
+each of the seven ports, and the chip's constraints need the same false
+path.
 
 After a core reset the tile fetches its settings from the register domain
-and only then raises ``s_axis_tready``. A fabric reset during that fetch
-only delays it. A fabric reset alone returns the registers to their defaults
-while the core keeps working with the last settings it received. Software
-should therefore rewrite the settings after a fabric reset.
+and only then raises ``s_axis_tready``. A fabric reset alone returns the
+registers to their defaults while the core keeps working with the last
+settings it received, and software should write the settings again after a
+fabric reset.
 
 Power
 -----
@@ -175,24 +249,45 @@ Where an M7 strap over a slice crosses one of its M6 pins, a via stack runs
 from the M8 strap above down to the pin, so a slice takes current every
 5.4 um along each pin. The M9 pitch is fitted to the die width, and a VDD
 bundle is centred on the west edge, on the notch and on the east edge. The
-notch carries no straps of the tile.
+host's quadrant carries no straps of the tile.
 
-The bumps form a staggered array. Rows are 43.2 um apart, centred on the
-die. Along a row the 20 um pads stand 41.04 um apart and alternate VDD and
-VSS, and each row is shifted by half that from the last. A bump is kept only
-where at least three M9 straps of its own net, and none of the other, run
-under its whole pad. On the tile placed for the IR check, before the spine
-grew to its present height, that gave 63 VDD and 63 VSS bumps.
+The chip hooks up to the M9 bundles through a staggered bump array. Rows are
+43.2 um apart, centred on the die. Along a row the 20 um pads stand 41.04 um
+apart and alternate VDD and VSS, and each row is shifted by half that from
+the last. A bump is kept only where at least three M9 straps of its own net,
+and none of the other, run under its whole pad, which gives 63 VDD and 63
+VSS bumps at six slices. The IR figures below assume that pattern. A chip
+that feeds the tile otherwise must check its drop again.
 
 The static IR drop limit of 3% is split between the levels, 2.0% from the
 bumps to the slices' power pins and 1.0% inside each slice. It covers the
 drop from the bumps to the cells only, so the package and bumps must deliver
-VDD at the bumps within the supply's own tolerance. The project's IR check
-ran on the routed slice of run R3 and on a tile placed before the spine
-grew, each with its grid rebuilt by the present scripts. It reads 0.45%
-(VDD) and 0.67% (VSS) inside the slice, 1.43% and 1.31% at the top's worst
-cells, and 1.87% and 1.98% from the bumps to the worst slice cell.
-The tile had no clock tree yet.
+VDD at the bumps within the supply's own tolerance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Static IR drop
+     - VDD
+     - VSS
+     - Run
+   * - Slice, sign-off
+     - 0.38%
+     - 0.64%
+     - S7 and S8 on R5
+   * - Tile, sign-off
+     - 0.81%
+     - 0.86%
+     - tile sign-off of 06:00 on T39
+   * - Slice, the project's IR check
+     - 0.54%
+     - 0.67%
+     - R5
+   * - Top, bumps to the worst cell, the project's IR check
+     - 1.81%
+     - 1.22%
+     - T40
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +298,7 @@ The tile had no clock tree yet.
      - Source
    * - One slice, workload
      - 84.9 mW, of which 66.0 mW in the memories
-     - Sign-off's power run on the routed slice of run R3
+     - Sign-off's power run on the slice of R5 (S7 and S8)
    * - One slice, IR check
      - 88.3 mW
      - Memories at their Liberty power plus the specification's figures,
@@ -215,8 +310,9 @@ The tile had no clock tree yet.
 Scan
 ----
 
-Scan is full scan with ``scan_en`` at 1 and both clocks at 10 ns. Chains keep
-to one clock domain. There are 20 scan inputs and 20 scan outputs.
+Scan is full scan with ``scan_en`` at 1 and both clocks at 10 ns. Chains
+keep to one clock domain, and clock gates pass the clock while ``scan_en``
+is 1. There are 20 scan inputs and 20 scan outputs.
 
 .. list-table::
    :header-rows: 1
@@ -227,73 +323,187 @@ to one clock domain. There are 20 scan inputs and 20 scan outputs.
      - Chains
    * - [2k+1:2k], k < ``NUM_SLICES``
      - ``core_clk``
-     - The two chains of slice k, 6,582 flip-flops each
+     - The two chains of slice k, 6,587 flip-flops each
    * - [18:16]
      - ``core_clk``
-     - The top's three core chains, 3,535 each
+     - The top's three core chains, 3,524, 3,524 and 3,525 flip-flops
    * - [19]
      - ``fabric_clk``
-     - The top's fabric chain, 414
+     - The top's fabric chain, 414 flip-flops
 
-The lengths are those stitched in runs P4 and T18. With six slices, bits
-[15:12] belong to absent slices, and their outputs are tied low. Clock gates
-pass the clock while ``scan_en`` is 1.
+The lengths are those of the routed netlists of R5 and T39, whose placement
+and chains T40 keeps, and the project's scan shift check shifted every
+chain. With six slices, bits [15:12] belong to absent slices. Their inputs
+are unread and their outputs tied low. The kit's scan flip-flop has only an
+inverted output, and each flip-flop passes that output on, so a chain of odd
+length (each slice's, and one of the top's core chains) gives its input back
+inverted. The longest chain sets a load at 6,587 shift cycles, 65.9 us at
+100 MHz.
 
-Views
------
+Memories
+--------
 
-The Makefile builds every view from a clean checkout and the installed tools,
-each stage rerunning only when its inputs change. The slice is routed and
-finished, and its views are taken from its final database. The tile is
-routed and finished too, but its own LEF and Liberty views are not built
-yet.
-``make signoff`` rebuilds both levels to GDS and runs sign-off on each.
+Each slice holds eight memories, 48 in the tile:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 34 30 36
 
-   * - View
+   * - Master
+     - Instances in a slice
+     - Use
+   * - ``fakeram7_64x256``
+     - ``u_key_ram``, ``u_state_ram``
+     - Flow keys and context state
+   * - ``fakeregfile_64x64``
+     - ``u_range_ram_0``, ``u_range_ram_1``
+     - Out-of-order ranges
+   * - ``fakeram_256x128``
+     - ``u_payload_ram_0`` to ``_3``
+     - Payload staging
+
+The kit gives their LEF, Liberty and model but no layout, so both GDS files
+hold them as empty cells of those names. The chip's own memories must be
+merged into the tile's GDS under the same cell names before a chip-level DRC
+or LVS. Their Liberty is characterized at the typical corner only. The
+slice's constraints give their arcs 10% of derate, where other cells get 5%,
+and the timing figures that rest on them are estimates.
+
+The merge matters for DRC beyond the missing memories. The slice joins each
+memory's M4 power pins to its M5 straps with vias whose M4 enclosure, 0.216
+by 0.096 um, lies on the pin. With the memories' layouts merged in, or their
+LEF pins drawn in, as the slice's own sign-off run does, the enclosures add
+no edge. Read without them, as the tile's sign-off run reads the slices, the
+kit's deck counts each enclosure as a break of rule M4.W.3 (M4 width an even
+multiple of its minimum), 7,600 markers in the tile's sign-off runs on T39.
+
+ECO
+---
+
+After sign-off the specification asks that a segment whose ECN code point or
+PSH flag differs from its context's first segment close that context
+instead of joining it (Ports and registers, ECO revision of the merging
+rules). The change lies in the slice alone, with its outline, pins and clock
+tree unchanged, and is applied as an edit of the signed-off slice database,
+not by a new run of the flow:
+
+1. The patches in ``eco/`` are applied to a copy of the RTL, which is
+   synthesized as the reference of the ECO's equivalence check.
+2. ``flow/lro_slice/eco_function.tcl`` opens the signed-off slice and adds
+   three XNOR compares of the key RAM's stored ECN and PSH bits against the
+   bits being written, and an AND that joins them to the window compare.
+   Every other cell keeps its place, and only the nets whose pins change are
+   routed again.
+3. The edited netlist is proved equal to the patched RTL, the slice's views
+   and stream are written again, and the tile's stream is written with the
+   ECO slice merged into its six placements. The top's own database is the
+   signed-off one.
+
+``make eco-layout`` does all of this in a root of its own,
+``build/eco/layout/``, and ``eco_changes.txt`` lists the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Objects
+   * - Cells added
+     - 4: ``eco_flags_and``, ``eco_flags_xnor_234`` to ``_236``
+   * - Cells of the signed-off layout moved
+     - none
+   * - Nets routed again
+     - 11
+
+For the chip the ECO changes the tile's GDS, its netlist inside the slices
+and the area attribute of its Liberty. In the hand-off views of commit
+96b02c8 the LEF of both levels and every mode's constraints are byte for
+byte the same before and after the ECO, and the Liberty views of both levels
+differ only in that area and, in the slice's fast view, in its minimum
+period (538.85 ps before, 538.80 ps after). The tile's placement, pins and
+budgets at the chip stay as they are.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of both levels, before and after the ECO,
+to ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Folder
      - Contents
-     - Built by
-   * - GDS
-     - The layout with the kit's cell layouts streamed in
-     - ``make gds-slice``, and ``make gds-tile`` with the slices merged in
-   * - LEF
-     - The abstract: outline, pins and the blockages it keeps
-     - ``make views-slice``. The tile's is not built yet.
-   * - Liberty
-     - Timing views at the slow (SS, 0.63 V, 100 C), typical and fast
-       corners
-     - ``make views-slice``. The tile's are not built yet.
-   * - Netlist
-     - Verilog of the slice, and of the top with the slices as instances
-     - ``make finish-slice`` writes the slice's final netlist, and
-       ``make gds-tile`` the tile's in ``build/lro_tile/final/``
-   * - SPEF
-     - Extracted parasitics
-     - ``make finish-slice`` for the slice, and ``make gds-tile`` for the
-       tile, both from the flow's own extraction
-   * - SDC
-     - The constraints in functional and shift mode
-     - ``constraints/lro_slice.sdc`` and ``constraints/lro_tile.sdc``, and
-       the slice's copy for its views
+   * - ``frozen/lro_tile/``
+     - The signed-off tile, with the slices' layout merged into its GDS
+   * - ``frozen/lro_slice/``
+     - The signed-off slice
+   * - ``eco/lro_tile/``
+     - The tile after the ECO, with the ECO slice merged into its GDS
+   * - ``eco/lro_slice/``
+     - The slice after the ECO, with its database and change list
 
-The memories are empty cells in both GDS files: the kit gives their LEF,
-Liberty and model but no layout. The slice joins each memory's M4 power
-pins to its M5 straps with vias whose M4 enclosure, 0.216 by 0.096 um, lies
-on the pin. With the memories' layouts merged in, or their LEF pins drawn
-in, as the slice's own sign-off run does, the enclosures add no edge. Read
-without them, as the tile's sign-off run reads the slices, the kit's deck
-counts each enclosure as a break of rule M4.W.3 (M4 width an even multiple
-of its minimum). Merge the memories' layouts before a chip-level DRC.
+Each folder holds these files for its level:
 
-Not signed off yet
-------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-Both levels are routed to GDS, the tile with the slice's layout merged in,
-and each has had a whole sign-off run: S8 on the slice of run R5, which
-passes, and runs on the tile of run T39, whose one miss is the DRC rule
-above. The README gives their verdicts and the items that stay open, and
-open items of the sign-off runs stand in ``signoff/pending``.
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - The layout with the kit's cell layouts streamed in, and in the tile's
+       the slices' layout
+   * - ``NAME.lef``
+     - The abstract: outline, pins and obstructions
+   * - ``NAME_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views at SS (0.63 V, 100 C), TT and FF, each written in a
+       session with that corner alone and from the constraints without the
+       pin drivers, so that no view takes another corner's delays or the
+       slow library's driver
+   * - ``NAME.v``
+     - The gate netlist without filler and tap cells, as sign-off wrote it
+       from the final layout. The tile's has the slices as instances.
+   * - ``NAME_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Parasitics, one file a corner
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - The constraints of each mode as the timer reads them on the final
+       layout, in ps and fF. Each port budget names the register that it
+       counts from, and no file needs the procedures that chose it.
+   * - ``lro_slice_budgets.txt``
+     - The slice's port budgets, one row a bus, taken from its sign-off
+       configuration
+   * - ``lro_slice.odb``, ``lro_slice.def``, ``eco_changes.txt``
+     - The ECO slice's database and its change list (``eco/lro_slice/``
+       only)
 
+``MANIFEST.txt`` gives every file's sha256, size and source, the commit and
+the verdict of each sign-off run that a file comes from.
+
+The parasitics are sign-off's, the ones its timing checks were judged on.
+Sign-off extracts the final layout and writes one file for each corner,
+together with the netlist above, whose names they share. The flow's own
+extraction (``build/NAME/final/NAME.spef``) is a single file from the
+router's extractor, which the flow and the timing views use but sign-off
+does not. ASAP7 has one set of extraction rules, and the three corners'
+files hold the same parasitics. In the sign-off runs of the slice and the
+tile started at 12:37 on 2026-12-21, on R5 and T40, the three files of each
+level are byte for byte the same, and the corners differ only in their
+Liberty. ``make handoff`` stops, naming the run to make, when a sign-off
+file is missing or older than the layout that it belongs to.
+
+What was not run
+----------------
+
+* ``make handoff`` has not yet written a whole hand-off, because the ECO's
+  sign-off runs (``lro_slice_eco`` and ``lro_tile_eco``) have not been made.
+* The tile's LEF has not been tried in a chip floorplan with the host in its
+  quadrant, and its Liberty has not been compared with its layout, which
+  sign-off does not judge.
+* The typical corner is not timed by sign-off or by the flat timing check,
+  so the typical views rest on the flow's extraction and the slice views
+  alone.
+* No chip-level DRC or LVS with the memories' layouts merged has been run.
+* ``make signoff`` has not been run whole since it grew to cover the ECO and
+  the hand-off.
