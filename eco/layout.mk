@@ -22,8 +22,10 @@ eco-root: $(ECO_ROOT)/root.txt
 $(ECO_ROOT)/root.txt: eco/layout.mk build/eco/src/applied
 	rm -rf $(ECO_ROOT)
 	mkdir -p $(ECO_SLICE)/final $(ECO_SLICE)/views $(ECO_SLICE)/synth $(ECO_SLICE)/equiv $(ECO_TILE)/final
-	for link in flow constraints scripts tools model designs; do ln -s $(CURDIR)/$$link $(ECO_ROOT)/$$link; done
+	for link in flow constraints scripts tools model designs signoff; do ln -s $(CURDIR)/$$link $(ECO_ROOT)/$$link; done
 	for link in rtl tb tests; do ln -s $(CURDIR)/build/eco/src/$$link $(ECO_ROOT)/$$link; done
+	mkdir -p $(ECO_ROOT)/build/eco
+	ln -s $(CURDIR)/build/eco/src $(ECO_ROOT)/build/eco/src
 	for stage in $(FROZEN_SLICE_STAGES); do ln -s $(CURDIR)/build/lro_slice/$$stage $(ECO_SLICE)/$$stage; done
 	for stage in $(FROZEN_TILE_STAGES); do ln -s $(CURDIR)/build/lro_tile/$$stage $(ECO_TILE)/$$stage; done
 	for file in $(FROZEN_TILE_FINAL); do ln -s $(CURDIR)/build/lro_tile/final/$$file $(ECO_TILE)/final/$$file; done
