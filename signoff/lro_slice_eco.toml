@@ -15,8 +15,7 @@ gds = "build/eco/layout/build/lro_slice/final/lro_slice.gds"
 [frozen]
 start = "build/lro_slice/final/lro_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_flags_*"]
-reason = "the ECO's four cells, eco_flags_xnor_234 to eco_flags_xnor_236 and eco_flags_and, are new; no cell of the signed-off layout is moved, resized or removed"
+reason = "the ECO only adds cells (eco_flags_xnor_234 to eco_flags_xnor_236 and eco_flags_and), which no kept item counts as a change, so nothing is excepted; no cell of the signed-off layout is moved, resized or removed"
 
 # The ECO's own bounds: four new cells, and only the nets whose pins the
 # edit touches routed again (the four new outputs, the window compare that
