@@ -520,6 +520,16 @@ detailed router's violations as DRC.
      - 2 edges, 1 track, cleared
      - 0
      - 7,614
+   * - E1
+     - 69f26cc RTL with the ECO's patch, flow 59f4761
+     - slice, ECO on R5
+     - functional ECO, GDS, views, whole sign-off
+     - 36.1
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 9,331.3
 
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. Runs T23 to T29 give setup at the slow corner
@@ -539,6 +549,7 @@ their whole sign-off runs, and the two levels' rebuild from the same
 commit after the build area was lost, and T40, the tile's clock tree joined
 to the slices' clocks, where setup and hold are on extracted parasitics
 after the hold ECO and the overflow is what the global routes left for the
-detailed router. Run T38 is told in the record of T37. Runs T9 to T18 and T20 to T22
+detailed router, and E1, the ECN and PSH compare as an ECO on the signed-off
+slice, whose figures are R5's layout after the edit. Run T38 is told in the record of T37. Runs T9 to T18 and T20 to T22
 were also routed globally in a scratch session, and their record gives that
 overflow.

@@ -102,3 +102,106 @@ to the patched RTL from reset. Run with the frozen RTL on the ECO netlist,
 the same script fails at the widened register, with the new AND gate named
 as the place where a change would mend it, so the proof sees the edit
 (excerpts in the tool notes).
+
+Sign-off
+--------
+
+The ECO slice's configuration (``signoff/lro_slice_eco.toml``) includes the
+slice's locked limits, names the synthesis of the patched RTL as the
+reference of ``equiv`` and the patched RTL as the design of ``rtl``, and
+freezes ports, pins, pin order, outline, the placement of every cell of the
+signed-off layout and the clock tree against S9's final DEF. Its goals
+bound the cells added (4), removed, resized and moved (0) and the nets
+routed again (16).
+
+Its first whole run (14:14) was stopped when ``frozen`` failed on its own
+``except`` list, which named the four new cells: added cells are no change
+to any kept item, so the list matched nothing. The second (14:33) passed
+every check but one goal::
+
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail nets_rerouted: 16 (at most 11)
+
+The goal had counted only the nets whose wires the ECO script destroys.
+The third run, S10 (15:38, ``-j 7``), with the goal at 16, ended at 16:39
+beside the tile's run::
+
+   PASS  frozen       6 of 6 items passed, 534 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS lro_slice_eco: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+   setup_slack_ns=0.037482 hold_slack_ns=0.002686 power_mw=84.912
+   cell_area_um2=9331.3 synth_cells=49531
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S9 (R5)
+     - S10 (E1)
+   * - setup, hold (worst of modes and corners)
+     - +37.485, +2.696 ps
+     - +37.482, +2.686 ps
+   * - power (workload, typical corner)
+     - 84.911 mW
+     - 84.912 mW
+   * - IR drop VDD, VSS
+     - 0.38%, 0.64%
+     - 0.38%, 0.64%
+   * - port skew, slow corner
+     - 20.7 ps
+     - 20.7 ps
+   * - lines, branches covered
+     - 99.19%, 98.45%
+     - 99.31%, 98.59%
+   * - mutants caught, all and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+   * - cells added, removed, resized, moved
+     -
+     - 4, 0, 0, 0
+   * - nets routed again
+     -
+     - 16
+
+Synthesis of the patched RTL has 483 more cells than the frozen synthesis
+(49,531 against 49,048), although the change is one wider compare: it is
+only the reference of the equivalence proof, and the layout keeps the
+signed-off netlist with its four new cells. ``equiv`` proved the ECO
+netlist against that synthesis and ``rtl`` against the patched RTL. The
+mutants were drawn from the patched RTL and none of them fell on the
+widened compare, so the mutant check says nothing about it; the directed
+ECO cases do (Verification, section The ECO).
+
+Re-timing
+---------
+
+The tile's own database does not change with the ECO: the slice keeps its
+outline, pins and the timing of every path that ends at a pin. The tile's
+configuration after the ECO (``signoff/lro_tile_eco.toml``) times the
+signed-off tile on the ECO slice's views in all six placements, in both
+modes at all corners, and holds the tile's netlist, placement, clock tree
+and wiring frozen. Its whole runs of 14:21 and 15:38 were killed by the
+kernel for memory, beside the tile's own run and the ECO slice's, after 6
+and 9 checks had passed (bench, coverage, equivalence, RTL comparison and
+gate-level simulation among them); the whole run is still to be made.
+
+The project's own checks ran from the ECO's root, where the slice is E1 and
+the tile T40 (15:52 to 16:47, commit 2b42ce6; flat timing and IR drop
+ran again from 16:32 after the first try was stopped for memory). Flat timing read the ECO
+slice's netlist and extracted parasitics in all six placements::
+
+   func   slow   setup       36.1         0.0        0         69.8           85.9
+   func   fast   hold         5.8         0.0        0         48.1           40.1
+   shift  slow   setup      223.7         0.0        0       9069.8         9085.9
+   shift  fast   hold         5.8         0.0        0         48.1           40.1
+   slices' registers at their pins 551.5 ps (5364), +12.0 ps from the top's (at most 15)
+   slices' registers at their pins 337.9 ps (5364), +6.9 ps from the top's (at most 15)
+
+These are T40's figures on R5 to the tenth of a picosecond: the ECO's path
+(+132.9 ps in the slice) is not among the worst, and its clock tree did not
+change. Lookup latency (at most 9 cycles on the patched RTL), the
+four-state reset check, SLVT (slice 2.4%, tile 2.9%), scan shift on the
+placed and routed netlists, utilization and the channels passed as well.
+The IR drop check gave the figures of R5 and T40 (slice 0.54% and 0.67%, top 1.81% and 1.22%), since the four cells add no measurable current. The memory pin via check reads the markers of the tile's
+sign-off run after the ECO and has not run.
