@@ -607,6 +607,39 @@ shift setup 223.7 ps and hold 5.8 ps, 48.1 ps of hold into the slices and
 +6.9 ps (fast) from the top's, the earliest ``bc_*`` change 35.0 ps after
 its slice's mean; IR drop slice 0.54% and 0.67%, top 1.81% and 1.22%.
 
+On the rebuilt R5 and T40, and on E1
+------------------------------------
+
+After the build area was lost, both levels were built again from commit
+d98da66 with the figures of R5 and T40, and the ECO (run E1) was made on
+them. ``make -k`` of every check but the memory pin via check ran on R5
+and T40 in the main working copy from 16:13 to 16:32 (commit 2b42ce6), and
+every one passed with the figures of the run at 11:39: lookup latency at
+most 9 cycles over 5,768 segments, no control output unknown after reset,
+SLVT routed 2.4% (slice), 6.4% (top) and 2.9% (tile, 393,093 cells), every
+chain shifts on the placed and routed netlists, utilization 54.2% placed,
+channels 5.886, 6.318 and 9.774 um, flat timing func setup 36.1 ps and
+hold 5.8 ps, shift 223.7 and 5.8 ps, both levels' registers at the slices'
+pins +12.0 ps (slow) and +6.9 ps (fast) apart, IR drop slice 0.54% and
+0.67%, top 1.81% and 1.22%::
+
+   level  net   drop mV  drop %  share %  worst pin
+   slice  VDD      3.77    0.54      1.0  memory_clock_buffer_8 at (101.5, 28.4)
+   slice  VSS      4.68    0.67      1.0  FILLER_294_691 at (38.4, 80.5)
+   tile   VDD     12.70    1.81      2.0  g_slice\[3\].u_slice at (429.9, 128.8)
+   tile   VSS      8.56    1.22      2.0  g_slice\[0\].u_slice at (62.7, 128.8)
+
+The same checks ran from the ECO's root on E1 inside T40 (15:52 to 16:47),
+with the results given in the record of run E1. The memory pin via check
+ran at 17:13 on the markers of the tile's sign-off run of 14:19::
+
+     6 slices, 48 memories, 7828 markers of M4.W.3
+   memory_pin_vias: PASS, 0 faults, each of 7828 markers of M4.W.3 lies on
+   a memory's M4 power pin inside a slice
+
+After the ECO it needs the markers of the tile's run after the ECO, which
+has not ended yet, so it has not run there.
+
 Memory pin vias
 ---------------
 

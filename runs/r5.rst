@@ -1,5 +1,5 @@
 R5: the slice with its memory clocks buffered and its rail ends kept free of clock buffers
-=========================================================================================
+==========================================================================================
 
 Run R5 took the slice of the frozen RTL (commit 69f26cc) from the clock
 tree to GDS and views with ``make views-slice gds-slice`` at 6 threads. Its
@@ -199,3 +199,24 @@ beside this copy and its two items passed. Every figure it wrote to
 The deck runs on a sample of the die's windows, 60 of 300 for the slice. A
 DRC-only run with another draw (``--only drc --seed 2``, 09:27, 9 minutes)
 passed on its 60 windows, which may overlap those of S8's draw.
+
+Sign-off S9, with the outline as a goal
+---------------------------------------
+
+The build area was lost again with its machine, and the slice was built a
+third time from commit d98da66 with ``make -j2 THREADS=8 gds-slice
+views-slice gds-tile``. Every stage gave R5's figures again (final +36.1 ps
+setup, +6.1 ps hold, 9,330.7 um\ :sup:`2`), so the slice's layout is R5's.
+``signoff run signoff/lro_slice.toml --record -j 4``, started at 12:37 in
+the main working copy beside the tile's run and later beside the ECO
+slice's, took 101 minutes on the loaded machine::
+
+   SIGNOFF PASS lro_slice: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   setup_slack_ns=0.037485 hold_slack_ns=0.002696 power_mw=84.911
+   cell_area_um2=9330.7 die_area_um2=28522
+
+The locked limits now hold the outline of RTL freeze as a goal on die area,
+so goals applies and passes (28,522 against at most 28,523 um\ :sup:`2`).
+Every other figure equals S7's and S8's, and ``runs/signoff.csv`` did not
+change.

@@ -280,3 +280,68 @@ ECO upsized 7 drivers, put in 5 slew buffers and 59 hold cells, and routed
 The flat worst setup path (36.1 ps) lies inside a slice in both runs.
 Every other project check passed on T40 as on T39 (record of the project's
 checks).
+
+Sign-off
+--------
+
+Both levels were built again from commit d98da66 on 2026-12-21 (12:24 to
+12:37) after the build area was lost, and came out with R5's and T40's
+figures at every stage. ``signoff run signoff/lro_tile.toml --record -j 8``
+was first started at 12:37 beside the slice's S9. It was stopped at 14:19,
+with DRC running, because its power and IR drop checks had failed to run::
+
+   ERROR power        0 of 1 items passed, 5927 s
+           error run: macro.report: there is no file build/signoff/lro_slice/report.json
+
+Both read each slice's power from the slice's own run, which had not ended
+yet; a tile's run must therefore start after its slice's run has ended, or
+at least reach those checks after it. The run started again at 14:19 ended at 17:12, beside the ECO slice's runs
+for most of its time::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   OPEN  drc          3 of 4 items passed, 10326 s
+           fail rule/M4.W.3: 7828 of 'M4 vertical width may not be an even
+           integer multiple of its minimum width' at (236.47, 229.50) in lro_tile ...
+   SIGNOFF OPEN lro_tile (not signed off): 28 passed; open: drc; not
+   applicable: frozen, antenna, rebuilt, faults, record
+   setup_slack_ns=0.067349 hold_slack_ns=0.004779 power_mw=524.77
+   cell_area_um2=7614.2 die_area_um2=3.291e+05
+
+DRC fails on rule M4.W.3 alone, as in T39's runs, and the item is the tool
+row of the pending list. The memory pin via check, run on this run's
+markers at 17:13, found each of the 7,828 on a memory's M4 power pin inside
+a slice (7,600 in T39's runs; the deck samples other windows of a changed
+layout). Every other check passed, the outline of RTL freeze among the
+goals (329,105 um\ :sup:`2` at most).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - T39 (run of 07:48)
+     - T40 (run of 14:19)
+   * - setup, worst of modes and corners
+     - +50.3 ps
+     - +67.3 ps
+   * - hold, worst of modes and corners
+     - +2.7 ps
+     - +4.8 ps
+   * - port skew, core clock, slow corner
+     - 31.0 ps
+     - 14.7 ps
+   * - IR drop VDD, VSS
+     - 0.81%, 0.86%
+     - 0.81%, 0.86%
+   * - power (workload, typical corner)
+     -
+     - 524.8 mW
+   * - M4.W.3 markers
+     - 7,600
+     - 7,828
+
+The tile's port skew fell from 31.0 to 14.7 ps with the LVT tree. Sign-off
+times the top against the slices' views, so these figures leave out the
+paths inside the slices. The flat timing check covers those, with the
+results given above (+36.1 ps setup and +5.8 ps hold in the functional
+mode).
