@@ -184,7 +184,11 @@ modes at all corners, and holds the tile's netlist, placement, clock tree
 and wiring frozen. Its whole runs of 14:21 and 15:38 were killed by the
 kernel for memory, beside the tile's own run and the ECO slice's, after 6
 and 9 checks had passed (bench, coverage, equivalence, RTL comparison and
-gate-level simulation among them); the whole run is still to be made.
+gate-level simulation among them). A third, started at 17:13 alone with
+``-j 14``, passed 10 checks, mutants among them, and was stopped unfinished
+at 17:30 while it ran its timing sessions one at a time. The whole run is
+still to be made; on its own it needs about an hour and a half and about
+16 GB, so it must not share the machine with another tile run.
 
 The project's own checks ran from the ECO's root, where the slice is E1 and
 the tile T40 (15:52 to 16:47, commit 2b42ce6; flat timing and IR drop

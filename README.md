@@ -27,7 +27,7 @@ sign-off run after the ECO:
 | slice | R5 | **SIGNOFF PASS** (S9) | none |
 | slice after the ECO | E1 | **SIGNOFF PASS** (S10) | none |
 | tile | T40 on R5 | SIGNOFF OPEN (tile run of 14:19) | DRC rule M4.W.3 (7,828 markers), a tool row |
-| tile after the ECO | T40 on E1 | not yet run whole | its runs of 14:21 and 15:38 were killed by the kernel for memory beside other runs; the configuration's checks up to gate-level simulation passed in them |
+| tile after the ECO | T40 on E1 | not yet run whole | its runs of 14:21 and 15:38 were killed by the kernel for memory beside other runs, and the run of 17:13 was stopped unfinished; the checks up to mutants passed in it |
 
 The slice is signed off before and after the ECO. The tile is not: its
 best verdict with this sign-off command is OPEN, because the command's DRC
@@ -98,6 +98,7 @@ and the ECO's layout is made in a root of its own (`make eco-layout`), so
 
 | Run | Layout | Verdict | Failed checks |
 |---|---|---|---|
+| tile after the ECO, `signoff run signoff/lro_tile_eco.toml --record -j 14`, 17:13 | T40 on E1 | stopped at 17:30, alone on the machine, with the timing checks running one session at a time; it would have ended after the time set for these runs | none; 10 checks had passed, mutants among them |
 | tile after the ECO, `signoff run signoff/lro_tile_eco.toml --record`, 15:38 | T40 on E1 | did not end: killed by the kernel for memory at 16:09, beside the tile's and the ECO slice's runs | none; 9 checks had passed, bench, coverage, equivalence and gate-level simulation among them |
 | S10, `signoff run signoff/lro_slice_eco.toml --record`, 15:38 | E1 | **SIGNOFF PASS**, 29 passed, lock, frozen and goals among them; antenna, rebuilt, levels, faults and record not applicable | none |
 | tile after the ECO, 14:55 | T40 on E1 | stopped at 15:38, because the ECO slice's run that it reads was started again | none; 10 checks had passed |
