@@ -13,7 +13,7 @@ ECO_TILE := $(ECO_ROOT)/build/lro_tile
 ECO_SLICE_RTL = $(addprefix $(CURDIR)/build/eco/src/,$(SLICE_RTL))
 FROZEN_SLICE_STAGES := floorplan place resize cts groute route eco
 FROZEN_TILE_STAGES := synth floorplan place resize cts groute route eco
-FROZEN_TILE_FINAL := lro_tile.def lro_tile.odb lro_tile.v lro_tile.spef
+FROZEN_TILE_FINAL := lro_tile.odb lro_tile.v lro_tile.spef
 
 .PHONY: eco-picture eco-root eco-slice-synth eco-slice-layout eco-slice-views eco-slice-equiv eco-tile-gds eco-layout eco-checks
 
@@ -75,10 +75,16 @@ $(ECO_SLICE)/equiv/passed: $(ECO_SLICE)/final/lro_slice.odb $(ECO_SLICE)/synth/l
 	cd $(ECO_ROOT) && $(EQUIV) lro_slice final $(ECO_SLICE_RTL)
 	touch $@
 
+# The tile after the ECO is the frozen tile's layout, copied with its date
+# into the ECO's root, where its sign-off and the project's frozen tile check
+# read it; that check compares it with the signed-off layout.
+$(ECO_TILE)/final/lro_tile.def: build/lro_tile/final/lro_tile.def | $(ECO_ROOT)/root.txt
+	cp -p $< $@
+
 # the frozen tile with the ECO slice in its stream
 eco-tile-gds: $(ECO_TILE)/final/lro_tile.gds
 
-$(ECO_TILE)/final/lro_tile.gds: $(ECO_SLICE)/final/lro_slice.gds $(ECO_SLICE)/views/lro_slice.lef build/lro_tile/final/lro_tile.def flow/gds.py
+$(ECO_TILE)/final/lro_tile.gds: $(ECO_SLICE)/final/lro_slice.gds $(ECO_SLICE)/views/lro_slice.lef $(ECO_TILE)/final/lro_tile.def flow/gds.py
 	$(call run_stage,stream of the tile with the ECO slice,$(CURDIR)/$(ECO_TILE)/final/gds.log,cd $(ECO_ROOT) && $(STREAM) -rd block=lro_tile \
 	  -rd platform=$(PLATFORM_DIR) -rd blocks=lro_slice -r flow/gds.py)
 
@@ -97,4 +103,5 @@ runs/lro_slice_eco.png: $(ECO_SLICE)/final/eco_area.png
 # The project's checks of the layouts, from the ECO's root. The memory pin
 # via check reads the markers of the tile's sign-off run after the ECO.
 eco-checks: eco-layout
-	cd $(ECO_ROOT) && $(MAKE) -k -f $(CURDIR)/eco/checks.mk eco-layout-checks SIGNOFF_DIR=$(CURDIR)/build/signoff
+	cd $(ECO_ROOT) && $(MAKE) -k -f $(CURDIR)/eco/checks.mk eco-layout-checks SIGNOFF_DIR=$(CURDIR)/build/signoff \
+	  FROZEN_DEF=$(CURDIR)/build/lro_tile/final/lro_tile.def

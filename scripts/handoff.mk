@@ -108,7 +108,7 @@ eco/lro_slice/lro_slice_budgets.txt $(ECO_SLICE)/views/lro_slice_budgets.txt
 eco/lro_slice/lro_slice.odb $(ECO_SLICE)/final/lro_slice.odb
 eco/lro_slice/lro_slice.def $(ECO_SLICE)/final/lro_slice.def
 eco/lro_slice/eco_changes.txt $(ECO_SLICE)/final/eco_changes.txt
-$(call level_files,eco/lro_tile,lro_tile,$(ECO_ROOT)/,lro_tile_eco,build/lro_tile/final/lro_tile.def)
+$(call level_files,eco/lro_tile,lro_tile,$(ECO_ROOT)/,lro_tile_eco,$(ECO_TILE)/final/lro_tile.def)
 endef
 
 handoff: handoff-views-frozen handoff-views-eco

@@ -5,7 +5,7 @@ design = "designs/lro_tile_eco.json"
 
 [files]
 synth = "build/lro_tile/synth/lro_tile.v"
-def = "build/lro_tile/final/lro_tile.def"
+def = "build/eco/layout/build/lro_tile/final/lro_tile.def"
 gds = "build/eco/layout/build/lro_tile/final/lro_tile.gds"
 
 # The ECO lies inside the slice, so the top's own netlist, placement, clock
