@@ -177,7 +177,9 @@ which times only the slow and fast corners.
      - 137.1 to 238.4 ps
      - 330.9 and 325.0 ps
 
-The views' figures come from the hand-off views of commit 96b02c8. The
+The views' figures were read from hand-off views built at commit cc7f0f0,
+with the view scripts and layouts of the hand-off of 21:40, and were not
+read again from that hand-off. The
 earliest arrivals inside a slice are its memories' clock pins, which are
 clocked ahead of the registers around them (see Floorplan). At the chip the
 tile's insertion is fixed, and the chip's tree balances the tile's clock pin
@@ -413,12 +415,14 @@ not by a new run of the flow:
    * - Cells of the signed-off layout moved
      - none
    * - Nets routed again
-     - 11
+     - 11 whose pins change; sign-off counts 16, since the detailed router
+       also moved 5 neighbours while clearing its first pass
 
 For the chip the ECO changes the tile's GDS, its netlist inside the slices
-and the area attribute of its Liberty. In the hand-off views of commit
-96b02c8 the LEF of both levels and every mode's constraints are byte for
-byte the same before and after the ECO, and the Liberty views of both levels
+and the area attribute of its Liberty. In the hand-off written at 21:40 on
+2026-12-21 (commit 766c0f5) the LEF of both levels, every mode's
+constraints and the tile's netlist are byte for byte the same before and
+after the ECO, and the Liberty views of both levels
 differ only in that area and, in the slice's fast view, in its minimum
 period (538.85 ps before, 538.80 ps after). The tile's placement, pins and
 budgets at the chip stay as they are.
@@ -479,7 +483,20 @@ Each folder holds these files for its level:
        only)
 
 ``MANIFEST.txt`` gives every file's sha256, size and source, the commit and
-the verdict of each sign-off run that a file comes from.
+the verdict of each sign-off run that a file comes from. The hand-off
+written by ``make handoff`` at 21:40 on 2026-12-21, in the main working
+copy at commit 766c0f5 (with only records and notes changed beside it),
+holds 49 files and 2.7 GB; its manifest begins::
+
+   commit 766c0f5 with local changes, 2026-12-21 21:40 UTC
+   sign-off run lro_slice: PASS, build/signoff/lro_slice/ of 2026-12-21 14:18
+   sign-off run lro_slice_eco: PASS, build/signoff/lro_slice_eco/ of 2026-12-21 16:39
+   sign-off run lro_tile: OPEN, build/signoff/lro_tile/ of 2026-12-21 17:11
+   sign-off run lro_tile_eco: OPEN, build/signoff/lro_tile_eco/ of 2026-12-21 21:39
+
+The tile's GDS is 328,577,120 bytes before the ECO and 328,589,122 after
+it; the ECO slice's database (``lro_slice.odb``, ``lro_slice.def``) and its
+change list are in ``eco/lro_slice/``.
 
 The parasitics are sign-off's, the ones its timing checks were judged on.
 Sign-off extracts the final layout and writes one file for each corner,
@@ -496,8 +513,11 @@ file is missing or older than the layout that it belongs to.
 What was not run
 ----------------
 
-* ``make handoff`` has not yet written a whole hand-off, because the ECO's
-  sign-off runs (``lro_slice_eco`` and ``lro_tile_eco``) have not been made.
+* The tile is not signed off, before or after the ECO: its sign-off runs
+  end OPEN on the DRC tool row (rule M4.W.3 on the memories' power pins
+  inside the slices), and after the ECO also on the frozen check's tool
+  rows (README, section Release 1.0). The hand-off carries the layouts
+  that those runs judged.
 * The tile's LEF has not been tried in a chip floorplan with the host in its
   quadrant, and its Liberty has not been compared with its layout, which
   sign-off does not judge.
@@ -506,4 +526,5 @@ What was not run
   alone.
 * No chip-level DRC or LVS with the memories' layouts merged has been run.
 * ``make signoff`` has not been run whole since it grew to cover the ECO and
-  the hand-off.
+  the hand-off; the four sign-off runs, the project's checks and the
+  hand-off above were made one by one in the main working copy.

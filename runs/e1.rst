@@ -182,13 +182,51 @@ configuration after the ECO (``signoff/lro_tile_eco.toml``) times the
 signed-off tile on the ECO slice's views in all six placements, in both
 modes at all corners, and holds the tile's netlist, placement, clock tree
 and wiring frozen. Its whole runs of 14:21 and 15:38 were killed by the
-kernel for memory, beside the tile's own run and the ECO slice's, after 6
-and 9 checks had passed (bench, coverage, equivalence, RTL comparison and
-gate-level simulation among them). A third, started at 17:13 alone with
-``-j 14``, passed 10 checks, mutants among them, and was stopped unfinished
-at 17:30 while it ran its timing sessions one at a time. The whole run is
-still to be made; on its own it needs about an hour and a half and about
-16 GB, so it must not share the machine with another tile run.
+kernel for memory, beside the tile's own run and the ECO slice's, and the
+runs of 14:55 and 17:13 were stopped; each had already failed ``frozen``
+with the error "frozen.start is the final layout itself". The tile's own
+layout after the ECO is the signed-off one byte for byte, and the check
+refuses such a pair: it did so also with the start and the final layout
+as two files under different paths (probe of 19:05). It cannot take the signed-off database in another form either:
+given T40's ``.odb``, it stopped on the database schema (0.139 written by
+the flow, 0.129 read by the check; probe of 19:05). The run of 17:48,
+alone with ``-j 14``, failed ``frozen`` in the same way and was stopped at
+19:00 with 18 checks passed.
+
+Since commit 766c0f5 the tile after the ECO has its layout copied into the
+ECO's root (``make eco-layout``), the check's item and the two goals that
+read its figures (cells added, nets routed again) are tool rows of the
+pending list, and the project's frozen tile check stands in for them
+(``make eco-checks``; record Project checks, section Frozen tile). The
+whole run ``signoff run signoff/lro_tile_eco.toml --record -j 14``,
+started at 19:16 alone on the machine (the ECO's tile views for the
+hand-off were built beside it until 19:40), ended at 21:40::
+
+   SIGNOFF OPEN lro_tile_eco (not signed off): 27 passed; open: frozen, drc,
+   goals; not applicable: antenna, rebuilt, faults, record
+
+   setup_slack_ns=0.067349 hold_slack_ns=0.004779 power_mw=524.77
+   synth_cells=31630 die_area_um2=3.291e+05 cell_area_um2=7614.2
+
+Every figure of the top equals the tile's run of 14:19 on T40: setup
++67.3 ps and hold +4.8 ps over both modes and all corners, port skew
+14.7 ps, IR drop at most 0.86%, and 524.77 mW (the ECO slice's own run
+gives each slice 84.91 mW). Lines and branches reached 99.436% and
+98.815% on the patched RTL, mutants 27 of 30 and 18 of 20. DRC found
+rule M4.W.3 alone, with the 7,828 markers of the run of 14:19 in the same
+670 windows; the memory pin via check, run at 21:33 on them, found each
+on a memory's M4 power pin::
+
+     6 slices, 48 memories, 7828 markers of M4.W.3
+   memory_pin_vias: PASS, 0 faults, each of 7828 markers of M4.W.3 lies on
+   a memory's M4 power pin inside a slice
+
+and the frozen tile check, at the same time::
+
+   frozen tile: PASS, build/lro_tile/final/lro_tile.def equals
+   /work/main/build/lro_tile/final/lro_tile.def byte for byte
+   (sha256 64117c4fce8bd8fa): no cell added, moved or resized, no net
+   routed again
 
 The project's own checks ran from the ECO's root, where the slice is E1 and
 the tile T40 (15:52 to 16:47, commit 2b42ce6; flat timing and IR drop
@@ -207,5 +245,9 @@ These are T40's figures on R5 to the tenth of a picosecond: the ECO's path
 change. Lookup latency (at most 9 cycles on the patched RTL), the
 four-state reset check, SLVT (slice 2.4%, tile 2.9%), scan shift on the
 placed and routed netlists, utilization and the channels passed as well.
-The IR drop check gave the figures of R5 and T40 (slice 0.54% and 0.67%, top 1.81% and 1.22%), since the four cells add no measurable current. The memory pin via check reads the markers of the tile's
-sign-off run after the ECO and has not run.
+The IR drop check gave the figures of R5 and T40 (slice 0.54% and 0.67%,
+top 1.81% and 1.22%), since the four cells add no measurable current. The
+memory pin via check and the frozen tile check ran at 21:33, after the
+tile's sign-off run after the ECO, as given above; the other checks of
+``make eco-checks`` were not run again then, since the ECO's layouts had
+not changed.

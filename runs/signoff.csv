@@ -48,3 +48,20 @@ lro_tile,setup_slack_ns,0.067349
 lro_tile,synth_cells,31630
 lro_tile,timed_endpoints,51944
 lro_tile,wire_length_um,1.1312e+06
+lro_tile_eco,bench_cycles,16358
+lro_tile_eco,bench_line_rate_beats_per_kcycle,1000
+lro_tile_eco,bench_min_size_segments_per_kcycle,500
+lro_tile_eco,bench_single_slice_segments_per_kcycle,125
+lro_tile_eco,cell_area_um2,7614.16
+lro_tile_eco,core_area_um2,326597
+lro_tile_eco,die_area_um2,329105
+lro_tile_eco,excepted_endpoints,1362
+lro_tile_eco,exceptions,9
+lro_tile_eco,hold_slack_ns,0.004779
+lro_tile_eco,max_delays_ns,3.5
+lro_tile_eco,period_ns,1
+lro_tile_eco,power_mw,524.769
+lro_tile_eco,setup_slack_ns,0.067349
+lro_tile_eco,synth_cells,31630
+lro_tile_eco,timed_endpoints,51944
+lro_tile_eco,wire_length_um,1.1312e+06

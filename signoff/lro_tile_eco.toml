@@ -1,5 +1,6 @@
-# Coalescing tile after the ECO: the signed-off tile's own database, with the
-# ECO slice's views and stream in its six placements
+# Coalescing tile after the ECO: the signed-off tile's own database, copied
+# into the ECO's root, with the ECO slice's views and stream in its six
+# placements
 include = ["signoff/lro_tile.limits.toml", "signoff/lro_tile.sources.toml"]
 design = "designs/lro_tile_eco.json"
 
@@ -9,7 +10,10 @@ def = "build/eco/layout/build/lro_tile/final/lro_tile.def"
 gds = "build/eco/layout/build/lro_tile/final/lro_tile.gds"
 
 # The ECO lies inside the slice, so the top's own netlist, placement, clock
-# tree and wiring are those that were signed off.
+# tree and wiring are those that were signed off. The check stops on a start
+# equal to the final layout, which this one is byte for byte: its item and
+# the goals below that need its figures are tool rows of the pending list,
+# and the project's frozen tile check stands in.
 [frozen]
 start = "build/lro_tile/final/lro_tile.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]

@@ -12,41 +12,87 @@ engine's corner.
 
 ![Routed tile, run T40](runs/lro_tile_route.png)
 
-The figures below come from runs made on 2026-12-21 at commits d98da66 to
-2b42ce6, between which the frozen design's RTL, constraints and layout
-scripts did not change (the view script gained the tile's views, with the
-slice's byte for byte as before). They are on the design frozen at
-commit 69f26cc and the one ECO that the specification asks for after
-sign-off (section ECO and hand-off): a segment whose ECN code point or PSH
-differs from its context's flushes that context. Both levels are routed to
-GDS before and after the ECO. Release 1.0 waits for the tile's whole
-sign-off run after the ECO:
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its figures come from
+runs made on 2026-12-21 in the main working copy: both levels and the ECO
+were built from commit d98da66, the sign-off runs of the slice (S9, S10) and
+of the tile (14:19) were made at commits d98da66 to 2b42ce6, and the tile's
+run after the ECO (19:16) at commit 766c0f5. Between these commits the
+frozen design's RTL, constraints and layout scripts did not change. The
+design is the one frozen at commit 69f26cc with the one ECO that the
+specification asks for after sign-off (section ECO and hand-off): a segment
+whose ECN code point or PSH differs from its context's flushes that
+context. Both levels are routed to GDS before and after the ECO:
 
 | Level | Layout | Sign-off | Open items |
 |---|---|---|---|
-| slice | R5 | **SIGNOFF PASS** (S9) | none |
-| slice after the ECO | E1 | **SIGNOFF PASS** (S10) | none |
-| tile | T40 on R5 | SIGNOFF OPEN (tile run of 14:19) | DRC rule M4.W.3 (7,828 markers), a tool row |
-| tile after the ECO | T40 on E1 | not yet run whole | its runs of 14:21 and 15:38 were killed by the kernel for memory beside other runs, and the run of 17:13 was stopped unfinished; the checks up to mutants passed in it |
+| slice | R5 | **SIGNOFF PASS** (S9, 28 passed) | none |
+| slice after the ECO | E1 | **SIGNOFF PASS** (S10, 29 passed) | none |
+| tile | T40 on R5 | SIGNOFF OPEN (run of 14:19, 28 passed) | DRC rule M4.W.3 (7,828 markers), a tool row |
+| tile after the ECO | T40 on E1 | SIGNOFF OPEN (run of 19:16, 27 passed) | DRC rule M4.W.3 (7,828 markers), and sign-off's frozen check with the two goals that need its figures, tool rows |
 
-The slice is signed off before and after the ECO. The tile is not: its
-best verdict with this sign-off command is OPEN, because the command's DRC
-of the tile reads the memories inside the hardened slice without the LEF
-pins that it draws in at the slice's own level, and so marks the M4
-enclosures of the slice's vias onto those pins (rule M4.W.3). That item is a
-tool row in `signoff/pending` for both tile configurations, and the
-project's memory pin via check stands in for it: every marker lies on a
-memory's power pin (7,828 of 7,828 markers of the tile's run of 14:19).
+Signed off: the slice, before and after the ECO. Not signed off: the tile,
+before and after the ECO; its best verdict with this sign-off command is
+OPEN. The command's DRC of the tile reads the memories inside the hardened
+slice without the LEF pins that it draws in at the slice's own level, and
+so marks the M4 enclosures of the slice's vias onto those pins (rule
+M4.W.3). That item is a tool row in `signoff/pending` for both tile
+configurations, and the project's memory pin via check stands in for it:
+every marker lies on a memory's power pin (7,828 of 7,828 markers, in the
+tile's runs of 14:19 and 19:16). After the ECO, sign-off's frozen check of
+the tile stops with "frozen.start is the final layout itself", because the
+tile's own layout is the signed-off one byte for byte; that item and the
+goals on cells added and nets routed again, whose figures it would give,
+are tool rows too, and the project's frozen tile check stands in (the two
+layouts are equal byte for byte).
 
 The ECO (run E1) adds four cells to the signed-off slice, three XNOR2
 compares of the key RAM's ECN and PSH bits and an AND4 in front of the
 window compare, moves no cell and routes 16 nets again; the slice's setup
 and hold stay at +36.1 and +6.1 ps (extracted), and its netlist is proven
 equal to the patched RTL. The tile's own database does not change; it is
-timed on the ECO slice's views and streamed with its layout. Hand-off
-views of both levels, before and after the ECO, are built by `make
-handoff` (see the integration notes, section Hand-off), which needs all
-four sign-off runs and so has not been built whole yet.
+timed on the ECO slice's views and streamed with its layout. `make
+handoff` builds the hand-off of both levels, before and after the ECO:
+GDS, LEF, Liberty at three corners, netlist, parasitics at three corners,
+constraints of both modes, the slice's port budgets and the ECO database,
+49 files and 2.7 GB in the hand-off of 21:40 at commit 766c0f5
+(integration notes, section Hand-off).
+
+`make signoff`, the release run that builds everything from a clean
+checkout and runs the four sign-offs and the project's checks in one go,
+has not been run whole: its four sign-off runs alone, one after the other,
+would take about seven hours on this machine (S9 took 1 h 41 min, the
+tile's run of 14:19 2 h 52 min, S10 1 h 1 min and the tile's run after the
+ECO 2 h 24 min). The four runs above were made one by
+one instead, and their records are in `runs/` (records of runs R5, T40 and
+E1, and `runs/signoff.csv`).
+
+## Targets and results
+
+| Target (the specification) | Measured | Run, commit |
+|---|---|---|
+| Core clock 1.0 GHz at SS, uncertainty 30/8 ps, 5% OCV | slice: setup +36.1 ps (SS), hold +6.1 ps (FF), extracted; sign-off S9: setup +37.5 ps, hold +2.7 ps | R5, flow 8040007; S9 |
+| | slice after the ECO: setup +36.1 ps, hold +6.1 ps, extracted; sign-off S10: setup +37.5 ps, hold +2.7 ps | E1; S10 |
+| | tile: setup +63.7 ps, hold +5.9 ps, extracted; sign-off: setup +67.3 ps, hold +4.8 ps | T40, flow cfd9b6b; tile run of 14:19 |
+| | tile after the ECO, on the ECO slice's views in all six placements: sign-off setup +67.3 ps, hold +4.8 ps, as before it | tile run after the ECO of 19:16 |
+| | flat across both levels: setup +36.1 ps, hold +5.8 ps (functional); the same after the ECO, with the ECO slice in all six placements | flat timing check on T40 with R5 and with E1 |
+| Both levels' clocks together at the slices' pins (within 15 ps) | slices' registers at their pins +12.0 ps (slow) and +6.9 ps (fast) from the top's; `bc_*` and `cfg_*` change at least 35.0 ps after the slice's mean arrival (budget 30 ps) | flat timing check on T40 |
+| Slice utilization 54% at RTL freeze | 54.2% placed, 56.3% routed | R5 (placement of R4) |
+| SLVT at most 25% of cells | slice 2.4%, top 6.4%, tile 2.9%, routed | SLVT check on R5 and T40 |
+| Static IR drop 1.0% slice, 2.0% top | sign-off: slice VDD 0.38%, VSS 0.64%, tile VDD 0.81%, VSS 0.86%, after the ECO at most 0.86%; own check: slice VDD 0.54%, VSS 0.67%, top VDD 1.81%, VSS 1.22% from 63 bumps a net | S9; tile runs of 14:19 and 19:16; IR check on R5 and T40 |
+| Ingress to lookup result at most 10 cycles | 8 to 9 over 5,768 keyed segments, every run | latency check, 69f26cc |
+| Line rate, beats per kcycle (at least 1000) | 1000, before and after the ECO | bench, 69f26cc; S9 and S10 |
+| 64-byte segments per kcycle (at least 500) | 500, before and after the ECO | bench, 69f26cc; S9 and S10 |
+| Single-slice segments per kcycle (at least 125) | 125, before and after the ECO | bench, 69f26cc; S9 and S10 |
+| Slice cells: estimate 26,000, planned 52,000 | 49,048 synthesized, 57,296 placed in the routed layout; after the ECO 49,531 synthesized from the patched RTL and 57,300 placed | S9; S10 |
+| Top cells: planned 30,000 (sign-off allows 1.5 times in synthesis) | 31,630 synthesized, 49,317 routed | tile run of 14:19; T40 |
+| Tile about 223,000 cells, 6 to 8 slices | six slices, 325,918 synthesized, 393,093 routed | slice count record; SLVT check on T40 |
+| Die under 1,000 um wide, channels under 12 um | 492.48 um wide; channels 5.886, 6.318 and 9.774 um | channel check on T40 |
+| Coverage of lines and branches (at least 90%) | tile lines 99.355%, branches 98.717%; after the ECO, tile lines 99.436%, branches 98.815%, slice lines 99.31%, branches 98.59% | tile runs of 14:19 and 19:16; S10 |
+| Mutants caught (26 of 30, 14 of 20 in control) | tile 27 of 30 and 18 of 20, slice 27 of 30 and 18 of 20, both the same after the ECO | tile runs of 14:19 and 19:16; S9; S10 |
+| Scan shift through every chain | slice 2 x 6,587, tile 16 chains of 90,031 stages, placed and routed | scan shift check on R5 and T40 |
+| Port registers within 50 ps of the mean clock arrival | slice 20.7 ps (SS); tile 14.7 ps (SS, core clock), the same after the ECO | S9; tile runs of 14:19 and 19:16 |
 
 ## RTL freeze
 
@@ -68,42 +114,18 @@ patches in `eco/`, which `make eco-src` applies to a copy in `build/eco/src`,
 and the ECO's layout is made in a root of its own (`make eco-layout`), so
 `make` still builds and signs off the frozen design.
 
-## Targets and results
-
-| Target (the specification) | Measured | Run, commit |
-|---|---|---|
-| Core clock 1.0 GHz at SS, uncertainty 30/8 ps, 5% OCV | slice: setup +36.1 ps (SS), hold +6.1 ps (FF), extracted; sign-off S9: setup +37.5 ps, hold +2.7 ps | R5, flow 8040007; S9 |
-| | slice after the ECO: setup +36.1 ps, hold +6.1 ps, extracted; sign-off S10: setup +37.5 ps, hold +2.7 ps | E1; S10 |
-| | tile: setup +63.7 ps, hold +5.9 ps, extracted; sign-off: setup +67.3 ps, hold +4.8 ps | T40, flow cfd9b6b; tile run of 14:19 |
-| | tile after the ECO, on the ECO slice's views: not yet timed by a whole sign-off run | |
-| | flat across both levels: setup +36.1 ps, hold +5.8 ps (functional); the same after the ECO, with the ECO slice in all six placements | flat timing check on T40 with R5 and with E1 |
-| Both levels' clocks together at the slices' pins (within 15 ps) | slices' registers at their pins +12.0 ps (slow) and +6.9 ps (fast) from the top's; `bc_*` and `cfg_*` change at least 35.0 ps after the slice's mean arrival (budget 30 ps) | flat timing check on T40 |
-| Slice utilization 54% at RTL freeze | 54.2% placed, 56.3% routed | R5 (placement of R4) |
-| SLVT at most 25% of cells | slice 2.4%, top 6.4%, tile 2.9%, routed | SLVT check on R5 and T40 |
-| Static IR drop 1.0% slice, 2.0% top | sign-off: slice VDD 0.38%, VSS 0.64%, tile VDD 0.81%, VSS 0.86%; own check: slice VDD 0.54%, VSS 0.67%, top VDD 1.81%, VSS 1.22% from 63 bumps a net | S9; tile run of 14:19; IR check on R5 and T40 |
-| Ingress to lookup result at most 10 cycles | 8 to 9 over 5,768 keyed segments, every run | latency check, 69f26cc |
-| Line rate, beats per kcycle (at least 1000) | 1000, before and after the ECO | bench, 69f26cc; S9 and S10 |
-| 64-byte segments per kcycle (at least 500) | 500, before and after the ECO | bench, 69f26cc; S9 and S10 |
-| Single-slice segments per kcycle (at least 125) | 125, before and after the ECO | bench, 69f26cc; S9 and S10 |
-| Slice cells: estimate 26,000, planned 52,000 | 49,048 synthesized, 57,296 placed in the routed layout; after the ECO 49,531 synthesized from the patched RTL and 57,300 placed | S9; S10 |
-| Top cells: planned 30,000 (sign-off allows 1.5 times in synthesis) | 31,630 synthesized, 49,317 routed | tile run of 14:19; T40 |
-| Tile about 223,000 cells, 6 to 8 slices | six slices, 325,918 synthesized, 393,093 routed | slice count record; SLVT check on T40 |
-| Die under 1,000 um wide, channels under 12 um | 492.48 um wide; channels 5.886, 6.318 and 9.774 um | channel check on T40 |
-| Coverage of lines and branches (at least 90%) | tile lines 99.355%, branches 98.717%; after the ECO, slice lines 99.31%, branches 98.59% | tile run of 14:19; S10 |
-| Mutants caught (26 of 30, 14 of 20 in control) | tile 27 of 30 and 18 of 20, slice 27 of 30 and 18 of 20, the slice the same after the ECO | tile run of 14:19; S9; S10 |
-| Scan shift through every chain | slice 2 x 6,587, tile 16 chains of 90,031 stages, placed and routed | scan shift check on R5 and T40 |
-| Port registers within 50 ps of the mean clock arrival | slice 20.7 ps (SS); tile 14.7 ps (SS, core clock) | S9; tile run of 14:19 |
-
 ## Sign-off runs
 
 | Run | Layout | Verdict | Failed checks |
 |---|---|---|---|
-| tile after the ECO, `signoff run signoff/lro_tile_eco.toml --record -j 14`, 17:13 | T40 on E1 | stopped at 17:30, alone on the machine, with the timing checks running one session at a time; it would have ended after the time set for these runs | none; 10 checks had passed, mutants among them |
-| tile after the ECO, `signoff run signoff/lro_tile_eco.toml --record`, 15:38 | T40 on E1 | did not end: killed by the kernel for memory at 16:09, beside the tile's and the ECO slice's runs | none; 9 checks had passed, bench, coverage, equivalence and gate-level simulation among them |
+| tile after the ECO, `signoff run signoff/lro_tile_eco.toml --record -j 14`, 19:16 | T40 on E1, the tile's layout copied into the ECO's root | OPEN, 27 passed, lock and levels among them; antenna, rebuilt, faults and record not applicable; ended at 21:40 | none beyond the pending list: DRC rule M4.W.3, 7,828 markers, every one on a memory's power pin (memory pin via check); frozen, which stops on a start equal to the final layout, and the goals on cells added and nets routed again, which need its figures (frozen tile check: the layouts are equal byte for byte) |
+| tile after the ECO, 17:48 | T40 on E1 | stopped at 19:00, alone on the machine, with 18 checks passed | frozen: "frozen.start is the final layout itself" (an error; listed since as a tool row) |
+| tile after the ECO, 17:13 | T40 on E1 | stopped at 17:30, alone on the machine, with the timing checks running one session at a time | frozen, as at 17:48; 10 checks had passed, mutants among them |
+| tile after the ECO, `signoff run signoff/lro_tile_eco.toml --record`, 15:38 | T40 on E1 | did not end: killed by the kernel for memory at 16:09, beside the tile's and the ECO slice's runs | frozen, as at 17:48; 9 checks had passed, bench, coverage, equivalence and gate-level simulation among them |
 | S10, `signoff run signoff/lro_slice_eco.toml --record`, 15:38 | E1 | **SIGNOFF PASS**, 29 passed, lock, frozen and goals among them; antenna, rebuilt, levels, faults and record not applicable | none |
-| tile after the ECO, 14:55 | T40 on E1 | stopped at 15:38, because the ECO slice's run that it reads was started again | none; 10 checks had passed |
+| tile after the ECO, 14:55 | T40 on E1 | stopped at 15:38, because the ECO slice's run that it reads was started again | frozen, as at 17:48; 10 checks had passed |
 | S10's first run, 14:33 | E1 | FAIL, 28 passed | goals: nets routed again 16, at most 11 (the goal has since counted the 5 neighbours that the router moved) |
-| tile after the ECO, 14:21 | T40 on E1 | did not end: killed by the kernel for memory at about 14:40, beside three other runs | none; 6 checks had passed |
+| tile after the ECO, 14:21 | T40 on E1 | did not end: killed by the kernel for memory at about 14:40, beside three other runs | frozen, as at 17:48; 6 checks had passed |
 | ECO slice, 14:14 | E1 | stopped at 14:33 | frozen: its except list named cells that no kept item counts as changed |
 | tile, `signoff run signoff/lro_tile.toml --record`, 14:19 | T40 | OPEN, 28 passed, lock, levels and goals among them; frozen, antenna, rebuilt, faults and record not applicable | none beyond the pending list: DRC rule M4.W.3, 7,828 markers, every one on a memory's power pin (memory pin via check) |
 | tile, 12:37 | T40 | stopped at 14:19, with DRC running | power and IR drop: the slice's run S9, whose power they read, had not ended yet; 18 checks had passed |
@@ -165,7 +187,8 @@ point or PSH (run E1, design review DR-27 to DR-34, with every directed
 case failing on the frozen RTL and passing on the patched one).
 
 Open: the tile's DRC, before and after the ECO, on rule M4.W.3 alone
-(7,828 markers in the tile's run of 14:19, in 670 of 3,350 windows). The markers all lie on the M4 enclosures of the slice's
+(7,828 markers in each of the tile's runs of 14:19 and 19:16, in 670 of
+3,350 windows). The markers all lie on the M4 enclosures of the slice's
 vias onto its memories' power pins. The memories have no layout in the
 kit, so the GDS files hold them as empty cells; the slice's own sign-off
 run draws in their LEF pins, on which the enclosures lie and pass, but the
@@ -174,7 +197,14 @@ naming their LEF files in the tile's configuration did not change that.
 The item is a tool row in `signoff/pending` for `lro_tile` and
 `lro_tile_eco`, and the memory pin via check stands in for it. The tile
 therefore cannot reach SIGNOFF PASS with this sign-off command; its best
-verdict is OPEN.
+verdict is OPEN. After the ECO, sign-off's frozen check of the tile is open
+too, with the goals on cells added and nets routed again that read its
+figures: the check stops with "frozen.start is the final layout itself",
+since the tile's own layout is the signed-off one byte for byte, and it
+cannot read the flow's databases (schema 0.139 against its 0.129), so no
+other form of the signed-off layout serves as its start. These are tool
+rows too, and the project's frozen tile check stands in (the two DEF files
+are equal byte for byte, sha256 64117c4fce8bd8fa, at 21:33).
 
 Known weaknesses, not fixed: a slice keeps a request entry for each open
 context's buffer held ahead, so more than 16 open contexts in one slice stall
@@ -232,8 +262,9 @@ hours. The project's own checks measure the targets that the sign-off
 command does not: lookup latency, four-state reset, SLVT share, scan shift,
 utilization, channel widths, flat timing across both levels with both
 levels' clock arrivals, static IR drop from the bumps, and the memory pin
-via check, which stands in for the tile's sign-off DRC on rule M4.W.3 (the
-tool rows in `signoff/pending`). `make eco-test` runs the testbench on the
+via check, which stands in for the tile's sign-off DRC on rule M4.W.3, and
+the frozen tile check, which stands in for sign-off's frozen check of the
+tile after the ECO (the tool rows in `signoff/pending`). `make eco-test` runs the testbench on the
 patched RTL, `make eco-test ECO_RTL=frozen` the same cases on the frozen
 RTL, which must fail, and `make eco-picture` draws the ECO's changed area.
 `make model` runs the protocol models.
