@@ -248,6 +248,10 @@ placed and routed netlists, utilization and the channels passed as well.
 The IR drop check gave the figures of R5 and T40 (slice 0.54% and 0.67%,
 top 1.81% and 1.22%), since the four cells add no measurable current. The
 memory pin via check and the frozen tile check ran at 21:33, after the
-tile's sign-off run after the ECO, as given above; the other checks of
-``make eco-checks`` were not run again then, since the ECO's layouts had
-not changed.
+tile's sign-off run after the ECO, as given above. ``make -k eco-checks``
+then ran whole from 21:56 to 22:00 at commit 47c4ab5, alone on the
+machine: every check passed, with the figures above to the tenth of a
+picosecond and of a percent (lookup latency at most 9 cycles over 5,768
+segments, flat timing func +36.1/+5.8 ps and shift +223.7/+5.8 ps, slices'
+registers +12.0/+6.9 ps from the top's, frozen tile equal byte for byte,
+7,828 of 7,828 markers on memory power pins).
