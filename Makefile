@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-slice floorplan-slice place-slice resize-slice cts-slice groute-slice route-slice eco-slice finish-slice gds-slice equiv-slice views-slice picture-slice \
-  synth-tile floorplan-tile place-tile resize-tile cts-tile groute-tile route-tile eco-tile finish-tile gds-tile picture-tile ci-flow check-floorplan check-floorplan-tile model signoff clean-flow
+  synth-tile floorplan-tile place-tile resize-tile cts-tile groute-tile route-tile eco-tile finish-tile gds-tile picture-tile pictures ci-flow check-floorplan check-floorplan-tile model signoff clean-flow
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -134,11 +134,13 @@ build/lro_slice/views/lro_slice_fast.lib: build/lro_slice/final/lro_slice.odb bu
 
 picture-slice: build/lro_slice/place/lro_slice.png
 
-# the small picture that the documents show
-runs/lro_slice_place.png: build/lro_slice/place/lro_slice.png
+# the small pictures that the documents show
+build/pictures/lro_slice_place.png: build/lro_slice/place/lro_slice.png
+	@mkdir -p $(@D)
 	$(SHRINK) $< -resize 360x -colors 48 $@
 
-runs/lro_slice_route.png: build/lro_slice/route/lro_slice.png
+build/pictures/lro_slice_route.png: build/lro_slice/route/lro_slice.png
+	@mkdir -p $(@D)
 	$(SHRINK) $< -resize 360x -colors 48 $@
 
 build/lro_slice/route/lro_slice.png: build/lro_slice/route/lro_slice.odb
@@ -179,7 +181,8 @@ picture-tile: build/lro_tile/place/lro_tile.png
 build/lro_tile/place/lro_tile.png: build/lro_tile/place/lro_tile.odb flow/lro_tile/picture.tcl
 	STAGE=place PICTURE=$(abspath $@) $(PICTURE) flow/lro_tile/picture.tcl > build/lro_tile/place/picture.log 2>&1
 
-runs/lro_tile_place.png: build/lro_tile/place/lro_tile.png
+build/pictures/lro_tile_place.png: build/lro_tile/place/lro_tile.png
+	@mkdir -p $(@D)
 	$(SHRINK) $< -resize 360x -colors 48 $@
 
 # The back-end stages time both corners, so they read the fast view too.
@@ -243,8 +246,16 @@ build/lro_tile/final/lro_tile.gds: build/lro_tile/final/lro_tile.odb build/lro_s
 build/lro_tile/route/lro_tile.png: build/lro_tile/route/lro_tile.odb flow/lro_tile/picture.tcl
 	STAGE=route PICTURE=$(abspath $@) $(PICTURE) flow/lro_tile/picture.tcl > build/lro_tile/route/picture.log 2>&1
 
-runs/lro_tile_route.png: build/lro_tile/route/lro_tile.png
+build/pictures/lro_tile_route.png: build/lro_tile/route/lro_tile.png
+	@mkdir -p $(@D)
 	$(SHRINK) $< -resize 360x -colors 48 $@
+
+# Builds draw into build/pictures/, so a release run leaves the checkout as
+# it was. This target replaces the committed pictures in runs/ on purpose.
+PICTURES := lro_slice_place lro_slice_route lro_tile_place lro_tile_route
+
+pictures: $(PICTURES:%=build/pictures/%.png)
+	cp $^ runs/
 
 # checks
 
@@ -272,8 +283,9 @@ ci:
 
 # both levels before and after the ECO from the committed files to GDS,
 # the sign-off command on all four, the project's checks on both layouts
-# and the hand-off, ending in a table of the verdicts; RECORD=1 writes
-# runs/signoff.csv
+# and the hand-off, ending in a table of the verdicts and the steps' times
+# (kept in build/release/release.log); RECORD=1 writes runs/signoff.csv,
+# and SIGNOFF_CORES sets the sign-off runs' cores, by default all but one
 signoff:
 	scripts/signoff.sh
 

@@ -401,6 +401,12 @@ not by a new run of the flow:
    ECO slice merged into its six placements. The top's own database is the
    signed-off one.
 
+The tile after the ECO is therefore the signed-off tile, timed again on the
+ECO slice's views and streamed with the ECO slice's layout. It has no frozen
+check of its own, because nothing of the top changes. The ECO's frozen check
+and its goals on cells added and nets routed again are those of the slice's
+ECO configuration.
+
 ``make eco-layout`` does all of this in a root of its own,
 ``build/eco/layout/``, and ``eco_changes.txt`` lists the change:
 
@@ -469,8 +475,9 @@ Each folder holds these files for its level:
    * - ``NAME.v``
      - The gate netlist without filler and tap cells, as sign-off wrote it
        from the final layout. The tile's has the slices as instances.
-   * - ``NAME_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - Parasitics, one file a corner
+   * - ``NAME.spef``
+     - Parasitics of the final layout, one extraction that serves the slow,
+       typical and fast corners
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - The constraints of each mode as the timer reads them on the final
        layout, in ps and fF. Each port budget names the register that it
@@ -499,25 +506,31 @@ it; the ECO slice's database (``lro_slice.odb``, ``lro_slice.def``) and its
 change list are in ``eco/lro_slice/``.
 
 The parasitics are sign-off's, the ones its timing checks were judged on.
-Sign-off extracts the final layout and writes one file for each corner,
-together with the netlist above, whose names they share. The flow's own
-extraction (``build/NAME/final/NAME.spef``) is a single file from the
-router's extractor, which the flow and the timing views use but sign-off
-does not. ASAP7 has one set of extraction rules, and the three corners'
-files hold the same parasitics. In the sign-off runs of the slice and the
-tile started at 12:37 on 2026-12-21, on R5 and T40, the three files of each
-level are byte for byte the same, and the corners differ only in their
-Liberty. ``make handoff`` stops, naming the run to make, when a sign-off
-file is missing or older than the layout that it belongs to.
+Sign-off extracts the final layout together with the netlist above, whose
+names they share. ASAP7 has one set of extraction rules, so sign-off makes
+one extraction and writes it once for each corner. In its runs on R5, T40
+and E1 of 2026-12-21 the three files of each level are byte for byte the
+same. The hand-off therefore carries one ``NAME.spef`` for each level, and
+the corners differ only in the libraries that the timer reads with it: the
+kit's cells at SS, TT or FF and, in the tile, the slice's view of the same
+corner. The memories' Liberty is the typical one at every corner.
+``MANIFEST.txt`` names the corners that each such file serves and lists the
+three sign-off files as its source. The hand-off of 21:40 still carried the
+three equal files under the corners' names.
+
+The flow's own extraction (``build/NAME/final/NAME.spef``) is a single file
+from the router's extractor, which the flow and the timing views use but
+sign-off does not. ``make handoff`` stops, naming the run to make, when a
+sign-off file is missing or older than the layout that it belongs to, and
+when the corners' parasitics differ.
 
 What was not run
 ----------------
 
 * The tile is not signed off, before or after the ECO: its sign-off runs
   end OPEN on the DRC tool row (rule M4.W.3 on the memories' power pins
-  inside the slices), and after the ECO also on the frozen check's tool
-  rows (README, section Release 1.0). The hand-off carries the layouts
-  that those runs judged.
+  inside the slices). The hand-off carries the layouts that those runs
+  judged.
 * The tile's LEF has not been tried in a chip floorplan with the host in its
   quadrant, and its Liberty has not been compared with its layout, which
   sign-off does not judge.

@@ -680,35 +680,8 @@ next run emptied it), at 08:00:
 Frozen tile
 -----------
 
-``scripts/frozen_tile.py`` (``make check-frozen-tile`` in the ECO's root,
-part of ``make eco-checks``) stands in for sign-off's frozen check of the
-tile after the ECO and for its goals on cells added and nets routed again
-(the tool rows of ``lro_tile_eco`` in the pending list). That check stops
-with "frozen.start is the final layout itself", since the ECO leaves the
-tile's own layout byte for byte as it was signed off, and it reads no
-database that the flow writes (schema 0.139 against its 0.129). The stand-in
-passes only if the tile's DEF in the ECO's root equals the signed-off
-tile's DEF byte for byte, which holds the ports, pins, outline, netlist,
-placement, clock tree and wiring; otherwise it names each DEF section that
-differs. Run by hand at 19:25 on 2026-12-21, on T40's DEF:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 44 16
-
-   * - Input
-     - Output
-     - Result
-   * - the ECO root's copy of T40's DEF
-     - equal byte for byte (sha256 64117c4fce8bd8fa)
-     - PASS
-   * - the same, with the first placed component's x moved to 999
-     - section COMPONENTS differs, 2 lines in one only
-     - FAIL
-   * - the same, cut after its first 100 MB
-     - sections COMPONENTS, PINS, NETS, SPECIALNETS, BLOCKAGES, GROUPS
-       and the header differ
-     - FAIL
-   * - no DEF after the ECO
-     - the layout cannot be read
-     - FAIL
+The frozen tile check, which compared the tile's layout after the ECO with
+the signed-off one, has been withdrawn, because the tile after the ECO is
+the signed-off tile itself, timed again on the ECO slice's views and
+streamed with its layout, and the ECO's frozen check and goals belong to
+the slice's ECO configuration.

@@ -81,10 +81,12 @@ handoff-views-eco: eco-slice-views $(ECO_SLICE_MODE_SDC) $(ECO_SLICE)/views/lro_
 
 # What goes where: destination, source, and for a file of a sign-off run the
 # layout that the run judged, which the file must be newer than. The
-# parasitics are those that sign-off timed the level with, one file a
-# corner, and the netlist is the one that run wrote from the same layout,
-# without filler and tap cells, so that its names are the parasitics' own.
-# HANDOFF_SIGNOFF can point at the runs of another working copy.
+# parasitics are those that sign-off timed the level with, and the netlist
+# is the one that run wrote from the same layout, without filler and tap
+# cells, so that its names are the parasitics' own. Sign-off writes its one
+# extraction once for each corner, so the three corners' files go to one
+# destination, which the hand-off takes only if they are equal byte for
+# byte. HANDOFF_SIGNOFF can point at the runs of another working copy.
 corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 # $(1) hand-off folder, $(2) block, $(3) root of its layouts, $(4) sign-off
@@ -95,7 +97,7 @@ $(1)/$(2).lef $(3)build/$(2)/views/$(2).lef
 $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib $(3)build/$(2)/views/$(2)_$(corner).lib
 )$(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode).sdc $(3)build/$(2)/views/$(2)_$(mode).sdc
 )$(1)/$(2).v $(HANDOFF_SIGNOFF)/$(4)/layout/final.v $(5)
-$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).spef $(HANDOFF_SIGNOFF)/$(4)/parasitics/$(call corner_tag,$(corner)).spef $(5)
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2).spef $(HANDOFF_SIGNOFF)/$(4)/parasitics/$(call corner_tag,$(corner)).spef $(5)
 )
 endef
 
@@ -108,7 +110,7 @@ eco/lro_slice/lro_slice_budgets.txt $(ECO_SLICE)/views/lro_slice_budgets.txt
 eco/lro_slice/lro_slice.odb $(ECO_SLICE)/final/lro_slice.odb
 eco/lro_slice/lro_slice.def $(ECO_SLICE)/final/lro_slice.def
 eco/lro_slice/eco_changes.txt $(ECO_SLICE)/final/eco_changes.txt
-$(call level_files,eco/lro_tile,lro_tile,$(ECO_ROOT)/,lro_tile_eco,$(ECO_TILE)/final/lro_tile.def)
+$(call level_files,eco/lro_tile,lro_tile,$(ECO_ROOT)/,lro_tile_eco,build/lro_tile/final/lro_tile.def)
 endef
 
 handoff: handoff-views-frozen handoff-views-eco

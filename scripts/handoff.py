@@ -15,7 +15,8 @@ CHUNK = 1 << 22
 
 def read_list(path):
     """Lines of 'DESTINATION SOURCE [REFERENCE]'. A source from a sign-off
-    run names the layout that run judged as its reference."""
+    run names the layout that run judged as its reference. A destination on
+    several lines is one file that stands for each of those sources."""
     files = []
     for number, line in enumerate(open(path), 1):
         words = line.split()
@@ -62,6 +63,20 @@ def copy_and_hash(source, destination):
     return digest.hexdigest(), os.path.getsize(destination)
 
 
+def hash_of(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as reader:
+        for block in iter(lambda: reader.read(CHUNK), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def corners(group):
+    """Names of the corners that one shared file serves, from its sources (SS.spef)."""
+    names = [os.path.splitext(os.path.basename(source))[0] for source in group]
+    return ", ".join(names[:-1]) + " and " + names[-1]
+
+
 def verdict_of(runs, run):
     """The verdict in a sign-off run's report, or what kept it from being read."""
     path = os.path.join(runs, run, "report.json")
@@ -98,13 +113,21 @@ def main():
             print(f"  {fault}", file=sys.stderr)
         sys.exit(1)
 
+    sources = {}
+    for destination, source, _ in files:
+        sources.setdefault(destination, []).append(source)
+
     # The new tree is built beside the old one and takes its place at the end.
     staging = arguments.out + ".new"
     shutil.rmtree(staging, ignore_errors=True)
     rows = []
-    for destination, source, _ in files:
-        digest, size = copy_and_hash(source, os.path.join(staging, destination))
-        rows.append((digest, size, destination, source))
+    for destination, group in sources.items():
+        digest, size = copy_and_hash(group[0], os.path.join(staging, destination))
+        for other in group[1:]:
+            if hash_of(other) != digest:
+                shutil.rmtree(staging, ignore_errors=True)
+                sys.exit(f"handoff: not written, because {destination} stands for {group[0]} and {other}, which differ")
+        rows.append((digest, size, destination, ",".join(group)))
 
     runs = sorted({run for _, source, _ in files if (run := signoff_run(source, arguments.signoff))})
     with open(os.path.join(staging, "MANIFEST.txt"), "w") as manifest:
@@ -114,6 +137,10 @@ def main():
             folder = os.path.join(arguments.signoff, run)
             stamp = datetime.datetime.fromtimestamp(os.path.getmtime(folder))
             manifest.write(f"sign-off run {run}: {verdict_of(arguments.signoff, run)}, {folder}/ of {stamp:%Y-%m-%d %H:%M}\n")
+        for destination, group in sources.items():
+            if len(group) > 1:
+                manifest.write(f"one extraction: {destination} serves corners {corners(group)}, "
+                               f"which differ only in their libraries\n")
         manifest.write("\n")
         width = max(len(row[2]) for row in rows)
         for digest, size, destination, source in rows:

@@ -3,6 +3,7 @@
 cd "$(dirname "$0")/.."
 
 RELEASE=build/release
+LOG=$RELEASE/release.log
 CONFIGS=(lro_slice lro_tile lro_slice_eco lro_tile_eco)
 
 # frozen checks in the project's root, the ECO's from its own root
@@ -16,15 +17,79 @@ if [ -n "${THREADS:-}" ]; then
   make_args=("THREADS=$THREADS")
 fi
 
+note() {
+  echo "$*" | tee -a $LOG
+}
+
+# Each step's start and end go to the release log and to times.txt, so a
+# step that never ended shows as such in the summary.
+timed() {
+  local name=$1 start end status
+  shift
+  start=$(date +%s)
+  echo "start|$name|$start" >> $RELEASE/times.txt
+  note "step $name started $(date +%T)"
+  "$@"
+  status=$?
+  end=$(date +%s)
+  echo "end|$name|$end" >> $RELEASE/times.txt
+  note "step $name ended $(date +%T), took $((end - start)) s, exit $status"
+  return $status
+}
+
 step() {
   local name=$1
-  shift
-  echo "=== $name ($(date +%T))"
-  if "$@"; then
+  if timed "$@"; then
     echo "$name|pass" >> $RELEASE/steps.txt
   else
     echo "$name|fail" >> $RELEASE/steps.txt
   fi
+}
+
+run_signoff() {
+  signoff run signoff/$1.toml -j "$cores" "${record[@]}" 2>&1 | tee $RELEASE/signoff_$1.log
+  return "${PIPESTATUS[0]}"
+}
+
+run_checks() {
+  make -k --trace "${make_args[@]}" "$1" 2>&1 | tee $RELEASE/$1.log
+  local status=${PIPESTATUS[0]}
+  echo "$status" > $RELEASE/$1.status
+  return "$status"
+}
+
+duration() {
+  printf '%d:%02d:%02d' $(($1 / 3600)) $(($1 % 3600 / 60)) $(($1 % 60))
+}
+
+# the time of every step, from times.txt, and of the whole run
+step_times() {
+  local kind name stamp label
+  local -A started ended
+  local order=()
+  while IFS='|' read -r kind name stamp; do
+    if [ "$kind" = start ]; then
+      started[$name]=$stamp
+      [ "$name" = release ] || order+=("$name")
+    else
+      ended[$name]=$stamp
+    fi
+  done < <(cat $RELEASE/times.txt 2>/dev/null)
+  [ -z "${started[release]:-}" ] || order+=(release)
+
+  echo
+  echo "Release times"
+  printf '%-28s %-9s %-9s %s\n' step started ended took
+  for name in "${order[@]}"; do
+    label=$name
+    [ "$name" != release ] || label="whole run"
+    if [ -n "${ended[$name]:-}" ]; then
+      printf '%-28s %-9s %-9s %s (%d s)\n' "$label" "$(date -d @"${started[$name]}" +%T)" "$(date -d @"${ended[$name]}" +%T)" \
+        "$(duration $((ended[$name] - started[$name])))" $((ended[$name] - started[$name]))
+    else
+      printf '%-28s %-9s %-9s %s\n' "$label" "$(date -d @"${started[$name]}" +%T)" - "not ended"
+    fi
+  done
 }
 
 # The verdict is the line that a sign-off run ends with, before its
@@ -125,6 +190,7 @@ summary() {
     IFS='|' read -r kind name result <<< "$row"
     printf '%-13s %-24s %s\n' "$kind" "$name" "$result"
   done
+  step_times
   if [ $failed -ne 0 ]; then
     echo "release: FAIL"
     return 1
@@ -144,26 +210,33 @@ record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-cores=${SIGNOFF_CORES:-8}
+
+# Sign-off leaves one core of the machine free unless told otherwise.
+machine_cores=$(nproc)
+cores=${SIGNOFF_CORES:-$((machine_cores > 1 ? machine_cores - 1 : 1))}
 rm -rf $RELEASE
 mkdir -p $RELEASE
 
-step "frozen levels to GDS" make "${make_args[@]}" gds-slice views-slice gds-tile runs/lro_tile_route.png
+echo "start|release|$(date +%s)" >> $RELEASE/times.txt
+note "release started $(date '+%F %T') at commit $(git describe --always --dirty 2>/dev/null || echo unknown)"
+note "machine: $machine_cores cores, $(awk '/^MemTotal/ {printf "%.0f", $2 / 1048576}' /proc/meminfo) GB; sign-off runs with -j $cores"
+
+step "frozen levels to GDS" make "${make_args[@]}" gds-slice views-slice gds-tile build/pictures/lro_tile_route.png
 step "ECO levels to GDS" make "${make_args[@]}" eco-layout
 
 # The tile's levels check reads the slice's run, so each slice goes first.
 for config in "${CONFIGS[@]}"; do
-  echo "=== sign-off of $config ($(date +%T))"
-  signoff run signoff/$config.toml -j "$cores" "${record[@]}" 2>&1 | tee $RELEASE/signoff_$config.log
+  timed "sign-off $config" run_signoff "$config"
 done
 
 # The memory pin via checks read the tiles' sign-off runs, so they follow them.
 for target in "${CHECK_TARGETS[@]}"; do
-  echo "=== $target ($(date +%T))"
-  make -k --trace "${make_args[@]}" "$target" 2>&1 | tee $RELEASE/$target.log
-  echo "${PIPESTATUS[0]}" > $RELEASE/$target.status
+  timed "$target" run_checks "$target"
 done
 
 step "hand-off" make "${make_args[@]}" handoff
 
-summary
+echo "end|release|$(date +%s)" >> $RELEASE/times.txt
+note "release ended $(date '+%F %T')"
+summary | tee -a $LOG
+exit "${PIPESTATUS[0]}"

@@ -1,33 +1,17 @@
-# Coalescing tile after the ECO: the signed-off tile's own database, copied
-# into the ECO's root, with the ECO slice's views and stream in its six
-# placements
+# Coalescing tile after the ECO: the signed-off tile, timed again on the ECO
+# slice's views in its six placements and streamed with the ECO slice's layout
 include = ["signoff/lro_tile.limits.toml", "signoff/lro_tile.sources.toml"]
 design = "designs/lro_tile_eco.json"
 
 [files]
 synth = "build/lro_tile/synth/lro_tile.v"
-def = "build/eco/layout/build/lro_tile/final/lro_tile.def"
+def = "build/lro_tile/final/lro_tile.def"
 gds = "build/eco/layout/build/lro_tile/final/lro_tile.gds"
 
-# The ECO lies inside the slice, so the top's own netlist, placement, clock
-# tree and wiring are those that were signed off. The check stops on a start
-# equal to the final layout, which this one is byte for byte: its item and
-# the goals below that need its figures are tool rows of the pending list,
-# and the project's frozen tile check stands in.
-[frozen]
-start = "build/lro_tile/final/lro_tile.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
-reason = "the ECO changes the slice alone, with its outline and pins unchanged"
-
-# nothing of the top is added or routed again
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# The ECO lies inside the slice, so the top's netlist, placement, clock tree
+# and wiring are the signed-off ones. The frozen check and the ECO's goals
+# belong to the slice's ECO configuration, which compares the edited slice
+# with its signed-off start.
 
 [[mode]]
 name = "func"

@@ -30,7 +30,7 @@ context. Both levels are routed to GDS before and after the ECO:
 | slice | R5 | **SIGNOFF PASS** (S9, 28 passed) | none |
 | slice after the ECO | E1 | **SIGNOFF PASS** (S10, 29 passed) | none |
 | tile | T40 on R5 | SIGNOFF OPEN (run of 14:19, 28 passed) | DRC rule M4.W.3 (7,828 markers), a tool row |
-| tile after the ECO | T40 on E1 | SIGNOFF OPEN (run of 19:16, 27 passed) | DRC rule M4.W.3 (7,828 markers), and sign-off's frozen check with the two goals that need its figures, tool rows |
+| tile after the ECO | T40 on E1 | SIGNOFF OPEN (run of 19:16, 27 passed) | DRC rule M4.W.3 (7,828 markers), a tool row, and the frozen check with two goals, from a frozen table since removed |
 
 Signed off: the slice, before and after the ECO. Not signed off: the tile,
 before and after the ECO; its best verdict with this sign-off command is
@@ -40,12 +40,13 @@ so marks the M4 enclosures of the slice's vias onto those pins (rule
 M4.W.3). That item is a tool row in `signoff/pending` for both tile
 configurations, and the project's memory pin via check stands in for it:
 every marker lies on a memory's power pin (7,828 of 7,828 markers, in the
-tile's runs of 14:19 and 19:16). After the ECO, sign-off's frozen check of
-the tile stops with "frozen.start is the final layout itself", because the
-tile's own layout is the signed-off one byte for byte; that item and the
-goals on cells added and nets routed again, whose figures it would give,
-are tool rows too, and the project's frozen tile check stands in (the two
-layouts are equal byte for byte).
+tile's runs of 14:19 and 19:16). The tile after the ECO is the signed-off
+tile, timed again on the ECO slice's views and streamed with its layout, so
+it has no frozen check of its own. The ECO's frozen check and goals are the
+slice's (S10). The run of 19:16 still had a frozen table that compared the
+tile's layout with itself, which sign-off refuses ("frozen.start is the
+final layout itself"), and two goals that read its figures. They were
+errors of the configuration and have been removed from it.
 
 The ECO (run E1) adds four cells to the signed-off slice, three XNOR2
 compares of the key RAM's ECN and PSH bits and an AND4 in front of the
@@ -118,8 +119,8 @@ and the ECO's layout is made in a root of its own (`make eco-layout`), so
 
 | Run | Layout | Verdict | Failed checks |
 |---|---|---|---|
-| tile after the ECO, `signoff run signoff/lro_tile_eco.toml --record -j 14`, 19:16 | T40 on E1, the tile's layout copied into the ECO's root | OPEN, 27 passed, lock and levels among them; antenna, rebuilt, faults and record not applicable; ended at 21:40 | none beyond the pending list: DRC rule M4.W.3, 7,828 markers, every one on a memory's power pin (memory pin via check); frozen, which stops on a start equal to the final layout, and the goals on cells added and nets routed again, which need its figures (frozen tile check: the layouts are equal byte for byte) |
-| tile after the ECO, 17:48 | T40 on E1 | stopped at 19:00, alone on the machine, with 18 checks passed | frozen: "frozen.start is the final layout itself" (an error; listed since as a tool row) |
+| tile after the ECO, `signoff run signoff/lro_tile_eco.toml --record -j 14`, 19:16 | T40 on E1, the tile's layout copied into the ECO's root | OPEN, 27 passed, lock and levels among them; antenna, rebuilt, faults and record not applicable; ended at 21:40 | none beyond the pending list: DRC rule M4.W.3, 7,828 markers, every one on a memory's power pin (memory pin via check); frozen, which stops on a start equal to the final layout, and the goals on cells added and nets routed again, which need its figures (the frozen table and those goals have since been removed from the tile's configuration) |
+| tile after the ECO, 17:48 | T40 on E1 | stopped at 19:00, alone on the machine, with 18 checks passed | frozen: "frozen.start is the final layout itself" (an error of the configuration, whose frozen table has since been removed) |
 | tile after the ECO, 17:13 | T40 on E1 | stopped at 17:30, alone on the machine, with the timing checks running one session at a time | frozen, as at 17:48; 10 checks had passed, mutants among them |
 | tile after the ECO, `signoff run signoff/lro_tile_eco.toml --record`, 15:38 | T40 on E1 | did not end: killed by the kernel for memory at 16:09, beside the tile's and the ECO slice's runs | frozen, as at 17:48; 9 checks had passed, bench, coverage, equivalence and gate-level simulation among them |
 | S10, `signoff run signoff/lro_slice_eco.toml --record`, 15:38 | E1 | **SIGNOFF PASS**, 29 passed, lock, frozen and goals among them; antenna, rebuilt, levels, faults and record not applicable | none |
@@ -197,14 +198,7 @@ naming their LEF files in the tile's configuration did not change that.
 The item is a tool row in `signoff/pending` for `lro_tile` and
 `lro_tile_eco`, and the memory pin via check stands in for it. The tile
 therefore cannot reach SIGNOFF PASS with this sign-off command; its best
-verdict is OPEN. After the ECO, sign-off's frozen check of the tile is open
-too, with the goals on cells added and nets routed again that read its
-figures: the check stops with "frozen.start is the final layout itself",
-since the tile's own layout is the signed-off one byte for byte, and it
-cannot read the flow's databases (schema 0.139 against its 0.129), so no
-other form of the signed-off layout serves as its start. These are tool
-rows too, and the project's frozen tile check stands in (the two DEF files
-are equal byte for byte, sha256 64117c4fce8bd8fa, at 21:33).
+verdict is OPEN.
 
 Known weaknesses, not fixed: a slice keeps a request entry for each open
 context's buffer held ahead, so more than 16 open contexts in one slice stall
@@ -262,9 +256,8 @@ hours. The project's own checks measure the targets that the sign-off
 command does not: lookup latency, four-state reset, SLVT share, scan shift,
 utilization, channel widths, flat timing across both levels with both
 levels' clock arrivals, static IR drop from the bumps, and the memory pin
-via check, which stands in for the tile's sign-off DRC on rule M4.W.3, and
-the frozen tile check, which stands in for sign-off's frozen check of the
-tile after the ECO (the tool rows in `signoff/pending`). `make eco-test` runs the testbench on the
+via check, which stands in for the tile's sign-off DRC on rule M4.W.3 (the
+tool rows in `signoff/pending`). `make eco-test` runs the testbench on the
 patched RTL, `make eco-test ECO_RTL=frozen` the same cases on the frozen
 RTL, which must fail, and `make eco-picture` draws the ECO's changed area.
 `make model` runs the protocol models.
