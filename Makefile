@@ -252,7 +252,7 @@ build/pictures/lro_tile_route.png: build/lro_tile/route/lro_tile.png
 
 # Builds draw into build/pictures/, so a release run leaves the checkout as
 # it was. This target replaces the committed pictures in runs/ on purpose.
-PICTURES := lro_slice_place lro_slice_route lro_tile_place lro_tile_route
+PICTURES := lro_slice_place lro_slice_route lro_tile_place lro_tile_route lro_slice_eco
 
 pictures: $(PICTURES:%=build/pictures/%.png)
 	cp $^ runs/

@@ -20,7 +20,9 @@ ran directed cases through the model and the testbench, and the text now
 states what the RTL does. Their cases belong to the ECO runs ``eco_marks``
 and ``eco_corners`` of the patched testbench and are named as in the case
 generator. Each case also runs alone (``eco_case_NAME``), and every one
-fails alone on the frozen RTL.
+fails alone on the frozen RTL. Two findings came after release 1.0. DR-35
+changes the revised rule itself, and DR-36 the sign-off of the tile after the
+ECO.
 
 Findings
 --------
@@ -374,12 +376,16 @@ ECO revision of the merging rules
        differ without saying which bits count as flags.
      - medium
      - The flags are byte 13, and rule 1 makes every bit of it other than
-       ACK and PSH stop a merge, so PSH is the only one compared. The three
-       reserved bits and AE in byte 12 are not read at all. A segment that
-       sets AE is merged and the guest sees the first segment's value,
-       which stays a known weakness of the ECO.
-     - ``eco_marks``, case ``flags``. Its AE and reserved-bit segments
-       merge on the frozen RTL too, since neither reads them.
+       ACK and PSH stop a merge, so PSH is the only one of them compared.
+       AE in byte 12 is compared too since DR-35. The three reserved bits
+       of byte 12 stay unread, neither checked nor compared, and a merged
+       packet carries the first segment's. The revision's text gives the
+       reasons: the TCP specification has receivers ignore them, a feature
+       that takes one will define its own coalescing, and a compare would
+       cost 192 flip-flops per slice.
+     - ``eco_marks``, case ``flags``. Its reserved-bit segments merge on
+       every RTL, since none reads them, and its AE segments fail on the
+       frozen RTL and on release 1.0's ECO.
    * - DR-29
      - A CE segment arrives 9,000 bytes ahead of the expected sequence
        number, beyond the buffers its context holds, or would need a fifth
@@ -435,3 +441,36 @@ ECO revision of the merging rules
        buffers are stated plainly, and the column is the element length,
        with one sum worked out.
      - ``eco_marks``, case ``example``, which sends the worked example
+   * - DR-35
+     - A flow's first segment has AE clear, and the next segment is in
+       order with AE set and every other field equal. AE (bit 0 of TCP byte
+       12, defined by AccECN) is a TCP flag too, so the specification's
+       flush applies. Release 1.0 of the ECO does not read byte 12 and
+       merges the segment, and the guest sees AE clear on a packet that
+       carried it.
+     - high
+     - Rule 5 also compares AE with the context's first segment's. The
+       slice takes AE from the data at beat 1 into each header queue entry
+       and keeps the context's in 64 flip-flops of the context engine, as
+       the key word's bit 256. The model compares it under the ECO, and the
+       ECO's ``mixed`` run sets AE on about as many segments as carry PSH.
+     - ``eco_marks``, cases ``ae_set`` and ``ae_clear`` (six flows, one
+       per slice, with 0 to 3 VLAN tags), and ``flags``. Both new cases
+       pass on the patched RTL and fail alone on the frozen RTL and on
+       release 1.0's ECO.
+   * - DR-36
+     - The sign-off configuration of the tile after the ECO carried a
+       frozen table that compared the tile's layout with itself. The
+       sign-off command refuses such a table ("frozen.start is the final
+       layout itself"), since a frozen check compares a final layout with a
+       different start. Three pending rows, the frozen check and its two
+       goals on cells added and nets routed again, blamed the command for
+       it wrongly.
+     - medium
+     - The table and its two goals are removed, along with the three rows.
+       The tile after the ECO is signed off as what it is, the signed-off
+       tile timed again on the ECO slice's views and assembled again with
+       its layout. The ECO's frozen check and goals belong to the slice's
+       ECO configuration, which has them.
+     - The tile's sign-off run after the ECO on the new configuration. Not
+       yet run.

@@ -415,17 +415,19 @@ The rules above describe the tile as built and signed off. The specification
 (ECO and hand-off) then asks for one change, made as an ECO in the slice. A
 segment whose ECN or TCP flags differ from its context's flushes that context
 instead of joining it. The tile after the ECO follows the rules above with
-rule 5 widened as below. Nothing else changes at the ports, and no register
-is added.
+rule 5 widened as below. Nothing else changes at the ports, and no AHB
+register is added. Inside each slice the ECO adds 73 flip-flops to carry AE,
+one in each of the 8 header queue entries, one for each of the 64 contexts
+and one that reads the context's bit (see Context engine of the slice).
 
 After the ECO, rule 5 reads:
 
    5. A segment whose ACK number, window, timestamp option presence, TSval
-      or TSecr differs from the context's, or whose ECN code point or PSH
-      flag differs from the context's first segment's, closes the context
-      and opens a new one.
+      or TSecr differs from the context's, or whose ECN code point, PSH flag
+      or AE flag differs from the context's first segment's, closes the
+      context and opens a new one.
 
-Two things are compared:
+Three things are compared:
 
 * the ECN code point, bits [1:0] of the IPv4 TOS byte (byte 1 of the IPv4
   header), with its four values Not-ECT (0), ECT(1) (1), ECT(0) (2) and
@@ -433,18 +435,43 @@ Two things are compared:
 * the PSH flag. The TCP flags are the eight bits of byte 13 of the TCP
   header (CWR, ECE, URG, ACK, PSH, RST, SYN and FIN). Rule 1 makes a
   segment with any of them set other than ACK and PSH not mergeable, and
-  every mergeable segment carries ACK, so PSH is the only flag that can
-  differ. PSH flushes a context opened without it, and its absence flushes
-  a context opened with it.
+  every mergeable segment carries ACK, so PSH is the only flag of byte 13
+  that can differ. PSH flushes a context opened without it, and its absence
+  flushes a context opened with it.
+* the AE flag, bit 0 (value 0x01) of byte 12 of the TCP header, defined by
+  More Accurate Explicit Congestion Notification (AccECN) Feedback in TCP
+  (its section on the AE flag). The high four bits of byte 12 are the data
+  offset and bits 3:1 are reserved. Rule 1 does not check AE, so it can
+  differ between mergeable segments. AE flushes a context opened without
+  it, and its absence flushes a context opened with it.
 
-The four low bits of TCP byte 12 (three reserved bits and AE) are not read.
-Rule 1 does not check them and rule 5 does not compare them, so a segment
-that sets them is merged like any other and the packet shows the first
-segment's values.
+For example, a flow's first segment has AE clear and its next segment is in
+order, with every field equal except that AE is set. Release 1.0 of the ECO
+merged the two. Now the second segment closes the context and opens a new
+one, and the segments after it that also carry AE join that context.
 
-The context's ECN code point and PSH are those of its first segment. Every
-segment merged or held after it carries the same ones, so there is nothing
-else to compare against.
+The three reserved bits of byte 12 are still not read. Rule 1 does not check
+them, rule 5 does not compare them, and a merged packet carries its first
+segment's. We leave them out for three reasons:
+
+* The TCP specification (Transmission Control Protocol (TCP), section 3.1,
+  the Rsrvd field of the header format) says that they must be zero in
+  generated segments and must be ignored in received segments unless the
+  host implements a feature that uses them. A difference in them means
+  nothing to the guest today.
+* A future feature that takes one of them will also define how a receiver
+  coalesces it, as AccECN did for AE, and would reach the tile as a revision
+  like this one.
+* Comparing them would cost three more bits per context, 192 flip-flops per
+  slice, beside a key word that has no spare bit.
+
+The alternative we did not take is that of the Linux receive offload, which
+compares the whole flag word of the TCP header, reserved bits included, and
+splits a packet on any difference there.
+
+The context's ECN code point, PSH and AE are those of its first segment.
+Every segment merged or held after it carries the same ones, so there is
+nothing else to compare against.
 
 The widened rule keeps the place of rule 5, and the first rule that applies
 still decides:
@@ -457,9 +484,9 @@ still decides:
   and a segment of another flow closes the context and opens its own.
 * Rule 4 comes before the comparison. A segment behind the expected sequence
   number, or one that overlaps held bytes, closes the context and is
-  delivered alone, even when its ECN or PSH differs.
-* A difference in ACK, window or timestamps and a difference in ECN or PSH
-  have the same outcome, so their order does not matter.
+  delivered alone, even when its ECN, PSH or AE differs.
+* A difference in ACK, window or timestamps and a difference in ECN, PSH or
+  AE have the same outcome, so their order does not matter.
 * The comparison comes before rules 6 and 7 and every limit in them. A
   segment that differs is never merged, even when it would bring the packet
   to exactly ``MAX_LEN``, and never held. It closes the context and opens a
@@ -505,11 +532,11 @@ retransmission.
 
 The merged packet's IPv4 and TCP headers are still its first segment's (see
 `Guest packet layout`_). With the revision, the ECN code point in the TOS
-byte and the PSH flag in those headers hold for every segment the packet
-carries, held segments that joined included. The guest therefore sees CE on
-a merged packet exactly when every one of its segments was marked, and PSH
-exactly when every one carried it. The other header fields are the first
-segment's, as before.
+byte and the PSH and AE flags in those headers hold for every segment the
+packet carries, held segments that joined included. The guest therefore sees
+CE on a merged packet exactly when every one of its segments was marked, and
+PSH or AE exactly when every one carried it. The other header fields are the
+first segment's, as before, the reserved bits of byte 12 among them.
 
 A buffer response with status none is handled as under `Buffers`_, and the
 comparison does not change its outcome. It can meet a difference in three

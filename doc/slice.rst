@@ -80,6 +80,24 @@ flip-flops and finds a context's ahead buffer by its index.
      - 8
      - Open time, in units of 512 cycles
 
+After the ECO the context also keeps AE, bit 0 of TCP byte 12, which rule 1
+does not check and which can therefore differ between mergeable segments
+(design review DR-35). Every bit of the key RAM is taken, so this bit 256 of
+the key word is kept in 64 flip-flops of the context engine, one per context,
+beside the valid bits and indexed by the same copy of the segment's context.
+They are written whenever the key word is written, from the same queue head.
+The segment's own key read (phase 1 of its slot) also loads one read
+register, and phase 2 compares it with the head's AE together with ECN and
+PSH in the window's register. Reads by the lookup and by the timeout scan
+leave that register alone, since phase 2 never compares what they read.
+
+The broadcast user word does not carry AE, so the input stage takes it from
+the data. TCP byte 12 is frame byte ``l3_offset`` + 32. With the l3 code
+(``l3_offset`` - 14) / 2, that is byte 14 + 2 x l3 code of beat 1 for every
+keyed header shape, and each of the 8 header queue entries keeps the bit it
+found there. In a frame without VLAN tags, for example, the IPv4 header
+starts at byte 14 (l3 code 0) and AE is bit 112 of beat 1.
+
 .. list-table:: State word
    :header-rows: 1
    :widths: 16 12 72

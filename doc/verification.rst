@@ -610,9 +610,19 @@ buffer. Each directed case in them is also written as a run of its own,
      -
    * - ``flags``
      - ``eco_marks``
-     - CWR, ECE and URG on CE and ECT(0) segments, the reserved bits and AE
-       of TCP byte 12 in mid-flow, and PSH
-     - DR-28
+     - CWR, ECE and URG on CE and ECT(0) segments, reserved bits of TCP
+       byte 12 set and cleared in mid-flow, which merge, with AE clear and
+       set, and AE and PSH differing
+     - DR-28, DR-35
+   * - ``ae_set``
+     - ``eco_marks``
+     - Three in-order segments with AE clear, then three with AE set and
+       every other field equal, on one flow per slice with 0 to 3 VLAN tags
+     - DR-35
+   * - ``ae_clear``
+     - ``eco_marks``
+     - The same with AE set first and then clear
+     - DR-35
    * - ``example``
      - ``eco_marks``
      - The worked example of the revision, on its flow, sequence numbers and
@@ -664,9 +674,14 @@ buffer. Each directed case in them is also written as a run of its own,
      - DR-33
 
 Both ECO runs read the statistics at the end, ``STAT_5`` and ``STAT_6``
-included. The rules as built still give the committed case files byte for
-byte, since the model's new field (the low bits of TCP byte 12) and its count
-of refusals leave every other run unchanged.
+included. Under the ECO the ``mixed`` run also sets AE on 6% of its plain
+segments and one reserved bit of byte 12 on 3%, about as many as carry PSH.
+These draws come from a generator of their own, so the rest of its traffic
+is the same as on the frozen design. The rules as built still give the
+committed case files byte for byte, since the model's new field (the low bits
+of TCP byte 12), its AE compare under the ECO and its count of refusals leave
+every other run unchanged. We check that by writing the case files without
+``--eco`` and comparing them with the committed ones.
 
 At commit 0bbe907, ``make eco-test`` passed all twelve runs on the patched
 RTL. The workload run printed the same throughput figures as the frozen
@@ -735,11 +750,52 @@ new cases failed on the frozen RTL as follows:
      - The CE segment that fills the hole merged and joined the held range
        (19 error lines)
 
+With the AE compare in the patch and the model (DR-35), on top of commit
+5251bd0, we ran the same commands again on three RTLs. Release 1.0's ECO is
+the patch of commit 5251bd0, built in a second working copy with the new case
+files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Runs
+     - Frozen RTL
+     - Release 1.0's ECO
+     - Patched RTL
+   * - ``make eco-test``, twelve runs
+     - ``limits``, ``mixed``, ``eco_marks`` and ``eco_corners`` fail
+     - ``mixed`` and ``eco_marks`` fail
+     - all pass, figures 1,000, 500 and 125
+   * - ``make eco-case-test``, eighteen cases
+     - all fail
+     - ``flags``, ``ae_set`` and ``ae_clear`` fail, the other fifteen pass
+     - all pass
+   * - ``eco_case_ae_set``, ``eco_case_ae_clear``
+     - fail, 13 error lines each
+     - fail, 13 error lines each
+     - pass
+
+On both older RTLs the two new cases fail in the same way. On each of the
+six flows the segment where AE changes (the testbench's segment 3, sequence
+0x898) "merged where the model closes", ``STAT_2`` reads 6 against the
+model's 12, and every slice reports one packet where the model has two. In
+``flags`` the segments where AE changes (segments 2, 9 and 11) merge. Its
+reserved-bit segments merge on all three RTLs, as the model expects. On
+release 1.0's ECO the first error of ``mixed`` is "flow 140 ... segment 5
+(seq 00000ba6) merged where the model closes", on an AE segment.
+
+We also built the patched RTL once with the AE lane fixed at byte 14 of beat
+1, as if the l3 code were ignored. Both new cases then failed, with errors on
+the four flows that carry VLAN tags and none on the two without, so the cases
+tell the lanes apart.
+
 The ECO runs add to the bench's time. At commit 0bbe907 ``eco_marks`` takes
 15,870 cycles and ``eco_corners`` 26,098, against 16,325 for the workload
-run. In the sign-off check's own build the twelve runs took 34.5 seconds of
-processor time and 46 seconds on a machine loaded by other jobs, against the
-40 seconds that the bench is meant to stay under.
+run. With the AE cases ``eco_marks`` takes 19,030 cycles. In the sign-off
+check's own build the twelve runs took 34.5 seconds of processor time and 46
+seconds on a machine loaded by other jobs, against the 40 seconds that the
+bench is meant to stay under.
 
 At commit 5319dba, whose sources are those of commit 0bbe907, we ran the
 sign-off check's bench, coverage and mutant checks alone on both ECO
@@ -772,9 +828,14 @@ nothing about it, and the failures on the frozen RTL stand in for that.
 
 Not run or weak:
 
-* A segment that sets AE is merged, and the packet shows the first
-  segment's AE. The ``flags`` case shows it, but passes on both RTLs for
-  that part, since neither reads the bit.
+* A segment that differs only in a reserved bit of TCP byte 12 is merged,
+  and the packet shows the first segment's bits. The ``flags`` case and the
+  ``mixed`` run show it, but pass on every RTL for that part, since none
+  reads those bits.
+* AE is taken from bytes 14, 18, 22 and 26 of beat 1 in the runs (l3 codes
+  0, 2, 4 and 6). The model's frames place the IPv4 header at 14 plus 4 per
+  VLAN tag, so the odd codes (offsets 16, 20 and 24) are not run.
+* The sign-off check's bench time was not measured again with the AE cases.
 * A refused buffer held ahead while a spilling segment waits for it, with a
   differing segment behind, is specified (DR-27) but not run. The model
   closes a context whose buffer held ahead is refused right after its first

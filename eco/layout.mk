@@ -13,13 +13,15 @@ ECO_TILE := $(ECO_ROOT)/build/lro_tile
 ECO_SLICE_RTL = $(addprefix $(CURDIR)/build/eco/src/,$(SLICE_RTL))
 FROZEN_SLICE_STAGES := floorplan place resize cts groute route eco
 FROZEN_TILE_STAGES := synth floorplan place resize cts groute route eco
-FROZEN_TILE_FINAL := lro_tile.odb lro_tile.v lro_tile.spef
+FROZEN_TILE_FINAL := lro_tile.odb lro_tile.def lro_tile.v lro_tile.spef
 
 .PHONY: eco-picture eco-root eco-slice-synth eco-slice-layout eco-slice-views eco-slice-equiv eco-tile-gds eco-layout eco-checks
 
 eco-root: $(ECO_ROOT)/root.txt
 
-$(ECO_ROOT)/root.txt: eco/layout.mk build/eco/src/applied
+# The root holds links only, so it is made once and never again when the
+# patches or the cases change: the stages below stamp the content they read.
+$(ECO_ROOT)/root.txt: | build/eco/src/applied
 	rm -rf $(ECO_ROOT)
 	mkdir -p $(ECO_SLICE)/final $(ECO_SLICE)/views $(ECO_SLICE)/synth $(ECO_SLICE)/equiv $(ECO_TILE)/final
 	for link in flow constraints scripts tools model designs signoff; do ln -s $(CURDIR)/$$link $(ECO_ROOT)/$$link; done
@@ -43,11 +45,18 @@ $(ECO_SLICE)/synth/lro_slice.v: $(ECO_SLICE)/synth/inputs.sha
 # the netlist edit on the signed-off database, placed and routed
 eco-slice-layout: $(ECO_SLICE)/final/lro_slice.odb
 
-$(ECO_SLICE)/final/inputs.sha: $(ECO_ROOT)/root.txt build/lro_slice/final/lro_slice.odb build/lro_slice/final/lro_slice.spef FORCE
-	$(call stamp,$@,build/lro_slice/final/lro_slice.odb build/lro_slice/final/lro_slice.spef flow/lro_slice/eco_function.tcl constraints/lro_slice.sdc $(FLOW_COMMON) flow/lro_slice/setup.tcl,$(PNR_VERSION))
+# the cones of the registers that the patched RTL adds, and the compare
+# that AE's read register feeds in front of the window's
+$(ECO_SLICE)/final/eco_cones.tcl: $(ECO_SLICE)/synth/lro_slice.v build/lro_slice/synth/lro_slice.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --patched $< --frozen build/lro_slice/synth/lro_slice.v \
+	  --tap 'ae_equal:u_update.key_read_ae$$_DFFE_PP_:u_update.window_equal$$_DFFE_PP_' --out $@
+
+$(ECO_SLICE)/final/inputs.sha: $(ECO_ROOT)/root.txt build/lro_slice/final/lro_slice.odb build/lro_slice/final/lro_slice.spef $(ECO_SLICE)/final/eco_cones.tcl FORCE
+	$(call stamp,$@,build/lro_slice/final/lro_slice.odb build/lro_slice/final/lro_slice.spef $(ECO_SLICE)/final/eco_cones.tcl flow/lro_slice/eco_function.tcl constraints/lro_slice.sdc $(FLOW_COMMON) flow/lro_slice/setup.tcl,$(PNR_VERSION))
 
 $(ECO_SLICE)/final/lro_slice.odb: $(ECO_SLICE)/final/inputs.sha
-	$(call run_stage,functional ECO,$(CURDIR)/$(ECO_SLICE)/final/eco.log,cd $(ECO_ROOT) && BLOCK=lro_slice FROZEN_ROOT=$(CURDIR) $(PNR) flow/lro_slice/eco_function.tcl)
+	$(call run_stage,functional ECO,$(CURDIR)/$(ECO_SLICE)/final/eco.log,cd $(ECO_ROOT) && BLOCK=lro_slice FROZEN_ROOT=$(CURDIR) \
+	  ECO_CONES=build/lro_slice/final/eco_cones.tcl $(PNR) flow/lro_slice/eco_function.tcl)
 
 $(ECO_SLICE)/final/lro_slice.gds: $(ECO_SLICE)/final/lro_slice.odb flow/gds.py
 	$(call run_stage,stream of the ECO slice,$(CURDIR)/$(ECO_SLICE)/final/gds.log,cd $(ECO_ROOT) && $(STREAM) -rd block=lro_slice -rd platform=$(PLATFORM_DIR) -r flow/gds.py)
@@ -75,33 +84,27 @@ $(ECO_SLICE)/equiv/passed: $(ECO_SLICE)/final/lro_slice.odb $(ECO_SLICE)/synth/l
 	cd $(ECO_ROOT) && $(EQUIV) lro_slice final $(ECO_SLICE_RTL)
 	touch $@
 
-# The tile after the ECO is the frozen tile's layout, copied with its date
-# into the ECO's root, where its sign-off and the project's frozen tile check
-# read it; that check compares it with the signed-off layout.
-$(ECO_TILE)/final/lro_tile.def: build/lro_tile/final/lro_tile.def | $(ECO_ROOT)/root.txt
-	cp -p $< $@
-
 # the frozen tile with the ECO slice in its stream
 eco-tile-gds: $(ECO_TILE)/final/lro_tile.gds
 
-$(ECO_TILE)/final/lro_tile.gds: $(ECO_SLICE)/final/lro_slice.gds $(ECO_SLICE)/views/lro_slice.lef $(ECO_TILE)/final/lro_tile.def flow/gds.py
+$(ECO_TILE)/final/lro_tile.gds: $(ECO_SLICE)/final/lro_slice.gds $(ECO_SLICE)/views/lro_slice.lef build/lro_tile/final/lro_tile.def flow/gds.py
 	$(call run_stage,stream of the tile with the ECO slice,$(CURDIR)/$(ECO_TILE)/final/gds.log,cd $(ECO_ROOT) && $(STREAM) -rd block=lro_tile \
 	  -rd platform=$(PLATFORM_DIR) -rd blocks=lro_slice -r flow/gds.py)
 
 eco-layout: eco-slice-synth eco-slice-equiv eco-slice-views eco-tile-gds
 
 # the changed area, with the new cells and the nets routed again highlighted
-eco-picture: runs/lro_slice_eco.png
+eco-picture: build/pictures/lro_slice_eco.png
 
 $(ECO_SLICE)/final/eco_area.png: $(ECO_SLICE)/final/lro_slice.odb flow/lro_slice/eco_picture.tcl
 	cd $(ECO_ROOT) && ECO_NETS="$$(sed -n 's/^nets_rerouted [0-9]* //p' build/lro_slice/final/eco_changes.txt)" \
 	  PICTURE=$(CURDIR)/$@ $(PICTURE_SELECT) flow/lro_slice/eco_picture.tcl > build/lro_slice/final/picture.log 2>&1
 
-runs/lro_slice_eco.png: $(ECO_SLICE)/final/eco_area.png
+build/pictures/lro_slice_eco.png: $(ECO_SLICE)/final/eco_area.png
+	@mkdir -p $(@D)
 	$(SHRINK) $< -resize 360x -colors 48 $@
 
 # The project's checks of the layouts, from the ECO's root. The memory pin
 # via check reads the markers of the tile's sign-off run after the ECO.
 eco-checks: eco-layout
-	cd $(ECO_ROOT) && $(MAKE) -k -f $(CURDIR)/eco/checks.mk eco-layout-checks SIGNOFF_DIR=$(CURDIR)/build/signoff \
-	  FROZEN_DEF=$(CURDIR)/build/lro_tile/final/lro_tile.def
+	cd $(ECO_ROOT) && $(MAKE) -k -f $(CURDIR)/eco/checks.mk eco-layout-checks SIGNOFF_DIR=$(CURDIR)/build/signoff

@@ -1310,6 +1310,11 @@ def run_mixed():
     rivals = [s.finder.find(140 + i, slice_number=flows[i].slice, index=flows[i].index, share=True)
               for i in range(4)]
     stray = 0
+
+    # Under the ECO, plain segments carry AE about as often as the others
+    # carry PSH, and a few carry a reserved bit. The draws come from a
+    # generator of their own so that the traffic stays as it was otherwise.
+    low_bits_random = random.Random(19) if Scenario.eco else None
     for step in range(150):
         flow = rnd.choice(flows + rivals[:2])
         size = rnd.choice([10, 64, 200, 536, 900, 1448, rnd.randint(1, 1448)])
@@ -1353,7 +1358,14 @@ def run_mixed():
         elif event < 0.32:
             s.send(flow.frame(2100, advance=False))
             continue
-        s.send(flow.frame(size))
+        low_bits = 0
+        if low_bits_random is not None:
+            draw = low_bits_random.random()
+            if draw < 0.06:
+                low_bits = lro.TCP_AE
+            elif draw < 0.09:
+                low_bits = low_bits_random.choice([0x02, 0x04, 0x08])
+        s.send(flow.frame(size, tcp_low_bits=low_bits))
 
     # Under this backpressure a slice can take its last segments long after
     # they were sent, and a context it opens after the flush may stay open.
@@ -1566,6 +1578,7 @@ ECT0 = 2
 CE = 3
 ACK = lro.TCP_ACK
 ACK_PSH = lro.TCP_ACK | lro.TCP_PSH
+AE = lro.TCP_AE
 
 
 def marked(flow, length, ecn, flags=ACK, **fields):
@@ -1811,22 +1824,45 @@ def eco_rules(s):
 
 def eco_flags(s):
     """Flags bit by bit. CWR, ECE and URG make a segment not mergeable
-    whatever its code point. The reserved bits and AE in TCP byte 12 are not
-    read, so a segment that sets them merges, and only PSH differs among
-    mergeable segments."""
+    whatever its code point. Among mergeable segments PSH and AE differ. The
+    reserved bits of TCP byte 12 are not read, so segments that differ from
+    their context's first only in them merge, both ways, with AE clear and
+    with AE set."""
     flow = s.finder.find(227, slice_number=5, timestamps=(21, 22))
-    ae = 0x01
+    reserved = 0x0E
     s.send(marked(flow, 500, ECT0))
-    s.send(marked(flow, 500, ECT0, tcp_low_bits=ae))
+    s.send(marked(flow, 500, ECT0, tcp_low_bits=reserved))
+    s.send(marked(flow, 500, ECT0, tcp_low_bits=AE | 0x04))
+    s.send(marked(flow, 500, ECT0, tcp_low_bits=AE))
     s.send(marked(flow, 500, CE, ACK | lro.TCP_CWR))
     s.send(marked(flow, 500, CE, ACK | lro.TCP_ECE))
     s.send(marked(flow, 500, ECT0))
     s.send(marked(flow, 500, ECT0, ACK | lro.TCP_URG))
-    s.send(marked(flow, 500, ECT0, tcp_low_bits=0x0E))
-    s.send(marked(flow, 500, ECT0, tcp_low_bits=ae))
     s.send(marked(flow, 500, ECT0, ACK_PSH))
-    s.send(marked(flow, 500, ECT0, ACK_PSH, tcp_low_bits=ae))
+    s.send(marked(flow, 500, ECT0, ACK_PSH, tcp_low_bits=AE))
+    s.send(marked(flow, 500, ECT0, ACK_PSH, tcp_low_bits=AE))
     s.send(marked(flow, 500, ECT0, ACK_PSH))
+
+
+def ae_runs(s, vq, before, after):
+    """In-order runs of one flow that differ only in AE, on every slice and
+    with 0 to 3 VLAN tags, which puts TCP byte 12 on four lanes of beat 1."""
+    for number in range(lro.NUM_SLICES):
+        vlans = number % 4
+        flow = s.finder.find(vq, slice_number=number, timestamps=(41, 42) if number % 2 else None)
+        for low_bits in (before,) * 3 + (after,) * 3:
+            s.send(marked(flow, 400, ECT0, tcp_low_bits=low_bits, vlans=vlans))
+
+
+def eco_ae_set(s):
+    """AE set after a run with it clear. The first segment with AE closes the
+    run and opens a context, which the rest of its run joins."""
+    ae_runs(s, 237, 0, AE)
+
+
+def eco_ae_clear(s):
+    """AE clear after a run with it set, the other way round."""
+    ae_runs(s, 238, AE, 0)
 
 
 def eco_example(s):
@@ -1958,6 +1994,8 @@ ECO_CASES = {
     "waiting": eco_waiting,
     "rules": eco_rules,
     "flags": eco_flags,
+    "ae_set": eco_ae_set,
+    "ae_clear": eco_ae_clear,
     "example": eco_example,
     "beyond": eco_beyond,
     "refused": eco_refused,
@@ -1982,9 +2020,10 @@ def eco_scenario(name, seed, cases):
 def eco_run_eco_marks():
     """ECO: ECN and PSH differences in mid-flow, after a run, on the last and
     first segments of a burst, and both at once, against rules 3 to 5, flag
-    by flag, and the worked example."""
+    by flag, AE set and cleared, and the worked example."""
     return eco_scenario("eco_marks", 11, ["ecn_mid_flow", "ecn_after_run", "psh_last",
-                                          "psh_first", "both_differ", "rules", "flags", "example"])
+                                          "psh_first", "both_differ", "rules", "flags",
+                                          "ae_set", "ae_clear", "example"])
 
 
 def eco_run_eco_corners():

@@ -25,6 +25,9 @@ TCP_URG = 0x20
 TCP_ECE = 0x40
 TCP_CWR = 0x80
 
+# bit 0 of TCP byte 12, beside the data offset and three reserved bits
+TCP_AE = 0x01
+
 VNET_DATA_VALID = 0x02
 VNET_RSC_INFO = 0x04
 GSO_TCPV4 = 1
@@ -204,9 +207,10 @@ class Frame:
 
     @property
     def marks(self):
-        """ECN code point and PSH, which the ECO revision of rule 5 compares.
-        The low bits of TCP byte 12 are neither checked nor compared."""
-        return (self.tos & 0x03, self.flags & TCP_PSH)
+        """ECN code point, PSH and AE, which the ECO revision of rule 5
+        compares. The reserved bits of TCP byte 12 are neither checked nor
+        compared."""
+        return (self.tos & 0x03, self.flags & TCP_PSH, self.tcp_low_bits & TCP_AE)
 
     @property
     def ts_values(self):
@@ -377,7 +381,7 @@ class Model:
     """Merge engine of every slice, driven in ingress order.
 
     With eco set, rule 5 also closes the context on a segment whose ECN code
-    point or PSH differs from the context's first segment's (the ECO
+    point, PSH or AE differs from the context's first segment's (the ECO
     revision of the merging rules). The default is the rules as built.
     """
 

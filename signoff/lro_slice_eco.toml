@@ -9,23 +9,29 @@ synth = "build/eco/layout/build/lro_slice/synth/lro_slice.v"
 def = "build/eco/layout/build/lro_slice/final/lro_slice.def"
 gds = "build/eco/layout/build/lro_slice/final/lro_slice.gds"
 
-# Everything of the signed-off layout stays where it was; the edit only adds
-# the three compares of the ECN and PSH bits and the gate that joins them to
-# the window compare.
+# Every cell of the signed-off layout stays where it was. The edit adds the
+# cones of the 73 registers that carry AE, the compares of ECN, PSH and AE
+# in front of the window's register, and buffers, and it hangs each new
+# register on a leaf of the signed-off clock tree.
 [frozen]
 start = "build/lro_slice/final/lro_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO only adds cells (eco_flags_xnor_234 to eco_flags_xnor_236 and eco_flags_and), which no kept item counts as a change, so nothing is excepted; no cell of the signed-off layout is moved, resized or removed"
+except = ["u_in.g_entry*.ae$_DFF_P_", "u_update.key_ae*$_DFFE_PP_", "u_update.key_read_ae$_DFFE_PP_"]
+reason = "the clock tree counts each register that the ECO adds as a new sink: AE of the 8 header queue entries (u_in.g_entry[0..7].ae, each on a leaf of its entry's beat-1 clock gate), the key word's bit 256 of the 64 contexts (u_update.key_ae[0..63]) and its read register (u_update.key_read_ae), all on leaves of the core clock; no buffer of the tree is added, moved or resized, and no cell of the signed-off layout is moved, resized or removed"
 
-# The ECO's own bounds: four new cells, no cell of the signed-off layout
-# touched, and the nets routed again held to those whose pins the edit
-# changes (the four new outputs, the window compare that now enters the
-# AND, the three key RAM outputs it reads and the three nets that write
-# those bits) and the five neighbours that the detailed router moved in E1
-# while it cleared three violations of its first pass.
+# The ECO's bounds, set from the edit before its run (eco_plan.txt of the
+# ECO). Cells added: 524 from the cones (73 registers, 421 gates and 30
+# buffers through which a signed-off net feeds several new gates), 5 of the
+# hand-made compare (three XNOR2, one AND4, one AND2), 1 hold buffer that
+# the repair put on a new path, and 16 buffers in front of signed-off scan
+# inputs whose hold the rerouted clock leaves brought under 6 ps. Nets
+# routed again: the 546 outputs of those cells and the 121 signed-off nets
+# whose pins change (41 clock leaves that take a new register, 16 scan
+# nets that now feed a hold buffer, and 64 nets that feed new gates, the
+# window compare among them).
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 546
 
 [[goal]]
 figure = "cells_removed"
@@ -41,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 667
 
 [[mode]]
 name = "func"

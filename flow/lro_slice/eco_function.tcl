@@ -1,13 +1,15 @@
 # Functional ECO on the signed-off slice: rule 5 also compares the ECN code
-# point and PSH with the context's first segment (ECO revision of the
-# merging rules). The patched RTL widens one compare register,
-# u_update.window_equal, with key_read_data[K_ECN +: 2] == hq_ecn and
-# key_read_data[K_PSH] == hq_flags[3]. The key RAM already stores those bits
-# from hq_ecn and hq_flags[3] at bits 234 to 236 of its word, so the edit
-# reads them back at the RAM's outputs and compares them with the nets that
-# drive its inputs. Every other cell keeps its place, and only the nets whose
-# pins change are routed again. Run from the ECO's own root, whose build/
-# takes the results; FROZEN_ROOT names the project's root.
+# point, PSH and AE with the context's first segment (ECO revision of the
+# merging rules). The registers that the patched RTL adds (AE of each header
+# queue entry, the key word's bit 256 of each context and its read register)
+# come with their cones from the synthesis of the patched RTL, as
+# scripts/eco_cones.py lists them in ECO_CONES. The compares join the window
+# compare in front of u_update.window_equal by hand: ECN and PSH are read
+# back at the key RAM's outputs and compared with the nets that write them,
+# AE with the tapped compare of the cones. Every cell of the signed-off
+# layout keeps its place, and only the nets whose pins change are routed
+# again. Run from the ECO's own root, whose build/ takes the results;
+# FROZEN_ROOT names the project's root.
 
 set block_name lro_slice
 set frozen_root $::env(FROZEN_ROOT)
@@ -42,6 +44,33 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set placed_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+proc moved_cells {step} {
+  global placed_before
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists placed_before($name)] && [lindex $placed_before($name) 1] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  puts "eco: after $step, [llength $moved] signed-off cells moved [lrange $moved 0 4]"
+}
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name in the signed-off database"
+  }
+  return $inst
+}
 
 proc db_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -51,42 +80,75 @@ proc db_master {name} {
   return $master
 }
 
+# A pin that the frozen logic never read gets a net of its own.
 proc pin_net {inst_name pin_name} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $inst_name"
-  }
+  set inst [find_inst $inst_name]
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL"} {
     error "eco: $inst_name has no pin $pin_name"
   }
-  return [list $iterm [$iterm getNet]]
-}
-
-# A pin that the frozen logic never read gets a net of its own.
-proc read_net {inst_name pin_name net_name} {
-  lassign [pin_net $inst_name $pin_name] iterm net
+  set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $net_name]
+    set net [odb::dbNet_create [ord::get_db_block] [db_name "eco_${inst_name}_$pin_name"]]
     $iterm connect $net
   }
   return $net
 }
 
-proc new_cell {master name x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [db_master $master] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
+proc new_net {name} {
+  global eco_nets
+  if {![info exists eco_nets($name)]} {
+    set eco_nets($name) [odb::dbNet_create [ord::get_db_block] [db_name eco_net$name]]
+  }
+  return $eco_nets($name)
 }
 
-proc new_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+proc referenced_net {kind args} {
+  switch $kind {
+    new {return [new_net [lindex $args 0]]}
+    pin {return [pin_net {*}$args]}
+    port {
+      set net [[ord::get_db_block] findNet [db_name [lindex $args 0]]]
+      if {$net eq "NULL"} {
+        error "eco: no port net [lindex $args 0]"
+      }
+      return $net
+    }
+  }
+  error "eco: unknown reference $kind"
+}
+
+# edits inside the incremental routing window
+remove_fillers
+global_route -start_incremental
+
+# cones of the new registers, from the patched synthesis
+source $::env(ECO_CONES)
+set added {}
+set clock_pins {}
+foreach cell $eco_cells {
+  lassign $cell synthesis_name master connections
+  set name [expr {[string match {_*_} $synthesis_name] ? "eco_cell$synthesis_name" : $synthesis_name}]
+  set inst [odb::dbInst_create $block [db_master $master] [db_name $name]]
+  set cell_inst($synthesis_name) $inst
+  lappend added $inst
+  foreach connection $connections {
+    lassign $connection pin kind
+    if {$kind eq "clock"} {
+      lappend clock_pins [list $inst [lindex $connection 2]]
+      continue
+    }
+    [$inst findITerm $pin] connect [referenced_net $kind {*}[lrange $connection 2 end]]
+  }
+}
+foreach tap $eco_taps {
+  lassign $tap label - net
+  set tapped($label) [new_net $net]
 }
 
 # window compare into the register's load gate
 set register {u_update.window_equal$_DFFE_PP_}
-lassign [pin_net $register D] - next_net
+set next_net [[[find_inst $register] findITerm D] getNet]
 set gate ""
 foreach iterm [$next_net getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -98,77 +160,339 @@ if {$gate eq "" || ![string match AO32x* [[$gate getMaster] getName]]} {
 }
 set gate_input [$gate findITerm A1]
 set window_net [$gate_input getNet]
-
-# ECN and PSH of the arriving segment, as written into the key RAM, and of
-# the context's first segment, as read from it
-set key_ram u_key_ram.u_macro
-set compares {}
-foreach bit {234 235 236} {
-  lassign [pin_net $key_ram "wd_in\[$bit\]"] - written
-  if {$written eq "NULL"} {
-    error "eco: $key_ram/wd_in\[$bit\] is not driven"
-  }
-  set read [read_net $key_ram "rd_out\[$bit\]" eco_key_read_$bit]
-  lappend compares $bit $written $read
-}
-
-# new cells beside the load gate; legalization settles them
-lassign [$gate getLocation] gate_x gate_y
-set step [ord::microns_to_dbu 0.5]
-set equal_net [new_net eco_flags_equal]
-set all_equal [new_cell AND4x1_ASAP7_75t_R eco_flags_and $gate_x $gate_y]
+set flags_net [odb::dbNet_create $block eco_flags_equal]
+set flags_equal [odb::dbInst_create $block [db_master AND4x1_ASAP7_75t_R] eco_flags_all]
+lappend added $flags_equal
+[$flags_equal findITerm A] connect $tapped(ae_equal)
+[$flags_equal findITerm Y] connect $flags_net
+set equal_net [odb::dbNet_create $block eco_window_flags_equal]
+set all_equal [odb::dbInst_create $block [db_master AND2x2_ASAP7_75t_SL] eco_flags_and]
+lappend added $all_equal
 [$all_equal findITerm A] connect $window_net
+[$all_equal findITerm B] connect $flags_net
 [$all_equal findITerm Y] connect $equal_net
 $gate_input disconnect
 $gate_input connect $equal_net
-set index 0
-foreach {bit written read} $compares {
-  incr index
-  set compare [new_cell XNOR2x1_ASAP7_75t_R eco_flags_xnor_$bit [expr {$gate_x + $index * $step}] $gate_y]
-  set compare_net [new_net eco_flags_equal_$bit]
-  [$compare findITerm A] connect $written
-  [$compare findITerm B] connect $read
-  [$compare findITerm Y] connect $compare_net
-  [$all_equal findITerm [lindex {B C D} [expr {$index - 1}]]] connect $compare_net
-}
-connect_supplies
 
-# Only the new cells move; every cell of the signed-off layout is held.
-remove_fillers
-global_route -start_incremental
-set locked {}
-set added {}
-foreach inst [$block getInsts] {
-  if {[info exists placed_before([$inst getName])]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend added $inst
+# ECN and PSH as written into the key RAM and as read from it
+set key_ram u_key_ram.u_macro
+foreach bit {234 235 236} input {B C D} {
+  set written [[[find_inst $key_ram] findITerm "wd_in\[$bit\]"] getNet]
+  if {$written eq "NULL"} {
+    error "eco: $key_ram/wd_in\[$bit\] is not driven"
   }
+  set compare [odb::dbInst_create $block [db_master XNOR2x1_ASAP7_75t_R] eco_flags_xnor_$bit]
+  lappend added $compare
+  set compare_net [odb::dbNet_create $block eco_flags_equal_$bit]
+  [$compare findITerm A] connect $written
+  [$compare findITerm B] connect [pin_net $key_ram "rd_out\[$bit\]"]
+  [$compare findITerm Y] connect $compare_net
+  [$flags_equal findITerm $input] connect $compare_net
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# nets whose pins changed, routed again
-set rerouted {}
+# Each new cell starts at the mean of the pins it meets, the signed-off
+# ones fixed and the new ones moving, and legalization settles it.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  return [list $x $y]
+}
+
 foreach inst $added {
+  set name [$inst getName]
+  set fixed_x($name) {}
+  set fixed_y($name) {}
+  set partners($name) {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      if {[info exists placed_before([$other_inst getName])]} {
+        lassign [pin_xy $other] x y
+        lappend fixed_x($name) $x
+        lappend fixed_y($name) $y
+      } else {
+        lappend partners($name) [$other_inst getName]
+      }
     }
-    lappend rerouted [$net getName]
   }
 }
-set rerouted [lsort -unique $rerouted]
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set all_x {}
+set all_y {}
+foreach inst $added {
+  set name [$inst getName]
+  set all_x [concat $all_x $fixed_x($name)]
+  set all_y [concat $all_y $fixed_y($name)]
+}
+foreach inst $added {
+  set name [$inst getName]
+  set at_x($name) [mean $all_x]
+  set at_y($name) [mean $all_y]
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $added {
+    set name [$inst getName]
+    set xs $fixed_x($name)
+    set ys $fixed_y($name)
+    foreach partner $partners($name) {
+      lappend xs $at_x($partner)
+      lappend ys $at_y($partner)
+    }
+    if {[llength $xs]} {
+      set at_x($name) [mean $xs]
+      set at_y($name) [mean $ys]
+    }
+  }
+}
+foreach inst $added {
+  set name [$inst getName]
+  $inst setLocation [expr {int($at_x($name))}] [expr {int($at_y($name))}]
+  $inst setPlacementStatus PLACED
+}
+
+# legalization with every signed-off cell held
+proc legalize_new_cells {} {
+  global placed_before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[info exists placed_before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+legalize_new_cells
+moved_cells "first legalization"
+
+# Each new register joins the clock of the nearest signed-off register with
+# the same source, the core clock or one clock gate, on that register's leaf.
+# A leaf takes at most two new registers, so that no leaf's delay grows
+# enough to cost the signed-off paths their hold margin.
+proc clock_source_of {net} {
+  global source_of
+  if {[info exists source_of($net)]} {
+    return $source_of($net)
+  }
+  set source ""
+  if {[llength [$net getBTerms]]} {
+    set source [[lindex [$net getBTerms] 0] getName]
+  } else {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set source [$driver getName]
+      } elseif {[string match BUF* $master]} {
+        set source [clock_source_of [[$driver findITerm A] getNet]]
+      }
+    }
+  }
+  set source_of($net) $source
+  return $source
+}
+
+foreach inst [$block getInsts] {
+  if {![info exists placed_before([$inst getName])]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![string match *DFF* [[$inst getMaster] getName]] && ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} continue
+  lappend sinks_of([clock_source_of $net]) $inst
+}
+set clock_nets_changed {}
+foreach pair $clock_pins {
+  lassign $pair inst source
+  set source [db_name $source]
+  if {![info exists sinks_of($source)]} {
+    error "eco: no signed-off register is clocked from $source"
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach sink $sinks_of($source) {
+    set leaf_name [[[$sink findITerm CLK] getNet] getName]
+    if {[info exists new_sinks($leaf_name)] && $new_sinks($leaf_name) >= 2} continue
+    lassign [$sink getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $sink
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: every leaf of $source has its two new registers"
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf
+  incr new_sinks([$leaf getName])
+  lappend clock_nets_changed [$leaf getName]
+}
+connect_supplies
+
+# Synthesis sized the cones for its own estimate. A new gate that drives
+# eight or more pins takes the next drive strength up before the repairs.
+proc stronger_master {name} {
+  if {![regexp {^(.*x)(\d+)(f?_ASAP7_75t_.*)$} $name -> stem size tail]} {
+    return ""
+  }
+  foreach larger {2 3 4 6} {
+    if {$larger > $size} {
+      set master [[ord::get_db] findMaster $stem$larger$tail]
+      if {$master ne "NULL"} {
+        return $master
+      }
+    }
+  }
+  return ""
+}
+
+foreach inst [$block getInsts] {
+  if {[info exists placed_before([$inst getName])]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] > 8} {
+      set master [stronger_master [[$inst getMaster] getName]]
+      if {$master ne ""} {
+        $inst swapMaster $master
+      }
+    }
+  }
+}
+
+# Only new cells are sized or buffered: every signed-off cell and net is
+# held while the repairs run on the placement's estimate.
+set held {}
+foreach inst [$block getInsts] {
+  if {[info exists placed_before([$inst getName])] && ![$inst isDoNotTouch]} {
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[info exists pins_before([$net getName])] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    lappend held $net
+  }
+}
+foreach object $held {
+  $object setDoNotTouch 1
+}
+set locked_for_repair {}
+foreach inst [$block getInsts] {
+  if {[info exists placed_before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_for_repair $inst
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+moved_cells repair_design
+repair_timing -setup -setup_margin 60
+moved_cells "setup repair"
+repair_timing -hold -hold_margin 6
+moved_cells "hold repair"
+foreach object $held {
+  $object setDoNotTouch 0
+}
+foreach inst $locked_for_repair {
+  $inst setPlacementStatus PLACED
+}
+
+legalize_new_cells
+moved_cells "second legalization"
+set added {}
+foreach inst [$block getInsts] {
+  if {![info exists placed_before([$inst getName])]} {
+    lappend added $inst
+  }
+}
+
+# nets whose pins changed, routed again
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  if {[info exists pins_before($name)] && $pins_before($name) eq $pins} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+set rerouted [lsort $rerouted]
+set summary [open build/$block_name/final/eco_plan.txt w]
+puts $summary "cells_added [llength $added]"
+puts $summary "nets_changed [llength $rerouted]"
+puts $summary "clock_nets_changed [llength [lsort -unique $clock_nets_changed]] [lsort -unique $clock_nets_changed]"
+close $summary
 global_route -end_incremental -verbose
 detailed_route -output_drc build/$block_name/final/eco_drc.rpt -verbose 1
+
+# The leaves that took new registers were routed again, which moved some
+# signed-off hold paths near zero. Each pin that misses 6 ps at the fast
+# corner on the routed layout's extraction gets a buffer in front of it,
+# and the net it leaves and the buffer's own net are routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/$block_name/final/eco_route.spef
+read_spef build/$block_name/final/eco_route.spef
+read_constraints_on_wires $block_name
+read_spef build/$block_name/final/eco_route.spef
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 -slack_max 6] {
+  lappend hold_pins [get_full_name [get_property $path_end endpoint]]
+}
+if {[llength $hold_pins]} {
+  global_route -start_incremental
+}
+set hold_nets {}
+set index 0
+foreach pin $hold_pins {
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set pin_name [string range $pin [expr {[string last / $pin] + 1}] end]
+  set iterm [[find_inst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [db_master BUFx2_ASAP7_75t_R] eco_hold_$index]
+  set buffered [odb::dbNet_create $block eco_hold_net_$index]
+  $iterm disconnect
+  $iterm connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [$iterm getAvgXY] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend hold_nets [$net getName] eco_hold_net_$index
+  incr index
+}
+puts "eco: [llength $hold_pins] hold pins buffered: $hold_pins"
+if {[llength $hold_pins]} {
+  connect_supplies
+  legalize_new_cells
+  moved_cells "hold buffers"
+  global_route -end_incremental -verbose
+  detailed_route -output_drc build/$block_name/final/eco_hold_drc.rpt -verbose 1
+  set rerouted [lsort -unique [concat $rerouted $hold_nets]]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![info exists placed_before([$inst getName])]} {
+      lappend added $inst
+    }
+  }
+}
+set summary [open build/$block_name/final/eco_plan.txt a]
+puts $summary "hold_buffers [llength $hold_pins] $hold_pins"
+puts $summary "cells_added_with_hold_buffers [llength $added]"
+puts $summary "nets_changed_with_hold_buffers [llength $rerouted]"
+close $summary
 
 # the rest as the signed-off layout was finished
 check_antennas -report_file build/$block_name/final/antenna.rpt
@@ -178,20 +502,25 @@ connect_supplies
 check_supply_pins
 
 set moved 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists placed_before($name)] && ![string match FILLER* [[$inst getMaster] getName]]} {
     if {[lindex $placed_before($name) 1] ne [$inst getLocation]} {
       incr moved
     }
+    if {[lindex $placed_before($name) 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
   }
 }
 set summary [open build/$block_name/final/eco_changes.txt w]
 puts $summary "cells_added [llength $added] [lsort [lmap inst $added {$inst getName}]]"
 puts $summary "start_cells_moved $moved"
+puts $summary "start_cells_resized $resized"
 puts $summary "nets_rerouted [llength $rerouted] $rerouted"
+puts $summary "clock_nets_changed [llength [lsort -unique $clock_nets_changed]] [lsort -unique $clock_nets_changed]"
 close $summary
-puts [read [set channel [open build/$block_name/final/eco_changes.txt]]][close $channel]
 save_stage $block_name final
 
 # timing after, on the ECO layout's own extraction
@@ -202,6 +531,7 @@ read_constraints_on_wires $block_name
 read_spef build/$block_name/final/$block_name.spef
 report_checks -path_delay max -to [get_pins {u_update.window_equal$_DFFE_PP_/D}] -digits 1 \
   > build/$block_name/final/eco_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/$block_name/final/eco_drv.rpt
 report_clock_skew -digits 1
 report_stage $block_name final
 report_corners $block_name final

@@ -6,11 +6,15 @@ read_kit_lefs $uses_memories
 read_def build/lro_slice/final/lro_slice.def
 
 set block [ord::get_db_block]
-set margin [ord::microns_to_dbu 12.0]
+set margin [ord::microns_to_dbu 4.0]
 set boxes {}
+set new_cells {eco_* *key_ae* *key_read_ae* *.ae$_DFF_P_ hold*}
 foreach inst [$block getInsts] {
-  if {[string match eco_flags_* [$inst getName]]} {
-    lappend boxes [$inst getBBox]
+  foreach pattern $new_cells {
+    if {[string match $pattern [$inst getName]]} {
+      lappend boxes [$inst getBBox]
+      break
+    }
   }
 }
 set bounds {}
@@ -25,14 +29,16 @@ foreach box $boxes {
   }
 }
 if {$bounds eq {}} {
-  error "eco picture: no eco_flags_* cell in the layout"
+  error "eco picture: no new cell in the layout"
 }
 lassign $bounds x0 y0 x1 y1
 set area [list [ord::dbu_to_microns [expr {$x0 - $margin}]] [ord::dbu_to_microns [expr {$y0 - $margin}]] \
   [ord::dbu_to_microns [expr {$x1 + $margin}]] [ord::dbu_to_microns [expr {$y1 + $margin}]]]
 
 # new cells in one colour, the nets routed again in another
-select -type Inst -name eco_flags_* -highlight 0
+foreach pattern $new_cells {
+  select -type Inst -name $pattern -highlight 0
+}
 foreach net [split $::env(ECO_NETS)] {
   select -type Net -name $net -highlight 1
 }
