@@ -382,21 +382,29 @@ multiple of its minimum), 7,600 markers in the tile's sign-off runs on T39.
 ECO
 ---
 
-After sign-off the specification asks that a segment whose ECN code point or
-PSH flag differs from its context's first segment close that context
-instead of joining it (Ports and registers, ECO revision of the merging
-rules). The change lies in the slice alone, with its outline, pins and clock
-tree unchanged, and is applied as an edit of the signed-off slice database,
-not by a new run of the flow:
+After sign-off the specification asks that a segment whose ECN or TCP
+flags differ from its context's first segment close that context instead of
+joining it (Ports and registers, ECO revision of the merging rules). The
+slice compares the ECN code point, PSH and AE. The change lies in the slice
+alone, with its outline, pins and clock tree buffers unchanged, and is
+applied as an edit of the signed-off slice database, not by a new run of the
+flow:
 
 1. The patches in ``eco/`` are applied to a copy of the RTL, which is
    synthesized as the reference of the ECO's equivalence check.
-2. ``flow/lro_slice/eco_function.tcl`` opens the signed-off slice and adds
-   three XNOR compares of the key RAM's stored ECN and PSH bits against the
-   bits being written, and an AND that joins them to the window compare.
-   Every other cell keeps its place, and only the nets whose pins change are
-   routed again.
-3. The edited netlist is proved equal to the patched RTL, the slice's views
+2. ``scripts/eco_cones.py`` lists the registers that the patched netlist
+   adds (AE of the 8 header queue entries, the key word's bit 256 of the 64
+   contexts and its read register) with the gates in front of them, up to
+   registers, macro pins and ports that the signed-off database also holds.
+3. ``flow/lro_slice/eco_function.tcl`` opens the signed-off slice and adds
+   those cones, and by hand the compares of the key RAM's stored ECN and PSH
+   bits and of AE, joined to the window compare in front of
+   ``u_update.window_equal``. Each new register hangs on a nearby leaf of its
+   own clock. Only new cells are sized or buffered, every cell of the
+   signed-off layout keeps its place, and only the nets whose pins change
+   are routed again. Signed-off scan inputs whose hold margin the rerouted
+   leaves brought under 6 ps get a buffer in front of them.
+4. The edited netlist is proved equal to the patched RTL, the slice's views
    and stream are written again, and the tile's stream is written with the
    ECO slice merged into its six placements. The top's own database is the
    signed-off one.
@@ -408,7 +416,8 @@ and its goals on cells added and nets routed again are those of the slice's
 ECO configuration.
 
 ``make eco-layout`` does all of this in a root of its own,
-``build/eco/layout/``, and ``eco_changes.txt`` lists the change:
+``build/eco/layout/``, and ``eco_changes.txt`` lists the change. The figures
+are those of run E2 (record of E2):
 
 .. list-table::
    :header-rows: 1
@@ -417,12 +426,23 @@ ECO configuration.
    * - Change
      - Objects
    * - Cells added
-     - 4: ``eco_flags_and``, ``eco_flags_xnor_234`` to ``_236``
-   * - Cells of the signed-off layout moved
+     - 546: 73 registers (``u_in.g_entry[0..7].ae``,
+       ``u_update.key_ae[0..63]``, ``u_update.key_read_ae``), 451 gates and
+       buffers of their cones, 5 gates of the compare (``eco_flags_*``), 1
+       hold buffer of a new path and 16 hold buffers in front of scan inputs
+       (``eco_hold_*``)
+   * - Cells of the signed-off layout moved, resized or removed
      - none
    * - Nets routed again
-     - 11 whose pins change; sign-off counts 16, since the detailed router
-       also moved 5 neighbours while clearing its first pass
+     - 667: the 546 new cells' outputs, 41 clock leaves that take a new
+       register, 16 scan nets split by a hold buffer, and 64 signed-off nets
+       that feed new gates
+
+The 73 new registers are not on a scan chain. Stitching them in would
+change the length of chains that the tile's test program and shift timing
+were signed off with, so they stay out, and the scan test gives up the
+faults that only they and their cones observe (73 of the slice's 13,247
+registers).
 
 For the chip the ECO changes the tile's GDS, its netlist inside the slices
 and the area attribute of its Liberty. In the hand-off written at 21:40 on

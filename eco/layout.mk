@@ -51,12 +51,28 @@ $(ECO_SLICE)/final/eco_cones.tcl: $(ECO_SLICE)/synth/lro_slice.v build/lro_slice
 	python3 scripts/eco_cones.py --patched $< --frozen build/lro_slice/synth/lro_slice.v \
 	  --tap 'ae_equal:u_update.key_read_ae$$_DFFE_PP_:u_update.window_equal$$_DFFE_PP_' --out $@
 
+ECO_SCRIPTS := flow/lro_slice/eco_function.tcl flow/lro_slice/eco_route.tcl flow/lro_slice/eco_hold.tcl \
+  flow/lro_slice/eco_finish.tcl scripts/eco_splice.py eco/route_changed.sh
+
 $(ECO_SLICE)/final/inputs.sha: $(ECO_ROOT)/root.txt build/lro_slice/final/lro_slice.odb build/lro_slice/final/lro_slice.spef $(ECO_SLICE)/final/eco_cones.tcl FORCE
-	$(call stamp,$@,build/lro_slice/final/lro_slice.odb build/lro_slice/final/lro_slice.spef $(ECO_SLICE)/final/eco_cones.tcl flow/lro_slice/eco_function.tcl constraints/lro_slice.sdc $(FLOW_COMMON) flow/lro_slice/setup.tcl,$(PNR_VERSION))
+	$(call stamp,$@,build/lro_slice/final/lro_slice.odb build/lro_slice/final/lro_slice.spef $(ECO_SLICE)/final/eco_cones.tcl $(ECO_SCRIPTS) constraints/lro_slice.sdc $(FLOW_COMMON) flow/lro_slice/setup.tcl,$(PNR_VERSION))
+
+# The edit and its placement, the changed nets routed with every other net
+# held, the hold buffers and their nets, and the finish, each in a session
+# of its own; the routed nets are spliced into the placed layout between them.
+ECO_FINAL = $(CURDIR)/$(ECO_SLICE)/final
 
 $(ECO_SLICE)/final/lro_slice.odb: $(ECO_SLICE)/final/inputs.sha
-	$(call run_stage,functional ECO,$(CURDIR)/$(ECO_SLICE)/final/eco.log,cd $(ECO_ROOT) && BLOCK=lro_slice FROZEN_ROOT=$(CURDIR) \
+	$(call run_stage,functional ECO,$(ECO_FINAL)/eco.log,cd $(ECO_ROOT) && BLOCK=lro_slice FROZEN_ROOT=$(CURDIR) \
 	  ECO_CONES=build/lro_slice/final/eco_cones.tcl $(PNR) flow/lro_slice/eco_function.tcl)
+	cd $(ECO_ROOT) && PNR="$(PNR)" $(CURDIR)/eco/route_changed.sh build/lro_slice/final/eco_placed.def build/lro_slice/final/eco_nets.txt \
+	  build/lro_slice/final/eco_nets_routed.def build/lro_slice/final/eco_routed.def build/lro_slice/final/eco_route.log
+	$(call run_stage,hold buffers,$(ECO_FINAL)/eco_hold.log,cd $(ECO_ROOT) && ECO_IN=build/lro_slice/final/eco_routed.def \
+	  ECO_NETS=build/lro_slice/final/eco_hold_nets.txt ECO_OUT=build/lro_slice/final/eco_hold_placed.def $(PNR) flow/lro_slice/eco_hold.tcl)
+	cd $(ECO_ROOT) && PNR="$(PNR)" $(CURDIR)/eco/route_changed.sh build/lro_slice/final/eco_hold_placed.def build/lro_slice/final/eco_hold_nets.txt \
+	  build/lro_slice/final/eco_hold_routed.def build/lro_slice/final/eco_final.def build/lro_slice/final/eco_hold_route.log
+	$(call run_stage,finish of the ECO slice,$(ECO_FINAL)/eco_finish.log,cd $(ECO_ROOT) && ECO_IN=build/lro_slice/final/eco_final.def \
+	  $(PNR) flow/lro_slice/eco_finish.tcl)
 
 $(ECO_SLICE)/final/lro_slice.gds: $(ECO_SLICE)/final/lro_slice.odb flow/gds.py
 	$(call run_stage,stream of the ECO slice,$(CURDIR)/$(ECO_SLICE)/final/gds.log,cd $(ECO_ROOT) && $(STREAM) -rd block=lro_slice -rd platform=$(PLATFORM_DIR) -r flow/gds.py)

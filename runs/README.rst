@@ -530,6 +530,16 @@ detailed router's violations as DRC.
      - 0
      - 0
      - 9,331.3
+   * - E2
+     - a2d4723
+     - slice, ECO on R5 with AE
+     - functional ECO, GDS, views
+     - 36.1
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 9,392.9
 
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. Runs T23 to T29 give setup at the slow corner
@@ -550,6 +560,7 @@ commit after the build area was lost, and T40, the tile's clock tree joined
 to the slices' clocks, where setup and hold are on extracted parasitics
 after the hold ECO and the overflow is what the global routes left for the
 detailed router, and E1, the ECN and PSH compare as an ECO on the signed-off
-slice, whose figures are R5's layout after the edit. Run T38 is told in the record of T37. Runs T9 to T18 and T20 to T22
+slice, whose figures are R5's layout after the edit, and E2, which makes
+that ECO again with AE compared too and replaces E1. Run T38 is told in the record of T37. Runs T9 to T18 and T20 to T22
 were also routed globally in a scratch session, and their record gives that
 overflow.

@@ -61,10 +61,9 @@ did so for five. The ECO's goal in the sign-off configuration was first 11
 nets, which the ECO slice's first whole run failed (16), and now allows the
 16 with that reason. Holding every other net's wires fixed, or placing the
 new cells where their first routes need no repair, would have kept to the
-touched nets alone; neither was tried. The new cells stand beside the AO32 and the key
-RAM's output pins:
-
-.. image:: lro_slice_eco.png
+touched nets alone; neither was tried. The new cells stood beside the AO32
+and the key RAM's output pins. The picture in ``runs/lro_slice_eco.png`` now
+shows run E2, which replaced this one.
 
 Timing
 ------

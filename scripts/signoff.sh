@@ -222,7 +222,7 @@ note "release started $(date '+%F %T') at commit $(git describe --always --dirty
 note "machine: $machine_cores cores, $(awk '/^MemTotal/ {printf "%.0f", $2 / 1048576}' /proc/meminfo) GB; sign-off runs with -j $cores"
 
 step "frozen levels to GDS" make "${make_args[@]}" gds-slice views-slice gds-tile build/pictures/lro_tile_route.png
-step "ECO levels to GDS" make "${make_args[@]}" eco-layout
+step "ECO levels to GDS" make "${make_args[@]}" eco-layout eco-picture
 
 # The tile's levels check reads the slice's run, so each slice goes first.
 for config in "${CONFIGS[@]}"; do

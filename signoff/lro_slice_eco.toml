@@ -19,19 +19,24 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_in.g_entry*.ae$_DFF_P_", "u_update.key_ae*$_DFFE_PP_", "u_update.key_read_ae$_DFFE_PP_"]
 reason = "the clock tree counts each register that the ECO adds as a new sink: AE of the 8 header queue entries (u_in.g_entry[0..7].ae, each on a leaf of its entry's beat-1 clock gate), the key word's bit 256 of the 64 contexts (u_update.key_ae[0..63]) and its read register (u_update.key_read_ae), all on leaves of the core clock; no buffer of the tree is added, moved or resized, and no cell of the signed-off layout is moved, resized or removed"
 
-# The ECO's bounds, set from the edit before its run (eco_plan.txt of the
-# ECO). Cells added: 524 from the cones (73 registers, 421 gates and 30
-# buffers through which a signed-off net feeds several new gates), 5 of the
-# hand-made compare (three XNOR2, one AND4, one AND2), 1 hold buffer that
-# the repair put on a new path, and 16 buffers in front of signed-off scan
-# inputs whose hold the rerouted clock leaves brought under 6 ps. Nets
-# routed again: the 546 outputs of those cells and the 121 signed-off nets
-# whose pins change (41 clock leaves that take a new register, 16 scan
-# nets that now feed a hold buffer, and 64 nets that feed new gates, the
-# window compare among them).
+# The ECO's bounds, set from the edit (eco_plan.txt, eco_hold.txt and the
+# routing stage's lists of the ECO) before the sign-off run. Cells added:
+# 524 from the cones (73 registers, 421 gates and 30 buffers through which
+# a signed-off net feeds several new gates), 8 of the hand-made compare
+# (three buffers beside the drivers of the key RAM's ECN and PSH bits,
+# three XNOR2, one AND4, one AND2), 2 hold buffers that the repair put on
+# new paths, and 8 buffers in front of signed-off scan inputs whose hold
+# the rerouted clock leaves brought under 6 ps. Nets routed again: the 655
+# whose pins the edit changes (542 new nets, 41 clock leaves that take a
+# new register, 8 scan nets split by a hold buffer and 64 signed-off nets
+# that feed new gates), and the 230 signed-off nets that the routing stage
+# freed, every other net being held, because their wires shut a new pin off
+# from every access point or lay within 0.2 um of a violation that the
+# router could not clear around them (eco_free_eco_nets.txt of the ECO
+# names each with its pin or violation).
 [[goal]]
 figure = "cells_added"
-max = 546
+max = 542
 
 [[goal]]
 figure = "cells_removed"
@@ -47,7 +52,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 667
+max = 885
 
 [[mode]]
 name = "func"

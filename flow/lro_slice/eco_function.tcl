@@ -118,9 +118,8 @@ proc referenced_net {kind args} {
   error "eco: unknown reference $kind"
 }
 
-# edits inside the incremental routing window
+# edits on the layout without its fill
 remove_fillers
-global_route -start_incremental
 
 # cones of the new registers, from the patched synthesis
 source $::env(ECO_CONES)
@@ -181,10 +180,17 @@ foreach bit {234 235 236} input {B C D} {
   if {$written eq "NULL"} {
     error "eco: $key_ram/wd_in\[$bit\] is not driven"
   }
+  # a buffer beside the bit's driver, so that the long net to the RAM's pin
+  # takes one short stub and not a second branch
+  set tap [odb::dbInst_create $block [db_master BUFx2_ASAP7_75t_R] eco_flags_tap_$bit]
+  lappend added $tap
+  set tapped_net [odb::dbNet_create $block eco_flags_written_$bit]
+  [$tap findITerm A] connect $written
+  [$tap findITerm Y] connect $tapped_net
   set compare [odb::dbInst_create $block [db_master XNOR2x1_ASAP7_75t_R] eco_flags_xnor_$bit]
   lappend added $compare
   set compare_net [odb::dbNet_create $block eco_flags_equal_$bit]
-  [$compare findITerm A] connect $written
+  [$compare findITerm A] connect $tapped_net
   [$compare findITerm B] connect [pin_net $key_ram "rd_out\[$bit\]"]
   [$compare findITerm Y] connect $compare_net
   [$flags_equal findITerm $input] connect $compare_net
@@ -253,6 +259,14 @@ foreach inst $added {
   $inst setLocation [expr {int($at_x($name))}] [expr {int($at_y($name))}]
   $inst setPlacementStatus PLACED
 }
+foreach bit {234 235 236} {
+  set tap [$block findInst eco_flags_tap_$bit]
+  foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $tap setLocation {*}[[$iterm getInst] getLocation]
+    }
+  }
+}
 
 # legalization with every signed-off cell held
 proc legalize_new_cells {} {
@@ -269,6 +283,19 @@ proc legalize_new_cells {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+# The placer moves the new cells on from those starts, with every
+# signed-off cell fixed, before legalization.
+set locked_for_spread {}
+foreach inst [$block getInsts] {
+  if {[info exists placed_before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_for_spread $inst
+  }
+}
+global_placement -skip_initial_place -skip_io -density 0.75
+foreach inst $locked_for_spread {
+  $inst setPlacementStatus PLACED
 }
 legalize_new_cells
 moved_cells "first legalization"
@@ -414,7 +441,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# nets whose pins changed, routed again
+# nets whose pins changed, to be routed again with every other net held
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -432,106 +459,12 @@ puts $summary "cells_added [llength $added]"
 puts $summary "nets_changed [llength $rerouted]"
 puts $summary "clock_nets_changed [llength [lsort -unique $clock_nets_changed]] [lsort -unique $clock_nets_changed]"
 close $summary
-global_route -end_incremental -verbose
-detailed_route -output_drc build/$block_name/final/eco_drc.rpt -verbose 1
-
-# The leaves that took new registers were routed again, which moved some
-# signed-off hold paths near zero. Each pin that misses 6 ps at the fast
-# corner on the routed layout's extraction gets a buffer in front of it,
-# and the net it leaves and the buffer's own net are routed again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/$block_name/final/eco_route.spef
-read_spef build/$block_name/final/eco_route.spef
-read_constraints_on_wires $block_name
-read_spef build/$block_name/final/eco_route.spef
-set hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 -slack_max 6] {
-  lappend hold_pins [get_full_name [get_property $path_end endpoint]]
+set listing [open build/$block_name/final/eco_nets.txt w]
+puts $listing [join $rerouted \n]
+close $listing
+set listing [open build/$block_name/final/eco_start.txt w]
+foreach name [lsort [array names placed_before]] {
+  puts $listing [list $name {*}$placed_before($name)]
 }
-if {[llength $hold_pins]} {
-  global_route -start_incremental
-}
-set hold_nets {}
-set index 0
-foreach pin $hold_pins {
-  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set pin_name [string range $pin [expr {[string last / $pin] + 1}] end]
-  set iterm [[find_inst $inst_name] findITerm $pin_name]
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block [db_master BUFx2_ASAP7_75t_R] eco_hold_$index]
-  set buffered [odb::dbNet_create $block eco_hold_net_$index]
-  $iterm disconnect
-  $iterm connect $buffered
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-  lassign [$iterm getAvgXY] ok x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend hold_nets [$net getName] eco_hold_net_$index
-  incr index
-}
-puts "eco: [llength $hold_pins] hold pins buffered: $hold_pins"
-if {[llength $hold_pins]} {
-  connect_supplies
-  legalize_new_cells
-  moved_cells "hold buffers"
-  global_route -end_incremental -verbose
-  detailed_route -output_drc build/$block_name/final/eco_hold_drc.rpt -verbose 1
-  set rerouted [lsort -unique [concat $rerouted $hold_nets]]
-  set added {}
-  foreach inst [$block getInsts] {
-    if {![info exists placed_before([$inst getName])]} {
-      lappend added $inst
-    }
-  }
-}
-set summary [open build/$block_name/final/eco_plan.txt a]
-puts $summary "hold_buffers [llength $hold_pins] $hold_pins"
-puts $summary "cells_added_with_hold_buffers [llength $added]"
-puts $summary "nets_changed_with_hold_buffers [llength $rerouted]"
-close $summary
-
-# the rest as the signed-off layout was finished
-check_antennas -report_file build/$block_name/final/antenna.rpt
-filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
-check_placement -verbose
-connect_supplies
-check_supply_pins
-
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists placed_before($name)] && ![string match FILLER* [[$inst getMaster] getName]]} {
-    if {[lindex $placed_before($name) 1] ne [$inst getLocation]} {
-      incr moved
-    }
-    if {[lindex $placed_before($name) 0] ne [[$inst getMaster] getName]} {
-      incr resized
-    }
-  }
-}
-set summary [open build/$block_name/final/eco_changes.txt w]
-puts $summary "cells_added [llength $added] [lsort [lmap inst $added {$inst getName}]]"
-puts $summary "start_cells_moved $moved"
-puts $summary "start_cells_resized $resized"
-puts $summary "nets_rerouted [llength $rerouted] $rerouted"
-puts $summary "clock_nets_changed [llength [lsort -unique $clock_nets_changed]] [lsort -unique $clock_nets_changed]"
-close $summary
-save_stage $block_name final
-
-# timing after, on the ECO layout's own extraction
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/$block_name/final/$block_name.spef
-read_spef build/$block_name/final/$block_name.spef
-read_constraints_on_wires $block_name
-read_spef build/$block_name/final/$block_name.spef
-report_checks -path_delay max -to [get_pins {u_update.window_equal$_DFFE_PP_/D}] -digits 1 \
-  > build/$block_name/final/eco_after.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/$block_name/final/eco_drv.rpt
-report_clock_skew -digits 1
-report_stage $block_name final
-report_corners $block_name final
+close $listing
+write_def build/$block_name/final/eco_placed.def

@@ -8,7 +8,7 @@ read_def build/lro_slice/final/lro_slice.def
 set block [ord::get_db_block]
 set margin [ord::microns_to_dbu 4.0]
 set boxes {}
-set new_cells {eco_* *key_ae* *key_read_ae* *.ae$_DFF_P_ hold*}
+set new_cells {eco_* *key_ae* *key_read_ae* *.ae$_DFF_P_}
 foreach inst [$block getInsts] {
   foreach pattern $new_cells {
     if {[string match $pattern [$inst getName]]} {
