@@ -25,10 +25,10 @@ reason = "the clock tree counts each register that the ECO adds as a new sink: A
 # a signed-off net feeds several new gates), 8 of the hand-made compare
 # (three buffers beside the drivers of the key RAM's ECN and PSH bits,
 # three XNOR2, one AND4, one AND2), 2 hold buffers that the repair put on
-# new paths, and 8 buffers in front of signed-off scan inputs whose hold
-# the rerouted clock leaves brought under 6 ps. Nets routed again: the 655
-# whose pins the edit changes (542 new nets, 41 clock leaves that take a
-# new register, 8 scan nets split by a hold buffer and 64 signed-off nets
+# new paths, and 5 buffers in front of signed-off scan inputs whose hold
+# the rerouted clock leaves brought under 6 ps. Nets routed again: the 649
+# whose pins the edit changes (539 new nets, 41 clock leaves that take a
+# new register, 5 scan nets split by a hold buffer and 64 signed-off nets
 # that feed new gates), and the 230 signed-off nets that the routing stage
 # freed, every other net being held, because their wires shut a new pin off
 # from every access point or lay within 0.2 um of a violation that the
@@ -36,7 +36,7 @@ reason = "the clock tree counts each register that the ECO adds as a new sink: A
 # names each with its pin or violation).
 [[goal]]
 figure = "cells_added"
-max = 542
+max = 539
 
 [[goal]]
 figure = "cells_removed"
@@ -52,7 +52,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 885
+max = 879
 
 [[mode]]
 name = "func"

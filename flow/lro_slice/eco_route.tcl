@@ -7,10 +7,19 @@
 set block_name lro_slice
 source flow/common/kit.tcl
 source flow/common/checks.tcl
+source flow/common/constraints.tcl
+source flow/common/stage.tcl
 source flow/$block_name/setup.tcl
 
+# The constraints tell the global router which nets are clocks, so that the
+# clock leaves that take a new register stay on the clock layers.
+read_kit_corners $uses_memories
 read_kit_lefs $uses_memories
 read_def $::env(ECO_IN)
+set ::clock_tree_built 1
+read_block_constraints $block_name $sdc_mode
+set_propagated_clock [all_clocks]
+set_kit_rc
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
