@@ -140,7 +140,7 @@ Findings
      - medium
      - The first-buffer fields and the spare bits move into the key word. The
        slice description gives both bit maps.
-     - Bit maps in the slice description; the ECO run (not yet run)
+     - Bit maps in the slice description; the ECO runs E1 and E2, which keep AE in the key word's bit 256
    * - DR-12
      - The sizing rule picks seven slices when a slice is about 7% over its
        estimate, and the plan drew only six and eight.
@@ -472,5 +472,8 @@ ECO revision of the merging rules
        tile timed again on the ECO slice's views and assembled again with
        its layout. The ECO's frozen check and goals belong to the slice's
        ECO configuration, which has them.
-     - The tile's sign-off run after the ECO on the new configuration. Not
-       yet run.
+     - The tile's sign-off runs after the ECO on the new configuration:
+       the release run of commit ec55fbe ran it whole on E2: SIGNOFF OPEN,
+       29 passed, DRC rule M4.W.3 (7,828 markers, a tool row) its only open
+       item, as for the tile before the ECO. Two earlier runs had been
+       stopped when the ECO slice under them was made again.

@@ -177,9 +177,15 @@ which times only the slow and fast corners.
      - 137.1 to 238.4 ps
      - 330.9 and 325.0 ps
 
-The views' figures were read from hand-off views built at commit cc7f0f0,
-with the view scripts and layouts of the hand-off of 21:40, and were not
-read again from that hand-off. The
+The views' figures were read from the hand-off of release 1.1, written by
+the release run of commit ec55fbe at 09:40 on 2026-12-22 (the third entry,
+a 10 ps transition, of each clock pin's ``min_clock_tree_path`` and
+``max_clock_tree_path`` rise tables); the views before the ECO are given.
+After the ECO the tile's ``core_clk`` figures are within 0.08 ps of them
+(slow 402.1 to 573.6 ps, typical 303.9 to 440.9 ps, fast 247.5 to
+365.3 ps), ``fabric_clk``'s are the same, and the slice's are within
+0.08 ps too. The flat means are from the flat timing check of that run,
+before the ECO. The
 earliest arrivals inside a slice are its memories' clock pins, which are
 clocked ahead of the registers around them (see Floorplan). At the chip the
 tile's insertion is fixed, and the chip's tree balances the tile's clock pin
@@ -400,11 +406,15 @@ flow:
    those cones, and by hand the compares of the key RAM's stored ECN and PSH
    bits and of AE, joined to the window compare in front of
    ``u_update.window_equal``. Each new register hangs on a nearby leaf of its
-   own clock. Only new cells are sized or buffered, every cell of the
-   signed-off layout keeps its place, and only the nets whose pins change
-   are routed again. Signed-off scan inputs whose hold margin the rerouted
-   leaves brought under 6 ps get a buffer in front of them.
-4. The edited netlist is proved equal to the patched RTL, the slice's views
+   own clock. Only new cells are sized or buffered, and every cell of the
+   signed-off layout keeps its place.
+4. The nets whose pins changed are routed in a session where every other
+   routed net is held as fixed shapes (``flow/lro_slice/eco_route.tcl``),
+   and spliced into the layout. Where held wires shut a new pin in or leave
+   a violation the router cannot clear, the held nets there are freed and
+   named. Signed-off scan inputs whose hold margin the rerouted leaves
+   brought under 6 ps get a buffer in front of them, routed the same way.
+5. The edited netlist is proved equal to the patched RTL, the slice's views
    and stream are written again, and the tile's stream is written with the
    ECO slice merged into its six placements. The top's own database is the
    signed-off one.
@@ -426,17 +436,19 @@ are those of run E2 (record of E2):
    * - Change
      - Objects
    * - Cells added
-     - 546: 73 registers (``u_in.g_entry[0..7].ae``,
+     - 539: 73 registers (``u_in.g_entry[0..7].ae``,
        ``u_update.key_ae[0..63]``, ``u_update.key_read_ae``), 451 gates and
-       buffers of their cones, 5 gates of the compare (``eco_flags_*``), 1
-       hold buffer of a new path and 16 hold buffers in front of scan inputs
+       buffers of their cones, 8 cells of the compare (``eco_flags_*``), 2
+       hold buffers of new paths and 5 hold buffers in front of scan inputs
        (``eco_hold_*``)
    * - Cells of the signed-off layout moved, resized or removed
      - none
    * - Nets routed again
-     - 667: the 546 new cells' outputs, 41 clock leaves that take a new
-       register, 16 scan nets split by a hold buffer, and 64 signed-off nets
-       that feed new gates
+     - 708 by sign-off's count: the 649 whose pins the edit changes (539
+       new nets, 41 clock leaves that take a new register, 5 scan nets
+       split by a hold buffer, 64 signed-off nets that feed new gates) and
+       59 of the 230 signed-off nets that the routing freed, which came out
+       with other wiring
 
 The 73 new registers are not on a scan chain. Stitching them in would
 change the length of chains that the tile's test program and shift timing
@@ -445,12 +457,16 @@ faults that only they and their cones observe (73 of the slice's 13,247
 registers).
 
 For the chip the ECO changes the tile's GDS, its netlist inside the slices
-and the area attribute of its Liberty. In the hand-off written at 21:40 on
-2026-12-21 (commit 766c0f5) the LEF of both levels, every mode's
-constraints and the tile's netlist are byte for byte the same before and
-after the ECO, and the Liberty views of both levels
-differ only in that area and, in the slice's fast view, in its minimum
-period (538.85 ps before, 538.80 ps after). The tile's placement, pins and
+and the timing of its Liberty. In the hand-off of release 1.1 (release run
+of commit ec55fbe) the tile's LEF, its constraints of both modes and its
+netlist are byte for byte the same before and after the ECO. The slice's
+LEF holds the same lines in another order (the supply pins first); its
+constraints differ only in the register that the port budgets count from
+(``u_update.c_hold_addr2[21]`` after the ECO, ``u_in.g_entry[3].beat2[50]``
+before), since that register is the one nearest the mean arrival and the
+ECO added 73 registers; and the Liberty views of both levels carry the ECO
+slice's own delays, which differ from the frozen ones by fractions of a
+picosecond at the clock pins. The tile's placement, pins and
 budgets at the chip stay as they are.
 
 Hand-off
@@ -511,17 +527,17 @@ Each folder holds these files for its level:
 
 ``MANIFEST.txt`` gives every file's sha256, size and source, the commit and
 the verdict of each sign-off run that a file comes from. The hand-off
-written by ``make handoff`` at 21:40 on 2026-12-21, in the main working
-copy at commit 766c0f5 (with only records and notes changed beside it),
-holds 49 files and 2.7 GB; its manifest begins::
+of release 1.1, written by the release run of commit ec55fbe from a clean
+checkout at 09:40 on 2026-12-22, holds 42 files and 1.7 GB; its manifest
+begins::
 
-   commit 766c0f5 with local changes, 2026-12-21 21:40 UTC
-   sign-off run lro_slice: PASS, build/signoff/lro_slice/ of 2026-12-21 14:18
-   sign-off run lro_slice_eco: PASS, build/signoff/lro_slice_eco/ of 2026-12-21 16:39
-   sign-off run lro_tile: OPEN, build/signoff/lro_tile/ of 2026-12-21 17:11
-   sign-off run lro_tile_eco: OPEN, build/signoff/lro_tile_eco/ of 2026-12-21 21:39
+   commit ec55fbe, 2026-12-22 09:40 UTC
+   sign-off run lro_slice: PASS, build/signoff/lro_slice/ of 2026-12-22 07:36
+   sign-off run lro_slice_eco: PASS, build/signoff/lro_slice_eco/ of 2026-12-22 08:42
+   sign-off run lro_tile: OPEN, build/signoff/lro_tile/ of 2026-12-22 08:28
+   sign-off run lro_tile_eco: OPEN, build/signoff/lro_tile_eco/ of 2026-12-22 09:36
 
-The tile's GDS is 328,577,120 bytes before the ECO and 328,589,122 after
+The tile's GDS is 328,577,120 bytes before the ECO and 329,310,550 after
 it; the ECO slice's database (``lro_slice.odb``, ``lro_slice.def``) and its
 change list are in ``eco/lro_slice/``.
 
@@ -529,14 +545,14 @@ The parasitics are sign-off's, the ones its timing checks were judged on.
 Sign-off extracts the final layout together with the netlist above, whose
 names they share. ASAP7 has one set of extraction rules, so sign-off makes
 one extraction and writes it once for each corner. In its runs on R5, T40
-and E1 of 2026-12-21 the three files of each level are byte for byte the
+and E1 of 2026-12-21 the three files of each level were byte for byte the
 same. The hand-off therefore carries one ``NAME.spef`` for each level, and
 the corners differ only in the libraries that the timer reads with it: the
 kit's cells at SS, TT or FF and, in the tile, the slice's view of the same
 corner. The memories' Liberty is the typical one at every corner.
 ``MANIFEST.txt`` names the corners that each such file serves and lists the
-three sign-off files as its source. The hand-off of 21:40 still carried the
-three equal files under the corners' names.
+three sign-off files as its source. The hand-off of release 1.0 (2026-12-21 21:40) still carried the three
+equal files under the corners' names.
 
 The flow's own extraction (``build/NAME/final/NAME.spef``) is a single file
 from the router's extractor, which the flow and the timing views use but
@@ -558,6 +574,6 @@ What was not run
   so the typical views rest on the flow's extraction and the slice views
   alone.
 * No chip-level DRC or LVS with the memories' layouts merged has been run.
-* ``make signoff`` has not been run whole since it grew to cover the ECO and
-  the hand-off; the four sign-off runs, the project's checks and the
-  hand-off above were made one by one in the main working copy.
+* The hand-off has been made whole once, by the release run of commit
+  ec55fbe from a clean checkout (2 h 24 min alone on a machine of 15
+  cores); no chip-level integration has read it.

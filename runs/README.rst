@@ -564,3 +564,8 @@ slice, whose figures are R5's layout after the edit, and E2, which makes
 that ECO again with AE compared too and replaces E1. Run T38 is told in the record of T37. Runs T9 to T18 and T20 to T22
 were also routed globally in a scratch session, and their record gives that
 overflow.
+
+The release run of 1.1 (record of the release run of 1.1) is not a row of
+the table: it builds R5, T40 and E2 again from commit ec55fbe with the
+Makefile and runs sign-off, the project's checks and the hand-off on them.
+It also tells the stopped first attempt at commit 7616cac.
