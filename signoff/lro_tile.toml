@@ -126,8 +126,47 @@ reason = "scan bits of the seventh and eighth slice, which a six-slice tile does
 # inputs that the interface leaves unread
 [[allow]]
 what = "unread_input"
-names = ["s_axis_tuser", "ahb_htrans[0]"]
-reason = "bits 127 to 31 of the stream's user word are reserved, and an AHB-Lite slave tells a transfer from an idle or busy cycle by HTRANS[1] alone"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer from an idle or busy cycle by HTRANS[1] alone"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axis_tuser[31]", "s_axis_tuser[32]", "s_axis_tuser[33]",
+  "s_axis_tuser[34]", "s_axis_tuser[35]", "s_axis_tuser[36]",
+  "s_axis_tuser[37]", "s_axis_tuser[38]", "s_axis_tuser[39]",
+  "s_axis_tuser[40]", "s_axis_tuser[41]", "s_axis_tuser[42]",
+  "s_axis_tuser[43]", "s_axis_tuser[44]", "s_axis_tuser[45]",
+  "s_axis_tuser[46]", "s_axis_tuser[47]", "s_axis_tuser[48]",
+  "s_axis_tuser[49]", "s_axis_tuser[50]", "s_axis_tuser[51]",
+  "s_axis_tuser[52]", "s_axis_tuser[53]", "s_axis_tuser[54]",
+  "s_axis_tuser[55]", "s_axis_tuser[56]", "s_axis_tuser[57]",
+  "s_axis_tuser[58]", "s_axis_tuser[59]", "s_axis_tuser[60]",
+  "s_axis_tuser[61]", "s_axis_tuser[62]", "s_axis_tuser[63]",
+  "s_axis_tuser[64]", "s_axis_tuser[65]", "s_axis_tuser[66]",
+  "s_axis_tuser[67]", "s_axis_tuser[68]", "s_axis_tuser[69]",
+  "s_axis_tuser[70]", "s_axis_tuser[71]", "s_axis_tuser[72]",
+  "s_axis_tuser[73]", "s_axis_tuser[74]", "s_axis_tuser[75]",
+  "s_axis_tuser[76]", "s_axis_tuser[77]", "s_axis_tuser[78]",
+  "s_axis_tuser[79]", "s_axis_tuser[80]", "s_axis_tuser[81]",
+  "s_axis_tuser[82]", "s_axis_tuser[83]", "s_axis_tuser[84]",
+  "s_axis_tuser[85]", "s_axis_tuser[86]", "s_axis_tuser[87]",
+  "s_axis_tuser[88]", "s_axis_tuser[89]", "s_axis_tuser[90]",
+  "s_axis_tuser[91]", "s_axis_tuser[92]", "s_axis_tuser[93]",
+  "s_axis_tuser[94]", "s_axis_tuser[95]", "s_axis_tuser[96]",
+  "s_axis_tuser[97]", "s_axis_tuser[98]", "s_axis_tuser[99]",
+  "s_axis_tuser[100]", "s_axis_tuser[101]", "s_axis_tuser[102]",
+  "s_axis_tuser[103]", "s_axis_tuser[104]", "s_axis_tuser[105]",
+  "s_axis_tuser[106]", "s_axis_tuser[107]", "s_axis_tuser[108]",
+  "s_axis_tuser[109]", "s_axis_tuser[110]", "s_axis_tuser[111]",
+  "s_axis_tuser[112]", "s_axis_tuser[113]", "s_axis_tuser[114]",
+  "s_axis_tuser[115]", "s_axis_tuser[116]", "s_axis_tuser[117]",
+  "s_axis_tuser[118]", "s_axis_tuser[119]", "s_axis_tuser[120]",
+  "s_axis_tuser[121]", "s_axis_tuser[122]", "s_axis_tuser[123]",
+  "s_axis_tuser[124]", "s_axis_tuser[125]", "s_axis_tuser[126]",
+  "s_axis_tuser[127]"
+]
+reason = "bits 127 to 31 of the stream's user word are reserved"
 
 [[allow]]
 what = "unread_input"
