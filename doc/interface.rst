@@ -260,7 +260,9 @@ segment's headers, the next expected sequence number, the ACK number, window,
 timestamp option presence and both timestamp values of its segments, and up
 to four ranges of bytes received ahead of the expected sequence number. A
 range is a run of contiguous bytes, so a segment that starts where a range
-ends extends that range.
+ends extends that range. A segment that ends where a range starts takes a
+range of its own, and adjacent ranges stay apart until they join the in-order
+data.
 
 Segments of one slice are taken in the order their first beats were accepted
 at the ingress. For each keyed segment the first rule that applies decides:
@@ -281,13 +283,15 @@ at the ingress. For each keyed segment the first rule that applies decides:
    the context already holds 255 segments. Then it closes the context and
    opens a new one. When a merged segment ends where a held range starts, the
    range joins the in-order data, and so does any range that then follows
-   without a gap.
+   without a gap. Held ranges join even when that takes the packet past a
+   ``MAX_LEN`` lowered since they were held.
 7. A segment ahead of the expected sequence number is held when it lies
    wholly inside the window, it either extends a range or finds one of the
    four ranges free, and the context holds fewer than 255 segments. A slice
    keeps the held segment counts of at most eight contexts at a time, so a
-   ninth context of the slice cannot start holding. Otherwise the segment
-   closes the context and is delivered alone.
+   ninth context of the slice cannot start holding. A context keeps its place
+   until its last range joins the in-order data or it closes. Otherwise the
+   segment closes the context and is delivered alone.
 
 A segment is ahead when its sequence number less the expected one, modulo
 2\ :sup:`32`, lies between 1 and 2\ :sup:`31` - 1, and behind for any other
@@ -737,7 +741,8 @@ Guest writes
 A burst has at most 16 beats and never crosses a 4 KB boundary. The strobes
 of its first and last beats mark where the written bytes start and end, and
 no strobe is set outside the guest buffer being written, which the tile holds
-at that moment. W beats follow the order of their AW transfers, with no
+at that moment. A burst's strobes can skip bytes. The IPv4 rewrite marks only
+the total length and the checksum. W beats follow the order of their AW transfers, with no
 interleaving. The two channels run independently. A burst's AW usually goes
 out while the W beats of an earlier burst are still streaming, and a slave
 may be offered up to three AW transfers ahead of W. W beats can also come
@@ -776,7 +781,9 @@ wrong. The TCP header, its flags and its checksum are the first segment's and
 are not rewritten. DATA_VALID tells the guest the payload was checked. The
 rewrite is a later write, with the same AWID, of bytes already written, so
 the guest memory ends with the rewritten values. A packet of one segment
-gets the same rewrite, which writes back the values it already had.
+gets the same rewrite, which writes back the values it already had, except
+that a header checksum of 0xFFFF becomes 0x0000, the same value in ones'
+complement.
 
 Used elements
 -------------
@@ -1080,7 +1087,8 @@ unmapped addresses are ignored.
    * - k
      - Counts
    * - 0
-     - Frames accepted at the ingress, oversize frames included
+     - Frames accepted at the ingress, oversize frames included, counted at
+       their first beat
    * - 1
      - Keyed segments taken into a context (opened, merged or held)
    * - 2
@@ -1098,6 +1106,9 @@ unmapped addresses are ignored.
    * - 8
      - Oversize frames
 
+A context or frame that a refusal leaves with no bytes written counts in
+neither ``STAT_2`` nor ``STAT_3``.
+
 The counters are 32 bits wide and wrap. Events are counted in the core
 domain, and every 1,024 core cycles the counts since the last copy cross to
 the fabric domain and are added to the registers, so a register may lag the
@@ -1111,7 +1122,9 @@ whole set to the core through a request/acknowledge handshake. The core
 applies it at the next frame boundary in the tile, then acknowledges, and
 ``STATUS[0]`` clears. A write made while an update is in flight is kept and
 sent by the next update, so the core always ends with the last values
-written. Line rate holds during updates.
+written. Line rate holds during updates. An update can take effect while a
+frame waits at the port between its beats, and that frame carries either the
+old or the new values.
 
 Every frame carries the enable value in force when it passed the boundary.
 A frame whose first beat is accepted after ``STATUS[0]`` has been read as 0
@@ -1155,8 +1168,8 @@ synchronized reset:
    * - ``buf_req_valid``, ``buf_rsp_ready``
      - Buffer requests and responses
 
-These outputs fall combinationally with ``core_rst_n``. The path is timed as
-one core cycle from the pin, less the port's output delay. The second gate
+These outputs fall combinationally with ``core_rst_n``. The tile's
+constraints make this path false. The second gate
 keeps them low after a reset of the shortest allowed width until the port
 registers have been cleared, even when the synchronizer misses the first edge
 of the reset. A transfer offered to the tile while ``core_rst_n`` is low is
