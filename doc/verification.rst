@@ -53,7 +53,7 @@ Case files
 ``model/gen_cases.py`` builds every run from Python descriptions of its
 traffic and writes two files per run into ``tests/cases/``: ``NAME.stim.hex``,
 the testbench's script (frames, idle time, register accesses, host settings,
-resets, measurement windows) and ``NAME.expect.hex``, the model's segments per
+resets, scan shifts, measurement windows) and ``NAME.expect.hex``, the model's segments per
 flow in delivery order and the per-slice counts. Both are read with
 ``$readmemh``. Frames are stored as their header bytes plus a payload seed,
 and the payload byte at sequence number *s* is
@@ -217,6 +217,10 @@ cycles.
        reset ends, and the flow resent from its first byte. The new packets
        must still follow the 3,000-byte limit. A second reset, four cycles
        long (the shortest allowed), comes while the write channel is slow.
+       Last, with contexts open and the ports idle, a scan shift of 1,000
+       cycles with both clocks at 10 ns and random ``scan_in``, then both
+       resets together. The same flows must then come out right on the
+       registers' reset values, and no assertion may stop the shift.
      - DR-1, DR-2, DR-4, DR-20
    * - ``fabric_reset``
      - Register reset values, clamps and read-only registers. A fabric reset

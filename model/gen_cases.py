@@ -36,6 +36,7 @@ OP_CORE_RESET_AT_B = 0x12
 OP_READ_HOST_COUNT = 0x13
 OP_CORE_RESET_MID_BURST = 0x14
 OP_CORE_FABRIC_RESET = 0x15
+OP_SCAN_SHIFT = 0x1A
 
 # host settings
 HOST_BUF_LATENCY_MIN = 1
@@ -301,6 +302,14 @@ class Scenario:
         self.model.reset_core()
         self.registers = dict(REGISTER_RESET)
 
+    def scan_shift(self, cycles):
+        """Shift with the ports idle, both clocks at the scan period, then both
+        resets: the tile starts afresh on the registers' reset values."""
+        self.op(OP_SCAN_SHIFT, cycles)
+        self.model.reset_core()
+        self.registers = dict(REGISTER_RESET)
+        self.applied()
+
     def drain(self, limit=4000, units_only=False):
         """Wait for every packet closed so far, counted by the model's mark."""
         self.op(OP_DRAIN, limit | (DRAIN_UNITS_ONLY if units_only else 0))
@@ -533,7 +542,8 @@ def run_workload():
 
 
 def run_core_reset():
-    """Core reset alone in mid-traffic, with writes, B responses and buffer requests outstanding."""
+    """Core reset alone in mid-traffic, with writes, B responses and buffer requests outstanding,
+    and a scan shift followed by both resets."""
     s = Scenario("core_reset", seed=2)
     s.set_and_wait(REG_MAX_LEN, 3000)
     s.host(HOST_B_LATENCY_MIN, 80)
@@ -575,6 +585,23 @@ def run_core_reset():
     for flow in others:
         s.send(flow.frame(500))
         s.send(flow.frame(500))
+    s.flush_and_drain()
+
+    # scan shift with contexts open and the ports idle, then the same flows
+    # on the registers' reset values
+    resent.seq = start
+    for step in range(3):
+        s.send(resent.frame(1000))
+        for flow in others[step % 4::4]:
+            s.send(flow.frame(MIXED_SIZES[(step + 3) % len(MIXED_SIZES)]))
+    s.idle(200)
+    s.scan_shift(1000)
+    s.ahb_read(REG_MAX_LEN, 65535)
+    resent.seq = start
+    for step in range(4):
+        s.send(resent.frame(1000))
+        for flow in others[step % 4::4]:
+            s.send(flow.frame(MIXED_SIZES[(step + 5) % len(MIXED_SIZES)]))
     s.flush_and_drain()
     return s
 

@@ -42,6 +42,7 @@ module lro_tile_tb;
   localparam int OP_READ_HOST_COUNT = 8'h13;
   localparam int OP_CORE_RESET_MID_BURST = 8'h14;
   localparam int OP_CORE_FABRIC_RESET = 8'h15;
+  localparam int OP_SCAN_SHIFT = 8'h1A;
 
   // host settings
   localparam int HOST_BUF_LATENCY_MIN = 1;
@@ -86,6 +87,8 @@ module lro_tile_tb;
   localparam int SLOT_RETIRED = 3;
 
   localparam int AHB_STATUS = 12'h010;
+
+  localparam real SHIFT_PERIOD_NS = 10.0;
 
   // DUT ports
   logic core_clk;
@@ -149,6 +152,7 @@ module lro_tile_tb;
   // run state
   string test_name;
   real period_ns;
+  bit shifting;
   int errors;
   longint unsigned cycle;
   int core_epoch;
@@ -194,7 +198,7 @@ module lro_tile_tb;
   initial begin
     fabric_clk = 0;
     #(period_ns * 0.37);
-    forever #(period_ns * 1.25) fabric_clk = ~fabric_clk;
+    forever #(shifting ? period_ns / 2.0 : period_ns * 1.25) fabric_clk = ~fabric_clk;
   end
 
   always @(posedge core_clk)
@@ -1585,6 +1589,7 @@ module lro_tile_tb;
     cycle = 0;
     core_epoch = 0;
     checks_on = 0;
+    shifting = 0;
     finished = 0;
     random_state = 32'h2545F491;
     core_rst_n = 0;
@@ -1825,6 +1830,46 @@ module lro_tile_tb;
           if (s_axis_tready !== 1'b1)
             fail($sformatf("s_axis_tready still low %0d cycles after a fabric reset from fabric edge %0d of a core reset",
                            SETTINGS_FETCH_CYCLES, argument[15:8]));
+          position += 1;
+        end
+        OP_SCAN_SHIFT: begin
+          real functional_period;
+
+          // The tile's outputs carry nothing from the first shift edge until both
+          // resets are over, so the host drops its state and stops looking at them.
+          while (ahb_busy())
+            drive_point();
+          s_axis_tvalid = 0;
+          checks_on = 0;
+          drive_bvalid = 0;
+          drive_rsp_valid = 0;
+          host_reset();
+          clear_previous();
+
+          // shift with both clocks at the scan period
+          functional_period = period_ns;
+          period_ns = SHIFT_PERIOD_NS;
+          shifting = 1;
+          scan_en = 1;
+          repeat (argument) begin
+            drive_point();
+            scan_in = 20'(next_random());
+          end
+          scan_en = 0;
+          scan_in = 0;
+          period_ns = functional_period;
+          shifting = 0;
+
+          // both resets, the fabric's starting with the core's
+          ahb_ops.push_back('{kind: AHB_KIND_RESET, address: 0, data: 8, mask: 0, poll: 1});
+          core_rst_n = 0;
+          drive_point();
+          checks_on = 1;
+          repeat (15) drive_point();
+          core_rst_n = 1;
+          reset_release_cycle = cycle;
+          while (ahb_busy())
+            drive_point();
           position += 1;
         end
         OP_DRAIN: begin
