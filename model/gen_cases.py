@@ -594,7 +594,7 @@ def run_core_reset():
         s.send(resent.frame(1000))
         for flow in others[step % 4::4]:
             s.send(flow.frame(MIXED_SIZES[(step + 3) % len(MIXED_SIZES)]))
-    s.idle(200)
+    s.idle(20)
     s.scan_shift(1000)
     s.ahb_read(REG_MAX_LEN, 65535)
     resent.seq = start

@@ -1200,6 +1200,12 @@ module lro_tile_tb;
     m_axi_wready = chance(wready_percent);
     cpl_ready = chance(cpl_ready_percent);
     buf_req_ready = chance(buf_req_ready_percent);
+    if (shifting) begin
+      m_axi_awready = 0;
+      m_axi_wready = 0;
+      cpl_ready = 0;
+      buf_req_ready = 0;
+    end
   end
 
   always @(negedge core_clk) begin
@@ -1846,10 +1852,14 @@ module lro_tile_tb;
           host_reset();
           clear_previous();
 
-          // shift with both clocks at the scan period
+          // shift with both clocks at the scan period and the host's readies low
           functional_period = period_ns;
           period_ns = SHIFT_PERIOD_NS;
           shifting = 1;
+          m_axi_awready = 0;
+          m_axi_wready = 0;
+          cpl_ready = 0;
+          buf_req_ready = 0;
           scan_en = 1;
           repeat (argument) begin
             drive_point();
