@@ -1302,3 +1302,16 @@ Scan
 
 In shift mode both clocks run at 10 ns with ``scan_en`` at 1. Chain lengths
 are given in the design plan.
+
+A shift leaves every register with an arbitrary value, so the outputs mean
+nothing from the first shift edge until both resets have been applied with
+``scan_en`` back at 0. The tile then works as after power-up, with its AHB
+registers at their reset values. Valids and readies of the core ports are
+low while ``core_rst_n`` is low, as in any core reset.
+
+The RTL has no chains, because they are stitched after synthesis. A shift in
+an RTL simulation clocks the functional logic with every clock gate open,
+which scrambles the state just as a real shift does. The RTL's assertions on
+functional state are therefore off while ``scan_en`` is 1 and stay off until
+their unit has seen its reset again. Checks that hold in any mode, such as
+quiet outputs in reset, stay on.

@@ -425,13 +425,16 @@ module lro_ahb_regs
   end
 
   // Checks start once the unit has seen its reset, because gate-level
-  // runs power the registers up at random.
+  // runs power the registers up at random. Scan shift scrambles the state in
+  // the same way, so it disarms them until the next reset.
   logic fabric_checks_armed;
 
   initial fabric_checks_armed = 1'b0;
 
   always @(posedge fabric_clk) begin
-    if (fabric_rst_n === 1'b0) begin
+    if (scan_en !== 1'b0) begin
+      fabric_checks_armed <= 1'b0;
+    end else if (fabric_rst_n === 1'b0) begin
       fabric_checks_armed <= 1'b1;
     end
   end
@@ -441,7 +444,9 @@ module lro_ahb_regs
   initial core_checks_armed = 1'b0;
 
   always @(posedge core_clk) begin
-    if (core_reset_n === 1'b0) begin
+    if (scan_en !== 1'b0) begin
+      core_checks_armed <= 1'b0;
+    end else if (core_reset_n === 1'b0) begin
       core_checks_armed <= 1'b1;
     end
   end

@@ -11,6 +11,7 @@ module lro_ctx_update
 ) (
   input  logic                        core_clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [2:0]                  slot_phase,
 
   // settings
@@ -1716,6 +1717,7 @@ module lro_ctx_update
   lro_timeout u_timeout (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .slot_phase      (slot_phase),
     .cfg_timeout     (cfg_timeout),
     .cfg_flush       (cfg_flush),
@@ -2019,13 +2021,16 @@ module lro_ctx_update
   end
 
   // Checks start once the unit has seen its reset, because gate-level
-  // runs power the registers up at random.
+  // runs power the registers up at random. Scan shift scrambles the state in
+  // the same way, so it disarms them until the next reset.
   logic checks_armed;
 
   initial checks_armed = 1'b0;
 
   always @(posedge core_clk) begin
-    if (rst_n === 1'b0) begin
+    if (scan_en !== 1'b0) begin
+      checks_armed <= 1'b0;
+    end else if (rst_n === 1'b0) begin
       checks_armed <= 1'b1;
     end
   end

@@ -10,6 +10,7 @@ module lro_egress
 (
   input  logic                        core_clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // commands from the context engine, in order
   input  logic                        cmd_valid,
@@ -605,13 +606,16 @@ module lro_egress
   end
 
   // Checks start once the unit has seen its reset, because gate-level
-  // runs power the registers up at random.
+  // runs power the registers up at random. Scan shift scrambles the state in
+  // the same way, so it disarms them until the next reset.
   logic checks_armed;
 
   initial checks_armed = 1'b0;
 
   always @(posedge core_clk) begin
-    if (rst_n === 1'b0) begin
+    if (scan_en !== 1'b0) begin
+      checks_armed <= 1'b0;
+    end else if (rst_n === 1'b0) begin
       checks_armed <= 1'b1;
     end
   end

@@ -614,13 +614,16 @@ module lro_ingress
   end
 
   // Checks start once the unit has seen its reset, because gate-level
-  // runs power the registers up at random.
+  // runs power the registers up at random. Scan shift scrambles the state in
+  // the same way, so it disarms them until the next reset.
   logic checks_armed;
 
   initial checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (reset_n === 1'b0) begin
+    if (scan_en !== 1'b0) begin
+      checks_armed <= 1'b0;
+    end else if (reset_n === 1'b0) begin
       checks_armed <= 1'b1;
     end
   end

@@ -354,6 +354,7 @@ module lro_slice
   ) u_update (
     .core_clk           (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .slot_phase         (slot_phase),
     .cfg_enable         (enable_q),
     .cfg_timeout        (timeout_q),
@@ -452,6 +453,7 @@ module lro_slice
   ) u_buf_mgr (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .bm_req_valid    (bm_req_valid),
     .bm_req_ready    (bm_req_ready),
     .bm_req_entry    (bm_req_entry),
@@ -507,6 +509,7 @@ module lro_slice
   lro_egress u_egress (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
     .cmd_kind      (cmd_kind),
@@ -700,13 +703,16 @@ module lro_slice
   assign unused_inputs = ^{scan_in, release_ready};
 
   // Checks start once the unit has seen its reset, because gate-level
-  // runs power the registers up at random.
+  // runs power the registers up at random. Scan shift scrambles the state in
+  // the same way, so it disarms them until the next reset.
   logic checks_armed;
 
   initial checks_armed = 1'b0;
 
   always @(posedge core_clk) begin
-    if (rst_n === 1'b0) begin
+    if (scan_en !== 1'b0) begin
+      checks_armed <= 1'b0;
+    end else if (rst_n === 1'b0) begin
       checks_armed <= 1'b1;
     end
   end

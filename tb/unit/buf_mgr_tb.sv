@@ -6,6 +6,7 @@ module buf_mgr_tb;
 
   logic                        core_clk = 1'b0;
   logic                        rst_n = 1'b0;
+  logic                        scan_en = 1'b0;
 
   logic                        bm_req_valid;
   logic                        bm_req_ready;

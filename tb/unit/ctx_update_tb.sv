@@ -169,6 +169,7 @@ module ctx_update_tb;
   ) u_dut (
     .core_clk            (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .slot_phase          (slot_phase),
     .cfg_enable          (1'b1),
     .cfg_timeout         (cfg_timeout),
@@ -254,6 +255,7 @@ module ctx_update_tb;
   ) u_buf_mgr (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .bm_req_valid    (bm_req_valid),
     .bm_req_ready    (bm_req_ready),
     .bm_req_entry    (bm_req_entry),

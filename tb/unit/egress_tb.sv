@@ -31,6 +31,7 @@ module egress_tb;
   lro_egress u_dut (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
     .cmd_kind      (cmd_kind),
