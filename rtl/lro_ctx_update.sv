@@ -999,6 +999,11 @@ module lro_ctx_update
       rule = DO_OPEN;
     end else if (!a_hit) begin
       rule = DO_CLOSE_OPEN;
+    end else if (a_ahead_none) begin
+      // The close lane skips a busy context, so a refused buffer ahead can reach the
+      // slot first. The segment then closes the context and opens its own, exactly as
+      // it would after the lane's close.
+      rule = DO_CLOSE_OPEN;
     end else if (b_behind || (b_near && (|b_overlap))) begin
       rule = DO_CLOSE_ALONE;
     end else if (!a_meta) begin
@@ -1006,8 +1011,6 @@ module lro_ctx_update
     end else if (b_in_order) begin
       if (b_over_len || segs_full) begin
         rule = DO_CLOSE_OPEN;
-      end else if (b_spill && a_ahead_none) begin
-        rule = DO_CLOSE_DROP;
       end else begin
         rule = DO_MERGE;
       end
