@@ -261,13 +261,50 @@ module lro_buf_router
     rsp_tag <= buf_rsp_tag;
   end
 
-  // back to the slice named in the tag; a tag with bit 4 set was never issued
+  // Requests the partner has taken and not yet answered, one bit per tag. A slice marks
+  // its request sent several registers before the pin, so a response is passed on only
+  // when its tag is set here. The handshake is registered first, which makes a request
+  // outstanding from the cycle after it and drops a response taken in the same cycle.
+  logic                                  req_taken;
+  logic [TILE_TAG_W-1:0]                 req_taken_tag;
+  logic [NUM_SLICES-1:0][BUF_ENTRIES-1:0] outstanding;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      req_taken <= 1'b0;
+    end else begin
+      req_taken <= buf_req_valid && buf_req_ready && !buf_req_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_taken_tag <= buf_req_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      outstanding <= '0;
+    end else begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        for (int e = 0; e < BUF_ENTRIES; e++) begin
+          if (rsp_valid && !rsp_tag[4] && rsp_tag[7:5] == INDEX_W'(k) && rsp_tag[3:0] == BUF_TAG_W'(e)) begin
+            outstanding[k][e] <= 1'b0;
+          end
+          if (req_taken && req_taken_tag[7:5] == INDEX_W'(k) && req_taken_tag[3:0] == BUF_TAG_W'(e)) begin
+            outstanding[k][e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // back to the slice named in the tag
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       brsp_valid <= '0;
     end else begin
       for (int k = 0; k < NUM_SLICES; k++) begin
-        brsp_valid[k] <= rsp_valid && !rsp_tag[4] && rsp_tag[7:5] == INDEX_W'(k);
+        brsp_valid[k] <= rsp_valid && !rsp_tag[4] && rsp_tag[7:5] == INDEX_W'(k) && outstanding[k][rsp_tag[3:0]];
       end
     end
   end
