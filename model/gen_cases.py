@@ -36,6 +36,7 @@ OP_CORE_RESET_AT_B = 0x12
 OP_READ_HOST_COUNT = 0x13
 OP_CORE_RESET_MID_BURST = 0x14
 OP_CORE_FABRIC_RESET = 0x15
+OP_STRAY_RESPONSE = 0x16
 
 # host settings
 HOST_BUF_LATENCY_MIN = 1
@@ -60,6 +61,7 @@ HOST_HOLD_B = 19
 HOST_REPOST = 20
 HOST_BUF_HOLD = 21
 HOST_HOLD_NEXT = 22
+HOST_REFUSE_MISALIGNED = 23
 
 ALL_VQS = 0xFFFF
 
@@ -228,7 +230,8 @@ class Scenario:
         self.op(OP_HOST, item, (vq << 16) | (value & 0xFFFF) if item in (
             HOST_BUF_LATENCY_MIN, HOST_BUF_LATENCY_MAX, HOST_BUF_LENGTH,
             HOST_NONE_VQ, HOST_MISALIGN_VQ, HOST_B_LATENCY_ID_MIN,
-            HOST_B_LATENCY_ID_MAX, HOST_REFUSE_NEXT, HOST_HOLD_NEXT) else value)
+            HOST_B_LATENCY_ID_MAX, HOST_REFUSE_NEXT, HOST_HOLD_NEXT,
+            HOST_REFUSE_MISALIGNED) else value)
 
     def b_latency(self, low, high, awid):
         self.host(HOST_B_LATENCY_ID_MIN, low, awid)
@@ -264,6 +267,12 @@ class Scenario:
         """Refuse a later buffer of the next frame delivered alone on a virtqueue."""
         self.host(HOST_REFUSE_NEXT, (skip << 8) | 1, vq)
         self.model.refuse_alone[vq] = self.model.refuse_alone.get(vq, 0) + 1
+
+    def stray_response(self, status, handshake=False):
+        """Answer the buffer request that the host holds at the pin before
+        taking it, with a buffer never handed out, or with status none. With
+        handshake set, the request is taken in the cycle of the response."""
+        self.op(OP_STRAY_RESPONSE, status | (int(handshake) << 1))
 
     def misalign_vq(self, vq, on=True):
         self.host(HOST_MISALIGN_VQ, int(on), vq)
@@ -1180,9 +1189,69 @@ def run_buffers():
     s.refuse_alone(26, skip=1)
     s.send(cut.frame(300, flags=lro.TCP_ACK | lro.TCP_FIN))
     s.flush_and_drain()
+
+    refused_spills(s)
+    stray_responses(s)
     s.idle(1200)
+    s.ahb_read(REG_STAT + 4, s.model.taken)
+    s.ahb_read(REG_STAT + 8, len(s.model.packets))
+    s.ahb_read(REG_STAT + 12, s.model.alone)
     s.read_host_count(REG_STAT + 24, refused=True)
     return s
+
+
+def refused_spills(s):
+    """A context's buffer held ahead is refused around the decision of an
+    in-order segment that spills into it, with status none and with a
+    misaligned buffer. Refused before the decision, the segment closes the
+    context and opens its own, which the next segment joins. Refused after
+    it, the packet ends with the segment's bytes in the current buffer and
+    the next segment opens a context. The segment is never lost."""
+    vq = 60
+    for misaligned in (False, True):
+        for delay in range(0, 27, 3):
+            s.buffer_length(vq, 256)
+            s.buffer_latency(2, 2, vq=vq)
+            s.host(HOST_REFUSE_MISALIGNED, int(misaligned), vq)
+            s.host(HOST_HOLD_NEXT, (1 << 8) | 1, vq)
+            s.host(HOST_BUF_HOLD, 1)
+            s.refuse_ahead(vq)
+            flow = s.finder.find(vq)
+            s.send(flow.frame(100))
+            s.idle(150)
+            spill = flow.frame(150)
+            s.send(spill)
+            s.idle(delay)
+            s.host(HOST_BUF_HOLD, 0)
+            after = flow.frame(100)
+            s.send(after)
+            # either outcome: the spilling segment may end A's packet cut short
+            # or start a packet that the next segment joins
+            h = spill.hash()
+            units = s.model.contexts[lro.slice_of(h)][lro.index_of(h)].units
+            units[0].boundary = lro.Unit.FREE
+            units[0].truncated = True
+            units[1].boundary = lro.Unit.FREE
+            s.idle(250)
+            vq += 1
+        s.flush_and_drain()
+
+
+def stray_responses(s):
+    """A response whose tag names a request that the host holds at the pin,
+    before it takes the request or in the cycle it does, is ignored. The
+    packet goes into the buffer given after the handshake, and nothing into
+    the stray one."""
+    for vq, status, handshake in ((80, 1, False), (81, 0, False), (82, 1, True), (83, 0, True)):
+        flow = s.finder.find(vq, slice_number=1)
+        s.host(HOST_BUF_REQ_READY_PERCENT, 0)
+        s.send(flow.frame(300))
+        s.stray_response(status, handshake)
+        s.idle(12)
+        s.host(HOST_BUF_REQ_READY_PERCENT, 100)
+        s.send(flow.frame(300))
+        s.idle(100)
+    s.flush_and_drain()
 
 
 def run_backpressure():

@@ -15,6 +15,9 @@ module lro_tile_tb;
   localparam int SETTINGS_FETCH_CYCLES = 32;
   localparam int MAX_ERRORS = 20;
   localparam longint unsigned BUFFER_BASE = 64'h0000_0040_0000_0000;
+  // a stray response names this buffer, which lies outside every slot
+  localparam longint unsigned STRAY_ADDRESS = BUFFER_BASE + 64'h8000_0000;
+  localparam int STRAY_ID = 16'hFFFF;
 
   // bytes of a first buffer that the IPv4 rewrite may change: 12 + l3_offset + 2 to
   // 12 + l3_offset + 11 for every l3_offset from 14 to 26
@@ -42,6 +45,7 @@ module lro_tile_tb;
   localparam int OP_READ_HOST_COUNT = 8'h13;
   localparam int OP_CORE_RESET_MID_BURST = 8'h14;
   localparam int OP_CORE_FABRIC_RESET = 8'h15;
+  localparam int OP_STRAY_RESPONSE = 8'h16;
 
   // host settings
   localparam int HOST_BUF_LATENCY_MIN = 1;
@@ -66,6 +70,7 @@ module lro_tile_tb;
   localparam int HOST_REPOST = 20;
   localparam int HOST_BUF_HOLD = 21;
   localparam int HOST_HOLD_NEXT = 22;
+  localparam int HOST_REFUSE_MISALIGNED = 23;
   localparam int ALL_VQS = 16'hFFFF;
 
   // expected-result records
@@ -310,6 +315,7 @@ module lro_tile_tb;
   bit none_vq [int];
   int refuse_next [int];
   int refuse_skip [int];
+  bit refuse_misaligned [int];
   int hold_next [int];
   int hold_skip [int];
   bit misalign_vq [int];
@@ -374,6 +380,7 @@ module lro_tile_tb;
         hold_skip[vq] = value[15:8];
         hold_next[vq] = value[7:0];
       end
+      HOST_REFUSE_MISALIGNED: refuse_misaligned[vq] = value[0];
       default: fail($sformatf("unknown host setting %0d", item));
     endcase
   endtask
@@ -513,6 +520,11 @@ module lro_tile_tb;
   int refused_responses;
   bit rsp_busy;
   int rsp_slot;
+  bit rsp_stray;
+  int stray_state;
+  bit stray_status;
+  bit stray_handshake;
+  bit force_req_ready;
   bit b_busy;
   response_t b_current;
   int assembly_head [int];
@@ -549,6 +561,9 @@ module lro_tile_tb;
     assembly_tail.delete();
     assembly_count.delete();
     rsp_busy = 0;
+    rsp_stray = 0;
+    stray_state = 0;
+    force_req_ready = 0;
     b_busy = 0;
     for (int s = 0; s < SLICES; s++) begin
       requests_of[s] = 0;
@@ -901,6 +916,8 @@ module lro_tile_tb;
           hold_next[vq]--;
         end
       end
+      if (verbose)
+        $display("cycle %0d: buffer request tag %h vq %0d", cycle, buf_req_tag, vq);
       requests_of[slice]++;
       outstanding_of[slice]++;
       if (outstanding_of[slice] > 16)
@@ -938,6 +955,7 @@ module lro_tile_tb;
   task automatic offer_response();
     int pick;
     int slot;
+    bit misaligned;
     request_t request;
     // Held requests are answered back to back once the hold ends.
     pick = -1;
@@ -960,9 +978,15 @@ module lro_tile_tb;
     drive_rsp_valid = 1;
     rsp_busy = 1;
     rsp_slot = -1;
+    misaligned = misalign_vq.exists(request.vq) && misalign_vq[request.vq];
     if (refuse_next.exists(request.vq) && refuse_next[request.vq] > 0
         && refuse_skip[request.vq] > 0) begin
       refuse_skip[request.vq]--;
+    end else if (refuse_next.exists(request.vq) && refuse_next[request.vq] > 0
+                 && refuse_misaligned.exists(request.vq) && refuse_misaligned[request.vq]) begin
+      // refused with a buffer at an address that is not 64-byte aligned
+      refuse_next[request.vq]--;
+      misaligned = 1;
     end else if ((none_vq.exists(request.vq) && none_vq[request.vq])
                  || (refuse_next.exists(request.vq) && refuse_next[request.vq] > 0)) begin
       if (refuse_next.exists(request.vq) && refuse_next[request.vq] > 0)
@@ -986,17 +1010,41 @@ module lro_tile_tb;
     slot_slice[slot] = request.tag[7:5];
     slot_pending[slot] = 0;
     rsp_slot = slot;
-    if (misalign_vq.exists(request.vq) && misalign_vq[request.vq])
+    if (misaligned)
       refused_responses++;
     drive_rsp_status = 1;
-    drive_rsp_address = slot_address[slot] + ((misalign_vq.exists(request.vq)
-                                               && misalign_vq[request.vq]) ? 64'd8 : 64'd0);
+    drive_rsp_address = slot_address[slot] + (misaligned ? 64'd8 : 64'd0);
     drive_rsp_length = slot_length[slot][15:0];
     drive_rsp_id = slot_id[slot][15:0];
   endtask
 
+  // A response for the request the tile offers at the pin, before the partner takes it,
+  // naming a buffer that was never handed out. With the handshake set, the request is
+  // taken in the same cycle as the response.
+  task automatic offer_stray();
+    drive_rsp_valid = 1;
+    drive_rsp_tag = buf_req_tag;
+    drive_rsp_status = stray_status;
+    drive_rsp_address = STRAY_ADDRESS;
+    drive_rsp_length = 16'd4096;
+    drive_rsp_id = STRAY_ID[15:0];
+    rsp_busy = 1;
+    rsp_slot = -1;
+    rsp_stray = 1;
+    force_req_ready = stray_handshake;
+    stray_state = 2;
+    if (verbose)
+      $display("cycle %0d: stray buffer response tag %h status %0d", cycle, buf_req_tag, stray_status);
+  endtask
+
   task automatic response_taken();
     int slice;
+    if (rsp_stray) begin
+      rsp_stray = 0;
+      stray_state = 0;
+      rsp_busy = 0;
+      return;
+    end
     slice = buf_rsp_tag[7:5];
     if (outstanding_of[slice] > 0)
       outstanding_of[slice]--;
@@ -1195,7 +1243,8 @@ module lro_tile_tb;
     m_axi_awready = chance(awready_percent);
     m_axi_wready = chance(wready_percent);
     cpl_ready = chance(cpl_ready_percent);
-    buf_req_ready = chance(buf_req_ready_percent);
+    buf_req_ready = chance(buf_req_ready_percent) || force_req_ready;
+    force_req_ready = 0;
   end
 
   always @(negedge core_clk) begin
@@ -1264,7 +1313,10 @@ module lro_tile_tb;
       end
       if (!rsp_busy) begin
         drive_rsp_valid = 0;
-        offer_response();
+        if (stray_state == 1 && buf_req_valid === 1'b1 && buf_req_op === 1'b0 && buf_req_ready === 1'b0)
+          offer_stray();
+        else
+          offer_response();
       end
     end
   end
@@ -1637,6 +1689,11 @@ module lro_tile_tb;
     error_responses = 0;
     refused_responses = 0;
     rsp_busy = 0;
+    rsp_stray = 0;
+    stray_state = 0;
+    stray_status = 0;
+    stray_handshake = 0;
+    force_req_ready = 0;
     b_busy = 0;
     beats_accepted = 0;
     frames_accepted = 0;
@@ -1897,6 +1954,21 @@ module lro_tile_tb;
           ahb_ops.push_back('{kind: AHB_KIND_READ, address: argument & 12'hFFF,
                               data: word[23] ? refused_responses : error_responses,
                               mask: 32'hFFFFFFFF, poll: 0});
+          position += 1;
+        end
+        OP_STRAY_RESPONSE: begin
+          s_axis_tvalid = 0;
+          stray_status = argument[0];
+          stray_handshake = argument[1];
+          stray_state = 1;
+          for (int waited = 0; stray_state != 0; waited++) begin
+            if (waited >= 2000) begin
+              fail("no buffer request held at the pin for a stray response");
+              stray_state = 0;
+              break;
+            end
+            drive_point();
+          end
           position += 1;
         end
         OP_END: begin
