@@ -555,7 +555,8 @@ ways:
   Rule 5 closes the context and the segment opens a new one, the same
   outcome as in the second case.
 
-Each refusal counts once in ``STAT_6``.
+Each refusal counts once in ``STAT_6``. A segment with the same marks meets
+a refusal as given under `Buffers`_.
 
 Enable still travels with each segment. Only a segment that carried
 ``CTRL.enable`` = 1 through the tile is compared, because rule 1 comes first.
@@ -961,6 +962,50 @@ A response is handled as follows:
   then has DATA_VALID clear.
 * a tag that names no outstanding request: ignored
 
+A request is outstanding from the cycle after the one in which
+``buf_req_valid`` and ``buf_req_ready`` are both high until its response is
+taken. A response taken earlier, in that same cycle included, is therefore
+ignored, and so is one whose tag has bit 4 set or names a slice beyond
+``NUM_SLICES``. A release never makes a tag outstanding. An ignored response
+gives no buffer to any context, releases nothing and is not counted in
+``STAT_6``.
+
+A refusal (status 0, or a misaligned buffer) of the buffer held ahead closes
+the context once it reaches the slice, a few cycles after the response is
+taken at the pin. The flow's next segment meets it in one of two ways:
+
+* The segment is decided after the refusal reached the slice. It finds the
+  context closed at what it has delivered, so a mergeable segment opens a
+  context of its own by rule 2 and one that is not mergeable is delivered
+  alone. This holds even when the context was still busy with the segment,
+  because the segment then closes the context and opens its own itself.
+* The segment is decided before. It is merged or held by the rules as usual.
+  If part of it needs the refused buffer, that part waits for it, and the
+  refusal then closes the context with the segment's bytes that fit the
+  current buffer. The rest of the segment is dropped.
+
+The decision comes several cycles after the segment's last beat, so for a
+segment whose last beat is accepted shortly before the response, either
+outcome can happen and a testbench must accept both. The counters are the
+same in both cases. The segment counts once in ``STAT_1`` (opened, merged or
+held), each packet once in ``STAT_2``, the refusal once in ``STAT_6``, and
+nothing counts in ``STAT_3``.
+
+For example, take 256-byte buffers and 54-byte headers. A context holds a
+first segment of 100 bytes, which fills bytes 12 to 165 of its first buffer,
+and its buffer held ahead is refused as an in-order segment of 150 bytes
+arrives. If the refusal reaches the slice first, the context closes as a
+packet of the first segment alone (IPv4 total length 140, one element of 166
+bytes) and the 150-byte segment opens a context. Otherwise the packet carries
+both segments, the second cut at the 90 bytes that fit (IPv4 total length
+230, one element of 256 bytes), and the flow's next segment opens a context.
+
+A refused first buffer is met only by the segment that opened the context,
+because the update waits for that buffer before it takes the flow's next
+segment. The context closes having delivered nothing, so the opening segment
+is dropped, and every later segment of the flow finds no context and opens
+one by rule 2.
+
 A release carries the virtqueue and id of the buffer and a tag of 0. Buffers
 are released at close (the buffer held ahead, and any buffer holding only
 dropped bytes), for late responses and for misaligned ones.
@@ -1220,6 +1265,15 @@ Where requests meet
      - Responses may come in any order. Each is matched by its tag.
    * - Late response for a closed or reused context
      - The buffer is released and nothing is written into it.
+   * - Buffer response against the handshake of its request
+     - A response taken in the cycle of the handshake or before it is
+       ignored. The request stays outstanding and needs a response of its
+       own.
+   * - Refusal of the buffer held ahead against the flow's next segment
+     - A segment decided after the refusal reached the slice opens a context
+       of its own. One decided before is merged or held, and loses the bytes
+       that needed the refused buffer. Either can happen, as given under
+       `Buffers`_.
    * - Releases against requests and elements
      - A slice's releases and used elements pass the B responses in the
        slice's order, but they go out on different ports, so the order seen

@@ -83,7 +83,11 @@ The host
        out again before any other, as a host that recycles its buffers at
        once would do. A virtqueue's chosen request (for example its second,
        the buffer held ahead of a new context) can be held back until the
-       stimulus lets go, and the held answers then go out back to back.
+       stimulus lets go, and the held answers then go out back to back. A
+       refusal can be given as status none or as a misaligned buffer. On
+       request, the host answers the request it holds at the pin before it
+       takes it, or in the cycle it takes it, with a buffer it never handed
+       out.
    * - Guest writes
      - ``awready`` and ``wready`` random at a set percentage. Each W byte is
        stored in guest memory. B responses come after a random latency, in
@@ -274,7 +278,13 @@ cycles.
        buffers held ahead and must merge their next segment afterwards. Then
        every slice's staging is filled while ``m_axi_wready`` is high in only
        10% of cycles, after the releases of misaligned buffers, so a staging
-       beat freed twice would be overwritten.
+       beat freed twice would be overwritten. A buffer held ahead refused,
+       with status none and misaligned, at nine delays from 0 to 24 cycles
+       after the last beat of an in-order segment that spills into it, where
+       the segment must open a context or end the packet cut short and never
+       be lost. Stray responses, with status 1 and 0, for a request held at
+       the pin, which must be ignored. ``STAT_1`` to ``STAT_3`` and ``STAT_6``
+       checked at the end.
      - DR-5, DR-15, DR-18, DR-19
    * - ``mixed``
      - Random traffic over 24 flows and two rivals on their indices: segments
