@@ -13,6 +13,7 @@ module lro_buf_mgr
 
   // request from the context engine
   input  logic                        bm_req_valid,
+  input  logic                        bm_req_ahead,
   output logic                        bm_req_ready,
   output logic [BUF_TAG_W-1:0]        bm_req_entry,
   input  logic [CTX_W-1:0]            bm_req_ctx,
@@ -132,6 +133,15 @@ module lro_buf_mgr
   logic [ENTRIES-1:0][15:0]           entry_length;
   logic [ENTRIES-1:0][15:0]           entry_id;
 
+  // done from the engine
+  logic [ENTRIES-1:0]                 done_hit;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      done_hit[i] = bm_done_valid && bm_done_entry == BUF_TAG_W'(i) && entry_state[i] == ST_ARRIVED;
+    end
+  end
+
   // allocation, lowest open entry first, and never one whose release is still to be sent
   logic [ENTRIES-1:0]                 send_held;
   logic [ENTRIES-1:0]                 entry_open;
@@ -144,10 +154,25 @@ module lro_buf_mgr
     end
   end
 
+  // A buffer ahead is granted only while another entry stays open for a first
+  // buffer or the one the engine waits for, so buffers ahead never fill the table.
+  // An entry that the done port frees in this cycle counts as open here, because
+  // the engine's one try ahead comes in the cycle of the done for the buffer it
+  // has just taken.
+  logic [ENTRIES-1:0]                 entry_freeing;
+  logic                               spare_open;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_freeing[i] = done_hit[i] && !(bm_done_release && !entry_none[i]);
+    end
+  end
+
   assign alloc_grant = lowest(entry_open);
-  assign bm_req_ready = entry_open != '0;
+  assign spare_open = ((entry_open | entry_freeing) & ~alloc_grant) != '0;
+  assign bm_req_ready = entry_open != '0 && (!bm_req_ahead || spare_open);
   assign bm_req_entry = encode(alloc_grant);
-  assign alloc_hit = bm_req_valid ? alloc_grant : '0;
+  assign alloc_hit = bm_req_valid && bm_req_ready ? alloc_grant : '0;
 
   // responses, taken only by an entry whose request has gone out
   logic [ENTRIES-1:0]                 rsp_hit;
@@ -160,15 +185,6 @@ module lro_buf_mgr
   end
 
   assign rsp_misaligned = brsp_address[5:0] != 6'd0;
-
-  // done from the engine
-  logic [ENTRIES-1:0]                 done_hit;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      done_hit[i] = bm_done_valid && bm_done_entry == BUF_TAG_W'(i) && entry_state[i] == ST_ARRIVED;
-    end
-  end
 
   // release queue, two entries
   logic [1:0]                         rel_count;

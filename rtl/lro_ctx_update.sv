@@ -85,6 +85,7 @@ module lro_ctx_update
 
   // buffer table: request
   output logic                        bm_req_valid,
+  output logic                        bm_req_ahead,
   input  logic                        bm_req_ready,
   input  logic [BUF_TAG_W-1:0]        bm_req_entry,
   output logic [CTX_W-1:0]            bm_req_ctx,
@@ -1537,8 +1538,11 @@ module lro_ctx_update
   assign hq_pop = phase_write && round_valid && wb_finish;
   assign ring_pop = hq_pop && hq_keyed;
 
-  // buffer requests: the awaited one until taken, or one try to fetch ahead
+  // Buffer requests: the awaited one until taken, or one try to fetch ahead. The table
+  // grants a fetch ahead only while it keeps an entry open besides, and a context that
+  // misses asks again at the end of its next slot.
   assign bm_req_valid = request_pending || (phase_write && wb_prefetch);
+  assign bm_req_ahead = !request_pending;
   assign bm_req_ctx = seg_ctx;
   assign bm_req_gen = gen_q[seg_ctx];
   assign bm_req_vq = hq_key[111:96];

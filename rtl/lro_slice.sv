@@ -326,6 +326,7 @@ module lro_slice
   logic [1:0]           cmd_kind;
   logic [CPL_W-1:0]     cmd_data;
   logic                 bm_req_valid;
+  logic                 bm_req_ahead;
   logic                 bm_req_ready;
   logic [BUF_TAG_W-1:0] bm_req_entry;
   logic [CTX_W-1:0]     bm_req_ctx;
@@ -410,6 +411,7 @@ module lro_slice
     .cmd_kind           (cmd_kind),
     .cmd_data           (cmd_data),
     .bm_req_valid       (bm_req_valid),
+    .bm_req_ahead       (bm_req_ahead),
     .bm_req_ready       (bm_req_ready),
     .bm_req_entry       (bm_req_entry),
     .bm_req_ctx         (bm_req_ctx),
@@ -453,6 +455,7 @@ module lro_slice
     .core_clk        (core_clk),
     .rst_n           (rst_n),
     .bm_req_valid    (bm_req_valid),
+    .bm_req_ahead    (bm_req_ahead),
     .bm_req_ready    (bm_req_ready),
     .bm_req_entry    (bm_req_entry),
     .bm_req_ctx      (bm_req_ctx),
