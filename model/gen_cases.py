@@ -187,16 +187,11 @@ class Scenario:
             corrupt | ((frame.corrupt_xor & 0xFF) << 16),
         ] + pack_bytes(data)
         self.op(OP_FRAME, len(body) + 1, *body)
-        self.model.process(frame)
+        try:
+            self.model.process(frame)
+        except ValueError as error:
+            raise ValueError("%s: %s" % (self.name, error)) from None
         self.in_flight = True
-        # Every open context keeps a request entry for its buffer held ahead,
-        # and a slice whose table is full fetches ahead later than the model
-        # assumes, so a run keeps at least one entry free on every slice.
-        crowded = [n for n, contexts in enumerate(self.model.contexts)
-                   if len(contexts) >= TABLE_ENTRIES]
-        if crowded:
-            raise ValueError("%s: %d contexts open on slice %d" % (
-                self.name, len(self.model.contexts[crowded[0]]), crowded[0]))
 
     def idle(self, cycles):
         self.op(OP_IDLE, cycles)
@@ -431,7 +426,8 @@ class Scenario:
                 words += [(REC_UNIT << 24) | (len(body) + 1)] + body
         for number, stats in enumerate(self.model.stats):
             words += [(REC_SLICE << 24) | 5,
-                      number | (self.model.epoch << 8) | (int(stats.checked) << 16),
+                      number | (self.model.epoch << 8) | (int(stats.checked) << 16)
+                      | (int(not stats.requests_exact) << 17),
                       stats.used, stats.requests, stats.packets]
         words.append(REC_END << 24)
         return words
@@ -1064,6 +1060,30 @@ def run_limits():
         s.send(flow.frame(333, **fields))
     s.send(s.finder.find(77).frame(2200 - 54, tcp_ipv4=False))
     s.flush_and_drain()
+
+    # All 64 contexts of one slice open, each asking for a buffer ahead, then
+    # reopened at random by a newer ACK number. Every open must get its first
+    # buffer at once, so a stall shows as a missing packet long before TIMEOUT.
+    s.set_and_wait(REG_TIMEOUT, 20000)
+    s.buffer_length(78, 8192)
+    s.buffer_latency(2, 6, vq=78)
+    crowd = [s.finder.find(78, slice_number=0, index=index, share=True) for index in range(64)]
+    for flow in crowd:
+        s.send(flow.frame(100))
+    for step in range(160):
+        flow = s.random.choice(crowd)
+        if s.random.random() < 0.3:
+            flow.ack += 1000
+        s.send(flow.frame(100))
+
+    # long segments on a few of them, so that contexts with no buffer ahead
+    # reach the end of their first buffer and wait for the next
+    for step in range(12):
+        for flow in crowd[::8]:
+            s.send(flow.frame(1448))
+    s.flush_and_drain()
+    s.set_and_wait(REG_TIMEOUT, 16384)
+
     s.idle(1200)
     check_statistics(s)
     return s

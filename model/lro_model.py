@@ -15,6 +15,7 @@ MAX_FRAME_BYTES = 2048
 VNET_HDR_BYTES = 12
 MAX_RANGES = 4
 MAX_HOLDING = 8
+MAX_AHEAD = 15
 
 TCP_FIN = 0x01
 TCP_SYN = 0x02
@@ -371,6 +372,7 @@ class SliceStats:
         self.packets = 0
         self.requests = 0
         self.checked = True
+        self.requests_exact = True
 
     @property
     def releases(self):
@@ -401,6 +403,7 @@ class Model:
         self.relaxed = False
         self.relaxed_keys = set()
         self.contexts = [dict() for _ in range(num_slices)]
+        self.crowded = [False] * num_slices
         self.packets = []
         self.stats = [SliceStats() for _ in range(num_slices)]
         self.stream_keyed = {}
@@ -433,9 +436,11 @@ class Model:
         for slice_number in range(self.num_slices):
             for index in sorted(self.contexts[slice_number]):
                 self._close(slice_number, index)
+        self.crowded = [False] * self.num_slices
 
     def reset_core(self):
         self.contexts = [dict() for _ in range(self.num_slices)]
+        self.crowded = [False] * self.num_slices
         self.epoch += 1
         self.stats = [SliceStats() for _ in range(self.num_slices)]
         self.frames_in = self.oversize = self.taken = self.alone = 0
@@ -463,6 +468,7 @@ class Model:
         if frame.vq in self.none_vqs:
             self.stats[slice_number].checked = False
         self._keyed(frame, slice_number, index)
+        self._crowding(slice_number)
         # Without buffers the context closes at what it delivered, which is nothing.
         context = self.contexts[slice_number].get(index)
         if context is None or context.key != frame.key:
@@ -518,6 +524,22 @@ class Model:
             self._in_order(slice_number, index, context, frame)
         else:
             self._ahead(slice_number, index, context, frame)
+
+    def _crowding(self, slice_number):
+        """A slice holds at most MAX_AHEAD buffers ahead, so while more of its
+        contexts are open some hold none, and which ones depends on timing. Such
+        a context holds bytes only inside its current buffer and releases no
+        buffer at close. The model follows a crowded slice only while no segment
+        is held there, and bounds its request count instead of counting it."""
+        contexts = self.contexts[slice_number]
+        if len(contexts) > MAX_AHEAD:
+            self.crowded[slice_number] = True
+            self.stats[slice_number].requests_exact = False
+        elif not contexts:
+            self.crowded[slice_number] = False
+        if self.crowded[slice_number] and any(c.ranges for c in contexts.values()):
+            raise ValueError("a segment is held on slice %d after more than %d contexts were open"
+                             % (slice_number, MAX_AHEAD))
 
     def _overlaps(self, context, frame):
         start = seq_diff(frame.seq, context.base)
@@ -618,7 +640,8 @@ class Model:
         used = len(packet.elements(self.buf_len(vq)))
         stats.used += used
         stats.packets += 1
-        # A context always holds one buffer ahead, which it releases at close.
+        # A context releases its buffer ahead at close, and holds one unless its
+        # slice is crowded, where this count is the most it can make.
         stats.requests += used + 1 if context_packet else used
         if packet.relaxed:
             stats.checked = False

@@ -232,6 +232,7 @@ module lro_tile_tb;
   int expected_requests [0:SLICES-1];
   int expected_packets [0:SLICES-1];
   bit expected_checked [0:SLICES-1];
+  bit expected_requests_bound [0:SLICES-1];
   int expected_epoch;
 
   function automatic string stream_key(int vq, int unsigned saddr, int unsigned daddr,
@@ -290,6 +291,7 @@ module lro_tile_tb;
         word = expect_words[position + 1];
         expected_epoch = word[15:8];
         expected_checked[word[2:0]] = word[16];
+        expected_requests_bound[word[2:0]] = word[17];
         expected_used[word[2:0]] = expect_words[position + 2];
         expected_requests[word[2:0]] = expect_words[position + 3];
         expected_packets[word[2:0]] = expect_words[position + 4];
@@ -1561,8 +1563,10 @@ module lro_tile_tb;
                                     || last_werr_element[s] < last_werr_response[s]))
         fail($sformatf("failing B response of slice %0d never reported in an element", s));
       if (expected_checked[s] && expected_epoch == core_epoch) begin
+        // a crowded slice holds fewer buffers ahead, so its model count is the most it may ask for
         if (used_of[s] != expected_used[s] || packets_of[s] != expected_packets[s]
-            || requests_of[s] != expected_requests[s])
+            || (expected_requests_bound[s] ? requests_of[s] < used_of[s] || requests_of[s] > expected_requests[s]
+                                           : requests_of[s] != expected_requests[s]))
           fail($sformatf("slice %0d: %0d packets in %0d buffers from %0d requests, model %0d in %0d from %0d",
                          s, packets_of[s], used_of[s], requests_of[s], expected_packets[s],
                          expected_used[s], expected_requests[s]));
