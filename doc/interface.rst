@@ -941,9 +941,25 @@ reset. Each slice has a table of 16 entries, so at most 16 requests of one
 slice, and 16 times ``NUM_SLICES`` for the tile, are outstanding. The entry
 records the context, its generation and the virtqueue of the request.
 
-A context requests its first buffer when it opens and the next one as soon as
-the current one is first written, so it always holds one buffer ahead. A
-frame delivered alone requests the buffers it needs.
+A context requests its first buffer when it opens and a buffer ahead as soon
+as the current one is first written. A frame delivered alone requests the
+buffers it needs, one at a time.
+
+A slice grants a buffer ahead only while another entry of its table stays
+free, so it holds at most 15 buffers ahead and keeps one entry for first
+buffers and for buffers that in-order data waits for. Every context therefore
+gets its first buffer when it opens, with all 64 contexts of a slice open. A
+context that was refused a buffer ahead asks again after each later segment
+that it merges or holds, until it holds one. With 15 or fewer contexts open
+on a slice, a refusal comes only while the entry of a buffer just released is
+still in use, and the context's next segment asks again. With more, some
+contexts hold no buffer ahead, and which ones depends on timing. Such a
+context holds segments only inside its current buffer (the window of rule 7
+ends there), and when its in-order data reaches the end of that buffer, the
+data waits for the next one (see `Throughput and latency`_). A context holds
+at most one buffer ahead and releases it at close, so a slice makes at least
+one request for every buffer reported in a used element and at most one more
+for every packet its contexts closed.
 
 A response is handled as follows:
 
@@ -1265,8 +1281,13 @@ counts 576 segments, which is 450 per 1,000 cycles.
 
 The ingress takes a new frame only while every slice has room for it (see
 `Flow control`_), so one slow slice stalls the ingress. A slice also stalls
-while its oldest in-order data waits for a buffer. Holding one buffer ahead
-hides the buffer latency in normal operation.
+while its oldest in-order data waits for a buffer: a new context's first
+buffer, or the next buffer of a context that holds none ahead. Holding a
+buffer ahead hides the buffer latency while a slice has 15 or fewer open
+contexts. With more, a context without a buffer ahead costs its slice one
+buffer round trip each time its in-order data reaches the end of a buffer.
+For example, with 64 flows on one slice and 8 KB buffers, a flow that sends
+1,448-byte segments waits for a buffer about every sixth segment.
 
 The lookup result of a keyed frame is ready in its slice at most 10 cycles
 after the frame's first beat is accepted, at any load. The count assumes

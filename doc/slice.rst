@@ -430,13 +430,24 @@ later slots place the rest, one buffer per slot.
 
 When the ahead buffer has not arrived, in-order bytes that need it wait.
 The segment's bytes that fit are written, and the segment stays in the
-engine until the buffer arrives. When no ahead buffer was requested, because
-the table was full at the time, the engine requests it now. This stall
+engine until the buffer arrives. When the context holds no ahead buffer,
+because the table refused it, the engine requests the buffer now. This stall
 holds the whole slice, as the specification states under Throughput and
 latency.
 
-A context with no ahead buffer requests one at the end of each slot that
-touches it, and gives up for that slot when the table is full.
+The table keeps its last free entry for such a request and for first
+buffers. A request ahead (``bm_req_ahead``) is granted only while a second
+entry is free, so at most 15 entries hold ahead buffers. An open then waits
+at most for a released entry to leave the table, never for another context
+to use its ahead buffer or to time out. The engine tries ahead once, in
+phase 7, which is also the cycle in which the done port gives back the
+buffer that the slot has just taken (a first buffer, or an ahead buffer that
+became the current one). The table counts that entry as free for the test,
+or else every such try would miss by one cycle on a busy table. A context
+with no ahead buffer asks again at the end of each later slot that merges or
+holds one of its segments, and gives up for that slot when the table has no
+entry to spare. With 64 flows on one slice, 15 of them hold ahead buffers at
+most, and the others wait for a buffer each time they fill one.
 
 Each wait costs the slice whole slots. A new packet's first buffer takes one
 round trip to the buffer port, about 20 to 40 cycles with a short host
