@@ -36,6 +36,7 @@ OP_CORE_RESET_AT_B = 0x12
 OP_READ_HOST_COUNT = 0x13
 OP_CORE_RESET_MID_BURST = 0x14
 OP_CORE_FABRIC_RESET = 0x15
+OP_DRAIN_OTHERS = 0x18
 
 # host settings
 HOST_BUF_LATENCY_MIN = 1
@@ -304,6 +305,11 @@ class Scenario:
     def drain(self, limit=4000, units_only=False):
         """Wait for every packet closed so far, counted by the model's mark."""
         self.op(OP_DRAIN, limit | (DRAIN_UNITS_ONLY if units_only else 0))
+        self.model.mark += 1
+
+    def drain_others(self, slice_number, limit):
+        """Wait for every packet closed so far on the slices other than one."""
+        self.op(OP_DRAIN_OTHERS, (slice_number << 16) | limit)
         self.model.mark += 1
 
     def window_start(self, figure):
@@ -1281,6 +1287,26 @@ def run_backpressure():
     for flow in burst:
         s.send(flow.frame(150))
     s.flush_and_drain()
+
+    # The B responses of one slice come 2,000 cycles late. Its two packets
+    # and the release of its buffer held ahead wait for them, while a packet
+    # and a frame delivered alone on every other slice must get their used
+    # elements meanwhile.
+    held = 2
+    s.b_latency(2000, 2000, held)
+    late = s.finder.find(300, slice_number=held)
+    s.send(late.frame(500))
+    s.send(late.frame(500))
+    s.send(late.frame(100, flags=lro.TCP_ACK | lro.TCP_FIN))
+    for number in range(lro.NUM_SLICES):
+        if number != held:
+            flow = s.finder.find(301 + number, slice_number=number)
+            s.send(flow.frame(800))
+            s.send(flow.frame(20, flags=lro.TCP_ACK | lro.TCP_FIN))
+    s.drain_others(held, 1500)
+    s.b_latency(1, 8, held)
+    s.drain(4000)
+
     s.idle(1200)
     s.read_host_count(REG_STAT + 28, refused=False)
     return s

@@ -42,6 +42,7 @@ module lro_tile_tb;
   localparam int OP_READ_HOST_COUNT = 8'h13;
   localparam int OP_CORE_RESET_MID_BURST = 8'h14;
   localparam int OP_CORE_FABRIC_RESET = 8'h15;
+  localparam int OP_DRAIN_OTHERS = 8'h18;
 
   // host settings
   localparam int HOST_BUF_LATENCY_MIN = 1;
@@ -1431,6 +1432,13 @@ module lro_tile_tb;
     return head < stream_end[stream] && unit_epoch[head] <= core_epoch && unit_mark[head] <= drains;
   endfunction
 
+  function automatic bit others_drained(int slice);
+    for (int stream = 0; stream < streams; stream++)
+      if (waiting(stream) && unit_slice[stream_head[stream]] != slice)
+        return 0;
+    return 1;
+  endfunction
+
   function automatic bit drained(bit units_only);
     for (int stream = 0; stream < streams; stream++)
       if (waiting(stream))
@@ -1833,6 +1841,22 @@ module lro_tile_tb;
           for (int waited = 0; !drained(word[23]); waited++) begin
             if (waited >= limit) begin
               fail($sformatf("not drained after %0d cycles", limit));
+              report_drain();
+              break;
+            end
+            drive_point();
+          end
+          drains++;
+          position += 1;
+        end
+        OP_DRAIN_OTHERS: begin
+          // every packet closed so far on the other slices, while one slice may wait
+          limit = argument[15:0];
+          s_axis_tvalid = 0;
+          for (int waited = 0; !others_drained(argument[18:16]); waited++) begin
+            if (waited >= limit) begin
+              fail($sformatf("packets of slices other than %0d not delivered after %0d cycles",
+                             argument[18:16], limit));
               report_drain();
               break;
             end
