@@ -285,6 +285,10 @@ module lro_tile
   logic [NUM_SLICES:0]                     node_last;
   logic [NUM_SLICES:0][ITEM_SLICE_W-1:0]   node_slice;
 
+  // elements and releases entering the nodes, and the completion unit's hold on each slice
+  logic [NUM_SLICES-1:0]                   item_sent;
+  logic [NUM_SLICES-1:0]                   egress_hold;
+
   assign node_valid[NO_SLICE] = 1'b0;
   assign node_kind[NO_SLICE] = '0;
   assign node_data[NO_SLICE] = '0;
@@ -303,6 +307,8 @@ module lro_tile
     logic [KEEP_W-1:0] eg_strb;
     logic             eg_last;
     logic             up_ready;
+    logic             local_valid;
+    logic             local_ready;
 
     // one reset register per slice, placed beside its pins
     always_ff @(posedge core_clk) begin
@@ -354,8 +360,8 @@ module lro_tile
       .clk         (core_clk),
       .rst_n       (slice_reset_n[k]),
       .scan_en     (scan_en),
-      .local_valid (eg_valid),
-      .local_ready (eg_ready),
+      .local_valid (local_valid),
+      .local_ready (local_ready),
       .local_kind  (eg_kind),
       .local_data  (eg_data),
       .local_strb  (eg_strb),
@@ -376,6 +382,12 @@ module lro_tile
       .out_last    (node_last[k]),
       .out_slice   (node_slice[k])
     );
+
+    // The hold rises only in the cycle after an element or a release (kinds 2
+    // and 3) is taken, never inside a burst.
+    assign local_valid = eg_valid && !egress_hold[k];
+    assign eg_ready = local_ready && !egress_hold[k];
+    assign item_sent[k] = eg_valid && eg_ready && eg_kind[1];
 
     if (PRED != NO_SLICE) begin : g_upstream
       assign node_ready[PRED] = up_ready;
@@ -464,6 +476,8 @@ module lro_tile
     .elem_data         (elem_data),
     .elem_slice        (elem_slice),
     .elem_release      (elem_release),
+    .item_sent         (item_sent),
+    .egress_hold       (egress_hold),
     .burst_valid       (burst_valid),
     .burst_slice       (burst_slice),
     .burst_hold        (burst_hold),
