@@ -749,9 +749,10 @@ At most 1,001 bursts of one AWID wait for their B responses. A burst counts
 from the cycle its AW is first offered. Once one slice has 1,000 bursts
 outstanding, the tile offers no further AW of any slice until B responses
 bring that slice below 1,000 again, and W beats of bursts already offered go
-on. A slave
-that holds B responses back therefore slows the whole write channel, and no
-count is lost.
+on. No count is lost. A slave that holds the B responses of one AWID back
+usually stops that slice long before this limit, because the slice's
+elements and releases wait for them, and the stopped slice then stops the
+ingress (see `Where requests meet`_).
 
 A testbench should check the bytes that reach guest memory, not how they are
 split into bursts, because the split depends on alignment and on which bytes
@@ -1215,7 +1216,15 @@ Where requests meet
        chains have data.
    * - B responses against used elements and releases
      - An element or a release waits until every earlier write of its slice
-       has its B response. Writes of other slices do not hold it.
+       has its B response. Writes of other slices do not hold it, and
+       ready elements and releases of different slices leave in round-robin
+       order. At most two elements and releases of one slice are on their
+       way to the ports or waiting for B responses at any time, counted from
+       the slice's egress to the port. While a slice has two, its egress
+       stream stops, write bursts included, until one of them leaves. A
+       slice whose B responses are held back therefore soon stops writing.
+       Segments for it then fill its staging, and once it has no room the
+       ingress stops for every slice (see `Flow control`_).
    * - Several buffer requests outstanding
      - Responses may come in any order. Each is matched by its tag.
    * - Late response for a closed or reused context
@@ -1224,8 +1233,11 @@ Where requests meet
      - A slice's releases and used elements pass the B responses in the
        slice's order, but they go out on different ports, so the order seen
        between the two ports is free. Requests do not wait for B responses
-       and can overtake a slice's releases. Between slices the order is
-       free.
+       and can overtake a slice's releases. A release that cannot yet enter
+       its slice's egress stream keeps its request-table entry, so a slice
+       stopped by its B responses, as in the row above, makes no further
+       requests once all 16 of its entries are taken. Between slices the
+       order is free.
    * - Timeout or flush against a segment under update
      - The scanner skips a context from its lookup to the slot after its
        write-back. The segment is merged first, and the close follows on a
@@ -1265,8 +1277,9 @@ counts 576 segments, which is 450 per 1,000 cycles.
 
 The ingress takes a new frame only while every slice has room for it (see
 `Flow control`_), so one slow slice stalls the ingress. A slice also stalls
-while its oldest in-order data waits for a buffer. Holding one buffer ahead
-hides the buffer latency in normal operation.
+while its oldest in-order data waits for a buffer, and while two of its
+elements and releases wait for B responses (see `Where requests meet`_).
+Holding one buffer ahead hides the buffer latency in normal operation.
 
 The lookup result of a keyed frame is ready in its slice at most 10 cycles
 after the frame's first beat is accepted, at any load. The count assumes

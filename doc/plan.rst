@@ -87,7 +87,10 @@ Top level
        number, so B responses return in order for each slice.
    * - ``lro_cpl``
      - Holds each used element and each buffer release until every earlier
-       write of its slice has its B response.
+       write of its slice has its B response, in a queue of two for each
+       slice, and takes the ready heads of the slices in round-robin order.
+       It counts each slice's elements and releases from its egress node
+       on, and holds that slice's egress stream while two are counted.
    * - ``lro_buf_router``
      - Merges the slices' buffer requests with the releases that ``lro_cpl``
        passes on, puts the slice number into the tag, and returns each

@@ -299,6 +299,10 @@ cycles.
        their own, with the request port ready in 10% of cycles, have their
        buffers held ahead answered in one burst per slice once all have been
        asked for, and a second segment on each then spills into that buffer.
+       Last, the B responses of slice 2 come 2,000 cycles late while it
+       closes two packets, and a packet and a frame delivered alone on each
+       other slice must get their used elements within 1,500 cycles, while
+       slice 2's wait for its B responses.
      - DR-2, DR-23, DR-24
 
 Counterexamples of the protocol models
