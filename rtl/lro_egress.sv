@@ -1,8 +1,9 @@
 // Egress of the reassembly slice, which turns staged payload into aligned guest write bursts.
 // Commands are decoded one ahead and a planner expands each into tokens, one a cycle
-// (burst address, data step reading one ring beat, element). A token reserves one of four
-// slots at issue and its ring data lands there, byte-rotated, two cycles after the grant,
-// which keeps the stream in order. A data step leaves merged with the step before it.
+// (burst address, data step, element), each of which leaves as one item. A token reserves
+// one of four slots at issue, and its ring read follows in token order once the bank is free,
+// landing in the slot byte-rotated two cycles after the grant. A data step leaves merged
+// with the step before it, and a misaligned write reads its first beat with its address.
 // A buffer release enters the decode stage only in a cycle without a command, so it
 // leaves behind every write the context engine had queued before it.
 module lro_egress
@@ -247,21 +248,25 @@ module lro_egress
   logic                               tk_step;
   logic                               tk_clear;
   logic                               tk_last;
+  logic                               tk_prime;
   logic [4:0]                         tk_rotate;
   logic [LANES-1:0]                   tk_keep;
   logic [DATA_W-1:0]                  tk_data;
   logic [6:0]                         tk_free;
   logic                               issue;
   logic                               credit;
-  logic                               bank;
   logic                               direct_issue;
+  logic                               head_valid;
+  logic                               pop;
 
   logic [2:0]                         b_count;
+  logic                               prime_busy;
 
   logic [DATA_W-1:0]                  patch_beat;
 
-  assign credit = b_count < 3'(SLOTS);
-  assign bank = p_ring[0];
+  // A slot freed by this cycle's pop can be taken again in the same cycle, which gives a
+  // ring read one cycle of slack against the write in its bank.
+  assign credit = b_count < 3'(SLOTS) || pop;
 
   // patch bytes, big-endian, rotated into their guest lanes
   always_comb begin
@@ -282,6 +287,7 @@ module lro_egress
     tk_step = 1'b0;
     tk_clear = 1'b0;
     tk_last = 1'b0;
+    tk_prime = 1'b0;
     tk_rotate = 5'd0;
     tk_keep = '0;
     tk_data = '0;
@@ -297,6 +303,15 @@ module lro_egress
         tk_rotate = 5'd0;
         tk_data[63:0] = {p_block_high, p_block_low, 5'd0};
         tk_data[71:64] = {4'd0, p_awlen};
+        // A misaligned write reads its first ring beat with its first address, so the
+        // priming read costs no cycle. One such token is in the slots at a time.
+        if (!p_primed && !p_patch) begin
+          tk_valid = !p_hold && !prime_busy;
+          tk_prime = 1'b1;
+          tk_read = 1'b1;
+          tk_clear = 1'b1;
+          tk_keep = p_first_keep & (p_src_left_m1 == 8'd0 ? p_last_keep : '1);
+        end
       end else begin
         tk_kind = p_patch ? TK_PATCH : TK_DATA;
         tk_read = p_src_active && !p_patch;
@@ -325,17 +340,10 @@ module lro_egress
     end
   end
 
-  assign issue = tk_valid && credit && (!tk_read || stage_grant[bank]);
+  assign issue = tk_valid && credit;
   assign direct_issue = issue && !p_valid;
   assign p_load = d_valid && !d_direct && (!p_valid || (issue && p_done));
   assign d_take = p_load || direct_issue;
-
-  always_comb begin
-    stage_request = 2'b00;
-    stage_request[bank] = p_valid && !p_address_next && p_src_active && !p_patch && credit;
-    stage_row[0] = p_ring[RING_W-1:1];
-    stage_row[1] = p_ring[RING_W-1:1];
-  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -374,6 +382,13 @@ module lro_egress
           p_burst_left_m1 <= p_awlen;
           p_dst_left_m1 <= p_dst_left_m1 + {5'h1f, ~p_awlen};
           p_carry <= ({1'b0, p_block_low} + {4'd0, p_awlen} + 8'd1) > 8'd127;
+          if (tk_prime) begin
+            p_src_left_m1 <= p_src_left_m1 - 8'd1;
+            p_src_active <= p_src_left_m1 != 8'd0;
+            p_first_read <= 1'b0;
+            p_first_step <= 1'b0;
+            p_primed <= 1'b1;
+          end
         end else begin
           if (p_src_active) begin
             p_src_left_m1 <= p_src_left_m1 - 8'd1;
@@ -420,7 +435,7 @@ module lro_egress
       if (issue && p_valid && p_address_next) begin
         p_block_low <= p_block_low + {3'd0, p_awlen} + 7'd1;
       end
-      if (issue && p_valid && !p_address_next && p_src_active && !p_patch) begin
+      if (issue && p_valid && tk_read) begin
         p_ring <= p_ring + 1'b1;
       end
     end
@@ -438,6 +453,8 @@ module lro_egress
   logic [SLOTS-1:0]                   b_step;
   logic [SLOTS-1:0]                   b_clear;
   logic [SLOTS-1:0]                   b_last;
+  logic [SLOTS-1:0]                   b_prime;
+  logic [71:0]                        prime_address;
   logic [SLOTS-1:0][4:0]              b_rotate;
   logic [SLOTS-1:0][6:0]              b_free;
 
@@ -450,10 +467,60 @@ module lro_egress
   logic                               t2_bank;
   logic [4:0]                         t2_rotate;
 
-  logic                               head_valid;
-  logic                               pop;
-
   assign head_valid = b_count != 3'd0 && b_full[b_read];
+
+  // Ring reads leave in token order. A token's read goes out as it issues, unless older
+  // reads still wait or the write in the same bank wins, and then it queues behind them.
+  localparam int READS = 4;
+
+  logic [READS-1:0][1:0]              rq_slot;
+  logic [READS-1:0][RING_W-1:0]       rq_ring;
+  logic [READS-1:0][4:0]              rq_rotate;
+  logic [1:0]                         rq_head;
+  logic [1:0]                         rq_tail;
+  logic [2:0]                         rq_count;
+  logic                               rq_waiting;
+  logic [RING_W-1:0]                  read_ring;
+  logic                               read_granted;
+  logic                               direct_read;
+  logic                               queue_read;
+
+  assign rq_waiting = rq_count != 3'd0;
+  assign read_ring = rq_waiting ? rq_ring[rq_head] : p_ring;
+  assign read_granted = stage_grant[read_ring[0]];
+  assign direct_read = issue && tk_read && !rq_waiting && read_granted;
+  assign queue_read = issue && tk_read && !direct_read;
+
+  always_comb begin
+    stage_request = 2'b00;
+    stage_request[read_ring[0]] = rq_waiting || (p_valid && tk_valid && tk_read && credit);
+    stage_row[0] = read_ring[RING_W-1:1];
+    stage_row[1] = read_ring[RING_W-1:1];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      rq_head <= '0;
+      rq_tail <= '0;
+      rq_count <= '0;
+    end else begin
+      rq_count <= rq_count + {2'd0, queue_read} - {2'd0, rq_waiting && read_granted};
+      if (queue_read) begin
+        rq_tail <= rq_tail + 2'd1;
+      end
+      if (rq_waiting && read_granted) begin
+        rq_head <= rq_head + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (queue_read) begin
+      rq_slot[rq_tail] <= b_write;
+      rq_ring[rq_tail] <= p_ring;
+      rq_rotate[rq_tail] <= p_rotate;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -463,28 +530,34 @@ module lro_egress
       b_full <= '0;
       t1_valid <= 1'b0;
       t2_valid <= 1'b0;
+      prime_busy <= 1'b0;
     end else begin
-      b_count <= b_count + {2'd0, issue} - {2'd0, pop};
-      if (issue) begin
-        b_write <= b_write + 2'd1;
-        b_full[b_write] <= !tk_read;
+      if (issue && tk_prime) begin
+        prime_busy <= 1'b1;
+      end else if (pop && b_prime[b_read]) begin
+        prime_busy <= 1'b0;
       end
+      b_count <= b_count + {2'd0, issue} - {2'd0, pop};
       if (pop) begin
         b_read <= b_read + 2'd1;
         b_full[b_read] <= 1'b0;
       end
+      if (issue) begin
+        b_write <= b_write + 2'd1;
+        b_full[b_write] <= !tk_read;
+      end
       if (t2_valid) begin
         b_full[t2_slot] <= 1'b1;
       end
-      t1_valid <= issue && tk_read;
+      t1_valid <= direct_read || (rq_waiting && read_granted);
       t2_valid <= t1_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    t1_slot <= b_write;
-    t1_bank <= bank;
-    t1_rotate <= p_rotate;
+    t1_slot <= rq_waiting ? rq_slot[rq_head] : b_write;
+    t1_bank <= read_ring[0];
+    t1_rotate <= rq_waiting ? rq_rotate[rq_head] : p_rotate;
     t2_slot <= t1_slot;
     t2_bank <= t1_bank;
     t2_rotate <= t1_rotate;
@@ -500,10 +573,14 @@ module lro_egress
       b_step[b_write] <= tk_step;
       b_clear[b_write] <= tk_clear;
       b_last[b_write] <= tk_last;
+      b_prime[b_write] <= tk_prime;
       b_rotate[b_write] <= tk_rotate;
       b_free[b_write] <= tk_free;
       if (!tk_read) begin
         b_data[b_write] <= tk_data;
+      end
+      if (tk_prime) begin
+        prime_address <= tk_data[71:0];
       end
     end
     if (t2_valid) begin
@@ -546,7 +623,7 @@ module lro_egress
   assign pop = head_valid && (!b_emit[b_read] || eg_ready);
 
   always_ff @(posedge core_clk) begin
-    if (pop && head_step) begin
+    if (pop && (head_step || b_prime[b_read])) begin
       prev_data <= head_data;
       prev_keep <= head_keep;
     end
@@ -562,7 +639,15 @@ module lro_egress
       eg_kind = head_kind;
     end
   end
-  assign eg_data = head_step ? merge_data : head_data;
+  always_comb begin
+    if (b_prime[b_read]) begin
+      eg_data = {{(DATA_W - 72){1'b0}}, prime_address};
+    end else if (head_step) begin
+      eg_data = merge_data;
+    end else begin
+      eg_data = head_data;
+    end
+  end
   assign eg_strb = head_step ? merge_keep : '0;
   assign eg_last = head_valid && head_step && b_last[b_read];
 
@@ -641,6 +726,12 @@ module lro_egress
 
   a_block_carry: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     p_carry && !p_load |-> p_low_full == &p_block_high[25:0]);
+
+  a_read_queue_bound: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rq_count <= 3'(READS) && (rq_count != 3'(READS) || !queue_read || read_granted));
+
+  a_one_priming_address: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    issue && tk_prime |-> !prime_busy);
 
   a_slot_count: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     b_count <= 3'(SLOTS));
