@@ -461,6 +461,11 @@ class Scenario:
 MIXED_SIZES = [1448, 536, 10, 1000, 200, 1448, 64, 700, 1200, 90]
 
 
+# figure, frame bytes, rounds before and inside the window, bound
+SINGLE_SLICE_FRAMES = [(4, 256, 8, 20, 125), (5, 240, 6, 16, 125), (6, 224, 6, 16, 125),
+                       (7, 1500, 1, 4, 1000)]
+
+
 def run_workload():
     """Sustained workload: the three throughput figures and register writes at line rate."""
     s = Scenario("workload", seed=1)
@@ -529,6 +534,24 @@ def run_workload():
     s.send(quiet.frame(10))
     s.set_and_wait(REG_TIMEOUT, 131071)
     s.flush_and_drain()
+
+    # Twelve flows on one slice, each on its own index, with buffers answered at once.
+    # Frames of 256 bytes or less must keep the slot rate, long frames the line rate.
+    s.buffer_latency(1, 1)
+    for figure, length, before, inside, bound in SINGLE_SLICE_FRAMES:
+        flows = [s.finder.find(60 + i, slice_number=target) for i in range(12)]
+        for flow in flows:
+            s.buffer_length(flow.vq, 65535)
+        for step in range(before):
+            for flow in flows:
+                s.send(flow.frame(length - 54))
+        s.window_start(figure)
+        for step in range(inside):
+            for flow in flows:
+                s.send(flow.frame(length - 54))
+        s.window_end(figure)
+        s.rate_check(figure, bound)
+        s.flush_and_drain()
     return s
 
 

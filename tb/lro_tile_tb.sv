@@ -1541,8 +1541,17 @@ module lro_tile_tb;
       0: return "line_rate_beats_per_kcycle";
       1: return "min_size_segments_per_kcycle";
       2: return "single_slice_segments_per_kcycle";
+      4: return "single_slice_256_segments_per_kcycle";
+      5: return "single_slice_240_segments_per_kcycle";
+      6: return "single_slice_224_segments_per_kcycle";
+      7: return "single_slice_long_beats_per_kcycle";
       default: return $sformatf("window_%0d_per_kcycle", number);
     endcase
+  endfunction
+
+  // figures 0, 3 and 7 count beats, the others segments
+  function automatic bit counts_beats(int number);
+    return number == 0 || number == 3 || number == 7;
   endfunction
 
   task automatic final_checks();
@@ -1843,8 +1852,7 @@ module lro_tile_tb;
         end
         OP_WINDOW_START: begin
           window_cycle[argument & 7] = cycle;
-          window_count[argument & 7] = (argument & 7) == 0 || (argument & 7) == 3 ? beats_accepted
-                                                                                  : frames_accepted;
+          window_count[argument & 7] = counts_beats(argument & 7) ? beats_accepted : frames_accepted;
           window_payload[argument & 7] = payload_accepted;
           window_written[argument & 7] = bytes_written;
           position += 1;
@@ -1854,7 +1862,7 @@ module lro_tile_tb;
           longint unsigned span;
           longint unsigned payload;
           longint unsigned written;
-          count = ((argument & 7) == 0 || (argument & 7) == 3 ? beats_accepted : frames_accepted)
+          count = (counts_beats(argument & 7) ? beats_accepted : frames_accepted)
                   - window_count[argument & 7];
           span = cycle - window_cycle[argument & 7];
           payload = payload_accepted - window_payload[argument & 7];
@@ -1862,14 +1870,14 @@ module lro_tile_tb;
           // While the queues fill, the ingress takes more than the tile writes out, so
           // a figure window that wrote less than 97% of the payload it took is counted
           // at the written share.
-          if ((argument & 7) <= 2) begin
+          if ((argument & 7) != 3) begin
             $display("window %0d: %0d of %0d payload bytes written over %0d cycles", argument & 7,
                      written, payload, span);
             if (written * 100 < payload * 97)
               count = count * written / payload;
           end
           figure[argument & 7] = span == 0 ? 0 : int'(count * 1000 / span);
-          if ((argument & 7) <= 2)
+          if ((argument & 7) != 3)
             $display("FIGURE %s %0d", figure_name(argument & 7), figure[argument & 7]);
           else
             $display("window %0d: %0d per 1000 cycles over %0d cycles", argument & 7,
