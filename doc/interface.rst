@@ -1204,8 +1204,9 @@ Where requests meet
        frames accepted before the update finished, as given in
        `Settings updates`_.
    * - Payload read and write in one staging bank
-     - Inside a slice the write goes first and the read waits a cycle. It is
-       not visible at the ports beyond the throughput figures below.
+     - Inside a slice the write goes first and the read waits a cycle. The
+       egress issues its reads ahead of its stream, so this is not visible
+       at the ports.
    * - Egress between slices
      - Burst-granular round-robin, weighted so that every slice gets an equal
        share of the write channel under load. The order between slices is
@@ -1239,22 +1240,61 @@ Throughput and latency
 With flows spread evenly over the slices and the outputs always ready, the
 ingress accepts one beat every cycle (32 bytes a cycle). With 64-byte frames
 it accepts one segment every two cycles. When every flow maps to one slice,
-that slice takes one segment every 8 cycles, which is line rate for frames of
-256 bytes or less. The testbench's workload run prints these as figures with
-these bounds:
+that slice takes at most one segment every 8 cycles.
+
+A slice alone is also limited by its egress stream, which carries one item a
+cycle. Every burst takes one item for its address and one for each data
+beat. A write of *p* bytes that starts on lane *w* needs
+floor((*w* + *p* - 1) / 32) + 1 beats, and a burst ends at 16 beats and at
+every 4 KB line. Because a segment's payload starts where the previous
+segment of its flow ended, the lanes spread evenly, and a segment needs about
+(*p* + 31) / 32 + 1 items. The slice keeps the 8-cycle slot for as long as
+that is 8 or fewer. For example, with 54-byte headers a 240-byte frame needs
+7.8 items and keeps the slot, while a 256-byte frame needs 8.3 items and
+the slice takes about 121 segments per 1,000 cycles. A run of 1,500-byte
+frames needs 49.5 items for every 47 beats it accepts, so the slice keeps up
+with 95% of line rate. These two cases miss their bounds below.
+
+The testbench's workload run prints these figures, the last four with
+twelve flows on one slice, each on its own context index, buffers of 65,535
+bytes answered in the next cycle, and ``TIMEOUT`` at 130,048:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 44 20 18 18
 
    * - Figure
+     - Traffic
      - Bound
+     - Measured
    * - ``line_rate_beats_per_kcycle``
+     - mixed sizes, every slice
      - at least 1,000
+     - 1,000
    * - ``min_size_segments_per_kcycle``
+     - 64-byte frames, every slice
      - at least 500
+     - 500
    * - ``single_slice_segments_per_kcycle``
+     - 64-byte frames, one slice
      - at least 125
+     - 125
+   * - ``single_slice_256_segments_per_kcycle``
+     - 256-byte frames, one slice
+     - at least 125
+     - 122
+   * - ``single_slice_240_segments_per_kcycle``
+     - 240-byte frames, one slice
+     - at least 125
+     - 125
+   * - ``single_slice_224_segments_per_kcycle``
+     - 224-byte frames, one slice
+     - at least 125
+     - 125
+   * - ``single_slice_long_beats_per_kcycle``
+     - 1,500-byte frames, one slice
+     - at least 1,000
+     - 953
 
 Each figure is taken over a window in which the tile keeps up, not one in
 which its queues are still filling. A window must see at least 97% of the

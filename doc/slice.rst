@@ -255,6 +255,31 @@ so the select feeds the queue through a payload mux only. PATCH carries the
 total length and checksum as numbers, which the egress writes most
 significant byte first.
 
+Egress
+------
+
+The egress (``lro_egress``) turns each command into items on ``eg_*``, at
+most one a cycle. A planner expands a WRITE into tokens, one for each burst
+address and one for each guest beat, and every token becomes one item. A
+token takes one of four slots as it issues, and a slot that leaves in the
+same cycle can be taken again at once. A token's ring read goes to its
+staging bank as the token issues. When the input stage writes that bank in
+the same cycle, or older reads still wait, the read joins a queue of four
+and goes out in token order once its bank is free. The data lands in the
+slot two cycles after the grant, rotated onto its guest lanes, and a slot
+leaves only with its data in. The tokens run a cycle ahead of the stream,
+so a read that waits a cycle leaves no gap on ``eg_*``.
+
+When a write starts on a guest lane below its first frame lane, its first
+guest beat needs two ring beats. The write's first address token reads the
+first of them, so the extra read costs no cycle. Its slot holds the ring
+data and a register holds the address, so only one such token can be in the
+slots at a time.
+
+With every flow on one slice, the stream and not the slot can set the rate,
+because every burst spends an item on its address. The specification gives
+the figures under Throughput and latency.
+
 Slot schedule
 -------------
 
