@@ -176,7 +176,6 @@ module lro_ctx_update
     DO_CLOSE_OPEN,
     DO_MERGE,
     DO_HOLD,
-    DO_CLOSE_DROP,
     DO_TAKE,
     DO_NONE
   } action_t;
@@ -1053,7 +1052,6 @@ module lro_ctx_update
       DO_DROP: slot_plan = 3'b001;
       DO_CLOSE_ALONE,
       DO_CLOSE_OPEN: slot_plan = 3'b011;
-      DO_CLOSE_DROP: slot_plan = 3'b111;
       DO_MERGE: slot_plan = {b_spill && a_ahead_ok, plan_cross && a_ahead_ok, b_len1 != 12'd0};
       DO_HOLD: slot_plan = {1'b0, !(b_start_in_cur && b_end_in_cur), b_start_in_cur};
       DO_TAKE: slot_plan = {job_alone && !plan_more, 1'b1, w_nbuf != 10'd0};
@@ -1126,7 +1124,7 @@ module lro_ctx_update
       load <= phase_read && round_read;
     end
   end
-  assign act_close = action == DO_CLOSE_ALONE || action == DO_CLOSE_OPEN || action == DO_CLOSE_DROP;
+  assign act_close = action == DO_CLOSE_ALONE || action == DO_CLOSE_OPEN;
   assign none_close = action == DO_NONE && !job_alone && w_nbuf != 10'd0;
   assign merge_retire = c_cross && a_ahead_ok;
   assign take_first = w_nbuf == 10'd0;
@@ -1166,8 +1164,7 @@ module lro_ctx_update
         seg_push_payload[0] = drop_frame;
       end
       DO_CLOSE_ALONE,
-      DO_CLOSE_OPEN,
-      DO_CLOSE_DROP: begin
+      DO_CLOSE_OPEN: begin
         seg_push_kind[0] = CMD_PATCH;
         seg_push_payload[0] = close_patch;
         seg_push_kind[1] = CMD_ELEMENT;
@@ -1229,8 +1226,7 @@ module lro_ctx_update
         seg_done_release = 1'b0;
       end
       DO_CLOSE_ALONE,
-      DO_CLOSE_OPEN,
-      DO_CLOSE_DROP: begin
+      DO_CLOSE_OPEN: begin
         seg_done_valid = a_ahead_hit && ahead_arrived_now;
       end
       DO_TAKE: begin
@@ -1258,7 +1254,6 @@ module lro_ctx_update
     prefetch = 1'b0;
     case (action)
       DO_DROP,
-      DO_CLOSE_DROP,
       DO_NONE: begin
         finish = 1'b1;
       end
@@ -1314,7 +1309,7 @@ module lro_ctx_update
                              || action == DO_HOLD || (action == DO_TAKE && !job_alone));
       wb_key <= commit && (action == DO_OPEN || action == DO_CLOSE_OPEN || (action == DO_TAKE && !job_alone && take_first));
       wb_open <= commit && (action == DO_OPEN || action == DO_CLOSE_OPEN);
-      wb_close <= commit && (action == DO_CLOSE_ALONE || action == DO_CLOSE_DROP || (action == DO_NONE && !job_alone));
+      wb_close <= commit && (action == DO_CLOSE_ALONE || (action == DO_NONE && !job_alone));
       wb_finish <= commit && finish;
       wb_prefetch <= commit && prefetch;
       wb_request <= commit && want_request;
