@@ -197,11 +197,11 @@ came round to the same value while a segment waited for its verdict. The
 engine's table avoids all three by keeping arrivals in the buffer table and
 repeating the lookup in every slot.
 
-One risk lies outside the model, which has a single index. Every open
-context holds a table entry for its ahead buffer until it uses it or closes,
-so sixteen quiet contexts with arrived ahead buffers fill the table. An open
-then waits for an entry, and the slice stalls until the scanner times one of
-them out, which can take up to ``TIMEOUT`` cycles.
+One case lies outside the model, which has a single index. A context holds
+a table entry for its buffer ahead until it uses it or closes, so the table
+grants a buffer ahead only while another entry stays free. A first buffer,
+or the buffer that a context's in-order data waits for, then always finds an
+entry, and all 64 contexts of a slice can be open at once.
 
 Decisions for the egress
 ------------------------

@@ -424,8 +424,9 @@ merged RTL of commit 69f26cc.
 
 The check that a byte keeps its value failed on the RTL with the IPv4
 rewrite moved 10 bytes earlier (``core_reset``: byte 18 of buffer 16 written
-as 02 and then as 07), and the generator stops with an error when a run opens
-a sixteenth context on one slice. Each comparison was seen to fail on a case
+as 02 and then as 07), and the model stops with an error when a run holds a
+segment on a slice with more than 15 open contexts, where the buffers held
+ahead depend on timing. Each comparison was seen to fail on a case
 file altered by hand: a changed
 payload seed, a packet boundary moved, a header byte changed, a checksum-valid
 flag inverted and a per-slice buffer count raised each stopped the
@@ -443,13 +444,12 @@ the slice's draw lands in slice 0 of the tile. Most survivors of the first
 draws sat in the buffer table, the range chains, the abort flag of a header
 entry and the busy ring. They only showed when a slice had every request
 entry in use, when slice 0 held out-of-order data, or when the scanner met a
-busy context, and the runs above now reach those cases. The generator refuses
-a run that would open sixteen contexts on one slice at a time, because every
-open context keeps a request entry for its buffer held ahead. A slice with a
-full table skips that fetch and asks later, which the model does not follow,
-and a slice with more than sixteen open contexts stops its input until a
-timeout frees an entry (seen when the range chains first left their contexts
-open: the ingress took no beat for 8,000 cycles with 147 buffers held).
+busy context, and the runs above now reach those cases. A slice holds at
+most 15 buffers ahead and keeps one request entry back for a first buffer,
+so which contexts hold a buffer ahead depends on timing once more than 15
+are open. The model then gives the slice's request count as a range, and
+``limits`` opens all 64 contexts of one slice and reopens them at random
+with no stall.
 
 .. list-table::
    :header-rows: 1
