@@ -1293,10 +1293,13 @@ Where requests meet
      - An element or a release waits until every earlier write of its slice
        has its B response. Writes of other slices do not hold it, and
        ready elements and releases of different slices leave in round-robin
-       order. At most two elements and releases of one slice are on their
-       way to the ports or waiting for B responses at any time, counted from
-       the slice's egress to the port. While a slice has two, its egress
-       stream stops, write bursts included, until one of them leaves. A
+       order. The completion unit counts at most two elements and releases
+       of one slice at a time, from the cycle one enters the slice's egress
+       stream until it leaves the unit's queue for the output register of
+       its port. While a slice has two counted, its egress stream stops,
+       write bursts included, until one of them leaves. Elements and
+       releases that wait in those output registers for ``cpl_ready`` or
+       ``buf_req_ready`` are not counted. A
        slice whose B responses are held back therefore soon stops writing.
        Segments for it then fill its staging, and once it has no room the
        ingress stops for every slice (see `Flow control`_).
@@ -1318,10 +1321,11 @@ Where requests meet
        slice's order, but they go out on different ports, so the order seen
        between the two ports is free. Requests do not wait for B responses
        and can overtake a slice's releases. A release that cannot yet enter
-       its slice's egress stream keeps its request-table entry, so a slice
-       stopped by its B responses, as in the row above, makes no further
-       requests once all 16 of its entries are taken. Between slices the
-       order is free.
+       its slice's egress stream keeps its request-table entry, except the
+       one that waits in the slice's release register, so a slice stopped by
+       its B responses, as in the row above, makes no further requests once
+       16 releases wait in its table and a 17th in that register. Between
+       slices the order is free.
    * - Timeout or flush against a segment under update
      - The scanner skips a context from its lookup to the slot after its
        write-back. The segment is merged first, and the close follows on a

@@ -1266,6 +1266,15 @@ def run_buffers():
     s.send(cut.frame(300, flags=lro.TCP_ACK | lro.TCP_FIN))
     s.flush_and_drain()
 
+    # frames delivered alone into a virtqueue that has no buffers write
+    # nothing, so they count in neither STAT_2 nor STAT_3
+    s.none_vq(27)
+    empty = s.finder.find(27)
+    for step in range(3):
+        s.send(empty.frame(200, flags=lro.TCP_ACK | lro.TCP_FIN))
+    s.flush_and_drain()
+    s.none_vq(27, False)
+
     refused_spills(s)
     stray_responses(s)
     s.idle(1200)

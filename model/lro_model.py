@@ -620,7 +620,10 @@ class Model:
     def _alone(self, frame, slice_number, keyed):
         unit = Unit(frame, self.epoch, slice_number, keyed, self.max_len)
         unit.alone = True
-        self.alone += 1
+        # a frame that its refused buffer leaves with nothing written counts
+        # in neither STAT_2 nor STAT_3
+        if frame.vq not in self.none_vqs:
+            self.alone += 1
         if self.refuse_alone.get(frame.vq, 0) > 0:
             # a later buffer of the frame is refused, so it ends at the bytes
             # already written, with DATA_VALID clear
