@@ -1,11 +1,13 @@
 // Egress root at the corner: the west and east chains onto the AXI write master, and
 // used elements to the completion unit. Each chain lands in a two-entry buffer whose ready
-// is a register, so both chains can hand over an item in the same cycle. A write address
-// goes out as soon as it reaches the head of its buffer, and its chain joins a small order
-// queue from which the W beats are served, so one chain's address leaves while the other
-// chain's beats stream. A chain holds at most one queued burst, because its next address
-// follows its own last beat. Weighted credits decide which chain's address goes first.
-// Buffer releases go to the completion unit the same way as used elements.
+// is a register, so both chains can hand over an item in the same cycle. A burst's first
+// beat carries its address, which goes out as soon as the beat reaches the head of its
+// buffer. Its chain then joins a small order queue from which the W beats are served, so
+// one chain's address leaves while the other chain's beats stream, and with the queue
+// empty the first beat leaves with its address. A chain holds at most one queued burst,
+// because its next first beat follows its own last beat. Weighted credits decide which
+// chain's address goes first. Buffer releases go to the completion unit the same way as
+// used elements.
 module lro_axi_wr
   import lro_pkg::*;
 #(
@@ -23,6 +25,8 @@ module lro_axi_wr
   input  logic [DATA_W-1:0] west_data,
   input  logic [KEEP_W-1:0] west_strb,
   input  logic              west_last,
+  input  logic [EG_ADDRESS_W-1:0] west_address,
+  input  logic [EG_LENGTH_W-1:0] west_length,
   input  logic [2:0]        west_slice,
 
   // east chain
@@ -32,6 +36,8 @@ module lro_axi_wr
   input  logic [DATA_W-1:0] east_data,
   input  logic [KEEP_W-1:0] east_strb,
   input  logic              east_last,
+  input  logic [EG_ADDRESS_W-1:0] east_address,
+  input  logic [EG_LENGTH_W-1:0] east_length,
   input  logic [2:0]        east_slice,
 
   // burst accounting with the completion unit
@@ -78,9 +84,11 @@ module lro_axi_wr
   localparam logic [CREDIT_W-1:0] EAST_CREDITS = CREDIT_W'(EAST_WEIGHT);
 
   // item fields, kind on top
-  localparam int ITEM_W = 2 + DATA_W + KEEP_W + 1 + 3;
-  localparam int LAST_BIT = 3;
-  localparam int STRB_LSB = 4;
+  localparam int ITEM_W = 2 + DATA_W + KEEP_W + 1 + EG_ADDRESS_W + EG_LENGTH_W + 3;
+  localparam int LENGTH_LSB = 3;
+  localparam int ADDRESS_LSB = LENGTH_LSB + EG_LENGTH_W;
+  localparam int LAST_BIT = ADDRESS_LSB + EG_ADDRESS_W;
+  localparam int STRB_LSB = LAST_BIT + 1;
   localparam int DATA_LSB = STRB_LSB + KEEP_W;
   localparam int KIND_LSB = DATA_LSB + DATA_W;
 
@@ -89,8 +97,8 @@ module lro_axi_wr
   logic [1:0][ITEM_W-1:0] chain_item;
 
   assign chain_valid = {east_valid, west_valid};
-  assign chain_item[WEST] = {west_kind, west_data, west_strb, west_last, west_slice};
-  assign chain_item[EAST] = {east_kind, east_data, east_strb, east_last, east_slice};
+  assign chain_item[WEST] = {west_kind, west_data, west_strb, west_last, west_address, west_length, west_slice};
+  assign chain_item[EAST] = {east_kind, east_data, east_strb, east_last, east_address, east_length, east_slice};
   assign west_ready = chain_ready[WEST];
   assign east_ready = chain_ready[EAST];
 
@@ -158,7 +166,16 @@ module lro_axi_wr
     assign head[s] = head_item;
   end
 
-  // what each head offers
+  // Queued bursts in address order. Each chain holds at most one, so two
+  // entries suffice and the second one always belongs to the other chain.
+  logic [1:0] order_count;
+  logic       order_side;
+  logic [1:0] queued;
+
+  assign queued[WEST] = order_count == 2'd2 || (order_count == 2'd1 && order_side == 1'(WEST));
+  assign queued[EAST] = order_count == 2'd2 || (order_count == 2'd1 && order_side == 1'(EAST));
+
+  // what each head offers, a first beat being an address until its burst is queued
   logic [1:0]      head_address;
   logic [1:0]      head_beat;
   logic [1:0]      head_element;
@@ -170,27 +187,13 @@ module lro_axi_wr
     logic [1:0] kind;
 
     assign kind = head[s][KIND_LSB +: 2];
-    assign head_address[s] = head_valid[s] && kind == EG_ADDR;
-    assign head_beat[s] = head_valid[s] && kind == EG_DATA;
+    assign head_address[s] = head_valid[s] && kind == EG_FIRST && !queued[s];
+    assign head_beat[s] = head_valid[s] && (kind == EG_DATA || (kind == EG_FIRST && queued[s]));
     assign head_element[s] = head_valid[s] && (kind == EG_ELEMENT || kind == EG_RELEASE);
     assign head_release[s] = kind == EG_RELEASE;
     assign head_last[s] = head[s][LAST_BIT];
     assign head_slice[s] = head[s][2:0];
   end
-
-  // Queued bursts in address order. Each chain holds at most one, so two
-  // entries suffice and the second one always belongs to the other chain.
-  logic [1:0] order_count;
-  logic       order_side;
-
-  // W beats of the oldest queued burst
-  logic w_open;
-  logic w_take;
-  logic w_done;
-
-  assign w_open = !m_axi_wvalid || m_axi_wready;
-  assign w_take = order_count != 2'd0 && head_beat[order_side] && w_open;
-  assign w_done = w_take && head_last[order_side];
 
   // Write addresses. A chain with no credit left waits while the other chain has
   // a burst or an address in hand, and when both may go they take turns.
@@ -210,6 +213,18 @@ module lro_axi_wr
   assign aw_open = !m_axi_awvalid || m_axi_awready;
   assign aw_take = aw_allowed != 2'b00 && aw_open && !burst_hold;
 
+  // W beats of the oldest queued burst, or with no burst queued the first beat
+  // of the burst whose address is taken in this cycle
+  logic w_open;
+  logic w_side;
+  logic w_take;
+  logic w_done;
+
+  assign w_open = !m_axi_wvalid || m_axi_wready;
+  assign w_side = order_count != 2'd0 ? order_side : aw_side;
+  assign w_take = w_open && (order_count != 2'd0 ? head_beat[order_side] : aw_take);
+  assign w_done = w_take && head_last[w_side];
+
   always_comb begin
     credit_spent = credit;
     if (aw_take && credit[aw_side] != '0) begin
@@ -226,8 +241,7 @@ module lro_axi_wr
   assign elem_take = head_element != 2'b00 && elem_ready;
 
   for (genvar s = 0; s < 2; s++) begin : g_take
-    assign take[s] = (aw_take && aw_side == 1'(s)) || (w_take && order_side == 1'(s))
-                     || (elem_take && elem_side == 1'(s));
+    assign take[s] = (w_take && w_side == 1'(s)) || (elem_take && elem_side == 1'(s));
   end
 
   always_ff @(posedge clk) begin
@@ -288,8 +302,8 @@ module lro_axi_wr
   );
 
   always_ff @(posedge aw_clk) begin
-    m_axi_awaddr <= head[aw_side][DATA_LSB +: 64];
-    m_axi_awlen <= head[aw_side][DATA_LSB + 64 +: 8];
+    m_axi_awaddr <= {head[aw_side][ADDRESS_LSB +: EG_ADDRESS_W], 5'd0};
+    m_axi_awlen <= {4'd0, head[aw_side][LENGTH_LSB +: EG_LENGTH_W]};
     m_axi_awid <= {1'b0, head_slice[aw_side]};
   end
 
@@ -303,7 +317,7 @@ module lro_axi_wr
     end else if (w_open) begin
       m_axi_wvalid <= w_take;
       if (w_take) begin
-        m_axi_wlast <= head_last[order_side];
+        m_axi_wlast <= head_last[w_side];
       end
     end
   end
@@ -316,8 +330,8 @@ module lro_axi_wr
   );
 
   always_ff @(posedge w_clk) begin
-    m_axi_wdata <= head[order_side][DATA_LSB +: DATA_W];
-    m_axi_wstrb <= head[order_side][STRB_LSB +: KEEP_W];
+    m_axi_wdata <= head[w_side][DATA_LSB +: DATA_W];
+    m_axi_wstrb <= head[w_side][STRB_LSB +: KEEP_W];
   end
 
   // Checks start once the unit has seen its reset, because gate-level

@@ -1,9 +1,10 @@
 // Egress of the reassembly slice, which turns staged payload into aligned guest write bursts.
 // Commands are decoded one ahead and a planner expands each into tokens, one a cycle
-// (burst address, data step, element), each of which leaves as one item. A token reserves
-// one of four slots at issue, and its ring read follows in token order once the bank is free,
+// (data step, element, or the priming read of a misaligned write). A token reserves one of
+// four slots at issue, and its ring read follows in token order once the bank is free,
 // landing in the slot byte-rotated two cycles after the grant. A data step leaves merged
-// with the step before it, and a misaligned write reads its first beat with its address.
+// with the step before it, and the first step of a burst carries the burst's address beside
+// its data, so an address costs no item of its own.
 // A buffer release enters the decode stage only in a cycle without a command, so it
 // leaves behind every write the context engine had queued before it.
 module lro_egress
@@ -40,7 +41,9 @@ module lro_egress
   output logic [1:0]                  eg_kind,
   output logic [DATA_W-1:0]           eg_data,
   output logic [KEEP_W-1:0]           eg_strb,
-  output logic                        eg_last
+  output logic                        eg_last,
+  output logic [EG_ADDRESS_W-1:0]     eg_address,
+  output logic [EG_LENGTH_W-1:0]      eg_length
 );
 
   // command kinds and fields
@@ -57,7 +60,7 @@ module lro_egress
   localparam int F_PATCH_LSB = 64;
 
   // token kinds (a patch beat leaves as write data)
-  localparam logic [1:0] TK_ADDR = 2'd0;
+  localparam logic [1:0] TK_PRIME = 2'd0;
   localparam logic [1:0] TK_DATA = 2'd1;
   localparam logic [1:0] TK_ELEMENT = 2'd2;
   localparam logic [1:0] TK_PATCH = 2'd3;
@@ -106,6 +109,12 @@ module lro_egress
       result = to_line_m1[3:0];
     end
     return result;
+  endfunction
+
+  // the next burst takes every beat left
+  function automatic logic burst_final(input logic [7:0] beats_left_m1,
+                                       input logic [6:0] block_low);
+    return {4'd0, burst_length(beats_left_m1, block_low)} == beats_left_m1;
   endfunction
 
   // decode stage
@@ -234,6 +243,7 @@ module lro_egress
   logic [8:0]                         p_dst_left_m1;
   logic [3:0]                         p_burst_left_m1;
   logic [3:0]                         p_awlen;
+  logic                               p_final;
   logic [6:0]                         p_free;
   logic [31:0]                        p_patch_word;
 
@@ -250,6 +260,7 @@ module lro_egress
   logic                               tk_clear;
   logic                               tk_last;
   logic                               tk_prime;
+  logic                               tk_start;
   logic [4:0]                         tk_rotate;
   logic [LANES-1:0]                   tk_keep;
   logic [DATA_W-1:0]                  tk_data;
@@ -261,7 +272,7 @@ module lro_egress
   logic                               pop;
 
   logic [2:0]                         b_count;
-  logic                               prime_busy;
+  logic [1:0]                         address_count;
 
   logic [DATA_W-1:0]                  patch_beat;
 
@@ -289,6 +300,7 @@ module lro_egress
     tk_clear = 1'b0;
     tk_last = 1'b0;
     tk_prime = 1'b0;
+    tk_start = 1'b0;
     tk_rotate = 5'd0;
     tk_keep = '0;
     tk_data = '0;
@@ -298,29 +310,26 @@ module lro_egress
     if (p_valid) begin
       tk_valid = !p_hold;
       tk_rotate = p_rotate;
-      if (p_address_next) begin
-        tk_kind = TK_ADDR;
-        tk_emit = 1'b1;
-        tk_rotate = 5'd0;
-        tk_data[63:0] = {p_block_high, p_block_low, 5'd0};
-        tk_data[71:64] = {4'd0, p_awlen};
-        // A misaligned write reads its first ring beat with its first address, so the
-        // priming read costs no cycle. One such token is in the slots at a time.
-        if (!p_primed && !p_patch) begin
-          tk_valid = !p_hold && !prime_busy;
-          tk_prime = 1'b1;
-          tk_read = 1'b1;
-          tk_clear = 1'b1;
-          tk_keep = p_first_keep & (p_src_left_m1 == 8'd0 ? p_last_keep : '1);
-        end
+      if (p_address_next && !p_primed && !p_patch) begin
+        // A misaligned write reads its first ring beat in a token that sends nothing,
+        // because the first beat it writes needs two ring beats.
+        tk_kind = TK_PRIME;
+        tk_prime = 1'b1;
+        tk_read = 1'b1;
+        tk_clear = 1'b1;
+        tk_keep = p_first_keep & (p_src_left_m1 == 8'd0 ? p_last_keep : '1);
       end else begin
         tk_kind = p_patch ? TK_PATCH : TK_DATA;
         tk_read = p_src_active && !p_patch;
         tk_emit = p_primed;
+        tk_start = p_primed && p_address_next;
         tk_step = 1'b1;
         tk_clear = p_first_step;
-        tk_last = p_burst_left_m1 == 4'd0;
-        p_done = p_primed && p_burst_left_m1 == 4'd0 && p_dst_left_m1[8];
+        tk_last = p_address_next ? p_awlen == 4'd0 : p_burst_left_m1 == 4'd0;
+        p_done = p_primed && tk_last && (p_address_next ? p_final : p_dst_left_m1[8]);
+        if (tk_start) begin
+          tk_valid = !p_hold && address_count != 2'd2;
+        end
         if (p_src_active) begin
           tk_keep = (p_first_read ? p_first_keep : '1) & (p_src_left_m1 == 8'd0 ? p_last_keep : '1);
         end
@@ -360,6 +369,7 @@ module lro_egress
       p_dst_left_m1 <= '0;
       p_burst_left_m1 <= '0;
       p_awlen <= '0;
+      p_final <= 1'b0;
     end else if (p_load) begin
       p_valid <= 1'b1;
       p_address_next <= 1'b1;
@@ -373,23 +383,19 @@ module lro_egress
       p_dst_left_m1 <= {1'b0, d_dst_beats_m1};
       p_burst_left_m1 <= '0;
       p_awlen <= burst_length(d_dst_beats_m1, d_block[6:0]);
+      p_final <= burst_final(d_dst_beats_m1, d_block[6:0]);
     end else begin
       p_carry <= 1'b0;
       p_hold <= 1'b0;
       p_awlen <= burst_length(p_dst_left_m1[7:0], p_block_low);
+      p_final <= burst_final(p_dst_left_m1[7:0], p_block_low);
       if (issue && p_valid) begin
-        if (p_address_next) begin
-          p_address_next <= 1'b0;
-          p_burst_left_m1 <= p_awlen;
-          p_dst_left_m1 <= p_dst_left_m1 + {5'h1f, ~p_awlen};
-          p_carry <= ({1'b0, p_block_low} + {4'd0, p_awlen} + 8'd1) > 8'd127;
-          if (tk_prime) begin
-            p_src_left_m1 <= p_src_left_m1 - 8'd1;
-            p_src_active <= p_src_left_m1 != 8'd0;
-            p_first_read <= 1'b0;
-            p_first_step <= 1'b0;
-            p_primed <= 1'b1;
-          end
+        if (tk_prime) begin
+          p_src_left_m1 <= p_src_left_m1 - 8'd1;
+          p_src_active <= p_src_left_m1 != 8'd0;
+          p_first_read <= 1'b0;
+          p_first_step <= 1'b0;
+          p_primed <= 1'b1;
         end else begin
           if (p_src_active) begin
             p_src_left_m1 <= p_src_left_m1 - 8'd1;
@@ -398,15 +404,25 @@ module lro_egress
           end
           p_first_step <= 1'b0;
           p_primed <= 1'b1;
-          if (p_primed) begin
+          if (tk_start) begin
+            p_address_next <= 1'b0;
+            p_burst_left_m1 <= p_awlen - 4'd1;
+            p_dst_left_m1 <= p_dst_left_m1 + {5'h1f, ~p_awlen};
+            p_carry <= ({1'b0, p_block_low} + {4'd0, p_awlen} + 8'd1) > 8'd127;
+          end else if (p_primed) begin
             p_burst_left_m1 <= p_burst_left_m1 - 4'd1;
-            if (p_burst_left_m1 == 4'd0) begin
-              if (p_dst_left_m1[8]) begin
-                p_valid <= 1'b0;
-              end else begin
-                p_address_next <= 1'b1;
-              end
+          end
+          if (p_primed && tk_last) begin
+            if (p_done) begin
+              p_valid <= 1'b0;
+            end else begin
+              p_address_next <= 1'b1;
             end
+          end
+          // A one-beat burst that meets the 4 KB line is followed by the next burst of its
+          // write. The planner waits a cycle, so that the length and block carry are fresh.
+          if (tk_start && tk_last && !p_done) begin
+            p_hold <= 1'b1;
           end
         end
       end
@@ -433,7 +449,7 @@ module lro_egress
         p_block_high[51:26] <= p_block_high[51:26] + {25'd0, p_low_full};
       end
       p_low_full <= &p_block_high[25:0];
-      if (issue && p_valid && p_address_next) begin
+      if (issue && tk_start) begin
         p_block_low <= p_block_low + {3'd0, p_awlen} + 7'd1;
       end
       if (issue && p_valid && tk_read) begin
@@ -455,7 +471,7 @@ module lro_egress
   logic [SLOTS-1:0]                   b_clear;
   logic [SLOTS-1:0]                   b_last;
   logic [SLOTS-1:0]                   b_prime;
-  logic [71:0]                        prime_address;
+  logic [SLOTS-1:0]                   b_start;
   logic [SLOTS-1:0][4:0]              b_rotate;
   logic [SLOTS-1:0][6:0]              b_free;
 
@@ -531,13 +547,7 @@ module lro_egress
       b_full <= '0;
       t1_valid <= 1'b0;
       t2_valid <= 1'b0;
-      prime_busy <= 1'b0;
     end else begin
-      if (issue && tk_prime) begin
-        prime_busy <= 1'b1;
-      end else if (pop && b_prime[b_read]) begin
-        prime_busy <= 1'b0;
-      end
       b_count <= b_count + {2'd0, issue} - {2'd0, pop};
       if (pop) begin
         b_read <= b_read + 2'd1;
@@ -575,17 +585,50 @@ module lro_egress
       b_clear[b_write] <= tk_clear;
       b_last[b_write] <= tk_last;
       b_prime[b_write] <= tk_prime;
+      b_start[b_write] <= tk_start;
       b_rotate[b_write] <= tk_rotate;
       b_free[b_write] <= tk_free;
       if (!tk_read) begin
         b_data[b_write] <= tk_data;
       end
-      if (tk_prime) begin
-        prime_address <= tk_data[71:0];
-      end
     end
     if (t2_valid) begin
       b_data[t2_slot] <= rotate_data(stage_data[t2_bank], t2_rotate);
+    end
+  end
+
+  // Burst addresses of the start tokens in the slots, oldest first. A third start token
+  // waits for the oldest to leave, which takes three bursts of one beat in a row.
+  localparam int ADDRESS_ENTRY_W = EG_ADDRESS_W + EG_LENGTH_W;
+
+  logic [1:0][ADDRESS_ENTRY_W-1:0]    address_queue;
+  logic                               address_write;
+  logic                               address_read;
+  logic                               address_push;
+  logic                               address_pop;
+
+  assign address_push = issue && tk_start;
+  assign address_pop = pop && b_start[b_read];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      address_write <= 1'b0;
+      address_read <= 1'b0;
+      address_count <= '0;
+    end else begin
+      address_count <= address_count + {1'b0, address_push} - {1'b0, address_pop};
+      if (address_push) begin
+        address_write <= !address_write;
+      end
+      if (address_pop) begin
+        address_read <= !address_read;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (address_push) begin
+      address_queue[address_write] <= {p_block_high, p_block_low, p_awlen};
     end
   end
 
@@ -634,23 +677,18 @@ module lro_egress
   always_comb begin
     if (b_release[b_read]) begin
       eg_kind = EG_RELEASE;
+    end else if (b_start[b_read]) begin
+      eg_kind = EG_FIRST;
     end else if (head_kind == TK_PATCH) begin
       eg_kind = EG_DATA;
     end else begin
       eg_kind = head_kind;
     end
   end
-  always_comb begin
-    if (b_prime[b_read]) begin
-      eg_data = {{(DATA_W - 72){1'b0}}, prime_address};
-    end else if (head_step) begin
-      eg_data = merge_data;
-    end else begin
-      eg_data = head_data;
-    end
-  end
+  assign eg_data = head_step ? merge_data : head_data;
   assign eg_strb = head_step ? merge_keep : '0;
   assign eg_last = head_valid && head_step && b_last[b_read];
+  assign {eg_address, eg_length} = address_queue[address_read];
 
   // Frees are counted when the token carrying them leaves its slot, so every earlier ring
   // read has returned its data before the beat can be written again.
@@ -681,8 +719,8 @@ module lro_egress
         check_free_ring <= d_ptr + {2'd0, d_free};
       end
       if (eg_valid && eg_ready) begin
-        if (eg_kind == EG_ADDR) begin
-          check_beats_left <= {1'b0, eg_data[67:64]} + 5'd1;
+        if (eg_kind == EG_FIRST) begin
+          check_beats_left <= {1'b0, eg_length};
         end else if (eg_kind == EG_DATA) begin
           check_beats_left <= check_beats_left - 5'd1;
         end
@@ -712,8 +750,10 @@ module lro_egress
     d_take && d_free != 7'd0 |-> d_ptr == check_free_ring);
 
   a_burst_within_4k: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    eg_valid && eg_kind == EG_ADDR |-> {1'b0, eg_data[11:5]} + {4'd0, eg_data[67:64]} <= 8'd127
-                                        && eg_data[71:68] == 4'd0 && eg_data[4:0] == 5'd0);
+    eg_valid && eg_kind == EG_FIRST |-> {1'b0, eg_address[6:0]} + {4'd0, eg_length} <= 8'd127);
+
+  a_first_beat: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    eg_valid && eg_kind == EG_FIRST |-> eg_last == (eg_length == 4'd0));
 
   a_burst_beats: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     eg_valid && eg_kind == EG_DATA |-> check_beats_left != 5'd0 && eg_last == (check_beats_left == 5'd1));
@@ -726,7 +766,8 @@ module lro_egress
       |-> eg_strb != '0 && ((({1'b0, eg_strb} | ({1'b0, eg_strb} - 33'd1)) + 33'd1) & {1'b0, eg_strb}) == '0);
 
   a_item_held: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    eg_valid && !eg_ready |=> eg_valid && $stable({eg_kind, eg_data, eg_strb, eg_last}));
+    eg_valid && !eg_ready |=> eg_valid && $stable({eg_kind, eg_data, eg_strb, eg_last})
+      && (eg_kind != EG_FIRST || $stable({eg_address, eg_length})));
 
   a_block_carry: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     p_carry && !p_load |-> p_low_full == &p_block_high[25:0]);
@@ -734,8 +775,8 @@ module lro_egress
   a_read_queue_bound: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     rq_count <= 3'(READS) && (rq_count != 3'(READS) || !queue_read || read_granted));
 
-  a_one_priming_address: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    issue && tk_prime |-> !prime_busy);
+  a_address_queue_bound: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    address_count <= 2'd2 && !(address_push && address_count == 2'd2 && !address_pop));
 
   a_slot_count: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     b_count <= 3'(SLOTS));

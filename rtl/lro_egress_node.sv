@@ -2,7 +2,7 @@
 // The node raises the ready of one input at a time from a register, choosing it a cycle
 // ahead, so at most one item arrives per cycle. An item that finds the output register
 // stalled waits in a single skid slot, and no input is granted while the slot is taken.
-// A write address item keeps the grant until the last data item of its burst. Between
+// A burst's first beat keeps the grant until the last beat of the burst. Between
 // units, a weighted round robin serves LOCAL_WEIGHT local units for UP_WEIGHT upstream units.
 module lro_egress_node
   import lro_pkg::*;
@@ -21,6 +21,8 @@ module lro_egress_node
   input  logic [DATA_W-1:0] local_data,
   input  logic [KEEP_W-1:0] local_strb,
   input  logic              local_last,
+  input  logic [EG_ADDRESS_W-1:0] local_address,
+  input  logic [EG_LENGTH_W-1:0] local_length,
   input  logic [2:0]        local_slice,
 
   // upstream node
@@ -30,6 +32,8 @@ module lro_egress_node
   input  logic [DATA_W-1:0] up_data,
   input  logic [KEEP_W-1:0] up_strb,
   input  logic              up_last,
+  input  logic [EG_ADDRESS_W-1:0] up_address,
+  input  logic [EG_LENGTH_W-1:0] up_length,
   input  logic [2:0]        up_slice,
 
   // towards the root
@@ -39,6 +43,8 @@ module lro_egress_node
   output logic [DATA_W-1:0] out_data,
   output logic [KEEP_W-1:0] out_strb,
   output logic              out_last,
+  output logic [EG_ADDRESS_W-1:0] out_address,
+  output logic [EG_LENGTH_W-1:0] out_length,
   output logic [2:0]        out_slice
 );
 
@@ -49,7 +55,7 @@ module lro_egress_node
     reset_n <= rst_n;
   end
 
-  localparam int ITEM_W = 2 + DATA_W + KEEP_W + 1 + 3;
+  localparam int ITEM_W = 2 + DATA_W + KEEP_W + 1 + EG_ADDRESS_W + EG_LENGTH_W + 3;
   localparam int CREDIT_W = 4;
 
   localparam logic [CREDIT_W-1:0] LOCAL_CREDITS = CREDIT_W'(LOCAL_WEIGHT);
@@ -62,10 +68,10 @@ module lro_egress_node
   logic              arrive_end;
 
   assign arrive = (local_ready && local_valid) || (up_ready && up_valid);
-  assign arrive_item = grant_up ? {up_kind, up_data, up_strb, up_last, up_slice}
-                                : {local_kind, local_data, local_strb, local_last, local_slice};
-  assign arrive_end = grant_up ? (up_kind != EG_ADDR && (up_kind != EG_DATA || up_last))
-                               : (local_kind != EG_ADDR && (local_kind != EG_DATA || local_last));
+  assign arrive_item = grant_up ? {up_kind, up_data, up_strb, up_last, up_address, up_length, up_slice}
+                                : {local_kind, local_data, local_strb, local_last, local_address, local_length,
+                                   local_slice};
+  assign arrive_end = grant_up ? up_kind[1] || up_last : local_kind[1] || local_last;
 
   // output register and skid slot
   logic              out_load;
@@ -102,7 +108,7 @@ module lro_egress_node
   );
 
   always_ff @(posedge out_clk) begin
-    {out_kind, out_data, out_strb, out_last, out_slice} <= skid_valid ? skid_item : arrive_item;
+    {out_kind, out_data, out_strb, out_last, out_address, out_length, out_slice} <= skid_valid ? skid_item : arrive_item;
   end
 
   lro_clock_gate u_skid_gate (

@@ -24,10 +24,14 @@ package lro_pkg;
   localparam int SCAN_SLICE = 2;
   localparam int SCAN_TILE = 20;
 
-  // egress stream kinds
-  localparam logic [1:0] EG_ADDR = 2'd0;
+  // egress stream kinds, the first beat of a burst carrying its address beside the data
+  localparam logic [1:0] EG_FIRST = 2'd0;
   localparam logic [1:0] EG_DATA = 2'd1;
   localparam logic [1:0] EG_ELEMENT = 2'd2;
+
+  // egress address sideband: address bits [63:5] and burst beats less one
+  localparam int EG_ADDRESS_W = 59;
+  localparam int EG_LENGTH_W = 4;
 
   // s_axis_tuser fields
   localparam int TU_L3_LSB = 0;

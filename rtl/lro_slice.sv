@@ -34,6 +34,8 @@ module lro_slice
   output logic [DATA_W-1:0]     eg_data,
   output logic [KEEP_W-1:0]     eg_strb,
   output logic                  eg_last,
+  output logic [EG_ADDRESS_W-1:0] eg_address,
+  output logic [EG_LENGTH_W-1:0] eg_length,
 
   // buffer requests and responses
   output logic                  breq_valid,
@@ -508,6 +510,8 @@ module lro_slice
   logic [DATA_W-1:0] unit_eg_data;
   logic [KEEP_W-1:0] unit_eg_strb;
   logic              unit_eg_last;
+  logic [EG_ADDRESS_W-1:0] unit_eg_address;
+  logic [EG_LENGTH_W-1:0] unit_eg_length;
 
   lro_egress u_egress (
     .core_clk      (core_clk),
@@ -531,7 +535,9 @@ module lro_slice
     .eg_kind       (unit_eg_kind),
     .eg_data       (unit_eg_data),
     .eg_strb       (unit_eg_strb),
-    .eg_last       (unit_eg_last)
+    .eg_last       (unit_eg_last),
+    .eg_address    (unit_eg_address),
+    .eg_length     (unit_eg_length)
   );
 
   // key RAM: lookup reads on even phases, the update reads and writes on odd ones
@@ -618,7 +624,7 @@ module lro_slice
 
   // Egress output stage. The node's ready comes straight from its own register, so
   // it only steers this two-entry buffer and the egress sees a registered ready.
-  localparam int EG_W = 2 + DATA_W + KEEP_W + 1;
+  localparam int EG_W = 2 + DATA_W + KEEP_W + 1 + EG_ADDRESS_W + EG_LENGTH_W;
 
   logic            eg_out_valid;
   logic            eg_skid_valid;
@@ -626,7 +632,7 @@ module lro_slice
   logic [EG_W-1:0] eg_out_item;
   logic [EG_W-1:0] eg_skid_item;
 
-  assign eg_unit_item = {unit_eg_kind, unit_eg_data, unit_eg_strb, unit_eg_last};
+  assign eg_unit_item = {unit_eg_kind, unit_eg_data, unit_eg_strb, unit_eg_last, unit_eg_address, unit_eg_length};
   assign unit_eg_ready = !eg_skid_valid;
 
   always_ff @(posedge core_clk) begin
@@ -651,7 +657,7 @@ module lro_slice
   end
 
   assign eg_valid = eg_out_valid;
-  assign {eg_kind, eg_data, eg_strb, eg_last} = eg_out_item;
+  assign {eg_kind, eg_data, eg_strb, eg_last, eg_address, eg_length} = eg_out_item;
 
   // buffer request output stage, built the same way
   localparam int REQ_W = 1 + 16 + 16 + BUF_TAG_W;

@@ -283,6 +283,8 @@ module lro_tile
   logic [NUM_SLICES:0][DATA_W-1:0]         node_data;
   logic [NUM_SLICES:0][KEEP_W-1:0]         node_strb;
   logic [NUM_SLICES:0]                     node_last;
+  logic [NUM_SLICES:0][EG_ADDRESS_W-1:0]   node_address;
+  logic [NUM_SLICES:0][EG_LENGTH_W-1:0]    node_length;
   logic [NUM_SLICES:0][ITEM_SLICE_W-1:0]   node_slice;
 
   // elements and releases entering the nodes, and the completion unit's hold on each slice
@@ -294,6 +296,8 @@ module lro_tile
   assign node_data[NO_SLICE] = '0;
   assign node_strb[NO_SLICE] = '0;
   assign node_last[NO_SLICE] = 1'b0;
+  assign node_address[NO_SLICE] = '0;
+  assign node_length[NO_SLICE] = '0;
   assign node_slice[NO_SLICE] = '0;
 
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_slice
@@ -306,6 +310,8 @@ module lro_tile
     logic [DATA_W-1:0] eg_data;
     logic [KEEP_W-1:0] eg_strb;
     logic             eg_last;
+    logic [EG_ADDRESS_W-1:0] eg_address;
+    logic [EG_LENGTH_W-1:0] eg_length;
     logic             up_ready;
     logic             local_valid;
     logic             local_ready;
@@ -338,6 +344,8 @@ module lro_tile
       .eg_data      (eg_data),
       .eg_strb      (eg_strb),
       .eg_last      (eg_last),
+      .eg_address   (eg_address),
+      .eg_length    (eg_length),
       .breq_valid   (breq_valid[k]),
       .breq_ready   (breq_ready[k]),
       .breq_op      (breq_op[k]),
@@ -366,6 +374,8 @@ module lro_tile
       .local_data  (eg_data),
       .local_strb  (eg_strb),
       .local_last  (eg_last),
+      .local_address (eg_address),
+      .local_length (eg_length),
       .local_slice (ITEM_SLICE_W'(k)),
       .up_valid    (node_valid[PRED]),
       .up_ready    (up_ready),
@@ -373,6 +383,8 @@ module lro_tile
       .up_data     (node_data[PRED]),
       .up_strb     (node_strb[PRED]),
       .up_last     (node_last[PRED]),
+      .up_address  (node_address[PRED]),
+      .up_length   (node_length[PRED]),
       .up_slice    (node_slice[PRED]),
       .out_valid   (node_valid[k]),
       .out_ready   (node_ready[k]),
@@ -380,6 +392,8 @@ module lro_tile
       .out_data    (node_data[k]),
       .out_strb    (node_strb[k]),
       .out_last    (node_last[k]),
+      .out_address (node_address[k]),
+      .out_length  (node_length[k]),
       .out_slice   (node_slice[k])
     );
 
@@ -435,6 +449,8 @@ module lro_tile
     .west_data     (node_data[WEST_TAIL]),
     .west_strb     (node_strb[WEST_TAIL]),
     .west_last     (node_last[WEST_TAIL]),
+    .west_address  (node_address[WEST_TAIL]),
+    .west_length   (node_length[WEST_TAIL]),
     .west_slice    (node_slice[WEST_TAIL]),
     .east_valid    (node_valid[EAST_TAIL]),
     .east_ready    (node_ready[EAST_TAIL]),
@@ -442,6 +458,8 @@ module lro_tile
     .east_data     (node_data[EAST_TAIL]),
     .east_strb     (node_strb[EAST_TAIL]),
     .east_last     (node_last[EAST_TAIL]),
+    .east_address  (node_address[EAST_TAIL]),
+    .east_length   (node_length[EAST_TAIL]),
     .east_slice    (node_slice[EAST_TAIL]),
     .burst_hold    (burst_hold),
     .burst_valid   (burst_valid),
