@@ -68,7 +68,7 @@ set_output_delay {*}$outside -min 0 $station_outputs
 # egress stream to the slice's own node
 set_input_delay {*}$outside -max 176 [get_ports eg_ready]
 set_input_delay {*}$outside -min 0 [get_ports eg_ready]
-set egress_outputs [get_ports {eg_valid eg_kind* eg_data* eg_strb* eg_last}]
+set egress_outputs [get_ports {eg_valid eg_kind* eg_data* eg_strb* eg_last eg_address* eg_length*}]
 set_output_delay {*}$outside -max 90 $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 

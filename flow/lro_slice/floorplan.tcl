@@ -138,7 +138,7 @@ build_block_grid $memory_masters $m5_strap_width $m5_strap_pitch $m6_strap_width
 # statistics interfaces east of it.
 set west_bits [port_bits {scan_in scan_en core_rst_n cfg_enable cfg_timeout cfg_max_len cfg_flush
   bc_valid bc_last bc_user bc_keep bc_data credit_hdr credit_beat}]
-set east_bits [port_bits {eg_ready eg_valid eg_kind eg_last eg_strb eg_data
+set east_bits [port_bits {eg_ready eg_valid eg_kind eg_last eg_strb eg_data eg_length eg_address
   breq_valid breq_ready breq_op breq_vq breq_id breq_tag
   brsp_valid brsp_status brsp_tag brsp_id brsp_length brsp_address stat_event scan_out}]
 set middle [expr {$die_width / 2.0}]
