@@ -1286,9 +1286,10 @@ Where requests meet
      - Burst-granular round-robin, weighted so that every slice gets an equal
        share of the write channel under load. The order between slices is
        free; the order of one slice's bursts and elements is kept. The next
-       burst's AW goes out while the current burst's W beats stream, so the
-       write channel can carry a beat every cycle when slices of both egress
-       chains have data.
+       burst's AW goes out while the current burst's W beats stream, and
+       when no earlier burst has beats left, a burst's AW and its first W
+       beat are offered in the same cycle. The write channel can therefore
+       carry a beat every cycle, from one slice or from several.
    * - B responses against used elements and releases
      - An element or a release waits until every earlier write of its slice
        has its B response. Writes of other slices do not hold it, and
@@ -1337,18 +1338,21 @@ ingress accepts one beat every cycle (32 bytes a cycle). With 64-byte frames
 it accepts one segment every two cycles. When every flow maps to one slice,
 that slice takes at most one segment every 8 cycles.
 
-A slice alone is also limited by its egress stream, which carries one item a
-cycle. Every burst takes one item for its address and one for each data
-beat. A write of *p* bytes that starts on lane *w* needs
-floor((*w* + *p* - 1) / 32) + 1 beats, and a burst ends at 16 beats and at
-every 4 KB line. Because a segment's payload starts where the previous
-segment of its flow ended, the lanes spread evenly, and a segment needs about
-(*p* + 31) / 32 + 1 items. The slice keeps the 8-cycle slot for as long as
-that is 8 or fewer. For example, with 54-byte headers a 240-byte frame needs
-7.8 items and keeps the slot, while a 256-byte frame needs 8.3 items and
-the slice takes about 121 segments per 1,000 cycles. A run of 1,500-byte
-frames needs 49.5 items for every 47 beats it accepts, so the slice keeps up
-with 95% of line rate. These two cases miss their bounds below.
+A slice alone is also limited by its egress, which sends one write beat a
+cycle. A burst's address travels beside its first beat and costs no cycle of
+its own. A write of *p* bytes that starts on lane *w* needs
+floor((*w* + *p* - 1) / 32) + 1 beats. When *w* is below the lane on which
+the payload starts in the frame, the first beat needs two staged beats and
+the write costs one cycle more. Because a segment's payload starts where the
+previous segment of its flow ended, the lanes spread evenly. For example,
+with 54-byte headers the payload starts on lane 22, and 22 of the 32 start
+lanes lie below it. A 256-byte frame then costs about 7.28 beats and 0.69
+extra cycles, 7.97 cycles in all, so the slice keeps the 8-cycle slot. A
+1,500-byte frame costs about 46.8 cycles against the 47 cycles its beats
+take at the ingress, so the slice keeps up with line rate. The margin is
+small for frames whose length is a multiple of 32 bytes (0.03 cycles a
+frame with these headers), and a packet close, which adds the header
+rewrite and the used element, is paid out of it.
 
 The testbench's workload run prints these figures, the last four with
 twelve flows on one slice, each on its own context index, buffers of 65,535
@@ -1377,7 +1381,7 @@ bytes answered in the next cycle, and ``TIMEOUT`` at 130,048:
    * - ``single_slice_256_segments_per_kcycle``
      - 256-byte frames, one slice
      - at least 125
-     - 122
+     - 125
    * - ``single_slice_240_segments_per_kcycle``
      - 240-byte frames, one slice
      - at least 125
@@ -1389,7 +1393,7 @@ bytes answered in the next cycle, and ``TIMEOUT`` at 130,048:
    * - ``single_slice_long_beats_per_kcycle``
      - 1,500-byte frames, one slice
      - at least 1,000
-     - 953
+     - 1,000
 
 Each figure is taken over a window in which the tile keeps up, not one in
 which its queues are still filling. A window must see at least 97% of the

@@ -211,6 +211,15 @@ count of B responses has come back, then passes it to ``lro_buf_router``.
 The slice's ``breq_op`` and ``breq_id`` pins are now always 0, and they are
 kept so that the pin set stays as it is.
 
+The egress stream carries one item a cycle: a write beat, a used element or
+a release. A burst's address takes no item. It travels on a 63-bit sideband
+beside the burst's first beat (``eg_kind`` = 0), as the address bits [63:5]
+on ``eg_address`` and the beats less one on ``eg_length``. Later beats have
+``eg_kind`` = 1. The egress nodes carry the sideband with the item, and
+``lro_axi_wr`` offers the AW as the first beat reaches the head of its
+chain. When no earlier burst has beats left, the first W beat is offered in
+the same cycle, so one slice alone can fill the write channel.
+
 The description of the slice's context engine gives the bit maps of the key
 and state words, the cycle of every RAM access in the 8-cycle slot, and a
 short and a long segment worked through the slot.
@@ -506,9 +515,9 @@ corner, the wires of the bottom slices there (3, 4 and 5 of eight, or 2 and
    * - Broadcast bus (256 data, 32 keep, 128 user, last, one valid a slice)
      - 420
      - 419
-   * - East egress chain (294-bit item, valid, ready)
-     - 296
-     - 296
+   * - East egress chain (357-bit item, valid, ready)
+     - 359
+     - 359
    * - Settings
      - 35
      - 35
@@ -525,10 +534,10 @@ corner, the wires of the bottom slices there (3, 4 and 5 of eight, or 2 and
      - 14
      - 10
    * - Total
-     - 1,013
-     - 959
+     - 1,076
+     - 1,022
 
-1,013 wires at 21.9 per um need 46 um, so the east spine must be at least
+1,076 wires at 21.9 per um need 49 um, so the east spine must be at least
 50 um tall for any count, and the west spine, between the two rows, 100 um.
 The script rounds the spine up so that the middles of the two rows lie a
 whole number of M8 pitches (21.6 um) apart, which lets one M8 pattern land on

@@ -259,26 +259,35 @@ Egress
 ------
 
 The egress (``lro_egress``) turns each command into items on ``eg_*``, at
-most one a cycle. A planner expands a WRITE into tokens, one for each burst
-address and one for each guest beat, and every token becomes one item. A
-token takes one of four slots as it issues, and a slot that leaves in the
-same cycle can be taken again at once. A token's ring read goes to its
-staging bank as the token issues. When the input stage writes that bank in
-the same cycle, or older reads still wait, the read joins a queue of four
-and goes out in token order once its bank is free. The data lands in the
-slot two cycles after the grant, rotated onto its guest lanes, and a slot
-leaves only with its data in. The tokens run a cycle ahead of the stream,
-so a read that waits a cycle leaves no gap on ``eg_*``.
+most one a cycle. A planner expands a WRITE into tokens, one for each guest
+beat, and every such token becomes one item. A burst's address costs no
+token. The first beat of each burst leaves with ``eg_kind`` = 0 and carries
+the burst's address bits [63:5] on ``eg_address`` and its beats less one on
+``eg_length``, and the later beats have ``eg_kind`` = 1. The sideband is
+valid only with kind 0. A token takes one of four slots as it issues, and a
+slot that leaves in the same cycle can be taken again at once. A token's
+ring read goes to its staging bank as the token issues. When the input
+stage writes that bank in the same cycle, or older reads still wait, the
+read joins a queue of four and goes out in token order once its bank is
+free. The data lands in the slot two cycles after the grant, rotated onto
+its guest lanes, and a slot leaves only with its data in. The tokens run a
+cycle ahead of the stream, so a read that waits a cycle leaves no gap on
+``eg_*``.
+
+The addresses of bursts whose first beat sits in the slots wait in a queue
+of two beside them. A third burst start therefore waits for the oldest to
+leave, which can only happen when bursts of one or two beats follow each
+other. A one-beat
+burst that ends at a 4 KB line makes the planner wait a cycle before the
+next burst of the same write, because the burst length and the upper
+address bits are registered and take a cycle to follow.
 
 When a write starts on a guest lane below its first frame lane, its first
-guest beat needs two ring beats. The write's first address token reads the
-first of them, so the extra read costs no cycle. Its slot holds the ring
-data and a register holds the address, so only one such token can be in the
-slots at a time.
-
-With every flow on one slice, the stream and not the slot can set the rate,
-because every burst spends an item on its address. The specification gives
-the figures under Throughput and latency.
+guest beat needs two ring beats. The planner reads the first of them in a
+token that sends nothing, so such a write costs one cycle more than it has
+beats. With every flow on one slice, these extra cycles take most of the
+margin that a 256-byte frame has in its 8-cycle slot. The specification
+gives the figures under Throughput and latency.
 
 Slot schedule
 -------------

@@ -210,7 +210,10 @@ cycles.
        outputs always ready, with enable cleared and set again and a flush,
        all at line rate. Then 64-byte frames over every slice, then 64-byte
        frames on one slice while a quiet flow there must close by timeout
-       within one scan pass. Prints the three throughput figures, each with
+       within one scan pass. Last, twelve flows on one slice, each on its own
+       context index, send 256-, 240- and 224-byte frames and then
+       1,500-byte frames back to back, with buffers of 65,535 bytes answered
+       in the next cycle. Prints the seven throughput figures, each with
        the payload bytes its window accepted and wrote, and applies the
        specification's rule for a window whose queues are still filling
        (Throughput and latency).
