@@ -144,6 +144,9 @@ def check(def_path, setup_path):
         faults.append(f"the core has an odd number of rows ({row_count})")
     if height <= width:
         faults.append("the slice is not taller than wide")
+    frozen_height = float(settings["frozen_core_height"])
+    if abs(height - frozen_height) > 1e-3:
+        faults.append(f"the core is {height:.3f} um tall, not the {frozen_height:.3f} um frozen at RTL freeze")
 
     # memories: orientation, pins facing room, halos
     memories = {name: c for name, c in layout["components"].items()
@@ -200,8 +203,13 @@ def check(def_path, setup_path):
     utilization = cell_area / (width * height - kept_out)
     target = float(settings["target_utilization"])
     notes.append(f"utilization {100 * utilization:.1f}% ({cell_area:.0f} um2 over {width * height - kept_out:.0f} um2)")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        faults.append(f"utilization {100 * utilization:.1f}% misses the target of {100 * target:.0f}% by more than {100 * UTILIZATION_TOLERANCE:.0f} points")
+    # The target sized the outline at RTL freeze. The mends since then fill
+    # the frozen outline further, so only an outline too large for the RTL
+    # is a fault now.
+    if utilization < target - UTILIZATION_TOLERANCE:
+        faults.append(f"utilization {100 * utilization:.1f}% lies below the target of {100 * target:.0f}% by more than {100 * UTILIZATION_TOLERANCE:.0f} points")
+    elif utilization > target + UTILIZATION_TOLERANCE:
+        notes.append(f"utilization {100 * (utilization - target):.1f} points above the target that sized the frozen outline")
 
     # pins
     signal_pins = {name: pin for name, pin in layout["pins"].items() if not pin["special"]}

@@ -53,9 +53,11 @@ set payload_width [width_of [lindex $payload 0]]
 set payload_height [height_of [lindex $payload 0]]
 set core_width [snap_up [expr {4 * $payload_width + 2 * $payload_channel + 4 * $macro_halo}] $site_width]
 
-# Height: the area that 54% utilization asks for, but at least the macro
-# rows. Timing-driven placement adds about 4% of buffers and inverters,
-# which count in the placed utilization, so the outline allows for them.
+# Height: frozen since RTL freeze, when the area that 54% utilization asked
+# for set it. Timing-driven placement adds about 4% of buffers and
+# inverters, which count in the placed utilization, so the estimate allows
+# for them. A later RTL change raises the utilization, never the outline,
+# because the tile's floorplan and the sign-off limits hold the outline.
 set halo_area 0.0
 foreach inst [concat $payload $key $state $ranges] {
   set halo_area [expr {$halo_area + ([width_of $inst] + 2 * $macro_halo) * ([height_of $inst] + 2 * $macro_halo)}]
@@ -64,8 +66,13 @@ set range_height [height_of [lindex $ranges 0]]
 set context_height [height_of $key]
 set least_height [expr {$range_height + $context_height + $payload_height + 6 * $macro_halo + $least_middle_band + $pin_band}]
 set placed_area [expr {$cell_area * (1 + $placement_growth)}]
-set area_height [expr {($placed_area / $target_utilization + $halo_area) / $core_width}]
-set core_height [snap_up [expr {max($least_height, $area_height)}] [expr {2 * $row_height}]]
+set core_height $frozen_core_height
+if {$least_height > $core_height} {
+  error "slice floorplan: the macro rows need $least_height um of the frozen $core_height um"
+}
+set core_area [expr {$core_width * $core_height}]
+puts [format "slice utilization estimate at placement: %.1f%% of the frozen core" \
+  [expr {100.0 * $placed_area / ($core_area - $halo_area)}]]
 
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]

@@ -6,8 +6,10 @@ set uses_memories 1
 set block_lefs {}
 set block_libs {}
 
-# outline
+# outline, frozen at RTL freeze (die 115.074 x 247.860 um, sized then for 54%
+# utilization at placement)
 set target_utilization 0.54
+set frozen_core_height 245.70
 set placement_growth 0.04
 set die_margin 1.08
 set macro_halo 1.5
