@@ -142,6 +142,7 @@ puts "scan flip-flops: [swap_scan_flops scan_en]"
 # cells, and drawn for a density of 0.6 their fences crowded the routes
 # (runs T23 and T27), so they are drawn for 0.3.
 set fence_density 0.3
+set node_density 0.25
 set bottom_top [expr {$edge_margin + $slice_height}]
 set spine_low [expr {$bottom_top + $macro_halo}]
 set spine_high [expr {$die_height - $edge_margin - $slice_height - $macro_halo}]
@@ -167,7 +168,7 @@ dict for {index inst} $slices {
   # drives its pin and its node, so it stands with the node.
   set units [list "g_slice\\\[$index\\\].u_node." "slice_reset_n\\\[$index\\\]"]
   set cells [unit_cells $units]
-  set depth [expr {max(5.0, [cells_area $cells] / ($fence_density * ($east - $west)))}]
+  set depth [expr {max(5.0, [cells_area $cells] / ($node_density * ($east - $west)))}]
   if {$index < $bottom_count} {
     set box [list $west $spine_low $east [expr {$spine_low + $depth}]]
   } else {
