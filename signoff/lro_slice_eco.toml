@@ -21,22 +21,22 @@ reason = "the clock tree counts each register that the ECO adds as a new sink: A
 
 # The ECO's bounds, set from the edit (eco_plan.txt, eco_hold.txt and the
 # routing stage's lists of the ECO) before the sign-off run. Cells added:
-# 524 from the cones (73 registers, 421 gates and 30 buffers through which
-# a signed-off net feeds several new gates), 8 of the hand-made compare
-# (three buffers beside the drivers of the key RAM's ECN and PSH bits,
-# three XNOR2, one AND4, one AND2), 2 hold buffers that the repair put on
-# new paths, and 5 buffers in front of signed-off scan inputs whose hold
-# the rerouted clock leaves brought under 6 ps. Nets routed again: the 649
-# whose pins the edit changes (539 new nets, 41 clock leaves that take a
-# new register, 5 scan nets split by a hold buffer and 64 signed-off nets
-# that feed new gates), and the 230 signed-off nets that the routing stage
-# freed, every other net being held, because their wires shut a new pin off
-# from every access point or lay within 0.2 um of a violation that the
-# router could not clear around them (eco_free_eco_nets.txt of the ECO
-# names each with its pin or violation).
+# 519 from the cones (73 registers and 446 gates and buffers, among them
+# those through which a signed-off net feeds several new gates), 8 of the
+# hand-made compare (three buffers beside the drivers of the key RAM's ECN
+# and PSH bits, three XNOR2, one AND4, one AND2), 1 buffer that the slew
+# repair put on a new net, and 4 buffers in front of signed-off scan inputs
+# whose hold the rerouted clock leaves brought under 6 ps. Nets routed
+# again: the 633 whose pins the edit changes (new nets, 41 clock leaves
+# that take a new register and the signed-off nets that feed new gates),
+# the 8 nets of the scan hold buffers, and the 357 signed-off nets that the
+# routing stage freed, every other net being held, because their wires lay
+# within 0.2 um of a violation that the router could not clear around them
+# or shut a new pin off from every access point (eco_free_eco_nets.txt of
+# the ECO names each with its violation or pin).
 [[goal]]
 figure = "cells_added"
-max = 539
+max = 532
 
 [[goal]]
 figure = "cells_removed"
@@ -52,7 +52,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 879
+max = 998
 
 [[mode]]
 name = "func"
