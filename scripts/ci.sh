@@ -12,8 +12,8 @@ step() {
   passed=$((passed + 1))
 }
 
-step "sign-off: lock, design, bench and coverage of the tile" \
-  signoff run signoff/lro_tile.toml --only lock,design,bench,coverage
+step "sign-off: lock, design, bench, coverage and mutants of the tile" \
+  signoff run signoff/lro_tile.toml --only lock,design,bench,coverage,mutants
 step "sign-off: lock and design of the slice" \
   signoff run signoff/lro_slice.toml --only lock,design
 step "slice flow through global placement, with equivalence" \
