@@ -24,6 +24,14 @@ fails alone on the frozen RTL. Two findings came after release 1.0. DR-35
 changes the revised rule itself, and DR-36 the sign-off of the tile after the
 ECO.
 
+Six defects found at the tile's ports after release 1.1 are DR-37 to DR-42.
+Each was mended in the RTL of the frozen design, each has a case that fails
+on the RTL of release 1.1 and passes on the mended one, and the mended
+design was laid out again at both levels with the ECO made again on it. The
+mended completion unit, request table, buffer router and refusal rule were
+then reviewed in the same way as the plan, and the review's three findings
+are DR-43 to DR-45. It found no deadlock, ordering fault or lost event.
+
 Findings
 --------
 
@@ -477,3 +485,100 @@ ECO revision of the merging rules
        29 passed, DRC rule M4.W.3 (7,828 markers, a tool row) its only open
        item, as for the tile before the ECO. Two earlier runs had been
        stopped when the ECO slice under them was made again.
+   * - DR-37
+     - A context's buffer held ahead is refused while the flow's next
+       in-order segment, which spills into that buffer, is under decision.
+       The segment meets the refusal in its own slot and is dropped with
+       the context's close, uncounted in ``STAT_1``.
+     - high
+     - A mergeable segment that meets a refused buffer ahead closes the
+       context at what it has delivered and opens a context of its own,
+       the same outcome as when the refusal closes the context first. The
+       interface specification (Buffers) gives both outcomes by timing,
+       which a testbench must accept, and their counters.
+     - ``buffers``: the refusal at nine delays around the segment's
+       decision, with status 0 and with a misaligned buffer
+   * - DR-38
+     - The partner holds ``buf_req_ready`` low and sends a response with the
+       tag of the request it has not yet taken. The slice takes it as the
+       answer, writes the packet into the stray buffer, or closes the
+       context on a stray status 0.
+     - high
+     - The buffer router keeps one bit for each slice's table entry, set
+       by the handshake at the pin and cleared by the response, and drops
+       every response whose tag is not outstanding.
+     - ``buffers``: stray responses, status 1 and 0, before and in the
+       cycle of the handshake
+   * - DR-39
+     - Seventeen contexts of one slice each hold an arrived buffer ahead,
+       which keeps its request table entry, and a new context needs its
+       first buffer. No entry is free, the context update waits, and the
+       ingress stops for every slice until a timeout frees an entry.
+     - high
+     - The table grants a buffer ahead only while another entry stays
+       free, so a first buffer or a buffer that in-order data waits for
+       always finds one. A context refused a buffer ahead asks again after
+       each later segment it merges or holds.
+     - ``limits``: 64 contexts of one slice, reopened at random, with no
+       stall
+   * - DR-40
+     - One slice's B responses are held. Its elements fill the completion
+       unit's single queue of eight, and no other slice's element or
+       release can pass them.
+     - high
+     - The completion unit keeps two elements and releases for each slice
+       and picks among the ready heads in turn. A slice with two counted
+       stops its own egress stream, so no slice's items wait behind
+       another's.
+     - ``backpressure``: one slice's B responses held 2,000 cycles while
+       every other slice's packets are delivered within 1,500
+   * - DR-41
+     - Twelve flows on one slice send 256-byte frames back to back. The
+       slice takes one every 10 cycles, because its egress spends a cycle
+       on every burst address and on priming a misaligned write.
+     - high
+     - The egress issues a burst's first beat on its first token, reads a
+       misaligned write's first staged beat ahead, queues a staging read
+       that loses its bank, and carries the burst's address and length
+       beside the first beat (63 more bits of the egress stream, the
+       slice's pins among them), so an address costs no cycle.
+     - ``workload``: four single-slice figures, 256-, 240- and 224-byte
+       frames at 125 segments and 1,500-byte frames at 1,000 beats per
+       1,000 cycles
+   * - DR-42
+     - A shift with ``scan_en`` at 1 clocks the functional logic of the RTL
+       with every clock gate open, and the design's own assertions stop the
+       simulation.
+     - medium
+     - Every unit's checks are disarmed while ``scan_en`` is 1 and armed
+       again only by the unit's reset. The synthesized slice does not
+       change.
+     - ``core_reset``: a shift of 1,000 cycles at 10 ns after traffic, then
+       both resets and the same flows again
+   * - DR-43
+     - With ``cpl_ready`` low, a slice's element leaves the completion
+       unit's queue for the output register and stops counting, and two
+       more of the slice's elements enter. The specification counted the
+       two up to the port.
+     - low
+     - The specification (Where requests meet) says the unit counts an
+       element or release until it leaves the queue for the port's output
+       register. The RTL is unchanged.
+     - Read against the RTL of the completion unit
+   * - DR-44
+     - A slice stopped by its B responses keeps requesting until 16
+       releases wait in its table and a 17th in its release register, not
+       once its 16 entries are taken as the specification said.
+     - low
+     - The specification (Where requests meet) gives the count. The RTL
+       is unchanged.
+     - Read against the RTL of the request table
+   * - DR-45
+     - A frame delivered alone into a virtqueue that has no buffers writes
+       nothing. The model counted it in ``STAT_3``, which the RTL and the
+       specification do not.
+     - low
+     - The model counts in ``STAT_3`` only a frame delivered alone that
+       writes.
+     - ``buffers``: three such frames, then ``STAT_3`` read (fails with the
+       model as it was)

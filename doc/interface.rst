@@ -219,8 +219,9 @@ The price is head-of-line blocking: while one slice is short of room, frames
 for every slice wait at the source. With 64-byte frames sent back to back,
 about three frames are on their way at any time, so the ingress stops when
 one slice has five or six frames that it has not yet handled. The hash
-spreads flows evenly, so a slice fills up only when it is slowed, for
-example while it waits for a buffer or for the write channel. We accept this
+spreads flows evenly over time, but a slice also fills up when a run of
+frames lands on it, and when it is slowed, for example while it waits for a
+buffer or for the write channel. We accept this
 because a tile that took such frames would have to hold them, and a held
 frame misses the lookup bound. The testbench's workload run gives 1,000, 500
 and 125 for its three throughput figures with this rule (commit bb4fad3),
@@ -981,9 +982,10 @@ A response is handled as follows:
   the response is handled as status none
 * status 0: the context closes at what it has delivered, its bytes that have
   not been written are dropped, and the event is counted in ``STAT_6``. A
-  context that has delivered nothing sends no element. A frame delivered
-  alone ends the same way at the bytes already written, and its last element
-  then has DATA_VALID clear.
+  context that has delivered nothing sends no element. A context's packet
+  cut this way keeps DATA_VALID, and its segment count includes the segment
+  that was cut. A frame delivered alone ends the same way at the bytes
+  already written, and its last element then has DATA_VALID clear.
 * a tag that names no outstanding request: ignored
 
 A request is outstanding from the cycle after the one in which
@@ -1337,10 +1339,20 @@ Where requests meet
 Throughput and latency
 ----------------------
 
-With flows spread evenly over the slices and the outputs always ready, the
-ingress accepts one beat every cycle (32 bytes a cycle). With 64-byte frames
-it accepts one segment every two cycles. When every flow maps to one slice,
-that slice takes at most one segment every 8 cycles.
+With flows spread evenly over the slices, frames that take the slices in
+turn and the outputs always ready, the ingress accepts one beat every cycle
+(32 bytes a cycle). With 64-byte frames it accepts one segment every two
+cycles. These figures assume frames that take the slices in turn, which is
+how the workload run sends them. With eight flows a slice and each frame's
+flow drawn at random, as hashed traffic arrives, a run of frames can fill one
+slice's eight header entries, and the admission rule then stops every slice.
+Six slices then take 451 to 457 64-byte segments per 1,000 cycles (four
+draws), and 1,000 beats per 1,000 cycles of 1,502-byte frames.
+
+When every flow maps to one slice, that slice takes at most one segment
+every 8 cycles. Each close and reopen of a context costs the slice the round
+trip of its new first buffer, so 64-byte frames over four flows, whose
+contexts reach 255 segments and close by rule 6, give 123.
 
 A slice alone is also limited by its egress, which sends one write beat a
 cycle. A burst's address travels beside its first beat and costs no cycle of
