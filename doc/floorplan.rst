@@ -49,8 +49,11 @@ five per input, so about 700 cells per macro). With 1.5 um halos:
    * - Die width, with a 1.08 um margin on each side
      - 115.074
 
-The height follows from utilization. Utilization is standard-cell area over
-the core less the macros and their halos, and the target is 54%. The script
+The height was set at RTL freeze from utilization and has been frozen since,
+at a core of 245.70 um and a die of 247.860 um. The mends made after freeze
+fill the same outline further, to 55.4% in run R6. Utilization is
+standard-cell area over the core less the macros and their halos, and the
+target at freeze was 54%. The script then
 sums the cell area of the synthesized netlist with every flip-flop counted at
 the size of its scan twin, adds the 4% that timing-driven placement adds in
 buffers and inverters (4.5% in run P3), and divides by 0.54. The macros and
@@ -149,7 +152,7 @@ between the key and state RAMs and the strip between the range RAMs.
 Pins
 ~~~~
 
-All 903 signal pins are on the north edge, on M5 and M3 in turn, one every
+All 966 signal pins are on the north edge, on M5 and M3 in turn, one every
 0.096 um, so each layer has a pin every 0.192 um. A pin that would land on an
 M5 supply strap moves on to the next free place. The clock pin is in the
 middle of the edge. The station's interfaces are placed west of it, outwards
@@ -169,7 +172,7 @@ each group in this order:
        ``scan_in``
    * - East
      - ``eg_ready``, ``eg_valid``, ``eg_kind``, ``eg_last``, ``eg_strb``,
-       ``eg_data``, ``breq_valid``, ``breq_ready``, ``breq_op``, ``breq_vq``,
+       ``eg_data``, ``eg_length``, ``eg_address``, ``breq_valid``, ``breq_ready``, ``breq_op``, ``breq_vq``,
        ``breq_id``, ``breq_tag``, ``brsp_valid``, ``brsp_status``,
        ``brsp_tag``, ``brsp_id``, ``brsp_length``, ``brsp_address``,
        ``stat_event``, ``scan_out``

@@ -410,7 +410,7 @@ their halos, and it must be 54% at RTL freeze. The macros take 9,198 um\
 The width is set by the payload row, whose four macros stand in two
 back-to-back pairs, each pair facing a 20 um channel for its bank's registers:
 4 x 16.72 + 2 x 20 + 4 x 1.5 = 112.88 um, or 112.914 um on the site grid. The
-north edge then has room for its 903 signal pins, which take 87 um at one pin
+north edge then has room for its 966 signal pins, which take 93 um at one pin
 every 0.096 um (M5 and M3 in turn). The floorplan description gives the macro
 and pin placement.
 
