@@ -7,9 +7,9 @@ port of the DPU. It contains six placements of the hardened slice
 team needs to place it, feed it, clock it and test it. Port behaviour is in
 Ports and registers and the design itself in the Design plan.
 
-Unless a figure names another run, the layouts are those of runs R5 (the
-slice) and T40 (the tile), built again from commit d98da66 with the same
-results, and the ECO is the one that ``make eco-layout`` makes on them.
+Unless a figure names another run, the layouts are those of runs R6 (the
+slice) and T41 (the tile), as the release run of commit c1352a0 built them,
+and the ECO is the one that ``make eco-layout`` makes on them (E3).
 
 Outline and pins
 ----------------
@@ -113,7 +113,7 @@ external delays that the tile is closed against are:
      - ``fabric_clk``
      - 1.1 ns
 
-The slice is 115.074 um x 247.860 um. Its 903 signal pins are all on its
+The slice is 115.074 um x 247.860 um. Its 966 signal pins are all on its
 north edge, on M5 and M3 in turn every 0.096 um, with ``core_clk`` in the
 middle of the edge, and its power pins are its M6 straps. Four slices sit in
 the bottom row at R0 and two in the upper-left quadrant at MX, and one pin
@@ -149,7 +149,7 @@ OCV. In shift mode both clocks run at 10 ns.
 The insertion delay from each clock pin is given below as the timing views
 give it, the earliest and the latest arrival at a register or memory clock
 pin, for a 10 ps transition at the pin. The flat figures are the mean
-arrivals at the registers of both levels, from the flat timing check on T40,
+arrivals at the registers of both levels, from the flat timing check on T41,
 which times only the slow and fast corners.
 
 .. list-table::
@@ -162,29 +162,29 @@ which times only the slow and fast corners.
      - ``core_clk``, slice view
      - ``core_clk``, flat mean, top and slices
    * - slow
-     - 402.2 to 573.6 ps
-     - 191.4 to 214.9 ps
-     - 223.5 to 378.2 ps
-     - 539.9 and 540.0 ps
+     - 372.1 to 507.6 ps
+     - 159.3 to 179.9 ps
+     - 226.1 to 344.9 ps
+     - 480.2 and 482.3 ps
    * - typical
-     - 304.0 to 440.9 ps
-     - 146.4 to 164.5 ps
-     - 169.1 to 289.1 ps
+     - 279.5 to 380.1 ps
+     - 122.4 to 137.6 ps
+     - 167.6 to 253.4 ps
      - not yet measured
    * - fast
-     - 247.5 to 365.3 ps
-     - 120.5 to 136.4 ps
-     - 137.1 to 238.4 ps
-     - 330.9 and 325.0 ps
+     - 224.3 to 307.3 ps
+     - 100.0 to 116.5 ps
+     - 133.4 to 201.1 ps
+     - 287.4 and 286.3 ps
 
-The views' figures were read from the hand-off of release 1.1, written by
-the release run of commit ec55fbe at 09:40 on 2026-12-22 (the third entry,
+The views' figures were read from the hand-off of release 1.2, written by
+the release run of commit c1352a0 at 05:29 on 2026-12-23 (the third entry,
 a 10 ps transition, of each clock pin's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` rise tables); the views before the ECO are given.
-After the ECO the tile's ``core_clk`` figures are within 0.08 ps of them
-(slow 402.1 to 573.6 ps, typical 303.9 to 440.9 ps, fast 247.5 to
-365.3 ps), ``fabric_clk``'s are the same, and the slice's are within
-0.08 ps too. The flat means are from the flat timing check of that run,
+After the ECO the tile's ``core_clk`` figures are within 0.3 ps of them
+(slow 372.2 to 507.6 ps, typical 279.6 to 380.3 ps, fast 224.4 to
+307.6 ps), ``fabric_clk``'s are the same, and the slice's are within
+0.3 ps too. The flat means are from the flat timing check of that run,
 before the ECO. The
 earliest arrivals inside a slice are its memories' clock pins, which are
 clocked ahead of the registers around them (see Floorplan). At the chip the
@@ -282,20 +282,20 @@ VDD at the bumps within the supply's own tolerance.
      - Run
    * - Slice, sign-off
      - 0.38%
-     - 0.64%
-     - S7 and S8 on R5
+     - 0.55%
+     - release run of c1352a0, R6
    * - Tile, sign-off
-     - 0.81%
-     - 0.86%
-     - tile sign-off of 06:00 on T39
+     - 0.82%
+     - 0.87%
+     - release run of c1352a0, T41
    * - Slice, the project's IR check
      - 0.54%
-     - 0.67%
-     - R5
+     - 0.68%
+     - R6
    * - Top, bumps to the worst cell, the project's IR check
-     - 1.81%
-     - 1.22%
-     - T40
+     - 1.83%
+     - 1.23%
+     - T41
 
 .. list-table::
    :header-rows: 1
@@ -305,14 +305,14 @@ VDD at the bumps within the supply's own tolerance.
      - Power
      - Source
    * - One slice, workload
-     - 84.9 mW, of which 66.0 mW in the memories
-     - Sign-off's power run on the slice of R5 (S7 and S8)
+     - 85.4 mW, of which 66.0 mW in the memories
+     - Sign-off's power run on the slice of R6 (release run of c1352a0)
    * - One slice, IR check
-     - 88.3 mW
+     - 89.1 mW
      - Memories at their Liberty power plus the specification's figures,
        cells with every data net idle
    * - Tile, IR check
-     - 544.0 mW, 0.78 A a net
+     - 556.0 mW
      - Six slices and the top's cells
 
 Scan
@@ -331,21 +331,21 @@ is 1. There are 20 scan inputs and 20 scan outputs.
      - Chains
    * - [2k+1:2k], k < ``NUM_SLICES``
      - ``core_clk``
-     - The two chains of slice k, 6,587 flip-flops each
+     - The two chains of slice k, 6,755 flip-flops each
    * - [18:16]
      - ``core_clk``
-     - The top's three core chains, 3,524, 3,524 and 3,525 flip-flops
+     - The top's three core chains, 4,134, 4,134 and 4,135 flip-flops
    * - [19]
      - ``fabric_clk``
      - The top's fabric chain, 414 flip-flops
 
-The lengths are those of the routed netlists of R5 and T39, whose placement
-and chains T40 keeps, and the project's scan shift check shifted every
-chain. With six slices, bits [15:12] belong to absent slices. Their inputs
+The lengths are those of the routed netlists of R6 and T41, and the
+project's scan shift check shifted every chain in the release run of
+c1352a0. With six slices, bits [15:12] belong to absent slices. Their inputs
 are unread and their outputs tied low. The kit's scan flip-flop has only an
 inverted output, and each flip-flop passes that output on, so a chain of odd
 length (each slice's, and one of the top's core chains) gives its input back
-inverted. The longest chain sets a load at 6,587 shift cycles, 65.9 us at
+inverted. The longest chain sets a load at 6,755 shift cycles, 67.6 us at
 100 MHz.
 
 Memories
@@ -427,7 +427,7 @@ ECO configuration.
 
 ``make eco-layout`` does all of this in a root of its own,
 ``build/eco/layout/``, and ``eco_changes.txt`` lists the change. The figures
-are those of run E2 (record of E2):
+are those of run E3 (record of R6, T41 and E3):
 
 .. list-table::
    :header-rows: 1
@@ -436,38 +436,37 @@ are those of run E2 (record of E2):
    * - Change
      - Objects
    * - Cells added
-     - 539: 73 registers (``u_in.g_entry[0..7].ae``,
-       ``u_update.key_ae[0..63]``, ``u_update.key_read_ae``), 451 gates and
-       buffers of their cones, 8 cells of the compare (``eco_flags_*``), 2
-       hold buffers of new paths and 5 hold buffers in front of scan inputs
+     - 532: 73 registers (``u_in.g_entry[0..7].ae``,
+       ``u_update.key_ae[0..63]``, ``u_update.key_read_ae``), 446 gates and
+       buffers of their cones, 8 cells of the compare (``eco_flags_*``), a
+       slew buffer and 4 hold buffers in front of scan inputs
        (``eco_hold_*``)
    * - Cells of the signed-off layout moved, resized or removed
      - none
    * - Nets routed again
-     - 708 by sign-off's count: the 649 whose pins the edit changes (539
-       new nets, 41 clock leaves that take a new register, 5 scan nets
-       split by a hold buffer, 64 signed-off nets that feed new gates) and
-       59 of the 230 signed-off nets that the routing freed, which came out
-       with other wiring
+     - 732 by sign-off's count: the 633 whose pins the edit changes (new
+       nets, 41 clock leaves that take a new register and signed-off nets
+       that feed new gates), the 8 nets of the hold buffers, and 91 of the
+       357 signed-off nets that the routing freed, which came out with other
+       wiring
 
 The 73 new registers are not on a scan chain. Stitching them in would
 change the length of chains that the tile's test program and shift timing
 were signed off with, so they stay out, and the scan test gives up the
-faults that only they and their cones observe (73 of the slice's 13,247
+faults that only they and their cones observe (73 of the slice's 13,583
 registers).
 
 For the chip the ECO changes the tile's GDS, its netlist inside the slices
-and the timing of its Liberty. In the hand-off of release 1.1 (release run
-of commit ec55fbe) the tile's LEF, its constraints of both modes and its
+and the timing of its Liberty. In the hand-off of release 1.2 (release run
+of commit c1352a0) the tile's LEF, its constraints of both modes and its
 netlist are byte for byte the same before and after the ECO. The slice's
-LEF holds the same lines in another order (the supply pins first); its
-constraints differ only in the register that the port budgets count from
-(``u_update.c_hold_addr2[21]`` after the ECO, ``u_in.g_entry[3].beat2[50]``
-before), since that register is the one nearest the mean arrival and the
-ECO added 73 registers; and the Liberty views of both levels carry the ECO
-slice's own delays, which differ from the frozen ones by fractions of a
-picosecond at the clock pins. The tile's placement, pins and
-budgets at the chip stay as they are.
+LEF holds the same lines in another order; its constraints differ only in
+the register that the port budgets count from (``u_in.pin_data[52]`` after
+the ECO, ``u_in.g_entry[1].key[39]`` before), since that register is the
+one nearest the mean arrival and the ECO added 73 registers; and the
+Liberty views of both levels carry the ECO slice's own delays, which differ
+from the frozen ones by at most 0.3 ps at the clock pins. The tile's
+placement, pins and budgets at the chip stay as they are.
 
 Hand-off
 --------
@@ -527,17 +526,12 @@ Each folder holds these files for its level:
 
 ``MANIFEST.txt`` gives every file's sha256, size and source, the commit and
 the verdict of each sign-off run that a file comes from. The hand-off
-of release 1.1, written by the release run of commit ec55fbe from a clean
-checkout at 09:40 on 2026-12-22, holds 42 files and 1.7 GB; its manifest
-begins::
+of release 1.2, written by the release run of commit c1352a0 from a clean
+checkout at 05:29 on 2026-12-23, holds 42 files and 1.7 GB; its manifest
+names the commit "with local changes", which are the figures that the run
+wrote into ``runs/signoff.csv`` and that were committed after it.
 
-   commit ec55fbe, 2026-12-22 09:40 UTC
-   sign-off run lro_slice: PASS, build/signoff/lro_slice/ of 2026-12-22 07:36
-   sign-off run lro_slice_eco: PASS, build/signoff/lro_slice_eco/ of 2026-12-22 08:42
-   sign-off run lro_tile: OPEN, build/signoff/lro_tile/ of 2026-12-22 08:28
-   sign-off run lro_tile_eco: OPEN, build/signoff/lro_tile_eco/ of 2026-12-22 09:36
-
-The tile's GDS is 328,577,120 bytes before the ECO and 329,310,550 after
+The tile's GDS is 332,504,500 bytes before the ECO and 331,725,260 after
 it; the ECO slice's database (``lro_slice.odb``, ``lro_slice.def``) and its
 change list are in ``eco/lro_slice/``.
 
@@ -574,6 +568,6 @@ What was not run
   so the typical views rest on the flow's extraction and the slice views
   alone.
 * No chip-level DRC or LVS with the memories' layouts merged has been run.
-* The hand-off has been made whole once, by the release run of commit
-  ec55fbe from a clean checkout (2 h 24 min alone on a machine of 15
-  cores); no chip-level integration has read it.
+* The hand-off has been made whole by the release run of commit c1352a0
+  from a clean checkout (2 h 57 min alone on a machine of 15 cores); no
+  chip-level integration has read it.

@@ -540,6 +540,36 @@ detailed router's violations as DRC.
      - 0
      - 0
      - 9,392.9
+   * - R6
+     - cd7fb0b
+     - slice, mended RTL in the frozen outline
+     - GDS and views, whole sign-off in the release run of c1352a0
+     - 94.2
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 9,531.4
+   * - T41
+     - cd7fb0b
+     - tile, 6 slices on R6
+     - GDS with the slice merged, whole sign-off in the release run of c1352a0
+     - 73.1
+     - 0
+     - 5.9
+     - 1 edge, 1 track, cleared
+     - 0
+     - 8,386.2
+   * - E3
+     - cd7fb0b
+     - slice, ECO on R6
+     - functional ECO, GDS, views, whole sign-off in the release run of c1352a0
+     - 81.1
+     - 0
+     - 6.0
+     - 0
+     - 0
+     - 9,592.9
 
 Cell area is the standard cells of that level without taps; a tile's
 figure leaves out its slices. Runs T23 to T29 give setup at the slow corner
@@ -561,7 +591,9 @@ to the slices' clocks, where setup and hold are on extracted parasitics
 after the hold ECO and the overflow is what the global routes left for the
 detailed router, and E1, the ECN and PSH compare as an ECO on the signed-off
 slice, whose figures are R5's layout after the edit, and E2, which makes
-that ECO again with AE compared too and replaces E1. Run T38 is told in the record of T37. Runs T9 to T18 and T20 to T22
+that ECO again with AE compared too and replaces E1, and R6, T41 and E3,
+both levels of the RTL with the mends of design review DR-37 to DR-42 and
+the ECO made again on them (record of R6, T41 and E3). Run T38 is told in the record of T37. Runs T9 to T18 and T20 to T22
 were also routed globally in a scratch session, and their record gives that
 overflow.
 
@@ -569,3 +601,10 @@ The release run of 1.1 (record of the release run of 1.1) is not a row of
 the table: it builds R5, T40 and E2 again from commit ec55fbe with the
 Makefile and runs sign-off, the project's checks and the hand-off on them.
 It also tells the stopped first attempt at commit 7616cac.
+
+The release run of 1.2 (record of the release run of 1.2) builds R6, T41 and
+E3 again from commit c1352a0 with the Makefile and runs sign-off, the
+project's checks and the hand-off on them. The record of the throughput
+runs gives the random-order and closing-context figures of the interface
+specification, and the sign-off runs of releases 1.0 and 1.1 have a list of
+their own.
