@@ -464,21 +464,28 @@ with no stall.
      - Source of the figure
    * - Tile, all modules
      - 27 of 30
-     - 5, 18, 25
-     - sign-off mutant check, commit 29e0db9
+     - 5, 18, 25 (13 set aside)
+     - sign-off mutant check, release run of c1352a0
    * - Tile, control logic
      - 18 of 20
-     - 105, 109
-     - sign-off mutant check, commit 29e0db9
+     - 105, 109 (90 read as equivalent)
+     - sign-off mutant check, release run of c1352a0
    * - Slice, all modules
      - 27 of 30
-     - 7, 26, 30
-     - the slice's sign-off mutant check on the frozen sources (26 of 30),
-       then its survivors one at a time against the runs of commit 29e0db9
+     - 7, 28, 30 (3, 18 and 23 read as equivalent)
+     - sign-off mutant check, release run of c1352a0
    * - Slice, control logic
-     - 18 of 20
-     - 99, 100
-     - as above (17 of 20 before)
+     - 19 of 20
+     - 101 (97 read as equivalent)
+     - sign-off mutant check, release run of c1352a0
+
+The draws of commit c1352a0 differ from those before the mends of DR-37 to
+DR-42, because the RTL changed. Three of the slice's survivors are new and
+have no better test yet: 28 (one bit of the request table's search for the
+lowest free entry inverted), 30 (``action[1]`` stuck at 1 in the
+close-and-open arm of the context engine's command select) and 101 (the
+context engine's scan phase held on). Survivors are read as equivalent, not
+proved, where the check says so.
 
 With the runs as they stood at RTL freeze, the tile's check caught 24 of 30
 and 15 of 20. The runs of commit 6de9d86 raised that to 27 of 30 and 16 of
