@@ -15,6 +15,9 @@ module lro_tile_tb;
   localparam int SETTINGS_FETCH_CYCLES = 32;
   localparam int MAX_ERRORS = 20;
   localparam longint unsigned BUFFER_BASE = 64'h0000_0040_0000_0000;
+  // slots 128 KiB apart, so that a 65,535-byte buffer at its slot's offset
+  // of up to 4,032 bytes stays clear of the next slot
+  localparam int SLOT_SHIFT = 17;
   // a stray response names this buffer, which lies outside every slot
   localparam longint unsigned STRAY_ADDRESS = BUFFER_BASE + 64'h8000_0000;
   localparam int STRAY_ID = 16'hFFFF;
@@ -421,14 +424,14 @@ module lro_tile_tb;
   int handed_now;
 
   function automatic longint unsigned slot_base(int slot);
-    return BUFFER_BASE + (longint'(slot) << 16) + longint'((slot * 32'h1C0) & 32'hFC0);
+    return BUFFER_BASE + (longint'(slot) << SLOT_SHIFT) + longint'((slot * 32'h1C0) & 32'hFC0);
   endfunction
 
   function automatic int slot_of_address(longint unsigned address);
     longint unsigned offset;
     if (address < BUFFER_BASE)
       return -1;
-    offset = (address - BUFFER_BASE) >> 16;
+    offset = (address - BUFFER_BASE) >> SLOT_SHIFT;
     if (offset >= NUM_SLOTS)
       return -1;
     return int'(offset);
@@ -459,7 +462,7 @@ module lro_tile_tb;
     longint unsigned limit;
     bit more;
     address = slot_address[slot];
-    limit = BUFFER_BASE + (longint'(slot + 1) << 16);
+    limit = BUFFER_BASE + (longint'(slot + 1) << SLOT_SHIFT);
     if (!guest.exists(address) && !guest.next(address))
       return;
     while (address < limit) begin
