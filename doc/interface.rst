@@ -326,13 +326,15 @@ The scanner closes a context once it has been open for more than
 is visited once every 512 cycles, so the close comes between ``TIMEOUT`` - 512
 and ``TIMEOUT`` + 2,048 cycles after the last beat of the context's first
 segment was accepted, as long as the slice is not stalled waiting for a
-buffer. A testbench must accept any time in that window. A context is busy
-from a segment's lookup to the end of the slot after that segment's
-write-back. A context that is busy when the scanner reaches it, or whose
-slice has no room for the close commands at that moment, is closed on a later
-pass. Timeout counts from
-the opening, not from the last segment, so a busy flow is also closed when its
-time runs out. A ``TIMEOUT`` above 130,048 acts as 130,048.
+buffer and has room for the close commands at the scanner's visits. A
+testbench must accept any time in that window. A context is busy from a
+segment's lookup to the end of the slot after that segment's write-back. A
+context that is busy when the scanner reaches it, or whose slice has no room
+for the close commands at that moment, is closed on a later pass. A slice
+whose writes or completions leave slower than its segments arrive seldom has
+that room, and its timeout closes then wait, without bound, until it has.
+Timeout counts from the opening, not from the last segment, so a busy flow is
+also closed when its time runs out. A ``TIMEOUT`` above 130,048 acts as 130,048.
 
 Delivered alone
 ~~~~~~~~~~~~~~~
@@ -1304,8 +1306,11 @@ Where requests meet
        releases that wait in those output registers for ``cpl_ready`` or
        ``buf_req_ready`` are not counted. A
        slice whose B responses are held back therefore soon stops writing.
-       Segments for it then fill its staging, and once it has no room the
-       ingress stops for every slice (see `Flow control`_).
+       The slice then decides segments only until its command queue is full,
+       a few segments later, and makes no buffer request after that, so a
+       context that opens then waits for the B responses too. Further
+       segments for it wait in its header entries, and once it has no room
+       the ingress stops for every slice (see `Flow control`_).
    * - Several buffer requests outstanding
      - Responses may come in any order. Each is matched by its tag.
    * - Late response for a closed or reused context
@@ -1322,13 +1327,10 @@ Where requests meet
    * - Releases against requests and elements
      - A slice's releases and used elements pass the B responses in the
        slice's order, but they go out on different ports, so the order seen
-       between the two ports is free. Requests do not wait for B responses
-       and can overtake a slice's releases. A release that cannot yet enter
-       its slice's egress stream keeps its request-table entry, except the
-       one that waits in the slice's release register, so a slice stopped by
-       its B responses, as in the row above, makes no further requests once
-       16 releases wait in its table and a 17th in that register. Between
-       slices the order is free.
+       between the two ports is free. Requests can overtake a slice's
+       releases. A release that cannot yet enter its slice's egress stream
+       keeps its request-table entry, except the one that waits in the
+       slice's release register. Between slices the order is free.
    * - Timeout or flush against a segment under update
      - The scanner skips a context from its lookup to the slot after its
        write-back. The segment is merged first, and the close follows on a
@@ -1346,8 +1348,9 @@ cycles. These figures assume frames that take the slices in turn, which is
 how the workload run sends them. With eight flows a slice and each frame's
 flow drawn at random, as hashed traffic arrives, a run of frames can fill one
 slice's eight header entries, and the admission rule then stops every slice.
-Six slices then take 451 to 457 64-byte segments per 1,000 cycles (four
-draws), and 1,000 beats per 1,000 cycles of 1,502-byte frames.
+Six slices then take at least 445 and eight slices at least 485 64-byte
+segments per 1,000 cycles (446 to 460 and 490 to 495 in 18 draws each), and
+six take 1,000 beats per 1,000 cycles of 1,502-byte frames.
 
 When every flow maps to one slice, that slice takes at most one segment
 every 8 cycles. Each close and reopen of a context costs the slice the round

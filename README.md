@@ -87,7 +87,7 @@ another.
 | Static IR drop 1.0% slice, 2.0% top | sign-off: slice VDD 0.38%, VSS 0.55%, tile VDD 0.82%, VSS 0.87%, after the ECO at most 0.87%; own check: slice VDD 0.54%, VSS 0.68%, top VDD 1.83%, VSS 1.23% from 63 bumps a net | sign-off; IR check |
 | Ingress to lookup result at most 10 cycles | at most 9 cycles over 7,111 keyed segments in the ten runs | lookup latency check |
 | Line rate, beats per kcycle (at least 1000) | 1000, also on one slice with 1,500-byte frames | bench (workload) |
-| 64-byte segments per kcycle (at least 500) | 500 with frames that take the slices in turn; 451 to 457 with each frame's flow drawn at random, eight flows a slice | bench (workload); record of the throughput runs |
+| 64-byte segments per kcycle (at least 500) | 500 with frames that take the slices in turn; with each frame's flow drawn at random, eight flows a slice, at least 445 (446 to 460 in 18 draws), and at least 485 with eight slices (490 to 495) | bench (workload); record of the throughput runs |
 | Single-slice segments per kcycle (at least 125) | 125 for 64-, 224-, 240- and 256-byte frames while no context closes; 123 for 64-byte frames over four flows whose contexts close at 255 segments | bench (workload); record of the throughput runs |
 | Slice cells: estimate 26,000, planned 52,000 | 50,453 synthesized, 58,568 placed in the routed layout; after the ECO 50,946 synthesized from the patched RTL and 59,100 placed | sign-off of R6 and E3 |
 | Top cells: planned 30,000 (sign-off allows 1.5 times in synthesis) | 35,833 synthesized, 52,678 placed | sign-off of T41 |
@@ -151,12 +151,14 @@ Known weaknesses, with their figures:
   none, and each of those waits for a buffer round trip whenever its
   in-order data reaches the end of a buffer.
 * The completion unit counts two elements and releases of a slice at a
-  time, so a slice whose B responses are slow stops its egress after two
-  closes, and a held slice soon stops the ingress for every slice. The
-  throughput under long B latencies is not measured.
-* In random order, 64-byte frames reach 451 to 457 segments per 1,000
-  cycles, below the 500 of frames that take the slices in turn, because a
-  run of frames for one slice stops admission for all.
+  time, so a slice whose B responses are slow stops its egress once two of
+  its elements and releases wait, which one close with a buffer ahead
+  already gives, and a held slice soon stops the ingress for every slice.
+  The throughput under long B latencies is not measured.
+* In random order, 64-byte frames reach at least 445 segments per 1,000
+  cycles with six slices and 485 with eight (446 to 460 and 490 to 495 in
+  18 draws each), below the 500 of frames that take the slices in turn,
+  because a run of frames for one slice stops admission for all.
 * One slice keeps the 8-cycle slot for 256-byte frames with 0.03 cycles a
   frame to spare, and each close and reopen costs it a buffer round trip
   (123 segments per 1,000 cycles for 64-byte frames over four flows).
