@@ -545,8 +545,7 @@ the corners differ only in the libraries that the timer reads with it: the
 kit's cells at SS, TT or FF and, in the tile, the slice's view of the same
 corner. The memories' Liberty is the typical one at every corner.
 ``MANIFEST.txt`` names the corners that each such file serves and lists the
-three sign-off files as its source. The hand-off of release 1.0 (2026-12-21 21:40) still carried the three
-equal files under the corners' names.
+three sign-off files as its source.
 
 The flow's own extraction (``build/NAME/final/NAME.spef``) is a single file
 from the router's extractor, which the flow and the timing views use but

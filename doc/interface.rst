@@ -453,9 +453,9 @@ Three things are compared:
   it, and its absence flushes a context opened with it.
 
 For example, a flow's first segment has AE clear and its next segment is in
-order, with every field equal except that AE is set. Release 1.0 of the ECO
-merged the two. Now the second segment closes the context and opens a new
-one, and the segments after it that also carry AE join that context.
+order, with every field equal except that AE is set. The second segment
+closes the context and opens a new one, and the segments after it that also
+carry AE join that context.
 
 The three reserved bits of byte 12 are still not read. Rule 1 does not check
 them, rule 5 does not compare them, and a merged packet carries its first

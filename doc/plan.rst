@@ -208,7 +208,7 @@ egress and ahead of the release in the stream. It leaves the slice on ``eg_*`` w
 id in bits [15:0] and the virtqueue in bits [47:32] as in a used element.
 ``lro_cpl`` tags it with the slice's burst count and holds it until that
 count of B responses has come back, then passes it to ``lro_buf_router``.
-The slice's ``breq_op`` and ``breq_id`` pins are now always 0, and they are
+The slice's ``breq_op`` and ``breq_id`` pins are always 0, and they are
 kept so that the pin set stays as it is.
 
 The egress stream carries one item a cycle: a write beat, a used element or

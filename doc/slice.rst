@@ -566,7 +566,7 @@ then goes to the buffer router and out on ``buf_req_*`` with ``buf_req_op``
 = 1. A release carries no write error and leaves the slice's pending write
 error for its next element.
 
-The slice's ``breq_*`` port now carries requests only. Its ``breq_op`` and
+The slice's ``breq_*`` port carries requests only. Its ``breq_op`` and
 ``breq_id`` pins stay 0 and are kept so that the pin set does not change.
 
 Timeout scanner
