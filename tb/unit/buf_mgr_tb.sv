@@ -9,6 +9,7 @@ module buf_mgr_tb;
   logic                        scan_en = 1'b0;
 
   logic                        bm_req_valid;
+  logic                        bm_req_ahead;
   logic                        bm_req_ready;
   logic [BUF_TAG_W-1:0]        bm_req_entry;
   logic [CTX_W-1:0]            bm_req_ctx;
@@ -34,6 +35,10 @@ module buf_mgr_tb;
   logic                        bm_rel_ready;
   logic [15:0]                 bm_rel_vq;
   logic [15:0]                 bm_rel_id;
+  logic                        rel_out_valid;
+  logic                        rel_out_ready;
+  logic [15:0]                 rel_out_vq;
+  logic [15:0]                 rel_out_id;
   logic                        breq_valid;
   logic                        breq_ready;
   logic                        breq_op;
@@ -71,6 +76,7 @@ module buf_mgr_tb;
   logic [15:0]                 want_length [BUF_ENTRIES];
   logic [15:0]                 want_id [BUF_ENTRIES];
   bit                          want_none [BUF_ENTRIES];
+  bit                          release_pending [BUF_ENTRIES];
   int                          answer_at [BUF_ENTRIES];
 
   int                          releases [logic [31:0]];
@@ -82,6 +88,9 @@ module buf_mgr_tb;
   int                          stray_count = 0;
   int                          max_release_wait = 0;
   int                          release_since [logic [31:0]];
+  int                          release_entry [logic [31:0]];
+  int                          ahead_count = 0;
+  int                          ahead_refused = 0;
 
   int                          cycle = 0;
   int                          requests_left = 3000;
@@ -90,7 +99,11 @@ module buf_mgr_tb;
   logic [BUF_TAG_W-1:0]        done_queue [$];
   int                          done_at [$];
 
-  task automatic expect_release(input logic [15:0] vq, input logic [15:0] id);
+  task automatic expect_release(input logic [15:0] vq, input logic [15:0] id, input int entry);
+    if (entry >= 0) begin
+      release_pending[entry] = 1'b1;
+      release_entry[{vq, id}] = entry;
+    end
     if (releases.exists({vq, id})) begin
       releases[{vq, id}]++;
     end else begin
@@ -103,19 +116,64 @@ module buf_mgr_tb;
     cycle++;
     if (!rst_n) begin
       bm_req_valid <= 1'b0;
+      bm_req_ahead <= 1'b0;
       bm_arr_ready <= 1'b0;
       bm_done_valid <= 1'b0;
       bm_rel_valid <= 1'b0;
       breq_ready <= 1'b0;
       brsp_valid <= 1'b0;
+      rel_out_ready <= 1'b0;
       for (int i = 0; i < BUF_ENTRIES; i++) begin
         phase[i] = IDLE;
+        release_pending[i] = 1'b0;
       end
     end else begin
 
-      // engine requests
+      // releases leave towards the egress
+      if (rel_out_valid && rel_out_ready) begin
+        if (!releases.exists({rel_out_vq, rel_out_id})) begin
+          fail($sformatf("unexpected release vq %0d id %h", rel_out_vq, rel_out_id));
+        end else begin
+          if (cycle - release_since[{rel_out_vq, rel_out_id}] > max_release_wait) begin
+            max_release_wait = cycle - release_since[{rel_out_vq, rel_out_id}];
+          end
+          releases[{rel_out_vq, rel_out_id}]--;
+          if (releases[{rel_out_vq, rel_out_id}] == 0) begin
+            releases.delete({rel_out_vq, rel_out_id});
+            release_since.delete({rel_out_vq, rel_out_id});
+          end
+          release_count++;
+        end
+      end
+      rel_out_ready <= $urandom_range(99) < 60;
+
+      // An entry is open again once its release has been loaded into the release
+      // register, which is the cycle before the register shows it.
+      if (rel_out_valid && release_entry.exists({rel_out_vq, rel_out_id})) begin
+        release_pending[release_entry[{rel_out_vq, rel_out_id}]] = 1'b0;
+        release_entry.delete({rel_out_vq, rel_out_id});
+      end
+
+      // engine requests, a first buffer held until taken and a try ahead for one cycle
+      begin
+        int open;
+        int freeing;
+        bit grant;
+        open = 0;
+        for (int i = 0; i < BUF_ENTRIES; i++) begin
+          if (phase[i] == IDLE && !release_pending[i] && !(bm_done_valid && bm_done_entry == BUF_TAG_W'(i))) begin
+            open++;
+          end
+        end
+        freeing = bm_done_valid && !(bm_done_release && !want_none[bm_done_entry]) ? 1 : 0;
+        grant = open >= 1 && (!bm_req_ahead || open + freeing >= 2);
+        if (bm_req_valid && bm_req_ready != grant) begin
+          fail($sformatf("request %s %s with %0d entries open and %0d freeing",
+                         bm_req_ahead ? "ahead" : "first", bm_req_ready ? "granted" : "refused", open, freeing));
+        end
+      end
       if (bm_req_valid && bm_req_ready) begin
-        if (phase[bm_req_entry] != IDLE) begin
+        if (phase[bm_req_entry] != IDLE || release_pending[bm_req_entry]) begin
           fail($sformatf("entry %0d handed out while in use", bm_req_entry));
         end
         phase[bm_req_entry] = ASKED;
@@ -124,9 +182,14 @@ module buf_mgr_tb;
         want_vq[bm_req_entry] = bm_req_vq;
         request_count++;
         requests_left--;
+        ahead_count += bm_req_ahead;
       end
-      if (!bm_req_valid || bm_req_ready) begin
+      if (bm_req_valid && !bm_req_ready && bm_req_ahead) begin
+        ahead_refused++;
+      end
+      if (!bm_req_valid || bm_req_ready || bm_req_ahead) begin
         bm_req_valid <= requests_left > 0 && $urandom_range(99) < 40;
+        bm_req_ahead <= $urandom_range(99) < 50;
         bm_req_ctx <= CTX_W'($urandom());
         bm_req_gen <= GEN_W'($urandom());
         bm_req_vq <= 16'($urandom_range(7));
@@ -134,7 +197,7 @@ module buf_mgr_tb;
 
       // releases of buffers held outside the table
       if (bm_rel_valid && bm_rel_ready) begin
-        expect_release(bm_rel_vq, bm_rel_id);
+        expect_release(bm_rel_vq, bm_rel_id, -1);
         outside_left--;
       end
       if (!bm_rel_valid || bm_rel_ready) begin
@@ -143,34 +206,17 @@ module buf_mgr_tb;
         bm_rel_id <= 16'h8000 | 16'($urandom_range(4095));
       end
 
-      // host side of breq
+      // host side of breq, which carries requests only
       if (breq_valid && breq_ready) begin
-        if (breq_op == 1'b0) begin
-          if (phase[breq_tag] != ASKED) begin
-            fail($sformatf("request for entry %0d that was not asked", breq_tag));
-          end else if (breq_vq != want_vq[breq_tag] || breq_id != 16'd0) begin
-            fail("request fields wrong");
-          end else begin
-            phase[breq_tag] = SENT;
-            answer_at[breq_tag] = cycle + $urandom_range(40, 2);
-          end
+        if (breq_op != 1'b0) begin
+          fail($sformatf("release on the request port, vq %0d id %h", breq_vq, breq_id));
+        end else if (phase[breq_tag] != ASKED) begin
+          fail($sformatf("request for entry %0d that was not asked", breq_tag));
+        end else if (breq_vq != want_vq[breq_tag] || breq_id != 16'd0) begin
+          fail("request fields wrong");
         end else begin
-          if (!releases.exists({breq_vq, breq_id})) begin
-            fail($sformatf("unexpected release vq %0d id %h", breq_vq, breq_id));
-          end else begin
-            if (cycle - release_since[{breq_vq, breq_id}] > max_release_wait) begin
-              max_release_wait = cycle - release_since[{breq_vq, breq_id}];
-            end
-            releases[{breq_vq, breq_id}]--;
-            if (releases[{breq_vq, breq_id}] == 0) begin
-              releases.delete({breq_vq, breq_id});
-              release_since.delete({breq_vq, breq_id});
-            end
-            release_count++;
-          end
-          if (breq_tag != '0) begin
-            fail("release with a tag");
-          end
+          phase[breq_tag] = SENT;
+          answer_at[breq_tag] = cycle + $urandom_range(40, 2);
         end
       end
       breq_ready <= $urandom_range(99) < 60;
@@ -221,7 +267,7 @@ module buf_mgr_tb;
         want_length[brsp_tag] = brsp_length;
         want_id[brsp_tag] = brsp_id;
         if (brsp_status && brsp_address[5:0] != 6'd0) begin
-          expect_release(want_vq[brsp_tag], brsp_id);
+          expect_release(want_vq[brsp_tag], brsp_id, int'(brsp_tag));
           misaligned_count++;
         end
         if (!brsp_status) begin
@@ -263,7 +309,7 @@ module buf_mgr_tb;
         phase[entry] = IDLE;
       end
       if (bm_done_valid && bm_done_release && !want_none[bm_done_entry]) begin
-        expect_release(want_vq[bm_done_entry], want_id[bm_done_entry]);
+        expect_release(want_vq[bm_done_entry], want_id[bm_done_entry], int'(bm_done_entry));
       end
       if (done_queue.size() > 0) begin
         bm_rd_entry <= done_queue[0];
@@ -291,8 +337,11 @@ module buf_mgr_tb;
     if (arrival_count != request_count) begin
       fail($sformatf("%0d arrivals for %0d requests", arrival_count, request_count));
     end
-    $display("requests %0d, releases %0d (misaligned %0d), none %0d, stray %0d, longest release wait %0d",
-             request_count, release_count, misaligned_count, none_count, stray_count, max_release_wait);
+    if (ahead_count == 0 || ahead_refused == 0) begin
+      fail($sformatf("%0d requests ahead granted and %0d refused, both must occur", ahead_count, ahead_refused));
+    end
+    $display("requests %0d (ahead %0d, %0d tries ahead refused), releases %0d (misaligned %0d), none %0d, stray %0d, longest release wait %0d",
+             request_count, ahead_count, ahead_refused, release_count, misaligned_count, none_count, stray_count, max_release_wait);
     if (errors == 0) begin
       $display("PASS buf_mgr_tb");
     end else begin
