@@ -129,6 +129,7 @@ module ctx_update_tb;
   logic [1:0]                cmd_kind;
   logic [CPL_W-1:0]          cmd_data;
   logic                      bm_req_valid;
+  logic                      bm_req_ahead;
   logic                      bm_req_ready;
   logic [BUF_TAG_W-1:0]      bm_req_entry;
   logic [CTX_W-1:0]          bm_req_ctx;
@@ -163,6 +164,9 @@ module ctx_update_tb;
   logic                      brsp_status = 1'b0;
   logic [BUF_TAG_W-1:0]      brsp_tag = '0;
   logic                      bm_rel_ready;
+  logic                      rel_out_valid;
+  logic [15:0]               rel_out_vq;
+  logic [15:0]               rel_out_id;
 
   lro_ctx_update #(
     .GEN_W (GEN_W)
@@ -226,6 +230,7 @@ module ctx_update_tb;
     .cmd_kind            (cmd_kind),
     .cmd_data            (cmd_data),
     .bm_req_valid        (bm_req_valid),
+    .bm_req_ahead        (bm_req_ahead),
     .bm_req_ready        (bm_req_ready),
     .bm_req_entry        (bm_req_entry),
     .bm_req_ctx          (bm_req_ctx),
@@ -257,6 +262,7 @@ module ctx_update_tb;
     .rst_n           (rst_n),
     .scan_en         (1'b0),
     .bm_req_valid    (bm_req_valid),
+    .bm_req_ahead    (bm_req_ahead),
     .bm_req_ready    (bm_req_ready),
     .bm_req_entry    (bm_req_entry),
     .bm_req_ctx      (bm_req_ctx),
@@ -282,6 +288,10 @@ module ctx_update_tb;
     .bm_rel_ready    (bm_rel_ready),
     .bm_rel_vq       (16'd0),
     .bm_rel_id       (16'd0),
+    .rel_out_valid   (rel_out_valid),
+    .rel_out_ready   (1'b1),
+    .rel_out_vq      (rel_out_vq),
+    .rel_out_id      (rel_out_id),
     .breq_valid      (breq_valid),
     .breq_ready      (1'b1),
     .breq_op         (breq_op),
@@ -314,7 +324,13 @@ module ctx_update_tb;
       pending_due.push_back(cycle + latency);
     end
     if (breq_valid && breq_op == 1'b1) begin
-      releases.push_back(int'(breq_id));
+      miss($sformatf("release of buffer %0d on the request port", breq_id));
+    end
+    if (rel_out_valid) begin
+      releases.push_back(int'(rel_out_id));
+      if (rel_out_vq != 16'd3) begin
+        miss($sformatf("release of buffer %0d on virtqueue %0d", rel_out_id, rel_out_vq));
+      end
     end
     if (pending_due.size() != 0 && pending_due[0] <= cycle) begin
       brsp_valid <= 1'b1;
