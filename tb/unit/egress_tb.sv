@@ -14,6 +14,10 @@ module egress_tb;
   logic                        cmd_ready;
   logic [1:0]                  cmd_kind;
   logic [CPL_W-1:0]            cmd_data;
+  logic                        rel_valid;
+  logic                        rel_ready;
+  logic [15:0]                 rel_vq;
+  logic [15:0]                 rel_id;
   logic [1:0]                  stage_request;
   logic [1:0][RING_W-2:0]      stage_row;
   logic [1:0]                  stage_grant;
@@ -25,6 +29,10 @@ module egress_tb;
   logic [DATA_W-1:0]           eg_data;
   logic [KEEP_W-1:0]           eg_strb;
   logic                        eg_last;
+  logic [EG_ADDRESS_W-1:0]     eg_address;
+  logic [EG_LENGTH_W-1:0]      eg_length;
+
+  localparam logic [1:0] EG_RELEASE = 2'd3;
 
   always #1 core_clk = !core_clk;
 
@@ -36,6 +44,10 @@ module egress_tb;
     .cmd_ready     (cmd_ready),
     .cmd_kind      (cmd_kind),
     .cmd_data      (cmd_data),
+    .rel_valid     (rel_valid),
+    .rel_ready     (rel_ready),
+    .rel_vq        (rel_vq),
+    .rel_id        (rel_id),
     .stage_request (stage_request),
     .stage_row     (stage_row),
     .stage_grant   (stage_grant),
@@ -46,7 +58,9 @@ module egress_tb;
     .eg_kind       (eg_kind),
     .eg_data       (eg_data),
     .eg_strb       (eg_strb),
-    .eg_last       (eg_last)
+    .eg_last       (eg_last),
+    .eg_address    (eg_address),
+    .eg_length     (eg_length)
   );
 
   int errors = 0;
@@ -266,6 +280,44 @@ module egress_tb;
     end
   end
 
+  // Releases from the buffer table, each of which must leave behind every command
+  // taken before it and ahead of every command taken after it.
+  typedef struct {
+    logic [15:0] vq;
+    logic [15:0] id;
+    int          after;
+  } release_t;
+
+  release_t                    releases [$];
+  int                          release_percent = 0;
+  int                          releases_offered = 0;
+  int                          releases_taken = 0;
+  int                          releases_seen = 0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      rel_valid <= 1'b0;
+    end else begin
+      if (rel_valid && rel_ready) begin
+        release_t taken;
+        taken.vq = rel_vq;
+        taken.id = rel_id;
+        taken.after = command_sent;
+        releases.push_back(taken);
+        releases_taken++;
+      end
+      if (!rel_valid || rel_ready) begin
+        rel_valid <= 1'b0;
+        if ($urandom_range(99) < release_percent) begin
+          rel_valid <= 1'b1;
+          rel_vq <= 16'($urandom());
+          rel_id <= 16'(releases_offered);
+          releases_offered++;
+        end
+      end
+    end
+  end
+
   // egress sink
 
   int                          item_command = 0;
@@ -276,6 +328,7 @@ module egress_tb;
   int                          bursts = 0;
   int                          data_beats = 0;
   int                          elements = 0;
+  int                          line_waits = 0;
   longint                      cycle = 0;
   longint                      first_item_cycle = -1;
   longint                      last_item_cycle = 0;
@@ -304,23 +357,23 @@ module egress_tb;
       end
       last_item_cycle = cycle;
       settle_command();
-      case (eg_kind)
-        EG_ADDR: begin
-          if (in_burst) begin
-            fail("address item inside a burst");
-          end
-          beat_address = longint'(eg_data[63:0]);
-          beats_left = int'(eg_data[71:64]) + 1;
-          if (eg_data[4:0] != 5'd0 || eg_data[71:64] > 8'd15) begin
-            fail($sformatf("bad burst address %h awlen %0d", eg_data[63:0], eg_data[71:64]));
-          end
-          if ((beat_address % 4096) + 32 * beats_left > 4096) begin
-            fail($sformatf("burst at %h of %0d beats crosses 4 KB", beat_address, beats_left));
-          end
-          in_burst = 1'b1;
-          bursts++;
+      if (eg_kind == EG_FIRST) begin
+        if (in_burst) begin
+          fail("burst start inside a burst");
         end
-        EG_DATA: begin
+        beat_address = longint'({eg_address, 5'd0});
+        beats_left = int'(eg_length) + 1;
+        if ((beat_address % 4096) + 32 * beats_left > 4096) begin
+          fail($sformatf("burst at %h of %0d beats crosses 4 KB", beat_address, beats_left));
+        end
+        in_burst = 1'b1;
+        bursts++;
+        if (beats_left == 1 && (beat_address + 32) % 4096 == 0) begin
+          line_waits++;
+        end
+      end
+      case (eg_kind)
+        EG_FIRST, EG_DATA: begin
           if (!in_burst) begin
             fail("data item outside a burst");
           end
@@ -365,6 +418,33 @@ module egress_tb;
           end
           elements++;
         end
+        EG_RELEASE: begin
+          if (in_burst) begin
+            fail("release inside a burst");
+          end
+          if (releases.size() == 0) begin
+            fail("release item with no release taken");
+          end else begin
+            release_t expected_release;
+            expected_release = releases.pop_front();
+            if (eg_data != DATA_W'({expected_release.vq, 16'd0, expected_release.id}) || eg_strb != '0 || eg_last) begin
+              fail($sformatf("release item %h, expected vq %h id %h", eg_data[63:0],
+                             expected_release.vq, expected_release.id));
+            end
+            if (item_command < expected_release.after) begin
+              fail($sformatf("release %h ahead of command %0d, taken after %0d commands",
+                             expected_release.id, item_command, expected_release.after));
+            end
+            for (int j = expected_release.after; j <= item_command && j < commands.size(); j++) begin
+              if ((j < item_command && (commands[j].bytes != 0 || commands[j].kind == CMD_ELEMENT))
+                  || (j == item_command && item_bytes != 0)) begin
+                fail($sformatf("release %h behind command %0d, taken after %0d commands",
+                               expected_release.id, j, expected_release.after));
+              end
+            end
+          end
+          releases_seen++;
+        end
         default: begin
           fail("unknown item kind");
         end
@@ -379,7 +459,7 @@ module egress_tb;
     quiet = 0;
     while (quiet < 40) begin
       @(posedge core_clk);
-      quiet = (cmd_valid || eg_valid || free || command_sent < commands.size()) ? 0 : quiet + 1;
+      quiet = (cmd_valid || rel_valid || eg_valid || free || command_sent < commands.size()) ? 0 : quiet + 1;
     end
   endtask
 
@@ -500,6 +580,9 @@ module egress_tb;
     item_command = 0;
     item_bytes = 0;
     in_burst = 1'b0;
+    releases.delete();
+    releases_taken = 0;
+    releases_seen = 0;
     rst_n <= 1'b1;
     @(posedge core_clk);
   endtask
@@ -509,6 +592,7 @@ module egress_tb;
     rst_n <= 1'b1;
     @(posedge core_clk);
 
+    release_percent = 5;
     reset_in_traffic();
     test_lane_pairs();
     test_page_split();
@@ -517,25 +601,35 @@ module egress_tb;
     test_mix(400);
     drain();
 
-    // full rate: no stalls from the banks or the stream
+    release_percent = 0;
+    drain();
+
+    // Full rate, with no stalls from the banks or the stream. A burst's address rides on
+    // its first beat, so the stream carries one beat a cycle, and only a one-beat burst
+    // that ends at a 4 KB line costs the planner a cycle.
     busy_percent = 0;
     ready_percent = 100;
     valid_percent = 100;
     begin
       int start_beats;
-      int start_bursts;
+      int start_waits;
       int ptr;
+      longint span;
       wait_for_ring(256);
       start_beats = data_beats;
-      start_bursts = bursts;
+      start_waits = line_waits;
       first_item_cycle = -1;
       for (int n = 0; n < 16; n++) begin
         make_frame(16, ptr);
         push_write(ptr, 0, 512, guest_region(0, 512), 16);
       end
       drain();
-      $display("full rate: %0d items in %0d cycles", data_beats - start_beats + bursts - start_bursts,
-               last_item_cycle - first_item_cycle + 1);
+      span = last_item_cycle - first_item_cycle + 1;
+      $display("full rate: %0d beats in %0d cycles", data_beats - start_beats, span);
+      if (span > data_beats - start_beats + line_waits - start_waits) begin
+        fail($sformatf("full rate: %0d beats took %0d cycles, %0d allowed", data_beats - start_beats, span,
+                       data_beats - start_beats + line_waits - start_waits));
+      end
     end
 
     settle_command();
@@ -548,9 +642,12 @@ module egress_tb;
     if (beats_freed != beats_allocated || ring_used != 0) begin
       fail($sformatf("%0d ring beats freed of %0d", beats_freed, beats_allocated));
     end
+    if (releases_seen != releases_taken || releases.size() != 0 || releases_taken == 0) begin
+      fail($sformatf("%0d releases left the egress of %0d taken", releases_seen, releases_taken));
+    end
 
-    $display("commands %0d, bursts %0d, data beats %0d, elements %0d, bytes %0d",
-             commands.size(), bursts, data_beats, elements, written.num());
+    $display("commands %0d, bursts %0d, data beats %0d, elements %0d, releases %0d, bytes %0d",
+             commands.size(), bursts, data_beats, elements, releases_seen, written.num());
     if (errors == 0) begin
       $display("PASS egress_tb");
     end else begin
