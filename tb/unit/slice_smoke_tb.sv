@@ -20,6 +20,8 @@ module slice_smoke_tb;
   logic [DATA_W-1:0]     eg_data;
   logic [KEEP_W-1:0]     eg_strb;
   logic                  eg_last;
+  logic [EG_ADDRESS_W-1:0] eg_address;
+  logic [EG_LENGTH_W-1:0] eg_length;
   logic                  breq_valid;
   logic                  breq_op;
   logic [15:0]           breq_vq;
@@ -51,6 +53,8 @@ module slice_smoke_tb;
     .eg_data      (eg_data),
     .eg_strb      (eg_strb),
     .eg_last      (eg_last),
+    .eg_address   (eg_address),
+    .eg_length    (eg_length),
     .breq_valid   (breq_valid),
     .breq_ready   (1'b1),
     .breq_op      (breq_op),
@@ -264,6 +268,13 @@ module slice_smoke_tb;
         pin_frame++;
       end
       pin_in_frame = !bc_last;
+    end
+  end
+
+  // the request port carries requests only, so its release pins stay 0
+  always @(posedge core_clk) begin
+    if (core_rst_n && (breq_op !== 1'b0 || breq_id !== 16'd0)) begin
+      fail($sformatf("request port op %b id %h", breq_op, breq_id));
     end
   end
 
