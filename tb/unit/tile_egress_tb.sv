@@ -11,11 +11,15 @@ module tile_egress_tb;
   localparam int WEST_TAIL = 2;
   localparam int EAST_TAIL = 3;
 
+  localparam logic [1:0] EG_RELEASE = 2'd3;
+
   typedef struct packed {
-    logic [1:0]        kind;
-    logic [DATA_W-1:0] data;
-    logic [KEEP_W-1:0] strb;
-    logic              last;
+    logic [1:0]              kind;
+    logic [DATA_W-1:0]       data;
+    logic [KEEP_W-1:0]       strb;
+    logic                    last;
+    logic [EG_ADDRESS_W-1:0] address;
+    logic [EG_LENGTH_W-1:0]  length;
   } item_t;
 
   logic clk = 1'b0;
@@ -30,6 +34,22 @@ module tile_egress_tb;
   logic [N-1:0][DATA_W-1:0] src_data;
   logic [N-1:0][KEEP_W-1:0] src_strb;
   logic [N-1:0]             src_last;
+  logic [N-1:0][EG_ADDRESS_W-1:0] src_address;
+  logic [N-1:0][EG_LENGTH_W-1:0]  src_length;
+
+  // The completion unit holds a slice's stream while two of its elements and
+  // releases are counted, as the tile gates it between the slice and its node.
+  logic [N-1:0]             item_sent;
+  logic [N-1:0]             egress_hold;
+  logic [N-1:0]             local_valid;
+  logic [N-1:0]             local_ready;
+
+  assign local_valid = src_valid & ~egress_hold;
+  assign src_ready = local_ready & ~egress_hold;
+
+  for (genvar k = 0; k < N; k++) begin : g_sent
+    assign item_sent[k] = src_valid[k] && src_ready[k] && src_kind[k][1];
+  end
 
   // node outputs
   logic [N:0]             node_valid;
@@ -38,6 +58,8 @@ module tile_egress_tb;
   logic [N:0][DATA_W-1:0] node_data;
   logic [N:0][KEEP_W-1:0] node_strb;
   logic [N:0]             node_last;
+  logic [N:0][EG_ADDRESS_W-1:0] node_address;
+  logic [N:0][EG_LENGTH_W-1:0]  node_length;
   logic [N:0][2:0]        node_slice;
 
   assign node_valid[NONE] = 1'b0;
@@ -45,6 +67,8 @@ module tile_egress_tb;
   assign node_data[NONE] = '0;
   assign node_strb[NONE] = '0;
   assign node_last[NONE] = 1'b0;
+  assign node_address[NONE] = '0;
+  assign node_length[NONE] = '0;
   assign node_slice[NONE] = '0;
 
   for (genvar k = 0; k < N; k++) begin : g_node
@@ -57,12 +81,14 @@ module tile_egress_tb;
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (1'b0),
-      .local_valid (src_valid[k]),
-      .local_ready (src_ready[k]),
+      .local_valid (local_valid[k]),
+      .local_ready (local_ready[k]),
       .local_kind  (src_kind[k]),
       .local_data  (src_data[k]),
       .local_strb  (src_strb[k]),
       .local_last  (src_last[k]),
+      .local_address (src_address[k]),
+      .local_length (src_length[k]),
       .local_slice (3'(k)),
       .up_valid    (node_valid[PRED[k]]),
       .up_ready    (up_ready),
@@ -70,6 +96,8 @@ module tile_egress_tb;
       .up_data     (node_data[PRED[k]]),
       .up_strb     (node_strb[PRED[k]]),
       .up_last     (node_last[PRED[k]]),
+      .up_address  (node_address[PRED[k]]),
+      .up_length   (node_length[PRED[k]]),
       .up_slice    (node_slice[PRED[k]]),
       .out_valid   (node_valid[k]),
       .out_ready   (node_ready[k]),
@@ -77,6 +105,8 @@ module tile_egress_tb;
       .out_data    (node_data[k]),
       .out_strb    (node_strb[k]),
       .out_last    (node_last[k]),
+      .out_address (node_address[k]),
+      .out_length  (node_length[k]),
       .out_slice   (node_slice[k])
     );
 
@@ -90,6 +120,11 @@ module tile_egress_tb;
   logic              elem_ready;
   logic [CPL_W-1:0]  elem_data;
   logic [2:0]        elem_slice;
+  logic              elem_release;
+  logic              release_valid;
+  logic              release_ready;
+  logic [15:0]       release_vq;
+  logic [15:0]       release_id;
   logic              burst_valid;
   logic [2:0]        burst_slice;
   logic              burst_hold;
@@ -128,6 +163,8 @@ module tile_egress_tb;
     .west_data     (node_data[WEST_TAIL]),
     .west_strb     (node_strb[WEST_TAIL]),
     .west_last     (node_last[WEST_TAIL]),
+    .west_address  (node_address[WEST_TAIL]),
+    .west_length   (node_length[WEST_TAIL]),
     .west_slice    (node_slice[WEST_TAIL]),
     .east_valid    (node_valid[EAST_TAIL]),
     .east_ready    (node_ready[EAST_TAIL]),
@@ -135,6 +172,8 @@ module tile_egress_tb;
     .east_data     (node_data[EAST_TAIL]),
     .east_strb     (node_strb[EAST_TAIL]),
     .east_last     (node_last[EAST_TAIL]),
+    .east_address  (node_address[EAST_TAIL]),
+    .east_length   (node_length[EAST_TAIL]),
     .east_slice    (node_slice[EAST_TAIL]),
     .burst_hold    (burst_hold),
     .burst_valid   (burst_valid),
@@ -143,6 +182,7 @@ module tile_egress_tb;
     .elem_ready    (elem_ready),
     .elem_data     (elem_data),
     .elem_slice    (elem_slice),
+    .elem_release  (elem_release),
     .m_axi_awaddr  (awaddr),
     .m_axi_awlen   (awlen),
     .m_axi_awsize  (awsize),
@@ -167,6 +207,9 @@ module tile_egress_tb;
     .elem_ready        (elem_ready),
     .elem_data         (elem_data),
     .elem_slice        (elem_slice),
+    .elem_release      (elem_release),
+    .item_sent         (item_sent),
+    .egress_hold       (egress_hold),
     .burst_valid       (burst_valid),
     .burst_slice       (burst_slice),
     .burst_hold        (burst_hold),
@@ -177,6 +220,10 @@ module tile_egress_tb;
     .cpl_data          (cpl_data),
     .cpl_valid         (cpl_valid),
     .cpl_ready         (cpl_ready),
+    .buf_release_valid (release_valid),
+    .buf_release_ready (release_ready),
+    .buf_release_vq    (release_vq),
+    .buf_release_id    (release_id),
     .write_error_event (write_error_event)
   );
 
@@ -185,6 +232,8 @@ module tile_egress_tb;
   int  aw_rate = 70;
   int  w_rate = 70;
   int  cpl_rate = 70;
+  int  release_rate = 70;
+  int  held_slice = -1;
   int  b_delay_max = 40;
   int  error_rate = 5;
   int  cycle = 0;
@@ -200,12 +249,14 @@ module tile_egress_tb;
     $display("ERROR at cycle %0d: %s", cycle, message);
   endfunction
 
-  // Item fields: an address carries slice, burst number and length; a data beat carries
-  // slice, burst number and beat; an element carries slice, its own number, and the
-  // number of bursts its slice sent before it.
+  // Item fields: a burst's address carries slice and burst number beside its first beat;
+  // a data beat carries slice, burst number and beat; an element carries slice, its own
+  // number, and the number of bursts its slice sent before it; a release carries its own
+  // number as the buffer id and the slice and that burst count as the virtqueue.
   item_t source_queue [N][$];
   int    bursts_made [N];
   int    elements_made [N];
+  int    releases_made [N];
 
   function automatic logic [DATA_W-1:0] beat_pattern(int slice, int burst, int beat);
     return {8'(slice), 24'(burst), 8'(beat), 216'(slice * 7919 + burst * 131 + beat)};
@@ -215,14 +266,16 @@ module tile_egress_tb;
     item_t item;
     int    length;
     length = fixed_length < 0 ? $urandom_range(0, 15) : fixed_length;
-    item = '0;
-    item.kind = EG_ADDR;
-    item.data[63:0] = {8'(slice), 24'(bursts_made[slice]), 32'h0};
-    item.data[71:64] = 8'(length);
-    source_queue[slice].push_back(item);
     for (int beat = 0; beat <= length; beat++) begin
       item = '0;
-      item.kind = EG_DATA;
+      item.kind = beat == 0 ? EG_FIRST : EG_DATA;
+      if (beat == 0) begin
+        item.address = EG_ADDRESS_W'({8'(slice), 24'(bursts_made[slice]), 32'h0} >> 5);
+        item.length = EG_LENGTH_W'(length);
+      end else begin
+        item.address = EG_ADDRESS_W'({$urandom(), $urandom()});
+        item.length = EG_LENGTH_W'($urandom());
+      end
       item.data = beat_pattern(slice, bursts_made[slice], beat);
       item.strb = $urandom();
       item.last = beat == length;
@@ -242,6 +295,16 @@ module tile_egress_tb;
     elements_made[slice]++;
   endtask
 
+  task automatic make_release(input int slice);
+    item_t item;
+    item = '0;
+    item.kind = EG_RELEASE;
+    item.data[15:0] = 16'(releases_made[slice]);
+    item.data[47:32] = {13'(bursts_made[slice]), 3'(slice)};
+    source_queue[slice].push_back(item);
+    releases_made[slice]++;
+  endtask
+
   // slice sources
   for (genvar k = 0; k < N; k++) begin : g_source
     always @(posedge clk) begin
@@ -256,6 +319,8 @@ module tile_egress_tb;
           src_data[k] <= item.data;
           src_strb[k] <= item.strb;
           src_last[k] <= item.last;
+          src_address[k] <= item.address;
+          src_length[k] <= item.length;
         end else begin
           src_valid[k] <= 1'b0;
         end
@@ -315,6 +380,8 @@ module tile_egress_tb;
       beat.data = wdata;
       beat.strb = wstrb;
       beat.last = wlast;
+      beat.address = '0;
+      beat.length = '0;
       w_queue.push_back(beat);
     end
     while (aw_queue.size() != 0 && w_queue.size() != 0) begin
@@ -348,6 +415,21 @@ module tile_egress_tb;
         w_beat++;
       end
     end
+
+    // At most one burst of data runs ahead of its address, and at most three
+    // addresses run ahead of their data.
+    if (rst_n) begin
+      checks++;
+      if (aw_queue.size() > 3) begin
+        fail($sformatf("%0d write addresses ahead of their data", aw_queue.size()));
+      end
+      for (int i = 0; i + 1 < w_queue.size(); i++) begin
+        if (w_queue[i].last) begin
+          fail("W beats of two bursts ahead of their addresses");
+          break;
+        end
+      end
+    end
   end
 
   // B responses, in order for each ID and mixed across IDs
@@ -364,7 +446,7 @@ module tile_egress_tb;
         for (int s = 0, first = $urandom_range(0, N - 1); s < N; s++) begin
           int id;
           id = (first + s) % N;
-          if (pick < 0 && response_due[id].size() != 0 && response_due[id][0] <= cycle) begin
+          if (pick < 0 && id != held_slice && response_due[id].size() != 0 && response_due[id][0] <= cycle) begin
             pick = id;
           end
         end
@@ -428,7 +510,55 @@ module tile_egress_tb;
     end
   end
 
-  // run until every queue has drained and every element has left
+  // buffer releases: in order per slice, never ahead of their writes' responses
+  int releases_seen [N];
+  int releases_total;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_ready <= 1'b0;
+    end else begin
+      release_ready <= $urandom_range(0, 99) < release_rate;
+      if (release_valid) begin
+        int slice;
+        int bursts_before;
+        slice = int'(release_vq[2:0]);
+        bursts_before = int'(release_vq[15:3]);
+        if (responses[slice] < bursts_before) begin
+          fail($sformatf("slice %0d release %0d visible with %0d of %0d responses", slice,
+                         release_id, responses[slice], bursts_before));
+        end
+      end
+      if (release_valid && release_ready) begin
+        int slice;
+        slice = int'(release_vq[2:0]);
+        checks++;
+        if (int'(release_id) != releases_seen[slice]) begin
+          fail($sformatf("slice %0d release %0d, expected %0d", slice, release_id, releases_seen[slice]));
+        end
+        releases_seen[slice]++;
+        releases_total++;
+      end
+    end
+  end
+
+  // A slice has at most two elements and releases counted between its egress node and
+  // the completion unit's output registers, which hold one element and one release.
+  int items_entered [N];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < N; k++) begin
+        items_entered[k] += int'(item_sent[k]);
+        if (items_entered[k] - elements_seen[k] - releases_seen[k] > 4) begin
+          fail($sformatf("slice %0d has %0d elements and releases in the completion unit", k,
+                         items_entered[k] - elements_seen[k] - releases_seen[k]));
+        end
+      end
+    end
+  end
+
+  // run until every queue has drained and every element and release has left
   task automatic drain(input int limit);
     int waited;
     waited = 0;
@@ -437,11 +567,11 @@ module tile_egress_tb;
       busy = 0;
       for (int k = 0; k < N; k++) begin
         busy += source_queue[k].size() + response_due[k].size();
-        if (elements_seen[k] != elements_made[k]) begin
+        if (elements_seen[k] != elements_made[k] || releases_seen[k] != releases_made[k]) begin
           busy++;
         end
       end
-      if (busy == 0 && !awvalid && !wvalid && !cpl_valid) begin
+      if (busy == 0 && !awvalid && !wvalid && !cpl_valid && !release_valid) begin
         break;
       end
       @(posedge clk);
@@ -470,11 +600,11 @@ module tile_egress_tb;
           int units;
           units = $urandom_range(0, 3);
           for (int u = 0; u < units; u++) begin
-            if ($urandom_range(0, 3) == 0) begin
-              make_element(k);
-            end else begin
-              make_burst(k, -1);
-            end
+            case ($urandom_range(0, 7))
+              0, 1: make_element(k);
+              2: make_release(k);
+              default: make_burst(k, -1);
+            endcase
           end
         end
       end
@@ -482,10 +612,43 @@ module tile_egress_tb;
         make_element(k);
       end
       drain(400000);
-      $display("mixed %0d: %0d data beats, %0d elements", phase, data_beats, elements_total);
+      $display("mixed %0d: %0d data beats, %0d elements, %0d releases", phase, data_beats, elements_total,
+               releases_total);
     end
 
-    // every slice saturated and the slave always ready: equal shares at full rate
+    // One slice's B responses are held. Its stream stops once two of its elements and
+    // releases wait, and every other slice's elements and releases still leave.
+    held_slice = 2;
+    b_delay_max = 40;
+    aw_rate = 70;
+    w_rate = 70;
+    for (int k = 0; k < N; k++) begin
+      for (int u = 0; u < 10; u++) begin
+        make_burst(k, -1);
+        if (u % 3 == 2) begin
+          make_release(k);
+        end else begin
+          make_element(k);
+        end
+      end
+    end
+    repeat (1500) @(posedge clk);
+    for (int k = 0; k < N; k++) begin
+      checks++;
+      if (k == held_slice && elements_seen[k] + releases_seen[k] == elements_made[k] + releases_made[k]) begin
+        fail($sformatf("slice %0d delivered everything with its responses held", k));
+      end
+      if (k != held_slice && (elements_seen[k] != elements_made[k] || releases_seen[k] != releases_made[k])) begin
+        fail($sformatf("slice %0d: %0d of %0d elements and %0d of %0d releases while slice %0d is held", k,
+                       elements_seen[k], elements_made[k], releases_seen[k], releases_made[k], held_slice));
+      end
+    end
+    held_slice = -1;
+    drain(200000);
+    $display("held slice: %0d elements, %0d releases", elements_total, releases_total);
+
+    // Every slice saturated and the slave always ready: equal shares, and since each
+    // burst's address rides on its first beat the write channel carries a beat every cycle.
     source_rate = 100;
     aw_rate = 100;
     w_rate = 100;
@@ -513,15 +676,12 @@ module tile_egress_tb;
       end
     end
     checks++;
-    if (window_total < 2000 * 8 / 10 * 8 / 10) begin
+    if (window_total < 2000 * 99 / 100) begin
       fail($sformatf("%0d data beats in 2000 cycles", window_total));
     end
     drain(200000);
 
-    // Single-beat bursts from every slice. An address leaves while the other chain's beat
-    // streams, so the write channel loses a cycle only where one chain has two bursts in a
-    // row. Five west and three east bursts in each round give at least two such pairs, so
-    // 8 beats in 10 cycles is the most the weights allow.
+    // single-beat bursts from every slice, one address and one beat a cycle
     for (int k = 0; k < N; k++) begin
       for (int u = 0; u < 400; u++) begin
         make_burst(k, 0);
@@ -533,7 +693,7 @@ module tile_egress_tb;
     window_total = data_beats - window_total;
     $display("single-beat bursts: %0d data beats in 2000 cycles", window_total);
     checks++;
-    if (window_total < 2000 * 78 / 100) begin
+    if (window_total < 2000 * 99 / 100) begin
       fail($sformatf("single-beat bursts: %0d data beats", window_total));
     end
     drain(200000);
@@ -549,7 +709,7 @@ module tile_egress_tb;
       repeat (2000) @(posedge clk);
       $display("slice %0d alone: %0d data beats in 2000 cycles", k, slice_beats[k] - start_beats);
       checks++;
-      if (slice_beats[k] - start_beats < 2000 * 16 / 17 - 20) begin
+      if (slice_beats[k] - start_beats < 2000 * 99 / 100) begin
         fail($sformatf("slice %0d alone: %0d data beats", k, slice_beats[k] - start_beats));
       end
       drain(200000);
