@@ -19,7 +19,6 @@ module tile_ingress_tb;
 
   // station
   logic                  beat_valid;
-  logic                  beat_ready;
   logic [DATA_W-1:0]     beat_data;
   logic [KEEP_W-1:0]     beat_keep;
   logic [USER_W-1:0]     beat_user;
@@ -27,6 +26,9 @@ module tile_ingress_tb;
   logic                  beat_first;
   logic [N-1:0]          beat_slice;
   logic                  settings_loaded;
+  logic                  frame_accepted;
+  logic                  room_one;
+  logic                  room_two;
   logic                  frame_event;
   logic                  oversize_event;
   logic [N-1:0]          bc_valid;
@@ -60,8 +62,10 @@ module tile_ingress_tb;
     .s_axis_tvalid   (tvalid),
     .s_axis_tready   (tready),
     .settings_loaded (settings_loaded),
+    .frame_accepted  (frame_accepted),
+    .room_one        (room_one),
+    .room_two        (room_two),
     .beat_valid      (beat_valid),
-    .beat_ready      (beat_ready),
     .beat_data       (beat_data),
     .beat_keep       (beat_keep),
     .beat_user       (beat_user),
@@ -79,13 +83,15 @@ module tile_ingress_tb;
     .rst_n           (rst_n),
     .scan_en         (1'b0),
     .beat_valid      (beat_valid),
-    .beat_ready      (beat_ready),
     .beat_data       (beat_data),
     .beat_keep       (beat_keep),
     .beat_user       (beat_user),
     .beat_last       (beat_last),
     .beat_first      (beat_first),
     .beat_slice      (beat_slice),
+    .frame_accepted  (frame_accepted),
+    .room_one        (room_one),
+    .room_two        (room_two),
     .bc_valid        (bc_valid),
     .bc_data         (bc_data),
     .bc_keep         (bc_keep),
@@ -340,6 +346,7 @@ module tile_ingress_tb;
   int hdr_due [N][$];
   int held_beats [N];
   int held_frames [N];
+  int entries_used [N];
 
   for (genvar k = 0; k < N; k++) begin : g_slice
     always @(posedge clk) begin
@@ -358,6 +365,7 @@ module tile_ingress_tb;
           void'(hdr_due[k].pop_front());
           credit_hdr[k] <= 1'b1;
           held_frames[k]--;
+          entries_used[k]--;
         end
       end
     end
@@ -372,6 +380,7 @@ module tile_ingress_tb;
   // bus monitor
   int beat_index = 0;
   int bus_frames = 0;
+  int bus_starts = 0;
   int bus_beats = 0;
 
   always @(posedge clk) begin
@@ -417,6 +426,10 @@ module tile_ingress_tb;
         if (bc_last != (beat_index == beats - 1 || beat_index == MAX_FRAME_BEATS - 1)) begin
           fail($sformatf("frame %0d beat %0d last %0b", bus_frames, beat_index, bc_last));
         end
+        if (beat_index == 0) begin
+          bus_starts++;
+          entries_used[slice]++;
+        end
         held_beats[slice]++;
         beat_due[slice].push_back(cycle + $urandom_range(1, credit_delay));
         if (held_beats[slice] > RING_BEATS) begin
@@ -449,12 +462,69 @@ module tile_ingress_tb;
     end
   end
 
-  // cycles in which the station held a frame back for want of credit
-  int held_back = 0;
+  // Admission at the pins. A frame is held back only at its first beat and only while
+  // some slice lacks room for it and the frames on their way. A freed credit reaches the
+  // ready four cycles after it is returned, so the room is counted here without the
+  // credits of the last four cycles, and a hold must follow a cycle without room within
+  // the last eight. The station counts a header entry from the frame's first beat and a
+  // beat one cycle before the bus shows it.
+  localparam int ROOM_WINDOW = 8;
+  localparam int CREDIT_LAG = 4;
+  localparam int ADMIT_BEATS = 70;
+
+  int   held_back = 0;
+  int   pin_frames = 0;
+  bit   pin_in_frame = 1'b0;
+  bit   short_recent [ROOM_WINDOW];
+  int   short_cycles = 0;
+  logic [N-1:0] beat_returns [CREDIT_LAG];
+  logic [N-1:0] hdr_returns [CREDIT_LAG];
 
   always @(posedge clk) begin
-    if (rst_n && beat_valid && !beat_ready) begin
+    bit short_now;
+    bit was_short;
+    for (int i = CREDIT_LAG - 1; i > 0; i--) begin
+      beat_returns[i] = beat_returns[i - 1];
+      hdr_returns[i] = hdr_returns[i - 1];
+    end
+    beat_returns[0] = credit_beat;
+    hdr_returns[0] = credit_hdr;
+    short_now = 1'b0;
+    for (int k = 0; k < N; k++) begin
+      int beats_free;
+      int hdr_free;
+      beats_free = RING_BEATS - held_beats[k] - 1;
+      hdr_free = HDR_SLOTS - entries_used[k];
+      for (int i = 0; i < CREDIT_LAG; i++) begin
+        beats_free -= int'(beat_returns[i][k]);
+        hdr_free -= int'(hdr_returns[i][k]);
+      end
+      if (hdr_free <= pin_frames - bus_starts || beats_free < ADMIT_BEATS) begin
+        short_now = 1'b1;
+      end
+    end
+    was_short = short_now;
+    for (int i = ROOM_WINDOW - 1; i > 0; i--) begin
+      short_recent[i] = short_recent[i - 1];
+      was_short |= short_recent[i];
+    end
+    short_recent[0] = short_now;
+    short_cycles += int'(short_now);
+
+    if (rst_n && tvalid && !tready) begin
       held_back++;
+      checks++;
+      if (pin_in_frame) begin
+        fail("ready low inside a frame");
+      end else if (loaded && !was_short) begin
+        fail("frame held back while every slice had room");
+      end
+    end
+    if (rst_n && tvalid && tready) begin
+      if (!pin_in_frame) begin
+        pin_frames++;
+      end
+      pin_in_frame = !tlast;
     end
   end
 
@@ -546,6 +616,31 @@ module tile_ingress_tb;
       fail($sformatf("%0d flush commands", flushes));
     end
 
+    // Frames that are not keyed go to slice (virtqueue mod N), so one slow slice fills
+    // its staging with long frames and its header entries with short ones, one-beat
+    // frames among them, and the ingress must hold frames back for it and for no other
+    // reason.
+    source_rate = 100;
+    for (int part = 0; part < 2; part++) begin
+      credit_delay = part == 0 ? 2000 : 300;
+      start_held = held_back;
+      for (int n = 0; n < 60; n++) begin
+        make_frame(part == 0 ? 2048 - 70 : $urandom_range(0, 40), part == 0 || n % 2 == 0 ? 2 : 3,
+                   16'(3 + N * $urandom_range(0, 4)));
+        if (n % 4 == 0) begin
+          make_frame($urandom_range(10, 200), 0, 16'($urandom_range(0, 200)));
+        end
+      end
+      send_frames();
+      drain();
+      $display("one slow slice, %0s frames: %0d cycles held back for room", part == 0 ? "long" : "short",
+               held_back - start_held);
+      checks++;
+      if (held_back - start_held < 1000) begin
+        fail("one slow slice never held the ingress back");
+      end
+    end
+
     // line rate with prompt credits and a steady source
     source_rate = 100;
     credit_delay = 10;
@@ -557,13 +652,14 @@ module tile_ingress_tb;
     start_held = held_back;
     send_frames();
     drain();
-    $display("line rate: %0d beats in %0d cycles, %0d held back for credit",
+    $display("line rate: %0d beats in %0d cycles, %0d held back for room",
              bus_beats - start_beats, cycle - start_cycle, held_back - start_held);
     checks++;
     if (bus_beats - start_beats + held_back - start_held < cycle - start_cycle - 20) begin
       fail("line rate not reached");
     end
 
+    $display("%0d cycles held back for room, %0d cycles with a slice short of room", held_back, short_cycles);
     repeat (20) @(posedge clk);
     checks++;
     if (frame_events != frames_made || oversize_events != oversize_made) begin
