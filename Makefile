@@ -297,3 +297,4 @@ include eco/layout.mk
 
 # the hand-off views of both levels, before and after the ECO
 include scripts/handoff.mk
+include scripts/unit.mk
