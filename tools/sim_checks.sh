@@ -17,10 +17,11 @@ case $command in
     [ $status -eq 0 ] && [ -x "$target/obj/V$top" ] || { tail -n 20 "$target/build.log"; exit 1; }
     ;;
   # two-state build and run of a bench in DIR, its log in DIR/run.log without the
-  # simulator's closing report, so that the bench's own last line ends it
+  # simulator's closing report, so that the bench's own last line ends it, with the
+  # seed of SIM_SEED when that is set
   bench)
     "$0" build "$target" "$top" "$@" || exit 1
-    "$target/obj/V$top" > "$target/program.log" 2>&1
+    "$target/obj/V$top" ${SIM_SEED:+"+verilator+seed+$SIM_SEED"} > "$target/program.log" 2>&1
     status=$?
     grep -Ev '^- (.*: Verilog \$finish|S i m u l a t i o n   R e p o r t: |Verilator: )' \
       "$target/program.log" > "$target/run.log"
