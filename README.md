@@ -217,7 +217,8 @@ pictures into `build/pictures/`; `make pictures` copies them into `runs/`
 on purpose. `make eco-test` runs the testbench on the
 patched RTL, `make eco-test ECO_RTL=frozen` the same cases on the frozen
 RTL, which must fail, and `make eco-picture` draws the ECO's changed area.
-`make model` runs the protocol models.
+`make model` runs the protocol models, and `make unit-test` the unit
+testbenches in `tb/unit/`, which neither CI nor sign-off runs.
 
 The project needs the installed sign-off command `signoff` (configurations in
 `signoff/`, design descriptions in `designs/`) and the tools listed in
@@ -229,7 +230,7 @@ The project needs the installed sign-off command `signoff` (configurations in
 | Path | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; macro models in `rtl/models/` |
-| `tb/`, `model/`, `tests/cases/` | tile testbench, Python reference model, generated cases |
+| `tb/`, `model/`, `tests/cases/` | tile testbench and unit testbenches, Python reference model, generated cases |
 | `formal/` | Murphi models of the context slot and the egress ordering |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/`, `Makefile` | floorplan, scan, placement, clock tree and routing scripts |
