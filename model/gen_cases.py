@@ -1277,6 +1277,7 @@ def run_buffers():
 
     refused_spills(s)
     stray_responses(s)
+    arrival_round(s)
     s.idle(1200)
     s.ahb_read(REG_STAT + 4, s.model.taken)
     s.ahb_read(REG_STAT + 8, len(s.model.packets))
@@ -1320,6 +1321,47 @@ def refused_spills(s):
             s.idle(250)
             vq += 1
         s.flush_and_drain()
+
+
+def arrival_round(s):
+    """Entry 5 of slice 0's buffer table arrives twice in one round of the
+    arrival pick while the buffer ahead in entry 0 is still outstanding. Four
+    contexts hold their buffers ahead in entries 1 to 4, which the host keeps
+    back and then answers together. A slow context's buffer ahead arrives in
+    entry 5, and when its second segment spills into it, its next buffer ahead
+    takes entry 0. A new context's first buffer then arrives in entry 5 again,
+    and the slow context's third segment must wait for the buffer in entry 0.
+    The entries follow from the table's lowest-first allocation, so slice 0's
+    table must be empty at the start."""
+    s.host(HOST_BUF_HOLD, 1)
+    held = []
+    for k in range(4):
+        vq = 84 + k
+        s.buffer_latency(4, 4, vq=vq)
+        s.host(HOST_HOLD_NEXT, (1 << 8) | 1, vq)
+        held.append(s.finder.find(vq, slice_number=0))
+    for flow in held:
+        s.send(flow.frame(100))
+        s.idle(60)
+
+    s.buffer_length(88, 256)
+    s.buffer_latency(300, 300, vq=88)
+    slow = s.finder.find(88, slice_number=0)
+    s.send(slow.frame(100))
+    s.idle(400)
+    s.send(slow.frame(100))
+    s.idle(400)
+    s.host(HOST_BUF_HOLD, 0)
+    s.idle(50)
+
+    # Answered out of order, so that the new context's first buffer does not
+    # wait behind the slow buffer ahead.
+    s.host(HOST_BUF_IN_ORDER, 0)
+    s.buffer_latency(4, 4, vq=89)
+    opener = s.finder.find(89, slice_number=0)
+    s.send(opener.frame(100))
+    s.send(slow.frame(300))
+    s.flush_and_drain()
 
 
 def stray_responses(s):
