@@ -290,8 +290,11 @@ cycles.
        after the last beat of an in-order segment that spills into it, where
        the segment must open a context or end the packet cut short and never
        be lost. Stray responses, with status 1 and 0, for a request held at
-       the pin, which must be ignored. ``STAT_1`` to ``STAT_3`` and ``STAT_6``
-       checked at the end.
+       the pin, which must be ignored. A first buffer arriving in entry 5 of
+       slice 0's request table for the second time in one round of the
+       arrival pick, while the buffer held ahead in entry 0 has not arrived
+       and the segment that spills into it must wait. ``STAT_1`` to
+       ``STAT_3`` and ``STAT_6`` checked at the end.
      - DR-5, DR-15, DR-18, DR-19
    * - ``mixed``
      - Random traffic over 24 flows and two rivals on their indices: segments
@@ -480,12 +483,12 @@ with no stall.
      - sign-off mutant check, release run of c1352a0
 
 The draws of commit c1352a0 differ from those before the mends of DR-37 to
-DR-42, because the RTL changed. Three of the slice's survivors are new and
-have no better test yet: 28 (one bit of the request table's search for the
-lowest free entry inverted), 30 (``action[1]`` stuck at 1 in the
-close-and-open arm of the context engine's command select) and 101 (the
-context engine's scan phase held on). Survivors are read as equivalent, not
-proved, where the check says so.
+DR-42, because the RTL changed. Survivors are read as equivalent, not
+proved, where the check says so. The table gives the figures of that run,
+which still count the slice's 28 as a survivor. The case of ``buffers`` that
+catches 28 (below) was run on the mutant bench of that release run with the
+case files of commit e927183. There ``buffers`` fails on 28, and every run
+passes with no mutant. No whole mutant check has been run with the case yet.
 
 With the runs as they stood at RTL freeze, the tile's check caught 24 of 30
 and 15 of 20. The runs of commit 6de9d86 raised that to 27 of 30 and 16 of
@@ -528,6 +531,18 @@ Each added case was seen to fail on the mutant it was written for:
    * - ``limits``: failed verdict while good segments wait in the header queue
      - Slice 104, one header entry's checksum flag following every verdict:
        "packet closed before segment 5, where the model merges".
+   * - ``buffers``: entry 5 of slice 0's request table arriving twice in one
+       round of the arrival pick, while the buffer held ahead in entry 0 has
+       not arrived
+     - Slice 28, bit 4 of one step of the lowest-bit search inverted in the
+       arrival-event pick. Once every pending event has been served in the
+       round, the search over all of them finds no entry when the lowest is
+       entry 5 or 13, and two entries when the lowest is among entries 1 to
+       4 and entry 5 is pending too (or entry 13 with none of 5 to 12). Here
+       it found none, and the table presented an arrival for entry 0 (the
+       encoding of an empty pick). The context whose buffer ahead waited in
+       entry 0 took it before its answer and wrote its next segment over its
+       first buffer: "byte 12 of buffer 25342 written as 02 and then as d5".
 
 The tile's survivors are left for these reasons:
 
@@ -559,27 +574,30 @@ The tile's survivors are left for these reasons:
   all 64 contexts once per pass, with the flush marks and the time base in
   step. Only the order of closes within a pass changes, and it is free.
 
-The slice's survivors:
+The slice's other survivors change nothing at the ports as we read the RTL:
 
 * 7 inverts the parity copy that steers the key RAM port, which then stays
   with the context update. The early lookup's hit and generation feed only
   an assertion, because the update compares the key itself, so the ports
   cannot tell the difference. The lookup's latency script sees it.
-* 26 inverts bit 4 of one step of the lowest-bit search in the arrival-event
-  pick, which then takes two entries, or none, for some patterns of pending
-  events around entry 4. The bursts of held answers in ``backpressure``
-  did not produce such a pattern on slice 0.
-* 30 counts entry 14 as served in every round, so its arrival event waits
-  until no other entry has an unserved one. That only delays entry 14
-  behind the others, and the order in which arrivals are taken is free.
-* 99 holds at 0 the value that the payload planner's ``p_hold`` takes
-  under reset (``rtl/lro_egress.sv``, line 341), and the RTL already resets
-  it to 0. Read as the check describes it, the mutant changes nothing; the
-  check did not prove it equivalent, and that reading is ours. The slice's
-  whole run S8 lists the same five survivors as the table above.
-* 100 loads the current buffer's limit in every phase instead of the scan
-  phase only. We have not found a case in which it changes an output, and
-  it has not been analysed to the end.
+* 30 holds ``action[1]`` at 1 in the compare for the close-and-open label of
+  the case that forms the slot's three queue commands. In the check's
+  mutated netlist that compare feeds only the kind of the third command,
+  which becomes a write instead of a drop after a close-and-open. A
+  close-and-open fills only the first two queue slots (its ``slot_plan`` is
+  011), so that command is never written into the queue.
+* 101 loads the current buffer's limit (``a_cur_lim``) in every cycle
+  instead of in phase 3 of the slot only. The limit is read only in phases 4
+  and 5, by the sequence compares and the rule's candidates. Its inputs
+  (``w_next``, ``w_room``) change only at the state load at the end of phase
+  2 and at the commit at the end of phase 6, so in phases 4 and 5 the mutant
+  holds the value that the RTL loaded in phase 3.
+
+For 30 and 101 the check's proof found no difference within 8 cycles of its
+start and stopped there. With the case files of commit e927183, every run of
+the mutant bench of the release run of c1352a0 ends with the same verdict
+and the same cycle count with 7, 30 or 101 as with no mutant. We read 30
+and 101 as equivalent in effect, but neither has been proved.
 
 The ECO
 -------

@@ -177,9 +177,10 @@ Known weaknesses, with their figures:
   writes only, and the slice-wide order rests on the egress model. No run
   reaches the limit of 1,001 outstanding bursts, and the share of the write
   channel between slices under a throttled W channel is not measured.
-* The mutant check's survivors include three of the slice's that are new
-  with the mends and have no better test yet (28, 30 and 101 of the draw
-  of c1352a0; verification notes, Mutants).
+* Of the slice's mutant survivors in the draw of c1352a0, 30 and 101 are
+  read as equivalent in effect but not proved, and 7 is invisible at the
+  ports. A case of the buffers run now catches 28, which no whole mutant
+  check has counted yet (verification notes, Mutants).
 * The typical corner is not timed, and no chip-level DRC or LVS has been run
   with the memories' layouts.
 * The global routes of the tile go on to detailed routing with one edge one
