@@ -487,7 +487,7 @@ DR-42, because the RTL changed. Survivors are read as equivalent, not
 proved, where the check says so. The table gives the figures of that run,
 which still count the slice's 28 as a survivor. The case of ``buffers`` that
 catches 28 (below) was run on the mutant bench of that release run with the
-case files of commit e927183. There ``buffers`` fails on 28, and every run
+case files of commit bad47aa. There ``buffers`` fails on 28, and every run
 passes with no mutant. No whole mutant check has been run with the case yet.
 
 With the runs as they stood at RTL freeze, the tile's check caught 24 of 30
@@ -594,7 +594,7 @@ The slice's other survivors change nothing at the ports as we read the RTL:
   holds the value that the RTL loaded in phase 3.
 
 For 30 and 101 the check's proof found no difference within 8 cycles of its
-start and stopped there. With the case files of commit e927183, every run of
+start and stopped there. With the case files of commit bad47aa, every run of
 the mutant bench of the release run of c1352a0 ends with the same verdict
 and the same cycle count with 7, 30 or 101 as with no mutant. We read 30
 and 101 as equivalent in effect, but neither has been proved.
