@@ -468,27 +468,26 @@ with no stall.
    * - Tile, all modules
      - 27 of 30
      - 5, 18, 25 (13 set aside)
-     - sign-off mutant check, release run of c1352a0
+     - sign-off mutant check of commit e37dacc
    * - Tile, control logic
      - 18 of 20
      - 105, 109 (90 read as equivalent)
-     - sign-off mutant check, release run of c1352a0
+     - sign-off mutant check of commit e37dacc
    * - Slice, all modules
-     - 27 of 30
-     - 7, 28, 30 (3, 18 and 23 read as equivalent)
-     - sign-off mutant check, release run of c1352a0
+     - 28 of 30
+     - 7, 30 (3, 18 and 23 read as equivalent)
+     - sign-off mutant check of commit e37dacc
    * - Slice, control logic
      - 19 of 20
      - 101 (97 read as equivalent)
-     - sign-off mutant check, release run of c1352a0
+     - sign-off mutant check of commit e37dacc
 
-The draws of commit c1352a0 differ from those before the mends of DR-37 to
-DR-42, because the RTL changed. Survivors are read as equivalent, not
-proved, where the check says so. The table gives the figures of that run,
-which still count the slice's 28 as a survivor. The case of ``buffers`` that
-catches 28 (below) was run on the mutant bench of that release run with the
-case files of commit bad47aa. There ``buffers`` fails on 28, and every run
-passes with no mutant. No whole mutant check has been run with the case yet.
+The checks ran as ``signoff run signoff/NAME.toml --only
+bench,coverage,mutants`` on commit e37dacc, whose RTL is that of release 1.2
+(c1352a0). Survivors are read as equivalent, not proved, where the check
+says so. The release run of c1352a0 drew the same mutants and, before the
+case of ``buffers`` that catches the slice's 28, counted the slice's draw
+as 27 of 30.
 
 With the runs as they stood at RTL freeze, the tile's check caught 24 of 30
 and 15 of 20. The runs of commit 6de9d86 raised that to 27 of 30 and 16 of
