@@ -992,8 +992,35 @@ def run_timeouts():
     s.model.close_all()
     s.drain()
 
+    busy_ring_entry(s)
+
     s.set_and_wait(REG_TIMEOUT, 16384)
     return s
+
+
+def busy_ring_entry(s):
+    """Entry 11 of slice 3's busy ring alone keeps an expired context open.
+
+    The core reset empties the ring and restarts the scan, so eleven short
+    segments of one flow take entries 0 to 10 and open its context in the
+    first pass. With the timeout at 0 the context has expired at its visit in
+    the second pass, 512 + 8 * index cycles after the reset. A long twelfth
+    segment offered 32 cycles before that visit holds entry 11 through it
+    (offers from 64 to 4 cycles before the visit do), so the scanner must skip
+    the context and the segment merges. The flow is not timing-free, so a
+    close before the segment fails."""
+    s.core_reset()
+    s.time_mark(1)
+    s.model.relaxed = False
+    flow = s.finder.find(54, slice_number=3)
+    for step in range(11):
+        s.send(flow.frame(200))
+    s.not_before(1, 512 + 8 * flow.index - 32)
+    s.send(flow.frame(1448))
+    s.idle(700)
+    s.model.close_all()
+    s.drain()
+    s.model.relaxed = True
 
 
 def run_limits():
