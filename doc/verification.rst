@@ -260,7 +260,11 @@ cycles.
    * - ``timeouts``
      - Four flows of long segments on two slices with a 300-cycle and then a
        0-cycle timeout, and flushes in mid-traffic. Timing-free, so every
-       byte must arrive once and in order, whatever the split.
+       byte must arrive once and in order, whatever the split. Then, after a
+       core reset, one flow of slice 3 whose twelfth segment is in flight
+       from ring entry 11 while the scanner visits its expired context. That
+       flow is not timing-free, so its context must not close before the
+       segment.
      - DR-6
    * - ``limits``
      - A packet of exactly 65,535 bytes over 4 KB and over 16 KB buffers,
@@ -542,6 +546,11 @@ Each added case was seen to fail on the mutant it was written for:
        encoding of an empty pick). The context whose buffer ahead waited in
        entry 0 took it before its answer and wrote its next segment over its
        first buffer: "byte 12 of buffer 25342 written as 02 and then as d5".
+   * - ``timeouts``: after a core reset, a segment in flight from entry 11
+       of slice 3's busy ring while the scanner visits its expired context
+     - Tile 25, entry 11 of slice 3's busy ring never marked. The scanner
+       closed the context under update, and the segment opened a new one:
+       "packet closed before segment 11, where the model merges".
 
 The tile's survivors are left for these reasons:
 
@@ -556,15 +565,6 @@ The tile's survivors are left for these reasons:
   cycle after a read that the RTL also makes (after a segment's read and
   after the scanner's), so no output changes. The proof did not finish on
   the tile.
-* 25 never marks entry 11 of slice 3's busy ring. The scanner then closes a
-  context under update only when its visit falls in the part of a segment's
-  flight in which that entry alone marks the context, after the slot of the
-  previous write-back and before the next lookup. A context gets one visit
-  per 512-cycle pass, so meeting every ring entry that way takes about 37
-  passes per slice with a context streaming at line rate, which is about
-  110,000 cycles for the tile. A trial run with a 0-cycle timeout and 100
-  segments on each slice (about 9 visits a slice, 36,000 cycles) did not
-  meet entry 11 of slice 3, so we did not keep it.
 * 105 marks a header entry ended from its second beat. The entry is still
   presented only once its checksum verdict is known, and the verdict comes
   after the last beat, so the ended flag adds nothing at the ports.
