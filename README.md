@@ -85,7 +85,7 @@ another.
 | Slice utilization 54% at RTL freeze | 54.2% placed at freeze (R4); 55.4% placed and 57.5% routed in R6, in the frozen outline | utilization check |
 | SLVT at most 25% of cells | slice 2.4%, top 7.7%, tile 3.1%, routed | SLVT check |
 | Static IR drop 1.0% slice, 2.0% top | sign-off: slice VDD 0.38%, VSS 0.55%, tile VDD 0.82%, VSS 0.87%, after the ECO at most 0.87%; own check: slice VDD 0.54%, VSS 0.68%, top VDD 1.83%, VSS 1.23% from 63 bumps a net | sign-off; IR check |
-| Ingress to lookup result at most 10 cycles | at most 9 cycles over 7,111 keyed segments in the ten runs | lookup latency check |
+| Ingress to lookup result at most 10 cycles | at most 9 cycles over 7,131 keyed segments in the ten runs | lookup latency check of commit 3150585 |
 | Line rate, beats per kcycle (at least 1000) | 1000, also on one slice with 1,500-byte frames | bench (workload) |
 | 64-byte segments per kcycle (at least 500) | 500 with frames that take the slices in turn; with each frame's flow drawn at random, eight flows a slice, at least 445 (446 to 460 in 18 draws), and at least 485 with eight slices (490 to 495) | bench (workload); record of the throughput runs |
 | Single-slice segments per kcycle (at least 125) | 125 for 64-, 224-, 240- and 256-byte frames while no context closes; 123 for 64-byte frames over four flows whose contexts close at 255 segments | bench (workload); record of the throughput runs |
