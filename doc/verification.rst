@@ -470,33 +470,28 @@ with no stall.
      - Survivors
      - Source of the figure
    * - Tile, all modules
-     - 27 of 30
-     - 5, 18, 25 (13 set aside)
-     - sign-off mutant check of commit e37dacc
+     - 28 of 30
+     - 5, 18 (13 set aside)
+     - sign-off mutant check of commit 532dd73
    * - Tile, control logic
      - 18 of 20
      - 105, 109 (90 read as equivalent)
-     - sign-off mutant check of commit e37dacc
+     - sign-off mutant check of commit 532dd73
    * - Slice, all modules
      - 28 of 30
      - 7, 30 (3, 18 and 23 read as equivalent)
-     - sign-off mutant check of commit e37dacc
+     - sign-off mutant check of commit 532dd73
    * - Slice, control logic
      - 19 of 20
      - 101 (97 read as equivalent)
-     - sign-off mutant check of commit e37dacc
+     - sign-off mutant check of commit 532dd73
 
 The checks ran as ``signoff run signoff/NAME.toml --only
-bench,coverage,mutants`` on commit e37dacc, whose RTL is that of release 1.2
+bench,coverage,mutants`` on commit 532dd73, whose RTL is that of release 1.2
 (c1352a0). Survivors are read as equivalent, not proved, where the check
-says so. The release run of c1352a0 drew the same mutants and, before the
-case of ``buffers`` that catches the slice's 28, counted the slice's draw
-as 27 of 30.
-
-With the runs as they stood at RTL freeze, the tile's check caught 24 of 30
-and 15 of 20. The runs of commit 6de9d86 raised that to 27 of 30 and 16 of
-20 in a whole mutant check, and the later runs added the control mutants 98,
-103 and 104.
+says so. The release runs drew the same mutants and, before the cases of
+``buffers`` and ``timeouts`` that catch the slice's 28 and the tile's 25,
+counted 27 of 30 in both draws of all modules.
 
 Each added case was seen to fail on the mutant it was written for:
 
