@@ -94,7 +94,7 @@ another.
 | Tile about 223,000 cells, 6 to 8 slices | six slices, 338,036 synthesized | sign-off of T41 |
 | Die under 1,000 um wide, channels under 12 um | 492.48 um wide; channels 5.886, 6.318 and 9.774 um | channel check |
 | Coverage of lines and branches (at least 90%) | tile lines 99.58%, branches 98.97%; slice 99.50% and 98.79%; after the ECO, slice 99.61% and 99.07% | sign-off |
-| Mutants caught (26 of 30, 14 of 20 in control) | tile 28 of 30 and 18 of 20, slice 28 of 30 and 19 of 20, after the ECO 27 of 30 and 19 of 20 | sign-off mutant checks of commit 532dd73 (before the ECO), release run of c1352a0 (after it) |
+| Mutants caught (26 of 30, 14 of 20 in control) | tile 28 of 30 and 18 of 20, slice 28 of 30 and 19 of 20, slice after the ECO 28 of 30 and 19 of 20 | sign-off mutant checks of commits 532dd73 and c5d5cb8 |
 | Scan shift through every chain | slice 2 x 6,755, tile 16 chains of 93,877 stages, placed and routed | scan shift check |
 | Port registers within 50 ps of the mean clock arrival | slice 16.8 ps (SS), 16.3 ps after the ECO; tile 19.1 ps (core clock) | sign-off |
 
