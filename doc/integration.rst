@@ -563,9 +563,10 @@ What was not run
 * The tile's LEF has not been tried in a chip floorplan with the host in its
   quadrant, and its Liberty has not been compared with its layout, which
   sign-off does not judge.
-* The typical corner is not timed by sign-off or by the flat timing check,
-  so the typical views rest on the flow's extraction and the slice views
-  alone.
+* The flat timing check does not time the typical corner. Sign-off times it
+  at each level on its own (release run of 9316050: slice setup +190.5 ps
+  and hold +10.9 ps, tile +208.6 ps and +13.8 ps, in the func mode), so
+  the tile's typical figures rest on the slice's typical view.
 * No chip-level DRC or LVS with the memories' layouts merged has been run.
 * The hand-off has been made whole by the release run of commit c1352a0
   from a clean checkout (2 h 57 min alone on a machine of 15 cores); no

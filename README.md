@@ -180,8 +180,9 @@ Known weaknesses, with their figures:
 * Of the slice's mutant survivors, 30 and 101 are read as equivalent in
   effect but not proved, and 7 is invisible at the ports (verification
   notes, Mutants).
-* The typical corner is not timed, and no chip-level DRC or LVS has been run
-  with the memories' layouts.
+* The flat timing check across both levels does not time the typical
+  corner (sign-off times it at each level), and no chip-level DRC or LVS
+  has been run with the memories' layouts.
 * The global routes of the tile go on to detailed routing with one edge one
   track over, which the detailed router cleared.
 
