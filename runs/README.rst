@@ -604,7 +604,9 @@ It also tells the stopped first attempt at commit 7616cac.
 
 The release run of 1.2 (record of the release run of 1.2) builds R6, T41 and
 E3 again from commit c1352a0 with the Makefile and runs sign-off, the
-project's checks and the hand-off on them. The record of the throughput
+project's checks and the hand-off on them, and the same record gives the
+second release run, of commit 9316050, which built the same layouts again
+and repeated every sign-off figure. The record of the throughput
 runs gives the random-order and closing-context figures of the interface
 specification, and the sign-off runs of releases 1.0 and 1.1 have a list of
 their own.

@@ -117,3 +117,47 @@ these records. It holds 42 files, 1,714,796,613 bytes, one SPEF per level.
 Of the 357 held nets that the ECO's routing freed, 91 came out with other
 wiring: sign-off counts 732 nets routed again, of which 641 are the nets
 whose pins the edit changes and the nets of the four hold buffers.
+
+Second release run, commit 9316050
+----------------------------------
+
+``make signoff`` without ``RECORD=1`` ran again from a clean checkout of
+commit 9316050, whose design, scripts and case files are those of c1352a0
+and whose utilization check is that of commit 13c3a26, with the locked
+limits beside it, ``build/`` a link to an empty folder and sign-off at
+``-j 11``. Other work shared the machine's remaining four cores. It started at
+07:03:59 on 2026-12-23 and ended at 10:10:09, 3 h 06 min. The summary
+reads OPEN, not signed off, and nothing failed::
+
+   sign-off      lro_slice                SIGNOFF PASS (29 passed)
+   sign-off      lro_tile                 SIGNOFF OPEN (29 passed; open: drc)
+   sign-off      lro_slice_eco            SIGNOFF PASS (30 passed)
+   sign-off      lro_tile_eco             SIGNOFF OPEN (29 passed; open: drc)
+   frozen check  check-utilization        pass
+   eco check     check-memory-pin-vias    pass
+   ...
+   whole run                    07:03:59  10:10:09  3:06:10 (11170 s)
+   release: OPEN, not signed off
+
+Every project check passed before and after the ECO. The utilization check
+read "55.4% placed in the frozen outline, which 54% sized, in a die of
+115.074 x 247.860 um", and the memory pin via check after the ECO ran this
+time and passed. The one more check that passes in each sign-off run is
+``record``. The figures agree with ``runs/signoff.csv`` within 2%, and those
+in the table above repeat to the last digit. The rebuilt layouts equal
+those of the first run: the tile's GDS compares equal shape for shape, the
+two extractions differ only in their date line, and every other file of the
+hand-off (views, netlists, constraints) is equal byte for byte. The project
+checks' figures (flat timing, clock arrivals, hold cells, IR drop, scan
+shift, channels) are the same as above as well.
+
+The tile's DRC item M4.W.3 was run again in both tile runs with sign-off
+1.6d, and found the same 7,353 markers in 670 of 3,350 windows. It stays a
+tool row. Sign-off also times the typical corner at each level. In the func
+mode the slice's setup and hold slack there are +190.5 and +10.9 ps, and the
+tile's +208.6 and +13.8 ps.
+
+This run's benches used the case files of commit 9316050. The cases added
+later for the slice's mutant 28 and the tile's mutant 25 were counted by
+``--only bench,coverage,mutants`` runs of commits 532dd73 and c5d5cb8
+(verification notes, Mutants).

@@ -34,14 +34,18 @@ freeze (runs R6 and T41), and the ECO of the merging rules was made again
 on R6 by the same scripts (E3). The figures come from the release run of
 that commit: `make signoff RECORD=1` from a clean checkout beside the
 locked limits, alone on a machine of 15 cores and 47 GB, with sign-off at
-`-j 14`, from 02:32 to 05:29 on 2026-12-23, 2 h 57 min (record of the release run of 1.2). The run's summary reads FAIL, on one project check, as told below.
+`-j 14`, from 02:32 to 05:29 on 2026-12-23, 2 h 57 min. A second release
+run, of commit 9316050 without `RECORD=1`, built the same layouts and
+repeated every sign-off figure exactly, from 07:04 to 10:10 (3 h 06 min,
+sign-off at `-j 11`). Its summary reads OPEN, with every project check
+passed before and after the ECO (record of the release run of 1.2).
 
-| Level | Layout | Sign-off in the release run | Open items |
+| Level | Layout | Sign-off in the second release run | Open items |
 |---|---|---|---|
-| slice | R6 | **SIGNOFF PASS**, 28 passed (02:39, 914 s) | none |
-| tile | T41 on R6 | SIGNOFF OPEN, 28 passed (02:54, 3,908 s) | DRC rule M4.W.3, 7,353 markers, a tool row |
-| slice after the ECO | E3 | **SIGNOFF PASS**, 29 passed, frozen and goals among them (03:59, 1,147 s) | none |
-| tile after the ECO | T41 on E3 | SIGNOFF OPEN, 28 passed, levels on the slice's PASS after the ECO among them (04:18, 3,881 s) | DRC rule M4.W.3, 7,353 markers, a tool row |
+| slice | R6 | **SIGNOFF PASS**, 29 passed (07:13, 1,276 s) | none |
+| tile | T41 on R6 | SIGNOFF OPEN, 29 passed (07:34, 4,055 s) | DRC rule M4.W.3, 7,353 markers, a tool row |
+| slice after the ECO | E3 | **SIGNOFF PASS**, 30 passed, frozen and goals among them (08:42, 1,012 s) | none |
+| tile after the ECO | T41 on E3 | SIGNOFF OPEN, 29 passed, levels on the slice's PASS after the ECO among them (08:58, 3,902 s) | DRC rule M4.W.3, 7,353 markers, a tool row |
 
 The slice is signed off before and after the ECO. The tile is OPEN before
 and after it, its best verdict under this sign-off command: the command's
@@ -49,15 +53,13 @@ DRC of the tile reads the memories inside the hardened slice without the
 LEF pins that it draws in at the slice's own level, and so marks the M4
 enclosures of the slice's vias onto those pins (rule M4.W.3). That item is
 a tool row in `signoff/pending`, and the project's memory pin via check
-stands in for it (7,353 of 7,353 markers on memory power pins, before and after the ECO). Every other project check passed before and after the ECO in the
-release run, except the utilization check, whose script at that commit
-still held the placed slice to 54% within one point and failed on 55.4%.
-The slice's outline is frozen at RTL freeze, which the 54% sized, so the
-script now checks the frozen outline and bounds the utilization from below
-(commit 13c3a26); run on the release run's layouts it passes before and
-after the ECO. The memory pin via check after the ECO did not run in the
-release run, because make stopped its group at the utilization check; it
-was run alone on the release run's markers and passed.
+stands in for it (7,353 of 7,353 markers on memory power pins, before and
+after the ECO). Both release runs found the same markers. Every other
+project check passed before and after the ECO in the second release run.
+The first release run failed the utilization check, whose script at
+c1352a0 still held the placed slice to 54% within one point. The script of
+commit 13c3a26 checks the outline frozen at RTL freeze, which the 54% sized,
+and bounds the utilization from below.
 
 The ECO (run E3) adds 532 cells to the signed-off slice R6: the 73
 registers that carry AE, the gates of their cones copied from the patched
@@ -73,8 +75,8 @@ so none is left unused.
 
 ## Targets and results
 
-Figures are from the release run of c1352a0 unless the run column names
-another.
+Figures are from the release run of c1352a0, which the release run of
+9316050 repeated exactly, unless the run column names another.
 
 | Target (the specification) | Measured | Run |
 |---|---|---|
@@ -122,6 +124,10 @@ and the ECO's layout is made in a root of its own (`make eco-layout`), so
 
 | Run | Layout | Verdict | Failed checks |
 |---|---|---|---|
+| release run of 9316050, tile after the ECO, 08:58 | T41 on E3 | OPEN, 29 passed, levels and record among them | none beyond the pending list: DRC rule M4.W.3, 7,353 markers |
+| release run of 9316050, slice after the ECO, 08:42 | E3 | **SIGNOFF PASS**, 30 passed, frozen, goals and record among them | none |
+| release run of 9316050, tile, 07:34 | T41 | OPEN, 29 passed, levels and record among them | none beyond the pending list: DRC rule M4.W.3, 7,353 markers |
+| release run of 9316050, slice, 07:13 | R6 | **SIGNOFF PASS**, 29 passed, record among them | none |
 | release run of c1352a0, tile after the ECO, 04:18 | T41 on E3 | OPEN, 28 passed, levels among them | none beyond the pending list: DRC rule M4.W.3, 7,353 markers |
 | release run of c1352a0, slice after the ECO, 03:59 | E3 | **SIGNOFF PASS**, 29 passed, frozen and goals among them (532 cells added, 732 nets routed again) | none |
 | release run of c1352a0, tile, 02:54 | T41 | OPEN, 28 passed, levels among them | none beyond the pending list: DRC rule M4.W.3, 7,353 markers |
@@ -196,9 +202,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks of the tile, the slice through synthesis, floorplan, scan and global
 placement with the equivalence check, the slice's back end to its views, the
 tile's synthesis, the early constraint checks of both levels and the
-floorplan check. It took 13 min 0 s in a clean clone of commit 16954da with
+floorplan check. It took 12 min 25 s in a clean clone of commit 9658ae6 with
 an empty home folder, alone on a machine of 15 cores, the mutant check 8 min
-36 s of it.
+10 s of it.
 
 `make signoff` is the release run. It builds both levels from the committed
 files to GDS, and the ECO on them (`make eco-layout`), runs the sign-off
@@ -207,7 +213,7 @@ command on all four configurations (`signoff/lro_slice.toml`,
 before its tile), runs the project's own checks on the layouts before and
 after the ECO (`make checks`, `make eco-checks`) and builds the hand-off
 (`make handoff`), and ends with one table of the verdicts; alone on a machine of 15 cores
-it took 2 h 57 min (release run of c1352a0). The project's own checks measure the targets that the sign-off
+it took 2 h 57 min (release run of c1352a0), and 3 h 06 min with sign-off at `-j 11` beside other work (release run of 9316050). The project's own checks measure the targets that the sign-off
 command does not: lookup latency, four-state reset, SLVT share, scan shift,
 utilization, channel widths, flat timing across both levels with both
 levels' clock arrivals, static IR drop from the bumps, and the memory pin
