@@ -1000,178 +1000,6 @@ seeds 0 to 19, on the same bench sources.
 
 Not run or weak:
 
-* A segment that differs only in a reserved bit of TCP byte 12 is merged,
-  and the packet shows the first segment's bits. The ``flags`` case and the
-  ``mixed`` run show it, but pass on every RTL for that part, since none
-  reads those bits.
-* AE is taken from bytes 14, 18, 22 and 26 of beat 1 in the runs (l3 codes
-  0, 2, 4 and 6). The model's frames place the IPv4 header at 14 plus 4 per
-  VLAN tag, so the odd codes (offsets 16, 20 and 24) are not run.
-* The sign-off check's bench time was not measured again with the AE cases.
-* A refused buffer held ahead while a spilling segment waits for it, with a
-  differing segment behind, is specified (DR-27) but not run. The model
-  closes a context whose buffer held ahead is refused right after its first
-  segment and can't follow a packet cut inside a segment.
-* A differing segment on a context that already holds 255 segments is not
-  run. Rule 6 closes it the same way with or without the ECO.
-* How long a PSH segment waits is checked only against the flush that ends
-  each case, not against the timeout.
-* The ECO runs were made with seed 0 only, in the two-state build.
-
-Unit testbenches
-----------------
-
-Beside the testbench of the tile, ``tb/unit/`` holds nine small benches
-that each drive one unit, or a few units wired as the tile wires them, from
-their own ports. They were written while the RTL was being developed. They
-are quick to run and point at the unit that broke, but they prove nothing
-at the ports of the tile and add nothing to the coverage or mutant counts
-of the sign-off check. Each bench has its file list, ``tb/unit/NAME.f``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 64
-
-   * - Bench
-     - Unit
-     - What it checks
-   * - ``buf_mgr``
-     - ``lro_buf_mgr``
-     - 3,000 random requests, first buffers and tries ahead, against a host
-       that answers out of order with status none, misaligned addresses and
-       stray tags. Every grant follows the rule for buffers ahead (DR-39),
-       arrivals and entry reads carry the request's fields, no entry is
-       handed out while its release waits, every release leaves once on the
-       release port and the request port carries requests only.
-   * - ``csum``
-     - ``lro_csum``
-     - 400 random frames of 2 to 64 beats, each verdict against a reference
-       TCP checksum
-   * - ``ctx_update``
-     - ``lro_ctx_update`` with ``lro_timeout``, ``lro_buf_mgr`` and the RAM
-       wrappers
-     - 17 directed cases, from the worked example of the merge rules to a
-       fifth range, range chains, buffers of 128 bytes, a none response for
-       a first and for an ahead buffer, a slow ahead buffer and a slow
-       egress. Each checks the commands (address, length and source of every
-       WRITE, the PATCH, every ELEMENT with its virtio-net header), the
-       releases, the statistics pulses and that every frame's staging is
-       freed once.
-   * - ``egress``
-     - ``lro_egress``
-     - Commands against a staging ring with random bank conflicts and stream
-       stalls: every guest byte, bursts of at most 16 beats that stay inside
-       a 4 KB line, the address and length beside each burst's first beat,
-       patches at every lane, elements and releases in command order, ring
-       beats freed once and in order, a reset in mid-burst, and one beat a
-       cycle at full rate
-   * - ``slice_smoke``
-     - ``lro_slice``
-     - Three frames: staging writes, lookup hit and generation, the lookup
-       at most 3 cycles after the pin register, the checksum verdict 8
-       cycles after the last beat, the header queue fields, no unknown
-       control output after reset, and ``breq_op`` and ``breq_id`` at 0
-   * - ``tile_buf``
-     - ``lro_buf_router``
-     - Eight slices' requests and the completion unit's releases onto the
-       pins in order with their tags, responses passed to a slice only while
-       their tag is outstanding (DR-38), stray responses dropped, and equal
-       shares when every slice asks
-   * - ``tile_egress``
-     - ``lro_egress_node`` chains, ``lro_axi_wr``, ``lro_cpl``
-     - Eight slices' bursts, elements and releases: AW and W order and data,
-       AWID, at most one burst of W data ahead of its address and three
-       addresses ahead of their data, elements and releases never before
-       their slice's B responses, the write error bit, other slices served
-       while one slice's responses are held (DR-40), equal shares, and at
-       least 1,980 beats in 2,000 cycles from all slices, from single-beat
-       bursts and from one slice alone (DR-41)
-   * - ``tile_ingress``
-     - ``lro_ingress``, ``lro_bcast``
-     - Mixed frames: flow key, hash, slice, context and the user words on
-       the bus, oversize frames, settings stamped between frames, credits,
-       ``s_axis_tready`` never low inside a frame and low between frames
-       only while some slice lacks room, and line rate
-   * - ``tile_regs``
-     - ``lro_ahb_regs`` with the reset synchronizers
-     - Reset values, clamps, ignored writes, a read right behind a write,
-       flush-all carried once, the settings handshake across core and
-       fabric resets, and the statistics crossing
-
-Neither CI nor sign-off runs these benches. They are run by hand with::
-
-    make unit-test
-
-The target builds and runs each bench twice, one simulation at a time: in
-the two-state build, with two build threads, and in four-state simulation.
-It prints pass or FAIL for each bench and run and fails if any run fails.
-Logs are kept in ``build/unit/NAME/`` (``run.log`` and
-``four_state.log``). A run passes only when it exits with status 0 and the
-last line of its log is the bench's pass line, for example ``PASS
-buf_mgr_tb`` or ``tile_buf_tb: 8832 passed, 0 failed``. The exit status is
-needed because four-state simulation goes on past a failed RTL assertion,
-so a bench can still print its pass line at the end. We saw the target fail
-on a copy of the checkout in which one expected write length of
-``ctx_update`` was changed from 1,000 to 1,001, and on a copy whose buffer
-table has an assertion that always fails.
-
-At commit 9316050 the benches had fallen behind the mends of DR-37 to
-DR-42 and earlier changes of the units' ports, and nothing ran them. They
-were brought up to the current ports and behaviour without loosening a
-check. Where a documented change made an expectation wrong, the expectation
-was mended, for example a burst's address, which now travels beside its
-first beat instead of in an item of its own. Checks were added for the
-behaviour the mends introduced, and each new check was seen to fail on a
-copy of the RTL with a fault put in by hand (for example a buffer table
-without the spare entry, a completion unit that lets one waiting slice hold
-the others, or an ingress that asks room for two frames at every frame).
-No bench found a difference between the RTL and the documents.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 50 34
-
-   * - Bench
-     - At commit 9316050
-     - At commit d07721f
-   * - ``buf_mgr``
-     - does not build (no ``rel_out`` ports)
-     - pass, pass
-   * - ``csum``
-     - pass
-     - pass, pass
-   * - ``ctx_update``
-     - fails, 5 misses, no release seen
-     - pass, pass
-   * - ``egress``
-     - does not build (no address item kind)
-     - pass, pass
-   * - ``slice_smoke``
-     - passes with ``eg_address`` and ``eg_length`` left open
-     - pass, pass
-   * - ``tile_buf``
-     - fails, 118 response checks and the drain in the two-state build
-     - pass, pass
-   * - ``tile_egress``
-     - does not build (no address item kind)
-     - pass, pass
-   * - ``tile_ingress``
-     - does not build (no ``beat_ready`` on the station)
-     - pass, pass
-   * - ``tile_regs``
-     - pass
-     - pass, pass
-
-The last column gives the two-state and four-state runs of ``make
-unit-test`` on commit d07721f. The whole target took 6.2, 5.5 and 5.0
-seconds of wall time in three runs there, each from empty bench folders,
-on a machine that was also running other jobs (load 3.7 to 4.2 on 15
-cores). The two-state runs also
-passed with seeds 0 to 10 (``SIM_SEED``, see ``tools/``), and
-``tile_ingress`` with seeds 0 to 19.
-
-Not run or weak:
-
 * ``ctx_update`` has no case for a buffer ahead refused while the flow's
   next segment is under decision (DR-37) or for a try ahead that the table
   refuses (DR-39). The ``buffers`` and ``limits`` runs of the tile
